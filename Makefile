@@ -1,0 +1,29 @@
+# ============================================================================
+# Makefile : build, check and sign off the txarb block
+# ============================================================================
+SHELL        := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+
+CONFIG       := signoff/txarb.toml
+SIGNOFF      ?= signoff
+
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: help check-lock check-function check-early signoff test
+
+help:
+	@echo "make test        CI checks: lock, design, bench, flow through global placement, early sign-off"
+	@echo "make signoff     full rebuild to GDS and the whole sign-off"
+	@echo "make model       Murphi models (outside CI)"
+
+check-lock:
+	$(SIGNOFF) lock
+
+check-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-function
