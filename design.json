@@ -31,7 +31,20 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=streams",
+      "+test=ordering",
+      "+test=credits",
+      "+test=config",
+      "+test=pool",
+      "+test=sched",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=random",
+      "+test=random +seed=7 +cfg_period_ns=4.4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/txarb_ref.py",

@@ -1,0 +1,557 @@
+.. ============================================================================
+.. scheduler.rst : queue manager, DRR engines, windows, pick, credit gate
+.. ============================================================================
+
+========================================
+txarb Scheduler: Design
+========================================
+
+1 Design
+========
+
+The scheduler of ``txarb`` keeps the 768 queues of waiting TLPs, chooses which
+TLP each PF sends next, and hands one TLP per cycle to egress. It has five
+units on ``core_clk``, each a module of its own.
+
+==============  ===========================================================================
+Module          Job
+==============  ===========================================================================
+txarb_queue     tail table, TLP-link table, non-empty, has-next and multiple bits, enqueue
+                pipeline, successor of a dequeued TLP
+txarb_drr       four DRR engines (one per PF), active lists and DRR state memories,
+                load issue and commit
+txarb_window    one class buffer per PF and class, ``WINDOW_DEPTH`` + 1 entries each
+txarb_credit    available and consumed credits, eligibility of the twelve buffer heads
+txarb_pick      PF weighted round robin, class round robin, pick register
+==============  ===========================================================================
+
+A TLP enters through the enqueue pipeline, which links it behind the tail of
+its queue. The engine of its PF walks the active list of the PF, one function
+at a time, and walks that function's queues ahead of the windows. Each step of
+a walk is a *load*: the header and metadata of a slot are read from the
+storage macros while the TLP-link table gives the next slot of the queue. The
+DRR cost of a TLP is known only when its metadata arrives, so every load is
+speculative. Two cycles after the load, the TLP is *committed* (taken out of
+its queue and written into its class buffer) or *failed* (left at the head of
+its queue). A committed TLP waits in its class buffer until the pick sends it.
+
+The terms below are used throughout.
+
+==============  ===========================================================================
+Term            Meaning
+==============  ===========================================================================
+function f      0 to 255. PF ``p = f[1:0]``, member ``f[7:2]``.
+queue (f, c)    the TLPs of function f and class c (0 P, 1 NP, 2 CPL) not yet committed
+C               entries of a class buffer, ``WINDOW_DEPTH`` + 1
+cost            egress beats of a TLP, ``(dwords + 19) >> 4``, 1 to 65
+data credits    ``(dwords + 3) >> 2``, 0 to 256
+older(a, b)     arrival number a is older than b: bit 12 of ``(a - b) mod 8192`` is 1
+==============  ===========================================================================
+
+2 Storage
+=========
+
+2.1 Register files
+------------------
+
+The scheduler owns four ``fakeregfile_128x64`` macros through ``txarb_rf_1r1w``.
+A read presented in cycle *t* returns data during *t* + 1, and a read of a word
+written in the same cycle returns the old word. Their words are listed below.
+
+==========  ==================  ==============================================================
+Memory      Address             Word
+==========  ==================  ==============================================================
+TT          ``f[7:1]``          tails of function ``{f[7:1], h}`` at bits ``32h+26`` to
+                                ``32h``, class c at ``32h+9c+8`` to ``32h+9c``
+LT          ``slot[8:2]``       next slot of slot ``{slot[8:2], k}`` at bits ``16k+8`` to
+                                ``16k``
+DRR0, DRR1  ``f[7:1]`` in       state of function f, fields below
+            memory ``f[0]``
+==========  ==================  ==============================================================
+
+PFs 0 and 2 share DRR0, and PFs 1 and 3 share DRR1. The fields of a DRR word
+are given in the next table.
+
+=========  ==========  ========================================================================
+Bits       Field       Content
+=========  ==========  ========================================================================
+9:0        quantum     beats added at each turn, 8 after reset
+20:10      deficit     beats left, 0 to 2047
+26:21      link        member of the next function on the PF's active list
+35:27      head P      first uncommitted slot of queue (f, P)
+44:36      head NP     first uncommitted slot of queue (f, NP)
+53:45      head CPL    first uncommitted slot of queue (f, CPL)
+56:54      head valid  bit c set when queue (f, c) is not empty
+=========  ==========  ========================================================================
+
+The word of a function is valid in memory only while the function is on its
+active list and is not the list tail. At every other time its state is held in
+flops (section 2.2), and the memory copy is stale except for the quantum.
+
+2.2 Flops
+---------
+
+The scheduler state held in flops is listed below.
+
+=========================  ===========  ==================================================================
+Register                   Size         Content
+=========================  ===========  ==================================================================
+nonempty[f][c]             768          queue (f, c) is not empty
+multiple[f][c]             768          queue (f, c) holds two or more TLPs (a hint, may be high in excess)
+has_next[s]                512          the LT entry of slot s holds its successor
+active[f]                  256          f is on its active list or held by its engine
+list count, head, tail     per PF       members on the active list, first and last member
+tail word                  per PF       deficit, heads and head valid of the list tail
+head word                  per PF       DRR word of the list head, with valid and reading flags
+context 0 to 4             per engine   function state held by the engine (below)
+front                      per engine   walk of the function being served (below)
+load items L, A1, A2       3            the loads in flight (section 5)
+load data                  1            header and metadata of the load in A2
+class buffer (p, c)        12           C entries, count, head index, head cost and credits,
+                                        picks of the last four cycles
+draining[p][c]             12           the buffer head passed the credit check in the previous cycle
+credit counts              per class    available and consumed, header (12 bits) and data (16 bits)
+round count, spent         per PF       signed beats taken in the current pick round
+=========================  ===========  ==================================================================
+
+A *context* holds a function that the engine has taken off the list. Its
+fields are: valid, member, quantum, deficit, heads and head valid (the
+committed heads), a generation bit per class, the count of its loads in L, A1
+and A2 (0 to 3), a done flag (the front has left it), an append flag, a
+P-issued flag, and the P order fields ``p_last`` and ``p_fail`` (13 bits and a
+valid bit each). Each engine has five contexts.
+
+The *front* is the one context that an engine is serving. It adds a walk per
+class (slot, state, more flag), a stop flag per class, and a flag that the
+quantum of a new activation is still being read. The walk state of a class is
+one of the following.
+
+=======  ======================================================================
+State    Meaning
+=======  ======================================================================
+NONE     the queue has nothing that the walk has not loaded
+READY    walk slot is the next slot to load, more flag says whether it has a
+         successor
+NEXT     the walk loaded walk slot in the previous cycle; the next slot is the
+         LT output of this cycle when ``lt_next_valid`` is high
+WAIT     walk slot was loaded and had no successor; the walk waits for a link
+=======  ======================================================================
+
+3 Enqueue Pipeline
+==================
+
+An enqueue of slot S into queue (f, c) passes three stages.
+
+=====  =====  ===================================================================================
+Stage  Cycle  Action
+=====  =====  ===================================================================================
+E0     t      ``enq_valid``. TT is read at ``f[7:1]`` and its tail field of (f, c) is written with
+              S. The queue is empty if ``nonempty[f][c]`` is 0. ``nonempty[f][c]`` is set,
+              ``has_next[S]`` cleared. A non-empty queue sets ``multiple[f][c]``. An empty queue
+              does a head set (section 4.4), and an inactive function is activated (4.3).
+E1     t+1    The old tail arrives from TT and is registered (only for a non-empty queue).
+E2     t+2    Link write: LT entry of the old tail T is written with S, and ``has_next[T]`` is
+              set.
+=====  =====  ===================================================================================
+
+The link write of E2 is registered for one cycle as the *previous link write*
+for the bypasses of section 5.
+
+4 DRR Engines
+=============
+
+4.1 Turns
+---------
+
+Each engine serves its PF's active list in order. When it takes a function
+(a *pop*), it moves the function's word into a free context, which becomes the
+front, and sets the context deficit to ``min(deficit + quantum, 2047)``. Each
+walk starts READY at the head of its queue when head valid is set, and NONE
+otherwise. The front then loads one slot per cycle when it wins the load port
+(section 5.1). Every TLP costs at least one beat, so the front loads only while
+the context deficit exceeds the count of its loads in flight.
+
+A class of the front is *loadable* when section 5.1 allows a load, and
+*waiting* when its walk is READY (or NEXT with a successor), its stop flag is
+clear, it has no room, and either ``draining`` is set for its buffer or loads
+of it are in flight. A waiting class keeps the turn, because the pick is
+emptying its buffer. The front is *stuck* in a cycle in which no class is
+waiting and either it loads nothing, or it loads and no class is loadable after
+that load (below).
+
+A stuck front acts in this order:
+
+1. *Pop*: when the list has a function whose word is available, a context is
+   free, and no append to the same PF with list count 1 is made in the cycle,
+   the front leaves its function and takes the next one.
+2. *Renew*: when the list is empty and some class would be loadable but for
+   its stop flag or the deficit, the stop flags clear and the context deficit
+   grows by the quantum, saturating at 2047.
+3. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
+   its function and the engine has no front.
+4. Otherwise the front waits.
+
+A function alone on its PF (the front, with an empty list) also starts its next
+turn whenever its deficit is below 128 beats: the quantum is added in that
+cycle. Its loads then never fail for the deficit, and no other function is
+waiting for the turn.
+
+A left context is *done*. It stays with the engine until its loads have
+arrived, and is then *finalized* (section 5.4). An idle engine with an empty
+list takes its next function from an activation (4.3) or a finalized context
+(5.4).
+
+The leave is predicted in the cycle of the last load, so a function with one
+TLP costs one cycle. The prediction assumes that the load the front asks for
+is made: class c of that load counts as loadable afterwards only when its walk
+was READY with the more flag set, or NEXT, and the deficit must still exceed
+the loads in flight plus one. The prediction does not wait for the grant of
+the load port. A front that loses the grant in the cycle it leaves leaves
+without the load, and the TLP stays at the head of its queue for the
+function's next turn.
+
+4.2 Active list
+---------------
+
+The list of each PF is a linked list through the link fields of the DRR
+words, with the tail's word held in the tail word flops. The head word
+register holds the DRR word of the list head, read ahead of the pop.
+
+* Read. A PF requests a DRR read when its list is not empty and the head word
+  is neither valid nor being read. The address is the list head.
+* Pop. The popped word is the head word, or the DRR read data arriving in this
+  cycle. When the head is also the tail (count 1), its deficit, heads and head
+  valid come from the tail word and only the quantum from the head word. With
+  count 2 or more, the new head is the popped word's link and its read is
+  presented in the same cycle, so one pop per cycle is possible (this read
+  address comes from the macro output of the same cycle).
+* Append of function g. With an empty list, g becomes head and tail, the tail
+  word takes g's state, and the head word is filled from the context when one
+  exists or read otherwise. With a non-empty list, the old tail's word is
+  written to memory from the tail word flops with its link set to g (one write,
+  mask all fields but quantum), and the tail word takes g's state. When the old
+  tail is also the head, the head word takes the written fields.
+* A pop is not made in a cycle in which the list has count 1 and either an
+  enqueue of the same PF is in E0 or a finalized context of the engine waits
+  to be appended, so a pop and an append never both touch the tail word. The
+  front waits.
+
+4.3 Activation
+--------------
+
+An enqueue in E0 into an empty queue of a function with ``active[f]`` clear
+sets ``active[f]`` and gives f deficit 0 and the single head (S, valid). When
+the engine's front is idle, its list is empty, a context is free and no
+re-append of that PF is in progress, f goes straight into a new front context
+and its DRR word is read in E0 to fetch the quantum, which arrives in E1 and
+sets the deficit. When no engine loads in E0, the activation also loads S in
+E0 (its walk is then NEXT at S), and otherwise its walk is READY at S. The
+front may load before the quantum arrives. Otherwise f is appended to its list
+(4.2).
+
+4.4 Held copies
+---------------
+
+The state of an active function is in exactly one place: a context, the tail
+word, or its DRR word (a copy of which may be in the head word). A write into a
+function's state updates the place that holds it in the same cycle.
+
+======================  ===================================================================
+Event                   Update
+======================  ===================================================================
+head set (E0, queue     context: head and head valid of class c; if it is the front and
+empty, f active)        walk c is NONE or WAIT, walk c becomes READY at S, more clear.
+                        Tail word: head and valid. Else DRR write of the head field and
+                        valid bit; the head word too when it holds f.
+quantum write           DRR write of the quantum field; the head word and any context that
+                        holds f take the new quantum (it applies at f's next turn).
+append of g             the old tail's DRR word is written; the head word takes it when the
+                        old tail is the head.
+======================  ===================================================================
+
+A state that moves in a cycle takes the head set and quantum write of the
+same cycle with it. The moves are: a pop into a context, a resume or append
+of a finalized context, and the write of the old tail word to memory at an
+append, which would otherwise lose a head set made into the tail word in that
+cycle.
+
+A DRR read returns, in the cycle its data arrives, the word merged with the
+write of the previous cycle to that word (which the read could not see). A
+pop uses this word directly, since a write of the same cycle to the word it
+pops is either merged explicitly (head set, quantum) or cannot occur (an
+append to a list of one blocks the pop). A word registered into the head word
+is merged with the write of the same cycle as well.
+
+4.5 DRR write port
+------------------
+
+Each DRR memory has one write per cycle. E0 (head set or activation append) has
+priority, then a re-append (the two engines of the memory in turn), then a
+quantum write. These are decided without the enqueue lookups: a re-append or
+resume of a PF is made only in a cycle without an enqueue of that PF, a
+re-append write only in a cycle without an enqueue to that memory, and a
+quantum write only when neither an enqueue to that memory nor a re-append
+request of its PFs is present. A re-append that waits keeps its append flag,
+and ``cfg_quantum_ready`` is low while the quantum write waits.
+
+5 Load Pipeline
+===============
+
+5.1 Stages
+----------
+
+The load port (``load_valid``, ``load_slot``) and the LT read port serve one
+load per cycle for all engines. A load of slot X passes the stages below.
+
+=====  =====  ===================================================================================
+Stage  Cycle  Action
+=====  =====  ===================================================================================
+I      s      Each engine with a loadable class requests. A round robin over engines grants one,
+              and the engine picks its class (the P probe first, then round robin). A walk in
+              NEXT requests before its successor is known; the load is made only when
+              ``lt_next_valid`` is high, and the granted cycle is otherwise idle. An activation
+              in E0 loads when no engine is granted (4.3). LT is read at X, and the item
+              (engine, context, class, X, generation) is registered into L and drives
+              ``load_valid`` and ``load_slot``.
+L      s+1    Storage reads header and metadata. The LT output is the successor of X:
+              ``lt_next_valid = has_next[X]`` or the link write of this cycle targets X;
+              ``lt_next`` is that link's slot, else the previous link write's slot when it
+              targeted X, else the LT data.
+A1     s+2    ``load_header`` and ``load_meta`` arrive and are registered with the cost and
+              data credits, the member of the item's context, ``nonempty[f][P]``, and the
+              comparison of its arrival number with the P buffer of the PF and with a P of
+              the same context in A2. A link write of this cycle that targets X replaces the
+              carried ``lt_next``.
+A2     s+3    The item is killed, committed or failed (5.3) from flops. A committed TLP is
+              written into its class buffer.
+W      s+4    The buffer entry is visible to the pick.
+=====  =====  ===================================================================================
+
+A class is loadable at I when its walk is READY or NEXT; its stop flag is
+clear; the context deficit exceeds the
+loads in flight (or the quantum of a new activation is still on its way); and
+it has room. Room compares the *outstanding* count (buffer entries plus items
+of (p, c) in L, A1 and A2) with C plus the picks of the buffer in the last four
+cycles: room is outstanding < C + picks. A buffer that is picked every cycle so
+lets one queue stream at one load per cycle, while a buffer that is not picked
+takes no more loads than it has entries. Loads that find the buffer full fail
+at A2 and are loaded again (5.3). The *P probe*: when a context has issued no P
+load and its P walk is READY, the P load needs no room and has priority, so that
+the arrival number of the P head is known before any NP or CPL of the function
+is checked.
+
+The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
+NEXT that is not loaded again becomes READY at ``lt_next`` (more flag set) when
+``lt_next_valid``, and WAIT at X otherwise. A walk loaded again in L follows
+``lt_next``. A walk in WAIT at X becomes READY at S when an E2 link write of
+its own queue (function and class) has old tail X. A READY walk at X sets its
+more flag on such a link write. The queue must match because X may have been
+committed, picked and enqueued into another queue since the walk reached it.
+
+5.2 Successor at A2
+-------------------
+
+The commit of X from queue (f, c) takes the successor of X as the new head, in
+this order:
+
+1. ``has_next[X]`` is set: the ``lt_next`` carried from L and A1;
+2. the link write of this cycle has old tail X: its slot;
+3. an enqueue of (f, c) in E1 that found the queue non-empty: its slot;
+4. an enqueue of (f, c) in E0 that finds the queue non-empty: its slot;
+5. none: the queue becomes empty.
+
+Cases 2 to 4 make an enqueue that meets the dequeue of the last TLP come first,
+so it is not lost. ``nonempty[f][c]`` is cleared only in case 5, and an E0
+enqueue in the same cycle sets it again. ``multiple[f][c]`` becomes
+``has_next[Y]`` of the new head Y, or 1 when any enqueue of (f, c) is in E0 to
+E2, and 0 in case 5.
+
+5.3 Commit
+----------
+
+The item at A2 belongs to context k of engine p. In order:
+
+1. The item is *killed* when its generation differs from the context's
+   generation of its class. It is dropped with no other effect.
+2. It commits when all of the following hold:
+
+   * cost is at most the context deficit;
+   * order: it is P, a CPL with RO, or it is not blocked (below);
+   * room: the buffer (p, c) held fewer than C entries at the start of the cycle.
+
+3. Commit: the deficit falls by the cost, the committed head of class c takes
+   the successor (5.2) or head valid clears, and the TLP is written into the
+   buffer. A P commit sets ``p_last`` to its arrival number and clears
+   ``p_fail``.
+4. Fail: the generation of class c in the context toggles, so the loads of
+   (f, c) behind it are killed, and the committed head stays at X. When the
+   context is the front, walk c becomes READY at X with its more flag set.
+   Its stop flag is set only when the cost or the order refused the TLP. A
+   fail for room alone leaves the class loadable, so it is loaded again when
+   the buffer has room. A P fail sets ``p_fail`` to its arrival number unless
+   it is already valid.
+
+An NP, or a CPL without RO, of function f is *blocked* when one of these holds:
+
+* in A1, a valid entry of buffer (p, P) had member f and an arrival number
+  older than its own, or the item in A2 was a P of the same context with an
+  older arrival number;
+* ``nonempty[f][P]`` was set in A1, and either ``p_fail`` is valid and older
+  than its own number, or ``p_fail`` is not valid and ``p_last`` is not valid
+  or not newer than its own number.
+
+The second rule treats a P head that has not been loaded as older, which can
+only delay a TLP. The P probe makes that case rare. Reading the buffer and the
+non-empty bit in A1 is safe: what changes before A2 can only remove a P (the
+check then blocks when it need not) or add a younger one (which does not
+block).
+
+5.4 Finalization
+----------------
+
+A done context with no loads in L, A1 or A2, or whose last load is at A2 in
+this cycle, is finalized in that cycle. The function is empty when no head
+valid bit is set after the commit and no E0 enqueue of the function is in the
+cycle. An empty function is dropped and its context freed. Any other sets the
+append flag, and the append takes place in a later cycle by section 4.2, when
+the DRR write port allows. When the engine has no front, its list is empty and
+no activation of the PF is in the cycle, the context instead becomes the front
+again (*resume*): the deficit takes ``min(deficit + quantum, 2047)`` and the
+walks start at the committed heads.
+
+6 Windows and Pick
+==================
+
+6.1 Class buffers
+-----------------
+
+Each class buffer holds C entries in arrival order. The oldest
+``WINDOW_DEPTH`` entries are the window, and the youngest is the read-ahead
+entry. An entry holds the header, slot, first cell and dwords, and in the P
+buffers also the member and arrival number. Each entry has its own clock gate,
+opened by the commit that writes it. The commit writes the entry at the tail
+index, and a pick advances the head index. The cost and data credits of the
+head entry are kept in head registers, loaded in the cycle the head changes
+(from the commit, or computed from the next entry's dwords), so the pick reads
+them from flops.
+
+6.2 Pick
+--------
+
+Every cycle with ``egress_ready`` high, one of the twelve buffer heads whose
+class passes the credit check (section 7) is picked. The PFs are chosen by
+weighted round robin over beats. Each PF has a signed round count of the beats
+picked in the current round, and a budget of 16 times its weight. Its *spent*
+flag is registered from the count (count at least budget), so a PF may take
+one TLP more after reaching its budget. The current PF is kept while it has an
+eligible head and is not spent. Otherwise the first PF after it, in order, with
+an eligible head and not spent is taken. When every PF with an eligible head
+is spent, a new round starts: every count falls by its budget, a negative count
+is set to minus the budget, and the spent flags clear. The first such PF from
+the current one is taken. A PF passed over without a candidate thus keeps the
+part of its round that it did not take, up to one round, and an excess is
+carried into the next round. Within the chosen PF, the first eligible class
+after the PF's last picked class is taken. The picked head's header, slot,
+first cell and dwords are registered and drive ``pick_valid`` in the next
+cycle.
+
+7 Credit Gate
+=============
+
+``fc_valid``, ``fc_class`` and the two limits are registered on input. For each
+class and credit type the gate keeps the *available* count
+``A = (limit - consumed) mod 2^N`` and the consumed count (N = 12 for header
+and 16 for data credits). A head needing n credits passes when
+``(A - n) mod 2^N <= 2^(N-1)``, for both types, unless the type is in infinite
+mode, and only after the class has received an update since reset. Since n is
+at most 256 data credits or 1 header credit, the check is made on ranges of A:
+for data credits, A below 512 passes when ``A >= n``, A from 512 to 32767
+passes, A from 32768 to 33279 passes when ``A - 32768 <= n``, and a larger A
+fails.
+
+A pick debits the available count in the same cycle, and the consumed count
+one cycle later from a pending register. In a cycle with a registered update
+for class c, the new available count is ``limit - consumed - pending``, less
+the credits of a pick of class c in the same cycle, so the pick is checked
+against the old limit and both are kept. All candidate values are computed
+from flops beside the pick, which only selects among them. An infinite type
+is neither checked nor debited.
+
+8 Initialization
+================
+
+After reset the scheduler writes every word of DRR0 and DRR1 with quantum 8 and
+all other fields 0, one word of each per cycle for 128 cycles, and then raises
+``sched_init_done``. TT and LT need no pass, since every field is written
+before it is read. All control flops listed in section 2.2 are reset to 0 or
+empty.
+
+9 Access per Cycle
+==================
+
+Each register file has one read and one write port. The table below states
+the users of each port in priority order.
+
+======  =====================================================  =====================================================
+Memory  Read port                                              Write port
+======  =====================================================  =====================================================
+TT      E0 enqueue (tail of the queue)                         E0 enqueue (tail field, masked), same word
+LT      I-stage load of the granted engine or of an E0          E2 link write (one 16-bit entry, masked)
+        activation
+DRR0/1  1. E0 activation read of a direct front                init pass (exclusive)
+        2. list-head reads of the two PFs, in turn             1. E0 head set or activation append
+                                                               2. re-append of the two PFs, in turn
+                                                               3. quantum write
+======  =====================================================  =====================================================
+
+10 Latency and Throughput
+=========================
+
+An enqueue into empty queues of an idle PF in cycle *t* goes straight to the
+front and loads in *t* (I), arrives in *t* + 2 (A1), commits in *t* + 3 (A2),
+is picked in *t* + 4 and drives ``pick_valid`` in *t* + 5. A credit update in
+cycle *t* is registered in *t* + 1, changes the available credits at the end of
+*t* + 1, allows a pick in *t* + 2, and ``pick_valid`` follows in *t* + 3.
+
+One queue streams at one load per cycle at any depth: the NEXT walk loads the
+LT output of the same cycle, and a buffer picked every cycle has room for the
+three loads in flight. Functions with one TLP each are served at one per cycle
+per engine: the leave is predicted from the multiple bits, the next list
+head's word arrives in the cycle of the pop, and five contexts cover the load
+pipeline (a context is freed by its last arrival and reused in the next
+cycle).
+
+At depths 1 and 2 a buffer is shorter than the four cycles from a load to the
+pick, so under egress backpressure the buffer of a PF served by a single
+function may run empty between refills. The PF is then passed over, and its
+share of beats falls below its weight (measured at about 1.7 and 2.2 instead
+of 3 for weights 1 and 3). Depth 3 holds the weights.
+
+11 Decisions
+============
+
+The choices below go beyond the plan and the interface specification.
+
+* The window and the read-ahead entry of a PF and class are one buffer of
+  ``WINDOW_DEPTH`` + 1 committed entries. A TLP is committed two cycles after
+  its data arrives, so the read-ahead entry never holds a TLP that may still
+  be refused.
+* A full class window whose head passes the credit check does not end a turn.
+  Ending the turn there, under egress backpressure, would give every function
+  about one TLP per turn whatever its quantum. A full window whose head has no
+  credits ends the turn, so a credit-blocked class never holds the engine.
+* A function alone on its PF renews its turn in place instead of being
+  appended and popped again, and a finalized function goes back to an idle
+  front the same way.
+* The DRR state word also holds a head valid bit per class, so a pop needs no
+  lookup of the non-empty bits.
+* ``multiple`` (768 flops) is a hint for the leave prediction. A hint that is
+  high in excess costs one idle cycle, and it is never low in excess.
+* The TLP order check treats an unloaded P head as older than the TLP being
+  checked, so an NP or CPL may wait longer than PCIe requires, never less.
+* The arrival numbers are compared modulo 8192. The order check is exact only
+  while fewer than 4096 TLPs arrive during the wait of a P TLP in its queue or
+  window.
+* A slot is not enqueued anew within three cycles of its pick. The egress
+  returns a slot no earlier than that, and the successor bypass of section 5.2
+  relies on it.

@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk : OpenROAD flow settings for txarb
+# ============================================================================
+
+export TXARB_ROOT             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+export DESIGN_NAME            = txarb
+export PLATFORM               = asap7
+export PLATFORM_DIR           = $(TXARB_ROOT)/build/platform/asap7_m7
+export VERILOG_FILES          ?= $(sort $(wildcard $(TXARB_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(TXARB_ROOT)/flow/txarb.sdc
+export TXARB_SDC              = $(TXARB_ROOT)/flow/txarb.sdc
+
+# Macros, from the platform's abstract views
+TXARB_MACROS                  = fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS        = $(foreach macro,$(TXARB_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS        = $(foreach macro,$(TXARB_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY        = fake.*
+
+# Libraries and corners. The first threshold voltage named gives the flops,
+# ties and clock buffers.
+export ASAP7_USE_VT           = LVT RVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The stock adder map puts carry chains on FAx1 and HAxp5, slow cells at this
+# clock, so adders are left to the final ABC run. Yosys's own early ABC pass
+# is skipped. ABC's speed script stays: on the first full netlist it left
+# -263 ps before repair at the floorplan, the area script -376 ps, at the
+# same area.
+export SYNTH_SCRIPT           = $(TXARB_ROOT)/flow/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros and power grid
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION       = 52
+export CORE_ASPECT_RATIO      = 0.25
+export CORE_MARGIN            = 2
+
+# The stock floorplan step repairs setup on the unplaced netlist. On the first
+# full netlist that took 11 of the 33 minutes to global placement, and after
+# placement WNS was -632 ps with it and -607 ps without (TNS -1598 and
+# -2044 ns). The floorplan therefore only strips the synthesis buffers, which
+# keeps CI near its 20 minutes; setup is repaired after the clock tree.
+export REMOVE_ABC_BUFFERS     = 1
+export POST_FLOORPLAN_TCL     = $(TXARB_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(TXARB_ROOT)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL   = $(TXARB_ROOT)/flow/channel_blockages.tcl
+export MACRO_ROWS_HALO_X      = 1
+export MACRO_ROWS_HALO_Y      = 1
+export PDN_TCL                = $(TXARB_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# floorplan.tcl fixes every macro. The stock step then still runs
+# rtl_macro_placer, which finds nothing to place, but whose fit check refuses
+# this core at the placement density (MPL-0065), so it gets a nominal target.
+export RTLMP_ARGS             = -halo_width 1 -halo_height 1 -target_util 0.95
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/scan_stitch.tcl
+export TNS_END_PERCENT        = 100

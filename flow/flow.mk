@@ -1,0 +1,77 @@
+# ============================================================================
+# flow.mk : make targets for the txarb implementation flow
+# ============================================================================
+
+FLOW_THREADS  ?= 4
+FLOW_WORK     ?= $(CURDIR)/build/flow
+FLOW_PLATFORM  = $(CURDIR)/build/platform/asap7_m7
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/txarb/base
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/txarb/base
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/txarb/base
+
+# The platform sets DONT_USE_CELLS with '=', so additions go on the command
+# line. DFFHQx4 and DFFLQx4 have no scan twin and must not be mapped.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Yosys's ABC hangs where TERM is unset or dumb and TMPDIR is long.
+ORFS = TMPDIR=/tmp TERM=xterm $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+.PHONY: flow-platform flow-synth flow-floorplan flow-place flow-ci flow-reports flow-clean
+
+# ----------------------------------------------------------------------------
+# Run-time platform
+# ----------------------------------------------------------------------------
+flow-platform:
+	tclsh flow/cut_stack.tcl $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+flow-synth: flow-platform
+	$(ORFS) synth
+
+flow-floorplan: flow-platform
+	$(ORFS) floorplan
+
+flow-place: flow-platform
+	$(ORFS) place
+	$(MAKE) flow-reports
+
+# Placement figures: setup at the slow corner and hold at the fast one, each
+# alone in its session, the cell mix and a trial global route, the IR
+# estimate at the assumed bumps at the typical corner, and a picture.
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+flow-reports:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place_fast CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_place.tcl RUN_LOG_NAME_STEM=ir_place CORNERS=typical
+	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_RESULTS)/3_place.def \
+		-rd lefs="$(FLOW_LEFS)" -rd png=$(FLOW_REPORTS)/place.png
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Through global placement, then the flow's own failures and the floorplan
+# and scan targets. Each check exits non-zero on a miss. Shift mode is left
+# out here: its test enable holds every clock gate open, and OpenSTA then
+# passes no clock edge through the gate, so the gated flops read as
+# unconstrained although sign-off times them.
+flow-ci: flow-platform
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	for mode in flow func; do \
+		SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
+			RUN_LOG_NAME_STEM=check_flow_$$mode || exit 1; \
+	done
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) $(OPENROAD) scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : build and check the Murphi models of the scheduler
+# ============================================================================
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${MODEL_BUILD:-$here/../../build/murphi}
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_SECONDS:-300}
+mkdir -p "$build"
+
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL: $tool not found (apt-get install rumur)"
+    exit 1
+  fi
+done
+
+passed=0
+failed=0
+
+# One run: copy the model with its constants set, generate the verifier,
+# compile and run it. With an expected message the run must fail with it,
+# otherwise it must pass.
+check() {
+  local name=$1 model=$2 settings=$3 expect=$4
+  local base=$build/$name
+  local edits=()
+  local pair
+  for pair in $settings; do
+    edits+=(-e "s/^  ${pair%%=*}: .*/  ${pair%%=*}: ${pair#*=};/")
+  done
+  if [ ${#edits[@]} -gt 0 ]; then
+    sed "${edits[@]}" "$here/$model" > "$base.m"
+  else
+    cp "$here/$model" "$base.m"
+  fi
+
+  if ! rumur --threads "$threads" --deadlock-detection off --colour off \
+         --pack-state off --output "$base.c" "$base.m" > "$base.gen.log" 2>&1 ||
+     ! cc -std=c11 -O2 -mcx16 -o "$base" "$base.c" -lpthread > "$base.cc.log" 2>&1; then
+    echo "FAIL: $name does not build (see $base.gen.log, $base.cc.log)"
+    failed=$((failed + 1))
+    return
+  fi
+
+  local start=$SECONDS
+  timeout "$limit" "$base" > "$base.log" 2>&1
+  local status=$?
+  local took=$((SECONDS - start))
+  local states
+  states=$(grep -E '^\s+[0-9]+ states,' "$base.log" | awk '{print $1}')
+
+  if [ $status -eq 124 ]; then
+    echo "FAIL: $name ran past ${limit}s"
+    failed=$((failed + 1))
+  elif [ -z "$expect" ]; then
+    if [ $status -eq 0 ] && grep -q 'No error found' "$base.log"; then
+      echo "PASS: $name, ${states:-?} states in ${took}s"
+      passed=$((passed + 1))
+    else
+      echo "FAIL: $name (see $base.log)"
+      grep -m 3 -iE 'error|violated|failed' "$base.log" | sed 's/^/      /'
+      failed=$((failed + 1))
+    fi
+  elif [ $status -ne 0 ] && grep -q -- "$expect" "$base.log"; then
+    echo "PASS: $name fails as expected ($expect)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: $name should fail with \"$expect\" (see $base.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Message model, one finite class per run
+check messages_p        txarb_messages.m "FINITE=P FREEZE=false" ""
+check messages_p_held   txarb_messages.m "FINITE=P"              ""
+check messages_np_held  txarb_messages.m "FINITE=NP"             ""
+check messages_cpl_held txarb_messages.m "FINITE=CPL"            ""
+
+# Message model with known faults
+check messages_fault1 txarb_messages.m "FINITE=P FAULT=1"              "passed an earlier posted TLP"
+check messages_fault2 txarb_messages.m "FINITE=P FAULT=2"              "undefined"
+check messages_fault3 txarb_messages.m "FINITE=P FREEZE=false FAULT=3" "every TLP leaves"
+check messages_fault4 txarb_messages.m "FINITE=NP FAULT=4"             "a posted TLP finds room"
+check messages_fault5 txarb_messages.m "FINITE=P FAULT=5"              "credits overrun"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

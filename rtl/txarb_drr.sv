@@ -1,0 +1,1250 @@
+// ============================================================================
+// txarb_drr.sv : DRR engines, active lists, load issue and commit
+// ============================================================================
+
+module txarb_drr
+  import txarb_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 2,
+  localparam int ENTRIES = WINDOW_DEPTH + 1,
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1)
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Enqueue in E0
+  input  logic                              enq_valid,
+  input  logic [7:0]                        enq_func,
+  input  logic [1:0]                        enq_class,
+  input  logic [8:0]                        enq_slot,
+  input  logic                              e0_empty,
+
+  // Link write in E2
+  input  logic                              link_valid,
+  input  logic [7:0]                        link_func,
+  input  logic [1:0]                        link_class,
+  input  logic [8:0]                        link_old_tail,
+  input  logic [8:0]                        link_slot,
+
+  // Walk read
+  output logic                              issue_valid,
+  output logic [8:0]                        issue_slot,
+  input  logic                              lt_next_valid,
+  input  logic [8:0]                        lt_next_slot,
+
+  // Dequeue in A2
+  output logic                              a_valid,
+  output logic                              a_commit,
+  output logic [8:0]                        a_slot,
+  output logic [7:0]                        a_func,
+  output logic [1:0]                        a_class,
+  output logic [8:0]                        a_next,
+  input  logic                              succ_valid,
+  input  logic [8:0]                        succ_slot,
+  input  logic                              a_posted_waiting,
+  output logic [7:0]                        a1_func,
+
+  // Multiple bits
+  output logic [3:0][5:0]                   lookup_member,
+  input  logic [3:0][2:0]                   lookup_multiple,
+
+  // Loads from the header and metadata memories
+  output logic                              load_valid,
+  output logic [8:0]                        load_slot,
+  input  logic [127:0]                      load_header,
+  input  logic [33:0]                       load_meta,
+
+  // Class buffers
+  output logic                              write_valid,
+  output logic [1:0]                        write_pf,
+  output logic [1:0]                        write_class,
+  output logic [127:0]                      write_header,
+  output logic [8:0]                        write_slot,
+  output logic [8:0]                        write_first_cell,
+  output logic [10:0]                       write_dwords,
+  output logic [6:0]                        write_cost,
+  output logic [8:0]                        write_credits,
+  output logic [5:0]                        write_member,
+  output logic [12:0]                       write_arrival,
+  input  logic [11:0][COUNT_BITS-1:0]       count,
+  input  logic [11:0][2:0]                  recent_picks,
+  input  logic [11:0]                       eligible,
+  input  logic [3:0][ENTRIES-1:0]           posted_valid,
+  input  logic [3:0][ENTRIES-1:0][5:0]      posted_member,
+  input  logic [3:0][ENTRIES-1:0][12:0]     posted_arrival,
+
+  // Configuration
+  input  logic                              cfg_quantum_valid,
+  input  logic [7:0]                        cfg_quantum_func,
+  input  logic [9:0]                        cfg_quantum,
+  output logic                              cfg_quantum_ready,
+  output logic                              sched_init_done
+);
+
+  localparam int CONTEXTS     = 5;
+  localparam int CONTEXT_BITS = 3;
+
+  // Walk states
+  localparam logic [1:0] WALK_NONE  = 2'd0;
+  localparam logic [1:0] WALK_READY = 2'd1;
+  localparam logic [1:0] WALK_NEXT  = 2'd2;
+  localparam logic [1:0] WALK_WAIT  = 2'd3;
+
+  // ==========================================================================
+  // State types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic            valid;
+    logic [5:0]      member;
+    logic [9:0]      quantum;
+    logic [10:0]     deficit;
+    logic [2:0][8:0] heads;
+    logic [2:0]      head_valid;
+    logic [2:0]      generation;
+    logic [1:0]      inflight;
+    logic            done;
+    logic            append;
+    logic            posted_issued;
+    logic            posted_last_valid;
+    logic [12:0]     posted_last;
+    logic            posted_fail_valid;
+    logic [12:0]     posted_fail;
+  } context_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic [CONTEXT_BITS-1:0] context_index;
+    logic [2:0][8:0]         walk_slot;
+    logic [2:0][1:0] walk_state;
+    logic [2:0]      walk_more;
+    logic [2:0]      stop;
+    logic            quantum_wait;
+    logic [1:0]      class_next;
+  } front_t;
+
+  typedef struct packed {
+    logic [6:0]      count;
+    logic [5:0]      head;
+    logic [5:0]      tail;
+    logic [10:0]     tail_deficit;
+    logic [2:0][8:0] tail_heads;
+    logic [2:0]      tail_head_valid;
+    logic            head_word_valid;
+    logic            head_word_reading;
+    drr_word_t       head_word;
+  } list_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic [1:0]              engine;
+    logic [CONTEXT_BITS-1:0] context_index;
+    logic [1:0]              class_code;
+    logic [8:0]              slot;
+    logic                    generation;
+  } item_t;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  context_t ctx_q [4][CONTEXTS];
+  context_t ctx_d [4][CONTEXTS];
+  front_t   front_q [4];
+  front_t   front_d [4];
+  list_t    list_q [4];
+  list_t    list_d [4];
+  item_t    l_item_q;
+  item_t    l_item_d;
+  item_t    a1_item_q;
+  item_t    a1_item_d;
+  item_t    a_item_q;
+  item_t    a_item_d;
+  logic [8:0]   a1_next_q;
+  logic [8:0]   a_next_q;
+
+  // Load data registered in A1, with the member of the item's context and
+  // the part of the order check against the P buffer
+  logic [5:0]   a_member_q;
+  logic         a_posted_q;
+  logic         a_window_block_q;
+  logic [127:0] a_header_q;
+  logic [8:0]   a_first_cell_q;
+  logic [10:0]  a_dwords_q;
+  logic [12:0]  a_arrival_q;
+  logic         a_ro_q;
+  logic [6:0]   a_cost_q;
+  logic [8:0]   a_credits_q;
+  logic [255:0] active_q;
+  logic [255:0] active_d;
+  logic [1:0]   engine_next_q;
+  logic [1:0]   engine_next_d;
+  logic [1:0]   append_turn_q;
+  logic [1:0]   append_turn_d;
+  logic [1:0]   read_turn_q;
+  logic [1:0]   read_turn_d;
+  logic         init_done_q;
+  logic [6:0]   init_index_q;
+  logic [11:0]  draining_q;
+
+  // DRR memory ports and the words in flight
+  logic [1:0]        mem_read_enable;
+  logic [1:0][6:0]   mem_read_address;
+  logic [1:0][63:0]  mem_read_data;
+  logic [1:0]        mem_write_enable;
+  logic [1:0][6:0]   mem_write_address;
+  logic [1:0][63:0]  mem_write_data;
+  logic [1:0][63:0]  mem_write_mask;
+
+  logic [1:0]        read_valid_q;
+  logic [1:0]        read_direct_q;
+  logic [1:0]        read_upper_q;
+  logic [1:0][CONTEXT_BITS-1:0] read_context_q;
+  logic [1:0][6:0]   read_address_q;
+  logic [1:0]        write_previous_valid_q;
+  logic [1:0][6:0]   write_previous_address_q;
+  logic [1:0][63:0]  write_previous_data_q;
+  logic [1:0][63:0]  write_previous_mask_q;
+
+  for (genvar m = 0; m < 2; m++) begin : g_memory
+    txarb_rf_1r1w u_state (
+      .clk           (clk),
+      .read_enable   (mem_read_enable[m]),
+      .read_address  (mem_read_address[m]),
+      .read_data     (mem_read_data[m]),
+      .write_enable  (mem_write_enable[m]),
+      .write_address (mem_write_address[m]),
+      .write_data    (mem_write_data[m]),
+      .write_mask    (mem_write_mask[m])
+    );
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [63:0] merge_word(input logic [63:0] word, input logic [63:0] data, input logic [63:0] mask);
+    return (word & ~mask) | (data & mask);
+  endfunction
+
+  function automatic logic [1:0] next_class(input logic [1:0] class_code);
+    return (class_code == 2'd2) ? 2'd0 : class_code + 2'd1;
+  endfunction
+
+  // ==========================================================================
+  // Enqueue in E0
+  // ==========================================================================
+
+  logic [1:0] enq_pf;
+  logic [5:0] enq_member;
+  logic       enq_memory;
+  logic       enq_to_empty;
+  logic       enq_activate;
+  logic       enq_head_set;
+
+  assign enq_pf       = enq_func[1:0];
+  assign enq_member   = enq_func[7:2];
+  assign enq_memory   = enq_func[0];
+  assign enq_to_empty = enq_valid && e0_empty;
+  assign enq_activate = enq_to_empty && !active_q[enq_func];
+  assign enq_head_set = enq_to_empty && active_q[enq_func];
+
+  // Holder of a function that takes a head set
+  logic [CONTEXTS-1:0] enq_in_context;
+  logic                enq_in_any_context;
+  logic                enq_in_tail;
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      enq_in_context[k] = ctx_q[enq_pf][k].valid && ctx_q[enq_pf][k].member == enq_member;
+    end
+    enq_in_any_context = |enq_in_context;
+    enq_in_tail = list_q[enq_pf].count != '0 && list_q[enq_pf].tail == enq_member;
+  end
+
+  // ==========================================================================
+  // Per-engine decisions
+  // ==========================================================================
+
+  logic [3:0][CONTEXTS-1:0] context_free;
+  logic [3:0][CONTEXT_BITS-1:0] free_index;
+  logic [3:0]               free_exists;
+  logic [3:0][CONTEXTS-1:0] append_wanted;
+  logic [3:0][CONTEXT_BITS-1:0] append_index;
+  logic [3:0]               append_exists;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      free_index[p]    = '0;
+      free_exists[p]   = 1'b0;
+      append_index[p]  = '0;
+      append_exists[p] = 1'b0;
+      for (int k = CONTEXTS - 1; k >= 0; k--) begin
+        context_free[p][k]  = !ctx_q[p][k].valid;
+        append_wanted[p][k] = ctx_q[p][k].valid && ctx_q[p][k].append;
+        if (context_free[p][k]) begin
+          free_index[p]  = CONTEXT_BITS'(k);
+          free_exists[p] = 1'b1;
+        end
+        if (append_wanted[p][k]) begin
+          append_index[p]  = CONTEXT_BITS'(k);
+          append_exists[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Activation straight into an idle front
+  logic [3:0] direct;
+  logic [3:0] activate_append;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      direct[p] = enq_activate && enq_pf == 2'(p) && !front_q[p].valid && list_q[p].count == '0 && free_exists[p];
+      activate_append[p] = enq_activate && enq_pf == 2'(p) && !direct[p];
+    end
+  end
+
+  // Tail word with the head set of this cycle, which an append may move
+  logic [3:0][2:0][8:0] tail_heads_now;
+  logic [3:0][2:0]      tail_head_valid_now;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      tail_heads_now[p]      = list_q[p].tail_heads;
+      tail_head_valid_now[p] = list_q[p].tail_head_valid;
+      if (enq_head_set && !enq_in_any_context && enq_in_tail && enq_pf == 2'(p)) begin
+        tail_heads_now[p][enq_class]      = enq_slot;
+        tail_head_valid_now[p][enq_class] = 1'b1;
+      end
+    end
+  end
+
+  // A finalized function returns to an idle front, or is appended
+  logic [3:0] resume;
+  logic [3:0] reappend_request;
+
+  // A finalized function moves only in a cycle without an enqueue of its
+  // PF, so these decisions wait for no enqueue lookup
+  logic [3:0] enq_here;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      enq_here[p] = enq_valid && enq_pf == 2'(p);
+      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !enq_here[p];
+      reappend_request[p] = append_exists[p] && !resume[p] && !enq_here[p];
+    end
+  end
+
+  // ==========================================================================
+  // DRR write port
+  // ==========================================================================
+
+  logic [1:0]       e0_write;
+  logic [1:0][63:0] e0_write_data;
+  logic [1:0][63:0] e0_write_mask;
+  logic [1:0][6:0]  e0_write_address;
+  logic [3:0]       reappend_write;
+  logic [3:0]       reappend_now;
+  logic [1:0]       quantum_write;
+  logic [1:0][1:0]  reappend_pf;
+
+  drr_word_t enq_word;
+
+  always_comb begin
+    enq_word = '0;
+    enq_word.heads[enq_class] = enq_slot;
+    enq_word.head_valid[enq_class] = 1'b1;
+  end
+
+  // Old tail word written at an append
+  function automatic logic [63:0] tail_word(input logic [2:0] head_valid, input logic [2:0][8:0] heads, input logic [5:0] link, input logic [10:0] deficit);
+    return {7'd0, head_valid, heads, link, deficit, 10'd0};
+  endfunction
+
+  localparam logic [63:0] INIT_WORD = 64'(QUANTUM_DEFAULT);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      e0_write[m]         = 1'b0;
+      e0_write_data[m]    = '0;
+      e0_write_mask[m]    = '0;
+      e0_write_address[m] = '0;
+      if (enq_memory == 1'(m)) begin
+        if (enq_head_set && !enq_in_any_context && !enq_in_tail) begin
+          e0_write[m]         = 1'b1;
+          e0_write_data[m]    = 64'(enq_word);
+          e0_write_mask[m]    = head_mask(enq_class);
+          e0_write_address[m] = enq_func[7:1];
+        end
+        if (activate_append[enq_pf] && list_q[enq_pf].count != '0) begin
+          e0_write[m]         = 1'b1;
+          e0_write_data[m]    = tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit);
+          e0_write_mask[m]    = MASK_STATE;
+          e0_write_address[m] = {list_q[enq_pf].tail, enq_pf[1]};
+        end
+      end
+    end
+
+    // Re-appends take the port that E0 leaves, the two PFs of a memory in turn
+    for (int p = 0; p < 4; p++) begin
+      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !(enq_valid && enq_memory == 1'(p % 2));
+      reappend_write[p] = reappend_write[p] && !(reappend_request[p ^ 2] && list_q[p ^ 2].count != '0 && append_turn_q[p % 2] != 1'(p / 2));
+      reappend_now[p]   = reappend_request[p] && (list_q[p].count == '0 || reappend_write[p]);
+    end
+
+    for (int m = 0; m < 2; m++) begin
+      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !(enq_valid && enq_memory == 1'(m)) && !reappend_request[m] && !reappend_request[m + 2];
+    end
+    cfg_quantum_ready = quantum_write[cfg_quantum_func[0]];
+
+    for (int m = 0; m < 2; m++) begin
+      reappend_pf[m] = reappend_write[m + 2] ? 2'(m + 2) : 2'(m);
+      mem_write_enable[m]  = 1'b0;
+      mem_write_address[m] = '0;
+      mem_write_data[m]    = '0;
+      mem_write_mask[m]    = '0;
+      if (!init_done_q) begin
+        mem_write_enable[m]  = 1'b1;
+        mem_write_address[m] = init_index_q;
+        mem_write_data[m]    = INIT_WORD;
+        mem_write_mask[m]    = '1;
+      end else if (e0_write[m]) begin
+        mem_write_enable[m]  = 1'b1;
+        mem_write_address[m] = e0_write_address[m];
+        mem_write_data[m]    = e0_write_data[m];
+        mem_write_mask[m]    = e0_write_mask[m];
+      end else if (reappend_write[m] || reappend_write[m + 2]) begin
+        mem_write_enable[m]  = 1'b1;
+        mem_write_address[m] = {list_q[reappend_pf[m]].tail, reappend_pf[m][1]};
+        mem_write_data[m]    = tail_word(tail_head_valid_now[reappend_pf[m]], tail_heads_now[reappend_pf[m]], ctx_q[reappend_pf[m]][append_index[reappend_pf[m]]].member, list_q[reappend_pf[m]].tail_deficit);
+        mem_write_mask[m]    = MASK_STATE;
+      end else if (quantum_write[m]) begin
+        mem_write_enable[m]  = 1'b1;
+        mem_write_address[m] = cfg_quantum_func[7:1];
+        mem_write_data[m]    = 64'(cfg_quantum);
+        mem_write_mask[m]    = MASK_QUANTUM;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DRR read data with the writes it could not see
+  // ==========================================================================
+
+  // The pop takes the word merged with the previous cycle's write only. A
+  // write of the same cycle to a word being popped is merged explicitly (head
+  // set, quantum), or cannot occur (an append to a list of one blocks the pop).
+  drr_word_t [1:0] read_word;
+  drr_word_t [1:0] read_word_written;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      logic [63:0] word;
+      word = mem_read_data[m];
+      if (write_previous_valid_q[m] && write_previous_address_q[m] == read_address_q[m]) begin
+        word = merge_word(word, write_previous_data_q[m], write_previous_mask_q[m]);
+      end
+      read_word[m] = drr_word_t'(word[56:0]);
+      if (mem_write_enable[m] && mem_write_address[m] == read_address_q[m]) begin
+        word = merge_word(word, mem_write_data[m], mem_write_mask[m]);
+      end
+      read_word_written[m] = drr_word_t'(word[56:0]);
+    end
+  end
+
+  logic [3:0] list_word_arriving;
+  logic [3:0] direct_word_arriving;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      list_word_arriving[p]   = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2);
+      direct_word_arriving[p] = read_valid_q[p % 2] && read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2);
+    end
+  end
+
+  // ==========================================================================
+  // Issue: one load per cycle over the four engines
+  // ==========================================================================
+
+  logic [3:0][2:0]      have;
+  logic [3:0][2:0][8:0] slot_now;
+  logic [3:0][2:0]      room;
+  logic [3:0][2:0][3:0] outstanding;
+  logic [3:0][2:0]      probe;
+  logic [3:0][2:0]      loadable;
+  logic [3:0][2:0]      waiting;
+  logic [3:0]           deficit_left;
+  logic [3:0][10:0]     front_deficit;
+  logic [3:0][1:0]      front_inflight;
+  logic [3:0]           request;
+  logic [3:0][1:0]      issue_class_of;
+  logic [3:0][2:0][1:0] class_order;
+  logic [3:0]           grant;
+  logic [1:0]           grant_engine;
+  logic                 issue_direct;
+  logic                 issue_real;
+  logic [3:0][1:0]      engine_order;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      // Every TLP costs at least one beat, so loads stop when the deficit is
+      // used up by the loads in flight
+      front_deficit[p]  = ctx_q[p][front_q[p].context_index].deficit;
+      front_inflight[p] = ctx_q[p][front_q[p].context_index].inflight;
+      deficit_left[p]      = front_deficit[p][10:2] != '0 || front_deficit[p][1:0] > front_inflight[p] || front_q[p].quantum_wait;
+      for (int c = 0; c < 3; c++) begin
+        // Loads in flight count against the buffer, less what the pick has
+        // been taking recently
+        outstanding[p][c] = 4'(count[3 * p + c]);
+        outstanding[p][c] += 4'(l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.class_code == 2'(c));
+        outstanding[p][c] += 4'(a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.class_code == 2'(c));
+        outstanding[p][c] += 4'(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c));
+        room[p][c] = int'(outstanding[p][c]) < ENTRIES + int'(recent_picks[3 * p + c]);
+        // A walk in NEXT asks before its successor is known; the load is
+        // dropped in I when the successor turns out to be missing
+        have[p][c] = front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT;
+        slot_now[p][c] = (front_q[p].walk_state[c] == WALK_NEXT) ? lt_next_slot : front_q[p].walk_slot[c];
+        probe[p][c] = c == 0 && !ctx_q[p][front_q[p].context_index].posted_issued;
+        loadable[p][c] = init_done_q && front_q[p].valid && have[p][c] && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p];
+
+        // A buffer without room keeps the turn while its head can be picked or
+        // loads of it are still in flight
+        waiting[p][c] = front_q[p].valid && have[p][c] && !front_q[p].stop[c] && !room[p][c] && deficit_left[p] && (draining_q[3 * p + c] || outstanding[p][c] != 4'(count[3 * p + c]));
+      end
+      request[p] = |loadable[p];
+
+      // Posted probe first, then the classes in turn
+      class_order[p][0] = front_q[p].class_next;
+      class_order[p][1] = next_class(front_q[p].class_next);
+      class_order[p][2] = next_class(next_class(front_q[p].class_next));
+      issue_class_of[p] = class_order[p][0];
+      if (loadable[p][0] && probe[p][0]) begin
+        issue_class_of[p] = CLASS_P;
+      end else if (loadable[p][class_order[p][0]]) begin
+        issue_class_of[p] = class_order[p][0];
+      end else if (loadable[p][class_order[p][1]]) begin
+        issue_class_of[p] = class_order[p][1];
+      end else begin
+        issue_class_of[p] = class_order[p][2];
+      end
+    end
+
+    // Engines in turn
+    for (int step = 0; step < 4; step++) begin
+      engine_order[step] = engine_next_q + 2'(step);
+    end
+    grant_engine = engine_order[3];
+    for (int step = 2; step >= 0; step--) begin
+      if (request[engine_order[step]]) begin
+        grant_engine = engine_order[step];
+      end
+    end
+    // An activation into an idle front loads its slot in E0 when no engine
+    // loads, which keeps the enqueue lookups off the grant
+    grant = request[grant_engine] ? (4'b0001 << grant_engine) : 4'b0000;
+    issue_direct = enq_activate && direct[enq_pf] && grant == '0;
+
+    issue_real  = grant != '0 && (front_q[grant_engine].walk_state[issue_class_of[grant_engine]] == WALK_READY || lt_next_valid);
+    issue_valid = issue_direct || issue_real;
+    issue_slot  = issue_direct ? enq_slot : slot_now[grant_engine][issue_class_of[grant_engine]];
+  end
+
+  assign load_valid = l_item_q.valid;
+  assign load_slot  = l_item_q.slot;
+
+  // ==========================================================================
+  // A1: part of the order check
+  // ==========================================================================
+
+  // A P of the same context committing in A2 in this cycle is not yet in the
+  // buffer, so its arrival number is checked here too. The non-empty bit of
+  // the function's P queue is also read here: a change before A2 can only
+  // add a younger P, or remove one, which at worst delays the TLP.
+  logic [5:0]  a1_member;
+  logic [12:0] a1_arrival;
+  logic        a1_window_block;
+
+  assign a1_func = {a1_member, a1_item_q.engine};
+
+  always_comb begin
+    a1_member  = ctx_q[a1_item_q.engine][a1_item_q.context_index].member;
+    a1_arrival = load_meta[META_ARRIVAL +: 13];
+    a1_window_block = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (posted_valid[a1_item_q.engine][e] && posted_member[a1_item_q.engine][e] == a1_member && older(posted_arrival[a1_item_q.engine][e], a1_arrival)) begin
+        a1_window_block = 1'b1;
+      end
+    end
+    if (a_item_q.valid && a_item_q.engine == a1_item_q.engine && a_item_q.context_index == a1_item_q.context_index && a_item_q.class_code == CLASS_P && older(a_arrival_q, a1_arrival)) begin
+      a1_window_block = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // A: commit or fail of the arriving TLP
+  // ==========================================================================
+
+  logic [1:0]  arriving_engine;
+  logic [CONTEXT_BITS-1:0] arriving_context;
+  logic [1:0]  arriving_class;
+  logic [5:0]  arriving_member;
+  logic [10:0] arrival_dwords;
+  logic [12:0] arrival_number;
+  logic        arrival_ro;
+  logic [6:0]  arrival_cost;
+  logic [8:0]  arrival_credits;
+  logic [10:0] deficit_in;
+  logic        killed;
+  logic        deficit_ok;
+  logic        order_needed;
+  logic        window_block;
+  logic        queue_block;
+  logic        room_ok;
+  logic        commit;
+  logic        fail;
+  logic        refused;
+
+  assign arriving_engine  = a_item_q.engine;
+  assign arriving_context = a_item_q.context_index;
+  assign arriving_class   = a_item_q.class_code;
+  assign arriving_member  = a_member_q;
+
+  always_comb begin
+    arrival_dwords   = a_dwords_q;
+    arrival_number   = a_arrival_q;
+    arrival_ro       = a_ro_q;
+    arrival_cost     = a_cost_q;
+    arrival_credits  = a_credits_q;
+    deficit_in       = ctx_q[arriving_engine][arriving_context].deficit;
+    killed           = a_item_q.generation != ctx_q[arriving_engine][arriving_context].generation[arriving_class];
+    deficit_ok       = 11'(arrival_cost) <= deficit_in;
+    order_needed = arriving_class == CLASS_NP || (arriving_class == CLASS_CPL && !arrival_ro);
+
+    window_block = a_window_block_q;
+
+    // An unloaded posted head counts as older
+    if (ctx_q[arriving_engine][arriving_context].posted_fail_valid) begin
+      queue_block = a_posted_q && older(ctx_q[arriving_engine][arriving_context].posted_fail, arrival_number);
+    end else begin
+      queue_block = a_posted_q && !(ctx_q[arriving_engine][arriving_context].posted_last_valid && older(arrival_number, ctx_q[arriving_engine][arriving_context].posted_last));
+    end
+
+    room_ok = int'(count[3 * arriving_engine + arriving_class]) < ENTRIES;
+    commit  = a_item_q.valid && !killed && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
+    fail    = a_item_q.valid && !killed && !commit;
+
+    // Deficit or order ends the turn of the class. A full buffer only rewinds.
+    refused = fail && (!deficit_ok || (order_needed && (window_block || queue_block)));
+  end
+
+  assign a_valid  = a_item_q.valid;
+  assign a_commit = commit;
+  assign a_slot   = a_item_q.slot;
+  assign a_func   = {arriving_member, a_item_q.engine};
+  assign a_class  = a_item_q.class_code;
+  assign a_next   = a_next_q;
+
+  assign write_valid      = commit;
+  assign write_pf         = a_item_q.engine;
+  assign write_class      = a_item_q.class_code;
+  assign write_header     = a_header_q;
+  assign write_slot       = a_item_q.slot;
+  assign write_first_cell = a_first_cell_q;
+  assign write_dwords     = arrival_dwords;
+  assign write_cost       = arrival_cost;
+  assign write_credits    = arrival_credits;
+  assign write_member     = arriving_member;
+  assign write_arrival    = arrival_number;
+
+  // ==========================================================================
+  // Front: leave, pop, renew
+  // ==========================================================================
+
+  logic [3:0]      stuck;
+  logic [3:0]      exhausted;
+  logic [3:0]      renewable;
+  logic [3:0]      pop_ready;
+  logic [3:0]      do_pop;
+  logic [3:0]      do_renew;
+  logic [3:0]      do_idle;
+  logic [3:0][2:0] have_after;
+  logic [3:0][2:0] probe_after;
+  logic [3:0]      deficit_spent_after;
+  logic [3:0]      alone;
+  logic [3:0]      top_up;
+  logic [3:0]      can_after;
+  logic [3:0]      append_here;
+  drr_word_t [3:0] pop_source;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+
+      // Loads still possible after the load this front asks for. The decision
+      // does not wait for the grant: a front that loses it leaves without the
+      // load, and the TLP stays at the head of its queue.
+      have_after[p]  = have[p];
+      probe_after[p] = probe[p];
+      if (request[p]) begin
+        have_after[p][issue_class_of[p]] = (front_q[p].walk_state[issue_class_of[p]] == WALK_READY) ? front_q[p].walk_more[issue_class_of[p]] : 1'b1;
+        if (issue_class_of[p] == CLASS_P) begin
+          probe_after[p][0] = 1'b0;
+        end
+      end
+      deficit_spent_after[p] = !front_q[p].quantum_wait && front_deficit[p][10:2] == '0 && 3'(front_deficit[p][1:0]) <= 3'(front_inflight[p]) + 3'(request[p]);
+      can_after[p] = !deficit_spent_after[p] && |(have_after[p] & ~front_q[p].stop & (room[p] | probe_after[p]));
+      stuck[p]     = front_q[p].valid && (request[p] ? !can_after[p] : 1'b1) && waiting[p] == '0;
+      exhausted[p] = !request[p] && have[p] == '0;
+      renewable[p] = |(have_after[p] & (room[p] | probe_after[p]));
+
+      append_here[p] = activate_append[p] || reappend_now[p];
+      pop_ready[p]   = init_done_q && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (enq_here[p] || append_exists[p]));
+
+      do_pop[p]   = (!front_q[p].valid || stuck[p]) && pop_ready[p];
+      do_renew[p] = stuck[p] && !do_pop[p] && list_q[p].count == '0 && renewable[p];
+      do_idle[p]  = stuck[p] && !do_pop[p] && !do_renew[p] && exhausted[p];
+
+      // A function alone on its PF starts its next turn before its deficit can
+      // refuse a TLP of the largest cost
+      alone[p]  = front_q[p].valid && !front_q[p].quantum_wait && list_q[p].count == '0;
+      top_up[p] = alone[p] && (do_renew[p] || front_deficit[p] < 11'd128);
+
+      // Word of the function taken off the list
+      pop_source[p] = list_q[p].head_word_valid ? list_q[p].head_word : read_word[p % 2];
+      if (list_q[p].count == 7'd1) begin
+        pop_source[p].deficit    = list_q[p].tail_deficit;
+        pop_source[p].heads      = list_q[p].tail_heads;
+        pop_source[p].head_valid = list_q[p].tail_head_valid;
+      end
+      if (enq_head_set && enq_pf == 2'(p) && enq_member == list_q[p].head) begin
+        pop_source[p].heads[enq_class]      = enq_slot;
+        pop_source[p].head_valid[enq_class] = 1'b1;
+      end
+      if (quantum_write[p % 2] && cfg_quantum_func == {list_q[p].head, 2'(p)}) begin
+        pop_source[p].quantum = cfg_quantum;
+      end
+
+      lookup_member[p] = resume[p] ? ctx_q[p][append_index[p]].member : list_q[p].head;
+    end
+  end
+
+  // ==========================================================================
+  // DRR read port
+  // ==========================================================================
+
+  logic [3:0]      pop_read;
+  logic [3:0]      idle_read;
+  logic [3:0]      list_read_granted;
+  logic [1:0]      lower_wants;
+  logic [1:0]      upper_wants;
+  logic [1:0][1:0] read_chosen;
+  logic [1:0]      direct_read;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pop_read[p]  = do_pop[p] && list_q[p].count >= 7'd2;
+      idle_read[p] = list_q[p].count != '0 && !list_q[p].head_word_valid && !list_q[p].head_word_reading && !do_pop[p];
+    end
+
+    for (int m = 0; m < 2; m++) begin
+      lower_wants[m] = pop_read[m] || idle_read[m];
+      upper_wants[m] = pop_read[m + 2] || idle_read[m + 2];
+      read_chosen[m] = (upper_wants[m] && (read_turn_q[m] || !lower_wants[m])) ? 2'(m + 2) : 2'(m);
+      direct_read[m] = enq_activate && enq_memory == 1'(m) && direct[enq_pf];
+      list_read_granted[m]     = !direct_read[m] && lower_wants[m] && read_chosen[m] == 2'(m);
+      list_read_granted[m + 2] = !direct_read[m] && upper_wants[m] && read_chosen[m] == 2'(m + 2);
+      mem_read_enable[m]  = direct_read[m] || lower_wants[m] || upper_wants[m];
+      if (direct_read[m]) begin
+        mem_read_address[m] = enq_func[7:1];
+      end else if (pop_read[read_chosen[m]]) begin
+        mem_read_address[m] = {pop_source[read_chosen[m]].link, read_chosen[m][1]};
+      end else begin
+        mem_read_address[m] = {list_q[read_chosen[m]].head, read_chosen[m][1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Words that move between holders
+  // ==========================================================================
+
+  logic [3:0][10:0]     pop_deficit;
+  logic [3:0][10:0]     resume_deficit;
+  logic [3:0][2:0][8:0] resume_heads;
+  logic [3:0][2:0]      resume_head_valid;
+  logic [3:0][5:0]      append_member;
+  logic [3:0][10:0]     append_deficit;
+  logic [3:0][2:0][8:0] append_heads;
+  logic [3:0][2:0]      append_head_valid;
+  logic [3:0][9:0]      append_quantum;
+  logic [3:0][10:0]     front_raised;
+  logic [3:0][6:0]      count_up;
+  logic [3:0][6:0]      count_down;
+  logic [3:0][10:0]     front_raised_cost;
+  logic [3:0][11:0]     front_raised_sum;
+  logic [1:0]           issue_class;
+  logic [CONTEXT_BITS-1:0] issue_context;
+
+  always_comb begin
+    issue_class   = issue_class_of[grant_engine];
+    issue_context = front_q[grant_engine].context_index;
+
+    for (int p = 0; p < 4; p++) begin
+      pop_deficit[p] = add_quantum(pop_source[p].deficit, pop_source[p].quantum);
+
+      // A finalized function with the head set of this cycle
+      resume_heads[p]      = ctx_q[p][append_index[p]].heads;
+      resume_head_valid[p] = ctx_q[p][append_index[p]].head_valid;
+      if (enq_head_set && enq_pf == 2'(p) && enq_in_context[append_index[p]]) begin
+        resume_heads[p][enq_class]      = enq_slot;
+        resume_head_valid[p][enq_class] = 1'b1;
+      end
+      resume_deficit[p] = add_quantum(ctx_q[p][append_index[p]].deficit, ctx_q[p][append_index[p]].quantum);
+
+      // Word appended to the list
+      if (activate_append[p]) begin
+        append_member[p]     = enq_member;
+        append_deficit[p]    = '0;
+        append_heads[p]      = enq_word.heads;
+        append_head_valid[p] = enq_word.head_valid;
+        append_quantum[p]    = '0;
+      end else begin
+        append_member[p]     = ctx_q[p][append_index[p]].member;
+        append_deficit[p]    = ctx_q[p][append_index[p]].deficit;
+        append_heads[p]      = resume_heads[p];
+        append_head_valid[p] = resume_head_valid[p];
+        append_quantum[p]    = ctx_q[p][append_index[p]].quantum;
+      end
+
+      count_up[p]   = list_q[p].count + 7'd1;
+      count_down[p] = list_q[p].count - 7'd1;
+
+      // Deficit of the front after a new turn, and after a commit of its own
+      // TLP as one three-input sum. A commit implies cost <= deficit, so the
+      // sum is not negative.
+      front_raised[p]      = add_quantum(front_deficit[p], ctx_q[p][front_q[p].context_index].quantum);
+      front_raised_sum[p]  = {1'b0, front_deficit[p]} + {2'b0, ctx_q[p][front_q[p].context_index].quantum} - {5'b0, arrival_cost};
+      front_raised_cost[p] = front_raised_sum[p][11] ? DEFICIT_MAX - 11'(arrival_cost) : front_raised_sum[p][10:0];
+    end
+  end
+
+  // ==========================================================================
+  // Finalization of done contexts
+  // ==========================================================================
+
+  logic [3:0][CONTEXTS-1:0] finalize;
+  logic [3:0][CONTEXTS-1:0] finalize_empty;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        logic last_arrival;
+        logic enq_hit;
+        logic [2:0] head_valid_after;
+        last_arrival = a_item_q.valid && arriving_engine == 2'(p) && arriving_context == CONTEXT_BITS'(k) && ctx_q[p][k].inflight == 2'd1;
+        enq_hit      = enq_valid && enq_func == {ctx_q[p][k].member, 2'(p)};
+        head_valid_after = ctx_q[p][k].head_valid;
+        if (commit && arriving_engine == 2'(p) && arriving_context == CONTEXT_BITS'(k)) begin
+          head_valid_after[arriving_class] = succ_valid;
+        end
+        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && (ctx_q[p][k].inflight == 2'd0 || last_arrival);
+        finalize_empty[p][k] = head_valid_after == '0 && !enq_hit;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Next state
+  // ==========================================================================
+
+  always_comb begin
+    ctx_d         = ctx_q;
+    front_d       = front_q;
+    list_d        = list_q;
+    active_d      = active_q;
+    engine_next_d = engine_next_q;
+    append_turn_d = append_turn_q;
+    read_turn_d   = read_turn_q;
+    l_item_d      = '0;
+    a1_item_d     = l_item_q;
+    a_item_d      = a1_item_q;
+
+    // Walks in NEXT follow the successor of their load
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (front_q[p].walk_state[c] == WALK_NEXT) begin
+          if (lt_next_valid) begin
+            front_d[p].walk_state[c] = WALK_READY;
+            front_d[p].walk_slot[c]  = lt_next_slot;
+            front_d[p].walk_more[c]  = 1'b1;
+          end else begin
+            front_d[p].walk_state[c] = WALK_WAIT;
+          end
+        end
+      end
+    end
+
+    // Links written behind a walk. A walk in WAIT may hold a slot that has
+    // since been freed and reused, so the queue must match as well.
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (link_valid && link_func == {ctx_q[p][front_q[p].context_index].member, 2'(p)} && link_class == 2'(c) && link_old_tail == front_q[p].walk_slot[c]) begin
+          if (front_q[p].walk_state[c] == WALK_WAIT) begin
+            front_d[p].walk_state[c] = WALK_READY;
+            front_d[p].walk_slot[c]  = link_slot;
+            front_d[p].walk_more[c]  = 1'b0;
+          end else if (front_q[p].walk_state[c] == WALK_READY) begin
+            front_d[p].walk_more[c] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // Head set into a held copy
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (enq_head_set && enq_in_context[k]) begin
+        ctx_d[enq_pf][k].heads[enq_class]      = enq_slot;
+        ctx_d[enq_pf][k].head_valid[enq_class] = 1'b1;
+        if (front_q[enq_pf].valid && front_q[enq_pf].context_index == CONTEXT_BITS'(k) && (front_q[enq_pf].walk_state[enq_class] == WALK_NONE || front_q[enq_pf].walk_state[enq_class] == WALK_WAIT)) begin
+          front_d[enq_pf].walk_state[enq_class] = WALK_READY;
+          front_d[enq_pf].walk_slot[enq_class]  = enq_slot;
+          front_d[enq_pf].walk_more[enq_class]  = 1'b0;
+        end
+      end
+    end
+    if (enq_head_set && !enq_in_any_context && enq_in_tail) begin
+      list_d[enq_pf].tail_heads[enq_class]      = enq_slot;
+      list_d[enq_pf].tail_head_valid[enq_class] = 1'b1;
+    end
+    if (enq_head_set && !enq_in_any_context && !enq_in_tail && list_q[enq_pf].head_word_valid && list_q[enq_pf].head == enq_member) begin
+      list_d[enq_pf].head_word.heads[enq_class]      = enq_slot;
+      list_d[enq_pf].head_word.head_valid[enq_class] = 1'b1;
+    end
+
+    // New quantum into held copies
+    if (cfg_quantum_ready) begin
+      if (list_q[cfg_quantum_func[1:0]].head_word_valid && list_q[cfg_quantum_func[1:0]].head == cfg_quantum_func[7:2]) begin
+        list_d[cfg_quantum_func[1:0]].head_word.quantum = cfg_quantum;
+      end
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (ctx_q[cfg_quantum_func[1:0]][k].valid && ctx_q[cfg_quantum_func[1:0]][k].member == cfg_quantum_func[7:2]) begin
+          ctx_d[cfg_quantum_func[1:0]][k].quantum = cfg_quantum;
+        end
+      end
+    end
+
+    // Load issue
+    if (issue_direct) begin
+      l_item_d.valid         = 1'b1;
+      l_item_d.engine        = enq_pf;
+      l_item_d.context_index = free_index[enq_pf];
+      l_item_d.class_code    = enq_class;
+      l_item_d.slot          = enq_slot;
+    end
+    if (issue_real) begin
+      l_item_d.valid         = 1'b1;
+      l_item_d.engine        = grant_engine;
+      l_item_d.context_index = issue_context;
+      l_item_d.class_code    = issue_class;
+      l_item_d.slot          = issue_slot;
+      l_item_d.generation    = ctx_q[grant_engine][issue_context].generation[issue_class];
+      ctx_d[grant_engine][issue_context].inflight = ctx_d[grant_engine][issue_context].inflight + 2'd1;
+      if (issue_class == CLASS_P) begin
+        ctx_d[grant_engine][issue_context].posted_issued = 1'b1;
+      end
+      front_d[grant_engine].walk_state[issue_class] = WALK_NEXT;
+      front_d[grant_engine].walk_slot[issue_class]  = issue_slot;
+      front_d[grant_engine].class_next              = next_class(issue_class);
+      engine_next_d = grant_engine + 2'd1;
+    end
+
+    // Quantum of a direct activation
+    for (int p = 0; p < 4; p++) begin
+      if (direct_word_arriving[p]) begin
+        front_d[p].quantum_wait = 1'b0;
+        ctx_d[p][read_context_q[p % 2]].quantum = read_word[p % 2].quantum;
+        ctx_d[p][read_context_q[p % 2]].deficit = add_quantum(ctx_q[p][read_context_q[p % 2]].deficit, read_word[p % 2].quantum);
+      end
+    end
+
+    // Arrival at A
+    if (a_item_q.valid) begin
+      ctx_d[arriving_engine][arriving_context].inflight = ctx_d[arriving_engine][arriving_context].inflight - 2'd1;
+      if (commit) begin
+        ctx_d[arriving_engine][arriving_context].deficit = deficit_in - 11'(arrival_cost);
+      end
+    end
+    if (commit) begin
+      ctx_d[arriving_engine][arriving_context].heads[arriving_class]      = succ_slot;
+      ctx_d[arriving_engine][arriving_context].head_valid[arriving_class] = succ_valid;
+      if (arriving_class == CLASS_P) begin
+        ctx_d[arriving_engine][arriving_context].posted_last_valid = 1'b1;
+        ctx_d[arriving_engine][arriving_context].posted_last       = arrival_number;
+        ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b0;
+      end
+    end
+    if (fail) begin
+      ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
+      if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid) begin
+        ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b1;
+        ctx_d[arriving_engine][arriving_context].posted_fail       = arrival_number;
+      end
+      if (front_q[arriving_engine].valid && front_q[arriving_engine].context_index == arriving_context) begin
+        front_d[arriving_engine].walk_state[arriving_class] = WALK_READY;
+        front_d[arriving_engine].walk_slot[arriving_class]  = a_item_q.slot;
+        front_d[arriving_engine].walk_more[arriving_class]  = 1'b1;
+        front_d[arriving_engine].stop[arriving_class]       = refused;
+      end
+    end
+
+    // Renewal in place, and the next turn of a function alone on its PF
+    for (int p = 0; p < 4; p++) begin
+      if (do_renew[p]) begin
+        front_d[p].stop = '0;
+      end
+      if (top_up[p]) begin
+        if (commit && arriving_engine == 2'(p) && arriving_context == front_q[p].context_index) begin
+          ctx_d[p][front_q[p].context_index].deficit = front_raised_cost[p];
+        end else begin
+          ctx_d[p][front_q[p].context_index].deficit = front_raised[p];
+        end
+      end
+    end
+
+    // Finalization: drop an empty function, keep any other for an append
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (finalize[p][k] && finalize_empty[p][k]) begin
+          ctx_d[p][k].valid = 1'b0;
+          active_d[{ctx_q[p][k].member, 2'(p)}] = 1'b0;
+        end
+        if (finalize[p][k] && !finalize_empty[p][k]) begin
+          ctx_d[p][k].append = 1'b1;
+        end
+      end
+    end
+
+    // End of the old front's turn
+    for (int p = 0; p < 4; p++) begin
+      if ((do_pop[p] || do_idle[p]) && front_q[p].valid) begin
+        ctx_d[p][front_q[p].context_index].done = 1'b1;
+        front_d[p].valid = 1'b0;
+      end
+    end
+
+    // Pop into a new context and front
+    for (int p = 0; p < 4; p++) begin
+      if (do_pop[p]) begin
+        ctx_d[p][free_index[p]]            = '0;
+        ctx_d[p][free_index[p]].valid      = 1'b1;
+        ctx_d[p][free_index[p]].member     = list_q[p].head;
+        ctx_d[p][free_index[p]].quantum    = pop_source[p].quantum;
+        ctx_d[p][free_index[p]].deficit    = pop_deficit[p];
+        ctx_d[p][free_index[p]].heads      = pop_source[p].heads;
+        ctx_d[p][free_index[p]].head_valid = pop_source[p].head_valid;
+        front_d[p]               = '0;
+        front_d[p].valid         = 1'b1;
+        front_d[p].context_index = free_index[p];
+        front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].walk_slot     = pop_source[p].heads;
+        for (int c = 0; c < 3; c++) begin
+          front_d[p].walk_state[c] = pop_source[p].head_valid[c] ? WALK_READY : WALK_NONE;
+        end
+        front_d[p].walk_more = lookup_multiple[p];
+        if (enq_head_set && enq_pf == 2'(p) && enq_member == list_q[p].head) begin
+          front_d[p].walk_more[enq_class] = 1'b0;
+        end
+        list_d[p].head_word_valid   = 1'b0;
+        list_d[p].head_word_reading = list_read_granted[p];
+        list_d[p].head              = pop_source[p].link;
+      end
+    end
+
+    // List words arriving without a pop
+    for (int p = 0; p < 4; p++) begin
+      if (list_word_arriving[p] && !do_pop[p]) begin
+        list_d[p].head_word         = read_word_written[p % 2];
+        list_d[p].head_word_valid   = 1'b1;
+        list_d[p].head_word_reading = 1'b0;
+      end
+      if (idle_read[p] && list_read_granted[p]) begin
+        list_d[p].head_word_reading = 1'b1;
+      end
+    end
+
+    // Activation
+    if (enq_activate) begin
+      active_d[enq_func] = 1'b1;
+    end
+    if (enq_activate && direct[enq_pf]) begin
+      ctx_d[enq_pf][free_index[enq_pf]]            = '0;
+      ctx_d[enq_pf][free_index[enq_pf]].valid      = 1'b1;
+      ctx_d[enq_pf][free_index[enq_pf]].member     = enq_member;
+      ctx_d[enq_pf][free_index[enq_pf]].heads      = enq_word.heads;
+      ctx_d[enq_pf][free_index[enq_pf]].head_valid = enq_word.head_valid;
+      front_d[enq_pf]                         = '0;
+      front_d[enq_pf].valid                   = 1'b1;
+      front_d[enq_pf].context_index           = free_index[enq_pf];
+      front_d[enq_pf].quantum_wait            = 1'b1;
+      front_d[enq_pf].class_next              = front_q[enq_pf].class_next;
+      ctx_d[enq_pf][free_index[enq_pf]].inflight      = 2'(issue_direct);
+      ctx_d[enq_pf][free_index[enq_pf]].posted_issued = issue_direct && enq_class == CLASS_P;
+      front_d[enq_pf].walk_slot               = enq_word.heads;
+      front_d[enq_pf].walk_state[enq_class]   = issue_direct ? WALK_NEXT : WALK_READY;
+    end
+
+    // Resume of a finalized function in an idle front
+    for (int p = 0; p < 4; p++) begin
+      if (resume[p]) begin
+        ctx_d[p][append_index[p]].append  = 1'b0;
+        ctx_d[p][append_index[p]].done    = 1'b0;
+        ctx_d[p][append_index[p]].deficit = resume_deficit[p];
+        front_d[p]               = '0;
+        front_d[p].valid         = 1'b1;
+        front_d[p].context_index = append_index[p];
+        front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].walk_slot     = resume_heads[p];
+        for (int c = 0; c < 3; c++) begin
+          front_d[p].walk_state[c] = resume_head_valid[p][c] ? WALK_READY : WALK_NONE;
+        end
+        front_d[p].walk_more = lookup_multiple[p];
+        if (enq_head_set && enq_pf == 2'(p) && enq_in_context[append_index[p]]) begin
+          front_d[p].walk_more[enq_class] = 1'b0;
+        end
+      end
+    end
+
+    // Appends: an activation, or a finalized function that keeps TLPs
+    for (int p = 0; p < 4; p++) begin
+      if (reappend_now[p]) begin
+        ctx_d[p][append_index[p]].valid = 1'b0;
+      end
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == '0) begin
+        list_d[p].head                 = append_member[p];
+        list_d[p].head_word.quantum    = append_quantum[p];
+        list_d[p].head_word.deficit    = append_deficit[p];
+        list_d[p].head_word.heads      = append_heads[p];
+        list_d[p].head_word.head_valid = append_head_valid[p];
+        list_d[p].head_word_valid      = reappend_now[p];
+        list_d[p].head_word_reading    = 1'b0;
+      end
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd1 && list_q[p].head_word_valid) begin
+        list_d[p].head_word.deficit    = list_q[p].tail_deficit;
+        list_d[p].head_word.heads      = tail_heads_now[p];
+        list_d[p].head_word.head_valid = tail_head_valid_now[p];
+        list_d[p].head_word.link       = append_member[p];
+      end
+      if (activate_append[p] || reappend_now[p]) begin
+        list_d[p].tail            = append_member[p];
+        list_d[p].tail_deficit    = append_deficit[p];
+        list_d[p].tail_heads      = append_heads[p];
+        list_d[p].tail_head_valid = append_head_valid[p];
+      end
+      if (append_here[p] && !do_pop[p]) begin
+        list_d[p].count = count_up[p];
+      end
+      if (!append_here[p] && do_pop[p]) begin
+        list_d[p].count = count_down[p];
+      end
+    end
+
+    // Turns of the shared ports
+    for (int m = 0; m < 2; m++) begin
+      if (reappend_write[m]) begin
+        append_turn_d[m] = 1'b1;
+      end else if (reappend_write[m + 2]) begin
+        append_turn_d[m] = 1'b0;
+      end
+      if (list_read_granted[m]) begin
+        read_turn_d[m] = 1'b1;
+      end else if (list_read_granted[m + 2]) begin
+        read_turn_d[m] = 1'b0;
+      end
+    end
+
+    // Synchronous reset of the control state
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < CONTEXTS; k++) begin
+          ctx_d[p][k].valid = 1'b0;
+        end
+        front_d[p].valid             = 1'b0;
+        front_d[p].class_next        = '0;
+        list_d[p].count              = '0;
+        list_d[p].head_word_valid    = 1'b0;
+        list_d[p].head_word_reading  = 1'b0;
+      end
+      active_d       = '0;
+      engine_next_d  = '0;
+      append_turn_d  = '0;
+      read_turn_d    = '0;
+      l_item_d.valid  = 1'b0;
+      a1_item_d.valid = 1'b0;
+      a_item_d.valid  = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctx_q         <= ctx_d;
+    front_q       <= front_d;
+    list_q        <= list_d;
+    active_q      <= active_d;
+    engine_next_q <= engine_next_d;
+    append_turn_q <= append_turn_d;
+    read_turn_q   <= read_turn_d;
+    l_item_q      <= l_item_d;
+    a1_item_q     <= a1_item_d;
+    a_item_q      <= a_item_d;
+    a1_next_q     <= lt_next_slot;
+    a_next_q      <= (link_valid && link_old_tail == a1_item_q.slot) ? link_slot : a1_next_q;
+    a_member_q       <= a1_member;
+    a_posted_q       <= a_posted_waiting;
+    a_window_block_q <= a1_window_block;
+    a_header_q     <= load_header;
+    a_first_cell_q <= load_meta[META_FIRST_CELL +: 9];
+    a_dwords_q     <= load_meta[META_DWORDS +: 11];
+    a_arrival_q    <= load_meta[META_ARRIVAL +: 13];
+    a_ro_q         <= load_meta[META_RO];
+    a_cost_q       <= cost_beats(load_meta[META_DWORDS +: 11]);
+    a_credits_q    <= data_credits(load_meta[META_DWORDS +: 11]);
+  end
+
+  // ==========================================================================
+  // Words in flight and the initialization pass
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q           <= '0;
+      write_previous_valid_q <= '0;
+      draining_q             <= '0;
+      init_done_q            <= 1'b0;
+      init_index_q           <= '0;
+    end else begin
+      read_valid_q           <= mem_read_enable;
+      write_previous_valid_q <= mem_write_enable;
+      draining_q             <= eligible;
+      if (!init_done_q) begin
+        init_index_q <= init_index_q + 7'd1;
+        if (init_index_q == 7'd127) begin
+          init_done_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      read_address_q[m] <= mem_read_address[m];
+      read_direct_q[m]  <= direct_read[m];
+      read_upper_q[m]   <= direct_read[m] ? enq_pf[1] : list_read_granted[m + 2];
+      read_context_q[m] <= free_index[enq_pf];
+    end
+    write_previous_address_q <= mem_write_address;
+    write_previous_data_q    <= mem_write_data;
+    write_previous_mask_q    <= mem_write_mask;
+  end
+
+  assign sched_init_done = init_done_q;
+
+endmodule

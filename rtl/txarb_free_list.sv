@@ -1,0 +1,441 @@
+// ============================================================================
+// txarb_free_list.sv : TLP slot and cell free lists, class room
+// ============================================================================
+
+module txarb_free_list (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             sched_init_done,
+  output logic             ready,
+
+  // Slot allocation
+  output logic [1:0][7:0]  slot_word,
+  output logic [1:0]       slot_valid,
+  output logic             slot_prefer,
+  input  logic [1:0]       slot_take,
+  input  logic             slot_free_valid,
+  input  logic [8:0]       slot_free,
+
+  // Cell allocation
+  output logic [1:0][7:0]  cell_head,
+  output logic [1:0]       cell_head_valid,
+  output logic             cell_prefer,
+  input  logic [1:0]       cell_take,
+  input  logic             cell_free_valid,
+  input  logic [8:0]       cell_free,
+  output logic [1:0]       spill_hold,
+
+  // Cell links
+  input  logic             link_write_valid,
+  input  logic [8:0]       link_write_cell,
+  input  logic [8:0]       link_write_next,
+  output logic [1:0]       link_room,
+  input  logic             link_read_valid,
+  input  logic [8:0]       link_read_cell,
+  output logic [8:0]       link_read_data,
+
+  // Class room
+  input  logic             reserve_valid,
+  input  logic [1:0]       reserve_class,
+  input  logic             release_valid,
+  input  logic [6:0]       release_cells,
+  output logic [2:0]       class_room
+);
+
+  localparam int CACHE_DEPTH  = 64;
+  localparam int BUFFER_DEPTH = 4;
+  localparam int REFILL_LEVEL = 32;
+
+  // ==========================================================================
+  // Initialization pass
+  // ==========================================================================
+
+  logic       init_active;
+  logic [7:0] init_index;
+  logic       init_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_index  <= '0;
+      init_done   <= 1'b0;
+    end else if (init_active) begin
+      init_index <= init_index + 8'd1;
+      if (init_index == 8'd255) begin
+        init_active <= 1'b0;
+        init_done   <= 1'b1;
+      end
+    end
+  end
+
+  logic ready_next;
+
+  assign ready_next = init_done & sched_init_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= ready_next;
+  end
+
+  // ==========================================================================
+  // TLP slots
+  // ==========================================================================
+
+  // First set bit of a 16-bit vector
+  function automatic logic [3:0] first_set16(input logic [15:0] bits);
+    logic [3:0] index;
+    index = 4'd0;
+    for (int i = 15; i >= 0; i--)
+      if (bits[i])
+        index = 4'(i);
+    return index;
+  endfunction
+
+  logic       slot_free_q_valid;
+  logic [8:0] slot_free_q;
+  logic [1:0] slot_take_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free_q_valid <= 1'b0;
+      slot_take_q       <= '0;
+    end else begin
+      slot_free_q_valid <= slot_free_valid;
+      slot_take_q       <= slot_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_free_q <= slot_free;
+  end
+
+  logic [1:0][255:0] slot_map;
+  logic [1:0][8:0]   slot_count;
+
+  for (genvar b = 0; b < 2; b++) begin : g_slot_bank
+    logic [255:0] candidates;
+    logic [15:0]  group_any;
+    logic [15:0][3:0] group_first;
+    logic [3:0]   group;
+    logic [7:0]   second_word;
+    logic         second_valid;
+    logic         returned;
+    logic [255:0] take_mask;
+    logic [255:0] return_mask;
+
+    // Second free slot, next slot masked
+    assign candidates = slot_map[b] & ~(256'd1 << slot_word[b]);
+
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      assign group_any[g]   = |candidates[16*g +: 16];
+      assign group_first[g] = first_set16(candidates[16*g +: 16]);
+    end
+
+    assign group        = first_set16(group_any);
+    assign second_word  = {group, group_first[group]};
+    assign second_valid = |group_any;
+
+    assign returned    = slot_free_q_valid & (slot_free_q[0] == 1'(b));
+    assign take_mask   = slot_take[b] ? (256'd1 << slot_word[b]) : '0;
+    assign return_mask = returned ? (256'd1 << slot_free_q[8:1]) : '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_map[b]   <= '1;
+        slot_word[b]  <= '0;
+        slot_valid[b] <= 1'b1;
+        slot_count[b] <= 9'd256;
+      end else begin
+        slot_map[b]   <= (slot_map[b] & ~take_mask) | return_mask;
+        slot_count[b] <= slot_count[b] + 9'(returned) - 9'(slot_take_q[b]);
+        if (slot_take[b] || !slot_valid[b]) begin
+          slot_valid[b] <= (slot_take[b] & second_valid) | returned;
+          slot_word[b]  <= (slot_take[b] & second_valid) ? second_word : slot_free_q[8:1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_prefer <= 1'b0;
+    else
+      slot_prefer <= slot_count[1] > slot_count[0];
+  end
+
+  // ==========================================================================
+  // Cell-link port use
+  // ==========================================================================
+
+  logic [1:0]       walk_port;
+  logic [1:0]       drain_port;
+  logic [1:0]       refill_port;
+  logic [1:0]       refill_pending;
+  logic [1:0]       spill;
+  logic [1:0][8:0]  read_data;
+
+  logic [1:0][7:0]  chain_head;
+  logic [1:0][8:0]  chain_length;
+
+  logic [1:0][BUFFER_DEPTH-1:0][7:0] buffer_cell;
+  logic [1:0][BUFFER_DEPTH-1:0][8:0] buffer_next;
+  logic [1:0][2:0]                   buffer_count;
+  logic [1:0][2:0]                   buffer_count_next;
+
+  logic [1:0][6:0]  cache_count;
+  logic [1:0]       cache_room;
+  logic [1:0]       cache_low;
+  logic [1:0]       free_here;
+
+  for (genvar b = 0; b < 2; b++) begin : g_cell_bank
+    logic        ce;
+    logic        we;
+    logic [7:0]  address;
+    logic [31:0] write_word;
+    // Link words use 9 of the 32 macro bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] macro_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]  read_address;
+    logic        bypass_hit;
+    logic [8:0]  bypass_next;
+    logic        bypass_hit_q;
+    logic [8:0]  bypass_next_q;
+
+    assign free_here[b]   = cell_free_valid & (cell_free[8] == 1'(b));
+    assign walk_port[b]   = link_read_valid & (link_read_cell[8] == 1'(b));
+    assign drain_port[b]  = !init_active & !walk_port[b] & (buffer_count[b] != 3'd0);
+    assign refill_port[b] = ready & !walk_port[b] & !drain_port[b] & !refill_pending[b] &
+                            (chain_length[b] != 9'd0) & cache_low[b] & !free_here[b];
+
+    // Macro port
+    assign read_address = walk_port[b] ? link_read_cell[7:0] : chain_head[b];
+    assign ce           = init_active | walk_port[b] | drain_port[b] | refill_port[b];
+    assign we           = init_active | drain_port[b];
+    assign address      = init_active ? init_index :
+                          drain_port[b] ? buffer_cell[b][0] : read_address;
+    assign write_word   = init_active ? {23'd0, 1'(b), init_index + 8'd1} :
+                                        {23'd0, buffer_next[b][0]};
+
+    txarb_sram_sp #(.WIDTH(32)) u_link (
+      .clk          (clk),
+      .enable       (ce),
+      .write_enable (we),
+      .address      (address),
+      .write_data   (write_word),
+      .read_data    (macro_data)
+    );
+
+    // Read bypass from the write buffer, youngest word first
+    always_comb begin
+      bypass_hit  = 1'b0;
+      bypass_next = buffer_next[b][0];
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        if ((3'(i) < buffer_count[b]) && (buffer_cell[b][i] == read_address)) begin
+          bypass_hit  = 1'b1;
+          bypass_next = buffer_next[b][i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bypass_hit_q  <= bypass_hit;
+      bypass_next_q <= bypass_next;
+    end
+
+    assign read_data[b] = bypass_hit_q ? bypass_next_q : macro_data[8:0];
+  end
+
+  // Walk data from the bank read in the last cycle
+  logic walk_bank_q;
+
+  always_ff @(posedge clk) begin
+    walk_bank_q <= link_read_cell[8];
+  end
+
+  assign link_read_data = read_data[walk_bank_q];
+
+  // ==========================================================================
+  // Link write buffers
+  // ==========================================================================
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic                              ingress_push;
+    logic [2:0]                        kept;
+    logic [BUFFER_DEPTH-1:0][7:0]      shifted_cell;
+    logic [BUFFER_DEPTH-1:0][8:0]      shifted_next;
+    logic [7:0]                        spill_cell;
+    logic [8:0]                        spill_next;
+
+    assign ingress_push = link_write_valid & (link_write_cell[8] == 1'(b));
+    assign spill_cell   = cell_free[7:0];
+    assign spill_next   = refill_pending[b] ? read_data[b] : {1'(b), chain_head[b]};
+
+    always_comb begin
+      kept = buffer_count[b] - 3'(drain_port[b]);
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        if (drain_port[b] && i < BUFFER_DEPTH - 1) begin
+          shifted_cell[i] = buffer_cell[b][i+1];
+          shifted_next[i] = buffer_next[b][i+1];
+        end else begin
+          shifted_cell[i] = buffer_cell[b][i];
+          shifted_next[i] = buffer_next[b][i];
+        end
+        if (ingress_push && 3'(i) == kept) begin
+          shifted_cell[i] = link_write_cell[7:0];
+          shifted_next[i] = link_write_next;
+        end
+        if (spill[b] && 3'(i) == kept + 3'(ingress_push)) begin
+          shifted_cell[i] = spill_cell;
+          shifted_next[i] = spill_next;
+        end
+      end
+      buffer_count_next[b] = kept + 3'(ingress_push) + 3'(spill[b]);
+    end
+
+    always_ff @(posedge clk) begin
+      buffer_cell[b] <= shifted_cell;
+      buffer_next[b] <= shifted_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_count[b] <= '0;
+        link_room[b]    <= 1'b0;
+      end else begin
+        buffer_count[b] <= buffer_count_next[b];
+        link_room[b]    <= buffer_count_next[b] <= 3'd2;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cell caches and free chains
+  // ==========================================================================
+
+  for (genvar b = 0; b < 2; b++) begin : g_cache
+    logic [CACHE_DEPTH-1:0][7:0] cache;
+    logic [5:0]  read_pointer;
+    logic [5:0]  write_pointer;
+    logic        push;
+    logic [7:0]  push_cell;
+    logic        to_head;
+    logic        to_cache;
+    logic [6:0]  count_next;
+
+    // Returned cells, refills and the initial pass
+    assign cache_room[b] = cache_count[b] != 7'(CACHE_DEPTH);
+    assign cache_low[b]  = cache_count[b] < 7'(REFILL_LEVEL);
+    assign spill[b]      = free_here[b] & !cache_room[b];
+    assign push          = (init_active & (init_index < 8'(CACHE_DEPTH))) |
+                           (free_here[b] & cache_room[b]) | refill_port[b];
+    assign push_cell     = init_active ? init_index :
+                           refill_port[b] ? chain_head[b] : cell_free[7:0];
+
+    assign to_head    = push & (!cell_head_valid[b] | (cell_take[b] & cache_count[b] == 7'd0));
+    assign to_cache   = push & !to_head;
+    assign count_next = cache_count[b] + 7'(to_cache) - 7'(cell_take[b] & cache_count[b] != 7'd0);
+
+    always_ff @(posedge clk) begin
+      if (to_cache)
+        cache[write_pointer] <= push_cell;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer       <= '0;
+        write_pointer      <= '0;
+        cache_count[b]     <= '0;
+        cell_head_valid[b] <= 1'b0;
+        refill_pending[b]  <= 1'b0;
+        chain_head[b]      <= 8'd64;
+        chain_length[b]    <= 9'd192;
+        spill_hold[b]      <= 1'b0;
+      end else begin
+        cache_count[b] <= count_next;
+        if (to_cache)
+          write_pointer <= write_pointer + 6'd1;
+
+        // Head cell
+        if (to_head) begin
+          cell_head_valid[b] <= 1'b1;
+        end else if (cell_take[b]) begin
+          cell_head_valid[b] <= cache_count[b] != 7'd0;
+          read_pointer       <= read_pointer + 6'(cache_count[b] != 7'd0);
+        end
+
+        // Free chain
+        refill_pending[b] <= refill_port[b];
+        if (spill[b]) begin
+          chain_head[b] <= cell_free[7:0];
+        end else if (refill_pending[b]) begin
+          chain_head[b] <= read_data[b][7:0];
+        end
+        chain_length[b] <= chain_length[b] + 9'(spill[b]) - 9'(refill_port[b]);
+
+        spill_hold[b] <= (buffer_count_next[b] >= 3'd2) & (count_next >= 7'(CACHE_DEPTH - 1));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (to_head)
+        cell_head[b] <= push_cell;
+      else if (cell_take[b])
+        cell_head[b] <= cache[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cell_prefer <= 1'b0;
+    else
+      cell_prefer <= cell_take[0] | (cell_prefer & !cell_take[1]);
+  end
+
+  // ==========================================================================
+  // Class room
+  // ==========================================================================
+
+  logic [9:0] room_slots;
+  logic [9:0] room_cells;
+  logic [9:0] room_slots_next;
+  logic [9:0] room_cells_next;
+  logic [6:0] reserve_cells;
+  logic       release_q_valid;
+  logic [6:0] release_q_cells;
+
+  // Returned reservations count one cycle late, which only delays room
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      release_q_valid <= 1'b0;
+    else
+      release_q_valid <= release_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    release_q_cells <= release_cells;
+  end
+
+  assign reserve_cells   = (reserve_class == 2'd1) ? 7'd1 : 7'd64;
+  assign room_slots_next = room_slots + 10'(slot_free_q_valid) - 10'(reserve_valid);
+  assign room_cells_next = room_cells + 10'(cell_free_valid) +
+                           (release_q_valid ? 10'(release_q_cells) : 10'd0) -
+                           (reserve_valid ? 10'(reserve_cells) : 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_slots <= 10'd512;
+      room_cells <= 10'd512;
+      class_room <= '0;
+    end else begin
+      room_slots    <= room_slots_next;
+      room_cells    <= room_cells_next;
+      class_room[0] <= ready_next & (room_slots_next >= 10'd1) & (room_cells_next >= 10'd64);
+      class_room[1] <= ready_next & (room_slots_next >= 10'd3) & (room_cells_next >= 10'd129);
+      class_room[2] <= ready_next & (room_slots_next >= 10'd2) & (room_cells_next >= 10'd128);
+    end
+  end
+
+endmodule

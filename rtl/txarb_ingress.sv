@@ -1,0 +1,351 @@
+// ============================================================================
+// txarb_ingress.sv : DMA beats into cells, headers and metadata
+// ============================================================================
+
+module txarb_ingress (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+
+  // DMA ingress
+  input  logic             dma_valid,
+  output logic             dma_ready,
+  input  logic [511:0]     dma_data,
+  input  logic             dma_sop,
+  input  logic             dma_eop,
+  input  logic [127:0]     dma_hdr,
+  input  logic [7:0]       dma_func,
+  input  logic [1:0]       dma_class,
+  input  logic [6:0]       dma_last_bytes,
+
+  // Enqueue and load
+  output logic             enq_valid,
+  output logic [7:0]       enq_func,
+  output logic [1:0]       enq_class,
+  output logic [8:0]       enq_slot,
+  input  logic             load_valid,
+  input  logic [8:0]       load_slot,
+  output logic [127:0]     load_header,
+  output logic [33:0]      load_meta,
+
+  // Free lists
+  input  logic             ready,
+  input  logic [2:0]       class_room,
+  output logic             reserve_valid,
+  output logic [1:0]       reserve_class,
+  output logic             release_valid,
+  output logic [6:0]       release_cells,
+  input  logic [1:0][7:0]  slot_word,
+  input  logic [1:0]       slot_valid,
+  input  logic             slot_prefer,
+  output logic [1:0]       slot_take,
+  input  logic [1:0][7:0]  cell_head,
+  input  logic [1:0]       cell_head_valid,
+  input  logic             cell_prefer,
+  output logic [1:0]       cell_take,
+  input  logic [1:0]       link_room,
+  output logic             link_write_valid,
+  output logic [8:0]       link_write_cell,
+  output logic [8:0]       link_write_next,
+
+  // Payload port shared with egress
+  input  logic             egress_read_valid,
+  input  logic             egress_read_bank,
+  output logic             cell_write_valid,
+  output logic [8:0]       cell_write_cell,
+  output logic [511:0]     cell_write_data
+);
+
+  // ==========================================================================
+  // Beat and skid registers
+  // ==========================================================================
+
+  logic         accept;
+  logic         accept_pending;
+  logic         go;
+  logic         admit;
+  logic         beat_free;
+
+  logic         beat_valid;
+  logic         beat_sop;
+  logic         beat_eop;
+  logic         beat_pending;
+  logic [511:0] beat_data;
+  logic [127:0] beat_hdr;
+  logic [7:0]   beat_func;
+  logic [1:0]   beat_class;
+  logic [6:0]   beat_last_bytes;
+
+  logic         skid_valid;
+  logic         skid_sop;
+  logic         skid_eop;
+  logic         skid_pending;
+  logic [511:0] skid_data;
+  logic [127:0] skid_hdr;
+  logic [7:0]   skid_func;
+  logic [1:0]   skid_class;
+  logic [6:0]   skid_last_bytes;
+
+  logic         wait_admit;
+  logic         wait_admit_next;
+  logic         skid_valid_next;
+  logic         beat_load;
+  logic         skid_load;
+
+  assign accept         = dma_valid & dma_ready;
+  assign accept_pending = accept & dma_sop & !class_room[dma_class];
+  assign beat_free      = !beat_valid | go;
+  assign beat_load      = beat_free & (skid_valid | accept);
+  assign skid_load      = accept & !beat_free;
+
+  assign skid_valid_next = skid_load | (skid_valid & !beat_free);
+  assign wait_admit_next = accept_pending | (wait_admit & !admit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      wait_admit <= 1'b0;
+      dma_ready  <= 1'b0;
+    end else begin
+      beat_valid <= beat_load | !beat_free;
+      skid_valid <= skid_valid_next;
+      wait_admit <= wait_admit_next;
+      dma_ready  <= ready & !skid_valid_next & !wait_admit_next;
+    end
+  end
+
+  // Control fields
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_sop        <= skid_valid ? skid_sop        : dma_sop;
+      beat_eop        <= skid_valid ? skid_eop        : dma_eop;
+      beat_pending    <= skid_valid ? skid_pending    : accept_pending;
+      beat_func       <= skid_valid ? skid_func       : dma_func;
+      beat_class      <= skid_valid ? skid_class      : dma_class;
+      beat_last_bytes <= skid_valid ? skid_last_bytes : dma_last_bytes;
+    end else if (admit) begin
+      beat_pending <= 1'b0;
+    end
+    if (skid_load) begin
+      skid_sop        <= dma_sop;
+      skid_eop        <= dma_eop;
+      skid_pending    <= accept_pending;
+      skid_func       <= dma_func;
+      skid_class      <= dma_class;
+      skid_last_bytes <= dma_last_bytes;
+    end
+  end
+
+  // Wide fields on gated clocks
+  logic beat_clk;
+  logic skid_clk;
+
+  txarb_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  txarb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= skid_valid ? skid_data : dma_data;
+    beat_hdr  <= skid_valid ? skid_hdr  : dma_hdr;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= dma_data;
+    skid_hdr  <= dma_hdr;
+  end
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  // A first beat taken with room reserves at once, so the next cycle's room
+  // already counts it. One taken without room reserves when it is admitted.
+  assign admit         = beat_valid & beat_pending & class_room[beat_class];
+  assign reserve_valid = (accept & dma_sop & class_room[dma_class]) | admit;
+  assign reserve_class = admit ? beat_class : dma_class;
+
+  // ==========================================================================
+  // Write stage
+  // ==========================================================================
+
+  logic [127:0] hold_hdr;
+  logic [7:0]   hold_func;
+  logic [1:0]   hold_class;
+  logic [8:0]   first_cell;
+  logic [8:0]   prev_cell;
+  logic [6:0]   cell_count;
+  logic [12:0]  arrival;
+
+  logic         has_cell;
+  logic [1:0]   cell_bank_free;
+  logic         cell_bank;
+  logic         cell_ok;
+  logic         link_ok;
+  logic [1:0]   slot_bank_free;
+  logic         slot_bank;
+  logic         slot_ok;
+  logic [8:0]   new_cell;
+  logic [6:0]   cells_before;
+  logic [6:0]   cells_used;
+  logic [10:0]  dwords;
+  logic [127:0] tlp_hdr;
+  logic [7:0]   tlp_func;
+  logic [1:0]   tlp_class;
+  logic [8:0]   tlp_first;
+  logic [8:0]   tlp_slot;
+  logic         last_go;
+
+  assign has_cell = !(beat_sop & beat_eop & (beat_last_bytes == 7'd0));
+
+  // Cell bank: not read by egress in this cycle
+  assign cell_bank_free[0] = cell_head_valid[0] & !(egress_read_valid & !egress_read_bank);
+  assign cell_bank_free[1] = cell_head_valid[1] & !(egress_read_valid &  egress_read_bank);
+  assign cell_bank         = (&cell_bank_free) ? cell_prefer : cell_bank_free[1];
+  assign cell_ok           = !has_cell | (|cell_bank_free);
+  assign link_ok           = beat_sop | link_room[prev_cell[8]];
+  assign new_cell          = {cell_bank, cell_head[cell_bank]};
+
+  // Slot bank: not loaded by the scheduler in this cycle
+  assign slot_bank_free[0] = slot_valid[0] & !(load_valid & !load_slot[0]);
+  assign slot_bank_free[1] = slot_valid[1] & !(load_valid &  load_slot[0]);
+  assign slot_bank         = (&slot_bank_free) ? slot_prefer : slot_bank_free[1];
+  assign slot_ok           = !beat_eop | (|slot_bank_free);
+  assign tlp_slot          = {slot_word[slot_bank], slot_bank};
+
+  assign go = beat_valid & (!beat_pending | admit) & cell_ok & link_ok & slot_ok;
+
+  assign cell_take[0] = go & has_cell & !cell_bank;
+  assign cell_take[1] = go & has_cell &  cell_bank;
+  assign slot_take[0] = go & beat_eop & !slot_bank;
+  assign slot_take[1] = go & beat_eop &  slot_bank;
+
+  assign cell_write_valid = go & has_cell;
+  assign cell_write_cell  = new_cell;
+  assign cell_write_data  = beat_data;
+
+  assign link_write_valid = go & !beat_sop;
+  assign link_write_cell  = prev_cell;
+  assign link_write_next  = new_cell;
+
+  // TLP fields, from the beat itself on a single-beat TLP
+  assign tlp_hdr      = beat_sop ? beat_hdr   : hold_hdr;
+  assign tlp_func     = beat_sop ? beat_func  : hold_func;
+  assign tlp_class    = beat_sop ? beat_class : hold_class;
+  assign tlp_first    = beat_sop ? new_cell   : first_cell;
+  assign cells_before = beat_sop ? 7'd0       : cell_count;
+  assign cells_used   = cells_before + 7'(has_cell);
+  assign dwords       = {cells_before, 4'd0} + (has_cell ? 11'(beat_last_bytes[6:2]) : 11'd0);
+
+  assign last_go       = go & beat_eop;
+  assign release_valid = last_go;
+  assign release_cells = ((tlp_class == 2'd1) ? 7'd1 : 7'd64) - cells_used;
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      prev_cell  <= new_cell;
+      cell_count <= cells_used;
+      if (beat_sop) begin
+        hold_func  <= beat_func;
+        hold_class <= beat_class;
+        first_cell <= new_cell;
+      end
+    end
+  end
+
+  logic hold_clk;
+
+  txarb_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (go & beat_sop),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_hdr <= beat_hdr;
+  end
+
+  // ==========================================================================
+  // Header and metadata
+  // ==========================================================================
+
+  logic [33:0]       meta_word;
+  logic              load_bank_q;
+  logic [1:0][127:0] header_data;
+  logic [1:0][33:0]  meta_data;
+
+  assign meta_word = {tlp_hdr[13], arrival, dwords, tlp_first};
+
+  for (genvar b = 0; b < 2; b++) begin : g_slot_bank
+    logic       load_here;
+    logic       write_here;
+    logic       ce;
+    logic [7:0] address;
+
+    assign load_here  = load_valid & (load_slot[0] == 1'(b));
+    assign write_here = slot_take[b];
+    assign ce         = load_here | write_here;
+    assign address    = load_here ? load_slot[8:1] : slot_word[b];
+
+    txarb_sram_sp #(.WIDTH(128)) u_header (
+      .clk          (clk),
+      .enable       (ce),
+      .write_enable (write_here),
+      .address      (address),
+      .write_data   (tlp_hdr),
+      .read_data    (header_data[b])
+    );
+
+    txarb_sram_sp #(.WIDTH(34)) u_meta (
+      .clk          (clk),
+      .enable       (ce),
+      .write_enable (write_here),
+      .address      (address),
+      .write_data   (meta_word),
+      .read_data    (meta_data[b])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid)
+      load_bank_q <= load_slot[0];
+  end
+
+  assign load_header = header_data[load_bank_q];
+  assign load_meta   = meta_data[load_bank_q];
+
+  // ==========================================================================
+  // Enqueue
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_valid <= 1'b0;
+      arrival   <= '0;
+    end else begin
+      enq_valid <= last_go;
+      if (last_go)
+        arrival <= arrival + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_go) begin
+      enq_func  <= tlp_func;
+      enq_class <= tlp_class;
+      enq_slot  <= tlp_slot;
+    end
+  end
+
+endmodule

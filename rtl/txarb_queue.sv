@@ -1,0 +1,294 @@
+// ============================================================================
+// txarb_queue.sv : per-function, per-class TLP queues
+// ============================================================================
+
+module txarb_queue
+  import txarb_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // Enqueue from ingress
+  input  logic            enq_valid,
+  input  logic [7:0]      enq_func,
+  input  logic [1:0]      enq_class,
+  input  logic [8:0]      enq_slot,
+  output logic            e0_empty,
+
+  // Link write in E2
+  output logic            link_valid,
+  output logic [7:0]      link_func,
+  output logic [1:0]      link_class,
+  output logic [8:0]      link_old_tail,
+  output logic [8:0]      link_slot,
+
+  // Walk read in I, successor in L
+  input  logic            issue_valid,
+  input  logic [8:0]      issue_slot,
+  output logic            lt_next_valid,
+  output logic [8:0]      lt_next_slot,
+
+  // Dequeue in A2
+  input  logic            a_valid,
+  input  logic            a_commit,
+  input  logic [8:0]      a_slot,
+  input  logic [7:0]      a_func,
+  input  logic [1:0]      a_class,
+  input  logic [8:0]      a_next,
+  input  logic [7:0]      a1_func,
+  output logic            succ_valid,
+  output logic [8:0]      succ_slot,
+  output logic            a_posted_waiting,
+
+  // Multiple bits of a function about to be served
+  input  logic [3:0][5:0] lookup_member,
+  output logic [3:0][2:0] lookup_multiple
+);
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+
+  logic [255:0][2:0] nonempty;
+  logic [255:0][2:0] multiple;
+  logic [511:0]      has_next;
+
+  // ==========================================================================
+  // E0: tail table read and write
+  // ==========================================================================
+
+  logic [63:0] tail_read_data;
+  logic [63:0] tail_write_data;
+  logic [63:0] tail_write_mask;
+  logic [5:0]  tail_field;
+
+  assign e0_empty = !nonempty[enq_func][enq_class];
+
+  always_comb begin
+    tail_field = {enq_func[0], 5'd0} + 6'(9 * enq_class);
+    tail_write_data = 64'(enq_slot) << tail_field;
+    tail_write_mask = 64'h1FF << tail_field;
+  end
+
+  txarb_rf_1r1w u_tail_table (
+    .clk           (clk),
+    .read_enable   (enq_valid),
+    .read_address  (enq_func[7:1]),
+    .read_data     (tail_read_data),
+    .write_enable  (enq_valid),
+    .write_address (enq_func[7:1]),
+    .write_data    (tail_write_data),
+    .write_mask    (tail_write_mask)
+  );
+
+  // ==========================================================================
+  // E1: old tail of a non-empty queue
+  // ==========================================================================
+
+  logic       e1_valid;
+  logic [7:0] e1_func;
+  logic [1:0] e1_class;
+  logic [8:0] e1_slot;
+  logic [5:0] e1_field;
+  logic [8:0] e1_old_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= enq_valid && !e0_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_func  <= enq_func;
+    e1_class <= enq_class;
+    e1_slot  <= enq_slot;
+  end
+
+  assign e1_field    = {e1_func[0], 5'd0} + 6'(9 * e1_class);
+  assign e1_old_tail = 9'(tail_read_data >> e1_field);
+
+  // ==========================================================================
+  // E2: link write
+  // ==========================================================================
+
+  logic       e2_valid;
+  logic [7:0] e2_func;
+  logic [1:0] e2_class;
+  logic [8:0] e2_slot;
+  logic [8:0] e2_old_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_func     <= e1_func;
+    e2_class    <= e1_class;
+    e2_slot     <= e1_slot;
+    e2_old_tail <= e1_old_tail;
+  end
+
+  assign link_valid    = e2_valid;
+  assign link_func     = e2_func;
+  assign link_class    = e2_class;
+  assign link_old_tail = e2_old_tail;
+  assign link_slot     = e2_slot;
+
+  logic [63:0] link_read_data;
+  logic [63:0] link_write_data;
+  logic [63:0] link_write_mask;
+
+  assign link_write_data = 64'(e2_slot) << {e2_old_tail[1:0], 4'd0};
+  assign link_write_mask = 64'h1FF << {e2_old_tail[1:0], 4'd0};
+
+  txarb_rf_1r1w u_link_table (
+    .clk           (clk),
+    .read_enable   (issue_valid),
+    .read_address  (issue_slot[8:2]),
+    .read_data     (link_read_data),
+    .write_enable  (e2_valid),
+    .write_address (e2_old_tail[8:2]),
+    .write_data    (link_write_data),
+    .write_mask    (link_write_mask)
+  );
+
+  // Previous link write, which a read in the same cycle could not see
+  logic       previous_link_valid;
+  logic [8:0] previous_link_old_tail;
+  logic [8:0] previous_link_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_link_valid <= 1'b0;
+    end else begin
+      previous_link_valid <= e2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_link_old_tail <= e2_old_tail;
+    previous_link_slot     <= e2_slot;
+  end
+
+  // ==========================================================================
+  // L: successor of the slot read in I
+  // ==========================================================================
+
+  logic       l_valid;
+  logic [8:0] l_slot;
+  logic [8:0] l_read_next;
+  logic       l_link_now;
+  logic       l_link_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l_valid <= 1'b0;
+    end else begin
+      l_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l_slot <= issue_slot;
+  end
+
+  assign l_read_next     = 9'(link_read_data >> {l_slot[1:0], 4'd0});
+  assign l_link_now      = e2_valid && e2_old_tail == l_slot;
+  assign l_link_previous = previous_link_valid && previous_link_old_tail == l_slot;
+
+  always_comb begin
+    lt_next_valid = l_valid && (has_next[l_slot] || l_link_now);
+    if (l_link_now) begin
+      lt_next_slot = e2_slot;
+    end else if (l_link_previous) begin
+      lt_next_slot = previous_link_slot;
+    end else begin
+      lt_next_slot = l_read_next;
+    end
+  end
+
+  // ==========================================================================
+  // A: successor of a dequeued slot
+  // ==========================================================================
+
+  // An enqueue still in E0 to E2 comes before a dequeue of the last TLP
+  logic a_link_hit;
+  logic a_e1_hit;
+  logic a_e0_hit;
+  logic a_e2_same;
+  logic a_pending;
+
+  assign a_link_hit = e2_valid && e2_old_tail == a_slot;
+  assign a_e2_same  = e2_valid && e2_func == a_func && e2_class == a_class;
+  assign a_e1_hit   = e1_valid && e1_func == a_func && e1_class == a_class;
+  assign a_e0_hit   = enq_valid && enq_func == a_func && enq_class == a_class;
+  assign a_pending  = a_e2_same || a_e1_hit || a_e0_hit;
+
+  always_comb begin
+    succ_valid = has_next[a_slot] || a_link_hit || a_e1_hit || a_e0_hit;
+    if (has_next[a_slot]) begin
+      succ_slot = a_next;
+    end else if (a_link_hit) begin
+      succ_slot = e2_slot;
+    end else if (a_e1_hit) begin
+      succ_slot = e1_slot;
+    end else begin
+      succ_slot = enq_slot;
+    end
+  end
+
+  // Looked up for the load in A1 and registered by the engines
+  assign a_posted_waiting = nonempty[a1_func][CLASS_P];
+
+  // ==========================================================================
+  // Multiple bits for the engines
+  // ==========================================================================
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      lookup_multiple[p] = multiple[{lookup_member[p], 2'(p)}];
+    end
+  end
+
+  // ==========================================================================
+  // State updates
+  // ==========================================================================
+
+  logic a_dequeue;
+  logic a_multiple;
+
+  assign a_dequeue  = a_valid && a_commit;
+  assign a_multiple = succ_valid && ((has_next[a_slot] && has_next[a_next]) || a_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nonempty <= '0;
+      multiple <= '0;
+      has_next <= '0;
+    end else begin
+      if (a_dequeue) begin
+        nonempty[a_func][a_class] <= succ_valid;
+        multiple[a_func][a_class] <= a_multiple;
+      end
+
+      if (enq_valid) begin
+        nonempty[enq_func][enq_class] <= 1'b1;
+        has_next[enq_slot] <= 1'b0;
+        if (!e0_empty) begin
+          multiple[enq_func][enq_class] <= 1'b1;
+        end
+      end
+
+      if (e2_valid) begin
+        has_next[e2_old_tail] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

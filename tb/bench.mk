@@ -1,0 +1,93 @@
+# ============================================================================
+# bench.mk : build and run the txarb testbench locally with Verilator
+# ============================================================================
+
+BENCH_DIR     ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_RUNS    ?= $(shell python3 -c "import json; runs = json.load(open('design.json'))['bench']['plusargs']; \
+                   print(' '.join(','.join(word[1:] for word in run.split()) for run in runs))")
+BENCH_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_MODELS  ?= $(wildcard tb/macros/*.v) $(BENCH_DIR)/cells.v
+BENCH_SOURCES := tb/txarb_tb.sv $(wildcard tb/txarb_tb_*.svh)
+BENCH_DEPTHS  ?= 1 2 3
+BENCH_TOP     ?= rtl/txarb.sv
+BENCH_LOGS     = $(addprefix $(BENCH_DIR)/run.,$(addsuffix .log,$(BENCH_RUNS)))
+
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique -Itb -j $(BENCH_THREADS) \
+                   --top-module txarb_tb -o bench
+
+.PHONY: bench bench-build bench-trace bench-depth bench-model cases
+
+# ============================================================================
+# Build
+# ============================================================================
+
+# The sign-off tool models kit cells from Liberty, a local build needs its own
+# model of the clock gate.
+$(BENCH_DIR)/cells.v:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
+	  '  reg enable_latch;' \
+	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' > $@
+
+$(BENCH_DIR)/rtl/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)/rtl
+	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/rtl $(BENCH_MODELS) $(BENCH_RTL) tb/txarb_tb.sv \
+	  > $(BENCH_DIR)/rtl/build.log 2>&1 \
+	  || (grep -m 20 "%Error" $(BENCH_DIR)/rtl/build.log; exit 1)
+
+bench-build: $(BENCH_DIR)/rtl/bench
+
+# ============================================================================
+# Every run, side by side, with its verdict and processor time
+# ============================================================================
+
+bench: bench-build
+	@printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_THREADS) -I RUN sh -c \
+	  '$(BENCH_DIR)/rtl/bench +verilator+seed+1 $$(echo RUN | sed "s/^/+/; s/,/ +/g") > $(BENCH_DIR)/run.RUN.log 2>&1; \
+	   printf "%-40s %-60s %s\n" RUN "$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/run.RUN.log || echo "no verdict")" \
+	     "$$(grep -o "cpu [0-9.]* s" $(BENCH_DIR)/run.RUN.log)"'
+	@grep -h "^FIGURE" $(BENCH_LOGS)
+	@! grep -L "^BENCH PASS" $(BENCH_LOGS) | grep .
+
+# ============================================================================
+# Trace of the random run, checked by the reference model
+# ============================================================================
+
+bench-trace: bench-build
+	$(BENCH_DIR)/rtl/bench +verilator+seed+1 +test=random +trace > $(BENCH_DIR)/trace.random.log 2>&1
+	python3 model/txarb_ref.py --check $(BENCH_DIR)/trace.random.log
+
+# ============================================================================
+# Throughput at each window depth
+# ============================================================================
+
+# A bench may not override the design's parameters, so each depth is built
+# from a copy of the top with its default changed.
+bench-depth: $(BENCH_DIR)/cells.v
+	@for depth in $(BENCH_DEPTHS); do \
+	  mkdir -p $(BENCH_DIR)/depth$$depth; \
+	  sed 's/parameter int WINDOW_DEPTH = [0-9]/parameter int WINDOW_DEPTH = '$$depth'/' $(BENCH_TOP) \
+	    > $(BENCH_DIR)/depth$$depth/txarb.sv; \
+	  $(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/depth$$depth/obj $(BENCH_MODELS) \
+	    $(filter-out $(BENCH_TOP),$(BENCH_RTL)) $(BENCH_DIR)/depth$$depth/txarb.sv tb/txarb_tb.sv \
+	    > $(BENCH_DIR)/depth$$depth/build.log 2>&1 || exit 1; \
+	done
+	@for depth in $(BENCH_DEPTHS); do \
+	  $(BENCH_DIR)/depth$$depth/obj/bench +verilator+seed+1 +test=workload > $(BENCH_DIR)/depth$$depth/run.log 2>&1; \
+	  echo "WINDOW_DEPTH $$depth: $$(grep -h '^FIGURE\|^BENCH' $(BENCH_DIR)/depth$$depth/run.log | tr '\n' ' ')"; \
+	done
+	@! grep -L "^BENCH PASS" $(foreach depth,$(BENCH_DEPTHS),$(BENCH_DIR)/depth$(depth)/run.log) | grep .
+
+# ============================================================================
+# Reference model and case files
+# ============================================================================
+
+bench-model:
+	python3 model/txarb_ref.py --self-test
+
+cases:
+	python3 model/gen_cases.py
