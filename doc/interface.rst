@@ -253,8 +253,15 @@ comes, its deficit grows by its quantum (saturating at 2047 beats) and its TLPs
 are taken while the cost of each, counted in egress beats, is at most the
 deficit, which the cost then reduces. Its turn ends when its queues are empty,
 which clears the deficit and takes it off the list, or when none of its queue
-heads can be taken (deficit, ordering or a full class window), which puts it
-at the end of the list with its deficit kept.
+heads can be taken, which puts it at the end of the list with its deficit
+kept. A head cannot be taken when its cost exceeds the deficit, when ordering
+holds it (section 7.4), or when its class window is full and the oldest TLP
+there lacks credits. A full window whose oldest TLP has credits will drain, so
+the turn waits for it.
+
+A function that is alone on its PF's list may be given the quanta of several
+turns at once, since no other function of the PF is waiting. This changes only
+when its TLPs leave, never the shares among functions that wait together.
 
 The three classes of one function are served within its turn in an order that
 is free, subject to section 7.4.

@@ -87,6 +87,19 @@ module txarb #(
 
   assign test_enable = test_mode | scan_en;
 
+  // Port handshakes
+  // The synchronized resets fall without a clock edge, so these outputs drop
+  // in the cycle a reset is asserted, before the units see it at an edge.
+  logic       ingress_ready;
+  logic [2:0] class_room;
+  logic       egress_valid;
+  logic       cfg_ready;
+
+  assign dma_ready      = ingress_ready & core_reset_n;
+  assign dma_class_room = class_room & {3{core_reset_n}};
+  assign tx_valid       = egress_valid & core_reset_n;
+  assign cfg_pkt_ready  = cfg_ready & cfg_reset_n & core_reset_cfg_n;
+
   // Chains are stitched after placement, so scan_in has no load here
   assign scan_out = '0;
 
@@ -146,7 +159,7 @@ module txarb #(
     .rst_n             (core_reset_n),
     .test_enable       (test_enable),
     .dma_valid         (dma_valid),
-    .dma_ready         (dma_ready),
+    .dma_ready         (ingress_ready),
     .dma_data          (dma_data),
     .dma_sop           (dma_sop),
     .dma_eop           (dma_eop),
@@ -163,7 +176,7 @@ module txarb #(
     .load_header       (load_header),
     .load_meta         (load_meta),
     .ready             (ready),
-    .class_room        (dma_class_room),
+    .class_room        (class_room),
     .reserve_valid     (reserve_valid),
     .reserve_class     (reserve_class),
     .release_valid     (release_valid),
@@ -216,7 +229,7 @@ module txarb #(
     .reserve_class    (reserve_class),
     .release_valid    (release_valid),
     .release_cells    (release_cells),
-    .class_room       (dma_class_room)
+    .class_room       (class_room)
   );
 
   txarb_egress u_egress (
@@ -229,7 +242,7 @@ module txarb #(
     .pick_first_cell   (pick_first_cell),
     .pick_dwords       (pick_dwords),
     .egress_ready      (egress_ready),
-    .tx_valid          (tx_valid),
+    .tx_valid          (egress_valid),
     .tx_ready          (tx_ready),
     .tx_data           (tx_data),
     .tx_sop            (tx_sop),
@@ -269,7 +282,7 @@ module txarb #(
     .cfg_rst_n           (cfg_reset_n),
     .cfg_core_rst_n      (core_reset_cfg_n),
     .cfg_pkt_valid       (cfg_pkt_valid),
-    .cfg_pkt_ready       (cfg_pkt_ready),
+    .cfg_pkt_ready       (cfg_ready),
     .cfg_pkt_data        (cfg_pkt_data),
     .cfg_pkt_last        (cfg_pkt_last),
     .sched_init_done     (sched_init_done),
@@ -294,14 +307,15 @@ module txarb #(
   logic [8:0]                    link_slot;
   logic [7:0]                    link_func;
   logic [1:0]                    link_class;
-  logic                          issue_valid;
-  logic [8:0]                    issue_slot;
+  logic                          tlp_link_read_valid;
+  logic [8:0]                    tlp_link_read_slot;
   logic                          lt_next_valid;
   logic [8:0]                    lt_next_slot;
   logic                          a_valid;
   logic                          a_commit;
   logic [8:0]                    a_slot;
   logic [7:0]                    a_func;
+  logic [7:0]                    a1_func;
   logic [1:0]                    a_class;
   logic [8:0]                    a_next;
   logic                          succ_valid;
@@ -322,7 +336,7 @@ module txarb #(
   logic [5:0]                    write_member;
   logic [12:0]                   write_arrival;
   logic [11:0][COUNT_BITS-1:0]   count;
-  logic [11:0]                   picked_last;
+  logic [11:0][2:0]              recent_picks;
   logic [3:0][ENTRIES-1:0]       posted_valid;
   logic [3:0][ENTRIES-1:0][5:0]  posted_member;
   logic [3:0][ENTRIES-1:0][12:0] posted_arrival;
@@ -350,8 +364,8 @@ module txarb #(
     .link_slot        (link_slot),
     .link_func        (link_func),
     .link_class       (link_class),
-    .issue_valid      (issue_valid),
-    .issue_slot       (issue_slot),
+    .link_read_valid  (tlp_link_read_valid),
+    .link_read_slot   (tlp_link_read_slot),
     .lt_next_valid    (lt_next_valid),
     .lt_next_slot     (lt_next_slot),
     .a_valid          (a_valid),
@@ -360,6 +374,7 @@ module txarb #(
     .a_func           (a_func),
     .a_class          (a_class),
     .a_next           (a_next),
+    .a1_func          (a1_func),
     .succ_valid       (succ_valid),
     .succ_slot        (succ_slot),
     .a_posted_waiting (a_posted_waiting),
@@ -382,8 +397,8 @@ module txarb #(
     .link_slot         (link_slot),
     .link_func         (link_func),
     .link_class        (link_class),
-    .issue_valid       (issue_valid),
-    .issue_slot        (issue_slot),
+    .link_read_valid   (tlp_link_read_valid),
+    .link_read_slot    (tlp_link_read_slot),
     .lt_next_valid     (lt_next_valid),
     .lt_next_slot      (lt_next_slot),
     .a_valid           (a_valid),
@@ -395,6 +410,7 @@ module txarb #(
     .succ_valid        (succ_valid),
     .succ_slot         (succ_slot),
     .a_posted_waiting  (a_posted_waiting),
+    .a1_func           (a1_func),
     .lookup_member     (lookup_member),
     .lookup_multiple   (lookup_multiple),
     .load_valid        (load_valid),
@@ -413,7 +429,8 @@ module txarb #(
     .write_member      (write_member),
     .write_arrival     (write_arrival),
     .count             (count),
-    .picked_last       (picked_last),
+    .recent_picks      (recent_picks),
+    .eligible          (eligible),
     .posted_valid      (posted_valid),
     .posted_member     (posted_member),
     .posted_arrival    (posted_arrival),
@@ -429,6 +446,7 @@ module txarb #(
   ) u_window (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_enable      (test_enable),
     .write_valid      (write_valid),
     .write_pf         (write_pf),
     .write_class      (write_class),
@@ -442,7 +460,7 @@ module txarb #(
     .write_arrival    (write_arrival),
     .pop              (pop),
     .count            (count),
-    .picked_last      (picked_last),
+    .recent_picks     (recent_picks),
     .head_valid       (head_valid),
     .head_cost        (head_cost),
     .head_credits     (head_credits),
