@@ -27,3 +27,8 @@ check-lock:
 
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-function
+
+check-early: flow-ci
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
+
+test: check-lock check-function flow-ci check-early
