@@ -182,6 +182,10 @@ CPL    1                    64
 NP     2                    128
 =====  ===================  ===================
 
+A TLP holds its slot and cells from the acceptance of its first beat until its
+last beat is taken on the egress stream. ``dma_class_room`` shows the return
+from the second cycle after that beat.
+
 ``dma_class_room[c]`` is high when a TLP of class *c* started in this cycle
 would be admitted, counting the TLP in progress at its largest allowed size.
 The DMA engines must start (present ``dma_sop``) a TLP of class *c* only in a

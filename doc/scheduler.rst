@@ -19,7 +19,7 @@ Module          Job
 txarb_queue     tail table, TLP-link table, non-empty, has-next and multiple bits, enqueue
                 pipeline, successor of a dequeued TLP
 txarb_drr       four DRR engines (one per PF), active lists and DRR state memories,
-                load issue and commit
+                load start and commit
 txarb_window    one class buffer per PF and class, ``WINDOW_DEPTH`` + 1 entries each
 txarb_credit    available and consumed credits, eligibility of the twelve buffer heads
 txarb_pick      PF weighted round robin, class round robin, pick register
@@ -118,7 +118,7 @@ A *context* holds a function that the engine has taken off the list. Its
 fields are: valid, member, quantum, deficit, heads and head valid (the
 committed heads), a generation bit per class, the count of its loads in L, A1
 and A2 (0 to 3), a done flag (the front has left it), an append flag, a
-P-issued flag, and the P order fields ``p_last`` and ``p_fail`` (13 bits and a
+P-loaded flag, and the P order fields ``p_last`` and ``p_fail`` (13 bits and a
 valid bit each). Each engine has five contexts.
 
 The *front* is the one context that an engine is serving. It adds a walk per
@@ -335,7 +335,7 @@ of (p, c) in L, A1 and A2) with C plus the picks of the buffer in the last four
 cycles: room is outstanding < C + picks. A buffer that is picked every cycle so
 lets one queue stream at one load per cycle, while a buffer that is not picked
 takes no more loads than it has entries. Loads that find the buffer full fail
-at A2 and are loaded again (5.3). The *P probe*: when a context has issued no P
+at A2 and are loaded again (5.3). The *P probe*: when a context has loaded no P
 load and its P walk is READY, the P load needs no room and has priority, so that
 the arrival number of the P head is known before any NP or CPL of the function
 is checked.
@@ -524,7 +524,7 @@ cycle).
 At depths 1 and 2 a buffer is shorter than the four cycles from a load to the
 pick, so under egress backpressure the buffer of a PF served by a single
 function may run empty between refills. The PF is then passed over, and its
-share of beats falls below its weight (measured at about 1.7 and 2.2 instead
+share of beats falls below its weight (measured at about 1.6 and 2.3 instead
 of 3 for weights 1 and 3). Depth 3 holds the weights.
 
 11 Decisions

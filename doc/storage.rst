@@ -32,8 +32,8 @@ Memory                 Macro             Count  Word                            
 Payload                fakeram_256x128   8      128 bits of a cell, lane ``l`` = bits         egress
                                                 ``128l+127`` to ``128l``, 4 lanes per bank
 Header                 fakeram_256x128   2      TLP header                                    ingress
-Metadata               fakeram7_256x34   2      see table in section 1.1                      ingress
-Cell link              fakeram7_256x32   2      next cell of a TLP, or next free cell         free lists
+Metadata               fakeram7_256x34   2      see section 1.1                               ingress
+Cell link              fakeram7_256x32   2      see section 1.2                               free lists
 =====================  ================  =====  ============================================  ===========
 
 Every word of a single-port macro is written whole. A macro presented with an
@@ -55,6 +55,25 @@ Bits     Field           Content
 33       ro              header bit 13 (relaxed ordering)
 =======  ==============  ===============================================================
 
+1.2 Cell-link word
+------------------
+
+The cells of a TLP are numbered from 0. The link word of cell *3j* holds the
+next three cells of its TLP, so the egress walk reads one word for every three
+cells. The link word of a free cell on a free chain holds the next cell of the
+chain. Its fields are listed below.
+
+=======  ==============  ===============================================================
+Bits     Field           Content
+=======  ==============  ===============================================================
+8:0      next 1          cell *3j* + 1, or the next cell of the free chain
+17:9     next 2          cell *3j* + 2
+26:18    next 3          cell *3j* + 3
+31:27    unused          written as 0
+=======  ==============  ===============================================================
+
+Fields past the last cell of the TLP are undefined and never read.
+
 2 Ingress
 =========
 
@@ -63,25 +82,27 @@ Bits     Field           Content
 
 Ingress has two stages. The input stage captures each accepted beat into the
 beat register. The write stage takes the beat in the beat register and, in one
-cycle, writes its cell, the link word of the previous cell and, at the last
-beat, the header and metadata of the TLP. A beat that cannot be written stays
-in the beat register, and a beat accepted in that cycle goes into the skid
-register behind it. ``dma_ready`` is a flop that is high in cycle *t* + 1 only
-when the skid register will be empty, so it never depends on an input in the
-same cycle.
+cycle, writes its cell, a link word when one is due and, at the last beat, the
+header and metadata of the TLP. A beat that cannot be written stays in the
+beat register, and a beat accepted in that cycle goes into the skid register
+behind it. ``dma_ready`` is a flop that is high in cycle *t* + 1 only when the
+skid register will be empty, so it never depends on an input in the same
+cycle.
 
 The cycles of a beat accepted in cycle *t* are listed below.
 
 =========  ==============================================================================
 Cycle      Action
 =========  ==============================================================================
-t          ``dma_valid`` and ``dma_ready`` high. A first beat reserves room for its class
-           (section 2.3). The beat is captured into the beat register, or into the skid
-           register when the beat register is held.
+t          ``dma_valid`` and ``dma_ready`` high. A first beat reserves room for its TLP
+           and a last beat returns the room that its TLP did not use (section 2.3).
+           The beat is captured into the beat register, or into the skid register when
+           the beat register is held.
 t+1        Write stage. The cell bank is chosen, a cell is taken from that bank's cell
-           cache, the four payload lanes are written, and the link word of the previous
-           cell of the TLP is pushed into the link write buffer. At the last beat a slot
-           is taken, and the header and metadata are written to its bank.
+           cache, and the four payload lanes are written. When the beat completes a
+           group of three cells after cell *3j*, or is the last beat, the link word of
+           cell *3j* is pushed into the link write buffer. At the last beat a slot is
+           taken, and the header and metadata are written to its bank.
 t+2        ``enq_valid`` with ``enq_func``, ``enq_class`` and ``enq_slot``, after a last
            beat written in t+1.
 =========  ==============================================================================
@@ -96,7 +117,7 @@ beat) + dma_last_bytes / 4``. A beat with ``dma_sop``, ``dma_eop`` and
 
 The write stage chooses banks from flops of the other units, so no choice waits
 for a decision made in the same cycle. The cell bank is the bank that egress
-does not read in this cycle (its read stage is a register, section 4.1) and
+does not read in this cycle (its read stage is a register, section 4.2) and
 that has a cached cell. When egress reads neither bank, the bank not taken by
 the previous cell is used. The banks of a TLP therefore alternate unless egress
 forces them, and a later egress read of the TLP alternates too, which leaves
@@ -109,23 +130,19 @@ The beat waits in the beat register while any of the following holds:
 
 - its TLP has not been admitted (section 2.3);
 - no bank that egress leaves free has a cached cell;
-- the link write buffer of the previous cell's bank held more than two words at
-  the start of the cycle;
+- a link word is due and the link write buffer of its bank held more than two
+  words at the start of the cycle;
 - at the last beat, no bank that the scheduler does not load has a free slot.
 
 2.3 Class room
 --------------
 
 Two counters in the free lists hold the slots and cells that are free and not
-reserved. A first beat accepted while ``dma_class_room`` of its class is high
-reserves one slot and the largest cell count of its class (64 for P and CPL, 1
-for NP) at once, so the room outputs of the next cycle already count it. The
-last beat returns the reserved cells that the TLP did not use, one cycle after
-its write, which can only delay a room bit. Egress returns a slot when it takes
-a pick and a cell when it reads it.
-
-``dma_class_room[c]`` is a flop, high when a TLP of class *c* started now would
-leave the counts below.
+reserved. A TLP is counted from the acceptance of its first beat until its
+last beat is taken on ``tx_``, and the room bits show its return in the second
+cycle after that. In a quiet block the counts therefore equal the free pool of
+the interface specification. ``dma_class_room`` is a flop, high when a TLP of
+class *c* started in the next cycle would leave the counts below.
 
 =====  ===================  ===================  ====================
 Class  Largest cell count   Slots left at least  Cells left at least
@@ -135,11 +152,28 @@ CPL    64                   1                    64
 NP     1                    2                    128
 =====  ===================  ===================  ====================
 
-A first beat accepted while its room bit is low is not admitted. ``dma_ready``
-falls in the next cycle, and the beat waits in the beat register until the
-room bit of its class rises, when it reserves and proceeds. All room bits and
-``dma_ready`` are low from reset until the free lists and the scheduler have
-completed their initialization passes.
+The counts change at the acceptance of a beat, so that the room bits of the
+next cycle already hold the change, as listed below.
+
+==============================  ==========================================================
+Beat accepted with room         Taken from or returned to the counts
+==============================  ==========================================================
+first and last beat             one slot, and one cell unless the TLP has no payload
+first beat of a longer TLP      one slot and the largest cell count of its class
+last beat of a longer TLP       returns the largest cell count less the TLP's beats
+==============================  ==========================================================
+
+A first beat accepted while the room bit of its class is low is not admitted.
+``dma_ready`` falls in the next cycle, and the beat waits in the beat register
+until the room bit of its class rises, when the TLP reserves as in the table
+and proceeds. Egress returns one slot and the cells of a TLP in the cycle
+after its last beat is taken. All room bits and ``dma_ready`` are low from
+reset until the free lists and the scheduler have completed their
+initialization passes.
+
+The free lists form the next room bits for each change that a beat can make,
+from their own flops, and the accepted beat only selects one of them. The input
+path from ``dma_valid`` is therefore a few gates long.
 
 3 Free Lists
 ============
@@ -148,11 +182,13 @@ completed their initialization passes.
 -------------
 
 Each slot bank has a 256-bit free map in flops and a registered next free slot.
-A second free slot is found every cycle by a priority encoder over the map with
-the next slot masked out, so taking the next slot only selects the second one
-into the register. A slot returned by egress is registered for one cycle and
-then set in the map, and it becomes the next slot directly when the bank had
-none.
+The map holds the free slots other than the next slot, so the slot that
+follows is found every cycle by a priority encoder over flops, and taking the
+next slot only selects it into the register. A slot moved into the register
+leaves the map one cycle later and is masked out of the encoder until then. A
+slot returned by egress is registered for one cycle and then set in the map,
+so a bank with no free slot gets it as its next slot three cycles after egress
+returns it.
 
 3.2 Cells
 ---------
@@ -161,20 +197,29 @@ Each cell bank keeps free cells in two places: a cell cache in flops, which
 holds up to 64 cells (one TLP of the largest size) behind a registered head
 cell, and a free chain in the bank's cell-link memory, which is a stack with a
 head register and a length counter. Ingress takes the head cell of a cache.
-A cell read by egress returns to its bank's cache, or, when the cache is full,
-is pushed onto the chain (a spill: the link word of the cell is written with
-the old chain head). A cache holding fewer than 32 cells takes the chain head
-in a cycle in which the bank's link memory has no other access and egress
-returns no cell to that bank (a refill: the head enters the cache, and its
-link word is read and becomes the new chain head in the next cycle). At most
-one refill per bank is in flight.
+A cell read by egress returns to its bank in the same cycle. It goes into the
+cache, or onto the chain through the link write buffer (a spill: the link word
+of the cell is written with the old chain head). The levels below keep each
+cache between about 32 and 48 cells, so a burst of takes or returns on one bank
+is absorbed by the cache while the chain catches up in free port cycles.
 
-The refill level of 32 keeps each cache half full. A cache kept full by
-refills would spill at every returned cell and hold the link port, and one kept
-nearly empty would stall ingress, so the cache absorbs 32 cells of imbalance
-either way without the chain.
+========================  ================================================================
+Cache level               Action
+========================  ================================================================
+below 32                  a refill: in a cycle in which the link port is free and no cell
+                          returns to the bank, the chain head enters the cache, and its
+                          link word becomes the new chain head in the next cycle
+32 to 47                  returned cells enter the cache
+48 to 63                  a returned cell spills when the bank's buffer holds at most one
+                          word, and enters the cache otherwise
+64                        every returned cell spills
+========================  ================================================================
 
-The cell-link port of each bank serves, in priority order:
+At most one refill per bank is in flight. A refill and a spill never meet in
+one bank, because their levels are 16 cells apart.
+
+After initialization the cell-link port of each bank serves, in priority
+order:
 
 1. the egress link walk (section 4.1);
 2. the link write buffer, which drains one word;
@@ -184,20 +229,19 @@ The cell-link port of each bank serves, in priority order:
 ---------------------
 
 Link words are written through a four-word buffer per bank, in order, because
-the walk may hold the port for many cycles. The buffer takes the ingress link
-write and a spill in one cycle. A read of the link memory (walk or refill)
-compares its address with the buffer in the cycle of the read, and the youngest
-matching word replaces the macro output in the next cycle. The comparison is
-registered, so the bypass adds one 2:1 multiplexer after the macro.
+the walk may hold the port for several cycles. The buffer takes the ingress
+link write and a spill in one cycle. A read of the link memory (walk or
+refill) compares its address with the buffer in the cycle of the read, and the
+youngest matching word replaces the macro output in the next cycle. The
+comparison is registered, so the bypass adds one 2:1 multiplexer after the
+macro.
 
-Two flags bound the buffer at four words. Ingress writes a link word only when
+Two rules bound the buffer at four words. Ingress writes a link word only when
 its bank's buffer held at most two words at the start of the cycle. Egress does
-not start a beat that reads a cell of a bank whose buffer held two or more
-words while its cache held 63 or more cells, because the read of that cell may
-spill.
-
-A spill in the cycle after a refill read takes the refill's read data as the
-old chain head, so the chain stays whole.
+not start a beat that reads a cell of a bank whose buffer holds two or more
+words while its cache holds 63 or more cells, because the return of that cell
+in the next cycle could find a full cache. Both rules use flops of the current
+cycle.
 
 3.4 Initialization
 ------------------
@@ -211,42 +255,57 @@ and the scheduler's pass (``sched_init_done``) are both complete.
 4 Egress
 ========
 
-4.1 Pipeline
-------------
+4.1 Descriptor queue and link walk
+----------------------------------
 
-Egress takes one pick per cycle into a five-entry descriptor queue (header,
-first cell, cell count, last beat index and last-beat dwords). An entry is
-released when the last beat of its TLP leaves E2. ``egress_ready`` is a flop
-that is high when the queue will hold at most three entries after the current
-cycle. A pick may then arrive in the same cycle or in the next one (the
-scheduler registers a pick that it takes while ``egress_ready`` is high), and
-both fit. Header-only picks at one per cycle keep three entries in use, so
-``egress_ready`` stays high. The slot of a pick is returned to the free lists
-at once.
+Egress takes one pick per cycle into a four-entry descriptor queue (header,
+first cell, cell count, last-beat dwords, and flags for no payload, more than
+one cell and an extra beat). A TLP is open from its pick until E0 issues its
+last beat, and its entry is read until that beat leaves E2. ``egress_ready``
+is a flop that is high when at most two TLPs will be open after the current
+cycle. A pick arrives only in the cycle after ``egress_ready`` is high (the
+scheduler registers the pick), so E0 always has an open TLP while picks come
+at one per cycle. The entries in use in a cycle are the open TLPs two cycles
+earlier plus the picks of the last two cycles, and the pick rule keeps that
+sum at four or below. The slot of a pick is returned to the free lists at
+once.
 
-A link walk runs ahead of the payload reads. It pushes the first cell of each
-TLP into a four-entry cell queue and reads its link word in the same cycle. In
-the next cycle the macro output (after the buffer bypass) is the next cell,
-which is pushed and, if more cells follow, drives the next link read directly.
-The walk thus emits one cell per cycle. A read is issued only when the cell
-queue has room for its result without any pop, because the result must be
-pushed in the next cycle. When the walk is idle and has walked every queued
-descriptor, it takes a pick straight from the scheduler's flops in the pick
-cycle. E0 starts a TLP only after the walk has taken its descriptor.
+A link walk runs ahead of the payload reads and fills an eight-entry cell
+queue in TLP order. Each cell carries a flag that marks the last cell of its
+TLP. The oldest pick that the walk has not taken is held in flops, and when
+none is held the walk takes a pick straight from the scheduler's flops in the
+pick cycle. Taking a TLP pushes its first cell and, when the TLP has more than
+one cell, reads the link word of that cell in the same cycle. A link word
+pushes up to three cells in the cycle it arrives. The third cell, when more
+follow, is registered and its link word read in the next cycle. A read is
+issued only when the cell queue has room for three cells without any pop, and
+a TLP with several cells is taken only with room for its first cell and one
+link word. The walk spends two cycles on each link word and one on a TLP
+without one, which is never more cycles than the TLP has cells, so it stays
+ahead of E0.
 
-The beats of a TLP then pass three stages:
+4.2 Beat pipeline
+-----------------
+
+The beats of a TLP pass three stages:
 
 =========  ==============================================================================
 Stage      Action
 =========  ==============================================================================
 E0         The beat is chosen from the descriptor at the queue head and, when it reads
-           a cell, the head of the cell queue. Beat *k* of a TLP reads cell *k* when *k*
-           is below the cell count.
+           a cell, the head of the cell queue. A beat reads a cell until the cell
+           flagged last has been read.
 E1         The payload read is presented to the four lanes of the cell's bank from flops.
            The cell is returned to the free lists.
 E2         The lane outputs run west unregistered. A bank select registered at the west
-           end picks the bank, and the beat is packed and pushed into the output queue.
+           end picks the bank, and the beat is packed into the output register or the
+           skid buffer.
 =========  ==============================================================================
+
+The last beat of a TLP is the beat that reads its last cell, or the beat after
+it when the TLP has an extra beat, or its only beat when it has no payload. E0
+holds two flags for this (first beat and cells done), so no beat count is
+compared in the issue path.
 
 A TLP of *d* payload dwords reads ``(d + 15) >> 4`` cells and sends
 ``(d + 19) >> 4`` beats. The header fills bytes 0 to 15 of the first beat, so
@@ -255,15 +314,20 @@ cell *k* - 1 in its bytes 0 to 15. A 128-bit carry register holds those upper
 bits from one beat to the next, and no shifter is needed. A beat after the last
 cell carries the carry register alone. A TLP without payload is one beat.
 
-4.2 Output queue
-----------------
+4.3 Output register
+-------------------
 
-``tx_*`` are driven from the head of a three-entry output queue. E0 starts a
-beat only when the queue, less the beat that ``tx_ready`` takes in this cycle,
-plus the beats in E1 and E2 and the new beat, fits in three entries. Beats
-therefore flow back to back while ``tx_ready`` is high, and no beat in flight is
-lost when it falls. E0 also waits when the cell queue is empty or the spill flag
-of the cell's bank is set (section 3.3).
+``tx_*`` are driven straight from the output register. The register loads when
+it is empty or its beat is taken, from the three-entry skid buffer when that
+holds a beat and from E2 otherwise, and a beat from E2 that finds the register
+busy goes into the skid buffer. E0 starts a beat only when the output register,
+the skid buffer, E1 and E2 together hold at most three beats, which is a test
+of flops alone. Beats therefore flow back to back while ``tx_ready`` is high,
+no beat in flight is lost when it falls, and ``tx_ready`` reaches only the
+output stage (the output register, ``tx_valid``, the skid buffer pointers and
+their clock gates). E0 also waits
+when the cell queue is empty or the hold rule of the cell's bank applies
+(section 3.3).
 
 5 Access per Cycle
 ==================
@@ -278,11 +342,15 @@ Payload, bank   1. egress read (E1 flops)               ingress writes the other
 *b*             2. ingress cell write
 Header and      1. scheduler load (``load_valid``)      ingress writes the other bank, or waits
 metadata, *b*   2. ingress write at the last beat
-Cell link, *b*  1. link walk read                       buffer keeps its words; refill waits
-                2. buffer drain write
-                3. refill read
-                init: link write of the pass
+Cell link, *b*  1. write of the initialization pass     the buffer keeps its words, and a refill
+                2. link walk read                       waits
+                3. buffer drain write
+                4. refill read
 ==============  ======================================  ==========================================
+
+The walk reads one link word for every three cells and ingress writes one, so
+each cell-link port is busy in well under half of the cycles at full rate, and
+drains and refills find free cycles.
 
 6 Latency
 =========

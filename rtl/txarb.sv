@@ -120,16 +120,19 @@ module txarb #(
   logic [1:0]        cell_take;
   logic              cell_free_valid;
   logic [8:0]        cell_free;
+  logic              tlp_done_valid;
+  logic [6:0]        tlp_done_cells;
   logic [1:0]        spill_hold;
   logic              link_write_valid;
   logic [8:0]        link_write_cell;
-  logic [8:0]        link_write_next;
+  logic [26:0]       link_write_next;
   logic [1:0]        link_room;
   logic              link_read_valid;
   logic [8:0]        link_read_cell;
-  logic [8:0]        link_read_data;
+  logic [26:0]       link_read_data;
   logic              reserve_valid;
-  logic [1:0]        reserve_class;
+  logic              reserve_one;
+  logic              reserve_max;
   logic              release_valid;
   logic [6:0]        release_cells;
   logic              egress_read_valid;
@@ -178,7 +181,8 @@ module txarb #(
     .ready             (ready),
     .class_room        (class_room),
     .reserve_valid     (reserve_valid),
-    .reserve_class     (reserve_class),
+    .reserve_one       (reserve_one),
+    .reserve_max       (reserve_max),
     .release_valid     (release_valid),
     .release_cells     (release_cells),
     .slot_word         (slot_word),
@@ -217,6 +221,8 @@ module txarb #(
     .cell_take        (cell_take),
     .cell_free_valid  (cell_free_valid),
     .cell_free        (cell_free),
+    .tlp_done_valid   (tlp_done_valid),
+    .tlp_done_cells   (tlp_done_cells),
     .spill_hold       (spill_hold),
     .link_write_valid (link_write_valid),
     .link_write_cell  (link_write_cell),
@@ -226,7 +232,8 @@ module txarb #(
     .link_read_cell   (link_read_cell),
     .link_read_data   (link_read_data),
     .reserve_valid    (reserve_valid),
-    .reserve_class    (reserve_class),
+    .reserve_one      (reserve_one),
+    .reserve_max      (reserve_max),
     .release_valid    (release_valid),
     .release_cells    (release_cells),
     .class_room       (class_room)
@@ -252,6 +259,8 @@ module txarb #(
     .slot_free         (slot_free),
     .cell_free_valid   (cell_free_valid),
     .cell_free         (cell_free),
+    .tlp_done_valid    (tlp_done_valid),
+    .tlp_done_cells    (tlp_done_cells),
     .spill_hold        (spill_hold),
     .link_read_valid   (link_read_valid),
     .link_read_cell    (link_read_cell),

@@ -1,5 +1,5 @@
 // ============================================================================
-// txarb_drr.sv : DRR engines, active lists, load issue and commit
+// txarb_drr.sv : DRR engines, active lists, load start and commit
 // ============================================================================
 
 module txarb_drr
@@ -27,8 +27,8 @@ module txarb_drr
   input  logic [8:0]                        link_slot,
 
   // Walk read
-  output logic                              issue_valid,
-  output logic [8:0]                        issue_slot,
+  output logic                              link_read_valid,
+  output logic [8:0]                        link_read_slot,
   input  logic                              lt_next_valid,
   input  logic [8:0]                        lt_next_slot,
 
@@ -69,6 +69,7 @@ module txarb_drr
   input  logic [11:0][COUNT_BITS-1:0]       count,
   input  logic [11:0][2:0]                  recent_picks,
   input  logic [11:0]                       eligible,
+  input  logic [3:0]                        pf_spent,
   input  logic [3:0][ENTRIES-1:0]           posted_valid,
   input  logic [3:0][ENTRIES-1:0][5:0]      posted_member,
   input  logic [3:0][ENTRIES-1:0][12:0]     posted_arrival,
@@ -105,11 +106,13 @@ module txarb_drr
     logic [1:0]      inflight;
     logic            done;
     logic            append;
-    logic            posted_issued;
+    logic            posted_loaded;
     logic            posted_last_valid;
     logic [12:0]     posted_last;
     logic            posted_fail_valid;
     logic [12:0]     posted_fail;
+    logic            posted_head_valid;
+    logic [12:0]     posted_head;
   } context_t;
 
   typedef struct packed {
@@ -125,6 +128,7 @@ module txarb_drr
 
   typedef struct packed {
     logic [6:0]      count;
+    logic [2:0][6:0] class_count;
     logic [5:0]      head;
     logic [5:0]      tail;
     logic [10:0]     tail_deficit;
@@ -186,6 +190,10 @@ module txarb_drr
   logic         init_done_q;
   logic [6:0]   init_index_q;
   logic [11:0]  draining_q;
+
+  // Arrival number of the TLP in E0. The ingress numbers TLPs in the order of
+  // their enqueues, so counting the enqueues gives the same numbers.
+  logic [12:0]  enq_arrival_q;
 
   // DRR memory ports and the words in flight
   logic [1:0]        mem_read_enable;
@@ -324,15 +332,16 @@ module txarb_drr
   logic [3:0] resume;
   logic [3:0] reappend_request;
 
-  // A finalized function moves only in a cycle without an enqueue of its
-  // PF, so these decisions wait for no enqueue lookup
-  logic [3:0] enq_here;
+  // A finalized function moves in a cycle without an activation of its PF,
+  // which would take the idle front or the list tail. A head set in the same
+  // cycle is taken along.
+  logic [3:0] activate_here;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      enq_here[p] = enq_valid && enq_pf == 2'(p);
-      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !enq_here[p];
-      reappend_request[p] = append_exists[p] && !resume[p] && !enq_here[p];
+      activate_here[p] = enq_activate && enq_pf == 2'(p);
+      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !activate_here[p];
+      reappend_request[p] = append_exists[p] && !resume[p] && !activate_here[p];
     end
   end
 
@@ -388,13 +397,13 @@ module txarb_drr
 
     // Re-appends take the port that E0 leaves, the two PFs of a memory in turn
     for (int p = 0; p < 4; p++) begin
-      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !(enq_valid && enq_memory == 1'(p % 2));
+      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !e0_write[p % 2];
       reappend_write[p] = reappend_write[p] && !(reappend_request[p ^ 2] && list_q[p ^ 2].count != '0 && append_turn_q[p % 2] != 1'(p / 2));
       reappend_now[p]   = reappend_request[p] && (list_q[p].count == '0 || reappend_write[p]);
     end
 
     for (int m = 0; m < 2; m++) begin
-      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !(enq_valid && enq_memory == 1'(m)) && !reappend_request[m] && !reappend_request[m + 2];
+      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !e0_write[m] && !reappend_request[m] && !reappend_request[m + 2];
     end
     cfg_quantum_ready = quantum_write[cfg_quantum_func[0]];
 
@@ -464,7 +473,7 @@ module txarb_drr
   end
 
   // ==========================================================================
-  // Issue: one load per cycle over the four engines
+  // Loads: one per cycle over the four engines
   // ==========================================================================
 
   logic [3:0][2:0]      have;
@@ -475,15 +484,22 @@ module txarb_drr
   logic [3:0][2:0]      loadable;
   logic [3:0][2:0]      waiting;
   logic [3:0]           deficit_left;
+  logic [3:0]           posted_own;
+  logic [3:0]           posted_next;
+  logic [3:0][2:0]      blocked;
+  logic [3:0]           list_idle;
+  logic [3:0][CONTEXTS-1:0] context_busy;
+  logic [3:0][CONTEXTS-1:0] solo;
+  logic [3:0]           alone;
   logic [3:0][10:0]     front_deficit;
   logic [3:0][1:0]      front_inflight;
   logic [3:0]           request;
-  logic [3:0][1:0]      issue_class_of;
+  logic [3:0][1:0]      load_class_of;
   logic [3:0][2:0][1:0] class_order;
   logic [3:0]           grant;
   logic [1:0]           grant_engine;
-  logic                 issue_direct;
-  logic                 issue_real;
+  logic                 load_direct;
+  logic                 load_granted;
   logic [3:0][1:0]      engine_order;
 
   always_comb begin
@@ -492,7 +508,45 @@ module txarb_drr
       // used up by the loads in flight
       front_deficit[p]  = ctx_q[p][front_q[p].context_index].deficit;
       front_inflight[p] = ctx_q[p][front_q[p].context_index].inflight;
-      deficit_left[p]      = front_deficit[p][10:2] != '0 || front_deficit[p][1:0] > front_inflight[p] || front_q[p].quantum_wait;
+
+      // A function is alone on its PF when every other function of the PF,
+      // on the list or held by the engine, can take nothing: each of its
+      // queues is empty or of a class whose window is full behind a head
+      // without credits. It then takes its TLPs without the deficit.
+      list_idle[p] = 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        blocked[p][c] = int'(count[3 * p + c]) == ENTRIES && !draining_q[3 * p + c];
+        if (list_q[p].class_count[c] != '0 && !blocked[p][c]) begin
+          list_idle[p] = 1'b0;
+        end
+      end
+      for (int k = 0; k < CONTEXTS; k++) begin
+        context_busy[p][k] = ctx_q[p][k].valid && (ctx_q[p][k].head_valid & ~blocked[p]) != '0;
+      end
+      for (int k = 0; k < CONTEXTS; k++) begin
+        solo[p][k] = list_idle[p] && (context_busy[p] & ~(CONTEXTS'(1) << k)) == '0;
+      end
+      alone[p] = front_q[p].valid && solo[p][front_q[p].context_index];
+
+      deficit_left[p] = front_deficit[p][10:2] != '0 || front_deficit[p][1:0] > front_inflight[p] || front_q[p].quantum_wait || alone[p];
+
+      // A P of the function in flight, or in a P window that is draining,
+      // holds back its NP and CPL loads, which would fail the order check
+      // until that P is sent. A P window without credits does not, so that a
+      // relaxed completion can still pass.
+      posted_own[p]  = (l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.context_index == front_q[p].context_index && l_item_q.class_code == CLASS_P)
+                    || (a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.context_index == front_q[p].context_index && a1_item_q.class_code == CLASS_P)
+                    || (a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == front_q[p].context_index && a_item_q.class_code == CLASS_P);
+      posted_next[p] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (posted_valid[p][e] && posted_member[p][e] == ctx_q[p][front_q[p].context_index].member && draining_q[3 * p]) begin
+          posted_own[p] = 1'b1;
+        end
+        if (posted_valid[p][e] && posted_member[p][e] == list_q[p].head && draining_q[3 * p]) begin
+          posted_next[p] = 1'b1;
+        end
+      end
+
       for (int c = 0; c < 3; c++) begin
         // Loads in flight count against the buffer, less what the pick has
         // been taking recently
@@ -501,12 +555,12 @@ module txarb_drr
         outstanding[p][c] += 4'(a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.class_code == 2'(c));
         outstanding[p][c] += 4'(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c));
         room[p][c] = int'(outstanding[p][c]) < ENTRIES + int'(recent_picks[3 * p + c]);
-        // A walk in NEXT asks before its successor is known; the load is
-        // dropped in I when the successor turns out to be missing
-        have[p][c] = front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT;
+        // Only the walk of the load in L can be in NEXT, so the successor
+        // found in L is its own
+        have[p][c] = front_q[p].walk_state[c] == WALK_READY || (front_q[p].walk_state[c] == WALK_NEXT && lt_next_valid);
         slot_now[p][c] = (front_q[p].walk_state[c] == WALK_NEXT) ? lt_next_slot : front_q[p].walk_slot[c];
-        probe[p][c] = c == 0 && !ctx_q[p][front_q[p].context_index].posted_issued;
-        loadable[p][c] = init_done_q && front_q[p].valid && have[p][c] && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p];
+        probe[p][c] = c == 0 && !ctx_q[p][front_q[p].context_index].posted_loaded;
+        loadable[p][c] = init_done_q && front_q[p].valid && have[p][c] && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p]);
 
         // A buffer without room keeps the turn while its head can be picked or
         // loads of it are still in flight
@@ -514,40 +568,23 @@ module txarb_drr
       end
       request[p] = |loadable[p];
 
-      // Posted probe first, then the classes in turn
+      // P first, so that its arrival numbers are known before any NP or CPL
+      // of the function is checked, then the other classes in turn
       class_order[p][0] = front_q[p].class_next;
       class_order[p][1] = next_class(front_q[p].class_next);
       class_order[p][2] = next_class(next_class(front_q[p].class_next));
-      issue_class_of[p] = class_order[p][0];
-      if (loadable[p][0] && probe[p][0]) begin
-        issue_class_of[p] = CLASS_P;
+      load_class_of[p] = class_order[p][0];
+      if (loadable[p][0]) begin
+        load_class_of[p] = CLASS_P;
       end else if (loadable[p][class_order[p][0]]) begin
-        issue_class_of[p] = class_order[p][0];
+        load_class_of[p] = class_order[p][0];
       end else if (loadable[p][class_order[p][1]]) begin
-        issue_class_of[p] = class_order[p][1];
+        load_class_of[p] = class_order[p][1];
       end else begin
-        issue_class_of[p] = class_order[p][2];
+        load_class_of[p] = class_order[p][2];
       end
     end
 
-    // Engines in turn
-    for (int step = 0; step < 4; step++) begin
-      engine_order[step] = engine_next_q + 2'(step);
-    end
-    grant_engine = engine_order[3];
-    for (int step = 2; step >= 0; step--) begin
-      if (request[engine_order[step]]) begin
-        grant_engine = engine_order[step];
-      end
-    end
-    // An activation into an idle front loads its slot in E0 when no engine
-    // loads, which keeps the enqueue lookups off the grant
-    grant = request[grant_engine] ? (4'b0001 << grant_engine) : 4'b0000;
-    issue_direct = enq_activate && direct[enq_pf] && grant == '0;
-
-    issue_real  = grant != '0 && (front_q[grant_engine].walk_state[issue_class_of[grant_engine]] == WALK_READY || lt_next_valid);
-    issue_valid = issue_direct || issue_real;
-    issue_slot  = issue_direct ? enq_slot : slot_now[grant_engine][issue_class_of[grant_engine]];
   end
 
   assign load_valid = l_item_q.valid;
@@ -596,6 +633,7 @@ module txarb_drr
   logic [8:0]  arrival_credits;
   logic [10:0] deficit_in;
   logic        killed;
+  logic        cost_covered;
   logic        deficit_ok;
   logic        order_needed;
   logic        window_block;
@@ -618,7 +656,8 @@ module txarb_drr
     arrival_credits  = a_credits_q;
     deficit_in       = ctx_q[arriving_engine][arriving_context].deficit;
     killed           = a_item_q.generation != ctx_q[arriving_engine][arriving_context].generation[arriving_class];
-    deficit_ok       = 11'(arrival_cost) <= deficit_in;
+    cost_covered     = 11'(arrival_cost) <= deficit_in;
+    deficit_ok       = cost_covered || solo[arriving_engine][arriving_context];
     order_needed = arriving_class == CLASS_NP || (arriving_class == CLASS_CPL && !arrival_ro);
 
     window_block = a_window_block_q;
@@ -626,6 +665,8 @@ module txarb_drr
     // An unloaded posted head counts as older
     if (ctx_q[arriving_engine][arriving_context].posted_fail_valid) begin
       queue_block = a_posted_q && older(ctx_q[arriving_engine][arriving_context].posted_fail, arrival_number);
+    end else if (ctx_q[arriving_engine][arriving_context].posted_head_valid) begin
+      queue_block = a_posted_q && older(ctx_q[arriving_engine][arriving_context].posted_head, arrival_number);
     end else begin
       queue_block = a_posted_q && !(ctx_q[arriving_engine][arriving_context].posted_last_valid && older(arrival_number, ctx_q[arriving_engine][arriving_context].posted_last));
     end
@@ -671,8 +712,6 @@ module txarb_drr
   logic [3:0][2:0] have_after;
   logic [3:0][2:0] probe_after;
   logic [3:0]      deficit_spent_after;
-  logic [3:0]      alone;
-  logic [3:0]      top_up;
   logic [3:0]      can_after;
   logic [3:0]      append_here;
   drr_word_t [3:0] pop_source;
@@ -686,28 +725,23 @@ module txarb_drr
       have_after[p]  = have[p];
       probe_after[p] = probe[p];
       if (request[p]) begin
-        have_after[p][issue_class_of[p]] = (front_q[p].walk_state[issue_class_of[p]] == WALK_READY) ? front_q[p].walk_more[issue_class_of[p]] : 1'b1;
-        if (issue_class_of[p] == CLASS_P) begin
+        have_after[p][load_class_of[p]] = (front_q[p].walk_state[load_class_of[p]] == WALK_READY) ? front_q[p].walk_more[load_class_of[p]] : 1'b1;
+        if (load_class_of[p] == CLASS_P) begin
           probe_after[p][0] = 1'b0;
         end
       end
-      deficit_spent_after[p] = !front_q[p].quantum_wait && front_deficit[p][10:2] == '0 && 3'(front_deficit[p][1:0]) <= 3'(front_inflight[p]) + 3'(request[p]);
+      deficit_spent_after[p] = !front_q[p].quantum_wait && !alone[p] && front_deficit[p][10:3] == '0 && front_deficit[p][2:0] <= 3'(front_inflight[p]) + 3'(request[p]);
       can_after[p] = !deficit_spent_after[p] && |(have_after[p] & ~front_q[p].stop & (room[p] | probe_after[p]));
       stuck[p]     = front_q[p].valid && (request[p] ? !can_after[p] : 1'b1) && waiting[p] == '0;
       exhausted[p] = !request[p] && have[p] == '0;
       renewable[p] = |(have_after[p] & (room[p] | probe_after[p]));
 
       append_here[p] = activate_append[p] || reappend_now[p];
-      pop_ready[p]   = init_done_q && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (enq_here[p] || append_exists[p]));
+      pop_ready[p]   = init_done_q && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
 
       do_pop[p]   = (!front_q[p].valid || stuck[p]) && pop_ready[p];
-      do_renew[p] = stuck[p] && !do_pop[p] && list_q[p].count == '0 && renewable[p];
+      do_renew[p] = stuck[p] && !do_pop[p] && alone[p] && renewable[p];
       do_idle[p]  = stuck[p] && !do_pop[p] && !do_renew[p] && exhausted[p];
-
-      // A function alone on its PF starts its next turn before its deficit can
-      // refuse a TLP of the largest cost
-      alone[p]  = front_q[p].valid && !front_q[p].quantum_wait && list_q[p].count == '0;
-      top_up[p] = alone[p] && (do_renew[p] || front_deficit[p] < 11'd128);
 
       // Word of the function taken off the list
       pop_source[p] = list_q[p].head_word_valid ? list_q[p].head_word : read_word[p % 2];
@@ -725,6 +759,75 @@ module txarb_drr
       end
 
       lookup_member[p] = resume[p] ? ctx_q[p][append_index[p]].member : list_q[p].head;
+    end
+  end
+
+  // ==========================================================================
+  // Load grant
+  // ==========================================================================
+
+  // A front that finds nothing to load hands the cycle to the next function
+  // of its list, whose first load is made in the cycle of its pop. Its class
+  // and slot come from the head word and tail word flops, and the enqueue
+  // lookups are kept out by refusing any enqueue of the PF with a list of one.
+  logic [3:0][2:0][8:0] next_heads;
+  logic [3:0][2:0]      next_head_valid;
+  logic [3:0][1:0]      next_class_of;
+  logic [3:0]           next_load;
+  logic [3:0]           request_all;
+  logic [3:0]           request_fresh;
+  logic [3:0]           request_pool;
+  logic                 next_granted;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      next_heads[p]      = (list_q[p].count == 7'd1) ? list_q[p].tail_heads : list_q[p].head_word.heads;
+      next_head_valid[p] = (list_q[p].count == 7'd1) ? list_q[p].tail_head_valid : list_q[p].head_word.head_valid;
+      if (next_head_valid[p][CLASS_P]) begin
+        next_class_of[p] = CLASS_P;
+      end else if (next_head_valid[p][class_order[p][0]]) begin
+        next_class_of[p] = class_order[p][0];
+      end else if (next_head_valid[p][class_order[p][1]]) begin
+        next_class_of[p] = class_order[p][1];
+      end else begin
+        next_class_of[p] = class_order[p][2];
+      end
+      next_load[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p]
+                   && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
+                   && (!front_q[p].valid || (stuck[p] && !request[p]))
+                   && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && !posted_next[p]));
+      request_all[p] = request[p] || next_load[p];
+    end
+
+    // Engines in turn, those whose PF has not used its pick round first. When
+    // one load per cycle cannot keep every PF's windows filled, the loads
+    // decide the shares, so they follow the PF weights as well.
+    request_fresh = request_all & ~pf_spent;
+    request_pool  = (request_fresh != '0) ? request_fresh : request_all;
+    for (int step = 0; step < 4; step++) begin
+      engine_order[step] = engine_next_q + 2'(step);
+    end
+    grant_engine = engine_order[3];
+    for (int step = 2; step >= 0; step--) begin
+      if (request_pool[engine_order[step]]) begin
+        grant_engine = engine_order[step];
+      end
+    end
+    grant = request_pool[grant_engine] ? (4'b0001 << grant_engine) : 4'b0000;
+
+    // An activation into an idle front loads its slot in E0 when no engine
+    // loads, which keeps the enqueue lookups off the grant
+    load_direct = enq_activate && direct[enq_pf] && grant == '0;
+
+    load_granted = grant != '0 && request[grant_engine];
+    next_granted = grant != '0 && !request[grant_engine];
+    link_read_valid = load_direct || grant != '0;
+    if (load_direct) begin
+      link_read_slot = enq_slot;
+    end else if (next_granted) begin
+      link_read_slot = next_heads[grant_engine][next_class_of[grant_engine]];
+    end else begin
+      link_read_slot = slot_now[grant_engine][load_class_of[grant_engine]];
     end
   end
 
@@ -777,17 +880,14 @@ module txarb_drr
   logic [3:0][2:0][8:0] append_heads;
   logic [3:0][2:0]      append_head_valid;
   logic [3:0][9:0]      append_quantum;
-  logic [3:0][10:0]     front_raised;
   logic [3:0][6:0]      count_up;
   logic [3:0][6:0]      count_down;
-  logic [3:0][10:0]     front_raised_cost;
-  logic [3:0][11:0]     front_raised_sum;
-  logic [1:0]           issue_class;
-  logic [CONTEXT_BITS-1:0] issue_context;
+  logic [1:0]           load_class;
+  logic [CONTEXT_BITS-1:0] load_context;
 
   always_comb begin
-    issue_class   = issue_class_of[grant_engine];
-    issue_context = front_q[grant_engine].context_index;
+    load_class   = load_class_of[grant_engine];
+    load_context = front_q[grant_engine].context_index;
 
     for (int p = 0; p < 4; p++) begin
       pop_deficit[p] = add_quantum(pop_source[p].deficit, pop_source[p].quantum);
@@ -818,13 +918,6 @@ module txarb_drr
 
       count_up[p]   = list_q[p].count + 7'd1;
       count_down[p] = list_q[p].count - 7'd1;
-
-      // Deficit of the front after a new turn, and after a commit of its own
-      // TLP as one three-input sum. A commit implies cost <= deficit, so the
-      // sum is not negative.
-      front_raised[p]      = add_quantum(front_deficit[p], ctx_q[p][front_q[p].context_index].quantum);
-      front_raised_sum[p]  = {1'b0, front_deficit[p]} + {2'b0, ctx_q[p][front_q[p].context_index].quantum} - {5'b0, arrival_cost};
-      front_raised_cost[p] = front_raised_sum[p][11] ? DEFICIT_MAX - 11'(arrival_cost) : front_raised_sum[p][10:0];
     end
   end
 
@@ -900,11 +993,16 @@ module txarb_drr
       end
     end
 
-    // Head set into a held copy
+    // Head set into a held copy. A posted head set also gives the arrival
+    // number of the new P head, which is younger than every TLP before it.
     for (int k = 0; k < CONTEXTS; k++) begin
       if (enq_head_set && enq_in_context[k]) begin
         ctx_d[enq_pf][k].heads[enq_class]      = enq_slot;
         ctx_d[enq_pf][k].head_valid[enq_class] = 1'b1;
+        if (enq_class == CLASS_P) begin
+          ctx_d[enq_pf][k].posted_head_valid = 1'b1;
+          ctx_d[enq_pf][k].posted_head       = enq_arrival_q;
+        end
         if (front_q[enq_pf].valid && front_q[enq_pf].context_index == CONTEXT_BITS'(k) && (front_q[enq_pf].walk_state[enq_class] == WALK_NONE || front_q[enq_pf].walk_state[enq_class] == WALK_WAIT)) begin
           front_d[enq_pf].walk_state[enq_class] = WALK_READY;
           front_d[enq_pf].walk_slot[enq_class]  = enq_slot;
@@ -933,28 +1031,28 @@ module txarb_drr
       end
     end
 
-    // Load issue
-    if (issue_direct) begin
+    // Load start
+    if (load_direct) begin
       l_item_d.valid         = 1'b1;
       l_item_d.engine        = enq_pf;
       l_item_d.context_index = free_index[enq_pf];
       l_item_d.class_code    = enq_class;
       l_item_d.slot          = enq_slot;
     end
-    if (issue_real) begin
+    if (load_granted) begin
       l_item_d.valid         = 1'b1;
       l_item_d.engine        = grant_engine;
-      l_item_d.context_index = issue_context;
-      l_item_d.class_code    = issue_class;
-      l_item_d.slot          = issue_slot;
-      l_item_d.generation    = ctx_q[grant_engine][issue_context].generation[issue_class];
-      ctx_d[grant_engine][issue_context].inflight = ctx_d[grant_engine][issue_context].inflight + 2'd1;
-      if (issue_class == CLASS_P) begin
-        ctx_d[grant_engine][issue_context].posted_issued = 1'b1;
+      l_item_d.context_index = load_context;
+      l_item_d.class_code    = load_class;
+      l_item_d.slot          = link_read_slot;
+      l_item_d.generation    = ctx_q[grant_engine][load_context].generation[load_class];
+      ctx_d[grant_engine][load_context].inflight = ctx_d[grant_engine][load_context].inflight + 2'd1;
+      if (load_class == CLASS_P) begin
+        ctx_d[grant_engine][load_context].posted_loaded = 1'b1;
       end
-      front_d[grant_engine].walk_state[issue_class] = WALK_NEXT;
-      front_d[grant_engine].walk_slot[issue_class]  = issue_slot;
-      front_d[grant_engine].class_next              = next_class(issue_class);
+      front_d[grant_engine].walk_state[load_class] = WALK_NEXT;
+      front_d[grant_engine].walk_slot[load_class]  = link_read_slot;
+      front_d[grant_engine].class_next              = next_class(load_class);
       engine_next_d = grant_engine + 2'd1;
     end
 
@@ -971,7 +1069,7 @@ module txarb_drr
     if (a_item_q.valid) begin
       ctx_d[arriving_engine][arriving_context].inflight = ctx_d[arriving_engine][arriving_context].inflight - 2'd1;
       if (commit) begin
-        ctx_d[arriving_engine][arriving_context].deficit = deficit_in - 11'(arrival_cost);
+        ctx_d[arriving_engine][arriving_context].deficit = cost_covered ? deficit_in - 11'(arrival_cost) : '0;
       end
     end
     if (commit) begin
@@ -981,6 +1079,7 @@ module txarb_drr
         ctx_d[arriving_engine][arriving_context].posted_last_valid = 1'b1;
         ctx_d[arriving_engine][arriving_context].posted_last       = arrival_number;
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b0;
+        ctx_d[arriving_engine][arriving_context].posted_head_valid = 1'b0;
       end
     end
     if (fail) begin
@@ -997,17 +1096,10 @@ module txarb_drr
       end
     end
 
-    // Renewal in place, and the next turn of a function alone on its PF
+    // Renewal in place of a function alone on its PF
     for (int p = 0; p < 4; p++) begin
       if (do_renew[p]) begin
         front_d[p].stop = '0;
-      end
-      if (top_up[p]) begin
-        if (commit && arriving_engine == 2'(p) && arriving_context == front_q[p].context_index) begin
-          ctx_d[p][front_q[p].context_index].deficit = front_raised_cost[p];
-        end else begin
-          ctx_d[p][front_q[p].context_index].deficit = front_raised[p];
-        end
       end
     end
 
@@ -1060,6 +1152,21 @@ module txarb_drr
       end
     end
 
+    // First load of the function taken off the list
+    if (next_granted) begin
+      l_item_d.valid         = 1'b1;
+      l_item_d.engine        = grant_engine;
+      l_item_d.context_index = free_index[grant_engine];
+      l_item_d.class_code    = next_class_of[grant_engine];
+      l_item_d.slot          = link_read_slot;
+      l_item_d.generation    = 1'b0;
+      ctx_d[grant_engine][free_index[grant_engine]].inflight      = 2'd1;
+      ctx_d[grant_engine][free_index[grant_engine]].posted_loaded = next_class_of[grant_engine] == CLASS_P;
+      front_d[grant_engine].walk_state[next_class_of[grant_engine]] = WALK_NEXT;
+      front_d[grant_engine].class_next = next_class(next_class_of[grant_engine]);
+      engine_next_d = grant_engine + 2'd1;
+    end
+
     // List words arriving without a pop
     for (int p = 0; p < 4; p++) begin
       if (list_word_arriving[p] && !do_pop[p]) begin
@@ -1087,10 +1194,12 @@ module txarb_drr
       front_d[enq_pf].context_index           = free_index[enq_pf];
       front_d[enq_pf].quantum_wait            = 1'b1;
       front_d[enq_pf].class_next              = front_q[enq_pf].class_next;
-      ctx_d[enq_pf][free_index[enq_pf]].inflight      = 2'(issue_direct);
-      ctx_d[enq_pf][free_index[enq_pf]].posted_issued = issue_direct && enq_class == CLASS_P;
+      ctx_d[enq_pf][free_index[enq_pf]].inflight      = 2'(load_direct);
+      ctx_d[enq_pf][free_index[enq_pf]].posted_loaded = load_direct && enq_class == CLASS_P;
+      ctx_d[enq_pf][free_index[enq_pf]].posted_head_valid = enq_class == CLASS_P;
+      ctx_d[enq_pf][free_index[enq_pf]].posted_head       = enq_arrival_q;
       front_d[enq_pf].walk_slot               = enq_word.heads;
-      front_d[enq_pf].walk_state[enq_class]   = issue_direct ? WALK_NEXT : WALK_READY;
+      front_d[enq_pf].walk_state[enq_class]   = load_direct ? WALK_NEXT : WALK_READY;
     end
 
     // Resume of a finalized function in an idle front
@@ -1146,9 +1255,17 @@ module txarb_drr
       if (!append_here[p] && do_pop[p]) begin
         list_d[p].count = count_down[p];
       end
+
+      // Functions on the list by non-empty class
+      for (int c = 0; c < 3; c++) begin
+        list_d[p].class_count[c] = list_q[p].class_count[c]
+                                 + 7'(append_here[p] && append_head_valid[p][c])
+                                 + 7'(enq_head_set && !enq_in_any_context && enq_pf == 2'(p) && enq_class == 2'(c))
+                                 - 7'(do_pop[p] && pop_source[p].head_valid[c]);
+      end
     end
 
-    // Turns of the shared ports
+    // Turns of the ports that two PFs use
     for (int m = 0; m < 2; m++) begin
       if (reappend_write[m]) begin
         append_turn_d[m] = 1'b1;
@@ -1171,6 +1288,7 @@ module txarb_drr
         front_d[p].valid             = 1'b0;
         front_d[p].class_next        = '0;
         list_d[p].count              = '0;
+        list_d[p].class_count        = '0;
         list_d[p].head_word_valid    = 1'b0;
         list_d[p].head_word_reading  = 1'b0;
       end
@@ -1218,12 +1336,16 @@ module txarb_drr
       read_valid_q           <= '0;
       write_previous_valid_q <= '0;
       draining_q             <= '0;
+      enq_arrival_q          <= '0;
       init_done_q            <= 1'b0;
       init_index_q           <= '0;
     end else begin
       read_valid_q           <= mem_read_enable;
       write_previous_valid_q <= mem_write_enable;
       draining_q             <= eligible;
+      if (enq_valid) begin
+        enq_arrival_q <= enq_arrival_q + 13'd1;
+      end
       if (!init_done_q) begin
         init_index_q <= init_index_q + 7'd1;
         if (init_index_q == 7'd127) begin

@@ -28,10 +28,12 @@ module txarb_egress (
   output logic [8:0]       slot_free,
   output logic             cell_free_valid,
   output logic [8:0]       cell_free,
+  output logic             tlp_done_valid,
+  output logic [6:0]       tlp_done_cells,
   input  logic [1:0]       spill_hold,
   output logic             link_read_valid,
   output logic [8:0]       link_read_cell,
-  input  logic [8:0]       link_read_data,
+  input  logic [26:0]      link_read_data,
 
   // Payload port shared with ingress
   output logic             egress_read_valid,
@@ -45,15 +47,20 @@ module txarb_egress (
   // Descriptor queue
   // ==========================================================================
 
-  localparam int QUEUE_DEPTH = 5;
+  // Open TLPs are picked and not yet issued in full by E0. A pick arrives
+  // the cycle after egress_ready, so a limit of two keeps E0 busy with
+  // one-beat TLPs. Counted over three cycles, the open TLPs and the last
+  // beats in E1 and E2 then never need more than four entries.
+  localparam int OPEN_LIMIT  = 2;
+  localparam int QUEUE_DEPTH = 4;
 
   logic [QUEUE_DEPTH-1:0][127:0] queue_header;
   logic [QUEUE_DEPTH-1:0][8:0]   queue_first;
   logic [QUEUE_DEPTH-1:0][6:0]   queue_cells;
-  logic [QUEUE_DEPTH-1:0][6:0]   queue_last_beat;
   logic [QUEUE_DEPTH-1:0][4:0]   queue_tail;
   logic [QUEUE_DEPTH-1:0]        queue_empty;
   logic [QUEUE_DEPTH-1:0]        queue_multi;
+  logic [QUEUE_DEPTH-1:0]        queue_extra;
 
   function automatic logic [2:0] next_index(input logic [2:0] index);
     return (index == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : index + 3'd1;
@@ -62,42 +69,46 @@ module txarb_egress (
   logic [2:0] queue_write;
   logic [2:0] queue_walk;
   logic [2:0] queue_read;
-  logic [2:0] queue_count;
-  logic [2:0] queue_count_next;
+  logic [2:0] open_count;
   logic [2:0] walk_pending;
   logic [2:0] read_pending;
-  logic       release_entry;
+  logic       tlp_issued;
 
-  logic [6:0]  pick_cells;
-  logic        pick_empty;
-  logic        pick_multi;
-  logic [6:0]  pick_last_beat;
-  logic [4:0]  pick_tail;
+  logic [6:0] pick_cells;
+  logic [6:0] pick_last_beat;
+  logic       pick_empty;
+  logic       pick_multi;
+  logic       pick_extra;
+  logic [4:0] pick_tail;
 
-  // Cells, last beat index and last-beat dwords of a pick
+  // Cells, beats and last-beat dwords of a pick. A TLP has an extra beat
+  // after its last cell when the header pushes that cell's payload over.
   assign pick_cells     = 7'((pick_dwords + 11'd15) >> 4);
   assign pick_last_beat = 7'((pick_dwords + 11'd3) >> 4);
   assign pick_empty     = pick_dwords == 11'd0;
   assign pick_multi     = pick_dwords > 11'd16;
+  assign pick_extra     = pick_last_beat == pick_cells;
   assign pick_tail      = (pick_dwords[1:0] == 2'd0 && pick_dwords[3:2] == 2'd3) ? 5'd16 :
                           {1'b0, pick_dwords[3:0] + 4'd4};
 
   assign slot_free_valid = pick_valid;
   assign slot_free       = pick_slot;
 
-  assign queue_count_next = queue_count + 3'(pick_valid) - 3'(release_entry);
-
-  // A pick may come in the cycle after egress_ready, so keep room for two
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write  <= '0;
-      queue_count  <= '0;
+      open_count   <= '0;
       egress_ready <= 1'b0;
     end else begin
       if (pick_valid)
         queue_write <= next_index(queue_write);
-      queue_count  <= queue_count_next;
-      egress_ready <= queue_count_next <= 3'(QUEUE_DEPTH - 2);
+      if (tlp_issued) begin
+        open_count   <= open_count + 3'(pick_valid) - 3'd1;
+        egress_ready <= open_count + 3'(pick_valid) <= 3'(OPEN_LIMIT + 1);
+      end else begin
+        open_count   <= open_count + 3'(pick_valid);
+        egress_ready <= open_count + 3'(pick_valid) <= 3'(OPEN_LIMIT);
+      end
     end
   end
 
@@ -107,10 +118,10 @@ module txarb_egress (
     logic [127:0] header;
     logic [8:0]   first;
     logic [6:0]   cells;
-    logic [6:0]   last_beat;
     logic [4:0]   tail;
     logic         empty;
     logic         multi;
+    logic         extra;
 
     assign entry_load = pick_valid & (queue_write == 3'(e));
 
@@ -122,89 +133,110 @@ module txarb_egress (
     );
 
     always_ff @(posedge entry_clk) begin
-      header    <= pick_header;
-      first     <= pick_first_cell;
-      cells     <= pick_cells;
-      last_beat <= pick_last_beat;
-      tail      <= pick_tail;
-      empty     <= pick_empty;
-      multi     <= pick_multi;
+      header <= pick_header;
+      first  <= pick_first_cell;
+      cells  <= pick_cells;
+      tail   <= pick_tail;
+      empty  <= pick_empty;
+      multi  <= pick_multi;
+      extra  <= pick_extra;
     end
 
-    assign queue_header[e]    = header;
-    assign queue_first[e]     = first;
-    assign queue_cells[e]     = cells;
-    assign queue_last_beat[e] = last_beat;
-    assign queue_tail[e]      = tail;
-    assign queue_empty[e]     = empty;
-    assign queue_multi[e]     = multi;
+    assign queue_header[e] = header;
+    assign queue_first[e]  = first;
+    assign queue_cells[e]  = cells;
+    assign queue_tail[e]   = tail;
+    assign queue_empty[e]  = empty;
+    assign queue_multi[e]  = multi;
+    assign queue_extra[e]  = extra;
   end
 
   // ==========================================================================
   // Link walk
   // ==========================================================================
 
-  logic [3:0][8:0] cell_queue;
-  logic [1:0]      cell_read;
-  logic [1:0]      cell_write;
-  logic [2:0]      cell_count;
-  logic            cell_pop;
+  localparam int CELL_DEPTH = 8;
+
+  logic [CELL_DEPTH-1:0][8:0] cell_queue;
+  logic [CELL_DEPTH-1:0]      cell_queue_last;
+  logic [2:0]  cell_read;
+  logic [2:0]  cell_write;
+  logic [3:0]  cell_count;
+  logic        cell_pop;
 
   logic        walk_inflight;
   logic [6:0]  walk_left;
-  logic        walk_more;
-  logic [8:0]  walk_cell;
+  logic [8:0]  walk_link;
+
+  logic        job_held;
+  logic [8:0]  job_held_first;
+  logic [6:0]  job_held_cells;
+  logic        job_held_empty;
+  logic        job_held_multi;
 
   logic        job_valid;
-  logic        job_bypass;
   logic [8:0]  job_first;
   logic [6:0]  job_cells;
   logic        job_empty;
   logic        job_multi;
-  logic        read_want;
   logic        take_job;
-  logic        push;
-  logic [8:0]  push_cell;
+  logic [1:0]  push_count;
+  logic [2:0][8:0] push_cells;
   logic [6:0]  left_after;
-  logic [8:0]  last_cell;
+  logic [2:0][8:0] link_fields;
 
-  // The walk takes a pick straight from the scheduler when it has caught up
-  assign job_bypass = walk_pending == 3'd0;
-  assign job_valid  = !job_bypass | pick_valid;
-  assign job_first  = job_bypass ? pick_first_cell : queue_first[queue_walk];
-  assign job_cells  = job_bypass ? pick_cells      : queue_cells[queue_walk];
-  assign job_empty  = job_bypass ? pick_empty      : queue_empty[queue_walk];
-  assign job_multi  = job_bypass ? pick_multi      : queue_multi[queue_walk];
+  // The oldest pick that the walk has not taken is held in flops, and the
+  // walk takes a pick straight from the scheduler when none is held
+  assign job_held  = walk_pending != 3'd0;
+  assign job_valid = job_held | pick_valid;
+  assign job_first = job_held ? job_held_first : pick_first_cell;
+  assign job_cells = job_held ? job_held_cells : pick_cells;
+  assign job_empty = job_held ? job_held_empty : pick_empty;
+  assign job_multi = job_held ? job_held_multi : pick_multi;
 
+  always_ff @(posedge clk) begin
+    if (take_job && walk_pending >= 3'd2) begin
+      job_held_first <= queue_first[next_index(queue_walk)];
+      job_held_cells <= queue_cells[next_index(queue_walk)];
+      job_held_empty <= queue_empty[next_index(queue_walk)];
+      job_held_multi <= queue_multi[next_index(queue_walk)];
+    end else if (take_job || !job_held) begin
+      job_held_first <= pick_first_cell;
+      job_held_cells <= pick_cells;
+      job_held_empty <= pick_empty;
+      job_held_multi <= pick_multi;
+    end
+  end
+
+  // A link word holds the next three cells of its TLP
+  assign link_fields = link_read_data;
+
+  // A TLP's first cell is pushed when the walk takes it, and the cells after
+  // it are pushed up to three at a time as link words arrive. A read is
+  // issued only with room for its three cells, counting no pop.
   always_comb begin
     take_job   = 1'b0;
-    push       = 1'b0;
-    push_cell  = link_read_data;
+    push_count = 2'd0;
+    push_cells = link_fields;
     left_after = walk_left;
-    last_cell  = walk_cell;
-    read_want  = walk_left != 7'd0;
     if (walk_inflight) begin
-      push       = 1'b1;
-      left_after = walk_left - 7'd1;
-      last_cell  = link_read_data;
-      read_want  = walk_more;
+      push_count = (walk_left >= 7'd3) ? 2'd3 : walk_left[1:0];
+      left_after = walk_left - 7'(push_count);
     end else if (walk_left == 7'd0 && job_valid) begin
       if (job_empty) begin
         take_job = 1'b1;
-      end else if (cell_count != 3'd4) begin
-        take_job   = 1'b1;
-        push       = 1'b1;
-        push_cell  = job_first;
-        left_after = job_cells - 7'd1;
-        last_cell  = job_first;
-        read_want  = job_multi;
+      end else if (cell_count <= (job_multi ? 4'(CELL_DEPTH - 4) : 4'(CELL_DEPTH - 1))) begin
+        take_job      = 1'b1;
+        push_count    = 2'd1;
+        push_cells[0] = job_first;
+        left_after    = job_cells - 7'd1;
       end
     end
   end
 
-  // A read result is always pushed, so a read needs room without any pop
-  assign link_read_valid = read_want & ((cell_count + 3'(push)) <= 3'd3);
-  assign link_read_cell  = last_cell;
+  assign link_read_valid = (take_job & job_multi) |
+                           (!walk_inflight & (walk_left != 7'd0) & (cell_count <= 4'(CELL_DEPTH - 3)));
+  assign link_read_cell  = take_job ? job_first : walk_link;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,7 +244,6 @@ module txarb_egress (
       walk_pending  <= '0;
       walk_inflight <= 1'b0;
       walk_left     <= '0;
-      walk_more     <= 1'b0;
       cell_read     <= '0;
       cell_write    <= '0;
       cell_count    <= '0;
@@ -222,34 +253,40 @@ module txarb_egress (
       walk_pending  <= walk_pending + 3'(pick_valid) - 3'(take_job);
       walk_inflight <= link_read_valid;
       walk_left     <= left_after;
-      walk_more     <= left_after > 7'd1;
-      cell_read     <= cell_read + 2'(cell_pop);
-      cell_write    <= cell_write + 2'(push);
-      cell_count    <= cell_count + 3'(push) - 3'(cell_pop);
+      cell_read     <= cell_read + 3'(cell_pop);
+      cell_write    <= cell_write + 3'(push_count);
+      cell_count    <= cell_count + 4'(push_count) - 4'(cell_pop);
     end
   end
 
+  // Each cell carries a flag that marks the last cell of its TLP
   always_ff @(posedge clk) begin
-    walk_cell <= last_cell;
-    if (push)
-      cell_queue[cell_write] <= push_cell;
+    if (walk_inflight)
+      walk_link <= link_fields[2];
+    for (int i = 0; i < 3; i++) begin
+      if (2'(i) < push_count) begin
+        cell_queue[cell_write + 3'(i)]      <= push_cells[i];
+        cell_queue_last[cell_write + 3'(i)] <= (left_after == 7'd0) && (2'(i) == push_count - 2'd1);
+      end
+    end
   end
 
   // ==========================================================================
   // Beat issue (E0)
   // ==========================================================================
 
-  logic [6:0] beat_index;
   logic [2:0] entry;
+  logic       first_beat;
+  logic       cells_done;
   logic       descriptor_valid;
   logic       needs_cell;
   logic       last_beat;
   logic [8:0] next_cell;
+  logic       next_last;
   logic       cell_ok;
   logic       room_ok;
   logic       issue;
-  logic [1:0] out_count;
-  logic       drain;
+  logic [1:0] skid_count;
 
   logic       e1_valid;
   logic       e1_sop;
@@ -267,44 +304,47 @@ module txarb_egress (
   logic       e2_bank;
   logic [2:0] e2_entry;
 
+  // A beat reads a cell until the cell flagged last has been read. The last
+  // beat is the one that reads that cell, or the beat after it when the TLP
+  // has an extra beat.
   assign entry            = queue_read;
   assign descriptor_valid = read_pending != 3'd0;
-  assign needs_cell       = beat_index < queue_cells[entry];
-  assign last_beat        = beat_index == queue_last_beat[entry];
+  assign needs_cell       = !queue_empty[entry] & !cells_done;
   assign next_cell        = cell_queue[cell_read];
-  assign cell_ok          = !needs_cell | ((cell_count != 3'd0) & !spill_hold[next_cell[8]]);
-  assign drain            = tx_valid & tx_ready;
+  assign next_last        = cell_queue_last[cell_read];
+  assign last_beat        = !needs_cell | (next_last & !queue_extra[entry]);
+  assign cell_ok          = !needs_cell | ((cell_count != 4'd0) & !spill_hold[next_cell[8]]);
 
-  // Output room for the beats in E1 and E2 and this one, less the beat taken now
-  assign room_ok = ({1'b0, out_count} + 3'(e1_valid) + 3'(e2_valid)) <= (3'd2 + 3'(drain));
-  assign issue    = descriptor_valid & cell_ok & room_ok;
-  assign cell_pop = issue & needs_cell;
+  // Room in the output register and skid buffer for every beat in flight
+  assign room_ok    = (3'(tx_valid) + 3'(skid_count) + 3'(e1_valid) + 3'(e2_valid)) <= 3'd3;
+  assign issue      = descriptor_valid & cell_ok & room_ok;
+  assign cell_pop   = issue & needs_cell;
+  assign tlp_issued = issue & last_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_read   <= '0;
       read_pending <= '0;
-      beat_index   <= '0;
-      e1_valid   <= 1'b0;
-      e2_valid   <= 1'b0;
+      first_beat   <= 1'b1;
+      cells_done   <= 1'b0;
+      e1_valid     <= 1'b0;
+      e2_valid     <= 1'b0;
     end else begin
       e1_valid     <= issue;
       e2_valid     <= e1_valid;
-      read_pending <= read_pending + 3'(take_job) - 3'(issue & last_beat);
+      read_pending <= read_pending + 3'(take_job) - 3'(tlp_issued);
       if (issue) begin
-        if (last_beat) begin
+        first_beat <= last_beat;
+        cells_done <= !last_beat & (cells_done | next_last);
+        if (last_beat)
           queue_read <= next_index(queue_read);
-          beat_index <= '0;
-        end else begin
-          beat_index <= beat_index + 7'd1;
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      e1_sop    <= beat_index == 7'd0;
+      e1_sop    <= first_beat;
       e1_eop    <= last_beat;
       e1_read   <= needs_cell;
       e1_dwords <= last_beat ? queue_tail[entry] : 5'd16;
@@ -323,8 +363,8 @@ module txarb_egress (
   // Payload read (E1)
   // ==========================================================================
 
-  logic                  read_now;
-  logic [1:0][511:0]     payload_data;
+  logic              read_now;
+  logic [1:0][511:0] payload_data;
 
   assign read_now          = e1_valid & e1_read;
   assign egress_read_valid = read_now;
@@ -366,8 +406,6 @@ module txarb_egress (
   assign cell_data   = payload_data[e2_bank];
   assign packed_beat = {cell_data[383:0], e2_sop ? queue_header[e2_entry] : carry};
 
-  assign release_entry = e2_valid & e2_eop;
-
   txarb_clock_gate u_carry_gate (
     .clk         (clk),
     .enable      (e2_valid & e2_read),
@@ -380,79 +418,117 @@ module txarb_egress (
   end
 
   // ==========================================================================
-  // Output queue
+  // Output register and skid buffer
   // ==========================================================================
 
-  logic [2:0][511:0] out_data;
-  logic [2:0]        out_sop;
-  logic [2:0]        out_eop;
-  logic [2:0][4:0]   out_dwords;
-  logic [1:0]        out_kept;
-  logic [2:0]        out_load;
+  // The tx_ outputs come straight from the output register. A beat goes
+  // into it from E2, or from the skid buffer when tx_ready was low, so only
+  // these flops and their clock gates wait for tx_ready.
+  localparam int SKID_DEPTH = 3;
 
-  assign out_kept = out_count - 2'(drain);
+  logic [SKID_DEPTH-1:0][511:0] skid_data;
+  logic [SKID_DEPTH-1:0]        skid_sop;
+  logic [SKID_DEPTH-1:0]        skid_eop;
+  logic [SKID_DEPTH-1:0][4:0]   skid_dwords;
+  logic [SKID_DEPTH-1:0][6:0]   skid_cells;
+  logic [1:0]                   skid_read;
+  logic [1:0]                   skid_write;
+  logic [6:0]                   tx_cells;
+  logic [6:0]                   e2_cells;
+  logic                         head_free;
+  logic                         from_skid;
+  logic                         from_e2;
+  logic                         skid_push;
+  logic                         out_clk;
 
-  for (genvar i = 0; i < 3; i++) begin : g_out
-    logic         from_beat;
-    logic         out_clk;
+  function automatic logic [1:0] next_skid(input logic [1:0] index);
+    return (index == 2'(SKID_DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign e2_cells  = queue_cells[e2_entry];
+  assign head_free = !tx_valid | tx_ready;
+  assign from_skid = head_free & (skid_count != 2'd0);
+  assign from_e2   = head_free & (skid_count == 2'd0) & e2_valid;
+  assign skid_push = e2_valid & !from_e2;
+
+  txarb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_count != 2'd0) begin
+      tx_data   <= skid_data[skid_read];
+      tx_sop    <= skid_sop[skid_read];
+      tx_eop    <= skid_eop[skid_read];
+      tx_dwords <= skid_dwords[skid_read];
+      tx_cells  <= skid_cells[skid_read];
+    end else begin
+      tx_data   <= packed_beat;
+      tx_sop    <= e2_sop;
+      tx_eop    <= e2_eop;
+      tx_dwords <= e2_dwords;
+      tx_cells  <= e2_cells;
+    end
+  end
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    logic         skid_clk;
     logic [511:0] data;
-
-    assign out_data[i] = data;
-
-    assign from_beat   = e2_valid & (out_kept == 2'(i));
-    assign out_load[i] = from_beat | drain;
+    logic         sop;
+    logic         eop;
+    logic [4:0]   dwords;
+    logic [6:0]   cells;
 
     txarb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (out_load[i]),
+      .enable      (skid_push & (skid_write == 2'(i))),
       .test_enable (test_enable),
-      .gated_clk   (out_clk)
+      .gated_clk   (skid_clk)
     );
 
-    if (i < 2) begin : g_shift
-      always_ff @(posedge out_clk) begin
-        data <= from_beat ? packed_beat : out_data[i+1];
-      end
-
-      always_ff @(posedge clk) begin
-        if (out_load[i]) begin
-          out_sop[i]    <= from_beat ? e2_sop    : out_sop[i+1];
-          out_eop[i]    <= from_beat ? e2_eop    : out_eop[i+1];
-          out_dwords[i] <= from_beat ? e2_dwords : out_dwords[i+1];
-        end
-      end
-    end else begin : g_tail
-      always_ff @(posedge out_clk) begin
-        data <= packed_beat;
-      end
-
-      always_ff @(posedge clk) begin
-        if (out_load[i]) begin
-          out_sop[i]    <= e2_sop;
-          out_eop[i]    <= e2_eop;
-          out_dwords[i] <= e2_dwords;
-        end
-      end
+    always_ff @(posedge skid_clk) begin
+      data   <= packed_beat;
+      sop    <= e2_sop;
+      eop    <= e2_eop;
+      dwords <= e2_dwords;
+      cells  <= e2_cells;
     end
+
+    assign skid_data[i]   = data;
+    assign skid_sop[i]    = sop;
+    assign skid_eop[i]    = eop;
+    assign skid_dwords[i] = dwords;
+    assign skid_cells[i]  = cells;
   end
-
-  logic [1:0] out_count_next;
-
-  assign out_count_next = out_kept + 2'(e2_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_count <= '0;
-      tx_valid  <= 1'b0;
+      tx_valid   <= 1'b0;
+      skid_read  <= '0;
+      skid_write <= '0;
+      skid_count <= '0;
     end else begin
-      out_count <= out_count_next;
-      tx_valid  <= out_count_next != 2'd0;
+      tx_valid <= (tx_valid & !tx_ready) | from_skid | from_e2;
+      if (from_skid)
+        skid_read <= next_skid(skid_read);
+      if (skid_push)
+        skid_write <= next_skid(skid_write);
+      skid_count <= skid_count + 2'(skid_push) - 2'(from_skid);
     end
   end
 
-  assign tx_data   = out_data[0];
-  assign tx_sop    = out_sop[0];
-  assign tx_eop    = out_eop[0];
-  assign tx_dwords = out_dwords[0];
+  // The pool counts a TLP until its last beat is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tlp_done_valid <= 1'b0;
+      tlp_done_cells <= '0;
+    end else begin
+      tlp_done_valid <= tx_valid & tx_ready & tx_eop;
+      tlp_done_cells <= (tx_valid & tx_ready & tx_eop) ? tx_cells : 7'd0;
+    end
+  end
 
 endmodule

@@ -32,7 +32,8 @@ module txarb_ingress (
   input  logic             ready,
   input  logic [2:0]       class_room,
   output logic             reserve_valid,
-  output logic [1:0]       reserve_class,
+  output logic             reserve_one,
+  output logic             reserve_max,
   output logic             release_valid,
   output logic [6:0]       release_cells,
   input  logic [1:0][7:0]  slot_word,
@@ -46,7 +47,7 @@ module txarb_ingress (
   input  logic [1:0]       link_room,
   output logic             link_write_valid,
   output logic [8:0]       link_write_cell,
-  output logic [8:0]       link_write_next,
+  output logic [26:0]      link_write_next,
 
   // Payload port shared with egress
   input  logic             egress_read_valid,
@@ -115,31 +116,42 @@ module txarb_ingress (
     end
   end
 
-  // Control fields
+  // Control fields. The header, function and class are loaded only from a
+  // first beat, so they stay with the TLP until its last beat.
+  logic load_sop;
+
+  assign load_sop = skid_valid ? skid_sop : dma_sop;
+
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      beat_sop        <= skid_valid ? skid_sop        : dma_sop;
+      beat_sop        <= load_sop;
       beat_eop        <= skid_valid ? skid_eop        : dma_eop;
       beat_pending    <= skid_valid ? skid_pending    : accept_pending;
-      beat_func       <= skid_valid ? skid_func       : dma_func;
-      beat_class      <= skid_valid ? skid_class      : dma_class;
       beat_last_bytes <= skid_valid ? skid_last_bytes : dma_last_bytes;
     end else if (admit) begin
       beat_pending <= 1'b0;
+    end
+    if (beat_load && load_sop) begin
+      beat_func  <= skid_valid ? skid_func  : dma_func;
+      beat_class <= skid_valid ? skid_class : dma_class;
     end
     if (skid_load) begin
       skid_sop        <= dma_sop;
       skid_eop        <= dma_eop;
       skid_pending    <= accept_pending;
-      skid_func       <= dma_func;
-      skid_class      <= dma_class;
       skid_last_bytes <= dma_last_bytes;
+    end
+    if (skid_load && dma_sop) begin
+      skid_func  <= dma_func;
+      skid_class <= dma_class;
     end
   end
 
   // Wide fields on gated clocks
   logic beat_clk;
   logic skid_clk;
+  logic beat_header_clk;
+  logic skid_header_clk;
 
   txarb_clock_gate u_beat_gate (
     .clk         (clk),
@@ -155,14 +167,34 @@ module txarb_ingress (
     .gated_clk   (skid_clk)
   );
 
+  txarb_clock_gate u_beat_header_gate (
+    .clk         (clk),
+    .enable      (beat_load & load_sop),
+    .test_enable (test_enable),
+    .gated_clk   (beat_header_clk)
+  );
+
+  txarb_clock_gate u_skid_header_gate (
+    .clk         (clk),
+    .enable      (skid_load & dma_sop),
+    .test_enable (test_enable),
+    .gated_clk   (skid_header_clk)
+  );
+
   always_ff @(posedge beat_clk) begin
     beat_data <= skid_valid ? skid_data : dma_data;
-    beat_hdr  <= skid_valid ? skid_hdr  : dma_hdr;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= dma_data;
-    skid_hdr  <= dma_hdr;
+  end
+
+  always_ff @(posedge beat_header_clk) begin
+    beat_hdr <= skid_valid ? skid_hdr : dma_hdr;
+  end
+
+  always_ff @(posedge skid_header_clk) begin
+    skid_hdr <= dma_hdr;
   end
 
   // ==========================================================================
@@ -171,19 +203,43 @@ module txarb_ingress (
 
   // A first beat taken with room reserves at once, so the next cycle's room
   // already counts it. One taken without room reserves when it is admitted.
+  // A one-beat TLP reserves its own cell, if any, and a longer one the
+  // largest size of its class, of which the last beat returns what is left.
+  logic dma_single;
+  logic dma_one;
+  logic beat_single;
+  logic beat_one;
+  logic spare_clear;
+
+  assign dma_single  = dma_sop & dma_eop;
+  assign dma_one     = dma_single ? (dma_last_bytes != 7'd0) : (dma_class == 2'd1);
+  assign beat_single = beat_sop & beat_eop;
+  assign beat_one    = beat_single ? (beat_last_bytes != 7'd0) : (beat_class == 2'd1);
+
   assign admit         = beat_valid & beat_pending & class_room[beat_class];
   assign reserve_valid = (accept & dma_sop & class_room[dma_class]) | admit;
-  assign reserve_class = admit ? beat_class : dma_class;
+  assign reserve_one   = admit ? beat_one : dma_one;
+  assign reserve_max   = admit ? (!beat_single & !beat_one) : (!dma_single & !dma_one);
+
+  // Reserved cells not yet used, less the last beat's cell
+  assign release_valid = accept & dma_eop & !dma_sop;
+  assign spare_clear   = accept & dma_sop;
+
+  always_ff @(posedge clk) begin
+    if (spare_clear)
+      release_cells <= 7'd62;
+    else if (accept)
+      release_cells <= release_cells - 7'd1;
+  end
 
   // ==========================================================================
   // Write stage
   // ==========================================================================
 
-  logic [127:0] hold_hdr;
-  logic [7:0]   hold_func;
-  logic [1:0]   hold_class;
   logic [8:0]   first_cell;
-  logic [8:0]   prev_cell;
+  logic [8:0]   group_cell;
+  logic [1:0]   group_fill;
+  logic [1:0][8:0] group_next;
   logic [6:0]   cell_count;
   logic [12:0]  arrival;
 
@@ -196,12 +252,10 @@ module txarb_ingress (
   logic         slot_bank;
   logic         slot_ok;
   logic [8:0]   new_cell;
+  logic         link_due;
   logic [6:0]   cells_before;
   logic [6:0]   cells_used;
   logic [10:0]  dwords;
-  logic [127:0] tlp_hdr;
-  logic [7:0]   tlp_func;
-  logic [1:0]   tlp_class;
   logic [8:0]   tlp_first;
   logic [8:0]   tlp_slot;
   logic         last_go;
@@ -213,7 +267,7 @@ module txarb_ingress (
   assign cell_bank_free[1] = cell_head_valid[1] & !(egress_read_valid &  egress_read_bank);
   assign cell_bank         = (&cell_bank_free) ? cell_prefer : cell_bank_free[1];
   assign cell_ok           = !has_cell | (|cell_bank_free);
-  assign link_ok           = beat_sop | link_room[prev_cell[8]];
+  assign link_ok           = !link_due | link_room[group_cell[8]];
   assign new_cell          = {cell_bank, cell_head[cell_bank]};
 
   // Slot bank: not loaded by the scheduler in this cycle
@@ -234,46 +288,36 @@ module txarb_ingress (
   assign cell_write_cell  = new_cell;
   assign cell_write_data  = beat_data;
 
-  assign link_write_valid = go & !beat_sop;
-  assign link_write_cell  = prev_cell;
-  assign link_write_next  = new_cell;
+  // The link word of every third cell holds the next three cells. It is
+  // written when the third is known, or at the last beat with what there is.
+  assign link_due         = !beat_sop & ((group_fill == 2'd2) | beat_eop);
+  assign link_write_valid = go & link_due;
+  assign link_write_cell  = group_cell;
+  assign link_write_next  = {new_cell,
+                             (group_fill == 2'd1) ? new_cell : group_next[1],
+                             (group_fill == 2'd0) ? new_cell : group_next[0]};
 
   // TLP fields, from the beat itself on a single-beat TLP
-  assign tlp_hdr      = beat_sop ? beat_hdr   : hold_hdr;
-  assign tlp_func     = beat_sop ? beat_func  : hold_func;
-  assign tlp_class    = beat_sop ? beat_class : hold_class;
   assign tlp_first    = beat_sop ? new_cell   : first_cell;
   assign cells_before = beat_sop ? 7'd0       : cell_count;
   assign cells_used   = cells_before + 7'(has_cell);
   assign dwords       = {cells_before, 4'd0} + (has_cell ? 11'(beat_last_bytes[6:2]) : 11'd0);
 
-  assign last_go       = go & beat_eop;
-  assign release_valid = last_go;
-  assign release_cells = ((tlp_class == 2'd1) ? 7'd1 : 7'd64) - cells_used;
+  assign last_go = go & beat_eop;
 
   always_ff @(posedge clk) begin
     if (go) begin
-      prev_cell  <= new_cell;
       cell_count <= cells_used;
-      if (beat_sop) begin
-        hold_func  <= beat_func;
-        hold_class <= beat_class;
-        first_cell <= new_cell;
+      if (beat_sop || group_fill == 2'd2) begin
+        group_cell <= new_cell;
+        group_fill <= 2'd0;
+      end else begin
+        group_next[group_fill[0]] <= new_cell;
+        group_fill                <= group_fill + 2'd1;
       end
+      if (beat_sop)
+        first_cell <= new_cell;
     end
-  end
-
-  logic hold_clk;
-
-  txarb_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (go & beat_sop),
-    .test_enable (test_enable),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_hdr <= beat_hdr;
   end
 
   // ==========================================================================
@@ -285,7 +329,7 @@ module txarb_ingress (
   logic [1:0][127:0] header_data;
   logic [1:0][33:0]  meta_data;
 
-  assign meta_word = {tlp_hdr[13], arrival, dwords, tlp_first};
+  assign meta_word = {beat_hdr[13], arrival, dwords, tlp_first};
 
   for (genvar b = 0; b < 2; b++) begin : g_slot_bank
     logic       load_here;
@@ -303,7 +347,7 @@ module txarb_ingress (
       .enable       (ce),
       .write_enable (write_here),
       .address      (address),
-      .write_data   (tlp_hdr),
+      .write_data   (beat_hdr),
       .read_data    (header_data[b])
     );
 
@@ -342,8 +386,8 @@ module txarb_ingress (
 
   always_ff @(posedge clk) begin
     if (last_go) begin
-      enq_func  <= tlp_func;
-      enq_class <= tlp_class;
+      enq_func  <= beat_func;
+      enq_class <= beat_class;
       enq_slot  <= tlp_slot;
     end
   end

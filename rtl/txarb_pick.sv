@@ -18,8 +18,9 @@ module txarb_pick (
   input  logic [11:0][8:0]  head_first_cell,
   input  logic [11:0][10:0] head_dwords,
 
-  // Head taken in this cycle
+  // Head taken in this cycle, and the PFs that have used their round
   output logic [11:0]       pop,
+  output logic [3:0]        pf_spent,
 
   // Pick to egress
   output logic              pick_valid,
@@ -94,16 +95,25 @@ module txarb_pick (
   // ==========================================================================
 
   logic [3:0]      fresh;
+  logic [3:0][3:0] candidate_history;
+  logic [3:0]      fresh_recent;
   logic            new_round;
   logic [3:0]      pool;
   logic [3:0]      pf_choice;
   logic [3:0][1:0] pf_order;
   logic            take;
 
+  // A PF that is not spent and had a candidate in the last four cycles still
+  // holds the round open, because one load per cycle shared by several PFs
+  // refills each window only every few cycles. Until then the spent PFs take
+  // what is left as an excess, which the next round carries.
   always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      fresh_recent[p] = candidate_history[p] != '0 && !spent[p];
+    end
     fresh     = candidate & ~spent;
-    new_round = fresh == '0;
-    pool      = new_round ? candidate : fresh;
+    new_round = fresh == '0 && fresh_recent == '0;
+    pool      = (fresh != '0) ? fresh : candidate;
 
     // The current PF first, then the others in order
     for (int step = 0; step < 4; step++) begin
@@ -148,12 +158,14 @@ module txarb_pick (
       current_pf <= '0;
       last_class <= '0;
       spent      <= '0;
+      candidate_history <= '0;
       for (int p = 0; p < 4; p++) begin
         round_beats[p] <= '0;
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
         spent[p] <= round_beats[p] >= budget[p] && !(take && new_round);
+        candidate_history[p] <= {candidate_history[p][2:0], candidate[p]};
       end
       if (take) begin
         for (int p = 0; p < 4; p++) begin
@@ -173,6 +185,8 @@ module txarb_pick (
       end
     end
   end
+
+  assign pf_spent = spent;
 
   // ==========================================================================
   // Pick register

@@ -1,5 +1,5 @@
 // ============================================================================
-// txarb_pkg.sv : shared constants, types and helpers
+// txarb_pkg.sv : constants, types and helpers of the scheduler
 // ============================================================================
 
 package txarb_pkg;

@@ -23,8 +23,8 @@ module txarb_queue
   output logic [8:0]      link_slot,
 
   // Walk read in I, successor in L
-  input  logic            issue_valid,
-  input  logic [8:0]      issue_slot,
+  input  logic            link_read_valid,
+  input  logic [8:0]      link_read_slot,
   output logic            lt_next_valid,
   output logic [8:0]      lt_next_slot,
 
@@ -149,8 +149,8 @@ module txarb_queue
 
   txarb_rf_1r1w u_link_table (
     .clk           (clk),
-    .read_enable   (issue_valid),
-    .read_address  (issue_slot[8:2]),
+    .read_enable   (link_read_valid),
+    .read_address  (link_read_slot[8:2]),
     .read_data     (link_read_data),
     .write_enable  (e2_valid),
     .write_address (e2_old_tail[8:2]),
@@ -190,12 +190,12 @@ module txarb_queue
     if (!rst_n) begin
       l_valid <= 1'b0;
     end else begin
-      l_valid <= issue_valid;
+      l_valid <= link_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    l_slot <= issue_slot;
+    l_slot <= link_read_slot;
   end
 
   assign l_read_next     = 9'(link_read_data >> {l_slot[1:0], 4'd0});
