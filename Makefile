@@ -10,12 +10,11 @@ SIGNOFF      ?= signoff
 
 -include flow/flow.mk
 -include tb/bench.mk
--include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-.PHONY: help check-lock check-function check-early signoff test
+.PHONY: help check-lock check-function check-early signoff test model
 
 help:
 	@echo "make test        CI checks: lock, design, bench, flow through global placement, early sign-off"
@@ -32,3 +31,10 @@ check-early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 test: check-lock check-function flow-ci check-early
+
+# ----------------------------------------------------------------------------
+# Murphi models, outside CI
+# ----------------------------------------------------------------------------
+model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	bash model/murphi/run.sh

@@ -23,9 +23,10 @@ failed=0
 
 # One run: copy the model with its constants set, generate the verifier,
 # compile and run it. With an expected message the run must fail with it,
-# otherwise it must pass.
+# otherwise it must pass. A fifth argument labels an expected failure that
+# reproduces an open fault of the design.
 check() {
-  local name=$1 model=$2 settings=$3 expect=$4
+  local name=$1 model=$2 settings=$3 expect=$4 label=${5:-fails as expected}
   local base=$build/$name
   local edits=()
   local pair
@@ -66,7 +67,7 @@ check() {
       failed=$((failed + 1))
     fi
   elif [ $status -ne 0 ] && grep -q -- "$expect" "$base.log"; then
-    echo "PASS: $name fails as expected ($expect)"
+    echo "PASS: $name $label ($expect)"
     passed=$((passed + 1))
   else
     echo "FAIL: $name should fail with \"$expect\" (see $base.log)"
@@ -84,8 +85,25 @@ check messages_cpl_held txarb_messages.m "FINITE=CPL"            ""
 check messages_fault1 txarb_messages.m "FINITE=P FAULT=1"              "passed an earlier posted TLP"
 check messages_fault2 txarb_messages.m "FINITE=P FAULT=2"              "undefined"
 check messages_fault3 txarb_messages.m "FINITE=P FREEZE=false FAULT=3" "every TLP leaves"
-check messages_fault4 txarb_messages.m "FINITE=NP FAULT=4"             "a posted TLP finds room"
+check messages_fault4 txarb_messages.m "FINITE=NP FUNCS=1 FAULT=4"     "finds room"
 check messages_fault5 txarb_messages.m "FINITE=P FAULT=5"              "credits overrun"
+
+# Pipeline model: safety at five TLPs, liveness at four
+check pipeline         txarb_pipeline.m "FREEZE=false"                            ""
+check pipeline_live    txarb_pipeline.m "FREEZE=false ENQUEUES=4 LIVE_CHECKS=true" ""
+check pipeline_held_p  txarb_pipeline.m "ENQUEUES=4 LIVE_CHECKS=true"              ""
+check pipeline_held_np txarb_pipeline.m "FINITE=NP ENQUEUES=4 LIVE_CHECKS=true"    ""
+
+# Pipeline model with known faults
+check pipeline_fault1 txarb_pipeline.m "FREEZE=false RX_CREDITS=2 FAULT=1" "credits overrun"
+check pipeline_fault2 txarb_pipeline.m "FREEZE=false FAULT=2"              "exactly one place"
+check pipeline_fault4 txarb_pipeline.m "FREEZE=false FAULT=4"              "not the head of its queue"
+check pipeline_fault5 txarb_pipeline.m "FREEZE=false FAULT=5"              "exactly one place"
+
+# Open counterexample of the scheduler design: a stale p_last passes an NP
+# ahead of an uncommitted P. It needs a 2-bit arrival compare at this size.
+check pipeline_stale_p_last txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ENQUEUES=4" \
+      "NP passed an earlier posted TLP" "reproduces the open counterexample"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

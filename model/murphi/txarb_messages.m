@@ -121,7 +121,7 @@ begin
   return n;
 end;
 
--- Class room of the specification, section 4.4, counted in slots only
+-- Class room, counted in slots only
 function Room(c: class_t): boolean;
 begin
   if FAULT = 4 then
@@ -134,9 +134,8 @@ begin
   end;
 end;
 
--- The test of the specification, section 6.2, with N = 3. The limit is
--- undefined after reset until the first update, so reading it earlier is an
--- error.
+-- Credit test with N = 2. The limit is undefined after reset until the
+-- first update, so reading it earlier is an error.
 function CreditsFit(c: class_t; need: need_t): boolean;
 begin
   if c != FINITE then

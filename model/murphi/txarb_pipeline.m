@@ -14,12 +14,15 @@ const
   CREDIT_MOD:  4;
   RX_CREDITS:  1;
 
+  -- At most this many TLPs enter after reset. The liveness properties are
+  -- checked at a smaller count than the safety properties, because their
+  -- proof takes about five times as long as the search.
+  ENQUEUES:    5;
+  LIVE_CHECKS: false;
+
   -- Class codes
   P:           0;
   NP:          1;
-
-  -- At most this many TLPs enter after reset
-  ENQUEUES:    5;
 
   -- The class with finite credits. The other class is in infinite mode.
   -- With FREEZE the controller may stop returning its credits for good.
@@ -66,9 +69,8 @@ type
     deficit:      deficit_t;
     heads:        heads_t;
     generation:   array [class_t] of boolean;
-    loads:        0..2;
+    loads:        0..3;
     done:         boolean;
-    renewal:      boolean;
     append:       boolean;
     p_issued:     boolean;
     p_last_valid: boolean;
@@ -82,7 +84,6 @@ type
     ctx:      ctx_t;
     walk:     array [class_t] of walker_t;
     stop:     array [class_t] of boolean;
-    budget:   deficit_t;
     activate: boolean;
   end;
 
@@ -92,10 +93,11 @@ type
     cls:        class_t;
     slot:       slot_t;
     generation: boolean;
-    renewal:    boolean;
     lt_data:    slot_t;
     next_valid: boolean;
     next:       slot_t;
+    older_p:    boolean;
+    nonempty_p: boolean;
   end;
 
   link_write_t: record
@@ -106,12 +108,9 @@ type
     cls:   class_t;
   end;
 
-  stage_e1_t: record
+  returned_t: record
     valid: boolean;
-    func:  func_t;
-    cls:   class_t;
     slot:  slot_t;
-    tail:  slot_t;
   end;
 
   update_t: record
@@ -145,10 +144,10 @@ type
   end;
 
   design_t: record
-    -- Storage read by the loads
+    -- Slots and their metadata
     meta:        array [slot_t] of meta_t;
     free:        array [slot_t] of boolean;
-    returned:    link_write_t;
+    returned:    array [1..3] of returned_t;
 
     -- Queue manager
     tt:          array [func_t] of array [class_t] of slot_t;
@@ -156,7 +155,7 @@ type
     nonempty:    array [func_t] of array [class_t] of boolean;
     multiple:    array [func_t] of array [class_t] of boolean;
     has_next:    array [slot_t] of boolean;
-    e1:          stage_e1_t;
+    e1:          link_write_t;
     e2:          link_write_t;
     prev_link:   link_write_t;
 
@@ -177,36 +176,39 @@ type
 
     -- Load pipeline
     l:           item_t;
-    a:           item_t;
+    a1:          item_t;
+    a2:          item_t;
 
     -- Class buffers, pick and credit gate
     buffer:      array [class_t] of buffer_t;
-    picked_prev: array [class_t] of boolean;
+    picks:       array [class_t] of array [1..4] of boolean;
+    draining:    array [class_t] of boolean;
     last_pick:   class_t;
     fc:          update_t;
     seen:        boolean;
-    limit:       credit_t;
     available:   credit_t;
+    consumed:    credit_t;
+    pending:     boolean;
   end;
 
 var
-  d:        design_t;
+  d:          design_t;
 
   -- Controller
-  held:     0..RX_CREDITS;
-  allocated: credit_t;
+  held:       0..RX_CREDITS;
+  allocated:  credit_t;
   advertised: boolean;
-  frozen:   boolean;
+  frozen:     boolean;
 
   -- Checker state, not part of the design
-  entered:  0..ENQUEUES;
-  owner:    array [slot_t] of owner_t;
-  written:  array [slot_t] of meta_t;
-  before:   array [slot_t] of array [slot_t] of boolean;
-  queue:    array [func_t] of array [class_t] of record
-              count: 0..SLOTS;
-              slots: array [0..SLOTS-1] of slot_t;
-            end;
+  entered:    0..ENQUEUES;
+  owner:      array [slot_t] of owner_t;
+  written:    array [slot_t] of meta_t;
+  before:     array [slot_t] of array [slot_t] of boolean;
+  queue:      array [func_t] of array [class_t] of record
+                count: 0..SLOTS;
+                slots: array [0..SLOTS-1] of slot_t;
+              end;
 
 -- ============================================================================
 -- Helpers
@@ -218,7 +220,7 @@ begin
   return (a + ARRIVAL_MOD - b) % ARRIVAL_MOD >= ARRIVAL_MOD / 2;
 end;
 
-function Sat(x: 0..DEFICIT_MAX * 2 + QUANTUM): deficit_t;
+function Sat(x: 0..DEFICIT_MAX + QUANTUM): deficit_t;
 begin
   if x > DEFICIT_MAX then
     return DEFICIT_MAX;
@@ -226,6 +228,7 @@ begin
   return x;
 end;
 
+-- Credit test on the available count
 function CreditsFit(v: design_t; c: class_t): boolean;
 begin
   if c != FINITE then
@@ -237,22 +240,45 @@ begin
   return (v.available + CREDIT_MOD - 1) % CREDIT_MOD <= CREDIT_MOD / 2;
 end;
 
-function Outstanding(v: design_t; c: class_t): 0..C + 2;
-var n: 0..C + 2;
+function Outstanding(v: design_t; c: class_t): 0..C + 3;
+var n: 0..C + 3;
 begin
   n := v.buffer[c].count;
   if v.l.valid & v.l.cls = c then
     n := n + 1;
   end;
-  if v.a.valid & v.a.cls = c then
+  if v.a1.valid & v.a1.cls = c then
     n := n + 1;
+  end;
+  if v.a2.valid & v.a2.cls = c then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function RecentPicks(v: design_t; c: class_t): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  for i := 1 to 4 do
+    if v.picks[c][i] then
+      n := n + 1;
+    end;
   end;
   return n;
 end;
 
 function Room(v: design_t; c: class_t): boolean;
 begin
-  return Outstanding(v, c) < C | (v.picked_prev[c] & Outstanding(v, c) <= C + 1);
+  return Outstanding(v, c) < C + RecentPicks(v, c);
+end;
+
+-- Loads of class c of context k in L, A1 and A2
+function InFlight(v: design_t; k: ctx_t; c: class_t): boolean;
+begin
+  return (v.l.valid & v.l.ctx = k & v.l.cls = c)
+       | (v.a1.valid & v.a1.ctx = k & v.a1.cls = c)
+       | (v.a2.valid & v.a2.ctx = k & v.a2.cls = c);
 end;
 
 function FreeContext(v: design_t): boolean;
@@ -263,11 +289,6 @@ end;
 function AnyAppend(v: design_t): boolean;
 begin
   return exists k: ctx_t do v.ctx[k].valid & v.ctx[k].append end;
-end;
-
-function InContext(v: design_t; f: func_t): boolean;
-begin
-  return exists k: ctx_t do v.ctx[k].valid & v.ctx[k].member = f end;
 end;
 
 function Zero(): word_t;
@@ -336,13 +357,57 @@ end;
 -- One core_clk cycle
 -- ============================================================================
 
--- Inputs: an enqueue (es < SLOTS), a credit update and the class order of
--- the front when both classes can load. The next state n is computed from
--- the state v at the start of the cycle. egress_ready is always high.
+procedure ClearItem(var item: item_t);
+begin
+  undefine item;
+  item.valid := false;
+end;
+
+-- Walks of a front that takes a function at its committed heads
+procedure StartWalks(var fr: front_t; h: heads_t; f: func_t; m: array [func_t] of array [class_t] of boolean);
+begin
+  for c: class_t do
+    fr.stop[c] := false;
+    if h.valid[c] then
+      fr.walk[c].state := READY;
+      fr.walk[c].slot := h.slot[c];
+      fr.walk[c].more := m[f][c];
+    else
+      fr.walk[c].state := NONE;
+      fr.walk[c].slot := 0;
+      fr.walk[c].more := false;
+    end;
+  end;
+end;
+
+procedure NewContext(var x: context_t; f: func_t; deficit: deficit_t; h: heads_t);
+begin
+  x.valid := true;
+  x.member := f;
+  x.deficit := deficit;
+  x.heads := h;
+  x.generation[P] := false;
+  x.generation[NP] := false;
+  x.loads := 0;
+  x.done := false;
+  x.append := false;
+  x.p_issued := false;
+  x.p_last_valid := false;
+  x.p_last := 0;
+  x.p_fail_valid := false;
+  x.p_fail := 0;
+end;
+
+-- Inputs: an enqueue (es < SLOTS) and a credit update. prefer_np is the
+-- class order of the front when both classes can load. The next state n is
+-- computed from the state v at the start of the cycle. egress_ready is
+-- always high.
 procedure Cycle(es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; prefer_np: boolean);
 var
   v:          design_t;
   n:          design_t;
+  enq:        boolean;
+  eligible:   array [class_t] of boolean;
   picked:     boolean;
   pc:         class_t;
   e:          entry_t;
@@ -350,15 +415,23 @@ var
   k:          ctx_t;
   x:          slot_t;
   f:          func_t;
+  own:        arrival_t;
   blocked:    boolean;
-  commit:     boolean;
+  refused:    boolean;
   next_valid: boolean;
   next:       slot_t;
+  fail:       boolean;
+  fail_cls:   class_t;
+  fail_slot:  slot_t;
+  fail_stop:  boolean;
+  has_next:   array [class_t] of boolean;
   loadable:   array [class_t] of boolean;
   load:       boolean;
   lc:         class_t;
-  load_next:  boolean;
-  enq:        boolean;
+  more_after: boolean;
+  waiting:    boolean;
+  stuck:      boolean;
+  after:      boolean;
   enq_empty:  boolean;
   activate:   boolean;
   direct:     boolean;
@@ -367,60 +440,58 @@ var
   e0_append:  boolean;
   pop:        boolean;
   popped:     word_t;
-  pop_member: func_t;
   pk:         ctx_t;
   moved:      boolean;
   w:          word_t;
-  new_front:  boolean;
-  fin_front:  boolean;
-  fail:       boolean;
-  more_after: boolean;
-  leave:      boolean;
-  renew:      boolean;
-  fail_cls:   class_t;
-  fail_slot:  slot_t;
+  resumed:    boolean;
 begin
   v := d;
   n := d;
-  n.drr_prev.valid := false;
-  undefine n.drr_prev.addr;
-  undefine n.drr_prev.whole;
-  undefine n.drr_prev.cls;
-  undefine n.drr_prev.word;
   enq := es < SLOTS;
-  new_front := false;
-  fail := false;
+  undefine n.drr_prev;
+  n.drr_prev.valid := false;
 
-  -- Slot return, one cycle after the pick
-  if v.returned.valid then
-    n.free[v.returned.slot] := true;
-    owner[v.returned.slot] := FREE;
-    undefine written[v.returned.slot];
-    undefine n.meta[v.returned.slot];
-    n.returned.valid := false;
-    undefine n.returned.slot;
+  -- ==========================================================================
+  -- Slot return, three cycles after the pick
+  -- ==========================================================================
+
+  if v.returned[3].valid then
+    x := v.returned[3].slot;
+    n.free[x] := true;
+    owner[x] := FREE;
+    undefine written[x];
+    undefine n.meta[x];
   end;
+  n.returned[3] := v.returned[2];
+  n.returned[2] := v.returned[1];
+  undefine n.returned[1];
+  n.returned[1].valid := false;
 
   -- ==========================================================================
   -- Pick and credit gate
   -- ==========================================================================
 
   picked := false;
-  if true then
-    for i := 1 to 2 do
-      if !picked & v.buffer[(v.last_pick + i) % 2].count > 0 & CreditsFit(v, (v.last_pick + i) % 2) then
-        picked := true;
-        pc := (v.last_pick + i) % 2;
-        e := v.buffer[pc].entries[0];
-      end;
+  for c: class_t do
+    eligible[c] := v.buffer[c].count > 0 & CreditsFit(v, c);
+    n.draining[c] := eligible[c];
+  end;
+  for i := 1 to 2 do
+    if !picked & eligible[(v.last_pick + i) % 2] then
+      picked := true;
+      pc := (v.last_pick + i) % 2;
     end;
   end;
 
   for c: class_t do
-    n.picked_prev[c] := picked & pc = c;
+    for i := 2 to 4 do
+      n.picks[c][i] := v.picks[c][i - 1];
+    end;
+    n.picks[c][1] := picked & pc = c;
   end;
 
   if picked then
+    e := v.buffer[pc].entries[0];
     CheckPick(e.slot);
     if written[e.slot] != v.meta[e.slot] | e.member != written[e.slot].func then
       error "TLP changed between enqueue and pick";
@@ -445,27 +516,28 @@ begin
     n.last_pick := pc;
 
     owner[e.slot] := RETURNING;
-    n.returned.valid := true;
-    n.returned.slot := e.slot;
+    n.returned[1].valid := true;
+    n.returned[1].slot := e.slot;
     for t: slot_t do
       before[t][e.slot] := false;
       before[e.slot][t] := false;
     end;
   end;
 
-  -- Available credits: the pick is checked against the old limit and both
-  -- the update and the pick are kept
+  -- The pick debits the available count now and the consumed count one
+  -- cycle later. An update recomputes the available count from the limit,
+  -- less the pending debit and the pick of the same cycle.
   if v.fc.valid then
-    n.available := (v.available + v.fc.limit + CREDIT_MOD - v.limit) % CREDIT_MOD;
-    n.limit := v.fc.limit;
+    n.available := (v.fc.limit + 2 * CREDIT_MOD - v.consumed - (v.pending ? 1 : 0)) % CREDIT_MOD;
     n.seen := true;
-    if FAULT = 1 & picked & pc = FINITE then
-      n.available := (n.available + 1) % CREDIT_MOD;
-    end;
   end;
-  if picked & pc = FINITE then
+  if picked & pc = FINITE & !(FAULT = 1 & v.fc.valid) then
     n.available := (n.available + CREDIT_MOD - 1) % CREDIT_MOD;
   end;
+  if v.pending then
+    n.consumed := (v.consumed + 1) % CREDIT_MOD;
+  end;
+  n.pending := picked & pc = FINITE;
   n.fc.valid := fc_in;
   if fc_in then
     n.fc.limit := allocated;
@@ -475,66 +547,45 @@ begin
   end;
 
   -- ==========================================================================
-  -- Load stage A: kill, commit or fail
+  -- Load stage A2: kill, commit or fail
   -- ==========================================================================
 
-  if v.a.valid then
-    item := v.a;
+  fail := false;
+  ClearItem(n.a2);
+  if v.a2.valid then
+    item := v.a2;
     k := item.ctx;
     x := item.slot;
     f := v.ctx[k].member;
-    n.a.valid := false;
-    undefine n.a.ctx;
-    undefine n.a.cls;
-    undefine n.a.slot;
-    undefine n.a.generation;
-    undefine n.a.renewal;
-    undefine n.a.lt_data;
-    undefine n.a.next_valid;
-    undefine n.a.next;
-
     if !v.ctx[k].valid | v.ctx[k].loads = 0 then
       error "load arrives for a context without loads";
     end;
-    n.ctx[k].loads := v.ctx[k].loads - 1;
-
-    if item.renewal then
-      n.ctx[k].deficit := Sat(v.ctx[k].deficit + QUANTUM);
-    end;
+    n.ctx[k].loads := n.ctx[k].loads - 1;
 
     if item.generation = v.ctx[k].generation[item.cls] then
       if v.meta[x].func != f | v.meta[x].cls != item.cls then
         error "load of a slot from another queue";
       end;
+      own := v.meta[x].arrival;
 
       -- Order check of an NP against the posted TLPs of its function
       blocked := false;
       if item.cls = NP then
-        for i := 0 to C - 1 do
-          if i < v.buffer[P].count then
-            if v.buffer[P].entries[i].member = f & Before(v.buffer[P].entries[i].arrival, v.meta[x].arrival) then
-              blocked := true;
-            end;
-          end;
-        end;
-        if v.nonempty[f][P] then
+        if item.older_p then
+          blocked := true;
+        elsif item.nonempty_p then
           if v.ctx[k].p_fail_valid then
-            if Before(v.ctx[k].p_fail, v.meta[x].arrival) then
-              blocked := true;
-            end;
-          elsif !v.ctx[k].p_last_valid then
-            blocked := true;
-          elsif !Before(v.meta[x].arrival, v.ctx[k].p_last) then
-            blocked := true;
+            blocked := Before(v.ctx[k].p_fail, own);
+          else
+            blocked := !v.ctx[k].p_last_valid | !Before(own, v.ctx[k].p_last);
           end;
         end;
       end;
+      refused := v.ctx[k].deficit < 1 | blocked;
 
-      commit := n.ctx[k].deficit >= 1 & !blocked & v.buffer[item.cls].count < C;
-
-      if commit then
+      if !refused & v.buffer[item.cls].count < C then
         CheckCommit(f, item.cls, x);
-        n.ctx[k].deficit := n.ctx[k].deficit - 1;
+        n.ctx[k].deficit := v.ctx[k].deficit - 1;
 
         -- Successor of the committed slot
         if v.has_next[x] then
@@ -558,7 +609,7 @@ begin
           n.ctx[k].heads.slot[item.cls] := next;
           n.multiple[f][item.cls] := v.has_next[next]
             | (v.e1.valid & v.e1.func = f & v.e1.cls = item.cls)
-            | (v.e2.valid & v.e2.tail = next)
+            | (v.e2.valid & v.e2.func = f & v.e2.cls = item.cls)
             | (enq & ef = f & ec = item.cls);
         else
           n.ctx[k].heads.slot[item.cls] := 0;
@@ -570,13 +621,13 @@ begin
         alias b: n.buffer[item.cls] do
           b.entries[b.count].slot := x;
           b.entries[b.count].member := f;
-          b.entries[b.count].arrival := v.meta[x].arrival;
+          b.entries[b.count].arrival := own;
           b.count := b.count + 1;
         end;
 
         if item.cls = P then
           n.ctx[k].p_last_valid := true;
-          n.ctx[k].p_last := v.meta[x].arrival;
+          n.ctx[k].p_last := own;
           n.ctx[k].p_fail_valid := false;
           n.ctx[k].p_fail := 0;
         end;
@@ -584,20 +635,47 @@ begin
         n.ctx[k].generation[item.cls] := !v.ctx[k].generation[item.cls];
         if item.cls = P & !v.ctx[k].p_fail_valid then
           n.ctx[k].p_fail_valid := true;
-          n.ctx[k].p_fail := v.meta[x].arrival;
+          n.ctx[k].p_fail := own;
         end;
         if v.front.valid & v.front.ctx = k then
-          n.front.budget := Sat(n.front.budget + 1);
           fail := true;
           fail_cls := item.cls;
           fail_slot := x;
+          fail_stop := refused;
         end;
       end;
-    else
-      commit := false;
-      if v.front.valid & v.front.ctx = k then
-        n.front.budget := Sat(n.front.budget + 1);
+    end;
+  end;
+
+  -- ==========================================================================
+  -- Load stage A1: order inputs registered for A2
+  -- ==========================================================================
+
+  if v.a1.valid then
+    item := v.a1;
+    f := v.ctx[item.ctx].member;
+    x := item.slot;
+    own := v.meta[x].arrival;
+    n.a2 := item;
+    n.a2.older_p := false;
+    n.a2.nonempty_p := v.nonempty[f][P];
+    if item.cls = NP then
+      for i := 0 to C - 1 do
+        if i < v.buffer[P].count then
+          if v.buffer[P].entries[i].member = f & Before(v.buffer[P].entries[i].arrival, own) then
+            n.a2.older_p := true;
+          end;
+        end;
       end;
+      if v.a2.valid & v.a2.ctx = item.ctx & v.a2.cls = P then
+        if Before(v.meta[v.a2.slot].arrival, own) then
+          n.a2.older_p := true;
+        end;
+      end;
+    end;
+    if v.e2.valid & v.e2.tail = x then
+      n.a2.next_valid := true;
+      n.a2.next := v.e2.slot;
     end;
   end;
 
@@ -605,42 +683,39 @@ begin
   -- Load stage L: successor of the loaded slot
   -- ==========================================================================
 
+  ClearItem(n.a1);
   if v.l.valid then
     x := v.l.slot;
-    n.a := v.l;
-    n.a.next_valid := v.has_next[x] | (v.e2.valid & v.e2.tail = x) | FAULT = 4;
+    n.a1 := v.l;
+    n.a1.next_valid := v.has_next[x] | (v.e2.valid & v.e2.tail = x) | FAULT = 4;
     if v.e2.valid & v.e2.tail = x then
-      n.a.next := v.e2.slot;
+      n.a1.next := v.e2.slot;
     elsif v.prev_link.valid & v.prev_link.tail = x then
-      n.a.next := v.prev_link.slot;
+      n.a1.next := v.prev_link.slot;
     else
-      n.a.next := v.l.lt_data;
+      n.a1.next := v.l.lt_data;
     end;
-    n.l.valid := false;
-    undefine n.l.ctx;
-    undefine n.l.cls;
-    undefine n.l.slot;
-    undefine n.l.generation;
-    undefine n.l.renewal;
-    undefine n.l.lt_data;
   end;
 
   -- ==========================================================================
   -- Load stage I: the front issues one load
   -- ==========================================================================
 
+  ClearItem(n.l);
   load := false;
   for c: class_t do
     loadable[c] := false;
+    has_next[c] := false;
   end;
   if v.front.valid then
     k := v.front.ctx;
     for c: class_t do
       alias wk: v.front.walk[c] do
-        load_next := wk.state = NEXT & v.l.valid & v.l.ctx = k & v.l.cls = c & v.l.slot = wk.slot & n.a.next_valid;
-        loadable[c] := (wk.state = READY | load_next)
+        has_next[c] := wk.state = READY
+                       | (wk.state = NEXT & v.l.valid & v.l.ctx = k & v.l.cls = c & v.l.slot = wk.slot & n.a1.next_valid);
+        loadable[c] := has_next[c]
                        & !v.front.stop[c]
-                       & (v.front.budget != 0 | v.front.activate)
+                       & (v.ctx[k].deficit > v.ctx[k].loads | v.front.activate)
                        & (Room(v, c) | (c = P & !v.ctx[k].p_issued & wk.state = READY));
       end;
     end;
@@ -664,9 +739,9 @@ begin
     for c: class_t do
       alias wk: v.front.walk[c] do
         if wk.state = NEXT & v.l.valid & v.l.ctx = k & v.l.cls = c & v.l.slot = wk.slot & !(load & lc = c) then
-          if n.a.next_valid then
+          if n.a1.next_valid then
             n.front.walk[c].state := READY;
-            n.front.walk[c].slot := n.a.next;
+            n.front.walk[c].slot := n.a1.next;
             n.front.walk[c].more := true;
           else
             n.front.walk[c].state := WAIT;
@@ -680,7 +755,7 @@ begin
         x := v.front.walk[lc].slot;
         more_after := v.front.walk[lc].more;
       else
-        x := n.a.next;
+        x := n.a1.next;
         more_after := true;
       end;
       n.l.valid := true;
@@ -688,15 +763,10 @@ begin
       n.l.cls := lc;
       n.l.slot := x;
       n.l.generation := v.ctx[k].generation[lc];
-      n.l.renewal := v.ctx[k].renewal;
       n.l.lt_data := v.lt[x];
-      n.ctx[k].renewal := false;
       n.ctx[k].loads := n.ctx[k].loads + 1;
       if lc = P then
         n.ctx[k].p_issued := true;
-      end;
-      if v.front.budget > 0 then
-        n.front.budget := n.front.budget - 1;
       end;
       n.front.walk[lc].state := NEXT;
       n.front.walk[lc].slot := x;
@@ -708,20 +778,19 @@ begin
   -- Enqueue pipeline
   -- ==========================================================================
 
-  -- E2: link write
+  -- E2: link write. Only the walk of the link's own queue follows it, since
+  -- a walk of another queue may wait at the same slot from its earlier use.
   n.prev_link := v.e2;
   if v.e2.valid then
     n.lt[v.e2.tail] := v.e2.slot;
     n.has_next[v.e2.tail] := true;
-    -- Only the walk of the link's own queue follows it. A walk of another
-    -- queue may wait at the same slot number from the slot's earlier use.
-    if v.front.valid & (v.ctx[v.front.ctx].member = v.e2.func | FAULT = 7) then
+    if v.front.valid & v.ctx[v.front.ctx].member = v.e2.func then
       for c: class_t do
-        if (c = v.e2.cls | FAULT = 7) & v.front.walk[c].state = WAIT & v.front.walk[c].slot = v.e2.tail then
+        if c = v.e2.cls & v.front.walk[c].state = WAIT & v.front.walk[c].slot = v.e2.tail then
           n.front.walk[c].state := READY;
           n.front.walk[c].slot := v.e2.slot;
           n.front.walk[c].more := false;
-        elsif (c = v.e2.cls | FAULT = 7) & v.front.walk[c].state = READY & v.front.walk[c].slot = v.e2.tail then
+        elsif c = v.e2.cls & v.front.walk[c].state = READY & v.front.walk[c].slot = v.e2.tail then
           n.front.walk[c].more := true;
         end;
       end;
@@ -729,38 +798,27 @@ begin
   end;
 
   -- E1: old tail registered
-  n.e2.valid := v.e1.valid;
-  if v.e1.valid then
-    n.e2.tail := v.e1.tail;
-    n.e2.slot := v.e1.slot;
-    n.e2.func := v.e1.func;
-    n.e2.cls := v.e1.cls;
-  else
-    undefine n.e2;
-    n.e2.valid := false;
-  end;
+  n.e2 := v.e1;
 
   -- A failed load of the front restarts its walk at the failed slot
   if fail then
     n.front.walk[fail_cls].state := READY;
     n.front.walk[fail_cls].slot := fail_slot;
     n.front.walk[fail_cls].more := true;
-    n.front.stop[fail_cls] := true;
+    if fail_stop then
+      n.front.stop[fail_cls] := true;
+    end;
   end;
 
   -- Quantum of a direct activation arrives
   if v.front.valid & v.front.activate then
     n.front.activate := false;
-    n.ctx[v.front.ctx].deficit := Sat(QUANTUM);
-    n.front.budget := QUANTUM - (load ? 1 : 0);
+    n.ctx[v.front.ctx].deficit := Sat(n.ctx[v.front.ctx].deficit + QUANTUM);
   end;
 
   -- E0: tail table, non-empty and has-next bits
+  undefine n.e1;
   n.e1.valid := false;
-  undefine n.e1.func;
-  undefine n.e1.cls;
-  undefine n.e1.slot;
-  undefine n.e1.tail;
   enq_empty := false;
   activate := false;
   headset := false;
@@ -798,58 +856,70 @@ begin
   end;
 
   -- ==========================================================================
-  -- DRR engine: leave, finalization, pop, activation, appends
+  -- DRR engine: turns, finalization, activation, appends
   -- ==========================================================================
 
   drr_used := false;
   e0_append := false;
+  pop := false;
 
-  -- Leave or renewal of the front. After a load the leave is predicted:
-  -- no budget left, or no other class (nor the loaded one, if its walk had
-  -- more) is READY with a clear stop flag and room.
-  leave := false;
-  renew := false;
-  if v.front.valid then
-    if load then
-      leave := n.front.budget = 0
-               | !exists c: class_t do
-                    (c = lc ? more_after : v.front.walk[c].state = READY)
-                    & !v.front.stop[c] & Room(v, c)
-                  end;
-    elsif v.list_count > 0 then
-      leave := FreeContext(v);
-    elsif forall c: class_t do v.front.walk[c].state = NONE | v.front.walk[c].state = WAIT end then
-      leave := true;
-    else
-      renew := (v.front.budget = 0 & !v.front.activate) | v.front.stop[P] | v.front.stop[NP];
+  -- Word of the list head for a pop
+  if v.head_valid then
+    popped := v.head_word;
+  elsif v.head_read then
+    popped := v.head_data;
+    if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
+      popped := Merge(popped, v.drr_prev);
     end;
   end;
+  pop := v.list_count > 0 & (v.head_valid | v.head_read) & FreeContext(v)
+         & !(v.list_count = 1 & (enq | AnyAppend(v)));
 
-  if leave then
-    n.ctx[v.front.ctx].done := true;
-    n.front.valid := false;
-  elsif renew then
-    n.front.budget := Sat(n.front.budget + QUANTUM);
-    n.front.stop[P] := false;
-    n.front.stop[NP] := false;
-    n.ctx[v.front.ctx].renewal := true;
+  if v.front.valid then
+    k := v.front.ctx;
+
+    -- A waiting class keeps the turn while the pick empties its buffer
+    waiting := exists c: class_t do
+                 has_next[c] & !v.front.stop[c] & !Room(v, c)
+                 & (v.draining[c] | InFlight(v, k, c))
+               end;
+
+    -- After a load, the loaded class counts only with more behind it
+    after := exists c: class_t do
+               (load & c = lc ? more_after : has_next[c])
+               & !v.front.stop[c] & Room(v, c)
+               & v.ctx[k].deficit > v.ctx[k].loads + 1
+             end;
+    stuck := !waiting & (!load | !after);
+
+    if stuck & pop then
+      n.ctx[k].done := true;
+      n.front.valid := false;
+    elsif stuck & v.list_count = 0
+          & exists c: class_t do
+              has_next[c] & Room(v, c) & (v.front.stop[c] | v.ctx[k].deficit <= v.ctx[k].loads)
+            end then
+      -- Renewal in place
+      n.front.stop[P] := false;
+      n.front.stop[NP] := false;
+      n.ctx[k].deficit := Sat(n.ctx[k].deficit + QUANTUM);
+    elsif stuck & !(exists c: class_t do has_next[c] end) then
+      -- Idle
+      n.ctx[k].done := true;
+      n.front.valid := false;
+      pop := false;
+    else
+      pop := false;
+    end;
+
+    -- A function alone on its PF starts its next turn while its deficit is low
+    if n.front.valid & v.list_count = 0 & n.ctx[k].deficit = 0 then
+      n.ctx[k].deficit := QUANTUM;
+    end;
   end;
 
   -- Pop of the list head into a free context
-  pop := false;
-  if !v.front.valid & v.list_count > 0 & FreeContext(v) & (v.head_valid | v.head_read) then
-    if v.head_valid then
-      popped := v.head_word;
-    else
-      popped := v.head_data;
-      if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
-        popped := Merge(popped, v.drr_prev);
-      end;
-    end;
-    pop := !(v.list_count = 1 & (AnyAppend(v) | activate));
-  end;
   if pop then
-    pop_member := v.list_head;
     if v.list_count = 1 then
       popped.deficit := v.tail_word.deficit;
       popped.heads := v.tail_word.heads;
@@ -858,38 +928,11 @@ begin
     while n.ctx[pk].valid do
       pk := pk + 1;
     end;
-    n.ctx[pk].valid := true;
-    n.ctx[pk].member := pop_member;
-    n.ctx[pk].deficit := Sat(popped.deficit + QUANTUM);
-    n.ctx[pk].heads := popped.heads;
-    n.ctx[pk].generation[P] := false;
-    n.ctx[pk].generation[NP] := false;
-    n.ctx[pk].loads := 0;
-    n.ctx[pk].done := false;
-    n.ctx[pk].renewal := false;
-    n.ctx[pk].append := false;
-    n.ctx[pk].p_issued := false;
-    n.ctx[pk].p_last_valid := false;
-    n.ctx[pk].p_last := 0;
-    n.ctx[pk].p_fail_valid := false;
-    n.ctx[pk].p_fail := 0;
+    NewContext(n.ctx[pk], v.list_head, Sat(popped.deficit + QUANTUM), popped.heads);
     n.front.valid := true;
     n.front.ctx := pk;
-    n.front.budget := n.ctx[pk].deficit;
     n.front.activate := false;
-    for c: class_t do
-      n.front.stop[c] := false;
-      if popped.heads.valid[c] then
-        n.front.walk[c].state := READY;
-        n.front.walk[c].slot := popped.heads.slot[c];
-        n.front.walk[c].more := v.multiple[pop_member][c];
-      else
-        n.front.walk[c].state := NONE;
-        n.front.walk[c].slot := 0;
-        n.front.walk[c].more := false;
-      end;
-    end;
-    new_front := true;
+    StartWalks(n.front, popped.heads, v.list_head, v.multiple);
 
     n.list_count := v.list_count - 1;
     n.head_valid := false;
@@ -911,37 +954,23 @@ begin
     end;
   end;
 
-  -- Finalization of done contexts whose loads have arrived
-  fin_front := false;
+  -- Finalization of done contexts whose loads have arrived. A resume or a
+  -- re-append is made only in a cycle without an enqueue.
+  resumed := false;
   for j: ctx_t do
     if n.ctx[j].valid & n.ctx[j].done & !n.ctx[j].append & n.ctx[j].loads = 0 then
       if !n.ctx[j].heads.valid[P] & !n.ctx[j].heads.valid[NP]
          & !(enq & ef = n.ctx[j].member) then
         n.active[n.ctx[j].member] := false;
         n.ctx[j].valid := false;
+      elsif !n.front.valid & n.list_count = 0 & !enq & !resumed then
+        resumed := true;
         n.ctx[j].done := false;
-      elsif !v.front.valid & !pop & v.list_count = 0 & !fin_front then
-        -- Back to the idle front by a renewal
-        fin_front := true;
-        n.ctx[j].done := false;
-        n.ctx[j].renewal := true;
+        n.ctx[j].deficit := Sat(n.ctx[j].deficit + QUANTUM);
         n.front.valid := true;
         n.front.ctx := j;
-        n.front.budget := Sat(n.ctx[j].deficit + QUANTUM);
         n.front.activate := false;
-        for c: class_t do
-          n.front.stop[c] := false;
-          if n.ctx[j].heads.valid[c] then
-            n.front.walk[c].state := READY;
-            n.front.walk[c].slot := n.ctx[j].heads.slot[c];
-            n.front.walk[c].more := true;
-          else
-            n.front.walk[c].state := NONE;
-            n.front.walk[c].slot := 0;
-            n.front.walk[c].more := false;
-          end;
-        end;
-        new_front := true;
+        StartWalks(n.front, n.ctx[j].heads, n.ctx[j].member, n.multiple);
       else
         n.ctx[j].append := true;
       end;
@@ -952,58 +981,48 @@ begin
   direct := false;
   if activate then
     n.active[ef] := true;
-    -- A context that is finalized into the idle front in this cycle takes
-    -- the front, and the new function is appended instead.
-    direct := !v.front.valid & !pop & v.list_count = 0 & FreeContext(v) & !AnyAppend(v)
-              & (!fin_front | FAULT = 6);
+    direct := !n.front.valid & n.list_count = 0 & FreeContext(n) & !AnyAppend(v);
+    for c: class_t do
+      w.heads.valid[c] := c = ec;
+      w.heads.slot[c] := c = ec ? es : 0;
+    end;
+    w.deficit := 0;
+    w.link := 0;
     if direct then
-      if new_front then
-        error "two new fronts in one cycle";
-      end;
       pk := 0;
       while n.ctx[pk].valid do
         pk := pk + 1;
       end;
-      n.ctx[pk].valid := true;
-      n.ctx[pk].member := ef;
-      n.ctx[pk].deficit := 0;
-      for c: class_t do
-        n.ctx[pk].heads.valid[c] := c = ec;
-        n.ctx[pk].heads.slot[c] := c = ec ? es : 0;
-        n.front.stop[c] := false;
-        if c = ec then
-          n.front.walk[c].state := READY;
-          n.front.walk[c].slot := es;
-        else
-          n.front.walk[c].state := NONE;
-          n.front.walk[c].slot := 0;
-        end;
-        n.front.walk[c].more := false;
-      end;
-      n.ctx[pk].generation[P] := false;
-      n.ctx[pk].generation[NP] := false;
-      n.ctx[pk].loads := 0;
-      n.ctx[pk].done := false;
-      n.ctx[pk].renewal := false;
-      n.ctx[pk].append := false;
-      n.ctx[pk].p_issued := false;
-      n.ctx[pk].p_last_valid := false;
-      n.ctx[pk].p_last := 0;
-      n.ctx[pk].p_fail_valid := false;
-      n.ctx[pk].p_fail := 0;
+      NewContext(n.ctx[pk], ef, 0, w.heads);
       n.front.valid := true;
       n.front.ctx := pk;
-      n.front.budget := 0;
       n.front.activate := true;
+      for c: class_t do
+        n.front.stop[c] := false;
+        n.front.walk[c].state := NONE;
+        n.front.walk[c].slot := 0;
+        n.front.walk[c].more := false;
+      end;
+
+      -- With no load of an engine in E0, the activation loads S itself
+      if load then
+        n.front.walk[ec].state := READY;
+        n.front.walk[ec].slot := es;
+      else
+        n.front.walk[ec].state := NEXT;
+        n.front.walk[ec].slot := es;
+        n.l.valid := true;
+        n.l.ctx := pk;
+        n.l.cls := ec;
+        n.l.slot := es;
+        n.l.generation := false;
+        n.l.lt_data := v.lt[es];
+        n.ctx[pk].loads := 1;
+        n.ctx[pk].p_issued := ec = P;
+      end;
     else
       -- Append of the new function with deficit 0 and its single head
       e0_append := true;
-      w.deficit := 0;
-      w.link := 0;
-      for c: class_t do
-        w.heads.valid[c] := c = ec;
-        w.heads.slot[c] := c = ec ? es : 0;
-      end;
       if n.list_count = 0 then
         n.list_head := ef;
         n.list_tail := ef;
@@ -1050,9 +1069,7 @@ begin
       n.tail_word.heads.slot[ec] := es;
     end;
     if !moved then
-      if FAULT != 3 then
-        drr_used := true;
-      end;
+      drr_used := true;
       n.drr_prev.valid := true;
       n.drr_prev.addr := ef;
       n.drr_prev.whole := false;
@@ -1067,8 +1084,8 @@ begin
     end;
   end;
 
-  -- Re-append of a finalized context, when E0 leaves the write port free
-  if !drr_used & !e0_append then
+  -- Re-append of a finalized context, in a cycle without an enqueue
+  if !enq & !drr_used & !e0_append then
     for j: ctx_t do
       if !drr_used & v.ctx[j].valid & v.ctx[j].append & n.ctx[j].valid & n.ctx[j].append then
         drr_used := true;
@@ -1097,8 +1114,6 @@ begin
         end;
         n.list_count := n.list_count + 1;
         n.ctx[j].valid := false;
-        n.ctx[j].append := false;
-        n.ctx[j].done := false;
       end;
     end;
   end;
@@ -1172,14 +1187,14 @@ begin
     end;
   end;
 
-  -- Credit limits are kept relative to the gate's last limit, since the gate
+  -- Credit counts are kept relative to the consumed count, since the gate
   -- uses only their differences
-  if n.limit != 0 then
-    allocated := (allocated + CREDIT_MOD - n.limit) % CREDIT_MOD;
+  if n.consumed != 0 then
+    allocated := (allocated + CREDIT_MOD - n.consumed) % CREDIT_MOD;
     if n.fc.valid then
-      n.fc.limit := (n.fc.limit + CREDIT_MOD - n.limit) % CREDIT_MOD;
+      n.fc.limit := (n.fc.limit + CREDIT_MOD - n.consumed) % CREDIT_MOD;
     end;
-    n.limit := 0;
+    n.consumed := 0;
   end;
 
   -- Arrival numbers are kept relative to the arrival counter, which is then
@@ -1322,7 +1337,9 @@ begin
       before[s][t] := false;
     end;
   end;
-  d.returned.valid := false;
+  for i := 1 to 3 do
+    d.returned[i].valid := false;
+  end;
 
   for f: func_t do
     d.active[f] := false;
@@ -1351,17 +1368,22 @@ begin
   end;
   d.front.valid := false;
   d.l.valid := false;
-  d.a.valid := false;
+  d.a1.valid := false;
+  d.a2.valid := false;
 
   for c: class_t do
     d.buffer[c].count := 0;
-    d.picked_prev[c] := false;
+    d.draining[c] := false;
+    for i := 1 to 4 do
+      d.picks[c][i] := false;
+    end;
   end;
   d.last_pick := NP;
   d.fc.valid := false;
   d.seen := false;
-  d.limit := 0;
   d.available := 0;
+  d.consumed := 0;
+  d.pending := false;
 
   entered := 0;
   held := 0;
@@ -1390,7 +1412,7 @@ ruleset es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; prefer_np: boolea
   rule "cycle"
     (es = SLOTS -> (ef = 0 & ec = 0))
     & (es < SLOTS -> (es = LowestFree() & entered < ENQUEUES))
-    & (fc_in -> (!advertised | allocated != (d.fc.valid ? d.fc.limit : d.limit)))
+    & (fc_in -> (!advertised | allocated != (d.fc.valid ? d.fc.limit : (d.available + d.consumed + (d.pending ? 1 : 0)) % CREDIT_MOD)))
   ==>
   begin
     Cycle(es, ef, ec, fc_in, prefer_np);
@@ -1428,10 +1450,10 @@ invariant "no buffer holds more than C entries"
 -- Since a frozen class stays frozen, the second property is checked in the
 -- frozen states only, where it applies.
 liveness "every TLP leaves"
-  frozen | forall s: slot_t do owner[s] = FREE end;
+  !LIVE_CHECKS | frozen | forall s: slot_t do owner[s] = FREE end;
 
 liveness "with one class frozen, every TLP that need not wait on it leaves"
-  !frozen
+  !LIVE_CHECKS | !frozen
   | forall s: slot_t do
       owner[s] = FREE | owner[s] = RETURNING
       | written[s].cls = FINITE

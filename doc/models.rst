@@ -1,0 +1,330 @@
+.. ============================================================================
+.. models.rst : Murphi models of the ordering, credit and scheduler rules
+.. ============================================================================
+
+========================================
+txarb Transmit Arbiter: Protocol Models
+========================================
+
+1 Design
+========
+
+The PCIe ordering and credit rules of ``txarb`` are checked by two Murphi
+models in ``model/murphi``. The message model (``txarb_messages.m``) holds the
+rules of the interface specification, sections 4.4, 6 and 7, as components
+that pass TLPs and credit updates to each other. The pipeline model
+(``txarb_pipeline.m``) follows the scheduler design (queue manager, DRR engine,
+load pipeline, class buffers, pick and credit gate) cycle by cycle, with its
+tables and only the stalls and bypasses that the scheduler design states.
+
+Both models are checked with Rumur (Debian package ``rumur``). The generated C
+is compiled with ``cc -O2 -mcx16`` and run with 4 threads.
+``model/murphi/run.sh`` builds and runs every configuration of section 5 under
+``build/murphi`` and fails on an error, a violated property, a build failure
+or a run past 300 s. It runs outside CI and takes about 20 minutes.
+
+Each model also has a ``FAULT`` constant. ``run.sh`` sets it to inject one
+known fault per run and requires that run to fail with the expected message,
+so that every check is seen to catch a fault (section 6).
+
+2 Message Model
+===============
+
+2.1 Components
+--------------
+
+Ingress admits a whole TLP into a free slot under the class room rule and
+appends it to its queue. The DRR engine moves a queue head into the class
+window of its PF when the window has room and the order rule allows it. The
+pick sends the head of a window whose class has credits to egress, and egress
+delivers it to the controller and frees the slot. The controller holds
+received TLPs in its buffers, frees them in any order and at any time, and
+sends cumulative credit limits. A pick and a credit update of one class may
+fall in one cycle (rule "pick and credit update of one class in one cycle").
+
+Every hand-over of a slot names the owner that gives it up, and a hand-over by
+any other owner is an error. A load into a full window, a pick from an empty
+one, a TLP that reaches the controller before its class was advertised or
+beyond the advertised buffers, and a credit update applied when none was sent
+are errors of the receiving component.
+
+2.2 Sizes
+---------
+
+The sizes below are the smallest at which the class room, the shared windows
+and the credit wrap all come into play.
+
+=====================  =======  ===============================================
+Item                   Value    Reason
+=====================  =======  ===============================================
+Functions              2        both in one PF, so they share its windows
+Slots                  4        an NP needs 3 free slots under the class room
+Window entries         2        ``WINDOW_DEPTH`` 1 plus the read-ahead entry
+Egress entries         1
+Credit counter width   2 bits   limit, consumed and allocated counts wrap
+Controller buffers     2        at most half the counter range
+Credits per TLP        1
+=====================  =======  ===============================================
+
+2.3 Properties
+--------------
+
+The properties are listed below. A liveness property holds when every reached
+state can reach a state in which it is true.
+
+==========  ========================================================================
+Check       Property
+==========  ========================================================================
+Ownership   every slot is free, in exactly one queue, window or egress entry, as
+            its owner says, and its queue or window matches its function and class
+Data        the header that leaves equals the one written at ingress, and the slot
+            memory is unchanged while held
+Order       a TLP never leaves while an earlier TLP of its queue, or (for an NP or
+            a CPL without RO) an earlier P of its function, is still queued or in
+            a window
+Credits     the controller never receives a TLP beyond its buffers, nor one of a
+            class before that class's first update; the gate reads no limit
+            before the first update, since the limit is undefined after reset
+Deadlock    every TLP leaves, and the gate gets back every credit, while credits
+            are returned
+Blocking    with the finite class frozen (its credits never returned), every TLP
+            that does not wait on it leaves, a posted TLP finds room, and with NP
+            frozen a completion finds room
+==========  ========================================================================
+
+The stuck-state check of Rumur is off, because a frozen class stops its own
+TLPs for good. The liveness properties take its place.
+
+2.4 What the model leaves out
+-----------------------------
+
+* One class has finite credits in each run, and the other two are in infinite
+  mode. ``run.sh`` checks each class in turn. The header and data types use
+  the same arithmetic, so one type with one credit per TLP is checked.
+* Cells, cell caches and the payload are not modelled. The class room is
+  counted in slots.
+* The DRR engine may load any function and class in any order, so every
+  schedule of the real engine is covered. Deficits, quanta and PF weights are
+  left out.
+* The arrival order is exact (a checker relation). The finite arrival numbers
+  of the design are in the pipeline model.
+* Resets are not modelled beyond the start state, whose credit limits are
+  undefined, as after a core reset.
+
+3 Pipeline Model
+================
+
+3.1 Scope
+---------
+
+One rule is one ``core_clk`` cycle. Its inputs are an enqueue into E0 (slot,
+function, class), a registered credit update, and the class order of the
+front when both classes can load. The next state is computed from the state at
+the start of the cycle, so every same-cycle case of the scheduler design is
+taken as written there. The model contains:
+
+* the tail table TT and the TLP-link table LT (one-cycle read, old data on a
+  same-cycle write), ``nonempty``, ``multiple`` and ``has_next``, and the
+  enqueue stages E0 to E2 with the previous link write;
+* the DRR words in memory with the previous-cycle write merge, the active
+  list (count, head, tail), the tail word, the head word and its read,
+  contexts and the front with walks, stop flags and the activation quantum;
+* the load stages I, L, A1 and A2 with generations, kills, commits, fails, the
+  successor order of section 5.2 and the order check of section 5.3;
+* the class buffers with the room rule over the picks of the last four
+  cycles, ``draining``, the class round robin of the pick, and the credit gate
+  with its available, consumed and pending counts;
+* slots returned to the free list three cycles after their pick, and taken
+  lowest first.
+
+3.2 Sizes
+---------
+
+The sizes of the checked configuration are listed below.
+
+=====================  =======  ===============================================
+Item                   Value    Reason
+=====================  =======  ===============================================
+PFs, engines           1
+Functions              2        two functions contend for the list and contexts
+Classes                2        P and NP
+Slots                  3
+Class buffer entries   2        ``WINDOW_DEPTH`` 1
+Contexts               2        at most one per function
+Quantum, deficit       2, 2     every TLP costs one beat
+Arrival numbers        3 bits   more than twice the slot count, as 8192 is for 512
+Credits                2 bits   one finite class, 1 controller buffer
+TLPs after reset       5        4 for the liveness runs
+=====================  =======  ===============================================
+
+3.3 Properties
+--------------
+
+The model checks the order, data and credit properties of section 2.3 at the
+pick, and the ones below.
+
+===================  ======================================================================
+Check                Property
+===================  ======================================================================
+Commit               a commit takes the oldest TLP of its queue, of the load's own function
+                     and class
+Ownership            every slot is free, returning, in one queue or in one buffer entry
+Held state           every active function is in exactly one place (a context, the tail
+                     word, or its DRR word while it is on the list and not its tail), and
+                     that place's heads equal its queues' oldest TLPs; the head word equals
+                     the DRR word it copies, and a listed word links to the tail
+Buffers              no class buffer holds more than C entries
+Deadlock             every TLP leaves while credits are returned; with the finite class
+                     frozen, every TLP that need not wait on it leaves
+===================  ======================================================================
+
+The review cases are covered as follows. R2 and the second review's case 5
+are the held-state property, with activations and appends in every cycle of a
+pop, a head read and a finalization. R3 is the commit property with slots
+reused three cycles after their pick and enqueues in every stage of a last
+dequeue.
+
+3.4 Reductions
+--------------
+
+Values that the design never reads are set to fixed values, so that they do
+not multiply the states. These are the tails of empty queues, the DRR words of
+functions that are not a listed non-tail member, and the head word and head
+read data while the list holds fewer than two functions. The checker still
+compares every word that the design reads with the queues. Arrival numbers
+are kept relative to the arrival counter and credit counts relative to the
+consumed count, since the design uses only their differences.
+
+3.5 What the model leaves out
+-----------------------------
+
+* More than one PF and engine: the load-port round robin, the sharing of a DRR
+  memory by two PFs, and the PF weighted round robin.
+* Completions and the RO bit. An RO completion skips the order check, which
+  is one term of the commit.
+* Cost above one beat, the deficit saturation at 2047 and the low-deficit
+  renewal threshold (taken as a deficit of 0).
+* Quantum writes from the configuration, egress backpressure
+  (``egress_ready`` is always high), resets after the start, and the header
+  and data contents beyond function, class and arrival number.
+* The leave prediction uses the room of the current cycle.
+
+4 Decisions
+===========
+
+The choices below were needed to write the models, and the specification and
+the scheduler design should state them where they do not yet.
+
+* An NP, or a CPL without RO, is loaded only when no earlier P of its function
+  is in its queue or in the PF's posted window. A P in the window counts,
+  because the window of another class may be picked first (message fault 1).
+* An RO completion behind a non-RO completion of the same queue waits with it,
+  because a queue is first in, first out (interface specification, section
+  7.1). The first message run reported this as a liveness failure of the RO
+  completion, and the property was corrected.
+* A credit update that repeats the limit the gate holds changes nothing, and
+  a newer update replaces one that the gate has not yet taken.
+* A slot is not enqueued again until three cycles after its pick.
+
+5 Runs
+======
+
+The configurations that ``run.sh`` checks are listed below with their last
+results (4 threads).
+
+=====================  ======================================  ==========  ======
+Run                    Settings                                States      Time
+=====================  ======================================  ==========  ======
+messages_p             finite P, credits always returned       1,175,018   50 s
+messages_p_held        finite P, may be frozen                 2,350,036   99 s
+messages_np_held       finite NP, may be frozen                2,634,164   124 s
+messages_cpl_held      finite CPL, may be frozen               2,363,452   94 s
+pipeline               5 TLPs, safety only                     2,284,689   68 s
+pipeline_live          4 TLPs, liveness                        468,767     68 s
+pipeline_held_p        4 TLPs, P may be frozen                 937,534     66 s
+pipeline_held_np       4 TLPs, NP may be frozen                586,770     38 s
+=====================  ======================================  ==========  ======
+
+6 Injected Faults
+=================
+
+Each fault below is injected by ``FAULT`` and must make its run fail with the
+message given.
+
+=====  ========  ==========================================================  ==================================
+Model  FAULT     Fault                                                       Caught by
+=====  ========  ==========================================================  ==================================
+msg    1         the order rule ignores P TLPs in the window                 order check at the pick
+msg    2         the gate ignores the first-update flag                      read of the undefined limit
+msg    3         the credit test compares without the modulus                "every TLP leaves"
+msg    4         no class room for NP (one function)                         "a completion finds room"
+msg    5         a pick in the cycle of an update is not debited             controller overrun
+pipe   1         as msg 5, in the gate's available count                     controller overrun
+pipe   2         no successor from an E0 enqueue meeting the last dequeue    held-state property
+pipe   4         the L stage follows LT without ``has_next`` (stale link)    commit property
+pipe   5         the head word misses the old tail write of an append        held-state property
+=====  ========  ==========================================================  ==================================
+
+7 Counterexamples
+=================
+
+7.1 Two fronts in one cycle
+---------------------------
+
+Found in the scheduler design as first written, sections 4.3 and 5.4, which
+both gave the idle front away in one cycle. The front of function A loads A's
+first TLP and leaves in that cycle. In the next cycle the load commits, A's
+context is finalized with TLPs left and, since the front is idle and the list
+empty, resumes as the front. In the same cycle the first TLP of function B of
+the same PF enters empty queues and, by section 4.3, becomes a new front as
+well. The design now resumes a finalized context only in a cycle without an
+activation or enqueue of its PF (sections 4.5 and 5.4), and the model does so.
+
+Test case: in one PF, function A receives three header-only P TLPs back to
+back with quantum 1, and function B receives one NP TLP, in separate runs
+enqueued 0 to 8 cycles after A's first. Every TLP must leave once, in queue
+order, and both functions must be served again afterwards.
+
+7.2 Walk woken by a link write of another queue
+-----------------------------------------------
+
+Found in the scheduler design as first written, section 5.1, where any walk
+in WAIT at slot X became READY on a link write with old tail X. Function A,
+alone on its PF, sends a P TLP into slot 0. Its P walk loads slot 0, finds no
+successor and waits at 0. Slot 0 commits, is picked and returned. Slot 0 is
+reused by an NP TLP of A and slot 1 by a second NP of A. The link write with
+old tail 0 then moved the waiting P walk to slot 1, which was loaded as a P
+TLP. The design now requires the link write to be of the walk's own queue,
+and the model does so. At the sizes of section 3.2 and the leave rules of the
+current design the front no longer keeps a waiting walk across the reuse of
+its slot, so this fault has no run in ``run.sh``.
+
+Test case: function A is alone on its PF, and its turn is held by a class
+whose buffer is full and draining. A sends one P TLP and, three or more cycles
+after that P is picked, two TLPs of its other class back to back, so that the
+P's slot is reused by the first of them. Every TLP must leave once, with its
+own class and header.
+
+7.3 Stale p_last passes an NP ahead of a waiting P (open)
+---------------------------------------------------------
+
+Found in the scheduler design, section 5.3, and not resolved. Run
+``pipeline_stale_p_last`` reproduces it with 2-bit arrival numbers. The design
+decision that the compare is exact only while fewer than 4096 TLPs arrive
+during the wait of a P does not cover it, since no P waits long here.
+
+Function A's context commits P1, so ``p_last`` holds P1's arrival number, and
+stays the front (A alone on its PF renews in place). At least 4096 TLPs of any
+function then arrive. P2 and then an NP of A arrive. The NP is loaded before
+P2, so at A2 ``nonempty[A][P]`` is set and ``p_fail`` is not valid. P1 is now
+half the number range or more before the NP, so ``p_last`` compares as newer
+than the NP, the NP is not blocked, and it is committed ahead of P2 and can be
+sent first. This breaks the interface specification, section 7.4. A fix needs
+``p_last`` to lose its validity once it ages (for example when the arrival
+counter passes it by 4096), or ``p_last`` to be cleared at each renewal.
+
+Test case: PF 0 holds only function A, and A's NP queue is never empty
+after the first read. A sends one P TLP, then 4,100 header-only NP reads while
+the other PFs add traffic, then one P TLP and one NP read back to back. The
+case is repeated with 0 to 3 idle cycles between the last two, so that in one
+of them the NP is loaded before the P. The NP must never leave before the P.
