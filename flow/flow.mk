@@ -2,7 +2,7 @@
 # flow.mk : make targets for the txarb implementation flow
 # ============================================================================
 
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 8
 FLOW_WORK     ?= $(CURDIR)/build/flow
 FLOW_PLATFORM  = $(CURDIR)/build/platform/asap7_m7
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/txarb/base

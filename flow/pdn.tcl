@@ -15,12 +15,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2, straps on M5, M6 and M7. M7 carries the bump
 # connections and is the block's pin layer. Widths and pitches are per rail.
+#
+# M7 carries almost no signals (3% of its tracks at placement), so it takes
+# the strapping: 0.544 um, the widest width its LEF allows, at the closest
+# pitch its spacing allows. M6 is the only westward layer over the macros and
+# keeps 0.288 um straps every 2.7 um (21% of its tracks). With 0.544 um M6
+# straps the trial global route overflowed on 187 M6 edges; with these the
+# IR estimate at placement is 1.9% on VDD and 2.2% on VSS.
 set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 2.7
 set m7_width 0.544
-set m7_pitch 2.7
+set m7_pitch 1.28
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
