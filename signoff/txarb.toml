@@ -15,12 +15,10 @@ gds   = "build/flow/results/asap7/txarb/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/txarb.sdc"]
-vars = { TXARB_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/txarb.sdc"]
-vars = { TXARB_MODE = "shift" }
 
 # ----------------------------------------------------------------------------
 # Macros

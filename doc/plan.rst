@@ -1,0 +1,187 @@
+.. ============================================================================
+.. plan.rst : txarb implementation plan, floorplan and clocking
+.. ============================================================================
+
+======================================
+txarb Transmit Arbiter: Implementation
+======================================
+
+1 Design
+========
+
+``txarb`` is one flat level in ASAP7 on the M1-M7 stack, clocked at 800 MHz,
+with 18 macros. Its external behaviour is the interface specification. The
+units and their pipelines are described in the storage and scheduler design
+documents, and the protocol models in the model document. This document gives
+the clocks, the floorplan, the power grid and the budgets that the flow
+implements.
+
+The units are listed below with their modules.
+
+=================  =============================================  ===========
+Unit               Module                                         Document
+=================  =============================================  ===========
+Ingress            ``txarb_ingress``                              storage
+Free lists         ``txarb_free_list``                            storage
+Queue manager      ``txarb_queue``                                scheduler
+DRR engines        ``txarb_drr``                                  scheduler
+Class buffers      ``txarb_window``                               scheduler
+Credit gate        ``txarb_credit``                               scheduler
+Pick               ``txarb_pick``                                 scheduler
+Egress             ``txarb_egress``                               storage
+Configuration      ``txarb_cfg``                                  storage
+Wrappers           ``txarb_sram_sp``, ``txarb_rf_1r1w``,          storage
+                   ``txarb_clock_gate``, ``txarb_sync``,
+                   ``txarb_reset_sync``
+=================  =============================================  ===========
+
+2 Clocks and Modes
+==================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous. Their constraints are listed below.
+
+=========  ===========  ============  ================  ================
+Clock      func period  shift period  setup uncertainty hold uncertainty
+=========  ===========  ============  ================  ================
+core_clk   1.25 ns      10 ns         35 ps             8 ps
+cfg_clk    4.0 ns       10 ns         120 ps            8 ps
+=========  ===========  ============  ================  ================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, each with 5%
+on-chip variation on cells and nets, early and late. The macros have only a
+typical timing view, so they get 10%.
+
+2.2 Modes
+---------
+
+In ``func`` the case analysis holds ``test_mode`` and ``scan_en`` at 0. In
+``shift`` both are 1 and both clocks run at 100 MHz. The flow itself runs one
+constraint set with both pins free at the functional periods, so shift paths
+are repaired for hold too.
+
+2.3 Crossings and resets
+------------------------
+
+Configuration words cross from ``cfg_clk`` to ``core_clk`` through a 16-word
+FIFO of 33-bit words with Gray-coded pointers and two-flop synchronizers.
+Each raw reset is synchronized in both domains by a two-flop synchronizer with
+asynchronous assertion. These eight flops are the only ones with an
+asynchronous reset, because no ASAP7 scan flop has one. The crossings and the
+raw resets are bounded by ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period with ``set_false_path -hold``.
+
+2.4 Clock gates and scan
+------------------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``txarb_clock_gate``
+wrapper, with the test enable ``test_mode | scan_en``. Every flop is swapped
+for an ``SDFH`` scan flop after the floorplan and stitched by location after
+global placement into 16 chains on ``core_clk`` and one on ``cfg_clk``. The
+``SDFH`` cells have only an inverted output, so each chain inverts at every
+stage. No chain ends on a synchronizer's first stage.
+
+3 Floorplan
+===========
+
+3.1 Outline
+-----------
+
+The core is a 4:1 strip sized from 52% utilization of standard cells and
+macros over the core. The 18 macros cover 16,621 um2. The first synthesis of
+the full netlist gave 29,527 um2 with the macros, so the core is
+29,527 / 0.52 = 56,780 um2, or 479.25 um by 119.61 um after snapping to the
+rows (aspect 4.007, utilization 52.11% at the floorplan). The outline is fixed
+at RTL freeze.
+
+3.2 Macro row
+-------------
+
+The macros stand in one row along the south edge, flush with it and ending at
+the east core edge, so the west end of the strip is free for egress, pick,
+credit gate and configuration next to their pins. Each pair is a west column
+mirrored (MY) and an east column in R0, so the pins of both, all on the left
+edge of the master, face a shared channel. The pairs from west to east are
+listed below.
+
+====  ===========================================  ======================  =======
+Pair  West column (MY)                             East column (R0)        Channel
+====  ===========================================  ======================  =======
+1     tail and link table register files           DRR state register      10 um
+                                                   files
+2     cell link bank 0 under metadata bank 0       cell link bank 1 under  9 um
+                                                   metadata bank 1
+3     header bank 0                                header bank 1           12 um
+4-7   payload lane *l* bank 0                      payload lane *l* bank 1 12 um
+====  ===========================================  ======================  =======
+
+A channel holds about five hold buffers per macro input besides the logic at
+the pins. The register-file channel is the fullest: its four macros of 144
+inputs need about 210 um2 of its 10 um by 67 um of rows.
+
+3.3 Pins
+--------
+
+``dma_data`` bits of each 128-bit lane are placed above that lane's pair, lane
+0 westmost. The DMA header and control pins are above the header pair, and
+``core_clk`` and ``core_rst_n`` at the middle of the north edge. The test pins
+take the east end of the north edge. The west edge carries, from south to
+north, the egress stream, the credit updates and the configuration stream with
+``cfg_clk`` and ``cfg_rst_n``. North pins are on M5 and west pins on M4. The
+south and east edges carry no pin.
+
+4 Power Grid
+============
+
+The grid has M1 and M2 rails, M5 straps, M6 straps and M7 straps that carry the
+bump connections. The straps per rail are listed below.
+
+=====  =======  =======  =============================================
+Layer  Width    Pitch    Reason
+=====  =======  =======  =============================================
+M5     0.12 um  5.4 um   feeds the rails, 1.35 um over register files
+M6     0.288 um 2.7 um   M6 is the only westward layer over the macros
+M7     0.544 um 1.28 um  widest M7 strap, M7 carries almost no signals
+=====  =======  =======  =============================================
+
+The M6 to M7 vias use a cut pitch of 0.078 um, which keeps 46 nm between cuts.
+The grid is fed only at the assumed bump sites: 16 um pads on a 50 um pitch
+per rail, VDD and VSS offset by half a pitch, each feeding every M7 strap under
+it. The strap plan was chosen from IR estimates and trial global routes at
+placement, recorded in the power grid run record.
+
+5 Port Budgets
+==============
+
+Every input and output delay counts from the mean clock arrival at the
+registers. Ports are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
+The budgets in ``func`` are listed below. In ``shift`` every port has 3.0 ns
+in and out.
+
+======================  ========  ==============  ===============
+Ports                   Clock     Input delay     Output delay
+======================  ========  ==============  ===============
+``dma_*``               core_clk  500 ps          560 ps
+``tx_*``                core_clk  625 ps          680 ps
+``fc_*``                core_clk  625 ps
+``cfg_pkt_*``           cfg_clk   1.6 ns          1.6 ns
+other ports             core_clk  500 ps          560 ps
+======================  ========  ==============  ===============
+
+With an input delay of 500 ps, a path from ``dma_*`` has 715 ps to its first
+register at SS less setup. Every input port is therefore registered first,
+and ``dma_ready``, ``dma_class_room`` and the ``tx_*`` outputs come straight
+from flops, gated only by the synchronized resets.
+
+6 Instances
+===========
+
+The plan sized the block at about 50,000 instances. The first full-size
+synthesis gave 102,447 cells at ``WINDOW_DEPTH`` 2, and placement 110,264. The
+difference is in the scheduler, whose class buffers, engine contexts and
+per-queue bits hold about 12,000 flops. ``WINDOW_DEPTH`` 1 removes about 2,000
+flops and does not bring the count near 50,000, so the depth stays at 2, where
+the PF weight shares are measured closer to their weights. No function is cut
+and no logic is added to reach the planned count.
