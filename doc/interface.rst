@@ -264,8 +264,11 @@ there lacks credits. A full window whose oldest TLP has credits will drain, so
 the turn waits for it.
 
 A function that is alone on its PF's list may be given the quanta of several
-turns at once, since no other function of the PF is waiting. This changes only
-when its TLPs leave, never the shares among functions that wait together.
+turns at once, since no other function of the PF is waiting. A function also
+counts as alone when every other function of its PF can take nothing, because
+each of their non-empty queues is of a class whose window is full behind an
+oldest TLP without credits. This changes only when its TLPs leave, never the
+shares among functions that wait together.
 
 The three classes of one function are served within its turn in an order that
 is free, subject to section 7.4.

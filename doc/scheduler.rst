@@ -16,8 +16,8 @@ units on ``core_clk``, each a module of its own.
 ==============  ===========================================================================
 Module          Job
 ==============  ===========================================================================
-txarb_queue     tail table, TLP-link table, non-empty, has-next and multiple bits, enqueue
-                pipeline, successor of a dequeued TLP
+txarb_queue     tail table, TLP-link table, non-empty and has-next bits, enqueue pipeline,
+                successor of a dequeued TLP
 txarb_drr       four DRR engines (one per PF), active lists and DRR state memories,
                 load start and commit
 txarb_window    one class buffer per PF and class, ``WINDOW_DEPTH`` + 1 entries each
@@ -97,10 +97,10 @@ The scheduler state held in flops is listed below.
 Register                   Size         Content
 =========================  ===========  ==================================================================
 nonempty[f][c]             768          queue (f, c) is not empty
-multiple[f][c]             768          queue (f, c) holds two or more TLPs (a hint, may be high in excess)
 has_next[s]                512          the LT entry of slot s holds its successor
 active[f]                  256          f is on its active list or held by its engine
 list count, head, tail     per PF       members on the active list, first and last member
+class counts               per PF       members on the active list with a non-empty queue, by class
 tail word                  per PF       deficit, heads and head valid of the list tail
 head word                  per PF       DRR word of the list head, with valid and reading flags
 context 0 to 4             per engine   function state held by the engine (below)
@@ -111,27 +111,28 @@ class buffer (p, c)        12           C entries, count, head index, head cost 
                                         picks of the last four cycles
 draining[p][c]             12           the buffer head passed the credit check in the previous cycle
 credit counts              per class    available and consumed, header (12 bits) and data (16 bits)
+enqueue count              1            arrival number of the TLP in E0 (13 bits)
 round count, spent         per PF       signed beats taken in the current pick round
+candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
 
 A *context* holds a function that the engine has taken off the list. Its
 fields are: valid, member, quantum, deficit, heads and head valid (the
 committed heads), a generation bit per class, the count of its loads in L, A1
 and A2 (0 to 3), a done flag (the front has left it), an append flag, a
-P-loaded flag, and the P order fields ``p_last`` and ``p_fail`` (13 bits and a
-valid bit each). Each engine has five contexts.
+P-loaded flag, and the P order fields ``p_last``, ``p_fail`` and ``p_head``
+(13 bits and a valid bit each). Each engine has five contexts.
 
 The *front* is the one context that an engine is serving. It adds a walk per
-class (slot, state, more flag), a stop flag per class, and a flag that the
-quantum of a new activation is still being read. The walk state of a class is
-one of the following.
+class (slot and state), a stop flag per class, and a flag that the quantum of
+a new activation is still being read. The walk state of a class is one of the
+following.
 
 =======  ======================================================================
 State    Meaning
 =======  ======================================================================
 NONE     the queue has nothing that the walk has not loaded
-READY    walk slot is the next slot to load, more flag says whether it has a
-         successor
+READY    walk slot is the next slot to load
 NEXT     the walk loaded walk slot in the previous cycle; the next slot is the
          LT output of this cycle when ``lt_next_valid`` is high
 WAIT     walk slot was loaded and had no successor; the walk waits for a link
@@ -147,8 +148,8 @@ Stage  Cycle  Action
 =====  =====  ===================================================================================
 E0     t      ``enq_valid``. TT is read at ``f[7:1]`` and its tail field of (f, c) is written with
               S. The queue is empty if ``nonempty[f][c]`` is 0. ``nonempty[f][c]`` is set,
-              ``has_next[S]`` cleared. A non-empty queue sets ``multiple[f][c]``. An empty queue
-              does a head set (section 4.4), and an inactive function is activated (4.3).
+              ``has_next[S]`` cleared. An empty queue does a head set (section 4.4), and an
+              inactive function is activated (4.3).
 E1     t+1    The old tail arrives from TT and is registered (only for a non-empty queue).
 E2     t+2    Link write: LT entry of the old tail T is written with S, and ``has_next[T]`` is
               set.
@@ -176,39 +177,44 @@ A class of the front is *loadable* when section 5.1 allows a load, and
 clear, it has no room, and either ``draining`` is set for its buffer or loads
 of it are in flight. A waiting class keeps the turn, because the pick is
 emptying its buffer. The front is *stuck* in a cycle in which no class is
-waiting and either it loads nothing, or it loads and no class is loadable after
-that load (below).
+loadable and none is waiting. A front that made its last load is therefore
+stuck one cycle later, and the next function loads in that cycle (below), so
+the change of function costs no load cycle.
 
 A stuck front acts in this order:
 
 1. *Pop*: when the list has a function whose word is available, a context is
    free, and no append to the same PF with list count 1 is made in the cycle,
-   the front leaves its function and takes the next one.
-2. *Renew*: when the list is empty and some class would be loadable but for
-   its stop flag or the deficit, the stop flags clear and the context deficit
-   grows by the quantum, saturating at 2047.
+   the front leaves its function and takes the next one. When the head word
+   (or, with list count 1, the tail word) is in flops, the popped function
+   makes its first load in the same cycle (*pop and load*): its P head when
+   it has one, else its first class in turn. The class needs room, and an NP
+   or CPL class also needs no P of the function in a draining P buffer. A pop
+   and load is refused for list count 1 in a cycle with any enqueue of the PF,
+   which keeps the enqueue lookups off the load grant.
+2. *Renew*: when the front is alone on its PF (below) and some class would be
+   loadable but for its stop flag, the stop flags clear.
 3. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
    its function and the engine has no front.
 4. Otherwise the front waits.
 
-A function alone on its PF (the front, with an empty list) also starts its next
-turn whenever its deficit is below 128 beats: the quantum is added in that
-cycle. Its loads then never fail for the deficit, and no other function is
-waiting for the turn.
+A function is *alone* on its PF when every other function of the PF, on the
+list or held in another context, can take nothing: each of its non-empty
+queues is of a class whose buffer is full (C entries) with a head that did
+not pass the credit check in the previous cycle. The list side is known from
+the class counts, which count the list members with a non-empty queue per
+class, and the contexts from their head valid bits. A front that is alone
+loads without regard to its deficit, and a TLP of an engine whose other
+functions can take nothing commits whatever its cost, and the deficit then falls
+by the cost, or to 0 when the cost exceeds it. This is how section 7.2 of the
+interface specification gives a lone function the quanta of several turns at
+once. The shares among functions that can take TLPs together are not
+changed, since none of them waits while the lone function is served.
 
 A left context is *done*. It stays with the engine until its loads have
 arrived, and is then *finalized* (section 5.4). An idle engine with an empty
 list takes its next function from an activation (4.3) or a finalized context
 (5.4).
-
-The leave is predicted in the cycle of the last load, so a function with one
-TLP costs one cycle. The prediction assumes that the load the front asks for
-is made: class c of that load counts as loadable afterwards only when its walk
-was READY with the more flag set, or NEXT, and the deficit must still exceed
-the loads in flight plus one. The prediction does not wait for the grant of
-the load port. A front that loses the grant in the cycle it leaves leaves
-without the load, and the TLP stays at the head of its queue for the
-function's next turn.
 
 4.2 Active list
 ---------------
@@ -232,9 +238,10 @@ register holds the DRR word of the list head, read ahead of the pop.
   mask all fields but quantum), and the tail word takes g's state. When the old
   tail is also the head, the head word takes the written fields.
 * A pop is not made in a cycle in which the list has count 1 and either an
-  enqueue of the same PF is in E0 or a finalized context of the engine waits
-  to be appended, so a pop and an append never both touch the tail word. The
-  front waits.
+  activation of the same PF is in E0 or a finalized context of the engine
+  waits to be appended, so a pop and an append never both touch the tail
+  word. The front waits. A head set of the popped function in the same cycle
+  is merged into the popped word.
 
 4.3 Activation
 --------------
@@ -259,8 +266,9 @@ function's state updates the place that holds it in the same cycle.
 ======================  ===================================================================
 Event                   Update
 ======================  ===================================================================
-head set (E0, queue     context: head and head valid of class c; if it is the front and
-empty, f active)        walk c is NONE or WAIT, walk c becomes READY at S, more clear.
+head set (E0, queue     context: head and head valid of class c, and ``p_head`` for P; if
+empty, f active)        it is the front and walk c is NONE or WAIT, walk c becomes READY
+                        at S.
                         Tail word: head and valid. Else DRR write of the head field and
                         valid bit; the head word too when it holds f.
 quantum write           DRR write of the quantum field; the head word and any context that
@@ -285,14 +293,18 @@ is merged with the write of the same cycle as well.
 4.5 DRR write port
 ------------------
 
-Each DRR memory has one write per cycle. E0 (head set or activation append) has
-priority, then a re-append (the two engines of the memory in turn), then a
-quantum write. These are decided without the enqueue lookups: a re-append or
-resume of a PF is made only in a cycle without an enqueue of that PF, a
-re-append write only in a cycle without an enqueue to that memory, and a
-quantum write only when neither an enqueue to that memory nor a re-append
-request of its PFs is present. A re-append that waits keeps its append flag,
-and ``cfg_quantum_ready`` is low while the quantum write waits.
+Each DRR memory has one write per cycle. E0 has priority when it writes (a
+head set of a function on the list but not in the tail word, or an
+activation append to a non-empty list), then a re-append (the two engines of
+the memory in turn), then a quantum write. A re-append or resume of a PF is
+not made in a cycle with an activation of that PF, which would take the same
+list tail or idle front. Only an enqueue that writes holds a re-append back:
+a stream of enqueues to the functions of a memory would otherwise keep every
+finalized function of its PFs off the list and use up the contexts. A quantum
+write waits while a re-append of its PFs is requested. A re-append that waits
+keeps its append flag, and ``cfg_quantum_ready`` is low while the quantum
+write waits. The writers exclude each other, so the port is an AND-OR of
+their words.
 
 5 Load Pipeline
 ===============
@@ -306,13 +318,12 @@ load per cycle for all engines. A load of slot X passes the stages below.
 =====  =====  ===================================================================================
 Stage  Cycle  Action
 =====  =====  ===================================================================================
-I      s      Each engine with a loadable class requests. A round robin over engines grants one,
-              and the engine picks its class (the P probe first, then round robin). A walk in
-              NEXT requests before its successor is known; the load is made only when
-              ``lt_next_valid`` is high, and the granted cycle is otherwise idle. An activation
-              in E0 loads when no engine is granted (4.3). LT is read at X, and the item
-              (engine, context, class, X, generation) is registered into L and drives
-              ``load_valid`` and ``load_slot``.
+I      s      Each engine with a loadable class, or with a pop and load (4.1), requests. A round
+              robin over engines grants one, engines whose PF is not spent in the pick round
+              (``pf_spent``, section 6.2) first. The engine's class is P when loadable, else
+              the next loadable class in turn. An activation in E0 loads when no engine
+              requests (4.3). LT is read at X, and the item (engine, context, class, X,
+              generation) is registered into L and drives ``load_valid`` and ``load_slot``.
 L      s+1    Storage reads header and metadata. The LT output is the successor of X:
               ``lt_next_valid = has_next[X]`` or the link write of this cycle targets X;
               ``lt_next`` is that link's slot, else the previous link write's slot when it
@@ -327,26 +338,30 @@ A2     s+3    The item is killed, committed or failed (5.3) from flops. A commit
 W      s+4    The buffer entry is visible to the pick.
 =====  =====  ===================================================================================
 
-A class is loadable at I when its walk is READY or NEXT; its stop flag is
-clear; the context deficit exceeds the
-loads in flight (or the quantum of a new activation is still on its way); and
-it has room. Room compares the *outstanding* count (buffer entries plus items
+A class is loadable at I when its walk is READY, or NEXT with
+``lt_next_valid`` high; its stop flag is clear; the context deficit exceeds
+the loads in flight, or the quantum of a new activation is still on its way,
+or the front is alone (4.1); and it has room. An NP or CPL class is not
+loadable while a P of the function is in L, A1 or A2, or in its P buffer
+with ``draining`` set: the order check would fail it until that P is sent. A
+P buffer whose head lacks credits does not hold the class back, so that a
+completion with RO can pass. Only the walk of the load in L can be in NEXT,
+so ``lt_next_valid`` belongs to it. Room compares the *outstanding* count (buffer entries plus items
 of (p, c) in L, A1 and A2) with C plus the picks of the buffer in the last four
 cycles: room is outstanding < C + picks. A buffer that is picked every cycle so
 lets one queue stream at one load per cycle, while a buffer that is not picked
 takes no more loads than it has entries. Loads that find the buffer full fail
-at A2 and are loaded again (5.3). The *P probe*: when a context has loaded no P
-load and its P walk is READY, the P load needs no room and has priority, so that
-the arrival number of the P head is known before any NP or CPL of the function
-is checked.
+at A2 and are loaded again (5.3). P loads come first, so that the arrival
+numbers of a function's P TLPs are known before its NP and CPL TLPs are
+checked. The *P probe*: the first P load of a context needs no room.
 
 The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
-NEXT that is not loaded again becomes READY at ``lt_next`` (more flag set) when
+NEXT that is not loaded again becomes READY at ``lt_next`` when
 ``lt_next_valid``, and WAIT at X otherwise. A walk loaded again in L follows
 ``lt_next``. A walk in WAIT at X becomes READY at S when an E2 link write of
-its own queue (function and class) has old tail X. A READY walk at X sets its
-more flag on such a link write. The queue must match because X may have been
-committed, picked and enqueued into another queue since the walk reached it.
+its own queue (function and class) has old tail X. The queue must match
+because X may have been committed, picked and enqueued into another queue
+since the walk reached it.
 
 5.2 Successor at A2
 -------------------
@@ -362,9 +377,7 @@ this order:
 
 Cases 2 to 4 make an enqueue that meets the dequeue of the last TLP come first,
 so it is not lost. ``nonempty[f][c]`` is cleared only in case 5, and an E0
-enqueue in the same cycle sets it again. ``multiple[f][c]`` becomes
-``has_next[Y]`` of the new head Y, or 1 when any enqueue of (f, c) is in E0 to
-E2, and 0 in case 5.
+enqueue in the same cycle sets it again.
 
 5.3 Commit
 ----------
@@ -375,17 +388,18 @@ The item at A2 belongs to context k of engine p. In order:
    generation of its class. It is dropped with no other effect.
 2. It commits when all of the following hold:
 
-   * cost is at most the context deficit;
+   * cost is at most the context deficit, or no other function of the
+     engine can take a TLP (4.1, *alone*);
    * order: it is P, a CPL with RO, or it is not blocked (below);
    * room: the buffer (p, c) held fewer than C entries at the start of the cycle.
 
-3. Commit: the deficit falls by the cost, the committed head of class c takes
-   the successor (5.2) or head valid clears, and the TLP is written into the
-   buffer. A P commit sets ``p_last`` to its arrival number and clears
-   ``p_fail``.
+3. Commit: the deficit falls by the cost (to 0 when the cost exceeds it),
+   the committed head of class c takes the successor (5.2) or head valid
+   clears, and the TLP is written into the buffer. A P commit sets ``p_last``
+   to its arrival number and clears ``p_fail`` and ``p_head``.
 4. Fail: the generation of class c in the context toggles, so the loads of
    (f, c) behind it are killed, and the committed head stays at X. When the
-   context is the front, walk c becomes READY at X with its more flag set.
+   context is the front, walk c becomes READY at X.
    Its stop flag is set only when the cost or the order refused the TLP. A
    fail for room alone leaves the class loadable, so it is loaded again when
    the buffer has room. A P fail sets ``p_fail`` to its arrival number unless
@@ -396,23 +410,29 @@ An NP, or a CPL without RO, of function f is *blocked* when one of these holds:
 * in A1, a valid entry of buffer (p, P) had member f and an arrival number
   older than its own, or the item in A2 was a P of the same context with an
   older arrival number;
-* ``nonempty[f][P]`` was set in A1, and either ``p_fail`` is valid and older
-  than its own number, or ``p_fail`` is not valid and ``p_last`` is not valid
-  or not newer than its own number.
+* ``nonempty[f][P]`` was set in A1, and the P head is or may be older than
+  its own number. The first valid of ``p_fail`` and ``p_head`` is taken as
+  the P head. When neither is valid, the head may be older unless ``p_last``
+  is valid and newer.
 
-The second rule treats a P head that has not been loaded as older, which can
-only delay a TLP. The P probe makes that case rare. Reading the buffer and the
-non-empty bit in A1 is safe: what changes before A2 can only remove a P (the
-check then blocks when it need not) or add a younger one (which does not
-block).
+``p_head`` is the arrival number of a P that was enqueued into an empty P
+queue while the context held the function (a head set, or the activation of
+a direct front). Every TLP before it has a lower number, and it is the P head
+until it commits. The arrival number of the TLP in E0 is the count of
+enqueues since the core reset, kept by the engines, because the ingress
+numbers the TLPs in the order of their enqueues. The last rule treats a P
+head that has not been loaded as older, which can only delay a TLP. Loading P
+first makes that case rare. Reading the buffer and the non-empty bit in A1 is
+safe: what changes before A2 can only remove a P (the check then blocks when
+it need not) or add a younger one (which does not block).
 
 5.4 Finalization
 ----------------
 
-A done context with no loads in L, A1 or A2, or whose last load is at A2 in
-this cycle, is finalized in that cycle. The function is empty when no head
-valid bit is set after the commit and no E0 enqueue of the function is in the
-cycle. An empty function is dropped and its context freed. Any other sets the
+A done context with no loads in L, A1 or A2 is finalized in that cycle, from
+its own flops, so that no commit of the cycle reaches the list or the active
+bits. The function is empty when no head valid bit is set and no E0 enqueue
+of the function is in the cycle. An empty function is dropped and its context freed. Any other sets the
 append flag, and the append takes place in a later cycle by section 4.2, when
 the DRR write port allows. When the engine has no front, its list is empty and
 no activation of the PF is in the cycle, the context instead becomes the front
@@ -446,14 +466,23 @@ flag is registered from the count (count at least budget), so a PF may take
 one TLP more after reaching its budget. The current PF is kept while it has an
 eligible head and is not spent. Otherwise the first PF after it, in order, with
 an eligible head and not spent is taken. When every PF with an eligible head
-is spent, a new round starts: every count falls by its budget, a negative count
-is set to minus the budget, and the spent flags clear. The first such PF from
-the current one is taken. A PF passed over without a candidate thus keeps the
-part of its round that it did not take, up to one round, and an excess is
-carried into the next round. Within the chosen PF, the first eligible class
-after the PF's last picked class is taken. The picked head's header, slot,
-first cell and dwords are registered and drive ``pick_valid`` in the next
-cycle.
+is spent, the first of them from the current one is taken. The round stays
+open while a PF that is not spent had an eligible head in any of the last
+four cycles, and the spent PF taken meanwhile adds an excess to its count.
+Otherwise a new round starts with that pick: every count falls by its
+budget, a negative count is set to minus the budget, and the spent flags
+clear. A PF passed over without a candidate thus keeps the part of its round
+that it did not take, up to one round, and an excess is carried into the
+next round. Within the chosen PF, the first eligible class after the PF's
+last picked class is taken. The picked head's header, slot, first cell and
+dwords are registered and drive ``pick_valid`` in the next cycle.
+
+The round is held open because one load per cycle serves all four engines:
+when several PFs stream short TLPs, each window is refilled only every few
+cycles and is often empty at the moment of a pick. The spent flags also go
+to the engines (``pf_spent``), whose load grant serves the PFs that are not
+spent first, so that the loads follow the weights where they, and not the
+egress, limit the picks.
 
 7 Credit Gate
 =============
@@ -499,7 +528,7 @@ TT      E0 enqueue (tail of the queue)                         E0 enqueue (tail 
 LT      I-stage load of the granted engine or of an E0          E2 link write (one 16-bit entry, masked)
         activation
 DRR0/1  1. E0 activation read of a direct front                init pass (exclusive)
-        2. list-head reads of the two PFs, in turn             1. E0 head set or activation append
+        2. list reads of the two PFs, in turn                  1. E0 head set or activation append
                                                                2. re-append of the two PFs, in turn
                                                                3. quantum write
 ======  =====================================================  =====================================================
@@ -515,17 +544,21 @@ cycle *t* is registered in *t* + 1, changes the available credits at the end of
 
 One queue streams at one load per cycle at any depth: the NEXT walk loads the
 LT output of the same cycle, and a buffer picked every cycle has room for the
-three loads in flight. Functions with one TLP each are served at one per cycle
-per engine: the leave is predicted from the multiple bits, the next list
-head's word arrives in the cycle of the pop, and five contexts cover the load
-pipeline (a context is freed by its last arrival and reused in the next
-cycle).
+three loads in flight. A change of function costs no load cycle: the front
+leaves in the cycle in which it finds nothing to load, and the next function
+loads in that cycle from its word in flops (pop and load, 4.1). Functions
+with one TLP each are thus served at one per cycle per engine, and five
+contexts cover the load pipeline (a context is freed in the cycle after its
+last arrival and reused in the next). Two PFs share a DRR memory and its read
+port, so two engines that both change function every cycle do so every other
+cycle each.
 
-At depths 1 and 2 a buffer is shorter than the four cycles from a load to the
-pick, so under egress backpressure the buffer of a PF served by a single
-function may run empty between refills. The PF is then passed over, and its
-share of beats falls below its weight (measured at about 1.6 and 2.3 instead
-of 3 for weights 1 and 3). Depth 3 holds the weights.
+The testbench measures 1000 picks per 1000 cycles with one busy function,
+with one read in each of the 256 functions, and with one read in each of the
+64 functions of one PF, at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
+and one-beat TLPs the beat shares match the weights exactly without
+backpressure, and with ``tx_ready`` high in 50 to 70 percent of the cycles
+they stay within 9 percent of them at every depth.
 
 11 Decisions
 ============
@@ -543,10 +576,13 @@ The choices below go beyond the plan and the interface specification.
 * A function alone on its PF renews its turn in place instead of being
   appended and popped again, and a finalized function goes back to an idle
   front the same way.
+* Functions whose queues are all behind full, credit-blocked buffers do not
+  count against a lone function (4.1). Their turns would otherwise have to
+  pass, one pop per cycle at best, before a 4 KB posted write of quantum 8
+  gathers its 65 beats, which delays the posted write behind blocked reads by
+  hundreds of cycles.
 * The DRR state word also holds a head valid bit per class, so a pop needs no
   lookup of the non-empty bits.
-* ``multiple`` (768 flops) is a hint for the leave prediction. A hint that is
-  high in excess costs one idle cycle, and it is never low in excess.
 * The TLP order check treats an unloaded P head as older than the TLP being
   checked, so an NP or CPL may wait longer than PCIe requires, never less.
 * The arrival numbers are compared modulo 8192. The order check is exact only

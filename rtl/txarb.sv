@@ -330,8 +330,6 @@ module txarb #(
   logic                          succ_valid;
   logic [8:0]                    succ_slot;
   logic                          a_posted_waiting;
-  logic [3:0][5:0]               lookup_member;
-  logic [3:0][2:0]               lookup_multiple;
 
   logic                          write_valid;
   logic [1:0]                    write_pf;
@@ -359,6 +357,7 @@ module txarb #(
   logic [11:0][8:0]              head_first_cell;
   logic [11:0][10:0]             head_dwords;
   logic [11:0]                   eligible;
+  logic [3:0]                    pf_spent;
 
   txarb_queue u_queue (
     .clk              (core_clk),
@@ -386,9 +385,7 @@ module txarb #(
     .a1_func          (a1_func),
     .succ_valid       (succ_valid),
     .succ_slot        (succ_slot),
-    .a_posted_waiting (a_posted_waiting),
-    .lookup_member    (lookup_member),
-    .lookup_multiple  (lookup_multiple)
+    .a_posted_waiting (a_posted_waiting)
   );
 
   txarb_drr #(
@@ -420,8 +417,6 @@ module txarb #(
     .succ_slot         (succ_slot),
     .a_posted_waiting  (a_posted_waiting),
     .a1_func           (a1_func),
-    .lookup_member     (lookup_member),
-    .lookup_multiple   (lookup_multiple),
     .load_valid        (load_valid),
     .load_slot         (load_slot),
     .load_header       (load_header),
@@ -440,6 +435,7 @@ module txarb #(
     .count             (count),
     .recent_picks      (recent_picks),
     .eligible          (eligible),
+    .pf_spent          (pf_spent),
     .posted_valid      (posted_valid),
     .posted_member     (posted_member),
     .posted_arrival    (posted_arrival),
@@ -508,6 +504,7 @@ module txarb #(
     .head_first_cell (head_first_cell),
     .head_dwords     (head_dwords),
     .pop             (pop),
+    .pf_spent        (pf_spent),
     .pick_valid      (pick_valid),
     .pick_header     (pick_header),
     .pick_slot       (pick_slot),

@@ -44,10 +44,6 @@ module txarb_drr
   input  logic                              a_posted_waiting,
   output logic [7:0]                        a1_func,
 
-  // Multiple bits
-  output logic [3:0][5:0]                   lookup_member,
-  input  logic [3:0][2:0]                   lookup_multiple,
-
   // Loads from the header and metadata memories
   output logic                              load_valid,
   output logic [8:0]                        load_slot,
@@ -120,7 +116,6 @@ module txarb_drr
     logic [CONTEXT_BITS-1:0] context_index;
     logic [2:0][8:0]         walk_slot;
     logic [2:0][1:0] walk_state;
-    logic [2:0]      walk_more;
     logic [2:0]      stop;
     logic            quantum_wait;
     logic [1:0]      class_next;
@@ -353,10 +348,15 @@ module txarb_drr
   logic [1:0][63:0] e0_write_data;
   logic [1:0][63:0] e0_write_mask;
   logic [1:0][6:0]  e0_write_address;
+  logic [1:0]       head_set_write;
+  logic [1:0]       append_write;
   logic [3:0]       reappend_write;
   logic [3:0]       reappend_now;
   logic [1:0]       quantum_write;
-  logic [1:0][1:0]  reappend_pf;
+  logic [1:0]       write_init;
+  logic [1:0]       write_e0;
+  logic [1:0]       write_reappend;
+  logic [1:0][1:0][63:0] reappend_word;
 
   drr_word_t enq_word;
 
@@ -375,24 +375,15 @@ module txarb_drr
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      e0_write[m]         = 1'b0;
-      e0_write_data[m]    = '0;
-      e0_write_mask[m]    = '0;
-      e0_write_address[m] = '0;
-      if (enq_memory == 1'(m)) begin
-        if (enq_head_set && !enq_in_any_context && !enq_in_tail) begin
-          e0_write[m]         = 1'b1;
-          e0_write_data[m]    = 64'(enq_word);
-          e0_write_mask[m]    = head_mask(enq_class);
-          e0_write_address[m] = enq_func[7:1];
-        end
-        if (activate_append[enq_pf] && list_q[enq_pf].count != '0) begin
-          e0_write[m]         = 1'b1;
-          e0_write_data[m]    = tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit);
-          e0_write_mask[m]    = MASK_STATE;
-          e0_write_address[m] = {list_q[enq_pf].tail, enq_pf[1]};
-        end
-      end
+      // A head set needs an active function and an activation an inactive
+      // one, so at most one of the two writes
+      head_set_write[m] = enq_memory == 1'(m) && enq_head_set && !enq_in_any_context && !enq_in_tail;
+      append_write[m]   = enq_memory == 1'(m) && activate_append[enq_pf] && list_q[enq_pf].count != '0;
+      e0_write[m]         = head_set_write[m] || append_write[m];
+      e0_write_data[m]    = (64'(enq_word) & {64{head_set_write[m]}})
+                          | (tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit) & {64{append_write[m]}});
+      e0_write_mask[m]    = (head_mask(enq_class) & {64{head_set_write[m]}}) | (MASK_STATE & {64{append_write[m]}});
+      e0_write_address[m] = head_set_write[m] ? enq_func[7:1] : {list_q[enq_pf].tail, enq_pf[1]};
     end
 
     // Re-appends take the port that E0 leaves, the two PFs of a memory in turn
@@ -407,33 +398,30 @@ module txarb_drr
     end
     cfg_quantum_ready = quantum_write[cfg_quantum_func[0]];
 
+    // The writers of a memory exclude each other, so the port is an AND-OR
+    // of their words
     for (int m = 0; m < 2; m++) begin
-      reappend_pf[m] = reappend_write[m + 2] ? 2'(m + 2) : 2'(m);
-      mem_write_enable[m]  = 1'b0;
-      mem_write_address[m] = '0;
-      mem_write_data[m]    = '0;
-      mem_write_mask[m]    = '0;
-      if (!init_done_q) begin
-        mem_write_enable[m]  = 1'b1;
-        mem_write_address[m] = init_index_q;
-        mem_write_data[m]    = INIT_WORD;
-        mem_write_mask[m]    = '1;
-      end else if (e0_write[m]) begin
-        mem_write_enable[m]  = 1'b1;
-        mem_write_address[m] = e0_write_address[m];
-        mem_write_data[m]    = e0_write_data[m];
-        mem_write_mask[m]    = e0_write_mask[m];
-      end else if (reappend_write[m] || reappend_write[m + 2]) begin
-        mem_write_enable[m]  = 1'b1;
-        mem_write_address[m] = {list_q[reappend_pf[m]].tail, reappend_pf[m][1]};
-        mem_write_data[m]    = tail_word(tail_head_valid_now[reappend_pf[m]], tail_heads_now[reappend_pf[m]], ctx_q[reappend_pf[m]][append_index[reappend_pf[m]]].member, list_q[reappend_pf[m]].tail_deficit);
-        mem_write_mask[m]    = MASK_STATE;
-      end else if (quantum_write[m]) begin
-        mem_write_enable[m]  = 1'b1;
-        mem_write_address[m] = cfg_quantum_func[7:1];
-        mem_write_data[m]    = 64'(cfg_quantum);
-        mem_write_mask[m]    = MASK_QUANTUM;
+      write_init[m]     = !init_done_q;
+      write_e0[m]       = init_done_q && e0_write[m];
+      write_reappend[m] = reappend_write[m] || reappend_write[m + 2];
+      for (int h = 0; h < 2; h++) begin
+        reappend_word[m][h] = tail_word(tail_head_valid_now[m + 2 * h], tail_heads_now[m + 2 * h], ctx_q[m + 2 * h][append_index[m + 2 * h]].member, list_q[m + 2 * h].tail_deficit);
       end
+      mem_write_enable[m]  = write_init[m] || write_e0[m] || write_reappend[m] || quantum_write[m];
+      mem_write_address[m] = (init_index_q & {7{write_init[m]}})
+                           | (e0_write_address[m] & {7{write_e0[m]}})
+                           | ({list_q[m].tail, 1'b0} & {7{reappend_write[m]}})
+                           | ({list_q[m + 2].tail, 1'b1} & {7{reappend_write[m + 2]}})
+                           | (cfg_quantum_func[7:1] & {7{quantum_write[m]}});
+      mem_write_data[m]    = (INIT_WORD & {64{write_init[m]}})
+                           | (e0_write_data[m] & {64{write_e0[m]}})
+                           | (reappend_word[m][0] & {64{reappend_write[m]}})
+                           | (reappend_word[m][1] & {64{reappend_write[m + 2]}})
+                           | (64'(cfg_quantum) & {64{quantum_write[m]}});
+      mem_write_mask[m]    = {64{write_init[m]}}
+                           | (e0_write_mask[m] & {64{write_e0[m]}})
+                           | (MASK_STATE & {64{write_reappend[m]}})
+                           | (MASK_QUANTUM & {64{quantum_write[m]}});
     end
   end
 
@@ -482,7 +470,13 @@ module txarb_drr
   logic [3:0][2:0][3:0] outstanding;
   logic [3:0][2:0]      probe;
   logic [3:0][2:0]      loadable;
+  logic [3:0][2:0]      loadable_ahead;
+  logic [3:0][2:0]      walk_dropped;
   logic [3:0][2:0]      waiting;
+  logic [3:0][CONTEXTS-1:0] front_select;
+  logic [3:0][CONTEXTS-1:0] context_left;
+  logic [3:0][CONTEXTS-1:0] context_posted;
+  logic [3:0]           front_posted_loaded;
   logic [3:0]           deficit_left;
   logic [3:0]           posted_own;
   logic [3:0]           posted_next;
@@ -491,23 +485,31 @@ module txarb_drr
   logic [3:0][CONTEXTS-1:0] context_busy;
   logic [3:0][CONTEXTS-1:0] solo;
   logic [3:0]           alone;
-  logic [3:0][10:0]     front_deficit;
-  logic [3:0][1:0]      front_inflight;
   logic [3:0]           request;
   logic [3:0][1:0]      load_class_of;
+  logic [3:0][2:0]      load_select;
   logic [3:0][2:0][1:0] class_order;
   logic [3:0]           grant;
   logic [1:0]           grant_engine;
   logic                 load_direct;
-  logic                 load_granted;
-  logic [3:0][1:0]      engine_order;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       // Every TLP costs at least one beat, so loads stop when the deficit is
-      // used up by the loads in flight
-      front_deficit[p]  = ctx_q[p][front_q[p].context_index].deficit;
-      front_inflight[p] = ctx_q[p][front_q[p].context_index].inflight;
+      // used up by the loads in flight. The tests on the front's context are
+      // made on every context and then selected.
+      front_posted_loaded[p] = 1'b0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        front_select[p][k]   = front_q[p].context_index == CONTEXT_BITS'(k);
+        context_left[p][k]   = ctx_q[p][k].deficit[10:2] != '0 || ctx_q[p][k].deficit[1:0] > ctx_q[p][k].inflight;
+        context_posted[p][k] = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (posted_valid[p][e] && posted_member[p][e] == ctx_q[p][k].member) begin
+            context_posted[p][k] = 1'b1;
+          end
+        end
+        front_posted_loaded[p] |= front_select[p][k] && ctx_q[p][k].posted_loaded;
+      end
 
       // A function is alone on its PF when every other function of the PF,
       // on the list or held by the engine, can take nothing: each of its
@@ -528,7 +530,7 @@ module txarb_drr
       end
       alone[p] = front_q[p].valid && solo[p][front_q[p].context_index];
 
-      deficit_left[p] = front_deficit[p][10:2] != '0 || front_deficit[p][1:0] > front_inflight[p] || front_q[p].quantum_wait || alone[p];
+      deficit_left[p] = |(front_select[p] & context_left[p]) || front_q[p].quantum_wait || alone[p];
 
       // A P of the function in flight, or in a P window that is draining,
       // holds back its NP and CPL loads, which would fail the order check
@@ -536,12 +538,10 @@ module txarb_drr
       // relaxed completion can still pass.
       posted_own[p]  = (l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.context_index == front_q[p].context_index && l_item_q.class_code == CLASS_P)
                     || (a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.context_index == front_q[p].context_index && a1_item_q.class_code == CLASS_P)
-                    || (a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == front_q[p].context_index && a_item_q.class_code == CLASS_P);
+                    || (a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == front_q[p].context_index && a_item_q.class_code == CLASS_P)
+                    || (draining_q[3 * p] && |(front_select[p] & context_posted[p]));
       posted_next[p] = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (posted_valid[p][e] && posted_member[p][e] == ctx_q[p][front_q[p].context_index].member && draining_q[3 * p]) begin
-          posted_own[p] = 1'b1;
-        end
         if (posted_valid[p][e] && posted_member[p][e] == list_q[p].head && draining_q[3 * p]) begin
           posted_next[p] = 1'b1;
         end
@@ -556,11 +556,14 @@ module txarb_drr
         outstanding[p][c] += 4'(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c));
         room[p][c] = int'(outstanding[p][c]) < ENTRIES + int'(recent_picks[3 * p + c]);
         // Only the walk of the load in L can be in NEXT, so the successor
-        // found in L is its own
+        // found in L is its own. It arrives late and is applied last.
+        walk_dropped[p][c] = front_q[p].walk_state[c] == WALK_NEXT && !lt_next_valid;
         have[p][c] = front_q[p].walk_state[c] == WALK_READY || (front_q[p].walk_state[c] == WALK_NEXT && lt_next_valid);
         slot_now[p][c] = (front_q[p].walk_state[c] == WALK_NEXT) ? lt_next_slot : front_q[p].walk_slot[c];
-        probe[p][c] = c == 0 && !ctx_q[p][front_q[p].context_index].posted_loaded;
-        loadable[p][c] = init_done_q && front_q[p].valid && have[p][c] && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p]);
+        probe[p][c] = c == 0 && !front_posted_loaded[p];
+        loadable_ahead[p][c] = init_done_q && front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT)
+                             && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p]);
+        loadable[p][c] = loadable_ahead[p][c] && !walk_dropped[p][c];
 
         // A buffer without room keeps the turn while its head can be picked or
         // loads of it are still in flight
@@ -573,16 +576,17 @@ module txarb_drr
       class_order[p][0] = front_q[p].class_next;
       class_order[p][1] = next_class(front_q[p].class_next);
       class_order[p][2] = next_class(next_class(front_q[p].class_next));
-      load_class_of[p] = class_order[p][0];
+      load_select[p] = '0;
       if (loadable[p][0]) begin
-        load_class_of[p] = CLASS_P;
+        load_select[p][0] = 1'b1;
       end else if (loadable[p][class_order[p][0]]) begin
-        load_class_of[p] = class_order[p][0];
+        load_select[p][class_order[p][0]] = 1'b1;
       end else if (loadable[p][class_order[p][1]]) begin
-        load_class_of[p] = class_order[p][1];
+        load_select[p][class_order[p][1]] = 1'b1;
       end else begin
-        load_class_of[p] = class_order[p][2];
+        load_select[p][class_order[p][2]] = 1'b1;
       end
+      load_class_of[p] = load_select[p][2] ? CLASS_CPL : (load_select[p][1] ? CLASS_NP : CLASS_P);
     end
 
   end
@@ -709,32 +713,18 @@ module txarb_drr
   logic [3:0]      do_pop;
   logic [3:0]      do_renew;
   logic [3:0]      do_idle;
-  logic [3:0][2:0] have_after;
-  logic [3:0][2:0] probe_after;
-  logic [3:0]      deficit_spent_after;
-  logic [3:0]      can_after;
   logic [3:0]      append_here;
   drr_word_t [3:0] pop_source;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
 
-      // Loads still possible after the load this front asks for. The decision
-      // does not wait for the grant: a front that loses it leaves without the
-      // load, and the TLP stays at the head of its queue.
-      have_after[p]  = have[p];
-      probe_after[p] = probe[p];
-      if (request[p]) begin
-        have_after[p][load_class_of[p]] = (front_q[p].walk_state[load_class_of[p]] == WALK_READY) ? front_q[p].walk_more[load_class_of[p]] : 1'b1;
-        if (load_class_of[p] == CLASS_P) begin
-          probe_after[p][0] = 1'b0;
-        end
-      end
-      deficit_spent_after[p] = !front_q[p].quantum_wait && !alone[p] && front_deficit[p][10:3] == '0 && front_deficit[p][2:0] <= 3'(front_inflight[p]) + 3'(request[p]);
-      can_after[p] = !deficit_spent_after[p] && |(have_after[p] & ~front_q[p].stop & (room[p] | probe_after[p]));
-      stuck[p]     = front_q[p].valid && (request[p] ? !can_after[p] : 1'b1) && waiting[p] == '0;
-      exhausted[p] = !request[p] && have[p] == '0;
-      renewable[p] = |(have_after[p] & (room[p] | probe_after[p]));
+      // A front leaves in the cycle in which it finds nothing to load and no
+      // class waiting, and the next function loads in that cycle. A front
+      // that made its last load thus leaves one cycle later, at no cost.
+      stuck[p]     = front_q[p].valid && !request[p] && waiting[p] == '0;
+      exhausted[p] = have[p] == '0;
+      renewable[p] = |(have[p] & (room[p] | probe[p]));
 
       append_here[p] = activate_append[p] || reappend_now[p];
       pop_ready[p]   = init_done_q && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
@@ -757,8 +747,6 @@ module txarb_drr
       if (quantum_write[p % 2] && cfg_quantum_func == {list_q[p].head, 2'(p)}) begin
         pop_source[p].quantum = cfg_quantum;
       end
-
-      lookup_member[p] = resume[p] ? ctx_q[p][append_index[p]].member : list_q[p].head;
     end
   end
 
@@ -773,11 +761,11 @@ module txarb_drr
   logic [3:0][2:0][8:0] next_heads;
   logic [3:0][2:0]      next_head_valid;
   logic [3:0][1:0]      next_class_of;
-  logic [3:0]           next_load;
+  logic [3:0]           next_ready;
   logic [3:0]           request_all;
   logic [3:0]           request_fresh;
-  logic [3:0]           request_pool;
-  logic                 next_granted;
+  logic [3:0][3:0]      ahead;
+  logic [3:0][8:0]      engine_slot;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -792,43 +780,44 @@ module txarb_drr
       end else begin
         next_class_of[p] = class_order[p][2];
       end
-      next_load[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p]
-                   && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
-                   && (!front_q[p].valid || (stuck[p] && !request[p]))
-                   && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && !posted_next[p]));
-      request_all[p] = request[p] || next_load[p];
+      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p]
+                    && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
+                    && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && !posted_next[p]))
+                    && (!front_q[p].valid || waiting[p] == '0);
+      request_all[p] = request[p] || next_ready[p];
     end
 
     // Engines in turn, those whose PF has not used its pick round first. When
     // one load per cycle cannot keep every PF's windows filled, the loads
     // decide the shares, so they follow the PF weights as well.
+    // Engine p wins when no engine ahead of it in the turn order requests,
+    // the fresh ones first. The masks come from flops.
     request_fresh = request_all & ~pf_spent;
-    request_pool  = (request_fresh != '0) ? request_fresh : request_all;
-    for (int step = 0; step < 4; step++) begin
-      engine_order[step] = engine_next_q + 2'(step);
-    end
-    grant_engine = engine_order[3];
-    for (int step = 2; step >= 0; step--) begin
-      if (request_pool[engine_order[step]]) begin
-        grant_engine = engine_order[step];
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        ahead[p][q] = 2'(2'(q) - engine_next_q) < 2'(2'(p) - engine_next_q);
       end
+      grant[p] = request_fresh[p] ? (request_fresh & ahead[p]) == '0 : (request_all[p] && request_fresh == '0 && (request_all & ahead[p]) == '0);
     end
-    grant = request_pool[grant_engine] ? (4'b0001 << grant_engine) : 4'b0000;
+    grant_engine = grant[3] ? 2'd3 : (grant[2] ? 2'd2 : (grant[1] ? 2'd1 : 2'd0));
 
     // An activation into an idle front loads its slot in E0 when no engine
     // loads, which keeps the enqueue lookups off the grant
-    load_direct = enq_activate && direct[enq_pf] && grant == '0;
+    load_direct = enq_activate && direct[enq_pf] && request_all == '0;
 
-    load_granted = grant != '0 && request[grant_engine];
-    next_granted = grant != '0 && !request[grant_engine];
-    link_read_valid = load_direct || grant != '0;
-    if (load_direct) begin
-      link_read_slot = enq_slot;
-    end else if (next_granted) begin
-      link_read_slot = next_heads[grant_engine][next_class_of[grant_engine]];
-    end else begin
-      link_read_slot = slot_now[grant_engine][load_class_of[grant_engine]];
+    // Slot of each engine's load, selected by the one-hot grant
+    link_read_slot = load_direct ? enq_slot : '0;
+    for (int p = 0; p < 4; p++) begin
+      engine_slot[p] = next_heads[p][next_class_of[p]];
+      if (request[p]) begin
+        engine_slot[p] = '0;
+        for (int c = 0; c < 3; c++) begin
+          engine_slot[p] |= load_select[p][c] ? slot_now[p][c] : '0;
+        end
+      end
+      link_read_slot |= grant[p] ? engine_slot[p] : '0;
     end
+    link_read_valid = load_direct || grant != '0;
   end
 
   // ==========================================================================
@@ -843,15 +832,25 @@ module txarb_drr
   logic [1:0][1:0] read_chosen;
   logic [1:0]      direct_read;
 
+  // A PF whose head word is held or arriving can only read for a pop, at
+  // the popped word's link, and any other PF reads its list head. The
+  // address is therefore known before the pop is decided.
+  logic [3:0]      word_at_hand;
+  logic [3:0]      list_wants;
+  logic [3:0][6:0] list_address;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pop_read[p]  = do_pop[p] && list_q[p].count >= 7'd2;
-      idle_read[p] = list_q[p].count != '0 && !list_q[p].head_word_valid && !list_q[p].head_word_reading && !do_pop[p];
+      word_at_hand[p] = list_q[p].head_word_valid || list_word_arriving[p];
+      pop_read[p]     = do_pop[p] && list_q[p].count >= 7'd2;
+      idle_read[p]    = !word_at_hand[p] && list_q[p].count != '0 && !list_q[p].head_word_reading;
+      list_wants[p]   = pop_read[p] || idle_read[p];
+      list_address[p] = word_at_hand[p] ? {pop_source[p].link, 1'(p / 2)} : {list_q[p].head, 1'(p / 2)};
     end
 
     for (int m = 0; m < 2; m++) begin
-      lower_wants[m] = pop_read[m] || idle_read[m];
-      upper_wants[m] = pop_read[m + 2] || idle_read[m + 2];
+      lower_wants[m] = list_wants[m];
+      upper_wants[m] = list_wants[m + 2];
       read_chosen[m] = (upper_wants[m] && (read_turn_q[m] || !lower_wants[m])) ? 2'(m + 2) : 2'(m);
       direct_read[m] = enq_activate && enq_memory == 1'(m) && direct[enq_pf];
       list_read_granted[m]     = !direct_read[m] && lower_wants[m] && read_chosen[m] == 2'(m);
@@ -859,10 +858,10 @@ module txarb_drr
       mem_read_enable[m]  = direct_read[m] || lower_wants[m] || upper_wants[m];
       if (direct_read[m]) begin
         mem_read_address[m] = enq_func[7:1];
-      end else if (pop_read[read_chosen[m]]) begin
-        mem_read_address[m] = {pop_source[read_chosen[m]].link, read_chosen[m][1]};
+      end else if (read_chosen[m][1]) begin
+        mem_read_address[m] = list_address[m + 2];
       end else begin
-        mem_read_address[m] = {list_q[read_chosen[m]].head, read_chosen[m][1]};
+        mem_read_address[m] = list_address[m];
       end
     end
   end
@@ -882,12 +881,8 @@ module txarb_drr
   logic [3:0][9:0]      append_quantum;
   logic [3:0][6:0]      count_up;
   logic [3:0][6:0]      count_down;
-  logic [1:0]           load_class;
-  logic [CONTEXT_BITS-1:0] load_context;
 
   always_comb begin
-    load_class   = load_class_of[grant_engine];
-    load_context = front_q[grant_engine].context_index;
 
     for (int p = 0; p < 4; p++) begin
       pop_deficit[p] = add_quantum(pop_source[p].deficit, pop_source[p].quantum);
@@ -928,20 +923,14 @@ module txarb_drr
   logic [3:0][CONTEXTS-1:0] finalize;
   logic [3:0][CONTEXTS-1:0] finalize_empty;
 
+  // A done context is finalized once its loads have all arrived, from its
+  // own flops, so that no commit of the cycle reaches the list and the
+  // active bits
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        logic last_arrival;
-        logic enq_hit;
-        logic [2:0] head_valid_after;
-        last_arrival = a_item_q.valid && arriving_engine == 2'(p) && arriving_context == CONTEXT_BITS'(k) && ctx_q[p][k].inflight == 2'd1;
-        enq_hit      = enq_valid && enq_func == {ctx_q[p][k].member, 2'(p)};
-        head_valid_after = ctx_q[p][k].head_valid;
-        if (commit && arriving_engine == 2'(p) && arriving_context == CONTEXT_BITS'(k)) begin
-          head_valid_after[arriving_class] = succ_valid;
-        end
-        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && (ctx_q[p][k].inflight == 2'd0 || last_arrival);
-        finalize_empty[p][k] = head_valid_after == '0 && !enq_hit;
+        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && ctx_q[p][k].inflight == 2'd0;
+        finalize_empty[p][k] = ctx_q[p][k].head_valid == '0 && !(enq_valid && enq_func == {ctx_q[p][k].member, 2'(p)});
       end
     end
   end
@@ -954,7 +943,6 @@ module txarb_drr
     ctx_d         = ctx_q;
     front_d       = front_q;
     list_d        = list_q;
-    active_d      = active_q;
     engine_next_d = engine_next_q;
     append_turn_d = append_turn_q;
     read_turn_d   = read_turn_q;
@@ -969,7 +957,6 @@ module txarb_drr
           if (lt_next_valid) begin
             front_d[p].walk_state[c] = WALK_READY;
             front_d[p].walk_slot[c]  = lt_next_slot;
-            front_d[p].walk_more[c]  = 1'b1;
           end else begin
             front_d[p].walk_state[c] = WALK_WAIT;
           end
@@ -977,18 +964,13 @@ module txarb_drr
       end
     end
 
-    // Links written behind a walk. A walk in WAIT may hold a slot that has
+    // A link written behind a walk in WAIT. The walk may hold a slot that has
     // since been freed and reused, so the queue must match as well.
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 3; c++) begin
-        if (link_valid && link_func == {ctx_q[p][front_q[p].context_index].member, 2'(p)} && link_class == 2'(c) && link_old_tail == front_q[p].walk_slot[c]) begin
-          if (front_q[p].walk_state[c] == WALK_WAIT) begin
-            front_d[p].walk_state[c] = WALK_READY;
-            front_d[p].walk_slot[c]  = link_slot;
-            front_d[p].walk_more[c]  = 1'b0;
-          end else if (front_q[p].walk_state[c] == WALK_READY) begin
-            front_d[p].walk_more[c] = 1'b1;
-          end
+        if (link_valid && link_func == {ctx_q[p][front_q[p].context_index].member, 2'(p)} && link_class == 2'(c) && link_old_tail == front_q[p].walk_slot[c] && front_q[p].walk_state[c] == WALK_WAIT) begin
+          front_d[p].walk_state[c] = WALK_READY;
+          front_d[p].walk_slot[c]  = link_slot;
         end
       end
     end
@@ -1006,7 +988,6 @@ module txarb_drr
         if (front_q[enq_pf].valid && front_q[enq_pf].context_index == CONTEXT_BITS'(k) && (front_q[enq_pf].walk_state[enq_class] == WALK_NONE || front_q[enq_pf].walk_state[enq_class] == WALK_WAIT)) begin
           front_d[enq_pf].walk_state[enq_class] = WALK_READY;
           front_d[enq_pf].walk_slot[enq_class]  = enq_slot;
-          front_d[enq_pf].walk_more[enq_class]  = 1'b0;
         end
       end
     end
@@ -1031,28 +1012,31 @@ module txarb_drr
       end
     end
 
-    // Load start
-    if (load_direct) begin
-      l_item_d.valid         = 1'b1;
-      l_item_d.engine        = enq_pf;
-      l_item_d.context_index = free_index[enq_pf];
-      l_item_d.class_code    = enq_class;
-      l_item_d.slot          = enq_slot;
-    end
-    if (load_granted) begin
-      l_item_d.valid         = 1'b1;
-      l_item_d.engine        = grant_engine;
-      l_item_d.context_index = load_context;
-      l_item_d.class_code    = load_class;
-      l_item_d.slot          = link_read_slot;
-      l_item_d.generation    = ctx_q[grant_engine][load_context].generation[load_class];
-      ctx_d[grant_engine][load_context].inflight = ctx_d[grant_engine][load_context].inflight + 2'd1;
-      if (load_class == CLASS_P) begin
-        ctx_d[grant_engine][load_context].posted_loaded = 1'b1;
+    // Load start, as AND-OR terms of the one-hot grant
+    l_item_d.valid         = link_read_valid;
+    l_item_d.slot          = link_read_slot;
+    l_item_d.engine        = load_direct ? enq_pf : grant_engine;
+    l_item_d.context_index = load_direct ? free_index[enq_pf] : '0;
+    l_item_d.class_code    = load_direct ? enq_class : '0;
+    l_item_d.generation    = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      l_item_d.context_index |= grant[p] ? (request[p] ? front_q[p].context_index : free_index[p]) : '0;
+      l_item_d.class_code    |= grant[p] ? (request[p] ? load_class_of[p] : next_class_of[p]) : '0;
+      l_item_d.generation    |= grant[p] && request[p] && |(load_select[p] & ctx_q[p][front_q[p].context_index].generation);
+      if (grant[p] && request[p]) begin
+        if (load_select[p][0]) begin
+          ctx_d[p][front_q[p].context_index].posted_loaded = 1'b1;
+        end
+        for (int c = 0; c < 3; c++) begin
+          if (load_select[p][c]) begin
+            front_d[p].walk_state[c] = WALK_NEXT;
+            front_d[p].walk_slot[c]  = engine_slot[p];
+            front_d[p].class_next    = next_class(2'(c));
+          end
+        end
       end
-      front_d[grant_engine].walk_state[load_class] = WALK_NEXT;
-      front_d[grant_engine].walk_slot[load_class]  = link_read_slot;
-      front_d[grant_engine].class_next              = next_class(load_class);
+    end
+    if (grant != '0) begin
       engine_next_d = grant_engine + 2'd1;
     end
 
@@ -1065,14 +1049,9 @@ module txarb_drr
       end
     end
 
-    // Arrival at A
-    if (a_item_q.valid) begin
-      ctx_d[arriving_engine][arriving_context].inflight = ctx_d[arriving_engine][arriving_context].inflight - 2'd1;
-      if (commit) begin
-        ctx_d[arriving_engine][arriving_context].deficit = cost_covered ? deficit_in - 11'(arrival_cost) : '0;
-      end
-    end
+    // Arrival at A2
     if (commit) begin
+      ctx_d[arriving_engine][arriving_context].deficit = cost_covered ? deficit_in - 11'(arrival_cost) : '0;
       ctx_d[arriving_engine][arriving_context].heads[arriving_class]      = succ_slot;
       ctx_d[arriving_engine][arriving_context].head_valid[arriving_class] = succ_valid;
       if (arriving_class == CLASS_P) begin
@@ -1091,7 +1070,6 @@ module txarb_drr
       if (front_q[arriving_engine].valid && front_q[arriving_engine].context_index == arriving_context) begin
         front_d[arriving_engine].walk_state[arriving_class] = WALK_READY;
         front_d[arriving_engine].walk_slot[arriving_class]  = a_item_q.slot;
-        front_d[arriving_engine].walk_more[arriving_class]  = 1'b1;
         front_d[arriving_engine].stop[arriving_class]       = refused;
       end
     end
@@ -1108,7 +1086,6 @@ module txarb_drr
       for (int k = 0; k < CONTEXTS; k++) begin
         if (finalize[p][k] && finalize_empty[p][k]) begin
           ctx_d[p][k].valid = 1'b0;
-          active_d[{ctx_q[p][k].member, 2'(p)}] = 1'b0;
         end
         if (finalize[p][k] && !finalize_empty[p][k]) begin
           ctx_d[p][k].append = 1'b1;
@@ -1142,10 +1119,6 @@ module txarb_drr
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = pop_source[p].head_valid[c] ? WALK_READY : WALK_NONE;
         end
-        front_d[p].walk_more = lookup_multiple[p];
-        if (enq_head_set && enq_pf == 2'(p) && enq_member == list_q[p].head) begin
-          front_d[p].walk_more[enq_class] = 1'b0;
-        end
         list_d[p].head_word_valid   = 1'b0;
         list_d[p].head_word_reading = list_read_granted[p];
         list_d[p].head              = pop_source[p].link;
@@ -1153,18 +1126,12 @@ module txarb_drr
     end
 
     // First load of the function taken off the list
-    if (next_granted) begin
-      l_item_d.valid         = 1'b1;
-      l_item_d.engine        = grant_engine;
-      l_item_d.context_index = free_index[grant_engine];
-      l_item_d.class_code    = next_class_of[grant_engine];
-      l_item_d.slot          = link_read_slot;
-      l_item_d.generation    = 1'b0;
-      ctx_d[grant_engine][free_index[grant_engine]].inflight      = 2'd1;
-      ctx_d[grant_engine][free_index[grant_engine]].posted_loaded = next_class_of[grant_engine] == CLASS_P;
-      front_d[grant_engine].walk_state[next_class_of[grant_engine]] = WALK_NEXT;
-      front_d[grant_engine].class_next = next_class(next_class_of[grant_engine]);
-      engine_next_d = grant_engine + 2'd1;
+    for (int p = 0; p < 4; p++) begin
+      if (grant[p] && !request[p]) begin
+        ctx_d[p][free_index[p]].posted_loaded = next_class_of[p] == CLASS_P;
+        front_d[p].walk_state[next_class_of[p]] = WALK_NEXT;
+        front_d[p].class_next = next_class(next_class_of[p]);
+      end
     end
 
     // List words arriving without a pop
@@ -1179,9 +1146,15 @@ module txarb_drr
       end
     end
 
-    // Activation
-    if (enq_activate) begin
-      active_d[enq_func] = 1'b1;
+    // Active functions: set by an activation, cleared when an empty function
+    // is dropped. Both never meet on one function.
+    for (int f = 0; f < 256; f++) begin
+      logic dropped;
+      dropped = 1'b0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        dropped |= finalize[f % 4][k] && finalize_empty[f % 4][k] && ctx_q[f % 4][k].member == 6'(f / 4);
+      end
+      active_d[f] = (active_q[f] && !dropped) || (enq_activate && enq_func == 8'(f));
     end
     if (enq_activate && direct[enq_pf]) begin
       ctx_d[enq_pf][free_index[enq_pf]]            = '0;
@@ -1194,7 +1167,6 @@ module txarb_drr
       front_d[enq_pf].context_index           = free_index[enq_pf];
       front_d[enq_pf].quantum_wait            = 1'b1;
       front_d[enq_pf].class_next              = front_q[enq_pf].class_next;
-      ctx_d[enq_pf][free_index[enq_pf]].inflight      = 2'(load_direct);
       ctx_d[enq_pf][free_index[enq_pf]].posted_loaded = load_direct && enq_class == CLASS_P;
       ctx_d[enq_pf][free_index[enq_pf]].posted_head_valid = enq_class == CLASS_P;
       ctx_d[enq_pf][free_index[enq_pf]].posted_head       = enq_arrival_q;
@@ -1215,10 +1187,6 @@ module txarb_drr
         front_d[p].walk_slot     = resume_heads[p];
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = resume_head_valid[p][c] ? WALK_READY : WALK_NONE;
-        end
-        front_d[p].walk_more = lookup_multiple[p];
-        if (enq_head_set && enq_pf == 2'(p) && enq_in_context[append_index[p]]) begin
-          front_d[p].walk_more[enq_class] = 1'b0;
         end
       end
     end
@@ -1258,10 +1226,20 @@ module txarb_drr
 
       // Functions on the list by non-empty class
       for (int c = 0; c < 3; c++) begin
-        list_d[p].class_count[c] = list_q[p].class_count[c]
-                                 + 7'(append_here[p] && append_head_valid[p][c])
-                                 + 7'(enq_head_set && !enq_in_any_context && enq_pf == 2'(p) && enq_class == 2'(c))
-                                 - 7'(do_pop[p] && pop_source[p].head_valid[c]);
+        logic joins;
+        logic gains;
+        logic leaves;
+        joins  = append_here[p] && append_head_valid[p][c];
+        gains  = enq_head_set && !enq_in_any_context && enq_pf == 2'(p) && enq_class == 2'(c);
+        leaves = do_pop[p] && pop_source[p].head_valid[c];
+        // The sums are formed from the flops and selected by the late events
+        case ({joins, gains, leaves})
+          3'b110:         list_d[p].class_count[c] = list_q[p].class_count[c] + 7'd2;
+          3'b100, 3'b010,
+          3'b111:         list_d[p].class_count[c] = list_q[p].class_count[c] + 7'd1;
+          3'b001:         list_d[p].class_count[c] = list_q[p].class_count[c] - 7'd1;
+          default:        list_d[p].class_count[c] = list_q[p].class_count[c];
+        endcase
       end
     end
 
@@ -1276,6 +1254,25 @@ module txarb_drr
         read_turn_d[m] = 1'b1;
       end else if (list_read_granted[m + 2]) begin
         read_turn_d[m] = 1'b0;
+      end
+    end
+
+    // Loads in flight of each context, in one step: a load started adds one
+    // and the arrival at A2 takes one off. A context taken in this cycle
+    // starts with its first load, if any.
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        logic started;
+        logic arrived;
+        logic taken;
+        started = grant[p] && request[p] && front_q[p].context_index == CONTEXT_BITS'(k);
+        arrived = a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == CONTEXT_BITS'(k);
+        taken   = free_index[p] == CONTEXT_BITS'(k) && (do_pop[p] || direct[p]);
+        if (taken) begin
+          ctx_d[p][k].inflight = 2'(grant[p] && !request[p]) + 2'(load_direct && enq_pf == 2'(p));
+        end else begin
+          ctx_d[p][k].inflight = ctx_q[p][k].inflight + 2'(started) - 2'(arrived);
+        end
       end
     end
 

@@ -98,9 +98,8 @@ module txarb_pick (
   logic [3:0][3:0] candidate_history;
   logic [3:0]      fresh_recent;
   logic            new_round;
-  logic [3:0]      pool;
+  logic [3:0][3:0] ahead;
   logic [3:0]      pf_choice;
-  logic [3:0][1:0] pf_order;
   logic            take;
 
   // A PF that is not spent and had a candidate in the last four cycles still
@@ -113,21 +112,14 @@ module txarb_pick (
     end
     fresh     = candidate & ~spent;
     new_round = fresh == '0 && fresh_recent == '0;
-    pool      = (fresh != '0) ? fresh : candidate;
 
-    // The current PF first, then the others in order
-    for (int step = 0; step < 4; step++) begin
-      pf_order[step] = current_pf + 2'(step);
-    end
-    pf_choice = '0;
-    if (pool[pf_order[0]]) begin
-      pf_choice[pf_order[0]] = 1'b1;
-    end else if (pool[pf_order[1]]) begin
-      pf_choice[pf_order[1]] = 1'b1;
-    end else if (pool[pf_order[2]]) begin
-      pf_choice[pf_order[2]] = 1'b1;
-    end else if (pool[pf_order[3]]) begin
-      pf_choice[pf_order[3]] = 1'b1;
+    // The current PF first, then the others in order, the PFs that are not
+    // spent ahead of the rest. The order masks come from flops.
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        ahead[p][q] = 2'(2'(q) - current_pf) < 2'(2'(p) - current_pf);
+      end
+      pf_choice[p] = fresh[p] ? (fresh & ahead[p]) == '0 : (candidate[p] && fresh == '0 && (candidate & ahead[p]) == '0);
     end
 
     take = egress_ready && candidate != '0;

@@ -38,11 +38,7 @@ module txarb_queue
   input  logic [7:0]      a1_func,
   output logic            succ_valid,
   output logic [8:0]      succ_slot,
-  output logic            a_posted_waiting,
-
-  // Multiple bits of a function about to be served
-  input  logic [3:0][5:0] lookup_member,
-  output logic [3:0][2:0] lookup_multiple
+  output logic            a_posted_waiting
 );
 
   // ==========================================================================
@@ -50,7 +46,6 @@ module txarb_queue
   // ==========================================================================
 
   logic [255:0][2:0] nonempty;
-  logic [255:0][2:0] multiple;
   logic [511:0]      has_next;
 
   // ==========================================================================
@@ -221,14 +216,10 @@ module txarb_queue
   logic a_link_hit;
   logic a_e1_hit;
   logic a_e0_hit;
-  logic a_e2_same;
-  logic a_pending;
 
   assign a_link_hit = e2_valid && e2_old_tail == a_slot;
-  assign a_e2_same  = e2_valid && e2_func == a_func && e2_class == a_class;
   assign a_e1_hit   = e1_valid && e1_func == a_func && e1_class == a_class;
   assign a_e0_hit   = enq_valid && enq_func == a_func && enq_class == a_class;
-  assign a_pending  = a_e2_same || a_e1_hit || a_e0_hit;
 
   always_comb begin
     succ_valid = has_next[a_slot] || a_link_hit || a_e1_hit || a_e0_hit;
@@ -247,42 +238,25 @@ module txarb_queue
   assign a_posted_waiting = nonempty[a1_func][CLASS_P];
 
   // ==========================================================================
-  // Multiple bits for the engines
-  // ==========================================================================
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      lookup_multiple[p] = multiple[{lookup_member[p], 2'(p)}];
-    end
-  end
-
-  // ==========================================================================
   // State updates
   // ==========================================================================
 
   logic a_dequeue;
-  logic a_multiple;
 
-  assign a_dequeue  = a_valid && a_commit;
-  assign a_multiple = succ_valid && ((has_next[a_slot] && has_next[a_next]) || a_pending);
+  assign a_dequeue = a_valid && a_commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty <= '0;
-      multiple <= '0;
       has_next <= '0;
     end else begin
       if (a_dequeue) begin
         nonempty[a_func][a_class] <= succ_valid;
-        multiple[a_func][a_class] <= a_multiple;
       end
 
       if (enq_valid) begin
         nonempty[enq_func][enq_class] <= 1'b1;
         has_next[enq_slot] <= 1'b0;
-        if (!e0_empty) begin
-          multiple[enq_func][enq_class] <= 1'b1;
-        end
       end
 
       if (e2_valid) begin
