@@ -36,8 +36,7 @@ package txarb_pkg;
   // Head field and valid bit of one class in a DRR word
   function automatic logic [63:0] head_mask(input logic [1:0] class_code);
     logic [63:0] mask;
-    mask = '0;
-    mask[27 + 9 * int'(class_code) +: 9] = 9'h1FF;
+    mask = 64'h1FF << (27 + 9 * int'(class_code));
     mask[54 + int'(class_code)] = 1'b1;
     return mask;
   endfunction
