@@ -113,6 +113,21 @@
     return x;
   endfunction
 
+  // The cfg_clk source draws its idle values from a generator of its own,
+  // because its falling edges coincide with core_clk's every 20 ns and the
+  // order of the two processes at one time is not defined.
+  logic [31:0] cfg_rng_state = 32'h9E37_79B9;
+
+  function automatic int unsigned cfg_rnd();
+    logic [31:0] x;
+    x = cfg_rng_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    cfg_rng_state = x;
+    return x;
+  endfunction
+
   function automatic int rnd_below(int n);
     if (n <= 1)
       return 0;
@@ -568,8 +583,8 @@
         cfg_pkt_last  = cfg_q[0].last;
       end else begin
         cfg_pkt_valid = 1'b0;
-        cfg_pkt_data  = junk32();
-        cfg_pkt_last  = 1'(rnd());
+        cfg_pkt_data  = cfg_rnd();
+        cfg_pkt_last  = 1'(cfg_rnd());
       end
     end
   end
