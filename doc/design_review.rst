@@ -2,9 +2,9 @@
 .. design_review.rst : review findings on the txarb plan
 .. ============================================================================
 
-==================================
+===================================
 txarb Transmit Arbiter: Plan Review
-==================================
+===================================
 
 1 Scope
 =======

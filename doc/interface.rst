@@ -92,16 +92,16 @@ clock inside the block. Each is also carried into the other clock domain, so
 either reset clears both halves of the configuration path. The table below
 states what each reset clears.
 
-==================================  ======================  =====================
-State                               core_rst_n alone        cfg_rst_n alone
-==================================  ======================  =====================
-Queued TLPs, pool, free lists       emptied                 kept
-Consumed credits, credit limits     cleared, limits unknown kept
-Quanta, PF weights, credit modes    back to defaults        kept
-Configuration words in flight       discarded               discarded
-Packet in progress on cfg_pkt       rest discarded          source restarts
-Traffic on dma and tx               stopped                 unaffected
-==================================  ======================  =====================
+==================================  ========================  =====================
+State                               core_rst_n alone          cfg_rst_n alone
+==================================  ========================  =====================
+Queued TLPs, pool, free lists       emptied                   kept
+Consumed credits, credit limits     cleared, limits unknown   kept
+Quanta, PF weights, credit modes    back to defaults          kept
+Configuration words in flight       discarded                 discarded
+Packet in progress on cfg_pkt       rest discarded            source restarts
+Traffic on dma and tx               stopped                   unaffected
+==================================  ========================  =====================
 
 Each reset must be held low for at least two ``cfg_clk`` periods (8 ns in
 functional mode, 20 ns in scan shift). Both resets may be asserted together,

@@ -43,12 +43,12 @@ Wrappers           ``txarb_sram_sp``, ``txarb_rf_1r1w``,          storage
 
 The two clocks are asynchronous. Their constraints are listed below.
 
-=========  ===========  ============  ================  ================
-Clock      func period  shift period  setup uncertainty hold uncertainty
-=========  ===========  ============  ================  ================
-core_clk   1.25 ns      10 ns         35 ps             8 ps
-cfg_clk    4.0 ns       10 ns         120 ps            8 ps
-=========  ===========  ============  ================  ================
+=========  ===========  ============  =================  ================
+Clock      func period  shift period  setup uncertainty  hold uncertainty
+=========  ===========  ============  =================  ================
+core_clk   1.25 ns      10 ns         35 ps              8 ps
+cfg_clk    4.0 ns       10 ns         120 ps             8 ps
+=========  ===========  ============  =================  ================
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, each with 5%
 on-chip variation on cells and nets, early and late. The macros have only a
@@ -106,16 +106,15 @@ mirrored (MY) and an east column in R0, so the pins of both, all on the left
 edge of the master, face a shared channel. The pairs from west to east are
 listed below.
 
-====  ===========================================  ======================  =======
-Pair  West column (MY)                             East column (R0)        Channel
-====  ===========================================  ======================  =======
-1     tail and link table register files           DRR state register      10 um
-                                                   files
-2     cell link bank 0 under metadata bank 0       cell link bank 1 under  9 um
-                                                   metadata bank 1
-3     header bank 0                                header bank 1           12 um
-4-7   payload lane *l* bank 0                      payload lane *l* bank 1 12 um
-====  ===========================================  ======================  =======
+====  =======================================  =========================  =======
+Pair  West column (MY)                         East column (R0)           Channel
+====  =======================================  =========================  =======
+1     tail and link table register files       DRR state register files   10 um
+2     cell link bank 0 under metadata bank 0   cell link bank 1 under     9 um
+                                               metadata bank 1
+3     header bank 0                            header bank 1              12 um
+4-7   payload lane *l* bank 0                  payload lane *l* bank 1    12 um
+====  =======================================  =========================  =======
 
 A channel holds about five hold buffers per macro input besides the logic at
 the pins. The register-file channel is the fullest: its four macros of 144
@@ -138,13 +137,13 @@ south and east edges carry no pin.
 The grid has M1 and M2 rails, M5 straps, M6 straps and M7 straps that carry the
 bump connections. The straps per rail are listed below.
 
-=====  =======  =======  =============================================
-Layer  Width    Pitch    Reason
-=====  =======  =======  =============================================
-M5     0.12 um  5.4 um   feeds the rails, 1.35 um over register files
-M6     0.288 um 2.7 um   M6 is the only westward layer over the macros
-M7     0.544 um 1.28 um  widest M7 strap, M7 carries almost no signals
-=====  =======  =======  =============================================
+=====  ========  =======  =============================================
+Layer  Width     Pitch    Reason
+=====  ========  =======  =============================================
+M5     0.12 um   5.4 um   feeds the rails, 1.35 um over register files
+M6     0.288 um  2.7 um   M6 is the only westward layer over the macros
+M7     0.544 um  1.28 um  widest M7 strap, M7 carries almost no signals
+=====  ========  =======  =============================================
 
 The M6 to M7 vias use a cut pitch of 0.078 um, which keeps 46 nm between cuts.
 The grid is fed only at the assumed bump sites: 16 um pads on a 50 um pitch

@@ -379,6 +379,16 @@ Cases 2 to 4 make an enqueue that meets the dequeue of the last TLP come first,
 so it is not lost. ``nonempty[f][c]`` is cleared only in case 5, and an E0
 enqueue in the same cycle sets it again.
 
+Cases 1 to 3 are decided in A1 and registered. In A1 the queue tests
+``has_next[X]`` as it will be after the updates of that cycle, the E1 stage
+(the link write of A2) and the E0 stage (the E1 enqueue of A2). Only case 4
+is compared in A2.
+
+The write of ``nonempty[f][c]`` at a commit is registered and made one cycle
+later, because the commit is decided late in A2. In that cycle the E0 lookup
+and the A1 lookup of ``nonempty`` take the registered value when it is for
+the same queue, and an E0 enqueue of the queue still sets the bit after it.
+
 5.3 Commit
 ----------
 
