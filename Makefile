@@ -25,7 +25,7 @@ check-lock:
 	$(SIGNOFF) lock
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-function
 
 check-early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
