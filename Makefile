@@ -32,6 +32,11 @@ check-early: flow-ci
 
 test: check-lock check-function flow-ci check-early
 
+# The flow after placement still runs the stock clock tree and routing steps.
+signoff: flow-platform
+	$(ORFS)
+	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS)
+
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI
 # ----------------------------------------------------------------------------

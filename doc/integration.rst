@@ -19,7 +19,9 @@ the east edge.
 2 Hand-off Views
 ================
 
-The views below are built by ``make handoff`` from a clean checkout.
+The hand-off consists of the views below, written from the routed database.
+The block has not been routed yet, so none of them exists in this release
+except the stack-cut script and the SDC.
 
 ================  ==============================================================
 View              Content
