@@ -112,6 +112,8 @@ class buffer (p, c)        12           C entries, count, head index, head cost 
 draining[p][c]             12           the buffer head passed the credit check in the previous cycle
 credit counts              per class    available and consumed, header (12 bits) and data (16 bits)
 enqueue count              1            arrival number of the TLP in E0 (13 bits)
+successor in A2            1            has-next, link and E1 tests of the item in A2 (5.2)
+dequeue write              1            non-empty write of the previous cycle's commit (5.2)
 round count, spent         per PF       signed beats taken in the current pick round
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
@@ -288,7 +290,9 @@ write of the previous cycle to that word (which the read could not see). A
 pop uses this word directly, since a write of the same cycle to the word it
 pops is either merged explicitly (head set, quantum) or cannot occur (an
 append to a list of one blocks the pop). A word registered into the head word
-is merged with the write of the same cycle as well.
+is merged with the write of the same cycle as well. That merge is formed for
+each writer of the port from its own address, and the late write enables
+select among the results.
 
 4.5 DRR write port
 ------------------

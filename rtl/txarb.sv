@@ -325,6 +325,8 @@ module txarb #(
   logic [8:0]                    a_slot;
   logic [7:0]                    a_func;
   logic [7:0]                    a1_func;
+  logic [1:0]                    a1_class;
+  logic [8:0]                    a1_slot;
   logic [1:0]                    a_class;
   logic [8:0]                    a_next;
   logic                          succ_valid;
@@ -383,6 +385,8 @@ module txarb #(
     .a_class          (a_class),
     .a_next           (a_next),
     .a1_func          (a1_func),
+    .a1_class         (a1_class),
+    .a1_slot          (a1_slot),
     .succ_valid       (succ_valid),
     .succ_slot        (succ_slot),
     .a_posted_waiting (a_posted_waiting)
@@ -417,6 +421,8 @@ module txarb #(
     .succ_slot         (succ_slot),
     .a_posted_waiting  (a_posted_waiting),
     .a1_func           (a1_func),
+    .a1_class          (a1_class),
+    .a1_slot           (a1_slot),
     .load_valid        (load_valid),
     .load_slot         (load_slot),
     .load_header       (load_header),

@@ -43,6 +43,8 @@ module txarb_drr
   input  logic [8:0]                        succ_slot,
   input  logic                              a_posted_waiting,
   output logic [7:0]                        a1_func,
+  output logic [1:0]                        a1_class,
+  output logic [8:0]                        a1_slot,
 
   // Loads from the header and metadata memories
   output logic                              load_valid,
@@ -434,6 +436,8 @@ module txarb_drr
   // set, quantum), or cannot occur (an append to a list of one blocks the pop).
   drr_word_t [1:0] read_word;
   drr_word_t [1:0] read_word_written;
+  logic [1:0][5:0] write_hit;
+  logic [5:0][63:0] written;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -443,8 +447,24 @@ module txarb_drr
         word = merge_word(word, write_previous_data_q[m], write_previous_mask_q[m]);
       end
       read_word[m] = drr_word_t'(word[56:0]);
-      if (mem_write_enable[m] && mem_write_address[m] == read_address_q[m]) begin
-        word = merge_word(word, mem_write_data[m], mem_write_mask[m]);
+
+      // The write of this cycle is merged for each writer, whose address is
+      // known early, so that the late write enables only select the result
+      write_hit[m][0] = write_init[m] && init_index_q == read_address_q[m];
+      write_hit[m][1] = init_done_q && head_set_write[m] && enq_func[7:1] == read_address_q[m];
+      write_hit[m][2] = init_done_q && append_write[m] && {list_q[enq_pf].tail, enq_pf[1]} == read_address_q[m];
+      write_hit[m][3] = reappend_write[m] && {list_q[m].tail, 1'b0} == read_address_q[m];
+      write_hit[m][4] = reappend_write[m + 2] && {list_q[m + 2].tail, 1'b1} == read_address_q[m];
+      write_hit[m][5] = quantum_write[m] && cfg_quantum_func[7:1] == read_address_q[m];
+      written[0] = INIT_WORD;
+      written[1] = merge_word(word, 64'(enq_word), head_mask(enq_class));
+      written[2] = merge_word(word, tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit), MASK_STATE);
+      written[3] = merge_word(word, reappend_word[m][0], MASK_STATE);
+      written[4] = merge_word(word, reappend_word[m][1], MASK_STATE);
+      written[5] = merge_word(word, 64'(cfg_quantum), MASK_QUANTUM);
+      word = word & {64{write_hit[m] == '0}};
+      for (int w = 0; w < 6; w++) begin
+        word |= written[w] & {64{write_hit[m][w]}};
       end
       read_word_written[m] = drr_word_t'(word[56:0]);
     end
@@ -467,12 +487,19 @@ module txarb_drr
   logic [3:0][2:0]      have;
   logic [3:0][2:0][8:0] slot_now;
   logic [3:0][2:0]      room;
-  logic [3:0][2:0][3:0] outstanding;
+  logic [3:0][2:0][1:0] loads;
+  logic [3:0][2:0][2:0] in_flight;
   logic [3:0][2:0]      probe;
   logic [3:0][2:0]      loadable;
   logic [3:0][2:0]      loadable_ahead;
   logic [3:0][2:0]      walk_dropped;
   logic [3:0][2:0]      waiting;
+  logic [3:0][2:0]      waiting_ahead;
+  logic [3:0][2:0]      walk_next;
+  logic [3:0]           request_linked;
+  logic [3:0]           request_unlinked;
+  logic [3:0]           stuck_linked;
+  logic [3:0]           stuck_unlinked;
   logic [3:0][CONTEXTS-1:0] front_select;
   logic [3:0][CONTEXTS-1:0] context_left;
   logic [3:0][CONTEXTS-1:0] context_posted;
@@ -550,11 +577,16 @@ module txarb_drr
       for (int c = 0; c < 3; c++) begin
         // Loads in flight count against the buffer, less what the pick has
         // been taking recently
-        outstanding[p][c] = 4'(count[3 * p + c]);
-        outstanding[p][c] += 4'(l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.class_code == 2'(c));
-        outstanding[p][c] += 4'(a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.class_code == 2'(c));
-        outstanding[p][c] += 4'(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c));
-        room[p][c] = int'(outstanding[p][c]) < ENTRIES + int'(recent_picks[3 * p + c]);
+        in_flight[p][c][0] = l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.class_code == 2'(c);
+        in_flight[p][c][1] = a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.class_code == 2'(c);
+        in_flight[p][c][2] = a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c);
+        loads[p][c] = 2'(in_flight[p][c][0]) + 2'(in_flight[p][c][1]) + 2'(in_flight[p][c][2]);
+
+        // Room for each number of loads in flight, selected by that number
+        room[p][c] = 1'b0;
+        for (int n = 0; n < 4; n++) begin
+          room[p][c] |= loads[p][c] == 2'(n) && int'(count[3 * p + c]) + n < ENTRIES + int'(recent_picks[3 * p + c]);
+        end
         // Only the walk of the load in L can be in NEXT, so the successor
         // found in L is its own. It arrives late and is applied last.
         walk_dropped[p][c] = front_q[p].walk_state[c] == WALK_NEXT && !lt_next_valid;
@@ -567,9 +599,18 @@ module txarb_drr
 
         // A buffer without room keeps the turn while its head can be picked or
         // loads of it are still in flight
-        waiting[p][c] = front_q[p].valid && have[p][c] && !front_q[p].stop[c] && !room[p][c] && deficit_left[p] && (draining_q[3 * p + c] || outstanding[p][c] != 4'(count[3 * p + c]));
+        walk_next[p][c]      = front_q[p].walk_state[c] == WALK_NEXT;
+        waiting_ahead[p][c]  = front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || walk_next[p][c]) && !front_q[p].stop[c] && !room[p][c] && deficit_left[p] && (draining_q[3 * p + c] || in_flight[p][c] != '0);
+        waiting[p][c]        = waiting_ahead[p][c] && !walk_dropped[p][c];
       end
-      request[p] = |loadable[p];
+
+      // The successor valid of L arrives late, so the request and the stuck
+      // test are formed for both of its values and selected by it
+      request_linked[p]   = |loadable_ahead[p];
+      request_unlinked[p] = |(loadable_ahead[p] & ~walk_next[p]);
+      request[p]          = lt_next_valid ? request_linked[p] : request_unlinked[p];
+      stuck_linked[p]     = front_q[p].valid && !request_linked[p] && waiting_ahead[p] == '0;
+      stuck_unlinked[p]   = front_q[p].valid && !request_unlinked[p] && (waiting_ahead[p] & ~walk_next[p]) == '0;
 
       // P first, so that its arrival numbers are known before any NP or CPL
       // of the function is checked, then the other classes in turn
@@ -606,7 +647,9 @@ module txarb_drr
   logic [12:0] a1_arrival;
   logic        a1_window_block;
 
-  assign a1_func = {a1_member, a1_item_q.engine};
+  assign a1_func  = {a1_member, a1_item_q.engine};
+  assign a1_class = a1_item_q.class_code;
+  assign a1_slot  = a1_item_q.slot;
 
   always_comb begin
     a1_member  = ctx_q[a1_item_q.engine][a1_item_q.context_index].member;
@@ -659,9 +702,21 @@ module txarb_drr
     arrival_cost     = a_cost_q;
     arrival_credits  = a_credits_q;
     deficit_in       = ctx_q[arriving_engine][arriving_context].deficit;
-    killed           = a_item_q.generation != ctx_q[arriving_engine][arriving_context].generation[arriving_class];
-    cost_covered     = 11'(arrival_cost) <= deficit_in;
-    deficit_ok       = cost_covered || solo[arriving_engine][arriving_context];
+
+    // The tests on the item's context are made on every context and then
+    // selected by the one-hot context of the item
+    killed       = 1'b0;
+    cost_covered = 1'b0;
+    deficit_ok   = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        logic arriving_here;
+        arriving_here = arriving_engine == 2'(p) && arriving_context == CONTEXT_BITS'(k);
+        killed       |= arriving_here && a_item_q.generation != ctx_q[p][k].generation[arriving_class];
+        cost_covered |= arriving_here && 11'(arrival_cost) <= ctx_q[p][k].deficit;
+        deficit_ok   |= arriving_here && (11'(arrival_cost) <= ctx_q[p][k].deficit || solo[p][k]);
+      end
+    end
     order_needed = arriving_class == CLASS_NP || (arriving_class == CLASS_CPL && !arrival_ro);
 
     window_block = a_window_block_q;
@@ -715,6 +770,7 @@ module txarb_drr
   logic [3:0]      do_idle;
   logic [3:0]      append_here;
   drr_word_t [3:0] pop_source;
+  logic [3:0]      pop_quantum_written;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -722,7 +778,7 @@ module txarb_drr
       // A front leaves in the cycle in which it finds nothing to load and no
       // class waiting, and the next function loads in that cycle. A front
       // that made its last load thus leaves one cycle later, at no cost.
-      stuck[p]     = front_q[p].valid && !request[p] && waiting[p] == '0;
+      stuck[p]     = lt_next_valid ? stuck_linked[p] : stuck_unlinked[p];
       exhausted[p] = have[p] == '0;
       renewable[p] = |(have[p] & (room[p] | probe[p]));
 
@@ -744,9 +800,31 @@ module txarb_drr
         pop_source[p].heads[enq_class]      = enq_slot;
         pop_source[p].head_valid[enq_class] = 1'b1;
       end
-      if (quantum_write[p % 2] && cfg_quantum_func == {list_q[p].head, 2'(p)}) begin
+      pop_quantum_written[p] = quantum_write[p % 2] && cfg_quantum_func == {list_q[p].head, 2'(p)};
+      if (pop_quantum_written[p]) begin
         pop_source[p].quantum = cfg_quantum;
       end
+    end
+  end
+
+  // Deficit of the popped function with either quantum. The quantum write
+  // of the cycle is decided late, so it selects between the two sums.
+  logic [3:0][10:0] pop_deficit_stored;
+  logic [3:0][10:0] pop_deficit_written;
+  logic [3:0][10:0] pop_deficit;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [10:0] deficit;
+      logic [9:0]  quantum;
+      deficit = list_q[p].head_word_valid ? list_q[p].head_word.deficit : read_word[p % 2].deficit;
+      quantum = list_q[p].head_word_valid ? list_q[p].head_word.quantum : read_word[p % 2].quantum;
+      if (list_q[p].count == 7'd1) begin
+        deficit = list_q[p].tail_deficit;
+      end
+      pop_deficit_stored[p]  = add_quantum(deficit, quantum);
+      pop_deficit_written[p] = add_quantum(deficit, cfg_quantum);
+      pop_deficit[p]         = pop_quantum_written[p] ? pop_deficit_written[p] : pop_deficit_stored[p];
     end
   end
 
@@ -870,7 +948,6 @@ module txarb_drr
   // Words that move between holders
   // ==========================================================================
 
-  logic [3:0][10:0]     pop_deficit;
   logic [3:0][10:0]     resume_deficit;
   logic [3:0][2:0][8:0] resume_heads;
   logic [3:0][2:0]      resume_head_valid;
@@ -885,8 +962,6 @@ module txarb_drr
   always_comb begin
 
     for (int p = 0; p < 4; p++) begin
-      pop_deficit[p] = add_quantum(pop_source[p].deficit, pop_source[p].quantum);
-
       // A finalized function with the head set of this cycle
       resume_heads[p]      = ctx_q[p][append_index[p]].heads;
       resume_head_valid[p] = ctx_q[p][append_index[p]].head_valid;
@@ -894,7 +969,12 @@ module txarb_drr
         resume_heads[p][enq_class]      = enq_slot;
         resume_head_valid[p][enq_class] = 1'b1;
       end
-      resume_deficit[p] = add_quantum(ctx_q[p][append_index[p]].deficit, ctx_q[p][append_index[p]].quantum);
+
+      // Every context's sum is formed and the finalized one selected
+      resume_deficit[p] = '0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        resume_deficit[p] |= (append_index[p] == CONTEXT_BITS'(k)) ? add_quantum(ctx_q[p][k].deficit, ctx_q[p][k].quantum) : '0;
+      end
 
       // Word appended to the list
       if (activate_append[p]) begin

@@ -36,6 +36,8 @@ module txarb_queue
   input  logic [1:0]      a_class,
   input  logic [8:0]      a_next,
   input  logic [7:0]      a1_func,
+  input  logic [1:0]      a1_class,
+  input  logic [8:0]      a1_slot,
   output logic            succ_valid,
   output logic [8:0]      succ_slot,
   output logic            a_posted_waiting
@@ -57,7 +59,17 @@ module txarb_queue
   logic [63:0] tail_write_mask;
   logic [5:0]  tail_field;
 
-  assign e0_empty = !nonempty[enq_func][enq_class];
+  // The dequeue update of the non-empty bits follows the late commit, so it
+  // is registered and written one cycle later. Both lookups see it at once
+  // through a bypass.
+  logic       dequeue_write_valid;
+  logic [7:0] dequeue_write_func;
+  logic [1:0] dequeue_write_class;
+  logic       dequeue_write_value;
+  logic       e0_dequeue_hit;
+
+  assign e0_dequeue_hit = dequeue_write_valid && dequeue_write_func == enq_func && dequeue_write_class == enq_class;
+  assign e0_empty       = e0_dequeue_hit ? !dequeue_write_value : !nonempty[enq_func][enq_class];
 
   always_comb begin
     tail_field = {enq_func[0], 5'd0} + 6'(9 * enq_class);
@@ -212,30 +224,46 @@ module txarb_queue
   // A: successor of a dequeued slot
   // ==========================================================================
 
-  // An enqueue still in E0 to E2 comes before a dequeue of the last TLP
-  logic a_link_hit;
-  logic a_e1_hit;
-  logic a_e0_hit;
+  // An enqueue still in E0 to E2 comes before a dequeue of the last TLP. The
+  // tests against the has-next bit, the link write and E1 are made for the
+  // item in A1 and registered, because they see the same stages one cycle
+  // earlier. Only the enqueue in E0 is compared in A2.
+  logic       a1_has_next;
+  logic       a1_link_hit;
+  logic       a1_e0_hit;
+  logic       a_has_next_q;
+  logic       a_early_hit_q;
+  logic [8:0] a_early_slot_q;
+  logic       a_e0_hit;
 
-  assign a_link_hit = e2_valid && e2_old_tail == a_slot;
-  assign a_e1_hit   = e1_valid && e1_func == a_func && e1_class == a_class;
-  assign a_e0_hit   = enq_valid && enq_func == a_func && enq_class == a_class;
+  assign a1_has_next = (has_next[a1_slot] && !(enq_valid && enq_slot == a1_slot)) || (e2_valid && e2_old_tail == a1_slot);
+  assign a1_link_hit = e1_valid && e1_old_tail == a1_slot;
+  assign a1_e0_hit   = enq_valid && !e0_empty && enq_func == a1_func && enq_class == a1_class;
+
+  always_ff @(posedge clk) begin
+    a_has_next_q   <= a1_has_next;
+    a_early_hit_q  <= a1_link_hit || a1_e0_hit;
+    a_early_slot_q <= a1_link_hit ? e1_slot : enq_slot;
+  end
+
+  assign a_e0_hit = enq_valid && enq_func == a_func && enq_class == a_class;
 
   always_comb begin
-    succ_valid = has_next[a_slot] || a_link_hit || a_e1_hit || a_e0_hit;
-    if (has_next[a_slot]) begin
+    succ_valid = a_has_next_q || a_early_hit_q || a_e0_hit;
+    if (a_has_next_q) begin
       succ_slot = a_next;
-    end else if (a_link_hit) begin
-      succ_slot = e2_slot;
-    end else if (a_e1_hit) begin
-      succ_slot = e1_slot;
+    end else if (a_early_hit_q) begin
+      succ_slot = a_early_slot_q;
     end else begin
       succ_slot = enq_slot;
     end
   end
 
   // Looked up for the load in A1 and registered by the engines
-  assign a_posted_waiting = nonempty[a1_func][CLASS_P];
+  logic a1_dequeue_hit;
+
+  assign a1_dequeue_hit   = dequeue_write_valid && dequeue_write_func == a1_func && dequeue_write_class == CLASS_P;
+  assign a_posted_waiting = a1_dequeue_hit ? dequeue_write_value : nonempty[a1_func][CLASS_P];
 
   // ==========================================================================
   // State updates
@@ -245,13 +273,29 @@ module txarb_queue
 
   assign a_dequeue = a_valid && a_commit;
 
+  // An enqueue of the queue in the dequeue cycle makes the successor valid,
+  // so the delayed write never clears a bit set in that cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dequeue_write_valid <= 1'b0;
+    end else begin
+      dequeue_write_valid <= a_dequeue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dequeue_write_func  <= a_func;
+    dequeue_write_class <= a_class;
+    dequeue_write_value <= succ_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty <= '0;
       has_next <= '0;
     end else begin
-      if (a_dequeue) begin
-        nonempty[a_func][a_class] <= succ_valid;
+      if (dequeue_write_valid) begin
+        nonempty[dequeue_write_func][dequeue_write_class] <= dequeue_write_value;
       end
 
       if (enq_valid) begin
