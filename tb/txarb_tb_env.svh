@@ -1041,6 +1041,7 @@
   int          gen_mode       = GEN_NONE;
   int          gen_funcs[$];
   int          gen_cls        = CLASS_P;
+  int          gen_cls_of[int];
   int          gen_bytes      = 48;
   int          gen_rot_next   = 0;
   int          gen_rot_step   = 1;
@@ -1127,7 +1128,7 @@
         end
         GEN_FUNCS: begin
           func  = pick_backlog_func();
-          src_push(func, gen_cls, gen_bytes);
+          src_push(func, gen_cls_of.exists(func) ? gen_cls_of[func] : gen_cls, gen_bytes);
         end
         GEN_ROTATE: begin
           func = gen_rot_base + gen_rot_step * gen_rot_next;

@@ -73,6 +73,7 @@
   task automatic stop_traffic();
     gen_mode = GEN_NONE;
     gen_funcs.delete();
+    gen_cls_of.delete();
   endtask
 
   // ==========================================================================
@@ -103,6 +104,7 @@
     int picks_one;
     int picks_all;
     int picks_pf;
+    int picks;
     start_up();
     credits_ample();
 
@@ -149,6 +151,18 @@
     gen_rot_next  = 0;
     gen_mode      = GEN_ROTATE;
     header_phase("one read in each function of one PF", 56, picks_pf);
+
+    // One header-only TLP in each function of one PF, every PF and class
+    for (int k = 0; k < 12; k++) begin
+      gen_rot_base  = k / 3;
+      gen_rot_step  = 4;
+      gen_rot_count = 64;
+      gen_rot_next  = 0;
+      gen_cls       = k % 3;
+      gen_mode      = GEN_ROTATE;
+      header_phase($sformatf("one class %0d TLP in each function of PF %0d", k % 3, k / 3), 56, picks);
+      picks_pf = (picks < picks_pf) ? picks : picks_pf;
+    end
 
     $display("FIGURE tx_beats_per_kcycle %0d", beats);
     if (beats < 990)
@@ -598,6 +612,53 @@
                  32 * w_max + 6);
   endtask
 
+  // Shares of the functions of each PF among funcs, by their quanta
+  function automatic void group_shares(string what, int funcs[$]);
+    int total;
+    int sum;
+    int q_max;
+    for (int pf = 0; pf < 4; pf++) begin
+      total = 0;
+      sum   = 0;
+      q_max = 0;
+      foreach (funcs[i]) begin
+        if (funcs[i] % 4 != pf)
+          continue;
+        total += stat_func_beats[funcs[i]];
+        sum   += exp_quantum[funcs[i]];
+        if (exp_quantum[funcs[i]] > q_max)
+          q_max = exp_quantum[funcs[i]];
+      end
+      foreach (funcs[i]) begin
+        if (funcs[i] % 4 == pf)
+          check_near($sformatf("%s, function %0d", what, funcs[i]), stat_func_beats[funcs[i]],
+                     total * exp_quantum[funcs[i]] / sum, 2 * q_max + 6);
+      end
+    end
+  endfunction
+
+  // Backlogged functions of given classes and quanta, one-beat TLPs
+  task automatic share_phase(string what, int funcs[$], int classes[$], int quanta[$], int cycles_long);
+    foreach (funcs[i])
+      cfg_push_quantum(funcs[i], quanta[i]);
+    wait_cfg_sent();
+    gen_funcs = funcs;
+    foreach (funcs[i])
+      gen_cls_of[funcs[i]] = classes[i];
+    gen_bytes = 48;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(40 * funcs.size(), 2000);
+    tx_stop   = 1'b0;
+    wait_cycles(300);
+    measure_window(cycles_long);
+    group_shares(what, funcs);
+    if (stat_min_waiting < 4)
+      fail($sformatf("%s: the measured functions ran dry", what));
+    stop_traffic();
+    drain(4000, what);
+  endtask
+
   task automatic run_config();
     int word_count;
     int phases;
@@ -659,6 +720,10 @@
     end
     stop_traffic();
     drain(4000, "config");
+
+    // Classes mixed within one PF
+    share_phase("mixed classes", '{0, 4, 8, 1, 5}, '{CLASS_CPL, CLASS_P, CLASS_CPL, CLASS_NP, CLASS_CPL},
+                '{8, 40, 24, 32, 8}, 2000);
   endtask
 
   // ==========================================================================
@@ -828,6 +893,29 @@
     fc_class_on = 3'b111;
     fc_dirty[CLASS_NP] = 1'b1;
     drain(2000, "blocked reads released");
+
+    // A function whose only class is blocked ends its turn, so a later
+    // function of its PF is served while the rest of the block is idle
+    for (int k = 0; k < 12; k++) begin
+      pulse_resets(1'b1, 1'b0, min_reset_ns());
+      fc_class_on = 3'b111 & ~(3'b001 << (k % 3));
+      wait_ready();
+      fc_send(k % 3, 0, 0);
+      ids.delete();
+      for (int n = 0; n < 6; n++)
+        ids.push_back(push_watch(k / 3 + 8 * k, k % 3, 0));
+      wait_in(ids[5], 200, "blocked class alone");
+      wait_cycles(40);
+      for (int n = 0; n < 4; n++)
+        ids.push_back(push_watch(k / 3 + 8 * k + 4, (k % 3 + 1 + n % 2) % 3, 16));
+      for (int n = 6; n < 10; n++)
+        wait_out(ids[n], 200, $sformatf("PF %0d: function behind a function with blocked class %0d", k / 3, k % 3));
+      if (waiting_tlps != 6)
+        fail($sformatf("%0d TLPs waiting, expected the 6 of blocked class %0d", waiting_tlps, k % 3));
+      fc_class_on = 3'b111;
+      fc_dirty[k % 3] = 1'b1;
+      drain(2000, "blocked class released");
+    end
   endtask
 
   // ==========================================================================
