@@ -90,11 +90,12 @@ stage. No chain ends on a synchronizer's first stage.
 -----------
 
 The core is a 4:1 strip sized from 52% utilization of standard cells and
-macros over the core. The 18 macros cover 16,621 um2. The first synthesis of
-the full netlist gave 29,527 um2 with the macros, so the core is
-29,527 / 0.52 = 56,780 um2, or 479.25 um by 119.61 um after snapping to the
-rows (aspect 4.007, utilization 52.11% at the floorplan). The outline is fixed
-at RTL freeze.
+macros over the core. The 18 macros cover 16,621 um2. The synthesis of commit
+fc0e06d gave 29,896 um2 with the macros, so the core is
+29,896 / 0.52 = 57,490 um2, or 482.22 um by 120.15 um after snapping to the
+rows (aspect 4.013, utilization 52.19% at the floorplan). Until RTL freeze the
+flow sizes the core from each synthesis in this way, and the outline is then
+fixed.
 
 3.2 Macro row
 -------------
@@ -177,8 +178,8 @@ from flops, gated only by the synchronized resets.
 6 Instances
 ===========
 
-The plan sized the block at about 50,000 instances. The first full-size
-synthesis gave 102,447 cells at ``WINDOW_DEPTH`` 2, and placement 110,264. The
+The plan sized the block at about 50,000 instances. The synthesis of commit
+fc0e06d gave 104,364 cells at ``WINDOW_DEPTH`` 2, and placement 104,986. The
 difference is in the scheduler, whose class buffers, engine contexts and
 per-queue bits hold about 12,000 flops. ``WINDOW_DEPTH`` 1 removes about 2,000
 flops and does not bring the count near 50,000, so the depth stays at 2, where

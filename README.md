@@ -14,19 +14,30 @@ carries two instances from one GDS.
 
 ## Status
 
-The block is **not signed off**. The table below compares the targets with the
-latest measured results. Open items stand in `signoff/pending`.
+The block is **not signed off**. It has been taken through placement; the
+clock tree, routing, GDS and the full sign-off run have not been run yet. The
+table below compares the targets with the latest measured results. Open items
+stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, func | 1.25 ns | not yet measured | |
-| Instances | about 50,000 | not yet measured | |
-| tx_beats_per_kcycle | >= 990 | not yet measured | |
-| picks_per_kcycle | >= 990 | not yet measured | |
-| credit_latency_cycles | <= 8 | not yet measured | |
-| empty_latency_cycles | <= 12 | not yet measured | |
-| Static IR drop | <= 2.5% | not yet measured | |
-| SLVT share | <= 32% | not yet measured | |
+| Setup at SS, func, 5% OCV, at placement | within about 5% of 1.25 ns (-60 ps) | WNS -14.0 ps, TNS -155 ps | place_2, fc0e06d |
+| Hold at FF, at placement | >= 0 | +0.3 ps | place_2, fc0e06d |
+| Instances | about 50,000 | 104,364 synthesized, 104,986 placed | place_2, fc0e06d |
+| WINDOW_DEPTH | 1 to 3 | 2 | |
+| Utilization at the floorplan | 52% | 52.19%, core 482.22 x 120.15 um | place_2, fc0e06d |
+| SLVT share | <= 32% | 10.6% at placement | place_2, fc0e06d |
+| Static IR drop (estimate, default activity) | <= 2.5% | VDD 3.31%, VSS 2.81% | place_2, fc0e06d |
+| tx_beats_per_kcycle | >= 990 | 1000 | bench, 0a92d2a |
+| picks_per_kcycle | >= 990 | 1000, at depths 1, 2, 3 | bench, 0a92d2a |
+| credit_latency_cycles | <= 8 | 7 | bench, 0a92d2a |
+| empty_latency_cycles | <= 12 | 11 | bench, 0a92d2a |
+| Mutants caught (random draw) | 26 of 30 | 25 of 30 | signoff mutants, 5579102 |
+| Layers | M1-M7 only | M1-M7 (flow settings) | |
+
+The figures at placement use estimated parasitics and ideal clocks. The
+macros have abstract views with one typical timing model, so every figure
+that rests on them is an estimate. Run records are in `runs/`.
 
 ## Layout of the repository
 
