@@ -32,7 +32,8 @@ stand in `signoff/pending`.
 | picks_per_kcycle | >= 990 | 1000, at depths 1, 2, 3 | bench, 0a92d2a |
 | credit_latency_cycles | <= 8 | 7 | bench, 0a92d2a |
 | empty_latency_cycles | <= 12 | 11 | bench, 0a92d2a |
-| Mutants caught (random draw) | 26 of 30 | 25 of 30 | signoff mutants, 5579102 |
+| Mutants caught, random draw | 26 of 30 | 27 of 30 | signoff mutants, 0689b26 |
+| Mutants caught, control draw | 14 of 20 | 17 of 20 | signoff mutants, 0689b26 |
 | Layers | M1-M7 only | M1-M7 (flow settings) | |
 
 The figures at placement use estimated parasitics and ideal clocks. The
