@@ -13,7 +13,8 @@ The plan was reviewed twice before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a concrete failing
 case. Every finding was accepted, and the plan and the specification carry the
 fix. The last column names the testbench run, model or layout run that covers
-it. The bench runs are the ``+test=`` names of the self-checking testbench.
+it. The bench runs are the ``+test=`` names of the self-checking testbench,
+and ``workload`` is also run at ``WINDOW_DEPTH`` 1 and 3.
 
 2 First Review
 ==============
@@ -23,30 +24,30 @@ The findings of the first review are listed below.
 ====  ========  =====================================================  ============================================  ==============================
 ID    Severity  Failing case                                           Fix                                           Covered by
 ====  ========  =====================================================  ============================================  ==============================
-R1    fatal     A configuration reset alone with the FIFO at write     Each raw reset is also synchronized into the  bench ``resets``
+R1    fatal     A configuration reset alone with the FIFO at write     Each raw reset is also synchronized into the  bench ``reset_cfg``, ``reset_core``
                 pointer 6 and read pointer 5 makes the core see 11     other domain. Either reset clears both FIFO
                 words and apply ten stale packets. A core reset alone  halves and the decoder. ``cfg_pkt_ready``
                 replays five applied ones.                             stays low until the out-of-reset flag has
                                                                        crossed each way.
-R2    fatal     An engine serves the last function of its active       A write into a state word that an engine      bench ``review``, pipeline
+R2    fatal     An engine serves the last function of its active       A write into a state word that an engine      bench ``sched``, pipeline
                 list, holding a null link. An enqueue appends a new    holds also updates the held copy.             model
                 function by writing the link in memory, and the
                 engine then follows its stale null link.
-R3    fatal     A slot's next pointer from its earlier use leads a     A 512-bit has-next vector in flops, cleared   bench ``review``, pipeline
+R3    fatal     A slot's next pointer from its earlier use leads a     A 512-bit has-next vector in flops, cleared   bench ``sched``, pipeline
                 dequeue into a foreign slot. An enqueue that meets     when the slot is enqueued again. The enqueue  model
                 the dequeue of the last TLP is lost.                   is applied first when the two meet.
 R4    serious   One function streaming header-only reads refills its   Per-engine read-ahead stage, prefetch of the  bench ``workload``
                 window three cycles after each pick, giving 333        next function's state, and a pick that can    (``picks_per_kcycle``), depth
                 picks per 1,000 cycles at depth 1.                     take an entry in the cycle it arrives.        runs 1 to 3
-R5    serious   One number for a header and a cell runs out at 450     TLP slots and cells numbered apart. Class     bench ``review``
+R5    serious   One number for a header and a cell runs out at 450     TLP slots and cells numbered apart. Class     bench ``pool``
                 waiting reads plus one 4 KB write, and a pool full     room keeps space for one maximum posted and
                 of reads blocks posted writes.                         one maximum completion TLP.
-R6    serious   Cell-link writes in a bank fixed a beat earlier meet   Write buffer with read bypass on the link     bench ``review``
+R6    serious   Cell-link writes in a bank fixed a beat earlier meet   Write buffer with read bypass on the link     bench ``streams``
                 egress reads on one port every cycle, halving one      memories, a skid register in ingress, and
                 side's rate.                                           arbitration of the free-chain reads.
-R7    serious   Long 4 KB posted writes free cells of one bank while   A cell cache per bank that holds one          bench ``review``
+R7    serious   Long 4 KB posted writes free cells of one bank while   A cell cache per bank that holds one          bench ``streams``
                 ingress writes the other, so a small cache runs dry.   maximum TLP; the free chain only when idle.
-R8    serious   A core reset alone with the link up clears the         The core reset is asserted only with the      bench ``resets``,
+R8    serious   A core reset alone with the link up clears the         The core reset is asserted only with the      bench ``reset_core``,
                 consumed counts, and the next cumulative limit lets    controller's transmit-side reset, and no TLP  integration notes
                 1,040 headers go to a receiver with 20 free buffers.   of a class goes before its first update.
 R9    serious   A read waits behind a posted write of its function     Ordering is decided when an engine loads a    bench ``ordering``, message
@@ -70,13 +71,13 @@ The cases of the second review are listed below.
 ====  ========  =====================================================  ============================================  ==============================
 ID    Severity  Failing case                                           Fix                                           Covered by
 ====  ========  =====================================================  ============================================  ==============================
-S1    serious   A non-posted class at its cap stops the one ingress    Registered per-class room outputs             bench ``review``
+S1    serious   A non-posted class at its cap stops the one ingress    Registered per-class room outputs             bench ``pool``, ``ordering``
                 link, so completions and posted writes behind a        (``dma_class_room``). The DMA engines start
                 blocked read cannot enter.                             only TLPs whose class has room.
-S2    serious   A credit-blocked read in the engine's single           One read-ahead entry per PF and class. The    bench ``review``, pipeline
+S2    serious   A credit-blocked read in the engine's single           One read-ahead entry per PF and class. The    bench ``sched``, pipeline
                 read-ahead stage holds the engine, so the PF's other   engine skips a class without room and moves   model
                 classes and functions stall.                           on when no class can load.
-S3    serious   After a core reset in mid-packet the rest of a         A mid-packet flag on ``cfg_clk`` that only    bench ``resets``
+S3    serious   After a core reset in mid-packet the rest of a         A mid-packet flag on ``cfg_clk`` that only    bench ``reset_core``
                 configuration packet is decoded as a new packet.       the configuration reset clears. The rest of
                                                                        the packet is discarded.
 S4    serious   Quanta have no value after reset, so a function with   The initialization pass writes a quantum of   bench ``config``
