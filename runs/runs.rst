@@ -21,6 +21,7 @@ place_trial_1   23:48      detailed place    -685       -2,291      -2.1 ps   1 
 pdn_trials      23:48      trial route       \-         \-          \-        1 to 438  \-   110,264   29,527
 ci_1            4ac8d35    global place      \-         \-          \-        \-        \-   110,008   30,588
 place_2         fc0e06d    detailed place    -14.0      -0.155      +0.3 ps   52        \-   104,986   29,896
+ci_4            25aeb3d    global place      \-         \-          \-        \-        \-   105,793   30,114
 ==============  =========  ================  =========  ==========  ========  ========  ===  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
