@@ -110,8 +110,8 @@ listed below.
 ====  =======================================  =========================  =======
 Pair  West column (MY)                         East column (R0)           Channel
 ====  =======================================  =========================  =======
-1     tail and link table register files       DRR state register files   10 um
-2     cell link bank 0 under metadata bank 0   cell link bank 1 under     9 um
+1     tail and link table register files       DRR state register files   13 um
+2     cell link bank 0 under metadata bank 0   cell link bank 1 under     11 um
                                                metadata bank 1
 3     header bank 0                            header bank 1              12 um
 4-7   payload lane *l* bank 0                  payload lane *l* bank 1    12 um
@@ -119,7 +119,10 @@ Pair  West column (MY)                         East column (R0)           Channe
 
 A channel holds about five hold buffers per macro input besides the logic at
 the pins. The register-file channel is the fullest: its four macros of 144
-inputs need about 210 um2 of its 10 um by 67 um of rows.
+inputs need about 210 um2 of its rows. Its 840 pin wires leave north on M3 and
+M5. At 10 um and 9 um the register-file and link channels overflowed on M4 in
+the trial global route of placement run place_2, so they are 13 um and 11 um
+wide.
 
 3.3 Pins
 --------

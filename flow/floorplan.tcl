@@ -78,9 +78,12 @@ expect_count drr_rf    $drr_rf    2
 #
 # A channel holds about five hold buffers (BUFx2, 0.073 um2) per macro input
 # besides the logic at the pins. The regfile channel is the fullest: four
-# macros of 144 inputs need about 210 um2 of its 8 um by 67 um of rows.
-set regfile_channel 10.0
-set link_channel    9.0
+# macros of 144 inputs need about 210 um2 of its rows. Its 840 pin wires
+# leave north on M3 and M5, and at 10 um the trial global route overflowed
+# on M4 in this channel and the link channel, so both are wider than the
+# rows alone need.
+set regfile_channel 13.0
+set link_channel    11.0
 set wide_channel    12.0
 
 set header_banks [by_index $header bank]
