@@ -342,10 +342,20 @@ module txarb_egress (
     end
   end
 
+  // The frame flags reach tx_sop and tx_eop while tx_valid is low, so they
+  // are reset to keep those outputs known from reset on.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (!rst_n) begin
+      e1_sop    <= 1'b0;
+      e1_eop    <= 1'b0;
+    end else if (issue) begin
       e1_sop    <= first_beat;
       e1_eop    <= last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
       e1_read   <= needs_cell;
       e1_dwords <= last_beat ? queue_tail[entry] : 5'd16;
       e1_cell   <= next_cell;
