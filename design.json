@@ -35,11 +35,11 @@
       "+test=workload",
       "+test=latency",
       "+test=streams",
-      "+test=ordering",
+      "+test=ordering+stale_p_last",
       "+test=credits",
       "+test=config",
       "+test=pool",
-      "+test=sched",
+      "+test=sched+fronts+reuse",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=random",

@@ -14,7 +14,9 @@ requirements and the plan. Each finding below came with a concrete failing
 case. Every finding was accepted, and the plan and the specification carry the
 fix. The last column names the testbench run, model or layout run that covers
 it. The bench runs are the ``+test=`` names of the self-checking testbench,
-and ``workload`` is also run at ``WINDOW_DEPTH`` 1 and 3.
+and ``workload`` is also run at ``WINDOW_DEPTH`` 1 and 3. Sign-off takes at
+most twelve runs, so some are chained in one simulation (for example
+``+test=sched+fronts+reuse``).
 
 2 First Review
 ==============
@@ -29,12 +31,12 @@ R1    fatal     A configuration reset alone with the FIFO at write     Each raw 
                 words and apply ten stale packets. A core reset alone  halves and the decoder. ``cfg_pkt_ready``
                 replays five applied ones.                             stays low until the out-of-reset flag has
                                                                        crossed each way.
-R2    fatal     An engine serves the last function of its active       A write into a state word that an engine      bench ``sched``, pipeline
-                list, holding a null link. An enqueue appends a new    holds also updates the held copy.             model
+R2    fatal     An engine serves the last function of its active       A write into a state word that an engine      bench ``sched``, ``fronts``,
+                list, holding a null link. An enqueue appends a new    holds also updates the held copy.             pipeline model
                 function by writing the link in memory, and the
                 engine then follows its stale null link.
-R3    fatal     A slot's next pointer from its earlier use leads a     A 512-bit has-next vector in flops, cleared   bench ``sched``, pipeline
-                dequeue into a foreign slot. An enqueue that meets     when the slot is enqueued again. The enqueue  model
+R3    fatal     A slot's next pointer from its earlier use leads a     A 512-bit has-next vector in flops, cleared   bench ``sched``, ``reuse``,
+                dequeue into a foreign slot. An enqueue that meets     when the slot is enqueued again. The enqueue  pipeline model
                 the dequeue of the last TLP is lost.                   is applied first when the two meet.
 R4    serious   One function streaming header-only reads refills its   Per-engine read-ahead stage, prefetch of the  bench ``workload``
                 window three cycles after each pick, giving 333        next function's state, and a pick that can    (``picks_per_kcycle``), depth
@@ -50,9 +52,9 @@ R7    serious   Long 4 KB posted writes free cells of one bank while   A cell ca
 R8    serious   A core reset alone with the link up clears the         The core reset is asserted only with the      bench ``reset_core``,
                 consumed counts, and the next cumulative limit lets    controller's transmit-side reset, and no TLP  integration notes
                 1,040 headers go to a receiver with 20 free buffers.   of a class goes before its first update.
-R9    serious   A read waits behind a posted write of its function     Ordering is decided when an engine loads a    bench ``ordering``, message
-                that waits behind 62 other functions, and every read   window. A function whose head must wait is    model
-                of the PF waits about 4,030 beats.                     passed over with its deficit kept.
+R9    serious   A read waits behind a posted write of its function     Ordering is decided when an engine loads a    bench ``ordering``,
+                that waits behind 62 other functions, and every read   window. A function whose head must wait is    ``stale_p_last``, message
+                of the PF waits about 4,030 beats.                     passed over with its deficit kept.            model
 R10   serious   The stock straps give 3.1 to 3.6% drop over the        Feed points on every M7 strap under each      IR run at placement,
                 payload lanes, and wider straps take the only          assumed bump. Strap plan set from an IR run   sign-off ``ir`` and routing
                 westward layer over the macros.                        and the congestion map.

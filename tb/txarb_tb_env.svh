@@ -280,6 +280,7 @@
   int unsigned total_sent        = 0;
   bit          watch[int unsigned];
   int unsigned in_cycle_of[int unsigned];
+  int unsigned arrival_of[int unsigned];
   int unsigned sop_cycle_of[int unsigned];
   int unsigned p_data_total      = 0;
 
@@ -747,8 +748,10 @@
       if (src_cur.cls == CLASS_P)
         posted_arrival[posted_key(src_cur.func, src_cur.qpos)] = src_cur.arrival;
       dma_held_no_room = 1'b0;
-      if (watch.exists(src_cur.id))
+      if (watch.exists(src_cur.id)) begin
         in_cycle_of[src_cur.id] = cycle;
+        arrival_of[src_cur.id]  = src_cur.arrival;
+      end
       if (trace_on)
         $display("TRACE %0d IN %0d %0d %0d %0d %0d", cycle, src_cur.id, src_cur.func, src_cur.cls,
                  src_cur.bytes, src_cur.ro);
@@ -1333,6 +1336,41 @@
     fc_class_on  = 3'b111;
     for (int c = 0; c < 3; c++)
       fc_dirty[c] = 1'b1;
+  endtask
+
+  // Every knob of the drivers and generators back to its initial value, for
+  // the next run of a chain.
+  task automatic bench_defaults();
+    credits_ample();
+    fc_resume_cycle      = 0;
+    tx_ready_pct         = 100;
+    tx_stop              = 1'b0;
+    src_enable           = 1'b1;
+    src_respect_room     = 1'b1;
+    src_lookahead        = 1;
+    src_mid_gap_pct      = 0;
+    src_pause_beat       = -1;
+    src_pause_cycles     = 0;
+    gen_mode             = GEN_NONE;
+    gen_funcs.delete();
+    gen_cls_of.delete();
+    gen_cls              = CLASS_P;
+    gen_bytes            = 48;
+    gen_rot_next         = 0;
+    gen_rot_step         = 1;
+    gen_rot_count        = 256;
+    gen_rot_base         = 0;
+    gen_limit            = -1;
+    gen_rand_cls_weights = '{5, 2, 3};
+    gen_rand_max_cells   = 8;
+    gen_rand_gap_pct     = 0;
+    list_wrap            = 1'b0;
+    src_clear();
+
+    // The next run starts with both resets, which must fall between the edges
+    // of both clocks
+    @(negedge core_clk);
+    #(0.17);
   endtask
 
   // Apply both resets from the start and wait for both interfaces.

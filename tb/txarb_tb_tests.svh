@@ -1116,11 +1116,258 @@
   endtask
 
   // ==========================================================================
+  // fronts: an activation meeting the resume of a finalized function
+  // ==========================================================================
+
+  // The ingress carries one TLP a cycle, so B cannot be enqueued in the cycle
+  // of A's first TLP. Offset 0 puts B in the cycle before it instead.
+  task automatic fronts_case(int func_a, int func_b, int offset);
+    int unsigned posted[$];
+    int unsigned read;
+    int unsigned again_a;
+    int unsigned again_b;
+    int          seen;
+    string       what;
+    what = $sformatf("functions %0d and %0d, offset %0d", func_a, func_b, offset);
+    wait_idle(12);
+
+    // Three posted TLPs of A back to back, one read of B among or after them
+    if (offset == 0)
+      read = push_watch(func_b, CLASS_NP, 0);
+    posted.push_back(push_watch(func_a, CLASS_P, 0));
+    for (int i = 1; i < 3; i++) begin
+      if (i == offset)
+        read = push_watch(func_b, CLASS_NP, 0);
+      posted.push_back(push_watch(func_a, CLASS_P, 0));
+    end
+    if (offset >= 3)
+      read = push_watch(func_b, CLASS_NP, 0, 1'b0, offset - 3);
+    drain(400, what);
+    if (was_in(read) && was_in(posted[0])) begin
+      seen = int'(in_cycle_of[read]) - int'(in_cycle_of[posted[0]]);
+      if (seen != ((offset == 0) ? -1 : offset))
+        fail($sformatf("%s: the read was enqueued %0d cycles after the first posted TLP", what, seen));
+    end
+
+    // Both functions are served again
+    again_a = push_watch(func_a, CLASS_P, 0);
+    again_b = push_watch(func_b, CLASS_NP, 0, 1'b0, 2);
+    wait_out(again_a, 100, $sformatf("%s, function %0d again", what, func_a));
+    wait_out(again_b, 100, $sformatf("%s, function %0d again", what, func_b));
+    drain(400, what);
+  endtask
+
+  task automatic run_fronts();
+    int func_a;
+    int func_b;
+    int total;
+    int share;
+    start_up();
+    credits_ample();
+    for (int pf = 0; pf < 4; pf++) begin
+      func_a = pf + 4 * (1 + 2 * pf);
+      func_b = func_a + 4 * 8;
+      cfg_push_quantum(func_a, 1);
+      wait_cfg_sent();
+      wait_cycles(MODE_SETTLE);
+      for (int offset = 0; offset <= 8; offset++)
+        fronts_case(func_a, func_b, offset);
+
+      // Both backlogged: each keeps at least half its quantum share
+      gen_funcs = '{func_a, func_b};
+      gen_cls_of[func_a] = CLASS_P;
+      gen_cls_of[func_b] = CLASS_NP;
+      gen_bytes = 0;
+      gen_mode  = GEN_FUNCS;
+      wait_cycles(200);
+      measure_window(1000);
+      total = stat_func_beats[func_a] + stat_func_beats[func_b];
+      foreach (gen_funcs[i]) begin
+        share = total * exp_quantum[gen_funcs[i]] / (exp_quantum[func_a] + exp_quantum[func_b]);
+        if (2 * stat_func_beats[gen_funcs[i]] < share)
+          fail($sformatf("PF %0d: function %0d took %0d of %0d beats, its quantum share is %0d", pf, gen_funcs[i],
+                         stat_func_beats[gen_funcs[i]], total, share));
+      end
+      $display("  PF %0d: functions %0d and %0d took %0d and %0d beats with quanta %0d and %0d", pf, func_a, func_b,
+               stat_func_beats[func_a], stat_func_beats[func_b], exp_quantum[func_a], exp_quantum[func_b]);
+      stop_traffic();
+      drain(2000, "fronts backlog");
+    end
+  endtask
+
+  // ==========================================================================
+  // reuse: a waiting posted walk and the reuse of its slot
+  // ==========================================================================
+
+  // The turn of func is held by a backlog of hold_cls behind a slow egress.
+  // Its posted TLP leaves, and offset cycles later two TLPs of pair_cls take
+  // the slots that come back. Which free slot the pool gives out is not
+  // specified, so fillers of another PF take 0 to 3 slots between the return
+  // and the pair to vary the slots that the pair gets.
+  task automatic reuse_case(int func, int hold_cls, int pair_cls, int offset, int fillers);
+    int unsigned hold[$];
+    int unsigned posted;
+    int unsigned pair[2];
+    int          hold_count;
+    int          hold_bytes;
+    string       what;
+    what = $sformatf("function %0d, class %0d holds, class %0d pair, offset %0d, %0d fillers", func, hold_cls, pair_cls,
+                     offset, fillers);
+    hold_count = (hold_cls == CLASS_CPL) ? 12 : 24;
+    hold_bytes = (hold_cls == CLASS_CPL) ? 2048 : 64;
+    wait_idle(12);
+
+    // Backlog of the holding class
+    tx_stop = 1'b1;
+    for (int i = 0; i < hold_count; i++)
+      hold.push_back(push_watch(func, hold_cls, hold_bytes));
+    wait_in(hold[hold_count - 1], 1000, what);
+    tx_ready_pct = (hold_cls == CLASS_CPL) ? 100 : 40;
+    tx_stop      = 1'b0;
+    wait_cycles(6);
+
+    // One posted TLP, then the pair once its slot has been returned
+    posted = push_watch(func, CLASS_P, 0);
+    wait_out(posted, 400, what);
+    wait_cycles(offset);
+    for (int i = 0; i < fillers; i++)
+      src_push((func + 1) % 4 + 4 * (40 + i), CLASS_P, 0);
+    pair[0] = push_watch(func, pair_cls, 0);
+    pair[1] = push_watch(func, pair_cls, 16);
+    drain(2000, what);
+    foreach (hold[i]) begin
+      if (was_sent(hold[i]) && was_in(pair[0]) && sop_cycle_of[hold[i]] > in_cycle_of[pair[0]])
+        break;
+      if (i == hold_count - 1)
+        fail($sformatf("%s: the backlog was gone before the pair arrived", what));
+    end
+    tx_ready_pct = 100;
+  endtask
+
+  task automatic run_reuse();
+    int hold_cls[4] = '{CLASS_CPL, CLASS_CPL, CLASS_NP, CLASS_NP};
+    int pair_cls[4] = '{CLASS_CPL, CLASS_NP, CLASS_NP, CLASS_CPL};
+    start_up();
+    credits_ample();
+    for (int k = 0; k < 4; k++)
+      for (int fillers = 0; fillers < 4; fillers++)
+        for (int offset = 0; offset <= 8; offset++)
+          reuse_case(k + 4 * (5 + 3 * k + offset), hold_cls[k], pair_cls[k], offset, fillers);
+  endtask
+
+  // ==========================================================================
+  // stale_p_last: a read after 4,096 arrivals against a waiting posted TLP
+  // ==========================================================================
+
+  // The arrival numbers are compared modulo 8192, so the case needs between
+  // 4,097 and 8,191 arrivals from the first posted TLP to the last read.
+  task automatic stale_case(int func, int lead_gap, int pair_gap);
+    int unsigned first_posted;
+    int unsigned last_posted;
+    int unsigned read;
+    int unsigned base;
+    int unsigned span;
+    int          queue;
+    int          others;
+    int          empty_cycles;
+    int          waited;
+    string       what;
+    what = $sformatf("function %0d, lead gap %0d, pair gap %0d", func, lead_gap, pair_gap);
+    queue  = 3 * func + CLASS_NP;
+    others = 0;
+    wait_idle(12);
+
+    // One posted TLP, 4,100 reads, one TLP of another PF in every 16
+    base = q_enq[queue];
+    first_posted = push_watch(func, CLASS_P, 0);
+    for (int i = 0; i < 4100; i++) begin
+      src_push(func, CLASS_NP, 0);
+      if (i % 16 == 15) begin
+        src_push(1 + others % 3 + 4 * (others % 7), (others % 2) ? CLASS_CPL : CLASS_P, 16 * (others % 3));
+        others++;
+      end
+    end
+
+    // The last posted TLP and read
+    last_posted = push_watch(func, CLASS_P, 0, 1'b0, lead_gap);
+    read        = push_watch(func, CLASS_NP, 0, 1'b0, pair_gap);
+
+    // The read queue of func stays busy until the last read arrives
+    empty_cycles = 0;
+    waited       = 0;
+    while (!was_in(read) && waited < 20000 && errors < max_errors) begin
+      @(posedge core_clk);
+      waited++;
+      if (q_enq[queue] != base && q_enq[queue] == q_deq[queue])
+        empty_cycles++;
+    end
+    if (empty_cycles > 0)
+      fail($sformatf("%s: the read queue ran empty in %0d cycles before the last read", what, empty_cycles));
+    drain(4000, what);
+    if (!was_sent(read) || !was_sent(last_posted))
+      return;
+    span = arrival_of[read] - arrival_of[first_posted];
+    if (span <= 4096 || span >= 8192)
+      fail($sformatf("%s: %0d arrivals between the first posted TLP and the last read", what, span));
+    if (sop_cycle_of[read] < sop_cycle_of[last_posted])
+      fail($sformatf("%s: read %0d left %0d cycles before posted TLP %0d, %0d arrivals after the first posted TLP",
+                     what, read, sop_cycle_of[last_posted] - sop_cycle_of[read], last_posted, span));
+    else
+      $display("  %s: %0d arrivals, the read left %0d cycles after the posted TLP", what, span,
+               sop_cycle_of[read] - sop_cycle_of[last_posted]);
+  endtask
+
+  task automatic run_stale_p_last();
+    start_up();
+    credits_ample();
+    for (int lead_gap = 0; lead_gap < 2; lead_gap++)
+      for (int pair_gap = 0; pair_gap <= 3; pair_gap++)
+        stale_case(4, lead_gap, pair_gap);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
+  task automatic run_named(string name);
+    if (name == "workload")
+      run_workload();
+    else if (name == "latency")
+      run_latency();
+    else if (name == "streams")
+      run_streams();
+    else if (name == "ordering")
+      run_ordering();
+    else if (name == "credits")
+      run_credits();
+    else if (name == "config")
+      run_config();
+    else if (name == "pool")
+      run_pool();
+    else if (name == "sched")
+      run_sched();
+    else if (name == "reset_core")
+      run_reset_core();
+    else if (name == "reset_cfg")
+      run_reset_cfg();
+    else if (name == "random")
+      run_random();
+    else if (name == "fronts")
+      run_fronts();
+    else if (name == "reuse")
+      run_reuse();
+    else if (name == "stale_p_last")
+      run_stale_p_last();
+    else
+      fail($sformatf("unknown run %s", name));
+  endtask
+
+  // A run may chain several, as in +test=sched+fronts, because sign-off takes
+  // at most twelve runs.
   initial begin
     string test;
+    string names[$];
+    int    first;
     int    seed;
     config_defaults();
     bench_core_reset();
@@ -1135,32 +1382,24 @@
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("txarb bench: run %s, core_clk %0.3f ns, cfg_clk %0.3f ns", test, core_period_ns, cfg_period_ns);
-    if (test == "workload")
-      run_workload();
-    else if (test == "latency")
-      run_latency();
-    else if (test == "streams")
-      run_streams();
-    else if (test == "ordering")
-      run_ordering();
-    else if (test == "credits")
-      run_credits();
-    else if (test == "config")
-      run_config();
-    else if (test == "pool")
-      run_pool();
-    else if (test == "sched")
-      run_sched();
-    else if (test == "reset_core")
-      run_reset_core();
-    else if (test == "reset_cfg")
-      run_reset_cfg();
-    else if (test == "random")
-      run_random();
-    else
-      fail($sformatf("unknown run %s", test));
-    if (db.size() != 0)
-      fail($sformatf("%0d TLPs still queued at the end of the run", db.size()));
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (errors >= max_errors)
+        break;
+      if (i > 0) begin
+        $display("  next in the chain: %s at cycle %0d", names[i], cycle);
+        bench_defaults();
+      end
+      run_named(names[i]);
+      if (db.size() != 0)
+        fail($sformatf("%0d TLPs still queued at the end of %s", db.size(), names[i]));
+    end
     $display("  %0d TLPs checked, %0d core resets, %0d configuration resets, %0d quiet room checks, %0d cycles",
              total_sent, core_resets, cfg_resets, quiet_checks, cycle);
     finish_run();
