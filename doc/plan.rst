@@ -89,12 +89,12 @@ stage. No chain ends on a synchronizer's first stage.
 3.1 Outline
 -----------
 
-The core is a 4:1 strip sized from 52% utilization of standard cells and
-macros over the core. The 18 macros cover 16,621 um2. The synthesis of commit
-fc0e06d gave 29,896 um2 with the macros, so the core is
-29,896 / 0.52 = 57,490 um2, or 482.22 um by 120.15 um after snapping to the
-rows (aspect 4.013, utilization 52.19% at the floorplan). Until RTL freeze the
-flow sizes the core from each synthesis in this way, and the outline is then
+The die is a 4:1 strip, and the core inside it is sized from 52% utilization
+of standard cells and macros over the core. The 18 macros cover 16,621 um2.
+The synthesis of commit fc0e06d gave 29,896 um2 with the macros, so the core
+is 29,896 / 0.52 = 57,490 um2. With a 2 um margin on every side the die is
+4:1 when the core height is 0.243 times its width. Until RTL freeze the flow
+sizes the core from each synthesis in this way, and the outline is then
 fixed.
 
 3.2 Macro row

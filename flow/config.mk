@@ -48,7 +48,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # Floorplan, macros and power grid
 # ----------------------------------------------------------------------------
 export CORE_UTILIZATION       = 52
-export CORE_ASPECT_RATIO      = 0.25
+# The outline, not the core, is the 4:1 strip. With 2 um margins a core of
+# about 57,900 um2 is 4:1 as a die at a core height of 0.243 times its width.
+export CORE_ASPECT_RATIO      = 0.243
 export CORE_MARGIN            = 2
 
 # The stock floorplan step repairs setup on the unplaced netlist. On the first
@@ -77,3 +79,16 @@ export RTLMP_ARGS             = -halo_width 1 -halo_height 1 -target_util 0.95
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# clock_tree.tcl builds the core_clk trunk and sets the tree builder's roots;
+# post_cts.tcl joins the macro clocks, re-reads the constraints with the tree
+# and repairs setup and hold. The stock repair after the tree would run
+# before the port delays follow the tree, so it is skipped.
+export PRE_CTS_TCL            = $(TXARB_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL           = $(TXARB_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15

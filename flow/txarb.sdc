@@ -95,6 +95,13 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set cfg_scan_inputs [get_ports {scan_in[16]}]
 set cfg_scan_outputs [get_ports {scan_out[16]}]
 
+# The flow runs without a mode and leaves the test pins free, so that shift
+# paths get hold repair. Their setup is checked in shift at 100 MHz, and func
+# holds them constant, so at the functional period it is left out here.
+if {$mode eq "flow"} {
+    set_false_path -setup -from $test_inputs
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets, core_clk
 # ----------------------------------------------------------------------------

@@ -62,10 +62,13 @@ if {$cell_area == 0} {
         fail [format "utilization %.2f%% is not %.0f +/- %.0f%%" $utilization $target_utilization $utilization_tolerance]
     }
 }
-set aspect [expr {$core_width / $core_height}]
-puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+puts [format "check_floorplan: die %.2f x %.2f um, aspect %.3f, core %.2f x %.2f um" \
+    $die_width $die_height $aspect $core_width $core_height]
 if {abs($aspect - $target_aspect) > $aspect_tolerance} {
-    fail [format "core aspect %.3f is not %.1f +/- %.2f" $aspect $target_aspect $aspect_tolerance]
+    fail [format "die aspect %.3f is not %.1f +/- %.2f" $aspect $target_aspect $aspect_tolerance]
 }
 
 # ----------------------------------------------------------------------------
