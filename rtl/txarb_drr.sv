@@ -236,6 +236,12 @@ module txarb_drr
     return (class_code == 2'd2) ? 2'd0 : class_code + 2'd1;
   endfunction
 
+  // The top two bits of counter - number are 2 or 3. Counting up from the
+  // number, this first holds 2,049 to 4,096 arrivals after it.
+  function automatic logic aged(input logic [12:0] counter, input logic [12:0] number);
+    return counter[12] ^ number[12] ^ (number[11] && !counter[11]);
+  endfunction
+
   // ==========================================================================
   // Enqueue in E0
   // ==========================================================================
@@ -1088,6 +1094,20 @@ module txarb_drr
       for (int k = 0; k < CONTEXTS; k++) begin
         if (ctx_q[cfg_quantum_func[1:0]][k].valid && ctx_q[cfg_quantum_func[1:0]][k].member == cfg_quantum_func[7:2]) begin
           ctx_d[cfg_quantum_func[1:0]][k].quantum = cfg_quantum;
+        end
+      end
+    end
+
+    // The number of the last P commit is dropped before it ages out of the
+    // compare range, where it would pass every NP behind a later P. The P
+    // head then counts as older, and a new P probe loads it to learn its
+    // number, so that an NP older than the P head is not held while the P
+    // buffer is full.
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (ctx_q[p][k].posted_last_valid && aged(enq_arrival_q, ctx_q[p][k].posted_last)) begin
+          ctx_d[p][k].posted_last_valid = 1'b0;
+          ctx_d[p][k].posted_loaded     = 1'b0;
         end
       end
     end
