@@ -76,8 +76,12 @@ raw resets are bounded by ``set_max_delay -ignore_clock_latency`` of one
 2.4 Clock gates and scan
 ------------------------
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``txarb_clock_gate``
-wrapper, with the test enable ``test_mode | scan_en``. Every flop is swapped
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``txarb_clock_gate``
+wrapper, with the test enable ``test_mode | scan_en``. The LVT gate is used
+because its enable setup at SS is about 16 ps shorter than the RVT one's. A
+gate clock runs ahead of its flops by the gate and its subtree, so no late
+input reaches a gate enable: the egress output register takes ``tx_ready`` on
+a hold multiplexer, and each skid entry takes every beat in E2. Every flop is swapped
 for an ``SDFH`` scan flop after the floorplan and stitched by location after
 global placement into 16 chains on ``core_clk`` and one on ``cfg_clk``. The
 ``SDFH`` cells have only an inverted output, so each chain inverts at every

@@ -449,6 +449,7 @@ module txarb_egress (
   logic                         from_skid;
   logic                         from_e2;
   logic                         skid_push;
+  logic                         out_enable;
   logic                         out_clk;
 
   function automatic logic [1:0] next_skid(input logic [1:0] index);
@@ -461,15 +462,27 @@ module txarb_egress (
   assign from_e2   = head_free & (skid_count == 2'd0) & e2_valid;
   assign skid_push = e2_valid & !from_e2;
 
+  // tx_ready arrives late in the cycle, so it selects the hold path of the
+  // output register instead of reaching the clock gate, whose enable has to
+  // settle ahead of the earlier gate clock. The gate opens whenever a beat is
+  // shown or waiting.
+  assign out_enable = tx_valid | e2_valid | (skid_count != 2'd0);
+
   txarb_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (head_free),
+    .enable      (out_enable),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_count != 2'd0) begin
+    if (!head_free) begin
+      tx_data   <= tx_data;
+      tx_sop    <= tx_sop;
+      tx_eop    <= tx_eop;
+      tx_dwords <= tx_dwords;
+      tx_cells  <= tx_cells;
+    end else if (skid_count != 2'd0) begin
       tx_data   <= skid_data[skid_read];
       tx_sop    <= skid_sop[skid_read];
       tx_eop    <= skid_eop[skid_read];
@@ -492,9 +505,12 @@ module txarb_egress (
     logic [4:0]   dwords;
     logic [6:0]   cells;
 
+    // The entry at the write pointer is free whenever a beat is in E2, so it
+    // takes every such beat and the late tx_ready stays off the gate enable.
+    // Only skid_push moves the pointer past it.
     txarb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_push & (skid_write == 2'(i))),
+      .enable      (e2_valid & (skid_write == 2'(i))),
       .test_enable (test_enable),
       .gated_clk   (skid_clk)
     );

@@ -27,7 +27,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 # model of the clock gate.
 $(BENCH_DIR)/cells.v:
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
+	printf '%s\n' 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
 	  '  reg enable_latch;' \
 	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
 	  '  assign GCLK = CLK & enable_latch;' \
