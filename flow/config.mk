@@ -59,6 +59,9 @@ export CORE_MARGIN            = 2
 # -2044 ns). The floorplan therefore only strips the synthesis buffers, which
 # keeps CI near its 20 minutes; setup is repaired after the clock tree.
 export REMOVE_ABC_BUFFERS     = 1
+# The stock metrics report at the end of each stage took about five minutes
+# at this size; timing is reported by the project's own scripts instead.
+export SKIP_REPORT_METRICS    = 1
 export POST_FLOORPLAN_TCL     = $(TXARB_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(TXARB_ROOT)/flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL   = $(TXARB_ROOT)/flow/channel_blockages.tcl
@@ -91,4 +94,7 @@ export PRE_CTS_TCL            = $(TXARB_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(TXARB_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 15
+# A 15 ps hold margin put 12,860 endpoints, most of them scan inputs, under
+# repair after the tree of the first full pass. 5 ps covers the step from the
+# flow's estimate to extraction.
+export HOLD_SLACK_MARGIN      = 5

@@ -83,6 +83,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TXARB_SDC)
 estimate_parasitics -placement
 report_clock_min_period
+report_clock_skew -setup -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
 # ----------------------------------------------------------------------------
 # Repair
