@@ -9,7 +9,10 @@ CONFIG       := signoff/txarb.toml
 SIGNOFF      ?= signoff
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tb/bench.mk
+-include scripts/checks.mk
+-include scripts/dft.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -18,24 +21,31 @@ SIGNOFF      ?= signoff
 
 help:
 	@echo "make test        CI checks: lock, design, bench, flow through global placement, early sign-off"
-	@echo "make signoff     full rebuild to GDS and the whole sign-off"
+	@echo "make signoff     full rebuild to GDS, hand-off views, the whole sign-off and the own checks"
 	@echo "make model       Murphi models (outside CI)"
 
 check-lock:
 	$(SIGNOFF) lock
 
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-function
 
 check-early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 test: check-lock check-function flow-ci check-early
 
-# The flow after placement still runs the stock clock tree and routing steps.
-signoff: flow-platform
+# Every check runs, so that one miss does not hide the others, and the target
+# fails if any of them fails.
+signoff: flow-synth
 	$(ORFS)
-	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS)
+	$(MAKE) handoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI

@@ -60,7 +60,8 @@ typical timing view, so they get 10%.
 In ``func`` the case analysis holds ``test_mode`` and ``scan_en`` at 0. In
 ``shift`` both are 1 and both clocks run at 100 MHz. The flow itself runs one
 constraint set with both pins free at the functional periods, so shift paths
-are repaired for hold too.
+are repaired for hold too. Setup from the two test pins is left out of that
+set, since ``func`` holds them constant and ``shift`` times them at 100 MHz.
 
 2.3 Crossings and resets
 ------------------------
@@ -81,11 +82,31 @@ wrapper, with the test enable ``test_mode | scan_en``. The LVT gate is used
 because its enable setup at SS is about 16 ps shorter than the RVT one's. A
 gate clock runs ahead of its flops by the gate and its subtree, so no late
 input reaches a gate enable: the egress output register takes ``tx_ready`` on
-a hold multiplexer, and each skid entry takes every beat in E2. Every flop is swapped
-for an ``SDFH`` scan flop after the floorplan and stitched by location after
+a hold multiplexer, and each skid entry takes every beat in E2. Every flop
+is swapped for an ``SDFH`` scan flop after the floorplan and stitched by location after
 global placement into 16 chains on ``core_clk`` and one on ``cfg_clk``. The
 ``SDFH`` cells have only an inverted output, so each chain inverts at every
 stage. No chain ends on a synchronizer's first stage.
+
+2.5 Clock tree
+--------------
+
+``core_clk`` enters at the middle of the north edge. The tree builder grows
+one balanced tree from that pin over the whole strip, whose first level
+splits the strip into an east and a west half, with the 49 clock gates inside
+it and delay buffers on the free branches where a gated branch is deeper.
+The clock wires are modelled on M5 (about 19 ohm/um) and the tree uses LVT
+buffers (x4, x8 and x12f). The 22 macro clock pins are held off the net while
+the tree is built and are then joined to the nearest leaf buffer, or to a copy
+of it placed at the pin where no leaf lies within 15 um, so the macros are
+clocked with their neighbouring flops and no separate macro tree runs ahead of
+them. ``cfg_clk`` gets its own tree from the west edge.
+
+A trunk of buffers along the strip with one tree per slice and per gate was
+built first (run record cts_1). The tree builder does not balance such trees
+against each other, so registers behind a gate were clocked about 190 ps
+after their neighbours, and that trunk was dropped. The port delays are read
+again after the tree, when the mean clock arrival at the registers is known.
 
 3 Floorplan
 ===========

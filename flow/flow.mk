@@ -10,19 +10,23 @@ FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/txarb/base
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/txarb/base
 
 # The platform sets DONT_USE_CELLS with '=', so additions go on the command
-# line. DFFHQx4 and DFFLQx4 have no scan twin and must not be mapped.
-FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# line. DFFHQx4 and DFFLQx4 have no scan twin and must not be mapped, and
+# synthesis maps neither scan flops nor clock gates. After synthesis the
+# repair may size both, since the port registers need a stronger SDFH.
+FLOW_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # Yosys's ABC hangs where TERM is unset or dumb and TMPDIR is long.
-ORFS = TMPDIR=/tmp TERM=xterm $(MAKE) -C $(FLOW_HOME) \
+ORFS_BASE = TMPDIR=/tmp TERM=xterm $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	NUM_CORES=$(FLOW_THREADS)
+ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)"
+ORFS       = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 OPENROAD = TMPDIR=/tmp openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: flow-platform flow-synth flow-floorplan flow-place flow-ci flow-reports flow-clean
+.PHONY: flow-platform flow-synth flow-floorplan flow-place flow-ci flow-reports flow-clean power-sources
 
 # ----------------------------------------------------------------------------
 # Run-time platform
@@ -34,12 +38,12 @@ flow-platform:
 # Flow stages
 # ----------------------------------------------------------------------------
 flow-synth: flow-platform
-	$(ORFS) synth
+	$(ORFS_SYNTH) synth
 
-flow-floorplan: flow-platform
+flow-floorplan: flow-synth
 	$(ORFS) floorplan
 
-flow-place: flow-platform
+flow-place: flow-synth
 	$(ORFS) place
 	$(MAKE) flow-reports
 
@@ -58,6 +62,15 @@ flow-reports:
 		-rd lefs="$(FLOW_LEFS)" -rd png=$(FLOW_REPORTS)/place.png
 
 # ----------------------------------------------------------------------------
+# Assumed bump feed points for sign-off
+# ----------------------------------------------------------------------------
+# The feed points follow the die and the M7 straps only, so they are taken
+# from the floorplan and kept in signoff/, where sign-off reads them.
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	RESULTS_DIR=$(FLOW_RESULTS) TXARB_ROOT=$(CURDIR) $(OPENROAD) flow/power_sources_floorplan.tcl
+	cp $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Through global placement, then the flow's own failures and the floorplan
@@ -65,7 +78,7 @@ flow-reports:
 # out here: its test enable holds every clock gate open, and OpenSTA then
 # passes no clock edge through the gate, so the gated flops read as
 # unconstrained although sign-off times them.
-flow-ci: flow-platform
+flow-ci: flow-synth
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	for mode in flow func; do \
 		SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \

@@ -1,7 +1,7 @@
 # ============================================================================
 # txarb.toml : sign-off configuration of the txarb block
 # ============================================================================
-include = "signoff/txarb.limits.toml"
+include = ["signoff/txarb.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
