@@ -47,3 +47,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+# Synthesis merges the top bit of the binary write pointer with the equal top
+# bit of its Gray code, so that flop carries the name write_binary[4].
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.read_gray", "u_cfg.write_gray", "u_cfg.write_binary[4]"]
+reason = "Gray-coded FIFO pointers, one bit changes per word, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.cfg_alive", "u_cfg.core_alive"]
+reason = "out-of-reset flags of each domain, static once set, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.fifo_word"]
+reason = "configuration FIFO words, written before the write pointer passes its synchronizer and read only behind it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "raw core reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+modes  = ["func"]
+reason = "raw configuration reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
