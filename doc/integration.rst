@@ -19,9 +19,9 @@ the east edge.
 2 Hand-off Views
 ================
 
-The hand-off consists of the views below, written from the routed database.
-The block has not been routed yet, so none of them exists in this release
-except the stack-cut script and the SDC.
+The hand-off consists of the views below, written from the routed database
+by ``make handoff`` into ``build/handoff``. The document txarb Transmit Arbiter: Hand-off Views gives
+the corners, how each view is made and its known limits.
 
 ================  ==============================================================
 View              Content
@@ -34,7 +34,7 @@ Liberty           one timing model per corner (SS, TT, FF), each written in an
                   OpenROAD session with only that corner loaded
 Netlist           the final Verilog netlist with scan stitched
 SPEF              extracted parasitics, one file per RC corner
-SDC               the functional and scan-shift constraints
+SDC               the functional constraints as one standalone file
 Stack-cut script  ``flow/cut_stack.tcl``, which builds the M1-M7 run-time
                   platform from the installed ASAP7 platform
 ================  ==============================================================

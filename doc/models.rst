@@ -285,6 +285,13 @@ back with quantum 1, and function B receives one NP TLP, in separate runs
 enqueued 0 to 8 cycles after A's first. Every TLP must leave once, in queue
 order, and both functions must be served again afterwards.
 
+Bench run ``fronts`` makes this case in each PF. B's read is enqueued 1 to 8
+cycles after A's first TLP, and in place of 0 cycles it is enqueued one cycle
+before it, because the ingress carries one TLP per cycle. After each case
+both functions send one TLP again, and at the end of each PF both are kept
+backlogged and must each take at least half of their quantum share of the
+beats.
+
 7.2 Walk woken by a link write of another queue
 -----------------------------------------------
 
@@ -304,6 +311,14 @@ whose buffer is full and draining. A sends one P TLP and, three or more cycles
 after that P is picked, two TLPs of its other class back to back, so that the
 P's slot is reused by the first of them. Every TLP must leave once, with its
 own class and header.
+
+Bench run ``reuse`` makes this case with the turn held by twelve 2 KB
+completions or by 24 reads of 64 bytes with ``tx_ready`` high in 40 percent of
+the cycles. The pair is of the holding class or of the third class, and
+starts 0 to 8 cycles after the P leaves, behind 0 to 3 TLPs of another PF.
+The interface does not state which free slot is given out, so the run cannot
+make sure that the pair reuses the P's slot, and it does not catch the fault
+of this section when that fault is put back into the RTL.
 
 7.3 Stale p_last passes an NP ahead of a waiting P (open)
 ---------------------------------------------------------
@@ -328,3 +343,13 @@ after the first read. A sends one P TLP, then 4,100 header-only NP reads while
 the other PFs add traffic, then one P TLP and one NP read back to back. The
 case is repeated with 0 to 3 idle cycles between the last two, so that in one
 of them the NP is loaded before the P. The NP must never leave before the P.
+
+Bench run ``stale_p_last`` makes this case with one short TLP of PF 1, 2 or
+3 after every 16 reads, which gives 4,358 arrivals from the first P to the
+last read. The last P follows the reads after 0 or 1 idle cycles. The run
+fails when the read queue of A runs empty before the last read arrives, or
+when the arrivals fall outside 4,097 to 8,191. It passes on the current RTL.
+P2 is enqueued before the read and is loaded first (the scheduler design,
+section 5.1), so the read is held back until P2 is sent and the run does not
+reach the ``p_last`` compare. The model finds the case because it has no
+``p_head`` and leaves the load order free.

@@ -250,13 +250,12 @@ register holds the DRR word of the list head, read ahead of the pop.
 
 An enqueue in E0 into an empty queue of a function with ``active[f]`` clear
 sets ``active[f]`` and gives f deficit 0 and the single head (S, valid). When
-the engine's front is idle, its list is empty, a context is free and no
-re-append of that PF is in progress, f goes straight into a new front context
-and its DRR word is read in E0 to fetch the quantum, which arrives in E1 and
-sets the deficit. When no engine loads in E0, the activation also loads S in
-E0 (its walk is then NEXT at S), and otherwise its walk is READY at S. The
-front may load before the quantum arrives. Otherwise f is appended to its list
-(4.2).
+the engine's front is idle, its list is empty and a context is free, f goes
+straight into a new front context and its DRR word is read in E0 to fetch the
+quantum, which arrives in E1 and sets the deficit. When no engine loads in
+E0, the activation also loads S in E0 (its walk is then NEXT at S), and
+otherwise its walk is READY at S. The front may load before the quantum
+arrives. Otherwise f is appended to its list (4.2).
 
 4.4 Held copies
 ---------------
@@ -440,6 +439,19 @@ first makes that case rare. Reading the buffer and the non-empty bit in A1 is
 safe: what changes before A2 can only remove a P (the check then blocks when
 it need not) or add a younger one (which does not block).
 
+``p_last`` belongs to a TLP that has left its queue, so no wait bounds its
+age. It loses its valid bit in the first cycle in which the top two bits of
+``(counter - p_last) mod 8192`` are 2 or 3, where the counter is the arrival
+number of the TLP in E0. This happens 2,049 to 4,096 arrivals after that TLP
+took its number, so a valid ``p_last`` is always less than 4,096 arrivals
+behind any TLP that it is compared with, and the compare is exact. The
+P-loaded flag clears in the same cycle, so the next P load of the context is
+a probe, which learns the number of the P head even while the P buffer is
+full. Without the probe, an NP older than the P head would be held until the
+P buffer had room. ``p_fail``, ``p_head`` and the numbers in the P buffer
+belong to P TLPs that are still waiting, so their age is the wait of that P
+(section 11).
+
 5.4 Finalization
 ----------------
 
@@ -599,9 +611,13 @@ The choices below go beyond the plan and the interface specification.
   lookup of the non-empty bits.
 * The TLP order check treats an unloaded P head as older than the TLP being
   checked, so an NP or CPL may wait longer than PCIe requires, never less.
-* The arrival numbers are compared modulo 8192. The order check is exact only
-  while fewer than 4096 TLPs arrive during the wait of a P TLP in its queue or
-  window.
+* The arrival numbers are compared modulo 8192. The order check is exact
+  while at most 4096 TLPs arrive during the wait of a P TLP in its queue or
+  window. ``p_last`` is dropped before it leaves that range (5.3), so the
+  time since a function's last P commit does not count. An NP or CPL that
+  has itself waited for more than 4096 arrivals may be held behind a later P
+  of its function until that P is sent, which delays it but never reorders
+  it.
 * A slot is not enqueued anew within three cycles of its pick. The egress
   returns a slot no earlier than that, and the successor bypass of section 5.2
   relies on it.

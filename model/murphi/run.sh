@@ -7,7 +7,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../../build/murphi}
-threads=${MODEL_THREADS:-4}
+threads=${MODEL_THREADS:-2}
 limit=${MODEL_SECONDS:-300}
 mkdir -p "$build"
 
@@ -23,10 +23,9 @@ failed=0
 
 # One run: copy the model with its constants set, generate the verifier,
 # compile and run it. With an expected message the run must fail with it,
-# otherwise it must pass. A fifth argument labels an expected failure that
-# reproduces an open fault of the design.
+# otherwise it must pass.
 check() {
-  local name=$1 model=$2 settings=$3 expect=$4 label=${5:-fails as expected}
+  local name=$1 model=$2 settings=$3 expect=$4
   local base=$build/$name
   local edits=()
   local pair
@@ -67,7 +66,7 @@ check() {
       failed=$((failed + 1))
     fi
   elif [ $status -ne 0 ] && grep -q -- "$expect" "$base.log"; then
-    echo "PASS: $name $label ($expect)"
+    echo "PASS: $name fails as expected ($expect)"
     passed=$((passed + 1))
   else
     echo "FAIL: $name should fail with \"$expect\" (see $base.log)"
@@ -89,21 +88,23 @@ check messages_fault4 txarb_messages.m "FINITE=NP FUNCS=1 FAULT=4"     "finds ro
 check messages_fault5 txarb_messages.m "FINITE=P FAULT=5"              "credits overrun"
 
 # Pipeline model: safety at five TLPs, liveness at four
-check pipeline         txarb_pipeline.m "FREEZE=false"                            ""
-check pipeline_live    txarb_pipeline.m "FREEZE=false ENQUEUES=4 LIVE_CHECKS=true" ""
-check pipeline_held_p  txarb_pipeline.m "ENQUEUES=4 LIVE_CHECKS=true"              ""
-check pipeline_held_np txarb_pipeline.m "FINITE=NP ENQUEUES=4 LIVE_CHECKS=true"    ""
+check pipeline           txarb_pipeline.m "FREEZE=false"                                   ""
+check pipeline_three     txarb_pipeline.m "FREEZE=false FUNCS=3 ENQUEUES=4"                ""
+check pipeline_any_order txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ANY_ORDER=true"      ""
+check pipeline_live      txarb_pipeline.m "FREEZE=false ENQUEUES=4 LIVE_CHECKS=true"       ""
+check pipeline_held_p    txarb_pipeline.m "ENQUEUES=4 LIVE_CHECKS=true"                    ""
+check pipeline_held_np   txarb_pipeline.m "FINITE=NP ENQUEUES=4 LIVE_CHECKS=true"          ""
 
-# Pipeline model with known faults
-check pipeline_fault1 txarb_pipeline.m "FREEZE=false RX_CREDITS=2 FAULT=1" "credits overrun"
-check pipeline_fault2 txarb_pipeline.m "FREEZE=false FAULT=2"              "exactly one place"
-check pipeline_fault4 txarb_pipeline.m "FREEZE=false FAULT=4"              "not the head of its queue"
-check pipeline_fault5 txarb_pipeline.m "FREEZE=false FAULT=5"              "exactly one place"
-
-# Open counterexample of the scheduler design: a stale p_last passes an NP
-# ahead of an uncommitted P. It needs a 2-bit arrival compare at this size.
-check pipeline_stale_p_last txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ENQUEUES=4" \
-      "NP passed an earlier posted TLP" "reproduces the open counterexample"
+# Pipeline model with known faults. A list of one function with its head
+# word at hand meets an append only with a third function, so fault 5 runs
+# with three. Fault 6 is the p_last rule before aging, which the P-first
+# load order hides, so it runs with the loads in any order.
+check pipeline_fault1 txarb_pipeline.m "FREEZE=false RX_CREDITS=2 FAULT=1"  "credits overrun"
+check pipeline_fault2 txarb_pipeline.m "FREEZE=false FAULT=2"               "exactly one place"
+check pipeline_fault4 txarb_pipeline.m "FREEZE=false FAULT=4"               "not the head of its queue"
+check pipeline_fault5 txarb_pipeline.m "FREEZE=false FUNCS=3 ENQUEUES=4 FAULT=5" "exactly one place"
+check pipeline_stale_p_last txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ENQUEUES=4 ANY_ORDER=true FAULT=6" \
+      "NP passed an earlier posted TLP"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -14,6 +14,10 @@ const
   CREDIT_MOD:  4;
   RX_CREDITS:  1;
 
+  -- Counter steps per quarter of the arrival range, which the aging test of
+  -- p_last reads from the top two bits
+  QUARTER:     ARRIVAL_MOD / 4;
+
   -- At most this many TLPs enter after reset. The liveness properties are
   -- checked at a smaller count than the safety properties, because their
   -- proof takes about five times as long as the search.
@@ -29,6 +33,11 @@ const
   FINITE:      P;
   FREEZE:      true;
 
+  -- With ANY_ORDER the front may load an NP ahead of a loadable P and
+  -- ahead of the function's P TLPs in flight, so that the order check at A2
+  -- is checked without the help of the load order.
+  ANY_ORDER:   false;
+
   -- run.sh sets FAULT to a nonzero value to inject one known fault and show
   -- that a check catches it. The checked model has FAULT = 0.
   FAULT:       0;
@@ -39,6 +48,7 @@ type
   slot_t:    0..SLOTS-1;
   ctx_t:     0..CONTEXTS-1;
   arrival_t: 0..ARRIVAL_MOD-1;
+  phase_t:   0..QUARTER-1;
   deficit_t: 0..DEFICIT_MAX;
   credit_t:  0..CREDIT_MOD-1;
   count_t:   0..FUNCS;
@@ -60,7 +70,6 @@ type
   walker_t: record
     state: walk_t;
     slot:  slot_t;
-    more:  boolean;
   end;
 
   context_t: record
@@ -72,11 +81,13 @@ type
     loads:        0..3;
     done:         boolean;
     append:       boolean;
-    p_issued:     boolean;
+    p_loaded:     boolean;
     p_last_valid: boolean;
     p_last:       arrival_t;
     p_fail_valid: boolean;
     p_fail:       arrival_t;
+    p_head_valid: boolean;
+    p_head:       arrival_t;
   end;
 
   front_t: record
@@ -153,13 +164,14 @@ type
     tt:          array [func_t] of array [class_t] of slot_t;
     lt:          array [slot_t] of slot_t;
     nonempty:    array [func_t] of array [class_t] of boolean;
-    multiple:    array [func_t] of array [class_t] of boolean;
     has_next:    array [slot_t] of boolean;
     e1:          link_write_t;
     e2:          link_write_t;
     prev_link:   link_write_t;
 
-    -- DRR engine
+    -- DRR engine. The arrival counter itself is not kept (section on
+    -- reductions below), only its place within a quarter of the range.
+    phase:       phase_t;
     drr:         array [func_t] of word_t;
     drr_prev:    drr_write_t;
     active:      array [func_t] of boolean;
@@ -214,10 +226,21 @@ var
 -- Helpers
 -- ============================================================================
 
--- before(a, b) of the design, with the top bit of a 3-bit difference
+-- older(a, b) of the design, with the top bit of the difference
 function Before(a: arrival_t; b: arrival_t): boolean;
 begin
   return (a + ARRIVAL_MOD - b) % ARRIVAL_MOD >= ARRIVAL_MOD / 2;
+end;
+
+-- aged(counter, number) of the design. The number r is kept relative to the
+-- counter, whose place in its quarter is the phase, so the top two bits of
+-- counter - number are 2 or 3 exactly when phase + r falls in the middle two
+-- quarters of the range.
+function Aged(v: design_t; r: arrival_t): boolean;
+var x: 0..ARRIVAL_MOD-1;
+begin
+  x := (v.phase + r) % ARRIVAL_MOD;
+  return x >= QUARTER & x < 3 * QUARTER;
 end;
 
 function Sat(x: 0..DEFICIT_MAX + QUANTUM): deficit_t;
@@ -238,6 +261,11 @@ begin
     return false;
   end;
   return (v.available + CREDIT_MOD - 1) % CREDIT_MOD <= CREDIT_MOD / 2;
+end;
+
+function InFlightClass(v: design_t; c: class_t): boolean;
+begin
+  return (v.l.valid & v.l.cls = c) | (v.a1.valid & v.a1.cls = c) | (v.a2.valid & v.a2.cls = c);
 end;
 
 function Outstanding(v: design_t; c: class_t): 0..C + 3;
@@ -273,22 +301,69 @@ begin
   return Outstanding(v, c) < C + RecentPicks(v, c);
 end;
 
--- Loads of class c of context k in L, A1 and A2
-function InFlight(v: design_t; k: ctx_t; c: class_t): boolean;
+-- A buffer that is full behind a head that did not pass the credit check in
+-- the previous cycle takes nothing
+function Shut(v: design_t; c: class_t): boolean;
 begin
-  return (v.l.valid & v.l.ctx = k & v.l.cls = c)
-       | (v.a1.valid & v.a1.ctx = k & v.a1.cls = c)
-       | (v.a2.valid & v.a2.ctx = k & v.a2.cls = c);
+  return v.buffer[c].count = C & !v.draining[c];
 end;
 
-function FreeContext(v: design_t): boolean;
+function CanTake(v: design_t; h: heads_t): boolean;
 begin
-  return exists k: ctx_t do !v.ctx[k].valid end;
+  return exists c: class_t do h.valid[c] & !Shut(v, c) end;
 end;
 
-function AnyAppend(v: design_t): boolean;
+-- Function g is on the list and not its tail, so its DRR word is current.
+-- The list is followed from its head through the link fields.
+function Body(v: design_t; g: func_t): boolean;
+var m: func_t;
 begin
-  return exists k: ctx_t do v.ctx[k].valid & v.ctx[k].append end;
+  if v.list_count < 2 then
+    return false;
+  end;
+  m := v.list_head;
+  for i := 1 to FUNCS - 1 do
+    if i < v.list_count then
+      if m = g then
+        return true;
+      end;
+      m := v.drr[m].link;
+    end;
+  end;
+  return false;
+end;
+
+-- Context k is alone on its PF: no listed function and no other context can
+-- take a TLP. The list members are the tail word and the DRR words of the
+-- others.
+function Solo(v: design_t; k: ctx_t): boolean;
+begin
+  if v.list_count >= 1 & CanTake(v, v.tail_word.heads) then
+    return false;
+  end;
+  if exists g: func_t do Body(v, g) & CanTake(v, v.drr[g].heads) end then
+    return false;
+  end;
+  return forall j: ctx_t do j = k | !v.ctx[j].valid | !CanTake(v, v.ctx[j].heads) end;
+end;
+
+-- A P of context k in flight, or one of its function in a draining P buffer
+function PostedOwn(v: design_t; k: ctx_t): boolean;
+begin
+  if (v.l.valid & v.l.ctx = k & v.l.cls = P)
+     | (v.a1.valid & v.a1.ctx = k & v.a1.cls = P)
+     | (v.a2.valid & v.a2.ctx = k & v.a2.cls = P) then
+    return true;
+  end;
+  return v.draining[P]
+         & exists i: 0..C-1 do i < v.buffer[P].count & v.buffer[P].entries[i].member = v.ctx[k].member end;
+end;
+
+-- A P of the list head in a draining P buffer
+function PostedNext(v: design_t): boolean;
+begin
+  return v.draining[P]
+         & exists i: 0..C-1 do i < v.buffer[P].count & v.buffer[P].entries[i].member = v.list_head end;
 end;
 
 function Zero(): word_t;
@@ -364,24 +439,23 @@ begin
 end;
 
 -- Walks of a front that takes a function at its committed heads
-procedure StartWalks(var fr: front_t; h: heads_t; f: func_t; m: array [func_t] of array [class_t] of boolean);
+procedure StartWalks(var fr: front_t; h: heads_t);
 begin
   for c: class_t do
     fr.stop[c] := false;
+    undefine fr.walk[c];
     if h.valid[c] then
       fr.walk[c].state := READY;
       fr.walk[c].slot := h.slot[c];
-      fr.walk[c].more := m[f][c];
     else
       fr.walk[c].state := NONE;
-      fr.walk[c].slot := 0;
-      fr.walk[c].more := false;
     end;
   end;
 end;
 
 procedure NewContext(var x: context_t; f: func_t; deficit: deficit_t; h: heads_t);
 begin
+  undefine x;
   x.valid := true;
   x.member := f;
   x.deficit := deficit;
@@ -391,59 +465,79 @@ begin
   x.loads := 0;
   x.done := false;
   x.append := false;
-  x.p_issued := false;
+  x.p_loaded := false;
   x.p_last_valid := false;
-  x.p_last := 0;
   x.p_fail_valid := false;
-  x.p_fail := 0;
+  x.p_head_valid := false;
 end;
 
--- Inputs: an enqueue (es < SLOTS) and a credit update. prefer_np is the
--- class order of the front when both classes can load. The next state n is
--- computed from the state v at the start of the cycle. egress_ready is
--- always high.
-procedure Cycle(es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; prefer_np: boolean);
+-- Inputs: an enqueue (es < SLOTS), a credit update and, with ANY_ORDER, the
+-- class order of the front. The next state n is
+-- computed from the state v at the start of the cycle, in the order in which
+-- the scheduler applies its updates. egress_ready is always high.
+procedure Cycle(es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean);
 var
-  v:          design_t;
-  n:          design_t;
-  enq:        boolean;
-  eligible:   array [class_t] of boolean;
-  picked:     boolean;
-  pc:         class_t;
-  e:          entry_t;
-  item:       item_t;
-  k:          ctx_t;
-  x:          slot_t;
-  f:          func_t;
-  own:        arrival_t;
-  blocked:    boolean;
-  refused:    boolean;
-  next_valid: boolean;
-  next:       slot_t;
-  fail:       boolean;
-  fail_cls:   class_t;
-  fail_slot:  slot_t;
-  fail_stop:  boolean;
-  has_next:   array [class_t] of boolean;
-  loadable:   array [class_t] of boolean;
-  load:       boolean;
-  lc:         class_t;
-  more_after: boolean;
-  waiting:    boolean;
-  stuck:      boolean;
-  after:      boolean;
-  enq_empty:  boolean;
-  activate:   boolean;
-  direct:     boolean;
-  headset:    boolean;
-  drr_used:   boolean;
-  e0_append:  boolean;
-  pop:        boolean;
-  popped:     word_t;
-  pk:         ctx_t;
-  moved:      boolean;
-  w:          word_t;
-  resumed:    boolean;
+  v:               design_t;
+  n:               design_t;
+  enq:             boolean;
+  eligible:        array [class_t] of boolean;
+  picked:          boolean;
+  pc:              class_t;
+  e:               entry_t;
+  item:            item_t;
+  k:               ctx_t;
+  x:               slot_t;
+  f:               func_t;
+  own:             arrival_t;
+  blocked:         boolean;
+  deficit_ok:      boolean;
+  refused:         boolean;
+  next_valid:      boolean;
+  next:            slot_t;
+  fail:            boolean;
+  fail_cls:        class_t;
+  fail_slot:       slot_t;
+  fail_stop:       boolean;
+  lt_next_valid:   boolean;
+  lt_next:         slot_t;
+  have:            array [class_t] of boolean;
+  room:            array [class_t] of boolean;
+  probe:           array [class_t] of boolean;
+  loadable:        array [class_t] of boolean;
+  waiting:         array [class_t] of boolean;
+  deficit_left:    boolean;
+  posted_own:      boolean;
+  alone:           boolean;
+  request:         boolean;
+  stuck:           boolean;
+  lc:              class_t;
+  fk:              ctx_t;
+  free_exists:     boolean;
+  ak:              ctx_t;
+  append_exists:   boolean;
+  next_heads:      heads_t;
+  nc:              class_t;
+  next_ready:      boolean;
+  pop_ready:       boolean;
+  pop:             boolean;
+  renew:           boolean;
+  idle:            boolean;
+  enq_empty:       boolean;
+  activate:        boolean;
+  headset:         boolean;
+  in_ctx:          boolean;
+  in_tail:         boolean;
+  headset_write:   boolean;
+  append_write:    boolean;
+  direct:          boolean;
+  load_direct:     boolean;
+  resume:          boolean;
+  reappend_now:    boolean;
+  finalize:        array [ctx_t] of boolean;
+  finalize_empty:  array [ctx_t] of boolean;
+  popped:          word_t;
+  w:               word_t;
+  body:            array [func_t] of boolean;
 begin
   v := d;
   n := d;
@@ -547,6 +641,27 @@ begin
   end;
 
   -- ==========================================================================
+  -- E0 lookups and the last P commit's number
+  -- ==========================================================================
+
+  enq_empty := enq & !v.nonempty[ef][ec];
+  activate := enq_empty & !v.active[ef];
+  headset := enq_empty & v.active[ef];
+
+  -- p_last is dropped once the counter has passed it by a quarter to half of
+  -- the range, and the P probe is armed again. FAULT 6 keeps the rule of the
+  -- design before this change, in which p_last never aged.
+  for j: ctx_t do
+    if v.ctx[j].valid & v.ctx[j].p_last_valid & FAULT != 6 then
+      if Aged(v, v.ctx[j].p_last) then
+        n.ctx[j].p_last_valid := false;
+        undefine n.ctx[j].p_last;
+        n.ctx[j].p_loaded := false;
+      end;
+    end;
+  end;
+
+  -- ==========================================================================
   -- Load stage A2: kill, commit or fail
   -- ==========================================================================
 
@@ -568,7 +683,9 @@ begin
       end;
       own := v.meta[x].arrival;
 
-      -- Order check of an NP against the posted TLPs of its function
+      -- Order check of an NP against the posted TLPs of its function. The
+      -- first valid of p_fail and p_head is the P head; without either, the
+      -- P head may be older unless p_last is newer than the NP.
       blocked := false;
       if item.cls = NP then
         if item.older_p then
@@ -576,16 +693,19 @@ begin
         elsif item.nonempty_p then
           if v.ctx[k].p_fail_valid then
             blocked := Before(v.ctx[k].p_fail, own);
+          elsif v.ctx[k].p_head_valid then
+            blocked := Before(v.ctx[k].p_head, own);
           else
             blocked := !v.ctx[k].p_last_valid | !Before(own, v.ctx[k].p_last);
           end;
         end;
       end;
-      refused := v.ctx[k].deficit < 1 | blocked;
+      deficit_ok := v.ctx[k].deficit >= 1 | Solo(v, k);
+      refused := !deficit_ok | blocked;
 
       if !refused & v.buffer[item.cls].count < C then
         CheckCommit(f, item.cls, x);
-        n.ctx[k].deficit := v.ctx[k].deficit - 1;
+        n.ctx[k].deficit := v.ctx[k].deficit >= 1 ? v.ctx[k].deficit - 1 : 0;
 
         -- Successor of the committed slot
         if v.has_next[x] then
@@ -607,14 +727,9 @@ begin
         n.ctx[k].heads.valid[item.cls] := next_valid;
         if next_valid then
           n.ctx[k].heads.slot[item.cls] := next;
-          n.multiple[f][item.cls] := v.has_next[next]
-            | (v.e1.valid & v.e1.func = f & v.e1.cls = item.cls)
-            | (v.e2.valid & v.e2.func = f & v.e2.cls = item.cls)
-            | (enq & ef = f & ec = item.cls);
         else
           n.ctx[k].heads.slot[item.cls] := 0;
           n.nonempty[f][item.cls] := false;
-          n.multiple[f][item.cls] := false;
         end;
 
         -- Written behind the entries that the pick of this cycle leaves
@@ -629,7 +744,9 @@ begin
           n.ctx[k].p_last_valid := true;
           n.ctx[k].p_last := own;
           n.ctx[k].p_fail_valid := false;
-          n.ctx[k].p_fail := 0;
+          undefine n.ctx[k].p_fail;
+          n.ctx[k].p_head_valid := false;
+          undefine n.ctx[k].p_head;
         end;
       else
         n.ctx[k].generation[item.cls] := !v.ctx[k].generation[item.cls];
@@ -657,9 +774,9 @@ begin
     x := item.slot;
     own := v.meta[x].arrival;
     n.a2 := item;
-    n.a2.older_p := false;
-    n.a2.nonempty_p := v.nonempty[f][P];
     if item.cls = NP then
+      n.a2.older_p := false;
+      n.a2.nonempty_p := v.nonempty[f][P];
       for i := 0 to C - 1 do
         if i < v.buffer[P].count then
           if v.buffer[P].entries[i].member = f & Before(v.buffer[P].entries[i].arrival, own) then
@@ -684,144 +801,276 @@ begin
   -- ==========================================================================
 
   ClearItem(n.a1);
+  lt_next_valid := false;
   if v.l.valid then
     x := v.l.slot;
     n.a1 := v.l;
+    undefine n.a1.lt_data;
     n.a1.next_valid := v.has_next[x] | (v.e2.valid & v.e2.tail = x) | FAULT = 4;
-    if v.e2.valid & v.e2.tail = x then
+    if !n.a1.next_valid then
+      undefine n.a1.next;
+    elsif v.e2.valid & v.e2.tail = x then
       n.a1.next := v.e2.slot;
     elsif v.prev_link.valid & v.prev_link.tail = x then
       n.a1.next := v.prev_link.slot;
     else
       n.a1.next := v.l.lt_data;
     end;
+    lt_next_valid := n.a1.next_valid;
+    if lt_next_valid then
+      lt_next := n.a1.next;
+    end;
   end;
 
   -- ==========================================================================
-  -- Load stage I: the front issues one load
+  -- Engine decisions, all from the state at the start of the cycle
   -- ==========================================================================
 
-  ClearItem(n.l);
-  load := false;
+  -- Lowest free context, and lowest context waiting to be appended
+  free_exists := false;
+  append_exists := false;
+  for j: ctx_t do
+    if !v.ctx[j].valid & !free_exists then
+      free_exists := true;
+      fk := j;
+    end;
+    if v.ctx[j].valid & v.ctx[j].append & !append_exists then
+      append_exists := true;
+      ak := j;
+    end;
+  end;
+
+  -- Front: loadable and waiting classes
+  request := false;
+  stuck := false;
+  alone := false;
   for c: class_t do
+    room[c] := Room(v, c);
+    have[c] := false;
+    probe[c] := false;
     loadable[c] := false;
-    has_next[c] := false;
+    waiting[c] := false;
   end;
   if v.front.valid then
     k := v.front.ctx;
+    alone := Solo(v, k);
+    deficit_left := v.ctx[k].deficit > v.ctx[k].loads | v.front.activate | alone;
+    posted_own := PostedOwn(v, k) & !ANY_ORDER;
     for c: class_t do
       alias wk: v.front.walk[c] do
-        has_next[c] := wk.state = READY
-                       | (wk.state = NEXT & v.l.valid & v.l.ctx = k & v.l.cls = c & v.l.slot = wk.slot & n.a1.next_valid);
-        loadable[c] := has_next[c]
-                       & !v.front.stop[c]
-                       & (v.ctx[k].deficit > v.ctx[k].loads | v.front.activate)
-                       & (Room(v, c) | (c = P & !v.ctx[k].p_issued & wk.state = READY));
+        if wk.state = NEXT & !(v.l.valid & v.l.ctx = k & v.l.cls = c & v.l.slot = wk.slot) then
+          error "walk in NEXT without its load in L";
+        end;
+        have[c] := wk.state = READY | (wk.state = NEXT & lt_next_valid);
+        probe[c] := c = P & !v.ctx[k].p_loaded;
+        loadable[c] := have[c] & !v.front.stop[c] & (room[c] | probe[c]) & deficit_left
+                       & (c = P | !posted_own);
+        waiting[c] := have[c] & !v.front.stop[c] & !room[c] & deficit_left
+                      & (v.draining[c] | InFlightClass(v, c));
       end;
     end;
+    request := loadable[P] | loadable[NP];
+    stuck := !request & !waiting[P] & !waiting[NP];
+    lc := (loadable[P] & !(np_first & loadable[NP])) ? P : NP;
+  end;
 
-    -- The P probe first, then either order
-    if loadable[P] & !v.ctx[k].p_issued & v.front.walk[P].state = READY then
-      load := true;
-      lc := P;
-    elsif loadable[P] & loadable[NP] then
-      load := true;
-      lc := prefer_np ? NP : P;
-    elsif loadable[P] then
-      load := true;
-      lc := P;
-    elsif loadable[NP] then
-      load := true;
-      lc := NP;
+  -- Pop and load: the list head's first load from the word in flops
+  next_ready := false;
+  if v.list_count > 0 & v.head_valid & free_exists & !request
+     & !(v.list_count = 1 & (enq | append_exists))
+     & !(v.front.valid & (waiting[P] | waiting[NP])) then
+    if v.list_count = 1 then
+      next_heads := v.tail_word.heads;
+    else
+      next_heads := v.head_word.heads;
     end;
+    nc := next_heads.valid[P] ? P : NP;
+    if !next_heads.valid[nc] then
+      error "a listed function has no queued TLP";
+    end;
+    next_ready := nc = P | (room[NP] & !PostedNext(v));
+  end;
 
-    -- Walks in NEXT that are not loaded again
+  -- Turn of the front
+  pop_ready := v.list_count > 0 & (v.head_valid | v.head_read) & free_exists
+               & !(v.list_count = 1 & (activate | append_exists));
+  pop := (!v.front.valid | stuck) & pop_ready;
+  renew := v.front.valid & stuck & !pop & alone
+           & exists c: class_t do have[c] & (room[c] | probe[c]) end;
+  idle := v.front.valid & stuck & !pop & !renew & !have[P] & !have[NP];
+  if next_ready & !pop then
+    error "pop and load without a pop";
+  end;
+
+  -- Activation, resume and appends
+  direct := activate & !v.front.valid & v.list_count = 0 & free_exists;
+  load_direct := direct & !request & !next_ready;
+  resume := append_exists & !v.front.valid & v.list_count = 0 & !activate;
+  in_ctx := exists j: ctx_t do v.ctx[j].valid & v.ctx[j].member = ef end;
+  in_tail := !in_ctx & v.list_count > 0 & v.list_tail = ef;
+  headset_write := headset & !in_ctx & !in_tail;
+  append_write := activate & !direct & v.list_count > 0;
+  reappend_now := append_exists & !resume & !activate
+                  & (v.list_count = 0 | !(headset_write | append_write));
+
+  -- Finalization of done contexts whose loads have all arrived
+  for j: ctx_t do
+    finalize[j] := v.ctx[j].valid & v.ctx[j].done & !v.ctx[j].append & v.ctx[j].loads = 0;
+    finalize_empty[j] := finalize[j] & !v.ctx[j].heads.valid[P] & !v.ctx[j].heads.valid[NP]
+                         & !(enq & ef = v.ctx[j].member);
+  end;
+
+  -- ==========================================================================
+  -- Front walks, held copies and the load of this cycle
+  -- ==========================================================================
+
+  -- Walks in NEXT follow the successor of their load
+  if v.front.valid then
     for c: class_t do
-      alias wk: v.front.walk[c] do
-        if wk.state = NEXT & v.l.valid & v.l.ctx = k & v.l.cls = c & v.l.slot = wk.slot & !(load & lc = c) then
-          if n.a1.next_valid then
-            n.front.walk[c].state := READY;
-            n.front.walk[c].slot := n.a1.next;
-            n.front.walk[c].more := true;
-          else
-            n.front.walk[c].state := WAIT;
-          end;
+      if v.front.walk[c].state = NEXT then
+        if lt_next_valid then
+          n.front.walk[c].state := READY;
+          n.front.walk[c].slot := lt_next;
+        else
+          n.front.walk[c].state := WAIT;
         end;
       end;
     end;
+  end;
 
-    if load then
-      if v.front.walk[lc].state = READY then
-        x := v.front.walk[lc].slot;
-        more_after := v.front.walk[lc].more;
-      else
-        x := n.a1.next;
-        more_after := true;
-      end;
-      n.l.valid := true;
-      n.l.ctx := k;
-      n.l.cls := lc;
-      n.l.slot := x;
-      n.l.generation := v.ctx[k].generation[lc];
-      n.l.lt_data := v.lt[x];
-      n.ctx[k].loads := n.ctx[k].loads + 1;
-      if lc = P then
-        n.ctx[k].p_issued := true;
-      end;
-      n.front.walk[lc].state := NEXT;
-      n.front.walk[lc].slot := x;
-      n.front.walk[lc].more := false;
+  -- E2 link write behind a waiting walk. Only the walk of the link's own
+  -- queue follows it, since a walk of another queue may wait at the same
+  -- slot from its earlier use.
+  if v.e2.valid & v.front.valid then
+    if v.ctx[v.front.ctx].member = v.e2.func & v.front.walk[v.e2.cls].state = WAIT
+       & v.front.walk[v.e2.cls].slot = v.e2.tail then
+      n.front.walk[v.e2.cls].state := READY;
+      n.front.walk[v.e2.cls].slot := v.e2.slot;
     end;
+  end;
+
+  -- Head word: data of a read presented in the previous cycle, merged with
+  -- the write of that cycle. The writes of this cycle follow below.
+  if !pop & v.head_read then
+    n.head_read := false;
+    n.head_valid := true;
+    n.head_word := v.head_data;
+    if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
+      n.head_word := Merge(n.head_word, v.drr_prev);
+    end;
+  end;
+
+  -- Head set of an active function into the place that holds its state
+  if headset then
+    for j: ctx_t do
+      if v.ctx[j].valid & v.ctx[j].member = ef then
+        n.ctx[j].heads.valid[ec] := true;
+        n.ctx[j].heads.slot[ec] := es;
+        if ec = P then
+          n.ctx[j].p_head_valid := true;
+          n.ctx[j].p_head := 0;
+        end;
+        if v.front.valid & v.front.ctx = j
+           & (v.front.walk[ec].state = NONE | v.front.walk[ec].state = WAIT) then
+          n.front.walk[ec].state := READY;
+          n.front.walk[ec].slot := es;
+        end;
+      end;
+    end;
+    if in_tail then
+      n.tail_word.heads.valid[ec] := true;
+      n.tail_word.heads.slot[ec] := es;
+    end;
+    if headset_write then
+      n.drr_prev.valid := true;
+      n.drr_prev.addr := ef;
+      n.drr_prev.whole := false;
+      n.drr_prev.cls := ec;
+      n.drr_prev.word := v.drr[ef];
+      n.drr_prev.word.heads.valid[ec] := true;
+      n.drr_prev.word.heads.slot[ec] := es;
+      if n.head_valid & v.list_head = ef then
+        n.head_word.heads.valid[ec] := true;
+        n.head_word.heads.slot[ec] := es;
+      end;
+    end;
+  end;
+
+  -- Load start: the front's own load, else the pop and load, else the slot
+  -- of a direct activation
+  ClearItem(n.l);
+  if request then
+    k := v.front.ctx;
+    if v.front.walk[lc].state = READY then
+      x := v.front.walk[lc].slot;
+    else
+      x := lt_next;
+    end;
+    n.l.valid := true;
+    n.l.ctx := k;
+    n.l.cls := lc;
+    n.l.slot := x;
+    n.l.generation := v.ctx[k].generation[lc];
+    n.l.lt_data := v.lt[x];
+    n.ctx[k].loads := n.ctx[k].loads + 1;
+    if lc = P then
+      n.ctx[k].p_loaded := true;
+    end;
+    n.front.walk[lc].state := NEXT;
+    n.front.walk[lc].slot := x;
+  elsif next_ready then
+    n.l.valid := true;
+    n.l.ctx := fk;
+    n.l.cls := nc;
+    n.l.slot := next_heads.slot[nc];
+    n.l.generation := false;
+    n.l.lt_data := v.lt[next_heads.slot[nc]];
+  elsif load_direct then
+    n.l.valid := true;
+    n.l.ctx := fk;
+    n.l.cls := ec;
+    n.l.slot := es;
+    n.l.generation := false;
+    n.l.lt_data := v.lt[es];
+  end;
+
+  -- Quantum of a direct activation arrives
+  if v.front.valid & v.front.activate then
+    n.front.activate := false;
+    n.ctx[v.front.ctx].deficit := Sat(v.ctx[v.front.ctx].deficit + QUANTUM);
+  end;
+
+  -- A failed load of the front restarts its walk at the failed slot. The
+  -- stop flag is set by a refusal and cleared by a fail for room.
+  if fail then
+    n.front.walk[fail_cls].state := READY;
+    n.front.walk[fail_cls].slot := fail_slot;
+    n.front.stop[fail_cls] := fail_stop;
+  end;
+
+  -- Renewal in place of a function alone on its PF
+  if renew then
+    n.front.stop[P] := false;
+    n.front.stop[NP] := false;
   end;
 
   -- ==========================================================================
   -- Enqueue pipeline
   -- ==========================================================================
 
-  -- E2: link write. Only the walk of the link's own queue follows it, since
-  -- a walk of another queue may wait at the same slot from its earlier use.
+  -- E2: link write
   n.prev_link := v.e2;
   if v.e2.valid then
     n.lt[v.e2.tail] := v.e2.slot;
     n.has_next[v.e2.tail] := true;
-    if v.front.valid & v.ctx[v.front.ctx].member = v.e2.func then
-      for c: class_t do
-        if c = v.e2.cls & v.front.walk[c].state = WAIT & v.front.walk[c].slot = v.e2.tail then
-          n.front.walk[c].state := READY;
-          n.front.walk[c].slot := v.e2.slot;
-          n.front.walk[c].more := false;
-        elsif c = v.e2.cls & v.front.walk[c].state = READY & v.front.walk[c].slot = v.e2.tail then
-          n.front.walk[c].more := true;
-        end;
-      end;
-    end;
   end;
 
   -- E1: old tail registered
   n.e2 := v.e1;
 
-  -- A failed load of the front restarts its walk at the failed slot
-  if fail then
-    n.front.walk[fail_cls].state := READY;
-    n.front.walk[fail_cls].slot := fail_slot;
-    n.front.walk[fail_cls].more := true;
-    if fail_stop then
-      n.front.stop[fail_cls] := true;
-    end;
-  end;
-
-  -- Quantum of a direct activation arrives
-  if v.front.valid & v.front.activate then
-    n.front.activate := false;
-    n.ctx[v.front.ctx].deficit := Sat(n.ctx[v.front.ctx].deficit + QUANTUM);
-  end;
-
   -- E0: tail table, non-empty and has-next bits
   undefine n.e1;
   n.e1.valid := false;
-  enq_empty := false;
-  activate := false;
-  headset := false;
   if enq then
     if !v.free[es] then
       error "enqueue of a slot that is not free";
@@ -842,99 +1091,61 @@ begin
     n.tt[ef][ec] := es;
     n.has_next[es] := false;
     n.nonempty[ef][ec] := true;
-    enq_empty := !v.nonempty[ef][ec];
     if !enq_empty then
-      n.multiple[ef][ec] := true;
       n.e1.valid := true;
       n.e1.func := ef;
       n.e1.cls := ec;
       n.e1.slot := es;
       n.e1.tail := v.tt[ef][ec];
     end;
-    activate := enq_empty & !v.active[ef];
-    headset := enq_empty & v.active[ef];
   end;
 
   -- ==========================================================================
-  -- DRR engine: turns, finalization, activation, appends
+  -- DRR engine: finalization, turns, activation, appends
   -- ==========================================================================
 
-  drr_used := false;
-  e0_append := false;
-  pop := false;
-
-  -- Word of the list head for a pop
-  if v.head_valid then
-    popped := v.head_word;
-  elsif v.head_read then
-    popped := v.head_data;
-    if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
-      popped := Merge(popped, v.drr_prev);
-    end;
-  end;
-  pop := v.list_count > 0 & (v.head_valid | v.head_read) & FreeContext(v)
-         & !(v.list_count = 1 & (enq | AnyAppend(v)));
-
-  if v.front.valid then
-    k := v.front.ctx;
-
-    -- A waiting class keeps the turn while the pick empties its buffer
-    waiting := exists c: class_t do
-                 has_next[c] & !v.front.stop[c] & !Room(v, c)
-                 & (v.draining[c] | InFlight(v, k, c))
-               end;
-
-    -- After a load, the loaded class counts only with more behind it
-    after := exists c: class_t do
-               (load & c = lc ? more_after : has_next[c])
-               & !v.front.stop[c] & Room(v, c)
-               & v.ctx[k].deficit > v.ctx[k].loads + 1
-             end;
-    stuck := !waiting & (!load | !after);
-
-    if stuck & pop then
-      n.ctx[k].done := true;
-      n.front.valid := false;
-    elsif stuck & v.list_count = 0
-          & exists c: class_t do
-              has_next[c] & Room(v, c) & (v.front.stop[c] | v.ctx[k].deficit <= v.ctx[k].loads)
-            end then
-      -- Renewal in place
-      n.front.stop[P] := false;
-      n.front.stop[NP] := false;
-      n.ctx[k].deficit := Sat(n.ctx[k].deficit + QUANTUM);
-    elsif stuck & !(exists c: class_t do has_next[c] end) then
-      -- Idle
-      n.ctx[k].done := true;
-      n.front.valid := false;
-      pop := false;
-    else
-      pop := false;
-    end;
-
-    -- A function alone on its PF starts its next turn while its deficit is low
-    if n.front.valid & v.list_count = 0 & n.ctx[k].deficit = 0 then
-      n.ctx[k].deficit := QUANTUM;
+  -- An empty function is dropped, any other waits for an append or resume
+  for j: ctx_t do
+    if finalize_empty[j] then
+      n.active[v.ctx[j].member] := false;
+      n.ctx[j].valid := false;
+    elsif finalize[j] then
+      n.ctx[j].append := true;
     end;
   end;
 
-  -- Pop of the list head into a free context
+  -- End of the old front's turn
+  if (pop | idle) & v.front.valid then
+    n.ctx[v.front.ctx].done := true;
+    n.front.valid := false;
+  end;
+
+  -- Pop of the list head into a free context, with the head set of the cycle
   if pop then
+    if v.head_valid then
+      popped := v.head_word;
+    else
+      popped := v.head_data;
+      if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
+        popped := Merge(popped, v.drr_prev);
+      end;
+    end;
     if v.list_count = 1 then
       popped.deficit := v.tail_word.deficit;
       popped.heads := v.tail_word.heads;
     end;
-    pk := 0;
-    while n.ctx[pk].valid do
-      pk := pk + 1;
+    if headset & ef = v.list_head then
+      popped.heads.valid[ec] := true;
+      popped.heads.slot[ec] := es;
     end;
-    NewContext(n.ctx[pk], v.list_head, Sat(popped.deficit + QUANTUM), popped.heads);
+    NewContext(n.ctx[fk], v.list_head, Sat(popped.deficit + QUANTUM), popped.heads);
+    undefine n.front;
     n.front.valid := true;
-    n.front.ctx := pk;
+    n.front.ctx := fk;
     n.front.activate := false;
-    StartWalks(n.front, popped.heads, v.list_head, v.multiple);
+    StartWalks(n.front, popped.heads);
 
-    n.list_count := v.list_count - 1;
+    n.list_count := n.list_count - 1;
     n.head_valid := false;
     n.head_read := false;
     if v.list_count >= 2 then
@@ -942,180 +1153,109 @@ begin
       n.head_read := true;
       n.head_data := v.drr[popped.link];
     end;
-  end;
 
-  -- Head word: data of a read presented in the previous cycle
-  if !pop & v.head_read then
-    n.head_read := false;
-    n.head_valid := true;
-    n.head_word := v.head_data;
-    if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
-      n.head_word := Merge(n.head_word, v.drr_prev);
-    end;
-  end;
-
-  -- Finalization of done contexts whose loads have arrived. A resume or a
-  -- re-append is made only in a cycle without an enqueue.
-  resumed := false;
-  for j: ctx_t do
-    if n.ctx[j].valid & n.ctx[j].done & !n.ctx[j].append & n.ctx[j].loads = 0 then
-      if !n.ctx[j].heads.valid[P] & !n.ctx[j].heads.valid[NP]
-         & !(enq & ef = n.ctx[j].member) then
-        n.active[n.ctx[j].member] := false;
-        n.ctx[j].valid := false;
-      elsif !n.front.valid & n.list_count = 0 & !enq & !resumed then
-        resumed := true;
-        n.ctx[j].done := false;
-        n.ctx[j].deficit := Sat(n.ctx[j].deficit + QUANTUM);
-        n.front.valid := true;
-        n.front.ctx := j;
-        n.front.activate := false;
-        StartWalks(n.front, n.ctx[j].heads, n.ctx[j].member, n.multiple);
-      else
-        n.ctx[j].append := true;
-      end;
+    -- Its first load in the cycle of the pop
+    if next_ready then
+      n.ctx[fk].loads := 1;
+      n.ctx[fk].p_loaded := nc = P;
+      n.front.walk[nc].state := NEXT;
     end;
   end;
 
   -- Activation of an inactive function
-  direct := false;
   if activate then
     n.active[ef] := true;
-    direct := !n.front.valid & n.list_count = 0 & FreeContext(n) & !AnyAppend(v);
     for c: class_t do
       w.heads.valid[c] := c = ec;
       w.heads.slot[c] := c = ec ? es : 0;
     end;
     w.deficit := 0;
     w.link := 0;
-    if direct then
-      pk := 0;
-      while n.ctx[pk].valid do
-        pk := pk + 1;
-      end;
-      NewContext(n.ctx[pk], ef, 0, w.heads);
-      n.front.valid := true;
-      n.front.ctx := pk;
-      n.front.activate := true;
-      for c: class_t do
-        n.front.stop[c] := false;
-        n.front.walk[c].state := NONE;
-        n.front.walk[c].slot := 0;
-        n.front.walk[c].more := false;
-      end;
+  end;
 
-      -- With no load of an engine in E0, the activation loads S itself
-      if load then
-        n.front.walk[ec].state := READY;
-        n.front.walk[ec].slot := es;
-      else
-        n.front.walk[ec].state := NEXT;
-        n.front.walk[ec].slot := es;
-        n.l.valid := true;
-        n.l.ctx := pk;
-        n.l.cls := ec;
-        n.l.slot := es;
-        n.l.generation := false;
-        n.l.lt_data := v.lt[es];
-        n.ctx[pk].loads := 1;
-        n.ctx[pk].p_issued := ec = P;
-      end;
+  -- Straight into the idle front, whose quantum is read in E0 and arrives
+  -- in the next cycle
+  if direct then
+    NewContext(n.ctx[fk], ef, 0, w.heads);
+    if ec = P then
+      n.ctx[fk].p_head_valid := true;
+      n.ctx[fk].p_head := 0;
+    end;
+    undefine n.front;
+    n.front.valid := true;
+    n.front.ctx := fk;
+    n.front.activate := true;
+    StartWalks(n.front, w.heads);
+    if load_direct then
+      n.front.walk[ec].state := NEXT;
+      n.ctx[fk].loads := 1;
+      n.ctx[fk].p_loaded := ec = P;
+    end;
+  end;
+
+  -- Resume of a finalized function in the idle front
+  if resume then
+    n.ctx[ak].append := false;
+    n.ctx[ak].done := false;
+    n.ctx[ak].deficit := Sat(v.ctx[ak].deficit + QUANTUM);
+    undefine n.front;
+    n.front.valid := true;
+    n.front.ctx := ak;
+    n.front.activate := false;
+    StartWalks(n.front, n.ctx[ak].heads);
+  end;
+
+  -- Append of a new function with deficit 0 and its single head
+  if activate & !direct then
+    if v.list_count = 0 then
+      n.list_head := ef;
+      n.list_tail := ef;
+      n.tail_word := w;
+      n.head_valid := false;
+      n.head_read := false;
     else
-      -- Append of the new function with deficit 0 and its single head
-      e0_append := true;
-      if n.list_count = 0 then
-        n.list_head := ef;
-        n.list_tail := ef;
-        n.tail_word := w;
-        n.head_valid := false;
-        n.head_read := false;
-      else
-        drr_used := true;
-        n.drr_prev.valid := true;
-        n.drr_prev.addr := n.list_tail;
-        n.drr_prev.whole := true;
-        n.drr_prev.cls := 0;
-        n.drr_prev.word := n.tail_word;
-        n.drr_prev.word.link := ef;
-        if n.list_count = 1 & n.head_valid & FAULT != 5 then
-          n.head_word := n.drr_prev.word;
-        end;
-        n.tail_word := w;
-        n.list_tail := ef;
-      end;
-      n.list_count := n.list_count + 1;
-    end;
-  end;
-
-  -- Head set of an active function: the place that holds its state
-  if headset then
-    moved := false;
-    for j: ctx_t do
-      if n.ctx[j].valid & n.ctx[j].member = ef then
-        moved := true;
-        n.ctx[j].heads.valid[ec] := true;
-        n.ctx[j].heads.slot[ec] := es;
-        if n.front.valid & n.front.ctx = j
-           & (n.front.walk[ec].state = NONE | n.front.walk[ec].state = WAIT) then
-          n.front.walk[ec].state := READY;
-          n.front.walk[ec].slot := es;
-          n.front.walk[ec].more := false;
-        end;
-      end;
-    end;
-    if !moved & n.list_count > 0 & n.list_tail = ef then
-      moved := true;
-      n.tail_word.heads.valid[ec] := true;
-      n.tail_word.heads.slot[ec] := es;
-    end;
-    if !moved then
-      drr_used := true;
       n.drr_prev.valid := true;
-      n.drr_prev.addr := ef;
-      n.drr_prev.whole := false;
-      n.drr_prev.cls := ec;
-      n.drr_prev.word := v.drr[ef];
-      n.drr_prev.word.heads.valid[ec] := true;
-      n.drr_prev.word.heads.slot[ec] := es;
-      if n.head_valid & n.list_head = ef then
-        n.head_word.heads.valid[ec] := true;
-        n.head_word.heads.slot[ec] := es;
+      n.drr_prev.addr := v.list_tail;
+      n.drr_prev.whole := true;
+      n.drr_prev.cls := 0;
+      n.drr_prev.word := v.tail_word;
+      n.drr_prev.word.link := ef;
+      if v.list_count = 1 & n.head_valid & FAULT != 5 then
+        n.head_word := n.drr_prev.word;
       end;
+      n.tail_word := w;
+      n.list_tail := ef;
     end;
+    n.list_count := n.list_count + 1;
   end;
 
-  -- Re-append of a finalized context, in a cycle without an enqueue
-  if !enq & !drr_used & !e0_append then
-    for j: ctx_t do
-      if !drr_used & v.ctx[j].valid & v.ctx[j].append & n.ctx[j].valid & n.ctx[j].append then
-        drr_used := true;
-        w.deficit := n.ctx[j].deficit;
-        w.link := 0;
-        w.heads := n.ctx[j].heads;
-        if n.list_count = 0 then
-          n.list_head := n.ctx[j].member;
-          n.list_tail := n.ctx[j].member;
-          n.tail_word := w;
-          n.head_valid := true;
-          n.head_read := false;
-          n.head_word := w;
-        else
-          n.drr_prev.valid := true;
-          n.drr_prev.addr := n.list_tail;
-          n.drr_prev.whole := true;
-          n.drr_prev.cls := 0;
-          n.drr_prev.word := n.tail_word;
-          n.drr_prev.word.link := n.ctx[j].member;
-          if n.list_count = 1 & n.head_valid & FAULT != 5 then
-            n.head_word := n.drr_prev.word;
-          end;
-          n.tail_word := w;
-          n.list_tail := n.ctx[j].member;
-        end;
-        n.list_count := n.list_count + 1;
-        n.ctx[j].valid := false;
+  -- Re-append of a finalized function, with the head set of the cycle
+  if reappend_now then
+    w.deficit := n.ctx[ak].deficit;
+    w.link := 0;
+    w.heads := n.ctx[ak].heads;
+    if v.list_count = 0 then
+      n.list_head := n.ctx[ak].member;
+      n.list_tail := n.ctx[ak].member;
+      n.tail_word := w;
+      n.head_valid := true;
+      n.head_read := false;
+      n.head_word := w;
+    else
+      n.drr_prev.valid := true;
+      n.drr_prev.addr := v.list_tail;
+      n.drr_prev.whole := true;
+      n.drr_prev.cls := 0;
+      n.drr_prev.word := n.tail_word;
+      n.drr_prev.word.link := n.ctx[ak].member;
+      if v.list_count = 1 & n.head_valid & FAULT != 5 then
+        n.head_word := n.drr_prev.word;
       end;
+      n.tail_word := w;
+      n.list_tail := n.ctx[ak].member;
     end;
+    n.list_count := n.list_count + 1;
+    n.ctx[ak].valid := false;
   end;
 
   -- DRR memory write of this cycle
@@ -1123,22 +1263,51 @@ begin
     n.drr[n.drr_prev.addr] := Merge(v.drr[n.drr_prev.addr], n.drr_prev);
   end;
 
-  -- Head read of a non-empty list
-  if n.list_count > 0 & !n.head_valid & !n.head_read & !direct then
+  -- Head read of a list whose head word is neither held nor arriving
+  if v.list_count > 0 & !v.head_valid & !v.head_read then
     n.head_read := true;
-    n.head_data := v.drr[n.list_head];
+    n.head_data := v.drr[v.list_head];
   end;
 
-  -- Freed contexts and an idle front keep no stale fields
+  -- ==========================================================================
+  -- Reduction of the state, sound because the design never uses these values
+  -- ==========================================================================
+
+  -- Freed contexts, an idle front, unused walks and order fields
   for j: ctx_t do
     if !n.ctx[j].valid then
       undefine n.ctx[j];
       n.ctx[j].valid := false;
+    else
+      if !n.ctx[j].p_last_valid then
+        undefine n.ctx[j].p_last;
+      end;
+      if !n.ctx[j].p_fail_valid then
+        undefine n.ctx[j].p_fail;
+      end;
+      if !n.ctx[j].p_head_valid then
+        undefine n.ctx[j].p_head;
+      end;
+
+      -- A generation is compared only with the loads of its class in flight
+      for c: class_t do
+        if !((n.l.valid & n.l.ctx = j & n.l.cls = c)
+             | (n.a1.valid & n.a1.ctx = j & n.a1.cls = c)
+             | (n.a2.valid & n.a2.ctx = j & n.a2.cls = c)) then
+          n.ctx[j].generation[c] := false;
+        end;
+      end;
     end;
   end;
   if !n.front.valid then
     undefine n.front;
     n.front.valid := false;
+  else
+    for c: class_t do
+      if n.front.walk[c].state = NONE then
+        undefine n.front.walk[c].slot;
+      end;
+    end;
   end;
   if n.list_count = 0 then
     undefine n.list_head;
@@ -1156,25 +1325,38 @@ begin
     n.prev_link.valid := false;
   end;
 
-  -- ==========================================================================
-  -- Reduction of the state, sound because the design never uses these values
-  -- ==========================================================================
-
   -- A tail of an empty queue is never read
   for g: func_t do
     for c: class_t do
       if !n.nonempty[g][c] then
-        n.tt[g][c] := 0;
+        undefine n.tt[g][c];
+      end;
+    end;
+  end;
+
+  -- The has-next bit and link of a slot that no queue holds are cleared at
+  -- its next enqueue before they are read. FAULT 4 reads a stale link, so
+  -- it keeps them.
+  if FAULT != 4 then
+    for s: slot_t do
+      if n.free[s] | owner[s] = RETURNING then
+        n.has_next[s] := false;
+      end;
+      if !n.has_next[s] then
+        n.lt[s] := 0;
       end;
     end;
   end;
 
   -- A DRR word is read for its deficit, link and heads only while its
   -- function is on the list and not its tail, and the head word only while
-  -- the list holds two functions. The checker compares those words with the
-  -- queues, so a use of a stale word is still seen.
+  -- the list holds two functions or more. The checker compares those words
+  -- with the queues, so a use of a stale word is still seen.
   for g: func_t do
-    if !(n.list_count = 2 & n.list_head = g) then
+    body[g] := Body(n, g);
+  end;
+  for g: func_t do
+    if !body[g] then
       n.drr[g] := Zero();
     end;
   end;
@@ -1198,9 +1380,10 @@ begin
   end;
 
   -- Arrival numbers are kept relative to the arrival counter, which is then
-  -- always 0. The design compares only differences, so this loses nothing
-  -- and keeps the counter out of the state.
+  -- always 0 but for its phase within a quarter of the range, the only part
+  -- of it that the aging test of p_last reads beyond the differences
   if enq then
+    n.phase := (v.phase + 1) % QUARTER;
     for t: slot_t do
       if !n.free[t] then
         n.meta[t].arrival := (n.meta[t].arrival + ARRIVAL_MOD - 1) % ARRIVAL_MOD;
@@ -1220,6 +1403,9 @@ begin
       end;
       if n.ctx[j].valid & n.ctx[j].p_fail_valid then
         n.ctx[j].p_fail := (n.ctx[j].p_fail + ARRIVAL_MOD - 1) % ARRIVAL_MOD;
+      end;
+      if n.ctx[j].valid & n.ctx[j].p_head_valid then
+        n.ctx[j].p_head := (n.ctx[j].p_head + ARRIVAL_MOD - 1) % ARRIVAL_MOD;
       end;
     end;
   end;
@@ -1246,7 +1432,24 @@ end;
 
 function StateAgrees(): boolean;
 var places: 0..3;
+var m: func_t;
 begin
+  -- The links of the list lead from its head to its tail
+  if d.list_count >= 2 then
+    m := d.list_head;
+    for i := 1 to FUNCS - 1 do
+      if i < d.list_count then
+        m := d.drr[m].link;
+      end;
+    end;
+    if m != d.list_tail then
+      return false;
+    end;
+    if d.head_valid & d.head_word != d.drr[d.list_head] then
+      return false;
+    end;
+  end;
+
   for f: func_t do
     places := 0;
     for k: ctx_t do
@@ -1263,15 +1466,9 @@ begin
         return false;
       end;
     end;
-    if d.list_count = 2 & d.list_head = f & d.list_tail != f then
+    if Body(d, f) then
       places := places + 1;
       if !HeadsAgree(f, d.drr[f].heads) then
-        return false;
-      end;
-      if d.head_valid & d.head_word != d.drr[f] then
-        return false;
-      end;
-      if d.drr[f].link != d.list_tail then
         return false;
       end;
     end;
@@ -1280,6 +1477,27 @@ begin
     end;
     if !d.active[f] & (queue[f][P].count > 0 | queue[f][NP].count > 0) then
       return false;
+    end;
+  end;
+  return true;
+end;
+
+-- p_fail and p_head, when valid, hold the arrival number of the P head
+function PostedHeadAgrees(): boolean;
+var s: slot_t;
+begin
+  for k: ctx_t do
+    if d.ctx[k].valid & (d.ctx[k].p_fail_valid | d.ctx[k].p_head_valid) then
+      if queue[d.ctx[k].member][P].count = 0 then
+        return false;
+      end;
+      s := queue[d.ctx[k].member][P].slots[0];
+      if d.ctx[k].p_fail_valid & d.ctx[k].p_fail != written[s].arrival then
+        return false;
+      end;
+      if d.ctx[k].p_head_valid & d.ctx[k].p_head != written[s].arrival then
+        return false;
+      end;
     end;
   end;
   return true;
@@ -1341,16 +1559,12 @@ begin
     d.returned[i].valid := false;
   end;
 
+  d.phase := 0;
   for f: func_t do
     d.active[f] := false;
-    d.drr[f].deficit := 0;
-    d.drr[f].link := 0;
+    d.drr[f] := Zero();
     for c: class_t do
-      d.tt[f][c] := 0;
       d.nonempty[f][c] := false;
-      d.multiple[f][c] := false;
-      d.drr[f].heads.slot[c] := 0;
-      d.drr[f].heads.valid[c] := false;
       queue[f][c].count := 0;
       undefine queue[f][c].slots;
     end;
@@ -1408,14 +1622,26 @@ begin
   return SLOTS;
 end;
 
-ruleset es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; prefer_np: boolean do
+-- The order check is exact only while at most half the arrival range
+-- arrives during the wait of a P TLP, as the scheduler design states, so no
+-- TLP enters once a waiting P has seen that many arrivals.
+function PostedWaitsShort(): boolean;
+begin
+  return forall s: slot_t do
+           !((owner[s] = QUEUED | owner[s] = BUFFERED) & written[s].cls = P)
+           | (ARRIVAL_MOD - written[s].arrival) % ARRIVAL_MOD <= ARRIVAL_MOD / 2
+         end;
+end;
+
+ruleset es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean do
   rule "cycle"
     (es = SLOTS -> (ef = 0 & ec = 0))
-    & (es < SLOTS -> (es = LowestFree() & entered < ENQUEUES))
+    & (np_first -> ANY_ORDER)
+    & (es < SLOTS -> (es = LowestFree() & entered < ENQUEUES & PostedWaitsShort()))
     & (fc_in -> (!advertised | allocated != (d.fc.valid ? d.fc.limit : (d.available + d.consumed + (d.pending ? 1 : 0)) % CREDIT_MOD)))
   ==>
   begin
-    Cycle(es, ef, ec, fc_in, prefer_np);
+    Cycle(es, ef, ec, fc_in, np_first);
   end;
 end;
 
@@ -1443,6 +1669,9 @@ invariant "every slot is held by exactly its owner"
 
 invariant "the state of each function is in exactly one place and current"
   StateAgrees();
+
+invariant "p_fail and p_head hold the arrival number of the P head"
+  PostedHeadAgrees();
 
 invariant "no buffer holds more than C entries"
   forall c: class_t do d.buffer[c].count <= C end;
