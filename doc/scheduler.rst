@@ -615,7 +615,7 @@ The choices below go beyond the plan and the interface specification.
   while at most 4096 TLPs arrive during the wait of a P TLP in its queue or
   window. ``p_last`` is dropped before it leaves that range (5.3), so the
   time since a function's last P commit does not count. An NP or CPL that
-  has itself waited for more than 4096 arrivals may be held behind a later P
+  is still waiting 4096 arrivals after its own may be held behind a later P
   of its function until that P is sent, which delays it but never reorders
   it.
 * A slot is not enqueued anew within three cycles of its pick. The egress
