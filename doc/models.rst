@@ -18,10 +18,10 @@ load pipeline, class buffers, pick and credit gate) cycle by cycle, with its
 tables and only the stalls and bypasses that the scheduler design states.
 
 Both models are checked with Rumur (Debian package ``rumur``). The generated C
-is compiled with ``cc -O2 -mcx16`` and run with 4 threads.
+is compiled with ``cc -O2 -mcx16`` and run with 2 threads.
 ``model/murphi/run.sh`` builds and runs every configuration of section 5 under
 ``build/murphi`` and fails on an error, a violated property, a build failure
-or a run past 300 s. It runs outside CI and takes about 20 minutes.
+or a run past 300 s. It runs outside CI and takes about 25 minutes.
 
 Each model also has a ``FAULT`` constant. ``run.sh`` sets it to inject one
 known fault per run and requires that run to fail with the expected message,
@@ -118,43 +118,61 @@ TLPs for good. The liveness properties take its place.
 ---------
 
 One rule is one ``core_clk`` cycle. Its inputs are an enqueue into E0 (slot,
-function, class), a registered credit update, and the class order of the
-front when both classes can load. The next state is computed from the state at
-the start of the cycle, so every same-cycle case of the scheduler design is
-taken as written there. The model contains:
+function, class), a registered credit update and, in the any-order runs, the
+class order of the front. The next state is computed from the state at the
+start of the cycle, and the updates are applied in the order of the
+scheduler design, so every same-cycle case is taken as written there. The
+model contains:
 
 * the tail table TT and the TLP-link table LT (one-cycle read, old data on a
-  same-cycle write), ``nonempty``, ``multiple`` and ``has_next``, and the
-  enqueue stages E0 to E2 with the previous link write;
+  same-cycle write), ``nonempty`` and ``has_next``, and the enqueue stages E0
+  to E2 with the previous link write;
 * the DRR words in memory with the previous-cycle write merge, the active
-  list (count, head, tail), the tail word, the head word and its read,
-  contexts and the front with walks, stop flags and the activation quantum;
-* the load stages I, L, A1 and A2 with generations, kills, commits, fails, the
-  successor order of section 5.2 and the order check of section 5.3;
+  list (count, head, tail), the tail word, the head word and its read, and
+  the DRR write port with E0 ahead of a re-append;
+* contexts with their P-loaded flag and the P order fields ``p_last``,
+  ``p_fail`` and ``p_head``, and ``p_last`` aging from the top two bits of
+  the counter difference;
+* the front with walks, stop flags and the activation quantum, the pop with
+  its first load in the same cycle, renewal of a function alone on its PF,
+  idle, finalization, resume and re-append;
+* the load stages I, L, A1 and A2 with P-first loads, the P probe, the hold
+  on NP loads behind a P of the function, generations, kills, commits and
+  fails, the successor order of section 5.2 and the order check of section
+  5.3;
 * the class buffers with the room rule over the picks of the last four
   cycles, ``draining``, the class round robin of the pick, and the credit gate
   with its available, consumed and pending counts;
 * slots returned to the free list three cycles after their pick, and taken
   lowest first.
 
+The order check is exact only while at most half the arrival range arrives
+during the wait of a P TLP (scheduler design, section 11). The model holds
+its environment to that limit: no TLP enters while a waiting P has already
+seen half the range of arrivals after it.
+
 3.2 Sizes
 ---------
 
-The sizes of the checked configuration are listed below.
+The sizes of the checked configurations are listed below.
 
 =====================  =======  ===============================================
 Item                   Value    Reason
 =====================  =======  ===============================================
 PFs, engines           1
-Functions              2        two functions contend for the list and contexts
+Functions              2        two functions contend for the list and contexts;
+                                3 in ``pipeline_three`` and fault 5
 Classes                2        P and NP
 Slots                  3
 Class buffer entries   2        ``WINDOW_DEPTH`` 1
 Contexts               2        at most one per function
 Quantum, deficit       2, 2     every TLP costs one beat
-Arrival numbers        3 bits   more than twice the slot count, as 8192 is for 512
+Arrival numbers        3 bits   more than twice the slot count, as 8192 is for
+                                512; 2 bits in the any-order runs, since at 3
+                                bits the case of section 7.3 needs six TLPs
 Credits                2 bits   one finite class, 1 controller buffer
-TLPs after reset       5        4 for the liveness runs
+TLPs after reset       5        4 for the liveness runs, three functions and
+                                fault 6
 =====================  =======  ===============================================
 
 3.3 Properties
@@ -172,8 +190,13 @@ Ownership            every slot is free, returning, in one queue or in one buffe
 Held state           every active function is in exactly one place (a context, the tail
                      word, or its DRR word while it is on the list and not its tail), and
                      that place's heads equal its queues' oldest TLPs; the head word equals
-                     the DRR word it copies, and a listed word links to the tail
+                     the DRR word it copies, and the list links lead to the tail
+Posted head          a valid ``p_fail`` or ``p_head`` holds the arrival number of the
+                     oldest queued P of its function
 Buffers              no class buffer holds more than C entries
+Pipeline             a walk in NEXT has its load in L, a load arrives for a context that
+                     counts it, a listed function has a queued TLP, and a first load in
+                     the cycle of a pop comes with that pop
 Deadlock             every TLP leaves while credits are returned; with the finite class
                      frozen, every TLP that need not wait on it leaves
 ===================  ======================================================================
@@ -187,27 +210,46 @@ dequeue.
 3.4 Reductions
 --------------
 
-Values that the design never reads are set to fixed values, so that they do
-not multiply the states. These are the tails of empty queues, the DRR words of
-functions that are not a listed non-tail member, and the head word and head
-read data while the list holds fewer than two functions. The checker still
-compares every word that the design reads with the queues. Arrival numbers
-are kept relative to the arrival counter and credit counts relative to the
-consumed count, since the design uses only their differences.
+Values that the design never reads are undefined or set to fixed values, so
+that they do not multiply the states. These are the tails of empty queues,
+the has-next bits and links of slots that no queue holds, the DRR words of
+functions that are not a listed non-tail member, the head word and head read
+data while the list holds fewer than two functions, the generation of a class
+with no load in flight, the order fields without their valid bit, and every
+field of a free context, an idle front, an empty item and a walk in NONE. The
+checker still compares every word that the design reads with the queues.
+Arrival numbers are kept relative to the arrival counter and credit counts
+relative to the consumed count, since the design uses only their
+differences. The aging test of ``p_last`` also reads the counter's place
+within a quarter of the range, which is kept as a phase (one bit at 3-bit
+arrival numbers).
 
 3.5 What the model leaves out
 -----------------------------
 
-* More than one PF and engine: the load-port round robin, the sharing of a DRR
-  memory by two PFs, and the PF weighted round robin.
+* More than one PF and engine: the load-port round robin over engines (so an
+  activation into an idle front always loads in E0), the sharing of a DRR
+  memory and its ports by two PFs, and the PF weighted round robin with
+  ``pf_spent``.
 * Completions and the RO bit. An RO completion skips the order check, which
   is one term of the commit.
-* Cost above one beat, the deficit saturation at 2047 and the low-deficit
-  renewal threshold (taken as a deficit of 0).
+* Cost above one beat and the deficit saturation at 2047.
+* The per-class counts of the list, which the model takes from the listed DRR
+  words instead of counting them.
 * Quantum writes from the configuration, egress backpressure
   (``egress_ready`` is always high), resets after the start, and the header
   and data contents beyond function, class and arrival number.
-* The leave prediction uses the room of the current cycle.
+* Waits of a P TLP beyond the limit of section 3.1.
+
+* Liveness of an NP that is still waiting half the arrival range after its
+  own arrival. The design may hold it behind a later P of its function
+  (scheduler design, section 11). The liveness runs use P-first loads and
+  3-bit numbers, where four TLPs do not reach that case.
+* The P probe that is armed again when ``p_last`` ages keeps an NP older than
+  the P head from being held behind a full P buffer. That case needs an NP
+  that has waited more than a quarter of the arrival range, which at the
+  model's sizes lies beyond the previous item, so the model does not tell the
+  rule with the probe from the rule without it.
 
 4 Decisions
 ===========
@@ -225,25 +267,31 @@ the scheduler design should state them where they do not yet.
 * A credit update that repeats the limit the gate holds changes nothing, and
   a newer update replaces one that the gate has not yet taken.
 * A slot is not enqueued again until three cycles after its pick.
+* The order check at A2 must hold for any load order. P-first loads and the
+  hold on NP loads behind a P of the function only save loads that the check
+  would fail, so the any-order runs let the front load an NP ahead of them.
 
 5 Runs
 ======
 
 The configurations that ``run.sh`` checks are listed below with their last
-results (4 threads).
+results (2 threads). The whole script, with the generation and compilation of
+every run, took 24 minutes.
 
-=====================  ======================================  ==========  ======
-Run                    Settings                                States      Time
-=====================  ======================================  ==========  ======
-messages_p             finite P, credits always returned       1,175,018   50 s
-messages_p_held        finite P, may be frozen                 2,350,036   99 s
-messages_np_held       finite NP, may be frozen                2,634,164   124 s
-messages_cpl_held      finite CPL, may be frozen               2,363,452   94 s
-pipeline               5 TLPs, safety only                     2,284,689   68 s
-pipeline_live          4 TLPs, liveness                        468,767     68 s
-pipeline_held_p        4 TLPs, P may be frozen                 937,534     66 s
-pipeline_held_np       4 TLPs, NP may be frozen                586,770     38 s
-=====================  ======================================  ==========  ======
+=====================  ==============================================  ==========  ======
+Run                    Settings                                        States      Time
+=====================  ==============================================  ==========  ======
+messages_p             finite P, credits always returned               1,175,018   66 s
+messages_p_held        finite P, may be frozen                         2,350,036   128 s
+messages_np_held       finite NP, may be frozen                        2,634,164   160 s
+messages_cpl_held      finite CPL, may be frozen                       2,363,452   124 s
+pipeline               5 TLPs, safety only                             1,227,355   52 s
+pipeline_three         3 functions, 4 TLPs, safety only                895,499     45 s
+pipeline_any_order     loads in any order, 2-bit numbers, 5 TLPs       924,371     73 s
+pipeline_live          4 TLPs, liveness                                312,233     53 s
+pipeline_held_p        4 TLPs, P may be frozen                         624,466     50 s
+pipeline_held_np       4 TLPs, NP may be frozen                        482,898     40 s
+=====================  ==============================================  ==========  ======
 
 6 Injected Faults
 =================
@@ -263,7 +311,13 @@ pipe   1         as msg 5, in the gate's available count                     con
 pipe   2         no successor from an E0 enqueue meeting the last dequeue    held-state property
 pipe   4         the L stage follows LT without ``has_next`` (stale link)    commit property
 pipe   5         the head word misses the old tail write of an append        held-state property
+                 (three functions)
+pipe   6         ``p_last`` never ages (loads in any order, 2-bit numbers)   order check at the pick
 =====  ========  ==========================================================  ==================================
+
+A list of one function whose head word is at hand meets an append only when a
+third function exists, because with two the pop takes the head in that cycle,
+so fault 5 runs with three functions.
 
 7 Counterexamples
 =================
@@ -320,23 +374,33 @@ The interface does not state which free slot is given out, so the run cannot
 make sure that the pair reuses the P's slot, and it does not catch the fault
 of this section when that fault is put back into the RTL.
 
-7.3 Stale p_last passes an NP ahead of a waiting P (open)
----------------------------------------------------------
+7.3 Stale p_last passes an NP ahead of a waiting P
+--------------------------------------------------
 
-Found in the scheduler design, section 5.3, and not resolved. Run
-``pipeline_stale_p_last`` reproduces it with 2-bit arrival numbers. The design
-decision that the compare is exact only while fewer than 4096 TLPs arrive
-during the wait of a P does not cover it, since no P waits long here.
+Found in the scheduler design as first written, section 5.3, where
+``p_last`` stayed valid until the next P commit of its context. Function A's
+context commits P1, so ``p_last`` holds P1's arrival number, and keeps A as
+its front (A alone on its PF renews in place). P2 is queued behind P1, and at
+least 4096 TLPs of any function arrive before an NP of A is loaded ahead of
+P2. At A2 ``nonempty[A][P]`` is set and neither ``p_fail`` nor ``p_head`` is
+valid, so the NP is checked against ``p_last``. P1 is now half the number
+range or more before the NP, so ``p_last`` compares as newer than the NP, the
+NP is not blocked, and it is committed ahead of P2 and can be sent first.
+This breaks the interface specification, section 7.4. The decision that the
+compare is exact only while at most 4096 TLPs arrive during the wait of a P
+does not cover it, because the age of ``p_last`` is the time since a commit
+and not a wait.
 
-Function A's context commits P1, so ``p_last`` holds P1's arrival number, and
-stays the front (A alone on its PF renews in place). At least 4096 TLPs of any
-function then arrive. P2 and then an NP of A arrive. The NP is loaded before
-P2, so at A2 ``nonempty[A][P]`` is set and ``p_fail`` is not valid. P1 is now
-half the number range or more before the NP, so ``p_last`` compares as newer
-than the NP, the NP is not blocked, and it is committed ahead of P2 and can be
-sent first. This breaks the interface specification, section 7.4. A fix needs
-``p_last`` to lose its validity once it ages (for example when the arrival
-counter passes it by 4096), or ``p_last`` to be cleared at each renewal.
+The design now drops ``p_last`` 2,049 to 4,096 arrivals after its TLP took
+its number and arms the P probe again (scheduler design, section 5.3), and
+the model does the same. With P-first loads and the hold on NP loads behind
+a P of the function, the model finds no path to this case at its sizes with
+the old rule either. P2 is loaded ahead of the NP whenever it can be, and a P
+buffer that is full keeps P1 in it, where the window check blocks the NP.
+The new rule is kept because the order check must hold for any load order
+(section 4). Run ``pipeline_stale_p_last`` puts the old rule back with the
+loads in any order and fails within four TLPs, and ``pipeline_any_order``
+passes with the new rule.
 
 Test case: PF 0 holds only function A, and A's NP queue is never empty
 after the first read. A sends one P TLP, then 4,100 header-only NP reads while
@@ -348,8 +412,8 @@ Bench run ``stale_p_last`` makes this case with one short TLP of PF 1, 2 or
 3 after every 16 reads, which gives 4,358 arrivals from the first P to the
 last read. The last P follows the reads after 0 or 1 idle cycles. The run
 fails when the read queue of A runs empty before the last read arrives, or
-when the arrivals fall outside 4,097 to 8,191. It passes on the current RTL.
-P2 is enqueued before the read and is loaded first (the scheduler design,
-section 5.1), so the read is held back until P2 is sent and the run does not
-reach the ``p_last`` compare. The model finds the case because it has no
-``p_head`` and leaves the load order free.
+when the arrivals fall outside 4,097 to 8,191. It passes on the RTL both with
+and without the aging of ``p_last``. P2 is enqueued before the read and is
+loaded first (the scheduler design, section 5.1), so the read is held back
+until P2 is sent and the run does not reach the ``p_last`` compare. The model
+reaches the case only with the loads in any order.

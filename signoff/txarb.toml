@@ -4,6 +4,10 @@
 include = ["signoff/txarb.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# About 125,000 cells after the tree and hold repair, so every tool gets four
+# times its stock time-out.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/txarb/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/txarb/base/6_final.odb"
