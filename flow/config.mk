@@ -93,7 +93,9 @@ export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = $(TXARB_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(TXARB_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 10
+# Setup met with 10 ps after the tree of run full2 and then missed on 4,378
+# endpoints with the global route's parasitics, so the tree repair keeps more.
+export SETUP_SLACK_MARGIN     = 25
 # A 15 ps hold margin put 12,860 endpoints, most of them scan inputs, under
 # repair after the tree of the first full pass. 5 ps covers the step from the
 # flow's estimate to extraction.
