@@ -75,6 +75,11 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source $::env(TXARB_ROOT)/flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 # Port delays are taken from the mean clock arrival at the registers, which

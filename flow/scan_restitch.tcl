@@ -1,0 +1,168 @@
+# ============================================================================
+# scan_restitch.tcl : scan chains reordered by clock leaf after the tree
+# ============================================================================
+
+# Each chain keeps its flops, but they are reordered so that neighbours in a
+# chain hang on the same leaf buffer wherever possible. A shift path between
+# two leaves sees their skew in full, which after the first tree put about
+# 4,000 scan inputs under hold repair (run full2). Within a chain the leaf
+# groups run in serpentine order of their centres, and each group in
+# serpentine order of its flops.
+global block dbu serpentine_band sync_first_stage
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set serpentine_band 2.7
+set sync_first_stage *stage1_reg*
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine_key {x y} {
+    set band [expr {round($::serpentine_band * $::dbu)}]
+    set row [expr {$y / $band}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc serpentine {insts} {
+    set keyed [lmap inst $insts {list {*}[serpentine_key {*}[centre $inst]] $inst}]
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc keep_sync_inside {chain} {
+    set last [expr {[llength $chain] - 1}]
+    if {![string match $::sync_first_stage [[lindex $chain $last] getName]]} { return $chain }
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match $::sync_first_stage [[lindex $chain $index] getName]]} {
+            set moved [lindex $chain $index]
+            set chain [lreplace $chain $index $index]
+            return [linsert $chain end $moved]
+        }
+    }
+    error "scan_restitch: a chain holds only synchronizer first stages"
+}
+
+# ----------------------------------------------------------------------------
+# Chains as stitched after placement
+# ----------------------------------------------------------------------------
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt]
+set chains {}
+set headers {}
+while {[gets $listing line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\S+) (\S+)} $line -> chain clock count scan_in scan_out]} {
+        dict set headers $chain [list $clock $scan_in $scan_out]
+        dict set chains $chain {}
+    } elseif {[regexp {^\s+\d+ (\S+)$} $line -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "scan_restitch: no flop $name" }
+        dict lappend chains $chain $inst
+    }
+}
+close $listing
+
+# ----------------------------------------------------------------------------
+# New order
+# ----------------------------------------------------------------------------
+set links_before 0
+set links_after 0
+set ordered {}
+dict for {chain flops} $chains {
+    set groups {}
+    set previous_leaf ""
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} { incr links_before }
+        set previous_leaf $leaf
+        dict lappend groups $leaf $flop
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+        set x 0
+        set y 0
+        foreach flop $members {
+            lassign [centre $flop] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        set count [llength $members]
+        lappend keyed [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}]] $members]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order {*}[serpentine [lindex $item 2]]
+    }
+    set order [keep_sync_inside $order]
+    if {[llength $order] != [llength $flops]} { error "scan_restitch: chain $chain changed its length" }
+    incr links_after [dict size $groups]
+    dict set ordered $chain $order
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+# A shift input is taken off its old net before it joins the new one. A
+# buffer left driving nothing once its scan input is gone is removed.
+proc drop_if_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq ""} return
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    drop_if_unread $input
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst name} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+dict for {chain flops} $ordered {
+    lassign [dict get $headers $chain] clock scan_in scan_out
+    puts $listing "chain $chain $clock [llength $flops] $scan_in $scan_out"
+    set previous [port_net $scan_in]
+    set position 0
+    foreach flop $flops {
+        set si [$flop findITerm SI]
+        set old [$si getNet]
+        if {$old ne $previous} {
+            $si disconnect
+            $si connect $previous
+            drop_if_unread $old
+        }
+        set previous [output_net $flop "scan_link_${chain}_$position"]
+        puts $listing "  $position [$flop getName]"
+        incr position
+    }
+    set bterm [$block findBTerm $scan_out]
+    set old [$bterm getNet]
+    if {$old ne $previous} {
+        $bterm disconnect
+        $bterm connect $previous
+        drop_if_unread $old
+    }
+}
+close $listing
+puts "scan_restitch: leaf changes along the chains $links_before before, $links_after after"
