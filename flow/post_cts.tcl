@@ -2,7 +2,7 @@
 # post_cts.tcl : macro clocks joined, constraints re-read, timing repaired
 # ============================================================================
 
-global block macro_clock_pins
+global block macro_clock_pins dbu
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
