@@ -342,22 +342,24 @@ module txarb_egress (
     end
   end
 
-  // The frame flags reach tx_sop and tx_eop while tx_valid is low, so they
-  // are reset to keep those outputs known from reset on.
+  // The frame flags and the beat length reach tx_sop, tx_eop and tx_dwords
+  // while tx_valid is low, so they are reset to keep those outputs known from
+  // reset on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e1_sop    <= 1'b0;
       e1_eop    <= 1'b0;
+      e1_dwords <= '0;
     end else if (issue) begin
       e1_sop    <= first_beat;
       e1_eop    <= last_beat;
+      e1_dwords <= last_beat ? queue_tail[entry] : 5'd16;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
       e1_read   <= needs_cell;
-      e1_dwords <= last_beat ? queue_tail[entry] : 5'd16;
       e1_cell   <= next_cell;
       e1_entry  <= entry;
     end
@@ -465,8 +467,9 @@ module txarb_egress (
   // tx_ready arrives late in the cycle, so it selects the hold path of the
   // output register instead of reaching the clock gate, whose enable has to
   // settle ahead of the earlier gate clock. The gate opens whenever a beat is
-  // shown or waiting.
-  assign out_enable = tx_valid | e2_valid | (skid_count != 2'd0);
+  // shown or waiting, and in reset, so the output flags load their reset
+  // values.
+  assign out_enable = tx_valid | e2_valid | (skid_count != 2'd0) | !rst_n;
 
   txarb_clock_gate u_out_gate (
     .clk         (clk),
