@@ -324,8 +324,11 @@ busy goes into the skid buffer. E0 starts a beat only when the output register,
 the skid buffer, E1 and E2 together hold at most three beats, which is a test
 of flops alone. Beats therefore flow back to back while ``tx_ready`` is high,
 no beat in flight is lost when it falls, and ``tx_ready`` reaches only the
-output stage (the output register, ``tx_valid``, the skid buffer pointers and
-their clock gates). E0 also waits
+output stage (the hold multiplexer of the output register, ``tx_valid`` and
+the skid buffer pointers). No clock gate enable depends on it. The output
+register's gate is open while a beat is shown or waiting and during reset, and
+each skid entry takes every beat in E2 at the write pointer, which is always
+free then, while only a push moves the pointer. E0 also waits
 when the cell queue is empty or the hold rule of the cell's bank applies
 (section 3.3).
 

@@ -86,9 +86,10 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# clock_tree.tcl builds the core_clk trunk and sets the tree builder's roots;
-# post_cts.tcl joins the macro clocks, re-reads the constraints with the tree
-# and repairs setup and hold. The stock repair after the tree would run
+# clock_tree.tcl holds the macro clock pins off core_clk and sets the tree
+# builder's options; post_cts.tcl joins the macro clocks, reorders the scan
+# chains by clock leaf, re-reads the constraints with the tree and repairs
+# setup and hold. The stock repair after the tree would run
 # before the port delays follow the tree, so it is skipped.
 export PRE_CTS_TCL            = $(TXARB_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(TXARB_ROOT)/flow/post_cts.tcl
