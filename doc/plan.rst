@@ -86,7 +86,11 @@ a hold multiplexer, and each skid entry takes every beat in E2. Every flop
 is swapped for an ``SDFH`` scan flop after the floorplan and stitched by location after
 global placement into 16 chains on ``core_clk`` and one on ``cfg_clk``. The
 ``SDFH`` cells have only an inverted output, so each chain inverts at every
-stage. No chain ends on a synchronizer's first stage.
+stage. No chain ends on a synchronizer's first stage. After the clock tree each
+chain keeps its flops but is reordered so that neighbours share a clock leaf
+buffer, group after group in serpentine order, because a shift path between
+two leaves sees their whole skew at hold. On the tree of run full2 this cut
+the shift links between leaves from 13,758 to 3,323.
 
 2.5 Clock tree
 --------------
@@ -159,6 +163,18 @@ take the east end of the north edge. The west edge carries, from south to
 north, the egress stream, the credit updates and the configuration stream with
 ``cfg_clk`` and ``cfg_rst_n``. North pins are on M5 and west pins on M4. The
 south and east edges carry no pin.
+
+3.4 Egress fence
+----------------
+
+The output register and the three skid entries of the egress drive the west
+pins with 680 ps of the cycle taken outside, while their data comes from the
+payload row with the whole cycle. Placed freely, they sat beside the payload
+macros, a median 335 um from their pins, and the ``tx_data`` outputs missed by
+277 ps at global routing (run full2). They are therefore held, with the gate
+in front of each D pin, in an exclusive fence 24 um wide at the west end of
+the core, from its south edge to the top of the egress pins. The 2,108 cells
+and 527 front gates fill about 40% of it.
 
 4 Power Grid
 ============

@@ -10,8 +10,11 @@ txarb Implementation Runs
 ======
 
 Every run that decided something is listed below, newest last. Timing is setup
-at SS in ``func`` with 5% OCV, hold at FF, both at placement with estimated
-parasitics. Area is the synthesized cell area with the 18 macros (16,621 um2).
+at SS with 5% OCV and hold at FF, at placement with estimated parasitics and
+ideal clocks, after the tree with placement parasitics and propagated clocks,
+and after global routing with its parasitics (the flow's own mode, both test
+pins free). A clock-tree or global-route row gives the figures after that
+stage's repair. Area is the synthesized cell area with the 18 macros (16,621 um2).
 A dash means the stage did not produce the figure.
 
 ==============  =========  ================  =========  ==========  ========  ========  ===  ========  =========
@@ -22,6 +25,14 @@ pdn_trials      23:48      trial route       \-         \-          \-        1 
 ci_1            4ac8d35    global place      \-         \-          \-        \-        \-   110,008   30,588
 place_2         fc0e06d    detailed place    -14.0      -0.155      +0.3 ps   52        \-   104,986   29,896
 ci_4            25aeb3d    global place      \-         \-          \-        \-        \-   105,793   30,114
+full1_place     8a15fbd    detailed place    +26.9      0           -2.0 ps   0         \-   106,445   30,114
+cts_trunk       fc0e06d    clock tree        -130.4     \-          12,034    \-        \-   \-       29,896
+                                                                    buffers
+full1_cts       7091e61    clock tree        -97.9      \-          -41 ps    \-        \-   \-       30,114
+full1_grt       7091e61    global route      -134.5     -123.1      \-        0         \-   \-       30,114
+full2_place     e0dcfce    detailed place    -104.1     -0.172      -6.7 ps   0         \-   106,786   30,235
+full2_cts       e0dcfce    clock tree        +10.3      0           -51.8 ps  \-        \-   \-       30,235
+full2_grt       67ab33f    global route      -277.3     -21.6       -144 ps   0         \-   \-       30,235
 ==============  =========  ================  =========  ==========  ========  ========  ===  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
