@@ -1326,6 +1326,99 @@
   endtask
 
   // ==========================================================================
+  // aged_posted: a read long after a posted TLP of its function that waits
+  // ==========================================================================
+
+  // Header-only reads and completions of functions 64 to 255, none of which
+  // has a posted TLP waiting
+  function automatic void push_fillers(int count, int gap);
+    for (int i = 0; i < count; i++)
+      src_push(64 + (7 * i) % 192, (i % 3 == 2) ? CLASS_CPL : CLASS_NP, 0, 1'b0, (i == 0) ? gap : 0);
+  endfunction
+
+  // The posted TLP of function 5 has no credits while more than 4,096 other
+  // TLPs arrive, so its arrival number reads as younger than the read's in a
+  // compare modulo 8192. In the late case it waits in its queue behind four
+  // earlier posted TLPs of its own, and exactly those four get credits, so it
+  // is committed 6,200 arrivals after it took its number.
+  task automatic aged_case(bit late_commit, int gap);
+    int unsigned posted;
+    int unsigned read;
+    int unsigned base;
+    int unsigned number;
+    int unsigned span;
+    string       what;
+    what = late_commit ? $sformatf("posted TLP numbered 2047 committed 6,200 arrivals late, gap %0d", gap)
+                       : $sformatf("posted TLP numbered 100 waiting in its window, gap %0d", gap);
+
+    // Arrival numbers count from the core reset
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b110;
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    base = arrivals;
+
+    // The posted TLP among NP and CPL traffic of other functions
+    if (late_commit) begin
+      for (int i = 0; i < 4; i++)
+        src_push(5, CLASS_P, 0);
+      push_fillers(2043, gap);
+    end else begin
+      push_fillers(100, gap);
+    end
+    posted = push_watch(5, CLASS_P, 0, 1'b0, gap);
+    push_fillers(late_commit ? 6200 : 4100, gap);
+    wait_in(posted, 4000, what);
+    while ((src_q.size() > 0 || src_busy) && errors < max_errors)
+      wait_cycles(1);
+    if (!was_in(posted))
+      return;
+    number = (arrival_of[posted] - base) % 8192;
+    if (number != (late_commit ? 2047 : 100))
+      fail($sformatf("%s: the posted TLP took arrival number %0d", what, number));
+
+    // In the late case, credits for the four ahead of it only, once the
+    // other traffic has left, so that the read meets its commit
+    if (late_commit) begin
+      while (waiting_tlps > 5 && errors < max_errors)
+        wait_cycles(1);
+      fc_send(CLASS_P, 4, 0);
+    end
+
+    // The read of function 5 must wait for the posted TLP
+    read = push_watch(5, CLASS_NP, 0, 1'b0, gap);
+    wait_in(read, 400, what);
+    if (!was_in(read))
+      return;
+    span = arrival_of[read] - arrival_of[posted];
+    if (span <= 4096 || span >= 8192)
+      fail($sformatf("%s: %0d arrivals between the posted TLP and the read", what, span));
+    wait_cycles(200);
+    if (was_sent(read))
+      fail($sformatf("%s: read %0d (arrival number %0d) left while posted TLP %0d (arrival number %0d) waited",
+                     what, read, (arrival_of[read] - base) % 8192, posted, number));
+    else if (was_sent(posted))
+      fail($sformatf("%s: posted TLP %0d left without credits", what, posted));
+
+    // P credits: every TLP leaves once, the posted TLP ahead of the read
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_P] = 1'b1;
+    drain(4000, what);
+    if (was_sent(read) && was_sent(posted) && sop_cycle_of[read] > sop_cycle_of[posted])
+      $display("  %s: %0d arrivals, the read left %0d cycles after the posted TLP", what, span,
+               sop_cycle_of[read] - sop_cycle_of[posted]);
+  endtask
+
+  task automatic run_aged_posted();
+    start_up();
+    credits_ample();
+    for (int gap = 0; gap < 4; gap++) begin
+      aged_case(1'b0, gap);
+      aged_case(1'b1, gap);
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1358,6 +1451,8 @@
       run_reuse();
     else if (name == "stale_p_last")
       run_stale_p_last();
+    else if (name == "aged_posted")
+      run_aged_posted();
     else
       fail($sformatf("unknown run %s", name));
   endtask
