@@ -96,12 +96,12 @@ set cfg_scan_inputs [get_ports {scan_in[16]}]
 set cfg_scan_outputs [get_ports {scan_out[16]}]
 
 # The flow runs without a mode and leaves the test pins free, so that shift
-# paths get hold repair. Setup from the test pins and through the scan ports
-# is checked in shift at 100 MHz, and func holds the test pins constant, so at
-# the functional period it is left out here.
+# paths get hold repair. Setup from the test pins is checked in shift at
+# 100 MHz, and func holds them constant, so at the functional period it is
+# left out here. The scan ports keep their functional budgets, which func
+# times too.
 if {$mode eq "flow"} {
-    set_false_path -setup -from [concat $test_inputs $core_scan_inputs $cfg_scan_inputs]
-    set_false_path -setup -to [concat $core_scan_outputs $cfg_scan_outputs]
+    set_false_path -setup -from $test_inputs
 }
 
 # ----------------------------------------------------------------------------
