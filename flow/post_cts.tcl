@@ -95,6 +95,9 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Slew and load first, for the reordered scan links, since the repair during
+# global routing is skipped.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
