@@ -104,3 +104,11 @@ export SETUP_SLACK_MARGIN     = 25
 # repair after the tree of the first full pass. 5 ps covers the step from the
 # flow's estimate to extraction.
 export HOLD_SLACK_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The repair with global-route parasitics ran 25 minutes for 420 of 3,810 hold
+# endpoints in run full2, so it is skipped; the tree's repair and the repair
+# of the routed block stand in for it.
+export SKIP_INCREMENTAL_REPAIR = 1
