@@ -112,3 +112,4 @@ export HOLD_SLACK_MARGIN      = 5
 # endpoints in run full2, so it is skipped; the tree's repair and the repair
 # of the routed block stand in for it.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/pre_global_route.tcl
