@@ -109,7 +109,7 @@ export HOLD_SLACK_MARGIN      = 5
 # Routing
 # ----------------------------------------------------------------------------
 # The repair with global-route parasitics ran 25 minutes for 420 of 3,810 hold
-# endpoints in run full2, so it is skipped; the tree's repair and the repair
-# of the routed block stand in for it.
+# endpoints in run full2, so it is skipped, and the tree's repair stands in
+# for it.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/pre_global_route.tcl
