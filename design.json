@@ -35,7 +35,7 @@
       "+test=workload",
       "+test=latency",
       "+test=streams",
-      "+test=ordering+stale_p_last",
+      "+test=ordering+stale_p_last+aged_posted",
       "+test=credits",
       "+test=config",
       "+test=pool",

@@ -112,6 +112,7 @@ class buffer (p, c)        12           C entries, count, head index, head cost 
 draining[p][c]             12           the buffer head passed the credit check in the previous cycle
 credit counts              per class    available and consumed, header (12 bits) and data (16 bits)
 enqueue count              1            arrival number of the TLP in E0 (13 bits)
+old[s], aged[s]            2 x 512      age marks of the arrival number of the TLP in slot s (5.3)
 successor in A2            1            has-next, link and E1 tests of the item in A2 (5.2)
 dequeue write              1            non-empty write of the previous cycle's commit (5.2)
 round count, spent         per PF       signed beats taken in the current pick round
@@ -332,10 +333,10 @@ L      s+1    Storage reads header and metadata. The LT output is the successor 
               ``lt_next`` is that link's slot, else the previous link write's slot when it
               targeted X, else the LT data.
 A1     s+2    ``load_header`` and ``load_meta`` arrive and are registered with the cost and
-              data credits, the member of the item's context, ``nonempty[f][P]``, and the
-              comparison of its arrival number with the P buffer of the PF and with a P of
-              the same context in A2. A link write of this cycle that targets X replaces the
-              carried ``lt_next``.
+              data credits, the member of the item's context, ``nonempty[f][P]``, the aged
+              mark of slot X, and the comparison of its arrival number with the P buffer of
+              the PF and with a P of the same context in A2. A link write of this cycle that
+              targets X replaces the carried ``lt_next``.
 A2     s+3    The item is killed, committed or failed (5.3) from flops. A committed TLP is
               written into its class buffer.
 W      s+4    The buffer entry is visible to the pick.
@@ -409,20 +410,21 @@ The item at A2 belongs to context k of engine p. In order:
 3. Commit: the deficit falls by the cost (to 0 when the cost exceeds it),
    the committed head of class c takes the successor (5.2) or head valid
    clears, and the TLP is written into the buffer. A P commit sets ``p_last``
-   to its arrival number and clears ``p_fail`` and ``p_head``.
+   to its arrival number, or leaves it invalid when that number is aged, and
+   clears ``p_fail`` and ``p_head``.
 4. Fail: the generation of class c in the context toggles, so the loads of
    (f, c) behind it are killed, and the committed head stays at X. When the
    context is the front, walk c becomes READY at X.
    Its stop flag is set only when the cost or the order refused the TLP. A
    fail for room alone leaves the class loadable, so it is loaded again when
    the buffer has room. A P fail sets ``p_fail`` to its arrival number unless
-   it is already valid.
+   it is already valid or the number is aged.
 
 An NP, or a CPL without RO, of function f is *blocked* when one of these holds:
 
 * in A1, a valid entry of buffer (p, P) had member f and an arrival number
-  older than its own, or the item in A2 was a P of the same context with an
-  older arrival number;
+  that is aged or older than its own, or the item in A2 was a P of the same
+  context with such a number;
 * ``nonempty[f][P]`` was set in A1, and the P head is or may be older than
   its own number. The first valid of ``p_fail`` and ``p_head`` is taken as
   the P head. When neither is valid, the head may be older unless ``p_last``
@@ -439,18 +441,47 @@ first makes that case rare. Reading the buffer and the non-empty bit in A1 is
 safe: what changes before A2 can only remove a P (the check then blocks when
 it need not) or add a younger one (which does not block).
 
+A compare modulo 8192 is exact only while the two numbers are less than
+4,096 arrivals apart. A number is therefore *aged* once two blocks of 2,048
+numbers (``counter[12:11]``) have begun since its TLP was enqueued, which is
+2,049 to 4,096 arrivals after it, where the counter is the arrival number of
+the TLP in E0. The count in E0 is the reference, because every TLP that meets
+the check has passed E0 and so has a lower number. The count at the ingress
+runs ahead of it by the TLPs in the enqueue pipeline and would age numbers a
+few arrivals early. An aged P is older than any TLP that it can still meet,
+and every holder of a P number acts on its age as listed below.
+
+========================  ================================================================
+Holder                    When the number is aged
+========================  ================================================================
+P buffer entry            the entry's aged mark is set, and the entry blocks every NP and
+                          every CPL without RO of its member
+``p_fail``, ``p_head``    the valid bit clears, so the P head counts as older
+``p_last``                the valid bit clears, and the P-loaded flag with it (below)
+arriving P in A2          a commit leaves ``p_last`` invalid and writes the aged mark into
+                          the buffer entry, and a fail leaves ``p_fail`` as it was
+========================  ================================================================
+
+A P can wait in its queue for any number of arrivals before its first load,
+and its number then comes from the metadata, where it cannot tell a wait of
+8,200 arrivals from a wait of 8. Each slot therefore has two age marks in
+flops. *Old* is set at the first start of a block after the slot's enqueue
+and *aged* at the second, and the enqueue clears both. The item in A1 reads
+the aged mark of its slot, and the arriving number in A2 is aged when that
+mark is set or when ``aged(counter, number)`` holds, which covers the cycles
+by which the mark lags the count. The holders in flops test their own number
+with ``aged(counter, number)`` in every cycle. Each of them takes only a
+number that is not yet aged (a buffer entry takes an aged one with its mark
+set), and the test holds from the first cycle in which it is.
+
 ``p_last`` belongs to a TLP that has left its queue, so no wait bounds its
-age. It loses its valid bit in the first cycle in which the top two bits of
-``(counter - p_last) mod 8192`` are 2 or 3, where the counter is the arrival
-number of the TLP in E0. This happens 2,049 to 4,096 arrivals after that TLP
-took its number, so a valid ``p_last`` is always less than 4,096 arrivals
-behind any TLP that it is compared with, and the compare is exact. The
-P-loaded flag clears in the same cycle, so the next P load of the context is
-a probe, which learns the number of the P head even while the P buffer is
-full. Without the probe, an NP older than the P head would be held until the
-P buffer had room. ``p_fail``, ``p_head`` and the numbers in the P buffer
-belong to P TLPs that are still waiting, so their age is the wait of that P
-(section 11).
+age. Because it is dropped when aged, a valid ``p_last`` is always less than
+4,096 arrivals behind any TLP that it is compared with, and the compare is
+exact. The P-loaded flag clears in the same cycle, so the next P load of the
+context is a probe, which learns the number of the P head even while the P
+buffer is full. Without the probe, an NP older than the P head would be held
+until the P buffer had room. An aged ``p_fail`` or ``p_head`` makes no probe,
+because the probe would learn the same aged number.
 
 5.4 Finalization
 ----------------
@@ -474,9 +505,11 @@ walks start at the committed heads.
 Each class buffer holds C entries in arrival order. The oldest
 ``WINDOW_DEPTH`` entries are the window, and the youngest is the read-ahead
 entry. An entry holds the header, slot, first cell and dwords, and in the P
-buffers also the member and arrival number. Each entry has its own clock gate,
-opened by the commit that writes it. The commit writes the entry at the tail
-index, and a pick advances the head index. The cost and data credits of the
+buffers also the member, arrival number and aged mark (5.3). Each entry has
+its own clock gate, opened by the commit that writes it. The aged mark is
+clocked freely instead, because it is also set while the entry waits. The
+commit writes the entry at the tail index, and a pick advances the head
+index. The cost and data credits of the
 head entry are kept in head registers, loaded in the cycle the head changes
 (from the commit, or computed from the next entry's dwords), so the pick reads
 them from flops.
@@ -611,13 +644,15 @@ The choices below go beyond the plan and the interface specification.
   lookup of the non-empty bits.
 * The TLP order check treats an unloaded P head as older than the TLP being
   checked, so an NP or CPL may wait longer than PCIe requires, never less.
-* The arrival numbers are compared modulo 8192. The order check is exact
-  while at most 4096 TLPs arrive during the wait of a P TLP in its queue or
-  window. ``p_last`` is dropped before it leaves that range (5.3), so the
-  time since a function's last P commit does not count. An NP or CPL that
-  is still waiting 4096 arrivals after its own may be held behind a later P
-  of its function until that P is sent, which delays it but never reorders
-  it.
+* The arrival numbers are compared modulo 8192. Every P number that the
+  order check keeps is dropped or marked once it is aged (5.3), so a P that
+  waits for any number of arrivals in its queue or window still blocks the
+  NP and CPL TLPs of its function that arrived after it. An aged P also
+  blocks those that arrived before it, and an NP or CPL that is still
+  waiting 4096 arrivals after its own may be held behind a later P of its
+  function. Both delay a TLP until that P is sent but never reorder it.
+* The age of a P that waits in its queue is kept per slot, in 1,024 flops,
+  since a queue can hold a P for longer than any range of its number.
 * A slot is not enqueued anew within three cycles of its pick. The egress
   returns a slot no earlier than that, and the successor bypass of section 5.2
   relies on it.

@@ -344,11 +344,14 @@ module txarb #(
   logic [8:0]                    write_credits;
   logic [5:0]                    write_member;
   logic [12:0]                   write_arrival;
+  logic                          write_aged;
   logic [11:0][COUNT_BITS-1:0]   count;
   logic [11:0][2:0]              recent_picks;
   logic [3:0][ENTRIES-1:0]       posted_valid;
   logic [3:0][ENTRIES-1:0][5:0]  posted_member;
   logic [3:0][ENTRIES-1:0][12:0] posted_arrival;
+  logic [3:0][ENTRIES-1:0]       posted_aged;
+  logic [3:0][ENTRIES-1:0]       posted_aging;
 
   logic [11:0]                   pop;
   logic [11:0]                   head_valid;
@@ -438,6 +441,7 @@ module txarb #(
     .write_credits     (write_credits),
     .write_member      (write_member),
     .write_arrival     (write_arrival),
+    .write_aged        (write_aged),
     .count             (count),
     .recent_picks      (recent_picks),
     .eligible          (eligible),
@@ -445,6 +449,8 @@ module txarb #(
     .posted_valid      (posted_valid),
     .posted_member     (posted_member),
     .posted_arrival    (posted_arrival),
+    .posted_aged       (posted_aged),
+    .posted_aging      (posted_aging),
     .cfg_quantum_valid (cfg_quantum_valid),
     .cfg_quantum_func  (cfg_quantum_func),
     .cfg_quantum       (cfg_quantum),
@@ -469,6 +475,7 @@ module txarb #(
     .write_credits    (write_credits),
     .write_member     (write_member),
     .write_arrival    (write_arrival),
+    .write_aged       (write_aged),
     .pop              (pop),
     .count            (count),
     .recent_picks     (recent_picks),
@@ -481,7 +488,9 @@ module txarb #(
     .head_dwords      (head_dwords),
     .posted_valid     (posted_valid),
     .posted_member    (posted_member),
-    .posted_arrival   (posted_arrival)
+    .posted_arrival   (posted_arrival),
+    .posted_aged      (posted_aged),
+    .posted_aging     (posted_aging)
   );
 
   txarb_credit u_credit (

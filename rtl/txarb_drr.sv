@@ -64,6 +64,7 @@ module txarb_drr
   output logic [8:0]                        write_credits,
   output logic [5:0]                        write_member,
   output logic [12:0]                       write_arrival,
+  output logic                              write_aged,
   input  logic [11:0][COUNT_BITS-1:0]       count,
   input  logic [11:0][2:0]                  recent_picks,
   input  logic [11:0]                       eligible,
@@ -71,6 +72,8 @@ module txarb_drr
   input  logic [3:0][ENTRIES-1:0]           posted_valid,
   input  logic [3:0][ENTRIES-1:0][5:0]      posted_member,
   input  logic [3:0][ENTRIES-1:0][12:0]     posted_arrival,
+  input  logic [3:0][ENTRIES-1:0]           posted_aged,
+  output logic [3:0][ENTRIES-1:0]           posted_aging,
 
   // Configuration
   input  logic                              cfg_quantum_valid,
@@ -173,6 +176,7 @@ module txarb_drr
   logic [8:0]   a_first_cell_q;
   logic [10:0]  a_dwords_q;
   logic [12:0]  a_arrival_q;
+  logic         a_slot_aged_q;
   logic         a_ro_q;
   logic [6:0]   a_cost_q;
   logic [8:0]   a_credits_q;
@@ -191,6 +195,12 @@ module txarb_drr
   // Arrival number of the TLP in E0. The ingress numbers TLPs in the order of
   // their enqueues, so counting the enqueues gives the same numbers.
   logic [12:0]  enq_arrival_q;
+
+  // Age marks of the number of the TLP in each slot, old once one block of
+  // 2,048 numbers has begun since its enqueue and aged once two have
+  logic         block_start_q;
+  logic [511:0] slot_old_q;
+  logic [511:0] slot_aged_q;
 
   // DRR memory ports and the words in flight
   logic [1:0]        mem_read_enable;
@@ -642,6 +652,26 @@ module txarb_drr
   assign load_slot  = l_item_q.slot;
 
   // ==========================================================================
+  // Age of the arrival numbers
+  // ==========================================================================
+
+  // A P number counts as older than every TLP that it meets once two blocks
+  // of 2,048 numbers have begun since its enqueue, before a compare modulo
+  // 8192 can go wrong. The slot marks cover a wait in the queue of any
+  // length, and aged() covers the cycles by which they lag the count in E0.
+  logic arrival_aged;
+
+  assign arrival_aged = a_slot_aged_q || aged(enq_arrival_q, a_arrival_q);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        posted_aging[p][e] = aged(enq_arrival_q, posted_arrival[p][e]);
+      end
+    end
+  end
+
+  // ==========================================================================
   // A1: part of the order check
   // ==========================================================================
 
@@ -662,11 +692,11 @@ module txarb_drr
     a1_arrival = load_meta[META_ARRIVAL +: 13];
     a1_window_block = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (posted_valid[a1_item_q.engine][e] && posted_member[a1_item_q.engine][e] == a1_member && older(posted_arrival[a1_item_q.engine][e], a1_arrival)) begin
+      if (posted_valid[a1_item_q.engine][e] && posted_member[a1_item_q.engine][e] == a1_member && (posted_aged[a1_item_q.engine][e] || older(posted_arrival[a1_item_q.engine][e], a1_arrival))) begin
         a1_window_block = 1'b1;
       end
     end
-    if (a_item_q.valid && a_item_q.engine == a1_item_q.engine && a_item_q.context_index == a1_item_q.context_index && a_item_q.class_code == CLASS_P && older(a_arrival_q, a1_arrival)) begin
+    if (a_item_q.valid && a_item_q.engine == a1_item_q.engine && a_item_q.context_index == a1_item_q.context_index && a_item_q.class_code == CLASS_P && (arrival_aged || older(a_arrival_q, a1_arrival))) begin
       a1_window_block = 1'b1;
     end
   end
@@ -762,6 +792,7 @@ module txarb_drr
   assign write_credits    = arrival_credits;
   assign write_member     = arriving_member;
   assign write_arrival    = arrival_number;
+  assign write_aged       = arrival_aged;
 
   // ==========================================================================
   // Front: leave, pop, renew
@@ -1112,6 +1143,19 @@ module txarb_drr
       end
     end
 
+    // An aged P head is dropped as well and then counts as older. A probe
+    // would only learn the same aged number, so none is made.
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (ctx_q[p][k].posted_fail_valid && aged(enq_arrival_q, ctx_q[p][k].posted_fail)) begin
+          ctx_d[p][k].posted_fail_valid = 1'b0;
+        end
+        if (ctx_q[p][k].posted_head_valid && aged(enq_arrival_q, ctx_q[p][k].posted_head)) begin
+          ctx_d[p][k].posted_head_valid = 1'b0;
+        end
+      end
+    end
+
     // Load start, as AND-OR terms of the one-hot grant
     l_item_d.valid         = link_read_valid;
     l_item_d.slot          = link_read_slot;
@@ -1155,7 +1199,7 @@ module txarb_drr
       ctx_d[arriving_engine][arriving_context].heads[arriving_class]      = succ_slot;
       ctx_d[arriving_engine][arriving_context].head_valid[arriving_class] = succ_valid;
       if (arriving_class == CLASS_P) begin
-        ctx_d[arriving_engine][arriving_context].posted_last_valid = 1'b1;
+        ctx_d[arriving_engine][arriving_context].posted_last_valid = !arrival_aged;
         ctx_d[arriving_engine][arriving_context].posted_last       = arrival_number;
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b0;
         ctx_d[arriving_engine][arriving_context].posted_head_valid = 1'b0;
@@ -1163,7 +1207,7 @@ module txarb_drr
     end
     if (fail) begin
       ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
-      if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid) begin
+      if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b1;
         ctx_d[arriving_engine][arriving_context].posted_fail       = arrival_number;
       end
@@ -1419,6 +1463,7 @@ module txarb_drr
     a_first_cell_q <= load_meta[META_FIRST_CELL +: 9];
     a_dwords_q     <= load_meta[META_DWORDS +: 11];
     a_arrival_q    <= load_meta[META_ARRIVAL +: 13];
+    a_slot_aged_q  <= slot_aged_q[a1_item_q.slot];
     a_ro_q         <= load_meta[META_RO];
     a_cost_q       <= cost_beats(load_meta[META_DWORDS +: 11]);
     a_credits_q    <= data_credits(load_meta[META_DWORDS +: 11]);
@@ -1434,6 +1479,7 @@ module txarb_drr
       write_previous_valid_q <= '0;
       draining_q             <= '0;
       enq_arrival_q          <= '0;
+      block_start_q          <= 1'b0;
       init_done_q            <= 1'b0;
       init_index_q           <= '0;
     end else begin
@@ -1443,11 +1489,26 @@ module txarb_drr
       if (enq_valid) begin
         enq_arrival_q <= enq_arrival_q + 13'd1;
       end
+      block_start_q <= enq_valid && enq_arrival_q[10:0] == 11'h7FF;
       if (!init_done_q) begin
         init_index_q <= init_index_q + 7'd1;
         if (init_index_q == 7'd127) begin
           init_done_q <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Slot age marks. An enqueue starts the marks of its slot afresh, and
+  // they need no reset because no slot is loaded before its enqueue.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 512; s++) begin
+      if (enq_valid && enq_slot == 9'(s)) begin
+        slot_old_q[s]  <= 1'b0;
+        slot_aged_q[s] <= 1'b0;
+      end else if (block_start_q) begin
+        slot_old_q[s]  <= 1'b1;
+        slot_aged_q[s] <= slot_aged_q[s] || slot_old_q[s];
       end
     end
   end

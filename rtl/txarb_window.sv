@@ -26,6 +26,7 @@ module txarb_window
   input  logic [8:0]                                write_credits,
   input  logic [5:0]                                write_member,
   input  logic [12:0]                               write_arrival,
+  input  logic                                      write_aged,
 
   // Pick of one head
   input  logic [11:0]                               pop,
@@ -46,7 +47,9 @@ module txarb_window
   // Posted entries for the order check
   output logic [3:0][ENTRIES-1:0]                   posted_valid,
   output logic [3:0][ENTRIES-1:0][5:0]              posted_member,
-  output logic [3:0][ENTRIES-1:0][12:0]             posted_arrival
+  output logic [3:0][ENTRIES-1:0][12:0]             posted_arrival,
+  output logic [3:0][ENTRIES-1:0]                   posted_aged,
+  input  logic [3:0][ENTRIES-1:0]                   posted_aging
 );
 
   // Next index of a ring
@@ -174,18 +177,31 @@ module txarb_window
 
       logic [ENTRIES-1:0][5:0]  member;
       logic [ENTRIES-1:0][12:0] arrival;
+      logic [ENTRIES-1:0]       aged;
 
       for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         logic [5:0]  entry_member;
         logic [12:0] entry_arrival;
+        logic        entry_aged;
 
         always_ff @(posedge entry_clk[e]) begin
           entry_member  <= write_member;
           entry_arrival <= write_arrival;
         end
 
+        // The aged mark stays set while the entry waits, on the free clock
+        // because the number ages without a write
+        always_ff @(posedge clk) begin
+          if (write && tail_index == INDEX_BITS'(e)) begin
+            entry_aged <= write_aged;
+          end else begin
+            entry_aged <= entry_aged || posted_aging[PF][e];
+          end
+        end
+
         assign member[e]  = entry_member;
         assign arrival[e] = entry_arrival;
+        assign aged[e]    = entry_aged;
       end
 
       always_comb begin
@@ -198,6 +214,7 @@ module txarb_window
 
       assign posted_member[PF]  = member;
       assign posted_arrival[PF] = arrival;
+      assign posted_aged[PF]    = aged;
 
     end
 

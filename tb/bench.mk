@@ -54,26 +54,6 @@ bench: bench-build
 	@! grep -L "^BENCH PASS" $(BENCH_LOGS) | grep .
 
 # ============================================================================
-# Open cases
-# ============================================================================
-
-# Runs that the current RTL is known to fail. They stay out of design.json, so
-# the sign-off bench keeps passing, and this target fails while any of them
-# fails.
-BENCH_OPEN_RUNS ?= test=aged_posted
-BENCH_OPEN_LOGS  = $(addprefix $(BENCH_DIR)/open.,$(addsuffix .log,$(BENCH_OPEN_RUNS)))
-
-.PHONY: bench-open
-
-bench-open: bench-build
-	@for run in $(BENCH_OPEN_RUNS); do \
-	  $(BENCH_DIR)/rtl/bench +verilator+seed+1 $$(echo $$run | sed "s/^/+/; s/,/ +/g") \
-	    > $(BENCH_DIR)/open.$$run.log 2>&1; \
-	  printf "%-40s %s\n" $$run "$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $(BENCH_DIR)/open.$$run.log || echo "no verdict")"; \
-	done
-	@! grep -L "^BENCH PASS" $(BENCH_OPEN_LOGS) | grep .
-
-# ============================================================================
 # Trace of the random run, checked by the reference model
 # ============================================================================
 
