@@ -39,6 +39,7 @@ test: check-lock check-function flow-ci check-early
 # fails if any of them fails.
 signoff: flow-synth
 	$(ORFS)
+	$(MAKE) power-sources
 	$(MAKE) handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) || status=1; \
