@@ -89,3 +89,36 @@ S5    serious   Activating a function writes its heads and the old     The list-
                 list tail's link into one memory, halving the          flops until the next append. An emptied       (``picks_per_kcycle``),
                 decision rate.                                         function is not written back.                 pipeline model
 ====  ========  =====================================================  ============================================  ==============================
+
+4 Third Review
+==============
+
+The implementation changed the plan in its clock distribution, the egress
+output stage, the floorplan, the scan order and the aging of arrival numbers.
+These changes were reviewed against the requirements and the plan, and the
+cases found are listed below.
+
+====  ========  =====================================================  ============================================  ==============================
+ID    Severity  Failing case                                           Fix                                           Covered by
+====  ========  =====================================================  ============================================  ==============================
+T1    major     The output register's gate is shut during reset and    The gate is also open in reset, and the       four-state simulation
+                while idle, so ``tx_sop``, ``tx_eop`` and              beat length in E1 is reset (commit            (``make check-xprop``)
+                ``tx_dwords`` stay unknown after reset.                c7a43df).
+T2    fatal     A posted TLP that waits while 4,096 TLPs arrive        Aged marks for every waiting posted number:   bench ``aged_posted``
+                wraps out of the 13-bit compare, so a later read of    two per TLP slot, one per P-buffer entry,
+                its function passes it.                                and the context's fail and head numbers are
+                                                                       dropped once aged (commit e10351b).
+T3    minor     A macro clock pin (25 fF) joined to a leaf buffer      Open. The macro latency against the mean      not run
+                doubles that leaf's load and puts its flops and the    arrival is to be reported per corner, and
+                macro about 30 ps behind the tree.                     each macro is to get its own sized copy.
+T4    minor     The storage document, a flow setting's comment and     Reworded.                                     not applicable
+                an open item still described the old design.
+T5    minor     Several figures in the plan rested on runs without a   Run records and table rows added.             ``runs/``
+                record.
+====  ========  =====================================================  ============================================  ==============================
+
+The reviewed cases that found no fault were the skid buffer and hold
+multiplexer cycle by cycle, the ``tx_ready`` and ``tx_*`` budgets and the
+payload read across the strip at SS, the fence area against its members, the
+floorplan geometry and pin steps, the scan reorder against the chain rules,
+and ``aged()`` over all 8,192 numbers.
