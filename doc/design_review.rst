@@ -9,8 +9,9 @@ txarb Transmit Arbiter: Plan Review
 1 Scope
 =======
 
-The plan was reviewed twice before design work by reviewers who had only the
-requirements and the plan. Each finding below came with a concrete failing
+The plan was reviewed twice before design work, and its changes during
+implementation once more, by reviewers who had only the requirements and the
+plan. Each finding below came with a concrete failing
 case. Every finding was accepted, and the plan and the specification carry the
 fix. The last column names the testbench run, model or layout run that covers
 it. The bench runs are the ``+test=`` names of the self-checking testbench,
