@@ -112,7 +112,6 @@ export HOLD_SLACK_MARGIN      = 5
 # endpoints in run full2, so it is skipped, and the tree's repair stands in
 # for it.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/pre_global_route.tcl
 # The detailed router stops after 25 passes. In full2 one pass took 15
 # minutes; markers left then are reported by sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 25
