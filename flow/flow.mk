@@ -61,6 +61,11 @@ flow-reports:
 	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_RESULTS)/3_place.def \
 		-rd lefs="$(FLOW_LEFS)" -rd png=$(FLOW_REPORTS)/place.png
 
+# Picture of the routed block
+flow-picture:
+	klayout -zz -r flow/layout_image.py -rd layout=$(FLOW_RESULTS)/6_final.def \
+		-rd lefs="$(FLOW_LEFS)" -rd png=$(FLOW_REPORTS)/final.png -rd wires=1
+
 # ----------------------------------------------------------------------------
 # Assumed bump feed points for sign-off
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage: klayout -zz -r flow/layout_image.py -rd layout=DEF -rd lefs="A B ..."
-#        -rd png=FILE [-rd width=PIXELS]
+#        -rd png=FILE [-rd width=PIXELS] [-rd wires=1]
 import pya
 
 width = int(globals().get("width", "1600"))
@@ -30,6 +30,18 @@ styles = {
     "PLACEMENT_BLK": (0xd0a000, 0xd0a000, 5),
     "M5.PIN": (0xd02020, 0xd02020, 0),
 }
+# A routed picture adds the signal wires of M2 to M6 in light tints under the
+# cells.
+if globals().get("wires", "0") == "1":
+    wire_styles = {
+        "M2": (0xd8c8e8, 0xd8c8e8, 0),
+        "M3": (0xc8e0f0, 0xc8e0f0, 0),
+        "M4": (0xf0d8c0, 0xf0d8c0, 0),
+        "M5": (0xd0f0d0, 0xd0f0d0, 0),
+        "M6": (0xf0c8d0, 0xf0c8d0, 0),
+    }
+    styles = {**wire_styles, **styles}
+
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
