@@ -164,17 +164,18 @@ north, the egress stream, the credit updates and the configuration stream with
 ``cfg_clk`` and ``cfg_rst_n``. North pins are on M5 and west pins on M4. The
 south and east edges carry no pin.
 
-3.4 Egress fence
-----------------
+3.4 Egress output register
+--------------------------
 
 The output register and the three skid entries of the egress drive the west
 pins with 680 ps of the cycle taken outside, while their data comes from the
-payload row with the whole cycle. Placed freely, they sat beside the payload
+payload row with the whole cycle. Placed freely, they sit beside the payload
 macros, a median 335 um from their pins, and the ``tx_data`` outputs missed by
-277 ps at global routing (run full2). They are therefore held, with the gate
-in front of each D pin, in an exclusive fence 24 um wide at the west end of
-the core, from its south edge to the top of the egress pins. The 2,108 cells
-and 527 front gates fill about 40% of it.
+277 ps at global routing (run full2). An exclusive fence 24 um wide at the
+west end, holding them and the gate in front of each D pin, was tried in run
+full4. Its global route did not converge (15,110 overflows after 15 passes, in
+and beside the fence and over the macro channels), so the fence is not part
+of the flow, and the output timing is open.
 
 4 Power Grid
 ============

@@ -80,9 +80,6 @@ export RTLMP_ARGS             = -halo_width 1 -halo_height 1 -target_util 0.95
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.62
-# The detailed placement optimizer swaps cells across fence edges, which left
-# 142 egress cells outside their fence and stopped the flow (DPL-0033).
-export ENABLE_DPO             = 0
 export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 

@@ -230,37 +230,4 @@ spread_west $egress [expr {$die_y0 + 1}] $egress_top
 spread_west $credit $egress_top $credit_top
 spread_west $config $credit_top [expr {$die_y1 - 1}]
 
-# ----------------------------------------------------------------------------
-# Egress output fence
-# ----------------------------------------------------------------------------
-# The output register and the skid entries drive the west pins with 680 ps of
-# the cycle gone, while their data has a whole cycle from the payload row.
-# Left to the placer they sat beside the payload macros, a median 335 um from
-# their pins (run full2), so they and the gate in front of each D pin are held
-# in a fence at the west end, beside the egress pins.
-set fence_width 24.0
-set members {}
-foreach inst [$block getInsts] {
-    if {[string match u_egress.tx_* [$inst getName]] || [string match u_egress.g_skid* [$inst getName]]} {
-        lappend members $inst
-    }
-}
-set front {}
-foreach inst $members {
-    set d_pin [$inst findITerm D]
-    if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} continue
-    foreach iterm [[$d_pin getNet] getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {![[$driver getMaster] isBlock] && [llength [[$d_pin getNet] getITerms]] == 2} { lappend front $driver }
-    }
-}
-set fence [odb::dbRegion_create $block egress_output]
-odb::dbBox_create $fence [expr {round($core_x0 * $dbu)}] [$core yMin] \
-    [expr {round(($core_x0 + $fence_width) * $dbu)}] [expr {round($egress_top * $dbu)}]
-$fence setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $fence egress_output]
-foreach inst [lsort -unique [concat $members $front]] { $group addInst $inst }
-puts "floorplan: egress fence of [llength $members] cells and [llength $front] front gates, [format %.1f $fence_width] um wide"
-
 puts "floorplan: macro row from [format %.2f $row_x0] to [format %.2f $core_x1] um, [llength $pair_spans] pairs"
