@@ -51,7 +51,8 @@ Hold WNS after the tree's repair   -41 ps       -51.8 ps     +4.5 ps
 Global route overflow              0            0            15,110 after
                                                              15 passes
 Setup WNS at global route          -134.5 ps    -277.3 ps    \-
-Detailed routing                   not run      FULL2_DRT    not run
+Detailed routing markers           not run      16,781       not run
+(three passes)
 =================================  ===========  ===========  ===========
 
 3 Diagnosis
@@ -86,7 +87,48 @@ against 106,786 in full2, and its routability-driven global placement ended
 short of its congestion target, so the fence, as drawn, costs more routing
 than the west end has. Both routes were stopped.
 
-4 Left Open
+The detailed route of full2 was rerun from its global route without repair,
+with 14 threads and three passes set for that run, so that the session could
+reach the sign-off run: 76,246 markers after the first pass, 18,625 after the
+second and 16,781 after the third, at 22 GB and 12 to 15 minutes a pass. The
+finish stage, the GDS and the whole sign-off then ran on it.
+
+4 Sign-off of full2
+===================
+
+The sign-off run of the routed full2 gave the results below, in both modes at
+SS, TT and FF.
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.70659 ns, u_drr.load_valid to u_ingress.enq_slot[7];
+                      5152 of 39941 endpoints miss
+                      output_setup/func/SS: -0.63536 ns, u_egress.tx_data[189] to tx_data[189]
+                      hold/func/FF: -0.18584 ns, u_window.g_buffer[7].g_entry[0].entry_header[40]
+                      to u_egress.g_entry[0].header[74]/SI; 2944 of 39941 endpoints miss
+   FAIL  electrical   slew/func/SS: 1186 pins over; worst u_egress.carry[119]/D 1.532 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.085393 ns (at most 0.0625)
+                      slew/func/TT: 91.34 ps (at most 60), 35 of 18926 pins over
+   FAIL  lvs          822 shorts
+   PASS  equiv, crossings, grid, power, ir, gatesim, sdc, constrained, exceptions,
+         placement, structure, macros, corners, parasitics, design, bench, coverage
+
+The slew misses and most setup misses are nets that no repair saw after the
+tree: the repair during global routing was skipped and detailed routing was
+cut short. The hold misses are scan links between clock leaves, which full2
+stitched before the tree. The own checks on the same database: SLVT 12.01%,
+outline 4.014 and 52.09%, nothing above M7 in the GDS, the abstract and the
+DEF, 17 scan chains shifted, and ``tx_sop`` and ``tx_eop`` unknown after reset
+(review finding T1, fixed later in the RTL). Clock insertion at SS is 326 to
+636 ps on ``core_clk`` (skew 311 ps over all registers) and 96 to 120 ps on
+``cfg_clk``.
+
+5 Left Open
 ===========
 
-FULL4_OPEN
+The committed flow, which adds the scan reorder by clock leaf, the repair of
+slew and load after the tree and 25 detailed-routing passes to full2's flow,
+has not been run end to end: full4 ran it to the tree, with the fence, and its
+global route did not converge. The output register's distance from its pins,
+the skew of the gated branches and the detailed router's speed at this size
+are the next work.

@@ -17,26 +17,32 @@ pins free). A clock-tree or global-route row gives the figures after that
 stage's repair. Area is the synthesized cell area with the 18 macros (16,621 um2).
 A dash means the stage did not produce the figure.
 
-==============  =========  ================  =========  ==========  ========  ========  ===  ========  =========
-Run             RTL        Stage reached     WNS (ps)   TNS (ns)    Hold      Overflow  DRC  Cells     Area (um2)
-==============  =========  ================  =========  ==========  ========  ========  ===  ========  =========
-place_trial_1   23:48      detailed place    -685       -2,291      -2.1 ps   1         \-   110,264   29,527
-pdn_trials      23:48      trial route       \-         \-          \-        1 to 438  \-   110,264   29,527
-ci_1            4ac8d35    global place      \-         \-          \-        \-        \-   110,008   30,588
-place_2         fc0e06d    detailed place    -14.0      -0.155      +0.3 ps   52        \-   104,986   29,896
-ci_4            25aeb3d    global place      \-         \-          \-        \-        \-   105,793   30,114
-full1_place     8a15fbd    detailed place    +26.9      0           -2.0 ps   0         \-   106,445   30,114
-cts_trunk       fc0e06d    clock tree        -130.4     \-          12,034    \-        \-   \-       29,896
-                                                                    buffers
-full1_cts       7091e61    clock tree        -97.9      \-          -41 ps    \-        \-   \-       30,114
-full1_grt       7091e61    global route      -134.5     -123.1      \-        0         \-   \-       30,114
-full2_place     e0dcfce    detailed place    -104.1     -0.172      -6.7 ps   0         \-   106,786   30,235
-full2_cts       e0dcfce    clock tree        +10.3      0           -51.8 ps  \-        \-   \-       30,235
-full2_grt       67ab33f    global route      -277.3     -21.6       -144 ps   0         \-   \-       30,235
-==============  =========  ================  =========  ==========  ========  ========  ===  ========  =========
+==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
+Run             RTL        Stage reached     WNS (ps)   TNS (ns)    Hold      Overflow  DRC       Cells     Area (um2)
+==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
+place_trial_1   23:48      detailed place    -685       -2,291      -2.1 ps   1         \-        110,264   29,527
+pdn_trials      23:48      trial route       \-         \-          \-        1 to 438  \-        110,264   29,527
+ci_1            4ac8d35    global place      \-         \-          \-        \-        \-        110,008   30,588
+place_2         fc0e06d    detailed place    -14.0      -0.155      +0.3 ps   52        \-        104,986   29,896
+ci_4            25aeb3d    global place      \-         \-          \-        \-        \-        105,793   30,114
+full1_place     8a15fbd    detailed place    +26.9      0           -2.0 ps   0         \-        106,445   30,114
+cts_trunk       fc0e06d    clock tree        -130.4     \-          12,034 b  \-        \-        \-        29,896
+full1_cts       7091e61    clock tree        -97.9      \-          -41 ps    \-        \-        \-        30,114
+full1_grt       7091e61    global route      -134.5     -123.1      \-        0         \-        \-        30,114
+full2_place     e0dcfce    detailed place    -104.1     -0.172      -6.7 ps   0         \-        106,786   30,235
+full2_cts       e0dcfce    clock tree        +10.3      0           -51.8 ps  \-        \-        \-        30,235
+full2_grt       67ab33f    global route      -277.3     -21.6       -144 ps   0         \-        \-        30,235
+full2_route     67ab33f    sign-off          -706.6     -896.4      -194 ps   0         16,781    129,857   30,235
+full4_cts       c7a43df    clock tree        met        0           +4.5 ps   \-        \-        \-        30,284
+full4_grt       09647b5    global route      \-         \-          \-        15,110    \-        \-        30,284
+==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
 made before the top elaborated from a commit. The records of the runs that
 decided something are in this folder: the first trial placement
-(``place_trial_1.rst``), the strap trials (``pdn_trials.rst``) and the
-placement of the first bench-passing RTL (``place_2.rst``).
+(``place_trial_1.rst``), the strap trials (``pdn_trials.rst``), the
+placement of the first bench-passing RTL (``place_2.rst``), the first clock
+trees (``cts_1.rst``) and the first full passes to layout and sign-off
+(``full_pass_1.rst``). In the hold column, ``b`` counts hold buffers, and
+the ``full2_route`` row gives sign-off's figures: setup and its total at SS,
+hold at SS, router markers and logic cells.
