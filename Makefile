@@ -6,6 +6,9 @@ SHELL        := /bin/bash
 export TMPDIR ?= /tmp
 
 CONFIG       := signoff/txarb.toml
+# Parallel sign-off checks. Each timing corner of the routed block holds a few
+# GB, so this stays below the flow's thread count.
+SIGNOFF_JOBS ?= 6
 SIGNOFF      ?= signoff
 
 -include flow/flow.mk
@@ -42,7 +45,7 @@ signoff: flow-synth
 	$(MAKE) power-sources
 	$(MAKE) handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(FLOW_THREADS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \

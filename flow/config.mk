@@ -79,7 +79,13 @@ export RTLMP_ARGS             = -halo_width 1 -halo_height 1 -target_util 0.95
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.62
+# Movable cells take about 42% of the core left beside the macros. At a target
+# density of 0.62 they packed into the west half: the global placement of run
+# full4 ended with a routing overflow of 1,517 and a weighted congestion of
+# 1.68, and 11,400 of the 16,781 router markers of run full2 lay between x 100
+# and 225 um, in that packed logic, while rows further west and north-east
+# stayed nearly empty. 0.50 spreads the cells over those rows.
+export PLACE_DENSITY          = 0.50
 export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 
@@ -109,6 +115,8 @@ export HOLD_SLACK_MARGIN      = 5
 # endpoints in run full2, so it is skipped, and the tree's repair stands in
 # for it.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed router stops after 25 passes. In full2 one pass took 15
-# minutes; markers left then are reported by sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 25
+# The detailed router stops after 8 passes. In full2 the first pass took 16
+# minutes and the next ones 14 to 15 minutes each at 76,246, 18,625 and 16,781
+# markers, so 8 passes bound the routing to about two hours on 14 threads;
+# markers left then are reported by sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 8
