@@ -16,8 +16,10 @@ FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/txarb/base
 FLOW_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Yosys's ABC hangs where TERM is unset or dumb and TMPDIR is long.
-ORFS_BASE = TMPDIR=/tmp TERM=xterm $(MAKE) -C $(FLOW_HOME) \
+# Yosys's ABC hangs where TERM is unset or dumb and TMPDIR is long. The stock
+# makefile writes some stage outputs as side effects, so it runs serially even
+# under a parallel make.
+ORFS_BASE = TMPDIR=/tmp TERM=xterm $(MAKE) -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS)
