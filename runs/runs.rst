@@ -35,6 +35,7 @@ full2_grt       67ab33f    global route      -277.3     -21.6       -144 ps   0 
 full2_route     67ab33f    sign-off          -706.6     -896.4      -194 ps   0         16,781    129,857   30,235
 full4_cts       c7a43df    clock tree        met        0           +4.5 ps   \-        \-        \-        30,284
 full4_grt       09647b5    global route      \-         \-          \-        15,110    \-        \-        30,284
+eco_1           2e09392    routed ECO        \-         \-          \-        GRT-0116  16,781    \-        30,235
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -43,6 +44,7 @@ decided something are in this folder: the first trial placement
 (``place_trial_1.rst``), the strap trials (``pdn_trials.rst``), the
 placement of the first bench-passing RTL (``place_2.rst``), the first clock
 trees (``cts_1.rst``) and the first full passes to layout and sign-off
-(``full_pass_1.rst``). In the hold column, ``b`` counts hold buffers, and
+(``full_pass_1.rst``) and the ECO trial on the routed block of full2
+(``eco_1.rst``). In the hold column, ``b`` counts hold buffers, and
 the ``full2_route`` row gives sign-off's figures: setup and its total at SS,
 hold at SS, router markers and logic cells.

@@ -135,8 +135,51 @@ foreach clock {core_clk cfg_clk} {
         set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $pins])}]
         puts [format "check_clocks: %s: %s %s (%d): insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
             $corner $clock $group [llength $pins] $earliest $latest $mean [expr {$latest - $earliest}]]
+        dict set mean_arrival $clock $group $mean
     }
 }
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# Each macro clock pin hangs on a register leaf, so its latency is reported
+# against the registers' mean arrival, with the fanout of the net that feeds
+# it. The plan sets no limit here either.
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macro_count
+    set name [$inst getName]
+    set clock_terms {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend clock_terms $iterm }
+    }
+    if {![llength $clock_terms]} {
+        fail "macro $name has no clock pin"
+        continue
+    }
+    foreach iterm $clock_terms {
+        set pin_name [[$iterm getMTerm] getName]
+        set clock_pin [sta::find_pin "$name/$pin_name"]
+        set early [get_property $clock_pin arrival_min_rise]
+        set late [get_property $clock_pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+            fail "macro $name pin $pin_name has no clock arrival"
+            continue
+        }
+        set net [$iterm getNet]
+        set driver "none"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver "[[$other getInst] getName] ([[[$other getInst] getMaster] getName])"
+            }
+        }
+        set mean [dict get $mean_arrival core_clk "all registers"]
+        puts [format "check_clocks: %s: macro %s/%s: latency %.1f to %.1f ps, %+.1f ps from the register mean, net %s of %d pins from %s" \
+            $corner $name $pin_name $early $late [expr {($early + $late) / 2.0 - $mean}] [$net getName] [llength [$net getITerms]] $driver]
+    }
+}
+if {$macro_count != 18} { fail "found $macro_count macros, not 18" }
 
 # ----------------------------------------------------------------------------
 # Limits
