@@ -156,11 +156,14 @@ dict for {chain flops} $ordered {
         puts $listing "  $position [$flop getName]"
         incr position
     }
+    # The port's old net keeps the port's name and its functional loads. The
+    # netlist writer would then write both nets as the port, so it is renamed.
     set bterm [$block findBTerm $scan_out]
     set old [$bterm getNet]
     if {$old ne $previous} {
         $bterm disconnect
         $bterm connect $previous
+        if {$old ne "NULL" && [$old getName] eq $scan_out} { $old rename "scan_end_${chain}" }
         drop_if_unread $old
     }
 }
