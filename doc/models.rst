@@ -21,7 +21,7 @@ Both models are checked with Rumur (Debian package ``rumur``). The generated C
 is compiled with ``cc -O2 -mcx16`` and run with 2 threads.
 ``model/murphi/run.sh`` builds and runs every configuration of section 5 under
 ``build/murphi`` and fails on an error, a violated property, a build failure
-or a run past 300 s. It runs outside CI and takes about 25 minutes.
+or a run past 300 s. It runs outside CI and takes about 35 minutes.
 
 Each model also has a ``FAULT`` constant. ``run.sh`` sets it to inject one
 known fault per run and requires that run to fail with the expected message,
@@ -131,8 +131,12 @@ model contains:
   list (count, head, tail), the tail word, the head word and its read, and
   the DRR write port with E0 ahead of a re-append;
 * contexts with their P-loaded flag and the P order fields ``p_last``,
-  ``p_fail`` and ``p_head``, and ``p_last`` aging from the top two bits of
-  the counter difference;
+  ``p_fail`` and ``p_head``;
+* the age of the P numbers: ``aged(counter, number)`` from the top two bits
+  of the counter difference, the registered block start, the old and aged
+  marks of every slot, the aged mark of every P buffer entry, the drop of an
+  aged ``p_last`` (with the P-loaded flag), ``p_fail`` or ``p_head``, and the
+  commit of an aged P, which leaves ``p_last`` invalid;
 * the front with walks, stop flags and the activation quantum, the pop with
   its first load in the same cycle, renewal of a function alone on its PF,
   idle, finalization, resume and re-append;
@@ -146,10 +150,10 @@ model contains:
 * slots returned to the free list three cycles after their pick, and taken
   lowest first.
 
-The order check is exact only while at most half the arrival range arrives
-during the wait of a P TLP (scheduler design, section 11). The model holds
-its environment to that limit: no TLP enters while a waiting P has already
-seen half the range of arrivals after it.
+The environment does not limit the wait of a P TLP. A P can stay in its
+queue or in the P buffer while every later TLP of the run arrives, which at
+2-bit arrival numbers is more than the whole range, so the order check holds
+only with the aged marks of the scheduler design, section 5.3.
 
 3.2 Sizes
 ---------
@@ -163,16 +167,21 @@ PFs, engines           1
 Functions              2        two functions contend for the list and contexts;
                                 3 in ``pipeline_three`` and fault 5
 Classes                2        P and NP
-Slots                  3
+Slots                  3        4 in ``pipeline_queue_wait`` and fault 8, so
+                                that a P can wait in its queue while the
+                                other TLPs pass
 Class buffer entries   2        ``WINDOW_DEPTH`` 1
 Contexts               2        at most one per function
 Quantum, deficit       2, 2     every TLP costs one beat
 Arrival numbers        3 bits   more than twice the slot count, as 8192 is for
-                                512; 2 bits in the any-order runs, since at 3
-                                bits the case of section 7.3 needs six TLPs
+                                512; 2 bits in the any-order, aged and
+                                queue-wait runs, since at 3 bits a number
+                                wraps out of the compare only five arrivals
+                                after it, which takes six TLPs
 Credits                2 bits   one finite class, 1 controller buffer
 TLPs after reset       5        4 for the liveness runs, three functions and
                                 fault 6
+Classes of function 1  P, NP    P only in ``pipeline_queue_wait`` and fault 8
 =====================  =======  ===============================================
 
 3.3 Properties
@@ -205,7 +214,10 @@ The review cases are covered as follows. R2 and the second review's case 5
 are the held-state property, with activations and appends in every cycle of a
 pop, a head read and a finalization. R3 is the commit property with slots
 reused three cycles after their pick and enqueues in every stage of a last
-dequeue.
+dequeue. T2 of the third review is the order property at 2-bit arrival
+numbers, with a P that waits in the P buffer (``pipeline_aged``) or in its
+queue (``pipeline_queue_wait``) until its number has wrapped out of the
+compare range.
 
 3.4 Reductions
 --------------
@@ -220,9 +232,12 @@ field of a free context, an idle front, an empty item and a walk in NONE. The
 checker still compares every word that the design reads with the queues.
 Arrival numbers are kept relative to the arrival counter and credit counts
 relative to the consumed count, since the design uses only their
-differences. The aging test of ``p_last`` also reads the counter's place
-within a quarter of the range, which is kept as a phase (one bit at 3-bit
-arrival numbers).
+differences. The aging test also reads the counter's place within a
+quarter of the range, which is kept as a phase (one bit at 3-bit arrival
+numbers, none at 2 bits). The NP buffer entries keep no number, as in the
+design, and the number of a P buffer entry with its aged mark set is fixed
+at 0. The age marks of a slot that is not a queued P, or loaded as one, are
+cleared.
 
 3.5 What the model leaves out
 -----------------------------
@@ -239,12 +254,19 @@ arrival numbers).
 * Quantum writes from the configuration, egress backpressure
   (``egress_ready`` is always high), resets after the start, and the header
   and data contents beyond function, class and arrival number.
-* Waits of a P TLP beyond the limit of section 3.1.
-
 * Liveness of an NP that is still waiting half the arrival range after its
-  own arrival. The design may hold it behind a later P of its function
-  (scheduler design, section 11). The liveness runs use P-first loads and
-  3-bit numbers, where four TLPs do not reach that case.
+  own arrival, or that arrived before a P of its function whose number has
+  aged. The design may hold it behind that P (scheduler design, section 11).
+  The liveness runs use P-first loads and 3-bit numbers, where four TLPs do
+  not reach these cases.
+* NP TLPs of function 1 in the run with four slots. That run stops at five
+  TLPs and lets function 1 send P TLPs only, since with both classes it took
+  574 s (10.2 million states).
+* The drop of an aged ``p_fail`` or ``p_head``. No run tells the design from
+  one that keeps them valid. The other parts of the aged marks are each
+  needed: without the P buffer marks ``pipeline_aged`` fails, and without
+  the slot marks, with an aged P commit that sets ``p_last``, or with a P
+  fail that sets an aged ``p_fail``, ``pipeline_queue_wait`` fails.
 * The P probe that is armed again when ``p_last`` ages keeps an NP older than
   the P head from being held behind a full P buffer. That case needs an NP
   that has waited more than a quarter of the arrival range, which at the
@@ -276,22 +298,29 @@ the scheduler design should state them where they do not yet.
 
 The configurations that ``run.sh`` checks are listed below with their last
 results (2 threads). The whole script, with the generation and compilation of
-every run, took 24 minutes.
+every run, took 35 minutes. The largest run (``pipeline_queue_wait``) needed
+about 330 MB. Rumur has no memory limit of its own, so none is set.
 
 =====================  ==============================================  ==========  ======
 Run                    Settings                                        States      Time
 =====================  ==============================================  ==========  ======
-messages_p             finite P, credits always returned               1,175,018   66 s
-messages_p_held        finite P, may be frozen                         2,350,036   128 s
-messages_np_held       finite NP, may be frozen                        2,634,164   160 s
-messages_cpl_held      finite CPL, may be frozen                       2,363,452   124 s
-pipeline               5 TLPs, safety only                             1,227,355   52 s
-pipeline_three         3 functions, 4 TLPs, safety only                895,499     45 s
-pipeline_any_order     loads in any order, 2-bit numbers, 5 TLPs       924,371     73 s
-pipeline_live          4 TLPs, liveness                                312,233     53 s
-pipeline_held_p        4 TLPs, P may be frozen                         624,466     50 s
-pipeline_held_np       4 TLPs, NP may be frozen                        482,898     40 s
+messages_p             finite P, credits always returned               1,175,018   64 s
+messages_p_held        finite P, may be frozen                         2,350,036   127 s
+messages_np_held       finite NP, may be frozen                        2,634,164   155 s
+messages_cpl_held      finite CPL, may be frozen                       2,363,452   112 s
+pipeline               5 TLPs, safety only                             1,266,123   59 s
+pipeline_three         3 functions, 4 TLPs, safety only                923,873     57 s
+pipeline_any_order     loads in any order, 2-bit numbers, 5 TLPs       1,369,725   123 s
+pipeline_aged          2-bit numbers, 5 TLPs                           1,401,383   78 s
+pipeline_queue_wait    2-bit numbers, 4 slots, function 1 sends P      2,481,968   141 s
+                       only, 5 TLPs
+pipeline_live          4 TLPs, liveness                                324,853     67 s
+pipeline_held_p        4 TLPs, P may be frozen                         649,706     54 s
+pipeline_held_np       4 TLPs, NP may be frozen                        497,498     47 s
 =====================  ==============================================  ==========  ======
+
+Every fault run of section 6 failed with its expected message. Faults 7 and
+8 were found after 149,038 and 943,004 states (6 s and 50 s).
 
 6 Injected Faults
 =================
@@ -313,11 +342,19 @@ pipe   4         the L stage follows LT without ``has_next`` (stale link)    com
 pipe   5         the head word misses the old tail write of an append        held-state property
                  (three functions)
 pipe   6         ``p_last`` never ages (loads in any order, 2-bit numbers)   order check at the pick
+pipe   7         no aged marks: ``p_fail``, ``p_head`` and P buffer          order check at the pick
+                 entries never age, and an aged P commit sets ``p_last``
+                 (2-bit numbers)
+pipe   8         no slot marks (2-bit numbers, 4 slots)                      order check at the pick
 =====  ========  ==========================================================  ==================================
 
 A list of one function whose head word is at hand meets an append only when a
 third function exists, because with two the pop takes the head in that cycle,
 so fault 5 runs with three functions.
+
+Faults 7 and 8 are the design before the aged marks and the design with
+every mark but the slot marks (section 7.4). Fault 8 is not caught with
+three slots, where ``pipeline_aged`` passes with it.
 
 7 Counterexamples
 =================
@@ -417,3 +454,49 @@ and without the aging of ``p_last``. P2 is enqueued before the read and is
 loaded first (the scheduler design, section 5.1), so the read is held back
 until P2 is sent and the run does not reach the ``p_last`` compare. The model
 reaches the case only with the loads in any order.
+
+7.4 Waiting P wraps out of the compare range
+--------------------------------------------
+
+Found by the third design review in the scheduler design with ``p_last``
+aging but no other age (section 7.3). Function A's P TLP gets no credits and
+waits in the P buffer while 4,096 or more TLPs of other functions arrive.
+An NP of A then arrives and is loaded. In A1 the window check compares the
+P's number with the NP's, and since the two lie half the number range or
+more apart, the P compares as newer. The NP is committed and sent ahead of
+the P, which breaks the interface specification, section 7.4. A P that waits
+in its queue goes wrong the same way through ``p_fail``, ``p_head`` or the
+``p_last`` that its late commit sets.
+
+Run ``pipeline_no_aged_marks`` (fault 7) fails at four TLPs. A's P (number
+0) is committed into the P buffer before the first credit update, function B
+sends an NP and a P, and A's NP (number 3) enters the slot that B's NP has
+left. Modulo 4 the P compares as newer, and the NP is picked while the P
+waits. The design now keeps an aged mark per P buffer entry and drops an
+aged ``p_fail`` or ``p_head`` (scheduler design, section 5.3), and the model
+does the same.
+
+A P that waits in its queue needs the slot marks, because
+``aged(counter, number)`` holds only from 2,049 to 4,096 arrivals after its
+number until 6,145 to 8,192 after it. Run ``pipeline_no_slot_marks`` (fault
+8) keeps every mark but the slot marks and fails at five TLPs, with no
+credit update. A's NP, P1 and P2 arrive, then B's P. A's turn passes to B
+while P1 waits in its queue, and by the time P1 is committed three later
+TLPs have arrived (P2, B's P and a second NP of A), so the counter has gone
+round the whole range of 2-bit numbers. P1's number no longer tests as aged,
+its buffer entry gets no mark, and ``p_last`` takes a number that reads as
+the newest. A's second NP is then committed and picked ahead of P1 and P2.
+With the slot marks P1 commits aged, and ``pipeline_queue_wait`` passes.
+
+Test case: one function's P TLP gets no P credits while more than 4,096
+TLPs of other functions arrive. In one case it waits in its window. In the
+other it waits in its queue behind earlier P TLPs of its own and is
+committed more than 6,145 arrivals after it took its number. A read of the
+same function follows, and must not leave before the P.
+
+Bench run ``aged_posted`` makes both cases for function 5, with 0 to 3 idle
+cycles between the TLPs. In the first a P numbered 100 waits in its window
+while 4,100 reads and completions of functions 64 to 255 arrive. In the
+second a P numbered 2047 waits behind four earlier P TLPs of function 5, and
+credits for exactly those four arrive after 6,200 arrivals, so it is
+committed then. The run fails when the read leaves while the P waits.

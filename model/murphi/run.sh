@@ -88,12 +88,14 @@ check messages_fault4 txarb_messages.m "FINITE=NP FUNCS=1 FAULT=4"     "finds ro
 check messages_fault5 txarb_messages.m "FINITE=P FAULT=5"              "credits overrun"
 
 # Pipeline model: safety at five TLPs, liveness at four
-check pipeline           txarb_pipeline.m "FREEZE=false"                                   ""
-check pipeline_three     txarb_pipeline.m "FREEZE=false FUNCS=3 ENQUEUES=4"                ""
-check pipeline_any_order txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ANY_ORDER=true"      ""
-check pipeline_live      txarb_pipeline.m "FREEZE=false ENQUEUES=4 LIVE_CHECKS=true"       ""
-check pipeline_held_p    txarb_pipeline.m "ENQUEUES=4 LIVE_CHECKS=true"                    ""
-check pipeline_held_np   txarb_pipeline.m "FINITE=NP ENQUEUES=4 LIVE_CHECKS=true"          ""
+check pipeline            txarb_pipeline.m "FREEZE=false"                                          ""
+check pipeline_three      txarb_pipeline.m "FREEZE=false FUNCS=3 ENQUEUES=4"                       ""
+check pipeline_any_order  txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ANY_ORDER=true"             ""
+check pipeline_aged       txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4"                            ""
+check pipeline_queue_wait txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 SLOTS=4 OTHERS_POSTED=true" ""
+check pipeline_live       txarb_pipeline.m "FREEZE=false ENQUEUES=4 LIVE_CHECKS=true"              ""
+check pipeline_held_p     txarb_pipeline.m "ENQUEUES=4 LIVE_CHECKS=true"                           ""
+check pipeline_held_np    txarb_pipeline.m "FINITE=NP ENQUEUES=4 LIVE_CHECKS=true"                 ""
 
 # Pipeline model with known faults. A list of one function with its head
 # word at hand meets an append only with a third function, so fault 5 runs
@@ -104,6 +106,14 @@ check pipeline_fault2 txarb_pipeline.m "FREEZE=false FAULT=2"               "exa
 check pipeline_fault4 txarb_pipeline.m "FREEZE=false FAULT=4"               "not the head of its queue"
 check pipeline_fault5 txarb_pipeline.m "FREEZE=false FUNCS=3 ENQUEUES=4 FAULT=5" "exactly one place"
 check pipeline_stale_p_last txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 ENQUEUES=4 ANY_ORDER=true FAULT=6" \
+      "NP passed an earlier posted TLP"
+
+# Faults 7 and 8 take away the aged marks. At 2-bit arrival numbers a P
+# that waits for three arrivals wraps out of the compare. Fault 8 also needs
+# a fourth slot, so that a P can wait in its queue for a whole range.
+check pipeline_no_aged_marks txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 FAULT=7" \
+      "NP passed an earlier posted TLP"
+check pipeline_no_slot_marks txarb_pipeline.m "FREEZE=false ARRIVAL_MOD=4 SLOTS=4 OTHERS_POSTED=true FAULT=8" \
       "NP passed an earlier posted TLP"
 
 echo "$passed passed, $failed failed"

@@ -14,8 +14,8 @@ const
   CREDIT_MOD:  4;
   RX_CREDITS:  1;
 
-  -- Counter steps per quarter of the arrival range, which the aging test of
-  -- p_last reads from the top two bits
+  -- Counter steps per quarter of the arrival range, which the aging test
+  -- reads from the top two bits
   QUARTER:     ARRIVAL_MOD / 4;
 
   -- At most this many TLPs enter after reset. The liveness properties are
@@ -23,6 +23,10 @@ const
   -- proof takes about five times as long as the search.
   ENQUEUES:    5;
   LIVE_CHECKS: false;
+
+  -- With OTHERS_POSTED the functions other than 0 send P TLPs only, which
+  -- keeps the run with four slots inside the time limit
+  OTHERS_POSTED: false;
 
   -- Class codes
   P:           0;
@@ -109,6 +113,7 @@ type
     next:       slot_t;
     older_p:    boolean;
     nonempty_p: boolean;
+    slot_aged:  boolean;
   end;
 
   link_write_t: record
@@ -141,6 +146,7 @@ type
     slot:    slot_t;
     member:  func_t;
     arrival: arrival_t;
+    aged:    boolean;
   end;
 
   buffer_t: record
@@ -172,6 +178,9 @@ type
     -- DRR engine. The arrival counter itself is not kept (section on
     -- reductions below), only its place within a quarter of the range.
     phase:       phase_t;
+    block_start: boolean;
+    slot_old:    array [slot_t] of boolean;
+    slot_aged:   array [slot_t] of boolean;
     drr:         array [func_t] of word_t;
     drr_prev:    drr_write_t;
     active:      array [func_t] of boolean;
@@ -489,6 +498,7 @@ var
   x:               slot_t;
   f:               func_t;
   own:             arrival_t;
+  own_aged:        boolean;
   blocked:         boolean;
   deficit_ok:      boolean;
   refused:         boolean;
@@ -618,6 +628,19 @@ begin
     end;
   end;
 
+  -- The aged mark of a P buffer entry is set once its number ages and stays
+  -- set while the entry waits. FAULT 7 is the design before the aged marks,
+  -- which kept no age for a waiting P number.
+  if FAULT != 7 then
+    for i := 0 to C - 1 do
+      if i < n.buffer[P].count then
+        if Aged(v, n.buffer[P].entries[i].arrival) then
+          n.buffer[P].entries[i].aged := true;
+        end;
+      end;
+    end;
+  end;
+
   -- The pick debits the available count now and the consumed count one
   -- cycle later. An update recomputes the available count from the limit,
   -- less the pending debit and the pick of the same cycle.
@@ -661,6 +684,20 @@ begin
     end;
   end;
 
+  -- An aged P head is dropped and then counts as older, without a probe
+  for j: ctx_t do
+    if v.ctx[j].valid & FAULT != 7 then
+      if v.ctx[j].p_fail_valid & Aged(v, v.ctx[j].p_fail) then
+        n.ctx[j].p_fail_valid := false;
+        undefine n.ctx[j].p_fail;
+      end;
+      if v.ctx[j].p_head_valid & Aged(v, v.ctx[j].p_head) then
+        n.ctx[j].p_head_valid := false;
+        undefine n.ctx[j].p_head;
+      end;
+    end;
+  end;
+
   -- ==========================================================================
   -- Load stage A2: kill, commit or fail
   -- ==========================================================================
@@ -682,6 +719,7 @@ begin
         error "load of a slot from another queue";
       end;
       own := v.meta[x].arrival;
+      own_aged := FAULT != 7 & (item.slot_aged | Aged(v, own));
 
       -- Order check of an NP against the posted TLPs of its function. The
       -- first valid of p_fail and p_head is the P head; without either, the
@@ -737,11 +775,13 @@ begin
           b.entries[b.count].slot := x;
           b.entries[b.count].member := f;
           b.entries[b.count].arrival := own;
+          b.entries[b.count].aged := own_aged;
           b.count := b.count + 1;
         end;
 
+        -- A P that commits already aged leaves p_last invalid
         if item.cls = P then
-          n.ctx[k].p_last_valid := true;
+          n.ctx[k].p_last_valid := !own_aged;
           n.ctx[k].p_last := own;
           n.ctx[k].p_fail_valid := false;
           undefine n.ctx[k].p_fail;
@@ -750,7 +790,7 @@ begin
         end;
       else
         n.ctx[k].generation[item.cls] := !v.ctx[k].generation[item.cls];
-        if item.cls = P & !v.ctx[k].p_fail_valid then
+        if item.cls = P & !v.ctx[k].p_fail_valid & !own_aged then
           n.ctx[k].p_fail_valid := true;
           n.ctx[k].p_fail := own;
         end;
@@ -774,18 +814,21 @@ begin
     x := item.slot;
     own := v.meta[x].arrival;
     n.a2 := item;
+    n.a2.slot_aged := v.slot_aged[x];
     if item.cls = NP then
       n.a2.older_p := false;
       n.a2.nonempty_p := v.nonempty[f][P];
       for i := 0 to C - 1 do
         if i < v.buffer[P].count then
-          if v.buffer[P].entries[i].member = f & Before(v.buffer[P].entries[i].arrival, own) then
+          if v.buffer[P].entries[i].member = f
+             & (v.buffer[P].entries[i].aged | Before(v.buffer[P].entries[i].arrival, own)) then
             n.a2.older_p := true;
           end;
         end;
       end;
       if v.a2.valid & v.a2.ctx = item.ctx & v.a2.cls = P then
-        if Before(v.meta[v.a2.slot].arrival, own) then
+        if (FAULT != 7 & (v.a2.slot_aged | Aged(v, v.meta[v.a2.slot].arrival)))
+           | Before(v.meta[v.a2.slot].arrival, own) then
           n.a2.older_p := true;
         end;
       end;
@@ -1068,6 +1111,21 @@ begin
   -- E1: old tail registered
   n.e2 := v.e1;
 
+  -- Slot age marks. Old is set at the first block start after the enqueue
+  -- and aged at the second, one cycle behind the counter, and the enqueue
+  -- of the slot clears both. FAULT 8 leaves them out, so a P that waits in
+  -- its queue is aged only while aged(counter, number) holds.
+  for s: slot_t do
+    if enq & s = es then
+      n.slot_old[s] := false;
+      n.slot_aged[s] := false;
+    elsif v.block_start & FAULT != 7 & FAULT != 8 then
+      n.slot_old[s] := true;
+      n.slot_aged[s] := v.slot_aged[s] | v.slot_old[s];
+    end;
+  end;
+  n.block_start := enq & v.phase = QUARTER - 1;
+
   -- E0: tail table, non-empty and has-next bits
   undefine n.e1;
   n.e1.valid := false;
@@ -1325,6 +1383,20 @@ begin
     n.prev_link.valid := false;
   end;
 
+  -- Only the P buffer keeps numbers, and an entry's number is not read once
+  -- its aged mark is set
+  for i := 0 to C - 1 do
+    if i < n.buffer[NP].count then
+      undefine n.buffer[NP].entries[i].arrival;
+      undefine n.buffer[NP].entries[i].aged;
+    end;
+    if i < n.buffer[P].count then
+      if n.buffer[P].entries[i].aged then
+        n.buffer[P].entries[i].arrival := 0;
+      end;
+    end;
+  end;
+
   -- A tail of an empty queue is never read
   for g: func_t do
     for c: class_t do
@@ -1390,11 +1462,9 @@ begin
         written[t].arrival := n.meta[t].arrival;
       end;
     end;
-    for c: class_t do
-      for i := 0 to C - 1 do
-        if i < n.buffer[c].count then
-          n.buffer[c].entries[i].arrival := (n.buffer[c].entries[i].arrival + ARRIVAL_MOD - 1) % ARRIVAL_MOD;
-        end;
+    for i := 0 to C - 1 do
+      if i < n.buffer[P].count & !n.buffer[P].entries[i].aged then
+        n.buffer[P].entries[i].arrival := (n.buffer[P].entries[i].arrival + ARRIVAL_MOD - 1) % ARRIVAL_MOD;
       end;
     end;
     for j: ctx_t do
@@ -1407,6 +1477,15 @@ begin
       if n.ctx[j].valid & n.ctx[j].p_head_valid then
         n.ctx[j].p_head := (n.ctx[j].p_head + ARRIVAL_MOD - 1) % ARRIVAL_MOD;
       end;
+    end;
+  end;
+
+  -- The age marks of a slot are read only by a load of a queued P
+  for s: slot_t do
+    if n.free[s] | n.meta[s].cls != P
+       | (owner[s] != QUEUED & !(n.l.valid & n.l.slot = s) & !(n.a1.valid & n.a1.slot = s)) then
+      n.slot_old[s] := false;
+      n.slot_aged[s] := false;
     end;
   end;
 
@@ -1560,6 +1639,11 @@ begin
   end;
 
   d.phase := 0;
+  d.block_start := false;
+  for s: slot_t do
+    d.slot_old[s] := false;
+    d.slot_aged[s] := false;
+  end;
   for f: func_t do
     d.active[f] := false;
     d.drr[f] := Zero();
@@ -1622,22 +1706,12 @@ begin
   return SLOTS;
 end;
 
--- The order check is exact only while at most half the arrival range
--- arrives during the wait of a P TLP, as the scheduler design states, so no
--- TLP enters once a waiting P has seen that many arrivals.
-function PostedWaitsShort(): boolean;
-begin
-  return forall s: slot_t do
-           !((owner[s] = QUEUED | owner[s] = BUFFERED) & written[s].cls = P)
-           | (ARRIVAL_MOD - written[s].arrival) % ARRIVAL_MOD <= ARRIVAL_MOD / 2
-         end;
-end;
-
 ruleset es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean do
   rule "cycle"
     (es = SLOTS -> (ef = 0 & ec = 0))
     & (np_first -> ANY_ORDER)
-    & (es < SLOTS -> (es = LowestFree() & entered < ENQUEUES & PostedWaitsShort()))
+    & ((OTHERS_POSTED & es < SLOTS & ef != 0) -> ec = P)
+    & (es < SLOTS -> (es = LowestFree() & entered < ENQUEUES))
     & (fc_in -> (!advertised | allocated != (d.fc.valid ? d.fc.limit : (d.available + d.consumed + (d.pending ? 1 : 0)) % CREDIT_MOD)))
   ==>
   begin
