@@ -115,8 +115,8 @@ export HOLD_SLACK_MARGIN      = 5
 # endpoints in run full2, so it is skipped, and the tree's repair stands in
 # for it.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed router stops after 8 passes. In full2 the first pass took 16
-# minutes and the next ones 14 to 15 minutes each at 76,246, 18,625 and 16,781
-# markers, so 8 passes bound the routing to about two hours on 14 threads;
-# markers left then are reported by sign-off's routing check.
+# The detailed router ends with pass 8, its ninth. In full5 its markers fell
+# from 75,895 to 20 in 45 minutes on 14 threads, and the last three passes took
+# seconds each and cleared three, so more passes would not clear the rest.
+# Markers left are reported by sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 8

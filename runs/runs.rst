@@ -36,6 +36,11 @@ full2_route     67ab33f    sign-off          -706.6     -896.4      -194 ps   0 
 full4_cts       c7a43df    clock tree        met        0           +4.5 ps   \-        \-        \-        30,284
 full4_grt       09647b5    global route      \-         \-          \-        15,110    \-        \-        30,284
 eco_1           2e09392    routed ECO        \-         \-          \-        GRT-0116  16,781    \-        30,235
+full5_place     0904685    detailed place    -32.0      -1.923      -1.3 ps   0         \-        110,323   30,880
+full5_cts       0904685    clock tree        -16.5      -0.025      +2.9 ps   \-        \-        122,595   30,880
+full5_grt       0904685    global route      \-         \-          \-        0         \-        \-        30,880
+full5_route     0904685    sign-off          -327.5     -23.51      -63 ps    0         20        122,595   30,880
+full5_alias     92d5df1    sign-off, part    \-         \-          \-        \-        \-        122,595   30,880
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -43,8 +48,11 @@ made before the top elaborated from a commit. The records of the runs that
 decided something are in this folder: the first trial placement
 (``place_trial_1.rst``), the strap trials (``pdn_trials.rst``), the
 placement of the first bench-passing RTL (``place_2.rst``), the first clock
-trees (``cts_1.rst``) and the first full passes to layout and sign-off
-(``full_pass_1.rst``) and the ECO trial on the routed block of full2
-(``eco_1.rst``). In the hold column, ``b`` counts hold buffers, and
-the ``full2_route`` row gives sign-off's figures: setup and its total at SS,
-hold at SS, router markers and logic cells.
+trees (``cts_1.rst``), the first full passes to layout and sign-off
+(``full_pass_1.rst``), the ECO trial on the routed block of full2
+(``eco_1.rst``) and the full pass of ``make signoff`` from a clean clone
+(``full_pass_2.rst``), with the partial sign-off of its netlist after the
+scan-port rename (``full5_alias``). In the hold column, ``b`` counts hold buffers, and
+the ``full2_route`` and ``full5_route`` rows give sign-off's figures: setup
+inside the block and its total at SS, hold at SS, router markers and logic
+cells.

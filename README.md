@@ -14,64 +14,77 @@ carries two instances from one GDS.
 
 ## Status
 
-The block is **not signed off**. This release holds the first full pass: the
-block was taken from RTL to a routed database and GDS on the M1-M7 stack (run
-full2) and the whole sign-off was run on it in both modes at SS, TT and FF.
-The layout is dirty. Detailed routing was stopped after three passes with
-16,781 router markers, setup misses by up to 706 ps and hold by up to 194 ps,
-and 1,186 pins break the slew limit, because the repair during global routing
-was skipped and the output register sits far from its pins. The sign-off run
-of full2 ended `SIGNOFF FAIL`: 22 checks passed (among them equivalence, the
-RTL against the netlist, crossings, gate-level simulation, power, IR drop at
-the assumed bumps, the grid, coverage and mutants), and routing, DRC, LVS,
-slack, clocks and electrical failed. Every failure stands in
-`signoff/pending` with its figure, the record of the run is
-`runs/full_pass_1.rst`, and `runs/signoff.csv` holds the run's figures as
-`signoff run --record` wrote them.
+The block is **not signed off**. `make signoff FLOW_THREADS=14` ran end to
+end from a clean clone of commit 0904685 (run full5, 3 hours 4 minutes): it
+built the block from the RTL to GDS on the M1-M7 stack, wrote the hand-off
+views, and ran the whole sign-off in both modes at SS, TT and FF, the own
+checks and the scan and four-state simulations. Its verdict was
+`SIGNOFF FAIL`: 16 checks passed, among them crossings, the grid, the
+macros, the constraints, coverage and mutants. DRC found no rule broken
+beyond a stock block's in its sampled windows, and failed only on a pending
+row that no longer matched anything. The global route ended with no
+overflow, and detailed routing converged from 75,895 markers to 20 in its
+nine passes.
 
-The routed layout and its sign-off run are of the RTL of commit 2e09392. Two
-review findings were fixed in the RTL afterwards and are not laid out: the
-output flags left unknown after reset (c7a43df) and the aging of waiting
-posted arrival numbers (e10351b). `make signoff` on this commit rebuilds the
-layout from the current RTL and flow, which adds the scan reorder by clock
-leaf (1,483 hold buffers after the tree of run full4, against 18,814 in
-full2) and bounds detailed routing to 25 passes. A fence that moved the egress
-output register to its pins was tried in run full4, but its global route did
-not converge, so it is not in the flow and the output timing stays open.
-`make signoff` on this commit has not been run end to end; with 25 routing
-passes it is expected to take several hours. `make test` (CI) took 38 minutes
-on 8 threads at commit 66b351e, above the 20 minutes aimed at.
+Two kinds of miss remain. The first is a fault of the flow, found by the run
+and fixed after it. The scan reorder moved three scan-out ports to new chain
+ends but left their old nets with the ports' names, so the netlist wrote
+three functional nets as `scan_out[4]`, `scan_out[5]` and `scan_out[6]`.
+Equivalence, the RTL comparison, the driver check, gate-level simulation,
+power, IR and the scan shift of chains 4 to 6 failed on it. Commit 92d5df1
+renames the old nets. The same netlist with the three nets renamed passed
+those checks (run full5_alias), but the fixed flow has not been run end to
+end. The second kind is closure. Setup misses by 327.5 ps inside the block
+and by 825 ps at the `tx_data` outputs, hold by 83.2 ps at FF, 834 pins
+break the slew limit, clock-pin slew reaches 299.6 ps at TT, and 20 router
+markers and one short are left. The flow has no ECO stage on the routed
+block yet (run record `runs/eco_1.rst`). Every miss stands in
+`signoff/pending` with its figure, and the run's record is
+`runs/full_pass_2.rst`. `runs/signoff.csv` still holds the figures of run
+full2, so the record check fails against full5.
+
+The RTL is not changed by this pass and is ready to freeze for layout. At
+commit e10351b synthesis gives 111,115 cells (111,097 standard cells and the
+18 macros) in 30,880 um2, of which the macros take 16,621 um2 and the
+standard cells 14,259 um2. At 52% utilization the 4:1 outline is a die of
+501.1 x 124.8 um (aspect 4.015), with a core of 497.0 x 120.4 um. The output timing may still call for an output stage
+placed at the pins, which is a floorplan change and not an RTL change.
+`make test` (CI) took 30 minutes at commit 92a003a, above the 20 minutes
+aimed at.
 
 The table below compares the targets with the measured results. Layout
-figures are from the routed database of run full2 (RTL of 2e09392) and its
-sign-off run; bench figures are from sign-off's bench.
+figures are from the routed database of run full5 and its sign-off run;
+function figures are from sign-off's bench, coverage and mutants in the same
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | WNS -706 ps, 5,152 endpoints miss | full2 sign-off |
-| Output budgets at SS | >= 0 | -635 ps at `tx_data`, 242 of 542 outputs miss | full2 sign-off |
-| Hold at SS, TT, FF | >= 0 | -194, -190, -186 ps | full2 sign-off |
-| Slew and load | Liberty limits | 1,186 pins over slew, 21 over load at SS | full2 sign-off |
-| Port-register skew | at most 62.5 ps | 85 ps at SS | full2 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 91 ps, 35 of 18,926 pins | full2 sign-off |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | PASS | full2 sign-off |
-| LVS (metal traced to cell pins) | no short or open | 822 shorts | full2 sign-off |
-| DRC (the kit's deck, 130 of 650 windows) | no class beyond a stock block's | 10 rule classes fail, all from routing (M2 to M5 spacing, V1 to V5 cuts); no power-grid rule fails | full2 sign-off |
-| Router check | no marker | 31 of 35 rule items fail, 5,466 end-of-line keep-outs on M2 the most | full2 sign-off |
-| RTL against the final netlist | equal | pass | full2 sign-off |
-| Equivalence, crossings, gate-level simulation | pass | pass | full2 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | `make check-layers`, full2 |
-| Outline | 4:1, 52% at the floorplan | 495.9 x 123.5 um (4.014), 52.09% | `make check-outline`, full2 |
-| SLVT share | <= 32% | 12.01% | `make check-vt-mix`, full2 |
-| Instances | about 50,000 | 129,857 logic cells routed, 106,746 synthesized | `make check-instances`, full2 |
-| Scan shift | every chain | 17 chains pass | `make check-scan`, full2 |
-| No unknown control output after reset | none | `tx_sop`, `tx_eop` unknown (fixed in c7a43df, not laid out) | `make check-xprop`, full2 |
+| Setup at SS, func, 5% OCV | >= 0 | WNS -327.5 ps inside the block, 684 of 42,017 endpoints miss | full5 sign-off |
+| Output budgets at SS | >= 0 | -825 ps at `tx_data`, 219 of 542 outputs miss | full5 sign-off |
+| Hold at SS, TT, FF | >= 0 | -63.2 ps at SS, -83.2 ps at FF (1,595 endpoints) | full5 sign-off |
+| Slew and load | Liberty limits | 834 pins over slew, 6 over load at SS | full5 sign-off |
+| Port-register skew | at most 62.5 ps | 53.2 ps | full5 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 299.6 ps, 170 of 19,964 pins | full5 sign-off |
+| Equivalence, RTL against netlist, gate-level simulation | pass | fail on the three aliased scan-out nets; pass with them renamed | full5, full5_alias |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.01% VSS, 1.40% VDD with the nets renamed (not measured in full5, whose workload failed) | full5_alias |
+| Power, workload at TT | reported | 120.1 mW, 82.7 mW of it in the macros | full5_alias |
+| LVS (metal traced to cell pins) | no short or open | 1 short | full5 sign-off |
+| DRC (the kit's deck, 133 of 663 windows) | no class beyond a stock block's | pass | full5 sign-off |
+| Router check | no marker | 20 markers | full5 sign-off |
+| Global route overflow | 0 | 0 | full5 |
+| Crossings | pass | pass | full5 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | `make check-layers`, full5 |
+| Outline | 4:1, 52% at the floorplan | 501.1 x 124.8 um (4.015), 52.17% | `make check-outline`, full5 |
+| SLVT share | <= 32% | 13.10% | `make check-vt-mix`, full5 |
+| Instances | about 50,000 | 122,613 routed, 111,097 synthesized | `make check-instances`, full5 |
+| Scan shift | every chain | 14 of 17 chains in full5 (chains 4 to 6 hit the aliased nets), 17 of 17 with the nets renamed | `make check-scan`, full5, full5_alias |
+| No unknown control output after reset | none | pass | `make check-xprop`, full5 |
 | tx_beats_per_kcycle | >= 990 | 1000 | bench |
 | picks_per_kcycle | >= 990 | 1000, at depths 1, 2, 3 | bench |
 | credit_latency_cycles | <= 8 | 7 | bench |
 | empty_latency_cycles | <= 12 | 11 | bench |
-| Coverage, lines and branches | >= 90% | 99.86%, 99.09% | signoff coverage, e10351b |
-| Mutants, random and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, e10351b |
+| Coverage, lines and branches | >= 90% | 99.86%, 99.09% | full5 sign-off |
+| Mutants, random and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | full5 sign-off |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
