@@ -175,7 +175,9 @@ macros, a median 335 um from their pins, and the ``tx_data`` outputs missed by
 west end, holding them and the gate in front of each D pin, was tried in run
 full4. Its global route did not converge (15,110 overflows after 15 passes, in
 and beside the fence and over the macro channels), so the fence is not part
-of the flow, and the output timing is open.
+of the flow, and the output timing is open. With the placement density at
+0.50, run full5 missed the outputs by 825 ps at sign-off, on a path that
+crosses the strip through a chain of buffers.
 
 4 Power Grid
 ============
