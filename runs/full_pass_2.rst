@@ -135,6 +135,14 @@ folder of its own, then the scan shift. All passed, as listed below.
    PASS  rtl          6 of 6 items
    SCAN PASS: 17 chains
 
+Run full6 then ran the flow of commit 92d5df1, with the fix, from full5's
+placement on: the tree, both routes, fill and GDS, on 14 threads. The
+detailed router gave the same markers as full5 pass by pass, down to the
+same 20, so the run repeats exactly apart from the three net names. On its
+netlist the driver check, equivalence, the RTL comparison and gate-level
+simulation passed (``signoff run --only equiv,structure,rtl,gatesim``). Its
+whole sign-off was not finished in this session.
+
 The worst setup path runs from the core reset register to the enable of a
 clock gate that the tree builder cloned, and the output misses are the known
 distance between the egress output register and the west pins. On the worst

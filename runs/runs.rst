@@ -41,6 +41,7 @@ full5_cts       0904685    clock tree        -16.5      -0.025      +2.9 ps   \-
 full5_grt       0904685    global route      \-         \-          \-        0         \-        \-        30,880
 full5_route     0904685    sign-off          -327.5     -23.51      -63 ps    0         20        122,595   30,880
 full5_alias     92d5df1    sign-off, part    \-         \-          \-        \-        \-        122,595   30,880
+full6           92d5df1    sign-off, part    \-         \-          \-        0         20        122,595   30,880
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs

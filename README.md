@@ -33,8 +33,11 @@ three functional nets as `scan_out[4]`, `scan_out[5]` and `scan_out[6]`.
 Equivalence, the RTL comparison, the driver check, gate-level simulation,
 power, IR and the scan shift of chains 4 to 6 failed on it. Commit 92d5df1
 renames the old nets. The same netlist with the three nets renamed passed
-those checks (run full5_alias), but the fixed flow has not been run end to
-end. The second kind is closure. Setup misses by 327.5 ps inside the block
+those checks (run full5_alias). Run full6 ran the fixed flow from full5's
+placement to GDS with the same 20 router markers, and equivalence, the RTL
+comparison, the driver check and gate-level simulation passed on its
+netlist; its whole sign-off and a clean-clone `make signoff` of the fixed
+flow have not been run. The second kind is closure. Setup misses by 327.5 ps inside the block
 and by 825 ps at the `tx_data` outputs, hold by 83.2 ps at FF, 834 pins
 break the slew limit, clock-pin slew reaches 299.6 ps at TT, and 20 router
 markers and one short are left. The flow has no ECO stage on the routed
