@@ -141,7 +141,7 @@ detailed router gave the same markers as full5 pass by pass, down to the
 same 20, so the run repeats exactly apart from the three net names. On its
 netlist the driver check, equivalence, the RTL comparison and gate-level
 simulation passed (``signoff run --only equiv,structure,rtl,gatesim``). Its
-whole sign-off was not finished in this session.
+whole sign-off was not run to its end.
 
 The worst setup path runs from the core reset register to the enable of a
 clock gate that the tree builder cloned, and the output misses are the known
