@@ -107,3 +107,9 @@ max = 8
 [[goal]]
 figure = "bench_empty_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: the 4:1 strip that 52% utilization gives for
+# the freeze synthesis (30,880 um2 of cells and macros, die 501.1 x 124.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 62540
