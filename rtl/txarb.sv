@@ -3,7 +3,7 @@
 // ============================================================================
 
 module txarb #(
-  parameter int WINDOW_DEPTH = 2
+  parameter int WINDOW_DEPTH = 1
 ) (
   // Clocks and resets
   input  logic         core_clk,
