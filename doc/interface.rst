@@ -103,13 +103,41 @@ Packet in progress on cfg_pkt       rest discarded            source restarts
 Traffic on dma and tx               stopped                   unaffected
 ==================================  ========================  =====================
 
-Each reset must be held low for at least two ``cfg_clk`` periods (8 ns in
-functional mode, 20 ns in scan shift). Both resets may be asserted together,
-in any order and with any overlap.
+Each raw reset clears a two-flop synchronizer in each clock domain without a
+clock edge. On ``core_clk`` the core reset then passes through one register
+for each unit, so every ``core_clk`` register that it clears is reset at the
+same edges and leaves reset at the same edge. The other three paths drive their
+registers from the synchronizer. The table below gives, for each path, the
+edge at which its registers are first reset, counted from the assertion, and
+the edge of their first update, counted from the release. Edge 1 is the first
+rising edge of the named clock after the assertion or the release. A release
+within the recovery window of an edge can take one edge more.
+
+==========  ========  ===================================  =============  ====================
+Reset       Clock     Registers                            Reset at edge  First update at edge
+==========  ========  ===================================  =============  ====================
+core_rst_n  core_clk  every ``core_clk`` register          2              4
+core_rst_n  cfg_clk   configuration write half             1              3
+cfg_rst_n   cfg_clk   configuration write half             1              3
+cfg_rst_n   core_clk  configuration read half and decoder  1              3
+==========  ========  ===================================  =============  ====================
+
+The first update is the first edge at which the registers can load a value
+other than their reset value.
+
+Each reset must be held low for at least three ``core_clk`` periods and at
+least two ``cfg_clk`` periods, which is 8 ns in functional mode and 30 ns with
+both clocks at 100 MHz in scan shift. A reset of that length reaches every
+register before it is released, with one period of each clock to spare. Both
+resets may be asserted together, in any order and with any overlap.
 
 While ``core_rst_n`` is low, ``dma_ready``, ``tx_valid`` and every bit of
-``dma_class_room`` are low. After ``core_rst_n`` is released the block clears
-its cell free list and writes default quanta, one pass over each memory, and
+``dma_class_room`` are low. They fall with ``core_rst_n``, without a clock
+edge. The units keep running until the second ``core_clk`` edge after the
+assertion, but no transfer takes place on ``dma`` or ``tx`` in that time,
+since both handshakes are already low, and whatever the units do then is
+cleared at that edge. After ``core_rst_n`` is released the block clears its
+cell free list and writes default quanta, one pass over each memory, and
 ``dma_ready`` rises no later than 300 cycles after the release. ``tx_valid``
 stays low until a TLP is available. No TLP of a class is sent after a core
 reset until the first credit update of that class has been received.

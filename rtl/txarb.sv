@@ -87,9 +87,37 @@ module txarb #(
 
   assign test_enable = test_mode | scan_en;
 
+  // Core reset registers
+  // Each unit takes the core reset from its own register, placed with the
+  // unit, so no reset net or clock-gate enable runs back across the strip to
+  // the synchronizer. All are one stage behind it, so every unit leaves reset
+  // at the same edge. The keep attribute stops synthesis from merging them.
+  logic ingress_reset_n;
+  logic free_list_reset_n;
+  logic egress_reset_n;
+  logic output_reset_n;
+  logic cfg_unit_reset_n;
+  logic queue_reset_n;
+  logic drr_reset_n;
+  logic window_reset_n;
+  logic credit_reset_n;
+  logic pick_reset_n;
+
+  (* keep *) always_ff @(posedge core_clk) ingress_reset_n   <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) free_list_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) egress_reset_n    <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) output_reset_n    <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) cfg_unit_reset_n  <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) queue_reset_n     <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) drr_reset_n       <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) window_reset_n    <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) credit_reset_n    <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) pick_reset_n      <= core_reset_n;
+
   // Port handshakes
   // The synchronized resets fall without a clock edge, so these outputs drop
-  // in the cycle a reset is asserted, before the units see it at an edge.
+  // in the cycle a reset is asserted. The units are reset at the second edge,
+  // through their reset registers.
   logic       ingress_ready;
   logic [2:0] class_room;
   logic       egress_valid;
@@ -159,7 +187,7 @@ module txarb #(
 
   txarb_ingress u_ingress (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (ingress_reset_n),
     .test_enable       (test_enable),
     .dma_valid         (dma_valid),
     .dma_ready         (ingress_ready),
@@ -206,7 +234,7 @@ module txarb #(
 
   txarb_free_list u_free_list (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (free_list_reset_n),
     .sched_init_done  (sched_init_done),
     .ready            (ready),
     .slot_word        (slot_word),
@@ -241,7 +269,8 @@ module txarb #(
 
   txarb_egress u_egress (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (egress_reset_n),
+    .out_rst_n         (output_reset_n),
     .test_enable       (test_enable),
     .pick_valid        (pick_valid),
     .pick_header       (pick_header),
@@ -285,7 +314,7 @@ module txarb #(
 
   txarb_cfg u_cfg (
     .core_clk            (core_clk),
-    .core_rst_n          (core_reset_n),
+    .core_rst_n          (cfg_unit_reset_n),
     .core_cfg_rst_n      (cfg_reset_core_n),
     .cfg_clk             (cfg_clk),
     .cfg_rst_n           (cfg_reset_n),
@@ -366,7 +395,7 @@ module txarb #(
 
   txarb_queue u_queue (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (queue_reset_n),
     .enq_valid        (enq_valid),
     .enq_func         (enq_func),
     .enq_class        (enq_class),
@@ -399,7 +428,7 @@ module txarb #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_drr (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (drr_reset_n),
     .enq_valid         (enq_valid),
     .enq_func          (enq_func),
     .enq_class         (enq_class),
@@ -462,7 +491,7 @@ module txarb #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_window (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (window_reset_n),
     .test_enable      (test_enable),
     .write_valid      (write_valid),
     .write_pf         (write_pf),
@@ -495,7 +524,7 @@ module txarb #(
 
   txarb_credit u_credit (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (credit_reset_n),
     .fc_valid        (fc_valid),
     .fc_class        (fc_class),
     .fc_hdr_credits  (fc_hdr_credits),
@@ -509,7 +538,7 @@ module txarb #(
 
   txarb_pick u_pick (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (pick_reset_n),
     .egress_ready    (egress_ready),
     .pf_weight       (cfg_pf_weight),
     .eligible        (eligible),

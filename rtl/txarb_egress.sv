@@ -5,6 +5,7 @@
 module txarb_egress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             out_rst_n,
   input  logic             test_enable,
 
   // Picks
@@ -469,7 +470,7 @@ module txarb_egress (
   // settle ahead of the earlier gate clock. The gate opens whenever a beat is
   // shown or waiting, and in reset, so the output flags load their reset
   // values.
-  assign out_enable = tx_valid | e2_valid | (skid_count != 2'd0) | !rst_n;
+  assign out_enable = tx_valid | e2_valid | (skid_count != 2'd0) | !out_rst_n;
 
   txarb_clock_gate u_out_gate (
     .clk         (clk),
@@ -534,7 +535,7 @@ module txarb_egress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       tx_valid   <= 1'b0;
       skid_read  <= '0;
       skid_write <= '0;
@@ -551,7 +552,7 @@ module txarb_egress (
 
   // The pool counts a TLP until its last beat is taken
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       tlp_done_valid <= 1'b0;
       tlp_done_cells <= '0;
     end else begin

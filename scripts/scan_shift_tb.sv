@@ -11,11 +11,12 @@ module scan_shift_tb;
   // The pattern fills every chain, then leaves it for longer than its length
   localparam int SHIFT_CYCLES = 2 * LONGEST_CHAIN + 64;
 
-  // Shift mode runs both clocks at 100 MHz, and each reset is held for two
-  // cfg_clk periods. The cfg_clk offset keeps the two domains apart.
+  // Shift mode runs both clocks at 100 MHz, and each reset is held for its
+  // minimum of three core_clk periods. The cfg_clk offset keeps the two
+  // domains apart.
   localparam real PERIOD_NS    = 10.0;
   localparam real CFG_PHASE_NS = 3.3;
-  localparam real RESET_NS     = 2 * PERIOD_NS;
+  localparam real RESET_NS     = 3 * PERIOD_NS;
 
   // ==========================================================================
   // Ports
