@@ -31,10 +31,27 @@ puts [format "check_instances: %s holds %d instances: %d logic cells, %d macros,
     $odb $total {*}[dict values $kinds]]
 
 # ----------------------------------------------------------------------------
+# Growth from synthesis
+# ----------------------------------------------------------------------------
+set synth [odb::dbDatabase_create]
+odb::read_db $synth $results/1_synth.odb
+set synthesized [llength [[[$synth getChip] getBlock] getInsts]]
+puts [format "check_instances: %d synthesized instances, %+.1f%% to %s" \
+    $synthesized [expr {100.0 * ($counted - $synthesized) / $synthesized}] $odb]
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-set planned 50000
-set met [expr {$counted <= $planned}]
-puts [format "check_instances: %d instances without fill, decap and tap (%.2f times the plan), limit at most %d: %s" \
-    $counted [expr {double($counted) / $planned}] $planned [expr {$met ? "PASS" : "FAIL"}]]
+# Planned size and margin of the implementation plan, section 6. The margin
+# covers the clock tree, the repair and the hold buffers added after
+# synthesis. PLANNED_INSTANCES replaces the planned size to test the check.
+set planned 107325
+if {[info exists ::env(PLANNED_INSTANCES)] && $::env(PLANNED_INSTANCES) ne ""} {
+    set planned $::env(PLANNED_INSTANCES)
+}
+set margin_pct 15
+set limit [expr {int($planned * (100 + $margin_pct) / 100.0)}]
+set met [expr {$counted <= $limit}]
+puts [format "check_instances: %d instances without fill, decap and tap, limit %d (planned %d and %d%%): %s" \
+    $counted $limit $planned $margin_pct [expr {$met ? "PASS" : "FAIL"}]]
 if {!$met} { exit 1 }

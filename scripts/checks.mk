@@ -15,7 +15,7 @@ CHECK_OPENROAD = RESULTS_DIR=$(CHECK_RESULTS) CHECK_ODB=$(CHECK_ODB) TMPDIR=/tmp
 
 OWN_CHECKS = check-vt-mix check-layers check-outline check-instances check-clocks
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-instances-fault
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -39,6 +39,13 @@ check-outline:
 
 check-instances:
 	$(CHECK_OPENROAD) scripts/check_instances.tcl
+
+# The first estimate of 50,000 as the planned size. The check must fail on it.
+check-instances-fault:
+	mkdir -p $(CHECK_WORK)
+	PLANNED_INSTANCES=50000 $(CHECK_OPENROAD) scripts/check_instances.tcl > $(CHECK_WORK)/instances_fault.log 2>&1; \
+	  status=$$?; grep "^check_instances" $(CHECK_WORK)/instances_fault.log; \
+	  test $$status -eq 1 && grep -q "planned 50000 and 15%): FAIL$$" $(CHECK_WORK)/instances_fault.log
 
 # ----------------------------------------------------------------------------
 # Layers in the GDS, the abstract and the DEF
