@@ -225,10 +225,61 @@ from flops, gated only by the synchronized resets.
 6 Instances
 ===========
 
-The plan sized the block at about 50,000 instances. The synthesis of commit
-fc0e06d gave 104,364 cells at ``WINDOW_DEPTH`` 2, and placement 104,986. The
-difference is in the scheduler, whose class buffers, engine contexts and
-per-queue bits hold about 12,000 flops. ``WINDOW_DEPTH`` 1 removes about 2,000
-flops and does not bring the count near 50,000, so the depth stays at 2, where
-the PF weight shares are measured closer to their weights. No function is cut
-and no logic is added to reach the planned count.
+The first estimate sized the block at about 50,000 instances. The synthesis
+of the frozen RTL (commit afc1013, ``WINDOW_DEPTH`` 1) gives 107,325
+instances, about 2.15 times that estimate: 107,307 standard cells in
+13,752 um2, 17,987 of them flops, and the 18 macros in 16,621 um2. This count
+is the planned size. Instances are counted on the synthesized netlist and on
+the routed block, without fill, tap and decap. No function is cut and no logic
+is added to approach the first estimate.
+
+The standard cells of each unit are listed below, from a synthesis of the
+same RTL that keeps the units as modules. Without optimization across their
+boundaries it gives 108,323 standard cells, 0.9% more than the flat synthesis.
+
+=================  =====================  ==============  ======
+Unit               Module                 Standard cells  Flops
+=================  =====================  ==============  ======
+DRR engines        ``txarb_drr``          43,292          4,738
+Free lists         ``txarb_free_list``    13,633          2,059
+Queue manager      ``txarb_queue``        12,154          1,381
+Class buffers      ``txarb_window``       11,068          4,228
+Egress             ``txarb_egress``       10,796          3,031
+Credit gate        ``txarb_credit``       5,381           232
+Ingress            ``txarb_ingress``      4,597           1,410
+Pick               ``txarb_pick``         3,949           247
+Configuration      ``txarb_cfg``          3,400           652
+Resets and ports   ``txarb``              53              18
+Total                                     108,323         17,996
+=================  =====================  ==============  ======
+
+The first estimate left out the scheduler's class buffers, engine contexts
+and per-queue state. The three scheduler units (DRR engines, class buffers
+and queue manager) hold 66,514 of the cells above and 10,347 flops, more than
+the whole difference of 57,325 from the estimate, and the DRR engines alone
+hold 43,292.
+
+``WINDOW_DEPTH`` is 1, the depth from 1 to 3 nearest the planned size. At
+depth 2 the synthesis of commit e10351b gave 111,115 instances. Depth 1 keeps
+one entry less in each of the twelve class buffers, about 190 bits each, and
+the frozen RTL has 3,790 instances fewer, including the ten reset registers
+that it adds. Every bench figure meets its limit at depth 1, as listed below
+from sign-off's bench at commit afc1013.
+
+=========================  =========  =======
+Figure                     Limit      Depth 1
+=========================  =========  =======
+``tx_beats_per_kcycle``    >= 990     1000
+``picks_per_kcycle``       >= 990     1000
+``credit_latency_cycles``  <= 8       7
+``empty_latency_cycles``   <= 12      11
+=========================  =========  =======
+
+The routed block is held to the planned size with a margin for the instances
+that the flow adds after synthesis. The routed block of run full5 held 122,613
+instances, 10.3% more than the 111,115 of its synthesis, in the clock tree and
+in the repair of setup, slew and hold. That run left 1,595 hold endpoints at
+FF and 834 pins over the slew limit unrepaired, about 2,400 instances or 2.2%
+more at one buffer each. The margin is 15%, which leaves about 2.5% for the
+repair of the output timing. The routed block may therefore hold at most
+123,423 instances, and ``make check-instances`` fails above that.

@@ -79,7 +79,7 @@ run.
 | Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | `make check-layers`, full5 |
 | Outline | 4:1, 52% at the floorplan | 501.1 x 124.8 um (4.015), 52.17% | `make check-outline`, full5 |
 | SLVT share | <= 32% | 13.10% | `make check-vt-mix`, full5 |
-| Instances | about 50,000 | 122,613 routed, 111,097 synthesized | `make check-instances`, full5 |
+| Instances | planned 107,325, at most 123,423 routed | 107,325 synthesized (107,307 cells and 18 macros); 122,613 routed in full5, at `WINDOW_DEPTH` 2 | synthesis of afc1013, full5 |
 | Scan shift | every chain | 14 of 17 chains in full5 (chains 4 to 6 hit the aliased nets), 17 of 17 with the nets renamed | `make check-scan`, full5, full5_alias |
 | No unknown control output after reset | none | pass | `make check-xprop`, full5 |
 | tx_beats_per_kcycle | >= 990 | 1000 | bench |
