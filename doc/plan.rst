@@ -97,20 +97,34 @@ the shift links between leaves from 13,758 to 3,323.
 
 ``core_clk`` enters at the middle of the north edge. The tree builder grows
 one balanced tree from that pin over the whole strip, whose first level
-splits the strip into an east and a west half, with the 49 clock gates inside
-it and delay buffers on the free branches where a gated branch is deeper.
-The clock wires are modelled on M5 (about 19 ohm/um) and the tree uses LVT
-buffers (x4, x8 and x12f). The 22 macro clock pins are held off the net while
-the tree is built and are then joined to the nearest leaf buffer, or to a copy
-of it placed at the pin where no leaf lies within 15 um, so the macros are
-clocked with their neighbouring flops and no separate macro tree runs ahead of
-them. ``cfg_clk`` gets its own tree from the west edge.
+splits the strip into an east and a west half, with the clock gates inside it
+balanced level by level against the free branches. Register leaves hold at
+most 12 sinks within 25 um. The clock wires are modelled on M5 (about 19
+ohm/um), routed at double width and spacing where they run on M6 and M7, and
+the tree uses LVT buffers (x4, x8 and x12f). ``cfg_clk`` gets its own tree
+from the west edge.
+
+Gated branches of fewer than about 200 sinks get no sink clustering from the
+tree builder, so one buffer can drive flops spread over 80 um. Such a leaf of
+the egress entries gave 300 ps of clock slew at TT in run full5, where the
+limit is 60 ps. After the tree, and again after the repair, every clock net
+whose sinks span more than 50 um, or whose estimated slew exceeds 40 ps at
+SS, is cut in halves until each group spans at most 25 um, and each group
+gets a copy of the driver fed from the same inputs. The copies stand at the
+same depth, so the split adds no insertion delay.
+
+Each macro clock pin loads 25 fF, as much as about forty flops. The 22 macro
+clock pins are held off the net while the tree is built, and each then gets
+its own BUFx8 at the pin, fed from the input of the nearest register leaf
+buffer, so the macros are clocked at the depth of their neighbouring flops
+and no separate macro tree runs ahead of them.
 
 A trunk of buffers along the strip with one tree per slice and per gate was
 built first (run record cts_1). The tree builder does not balance such trees
 against each other, so registers behind a gate were clocked about 190 ps
-after their neighbours, and that trunk was dropped. The port delays are read
-again after the tree, when the mean clock arrival at the registers is known.
+after their neighbours, and the balanced tree replaced the trunk. The port
+delays are read again after the tree, when the mean clock arrival at the
+registers is known.
 
 3 Floorplan
 ===========
@@ -119,12 +133,22 @@ again after the tree, when the mean clock arrival at the registers is known.
 -----------
 
 The die is a 4:1 strip, and the core inside it is sized from 52% utilization
-of standard cells and macros over the core. The 18 macros cover 16,621 um2.
-The synthesis of commit fc0e06d gave 29,896 um2 with the macros, so the core
-is 29,896 / 0.52 = 57,490 um2. With a 2 um margin on every side the die is
-4:1 when the core height is 0.243 times its width. Until RTL freeze the flow
-sizes the core from each synthesis in this way, and the outline is then
-fixed.
+of standard cells and macros over the core. The synthesis of the frozen RTL
+(commit afc1013) gives 13,752 um2 of standard cells and 16,621 um2 of
+macros, so the core needs 30,373 / 0.52 = 58,409 um2. With a 2 um margin on
+every side a 4:1 die is then 493.4 x 123.3 um. The core is rounded to whole
+rows (441 rows of 0.27 um) and sites (9,064 sites of 0.054 um), which gives
+the fixed outline below.
+
+==========  ========================================  ===========
+Outline     Corners                                   Area
+==========  ========================================  ===========
+Die         (0, 0) to (493.56, 123.39) um             60,900 um2
+Core        (2.052, 2.16) to (491.508, 121.23) um     58,279 um2
+==========  ========================================  ===========
+
+Utilization at the floorplan is 52.1%, and the die stays within the
+specification's outline of 62,540 um2.
 
 3.2 Macro row
 -------------
@@ -164,20 +188,24 @@ north, the egress stream, the credit updates and the configuration stream with
 ``cfg_clk`` and ``cfg_rst_n``. North pins are on M5 and west pins on M4. The
 south and east edges carry no pin.
 
-3.4 Egress output register
---------------------------
+3.4 Port registers
+------------------
 
 The output register and the three skid entries of the egress drive the west
 pins with 680 ps of the cycle taken outside, while their data comes from the
-payload row with the whole cycle. Placed freely, they sit beside the payload
-macros, a median 335 um from their pins, and the ``tx_data`` outputs missed by
-277 ps at global routing (run full2). An exclusive fence 24 um wide at the
-west end, holding them and the gate in front of each D pin, was tried in run
-full4. Its global route did not converge (15,110 overflows after 15 passes, in
-and beside the fence and over the macro channels), so the fence is not part
-of the flow, and the output timing is open. With the placement density at
-0.50, run full5 missed the outputs by 825 ps at sign-off, on a path that
-crosses the strip through a chain of buffers.
+payload row with the whole cycle. Placed freely, the output register sat
+beside the payload macros, a median 335 um from its pins, and the
+``tx_data`` outputs missed by 825 ps at sign-off (run full5). An exclusive
+fence 24 um wide at the west end, holding the register, the skid entries and
+the gates in front of them, did not route (run full4).
+
+Before global placement, the register that launches each output, the gates
+between it and the pin and the gate in front of its D pin are therefore
+placed on free sites next to the pin and held there while the placer places
+the rest around them. A register that also feeds more than four cells is left
+to the placer. The macro-to-register path of ``tx_data`` then has the whole
+cycle for the payload read, about 300 um of wire and the lane select. The
+skid entries stay with the placer.
 
 4 Power Grid
 ============
@@ -221,6 +249,17 @@ With an input delay of 500 ps, a path from ``dma_*`` has 715 ps to its first
 register at SS less setup. Every input port is therefore registered first,
 and ``dma_ready``, ``dma_class_room`` and the ``tx_*`` outputs come straight
 from flops, gated only by the synchronized resets.
+
+The floorplan check holds each port's first or last register to a distance
+from its pin. Outputs have 570 ps after the ``tx_*`` output delay, of which
+the register's clock-to-output, the port buffer and the setup uncertainty
+take about 150 ps. A repeated M4 wire costs about 1 ps/um at SS, so an
+output register is held within 20 um of its pin, which leaves the rest of the
+budget unspent. An input register is held within 100 um, which costs under
+100 ps of the 625 ps that the ``tx_*`` and ``fc_*`` input delays leave. The
+reset synchronizer, which gates the handshake outputs of both edges, and the
+scan ports, whose chains end in slices along the strip and shift at 10 ns,
+are reported but not held to the limit.
 
 6 Instances
 ===========

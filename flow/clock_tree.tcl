@@ -30,7 +30,12 @@ foreach iterm [$clock_net getITerms] {
 # ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set cts_args [list -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L]
+foreach {variable option} {CTS_CLUSTER_SIZE -sink_clustering_size CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend cts_args $option $::env($variable) }
+}
+if {[info exists ::env(CTS_BALANCE_LEVELS)] && $::env(CTS_BALANCE_LEVELS)} { lappend cts_args -balance_levels }
+set ::env(CTS_ARGS) $cts_args
 puts "clock_tree: [llength $macro_clock_pins] macro clock pins held off core_clk"

@@ -47,11 +47,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # ----------------------------------------------------------------------------
 # Floorplan, macros and power grid
 # ----------------------------------------------------------------------------
-export CORE_UTILIZATION       = 52
-# The outline, not the core, is the 4:1 strip. With 2 um margins a core of
-# about 57,900 um2 is 4:1 as a die at a core height of 0.243 times its width.
-export CORE_ASPECT_RATIO      = 0.243
-export CORE_MARGIN            = 2
+# Fixed outline, from the synthesis of the frozen RTL: 13,752 um2 of standard
+# cells and 16,621 um2 of macros at 52% need a core of 58,409 um2. A 4:1 die
+# with 2 um margins is then 493.4 x 123.3 um; the core is rounded to whole
+# rows (441 of 0.27 um) and sites (9,064 of 0.054 um), which gives a die of
+# 493.56 x 123.39 um (60,900 um2) and 52.1% at the floorplan.
+export DIE_AREA               = 0 0 493.56 123.39
+export CORE_AREA              = 2.052 2.16 491.508 121.23
 
 # The stock floorplan step repairs setup on the unplaced netlist. On the first
 # full netlist that took 11 of the 33 minutes to global placement, and after
@@ -86,6 +88,9 @@ export RTLMP_ARGS             = -halo_width 1 -halo_height 1 -target_util 0.95
 # and 225 um, in that packed logic, while rows further west and north-east
 # stayed nearly empty. 0.50 spreads the cells over those rows.
 export PLACE_DENSITY          = 0.50
+# Output registers are placed at their pins and held there through global
+# placement, which then places the rest around them.
+export PRE_GLOBAL_PLACE_TCL   = $(TXARB_ROOT)/flow/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 
@@ -100,6 +105,11 @@ export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = $(TXARB_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(TXARB_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Register leaves of at most 12 sinks within 25 um, and gated branches
+# balanced level by level against the free ones.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
+export CTS_BALANCE_LEVELS     = 1
 # Setup met with 10 ps after the tree of run full2 and then missed on 4,378
 # endpoints with the global route's parasitics, so the tree repair keeps more.
 export SETUP_SLACK_MARGIN     = 25
@@ -111,12 +121,15 @@ export HOLD_SLACK_MARGIN      = 5
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The repair with global-route parasitics ran 25 minutes for 420 of 3,810 hold
-# endpoints in run full2, so it is skipped, and the tree's repair stands in
-# for it.
+# The stock repair with global-route parasitics ran 25 minutes for 420 of
+# 3,810 hold endpoints in run full2, so it is skipped. global_route_repair.tcl
+# repairs slew, load and setup on the global routes instead, and hold is left
+# to the tree's repair and the routed ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed router ends with pass 8, its ninth. In full5 its markers fell
-# from 75,895 to 20 in 45 minutes on 14 threads, and the last three passes took
-# seconds each and cleared three, so more passes would not clear the rest.
-# Markers left are reported by sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 8
+export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/clock_routing.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
+# Critical nets go to the upper layers, whose resistance is a third to a
+# half of M2's.
+export ENABLE_RESISTANCE_AWARE = 1

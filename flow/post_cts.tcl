@@ -8,29 +8,15 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
-# Each macro pin joins the nearest leaf buffer of the ungated tree, so the
-# macros are clocked with their neighbouring flops. Where no leaf lies within
-# reach, as along the payload row, a copy of the nearest leaf buffer is placed
-# at the pin and fed from that leaf's own input, so it stands at the same
-# depth of the tree.
-set reach 15.0
+# Each macro clock pin loads 25 fF, as much as about forty flops, so it gets
+# a buffer of its own at the pin. The buffer is fed from the input of the
+# nearest leaf buffer of the ungated tree, so it stands at the same depth as
+# the leaves and the macro is clocked with its neighbouring flops.
 set dbu [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc nearest {items x y} {
-    set found ""
-    set best 0
-    foreach item $items {
-        set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
-        if {$found eq "" || $distance < $best} {
-            set found $item
-            set best $distance
-        }
-    }
-    return [list $found $best]
 }
 
 set leaves {}
@@ -40,36 +26,30 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "post_cts: no leaf buffers of core_clk" }
 
-set copies {}
+set index 0
 foreach entry $macro_clock_pins {
     lassign $entry macro_name macro_pin
     set iterm [[$block findInst $macro_name] findITerm $macro_pin]
     lassign [box_centre [$iterm getBBox]] pin_x pin_y
-    lassign [nearest $leaves $pin_x $pin_y] leaf distance
-    if {$distance > $reach * $dbu && [llength $copies]} {
-        lassign [nearest $copies $pin_x $pin_y] copy copy_distance
-        if {$copy_distance <= $reach * $dbu} {
-            set leaf $copy
-            set distance $copy_distance
+    set leaf ""
+    set best 0
+    foreach candidate $leaves {
+        set distance [expr {abs([lindex $candidate 0] - $pin_x) + abs([lindex $candidate 1] - $pin_y)}]
+        if {$leaf eq "" || $distance < $best} {
+            set leaf [lindex $candidate 2]
+            set best $distance
         }
     }
-    if {$distance > $reach * $dbu} {
-        set source [lindex $leaf 2]
-        set name clkbuf_macro_[llength $copies]
-        set buffer [odb::dbInst_create $block [$source getMaster] $name]
-        $buffer setLocation $pin_x $pin_y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_macro_[llength $copies]]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$source findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        set leaf [list $pin_x $pin_y $buffer]
-        set distance 0
-        lappend copies $leaf
-    }
-    set net [[[lindex $leaf 2] findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts "post_cts: $macro_name/$macro_pin on [$net getName], [format %.1f [expr {$distance / double($dbu)}]] um away"
+    puts "post_cts: $macro_name/$macro_pin on [$buffer getName], fed beside [$leaf getName] [format %.1f [expr {$best / double($dbu)}]] um away"
+    incr index
 }
 global_connect
 detailed_placement
@@ -90,6 +70,7 @@ estimate_parasitics -placement
 report_clock_min_period
 report_clock_skew -setup -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
+source $::env(TXARB_ROOT)/flow/clock_split.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
 # ----------------------------------------------------------------------------
@@ -99,6 +80,12 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # global routing is skipped.
 repair_design_helper
 repair_timing_helper
+detailed_placement
+
+# The repair's moves stretch some leaf nets again. Their new copies move
+# some clock arrivals, so hold is repaired once more.
+source $::env(TXARB_ROOT)/flow/clock_split.tcl
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

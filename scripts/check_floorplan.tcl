@@ -396,6 +396,54 @@ set loose [llength [lmap {name seen} $scan_flops {if {$seen} continue; set name}
 if {$loose} { fail "scan: $loose scan flops are in no chain" }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The register that launches an output, or captures an input within four
+# gate levels, lies within reach of its pin (plan, section Port Budgets).
+# Clocks, resets and the test controls, which fan out to the whole block,
+# are left out. So are the reset synchronizers, which gate the handshake
+# outputs of both edges, and the scan ports, whose chains end in slices
+# along the strip and shift at 10 ns. Their distances are printed only.
+source [file join [file dirname [info script]] .. flow port_cone.tcl]
+set output_reach 20.0
+set input_reach 100.0
+set worst [dict create]
+set misses [dict create]
+set reaches [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(core_clk|cfg_clk|core_rst_n|cfg_rst_n|test_mode|scan_en)$} $name]} continue
+    lassign [port_cone $bterm 4] registers gates
+    if {![llength $registers]} {
+        if {[$bterm getIoType] eq "OUTPUT"} { fail "port registers: no register within four levels of $name" }
+        continue
+    }
+    lassign [port_pin_centre $bterm] pin_x pin_y
+    set reach [expr {[$bterm getIoType] eq "OUTPUT" ? $output_reach : $input_reach}]
+    if {[regexp {^scan_} $name]} { set reach "" }
+    set group [regsub {\[\d+\]$} $name ""]
+    foreach register $registers {
+        if {[string match u_*_reset*.* [$register getName]]} continue
+        set box [$register getBBox]
+        set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+        if {![dict exists $worst $group] || $distance > [lindex [dict get $worst $group] 0]} {
+            dict set worst $group [list $distance $name [$register getName]]
+        }
+        if {$reach ne "" && $distance > $reach} { dict incr misses $group }
+    }
+    dict set reaches $group $reach
+}
+dict for {group entry} $worst {
+    lassign $entry distance name register
+    puts [format "check_floorplan: farthest port register of %-16s %7.1f um (%s)" $group $distance $name]
+    if {[dict exists $misses $group]} {
+        fail [format "port registers: %d registers of %s beyond %.0f um, farthest %s at %.1f um" \
+            [dict get $misses $group] $group [dict get $reaches $group] $register $distance]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 foreach failure $failures { puts "CHECK FAIL $failure" }

@@ -1,0 +1,63 @@
+# ============================================================================
+# global_route_repair.tcl : slew, load and setup repair on routed parasitics
+# ============================================================================
+
+# The tree's repair saw placement parasitics only, with one average layer.
+# Long nets routed on M2 and M3 then broke the slew limit by up to 1.9 ns in
+# run full5. This repair reads the global routes layer by layer. Hold stays
+# with the tree's repair and the routed ECO, since hold repair here took 25
+# minutes in run full2.
+#
+# The wire-length cap follows from the M2 RC (46 ohm/um, 0.185 fF/um): a
+# BUFx4 of about 1.2 kOhm sees an Elmore slew of about 190 ps over 120 um.
+set max_wire_length 120
+
+proc grt_violations {} {
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+        lappend counts $check [sta::max_${check}_violation_count]
+    }
+    set clock_pins 0
+    set worst 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > 40.0} { incr clock_pins }
+    }
+    lappend counts clock_pins_over_40ps $clock_pins worst_clock_slew [format %.1f $worst]
+    return $counts
+}
+
+estimate_parasitics -global_routing
+puts "global_route_repair: before [grt_violations]"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Slew, load and fanout
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 \
+    -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -verbose
+detailed_placement
+global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_timing.rpt
+
+estimate_parasitics -global_routing
+puts "global_route_repair: after [grt_violations]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+check_placement -verbose
+write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,0 +1,171 @@
+# ============================================================================
+# port_registers.tcl : output registers placed at their pins
+# ============================================================================
+
+# The register that launches each output, the gates between it and the pin
+# and the gate in front of its D pin are placed at the pin and held (FIRM)
+# through global placement, which places the rest around them. The tx_data
+# registers otherwise settle beside the payload macros, about 335 um from
+# their pins, and the 570 ps left after the output delay goes on the wire.
+# A register whose output also feeds more than a few cells stays with the
+# placer.
+global block dbu rows row_count row_height row_y0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(TXARB_ROOT)/flow/port_cone.tcl
+
+set max_register_fanout 4
+set max_gates 4
+set row_window 12
+
+# ----------------------------------------------------------------------------
+# Cells to place
+# ----------------------------------------------------------------------------
+set targets {}
+set placed_names [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    lassign [port_cone $bterm 3] registers gates
+    set logic [lmap gate $gates {expr {[port_repeater $gate] ? [continue] : $gate}}]
+    if {[llength $logic] > $max_gates} continue
+    set cells {}
+    foreach register $registers {
+        set fanout 0
+        foreach iterm [$register getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            incr fanout [llength [port_net_loads [$iterm getNet]]]
+        }
+        if {$fanout > $max_register_fanout} continue
+        lappend cells $register
+        set d_pin [$register findITerm D]
+        if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} continue
+        set d_driver [port_net_driver [$d_pin getNet]]
+        if {$d_driver eq ""} continue
+        set d_gate [$d_driver getInst]
+        if {[port_sequential $d_gate]} continue
+        if {[llength [port_net_loads [$d_pin getNet]]] != 1} continue
+        lappend cells $d_gate
+    }
+    if {![llength $cells]} continue
+    lappend cells {*}$gates
+    lassign [port_pin_centre $bterm] pin_x pin_y
+    foreach cell $cells {
+        if {[dict exists $placed_names [$cell getName]]} continue
+        dict set placed_names [$cell getName] 1
+        lappend targets [list $pin_x $pin_y $cell]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Free sites near the pins
+# ----------------------------------------------------------------------------
+# Each row keeps its occupied spans: fixed cells and hard blockages.
+# Rows are cut by the macros, so the segments of each height are joined
+# and the gaps between them count as occupied.
+set segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] \
+        [[$row getSite] getWidth] [$row getOrient]]
+}
+set rows {}
+foreach y [lsort -integer [dict keys $segments]] {
+    set parts [lsort -integer -index 0 [dict get $segments $y]]
+    lassign [lindex $parts 0] x_min x_end y_max site orient
+    set gaps {}
+    foreach part [lrange $parts 1 end] {
+        lassign $part x0 x1
+        if {$x0 > $x_end} { lappend gaps [list $x_end $x0] }
+        set x_end [expr {max($x_end, $x1)}]
+    }
+    lappend rows [list $y $y_max $x_min $x_end $site $orient $gaps]
+}
+set row_count [llength $rows]
+set row_height [expr {[lindex $rows 0 1] - [lindex $rows 0 0]}]
+set row_y0 [lindex $rows 0 0]
+
+proc rows_overlapping {y0 y1} {
+    set first [expr {max(0, ($y0 - $::row_y0) / $::row_height)}]
+    set last [expr {min($::row_count - 1, ($y1 - 1 - $::row_y0) / $::row_height)}]
+    set indices {}
+    for {set index $first} {$index <= $last} {incr index} { lappend indices $index }
+    return $indices
+}
+
+proc occupy {x0 y0 x1 y1} {
+    foreach index [rows_overlapping $y0 $y1] {
+        set row [lindex $::rows $index]
+        lset ::rows $index 6 [lsort -integer -index 0 [concat [lindex $row 6] [list [list $x0 $x1]]]]
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} continue
+    set box [$inst getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Nearest free span of a row to a target x, or {} if none fits
+proc nearest_slot {index width target_x} {
+    lassign [lindex $::rows $index] y0 y1 x_min x_max site orient spans
+    set best {}
+    set start $x_min
+    foreach span [concat $spans [list [list $x_max $x_max]]] {
+        lassign $span span_x0 span_x1
+        set gap_end [expr {min($span_x0, $x_max)}]
+        if {$gap_end - $start >= $width} {
+            set x [expr {max($start, min($target_x - $width / 2, $gap_end - $width))}]
+            set x [expr {$x_min + (($x - $x_min + $site - 1) / $site) * $site}]
+            if {$x + $width <= $gap_end} {
+                set distance [expr {abs($x + $width / 2 - $target_x)}]
+                if {$best eq "" || $distance < [lindex $best 1]} { set best [list $x $distance] }
+            }
+        }
+        set start [expr {max($start, $span_x1)}]
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set moved 0
+set total_distance 0.0
+foreach target [lsort -integer -index 1 $targets] {
+    lassign $target pin_x pin_y cell
+    set width [[$cell getMaster] getWidth]
+    set target_x [expr {max([$core xMin], min([$core xMax], $pin_x))}]
+    set target_y [expr {max([$core yMin], min([$core yMax] - $row_height, $pin_y - $row_height / 2))}]
+    set centre_row [expr {($target_y - $row_y0) / $row_height}]
+    set best {}
+    for {set offset 0} {$offset <= $row_window} {incr offset} {
+        foreach index [lsort -unique [list [expr {$centre_row - $offset}] [expr {$centre_row + $offset}]]] {
+            if {$index < 0 || $index >= $row_count} continue
+            set slot [nearest_slot $index $width $target_x]
+            if {$slot eq ""} continue
+            set cost [expr {[lindex $slot 1] + abs([lindex $rows $index 0] - $target_y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index [lindex $slot 0]] }
+        }
+    }
+    if {$best eq ""} {
+        puts "port_registers: no free site near [$cell getName]"
+        continue
+    }
+    lassign $best cost index x
+    set row [lindex $rows $index]
+    $cell setOrient [lindex $row 5]
+    $cell setLocation $x [lindex $row 0]
+    $cell setPlacementStatus FIRM
+    occupy $x [lindex $row 0] [expr {$x + $width}] [lindex $row 1]
+    incr moved
+    set total_distance [expr {$total_distance + $cost / double($dbu)}]
+}
+puts [format "port_registers: %d cells held at their pins, mean %.2f um from the pin" \
+    $moved [expr {$moved ? $total_distance / $moved : 0}]]
