@@ -14,8 +14,7 @@ HANDOFF_WORK     ?= $(CURDIR)/build/handoff_work
 HANDOFF_THREADS  ?= 2
 
 HANDOFF_CORNERS   = ss tt ff
-HANDOFF_SPEF      = $(HANDOFF_WORK)/txarb.spef
-HANDOFF_FLOW_SPEF = $(wildcard $(HANDOFF_RESULTS)/6_final.spef)
+HANDOFF_MODES     = func shift
 TXARB_SDC_FILES   = flow/txarb.sdc flow/handoff_constraints.tcl
 
 # One flow session, with the folders of this hand-off
@@ -29,12 +28,14 @@ HANDOFF_RUN = $(ORFS) run NUM_CORES=$(HANDOFF_THREADS) \
 handoff_flow_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/, \
-	txarb.gds txarb.lef txarb.v txarb_pg.v txarb.sdc \
+	txarb.gds txarb.lef txarb.v txarb_pg.v \
+	$(foreach mode,$(HANDOFF_MODES),txarb_$(mode).sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),txarb_$(corner).lib txarb_$(corner).spef))
 
-.PHONY: handoff handoff-check handoff-clean
+.PHONY: handoff handoff-check handoff-check-fault handoff-clean
 
-handoff: $(HANDOFF_VIEWS) handoff-check
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) handoff-check
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -46,31 +47,54 @@ $(HANDOFF_OUT)/txarb.gds: $(HANDOFF_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so the three corners share one
-# extraction, from the flow where it wrote one.
-ifneq ($(HANDOFF_FLOW_SPEF),)
-$(HANDOFF_SPEF): $(HANDOFF_FLOW_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
+# A routed database gets sign-off's own extraction, one file per corner.
+# Sign-off reads the database that $(CONFIG) names, so the recipe first makes
+# sure that it is the one of this hand-off.
+ifeq ($(HANDOFF_STAGE),routed)
+HANDOFF_SIGNOFF  = $(HANDOFF_WORK)/signoff
+SIGNOFF_DATABASE = $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' $(CONFIG))
+HANDOFF_SPEF_ss  = $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+HANDOFF_SPEF_tt  = $(HANDOFF_SIGNOFF)/parasitics/TT.spef
+HANDOFF_SPEF_ff  = $(HANDOFF_SIGNOFF)/parasitics/FF.spef
+
+$(HANDOFF_SPEF_ss) $(HANDOFF_SPEF_tt) $(HANDOFF_SPEF_ff) &: $(HANDOFF_DATABASE)
+	cmp -s $(SIGNOFF_DATABASE) $(HANDOFF_DATABASE) || \
+		(echo "handoff: $(CONFIG) names $(SIGNOFF_DATABASE), not $(HANDOFF_DATABASE)"; exit 1)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(HANDOFF_THREADS) --out $(HANDOFF_SIGNOFF)
 else
-$(HANDOFF_SPEF): $(HANDOFF_DATABASE) flow/handoff_parasitics.tcl
+HANDOFF_SPEF_ss  = $(HANDOFF_WORK)/txarb.spef
+HANDOFF_SPEF_tt  = $(HANDOFF_WORK)/txarb.spef
+HANDOFF_SPEF_ff  = $(HANDOFF_WORK)/txarb.spef
+
+$(HANDOFF_WORK)/txarb.spef: $(HANDOFF_DATABASE) flow/handoff_parasitics.tcl
 	@mkdir -p $(@D)
 	$(HANDOFF_RUN) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/handoff_parasitics.tcl \
 		RUN_LOG_NAME_STEM=handoff_parasitics HANDOFF_SPEF=$(abspath $@)
 endif
 
-$(HANDOFF_OUT)/txarb_%.spef: $(HANDOFF_SPEF)
+$(HANDOFF_OUT)/txarb_ss.spef: $(HANDOFF_SPEF_ss)
+$(HANDOFF_OUT)/txarb_tt.spef: $(HANDOFF_SPEF_tt)
+$(HANDOFF_OUT)/txarb_ff.spef: $(HANDOFF_SPEF_ff)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/txarb_$(corner).spef):
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $^ $@
 
 # ----------------------------------------------------------------------------
-# Abstract, netlists and constraints
+# Abstract and netlists
 # ----------------------------------------------------------------------------
-$(HANDOFF_OUT)/txarb.lef $(HANDOFF_OUT)/txarb.v $(HANDOFF_OUT)/txarb_pg.v $(HANDOFF_OUT)/txarb.sdc &: \
-		$(HANDOFF_DATABASE) $(HANDOFF_SPEF) $(TXARB_SDC_FILES) flow/handoff_views.tcl
+$(HANDOFF_OUT)/txarb.lef $(HANDOFF_OUT)/txarb.v $(HANDOFF_OUT)/txarb_pg.v &: \
+		$(HANDOFF_DATABASE) flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF_OUT)
 	$(HANDOFF_RUN) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl \
-		RUN_LOG_NAME_STEM=handoff_views HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))
+		RUN_LOG_NAME_STEM=handoff_views
+
+# ----------------------------------------------------------------------------
+# Constraints, one session a mode
+# ----------------------------------------------------------------------------
+$(HANDOFF_OUT)/txarb_%.sdc: $(HANDOFF_OUT)/txarb_tt.spef $(HANDOFF_DATABASE) $(TXARB_SDC_FILES) \
+		flow/handoff_sdc.tcl
+	$(HANDOFF_RUN) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+		RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_MODE=$* HANDOFF_SPEF=$(abspath $<)
 
 # ----------------------------------------------------------------------------
 # Timing models, one session a corner
@@ -84,12 +108,46 @@ $(HANDOFF_OUT)/txarb_%.lib: $(HANDOFF_OUT)/txarb_%.spef $(HANDOFF_DATABASE) $(TX
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# The abstract's pins, edges and layers, the models' ports and corners, and
-# the netlist and SDC read back alone
-handoff-check: $(filter-out %.gds %.spef,$(HANDOFF_VIEWS))
-	tclsh flow/handoff_check.tcl $(HANDOFF_OUT) $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+# The views as files (pin sides, layers, arcs, constraint forms), the layers
+# of the GDS, and the netlist with each mode's SDC read back alone. Every
+# check runs, so one miss does not hide the others.
+handoff-check:
+	@status=0; \
+	tclsh flow/handoff_check.tcl $(HANDOFF_OUT) $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef || status=1; \
+	$(PYTHON_EXE) scripts/check_layers.py $(HANDOFF_RESULTS) --gds $(HANDOFF_OUT)/txarb.gds \
+		--lef $(HANDOFF_OUT)/txarb.lef --work $(HANDOFF_WORK) || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+		$(MAKE) --no-print-directory handoff-reread-$$mode || status=1; \
+	done; \
+	exit $$status
+
+handoff-reread-%:
 	$(HANDOFF_RUN) CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/handoff_reread.tcl \
-		RUN_LOG_NAME_STEM=handoff_reread
+		RUN_LOG_NAME_STEM=handoff_reread_$* HANDOFF_MODE=$*
+
+# Copies of the views with planted faults (flow/handoff_fault.tcl). Both
+# checks must fail, and name every fault.
+HANDOFF_FAULT = $(CURDIR)/build/handoff_fault
+HANDOFF_FAULT_LINES = \
+	"abstract: pin dma_valid touches {south}, not north" \
+	"abstract: 1 shape(s) on M8" \
+	"abstract: pin dma_ready is on M8" \
+	"model: txarb_tt.lib gives tx_valid no arc" \
+	"sdc: txarb_func.sdc gives a set_input_delay whose delay is not a number" \
+	"sdc: txarb_func.sdc names tx_ready_fault, which is no port of txarb.v"
+
+handoff-check-fault:
+	tclsh flow/handoff_fault.tcl $(HANDOFF_OUT) $(HANDOFF_WORK) $(HANDOFF_FAULT)
+	! tclsh flow/handoff_check.tcl $(HANDOFF_FAULT)/views $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+		> $(HANDOFF_FAULT)/check.log
+	grep "^CHECK FAIL" $(HANDOFF_FAULT)/check.log
+	for line in $(HANDOFF_FAULT_LINES); do \
+		grep -q -F "CHECK FAIL $$line" $(HANDOFF_FAULT)/check.log || { echo "missed: $$line"; exit 1; }; \
+	done
+	! $(MAKE) --no-print-directory HANDOFF_OUT=$(HANDOFF_FAULT)/views HANDOFF_WORK=$(HANDOFF_FAULT)/work \
+		handoff-reread-func > $(HANDOFF_FAULT)/reread.log 2>&1
+	grep -E "STA-[0-9]+|^handoff_reread:" $(HANDOFF_FAULT)/reread.log
+	grep -q -E "STA-[0-9]+.*tx_ready_fault" $(HANDOFF_FAULT)/reread.log
 
 handoff-clean:
-	rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK)
+	rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK) $(HANDOFF_FAULT)

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_check.tcl : pins, layers and corners of the hand-off views
+# handoff_check.tcl : pins, layers, arcs and constraints of hand-off views
 # ============================================================================
 
 # Usage: tclsh flow/handoff_check.tcl HANDOFF_FOLDER TECHNOLOGY_LEF
@@ -19,6 +19,7 @@ set top_metal 7
 set pin_layers {M4 M5 M6 M7}
 set supply_layer M7
 set corners {ss tt ff}
+set modes {func shift}
 
 # ----------------------------------------------------------------------------
 # Netlist ports
@@ -45,6 +46,14 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 if {$module ne "txarb"} { fail "netlist: txarb.v holds module {$module}, not txarb" }
 if {![dict size $ports]} { fail "netlist: txarb.v declares no port" }
+
+# The netlist with supplies is module txarb with VDD and VSS added
+set supplied [read_file [file join $folder txarb_pg.v]]
+foreach supply {VDD VSS} {
+    if {![regexp "\\n\\s*inout $supply;" $supplied]} { fail "netlist: txarb_pg.v has no supply port $supply" }
+}
+if {![regexp {^module txarb \(} $supplied]} { fail "netlist: txarb_pg.v does not start with module txarb" }
+unset supplied
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -161,10 +170,25 @@ foreach corner $corners {
     if {![regexp "\\n\\s*library \\(txarb_$corner\\)" "\n$model"] || ![regexp {\n\s*cell \("?txarb"?\)} $model]} {
         fail "model: $path is not library txarb_$corner with cell txarb"
     }
+    # Each pin group runs to the next, and an arc is a timing group in it
     set model_pins {}
-    foreach {-> name} [regexp -all -inline {\n\s*pin\("([^"]+)"\)} $model] { dict set model_pins $name 1 }
+    set starts [regexp -all -indices -inline {\n\s*pin\("[^"]+"\)} $model]
+    lappend starts [list [string length $model] 0]
+    for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+        set begin [lindex $starts $index 0]
+        set end [lindex $starts $index+1 0]
+        set group [string range $model $begin $end]
+        regexp {pin\("([^"]+)"\)} $group -> name
+        dict set model_pins $name [regexp -all {timing_type :} $group]
+    }
+    set without_arc 0
     dict for {name direction} $ports {
-        if {![dict exists $model_pins $name]} { fail "model: txarb_$corner.lib lacks port $name" }
+        if {![dict exists $model_pins $name]} {
+            fail "model: txarb_$corner.lib lacks port $name"
+        } elseif {![dict get $model_pins $name]} {
+            incr without_arc
+            fail "model: txarb_$corner.lib gives $name no arc"
+        }
     }
     set arcs [regexp -all {timing_type : (setup|hold)_rising;} $model]
     set outputs [regexp -all {timing_type : rising_edge;} $model]
@@ -172,13 +196,112 @@ foreach corner $corners {
     foreach {-> values} [regexp -all -inline {timing_type : rising_edge;\s*cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)} $model] {
         foreach value [split $values ","] { set slowest [expr {max($slowest, $value)}] }
     }
-    puts [format "handoff_check: txarb_%s.lib, %d pins, %d setup and hold arcs, %d clock-to-output arcs, slowest %.1f ps" \
-        $corner [dict size $model_pins] $arcs $outputs $slowest]
+    puts [format "handoff_check: txarb_%s.lib, %d pins, %d ports without an arc, %d setup and hold arcs, %d clock-to-output arcs, slowest %.1f ps" \
+        $corner [dict size $model_pins] $without_arc $arcs $outputs $slowest]
     if {!$outputs} { fail "model: txarb_$corner.lib has no clock-to-output arc" }
     if {$previous ne "" && $slowest >= [lindex $previous 1]} {
         fail "model: txarb_$corner.lib is no faster than txarb_[lindex $previous 0].lib"
     }
     set previous [list $corner $slowest]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Each mode's SDC is plain SDC, read without the flow: known commands only,
+# no variable, no file read, every port delay a number, and a -min and a
+# -max delay on every port but the clocks and the resets. Its core_clk
+# period and its case analysis must be those of its mode.
+set sdc_commands {current_design create_clock set_clock_uncertainty set_propagated_clock
+    set_input_delay set_output_delay set_max_delay set_false_path set_load set_driving_cell
+    set_case_analysis set_timing_derate}
+set sdc_queries {get_ports get_pins get_clocks get_lib_cells list}
+set mode_period {func 1250 shift 10000}
+set mode_case {func 0 shift 1}
+set undelayed {core_clk cfg_clk core_rst_n cfg_rst_n}
+
+set bus_bits {}
+dict for {name direction} $ports {
+    if {[regexp {^(.+)\[\d+\]$} $name -> bus]} { dict lappend bus_bits $bus $name }
+}
+
+foreach mode $modes {
+    set file txarb_$mode.sdc
+    set path [file join $folder $file]
+    if {![file exists $path]} {
+        fail "sdc: $path is missing"
+        continue
+    }
+    set text [string map [list "\\\n" " "] [read_file $path]]
+    set delays {}
+    set commands 0
+    foreach command [split $text "\n"] {
+        set command [string trim $command]
+        if {$command eq "" || [string index $command 0] eq "#"} continue
+        incr commands
+        set word [lindex [split $command] 0]
+        if {$word ni $sdc_commands} { fail "sdc: $file uses $word" }
+
+        # Names in braces are literal, and may hold \$ and brackets
+        set bare [regsub -all {\{[^\{\}]*\}} $command {{}}]
+        if {[string first "\$" $bare] >= 0} { fail "sdc: $file names a variable in {$command}" }
+        foreach {-> query} [regexp -all -inline {\[([^\s\[\]]+)} $bare] {
+            if {$query ni $sdc_queries} { fail "sdc: $file calls $query in {$command}" }
+        }
+        if {$word ni {set_input_delay set_output_delay}} continue
+        if {![regexp {^\S+\s+-?\d+(\.\d+)?\s} $command]} {
+            fail "sdc: $file gives a $word whose delay is not a number: [string range $command 0 80]"
+        }
+        set sides [expr {[regexp {\s-max\s} $command] ? "max" : [regexp {\s-min\s} $command] ? "min" : "min max"}]
+        foreach {-> names} [regexp -all -inline {\[get_ports \{([^\}]*)\}\]} $command] {
+            foreach name $names {
+                set bits [list $name]
+                if {[regexp {^(.+)\[\*\]$} $name -> bus] && [dict exists $bus_bits $bus]} {
+                    set bits [dict get $bus_bits $bus]
+                }
+                foreach bit $bits {
+                    if {![dict exists $ports $bit]} {
+                        fail "sdc: $file names $bit, which is no port of txarb.v"
+                        continue
+                    }
+                    foreach side $sides { dict set delays $bit $side 1 }
+                }
+            }
+        }
+    }
+    set missing 0
+    dict for {name direction} $ports {
+        if {$name in $undelayed} continue
+        foreach side {min max} {
+            if {![dict exists $delays $name $side]} {
+                incr missing
+                fail "sdc: $file gives $name no -$side delay"
+            }
+        }
+    }
+    if {![regexp "create_clock -name core_clk -period [dict get $mode_period $mode]\\.0+ " $text]} {
+        fail "sdc: $file does not give core_clk the $mode period of [dict get $mode_period $mode] ps"
+    }
+    if {![regexp "\\nset_case_analysis [dict get $mode_case $mode] \\\[get_ports \\{scan_en test_mode\\}\\\]" $text]} {
+        fail "sdc: $file does not hold scan_en and test_mode at [dict get $mode_case $mode]"
+    }
+    puts [format "handoff_check: %s, %d commands, %d ports with a delay, %d delays missing" \
+        $file $commands [dict size $delays] $missing]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+foreach corner $corners {
+    set path [file join $folder txarb_$corner.spef]
+    if {![file exists $path]} {
+        fail "parasitics: $path is missing"
+        continue
+    }
+    set channel [open $path r]
+    set head [read $channel 400]
+    close $channel
+    if {![regexp {\*DESIGN "txarb"} $head]} { fail "parasitics: txarb_$corner.spef is not of design txarb" }
 }
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_DATABASE)
 read_spef $::env(HANDOFF_SPEF)
-set ::handoff_drivers 0
+set ::handoff_mode func
+set ::handoff_model 1
 source $::env(TXARB_ROOT)/flow/handoff_constraints.tcl
 
 # The model carries the block's own clock insertion delay in its arcs, and
