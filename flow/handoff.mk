@@ -32,7 +32,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/, \
 	$(foreach mode,$(HANDOFF_MODES),txarb_$(mode).sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),txarb_$(corner).lib txarb_$(corner).spef))
 
-.PHONY: handoff handoff-check handoff-check-fault handoff-clean
+.PHONY: handoff handoff-check handoff-check-fault handoff-clean risk-report
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) handoff-check
@@ -151,3 +151,19 @@ handoff-check-fault:
 
 handoff-clean:
 	rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK) $(HANDOFF_FAULT)
+
+# ----------------------------------------------------------------------------
+# Known risks
+# ----------------------------------------------------------------------------
+# The two one-cycle loops, the payload read across the strip with the M6
+# tracks over the payload row, and the drop at the assumed bumps, from the
+# final database with sign-off's parasitics at SS in func. The drop is read
+# from the report of a sign-off run that included the ir check.
+RISK_REPORT_JSON ?= build/signoff/txarb/report.json
+RISK_OUT         ?= $(CURDIR)/build/risks
+
+risk-report: $(HANDOFF_OUT)/txarb_ss.spef
+	@mkdir -p $(RISK_OUT)
+	$(HANDOFF_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/report_risks.tcl \
+		RUN_LOG_NAME_STEM=report_risks HANDOFF_SPEF=$(abspath $<) \
+		RISK_REPORT_JSON=$(abspath $(RISK_REPORT_JSON)) RISK_REPORT=$(RISK_OUT)/risks.txt
