@@ -11,17 +11,25 @@ txarb Transmit Arbiter: Integration
 
 ``txarb`` is hardened once and placed twice on the die, one instance for each
 x8 endpoint of the bifurcated Gen5 x16 link. Both instances use the same GDS,
-abstract and timing model. The block is a 4:1 strip whose long north edge
-faces the DMA engines and whose short west edge faces the PCIe controller. The
-south edge borders the receive path and carries no signal, and neither does
-the east edge.
+abstract, timing models and netlist. The block is a 4:1 strip of 501.08 by
+124.79 um on the M1-M7 stack. Its long north edge faces the DMA engines and
+its short west edge faces the PCIe controller. The south edge borders the
+receive path, and neither the south nor the east edge carries a signal.
+
+The figures in this document come from the runs named in each table. Run
+full5 is the clean-clone build and sign-off of the block, full5_alias is the
+same database with its three aliased scan-out nets renamed, and full6 is the
+fixed flow rerun from full5's placement to GDS, with the hand-off views
+written from it. Figures that rest on the macros' abstract views or their
+typical-only timing models are estimates and are marked so.
 
 2 Hand-off Views
 ================
 
 The hand-off consists of the views below, written from the routed database
-by ``make handoff`` into ``build/handoff``. The document txarb Transmit Arbiter: Hand-off Views gives
-the corners, how each view is made and its known limits.
+by ``make handoff`` into ``build/handoff``. The document txarb Transmit
+Arbiter: Hand-off Views gives the corners, how each view is made and its
+known limits.
 
 ================  ==============================================================
 View              Content
@@ -32,9 +40,10 @@ LEF abstract      outline, pins on the north and west edges, obstructions on
                   M1-M7
 Liberty           one timing model per corner (SS, TT, FF), each written in an
                   OpenROAD session with only that corner loaded
-Netlist           the final Verilog netlist with scan stitched
-SPEF              extracted parasitics, one file per RC corner
-SDC               the functional constraints as one standalone file
+Netlist           the final Verilog netlist with scan stitched, without and
+                  with supplies
+SPEF              sign-off's extraction, one file per corner
+SDC               the func and shift constraints, each as one standalone file
 Stack-cut script  ``flow/cut_stack.tcl``, which builds the M1-M7 run-time
                   platform from the installed ASAP7 platform
 ================  ==============================================================
@@ -42,46 +51,235 @@ Stack-cut script  ``flow/cut_stack.tcl``, which builds the M1-M7 run-time
 The chip top must run the same stack-cut script on its own platform, so both
 levels see the same technology LEF, layer map and extraction rules.
 
-3 Stack and Power
-=================
+3 Placement
+===========
 
-Nothing of the block lies above M7 in the GDS, the abstract or the DEF. The
-power grid ends in M7 straps, which the chip's bumps feed directly. The
-block's IR figures assume 16 um bump pads on a 50 um pitch for each rail, with
-VDD and VSS offset by half a pitch, each pad feeding every M7 strap under it.
-A chip bump map that differs from that assumption must be checked again. The
-static IR limit of 2.5% per rail is the block's own share, and the drop in the
-chip's bumps and package comes on top.
+Both instances are placed from the one abstract. The orientations below are
+allowed. The kit's gates run in one direction only, so no orientation turns
+the block by 90 degrees.
 
-4 Resets and Clocks
-===================
+===========  =============================  ====================================
+Orientation  Signal edges                   Use
+===========  =============================  ====================================
+R0           north (DMA), west (PCIe)       controller west of the block
+MY           north (DMA), east (PCIe)       controller east of the block
+MX           south (DMA), west (PCIe)       DMA engines south of the block
+R180         south (DMA), east (PCIe)       both of the above
+===========  =============================  ====================================
+
+The north pins lie on M5 and the west pins on M4, each centred on the kit's
+tracks of 48 nm pitch and 12 nm offset from the block's origin. The outline
+of 501.08 by 124.79 um is not a whole number of pitches in either direction,
+so the origin that keeps the pins on the top's tracks depends on the
+orientation. The origins below are those of the placed outline's lower-left
+corner, modulo 0.048 um, for a top whose tracks come from the same
+``make_tracks.tcl`` with its die origin at 0, 0.
+
+===========  ==================  ==================
+Orientation  x origin modulo     y origin modulo
+             0.048 um            0.048 um
+===========  ==================  ==================
+R0           0                   0
+MY           0.016 um            0
+MX           0                   0.034 um
+R180         0.016 um            0.034 um
+===========  ==================  ==================
+
+The abstract obstructs M1 to M7 over the whole outline, so no wire of the top
+crosses the block. The top must keep a placement halo of 2 um around the
+outline. The block's own rows stop 2 um inside its edge, so the halo keeps
+the top's cells and rails as far from the edge pins as the block's are and
+leaves room for the first via of every pin.
+
+4 Power
+=======
+
+The block's power grid ends in M7 straps of 0.544 um on a 1.28 um pitch per
+rail, and the chip's bumps feed them directly, since the stack has no M8 or
+M9. Every IR figure of the block rests on the bump assumption below. A chip
+bump map that differs from it must be analysed again.
+
+- Each rail has 16 um pads on a 50 um pitch in both directions.
+- In R0, VDD pads are centred at (25 + 50i, 25 + 50j) um from the block's
+  origin, and VSS pads are offset by half a pitch in both directions, at
+  (50 + 50i, 50 + 50j) um. That gives 20 pads per rail over the block.
+- Each pad feeds every M7 strap of its rail under it.
+
+The static drop at those bumps is listed below. It was measured by sign-off
+on the workload's activity at TT, with 2.5 mW for each 256x128 macro and
+1.0 mW for each other macro, so both the power and the drop are estimates.
+
+=================================  ===========  ===========  ===================
+Figure                             VDD          VSS          Run
+=================================  ===========  ===========  ===================
+Static drop, % of 0.7 V            1.40%        2.01%        full5_alias, full6
+Static drop                        9.8 mV       14.1 mV      full5_alias, full6
+Share of the block's 2.5% used     56%          80%          full5_alias, full6
+=================================  ===========  ===========  ===================
+
+The specification's limit of 2.5% per rail is the block's share of the chip's
+static IR budget. The drops of the levels add, so the chip's budget must
+reserve 2.5% per rail for the block, and the drop in the chip's bumps,
+package and top grid must fit in the rest.
+
+The workload power at TT is listed below. The macro power is the
+specification's assumed figure, so the total is an estimate.
+
+==================================  ============  ===================
+Figure                              Power         Run
+==================================  ============  ===================
+Total, workload at TT               120.1 mW      full5_alias, full6
+Macros (assumed)                    82.7 mW       full5_alias, full6
+Clock network                       13.4 mW       full5_alias, full6
+Leakage                             2.6 mW        full5_alias, full6
+==================================  ============  ===================
+
+5 Clocks and Port Timing
+========================
+
+``core_clk`` enters at the middle of the north edge and ``cfg_clk`` at the
+west edge. The two clocks are asynchronous to each other. The port budgets of
+each edge are the specification's, and every one counts from the mean clock
+arrival at the block's registers, as listed below.
+
+========  ====================  ========  ===========  ============
+Edge      Ports                 Clock     Input delay  Output delay
+========  ====================  ========  ===========  ============
+North     ``dma_*``             core_clk  500 ps       560 ps
+North     test and scan ports   core_clk  500 ps       560 ps
+West      ``tx_*``              core_clk  625 ps       680 ps
+West      ``fc_*``              core_clk  625 ps
+West      ``cfg_pkt_*``         cfg_clk   1.6 ns       1.6 ns
+========  ====================  ========  ===========  ============
+
+The timing models state each port against the clock pin of the block, with
+the clock tree inside the block counted in. The ranges over each group of
+ports at SS and FF are listed below, with a 10 fF load on the outputs.
+
+================================  ================  ================  ======
+Arc                               SS                FF                Run
+================================  ================  ================  ======
+``dma_*`` inputs, setup           -271 to 242 ps    -195 to 56 ps     full6
+``dma_*`` inputs, hold            241 to 318 ps     171 to 226 ps     full6
+``dma_ready``, clock to output    806 to 829 ps     492 to 497 ps     full6
+``dma_class_room``, clock to out  801 to 818 ps     486 to 498 ps     full6
+``tx_*`` outputs, clock to out    459 to 1,678 ps   279 to 1,329 ps   full6
+``tx_ready``, setup               173 to 199 ps     147 to 166 ps     full6
+``tx_ready``, hold                212 to 233 ps     145 to 158 ps     full6
+``fc_*`` inputs, setup            -225 to -188 ps   -160 to -144 ps   full6
+``fc_*`` inputs, hold             230 to 261 ps     163 to 185 ps     full6
+``cfg_pkt_*`` inputs, setup       51 to 403 ps      18 to 205 ps      full6
+``cfg_pkt_ready``, clock to out   409 to 415 ps     227 to 228 ps     full6
+================================  ================  ================  ======
+
+The ``tx_data`` outputs do not meet their budget. Sign-off of run full5
+missed them by 825 ps at SS, because the egress output register sits beside
+the payload macros and the path crosses the strip to the west pins. Until that
+is closed, the controller must take ``tx_data`` with the clock-to-output
+delay above.
+
+The clock insertion delay inside the block is listed below for each corner.
+The chip's clock tree must deliver each clock to the block's pin early
+enough to allow for it, and the hold arcs above assume that the launching
+registers of the top are clocked with the same latency as the block's.
+
+===================================  ==============  ==============  ==============  ======
+Figure                               SS              TT              FF              Run
+===================================  ==============  ==============  ==============  ======
+``core_clk``, model clock tree path  316 to 503 ps   244 to 403 ps   203 to 349 ps   full6
+``core_clk``, all registers          347 to 576 ps   260 to 453 ps   211 to 387 ps   full5
+``core_clk``, mean at registers      409 ps          307 ps          251 ps          full5
+``core_clk``, port registers         347 to 511 ps   260 to 399 ps   212 to 335 ps   full5
+``cfg_clk``, model clock tree path   82 to 98 ps     63 to 75 ps     52 to 62 ps     full6
+``cfg_clk``, all registers           98 to 123 ps    72 to 90 ps     57 to 73 ps     full5
+``cfg_clk``, mean at registers       107 ps          78 ps           63 ps           full5
+===================================  ==============  ==============  ==============  ======
+
+The port registers of ``core_clk`` lie at most 53.2 ps from the mean arrival
+(run full5 sign-off), against a limit of 62.5 ps, which is 5% of the period.
+
+6 Resets
+========
+
+Each reset is asserted asynchronously and released inside the block through a
+two-flop synchronizer in each clock domain. What each reset alone does is
+listed below. The document txarb Transmit Arbiter: Interface, section 3.2
+Resets, gives every rule that verification needs.
+
+=================================  ==========================  ==========================
+State                              ``core_rst_n`` alone        ``cfg_rst_n`` alone
+=================================  ==========================  ==========================
+Queued TLPs, pool, free lists      emptied                     kept
+Consumed credits, credit limits    cleared, limits unknown     kept
+Quanta, PF weights, credit modes   back to defaults            kept
+Configuration words in flight      discarded                   discarded
+Traffic on ``dma_`` and ``tx_``    stopped                     unaffected
+=================================  ==========================  ==========================
 
 ``core_rst_n`` must be asserted only together with the controller's
 transmit-side reset. The credit limits are cumulative counts that restart
 only at that reset, so a core reset of the block alone would let it send
-against limits that the controller no longer holds. ``cfg_rst_n`` may be
-asserted alone at any time. Each reset must be held low for at least two
-``cfg_clk`` periods.
+against limits that the controller no longer holds. After a core reset no TLP
+of a class is sent until the first credit update of that class has arrived.
+``cfg_rst_n`` may be asserted alone at any time. Both resets may be asserted
+together, in any order and with any overlap.
 
-``core_clk`` enters at the middle of the north edge and ``cfg_clk`` at the
-west edge. The two clocks are asynchronous. Every port budget counts from the
-mean clock arrival at the block's registers, so the chip's clock tree must
-deliver each clock to the pin with the insertion delay that the timing model
-states.
+The minimum length of each reset is listed below. The figure is taken from
+the Interface document, section 3.2 Resets, and is provisional. The reset
+distribution is to gain one more register stage, and the figure will then
+follow that section.
 
-5 DMA Engines
+================  ===============================  ========  ===========
+Reset             Held low for at least            Mode      Status
+================  ===============================  ========  ===========
+``core_rst_n``    two ``cfg_clk`` periods, 8 ns    func      provisional
+``core_rst_n``    two ``cfg_clk`` periods, 20 ns   shift     provisional
+``cfg_rst_n``     two ``cfg_clk`` periods, 8 ns    func      provisional
+``cfg_rst_n``     two ``cfg_clk`` periods, 20 ns   shift     provisional
+================  ===============================  ========  ===========
+
+7 DMA Engines
 =============
 
 The DMA engines must start a TLP of a class only in a cycle in which
-``dma_class_room`` of that class is high. This keeps room in the pool for
-posted writes and completions behind blocked reads, as PCIe ordering
-requires. A TLP started without room is held, not lost, but it then blocks the
-shared ingress link until its class has room.
+``dma_class_room`` of that class is high, as the Interface document,
+section 4.4 Class room, states. This keeps room in the pool for posted writes
+and completions behind blocked reads, as PCIe ordering requires. A TLP
+started without room is held, not lost, but it then blocks the shared
+ingress link until its class has room.
 
-6 Test
+8 Test
 ======
 
-``test_mode`` is static and is held low in functional operation. In scan shift
-``test_mode`` and ``scan_en`` are both high, and both clocks run at 100 MHz.
-The 17 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15
-are on ``core_clk`` and chain 16 is on ``cfg_clk``.
+``test_mode`` is static and is held low in functional operation. In scan
+shift ``test_mode`` and ``scan_en`` are both high, and both clocks run at
+100 MHz. The test pins take the east end of the north edge. The scan chains
+are listed below.
+
+=======  ========  ===================================  ===============  ======
+Chains   Clock     Ports                                Flops per chain  Run
+=======  ========  ===================================  ===============  ======
+0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,212 or 1,213   full5
+16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              full5
+=======  ========  ===================================  ===============  ======
+
+A shift pass therefore takes 1,213 cycles, 12.1 us at 100 MHz. Each scan
+flop has only an inverted output, so every chain inverts at each stage. The
+shift timing is listed below.
+
+======================================  ==============  ======
+Figure                                  Value           Run
+======================================  ==============  ======
+Port budget in shift, in and out        3.0 ns          spec
+Setup slack in shift at SS              +624 ps         full5
+Hold slack in shift at SS and FF        -63 and -83 ps  full5
+``scan_en`` setup at the pin, SS        5.8 to 6.6 ns   full6
+``test_mode`` setup at the pin, SS      398 to 425 ps   full6
+All 17 chains shifted in simulation     pass            full5_alias
+======================================  ==============  ======
+
+The hold misses in shift are functional paths into the egress entries that
+both modes share, not scan links. ``scan_en`` reaches the 19,956 scan
+enables through 56 levels of buffers (run full6), so it must settle 6.6 ns
+before the capture edge at SS. Sign-off holds ``scan_en`` constant in both modes and
+does not time that transition, so the figure comes from the timing model.

@@ -121,7 +121,9 @@ Debian's `rumur`.
 |---|---|
 | `make test` | the CI checks: lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check and the early sign-off |
 | `make signoff` | rebuilds the block to GDS, writes the hand-off views, and runs the whole sign-off, the own checks, the scan shift simulation and the four-state simulation; it fails if any of them fails |
-| `make handoff` | the hand-off views of the routed block in `build/handoff` |
+| `make handoff` | the hand-off views of the routed block in `build/handoff`, and their checks |
+| `make handoff-check-fault` | the hand-off checks on copies of the views with planted faults, which they must name |
+| `make risk-report` | the known-risk figures of the routed block in `build/risks` |
 | `make own-checks` | SLVT share, layers above M7, outline, instance count, clock insertion and skew, macro clock latency |
 | `make check-scan check-xprop` | scan shift through every chain, and no unknown control output after reset |
 | `make power-sources` | the assumed bump feed points in `signoff/power_sources.toml`, from the floorplan |
