@@ -232,3 +232,105 @@ per-queue bits hold about 12,000 flops. ``WINDOW_DEPTH`` 1 removes about 2,000
 flops and does not bring the count near 50,000, so the depth stays at 2, where
 the PF weight shares are measured closer to their weights. No function is cut
 and no logic is added to reach the planned count.
+
+7 Known Risks
+=============
+
+Two one-cycle loops and the payload read across the strip are the block's
+known timing risks, and the M6 tracks over the macro row and the static IR
+drop are the layout risks that go with them. ``make risk-report`` measures
+each one on the final database with sign-off's parasitics, at SS in
+``func`` with the 5% on-chip variation and the macros' 10% derate, and writes
+its figures to ``build/risks/risks.txt`` and the worst paths to
+``build/risks/risks_paths.txt``. The drop is read from the report of a
+sign-off run with the ``ir`` check on the same database. The figures below
+are from run full6.
+
+7.1 Pick loop
+-------------
+
+The window heads feed the credit check, the class round robin and the PF
+selection, and the pick pops the heads, debits the credits and moves the
+round counts in the same cycle. The worst paths of the loop are listed below,
+with their cell stages after the start register.
+
+==================================  =========  ======  ======
+Path                                Slack      Stages  Run
+==================================  =========  ======  ======
+Any loop register to any            +12.7 ps   16      full6
+Into the window entries             +98.0 ps   17      full6
+Into the credit debit               +482.4 ps  15      full6
+Into the pick state                 +123.0 ps  17      full6
+==================================  =========  ======  ======
+
+The worst path runs from the registered data credits of a class through the
+pick into the pick register, with 4 of its 16 stages buffers or inverters.
+
+7.2 DRR read-modify-write
+-------------------------
+
+A DRR engine reads a VF's state word from its register file, holds and
+updates it in flops, and writes it back. The worst read and write paths of
+the two state macros are listed below.
+
+==================================  =========  ======  ======
+Path                                Slack      Stages  Run
+==================================  =========  ======  ======
+State macro read to registers       -62.9 ps   16      full6
+Registers to state macro write      -34.2 ps   20      full6
+==================================  =========  ======  ======
+
+Both miss. The read ends in the engine's held context, and the write starts
+at the enqueue's function register, with 11 of its 20 stages buffers or
+inverters. The macros have a typical-only view, so both figures are
+estimates.
+
+7.3 Payload read across the strip
+---------------------------------
+
+The read data of each 128-bit lane runs west to the egress registers without
+a register on the way. The worst path of each lane is listed below, lane 0
+westmost.
+
+======  =========  ======  ======
+Lane    Slack      Stages  Run
+======  =========  ======  ======
+0       +690.0 ps  4       full6
+1       +652.4 ps  4       full6
+2       +611.3 ps  4       full6
+3       +41.7 ps   4       full6
+======  =========  ======  ======
+
+These figures rest on the macros' typical-only view and are estimates.
+
+7.4 M6 tracks over the payload row
+----------------------------------
+
+M6 is the only westward layer over the macros, and the power grid shares it.
+The row is cut north to south at the centre of each lane, over its 84 um
+height. A track counts as taken by the grid where a wire of minimum width on
+it would come closer than the minimum spacing to a strap, and as used where a
+signal wire on M6 crosses the cut. The counts are listed below.
+
+======  ========  ==============  ================  ======  ======
+Lane    Tracks    Taken by grid   Used by signals   Free    Run
+======  ========  ==============  ================  ======  ======
+0       1,313     372             167               774     full6
+1       1,313     372             125               816     full6
+2       1,313     372             104               837     full6
+3       1,313     372             1                 940     full6
+======  ========  ==============  ================  ======  ======
+
+7.5 Static IR drop
+------------------
+
+The drop is measured by sign-off at the assumed bumps on the workload's power
+at TT, with the macros' power as the specification assumes it, so both
+figures are estimates.
+
+======  ========  =======  ======
+Rail    Drop      Limit    Run
+======  ========  =======  ======
+VDD     1.40%     2.5%     full6
+VSS     2.01%     2.5%     full6
+======  ========  =======  ======
