@@ -53,7 +53,9 @@ trees (``cts_1.rst``), the first full passes to layout and sign-off
 (``full_pass_1.rst``), the ECO trial on the routed block of full2
 (``eco_1.rst``) and the full pass of ``make signoff`` from a clean clone
 (``full_pass_2.rst``, worst paths in ``full5_paths.rst``), with the partial
-sign-off of its netlist after the scan-port rename (``full5_alias``). In the hold column, ``b`` counts hold buffers, and
+sign-off of its netlist after the scan-port rename (``full5_alias``). The
+hand-off views and the risk report of full6 are recorded in
+``handoff_full6.rst``. In the hold column, ``b`` counts hold buffers, and
 the ``full2_route`` and ``full5_route`` rows give sign-off's figures: setup
 inside the block and its total at SS, hold at SS, router markers and logic
 cells.
