@@ -88,10 +88,9 @@ export RTLMP_ARGS             = -halo_width 1 -halo_height 1 -target_util 0.95
 # and 225 um, in that packed logic, while rows further west and north-east
 # stayed nearly empty. 0.50 spreads the cells over those rows.
 export PLACE_DENSITY          = 0.50
-# Output registers are placed at their pins and held there through global
-# placement, which then places the rest around them.
-export PRE_GLOBAL_PLACE_TCL   = $(TXARB_ROOT)/flow/port_registers.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/scan_stitch.tcl
+# Output registers are moved to their pins after global placement, and the
+# scan chains are then stitched by location.
+export POST_GLOBAL_PLACE_TCL  = $(TXARB_ROOT)/flow/post_global_place.tcl
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------
@@ -126,10 +125,14 @@ export HOLD_SLACK_MARGIN      = 5
 # repairs slew, load and setup on the global routes instead, and hold is left
 # to the tree's repair and the routed ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/clock_routing.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
 # Critical nets go to the upper layers, whose resistance is a third to a
 # half of M2's.
 export ENABLE_RESISTANCE_AWARE = 1
+# Clock nets share the signal layers. A non-default rule of double width and
+# spacing on M6 and M7 for every clock net raised the global route's
+# overflow after five passes from 6,788 to 59,051 (runs placeB3 and placeB),
+# and a layer range of their own changed nothing, so neither is used. The
+# clock split keeps each leaf within 50 um instead.

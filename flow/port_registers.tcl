@@ -2,19 +2,21 @@
 # port_registers.tcl : output registers placed at their pins
 # ============================================================================
 
-# The register that launches each output, the gates between it and the pin
-# and the gate in front of its D pin are placed at the pin and held (FIRM)
-# through global placement, which places the rest around them. The tx_data
-# registers otherwise settle beside the payload macros, about 335 um from
-# their pins, and the 570 ps left after the output delay goes on the wire.
-# A register whose output also feeds more than a few cells stays with the
-# placer.
+# After global placement, the register that launches each output, the gates
+# between it and the pin and the gate in front of its D pin are moved to free
+# sites at the pin. The tx_data registers otherwise settle beside the payload
+# macros, about 335 um from their pins, and the 570 ps left after the output
+# delay goes on the wire. Held at the pins through global placement, they
+# drew the egress skid entries 90 um west, and the payload bus that then
+# crossed the macro row left the global route with 3,831 overflows after 15
+# passes (run placeB3), so the rest keeps the placer's positions. A register
+# whose output also feeds more than a few cells stays where it is.
 global block dbu rows row_count row_height row_y0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(TXARB_ROOT)/flow/port_cone.tcl
 
-set max_register_fanout 4
+set max_register_fanout 16
 set max_gates 4
 set row_window 12
 
@@ -60,7 +62,8 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Free sites near the pins
 # ----------------------------------------------------------------------------
-# Each row keeps its occupied spans: fixed cells and hard blockages.
+# Each row keeps its occupied spans: every placed cell but those to be moved,
+# and hard blockages.
 # Rows are cut by the macros, so the segments of each height are joined
 # and the gaps between them count as occupied.
 set segments [dict create]
@@ -101,7 +104,8 @@ proc occupy {x0 y0 x1 y1} {
 }
 
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER FIXED}} continue
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[dict exists $placed_names [$inst getName]]} continue
     set box [$inst getBBox]
     occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -162,7 +166,7 @@ foreach target [lsort -integer -index 1 $targets] {
     set row [lindex $rows $index]
     $cell setOrient [lindex $row 5]
     $cell setLocation $x [lindex $row 0]
-    $cell setPlacementStatus FIRM
+    $cell setPlacementStatus PLACED
     occupy $x [lindex $row 0] [expr {$x + $width}] [lindex $row 1]
     incr moved
     set total_distance [expr {$total_distance + $cost / double($dbu)}]
