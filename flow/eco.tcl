@@ -22,19 +22,11 @@ proc extract_and_read {spef} {
 }
 
 proc report_misses {label} {
-    set figures [dict create \
-        setup_wns [sta::worst_slack -corner slow -max] \
-        setup_tns [sta::total_negative_slack -corner slow -max] \
-        hold_wns  [sta::worst_slack -corner fast -min] \
-        hold_tns  [sta::total_negative_slack -corner fast -min] \
-        slew      [sta::max_slew_violation_count] \
-        load      [sta::max_capacitance_violation_count]]
-    puts [format "eco: %-9s setup at slow WNS %.1f ps TNS %.1f ps, hold at fast WNS %.1f ps TNS %.1f ps,\
+    puts [format "eco: %-6s setup at slow WNS %.1f ps TNS %.1f ps, hold at fast WNS %.1f ps TNS %.1f ps,\
         %d slew and %d load violations" $label \
-        [dict get $figures setup_wns] [dict get $figures setup_tns] \
-        [dict get $figures hold_wns] [dict get $figures hold_tns] \
-        [dict get $figures slew] [dict get $figures load]]
-    return $figures
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+        [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 proc net_signature {net} {
@@ -52,7 +44,7 @@ proc net_signature {net} {
 # Parasitics before the repair
 # ----------------------------------------------------------------------------
 extract_and_read $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
-set before [report_misses before]
+report_misses before
 report_checks -path_delay max -corner slow -fields {slew capacitance} -digits 1 \
     > $::env(REPORTS_DIR)/eco_before_setup.rpt
 report_checks -path_delay min -corner fast -digits 1 > $::env(REPORTS_DIR)/eco_before_hold.rpt
@@ -143,45 +135,25 @@ puts "eco: [expr {$cells_after - $cells_before}] cells added, $moved cells new, 
     [dict size $changed] nets changed, $destroyed wires destroyed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The detailed router routes every net that has a guide again, over its old
+# wire, so nets that keep their wires lose their guides.
+set kept 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+        incr kept
+    }
+}
+puts "eco: $kept nets keep their wires"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_placed.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route of changed nets
 # ----------------------------------------------------------------------------
-set route_arguments [list \
-    -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1]
-
-# A pin that the router finds without access point (DRT-1231) can lie on a
-# net that the repair left alone. Its wire is destroyed too and the route run
-# once more.
-if {[catch {detailed_route {*}$route_arguments} message]} {
-    puts "eco: detailed_route stopped: $message"
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set retried 0
-    foreach word [regsub -all {[^A-Za-z0-9_./\[\]\\]+} $message " "] {
-        set net NULL
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-        } elseif {[$block findNet $word] ne "NULL"} {
-            set net [$block findNet $word]
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr retried
-        }
-    }
-    if {!$retried} {
-        error "eco: no net found in the DRT-1231 message"
-    }
-    puts "eco: $retried more wires destroyed, detailed_route again"
-    detailed_route {*}$route_arguments
-}
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the ECO route"
@@ -193,11 +165,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
 # Parasitics after the repair
 # ----------------------------------------------------------------------------
 extract_and_read $::env(RESULTS_DIR)/5_2_route.spef
-set after [report_misses after]
+report_misses after
 report_checks -path_delay max -corner slow -fields {slew capacitance} -digits 1 \
     > $::env(REPORTS_DIR)/eco_after_setup.rpt
 report_checks -path_delay min -corner fast -digits 1 > $::env(REPORTS_DIR)/eco_after_hold.rpt
 puts "eco: $markers router markers, [expr {$cells_after - $cells_before}] cells added,\
     [expr {[clock seconds] - $start}] s"
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
