@@ -42,6 +42,7 @@ full5_grt       0904685    global route      \-         \-          \-        0 
 full5_route     0904685    sign-off          -327.5     -23.51      -63 ps    0         20        122,595   30,880
 full5_alias     92d5df1    sign-off, part    \-         \-          \-        \-        \-        122,595   30,880
 full6           92d5df1    sign-off, part    \-         \-          \-        0         20        122,595   30,880
+eco_2           92d5df1    ECO global route  -729.3     -11.07      +5.0 ps   0         \-        126,454   30,880
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -53,7 +54,9 @@ trees (``cts_1.rst``), the first full passes to layout and sign-off
 (``full_pass_1.rst``), the ECO trial on the routed block of full2
 (``eco_1.rst``) and the full pass of ``make signoff`` from a clean clone
 (``full_pass_2.rst``, worst paths in ``full5_paths.rst``), with the partial
-sign-off of its netlist after the scan-port rename (``full5_alias``). In the hold column, ``b`` counts hold buffers, and
+sign-off of its netlist after the scan-port rename (``full5_alias``). The
+ECO stage on the routed database of full6 is recorded in ``eco_2.rst``. Its
+row gives the repair's own figures, in which the new nets have no wire yet. In the hold column, ``b`` counts hold buffers, and
 the ``full2_route`` and ``full5_route`` rows give sign-off's figures: setup
 inside the block and its total at SS, hold at SS, router markers and logic
 cells.
