@@ -93,25 +93,37 @@ The detailed route did not converge, and no run reached its end. Its first
 pass swept the whole die at the pace and memory of the full route of full6,
 and at 30% of that pass it counted over two million violations, where the
 full route of full6 had counted 17,478. Two more sessions were run to find
-the cause, each stopped at the same point. In the second, the nets that keep
+the cause. In the second, the nets that keep
 their wires had their guides cleared, so that only the changed nets had
 guides. In the third, the router ran on the untouched routed database of
 full6 with no ECO at all.
 
-The three sessions are compared below at 30% of the first pass, on 3 threads.
+The sessions on 3 threads are compared below with full6's own route, at 30%
+of the first pass or where they stopped.
 
 ======================================  ===========  ===================  ==============  ===========
 Session                                 Guides       Track assignment     Violations      Memory
 ======================================  ===========  ===================  ==============  ===========
 ECO, all guides kept                    1,436,357    1,088,971 wires      2,174,283       30.1 GB
 ECO, guides only on changed nets        178,458      116,497 wires        2,178,490       25.1 GB
-full6 untouched, no ECO                 UNCHECKED    UNCHECKED            UNCHECKED       UNCHECKED
+full6 untouched, no ECO                 1,394,942    1,060,502 wires      DRT-1231 stop   19.4 GB
 full6's own route, 14 threads           1,394,942    1,060,502 wires      17,478          17.4 GB
 ======================================  ===========  ===================  ==============  ===========
 
 The second session gave the same count with a tenth of the guides, so the
 violations do not come from nets routed again over their own old wires. The
-tool's lines at the point where the first session was stopped are these.
+third session, with nothing changed, swept the die as well, at 1.8 to 2.5
+minutes for each tenth of the pass, and stopped after 20% on a pin of an
+untouched register, where the ECO sessions had not stopped.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_drr.active_q\[160\]$_SDFF_PN0_/SE does not have access point
+
+This router version therefore does not route only the changed nets of a
+routed database. It reruns its first pass over every routing window, which costs
+about the full route's time and memory. The tool's lines at the point where
+the first session was stopped are these.
 
 .. code-block:: text
 
@@ -125,4 +137,6 @@ routed ECO database, no SPEF after the ECO and no router markers after it
 exist, so the after-ECO columns that sign-off needs are missing, and the
 stage is not yet part of ``make signoff``. The script as committed, with the
 guides cleared in the same session and without the DRT-1231 retry, has not
-run from end to end. A pin without access point (DRT-1231) was not met.
+run from end to end. A pin without access point (DRT-1231) stopped only the
+third session, and the retry that destroys such nets' wires is not in the
+script, since those nets no longer have guides.
