@@ -30,11 +30,19 @@ help:
 check-lock:
 	$(SIGNOFF) lock
 
+# The flow beside these checks runs on one thread for most of its time
+# (synthesis and the placer's repair), so the function checks take most of
+# the CI machine's 15 cores.
+FUNCTION_JOBS ?= 12
+
 check-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff-function
+
+# One timing session for each mode and corner
+EARLY_JOBS ?= 6
 
 check-early: flow-ci
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(EARLY_JOBS) --out build/signoff-early
 
 test: check-lock check-function flow-ci check-early
 
