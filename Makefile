@@ -41,8 +41,8 @@ check-function:
 # One timing session for each mode and corner
 EARLY_JOBS ?= 6
 
-check-early: flow-ci
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(EARLY_JOBS) --out build/signoff-early
+check-early: flow-ci-place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_CI_RESULTS)/3_3_place_gp.odb -j $(EARLY_JOBS) --out build/signoff-early
 
 test: check-lock check-function flow-ci check-early
 

@@ -85,13 +85,29 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 # out here: its test enable holds every clock gate open, and OpenSTA then
 # passes no clock edge through the gate, so the gated flops read as
 # unconstrained although sign-off times them.
-flow-ci: flow-synth
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
-	for mode in flow func; do \
-		SIGNOFF_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
-			RUN_LOG_NAME_STEM=check_flow_$$mode || exit 1; \
-	done
+#
+# CI places without the placer's timing mode, whose repair took 13 of the
+# 17.6 minutes of global placement and adds nothing that these checks read.
+# The CI placement has its own folder, so that make signoff never continues
+# from it.
+FLOW_CI_WORK    = $(CURDIR)/build/flow-ci
+FLOW_CI_RESULTS = $(FLOW_CI_WORK)/results/asap7/txarb/base
+FLOW_CI_CHECKS  = flow-ci-check-flow flow-ci-check-func flow-ci-floorplan
+
+.PHONY: flow-ci-place $(FLOW_CI_CHECKS)
+
+flow-ci flow-ci-place $(FLOW_CI_CHECKS): FLOW_WORK = $(FLOW_CI_WORK)
+
+flow-ci-place: flow-synth
+	$(ORFS) GPL_TIMING_DRIVEN=0 $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-ci-check-flow flow-ci-check-func: flow-ci-check-%: flow-ci-place
+	SIGNOFF_MODE=$* $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$*
+
+flow-ci-floorplan: flow-ci-place
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) $(OPENROAD) scripts/check_floorplan.tcl
 
+flow-ci: $(FLOW_CI_CHECKS)
+
 flow-clean:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(FLOW_CI_WORK)
