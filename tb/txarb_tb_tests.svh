@@ -1199,60 +1199,80 @@
   // reuse: a waiting posted walk and the reuse of its slot
   // ==========================================================================
 
-  // The turn of func is held by a backlog of hold_cls behind a slow egress.
-  // Its posted TLP leaves, and offset cycles later two TLPs of pair_cls take
-  // the slots that come back. Which free slot the pool gives out is not
-  // specified, so fillers of another PF take 0 to 3 slots between the return
-  // and the pair to vary the slots that the pair gets.
-  task automatic reuse_case(int func, int hold_cls, int pair_cls, int offset, int fillers);
+  // Function A, alone on its PF, keeps its turn behind completions without
+  // credits while its posted TLP leaves. Every other slot of the pool is held
+  // by TLPs without credits, so the slot that the posted TLP returns is the
+  // only free one, and the first posted TLP of function B takes it. B's PF
+  // has a posted window full of writes without data credits, so B's TLPs stay
+  // queued and the second is linked behind the reused slot. Only a posted TLP
+  // may take the last free slot, which is why the pair is not of A's own NP
+  // or CPL queue.
+  task automatic reuse_case(int pf_a, int offset);
     int unsigned hold[$];
     int unsigned posted;
-    int unsigned pair[2];
-    int          hold_count;
-    int          hold_bytes;
+    int unsigned first;
+    int unsigned second;
+    int          pf_b;
+    int          func_a;
+    int          func_b;
     string       what;
-    what = $sformatf("function %0d, class %0d holds, class %0d pair, offset %0d, %0d fillers", func, hold_cls, pair_cls,
-                     offset, fillers);
-    hold_count = (hold_cls == CLASS_CPL) ? 12 : 24;
-    hold_bytes = (hold_cls == CLASS_CPL) ? 2048 : 64;
-    wait_idle(12);
+    pf_b   = (pf_a + 1) % 4;
+    func_a = pf_a + 4 * (9 + pf_a);
+    func_b = pf_b + 4 * 20;
+    what   = $sformatf("slot of function %0d's posted TLP reused by function %0d after %0d idle cycles", func_a, func_b,
+                       offset);
 
-    // Backlog of the holding class
-    tx_stop = 1'b1;
-    for (int i = 0; i < hold_count; i++)
-      hold.push_back(push_watch(func, hold_cls, hold_bytes));
-    wait_in(hold[hold_count - 1], 1000, what);
-    tx_ready_pct = (hold_cls == CLASS_CPL) ? 100 : 40;
-    tx_stop      = 1'b0;
-    wait_cycles(6);
+    // Header credits for posted TLPs only
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b000;
+    wait_ready();
+    fc_send(CLASS_P, 2000, 0);
+    fc_send(CLASS_NP, 0, 0);
+    fc_send(CLASS_CPL, 0, 0);
 
-    // One posted TLP, then the pair once its slot has been returned
-    posted = push_watch(func, CLASS_P, 0);
-    wait_out(posted, 400, what);
-    wait_cycles(offset);
-    for (int i = 0; i < fillers; i++)
-      src_push((func + 1) % 4 + 4 * (40 + i), CLASS_P, 0);
-    pair[0] = push_watch(func, pair_cls, 0);
-    pair[1] = push_watch(func, pair_cls, 16);
-    drain(2000, what);
-    foreach (hold[i]) begin
-      if (was_sent(hold[i]) && was_in(pair[0]) && sop_cycle_of[hold[i]] > in_cycle_of[pair[0]])
-        break;
-      if (i == hold_count - 1)
-        fail($sformatf("%s: the backlog was gone before the pair arrived", what));
-    end
-    tx_ready_pct = 100;
+    // Reads in the two other PFs, writes in B's PF, completions of A
+    for (int i = 0; i < POOL_SLOTS - 12; i++)
+      src_push((pf_a + 2 + i % 2) % 4 + 4 * ((i / 2) % 64), CLASS_NP, 0);
+    for (int i = 0; i < 5; i++)
+      src_push(pf_b + 4 * 21, CLASS_P, 4);
+    for (int i = 0; i < 6; i++)
+      hold.push_back(push_watch(func_a, CLASS_CPL, 0));
+    wait_in(hold[5], 2000, what);
+
+    // A's posted TLP takes the last slot and leaves
+    posted = push_watch(func_a, CLASS_P, 0);
+    wait_out(posted, 200, what);
+    wait_cycles(2);
+    if (db.size() != POOL_SLOTS - 1)
+      fail($sformatf("%s: %0d TLPs hold the pool, expected %0d", what, db.size(), POOL_SLOTS - 1));
+
+    // B's pair, the second admitted once one read has left
+    first  = push_watch(func_b, CLASS_P, 0, 1'b0, offset);
+    second = push_watch(func_b, CLASS_P, 0);
+    wait_in(first, 200, what);
+    wait_cycles(30);
+    if (was_in(second))
+      fail($sformatf("%s: a posted TLP was admitted into a full pool", what));
+    fc_send(CLASS_NP, 1, 0);
+    wait_in(second, 200, what);
+    wait_cycles(100);
+    if (was_sent(first) || was_sent(second))
+      fail($sformatf("%s: a posted TLP of function %0d left while its PF's posted window was blocked", what, func_b));
+
+    // Every credit: each TLP leaves once, in queue order
+    fc_class_on = 3'b111;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    drain(4000, what);
   endtask
 
   task automatic run_reuse();
-    int hold_cls[4] = '{CLASS_CPL, CLASS_CPL, CLASS_NP, CLASS_NP};
-    int pair_cls[4] = '{CLASS_CPL, CLASS_NP, CLASS_NP, CLASS_CPL};
     start_up();
     credits_ample();
-    for (int k = 0; k < 4; k++)
-      for (int fillers = 0; fillers < 4; fillers++)
-        for (int offset = 0; offset <= 8; offset++)
-          reuse_case(k + 4 * (5 + 3 * k + offset), hold_cls[k], pair_cls[k], offset, fillers);
+    for (int pf = 0; pf < 4; pf++) begin
+      reuse_case(pf, 0);
+      reuse_case(pf, 6);
+    end
   endtask
 
   // ==========================================================================
