@@ -37,7 +37,7 @@
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
       "+test=credits",
-      "+test=config",
+      "+test=config+turns",
       "+test=pool",
       "+test=sched+fronts+reuse",
       "+test=reset_core",

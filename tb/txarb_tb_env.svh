@@ -283,6 +283,8 @@
   int unsigned arrival_of[int unsigned];
   int unsigned sop_cycle_of[int unsigned];
   int unsigned p_data_total      = 0;
+  bit          turn_record       = 1'b0;
+  int          turn_order[4][$];
 
   function automatic void stat_clear();
     stat_tx_beats    = 0;
@@ -846,6 +848,8 @@
       sop_cycle_of[id] = cycle;
     if (mon_tlp.cls == CLASS_P)
       p_data_total += mon_tlp.exp_credits;
+    if (turn_record)
+      turn_order[mon_tlp.func % 4].push_back(mon_tlp.func);
     if (trace_on)
       $display("TRACE %0d SOP %0d", cycle, id);
   endfunction

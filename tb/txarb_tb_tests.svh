@@ -1439,6 +1439,121 @@
   endtask
 
   // ==========================================================================
+  // turns: DRR turns of backlogged functions
+  // ==========================================================================
+
+  // A backlogged function of one-beat TLPs takes exactly its quantum in each
+  // turn, and the TLPs of one class of a PF leave in commit order, so they
+  // leave in runs of one function as long as its quantum. The first and the
+  // last run of the record may be cut.
+  function automatic void check_turns(string what, int pf, int least);
+    int funcs[$];
+    int lengths[$];
+    int checked;
+    foreach (turn_order[pf][i]) begin
+      if (funcs.size() > 0 && funcs[funcs.size() - 1] == turn_order[pf][i])
+        lengths[lengths.size() - 1]++;
+      else begin
+        funcs.push_back(turn_order[pf][i]);
+        lengths.push_back(1);
+      end
+    end
+    checked = 0;
+    for (int i = 1; i + 1 < funcs.size(); i++) begin
+      checked++;
+      if (lengths[i] != exp_quantum[funcs[i]]) begin
+        fail($sformatf("%s: turn %0d of PF %0d took %0d TLPs of function %0d, whose quantum is %0d beats", what, i, pf,
+                       lengths[i], funcs[i], exp_quantum[funcs[i]]));
+        return;
+      end
+    end
+    if (checked < least)
+      fail($sformatf("%s: only %0d whole turns of PF %0d seen", what, checked, pf));
+    else
+      $display("  %s: %0d turns of PF %0d, each its quantum", what, checked, pf);
+  endfunction
+
+  // Quanta of functions 8 to 255, so that the quantum writes meet the pops of
+  // the measured functions
+  function automatic void push_other_quanta(int value);
+    cfg_push({8'h01, 8'd8, 7'h0, 9'd248}, 1'b0);
+    for (int i = 0; i < 248; i++)
+      cfg_push(32'(value), i == 247);
+  endfunction
+
+  task automatic turn_phase(string what, int funcs[$], int cls, int cycles_long, bit other_quanta);
+    int fewest;
+    gen_funcs = funcs;
+    gen_cls   = cls;
+    gen_bytes = 48;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(16 * funcs.size(), 2000);
+    tx_stop   = 1'b0;
+    wait_cycles(50);
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest = 1 << 30;
+    repeat (cycles_long) begin
+      @(posedge core_clk);
+      if (other_quanta && cfg_q.size() == 0)
+        push_other_quanta(11);
+
+      // A bounded backlog keeps the drain short
+      src_enable = waiting_tlps < 24 * funcs.size();
+      foreach (funcs[i])
+        fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+    end
+    turn_record = 1'b0;
+    src_enable  = 1'b1;
+    if (fewest < 8)
+      fail($sformatf("%s: a measured function ran down to %0d waiting TLPs", what, fewest));
+    check_turns(what, funcs[0] % 4, 8);
+    stop_traffic();
+    drain(4000, what);
+    wait_cfg_sent();
+  endtask
+
+  task automatic run_turns();
+    int funcs[$];
+    start_up();
+    credits_ample();
+
+    // Two functions in each PF and class, while other functions get quanta
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd3 : 32'd5, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int cls = 0; cls < 3; cls++)
+      for (int pf = 0; pf < 4; pf++)
+        turn_phase($sformatf("class %0d, functions %0d and %0d", cls, pf, pf + 4), '{pf, pf + 4}, cls, 400, 1'b1);
+
+    // Six functions in each PF, one to three beats each
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd24}, 1'b0);
+    for (int f = 0; f < 24; f++)
+      cfg_push(32'(1 + (f / 4) % 3), f == 23);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++) begin
+      funcs.delete();
+      for (int k = 0; k < 6; k++)
+        funcs.push_back(pf + 4 * k);
+      turn_phase($sformatf("six functions of PF %0d", pf), funcs, CLASS_P, 400, 1'b0);
+    end
+
+    // The default quantum after a core reset, with function 7 the last one
+    // that a quantum packet named before it
+    cfg_push_quantum(7, 2);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    wait_ready();
+    turn_phase("default quanta after a core reset", '{3, 7}, CLASS_CPL, 400, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1473,6 +1588,8 @@
       run_stale_p_last();
     else if (name == "aged_posted")
       run_aged_posted();
+    else if (name == "turns")
+      run_turns();
     else
       fail($sformatf("unknown run %s", name));
   endtask
