@@ -38,7 +38,7 @@
       "+test=ordering+stale_p_last+aged_posted",
       "+test=credits",
       "+test=config+turns",
-      "+test=pool",
+      "+test=pool+older_reads",
       "+test=sched+fronts+reuse",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -1554,6 +1554,162 @@
   endtask
 
   // ==========================================================================
+  // older_reads: reads that arrived before posted TLPs without credits
+  // ==========================================================================
+
+  // Only an earlier posted TLP of its function holds a read, so a read that
+  // arrived just before two posted TLPs of its function leaves while they
+  // wait for credits. The first posted TLP of each function takes an arrival
+  // number below 2,048 and waits in its queue across number 2,048, behind
+  // posted and read windows already full, and none is 2,048 arrivals old when
+  // the reads get credits, since an older one may hold the reads that came
+  // before it. The rounds differ in the TLPs that come first, so that the
+  // functions' TLPs take other slots in each round: one to three posted TLPs
+  // more in the windows, and completions without credits that hold slots
+  // while the windows fill and leave before the functions arrive.
+  task automatic older_reads_round(int round);
+    int unsigned reads[$];
+    int unsigned posted[$];
+    int unsigned base;
+    int          funcs;
+    int          ahead;
+    int          hold;
+    int          waited;
+    int          left;
+    string       what;
+    what  = $sformatf("reads before posted TLPs, round %0d", round);
+    funcs = 159;
+    ahead = 32 + round % 3;
+    hold  = 40 * (round / 3);
+
+    // No credits but for completions once the windows are full
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b000;
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    fc_send(CLASS_NP, 0, 0);
+    fc_send(CLASS_CPL, 0, 0);
+    base = arrivals;
+
+    // Completions, posted TLPs and reads that fill every posted and read
+    // window, more completions, then a read and two posted TLPs in each
+    // function, the last numbered 2,047
+    for (int i = 0; i < hold; i++)
+      src_push(200, CLASS_CPL, 0);
+    for (int i = 0; i < ahead - 16; i++)
+      src_push(240 + i % 4, CLASS_P, 0);
+    for (int i = 0; i < 16; i++)
+      src_push(244 + i % 4, CLASS_NP, 0);
+    wait_waiting(hold + ahead, 1000);
+    fc_class_on = 3'b100;
+    fc_dirty[CLASS_CPL] = 1'b1;
+    for (int i = 0; i < 2048 - hold - ahead - 3 * funcs; i++)
+      src_push(200, CLASS_CPL, 0);
+    waited = 0;
+    while ((src_q.size() > 0 || src_busy || waiting_tlps > ahead) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int f = 0; f < funcs; f++) begin
+      reads.push_back(push_watch(f, CLASS_NP, 0));
+      posted.push_back(push_watch(f, CLASS_P, 0));
+      posted.push_back(push_watch(f, CLASS_P, 0));
+    end
+    wait_in(posted[posted.size() - 1], 4000, what);
+    if (!was_in(posted[posted.size() - 1]))
+      return;
+    if (arrival_of[posted[posted.size() - 1]] - base != 2047)
+      fail($sformatf("%s: the last posted TLP took arrival number %0d", what,
+                     arrival_of[posted[posted.size() - 1]] - base));
+
+    // Read credits: every read leaves, no posted TLP does
+    fc_send(CLASS_NP, 2000, 0);
+    waited = 0;
+    left   = funcs;
+    while (left > 0 && waited < 3000 && errors < max_errors) begin
+      @(posedge core_clk);
+      waited++;
+      left = 0;
+      foreach (reads[i])
+        left += !was_sent(reads[i]);
+    end
+    foreach (reads[i]) begin
+      if (!was_sent(reads[i])) begin
+        fail($sformatf("%s: read %0d of function %0d did not leave in %0d cycles while the later posted TLP %0d waited",
+                       what, reads[i], i, waited, posted[2 * i]));
+        break;
+      end
+    end
+    foreach (posted[i]) begin
+      if (was_sent(posted[i])) begin
+        fail($sformatf("%s: posted TLP %0d left without credits", what, posted[i]));
+        break;
+      end
+    end
+    if (left == 0)
+      $display("  %s: %0d reads left in %0d cycles", what, funcs, waited);
+
+    // Posted credits
+    fc_class_on = 3'b111;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    drain(4000, what);
+  endtask
+
+  task automatic run_older_reads();
+    start_up();
+    credits_ample();
+    for (int round = 0; round < 9; round++)
+      older_reads_round(round);
+  endtask
+
+  // ==========================================================================
+  // read_before_posted: one posted TLP per function behind a full window
+  // ==========================================================================
+
+  // As in older_reads, but each function of PF 0 has a single posted TLP
+  // behind its read. The posted window fills with the first of them, and the
+  // reads of the other functions must still leave.
+  task automatic run_read_before_posted();
+    int unsigned reads[$];
+    int unsigned posted[$];
+    int          waited;
+    int          left;
+    start_up();
+    credits_ample();
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b100;
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    fc_send(CLASS_NP, 0, 0);
+    for (int k = 0; k < 12; k++) begin
+      reads.push_back(push_watch(4 * k, CLASS_NP, 0));
+      posted.push_back(push_watch(4 * k, CLASS_P, 0));
+    end
+    wait_in(posted[11], 400, "read before posted");
+    wait_cycles(20);
+    fc_send(CLASS_NP, 2000, 0);
+    waited = 0;
+    left   = 12;
+    while (left > 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+      left = 0;
+      foreach (reads[i])
+        left += !was_sent(reads[i]);
+    end
+    foreach (reads[i]) begin
+      if (!was_sent(reads[i]))
+        fail($sformatf("read %0d of function %0d did not leave in %0d cycles while its later posted TLP %0d waited",
+                       reads[i], 4 * i, waited, posted[i]));
+    end
+    fc_class_on = 3'b111;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    drain(2000, "read before posted");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1590,6 +1746,10 @@
       run_aged_posted();
     else if (name == "turns")
       run_turns();
+    else if (name == "older_reads")
+      run_older_reads();
+    else if (name == "read_before_posted")
+      run_read_before_posted();
     else
       fail($sformatf("unknown run %s", name));
   endtask
