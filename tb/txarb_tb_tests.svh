@@ -1481,29 +1481,48 @@
       cfg_push(32'(value), i == 247);
   endfunction
 
-  task automatic turn_phase(string what, int funcs[$], int cls, int cycles_long, bit other_quanta);
+  // TLPs of other functions that wait without credits stay through the
+  // phase and are given as blocked. With a stream PF, the measured functions
+  // start with a backlog for the whole phase, and single header-only
+  // completions of 48 functions of the stream PF arrive in turn, each into
+  // empty queues.
+  task automatic turn_phase(string what, int funcs[$], int cls, int cycles_long, bit other_quanta, int blocked = 0,
+                            int stream_pf = -1);
     int fewest;
+    int backlog;
+    int waited;
+    int stream_next;
     gen_funcs = funcs;
     gen_cls   = cls;
     gen_bytes = 48;
     gen_mode  = GEN_FUNCS;
     tx_stop   = 1'b1;
-    wait_waiting(16 * funcs.size(), 2000);
+    wait_waiting(blocked + ((stream_pf >= 0) ? 120 : 16) * funcs.size(), 2000);
+    if (stream_pf >= 0)
+      gen_mode = GEN_NONE;
     tx_stop   = 1'b0;
     wait_cycles(50);
     for (int p = 0; p < 4; p++)
       turn_order[p].delete();
     turn_record = 1'b1;
-    fewest = 1 << 30;
+    fewest      = 1 << 30;
+    stream_next = 0;
     repeat (cycles_long) begin
       @(posedge core_clk);
       if (other_quanta && cfg_q.size() == 0)
         push_other_quanta(11);
+      if (stream_pf >= 0 && src_q.size() < 2) begin
+        src_push(stream_pf + 4 * (16 + stream_next), CLASS_CPL, 0);
+        stream_next = (stream_next + 1) % 48;
+      end
 
       // A bounded backlog keeps the drain short
-      src_enable = waiting_tlps < 24 * funcs.size();
-      foreach (funcs[i])
+      backlog = 0;
+      foreach (funcs[i]) begin
+        backlog += func_waiting[funcs[i]];
         fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+      end
+      src_enable = stream_pf >= 0 || backlog < 24 * funcs.size();
     end
     turn_record = 1'b0;
     src_enable  = 1'b1;
@@ -1511,7 +1530,16 @@
       fail($sformatf("%s: a measured function ran down to %0d waiting TLPs", what, fewest));
     check_turns(what, funcs[0] % 4, 8);
     stop_traffic();
-    drain(4000, what);
+    src_clear();
+    waited = 0;
+    while ((src_busy || waiting_tlps > blocked) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waiting_tlps != blocked)
+      fail($sformatf("%s: %0d TLPs waiting after the phase, expected %0d", what, waiting_tlps, blocked));
+    if (blocked == 0)
+      drain(4000, what);
     wait_cfg_sent();
   endtask
 
@@ -1710,6 +1738,39 @@
   endtask
 
   // ==========================================================================
+  // turn_order: DRR turns while the DRR write port is busy
+  // ==========================================================================
+
+  // As in turns, two functions of a PF, now beside three functions whose
+  // reads have no credits and while single completions of the other PF of
+  // the same DRR memory arrive in turn. Their enqueues into empty queues
+  // write the DRR memory, so functions that end their turns wait longer to
+  // go back on the list.
+  task automatic run_turn_order();
+    start_up();
+    credits_ample();
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b101;
+    wait_ready();
+    fc_send(CLASS_NP, 0, 0);
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd1 : 32'd2, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int f = 16; f < 28; f++)
+      for (int i = 0; i < 6; i++)
+        src_push(f, CLASS_NP, 0);
+    wait_waiting(72, 1000);
+    for (int pf = 0; pf < 4; pf++)
+      turn_phase($sformatf("functions %0d and %0d beside blocked reads", pf, pf + 4), '{pf, pf + 4}, CLASS_CPL, 400,
+                 1'b0, 72, (pf + 2) % 4);
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_NP] = 1'b1;
+    drain(2000, "blocked reads released");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1746,6 +1807,8 @@
       run_aged_posted();
     else if (name == "turns")
       run_turns();
+    else if (name == "turn_order")
+      run_turn_order();
     else if (name == "older_reads")
       run_older_reads();
     else if (name == "read_before_posted")
