@@ -403,13 +403,25 @@ after that P is picked, two TLPs of its other class back to back, so that the
 P's slot is reused by the first of them. Every TLP must leave once, with its
 own class and header.
 
-Bench run ``reuse`` makes this case with the turn held by twelve 2 KB
-completions or by 24 reads of 64 bytes with ``tx_ready`` high in 40 percent of
-the cycles. The pair is of the holding class or of the third class, and
-starts 0 to 8 cycles after the P leaves, behind 0 to 3 TLPs of another PF.
-The interface does not state which free slot is given out, so the run cannot
-make sure that the pair reuses the P's slot, and it does not catch the fault
-of this section when that fault is put back into the RTL.
+Bench run ``reuse`` makes the reuse of the P's slot certain. The interface
+does not state which free slot is given out, so the run leaves only one slot
+free. After a core reset only P TLPs get credits, and header credits alone.
+Function B is in the next PF after A's. Reads of the two other PFs (500),
+five P TLPs with payload in B's PF, which fill its P window behind TLPs
+without data credits, and six header-only completions of A, whose window is
+full and whose walk still has a TLP to load, hold 511 slots. A's header-only P takes the last slot and leaves.
+A stays the front with its P walk in WAIT, because its completion class can
+neither load nor drain and no other function of its PF is active. The first
+P TLP of function B then takes the only free slot, and B's second P TLP is
+admitted once one read gets credits and leaves. The second is linked behind
+the reused slot, and both stay queued behind B's blocked P window. An NP or
+CPL TLP cannot take the last free slot, since the class room keeps two slots
+or one slot free for them, so the pair is of another function's P queue and
+not of A's other class. Every TLP must leave once, in queue order, and B's TLPs
+must not leave before credits for the writes ahead of them. The run makes the
+case with A in each PF and 0 or 6 idle cycles before the pair. With the fault
+of this section put back into a copy of the RTL, the run fails in every case
+(run record *Deterministic Slot Reuse*).
 
 7.3 Stale p_last passes an NP ahead of a waiting P
 --------------------------------------------------

@@ -10,7 +10,9 @@ Run Record: Mutant Runs
 ======
 
 ``signoff run signoff/txarb.toml --only mutants`` was run on clean clones of
-three commits. The results are listed below.
+the first three commits below. The last two were run as
+``signoff run signoff/txarb.toml --only lock,design,bench,mutants -j 4`` on a
+working tree with nothing uncommitted. The results are listed below.
 
 =========  ==========================  ===========  ============  ============================
 Commit     Change                      Random draw  Control draw  Verdict
@@ -20,7 +22,14 @@ Commit     Change                      Random draw  Control draw  Verdict
 c340b99    head mask built by a shift  25 of 30     pass          random draw below 26
 0689b26    scheduler depth cuts, new   27 of 30     17 of 20      pass
            bench phases
+7449bd5    aged marks, same bench      27 of 30     16 of 20      pass, seven survivors
+8dde414    bench runs ``turns`` and    28 of 30     19 of 20      pass, three survivors
+           ``older_reads``, run
+           ``reuse`` deterministic
 =========  ==========================  ===========  ============  ============================
+
+The bars are 26 of 30 and 14 of 20. At 8dde414 the bench check took 27 s and
+the mutant check 427 s, against 25 s and 558 s at 7449bd5.
 
 2 Diagnosis
 ===========
@@ -38,21 +47,117 @@ and class at 990 picks per 1000 cycles, quantum shares of functions of
 different classes, and a later function of a PF getting through while an
 earlier one sits behind a credit-blocked full window.
 
+At 7449bd5 seven mutants survived: the six listed at 0689b26 and an early
+aged mark of slot 408, which came into the draw with the aged marks. Five of
+them change what is seen at the ports. The commits up to 8dde414 add the
+tests below, written from the interface specification, which catch four of
+them.
+
+* Run ``turns`` checks that every DRR turn of a backlogged function with
+  one-beat TLPs takes exactly its quantum (section 7.2). The TLPs of one
+  class of a PF leave in commit order, so they leave in runs of one
+  function, each as long as its quantum. It runs two functions in each PF
+  and class while quantum packets for functions 8 to 255 arrive, six
+  functions of quanta 1 to 3 in each PF, and two functions with the default
+  quantum after a core reset that followed a quantum packet for one of them
+  (section 8.2).
+* Run ``older_reads`` checks that a read that arrived before the P TLPs of
+  its function leaves while they wait for credits (section 7.4). The first P
+  of each of 159 functions waits in its queue across arrival number 2,048,
+  and nine rounds shift the slots that those P TLPs take. With the early
+  mark put into a copy of the RTL for each slot in turn, the run failed for
+  476 of the 512 slots, slot 408 among them.
+* Run ``reuse`` was made deterministic (run record *Deterministic Slot
+  Reuse*).
+
+The two bench runs below were written on the way and fail on the RTL as it
+stands. They stay in the bench but out of the sign-off list, so that the
+bench and mutant checks can run, and stand in ``signoff/pending``.
+
+* ``read_before_posted``: with PF 0's P window full behind P TLPs without
+  credits, the reads of 8 of 12 functions, each ahead of its function's only
+  P TLP, had not left 2,000 cycles after read credits arrived. Each turn opens
+  with a probe load of the P head. The read may not load while that probe is
+  in flight (scheduler design, section 5.1), and with no further P to load
+  the function is stuck and the next one is popped before the probe lands
+  (section 4.1). With a second P behind the first, as in ``older_reads``, the
+  P class keeps the turn and the reads leave.
+* ``turn_order``: two backlogged functions of a PF beside three functions
+  whose reads have no credits, while enqueues of the other PF of the same
+  DRR memory hold back the re-appends. A function of quantum 1 took two
+  turns in a row in every PF. Contexts that wait to be re-appended go back on
+  the list by context number, not in the order in which their turns ended.
+
+.. code-block:: text
+
+   ERROR cycle 2592: read 9 of function 16 did not leave in 2000 cycles while its later posted TLP 10 waited
+   ERROR cycle 1444: functions 0 and 4 beside blocked reads: turn 1 of PF 0 took 2 TLPs of function 0, whose quantum is 1 beats
+
 3 Survivors
 ===========
 
-The survivors of the last run are listed below. Each still needs a better
-test.
+The survivors of 7449bd5 are listed below with the run at 8dde414. The first
+lines that each new test printed with its mutant on are these.
 
-=======  =========================================================  ===============================================
-Draw     Mutant                                                     What was found
-=======  =========================================================  ===============================================
-random   ``u_drr.blocked[2]`` inverted in ``context_busy``          no effect seen at the ports in share and
-                                                                    throughput tests beside blocked functions
-random   ``head_cost`` bit 3 stuck at 0 in the PF round count       the bit belongs to PF 1's NP window, whose
-                                                                    TLPs cost at most 2 beats
-random   quantum write compare inverted in ``pop_quantum_written``  not yet studied
-control  ``a1_window_block`` engine compare stuck at 0              the same case also holds back the load
-control  ``u_drr.solo[3]`` stuck at 1                               not yet studied
-control  ``cfg_quantum_valid`` stuck at 1                           shows only through the quanta's start values
-=======  =========================================================  ===============================================
+.. code-block:: text
+
+   turns, mutant 18:  class 0, functions 1 and 5: turn 6 of PF 1 took 11 TLPs of function 5, whose quantum is 5 beats
+   turns, mutant 94:  six functions of PF 0: turn 6 of PF 0 took 18 TLPs of function 20, whose quantum is 3 beats
+   turns, mutant 108: default quanta after a core reset: turn 1 of PF 3 took 2 TLPs of function 7, whose quantum is 8 beats
+   older_reads, mutant 97: reads before posted TLPs, round 0: read 2491 of function 128 did not leave in 3000 cycles
+                           while the later posted TLP 2492 waited
+
+The table gives each mutant's number in the draw.
+
+=====  ========  ==========================================  =====================  ==========================================
+No.    Draw      Mutant                                      At 8dde414             Behaviour at the ports
+=====  ========  ==========================================  =====================  ==========================================
+1      random    ``u_drr.blocked[2]`` inverted in            survives               the front of PF 0 counts as alone while
+                 ``context_busy`` of context 3                                      context 3 holds a function with
+                                                                                    completions that can leave (below)
+6      random    ``head_cost`` bit 3 of PF 1's NP window     equivalent             none (below)
+                 stuck at 0 in the PF round count
+18     random    quantum write compare of PF 1 inverted in   caught by ``turns``    a pop in the cycle of a quantum write
+                 ``pop_quantum_written``                                            for another function takes that quantum
+93     control   ``a_item_q.valid`` stuck at 0 in the A2     equivalent             none (below)
+                 term of ``a1_window_block``
+94     control   ``u_drr.solo[3]`` stuck at 1                caught by ``turns``    the front in context 3 of PF 0 takes
+                                                                                    TLPs beyond its deficit
+97     control   aged mark of slot 408 set one block start   caught by              a P in slot 408 is aged 1 to 2,048
+                 early                                       ``older_reads``        arrivals after its number and blocks
+                                                                                    the reads that came before it
+108    control   ``cfg_quantum_valid`` stuck at 1            caught by ``turns``    the last quantum word before a core
+                                                                                    reset is written again after it
+=====  ========  ==========================================  =====================  ==========================================
+
+4 Equivalent and Remaining Mutants
+==================================
+
+Mutant 6 changes the count of PF 1's round only for an NP TLP whose cost in
+egress beats has bit 3 set, which is 8 beats or more and needs at least 109
+payload dwords. An NP TLP carries at most 64 bytes (interface specification,
+section 4.2), so its cost is at most 2 beats. The window head's cost is taken
+from a committed TLP of that window and is read only while the head is
+valid, so no legal input reaches the bit. The proof of the mutant check did
+not decide it, since it also admits NP TLPs longer than the interface allows.
+
+Mutant 93 removes the term that blocks an NP, or a CPL without RO, in A1
+behind a P of the same context in A2. That needs the NP loaded in the cycle
+after a P of its own context. The load rule holds an NP or CPL class while a
+P of the function is in L, A1 or A2 (scheduler design, section 5.1), and the
+only loads that do not come from the front, a pop and load or an activation,
+come from a context that had no loads in flight. The term therefore never
+changes the outcome, and the mutant has no effect at the ports.
+
+Mutant 1 is not equivalent, and no test catches it yet. It matters only
+while context 3 of PF 0 holds a function with completion TLPs that waits for
+its loads or its re-append, another function of PF 0 is the front, and every
+other function of the PF can take nothing, and that state must last through
+a load's stages for an extra TLP to commit. The bench reaches it only with
+the DRR write port held by enqueues of PF 2, as in ``turn_order``, where the
+unmodified RTL already breaks the turn order. With the mutant put into a copy
+of the RTL, a phase like ``turn_order`` with two credit-blocked functions per
+PF failed in PF 2's turns, but the same phase fails without the mutant at
+``WINDOW_DEPTH`` 1 and 3, so it was not added. A phase of that kind can be
+tried again for mutant 1 once the re-append order of ``turn_order`` is
+fixed.
