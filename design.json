@@ -37,8 +37,8 @@
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
       "+test=credits",
-      "+test=config",
-      "+test=pool",
+      "+test=config+turns",
+      "+test=pool+older_reads",
       "+test=sched+fronts+reuse",
       "+test=reset_core",
       "+test=reset_cfg",

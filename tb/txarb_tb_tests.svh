@@ -1199,60 +1199,80 @@
   // reuse: a waiting posted walk and the reuse of its slot
   // ==========================================================================
 
-  // The turn of func is held by a backlog of hold_cls behind a slow egress.
-  // Its posted TLP leaves, and offset cycles later two TLPs of pair_cls take
-  // the slots that come back. Which free slot the pool gives out is not
-  // specified, so fillers of another PF take 0 to 3 slots between the return
-  // and the pair to vary the slots that the pair gets.
-  task automatic reuse_case(int func, int hold_cls, int pair_cls, int offset, int fillers);
+  // Function A, alone on its PF, keeps its turn behind completions without
+  // credits while its posted TLP leaves. Every other slot of the pool is held
+  // by TLPs without credits, so the slot that the posted TLP returns is the
+  // only free one, and the first posted TLP of function B takes it. B's PF
+  // has a posted window full of writes without data credits, so B's TLPs stay
+  // queued and the second is linked behind the reused slot. Only a posted TLP
+  // may take the last free slot, which is why the pair is not of A's own NP
+  // or CPL queue.
+  task automatic reuse_case(int pf_a, int offset);
     int unsigned hold[$];
     int unsigned posted;
-    int unsigned pair[2];
-    int          hold_count;
-    int          hold_bytes;
+    int unsigned first;
+    int unsigned second;
+    int          pf_b;
+    int          func_a;
+    int          func_b;
     string       what;
-    what = $sformatf("function %0d, class %0d holds, class %0d pair, offset %0d, %0d fillers", func, hold_cls, pair_cls,
-                     offset, fillers);
-    hold_count = (hold_cls == CLASS_CPL) ? 12 : 24;
-    hold_bytes = (hold_cls == CLASS_CPL) ? 2048 : 64;
-    wait_idle(12);
+    pf_b   = (pf_a + 1) % 4;
+    func_a = pf_a + 4 * (9 + pf_a);
+    func_b = pf_b + 4 * 20;
+    what   = $sformatf("slot of function %0d's posted TLP reused by function %0d after %0d idle cycles", func_a, func_b,
+                       offset);
 
-    // Backlog of the holding class
-    tx_stop = 1'b1;
-    for (int i = 0; i < hold_count; i++)
-      hold.push_back(push_watch(func, hold_cls, hold_bytes));
-    wait_in(hold[hold_count - 1], 1000, what);
-    tx_ready_pct = (hold_cls == CLASS_CPL) ? 100 : 40;
-    tx_stop      = 1'b0;
-    wait_cycles(6);
+    // Header credits for posted TLPs only
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b000;
+    wait_ready();
+    fc_send(CLASS_P, 2000, 0);
+    fc_send(CLASS_NP, 0, 0);
+    fc_send(CLASS_CPL, 0, 0);
 
-    // One posted TLP, then the pair once its slot has been returned
-    posted = push_watch(func, CLASS_P, 0);
-    wait_out(posted, 400, what);
-    wait_cycles(offset);
-    for (int i = 0; i < fillers; i++)
-      src_push((func + 1) % 4 + 4 * (40 + i), CLASS_P, 0);
-    pair[0] = push_watch(func, pair_cls, 0);
-    pair[1] = push_watch(func, pair_cls, 16);
-    drain(2000, what);
-    foreach (hold[i]) begin
-      if (was_sent(hold[i]) && was_in(pair[0]) && sop_cycle_of[hold[i]] > in_cycle_of[pair[0]])
-        break;
-      if (i == hold_count - 1)
-        fail($sformatf("%s: the backlog was gone before the pair arrived", what));
-    end
-    tx_ready_pct = 100;
+    // Reads in the two other PFs, writes in B's PF, completions of A
+    for (int i = 0; i < POOL_SLOTS - 12; i++)
+      src_push((pf_a + 2 + i % 2) % 4 + 4 * ((i / 2) % 64), CLASS_NP, 0);
+    for (int i = 0; i < 5; i++)
+      src_push(pf_b + 4 * 21, CLASS_P, 4);
+    for (int i = 0; i < 6; i++)
+      hold.push_back(push_watch(func_a, CLASS_CPL, 0));
+    wait_in(hold[5], 2000, what);
+
+    // A's posted TLP takes the last slot and leaves
+    posted = push_watch(func_a, CLASS_P, 0);
+    wait_out(posted, 200, what);
+    wait_cycles(2);
+    if (db.size() != POOL_SLOTS - 1)
+      fail($sformatf("%s: %0d TLPs hold the pool, expected %0d", what, db.size(), POOL_SLOTS - 1));
+
+    // B's pair, the second admitted once one read has left
+    first  = push_watch(func_b, CLASS_P, 0, 1'b0, offset);
+    second = push_watch(func_b, CLASS_P, 0);
+    wait_in(first, 200, what);
+    wait_cycles(30);
+    if (was_in(second))
+      fail($sformatf("%s: a posted TLP was admitted into a full pool", what));
+    fc_send(CLASS_NP, 1, 0);
+    wait_in(second, 200, what);
+    wait_cycles(100);
+    if (was_sent(first) || was_sent(second))
+      fail($sformatf("%s: a posted TLP of function %0d left while its PF's posted window was blocked", what, func_b));
+
+    // Every credit: each TLP leaves once, in queue order
+    fc_class_on = 3'b111;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    drain(4000, what);
   endtask
 
   task automatic run_reuse();
-    int hold_cls[4] = '{CLASS_CPL, CLASS_CPL, CLASS_NP, CLASS_NP};
-    int pair_cls[4] = '{CLASS_CPL, CLASS_NP, CLASS_NP, CLASS_CPL};
     start_up();
     credits_ample();
-    for (int k = 0; k < 4; k++)
-      for (int fillers = 0; fillers < 4; fillers++)
-        for (int offset = 0; offset <= 8; offset++)
-          reuse_case(k + 4 * (5 + 3 * k + offset), hold_cls[k], pair_cls[k], offset, fillers);
+    for (int pf = 0; pf < 4; pf++) begin
+      reuse_case(pf, 0);
+      reuse_case(pf, 6);
+    end
   endtask
 
   // ==========================================================================
@@ -1419,6 +1439,338 @@
   endtask
 
   // ==========================================================================
+  // turns: DRR turns of backlogged functions
+  // ==========================================================================
+
+  // A backlogged function of one-beat TLPs takes exactly its quantum in each
+  // turn, and the TLPs of one class of a PF leave in commit order, so they
+  // leave in runs of one function as long as its quantum. The first and the
+  // last run of the record may be cut.
+  function automatic void check_turns(string what, int pf, int least);
+    int funcs[$];
+    int lengths[$];
+    int checked;
+    foreach (turn_order[pf][i]) begin
+      if (funcs.size() > 0 && funcs[funcs.size() - 1] == turn_order[pf][i])
+        lengths[lengths.size() - 1]++;
+      else begin
+        funcs.push_back(turn_order[pf][i]);
+        lengths.push_back(1);
+      end
+    end
+    checked = 0;
+    for (int i = 1; i + 1 < funcs.size(); i++) begin
+      checked++;
+      if (lengths[i] != exp_quantum[funcs[i]]) begin
+        fail($sformatf("%s: turn %0d of PF %0d took %0d TLPs of function %0d, whose quantum is %0d beats", what, i, pf,
+                       lengths[i], funcs[i], exp_quantum[funcs[i]]));
+        return;
+      end
+    end
+    if (checked < least)
+      fail($sformatf("%s: only %0d whole turns of PF %0d seen", what, checked, pf));
+    else
+      $display("  %s: %0d turns of PF %0d, each its quantum", what, checked, pf);
+  endfunction
+
+  // Quanta of functions 8 to 255, so that the quantum writes meet the pops of
+  // the measured functions
+  function automatic void push_other_quanta(int value);
+    cfg_push({8'h01, 8'd8, 7'h0, 9'd248}, 1'b0);
+    for (int i = 0; i < 248; i++)
+      cfg_push(32'(value), i == 247);
+  endfunction
+
+  // TLPs of other functions that wait without credits stay through the
+  // phase and are given as blocked. With a stream PF, the measured functions
+  // start with a backlog for the whole phase, and single header-only
+  // completions of 48 functions of the stream PF arrive in turn, each into
+  // empty queues.
+  task automatic turn_phase(string what, int funcs[$], int cls, int cycles_long, bit other_quanta, int blocked = 0,
+                            int stream_pf = -1);
+    int fewest;
+    int backlog;
+    int waited;
+    int stream_next;
+    gen_funcs = funcs;
+    gen_cls   = cls;
+    gen_bytes = 48;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(blocked + ((stream_pf >= 0) ? 120 : 16) * funcs.size(), 2000);
+    if (stream_pf >= 0)
+      gen_mode = GEN_NONE;
+    tx_stop   = 1'b0;
+    wait_cycles(50);
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    stream_next = 0;
+    repeat (cycles_long) begin
+      @(posedge core_clk);
+      if (other_quanta && cfg_q.size() == 0)
+        push_other_quanta(11);
+      if (stream_pf >= 0 && src_q.size() < 2) begin
+        src_push(stream_pf + 4 * (16 + stream_next), CLASS_CPL, 0);
+        stream_next = (stream_next + 1) % 48;
+      end
+
+      // A bounded backlog keeps the drain short
+      backlog = 0;
+      foreach (funcs[i]) begin
+        backlog += func_waiting[funcs[i]];
+        fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+      end
+      src_enable = stream_pf >= 0 || backlog < 24 * funcs.size();
+    end
+    turn_record = 1'b0;
+    src_enable  = 1'b1;
+    if (fewest < 8)
+      fail($sformatf("%s: a measured function ran down to %0d waiting TLPs", what, fewest));
+    check_turns(what, funcs[0] % 4, 8);
+    stop_traffic();
+    src_clear();
+    waited = 0;
+    while ((src_busy || waiting_tlps > blocked) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waiting_tlps != blocked)
+      fail($sformatf("%s: %0d TLPs waiting after the phase, expected %0d", what, waiting_tlps, blocked));
+    if (blocked == 0)
+      drain(4000, what);
+    wait_cfg_sent();
+  endtask
+
+  task automatic run_turns();
+    int funcs[$];
+    start_up();
+    credits_ample();
+
+    // Two functions in each PF and class, while other functions get quanta
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd3 : 32'd5, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int cls = 0; cls < 3; cls++)
+      for (int pf = 0; pf < 4; pf++)
+        turn_phase($sformatf("class %0d, functions %0d and %0d", cls, pf, pf + 4), '{pf, pf + 4}, cls, 400, 1'b1);
+
+    // Six functions in each PF, one to three beats each
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd24}, 1'b0);
+    for (int f = 0; f < 24; f++)
+      cfg_push(32'(1 + (f / 4) % 3), f == 23);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++) begin
+      funcs.delete();
+      for (int k = 0; k < 6; k++)
+        funcs.push_back(pf + 4 * k);
+      turn_phase($sformatf("six functions of PF %0d", pf), funcs, CLASS_P, 400, 1'b0);
+    end
+
+    // The default quantum after a core reset, with function 7 the last one
+    // that a quantum packet named before it
+    cfg_push_quantum(7, 2);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    wait_ready();
+    turn_phase("default quanta after a core reset", '{3, 7}, CLASS_CPL, 400, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // older_reads: reads that arrived before posted TLPs without credits
+  // ==========================================================================
+
+  // Only an earlier posted TLP of its function holds a read, so a read that
+  // arrived just before two posted TLPs of its function leaves while they
+  // wait for credits. The first posted TLP of each function takes an arrival
+  // number below 2,048 and waits in its queue across number 2,048, behind
+  // posted and read windows already full, and none is 2,048 arrivals old when
+  // the reads get credits, since an older one may hold the reads that came
+  // before it. The rounds differ in the TLPs that come first, so that the
+  // functions' TLPs take other slots in each round: one to three posted TLPs
+  // more in the windows, and completions without credits that hold slots
+  // while the windows fill and leave before the functions arrive.
+  task automatic older_reads_round(int round);
+    int unsigned reads[$];
+    int unsigned posted[$];
+    int unsigned base;
+    int          funcs;
+    int          ahead;
+    int          hold;
+    int          waited;
+    int          left;
+    string       what;
+    what  = $sformatf("reads before posted TLPs, round %0d", round);
+    funcs = 159;
+    ahead = 32 + round % 3;
+    hold  = 40 * (round / 3);
+
+    // No credits but for completions once the windows are full
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b000;
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    fc_send(CLASS_NP, 0, 0);
+    fc_send(CLASS_CPL, 0, 0);
+    base = arrivals;
+
+    // Completions, posted TLPs and reads that fill every posted and read
+    // window, more completions, then a read and two posted TLPs in each
+    // function, the last numbered 2,047
+    for (int i = 0; i < hold; i++)
+      src_push(200, CLASS_CPL, 0);
+    for (int i = 0; i < ahead - 16; i++)
+      src_push(240 + i % 4, CLASS_P, 0);
+    for (int i = 0; i < 16; i++)
+      src_push(244 + i % 4, CLASS_NP, 0);
+    wait_waiting(hold + ahead, 1000);
+    fc_class_on = 3'b100;
+    fc_dirty[CLASS_CPL] = 1'b1;
+    for (int i = 0; i < 2048 - hold - ahead - 3 * funcs; i++)
+      src_push(200, CLASS_CPL, 0);
+    waited = 0;
+    while ((src_q.size() > 0 || src_busy || waiting_tlps > ahead) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int f = 0; f < funcs; f++) begin
+      reads.push_back(push_watch(f, CLASS_NP, 0));
+      posted.push_back(push_watch(f, CLASS_P, 0));
+      posted.push_back(push_watch(f, CLASS_P, 0));
+    end
+    wait_in(posted[posted.size() - 1], 4000, what);
+    if (!was_in(posted[posted.size() - 1]))
+      return;
+    if (arrival_of[posted[posted.size() - 1]] - base != 2047)
+      fail($sformatf("%s: the last posted TLP took arrival number %0d", what,
+                     arrival_of[posted[posted.size() - 1]] - base));
+
+    // Read credits: every read leaves, no posted TLP does
+    fc_send(CLASS_NP, 2000, 0);
+    waited = 0;
+    left   = funcs;
+    while (left > 0 && waited < 3000 && errors < max_errors) begin
+      @(posedge core_clk);
+      waited++;
+      left = 0;
+      foreach (reads[i])
+        left += !was_sent(reads[i]);
+    end
+    foreach (reads[i]) begin
+      if (!was_sent(reads[i])) begin
+        fail($sformatf("%s: read %0d of function %0d did not leave in %0d cycles while the later posted TLP %0d waited",
+                       what, reads[i], i, waited, posted[2 * i]));
+        break;
+      end
+    end
+    foreach (posted[i]) begin
+      if (was_sent(posted[i])) begin
+        fail($sformatf("%s: posted TLP %0d left without credits", what, posted[i]));
+        break;
+      end
+    end
+    if (left == 0)
+      $display("  %s: %0d reads left in %0d cycles", what, funcs, waited);
+
+    // Posted credits
+    fc_class_on = 3'b111;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    drain(4000, what);
+  endtask
+
+  task automatic run_older_reads();
+    start_up();
+    credits_ample();
+    for (int round = 0; round < 9; round++)
+      older_reads_round(round);
+  endtask
+
+  // ==========================================================================
+  // read_before_posted: one posted TLP per function behind a full window
+  // ==========================================================================
+
+  // As in older_reads, but each function of PF 0 has a single posted TLP
+  // behind its read. The posted window fills with the first of them, and the
+  // reads of the other functions must still leave.
+  task automatic run_read_before_posted();
+    int unsigned reads[$];
+    int unsigned posted[$];
+    int          waited;
+    int          left;
+    start_up();
+    credits_ample();
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b100;
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    fc_send(CLASS_NP, 0, 0);
+    for (int k = 0; k < 12; k++) begin
+      reads.push_back(push_watch(4 * k, CLASS_NP, 0));
+      posted.push_back(push_watch(4 * k, CLASS_P, 0));
+    end
+    wait_in(posted[11], 400, "read before posted");
+    wait_cycles(20);
+    fc_send(CLASS_NP, 2000, 0);
+    waited = 0;
+    left   = 12;
+    while (left > 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+      left = 0;
+      foreach (reads[i])
+        left += !was_sent(reads[i]);
+    end
+    foreach (reads[i]) begin
+      if (!was_sent(reads[i]))
+        fail($sformatf("read %0d of function %0d did not leave in %0d cycles while its later posted TLP %0d waited",
+                       reads[i], 4 * i, waited, posted[i]));
+    end
+    fc_class_on = 3'b111;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    drain(2000, "read before posted");
+  endtask
+
+  // ==========================================================================
+  // turn_order: DRR turns while the DRR write port is busy
+  // ==========================================================================
+
+  // As in turns, two functions of a PF, now beside three functions whose
+  // reads have no credits and while single completions of the other PF of
+  // the same DRR memory arrive in turn. Their enqueues into empty queues
+  // write the DRR memory, so functions that end their turns wait longer to
+  // go back on the list.
+  task automatic run_turn_order();
+    start_up();
+    credits_ample();
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b101;
+    wait_ready();
+    fc_send(CLASS_NP, 0, 0);
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd1 : 32'd2, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int f = 16; f < 28; f++)
+      for (int i = 0; i < 6; i++)
+        src_push(f, CLASS_NP, 0);
+    wait_waiting(72, 1000);
+    for (int pf = 0; pf < 4; pf++)
+      turn_phase($sformatf("functions %0d and %0d beside blocked reads", pf, pf + 4), '{pf, pf + 4}, CLASS_CPL, 400,
+                 1'b0, 72, (pf + 2) % 4);
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_NP] = 1'b1;
+    drain(2000, "blocked reads released");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1453,6 +1805,14 @@
       run_stale_p_last();
     else if (name == "aged_posted")
       run_aged_posted();
+    else if (name == "turns")
+      run_turns();
+    else if (name == "turn_order")
+      run_turn_order();
+    else if (name == "older_reads")
+      run_older_reads();
+    else if (name == "read_before_posted")
+      run_read_before_posted();
     else
       fail($sformatf("unknown run %s", name));
   endtask
