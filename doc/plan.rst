@@ -199,13 +199,16 @@ beside the payload macros, a median 335 um from its pins, and the
 fence 24 um wide at the west end, holding the register, the skid entries and
 the gates in front of them, did not route (run full4).
 
-Before global placement, the register that launches each output, the gates
-between it and the pin and the gate in front of its D pin are therefore
-placed on free sites next to the pin and held there while the placer places
-the rest around them. A register that also feeds more than four cells is left
-to the placer. The macro-to-register path of ``tx_data`` then has the whole
-cycle for the payload read, about 300 um of wire and the lane select. The
-skid entries stay with the placer.
+After global placement, the register that launches each output, the gates
+between it and the pin and the gate in front of its D pin are therefore moved
+to free sites next to the pin, and legalization and the repair follow. A
+register that also feeds more than 16 cells stays where the placer put it.
+The macro-to-register path of ``tx_data`` then has the whole cycle for the
+payload read, about 300 um of wire and the lane select. The skid entries stay
+with the placer. Held at the pins through global placement instead, the
+registers drew the skid entries 90 um west, and the payload bus that then
+crossed the macro row left the global route with 3,831 overflows after 15
+passes (trial placeB3).
 
 4 Power Grid
 ============
@@ -251,12 +254,15 @@ and ``dma_ready``, ``dma_class_room`` and the ``tx_*`` outputs come straight
 from flops, gated only by the synchronized resets.
 
 The floorplan check holds each port's first or last register to a distance
-from its pin. Outputs have 570 ps after the ``tx_*`` output delay, of which
-the register's clock-to-output, the port buffer and the setup uncertainty
-take about 150 ps. A repeated M4 wire costs about 1 ps/um at SS, so an
-output register is held within 20 um of its pin, which leaves the rest of the
-budget unspent. An input register is held within 100 um, which costs under
-100 ps of the 625 ps that the ``tx_*`` and ``fc_*`` input delays leave. The
+from its pin, derived from the budgets above with about 1 ps/um for a
+repeated M4 wire at SS. An output has 570 ps after the ``tx_*`` output delay,
+of which the register's clock-to-output, the port buffer and the setup
+uncertainty take about 150 ps. Its register is held within 30 um of the pin,
+so the wire takes at most 30 ps and the rest is spent on the register's D
+side. An input has at least 625 ps after its input delay, of which up to four
+gate levels, the fan-out to a wide enable and the setup take about 275 ps, so
+its first register is held within 350 um. ``tx_ready``, which enables the
+three skid entries beside the payload macros, is the farthest input. The
 reset synchronizer, which gates the handshake outputs of both edges, and the
 scan ports, whose chains end in slices along the strip and shift at 10 ns,
 are reported but not held to the limit.

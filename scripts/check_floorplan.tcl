@@ -405,8 +405,8 @@ if {$loose} { fail "scan: $loose scan flops are in no chain" }
 # outputs of both edges, and the scan ports, whose chains end in slices
 # along the strip and shift at 10 ns. Their distances are printed only.
 source [file join [file dirname [info script]] .. flow port_cone.tcl]
-set output_reach 20.0
-set input_reach 100.0
+set output_reach 30.0
+set input_reach 350.0
 set worst [dict create]
 set misses [dict create]
 set reaches [dict create]
