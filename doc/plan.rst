@@ -210,6 +210,19 @@ registers drew the skid entries 90 um west, and the payload bus that then
 crossed the macro row left the global route with 3,831 overflows after 15
 passes (trial placeB3).
 
+With the registers at their pins, the worst path after the tree is no
+longer the payload read but ``tx_ready``. The controller's ready enters at
+the west edge with 625 ps of input delay, runs east to the skid control
+beside the payload macros, where it steers the data select of each bit, and
+runs back west to the hold select in front of each output register, about
+600 um in all. After the tree's repair it missed by 270 ps on 1,723
+endpoints at SS (trial v3, ``u_egress.tx_data[446]``). One cycle cannot
+carry that round trip, and a register stage in each payload lane does not
+shorten it. The output stage must take its data select from registered
+state at the west edge, so that ``tx_ready`` only steers the hold select
+there. That is an RTL change of the egress, with this path as its reason,
+and it is not made yet.
+
 4 Power Grid
 ============
 

@@ -40,7 +40,8 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length \
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
+global_route -end_incremental -allow_congestion \
+    {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
 
 # ----------------------------------------------------------------------------
@@ -51,7 +52,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 \
     -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -verbose
 detailed_placement
-global_route -end_incremental {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
+global_route -end_incremental -allow_congestion \
+    {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_timing.rpt
 
 estimate_parasitics -global_routing
