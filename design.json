@@ -37,7 +37,7 @@
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
       "+test=credits",
-      "+test=config+turns",
+      "+test=config+turns+posted_beside",
       "+test=pool+older_reads",
       "+test=sched+fronts+reuse",
       "+test=reset_core",

@@ -1771,6 +1771,82 @@
   endtask
 
   // ==========================================================================
+  // posted_beside: read turns beside posted TLPs of another function
+  // ==========================================================================
+
+  // Ordering holds a read only behind an earlier posted TLP of its own
+  // function. One function of a PF keeps the posted window full of one-beat
+  // writes that are being sent, while five functions of one-beat reads take
+  // short turns, and every read turn must still take exactly its quantum.
+  task automatic posted_beside_phase(int pf, int readers);
+    string what;
+    int    funcs[$];
+    int    reads[$];
+    int    fewest;
+    int    backlog;
+    what  = $sformatf("reads of %0d functions beside writes of function %0d", readers, pf);
+    funcs = '{pf};
+    gen_cls_of[pf] = CLASS_P;
+    for (int i = 1; i <= readers; i++) begin
+      funcs.push_back(pf + 4 * i);
+      gen_cls_of[pf + 4 * i] = CLASS_NP;
+    end
+    gen_funcs = funcs;
+    gen_bytes = 48;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(16 * funcs.size(), 2000);
+    tx_stop   = 1'b0;
+    wait_cycles(50);
+
+    // Record with bounded backlogs
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    repeat (400) begin
+      @(posedge core_clk);
+      backlog = 0;
+      foreach (funcs[i]) begin
+        backlog += func_waiting[funcs[i]];
+        fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+      end
+      src_enable = backlog < 24 * funcs.size();
+    end
+    turn_record = 1'b0;
+    src_enable  = 1'b1;
+    if (fewest < 8)
+      fail($sformatf("%s: a function ran down to %0d waiting TLPs", what, fewest));
+
+    // Read runs, with the writes taken out
+    foreach (turn_order[pf][i])
+      if (turn_order[pf][i] != pf)
+        reads.push_back(turn_order[pf][i]);
+    if (reads.size() == turn_order[pf].size())
+      fail($sformatf("%s: no write left during the record", what));
+    turn_order[pf] = reads;
+    check_turns(what, pf, 8);
+
+    stop_traffic();
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  task automatic run_posted_beside();
+    start_up();
+    credits_ample();
+
+    // Writers 4 beats, readers 1 and 2 beats in turn
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd24}, 1'b0);
+    for (int f = 0; f < 24; f++)
+      cfg_push((f < 4) ? 32'd4 : 32'(1 + (f / 4) % 2), f == 23);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++)
+      posted_beside_phase(pf, 5);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1813,6 +1889,8 @@
       run_older_reads();
     else if (name == "read_before_posted")
       run_read_before_posted();
+    else if (name == "posted_beside")
+      run_posted_beside();
     else
       fail($sformatf("unknown run %s", name));
   endtask
