@@ -26,10 +26,17 @@ c340b99    head mask built by a shift  25 of 30     pass          random draw be
 8dde414    bench runs ``turns`` and    28 of 30     19 of 20      pass, three survivors
            ``older_reads``, run
            ``reuse`` deterministic
+f371a54    ``WINDOW_DEPTH`` 1          26 of 30     19 of 20      pass, five survivors
+f441a97    bench run                   26 of 30     19 of 20      pass, five survivors
+           ``posted_beside``
 =========  ==========================  ===========  ============  ============================
 
 The bars are 26 of 30 and 14 of 20. At 8dde414 the bench check took 27 s and
-the mutant check 427 s, against 25 s and 558 s at 7449bd5.
+the mutant check 427 s, against 25 s and 558 s at 7449bd5. At f441a97 the
+function checks ran as
+``signoff run signoff/txarb.toml --only lock,design,bench,coverage,mutants -j 4``
+with the bench check at 45 s (build included) and the mutant check at 448 s.
+The draw and its survivors (1, 6, 9, 29 and 93) were the same as at f371a54.
 
 2 Diagnosis
 ===========
@@ -69,6 +76,24 @@ them.
   476 of the 512 slots, slot 408 among them.
 * Run ``reuse`` was made deterministic (run record *Deterministic Slot
   Reuse*).
+
+At ``WINDOW_DEPTH`` 1 the function sign-off of f371a54 left survivors 1, 6,
+9, 29 and 93. Mutants 9 and 29 are new to the draw. Run ``posted_beside``
+was written for mutant 29 from the scheduling specification (sections 7.2
+and 7.4). Ordering holds a read only behind an earlier posted TLP of its own
+function, so the posted TLPs of another function of the PF that are being
+sent must not end a read turn. In each PF in turn one function keeps the P
+window full of one-beat writes with credits, while five functions of
+one-beat reads of quanta 1 and 2 take their turns, and every read turn is
+checked to take exactly its quantum. The run passes at depths 1, 2 and 3 and
+is chained behind ``config+turns``.
+
+A first form of the run, with 1 KB writes in all four PFs at once and four
+readers per PF, failed on the RTL and was not kept. A turn of function 8
+(quantum 3) took 6 TLPs. Loads made on the picks of the last four cycles
+of the function had all its loads in flight when its front left, and two of
+them failed at A2 for room, since the NP buffer was not picked while 17-beat
+writes were sent. The deficit of the failed loads came back in the next turn.
 
 The two bench runs below were written on the way and fail on the RTL as it
 stands. They stay in the bench but out of the sign-off list, so that the
@@ -128,6 +153,11 @@ No.    Draw      Mutant                                      At 8dde414         
                                                                                     the reads that came before it
 108    control   ``cfg_quantum_valid`` stuck at 1            caught by ``turns``    the last quantum word before a core
                                                                                     reset is written again after it
+9      random    ``older`` inverted in the A2 term of        equivalent             none (below)
+                 ``a1_window_block``
+29     random    member compare of one P buffer entry and    survives               a read front in that context is held
+                 one context inverted in ``context_posted``                         while another function's P is in the
+                                                                                    draining P buffer, and its turn ends
 =====  ========  ==========================================  =====================  ==========================================
 
 4 Equivalent and Remaining Mutants
@@ -161,3 +191,29 @@ PF failed in PF 2's turns, but the same phase fails without the mutant at
 ``WINDOW_DEPTH`` 1 and 3, so it was not added. A phase of that kind can be
 tried again for mutant 1 once the re-append order of ``turn_order`` is
 fixed.
+
+Mutant 9 inverts the age compare of the same A2 term. The compare is read
+only when an NP, or a CPL without RO, is in A1 while a P of its own context
+is in A2, which the load rule above excludes, so it too has no effect at the
+ports. A count of that case was added to a copy of the RTL in the build
+folder and the twelve sign-off runs and ``posted_beside`` were run on it. A P
+stood in A2 behind an item of its own context in A1 in 11,289 cycles, and in
+none of them was the item in A1 an NP or a CPL.
+
+Mutant 29 inverts one of the 40 member compares of ``context_posted`` (four
+PFs, five contexts, two P buffer entries at depth 1). Inverted, it holds the
+NP and CPL loads of a front in that context while a P of another function is
+in that entry of a draining P buffer, so the front is stuck and its turn
+ends early, which section 7.2 of the interface specification does not allow.
+It also drops the hold for a P of the function's own in that entry, which
+only lets the load fail the order check at A2. ``posted_beside`` checks the
+first effect, but did not catch the mutant. The mutated netlist of the
+sign-off compares the entry's member with the fifth of five context member
+registers. A count in a copy of the RTL, on a form of ``posted_beside``
+whose five readers all had quantum 1, found pops into contexts 0 to 3 only,
+in every PF, and none into context 4. The
+fifth context is taken only while four others wait for their loads or their
+re-append, which in the bench happens when enqueues hold the DRR write port,
+as in ``turn_order``, where the RTL already breaks the turn order. Mutant 29
+therefore stays a survivor until that run passes.
+
