@@ -1847,6 +1847,127 @@
   endtask
 
   // ==========================================================================
+  // posted_beside_wide: read turns beside 1 KB writes in every PF
+  // ==========================================================================
+
+  // As in posted_beside, but functions 0 to 3 keep 1 KB writes with credits
+  // in every PF at once, beside four readers per PF of quanta 1 to 3. The
+  // writes are held to a few per function, so that the pool keeps room for
+  // the reads and no reader runs dry. A read turn that takes nothing leaves
+  // no run in the record and shows only as the longer turn after it.
+  function automatic void wide_refill();
+    int need;
+    int most;
+    int pick;
+    while (src_q.size() < 2) begin
+      most = 0;
+      pick = -1;
+      for (int f = 0; f < 20; f++) begin
+        need = ((f < 4) ? 3 : 16) - func_waiting[f] - func_pending[f];
+        if (need > most) begin
+          most = need;
+          pick = f;
+        end
+      end
+      if (pick < 0)
+        break;
+      src_push(pick, (pick < 4) ? CLASS_P : CLASS_NP, (pick < 4) ? 1024 : 0);
+    end
+  endfunction
+
+  task automatic run_posted_beside_wide();
+    int turn_cycle[4][$];
+    int fewest;
+    int funcs[$];
+    int starts[$];
+    int lengths[$];
+    int checked;
+    int waited;
+    bit missed;
+    string what;
+    what = "1 KB writes in every PF";
+    start_up();
+    credits_ample();
+
+    // Writers 17 beats, readers 1 to 3 beats
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd20}, 1'b0);
+    for (int f = 0; f < 20; f++)
+      cfg_push((f < 4) ? 32'd17 : 32'(1 + (f / 4) % 3), f == 19);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    waited  = 0;
+    while (waiting_tlps < 4 * 3 + 16 * 16 && waited < 4000) begin
+      @(posedge core_clk);
+      wide_refill();
+      waited++;
+    end
+    tx_stop = 1'b0;
+    repeat (50) begin
+      @(posedge core_clk);
+      wide_refill();
+    end
+
+    // Record, with the cycle of each TLP
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    repeat (1000) begin
+      @(posedge core_clk);
+      wide_refill();
+      for (int p = 0; p < 4; p++)
+        while (turn_cycle[p].size() < turn_order[p].size())
+          turn_cycle[p].push_back(cycle);
+      for (int f = 4; f < 20; f++)
+        fewest = (func_waiting[f] < fewest) ? func_waiting[f] : fewest;
+    end
+    turn_record = 1'b0;
+    if (fewest < 8)
+      fail($sformatf("%s: a reader ran down to %0d waiting TLPs", what, fewest));
+
+    // Read runs of each PF, with the writes taken out
+    for (int pf = 0; pf < 4; pf++) begin
+      funcs.delete();
+      starts.delete();
+      lengths.delete();
+      foreach (turn_order[pf][i]) begin
+        if (turn_order[pf][i] == pf)
+          continue;
+        if (funcs.size() > 0 && funcs[funcs.size() - 1] == turn_order[pf][i])
+          lengths[lengths.size() - 1]++;
+        else begin
+          funcs.push_back(turn_order[pf][i]);
+          starts.push_back(turn_cycle[pf][i]);
+          lengths.push_back(1);
+        end
+      end
+      if (funcs.size() == turn_order[pf].size())
+        fail($sformatf("%s: no write of function %0d left during the record", what, pf));
+      checked = 0;
+      missed  = 1'b0;
+      for (int i = 1; i + 1 < funcs.size() && !missed; i++) begin
+        checked++;
+        if (lengths[i] != exp_quantum[funcs[i]]) begin
+          fail($sformatf("%s: turn %0d of PF %0d from cycle %0d took %0d TLPs of function %0d, whose quantum is %0d beats",
+                         what, i, pf, starts[i], lengths[i], funcs[i], exp_quantum[funcs[i]]));
+          missed = 1'b1;
+        end
+      end
+      if (!missed && checked < 20)
+        fail($sformatf("%s: only %0d whole read turns of PF %0d seen", what, checked, pf));
+      else if (!missed)
+        $display("  %s: %0d read turns of PF %0d, each its quantum", what, checked, pf);
+    end
+
+    stop_traffic();
+    src_clear();
+    drain(8000, what);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1891,6 +2012,8 @@
       run_read_before_posted();
     else if (name == "posted_beside")
       run_posted_beside();
+    else if (name == "posted_beside_wide")
+      run_posted_beside_wide();
     else
       fail($sformatf("unknown run %s", name));
   endtask
