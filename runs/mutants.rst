@@ -89,15 +89,26 @@ checked to take exactly its quantum. The run passes at depths 1, 2 and 3 and
 is chained behind ``config+turns``.
 
 A first form of the run, with 1 KB writes in all four PFs at once and four
-readers per PF, failed on the RTL and was not kept. A turn of function 8
-(quantum 3) took 6 TLPs. Loads made on the picks of the last four cycles
-of the function had all its loads in flight when its front left, and two of
-them failed at A2 for room, since the NP buffer was not picked while 17-beat
+readers per PF, fails on the RTL. Its code was not kept at first, and it was
+written again from the same sections as run ``posted_beside_wide``, which is
+kept and fails. In the form first written, a turn of function 8 (quantum 3)
+took 6 TLPs. Loads made on the picks of the last four cycles of the
+function had all its loads in flight when its front left, and two of them
+failed at A2 for room, since the NP buffer was not picked while 17-beat
 writes were sent. The deficit of the failed loads came back in the next turn.
+The kept run misses in every PF, the earliest at cycle 1082 in PF 1, where a
+turn of function 17 (quantum 2) took 3 TLPs. Its internal cause was not
+traced again.
 
-The two bench runs below were written on the way and fail on the RTL as it
+The three bench runs below were written on the way and fail on the RTL as it
 stands. They stay in the bench but out of the sign-off list, so that the
-bench and mutant checks can run, and stand in ``signoff/pending``.
+bench and mutant checks can run, and stand in ``signoff/pending``. Each can
+be run by hand on the bench that ``make bench-build`` builds, as in this
+command for ``posted_beside_wide``.
+
+.. code-block:: text
+
+   build/bench/rtl/bench +verilator+seed+1 +test=posted_beside_wide
 
 * ``read_before_posted``: with PF 0's P window full behind P TLPs without
   credits, the reads of 8 of 12 functions, each ahead of its function's only
@@ -112,11 +123,22 @@ bench and mutant checks can run, and stand in ``signoff/pending``.
   DRR memory hold back the re-appends. A function of quantum 1 took two
   turns in a row in every PF. Contexts that wait to be re-appended go back on
   the list by context number, not in the order in which their turns ended.
+* ``posted_beside_wide``: functions 0 to 3 keep 1 KB writes (17 beats,
+  quantum 17) with credits in every PF at once, beside four readers per PF
+  of one-beat reads of quanta 1 to 3, and every read turn is checked to take
+  exactly its quantum. A read turn in every PF took more or fewer TLPs than
+  its quantum, the earliest at cycle 1082 in PF 1. A turn that took nothing
+  showed as a double turn after it, as for function 4 of PF 0 (4 TLPs of
+  quantum 2 from cycle 1193). The run also fails at ``WINDOW_DEPTH`` 2 and 3.
 
 .. code-block:: text
 
    ERROR cycle 2592: read 9 of function 16 did not leave in 2000 cycles while its later posted TLP 10 waited
    ERROR cycle 1444: functions 0 and 4 beside blocked reads: turn 1 of PF 0 took 2 TLPs of function 0, whose quantum is 1 beats
+   ERROR cycle 2009: 1 KB writes in every PF: turn 6 of PF 0 from cycle 1193 took 4 TLPs of function 4, whose quantum is 2 beats
+   ERROR cycle 2009: 1 KB writes in every PF: turn 2 of PF 1 from cycle 1082 took 3 TLPs of function 17, whose quantum is 2 beats
+   ERROR cycle 2009: 1 KB writes in every PF: turn 5 of PF 2 from cycle 1180 took 1 TLPs of function 6, whose quantum is 2 beats
+   ERROR cycle 2009: 1 KB writes in every PF: turn 6 of PF 3 from cycle 1182 took 2 TLPs of function 11, whose quantum is 3 beats
 
 3 Survivors
 ===========
