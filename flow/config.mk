@@ -127,8 +127,10 @@ export HOLD_SLACK_MARGIN      = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 # The global route of run final1 swung between 175 and 8,194 overflows over
 # 30 passes and began a second round, so it may end with overflow left over
-# and hand that to the detailed router, which clears it by detours.
+# and hand that to the detailed router, which clears it by detours
+# (global_route_layers.tcl also sets the layer capacity).
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10

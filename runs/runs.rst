@@ -43,6 +43,14 @@ full5_route     0904685    sign-off          -327.5     -23.51      -63 ps    0 
 full5_alias     92d5df1    sign-off, part    \-         \-          \-        \-        \-        122,595   30,880
 full6           92d5df1    sign-off, part    \-         \-          \-        0         20        122,595   30,880
 eco_2           92d5df1    ECO global route  -729.3     -11.07      +5.0 ps   0         \-        126,454   30,880
+ctsA            e8aaf33    clock tree        -0.65      -0.001      +3.4 ps   \-        \-        \-        30,880
+ctsA_grt        e8aaf33    global route      \-         \-          \-        22,853    \-        \-        30,880
+placeB          e8aaf33    clock tree        -23.1      -0.045      -25.0 ps  \-        \-        \-        30,880
+placeB_grt      e8aaf33    global route      \-         \-          \-        25,159    \-        \-        30,880
+placeB3_grt     e8aaf33    global route      \-         \-          \-        3,831     \-        \-        30,880
+v3              9dd212a    clock tree        -272.1     -114.96     +5.0 ps   \-        \-        \-        30,373
+final1_cts      9dd212a    clock tree        -272.1     -114.96     +5.0 ps   \-        \-        \-        30,373
+final1_grt      9dd212a    global route      \-         \-          \-        45        \-        \-        30,373
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -61,4 +69,9 @@ hand-off views and the risk report of full6 are recorded in
 have no wire yet. In the hold column, ``b`` counts hold buffers, and
 the ``full2_route`` and ``full5_route`` rows give sign-off's figures: setup
 inside the block and its total at SS, hold at SS, router markers and logic
-cells.
+cells. The closure trials and the pass of ``make signoff`` after RTL freeze
+(run final1) are recorded in ``closure_1.rst``. The ``ctsA_grt``,
+``placeB_grt`` and ``placeB3_grt`` rows give the overflow at the pass where
+each trial was stopped (10, 15 and 15), and ``final1_grt`` the overflow
+handed to the detailed router after 30 passes and a second round. Their area
+is the synthesized area of their own netlist, 30,373 um2 from RTL freeze on.
