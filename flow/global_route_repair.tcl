@@ -12,10 +12,12 @@
 # BUFx4 of about 1.2 kOhm sees an Elmore slew of about 190 ps over 120 um.
 set max_wire_length 120
 
+# The fanout count crashes the timer here, since the constraints set no
+# fanout limit, so only slew and load are counted.
 proc grt_violations {} {
     set counts {}
-    foreach check {max_slew max_capacitance max_fanout} {
-        lappend counts $check [sta::max_${check}_violation_count]
+    foreach check {slew capacitance} {
+        lappend counts max_$check [sta::max_${check}_violation_count]
     }
     set clock_pins 0
     set worst 0.0
