@@ -11,16 +11,19 @@ txarb Transmit Arbiter: Integration
 
 ``txarb`` is hardened once and placed twice on the die, one instance for each
 x8 endpoint of the bifurcated Gen5 x16 link. Both instances use the same GDS,
-abstract, timing models and netlist. The block is a 4:1 strip of 501.08 by
-124.79 um on the M1-M7 stack. Its long north edge faces the DMA engines and
+abstract, timing models and netlist. The block is a 4:1 strip of 493.56 by
+123.39 um on the M1-M7 stack, the outline fixed at RTL freeze. Its long north edge faces the DMA engines and
 its short west edge faces the PCIe controller. The south edge borders the
 receive path, and neither the south nor the east edge carries a signal.
 
 The figures in this document come from the runs named in each table. Run
-full5 is the clean-clone build and sign-off of the block, full5_alias is the
-same database with its three aliased scan-out nets renamed, and full6 is the
-fixed flow rerun from full5's placement to GDS, with the hand-off views
-written from it. Figures that rest on the macros' abstract views or their
+full5 is the clean-clone build and sign-off of the block before RTL freeze
+(501.08 by 124.79 um, ``WINDOW_DEPTH`` 2), full5_alias is the same database
+with its three aliased scan-out nets renamed, and full6 is the fixed flow
+rerun from full5's placement to GDS, with the hand-off views written from
+it. These figures predate the frozen RTL and its fixed outline, so they stand
+for the block's order of magnitude until the views of the frozen block
+replace them. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
 
 2 Hand-off Views
@@ -69,9 +72,9 @@ R180         south (DMA), east (PCIe)       both of the above
 
 The north pins lie on M5 and the west pins on M4, each centred on the kit's
 tracks of 48 nm pitch and 12 nm offset from the block's origin. The outline
-of 501.08 by 124.79 um is not a whole number of pitches in either direction,
-so the origin that keeps the pins on the top's tracks depends on the
-orientation. The origins below are those of the placed outline's lower-left
+of 493.56 by 123.39 um is a whole number and a half of pitches wide and not a
+whole number high, so the origin that keeps the pins on the top's tracks
+depends on the orientation. The origins below are those of the placed outline's lower-left
 corner, modulo 0.048 um, for a top whose tracks come from the same
 ``make_tracks.tcl`` with its die origin at 0, 0.
 
@@ -80,9 +83,9 @@ Orientation  x origin modulo     y origin modulo
              0.048 um            0.048 um
 ===========  ==================  ==================
 R0           0                   0
-MY           0.016 um            0
-MX           0                   0.034 um
-R180         0.016 um            0.034 um
+MY           0                   0
+MX           0                   0.042 um
+R180         0                   0.042 um
 ===========  ==================  ==================
 
 The abstract obstructs M1 to M7 over the whole outline, so no wire of the top
