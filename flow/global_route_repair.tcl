@@ -1,12 +1,14 @@
 # ============================================================================
-# global_route_repair.tcl : slew, load and setup repair on routed parasitics
+# global_route_repair.tcl : slew and load repair on global-route parasitics
 # ============================================================================
 
 # The tree's repair saw placement parasitics only, with one average layer.
 # Long nets routed on M2 and M3 then broke the slew limit by up to 1.9 ns in
 # run full5. This repair reads the global routes layer by layer. Hold stays
-# with the tree's repair and the routed ECO, since hold repair here took 25
-# minutes in run full2.
+# with the tree's repair, since hold repair here took 25 minutes in run
+# full2. Setup stays there too: a setup repair inside the incremental route
+# stopped run final1 with GRT-0228 (an edge usage of 65,535), after it had
+# moved the worst slack only from -195.7 to -174.9 ps.
 #
 # The wire-length cap follows from the M2 RC (46 ohm/um, 0.185 fF/um): a
 # BUFx4 of about 1.2 kOhm sees an Elmore slew of about 190 ps over 120 um.
@@ -45,18 +47,6 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
-
-# ----------------------------------------------------------------------------
-# Setup
-# ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 \
-    -repair_tns $::env(TNS_END_PERCENT) -skip_gate_cloning -verbose
-detailed_placement
-global_route -end_incremental -allow_congestion \
-    {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_timing.rpt
 
 estimate_parasitics -global_routing
 puts "global_route_repair: after [grt_violations]"
