@@ -109,10 +109,10 @@ T2    fatal     A posted TLP that waits while 4,096 TLPs arrive        Aged mark
                 wraps out of the 13-bit compare, so a later read of    two per TLP slot, one per P-buffer entry,
                 its function passes it.                                and the context's fail and head numbers are
                                                                        dropped once aged (commit e10351b).
-T3    minor     A macro clock pin (25 fF) joined to a leaf buffer      Partly. The own clock check reports each      ``make check-clocks``, run
-                doubles that leaf's load and puts its flops and the    macro's latency against the register mean     full5: -6.5 to +62.8 ps at SS
-                macro about 30 ps behind the tree.                     per corner; a sized copy for each macro is
-                                                                       open.
+T3    minor     A macro clock pin (25 fF) joined to a leaf buffer      Fixed in the flow. Each macro clock pin has   ``make check-clocks``, run
+                doubles that leaf's load and puts its flops and the    its own BUFx8 at the pin, fed beside the      full5: -6.5 to +62.8 ps at
+                macro about 30 ps behind the tree.                     nearest register leaf (run final1); its       SS before the fix; not yet
+                                                                       latency on a routed block is not measured.    run after it
 T4    minor     The storage document, a flow setting's comment and     Reworded.                                     not applicable
                 an open item still described the old design.
 T5    minor     Several figures in the plan rested on runs without a   Run records and table rows added.             ``runs/``

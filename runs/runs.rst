@@ -51,6 +51,8 @@ placeB3_grt     e8aaf33    global route      \-         \-          \-        3,
 v3              9dd212a    clock tree        -272.1     -114.96     +5.0 ps   \-        \-        \-        30,373
 final1_cts      9dd212a    clock tree        -272.1     -114.96     +5.0 ps   \-        \-        \-        30,373
 final1_grt      9dd212a    global route      \-         \-          \-        45        \-        \-        30,373
+final1_grt2     a2a8fc7    global route      -195.7     -117.77     -24.8 ps  0         \-        \-        30,373
+final1_route    a2a8fc7    detailed route    \-         \-          \-        0         48        \-        30,373
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -73,5 +75,8 @@ cells. The closure trials and the pass of ``make signoff`` after RTL freeze
 (run final1) are recorded in ``closure_1.rst``. The ``ctsA_grt``,
 ``placeB_grt`` and ``placeB3_grt`` rows give the overflow at the pass where
 each trial was stopped (10, 15 and 15), and ``final1_grt`` the overflow
-handed to the detailed router after 30 passes and a second round. Their area
+after 30 passes and a second round with the platform's 25% layer reserve,
+which stopped the flow. ``final1_grt2`` is the same clone resumed with 15%
+reserved and the slew repair on the global routes, and ``final1_route`` its
+detailed route, stopped in pass 12 with 48 markers. Their area
 is the synthesized area of their own netlist, 30,373 um2 from RTL freeze on.

@@ -10,84 +10,83 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout](runs/layout.png)
+![routed layout of run full5](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. `make signoff FLOW_THREADS=14` ran end to
-end from a clean clone of commit 0904685 (run full5, 3 hours 4 minutes): it
-built the block from the RTL to GDS on the M1-M7 stack, wrote the hand-off
-views, and ran the whole sign-off in both modes at SS, TT and FF, the own
-checks and the scan and four-state simulations. Its verdict was
-`SIGNOFF FAIL`: 16 checks passed, among them crossings, the grid, the
-macros, the constraints, coverage and mutants. DRC found no rule broken
-beyond a stock block's in its sampled windows, and failed only on a pending
-row that no longer matched anything. The global route ended with no
-overflow, and detailed routing converged from 75,895 markers to 20 in its
-nine passes.
+The block is **not signed off**. The RTL is frozen at `WINDOW_DEPTH` 1 with
+one core reset register per unit, and the outline is fixed at 493.56 x
+123.39 um (60,900 um2, 52.1% at the floorplan). The last sign-off run is still
+run full5, of the block before RTL freeze (record `runs/full_pass_2.rst`).
 
-Two kinds of miss remain. The first is a fault of the flow, found by the run
-and fixed after it. The scan reorder moved three scan-out ports to new chain
-ends but left their old nets with the ports' names, so the netlist wrote
-three functional nets as `scan_out[4]`, `scan_out[5]` and `scan_out[6]`.
-Equivalence, the RTL comparison, the driver check, gate-level simulation,
-power, IR and the scan shift of chains 4 to 6 failed on it. Commit 92d5df1
-renames the old nets. The same netlist with the three nets renamed passed
-those checks (run full5_alias). Run full6 ran the fixed flow from full5's
-placement to GDS with the same 20 router markers, and equivalence, the RTL
-comparison, the driver check and gate-level simulation passed on its
-netlist; its whole sign-off and a clean-clone `make signoff` of the fixed
-flow have not been run. The second kind is closure. Setup misses by 327.5 ps inside the block
-and by 825 ps at the `tx_data` outputs, hold by 83.2 ps at FF, 834 pins
-break the slew limit, clock-pin slew reaches 299.6 ps at TT, and 20 router
-markers and one short are left. The flow has no ECO stage on the routed
-block yet (run record `runs/eco_1.rst`). Every miss stands in
-`signoff/pending` with its figure, and the run's record is
-`runs/full_pass_2.rst`. `runs/signoff.csv` still holds the figures of run
-full2, so the record check fails against full5.
+Run final1 built the frozen block from a clean clone of commit 9dd212a
+through the clock tree, and then resumed `make signoff` in the same clone
+from the global route after three stops in that stage, each fixed in the
+flow (commits c7783c4 to a2a8fc7). Its global route ended with no overflow,
+its slew repair on the global routes took the slew misses at SS from 225 to
+1, and its detailed route went from 103,405 markers to 48 in twelve passes.
+It was stopped there, with the late passes taking three minutes each, so
+that the work could land. No sign-off, own check, hand-off view, IR, power or
+scan-shift figure of the frozen block exists yet (record
+`runs/closure_1.rst`).
 
-The RTL is not changed by this pass and is ready to freeze for layout. At
-commit e10351b synthesis gives 111,115 cells (111,097 standard cells and the
-18 macros) in 30,880 um2, of which the macros take 16,621 um2 and the
-standard cells 14,259 um2. At 52% utilization the 4:1 outline is a die of
-501.1 x 124.8 um (aspect 4.015), with a core of 497.0 x 120.4 um. The output timing may still call for an output stage
-placed at the pins, which is a floorplan change and not an RTL change.
-`make test` (CI) took 30 minutes at commit 92a003a, above the 20 minutes
-aimed at.
+The output registers now sit at their pins, which exposes the `tx_ready`
+round trip: the controller's ready runs from the west edge to the skid
+control beside the payload macros and back to the hold select of every
+output register. After the tree's repair 1,723 endpoints miss setup by up to
+272.1 ps at SS. The egress output stage must take its data select from
+registered state at the west edge, which is an RTL change with this path as
+its reason, and it is not made yet (plan, section Port Registers).
 
-The table below compares the targets with the measured results. Layout
-figures are from the routed database of run full5 and its sign-off run;
-function figures are from sign-off's bench, coverage and mutants in the same
-run.
+Three bench runs written from the specification fail on the RTL and stand in
+`signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
+held behind a probe of the posted head), `turn_order` (a function takes two
+turns in a row when re-appends are held back) and `posted_beside_wide` (a
+read turn takes more or fewer TLPs than its quantum beside long writes).
+Each needs an RTL fix or a change of the interface document, and none is
+made. The flow has an ECO stage for the routed block (`make flow-eco`), but
+its detailed route sweeps the whole die and has not finished, so it is not
+part of `make signoff` (record `runs/eco_2.rst`).
+
+`make test` (CI) passed from a clean clone in 858 s (run ci_time_2), with
+the global placement for the checks run without the placer's timing mode
+(record `runs/ci_time.rst`).
+
+The table below compares the targets with the measured results. Sign-off
+figures are from run full5, before RTL freeze, unless a row names final1;
+function figures are from sign-off's bench, coverage and mutants on the
+frozen RTL (commit f65c464).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | WNS -327.5 ps inside the block, 684 of 42,017 endpoints miss | full5 sign-off |
-| Output budgets at SS | >= 0 | -825 ps at `tx_data`, 219 of 542 outputs miss | full5 sign-off |
-| Hold at SS, TT, FF | >= 0 | -63.2 ps at SS, -83.2 ps at FF (1,595 endpoints) | full5 sign-off |
-| Slew and load | Liberty limits | 834 pins over slew, 6 over load at SS | full5 sign-off |
+| Setup at SS, func, 5% OCV | >= 0 | -327.5 ps inside the block (684 of 42,017 endpoints); final1 after the tree: -272.1 ps on 1,723 endpoints, the `tx_ready` path | full5 sign-off, final1 |
+| Output budgets at SS | >= 0 | -825 ps at `tx_data`, 219 of 542 outputs | full5 sign-off |
+| Hold at SS, TT, FF | >= 0 | -63.2 ps at SS, -83.2 ps at FF; final1: +5.0 ps after the tree, -24.8 ps at FF on the global routes | full5 sign-off, final1 |
+| Slew and load | Liberty limits | 834 slew, 6 load at SS; final1 on the global routes: 1 slew, 0 load | full5 sign-off, final1 |
 | Port-register skew | at most 62.5 ps | 53.2 ps | full5 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 299.6 ps, 170 of 19,964 pins | full5 sign-off |
-| Equivalence, RTL against netlist, gate-level simulation | pass | fail on the three aliased scan-out nets; pass with them renamed | full5, full5_alias |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.01% VSS, 1.40% VDD with the nets renamed (not measured in full5, whose workload failed) | full5_alias |
-| Power, workload at TT | reported | 120.1 mW, 82.7 mW of it in the macros | full5_alias |
+| Clock-pin slew at TT | at most 60 ps | 299.6 ps on 170 of 19,964 pins; final1 on the global routes: 9 pins over 40 ps at SS, worst 42.0 ps | full5 sign-off, final1 |
+| Equivalence, RTL against netlist, gate-level simulation | pass | pass with the scan-out nets renamed | full5_alias |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.01% VSS, 1.40% VDD | full5_alias, full6 |
+| Power, workload at TT | reported | 120.1 mW, 82.7 mW of it in the macros (estimate) | full5_alias, full6 |
 | LVS (metal traced to cell pins) | no short or open | 1 short | full5 sign-off |
-| DRC (the kit's deck, 133 of 663 windows) | no class beyond a stock block's | pass | full5 sign-off |
-| Router check | no marker | 20 markers | full5 sign-off |
-| Global route overflow | 0 | 0 | full5 |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass | full5 sign-off |
+| Router check | no marker | 20; final1 stopped at 48 after pass 11 | full5 sign-off, final1 |
+| Global route overflow | 0 | 0 | final1 |
 | Crossings | pass | pass | full5 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | `make check-layers`, full5 |
-| Outline | 4:1, 52% at the floorplan | 501.1 x 124.8 um (4.015), 52.17% | `make check-outline`, full5 |
-| SLVT share | <= 32% | 13.10% | `make check-vt-mix`, full5 |
-| Instances | planned 107,325, at most 123,423 routed | 107,325 synthesized (107,307 cells and 18 macros); 122,613 routed in full5, at `WINDOW_DEPTH` 2 | synthesis of afc1013, full5 |
-| Scan shift | every chain | 14 of 17 chains in full5 (chains 4 to 6 hit the aliased nets), 17 of 17 with the nets renamed | `make check-scan`, full5, full5_alias |
-| No unknown control output after reset | none | pass | `make check-xprop`, full5 |
-| tx_beats_per_kcycle | >= 990 | 1000 | bench |
-| picks_per_kcycle | >= 990 | 1000, at depths 1, 2, 3 | bench |
-| credit_latency_cycles | <= 8 | 7 | bench |
-| empty_latency_cycles | <= 12 | 11 | bench |
-| Coverage, lines and branches | >= 90% | 99.86%, 99.09% | full5 sign-off |
-| Mutants, random and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | full5 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | full5, full6 |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.1% | fixed in the flow |
+| Port registers at their pins | outputs 30 um, inputs 350 um | `tx_data` within 19.9 um | `make test`, trial v3 |
+| SLVT share | <= 32% | 13.10% | full5 |
+| Instances | planned 107,325, at most 123,423 routed | 107,325 synthesized | synthesis of afc1013 |
+| Scan shift | every chain | 17 of 17 | full5_alias |
+| No unknown control output after reset | none | pass | full5, synthesized netlist of afc1013 |
+| tx_beats_per_kcycle | >= 990 | 1000 | bench, f65c464 |
+| picks_per_kcycle | >= 990 | 1000, at depths 1, 2, 3 | bench, f65c464 |
+| credit_latency_cycles | <= 8 | 7 | bench, f65c464 |
+| empty_latency_cycles | <= 12 | 11 | bench, f65c464 |
+| Coverage, lines and branches | >= 90% | 100%, 99.27% | function sign-off, afc1013 |
+| Mutants, random and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | function sign-off, f65c464 |
+| CI time | 20 minutes | 858 s | ci_time_2 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
