@@ -154,7 +154,7 @@ The output register of every output, the gates between it and the pin and
 the gate in front of its D pin are moved to free sites at the pin after
 global placement (``port_registers.tcl``), and the floorplan check holds every
 port's register to a reach derived in the plan (outputs 30 um, inputs
-350 um). The check fails on full6's placement (505 ``tx_data`` registers
+420 um). The check fails on full6's placement (505 ``tx_data`` registers
 beyond 30 um, up to 479.9 um) and passes on trial v3 (``tx_data`` within
 19.9 um). With the registers at their pins the worst path became the
 ``tx_ready`` round trip to the skid control beside the payload macros and

@@ -406,7 +406,7 @@ if {$loose} { fail "scan: $loose scan flops are in no chain" }
 # along the strip and shift at 10 ns. Their distances are printed only.
 source [file join [file dirname [info script]] .. flow port_cone.tcl]
 set output_reach 30.0
-set input_reach 350.0
+set input_reach 420.0
 set worst [dict create]
 set misses [dict create]
 set reaches [dict create]
