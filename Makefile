@@ -13,6 +13,7 @@ SIGNOFF      ?= signoff
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/dft.mk

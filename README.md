@@ -130,4 +130,5 @@ Debian's `rumur`.
 | `make own-checks` | SLVT share, layers above M7, outline, instance count, clock insertion and skew, macro clock latency |
 | `make check-scan check-xprop` | scan shift through every chain, and no unknown control output after reset |
 | `make power-sources` | the assumed bump feed points in `signoff/power_sources.toml`, from the floorplan |
+| `make flow-eco` | the ECO trial on the routed database (repair and incremental route); not part of `make signoff`, since its detailed route does not finish |
 | `make model` | runs the Murphi models |
