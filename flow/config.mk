@@ -132,6 +132,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
+# Detailed routing: run final1 went from 103,405 markers after the first pass
+# to 48 after the twelfth, in 57 minutes; from pass 9 on each pass took about
+# three minutes on one thread (the few regions left) and cleared 0 to 20
+# markers. The router is stopped after pass 20, so that the stage ends in
+# about 80 minutes; markers left then are reported by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 20
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
 # Critical nets go to the upper layers, whose resistance is a third to a
