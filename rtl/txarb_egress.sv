@@ -448,7 +448,13 @@ module txarb_egress (
   logic [1:0]                   skid_write;
   logic [6:0]                   tx_cells;
   logic [6:0]                   e2_cells;
-  logic                         head_free;
+  // Output-stage boundary kept through synthesis: see the output register
+  (* keep *) logic              head_free;
+  (* keep *) logic [511:0]      next_data;
+  (* keep *) logic              next_sop;
+  (* keep *) logic              next_eop;
+  (* keep *) logic [4:0]        next_dwords;
+  (* keep *) logic [6:0]        next_cells;
   logic                         from_skid;
   logic                         from_e2;
   logic                         skid_push;
@@ -479,25 +485,35 @@ module txarb_egress (
     .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (!head_free) begin
-      tx_data   <= tx_data;
-      tx_sop    <= tx_sop;
-      tx_eop    <= tx_eop;
-      tx_dwords <= tx_dwords;
-      tx_cells  <= tx_cells;
-    end else if (skid_count != 2'd0) begin
-      tx_data   <= skid_data[skid_read];
-      tx_sop    <= skid_sop[skid_read];
-      tx_eop    <= skid_eop[skid_read];
-      tx_dwords <= skid_dwords[skid_read];
-      tx_cells  <= skid_cells[skid_read];
+  // The next beat is chosen from registered state only (the skid count and
+  // read pointer), so the late tx_ready steers nothing but the hold select in
+  // front of each output register. The keep attribute holds that boundary in
+  // synthesis: merged into the data select, tx_ready was carried east to a
+  // gate beside the payload macros and back to the west pins, and missed by
+  // 226 ps at SS after the clock tree (run final1, u_egress.tx_data[412]).
+  always_comb begin
+    if (skid_count != 2'd0) begin
+      next_data   = skid_data[skid_read];
+      next_sop    = skid_sop[skid_read];
+      next_eop    = skid_eop[skid_read];
+      next_dwords = skid_dwords[skid_read];
+      next_cells  = skid_cells[skid_read];
     end else begin
-      tx_data   <= packed_beat;
-      tx_sop    <= e2_sop;
-      tx_eop    <= e2_eop;
-      tx_dwords <= e2_dwords;
-      tx_cells  <= e2_cells;
+      next_data   = packed_beat;
+      next_sop    = e2_sop;
+      next_eop    = e2_eop;
+      next_dwords = e2_dwords;
+      next_cells  = e2_cells;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (head_free) begin
+      tx_data   <= next_data;
+      tx_sop    <= next_sop;
+      tx_eop    <= next_eop;
+      tx_dwords <= next_dwords;
+      tx_cells  <= next_cells;
     end
   end
 
