@@ -25,6 +25,7 @@ set row_window 12
 # ----------------------------------------------------------------------------
 set targets {}
 set placed_names [dict create]
+set target_of [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     if {[$bterm getSigType] ne "SIGNAL"} continue
@@ -55,9 +56,74 @@ foreach bterm [$block getBTerms] {
     foreach cell $cells {
         if {[dict exists $placed_names [$cell getName]]} continue
         dict set placed_names [$cell getName] 1
+        dict set target_of [$cell getName] [list $pin_x $pin_y]
         lappend targets [list $pin_x $pin_y $cell]
     }
 }
+
+# The gates within three levels of an input follow when most of their loads
+# were moved, to the middle of those loads, if that lies within 120 um of the
+# input's pin: such as the egress hold select that tx_ready and the tx_valid
+# register make, its inverter and the hold terms of each output register.
+# Left where global placement put them, beside the output registers' first place
+# by the payload macros, they would take the input east and the select back
+# west to the moved registers. Inverters and buffers count here, since the
+# walk runs before the repair adds its own.
+proc port_input_gate_loads {gate} {
+    set loads {}
+    foreach out [$gate getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [port_net_loads [$out getNet]] { lappend loads [$load getInst] }
+    }
+    return $loads
+}
+set input_gate_reach 120.0
+set input_gates 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [port_pin_centre $bterm] pin_x pin_y
+    # Moves are decided from the far end back, so a gate counts the moves of
+    # the gates that it drives.
+    set cone {}
+    set frontier [lmap iterm [port_net_loads $net] {$iterm getInst}]
+    for {set level 0} {$level < 3 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach gate [lsort -unique $frontier] {
+            if {[port_sequential $gate] || [dict exists $placed_names [$gate getName]]} continue
+            lappend cone $gate
+            lappend next {*}[port_input_gate_loads $gate]
+        }
+        set frontier $next
+    }
+    foreach gate [lreverse $cone] {
+        if {[dict exists $placed_names [$gate getName]]} continue
+        set loads [port_input_gate_loads $gate]
+        set moved_loads 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            if {![dict exists $placed_names [$load getName]]} continue
+            incr moved_loads
+            lassign [dict get $target_of [$load getName]] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+        if {[llength $loads] == 0 || 2 * $moved_loads <= [llength $loads]} continue
+        # The gate goes to the middle of its moved loads, where that lies near
+        # the input's pin.
+        set gate_x [expr {round($sum_x / $moved_loads)}]
+        set gate_y [expr {round($sum_y / $moved_loads)}]
+        if {hypot($gate_x - $pin_x, $gate_y - $pin_y) / $dbu > $input_gate_reach} continue
+        dict set placed_names [$gate getName] 1
+        dict set target_of [$gate getName] [list $gate_x $gate_y]
+        lappend targets [list $gate_x $gate_y $gate]
+        incr input_gates
+    }
+}
+puts "port_registers: $input_gates gates of inputs held at their pins with most of their loads"
 
 # ----------------------------------------------------------------------------
 # Free sites near the pins
