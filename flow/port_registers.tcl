@@ -65,42 +65,86 @@ foreach bterm [$block getBTerms] {
 # were moved, to the middle of those loads, if that lies within 120 um of the
 # input's pin: such as the egress hold select that tx_ready and the tx_valid
 # register make, its inverter and the hold terms of each output register.
-# Left where global placement put them, beside the output registers' first place
-# by the payload macros, they would take the input east and the select back
-# west to the moved registers. Inverters and buffers count here, since the
-# walk runs before the repair adds its own.
+# Left where global placement put them, beside the output registers' first
+# place by the payload macros, they would take the input east and the select
+# back west to the moved registers. Buffers count no level: a gate's loads
+# are found through the buffers that the timing-driven placement put behind
+# it, and those buffers are removed when the gate moves, for the repair after
+# placement to buffer the net again where it now lies.
+proc port_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# Loads of a gate through buffers: the cells reached and the buffers passed
 proc port_input_gate_loads {gate} {
     set loads {}
+    set buffers {}
+    set nets {}
     foreach out [$gate getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-        foreach load [port_net_loads [$out getNet]] { lappend loads [$load getInst] }
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
     }
-    return $loads
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [port_net_loads $net] {
+            set inst [$load getInst]
+            if {[port_buffer $inst] && [llength $buffers] < 256} {
+                lappend buffers $inst
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } else {
+                lappend loads $inst
+            }
+        }
+    }
+    return [list $loads $buffers]
 }
+
 set input_gate_reach 120.0
 set input_gates 0
+set input_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     lassign [port_pin_centre $bterm] pin_x pin_y
-    # Moves are decided from the far end back, so a gate counts the moves of
-    # the gates that it drives.
+    # The cone of the input, three gate levels deep, entered through the
+    # port's own buffers. Moves are decided from the far end back, so a gate
+    # counts the moves of the gates that it drives.
     set cone {}
-    set frontier [lmap iterm [port_net_loads $net] {$iterm getInst}]
+    set entry [$bterm getNet]
+    set frontier {}
+    set nets [list $entry]
+    while {[llength $nets]} {
+        set n [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [port_net_loads $n] {
+            set inst [$load getInst]
+            if {[port_buffer $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } else {
+                lappend frontier $inst
+            }
+        }
+    }
     for {set level 0} {$level < 3 && [llength $frontier]} {incr level} {
         set next {}
         foreach gate [lsort -unique $frontier] {
             if {[port_sequential $gate] || [dict exists $placed_names [$gate getName]]} continue
+            lassign [port_input_gate_loads $gate] loads buffers
+            if {[llength $loads] > 2048} continue
             lappend cone $gate
-            lappend next {*}[port_input_gate_loads $gate]
+            lappend next {*}$loads
         }
         set frontier $next
     }
     foreach gate [lreverse $cone] {
         if {[dict exists $placed_names [$gate getName]]} continue
-        set loads [port_input_gate_loads $gate]
+        lassign [port_input_gate_loads $gate] loads buffers
         set moved_loads 0
         set sum_x 0.0
         set sum_y 0.0
@@ -120,10 +164,22 @@ foreach bterm [$block getBTerms] {
         dict set placed_names [$gate getName] 1
         dict set target_of [$gate getName] [list $gate_x $gate_y]
         lappend targets [list $gate_x $gate_y $gate]
+        lappend input_buffers {*}$buffers
         incr input_gates
     }
 }
-puts "port_registers: $input_gates gates of inputs held at their pins with most of their loads"
+set input_buffers [lsort -unique [lmap inst $input_buffers {$inst getName}]]
+puts "port_registers: $input_gates gates of inputs held at their pins with most of their loads,\
+    [llength $input_buffers] buffers behind them removed"
+# remove_buffers with no names would strip every buffer
+if {[llength $input_buffers]} {
+    set removed [dict create]
+    foreach name $input_buffers { dict set removed $name 1 }
+    set targets [lmap target $targets {
+        expr {[dict exists $removed [[lindex $target 2] getName]] ? [continue] : $target}
+    }]
+    remove_buffers {*}$input_buffers
+}
 
 # ----------------------------------------------------------------------------
 # Free sites near the pins
