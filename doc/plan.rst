@@ -212,16 +212,35 @@ passes (trial placeB3).
 
 With the registers at their pins, the worst path after the tree is no
 longer the payload read but ``tx_ready``. The controller's ready enters at
-the west edge with 625 ps of input delay, runs east to the skid control
-beside the payload macros, where it steers the data select of each bit, and
-runs back west to the hold select in front of each output register, about
-600 um in all. After the tree's repair it missed by 270 ps on 1,723
-endpoints at SS (trial v3, ``u_egress.tx_data[446]``). One cycle cannot
+the west edge with 625 ps of input delay. In the synthesis of the frozen RTL
+it was merged into the data select of each bit: it ran east to a gate beside
+the payload macros (an OA211 at x = 425 um for ``tx_data[412]``) and back
+west to the AO21 in front of the output register, about 850 um in all, and
+after the tree's repair 1,723 endpoints missed by up to 272.1 ps at SS
+(trial v3; 226.1 ps on ``tx_data[412]`` in run final1). One cycle cannot
 carry that round trip, and a register stage in each payload lane does not
-shorten it. The output stage must take its data select from registered
-state at the west edge, so that ``tx_ready`` only steers the hold select
-there. That is an RTL change of the egress, with this path as its reason,
-and it is not made yet.
+shorten it.
+
+The egress output stage therefore chooses the next beat from registered
+state only (the skid count and read pointer), and ``tx_ready`` steers
+nothing but the hold select in front of each output register. The next beat
+and the hold select are kept apart in synthesis by a keep attribute, so that
+each output register's D input is one AO21 of the next beat bit, the hold
+select and a hold term. The RTL change (commit 1031be9) has this path as its
+reason and leaves the function unchanged: the bench, coverage and mutant
+checks pass on it with the same figures and survivors as before.
+
+The gates within three levels of an input then follow their loads: after
+the output registers are moved, a gate of an input whose loads were mostly
+moved goes to the middle of those loads, if that lies within 120 um of the
+input's pin. Buffers count no level. A gate's loads are found through the
+buffers that the timing-driven placement put behind it, and those buffers
+are removed when the gate moves, so that the repair after placement buffers
+the net again where it now lies. Without that, in run final3, the NOR2 that
+makes the hold select from ``tx_ready`` sat behind a port buffer and drove a
+buffer tree, so it stayed at x = 176.6 um. On the same placement the rule
+takes that NOR2 (525 loads), its inverter and the hold terms of the output
+registers west with them, 530 gates in all, and removes 52 buffers.
 
 4 Power Grid
 ============
