@@ -53,6 +53,8 @@ final1_cts      9dd212a    clock tree        -272.1     -114.96     +5.0 ps   \-
 final1_grt      9dd212a    global route      \-         \-          \-        45        \-        \-        30,373
 final1_grt2     a2a8fc7    global route      -195.7     -117.77     -24.8 ps  0         \-        \-        30,373
 final1_route    a2a8fc7    detailed route    \-         \-          \-        0         48        \-        30,373
+final4_cts      7976741    clock tree        -6.1       -0.015      +5.0 ps   \-        \-        119,430   29,988
+final4_grt      7976741    global route      -13.6      -0.18       -14.7 ps  0         \-        \-        29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -79,4 +81,9 @@ after 30 passes and a second round with the platform's 25% layer reserve,
 which stopped the flow. ``final1_grt2`` is the same clone resumed with 15%
 reserved and the slew repair on the global routes, and ``final1_route`` its
 detailed route, stopped in pass 12 with 48 markers. Their area
-is the synthesized area of their own netlist, 30,373 um2 from RTL freeze on.
+is the synthesized area of their own netlist, 30,373 um2 from RTL freeze on. Run
+final4, ``make signoff`` in a clean clone of 7976741 with the egress output
+stage kept apart in synthesis and an input's gates moved with their loads,
+is recorded in ``closure_2.rst``; its area is the synthesis report's
+(final1's netlist reads 30,031 um2 on that report), and its cell count after
+the tree is the legalizer's.

@@ -1,0 +1,125 @@
+.. ============================================================================
+.. closure_2.rst : egress output stage and make signoff of the frozen block
+.. ============================================================================
+
+=====================================================================
+Run Record: Egress Output Stage and Sign-off Pass (runs final3, final4)
+=====================================================================
+
+1 Cause
+=======
+
+After the output registers were moved to their pins (run record
+*Closure Pass after RTL Freeze*, run final1), the worst setup path after the
+tree ran from ``tx_ready``. The path of ``u_egress.tx_data[412]`` in
+final1's tree database, at SS in the flow's mode with placement parasitics,
+is summed up below (scratch analysis of ``4_cts.odb``).
+
+===========================  =======================  ==========
+Point                        Place (x, y um)          Arrival
+===========================  =======================  ==========
+``tx_ready`` (input delay)   west pin                 1,044.0 ps
+port buffer                  (2.2, 98.3)              1,075.7 ps
+OR2 (``head_free``)          (235.2, 87.2)            1,239.9 ps
+OA211 (data select)          (425.7, 39.2)            1,528.1 ps
+AO21 at the D pin            (2.7, 88.0)              1,827.1 ps
+===========================  =======================  ==========
+
+Synthesis had merged the hold select into the data select of each bit, so
+``tx_ready`` ran east to a gate beside the payload macros and back west to
+the output register, about 850 um, and missed by 226.1 ps on that endpoint
+(272.1 ps on the worst, 1,723 endpoints, in the tree's repair of trial v3).
+
+2 Changes
+=========
+
+===========  ==========================================================================
+Commit       Change
+===========  ==========================================================================
+d1388e8      detailed routing stopped after pass 20 (final1's passes 9 to 12 took
+             about three minutes each and cleared 0 to 20 markers)
+1031be9      RTL, egress: the next beat is chosen from registered state only (skid
+             count and read pointer) and kept apart from the hold select by a keep
+             attribute, so each output register's D input is one AO21 of the next
+             beat bit, the hold select and a hold term; function unchanged
+cf80465      port placement: gates within three levels of an input follow their loads
+             when most of them were moved to pins
+7976741      the same, found through the buffers that timing-driven placement put
+             behind them, which are removed when the gate moves
+===========  ==========================================================================
+
+The RTL change has the path of section 1 as its reason. On 1031be9 the
+function checks (``make check-function``) passed with the figures and
+mutant survivors of the frozen RTL: bench 16 of 16 items, coverage 3 of 3,
+mutants 2 of 2 with survivors 1, 6, 9, 29 and 93. ``make test`` on a clean
+clone of cf80465 passed in 840 s with three jobs (run ci3).
+
+Run final3 was ``make signoff`` in a clean clone of cf80465. Its placement
+moved only one gate of an input: the NOR2 that makes the hold select sat
+behind a port buffer and drove a buffer tree, so it stayed at x = 176.6 um.
+Run final3 was stopped in its tree stage. The rule was extended (7976741);
+on final3's placement it then moved 530 gates, the NOR2 to x = 2.2 um, and
+removed 52 buffers.
+
+3 Run final4
+============
+
+Run final4 is ``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8`` in a clean
+clone of commit 7976741, started at 02:55 and run without a stop. Commits
+after it change documents and run records only.
+
+Stage figures are at SS for setup and FF for hold in the flow's own mode
+(both test pins free), with placement parasitics after the tree and the
+global routes' parasitics after the global route.
+
+======================================  ==========================  ==========================
+Figure                                  final1                      final4
+======================================  ==========================  ==========================
+Synthesized instances                   107,325                     107,943
+Global placement                        17 min                      17.8 min
+Cells moved to output pins              3,373, mean 5.6 um          3,399, mean 5.0 um
+Gates of inputs moved with their loads  \-                          527, 52 buffers removed
+Clock nets split (copies)               128 (285)                   151 (350)
+Setup WNS after the tree's repair       -272.1 ps (1,723 endpoints) -6.1 ps
+Setup endpoints at the repair's start   not recorded                1,452, worst -320.8 ps
+Hold WNS after the tree's repair        +5.0 ps                     +5.0 ps
+Hold buffers from the tree              6,121                       7,176
+Global route overflow                   0 after 11 passes           0 after 13 passes
+Global route wire length                1,442,289 um                1,417,618 um
+Slew misses at global route, SS         225 before, 1 after         183 before, 4 after
+Load misses at global route, SS         4 before, 0 after           1 before, 0 after
+Clock pins over 40 ps at SS, estimate   20 before, 9 after (42.0)   129 before and after (54.9)
+Setup WNS at global route               -171.5 ps before,           -23.1 ps before,
+                                        -195.7 ps after             -13.6 ps after
+Setup TNS at global route, after        -117.8 ns                   -0.18 ns
+Hold WNS at global route, after         -24.8 ps                    -14.7 ps
+Detailed-route markers by pass          103,405, 17,475, 14,730,    107,517, 20,925, 17,262,
+                                        1,181, 360, 190, 123, 101,  2,833, 1,484, 1,003, 977,
+                                        80, 70, 50, 48 (stopped)    872, 851, 800, 764, 657,
+                                                                    624, 605 (pass 14)
+======================================  ==========================  ==========================
+
+In the sign-off mode (``func``, both test pins held) with placement
+parasitics after the tree, 15 endpoints of final4 miss setup at SS (scratch
+analysis of ``4_cts.odb``, against 1,774 in final1's): 7 by up to 47.2 ps on
+``tx_ready`` to the seven ``tx_cells`` registers of the egress and 8 by up
+to 11.6 ps on ``u_drr.write_pf`` to the enables of the window clock gates.
+The ``tx_cells`` registers hold the cell count of the beat in the output
+register for the pool's release; they are not outputs, so they stay beside
+the payload macros (x = 261 um), and the hold select reaches them there.
+The path to the window gate enables runs 15 gate levels from the DRR's
+write port through the window's load logic.
+
+The detailed route converged more slowly than final1's: 2,833 markers
+after pass 3 against 1,181, and 605 after pass 14, with passes 11 to 14
+taking 10 to 20 minutes each on a few threads. Where the markers lie is
+written by the router only at the end of the stage.
+
+4 Not Done
+==========
+
+The sign-off of run final4 had not run when this record was written, so
+its routing, timing, clock, electrical, IR, power and scan-shift figures
+are not given here. The tx_cells and window-gate paths of section 3, the
+three bench runs that fail on the RTL, the routed ECO and the release stay
+open.

@@ -16,27 +16,22 @@ carries two instances from one GDS.
 
 The block is **not signed off**. The RTL is frozen at `WINDOW_DEPTH` 1 with
 one core reset register per unit, and the outline is fixed at 493.56 x
-123.39 um (60,900 um2, 52.1% at the floorplan). The last sign-off run is still
-run full5, of the block before RTL freeze (record `runs/full_pass_2.rst`).
+123.39 um (60,900 um2, 52.1% at the floorplan). The last completed sign-off
+run is still run full5, of the block before RTL freeze (record
+`runs/full_pass_2.rst`).
 
-Run final1 built the frozen block from a clean clone of commit 9dd212a
-through the clock tree, and then resumed `make signoff` in the same clone
-from the global route after three stops in that stage, each fixed in the
-flow (commits c7783c4 to a2a8fc7). Its global route ended with no overflow,
-its slew repair on the global routes took the slew misses at SS from 225 to
-1, and its detailed route went from 103,405 markers to 48 in twelve passes.
-It was stopped there, with the late passes taking three minutes each, so
-that the work could land. No sign-off, own check, hand-off view, IR, power or
-scan-shift figure of the frozen block exists yet (record
-`runs/closure_1.rst`).
-
-The output registers now sit at their pins, which exposes the `tx_ready`
-round trip: the controller's ready runs from the west edge to the skid
-control beside the payload macros and back to the hold select of every
-output register. After the tree's repair 1,723 endpoints miss setup by up to
-272.1 ps at SS. The egress output stage must take its data select from
-registered state at the west edge, which is an RTL change with this path as
-its reason, and it is not made yet (plan, section Port Registers).
+The egress output stage now chooses the next beat from registered state
+only, so `tx_ready` steers nothing but the hold select at each output
+register (commit 1031be9, function unchanged), and the placement moves an
+input's gates with their loads when those were moved to the pins (commit
+7976741). The `tx_ready` round trip that missed setup by 272.1 ps on 1,723
+endpoints after the tree of run final1 is gone: after the tree's repair of
+run final4 (`make signoff` in a clean clone of 7976741) setup stood at
+-6.1 ps and hold at +5.0 ps in the flow's mode, and at the global route, after
+the slew and load repair, at -13.6 ps and -14.7 ps, with no overflow (record
+`runs/closure_2.rst`). Its detailed route converged slowly: 605 markers
+after pass 14 of the 20 allowed, with the late passes taking 10 to 20
+minutes each. No sign-off of the frozen block has completed yet.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -48,40 +43,37 @@ made. The flow has an ECO stage for the routed block (`make flow-eco`), but
 its detailed route sweeps the whole die and has not finished, so it is not
 part of `make signoff` (record `runs/eco_2.rst`).
 
-`make test` (CI) passed from a clean clone in 858 s (run ci_time_2), with
-the global placement for the checks run without the placer's timing mode
-(record `runs/ci_time.rst`). On a clean clone of commit 568fc48, with the
-port registers moved, it ran 729 s and failed only in the floorplan check,
-whose input reach of 350 um `tx_ready`'s skid control missed at 355.0 um.
-The reach is now derived as 420 um, and the check passes on that placement
-(the whole of `make test` was not run again).
+`make test` (CI) passed on a clean clone of cf80465 in 840 s with three
+jobs beside a flow run (run ci3), and in 858 s alone on an earlier commit
+(run ci_time_2, record `runs/ci_time.rst`).
 
 The table below compares the targets with the measured results. Sign-off
-figures are from run full5, before RTL freeze, unless a row names final1;
+figures are from run full5, before RTL freeze, unless a row names final4
+(stage figures of the flow, not sign-off's);
 function figures are from sign-off's bench, coverage and mutants on the
 frozen RTL (commit f65c464).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | -327.5 ps inside the block (684 of 42,017 endpoints); final1 after the tree: -272.1 ps on 1,723 endpoints, the `tx_ready` path | full5 sign-off, final1 |
+| Setup at SS, func, 5% OCV | >= 0 | -327.5 ps inside the block (684 of 42,017 endpoints); final4: -6.1 ps after the tree, -13.6 ps at the global route (flow's mode) | full5 sign-off, final4 |
 | Output budgets at SS | >= 0 | -825 ps at `tx_data`, 219 of 542 outputs | full5 sign-off |
-| Hold at SS, TT, FF | >= 0 | -63.2 ps at SS, -83.2 ps at FF; final1: +5.0 ps after the tree, -24.8 ps at FF on the global routes | full5 sign-off, final1 |
-| Slew and load | Liberty limits | 834 slew, 6 load at SS; final1 on the global routes: 1 slew, 0 load | full5 sign-off, final1 |
+| Hold at SS, TT, FF | >= 0 | -63.2 ps at SS, -83.2 ps at FF; final4: +5.0 ps after the tree with 7,176 hold buffers, -14.7 ps at the global route | full5 sign-off, final4 |
+| Slew and load | Liberty limits | 834 slew, 6 load at SS; final4 on the global routes: 4 slew, 0 load | full5 sign-off, final4 |
 | Port-register skew | at most 62.5 ps | 53.2 ps | full5 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 299.6 ps on 170 of 19,964 pins; final1 on the global routes: 9 pins over 40 ps at SS, worst 42.0 ps | full5 sign-off, final1 |
+| Clock-pin slew at TT | at most 60 ps | 299.6 ps on 170 of 19,964 pins; final4 on the global routes: 129 pins over 40 ps at SS, worst 54.9 ps (estimate) | full5 sign-off, final4 |
 | Equivalence, RTL against netlist, gate-level simulation | pass | pass with the scan-out nets renamed | full5_alias |
 | Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.01% VSS, 1.40% VDD | full5_alias, full6 |
 | Power, workload at TT | reported | 120.1 mW, 82.7 mW of it in the macros (estimate) | full5_alias, full6 |
 | LVS (metal traced to cell pins) | no short or open | 1 short | full5 sign-off |
 | DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass | full5 sign-off |
-| Router check | no marker | 20; final1 stopped at 48 after pass 11 | full5 sign-off, final1 |
-| Global route overflow | 0 | 0 | final1 |
+| Router check | no marker | 20; final4: 605 after pass 14 | full5 sign-off, final4 |
+| Global route overflow | 0 | 0 | final4 |
 | Crossings | pass | pass | full5 sign-off |
 | Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | full5, full6 |
 | Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.1% | fixed in the flow |
-| Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 5.4 um, `tx_ready` 355.0 um | `make test` on a clean clone of 568fc48 |
+| Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 5.9 um, `tx_ready` 323.4 um | `make test` on a clean clone of cf80465 (run ci3) |
 | SLVT share | <= 32% | 13.10% | full5 |
-| Instances | planned 107,325, at most 123,423 routed | 107,325 synthesized | synthesis of afc1013 |
+| Instances | planned 107,325, at most 123,423 routed | 107,325 synthesized; 107,943 with the egress output stage kept apart | synthesis of afc1013; final4 (7976741) |
 | Scan shift | every chain | 17 of 17 | full5_alias |
 | No unknown control output after reset | none | pass | full5, synthesized netlist of afc1013 |
 | tx_beats_per_kcycle | >= 990 | 1000 | bench, f65c464 |
