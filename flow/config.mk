@@ -133,11 +133,13 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_ite
 export PRE_GLOBAL_ROUTE_TCL   = $(TXARB_ROOT)/flow/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # Detailed routing: run final1 went from 103,405 markers after the first pass
-# to 48 after the twelfth, in 57 minutes; from pass 9 on each pass took about
-# three minutes on one thread (the few regions left) and cleared 0 to 20
-# markers. The router is stopped after pass 20, so that the stage ends in
-# about 80 minutes; markers left then are reported by sign-off.
-export DETAILED_ROUTE_END_ITERATION = 20
+# to 48 after the twelfth, in 57 minutes. Run final4 went from 107,517 to
+# 1,003 in six passes (about 45 minutes), and then its passes took 4 to 21
+# minutes each, growing, on a few threads, for 20 to 110 markers a pass (605
+# after the fifteenth). The router is stopped after six passes, so that the stage
+# ends within about 45 minutes; the markers left are reported by sign-off,
+# and their places are the input to the next floorplan and placement fixes.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
 # Critical nets go to the upper layers, whose resistance is a third to a
