@@ -65,8 +65,16 @@ removed 52 buffers.
 ============
 
 Run final4 is ``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8`` in a clean
-clone of commit 7976741, started at 02:55 and run without a stop. Commits
-after it change documents and run records only.
+clone of commit 7976741, started at 02:55. Its detailed route, with up to
+20 passes, converged slowly and was stopped in pass 15 (605 markers after
+the fifteenth count), with the passes from the tenth on taking 8 to 21
+minutes each, growing. Commit 1837df2 stops the router after
+``DETAILED_ROUTE_END_ITERATION = 6``, which runs passes 0 to 6, and the same
+clone, brought to 1837df2, resumed ``make signoff FLOW_THREADS=14
+SIGNOFF_JOBS=10`` from the detailed route at 06:19. The stages before it are
+those of the clean clone of 7976741; the commits between change the router's
+pass count, documents and run records only. The router's counts in the
+resumed stage were the same as in the first, pass by pass.
 
 Stage figures are at SS for setup and FF for hold in the flow's own mode
 (both test pins free), with placement parasitics after the tree and the
@@ -96,7 +104,9 @@ Hold WNS at global route, after         -24.8 ps                    -14.7 ps
 Detailed-route markers by pass          103,405, 17,475, 14,730,    107,517, 20,925, 17,262,
                                         1,181, 360, 190, 123, 101,  2,833, 1,484, 1,003, 977,
                                         80, 70, 50, 48 (stopped)    872, 851, 800, 764, 657,
-                                                                    624, 605 (pass 14)
+                                                                    624, 605 (stopped); resumed:
+                                                                    the same to 1,003, then 977
+                                                                    after pass 6
 ======================================  ==========================  ==========================
 
 In the sign-off mode (``func``, both test pins held) with placement
@@ -111,9 +121,16 @@ The path to the window gate enables runs 15 gate levels from the DRR's
 write port through the window's load logic.
 
 The detailed route converged more slowly than final1's: 2,833 markers
-after pass 3 against 1,181, and 605 after pass 14, with passes 11 to 14
-taking 10 to 20 minutes each on a few threads. Where the markers lie is
-written by the router only at the end of the stage.
+after pass 3 against 1,181. Of the 977 markers left after pass 6, 961 lie
+in one place, x 200 to 225 um and y 60 to 80 um: the north-west corner of
+the first macro column (the tail and link table register files, shorter than
+the column east of it), where the register files' pin wires leave north
+into the densest logic of the strip (the routed congestion map). By type
+they are 355 end-of-line keep-outs, 221 shorts, 119 corner spacings, 99
+metal spacings, 81 end-of-line spacings, 61 cut spacings, 31 rechecks and
+10 cut shorts, on M2 to M6. The passes from the tenth on spent their time
+there. The fix belongs to the floorplan (room or a placement blockage at
+that corner, or the register-file pins' exit), and it is not made.
 
 4 Not Done
 ==========

@@ -10,7 +10,7 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout of run full5](runs/layout.png)
+![routed layout of run final4](runs/layout.png)
 
 ## Status
 
@@ -29,9 +29,12 @@ endpoints after the tree of run final1 is gone: after the tree's repair of
 run final4 (`make signoff` in a clean clone of 7976741) setup stood at
 -6.1 ps and hold at +5.0 ps in the flow's mode, and at the global route, after
 the slew and load repair, at -13.6 ps and -14.7 ps, with no overflow (record
-`runs/closure_2.rst`). Its detailed route converged slowly: 605 markers
-after pass 14 of the 20 allowed, with the late passes taking 10 to 20
-minutes each. No sign-off of the frozen block has completed yet.
+`runs/closure_2.rst`). Its detailed route converged slowly (605 markers
+after 15 passes, the late ones taking 8 to 21 minutes each), so the router
+now stops after pass 6, and the same clone resumed from the detailed route:
+977 markers, 961 of them at the north-west corner of the first macro column,
+where the register files' pin wires leave into the densest logic. The
+routed layout above is that run's.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -66,7 +69,7 @@ frozen RTL (commit f65c464).
 | Power, workload at TT | reported | 120.1 mW, 82.7 mW of it in the macros (estimate) | full5_alias, full6 |
 | LVS (metal traced to cell pins) | no short or open | 1 short | full5 sign-off |
 | DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass | full5 sign-off |
-| Router check | no marker | 20; final4: 605 after pass 14 | full5 sign-off, final4 |
+| Router check | no marker | 20; final4: 977 after pass 6 | full5 sign-off, final4 |
 | Global route overflow | 0 | 0 | final4 |
 | Crossings | pass | pass | full5 sign-off |
 | Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | full5, full6 |
