@@ -136,9 +136,10 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # to 48 after the twelfth, in 57 minutes. Run final4 went from 107,517 to
 # 1,003 in six passes (about 45 minutes), and then its passes took 4 to 21
 # minutes each, growing, on a few threads, for 20 to 110 markers a pass (605
-# after the fifteenth). The router is stopped after six passes, so that the stage
-# ends within about 45 minutes; the markers left are reported by sign-off,
-# and their places are the input to the next floorplan and placement fixes.
+# after the fifteenth). The router is stopped after pass 6 (passes 0 to 6, 977
+# markers and about 55 minutes in final4's resumed stage); the markers left
+# are reported by sign-off, and their places are the input to the next
+# floorplan and placement fixes.
 export DETAILED_ROUTE_END_ITERATION = 6
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
