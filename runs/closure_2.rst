@@ -132,11 +132,68 @@ metal spacings, 81 end-of-line spacings, 61 cut spacings, 31 rechecks and
 there. The fix belongs to the floorplan (room or a placement blockage at
 that corner, or the register-file pins' exit), and it is not made.
 
-4 Not Done
+4 Sign-off of run final4
+========================
+
+``signoff run signoff/txarb.toml -j 10`` inside ``make signoff`` ended with
+``SIGNOFF FAIL``: 22 checks passed; ``drc`` failed; ``routing``, ``lvs``,
+``slack``, ``clocks``, ``electrical`` and ``record`` were open (each on the
+pending list of the run's commit, whose texts were still full5's); ``frozen``,
+``antenna``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge.
+The figures by class, against run full5's sign-off, are listed below.
+
+=============================  ===================================  ===================================
+Figure                         full5 (before RTL freeze)            final4
+=============================  ===================================  ===================================
+Setup at SS, func              -327.5 ps, 684 of 42,017 endpoints   -58.4 ps, 386 of 38,051 endpoints,
+                                                                    -6.149 ns in all
+Worst setup path               core reset to a cloned gate enable   ``u_ingress.enq_func[1]`` to
+                                                                    ``u_drr.ctx_q[1608]``
+Outputs (``tx_data``)          -825 ps, 219 of 542                  not among the failing paths
+Hold at SS / TT / FF           -63.2 / not given / -83.2 ps         -4.7 / -7.6 / -18.1 ps (4, 25 and
+                                                                    400 endpoints)
+Slew over the limit at SS      834 pins, worst 1.90 ns              2 pins, worst 399.9 ps
+Load over the limit            6                                    0
+Port buffers                   pass                                 ``scan_out[14]`` and ``[15]`` join a
+                                                                    flop's output net that drives logic
+Clock-pin slew at TT           299.6 ps, 170 pins                   64.3 ps, 19 of 17,987 pins
+Port-register skew, core_clk   53.2 ps                              101.0 ps at SS on one register
+                                                                    (``u_egress.carry[1]``)
+Router markers                 20                                   977 after pass 6 (sign-off reads 930)
+LVS shorts                     1                                    49
+DRC, rules stock blocks keep   pass                                 116 markers in 9 rules, all at
+                                                                    x 203 to 207 um, y 68 to 75 um
+Static IR drop, VSS / VDD      2.01% / 1.40% (full5_alias)          2.03% / 1.11%
+Power, workload at TT          120.1 mW (full5_alias)               116.2 mW, 82.8 mW in the macros
+                                                                    (estimate)
+Wire length (sign-off)         not given                            1,192,200 um
+Timed endpoints                not given                            77,202
+=============================  ===================================  ===================================
+
+The function checks (lock, design, bench, coverage, mutants), equivalence,
+gate-level simulation, structure, crossings, placement, grid, macros,
+parasitics, corners, power, IR, exceptions, constraints, SDC and goals
+passed. The mutants check kept the survivors 1, 6, 9, 29 and 93.
+
+The own checks of ``make signoff`` on the same database: SLVT 10.29% of
+120,201 logic cells (limit 32%), nothing above M7 in the DEF, LEF and GDS,
+outline 493.56 x 123.39 um and 52.04% at the floorplan, 120,219 instances
+without fill, decap and tap (limit 123,423). The own clock check at SS gave
+core_clk insertion delays of 317.4 to 405.1 ps at the 1,938 port registers
+(skew 87.8 ps) and 234.3 to 468.4 ps at all 17,448 registers; at TT
+231.7 to 305.8 ps and 171.2 to 355.1 ps, at FF 184.6 to 253.2 ps and 137.1
+to 297.1 ps. The scan shift simulation passed on all 17 chains (17,979 scan
+flops), and the four-state simulation found every control output known
+after reset (``dma_ready`` rose in core cycle 261, ``cfg_pkt_ready`` in
+cfg_clk cycle 7). ``make signoff`` exited non-zero on the sign-off verdict
+alone, after 125 minutes from the resumed detailed route.
+
+5 Not Done
 ==========
 
-The sign-off of run final4 had not run when this record was written, so
-its routing, timing, clock, electrical, IR, power and scan-shift figures
-are not given here. The tx_cells and window-gate paths of section 3, the
-three bench runs that fail on the RTL, the routed ECO and the release stay
-open.
+The router's unfinished corner (section 3) needs a floorplan fix, and the
+markers, shorts and DRC follow from it. The setup misses inside the DRR
+context logic, hold at FF after the global-route repair, the two scan-out
+port joins, the clock-pin slew on 19 pins and the early clock of
+``u_egress.carry[1]`` are not fixed. The routed ECO stage was not run on
+final4. The three bench runs that fail on the RTL and the release stay open.

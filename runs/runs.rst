@@ -55,6 +55,7 @@ final1_grt2     a2a8fc7    global route      -195.7     -117.77     -24.8 ps  0 
 final1_route    a2a8fc7    detailed route    \-         \-          \-        0         48        \-        30,373
 final4_cts      7976741    clock tree        -6.1       -0.015      +5.0 ps   \-        \-        119,430   29,988
 final4_grt      7976741    global route      -13.6      -0.18       -14.7 ps  0         \-        \-        29,988
+final4_route    7976741    sign-off          -58.4      -6.149      -18.1 ps  0         977       120,201   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -86,4 +87,7 @@ final4, ``make signoff`` in a clean clone of 7976741 with the egress output
 stage kept apart in synthesis and an input's gates moved with their loads,
 is recorded in ``closure_2.rst``; its area is the synthesis report's
 (final1's netlist reads 30,031 um2 on that report), and its cell count after
-the tree is the legalizer's.
+the tree is the legalizer's. ``final4_route`` gives sign-off's figures of
+the routed block (setup at SS, hold at FF) and the router's markers after
+pass 6, the detailed route having been resumed at 1837df2 in the same
+clone.

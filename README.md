@@ -14,11 +14,21 @@ carries two instances from one GDS.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at `WINDOW_DEPTH` 1 with
-one core reset register per unit, and the outline is fixed at 493.56 x
-123.39 um (60,900 um2, 52.1% at the floorplan). The last completed sign-off
-run is still run full5, of the block before RTL freeze (record
-`runs/full_pass_2.rst`).
+The block is **not signed off**: the last sign-off, run final4, ends in
+`SIGNOFF FAIL` (22 checks pass; `drc` fails; `routing`, `lvs`, `slack`,
+`clocks`, `electrical` and `record` are open). The RTL is frozen at
+`WINDOW_DEPTH` 1 with one core reset register per unit, and the outline is
+fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the floorplan).
+
+Run final4 is `make signoff` in a clean clone of commit 7976741, resumed in
+the same clone at 1837df2 from the detailed route (below); later commits
+change documents, records and the open-item list only. Against run full5,
+the last sign-off before RTL freeze, setup at SS went from -327.5 ps to
+-58.4 ps (386 endpoints, inside the DRR context logic), hold at FF from
+-83.2 ps to -18.1 ps, slew misses from 834 pins to 2, and clock-pin slew at
+TT from 299.6 ps on 170 pins to 64.3 ps on 19; no output path fails. The
+router's unfinished corner leaves 977 markers, 49 LVS shorts and 116 DRC
+markers, all in one place (record `runs/closure_2.rst`).
 
 The egress output stage now chooses the next beat from registered state
 only, so `tx_ready` steers nothing but the hold select at each output
@@ -33,8 +43,9 @@ the slew and load repair, at -13.6 ps and -14.7 ps, with no overflow (record
 after 15 passes, the late ones taking 8 to 21 minutes each), so the router
 now stops after pass 6, and the same clone resumed from the detailed route:
 977 markers, 961 of them at the north-west corner of the first macro column,
-where the register files' pin wires leave into the densest logic. The
-routed layout above is that run's.
+where the register files' pin wires leave into the densest logic; a
+floorplan fix for that corner is not made. The routed layout above is that
+run's.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -51,41 +62,41 @@ jobs beside a flow run (run ci3), and in 858 s alone on an earlier commit
 (run ci_time_2, record `runs/ci_time.rst`).
 
 The table below compares the targets with the measured results. Sign-off
-figures are from run full5, before RTL freeze, unless a row names final4
-(stage figures of the flow, not sign-off's);
-function figures are from sign-off's bench, coverage and mutants on the
-frozen RTL (commit f65c464).
+figures are from run final4 (`make signoff` of the frozen RTL with the egress
+output stage, record `runs/closure_2.rst`); function figures are from the
+same sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | -327.5 ps inside the block (684 of 42,017 endpoints); final4: -6.1 ps after the tree, -13.6 ps at the global route (flow's mode) | full5 sign-off, final4 |
-| Output budgets at SS | >= 0 | -825 ps at `tx_data`, 219 of 542 outputs | full5 sign-off |
-| Hold at SS, TT, FF | >= 0 | -63.2 ps at SS, -83.2 ps at FF; final4: +5.0 ps after the tree with 7,176 hold buffers, -14.7 ps at the global route | full5 sign-off, final4 |
-| Slew and load | Liberty limits | 834 slew, 6 load at SS; final4 on the global routes: 4 slew, 0 load | full5 sign-off, final4 |
-| Port-register skew | at most 62.5 ps | 53.2 ps | full5 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 299.6 ps on 170 of 19,964 pins; final4 on the global routes: 129 pins over 40 ps at SS, worst 54.9 ps (estimate) | full5 sign-off, final4 |
-| Equivalence, RTL against netlist, gate-level simulation | pass | pass with the scan-out nets renamed | full5_alias |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.01% VSS, 1.40% VDD | full5_alias, full6 |
-| Power, workload at TT | reported | 120.1 mW, 82.7 mW of it in the macros (estimate) | full5_alias, full6 |
-| LVS (metal traced to cell pins) | no short or open | 1 short | full5 sign-off |
-| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass | full5 sign-off |
-| Router check | no marker | 20; final4: 977 after pass 6 | full5 sign-off, final4 |
+| Setup at SS, func, 5% OCV | >= 0 | -58.4 ps, 386 of 38,051 endpoints, inside the DRR context logic | final4 sign-off |
+| Output budgets at SS | >= 0 | no output path among the failing ones (full5: -825 ps at `tx_data`) | final4 sign-off |
+| Hold at SS, TT, FF | >= 0 | -4.7 ps, -7.6 ps, -18.1 ps (400 endpoints at FF) | final4 sign-off |
+| Slew and load | Liberty limits | 2 slew pins at SS (399.9 ps against 320), 0 load | final4 sign-off |
+| Port buffers | every port | `scan_out[14]` and `scan_out[15]` share a flop's output net with logic | final4 sign-off |
+| Port-register skew | at most 62.5 ps | 101.0 ps at SS on one register (`u_egress.carry[1]`) | final4 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 64.3 ps on 19 of 17,987 pins | final4 sign-off |
+| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final4 sign-off |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.03% VSS, 1.11% VDD | final4 sign-off |
+| Power, workload at TT | reported | 116.2 mW, 82.8 mW of it in the macros (estimate) | final4 sign-off |
+| LVS (metal traced to cell pins) | no short or open | 49 shorts | final4 sign-off |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 116 markers in 9 rules, all at one corner | final4 sign-off |
+| Router check | no marker | 977 after pass 6 (sign-off reads 930), 961 at one corner | final4 |
 | Global route overflow | 0 | 0 | final4 |
-| Crossings | pass | pass | full5 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | full5, full6 |
-| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.1% | fixed in the flow |
+| Crossings | pass | pass | final4 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final4 own checks |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final4 own checks |
 | Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 5.9 um, `tx_ready` 323.4 um | `make test` on a clean clone of cf80465 (run ci3) |
-| SLVT share | <= 32% | 13.10% | full5 |
-| Instances | planned 107,325, at most 123,423 routed | 107,325 synthesized; 107,943 with the egress output stage kept apart | synthesis of afc1013; final4 (7976741) |
-| Scan shift | every chain | 17 of 17 | full5_alias |
-| No unknown control output after reset | none | pass | full5, synthesized netlist of afc1013 |
-| tx_beats_per_kcycle | >= 990 | 1000 | bench, f65c464 |
-| picks_per_kcycle | >= 990 | 1000, at depths 1, 2, 3 | bench, f65c464 |
-| credit_latency_cycles | <= 8 | 7 | bench, f65c464 |
-| empty_latency_cycles | <= 12 | 11 | bench, f65c464 |
-| Coverage, lines and branches | >= 90% | 100%, 99.27% | function sign-off, afc1013 |
-| Mutants, random and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | function sign-off, f65c464 |
-| CI time | 20 minutes | 858 s | ci_time_2 |
+| SLVT share | <= 32% | 10.29% | final4 own checks |
+| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 120,219 routed without fill, decap and tap | final4 own checks |
+| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final4 |
+| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final4 |
+| tx_beats_per_kcycle | >= 990 | 1000 | final4 sign-off |
+| picks_per_kcycle | >= 990 | 1000 | final4 sign-off |
+| credit_latency_cycles | <= 8 | 7 | final4 sign-off |
+| empty_latency_cycles | <= 12 | 11 | final4 sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.28% | final4 sign-off |
+| Mutants, random and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | final4 sign-off |
+| CI time | 20 minutes | 840 s with three jobs beside a flow run | ci3 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
