@@ -21,9 +21,12 @@ full5 is the clean-clone build and sign-off of the block before RTL freeze
 (501.08 by 124.79 um, ``WINDOW_DEPTH`` 2), full5_alias is the same database
 with its three aliased scan-out nets renamed, and full6 is the fixed flow
 rerun from full5's placement to GDS, with the hand-off views written from
-it. These figures predate the frozen RTL and its fixed outline, so they stand
-for the block's order of magnitude until the views of the frozen block
-replace them. Figures that rest on the macros' abstract views or their
+it. Run final4 is ``make signoff`` of the frozen RTL with the egress output
+stage (commit 7976741, detailed route resumed at 1837df2) on the fixed
+outline; its sign-off ended in ``SIGNOFF FAIL`` (run record *Egress Output
+Stage and Sign-off Pass*). Tables that name final4 give that run's figures;
+the others predate the frozen RTL and stand for the block's order of
+magnitude until the views of a signed-off block replace them. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
 
 2 Hand-off Views
@@ -115,9 +118,9 @@ on the workload's activity at TT, with 2.5 mW for each 256x128 macro and
 =================================  ===========  ===========  ===================
 Figure                             VDD          VSS          Run
 =================================  ===========  ===========  ===================
-Static drop, % of 0.7 V            1.40%        2.01%        full5_alias, full6
-Static drop                        9.8 mV       14.1 mV      full5_alias, full6
-Share of the block's 2.5% used     56%          80%          full5_alias, full6
+Static drop, % of 0.7 V            1.11%        2.03%        final4
+Static drop                        7.8 mV       14.2 mV      final4
+Share of the block's 2.5% used     44%          81%          final4
 =================================  ===========  ===========  ===================
 
 The specification's limit of 2.5% per rail is the block's share of the chip's
@@ -131,10 +134,10 @@ specification's assumed figure, so the total is an estimate.
 ==================================  ============  ===================
 Figure                              Power         Run
 ==================================  ============  ===================
-Total, workload at TT               120.1 mW      full5_alias, full6
-Macros (assumed)                    82.7 mW       full5_alias, full6
-Clock network                       13.4 mW       full5_alias, full6
-Leakage                             2.6 mW        full5_alias, full6
+Total, workload at TT               116.2 mW      final4
+Macros (assumed)                    82.8 mW       final4
+Clock network                       10.1 mW       final4
+Leakage                             2.6 mW        final4
 ==================================  ============  ===================
 
 5 Clocks and Port Timing
@@ -190,16 +193,19 @@ registers of the top are clocked with the same latency as the block's.
 Figure                               SS              TT              FF              Run
 ===================================  ==============  ==============  ==============  ======
 ``core_clk``, model clock tree path  316 to 503 ps   244 to 403 ps   203 to 349 ps   full6
-``core_clk``, all registers          347 to 576 ps   260 to 453 ps   211 to 387 ps   full5
-``core_clk``, mean at registers      409 ps          307 ps          251 ps          full5
-``core_clk``, port registers         347 to 511 ps   260 to 399 ps   212 to 335 ps   full5
+``core_clk``, all registers          234 to 468 ps   171 to 355 ps   137 to 297 ps   final4
+``core_clk``, mean at registers      363 ps          271 ps          220 ps          final4
+``core_clk``, port registers         317 to 405 ps   232 to 306 ps   185 to 253 ps   final4
 ``cfg_clk``, model clock tree path   82 to 98 ps     63 to 75 ps     52 to 62 ps     full6
-``cfg_clk``, all registers           98 to 123 ps    72 to 90 ps     57 to 73 ps     full5
-``cfg_clk``, mean at registers       107 ps          78 ps           63 ps           full5
+``cfg_clk``, all registers           97 to 122 ps    70 to 90 ps     55 to 72 ps     final4
+``cfg_clk``, mean at registers       109 ps          79 ps           63 ps           final4
 ===================================  ==============  ==============  ==============  ======
 
-The port registers of ``core_clk`` lie at most 53.2 ps from the mean arrival
-(run full5 sign-off), against a limit of 62.5 ps, which is 5% of the period.
+The port registers of ``core_clk`` lie within 62.5 ps (5% of the period) of
+the mean arrival but for one: ``u_egress.carry[1]`` is clocked 101.0 ps
+early at SS, 79.7 ps at TT and 66.9 ps at FF (run final4 sign-off), which
+is open. The model clock tree path rows are those of the full6 views; the
+views of final4 were written but not read for this table.
 
 6 Resets
 ========
