@@ -188,6 +188,13 @@ after reset (``dma_ready`` rose in core cycle 261, ``cfg_pkt_ready`` in
 cfg_clk cycle 7). ``make signoff`` exited non-zero on the sign-off verdict
 alone, after 125 minutes from the resumed detailed route.
 
+The sign-off record, ``runs/signoff.csv``, was renewed from final4 by
+``signoff run signoff/txarb.toml --record -j 6`` in the same clone after
+``make signoff``, on the same database (17 figures written). That run gave
+the same verdict and figures, and its record check failed only because the
+open-item list still named ``record``; that row is removed with the new
+file.
+
 5 Not Done
 ==========
 

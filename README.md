@@ -16,7 +16,8 @@ carries two instances from one GDS.
 
 The block is **not signed off**: the last sign-off, run final4, ends in
 `SIGNOFF FAIL` (22 checks pass; `drc` fails; `routing`, `lvs`, `slack`,
-`clocks`, `electrical` and `record` are open). The RTL is frozen at
+`clocks`, `electrical` and `record` are open; the sign-off record
+`runs/signoff.csv` has since been renewed from final4 by `signoff run --record`). The RTL is frozen at
 `WINDOW_DEPTH` 1 with one core reset register per unit, and the outline is
 fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the floorplan).
 
