@@ -13,7 +13,8 @@ After the output registers were moved to their pins (run record
 *Closure Pass after RTL Freeze*, run final1), the worst setup path after the
 tree ran from ``tx_ready``. The path of ``u_egress.tx_data[412]`` in
 final1's tree database, at SS in the flow's mode with placement parasitics,
-is summed up below (scratch analysis of ``4_cts.odb``).
+is summed up below (read by a timing script outside the repository on
+``4_cts.odb``).
 
 ===========================  =======================  ==========
 Point                        Place (x, y um)          Arrival
@@ -110,8 +111,9 @@ Detailed-route markers by pass          103,405, 17,475, 14,730,    107,517, 20,
 ======================================  ==========================  ==========================
 
 In the sign-off mode (``func``, both test pins held) with placement
-parasitics after the tree, 15 endpoints of final4 miss setup at SS (scratch
-analysis of ``4_cts.odb``, against 1,774 in final1's): 7 by up to 47.2 ps on
+parasitics after the tree, 15 endpoints of final4 miss setup at SS (a timing
+script outside the repository on ``4_cts.odb``, against 1,774 in final1's):
+7 by up to 47.2 ps on
 ``tx_ready`` to the seven ``tx_cells`` registers of the egress and 8 by up
 to 11.6 ps on ``u_drr.write_pf`` to the enables of the window clock gates.
 The ``tx_cells`` registers hold the cell count of the beat in the output
