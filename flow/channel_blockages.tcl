@@ -1,5 +1,6 @@
 # ============================================================================
-# channel_blockages.tcl : soft blockages at the macro channel mouths
+# channel_blockages.tcl : soft blockages at the macro channel mouths, and a
+#                         hard one at the west corner of the macro row
 # ============================================================================
 
 # Global placement would fill the channels between macro pairs up to their
@@ -48,3 +49,28 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
     incr count
 }
 puts "channel_blockages: $count channel mouths"
+
+# ----------------------------------------------------------------------------
+# The west end of the macro row
+# ----------------------------------------------------------------------------
+# The first column (the queue register files, 67.2 um tall) is the lowest of
+# the row, and its north-west corner is where the open logic meets the macros'
+# M1 to M4 obstruction. Wires from the west that run east on M2 and M4 below
+# the column's top must climb to M6 or turn north round this corner. In run
+# final4 the tree placed thirteen BUFx12f clock buffers within 8 x 11 um
+# there (the fourth-level branches of the window entries' gated trees, and
+# split copies), and 961 of the 977 router markers after pass 6 and all 116
+# DRC markers lay within x 200-225, y 60-80 um, most of them within
+# x 202-208, y 67-76 um. A hard blockage keeps every cell out of the corner,
+# so its tracks serve the wires that pass it.
+set corner_west  8.0
+set corner_east  8.0
+set corner_south 6.0
+set corner_north 8.0
+lassign [lindex $columns 0] first_x0 -> first_top
+set corner [odb::dbBlockage_create $block \
+    [expr {$first_x0 - round($corner_west * $dbu)}] [expr {$first_top - round($corner_south * $dbu)}] \
+    [expr {$first_x0 + round($corner_east * $dbu)}] [expr {$first_top + round($corner_north * $dbu)}]]
+puts [format "channel_blockages: hard blockage at the row's west corner, x %.1f-%.1f y %.1f-%.1f um" \
+    [expr {$first_x0 / double($dbu) - $corner_west}] [expr {$first_x0 / double($dbu) + $corner_east}] \
+    [expr {$first_top / double($dbu) - $corner_south}] [expr {$first_top / double($dbu) + $corner_north}]]
