@@ -138,6 +138,8 @@ proc output_net {inst name} {
     return $net
 }
 
+set scan_out_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set scan_out_buffers 0
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain flops} $ordered {
     lassign [dict get $headers $chain] clock scan_in scan_out
@@ -158,8 +160,27 @@ dict for {chain flops} $ordered {
     }
     # The port's old net keeps the port's name and its functional loads. The
     # netlist writer would then write both nets as the port, so it is renamed.
+    # The last flop's output also drives its function, so the port gets a
+    # buffer of its own and meets no logic directly. (Run final4 joined the
+    # ports to those nets; the repair later buffered fifteen of them for
+    # length, and sign-off failed on scan_out[14] and [15].)
     set bterm [$block findBTerm $scan_out]
     set old [$bterm getNet]
+    set functional 0
+    foreach iterm [$previous getITerms] {
+        if {[$iterm isInputSignal]} { incr functional }
+    }
+    if {$functional} {
+        set last [lindex $flops end]
+        set buffer [odb::dbInst_create $block $scan_out_buffer scan_out_buf_${chain}]
+        set box [$last getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block scan_out_net_${chain}]
+        [$buffer findITerm Y] connect $previous
+        incr scan_out_buffers
+    }
     if {$old ne $previous} {
         $bterm disconnect
         $bterm connect $previous
@@ -168,4 +189,4 @@ dict for {chain flops} $ordered {
     }
 }
 close $listing
-puts "scan_restitch: leaf changes along the chains $links_before before, $links_after after"
+puts "scan_restitch: leaf changes along the chains $links_before before, $links_after after; $scan_out_buffers scan outputs buffered"
