@@ -62,6 +62,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 set nets_split 0
+set drivers_moved 0
 foreach net [dict values $slow_nets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
     set driver ""
@@ -73,7 +74,21 @@ foreach net [dict values $slow_nets] {
     set source [$driver getInst]
     if {![regexp {^(BUF|ICG|CKINV|INV)} [[$source getMaster] getName]]} continue
     set groups [split_groups $sinks $split_span]
-    if {[llength $groups] < 2} continue
+    if {[llength $groups] < 2} {
+        # One compact group with its buffer far away: the buffer moves to
+        # the group, so that the long wire feeds one input pin instead of
+        # the group's clock pins. (In run final4 u_egress.g_entry[1]'s
+        # header registers at x 275, y 93 um hung on a BUFx12f at x 224,
+        # y 61 um, 85 um away, and reached 64.3 ps at TT.)
+        if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} continue
+        lassign [split_centre $sinks] x y
+        set box [$source getBBox]
+        if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $split_span} {
+            $source setLocation $x $y
+            incr drivers_moved
+        }
+        continue
+    }
     incr nets_split
     lassign [split_centre [lindex $groups 0]] x y
     $source setLocation $x $y
@@ -99,7 +114,7 @@ foreach net [dict values $slow_nets] {
         }
     }
 }
-puts "clock_split: $nets_split clock nets split, $split_count copies in all"
+puts "clock_split: $nets_split clock nets split, $split_count copies in all, $drivers_moved buffers moved to their sinks"
 global_connect
 detailed_placement
 estimate_parasitics -placement
