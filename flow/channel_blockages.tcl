@@ -1,6 +1,6 @@
 # ============================================================================
-# channel_blockages.tcl : soft blockages at the macro channel mouths, and a
-#                         hard one at the west corner of the macro row
+# channel_blockages.tcl : soft blockages at the macro channel mouths, and no
+#                         rows at the west corner of the macro row
 # ============================================================================
 
 # Global placement would fill the channels between macro pairs up to their
@@ -61,16 +61,47 @@ puts "channel_blockages: $count channel mouths"
 # there (the fourth-level branches of the window entries' gated trees, and
 # split copies), and 961 of the 977 router markers after pass 6 and all 116
 # DRC markers lay within x 200-225, y 60-80 um, most of them within
-# x 202-208, y 67-76 um. A hard blockage keeps every cell out of the corner,
-# so its tracks serve the wires that pass it.
+# x 202-208, y 67-76 um. The rows are cut out of the corner, as round a
+# macro, so that no cell stands there and its tracks serve the wires that
+# pass it; the tap step then closes the cut rows with end taps. (A hard
+# placement blockage there took in taps of the tap step, and the placement
+# check stopped run final5.)
 set corner_west  8.0
 set corner_east  8.0
 set corner_south 6.0
 set corner_north 8.0
 lassign [lindex $columns 0] first_x0 -> first_top
-set corner [odb::dbBlockage_create $block \
-    [expr {$first_x0 - round($corner_west * $dbu)}] [expr {$first_top - round($corner_south * $dbu)}] \
-    [expr {$first_x0 + round($corner_east * $dbu)}] [expr {$first_top + round($corner_north * $dbu)}]]
-puts [format "channel_blockages: hard blockage at the row's west corner, x %.1f-%.1f y %.1f-%.1f um" \
-    [expr {$first_x0 / double($dbu) - $corner_west}] [expr {$first_x0 / double($dbu) + $corner_east}] \
-    [expr {$first_top / double($dbu) - $corner_south}] [expr {$first_top / double($dbu) + $corner_north}]]
+set cut_x0 [expr {$first_x0 - round($corner_west * $dbu)}]
+set cut_x1 [expr {$first_x0 + round($corner_east * $dbu)}]
+set cut_y0 [expr {$first_top - round($corner_south * $dbu)}]
+set cut_y1 [expr {$first_top + round($corner_north * $dbu)}]
+set rows_cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1} continue
+    if {[$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set count [$row getSiteCount]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    # Sites wholly west of the cut, and the first site wholly east of it
+    set west_count [expr {($cut_x0 - $origin_x) / $spacing}]
+    set east_first [expr {($cut_x1 - $origin_x + $spacing - 1) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$west_count > 0} {
+        odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $direction \
+            [expr {min($west_count, $count)}] $spacing
+    }
+    if {$east_first < $count} {
+        odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_first * $spacing}] \
+            $origin_y $orient $direction [expr {$count - $east_first}] $spacing
+    }
+    incr rows_cut
+}
+puts [format "channel_blockages: %d rows cut at the row's west corner, x %.1f-%.1f y %.1f-%.1f um" \
+    $rows_cut [expr {$cut_x0 / double($dbu)}] [expr {$cut_x1 / double($dbu)}] \
+    [expr {$cut_y0 / double($dbu)}] [expr {$cut_y1 / double($dbu)}]]
