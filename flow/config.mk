@@ -141,6 +141,12 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # are reported by sign-off, and their places are the input to the next
 # floorplan and placement fixes.
 export DETAILED_ROUTE_END_ITERATION = 6
+# The routed block's last setup misses are repaired before the fill step by
+# threshold-voltage swaps only (vt_eco.tcl), which change no wire. On run
+# final4's route, with the flow's own extraction, 2,865 swaps in two rounds
+# took setup at the slow corner from -95.8 ps on 1,291 endpoints to +0.2 ps
+# and the SLVT share from 10.30% to 11.13%, in 176 s.
+export PRE_FILLCELL_TCL       = $(TXARB_ROOT)/flow/vt_eco.tcl
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
 # Critical nets go to the upper layers, whose resistance is a third to a
