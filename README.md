@@ -21,6 +21,20 @@ The block is **not signed off**: the last sign-off, run final4, ends in
 `WINDOW_DEPTH` 1 with one core reset register per unit, and the outline is
 fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the floorplan).
 
+Since final4 the flow cuts the rows out of the macro row's west corner,
+where final4's router left 961 of its 977 markers (commits ee5999c,
+e22731c); buffers each scan output port (ca7eaa7); moves a clock buffer to
+its one sink group when it stands far from it (640ce75); repairs hold on the
+global routes at the slow and fast corners (fe95d9b); repairs the last setup
+misses on the detailed route by threshold-voltage swaps before the fill step,
+which changes no wire (bc852b3, the routed ECO inside `make signoff`); and
+reserves less of M4 to M7, the layers that cross the macros, in the global
+route (6890629). Run final5 (clean clone of fe95d9b) stopped in detailed
+placement on taps inside a hard blockage, and run final7 (clean clone of
+bc852b3) in its global route with 42 overflows over the macro columns; the
+same clone resumed from the global route at 6890629 (record
+`runs/closure_3.rst`). The figures below are still final4's.
+
 Run final4 is `make signoff` in a clean clone of commit 7976741, resumed in
 the same clone at 1837df2 from the detailed route (below); later commits
 change documents, records and the open-item list only. Against run full5,
@@ -54,9 +68,11 @@ held behind a probe of the posted head), `turn_order` (a function takes two
 turns in a row when re-appends are held back) and `posted_beside_wide` (a
 read turn takes more or fewer TLPs than its quantum beside long writes).
 Each needs an RTL fix or a change of the interface document, and none is
-made. The flow has an ECO stage for the routed block (`make flow-eco`), but
-its detailed route sweeps the whole die and has not finished, so it is not
-part of `make signoff` (record `runs/eco_2.rst`).
+made. The ECO with repair buffers and an incremental route (`make
+flow-eco`) sweeps the whole die in its detailed route and has not finished,
+so it is not part of `make signoff` (records `runs/eco_2.rst`,
+`runs/closure_3.rst`); `make signoff` repairs setup on the route by
+threshold-voltage swaps only.
 
 `make test` (CI) passed on a clean clone of cf80465 in 840 s with three
 jobs beside a flow run (run ci3), and in 858 s alone on an earlier commit
@@ -137,5 +153,5 @@ Debian's `rumur`.
 | `make own-checks` | SLVT share, layers above M7, outline, instance count, clock insertion and skew, macro clock latency |
 | `make check-scan check-xprop` | scan shift through every chain, and no unknown control output after reset |
 | `make power-sources` | the assumed bump feed points in `signoff/power_sources.toml`, from the floorplan |
-| `make flow-eco` | the ECO trial on the routed database (repair and incremental route); not part of `make signoff`, since its detailed route does not finish |
+| `make flow-eco` | the ECO trial on the routed database (buffer repair and incremental route); not part of `make signoff`, since its detailed route does not finish (`make signoff` repairs setup on the route by threshold-voltage swaps instead) |
 | `make model` | runs the Murphi models |
