@@ -147,3 +147,23 @@ EST-0005 (75 minutes into the run), before the project's repair. Commit
 6890629 keeps the 15% reserve on M2 and M3 and reserves 10% on M4 and 5% on
 M5 to M7, and the same clone, brought to 6890629, resumed ``make signoff``
 from the global route at 12:08.
+
+The resumed global route ended with no overflow after 10 extra passes
+(7.6 minutes; 1,418,143 um; usage 39.5% on M2, 38.5% on M3, 34.6% on M4).
+The stage's repair then found, at SS in the flow's mode on the global routes:
+
+==================================  ==============================
+Figure                              final7 global-route stage
+==================================  ==============================
+Setup WNS / TNS before the repair   -7.8 ps / -63.9 ps
+Slew and load misses before         144 and 0
+Slew repair                         733 buffers in 677 nets
+Hold after the slew repair          -23.0 ps (499 endpoints under
+                                    the 5 ps margin)
+Hold repair                         404 buffers, 392 s
+After the stage                     setup -7.8 ps (TNS -50.7 ps),
+                                    hold -2.3 ps, 2 slew and 0 load
+                                    misses
+Clock pins over 40 ps (estimate)    107, worst 54.3 ps
+Stage time                          976 s for the repair
+==================================  ==============================

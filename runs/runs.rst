@@ -56,6 +56,9 @@ final1_route    a2a8fc7    detailed route    \-         \-          \-        0 
 final4_cts      7976741    clock tree        -6.1       -0.015      +5.0 ps   \-        \-        119,430   29,988
 final4_grt      7976741    global route      -13.6      -0.18       -14.7 ps  0         \-        \-        29,988
 final4_route    7976741    sign-off          -58.4      -6.149      -18.1 ps  0         977       120,201   29,988
+final7_cts      bc852b3    clock tree        -5.5       -0.005      +5.0 ps   \-        \-        119,707   29,988
+final7_grt1     bc852b3    global route      \-         \-          \-        42        \-        \-        29,988
+final7_grt      6890629    global route      -7.8       -0.051      -2.3 ps   0         \-        \-        29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -90,4 +93,9 @@ is recorded in ``closure_2.rst``; its area is the synthesis report's
 the tree is the legalizer's. ``final4_route`` gives sign-off's figures of
 the routed block (setup at SS, hold at FF) and the router's markers after
 pass 6, the detailed route having been resumed at 1837df2 in the same
-clone.
+clone. Run final7, ``make signoff`` in a clean clone of bc852b3 with the
+rows cut out of the macro row's west corner, hold repaired on the global
+routes and the threshold-voltage ECO before the fill step, is recorded in
+``closure_3.rst``: ``final7_grt1`` gives the overflow at which its global
+route stopped the flow, and ``final7_grt`` the same clone resumed at
+6890629 with less reserve on M4 to M7.
