@@ -167,3 +167,22 @@ After the stage                     setup -7.8 ps (TNS -50.7 ps),
 Clock pins over 40 ps (estimate)    107, worst 54.3 ps
 Stage time                          976 s for the repair
 ==================================  ==============================
+
+The detailed route (passes 0 to 6, 60 minutes, peak 23.1 GB) counted
+103,328, 19,121, 16,012, 2,345, 1,144, 884 and 730 markers after each pass
+(final4: 107,517 to 977). The corner is clear, but 673 of the 730 markers
+now lie over and beside the first macro column and its channel, x 195 to
+230 um and y 15 to 80 um, 312 of them on M6 (171 M6 shorts, 75 V5 cut
+spacings): with 5% reserved above M4, the global route put more of the
+traffic that crosses the register-file column below its top on M6, the only
+horizontal layer over the macros, and the detailed router cannot fit it
+there. With 15% the global route could not fit it either (final7's first
+global route). The horizontal crossing of the first macro column is the
+next floorplan item: a horizontal channel between the two register files of
+each column, or the register-file pair placed where less logic crosses it.
+
+The threshold-voltage ECO before the fill step found, with the flow's own
+extraction at the slow corner, setup -58.1 ps (TNS -10.01 ns) on 612
+endpoints, and left +3.3 ps on none after 1,243 and 7 swaps in two rounds
+(141 s); SLVT rose from 10.26% to 10.62% of 120,752 logic cells. Hold at
+the fast corner moved from -7.8 ps to -10.4 ps.
