@@ -24,7 +24,12 @@ rerun from full5's placement to GDS, with the hand-off views written from
 it. Run final4 is ``make signoff`` of the frozen RTL with the egress output
 stage (commit 7976741, detailed route resumed at 1837df2) on the fixed
 outline; its sign-off ended in ``SIGNOFF FAIL`` (run record *Egress Output
-Stage and Sign-off Pass*). Tables that name final4 give that run's figures;
+Stage and Sign-off Pass*). Run final7 is ``make signoff`` with the rows cut
+out of the macro row's west corner, hold repaired on the global routes and
+the threshold-voltage ECO on the route (commit bc852b3, resumed from the
+global route at 6890629; run record *Macro-Row Corner, Global-Route Hold and
+Routed ECO*), whose hand-off views give the port arcs and model clock paths
+below. Tables that name final4 or final7 give that run's figures;
 the others predate the frozen RTL and stand for the block's order of
 magnitude until the views of a signed-off block replace them. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
@@ -165,17 +170,17 @@ ports at SS and FF are listed below, with a 10 fF load on the outputs.
 ================================  ================  ================  ======
 Arc                               SS                FF                Run
 ================================  ================  ================  ======
-``dma_*`` inputs, setup           -271 to 242 ps    -195 to 56 ps     full6
-``dma_*`` inputs, hold            241 to 318 ps     171 to 226 ps     full6
-``dma_ready``, clock to output    806 to 829 ps     492 to 497 ps     full6
-``dma_class_room``, clock to out  801 to 818 ps     486 to 498 ps     full6
-``tx_*`` outputs, clock to out    459 to 1,678 ps   279 to 1,329 ps   full6
-``tx_ready``, setup               173 to 199 ps     147 to 166 ps     full6
-``tx_ready``, hold                212 to 233 ps     145 to 158 ps     full6
-``fc_*`` inputs, setup            -225 to -188 ps   -160 to -144 ps   full6
-``fc_*`` inputs, hold             230 to 261 ps     163 to 185 ps     full6
-``cfg_pkt_*`` inputs, setup       51 to 403 ps      18 to 205 ps      full6
-``cfg_pkt_ready``, clock to out   409 to 415 ps     227 to 228 ps     full6
+``dma_*`` inputs, setup           -232 to 234 ps    -158 to 92 ps     final7
+``dma_*`` inputs, hold            225 to 279 ps     159 to 187 ps     final7
+``dma_ready``, clock to output    543 to 547 ps     316 to 317 ps     final7
+``dma_class_room``, clock to out  543 to 547 ps     316 to 317 ps     final7
+``tx_*`` outputs, clock to out    482 to 801 ps     292 to 463 ps     final7
+``tx_ready``, setup               118 to 136 ps     89 to 95 ps       final7
+``tx_ready``, hold                232 to 241 ps     158 to 166 ps     final7
+``fc_*`` inputs, setup            -212 to -176 ps   -153 to -136 ps   final7
+``fc_*`` inputs, hold             217 to 252 ps     154 to 177 ps     final7
+``cfg_pkt_*`` inputs, setup       25 to 450 ps      7 to 251 ps       final7
+``cfg_pkt_ready``, clock to out   432 to 437 ps     217 to 222 ps     final7
 ================================  ================  ================  ======
 
 The ``tx_data`` outputs do not meet their budget. Sign-off of run full5
@@ -192,11 +197,11 @@ registers of the top are clocked with the same latency as the block's.
 ===================================  ==============  ==============  ==============  ======
 Figure                               SS              TT              FF              Run
 ===================================  ==============  ==============  ==============  ======
-``core_clk``, model clock tree path  316 to 503 ps   244 to 403 ps   203 to 349 ps   full6
+``core_clk``, model clock tree path  258 to 472 ps   197 to 363 ps   160 to 305 ps   final7
 ``core_clk``, all registers          234 to 468 ps   171 to 355 ps   137 to 297 ps   final4
 ``core_clk``, mean at registers      363 ps          271 ps          220 ps          final4
 ``core_clk``, port registers         317 to 405 ps   232 to 306 ps   185 to 253 ps   final4
-``cfg_clk``, model clock tree path   82 to 98 ps     63 to 75 ps     52 to 62 ps     full6
+``cfg_clk``, model clock tree path   78 to 93 ps     59 to 69 ps     49 to 57 ps     final7
 ``cfg_clk``, all registers           97 to 122 ps    70 to 90 ps     55 to 72 ps     final4
 ``cfg_clk``, mean at registers       109 ps          79 ps           63 ps           final4
 ===================================  ==============  ==============  ==============  ======
@@ -204,8 +209,8 @@ Figure                               SS              TT              FF         
 The port registers of ``core_clk`` lie within 62.5 ps (5% of the period) of
 the mean arrival but for one: ``u_egress.carry[1]`` is clocked 101.0 ps
 early at SS, 79.7 ps at TT and 66.9 ps at FF (run final4 sign-off), which
-is open. The model clock tree path rows are those of the full6 views; the
-views of final4 were written but not read for this table.
+is open. The model clock tree path rows and the port arcs above are read from the
+views of run final7 by ``flow/report_model_arcs.py``.
 
 6 Resets
 ========

@@ -10,7 +10,7 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout of run final4](runs/layout.png)
+![routed layout of run final7](runs/layout.png)
 
 ## Status
 
