@@ -14,53 +14,33 @@ carries two instances from one GDS.
 
 ## Status
 
-The block is **not signed off**: the last sign-off, run final4, ends in
-`SIGNOFF FAIL` (22 checks pass; `drc` fails; `routing`, `lvs`, `slack`,
-`clocks`, `electrical` and `record` are open; the sign-off record
-`runs/signoff.csv` has since been renewed from final4 by `signoff run --record`). The RTL is frozen at
-`WINDOW_DEPTH` 1 with one core reset register per unit, and the outline is
-fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the floorplan).
+The block is **not signed off**. The last sign-off, of run final7, ends in
+`SIGNOFF FAIL`: setup now meets its limit at every corner and mode, but
+hold misses by up to 12.9 ps at FF (118 endpoints), the detailed route
+leaves 730 markers (74 LVS shorts), the kit's deck finds new V1 enclosure
+markers across the logic, and 16 M2 wires of the database are missing from
+the GDS (record `runs/closure_3.rst`; open items in `signoff/pending`). The
+RTL is frozen at `WINDOW_DEPTH` 1 with one core reset register per unit, and
+the outline is fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the
+floorplan).
 
-Since final4 the flow cuts the rows out of the macro row's west corner,
-where final4's router left 961 of its 977 markers (commits ee5999c,
-e22731c); buffers each scan output port (ca7eaa7); moves a clock buffer to
-its one sink group when it stands far from it (640ce75); repairs hold on the
-global routes at the slow and fast corners (fe95d9b); repairs the last setup
-misses on the detailed route by threshold-voltage swaps before the fill step,
-which changes no wire (bc852b3, the routed ECO inside `make signoff`); and
-reserves less of M4 to M7, the layers that cross the macros, in the global
-route (6890629). Run final5 (clean clone of fe95d9b) stopped in detailed
-placement on taps inside a hard blockage, and run final7 (clean clone of
-bc852b3) in its global route with 42 overflows over the macro columns; the
-same clone resumed from the global route at 6890629 (record
-`runs/closure_3.rst`). The figures below are still final4's.
-
-Run final4 is `make signoff` in a clean clone of commit 7976741, resumed in
-the same clone at 1837df2 from the detailed route (below); later commits
-change documents, records and the open-item list only. Against run full5,
-the last sign-off before RTL freeze, setup at SS went from -327.5 ps to
--58.4 ps (386 endpoints, inside the DRR context logic), hold at FF from
--83.2 ps to -18.1 ps, slew misses from 834 pins to 2, and clock-pin slew at
-TT from 299.6 ps on 170 pins to 64.3 ps on 19; no output path fails. The
-router's unfinished corner leaves 977 markers, 49 LVS shorts and 116 DRC
-markers, all in one place (record `runs/closure_2.rst`).
-
-The egress output stage now chooses the next beat from registered state
-only, so `tx_ready` steers nothing but the hold select at each output
-register (commit 1031be9, function unchanged), and the placement moves an
-input's gates with their loads when those were moved to the pins (commit
-7976741). The `tx_ready` round trip that missed setup by 272.1 ps on 1,723
-endpoints after the tree of run final1 is gone: after the tree's repair of
-run final4 (`make signoff` in a clean clone of 7976741) setup stood at
--6.1 ps and hold at +5.0 ps in the flow's mode, and at the global route, after
-the slew and load repair, at -13.6 ps and -14.7 ps, with no overflow (record
-`runs/closure_2.rst`). Its detailed route converged slowly (605 markers
-after 15 passes, the late ones taking 8 to 21 minutes each), so the router
-now stops after pass 6, and the same clone resumed from the detailed route:
-977 markers, 961 of them at the north-west corner of the first macro column,
-where the register files' pin wires leave into the densest logic; a
-floorplan fix for that corner is not made. The routed layout above is that
-run's.
+Run final7 is `make signoff` in a clean clone of commit bc852b3; its global
+route left 42 overflows over the macro columns and the stock stage then
+stopped, so the same clone resumed from the global route at 6890629, which
+reserves less of M4 to M7. Since final4, the flow cuts the rows out of the
+macro row's west corner, where final4's router left 961 of its 977 markers
+(commits ee5999c, e22731c); buffers each scan output port (ca7eaa7); moves a
+clock buffer to its one sink group when it stands far from it (640ce75);
+repairs hold on the global routes at the slow and fast corners (fe95d9b);
+and repairs the last setup misses on the detailed route by threshold-voltage
+swaps before the fill step, which change no wire (bc852b3, the routed ECO
+inside `make signoff`: 1,250 swaps took setup from -58.1 ps on 612 endpoints
+to +3.3 ps on the flow's extraction). The corner is clear, but the router's
+markers now lie over the first macro column, where the traffic that crosses
+the register-file column below its top has only M6; the fix of that crossing
+is the next floorplan item. Run final5 (clean clone of fe95d9b, with a hard
+blockage at the corner) stopped in detailed placement on taps inside the
+blockage.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -74,31 +54,33 @@ so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup on the route by
 threshold-voltage swaps only.
 
-`make test` (CI) passed on a clean clone of cf80465 in 840 s with three
-jobs beside a flow run (run ci3), and in 858 s alone on an earlier commit
-(run ci_time_2, record `runs/ci_time.rst`).
+`make test` (CI) passed on a clean clone of bc852b3 in 997 s with three
+jobs and fewer threads beside a flow run (run ci6), and in 858 s alone on
+an earlier commit (run ci_time_2, record `runs/ci_time.rst`); the commits
+after bc852b3 change the global route's reserve, which CI does not reach,
+and documents.
 
-The table below compares the targets with the measured results. Sign-off
-figures are from run final4 (`make signoff` of the frozen RTL with the egress
-output stage, record `runs/closure_2.rst`); function figures are from the
-same sign-off run.
+The table below compares the targets with the measured results. Rows that
+name final7 give that run's sign-off (record `runs/closure_3.rst`); rows
+that name final4 give the figures of the previous sign-off (record
+`runs/closure_2.rst`) where final7's are not yet read into this table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | -58.4 ps, 386 of 38,051 endpoints, inside the DRR context logic | final4 sign-off |
-| Output budgets at SS | >= 0 | no output path among the failing ones (full5: -825 ps at `tx_data`) | final4 sign-off |
-| Hold at SS, TT, FF | >= 0 | -4.7 ps, -7.6 ps, -18.1 ps (400 endpoints at FF) | final4 sign-off |
-| Slew and load | Liberty limits | 2 slew pins at SS (399.9 ps against 320), 0 load | final4 sign-off |
-| Port buffers | every port | `scan_out[14]` and `scan_out[15]` share a flop's output net with logic | final4 sign-off |
+| Setup at SS, func, 5% OCV | >= 0 | met at SS, TT and FF in func and shift (final4: -58.4 ps on 386 endpoints) | final7 sign-off |
+| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final7 sign-off |
+| Hold at SS, TT, FF | >= 0 | -6.7 ps, -5.5 ps, -12.9 ps (2, 5 and 118 endpoints) | final7 sign-off |
+| Slew and load | Liberty limits | 2 slew pins at SS (424.2 ps against 320), 12 at FF (327.7 ps), 0 load | final7 sign-off |
+| Port buffers | every port | pass | final7 sign-off |
 | Port-register skew | at most 62.5 ps | 101.0 ps at SS on one register (`u_egress.carry[1]`) | final4 sign-off |
 | Clock-pin slew at TT | at most 60 ps | 64.3 ps on 19 of 17,987 pins | final4 sign-off |
 | Equivalence, RTL against netlist, gate-level simulation | pass | pass | final4 sign-off |
 | Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.03% VSS, 1.11% VDD | final4 sign-off |
 | Power, workload at TT | reported | 116.2 mW, 82.8 mW of it in the macros (estimate) | final4 sign-off |
-| LVS (metal traced to cell pins) | no short or open | 49 shorts | final4 sign-off |
-| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 116 markers in 9 rules, all at one corner | final4 sign-off |
-| Router check | no marker | 977 after pass 6 (sign-off reads 930), 961 at one corner | final4 |
-| Global route overflow | 0 | 0 | final4 |
+| LVS (metal traced to cell pins) | no short or open | 74 shorts; 16 M2 wires of the database missing from the GDS | final7 sign-off |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 10 rules, 31,919 V1 enclosure markers across the logic (final4: 116 markers at one corner) | final7 sign-off |
+| Router check | no marker | 730 after pass 6, 673 over the first macro column (final4: 977 at its corner) | final7 |
+| Global route overflow | 0 | 0 after the reserve change (42 before) | final7 |
 | Crossings | pass | pass | final4 sign-off |
 | Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final4 own checks |
 | Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final4 own checks |
