@@ -186,3 +186,54 @@ extraction at the slow corner, setup -58.1 ps (TNS -10.01 ns) on 612
 endpoints, and left +3.3 ps on none after 1,243 and 7 swaps in two rounds
 (141 s); SLVT rose from 10.26% to 10.62% of 120,752 logic cells. Hold at
 the fast corner moved from -7.8 ps to -10.4 ps.
+
+5 Sign-off of Run final7
+========================
+
+``signoff run signoff/txarb.toml -j 8`` inside ``make signoff``, after the
+hand-off views (their read-back check passed: 1,293 pins with an arc in each
+model, both SDCs read with every port delay). The checks read into this
+record when it was written:
+
+=============================  ===================================  ===================================
+Figure                         final4                               final7
+=============================  ===================================  ===================================
+Setup, func and shift          -58.4 ps at SS, 386 endpoints        met at SS, TT and FF
+Hold at SS / TT / FF           -4.7 / -7.6 / -18.1 ps (4, 25 and    -6.7 / -5.5 / -12.9 ps (2, 5 and
+                               400 endpoints)                       118 endpoints); worst at FF from
+                                                                    ``u_drr.list_q[482]`` to the DRR
+                                                                    state macro's write data
+Slew over the limit            2 pins at SS (399.9 ps)              2 at SS (424.2 ps, the same
+                                                                    ``u_queue.link_old_tail[3]`` net),
+                                                                    12 at FF (327.7 ps)
+Port buffers                   ``scan_out[14]``, ``[15]`` fail      pass
+LVS                            49 shorts                            74 shorts, and 16 M2 wires of the
+                                                                    database missing from the GDS
+DRC, rules stock blocks keep   116 markers in 9 rules at one        10 rules: 31,919 V1.M2.EN.2
+                               corner                               (V1 enclosure by M2) across the
+                                                                    logic, 33 M2 and 33 M3 corner
+                                                                    spacings, and spacings at the
+                                                                    first macro column and channel
+=============================  ===================================  ===================================
+
+Passed in final7's run, as far as read: lock, design, bench (16 of 16),
+coverage, mutants (same survivors 1, 6, 9, 29 and 93), size, structure,
+equivalence, rtl, crossings, placement, grid, macros, parasitics, corners,
+power, IR and gate-level simulation. The 31,919 V1 enclosure markers and
+the 16 wires missing from the GDS are new against final4, and their cause
+is not traced. The threshold-voltage swaps on the routed cells are one
+difference between the runs, but the cell under the first V1 marker was not
+swapped. The results of ``routing``, ``clocks`` and ``record``, the own
+checks, the scan shift and the four-state simulation of final7 were not
+read into this record.
+
+6 Not Done
+==========
+
+The horizontal crossing of the first macro column (the markers of section
+4), hold at FF after the global-route repair and the swaps, the two slew
+pins on ``u_queue.link_old_tail[3]``, the new V1 enclosure markers and
+missing GDS wires, and the early clock of ``u_egress.carry[1]`` are not
+fixed. The ECO with buffers and an incremental route does not work on this
+block (section 3). ``runs/signoff.csv`` is still final4's. The three bench
+runs that fail on the RTL and the release stay open.
