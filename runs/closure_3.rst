@@ -207,6 +207,10 @@ Slew over the limit            2 pins at SS (399.9 ps)              2 at SS (424
                                                                     ``u_queue.link_old_tail[3]`` net),
                                                                     12 at FF (327.7 ps)
 Port buffers                   ``scan_out[14]``, ``[15]`` fail      pass
+Clock-pin slew at TT           64.3 ps on 19 pins                   pass
+Port-register skew, core_clk   101.0 ps at SS (``u_egress.carry``   65.6 ps at SS on 2 of 1,952
+                               ``[1]`` early)                       (``u_egress.g_entry[3]``
+                                                                    ``.header[12]`` late); TT, FF pass
 LVS                            49 shorts                            74 shorts, and 16 M2 wires of the
                                                                     database missing from the GDS
 DRC, rules stock blocks keep   116 markers in 9 rules at one        10 rules: 31,919 V1.M2.EN.2
@@ -223,7 +227,7 @@ power, IR and gate-level simulation. The 31,919 V1 enclosure markers and
 the 16 wires missing from the GDS are new against final4, and their cause
 is not traced. The threshold-voltage swaps on the routed cells are one
 difference between the runs, but the cell under the first V1 marker was not
-swapped. The results of ``routing``, ``clocks`` and ``record``, the own
+swapped. The results of ``routing`` and ``record``, the own
 checks, the scan shift and the four-state simulation of final7 were not
 read into this record.
 
@@ -233,7 +237,7 @@ read into this record.
 The horizontal crossing of the first macro column (the markers of section
 4), hold at FF after the global-route repair and the swaps, the two slew
 pins on ``u_queue.link_old_tail[3]``, the new V1 enclosure markers and
-missing GDS wires, and the early clock of ``u_egress.carry[1]`` are not
-fixed. The ECO with buffers and an incremental route does not work on this
+missing GDS wires, and the port-register skew at SS (65.6 ps on two late
+egress header registers) are not fixed. The ECO with buffers and an incremental route does not work on this
 block (section 3). ``runs/signoff.csv`` is still final4's. The three bench
 runs that fail on the RTL and the release stay open.

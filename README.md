@@ -72,8 +72,8 @@ that name final4 give the figures of the previous sign-off (record
 | Hold at SS, TT, FF | >= 0 | -6.7 ps, -5.5 ps, -12.9 ps (2, 5 and 118 endpoints) | final7 sign-off |
 | Slew and load | Liberty limits | 2 slew pins at SS (424.2 ps against 320), 12 at FF (327.7 ps), 0 load | final7 sign-off |
 | Port buffers | every port | pass | final7 sign-off |
-| Port-register skew | at most 62.5 ps | 101.0 ps at SS on one register (`u_egress.carry[1]`) | final4 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 64.3 ps on 19 of 17,987 pins | final4 sign-off |
+| Port-register skew | at most 62.5 ps | 65.6 ps at SS on 2 of 1,952 registers (`u_egress.g_entry[3].header[12]` late); TT and FF pass | final7 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass (final4: 64.3 ps on 19 pins) | final7 sign-off |
 | Equivalence, RTL against netlist, gate-level simulation | pass | pass | final4 sign-off |
 | Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.03% VSS, 1.11% VDD | final4 sign-off |
 | Power, workload at TT | reported | 116.2 mW, 82.8 mW of it in the macros (estimate) | final4 sign-off |
