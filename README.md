@@ -16,7 +16,8 @@ carries two instances from one GDS.
 
 The block is **not signed off**. The last sign-off, of run final7, ends in
 `SIGNOFF FAIL`: setup now meets its limit at every corner and mode, but
-hold misses by up to 12.9 ps at FF (118 endpoints), the detailed route
+hold misses by up to 12.9 ps at FF (118 endpoints), two port registers lie
+65.6 ps from the mean clock arrival at SS (limit 62.5), the detailed route
 leaves 730 markers (74 LVS shorts), the kit's deck finds new V1 enclosure
 markers across the logic, and 16 M2 wires of the database are missing from
 the GDS (record `runs/closure_3.rst`; open items in `signoff/pending`). The
