@@ -190,15 +190,20 @@ the fast corner moved from -7.8 ps to -10.4 ps.
 5 Sign-off of Run final7
 ========================
 
-``signoff run signoff/txarb.toml -j 8`` inside ``make signoff``, after the
+``signoff run signoff/txarb.toml -j 8`` inside ``make signoff`` ended with
+``SIGNOFF FAIL``: 22 checks passed; ``record`` failed (setup slack +8.8 ps
+against the recorded -58.4 ps; the open-item list of the run's commit had no
+record row); ``routing``, ``drc``, ``lvs``, ``slack``, ``clocks`` and
+``electrical`` were open. Static IR drop was 2.02% on VSS and 1.19% on VDD,
+and the workload power at TT 116.3 mW (82.8 mW in the macros, estimate).
+The check ran after the
 hand-off views (their read-back check passed: 1,293 pins with an arc in each
-model, both SDCs read with every port delay). The checks read into this
-record when it was written:
+model, both SDCs read with every port delay).
 
 =============================  ===================================  ===================================
 Figure                         final4                               final7
 =============================  ===================================  ===================================
-Setup, func and shift          -58.4 ps at SS, 386 endpoints        met at SS, TT and FF
+Setup, func and shift          -58.4 ps at SS, 386 endpoints        +8.8 ps; met at SS, TT and FF
 Hold at SS / TT / FF           -4.7 / -7.6 / -18.1 ps (4, 25 and    -6.7 / -5.5 / -12.9 ps (2, 5 and
                                400 endpoints)                       118 endpoints); worst at FF from
                                                                     ``u_drr.list_q[482]`` to the DRR
@@ -220,22 +225,28 @@ DRC, rules stock blocks keep   116 markers in 9 rules at one        10 rules: 31
                                                                     first macro column and channel
 =============================  ===================================  ===================================
 
-Passed in final7's run, as far as read: lock, design, bench (16 of 16),
+Passed in final7's run: lock, design, bench (16 of 16),
 coverage, mutants (same survivors 1, 6, 9, 29 and 93), size, structure,
 equivalence, rtl, crossings, placement, grid, macros, parasitics, corners,
-power, IR and gate-level simulation. The 31,919 V1 enclosure markers and
-the 16 wires missing from the GDS are new against final4, and their cause
-is not traced. The threshold-voltage swaps on the routed cells are one
-difference between the runs, but the cell under the first V1 marker was not
-swapped. The results of ``routing`` and ``record``, the own
+power, IR, gate-level simulation, exceptions, constraints, SDC and goals. The 31,919 V1 enclosure markers and
+the 16 wires missing from the GDS are new against final4. Sign-off's
+routing check notes that no wire of final7's database has a patch, which
+extraction drops (final4's carries no such note): ``flow/vt_eco.tcl`` runs
+``extract_parasitics`` in the fill session, which then writes the database,
+so the router's patch wires were lost. The routing check reads 44,350
+markers in 35 of its 39 rules and 217 shorts across the logic, against the
+router's own 730; the cells under the first markers read were not swapped,
+and the three flavours' pin shapes match (AND2x2 compared). The ECO must pick
+its swaps in a session of its own and apply them where nothing is
+extracted; that fix is not made. The own
 checks, the scan shift and the four-state simulation of final7 were not
 read into this record.
 
 6 Not Done
 ==========
 
-The horizontal crossing of the first macro column (the markers of section
-4), hold at FF after the global-route repair and the swaps, the two slew
+The lost patch wires of the threshold-voltage ECO (section 5), the
+horizontal crossing of the first macro column (the markers of section 4), hold at FF after the global-route repair and the swaps, the two slew
 pins on ``u_queue.link_old_tail[3]``, the new V1 enclosure markers and
 missing GDS wires, and the port-register skew at SS (65.6 ps on two late
 egress header registers) are not fixed. The ECO with buffers and an incremental route does not work on this

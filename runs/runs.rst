@@ -59,6 +59,7 @@ final4_route    7976741    sign-off          -58.4      -6.149      -18.1 ps  0 
 final7_cts      bc852b3    clock tree        -5.5       -0.005      +5.0 ps   \-        \-        119,707   29,988
 final7_grt1     bc852b3    global route      \-         \-          \-        42        \-        \-        29,988
 final7_grt      6890629    global route      -7.8       -0.051      -2.3 ps   0         \-        \-        29,988
+final7_route    6890629    sign-off          +8.8       0           -12.9 ps  0         730       120,752   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -98,4 +99,7 @@ rows cut out of the macro row's west corner, hold repaired on the global
 routes and the threshold-voltage ECO before the fill step, is recorded in
 ``closure_3.rst``: ``final7_grt1`` gives the overflow at which its global
 route stopped the flow, and ``final7_grt`` the same clone resumed at
-6890629 with less reserve on M4 to M7.
+6890629 with less reserve on M4 to M7; ``final7_route`` gives sign-off's
+setup at SS and hold at FF, the router's markers after pass 6 (sign-off's
+routing check reads 44,350, since the ECO's extraction dropped the patch
+wires) and the logic cells counted by the ECO.

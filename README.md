@@ -20,7 +20,12 @@ hold misses by up to 12.9 ps at FF (118 endpoints), two port registers lie
 65.6 ps from the mean clock arrival at SS (limit 62.5), the detailed route
 leaves 730 markers (74 LVS shorts), the kit's deck finds new V1 enclosure
 markers across the logic, and 16 M2 wires of the database are missing from
-the GDS (record `runs/closure_3.rst`; open items in `signoff/pending`). The
+the GDS (record `runs/closure_3.rst`; open items in `signoff/pending`).
+Most of the DRC and routing markers of final7 follow from one defect of the
+new routed ECO: it extracts the route in the session that writes the
+database, and extraction drops the router's patch wires (sign-off's routing
+check reads 44,350 markers against the router's 730). Static IR drop is
+2.02% on VSS and 1.19% on VDD, workload power 116.3 mW at TT. The
 RTL is frozen at `WINDOW_DEPTH` 1 with one core reset register per unit, and
 the outline is fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the
 floorplan).
@@ -76,8 +81,8 @@ that name final4 give the figures of the previous sign-off (record
 | Port-register skew | at most 62.5 ps | 65.6 ps at SS on 2 of 1,952 registers (`u_egress.g_entry[3].header[12]` late); TT and FF pass | final7 sign-off |
 | Clock-pin slew at TT | at most 60 ps | pass (final4: 64.3 ps on 19 pins) | final7 sign-off |
 | Equivalence, RTL against netlist, gate-level simulation | pass | pass | final4 sign-off |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.03% VSS, 1.11% VDD | final4 sign-off |
-| Power, workload at TT | reported | 116.2 mW, 82.8 mW of it in the macros (estimate) | final4 sign-off |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.02% VSS, 1.19% VDD | final7 sign-off |
+| Power, workload at TT | reported | 116.3 mW, 82.8 mW of it in the macros (estimate) | final7 sign-off |
 | LVS (metal traced to cell pins) | no short or open | 74 shorts; 16 M2 wires of the database missing from the GDS | final7 sign-off |
 | DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 10 rules, 31,919 V1 enclosure markers across the logic (final4: 116 markers at one corner) | final7 sign-off |
 | Router check | no marker | 730 after pass 6, 673 over the first macro column (final4: 977 at its corner) | final7 |
