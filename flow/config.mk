@@ -145,7 +145,10 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # threshold-voltage swaps only (vt_eco.tcl), which change no wire. On run
 # final4's route, with the flow's own extraction, 2,865 swaps in two rounds
 # took setup at the slow corner from -95.8 ps on 1,291 endpoints to +0.2 ps
-# and the SLVT share from 10.30% to 11.13%, in 176 s.
+# and the SLVT share from 10.30% to 11.13%, in 176 s. The swaps are picked
+# in a child session, since extraction drops the router's patch wires (run
+# final7 lost all of them: 0 patch rectangles in its final DEF, final4
+# 211,593).
 export PRE_FILLCELL_TCL       = $(TXARB_ROOT)/flow/vt_eco.tcl
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10

@@ -16,8 +16,41 @@
 # so the swaps are made here. An incremental route of repair buffers on a
 # routed block (flow/eco.tcl) counted 2,172,434 violations in its router's
 # first pass on the same route, and is not used.
+# Extraction drops the router's patch wires from the database, so the swaps
+# are picked in a session of its own (this script again, with
+# TXARB_VT_ECO_PICK naming the list it writes), and the fill session only
+# applies them. (Run final7 extracted in the fill session and lost every
+# patch: sign-off read 44,350 routing markers against the router's 730.)
 # Hook scripts are sourced inside a procedure: what the procedures share is
 # global.
+if {![info exists ::env(TXARB_VT_ECO_PICK)]} {
+    set vt_eco_list $::env(RESULTS_DIR)/5_2_route_vt_eco.swaps
+    file delete $vt_eco_list
+    set ::env(TXARB_VT_ECO_PICK) $vt_eco_list
+    set vt_eco_pick [open $::env(RESULTS_DIR)/5_2_route_vt_eco_pick.tcl w]
+    puts $vt_eco_pick "source \$::env(SCRIPTS_DIR)/load.tcl"
+    puts $vt_eco_pick "load_design 5_2_route.odb 5_1_grt.sdc"
+    puts $vt_eco_pick "source $::env(TXARB_ROOT)/flow/vt_eco.tcl"
+    close $vt_eco_pick
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+        $::env(RESULTS_DIR)/5_2_route_vt_eco_pick.tcl >@ stdout 2>@ stderr
+    unset ::env(TXARB_VT_ECO_PICK)
+    if {![file exists $vt_eco_list]} { error "vt_eco: the pick session wrote no swap list" }
+    set block [ord::get_db_block]
+    set applied 0
+    set list [open $vt_eco_list]
+    while {[gets $list line] >= 0} {
+        lassign $line name master
+        set inst [$block findInst $name]
+        set new [[ord::get_db] findMaster $master]
+        if {$inst eq "NULL" || $new eq "NULL"} { error "vt_eco: cannot apply $line" }
+        $inst swapMaster $new
+        incr applied
+    }
+    close $list
+    puts "vt_eco: $applied swaps applied to the routed database"
+    return
+}
 global block vt_eco_slvt_cap
 set block [ord::get_db_block]
 set vt_eco_rounds 8
@@ -64,6 +97,8 @@ proc vt_eco_report {label} {
 }
 
 vt_eco_report before
+set vt_eco_before [dict create]
+foreach inst [$block getInsts] { dict set vt_eco_before [$inst getName] [[$inst getMaster] getName] }
 set swapped_total 0
 for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack \
@@ -103,3 +138,11 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
 }
 vt_eco_report after
 puts "vt_eco: $swapped_total swaps in all, [expr {[clock seconds] - $start}] s"
+set list [open $::env(TXARB_VT_ECO_PICK) w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $vt_eco_before [$inst getName]] && [dict get $vt_eco_before [$inst getName]] ne $master} {
+        puts $list [list [$inst getName] $master]
+    }
+}
+close $list
