@@ -236,16 +236,20 @@ extraction drops (final4's carries no such note): ``flow/vt_eco.tcl`` runs
 so the router's patch wires were lost. The routing check reads 44,350
 markers in 35 of its 39 rules and 217 shorts across the logic, against the
 router's own 730; the cells under the first markers read were not swapped,
-and the three flavours' pin shapes match (AND2x2 compared). The ECO must pick
-its swaps in a session of its own and apply them where nothing is
-extracted; that fix is not made. The own
+and the three flavours' pin shapes match (AND2x2 compared). final7's final DEF
+holds no patch rectangle, final4's 211,593. The ECO now picks its swaps in
+a session of its own and the fill session only applies them (the commit
+after this record); on final7's route that gave the same 1,249 cells
+swapped and kept 212,337 patch rectangles, but no sign-off run has read a
+database made so. The own
 checks, the scan shift and the four-state simulation of final7 were not
 read into this record.
 
 6 Not Done
 ==========
 
-The lost patch wires of the threshold-voltage ECO (section 5), the
+A sign-off of the threshold-voltage ECO without extraction in the fill
+session (section 5), the
 horizontal crossing of the first macro column (the markers of section 4), hold at FF after the global-route repair and the swaps, the two slew
 pins on ``u_queue.link_old_tail[3]``, the new V1 enclosure markers and
 missing GDS wires, and the port-register skew at SS (65.6 ps on two late
