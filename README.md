@@ -24,7 +24,9 @@ the GDS (record `runs/closure_3.rst`; open items in `signoff/pending`).
 Most of the DRC and routing markers of final7 follow from one defect of the
 new routed ECO: it extracts the route in the session that writes the
 database, and extraction drops the router's patch wires (sign-off's routing
-check reads 44,350 markers against the router's 730). Static IR drop is
+check reads 44,350 markers against the router's 730). Commit 1e624b2 picks
+the swaps in a session of its own and keeps the patch wires (checked on
+final7's route), but no sign-off has read a database made so. Static IR drop is
 2.02% on VSS and 1.19% on VDD, workload power 116.3 mW at TT. The
 RTL is frozen at `WINDOW_DEPTH` 1 with one core reset register per unit, and
 the outline is fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the
