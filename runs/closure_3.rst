@@ -242,8 +242,12 @@ a session of its own and the fill session only applies them (the commit
 after this record); on final7's route that gave the same 1,249 cells
 swapped and kept 212,337 patch rectangles, but no sign-off run has read a
 database made so. The own
-checks, the scan shift and the four-state simulation of final7 were not
-read into this record.
+checks of ``make signoff`` passed: SLVT 10.62% of logic cells, nothing above
+M7 in the DEF, LEF and GDS, outline 493.56 x 123.39 um and 52.04% at the
+floorplan, 120,862 instances without fill, decap and tap (limit 123,423).
+The own clock check gave core_clk insertion delays of 206.6 to 394.1 ps at
+all 17,448 registers at TT and 165.1 to 325.2 ps at FF. The scan shift and
+four-state simulations had not ended when this record was written.
 
 6 Not Done
 ==========

@@ -90,11 +90,11 @@ that name final4 give the figures of the previous sign-off (record
 | Router check | no marker | 730 after pass 6, 673 over the first macro column (final4: 977 at its corner) | final7 |
 | Global route overflow | 0 | 0 after the reserve change (42 before) | final7 |
 | Crossings | pass | pass | final4 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final4 own checks |
-| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final4 own checks |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final7 own checks |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final7 own checks |
 | Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 5.9 um, `tx_ready` 323.4 um | `make test` on a clean clone of cf80465 (run ci3) |
-| SLVT share | <= 32% | 10.29% | final4 own checks |
-| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 120,219 routed without fill, decap and tap | final4 own checks |
+| SLVT share | <= 32% | 10.62% (after 1,250 swaps of the routed ECO) | final7 own checks |
+| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 120,862 routed without fill, decap and tap | final7 own checks |
 | Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final4 |
 | No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final4 |
 | tx_beats_per_kcycle | >= 990 | 1000 | final4 sign-off |
