@@ -177,6 +177,15 @@ M5. At 10 um and 9 um the register-file and link channels overflowed on M4 in
 the trial global route of placement run place_2, so they are 13 um and 11 um
 wide.
 
+The two register files of a column (67.2 um stacked) are spread over the 84 um
+of the other columns, with a 16.8 um gap between them at mid height, and a
+soft blockage keeps the global placer out of the gaps. Run final7, with the
+register files abutted, ended detailed routing with 673 of its 730 markers
+over and beside the register-file pair, 286 of them on M6: the register files
+block M1 to M4 and their pins line the channel over its whole depth, so the
+channel opened only to the north and wires bound west from it crossed the
+west column on M6 alone. The gap gives them M2 and M4 across the pair.
+
 3.3 Pins
 --------
 

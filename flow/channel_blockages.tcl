@@ -50,12 +50,37 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
 }
 puts "channel_blockages: $count channel mouths"
 
+# The gap between two stacked macros of a column (floorplan.tcl spreads the
+# regfile columns to the row's height) is a crossing for the wires of the
+# channel beside it, so a soft blockage keeps the global placer out of it too.
+set gaps 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set above ""
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock] || $other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} continue
+        if {[$other_box yMin] < [$box yMax]} continue
+        if {$above eq "" || [$other_box yMin] < [$above yMin]} { set above $other_box }
+    }
+    if {$above eq "" || [$above yMin] - [$box yMax] < 4 * $halo * $dbu} continue
+    set blockage [odb::dbBlockage_create $block \
+        [expr {max([$box xMin], [$above xMin])}] [expr {[$box yMax] + round($halo * $dbu)}] \
+        [expr {min([$box xMax], [$above xMax])}] [expr {[$above yMin] - round($halo * $dbu)}]]
+    $blockage setSoft
+    incr gaps
+}
+puts "channel_blockages: $gaps gaps between stacked macros"
+
 # ----------------------------------------------------------------------------
 # The west end of the macro row
 # ----------------------------------------------------------------------------
-# The first column (the queue register files, 67.2 um tall) is the lowest of
-# the row, and its north-west corner is where the open logic meets the macros'
-# M1 to M4 obstruction. Wires from the west that run east on M2 and M4 below
+# The north-west corner of the first column (the queue register files) is
+# where the open logic meets the macros' M1 to M4 obstruction. (In run final4
+# that column was the lowest of the row, 67.2 um tall; it now ends level with
+# the row, floorplan.tcl.) Wires from the west that run east on M2 and M4 below
 # the column's top must climb to M6 or turn north round this corner. In run
 # final4 the tree placed thirteen BUFx12f clock buffers within 8 x 11 um
 # there (the fourth-level branches of the window entries' gated trees, and

@@ -139,8 +139,11 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # after the fifteenth). The router is stopped after pass 6 (passes 0 to 6, 977
 # markers and about 55 minutes in final4's resumed stage); the markers left
 # are reported by sign-off, and their places are the input to the next
-# floorplan and placement fixes.
-export DETAILED_ROUTE_END_ITERATION = 6
+# floorplan and placement fixes. Run final7's passes 4 to 6 took 4, 3 and
+# 3 minutes for 1,144, 884 and 730 markers, nearly all of them at the
+# register-file pair that the floorplan's column gap now opens, so the router
+# may go on to pass 10 (it stops earlier once no marker is left).
+export DETAILED_ROUTE_END_ITERATION = 10
 # The routed block's last setup misses are repaired before the fill step by
 # threshold-voltage swaps only (vt_eco.tcl), which change no wire. On run
 # final4's route, with the flow's own extraction, 2,865 swaps in two rounds

@@ -120,6 +120,32 @@ proc snap {value} {
     return [expr {$::core_x0 + round(($value - $::core_x0) / 0.054) * 0.054}]
 }
 
+# A column shorter than the tallest is spread over the same height, its
+# macros spaced evenly, so that a gap crosses it. Run final7's router left 673
+# of its 730 markers over and beside the regfile pair (x 195-230, y 15-80 um),
+# 286 of them on M6: the regfiles block M1 to M4 and their pins line the
+# channel over its whole depth, so below the 67.2 um top of the stacked
+# regfiles the channel opened only to the north, and wires bound west from it
+# could cross the column on M6 alone. The 16.8 um gap between the two regfiles
+# of each column gives those wires M2 and M4 across the pair at mid height,
+# and the column ends level with the rest of the row.
+proc column_height {column} {
+    set height 0
+    foreach inst $column {
+        set height [expr {$height + [[$inst getMaster] getHeight] / double($::dbu)}]
+    }
+    return $height
+}
+set row_height 0
+foreach pair $pairs {
+    lassign $pair channel west east
+    set row_height [expr {max($row_height, [column_height $west], [column_height $east])}]
+}
+proc column_gap {column} {
+    if {[llength $column] < 2} { return 0 }
+    return [expr {($::row_height - [column_height $column]) / ([llength $column] - 1)}]
+}
+
 set row_width 0
 foreach pair $pairs {
     lassign $pair channel west east
@@ -136,17 +162,19 @@ foreach pair $pairs {
     set pair_x0 $x
     set west_width [column_width $west]
     set y $core_y0
+    set gap [column_gap $west]
     foreach inst $west {
         set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
         place_macro -macro_name [$inst getName] \
             -location [list [expr {$x + $west_width - $width}] $y] -orientation MY
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $gap}]
     }
     set x [snap [expr {$x + $west_width + $channel}]]
     set y $core_y0
+    set gap [column_gap $east]
     foreach inst $east {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $gap}]
     }
     set x [expr {$x + [column_width $east]}]
     lappend pair_spans [list $pair_x0 $x]
