@@ -1,15 +1,15 @@
 # ============================================================================
-# vt_eco.tcl : setup repair on the routed block by threshold-voltage swaps
+# vt_eco.tcl : setup and hold repair on the route by VT swaps
 # ============================================================================
 
 # Runs before the fill step (PRE_FILLCELL_TCL) on the detailed route. The
 # block's three threshold-voltage flavours of a cell share one layout, so a
-# swap to a faster flavour changes no wire and needs no new route. The route
-# is extracted, and each round swaps every logic cell on the failing setup
-# paths at the slow corner one step faster (RVT to LVT, LVT to SLVT), until
-# no path fails, the rounds run out or the SLVT share reaches its cap below
-# the requirements' limit. Flops, clock gates and the clock tree are left
-# alone, and so is hold, which the report gives before and after.
+# swap changes no wire and needs no new route. The route is extracted, and
+# each setup round swaps every logic cell on the failing setup paths at the
+# slow corner one step faster (RVT to LVT, LVT to SLVT), until no path fails,
+# the rounds run out or the SLVT share reaches its cap below the
+# requirements' limit. The hold rounds then slow the cells of the paths under
+# the hold target. Clock gates and the clock tree are left alone.
 #
 # The repair's own swap (repair_timing -sequence vt_swap) stopped with a
 # segmentation fault in the global router's callback on run final4's route,
@@ -57,6 +57,16 @@ set vt_eco_rounds 8
 set vt_eco_paths 5000
 # Share of SLVT logic cells at which swaps to SLVT stop (limit 32%)
 set vt_eco_slvt_cap 0.28
+# Hold: paths under the target at the slow or fast corner are slowed. The
+# setup swaps leave alone a cell on a path under the hold guard, and the hold
+# swaps a cell on a path under the setup guard. On run final7 the sign-off's
+# hold at FF read 2.5 ps under this script's own extraction (-12.9 against
+# -10.4 ps), and the setup swaps, then unguarded, took hold at fast from -7.8
+# to -10.4 ps.
+set vt_eco_hold_target 6.0
+set vt_eco_hold_guard 4.0
+set vt_eco_setup_guard 15.0
+set vt_eco_setup_paths 50000
 set start [clock seconds]
 
 set_propagated_clock [all_clocks]
@@ -74,6 +84,58 @@ proc vt_eco_faster {master} {
     return ""
 }
 
+proc vt_eco_slower {master} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
+    return ""
+}
+
+# Logic cells on a path, less flops, clock gates and macros, as pairs of the
+# database's and the timer's instance. The flops that start or end the path
+# are added for the roles named (start, end).
+proc vt_eco_path_insts {path {flops {}}} {
+    set insts {}
+    set points [get_property $path points]
+    set last [expr {[llength $points] - 1}]
+    set index 0
+    foreach point $points {
+        set pin [get_property $point pin]
+        set role [expr {$index == 0 ? "start" : ($index == $last ? "end" : "")}]
+        incr index
+        if {[get_property $pin is_port]} continue
+        set sta_inst [$pin instance]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+        if {[$master isSequential] && $role ni $flops} continue
+        lappend insts [list $inst $sta_inst]
+    }
+    return $insts
+}
+
+# The cells of a list of paths, by name, each once. A path is read before the
+# next search: each search frees the paths that the one before it found.
+proc vt_eco_collect {paths {flops {}}} {
+    set found [dict create]
+    foreach path $paths {
+        foreach pair [vt_eco_path_insts $path $flops] {
+            dict set found [[lindex $pair 0] getName] $pair
+        }
+    }
+    return $found
+}
+
+# The cells on the worst path to each endpoint under a slack, setup (max) or
+# hold (min), at the corners given
+proc vt_eco_cells_under {min_max corners slack count {flops {}}} {
+    set found [dict create]
+    foreach corner $corners {
+        set found [dict merge $found [vt_eco_collect [find_timing_paths -path_delay $min_max \
+            -corner $corner -group_path_count $count -endpoint_path_count 1 -slack_max $slack] $flops]]
+    }
+    return $found
+}
+
 proc vt_eco_counts {} {
     set logic 0
     set slvt 0
@@ -89,11 +151,18 @@ proc vt_eco_counts {} {
 proc vt_eco_report {label} {
     set failing [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0]]
+    set hold_failing {}
+    foreach corner {slow fast} {
+        lappend hold_failing [llength [find_timing_paths -path_delay min -corner $corner \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    }
     lassign [vt_eco_counts] logic slvt
-    puts [format "vt_eco: %-6s setup at slow WNS %.1f ps TNS %.1f ps on %d endpoints, hold at fast WNS %.1f ps,\
+    puts [format "vt_eco: %-6s setup at slow WNS %.1f ps TNS %.1f ps on %d endpoints,\
+        hold WNS %.1f ps at slow, %.1f ps at fast on %d and %d endpoints,\
         %d of %d logic cells SLVT (%.2f%%)" $label \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] $failing \
-        [sta::worst_slack -corner fast -min] $slvt $logic [expr {100.0 * $slvt / $logic}]]
+        [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] \
+        {*}$hold_failing $slvt $logic [expr {100.0 * $slvt / $logic}]]
 }
 
 vt_eco_report before
@@ -105,19 +174,20 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
         -group_path_count $vt_eco_paths -endpoint_path_count 1 -slack_max 0]
     if {![llength $paths]} break
     lassign [vt_eco_counts] logic slvt
+    set candidates [vt_eco_collect $paths]
+    # A cell on a path near its hold limit is not made faster.
+    set hold_near [vt_eco_cells_under min {slow fast} $vt_eco_hold_guard $vt_eco_paths]
     set swaps [dict create]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [$master isSequential]} continue
-            if {[regexp {^ICG} [$master getName]]} continue
-            set faster [vt_eco_faster [$master getName]]
-            if {$faster eq ""} continue
-            dict set swaps [$inst getName] [list $inst $faster]
+    set guarded 0
+    foreach {name pair} $candidates {
+        lassign $pair inst sta_inst
+        set faster [vt_eco_faster [[$inst getMaster] getName]]
+        if {$faster eq ""} continue
+        if {[dict exists $hold_near $name]} {
+            incr guarded
+            continue
         }
+        dict set swaps $name [list $inst $faster]
     }
     set swapped 0
     foreach {name entry} $swaps {
@@ -133,10 +203,66 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
         incr swapped
     }
     incr swapped_total $swapped
-    puts "vt_eco: round $round, [llength $paths] failing endpoints, $swapped cells swapped"
+    puts "vt_eco: setup round $round, [llength $paths] failing endpoints, $swapped cells swapped,\
+        $guarded left for hold"
     if {!$swapped} break
 }
+vt_eco_report setup
+
+# Hold: each round swaps the logic cells and launching flops of the paths
+# under the hold target at either corner one step slower (SLVT to LVT, LVT to
+# RVT), where no path through the cell comes within the setup guard, and then
+# takes back this round's swaps on any path that now fails setup. On run
+# final7's route every cell between the flops of the worst hold paths was
+# already an RVT hold buffer or inverter, and only the launching flop (LVT,
+# as every flop) could still be slowed.
+set vt_eco_hold_swaps 0
+for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
+    set candidates [vt_eco_cells_under min {slow fast} $vt_eco_hold_target $vt_eco_paths start]
+    if {![dict size $candidates]} break
+    set setup_near [vt_eco_cells_under max {slow} $vt_eco_setup_guard $vt_eco_setup_paths {start end}]
+    set swaps [dict create]
+    foreach {name pair} $candidates {
+        lassign $pair inst sta_inst
+        set old [$inst getMaster]
+        set slower [vt_eco_slower [$old getName]]
+        if {$slower eq ""} continue
+        if {[dict exists $setup_near $name]} continue
+        set new [[ord::get_db] findMaster $slower]
+        if {$new eq "NULL"} continue
+        if {[$new getWidth] != [$old getWidth]} {
+            error "vt_eco: $slower is not as wide as [$old getName]"
+        }
+        dict set swaps $name [list $inst $old $new]
+    }
+    foreach {name entry} $swaps {
+        lassign $entry inst old new
+        $inst swapMaster $new
+    }
+    set undone 0
+    while {1} {
+        set failing [find_timing_paths -path_delay max -corner slow -group_path_count $vt_eco_paths \
+            -endpoint_path_count 1 -slack_max 0]
+        set undo {}
+        foreach {name pair} [vt_eco_collect $failing {start end}] {
+            if {[dict exists $swaps $name]} { lappend undo $name }
+        }
+        if {![llength $undo]} break
+        foreach name [lsort -unique $undo] {
+            lassign [dict get $swaps $name] inst old new
+            $inst swapMaster $old
+            dict unset swaps $name
+            incr undone
+        }
+    }
+    set kept [dict size $swaps]
+    incr vt_eco_hold_swaps $kept
+    puts "vt_eco: hold round $round, [dict size $candidates] cells on paths under\
+        $vt_eco_hold_target ps, $kept swapped slower ($undone taken back for setup)"
+    if {!$kept} break
+}
 vt_eco_report after
+puts "vt_eco: $vt_eco_hold_swaps hold swaps kept in all"
 puts "vt_eco: $swapped_total swaps in all, [expr {[clock seconds] - $start}] s"
 set list [open $::env(TXARB_VT_ECO_PICK) w]
 foreach inst [$block getInsts] {
