@@ -209,6 +209,63 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
 }
 vt_eco_report setup
 
+# Slew: the driver of each net with a pin over its slew limit at either
+# corner is made one step faster, unless it lies on a path near hold. Run
+# final7's sign-off found 2 such pins at SS and 12 at FF, on nets whose
+# detailed route had grown past the global route that the repair had read.
+proc vt_eco_slew_pins {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+            error "vt_eco: slew report line not read: $line"
+        }
+        lappend pins $name
+    }
+    return $pins
+}
+
+set vt_eco_slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    set over 0
+    foreach corner {slow fast} {
+        foreach name [vt_eco_slew_pins $corner] {
+            incr over
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} { error "vt_eco: slew pin $name not found" }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set inst [sta::sta_to_db_inst [$driver instance]]
+                dict set drivers [$inst getName] $inst
+            }
+        }
+    }
+    if {!$over} break
+    set hold_near [vt_eco_cells_under min {slow fast} $vt_eco_hold_guard $vt_eco_paths start]
+    lassign [vt_eco_counts] logic slvt
+    set swapped 0
+    foreach {name inst} $drivers {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+        if {[dict exists $hold_near $name]} continue
+        set faster [vt_eco_faster [$master getName]]
+        if {$faster eq ""} continue
+        if {[string match *_SL $faster] && $slvt >= $vt_eco_slvt_cap * $logic} continue
+        set new [[ord::get_db] findMaster $faster]
+        if {$new eq "NULL" || [$new getWidth] != [$master getWidth]} continue
+        $inst swapMaster $new
+        if {[string match *_SL $faster]} { incr slvt }
+        incr swapped
+    }
+    incr vt_eco_slew_swaps $swapped
+    puts "vt_eco: slew round $round, $over pins over their limit, [dict size $drivers] drivers,\
+        $swapped swapped faster"
+    if {!$swapped} break
+}
+
 # Hold: each round swaps the logic cells and launching flops of the paths
 # under the hold target at either corner one step slower (SLVT to LVT, LVT to
 # RVT), where no path through the cell comes within the setup guard, and then
@@ -262,7 +319,10 @@ for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
     if {!$kept} break
 }
 vt_eco_report after
-puts "vt_eco: $vt_eco_hold_swaps hold swaps kept in all"
+puts "vt_eco: $vt_eco_slew_swaps slew swaps, $vt_eco_hold_swaps hold swaps kept in all"
+foreach corner {slow fast} {
+    puts "vt_eco: [llength [vt_eco_slew_pins $corner]] pins over their slew limit at $corner"
+}
 puts "vt_eco: $swapped_total swaps in all, [expr {[clock seconds] - $start}] s"
 set list [open $::env(TXARB_VT_ECO_PICK) w]
 foreach inst [$block getInsts] {
