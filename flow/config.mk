@@ -144,14 +144,15 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # register-file pair that the floorplan's column gap now opens, so the router
 # may go on to pass 10 (it stops earlier once no marker is left).
 export DETAILED_ROUTE_END_ITERATION = 10
-# The routed block's last setup misses are repaired before the fill step by
-# threshold-voltage swaps only (vt_eco.tcl), which change no wire. On run
-# final4's route, with the flow's own extraction, 2,865 swaps in two rounds
-# took setup at the slow corner from -95.8 ps on 1,291 endpoints to +0.2 ps
-# and the SLVT share from 10.30% to 11.13%, in 176 s. The swaps are picked
-# in a child session, since extraction drops the router's patch wires (run
-# final7 lost all of them: 0 patch rectangles in its final DEF, final4
-# 211,593).
+# The routed block's last setup, slew and hold misses are repaired before the
+# fill step by threshold-voltage swaps only (vt_eco.tcl), which change no
+# wire. On run final7's route, with the flow's own extraction, 1,240 setup
+# swaps took the slow corner from -58.1 ps on 612 endpoints to +3.3 ps, and
+# 705 hold swaps (logic cells and launching flops made slower) took hold at
+# the fast corner from -7.8 ps to -0.3 ps and at the slow corner from -2.0
+# to +10.7 ps, in 204 s. The swaps are picked in a child session, since
+# extraction drops the router's patch wires (run final7 lost all of them: 0
+# patch rectangles in its final DEF, final4 211,593).
 export PRE_FILLCELL_TCL       = $(TXARB_ROOT)/flow/vt_eco.tcl
 export SLEW_MARGIN            = 15
 export CAP_MARGIN             = 10
