@@ -239,3 +239,68 @@ re-append, which in the bench happens when enqueues hold the DRR write port,
 as in ``turn_order``, where the RTL already breaks the turn order. Mutant 29
 therefore stays a survivor until that run passes.
 
+
+5 Runs deficit_wait and posted_turns
+====================================
+
+Two bench runs were written from the interface specification for the
+survivors of the last function sign-off (1, 6, 9, 29 and 93). Neither is
+in the sign-off's bench list yet, and the sign-off's mutant check has not
+been run with them.
+
+* Run ``deficit_wait`` targets mutant 1. In each PF, function pf sends
+  128-byte writes (3 beats) and function pf + 4 header-only completions,
+  both of quantum 1, beside three functions whose reads have no credits.
+  The completions can always be taken, so the writer never counts as alone
+  and each write waits three turns for its deficit (section 7.2). The beat
+  shares of the two functions are checked against their equal quanta over
+  400 cycles. With the mutant, the completion function still sits in
+  context 3 of PF 0 when the writer's first load of a turn arrives, the
+  writer counts as alone, and the write commits without its deficit.
+* Run ``posted_turns`` targets mutant 29. Two functions of one-beat reads
+  (quantum 3) and four of header-only writes (quantum 1) are activated as
+  reader, four writers, reader. The four one-TLP write turns hold four
+  contexts, so the second reader's turn runs in context 4 while writes of
+  other functions are in the posted window and being sent. Every read turn
+  must take exactly its quantum (sections 7.2 and 7.4). With the mutant,
+  the reader's loads stop after two, and its turn ends early.
+
+Each mutant was put by hand into a copy of the RTL outside the repository,
+as the sign-off's mutant list describes it (``blocked[p]`` bit 2 inverted
+in ``context_busy`` of PF 0, context 3, and the member compare of PF 0,
+P buffer entry 1 and context 4 inverted in ``context_posted``). The bench
+was built on each copy by ``tb/bench.mk`` with ``BENCH_RTL`` and
+``BENCH_DIR`` pointing at it, and each run was started as the sign-off
+starts it. The results are listed below.
+
+.. code-block:: text
+
+   make -f tb/bench.mk bench-build BENCH_DIR=COPY/bench BENCH_THREADS=2 BENCH_RTL="COPY/rtl/..."
+   COPY/bench/rtl/bench +verilator+seed+1 +verilator+rand+reset+1 +test=deficit_wait +period_ns=1.25
+
+==================  =========  =========  ==========  =============  =============
+Run                 RTL        Mutant 1   Mutant 29   Depth 2 copy   Depth 3 copy
+==================  =========  =========  ==========  =============  =============
+``deficit_wait``    pass       fails      pass        pass           pass
+``posted_turns``    pass       pass       fails       pass           pass
+==================  =========  =========  ==========  =============  =============
+
+The first lines that each run printed with its mutant on are these.
+
+.. code-block:: text
+
+   deficit_wait, mutant 1:  writes and completions of PF 0 beside blocked reads, function 0: 102 beats, expected 73 within 12
+   posted_turns, mutant 29: reads behind one-TLP write turns in PF 0: turn 2 of PF 0 took 2 TLPs of function 8, whose quantum is 3 beats
+
+Both runs pass on the unmodified RTL with ``+seed=3``, ``+seed=11`` and a
+4.4 ns configuration clock as well, and take 3,067 and 4,428 cycles. The
+twelve sign-off runs still pass.
+
+No run was written for mutants 6, 9 and 93, for the reasons of section 4.
+Mutant 6 needs an NP TLP of 8 beats or more, and an NP TLP carries at most
+64 bytes, or 2 beats. Mutants 9 and 93 act only through the A2 term of
+``a1_window_block``, which needs an NP or CPL load of a context in the
+cycle after a P load of the same context. The front's own P in L holds its
+NP and CPL loads, and a pop and load or an activation load starts in a
+context with no loads in flight. A count of that case in a copy of the RTL
+found it in no cycle of the twelve sign-off runs and the two new ones.

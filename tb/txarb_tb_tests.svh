@@ -1967,6 +1967,201 @@
     drain(8000, what);
   endtask
 
+
+  // ==========================================================================
+  // deficit_wait: a costly head waits for its deficit beside blocked reads
+  // ==========================================================================
+
+  // Function pf sends 128-byte writes (3 beats) and pf + 4 header-only
+  // completions, both of quantum 1, beside three functions of the PF whose
+  // reads have no credits. The reads fill their window and can take nothing,
+  // but the completions can, so the writer never counts as alone and each of
+  // its writes waits three turns for its deficit. The beat shares of the two
+  // functions must follow their equal quanta.
+  function automatic void deficit_refill(int writer, int sender);
+    int writes;
+    int sends;
+    while (src_q.size() < 2) begin
+      writes = func_waiting[writer] + func_pending[writer];
+      sends  = func_waiting[sender] + func_pending[sender];
+      if (writes >= 8 && sends >= 8)
+        break;
+      if (writes <= sends)
+        src_push(writer, CLASS_P, 128);
+      else
+        src_push(sender, CLASS_CPL, 0);
+    end
+  endfunction
+
+  task automatic deficit_phase(int pf);
+    string what;
+    int    writer;
+    int    sender;
+    int    blocked;
+    int    total;
+    int    fewest;
+    int    waited;
+    what    = $sformatf("writes and completions of PF %0d beside blocked reads", pf);
+    writer  = pf;
+    sender  = pf + 4;
+    blocked = waiting_tlps + 9;
+
+    // Blocked reads first, then backlogs
+    for (int k = 8; k < 11; k++)
+      for (int n = 0; n < 3; n++)
+        src_push(pf + 4 * k, CLASS_NP, 0);
+    tx_stop = 1'b1;
+    while (waiting_tlps < blocked + 16) begin
+      @(posedge core_clk);
+      deficit_refill(writer, sender);
+    end
+    tx_stop = 1'b0;
+    repeat (50) begin
+      @(posedge core_clk);
+      deficit_refill(writer, sender);
+    end
+
+    // Shares over the window
+    stat_clear();
+    fewest = 1 << 30;
+    repeat (400) begin
+      @(posedge core_clk);
+      deficit_refill(writer, sender);
+      fewest = (func_waiting[writer] < fewest) ? func_waiting[writer] : fewest;
+      fewest = (func_waiting[sender] < fewest) ? func_waiting[sender] : fewest;
+    end
+    if (fewest < 3)
+      fail($sformatf("%s: a function ran down to %0d waiting TLPs", what, fewest));
+    total = stat_func_beats[writer] + stat_func_beats[sender];
+    if (total < 60)
+      fail($sformatf("%s: only %0d beats sent", what, total));
+    check_near($sformatf("%s, function %0d", what, writer), stat_func_beats[writer], total / 2, 12);
+    check_near($sformatf("%s, function %0d", what, sender), stat_func_beats[sender], total / 2, 12);
+
+    // The reads stay for the next phases
+    src_clear();
+    waited = 0;
+    while ((src_busy || waiting_tlps > blocked) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waiting_tlps != blocked)
+      fail($sformatf("%s: %0d TLPs waiting after the phase, expected %0d", what, waiting_tlps, blocked));
+  endtask
+
+  task automatic run_deficit_wait();
+    start_up();
+    credits_ample();
+
+    // No read credits, quantum 1 for functions 0 to 7
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b101;
+    wait_ready();
+    fc_send(CLASS_NP, 0, 0);
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push(32'd1, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++)
+      deficit_phase(pf);
+
+    // The reads leave once they have credits
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_NP] = 1'b1;
+    drain(4000, "blocked reads released");
+  endtask
+
+  // ==========================================================================
+  // posted_turns: read turns behind one-TLP turns of posted writers
+  // ==========================================================================
+
+  // Two functions of one-beat reads (quantum 3) and four of header-only
+  // writes (quantum 1) are activated in the order reader, four writers,
+  // reader. The writers' turns take one TLP each and pass one per cycle, so
+  // the posted window holds writes of other functions, being sent, while the
+  // second reader's turn runs. Ordering holds a read only behind an earlier
+  // posted TLP of its own function, so every read turn must take exactly its
+  // quantum.
+  function automatic void posted_turns_refill(int funcs[$]);
+    int most;
+    int pick;
+    int need;
+    while (src_q.size() < 2) begin
+      most = 0;
+      pick = -1;
+      foreach (funcs[i]) begin
+        need = 16 - func_waiting[funcs[i]] - func_pending[funcs[i]];
+        if (need > most) begin
+          most = need;
+          pick = i;
+        end
+      end
+      if (pick < 0)
+        break;
+      src_push(funcs[pick], (funcs[pick] / 4 < 12) ? CLASS_NP : CLASS_P, 0);
+    end
+  endfunction
+
+  task automatic posted_turns_phase(int pf);
+    string what;
+    int    funcs[$];
+    int    reads[$];
+    int    fewest;
+    what  = $sformatf("reads behind one-TLP write turns in PF %0d", pf);
+    funcs = '{pf + 4, pf + 48, pf + 52, pf + 56, pf + 60, pf + 8};
+    foreach (funcs[i])
+      cfg_push_quantum(funcs[i], (funcs[i] / 4 < 12) ? 3 : 1);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // Activation order is the order of the first pushes
+    tx_stop = 1'b1;
+    while (waiting_tlps < 14 * funcs.size()) begin
+      @(posedge core_clk);
+      posted_turns_refill(funcs);
+    end
+    tx_stop = 1'b0;
+    repeat (50) begin
+      @(posedge core_clk);
+      posted_turns_refill(funcs);
+    end
+
+    // Record with bounded backlogs
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    repeat (600) begin
+      @(posedge core_clk);
+      posted_turns_refill(funcs);
+      foreach (funcs[i])
+        fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+    end
+    turn_record = 1'b0;
+    if (fewest < 6)
+      fail($sformatf("%s: a function ran down to %0d waiting TLPs", what, fewest));
+
+    // Read runs, with the writes taken out
+    foreach (turn_order[pf][i])
+      if (turn_order[pf][i] / 4 < 12)
+        reads.push_back(turn_order[pf][i]);
+    if (reads.size() == turn_order[pf].size())
+      fail($sformatf("%s: no write left during the record", what));
+    turn_order[pf] = reads;
+    check_turns(what, pf, 8);
+
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  task automatic run_posted_turns();
+    start_up();
+    credits_ample();
+    for (int pf = 0; pf < 4; pf++)
+      posted_turns_phase(pf);
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2014,6 +2209,10 @@
       run_posted_beside();
     else if (name == "posted_beside_wide")
       run_posted_beside_wide();
+    else if (name == "deficit_wait")
+      run_deficit_wait();
+    else if (name == "posted_turns")
+      run_posted_turns();
     else
       fail($sformatf("unknown run %s", name));
   endtask
