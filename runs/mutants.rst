@@ -304,3 +304,12 @@ cycle after a P load of the same context. The front's own P in L holds its
 NP and CPL loads, and a pop and load or an activation load starts in a
 context with no loads in flight. A count of that case in a copy of the RTL
 found it in no cycle of the twelve sign-off runs and the two new ones.
+
+While the configurations for ``posted_turns`` were searched, one form failed
+on the unmodified RTL: reader quanta 3 and 1, activated in the order reader,
+three writers, reader, writer, where a read function of quantum 1 took 2 TLPs
+in one turn. It looks like the turn misses of ``turn_order`` and
+``posted_beside_wide``. That form was not kept. Two forms written again from
+this description (the quantum-1 reader first or second, with seed 1) passed,
+so the failing form is not reproduced in the bench and stands only as this
+note and in the open items.
