@@ -36,12 +36,12 @@
       "+test=latency",
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
-      "+test=credits",
+      "+test=credits+deficit_wait",
       "+test=config+turns+posted_beside",
       "+test=pool+older_reads",
       "+test=sched+fronts+reuse",
       "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_cfg+posted_turns",
       "+test=random",
       "+test=random +seed=7 +cfg_period_ns=4.4"
     ]

@@ -313,3 +313,10 @@ in one turn. It looks like the turn misses of ``turn_order`` and
 this description (the quantum-1 reader first or second, with seed 1) passed,
 so the failing form is not reproduced in the bench and stands only as this
 note and in the open items.
+
+The two runs are chained into the design's own list of bench runs
+(``credits+deficit_wait`` and ``reset_cfg+posted_turns``), since a release
+counts that list alone. ``signoff run signoff/txarb.toml --only mutants -j 3``
+on that list then caught 28 of 30 random mutants (93.3%, survivors 6 and 9)
+and 19 of 20 control mutants (95%, survivor 93), and the bench check passed
+16 of 16 items.

@@ -83,12 +83,3 @@ scheme = "reset"
 from   = ["cfg_rst_n"]
 modes  = ["func"]
 reason = "raw configuration reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
-
-# ----------------------------------------------------------------------------
-# Bench runs beyond the twelve of the design file
-# ----------------------------------------------------------------------------
-[[extra_bench]]
-top      = "txarb_tb"
-files    = ["tb/txarb_tb.sv"]
-inc      = ["tb"]
-plusargs = ["+test=deficit_wait", "+test=posted_turns"]
