@@ -383,7 +383,7 @@ each one on the final database with sign-off's parasitics, at SS in
 its figures to ``build/risks/risks.txt`` and the worst paths to
 ``build/risks/risks_paths.txt``. The drop is read from the report of a
 sign-off run with the ``ir`` check on the same database. The figures below
-are from run full6.
+are from run final8, the last routed database.
 
 7.1 Pick loop
 -------------
@@ -396,14 +396,15 @@ with their cell stages after the start register.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-Any loop register to any            +12.7 ps   16      full6
-Into the window entries             +98.0 ps   17      full6
-Into the credit debit               +482.4 ps  15      full6
-Into the pick state                 +123.0 ps  17      full6
+Any loop register to any            +30.8 ps   19      final8
+Into the window entries             +128.9 ps  17      final8
+Into the credit debit               +518.4 ps  13      final8
+Into the pick state                 +96.6 ps   19      final8
 ==================================  =========  ======  ======
 
-The worst path runs from the registered data credits of a class through the
-pick into the pick register, with 4 of its 16 stages buffers or inverters.
+The worst path runs from the registered header credits of a class through
+the pick into the pick slot register, with 6 of its 19 stages buffers or
+inverters.
 
 7.2 DRR read-modify-write
 -------------------------
@@ -415,13 +416,14 @@ the two state macros are listed below.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-State macro read to registers       -62.9 ps   16      full6
-Registers to state macro write      -34.2 ps   20      full6
+State macro read to registers       +145.8 ps  17      final8
+Registers to state macro write      +83.5 ps   25      final8
 ==================================  =========  ======  ======
 
-Both miss. The read ends in the engine's held context, and the write starts
-at the enqueue's function register, with 11 of its 20 stages buffers or
-inverters. The macros have a typical-only view, so both figures are
+Both meet (run full6 missed by 62.9 and 34.2 ps before the frozen RTL and
+the routed ECO). The read ends in the engine's held context, and the write
+starts at the enqueue's function register, with 10 of its 25 stages buffers
+or inverters. The macros have a typical-only view, so both figures are
 estimates.
 
 7.3 Payload read across the strip
@@ -434,13 +436,16 @@ westmost.
 ======  =========  ======  ======
 Lane    Slack      Stages  Run
 ======  =========  ======  ======
-0       +690.0 ps  4       full6
-1       +652.4 ps  4       full6
-2       +611.3 ps  4       full6
-3       +41.7 ps   4       full6
+0       +289.9 ps  10      final8
+1       +302.6 ps  10      final8
+2       +214.6 ps  11      final8
+3       +399.1 ps  6       final8
 ======  =========  ======  ======
 
-These figures rest on the macros' typical-only view and are estimates.
+The paths of final8 end at the egress data registers and have 6 to 11
+stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
+and 41.7 ps in lane 3. These figures rest on the macros' typical-only view
+and are estimates.
 
 7.4 M6 tracks over the payload row
 ----------------------------------
@@ -454,10 +459,10 @@ signal wire on M6 crosses the cut. The counts are listed below.
 ======  ========  ==============  ================  ======  ======
 Lane    Tracks    Taken by grid   Used by signals   Free    Run
 ======  ========  ==============  ================  ======  ======
-0       1,313     372             167               774     full6
-1       1,313     372             125               816     full6
-2       1,313     372             104               837     full6
-3       1,313     372             1                 940     full6
+0       1,313     372             342               599     final8
+1       1,313     372             283               658     final8
+2       1,313     372             147               794     final8
+3       1,313     372             5                 936     final8
 ======  ========  ==============  ================  ======  ======
 
 7.5 Static IR drop
@@ -470,6 +475,6 @@ figures are estimates.
 ======  ========  =======  ======
 Rail    Drop      Limit    Run
 ======  ========  =======  ======
-VDD     1.40%     2.5%     full6
-VSS     2.01%     2.5%     full6
+VDD     1.05%     2.5%     final8
+VSS     1.90%     2.5%     final8
 ======  ========  =======  ======

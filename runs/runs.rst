@@ -60,6 +60,9 @@ final7_cts      bc852b3    clock tree        -5.5       -0.005      +5.0 ps   \-
 final7_grt1     bc852b3    global route      \-         \-          \-        42        \-        \-        29,988
 final7_grt      6890629    global route      -7.8       -0.051      -2.3 ps   0         \-        \-        29,988
 final7_route    6890629    sign-off          +8.8       0           -12.9 ps  0         730       120,752   29,988
+final8_cts      a2df76a    clock tree        -43.6      -0.044      +5.0 ps   \-        \-        120,433   29,988
+final8_grt      a2df76a    global route      -9.4       -0.097      -6.9 ps   0         \-        \-        29,988
+final8_route    26f452f    sign-off          +9.5       0           -6.6 ps   0         619       121,996   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -102,4 +105,9 @@ route stopped the flow, and ``final7_grt`` the same clone resumed at
 6890629 with less reserve on M4 to M7; ``final7_route`` gives sign-off's
 setup at SS and hold at FF, the router's markers after pass 6 (sign-off's
 routing check reads 44,350, since the ECO's extraction dropped the patch
-wires) and the logic cells counted by the ECO.
+wires) and the logic cells counted by the ECO. Run final8, ``make signoff`` in a clean clone of
+a2df76a with a gap between the stacked register files, fast-forwarded to
+26f452f during placement for the routed ECO's hold and slew rounds, is
+recorded in ``closure_4.rst``; ``final8_route`` gives sign-off's setup at SS
+and hold at FF, the router's markers after pass 10 and the logic cells
+counted by the ECO.

@@ -10,45 +10,38 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout of run final7](runs/layout.png)
+![routed layout of run final8](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. The last sign-off, of run final7, ends in
-`SIGNOFF FAIL`: setup now meets its limit at every corner and mode, but
-hold misses by up to 12.9 ps at FF (118 endpoints), two port registers lie
-65.6 ps from the mean clock arrival at SS (limit 62.5), the detailed route
-leaves 730 markers (74 LVS shorts), the kit's deck finds new V1 enclosure
-markers across the logic, and 16 M2 wires of the database are missing from
-the GDS (record `runs/closure_3.rst`; open items in `signoff/pending`).
-Most of the DRC and routing markers of final7 follow from one defect of the
-new routed ECO: it extracts the route in the session that writes the
-database, and extraction drops the router's patch wires (sign-off's routing
-check reads 44,350 markers against the router's 730). Commit 1e624b2 picks
-the swaps in a session of its own and keeps the patch wires (checked on
-final7's route), but no sign-off has read a database made so. Static IR drop is
-2.02% on VSS and 1.19% on VDD, workload power 116.3 mW at TT. The
-RTL is frozen at `WINDOW_DEPTH` 1 with one core reset register per unit, and
-the outline is fixed at 493.56 x 123.39 um (60,900 um2, 52.1% at the
-floorplan).
+The block is **not signed off**. The last sign-off, of run final8, ends in
+`SIGNOFF OPEN`: every failing item is on the open-item list, and 22 checks
+pass. Setup meets at every corner and mode (+9.5 ps at SS), and hold meets at
+SS and TT but misses by up to 6.6 ps at FF on 7 of 38,051 endpoints. The
+router leaves 547 markers and 161 shorts (48 LVS shorts, 1 DRC marker), all
+where wires cross the macro columns on M6. One net of 152 loads at the west
+edge is over the slew limit (78 pins at SS), and `u_egress.carry[20]` is
+clocked 107.3 ps before the mean of the port registers at SS (limit 62.5).
+Static IR drop is 1.90% on VSS and 1.05% on VDD, and the workload power at TT
+is 116.4 mW (record `runs/closure_4.rst`, open items in `signoff/pending`).
+The RTL is frozen at `WINDOW_DEPTH` 1, and the outline is fixed at 493.56 x
+123.39 um (60,900 um2, 52.0% at the floorplan).
 
-Run final7 is `make signoff` in a clean clone of commit bc852b3; its global
-route left 42 overflows over the macro columns and the stock stage then
-stopped, so the same clone resumed from the global route at 6890629, which
-reserves less of M4 to M7. Since final4, the flow cuts the rows out of the
-macro row's west corner, where final4's router left 961 of its 977 markers
-(commits ee5999c, e22731c); buffers each scan output port (ca7eaa7); moves a
-clock buffer to its one sink group when it stands far from it (640ce75);
-repairs hold on the global routes at the slow and fast corners (fe95d9b);
-and repairs the last setup misses on the detailed route by threshold-voltage
-swaps before the fill step, which change no wire (bc852b3, the routed ECO
-inside `make signoff`: 1,250 swaps took setup from -58.1 ps on 612 endpoints
-to +3.3 ps on the flow's extraction). The corner is clear, but the router's
-markers now lie over the first macro column, where the traffic that crosses
-the register-file column below its top has only M6; the fix of that crossing
-is the next floorplan item. Run final5 (clean clone of fe95d9b, with a hard
-blockage at the corner) stopped in detailed placement on taps inside the
-blockage.
+Run final8 is `make signoff` in a clean clone of commit a2df76a. During its
+placement the clone was fast-forwarded to 26f452f, which changes only the
+routed ECO's script, read first by the fill step. Every stage ran once. Since
+final7, the two register files of each regfile column are spread over the
+row's height with a 16.8 um gap between them (a2df76a), and the routed ECO,
+which swaps threshold-voltage flavours and moves no wire, also repairs hold
+(3c046d3) and slew (26f452f). The ECO took setup from -49.4 to +2.7 ps and
+hold at the fast corner from -16.7 ps on 128 endpoints to -5.4 ps on 5, on the
+flow's own extraction. It now picks its swaps in a session of its own, so the
+router's patch wires are kept, and the 31,919 V1 enclosure markers and the 74
+LVS shorts of final7 are gone. The gap moved the M6 crossing but did not
+remove it. Each channel between the macro columns holds 1,800 to 2,800 cells,
+many of them window, egress and pick logic that does not belong to the
+channel's macros, and their wires to the west logic cross the columns on M6.
+Keeping that logic out of the channels is the next floorplan item.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -56,54 +49,50 @@ held behind a probe of the posted head), `turn_order` (a function takes two
 turns in a row when re-appends are held back) and `posted_beside_wide` (a
 read turn takes more or fewer TLPs than its quantum beside long writes).
 Each needs an RTL fix or a change of the interface document, and none is
-made. The ECO with repair buffers and an incremental route (`make
-flow-eco`) sweeps the whole die in its detailed route and has not finished,
-so it is not part of `make signoff` (records `runs/eco_2.rst`,
-`runs/closure_3.rst`); `make signoff` repairs setup on the route by
-threshold-voltage swaps only.
+made. A further form of `posted_turns` failed once while that run was
+written and is listed too. The ECO with repair buffers and an incremental
+route (`make flow-eco`) sweeps the whole die in its detailed route and has
+not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
+`runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of bc852b3 in 997 s with three
-jobs and fewer threads beside a flow run (run ci6), and in 858 s alone on
-an earlier commit (run ci_time_2, record `runs/ci_time.rst`); the commits
-after bc852b3 change the global route's reserve, which CI does not reach,
-and documents.
+`make test` (CI) passed on a clean clone of 19ed8ad in 910 s beside the end
+of a flow run (run ci8).
 
 The table below compares the targets with the measured results. Rows that
-name final7 give that run's sign-off (record `runs/closure_3.rst`); rows
-that name final4 give the figures of the previous sign-off (record
-`runs/closure_2.rst`) where final7's are not yet read into this table.
+name final8 give that run's sign-off (record `runs/closure_4.rst`); rows
+that name an earlier run give the last figure read for that target.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | met at SS, TT and FF in func and shift (final4: -58.4 ps on 386 endpoints) | final7 sign-off |
-| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final7 sign-off |
-| Hold at SS, TT, FF | >= 0 | -6.7 ps, -5.5 ps, -12.9 ps (2, 5 and 118 endpoints) | final7 sign-off |
-| Slew and load | Liberty limits | 2 slew pins at SS (424.2 ps against 320), 12 at FF (327.7 ps), 0 load | final7 sign-off |
-| Port buffers | every port | pass | final7 sign-off |
-| Port-register skew | at most 62.5 ps | 65.6 ps at SS on 2 of 1,952 registers (`u_egress.g_entry[3].header[12]` late); TT and FF pass | final7 sign-off |
-| Clock-pin slew at TT | at most 60 ps | pass (final4: 64.3 ps on 19 pins) | final7 sign-off |
-| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final4 sign-off |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 2.02% VSS, 1.19% VDD | final7 sign-off |
-| Power, workload at TT | reported | 116.3 mW, 82.8 mW of it in the macros (estimate) | final7 sign-off |
-| LVS (metal traced to cell pins) | no short or open | 74 shorts; 16 M2 wires of the database missing from the GDS | final7 sign-off |
-| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 10 rules, 31,919 V1 enclosure markers across the logic (final4: 116 markers at one corner) | final7 sign-off |
-| Router check | no marker | 730 after pass 6, 673 over the first macro column (final4: 977 at its corner) | final7 |
-| Global route overflow | 0 | 0 after the reserve change (42 before) | final7 |
-| Crossings | pass | pass | final4 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final7 own checks |
-| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final7 own checks |
+| Setup at SS, func, 5% OCV | >= 0 | +9.5 ps; met at SS, TT and FF in func and shift | final8 sign-off |
+| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final8 sign-off |
+| Hold at SS, TT, FF | >= 0 | +5.8 ps, +6.5 ps, -6.6 ps (7 of 38,051 endpoints at FF) | final8 sign-off |
+| Slew and load | Liberty limits | 78 slew pins at SS (391.4 ps against 320), 89 at FF, all on one 152-load net; 0 load | final8 sign-off |
+| Port buffers | every port | pass | final8 sign-off |
+| Port-register skew | at most 62.5 ps | 107.3 ps at SS on 3 of 1,953 registers (`u_egress.carry[20]` early), 85.8 at TT, 72.7 at FF | final8 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass (45.8 ps) | final8 sign-off |
+| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final8 sign-off |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.90% VSS, 1.05% VDD | final8 sign-off |
+| Power, workload at TT | reported | 116.4 mW, 82.8 mW of it in the macros (estimate) | final8 sign-off |
+| LVS (metal traced to cell pins) | no short or open | 48 shorts at the router's markers; no wire missing from the GDS | final8 sign-off |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 1 V5 spacing marker over the link column (final7: 31,919 V1 enclosure markers) | final8 sign-off |
+| Router check | no marker | 547 at sign-off (619 after pass 10), over the register-file and link columns | final8 sign-off |
+| Global route overflow | 0 | 0 after 28 extra passes | final8 |
+| Crossings | pass | pass | final8 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final8 own checks |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final8 own checks |
 | Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 5.9 um, `tx_ready` 323.4 um | `make test` on a clean clone of cf80465 (run ci3) |
-| SLVT share | <= 32% | 10.62% (after 1,250 swaps of the routed ECO) | final7 own checks |
-| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 120,862 routed without fill, decap and tap | final7 own checks |
-| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final4 |
-| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final4 |
-| tx_beats_per_kcycle | >= 990 | 1000 | final4 sign-off |
-| picks_per_kcycle | >= 990 | 1000 | final4 sign-off |
-| credit_latency_cycles | <= 8 | 7 | final4 sign-off |
-| empty_latency_cycles | <= 12 | 11 | final4 sign-off |
-| Coverage, lines and branches | >= 90% | 100%, 99.28% | final4 sign-off |
-| Mutants, random and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | final4 sign-off |
-| CI time | 20 minutes | 840 s with three jobs beside a flow run | ci3 |
+| SLVT share | <= 32% | 10.47% (after 2,040 swaps of the routed ECO) | final8 own checks |
+| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,106 routed without fill, decap and tap | final8 own checks |
+| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final8 |
+| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final8 |
+| tx_beats_per_kcycle | >= 990 | 1000 | final8 sign-off |
+| picks_per_kcycle | >= 990 | 1000 | final8 sign-off |
+| credit_latency_cycles | <= 8 | 7 | final8 sign-off |
+| empty_latency_cycles | <= 12 | 11 | final8 sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.28% | final8 sign-off |
+| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 with the design's own runs (`--only mutants` on 4e0ac45; final8's sign-off, before the two new runs were chained in: 26 of 30) | mutant run of 4e0ac45 |
+| CI time | 20 minutes | 910 s beside the end of a flow run | ci8 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
