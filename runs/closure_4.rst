@@ -163,9 +163,15 @@ router's 619, and the V1 enclosure markers are gone. Every remaining
 router, LVS and DRC marker lies where wires cross the macro columns on M6
 or at x 172 to 175 um, y 62 to 67 um, west of the first column.
 
-``signoff run --record -j 8`` in the same clone, brought to the commit of
-this record (which changes the bench list and documents only), renewed
-``runs/signoff.csv`` from final8.
+``signoff run signoff/txarb.toml --record -j 8`` in the same clone, brought
+to 58247db (which changes the bench list, the open items and documents
+only), renewed ``runs/signoff.csv`` from final8: setup +9.5 ps against
+final4's -58.4 ps, hold -6.6 against -18.1 ps, power 116.35 mW and wire
+length 1,199,840 um. Its verdict was ``SIGNOFF FAIL`` on the record check
+alone, whose open-item row for the old figures no longer had anything under
+it and is now removed; the other checks gave the same items as the run
+above, and the mutant check, with the two new bench runs chained into the
+design's list, caught 28 of 30 random and 19 of 20 control mutants.
 
 6 Trial for the Next Run
 =======================
