@@ -55,8 +55,8 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 19ed8ad in 910 s beside the end
-of a flow run (run ci8).
+`make test` (CI) passed on a clean clone of ba79b68 in 825 s (run ci9), and
+on 19ed8ad in 910 s beside the end of a flow run (run ci8).
 
 The table below compares the targets with the measured results. Rows that
 name final8 give that run's sign-off (record `runs/closure_4.rst`); rows
@@ -92,7 +92,7 @@ that name an earlier run give the last figure read for that target.
 | empty_latency_cycles | <= 12 | 11 | final8 sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 99.28% | final8 sign-off |
 | Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final8 record run |
-| CI time | 20 minutes | 910 s beside the end of a flow run | ci8 |
+| CI time | 20 minutes | 825 s | ci9 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
