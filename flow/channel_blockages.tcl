@@ -50,6 +50,33 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
 }
 puts "channel_blockages: $count channel mouths"
 
+# Below the mouth, each channel gets a partial blockage that caps the global
+# placer's density there. In run final8 the channels held 1,800 to 2,800
+# cells each, among them window, egress and pick logic with no pin on the
+# macros beside them, and the wires from the west logic to those cells crossed
+# the macro columns on M6, where 605 of the 619 router markers left after
+# the tenth pass lay. A cap of 25% on the placement of final8's floorplan
+# left 641 cells in the register-file channel (2,319 before, none of the
+# window), 198 in the link channel (1,722), 548 in the header channel (1,372)
+# and 544 to 611 in the payload channels (1,501 to 1,597), for 4.8% more
+# wire length after global placement. Legalization and repair may still use
+# the channels, which leaves them room for the hold buffers at the macro pins.
+set channel_density 25
+set partial 0
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    lassign $west -> west_x1 west_top
+    lassign $east east_x0 -> east_top
+    if {$east_x0 - $west_x1 < 2 * $halo * $dbu} continue
+    set top [expr {min($west_top, $east_top) - round($mouth_depth * $dbu)}]
+    set core_y0 [[$block getCoreArea] yMin]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {$west_x1 + round($halo * $dbu)}] $core_y0 \
+        [expr {$east_x0 - round($halo * $dbu)}] $top]
+    $blockage setMaxDensity $channel_density
+    incr partial
+}
+puts "channel_blockages: $partial channels capped at $channel_density% placement density"
+
 # The gap between two stacked macros of a column (floorplan.tcl spreads the
 # regfile columns to the row's height) is a crossing for the wires of the
 # channel beside it, so a soft blockage keeps the global placer out of it too.

@@ -20,7 +20,7 @@
 # BUFx4 of about 1.2 kOhm sees an Elmore slew of about 190 ps over 120 um.
 set max_wire_length 120
 
-# The fanout count crashes the timer here, since the constraints set no
+# The fanout count crashed the timer here while the constraints set no
 # fanout limit, so only slew and load are counted.
 proc grt_violations {} {
     set counts {}
@@ -56,6 +56,12 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
+# The hold margin here is 10 ps against the tree's 5 ps: in run final8 this
+# repair left -6.9 ps after the incremental route, and the fast corner then
+# read -16.7 ps on 128 endpoints after the detailed route, on paths into the
+# macros' write data whose cells are all RVT, which the routed ECO's swaps
+# cannot slow (-5.4 ps left on 5 endpoints).
+set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper -hold -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \

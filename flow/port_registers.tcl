@@ -185,7 +185,8 @@ if {[llength $input_buffers]} {
 # Free sites near the pins
 # ----------------------------------------------------------------------------
 # Each row keeps its occupied spans: every placed cell but those to be moved,
-# and hard blockages.
+# and hard blockages (not soft or partial ones, which only bound the global
+# placer's density).
 # Rows are cut by the macros, so the segments of each height are joined
 # and the gaps between them count as occupied.
 set segments [dict create]
@@ -232,7 +233,7 @@ foreach inst [$block getInsts] {
     occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
     set box [$blockage getBBox]
     occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }

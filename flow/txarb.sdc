@@ -75,6 +75,16 @@ set_timing_derate -late  1.10 -cell_delay $typical_macros
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Fanout limit of the flow's repair. Neither the Liberty nor the sign-off
+# modes limit fanout, and in run final8 one net of 152 loads (the egress
+# output stage's select net after its repair buffer, a BUFx24 at the west
+# edge) met the slew limit on the global routes and missed it by 71 ps after
+# the detailed route. 64 loads splits it and the other 74 signal nets above
+# that count in final8's placement; clock nets are the tree's.
+if {$mode eq "flow"} {
+    set_max_fanout 64 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside  [at_mean_arrival cfg_clk]
