@@ -99,6 +99,152 @@ dict for {chain flops} $chains {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# The first and the last flop of a chain meet the scan_in and scan_out ports,
+# so they count among the port registers, whose clock arrivals the sign-off
+# holds to 5% of the period about their mean. The leaf order puts whichever
+# flop comes first in serpentine order at an end, and the worst port register
+# of runs final4 (u_egress.carry[1], 101.0 ps early), final7
+# (u_egress.g_entry[3].header[12], 65.6 ps late) and final8
+# (u_egress.carry[20], 107.3 ps early) was a chain's first flop each time.
+# Each end is therefore the flop of its chain, nearest the old end, whose
+# clock arrives within end_tolerance of the mean arrival of the functional
+# port registers of its clock (or the nearest in arrival if none does).
+set end_tolerance 15.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+set chain_clock [dict create]
+dict for {chain flops} $ordered {
+    set clock [lindex [dict get $headers $chain] 0]
+    foreach flop $flops { dict set chain_clock [$flop getName] $clock }
+}
+set test_ports {scan_en test_mode scan_in* scan_out* core_clk cfg_clk}
+set functional_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[llength [lmap pattern $test_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    lappend functional_inputs $port
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {[llength [lmap pattern $test_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    lappend functional_outputs $port
+}
+# Registers reached from a functional input, or reaching a functional
+# output, through logic only (the netlist is walked in the database, since
+# the timer offers no cone query here)
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}]
+}
+set port_flops [dict create]
+set seen [dict create]
+set frontier {}
+foreach port $functional_inputs {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} { lappend frontier $net }
+}
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                if {[dict exists $chain_clock [$inst getName]]} { dict set port_flops [$inst getName] $inst }
+                continue
+            }
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    set frontier $next
+}
+set seen [dict create]
+set frontier {}
+foreach port $functional_outputs {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} { lappend frontier $net }
+}
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                if {[dict exists $chain_clock [$inst getName]]} { dict set port_flops [$inst getName] $inst }
+                continue
+            }
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+            }
+        }
+    }
+    set frontier $next
+}
+set sums [dict create]
+foreach {name inst} $port_flops {
+    set clock [dict get $chain_clock $name]
+    dict set sums $clock [list {*}[expr {[dict exists $sums $clock] ? [dict get $sums $clock] : {0.0 0}}]]
+    lassign [dict get $sums $clock] sum count
+    dict set sums $clock [list [expr {$sum + [clock_arrival $inst]}] [incr count]]
+}
+set target [dict create]
+dict for {clock entry} $sums {
+    lassign $entry sum count
+    dict set target $clock [expr {$sum / $count}]
+    puts [format "scan_restitch: mean clock arrival of %d %s port registers %.1f ps" $count $clock [dict get $target $clock]]
+}
+
+proc pick_end {flops old target excluded} {
+    lassign [centre $old] old_x old_y
+    set best ""
+    set best_score 0
+    foreach flop $flops {
+        if {$flop in $excluded} continue
+        if {[string match $::sync_first_stage [$flop getName]]} continue
+        set off [expr {abs([clock_arrival $flop] - $target)}]
+        lassign [centre $flop] x y
+        set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($::dbu)}]
+        set score [expr {$off <= $::end_tolerance ? $distance : 1e6 + $off}]
+        if {$best eq "" || $score < $best_score} {
+            set best $flop
+            set best_score $score
+        }
+    }
+    return $best
+}
+
+dict for {chain order} $ordered {
+    set clock [lindex [dict get $headers $chain] 0]
+    if {![dict exists $target $clock]} { error "scan_restitch: no port register of $clock" }
+    set mean [dict get $target $clock]
+    set old_head [lindex $order 0]
+    set old_tail [lindex $order end]
+    set head [pick_end $order $old_head $mean {}]
+    set tail [pick_end $order $old_tail $mean [list $head]]
+    set middle [lmap flop $order {expr {$flop eq $head || $flop eq $tail ? [continue] : $flop}}]
+    set order [list $head {*}$middle $tail]
+    if {[llength $order] != [llength [dict get $chains $chain]]} { error "scan_restitch: chain $chain changed its length at its ends" }
+    dict set ordered $chain $order
+    puts [format "scan_restitch: chain %d ends %s %+.1f ps (was %s %+.1f), %s %+.1f ps (was %s %+.1f)" $chain \
+        [$head getName] [expr {[clock_arrival $head] - $mean}] [$old_head getName] [expr {[clock_arrival $old_head] - $mean}] \
+        [$tail getName] [expr {[clock_arrival $tail] - $mean}] [$old_tail getName] [expr {[clock_arrival $old_tail] - $mean}]]
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 # A shift input is taken off its old net before it joins the new one. A
