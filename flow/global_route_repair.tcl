@@ -56,12 +56,6 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# The hold margin here is 10 ps against the tree's 5 ps: in run final8 this
-# repair left -6.9 ps after the incremental route, and the fast corner then
-# read -16.7 ps on 128 endpoints after the detailed route, on paths into the
-# macros' write data whose cells are all RVT, which the routed ECO's swaps
-# cannot slow (-5.4 ps left on 5 endpoints).
-set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper -hold -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
