@@ -8,7 +8,7 @@
 # 4,000 scan inputs under hold repair (run full2). Within a chain the leaf
 # groups run in serpentine order of their centres, and each group in
 # serpentine order of its flops.
-global block dbu serpentine_band sync_first_stage
+global block dbu serpentine_band sync_first_stage end_tolerance
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set serpentine_band 2.7
