@@ -31,9 +31,14 @@ global route at 6890629; run record *Macro-Row Corner, Global-Route Hold and
 Routed ECO*). Run final8 is ``make signoff`` of commit a2df76a with a gap
 between the stacked register files and hold and slew repaired on the route
 (the routed ECO of 26f452f; run record *Register-File Gap and Routed Hold
-Repair*); its sign-off ended in ``SIGNOFF OPEN`` and its hand-off views give
-the port arcs and clock figures below. Tables that name final4, final7 or
-final8 give that run's figures;
+Repair*); its sign-off ended in ``SIGNOFF OPEN``. Run final9 is ``make
+signoff`` of commit ab37d50, resumed from the tree at 9c302c6, with the
+channels between the macro columns capped for the global placer, a fanout
+limit for the flow's repairs and the scan chain ends picked by clock
+arrival (run record *Channel Caps, Fanout Limit and Scan Chain Ends*); its
+sign-off ended in ``SIGNOFF FAIL`` and its hand-off views give the port arcs
+and clock figures below. Tables that name final4, final7, final8 or final9
+give that run's figures;
 the others predate the frozen RTL and stand for the block's order of
 magnitude until the views of a signed-off block replace them. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
@@ -127,9 +132,9 @@ on the workload's activity at TT, with 2.5 mW for each 256x128 macro and
 =================================  ===========  ===========  ===================
 Figure                             VDD          VSS          Run
 =================================  ===========  ===========  ===================
-Static drop, % of 0.7 V            1.05%        1.90%        final8
-Static drop                        7.3 mV       13.3 mV      final8
-Share of the block's 2.5% used     42%          76%          final8
+Static drop, % of 0.7 V            1.57%        1.85%        final9
+Static drop                        11.0 mV      13.0 mV      final9
+Share of the block's 2.5% used     63%          74%          final9
 =================================  ===========  ===========  ===================
 
 The specification's limit of 2.5% per rail is the block's share of the chip's
@@ -143,8 +148,8 @@ specification's assumed figure, so the total is an estimate.
 ==================================  ============  ===================
 Figure                              Power         Run
 ==================================  ============  ===================
-Total, workload at TT               116.4 mW      final8
-Macros (assumed)                    82.8 mW       final8
+Total, workload at TT               115.8 mW      final9
+Macros (assumed)                    82.8 mW       final9
 Clock network                       10.3 mW       final8
 Leakage                             2.6 mW        final8
 ==================================  ============  ===================
@@ -174,20 +179,20 @@ ports at SS and FF are listed below, with a 10 fF load on the outputs.
 ================================  ================  ================  ======
 Arc                               SS                FF                Run
 ================================  ================  ================  ======
-``dma_*`` inputs, setup           -158 to 270 ps    -122 to 90 ps     final8
-``dma_*`` inputs, hold            96 to 240 ps      108 to 166 ps     final8
-``dma_ready``, clock to output    511 to 512 ps     306 to 306 ps     final8
-``dma_class_room``, clock to out  511 to 513 ps     305 to 306 ps     final8
-``tx_*`` outputs, clock to out    429 to 763 ps     258 to 450 ps     final8
-``tx_ready``, setup               178 to 185 ps     166 to 206 ps     final8
-``tx_ready``, hold                189 to 197 ps     128 to 136 ps     final8
-``fc_*`` inputs, setup            -171 to -114 ps   -133 to -114 ps   final8
-``fc_*`` inputs, hold             159 to 207 ps     134 to 159 ps     final8
-``cfg_pkt_*`` inputs, setup       24 to 447 ps      5 to 223 ps       final8
-``cfg_pkt_ready``, clock to out   422 to 423 ps     214 to 217 ps     final8
+``dma_*`` inputs, setup           -175 to 268 ps    -138 to 77 ps     final9
+``dma_*`` inputs, hold            162 to 253 ps     134 to 174 ps     final9
+``dma_ready``, clock to output    535 to 536 ps     320 to 320 ps     final9
+``dma_class_room``, clock to out  535 to 537 ps     319 to 321 ps     final9
+``tx_*`` outputs, clock to out    451 to 790 ps     275 to 467 ps     final9
+``tx_ready``, setup               135 to 147 ps     64 to 74 ps       final9
+``tx_ready``, hold                188 to 192 ps     134 to 142 ps     final9
+``fc_*`` inputs, setup            -205 to -181 ps   -145 to -135 ps   final9
+``fc_*`` inputs, hold             223 to 238 ps     155 to 169 ps     final9
+``cfg_pkt_*`` inputs, setup       27 to 491 ps      7 to 260 ps       final9
+``cfg_pkt_ready``, clock to out   438 to 440 ps     225 to 225 ps     final9
 ================================  ================  ================  ======
 
-The output budgets are met at SS in both modes (run final8 sign-off), with
+The output budgets are met at SS in both modes (run final9 sign-off), with
 the egress output register at the west pins.
 
 The clock insertion delay inside the block is listed below for each corner.
@@ -198,20 +203,22 @@ registers of the top are clocked with the same latency as the block's.
 ===================================  ==============  ==============  ==============  ======
 Figure                               SS              TT              FF              Run
 ===================================  ==============  ==============  ==============  ======
-``core_clk``, model clock tree path  198 to 448 ps   145 to 360 ps   117 to 310 ps   final8
-``core_clk``, all registers          221 to 491 ps   157 to 381 ps   123 to 321 ps   final8
-``core_clk``, mean at registers      360 ps          269 ps          219 ps          final8
-``core_clk``, port registers         292 to 480 ps   225 to 369 ps   186 to 308 ps   final8
-``cfg_clk``, model clock tree path   78 to 94 ps     59 to 71 ps     49 to 58 ps     final8
-``cfg_clk``, all registers           96 to 121 ps    70 to 88 ps     55 to 71 ps     final8
-``cfg_clk``, mean at registers       107 ps          78 ps           62 ps           final8
+``core_clk``, model clock tree path  254 to 493 ps   195 to 393 ps   160 to 337 ps   final9
+``core_clk``, all registers          286 to 563 ps   211 to 428 ps   169 to 356 ps   final9
+``core_clk``, mean at registers      401 ps          299 ps          242 ps          final9
+``core_clk``, port registers         331 to 466 ps   249 to 349 ps   202 to 284 ps   final9
+``cfg_clk``, model clock tree path   75 to 89 ps     57 to 66 ps     46 to 54 ps     final9
+``cfg_clk``, all registers           91 to 113 ps    66 to 82 ps     52 to 66 ps     final9
+``cfg_clk``, mean at registers       101 ps          74 ps           59 ps           final9
 ===================================  ==============  ==============  ==============  ======
 
 The port registers of ``core_clk`` lie within 62.5 ps (5% of the period) of
-the mean arrival but for three: ``u_egress.carry[20]`` is clocked 107.3 ps
-early at SS, 85.8 ps at TT and 72.7 ps at FF (run final8 sign-off), which
-is open. The rows above are read from the views of run final8 by
-``flow/report_model_arcs.py`` and from its own clock check.
+the mean arrival but for one: the first flop of scan chain 2,
+``u_window.g_buffer[10].g_entry[1].entry_header[30]``, is clocked 64.3 ps
+early at SS (run final9 sign-off), which is open; at TT and FF the worst
+port register is 48.0 and 38.4 ps off. The rows above are read from the
+views of run final9 by ``flow/report_model_arcs.py`` and from its own clock
+check.
 
 6 Resets
 ========

@@ -92,6 +92,23 @@ buffer, group after group in serpentine order, because a shift path between
 two leaves sees their whole skew at hold. On the tree of run full2 this cut
 the shift links between leaves from 13,758 to 3,323.
 
+The first and last flop of each chain meet ``scan_in`` and ``scan_out``, so
+they count among the port registers, whose clock arrivals sign-off holds to
+5% of the period about their mean in ``func``. The serpentine order put
+whichever flop came first at an end, and the worst port register of runs
+final4, final7 and final8 was a chain end each time (``u_egress.carry[20]``,
+107.3 ps early at SS in final8). Each end is therefore the flop of its chain,
+nearest the old end, whose clock arrives within 15 ps of the mean arrival of
+the functional port registers of its clock (the registers reached from a
+functional input, or reaching a functional output, through logic only), or
+the flop nearest that mean if none does. On final8's tree with placement
+parasitics 22 of the 34 ends (both ends of 10 of the 17 chains) came within
+15 ps, and the worst end went from 217.7 ps early to 45.0 ps early. In run final9 all 34 ends
+came within 15 ps on the tree's placement parasitics. At sign-off one of
+them, the first flop of chain 2, was 64.3 ps early at SS (limit 62.5 ps),
+since the repairs and the route that follow the pick move its clock; the
+other port registers lay within 62.5 ps.
+
 2.5 Clock tree
 --------------
 
@@ -185,6 +202,27 @@ over and beside the register-file pair, 286 of them on M6: the register files
 block M1 to M4 and their pins line the channel over its whole depth, so the
 channel opened only to the north and wires bound west from it crossed the
 west column on M6 alone. The gap gives them M2 and M4 across the pair.
+
+Below its mouth, each channel is capped at 25% placement density for the
+global placer. In run final8 the channels held 1,800 to 2,800 cells each,
+among them window, egress and pick logic with no pin on the macros beside
+them, and the wires from the west logic to those cells crossed the macro
+columns on M6, where 605 of the 619 router markers left after the tenth pass
+lay. On final8's floorplan the cap left 641 cells in the register-file
+channel (2,319 before, none of the window), 198 in the link channel (1,722),
+548 in the header channel (1,372) and 544 to 611 in the payload channels
+(1,501 to 1,597), for 4.8% more wire length after global placement.
+Detailed placement takes a partial blockage as a hard one (in the first
+start of run final9 it could not place 2,157 cells that the global placer
+had left in the lower channels), so the caps are removed after global
+placement, and legalization, the tree and the repairs may use the channels.
+In run final9 the channels held 377 to 707 cells after detailed placement,
+the global route reached no overflow after 2 extra passes (final8: 28), and
+4 of the router's 153 markers after pass 10 lay over the macro columns and
+channels (final8: 605 of 619). 149 of the 153 lie within x 132 to 141 um,
+y 57 to 64 um, on M2 to M4, where the global placer put 23 of the 24 clock
+gates of the class buffer entries together with the root buffers of their
+gated trees; spreading those gates is the next placement item.
 
 3.3 Pins
 --------
@@ -383,7 +421,7 @@ each one on the final database with sign-off's parasitics, at SS in
 its figures to ``build/risks/risks.txt`` and the worst paths to
 ``build/risks/risks_paths.txt``. The drop is read from the report of a
 sign-off run with the ``ir`` check on the same database. The figures below
-are from run final8, the last routed database.
+are from run final9, the last routed database.
 
 7.1 Pick loop
 -------------
@@ -396,14 +434,14 @@ with their cell stages after the start register.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-Any loop register to any            +30.8 ps   19      final8
-Into the window entries             +128.9 ps  17      final8
-Into the credit debit               +518.4 ps  13      final8
-Into the pick state                 +96.6 ps   19      final8
+Any loop register to any            +29.8 ps   19      final9
+Into the window entries             +121.8 ps  17      final9
+Into the credit debit               +500.6 ps  14      final9
+Into the pick state                 +137.3 ps  15      final9
 ==================================  =========  ======  ======
 
 The worst path runs from the registered header credits of a class through
-the pick into the pick slot register, with 6 of its 19 stages buffers or
+the pick into the pick slot register, with 7 of its 19 stages buffers or
 inverters.
 
 7.2 DRR read-modify-write
@@ -416,14 +454,14 @@ the two state macros are listed below.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-State macro read to registers       +145.8 ps  17      final8
-Registers to state macro write      +83.5 ps   25      final8
+State macro read to registers       +54.9 ps   17      final9
+Registers to state macro write      +58.2 ps   25      final9
 ==================================  =========  ======  ======
 
 Both meet (run full6 missed by 62.9 and 34.2 ps before the frozen RTL and
 the routed ECO). The read ends in the engine's held context, and the write
-starts at the enqueue's function register, with 10 of its 25 stages buffers
-or inverters. The macros have a typical-only view, so both figures are
+starts at the engine's load slot register, with 7 of its 25 stages buffers or
+inverters (final8: +145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
 estimates.
 
 7.3 Payload read across the strip
@@ -436,14 +474,14 @@ westmost.
 ======  =========  ======  ======
 Lane    Slack      Stages  Run
 ======  =========  ======  ======
-0       +289.9 ps  10      final8
-1       +302.6 ps  10      final8
-2       +214.6 ps  11      final8
-3       +399.1 ps  6       final8
+0       +227.8 ps  9       final9
+1       +282.1 ps  10      final9
+2       +260.4 ps  10      final9
+3       +545.4 ps  8       final9
 ======  =========  ======  ======
 
-The paths of final8 end at the egress data registers and have 6 to 11
-stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
+The paths of final9 end at the egress data registers (lane 3 at the carry
+register) and have 8 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
 and 41.7 ps in lane 3. These figures rest on the macros' typical-only view
 and are estimates.
 
@@ -459,10 +497,10 @@ signal wire on M6 crosses the cut. The counts are listed below.
 ======  ========  ==============  ================  ======  ======
 Lane    Tracks    Taken by grid   Used by signals   Free    Run
 ======  ========  ==============  ================  ======  ======
-0       1,313     372             342               599     final8
-1       1,313     372             283               658     final8
-2       1,313     372             147               794     final8
-3       1,313     372             5                 936     final8
+0       1,313     372             178               763     final9
+1       1,313     372             155               786     final9
+2       1,313     372             119               822     final9
+3       1,313     372             13                928     final9
 ======  ========  ==============  ================  ======  ======
 
 7.5 Static IR drop
@@ -475,6 +513,6 @@ figures are estimates.
 ======  ========  =======  ======
 Rail    Drop      Limit    Run
 ======  ========  =======  ======
-VDD     1.05%     2.5%     final8
-VSS     1.90%     2.5%     final8
+VDD     1.57%     2.5%     final9
+VSS     1.85%     2.5%     final9
 ======  ========  =======  ======

@@ -79,8 +79,9 @@ set_load 10 [all_outputs]
 # modes limit fanout, and in run final8 one net of 152 loads (the egress
 # output stage's select net after its repair buffer, a BUFx24 at the west
 # edge) met the slew limit on the global routes and missed it by 71 ps after
-# the detailed route. 64 loads splits it and the other 74 signal nets above
-# that count in final8's placement; clock nets are the tree's.
+# the detailed route. 64 loads splits it and the other signal nets above
+# that count (36 in all in final8's routed block, none in run final9's);
+# clock nets are the tree's.
 if {$mode eq "flow"} {
     set_max_fanout 64 [current_design]
 }

@@ -63,6 +63,10 @@ final7_route    6890629    sign-off          +8.8       0           -12.9 ps  0 
 final8_cts      a2df76a    clock tree        -43.6      -0.044      +5.0 ps   \-        \-        120,433   29,988
 final8_grt      a2df76a    global route      -9.4       -0.097      -6.9 ps   0         \-        \-        29,988
 final8_route    26f452f    sign-off          +9.5       0           -6.6 ps   0         619       121,996   29,988
+final9_place    ab37d50    detailed place    \-         \-          \-        \-        \-        109,919   29,988
+final9_cts      9c302c6    clock tree        -27.8      -0.166      +5.0 ps   \-        \-        120,950   29,988
+final9_grt      9c302c6    global route      -10.5      -0.195      +1.9 ps   0         \-        \-        29,988
+final9_route    9c302c6    sign-off          +11.0      0           -20.8 ps  0         153       122,199   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -110,4 +114,13 @@ a2df76a with a gap between the stacked register files, fast-forwarded to
 26f452f during placement for the routed ECO's hold and slew rounds, is
 recorded in ``closure_4.rst``; ``final8_route`` gives sign-off's setup at SS
 and hold at FF, the router's markers after pass 10 and the logic cells
+counted by the ECO. Run final9, ``make signoff`` in a clean clone of
+ab37d50 with the channels between macro columns capped at 25% placement
+density for the global placer, a fanout limit of 64 for the flow's repairs
+and the scan chain ends picked by clock arrival, is recorded in
+``closure_5.rst``. ``final9_place`` is its placement, which ended before its
+tree stage stopped on a script error; the same clone was fast-forwarded to
+9c302c6 and resumed from the tree, so ``final9_cts``, ``final9_grt`` and
+``final9_route`` name that commit. ``final9_route`` gives sign-off's setup
+at SS and hold at FF, the router's markers after pass 10 and the logic cells
 counted by the ECO.

@@ -10,38 +10,43 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout of run final8](runs/layout.png)
+![routed layout of run final9](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. The last sign-off, of run final8, ends in
-`SIGNOFF OPEN`: every failing item is on the open-item list, and 22 checks
-pass. Setup meets at every corner and mode (+9.5 ps at SS), and hold meets at
-SS and TT but misses by up to 6.6 ps at FF on 7 of 38,051 endpoints. The
-router leaves 547 markers and 161 shorts (48 LVS shorts, 1 DRC marker), all
-where wires cross the macro columns on M6. One net of 152 loads at the west
-edge is over the slew limit (78 pins at SS), and `u_egress.carry[20]` is
-clocked 107.3 ps before the mean of the port registers at SS (limit 62.5).
-Static IR drop is 1.90% on VSS and 1.05% on VDD, and the workload power at TT
-is 116.4 mW (record `runs/closure_4.rst`, open items in `signoff/pending`).
-The RTL is frozen at `WINDOW_DEPTH` 1, and the outline is fixed at 493.56 x
-123.39 um (60,900 um2, 52.0% at the floorplan).
+The block is **not signed off**. The sign-off of run final9 ends in
+`SIGNOFF OPEN` (its record run at 54570c8): 24 checks pass, and `routing`,
+`lvs`, `slack` and `clocks` fail on items of the open-item list. The
+sign-off inside that run's `make signoff` said `SIGNOFF FAIL`, since the
+open-item rows for slew and DRC had nothing left under them (both are now
+removed) and the recorded wire length was still final8's. Setup meets at every corner and mode (+11.0 ps at
+SS). Hold misses by 1.6 ps at SS and 0.9 ps at TT on one scan input, and
+by up to 20.8 ps at FF on 9 of 38,051 endpoints, most of them from the
+pick's registers to egress entry 0. No pin is over its slew or load limit,
+and the DRC deck finds nothing beyond the rules that stock blocks break.
+The router leaves 134 markers and 34 shorts (16 LVS shorts), 132 of them in
+one spot of about 8 x 5 um where the clock gates of the class buffer
+entries stand together with the root buffers of their gated trees. One
+port register, the first flop of scan chain 2, is clocked 64.3 ps before
+the mean at SS (limit 62.5). Static IR drop is 1.85% on VSS and 1.57% on
+VDD, and the workload power at TT is 115.8 mW (record
+`runs/closure_5.rst`, open items in `signoff/pending`). The RTL is frozen
+at `WINDOW_DEPTH` 1, and the outline is fixed at 493.56 x 123.39 um (60,900
+um2, 52.0% at the floorplan).
 
-Run final8 is `make signoff` in a clean clone of commit a2df76a. During its
-placement the clone was fast-forwarded to 26f452f, which changes only the
-routed ECO's script, read first by the fill step. Every stage ran once. Since
-final7, the two register files of each regfile column are spread over the
-row's height with a 16.8 um gap between them (a2df76a), and the routed ECO,
-which swaps threshold-voltage flavours and moves no wire, also repairs hold
-(3c046d3) and slew (26f452f). The ECO took setup from -49.4 to +2.7 ps and
-hold at the fast corner from -16.7 ps on 128 endpoints to -5.4 ps on 5, on the
-flow's own extraction. It now picks its swaps in a session of its own, so the
-router's patch wires are kept, and the 31,919 V1 enclosure markers and the 74
-LVS shorts of final7 are gone. The gap moved the M6 crossing but did not
-remove it. Each channel between the macro columns holds 1,800 to 2,800 cells,
-many of them window, egress and pick logic that does not belong to the
-channel's macros, and their wires to the west logic cross the columns on M6.
-Keeping that logic out of the channels is the next floorplan item.
+Run final9 is `make signoff` in a clean clone of ab37d50. Its tree stage
+stopped on a script error; the clone was fast-forwarded to 9c302c6, which
+changes only the scan chain-end pick that the tree stage reads first, and
+the flow was taken up again at the tree. Since final8, each channel
+between the macro columns is capped at 25% placement density for the
+global placer (8d843d0, ab37d50), which took the channels from 1,800 to
+2,800 cells to 377 to 707, the global route from 28 extra passes to 2, and
+the router's markers over the macro columns from 605 to 4; the flow's
+repairs keep each net to 64 loads (8d843d0), which removed the slew misses;
+and the scan chains end on flops whose clock is near the port registers'
+mean (b4d9713), which took the port-register skew from 107.3 to 64.3 ps.
+Spreading the clock gates of the class buffer entries is the next
+placement item.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -55,44 +60,44 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of ba79b68 in 825 s (run ci9), and
-on 19ed8ad in 910 s beside the end of a flow run (run ci8).
+`make test` (CI) passed on a clean clone of 9c302c6 in 913 s (run ci11),
+beside the detailed route of run final9, and on 8d843d0 in 752 s (run ci10).
 
 The table below compares the targets with the measured results. Rows that
-name final8 give that run's sign-off (record `runs/closure_4.rst`); rows
+name final9 give that run's sign-off (record `runs/closure_5.rst`); rows
 that name an earlier run give the last figure read for that target.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | +9.5 ps; met at SS, TT and FF in func and shift | final8 sign-off |
-| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final8 sign-off |
-| Hold at SS, TT, FF | >= 0 | +5.8 ps, +6.5 ps, -6.6 ps (7 of 38,051 endpoints at FF) | final8 sign-off |
-| Slew and load | Liberty limits | 78 slew pins at SS (391.4 ps against 320), 89 at FF, all on one 152-load net; 0 load | final8 sign-off |
-| Port buffers | every port | pass | final8 sign-off |
-| Port-register skew | at most 62.5 ps | 107.3 ps at SS on 3 of 1,953 registers (`u_egress.carry[20]` early), 85.8 at TT, 72.7 at FF | final8 sign-off |
-| Clock-pin slew at TT | at most 60 ps | pass (45.8 ps) | final8 sign-off |
-| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final8 sign-off |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.90% VSS, 1.05% VDD | final8 sign-off |
-| Power, workload at TT | reported | 116.4 mW, 82.8 mW of it in the macros (estimate) | final8 sign-off |
-| LVS (metal traced to cell pins) | no short or open | 48 shorts at the router's markers; no wire missing from the GDS | final8 sign-off |
-| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 1 V5 spacing marker over the link column (final7: 31,919 V1 enclosure markers) | final8 sign-off |
-| Router check | no marker | 547 at sign-off (619 after pass 10), over the register-file and link columns | final8 sign-off |
-| Global route overflow | 0 | 0 after 28 extra passes | final8 |
-| Crossings | pass | pass | final8 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final8 own checks |
-| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final8 own checks |
-| Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 5.9 um, `tx_ready` 323.4 um | `make test` on a clean clone of cf80465 (run ci3) |
-| SLVT share | <= 32% | 10.47% (after 2,040 swaps of the routed ECO) | final8 own checks |
-| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,106 routed without fill, decap and tap | final8 own checks |
-| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final8 |
-| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final8 |
-| tx_beats_per_kcycle | >= 990 | 1000 | final8 sign-off |
-| picks_per_kcycle | >= 990 | 1000 | final8 sign-off |
-| credit_latency_cycles | <= 8 | 7 | final8 sign-off |
-| empty_latency_cycles | <= 12 | 11 | final8 sign-off |
-| Coverage, lines and branches | >= 90% | 100%, 99.28% | final8 sign-off |
-| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final8 record run |
-| CI time | 20 minutes | 825 s | ci9 |
+| Setup at SS, func, 5% OCV | >= 0 | +11.0 ps; met at SS, TT and FF in func and shift | final9 sign-off |
+| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final9 sign-off |
+| Hold at SS, TT, FF | >= 0 | -1.6 ps, -0.9 ps (1 endpoint, `scan_in[13]`), -20.8 ps (9 of 38,051 endpoints at FF, pick to egress entry 0) | final9 sign-off |
+| Slew and load | Liberty limits | pass (worst slew 311.5 ps at SS against 320; final8: 78 pins on one 152-load net) | final9 sign-off |
+| Port buffers | every port | pass | final9 sign-off |
+| Port-register skew | at most 62.5 ps | 64.3 ps at SS on 1 of 1,951 registers (first flop of scan chain 2, early), 48.0 at TT, 38.4 at FF | final9 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass (37.6 ps) | final9 sign-off |
+| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final9 sign-off |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.85% VSS, 1.57% VDD | final9 sign-off |
+| Power, workload at TT | reported | 115.8 mW, 82.8 mW of it in the macros (estimate) | final9 sign-off |
+| LVS (metal traced to cell pins) | no short or open | 16 shorts at the router's markers; no wire missing from the GDS | final9 sign-off |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass (final8: 1 V5 spacing marker; final7: 31,919 V1 enclosure markers) | final9 sign-off |
+| Router check | no marker | 134 at sign-off (153 after pass 10), 132 of them at the clock gates of the class buffer entries (x 132 to 141 um, y 59 to 63 um) | final9 sign-off |
+| Global route overflow | 0 | 0 after 2 extra passes (final8: 28) | final9 |
+| Crossings | pass | pass | final9 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final9 own checks |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final9 own checks |
+| Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 15.2 um, `tx_ready` 357.9 um (global placement without its timing mode) | `make test` on a clean clone of 9c302c6 (run ci11) |
+| SLVT share | <= 32% | 10.76% (after 2,554 swaps of the routed ECO) | final9 own checks |
+| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,309 routed without fill, decap and tap | final9 own checks |
+| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final9 |
+| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final9 |
+| tx_beats_per_kcycle | >= 990 | 1000 | final9 sign-off |
+| picks_per_kcycle | >= 990 | 1000 | final9 sign-off |
+| credit_latency_cycles | <= 8 | 7 | final9 sign-off |
+| empty_latency_cycles | <= 12 | 11 | final9 sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.28% | final9 sign-off |
+| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final9 sign-off |
+| CI time | 20 minutes | 913 s | ci11 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
