@@ -60,8 +60,9 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 9c302c6 in 913 s (run ci11),
-beside the detailed route of run final9, and on 8d843d0 in 752 s (run ci10).
+`make test` (CI) passed on a clean clone of 9a65e4a in 891 s (run ci12), on
+9c302c6 in 913 s beside the detailed route of run final9 (run ci11), and on
+8d843d0 in 752 s (run ci10).
 
 The table below compares the targets with the measured results. Rows that
 name final9 give that run's sign-off (record `runs/closure_5.rst`); rows
@@ -97,7 +98,7 @@ that name an earlier run give the last figure read for that target.
 | empty_latency_cycles | <= 12 | 11 | final9 sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 99.28% | final9 sign-off |
 | Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final9 sign-off |
-| CI time | 20 minutes | 913 s | ci11 |
+| CI time | 20 minutes | 891 s | ci12 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
