@@ -220,9 +220,11 @@ In run final9 the channels held 377 to 707 cells after detailed placement,
 the global route reached no overflow after 2 extra passes (final8: 28), and
 4 of the router's 153 markers after pass 10 lay over the macro columns and
 channels (final8: 605 of 619). 149 of the 153 lie within x 132 to 141 um,
-y 57 to 64 um, on M2 to M4, where the global placer put 23 of the 24 clock
-gates of the class buffer entries together with the root buffers of their
-gated trees; spreading those gates is the next placement item.
+y 57 to 64 um, on M2 to M4, where the tree builder moved all 24 clock gates
+of the class buffer entries (from x 50 to 60 um after placement) and put
+the root buffers of their gated trees beside them. Run final8's gates went
+the same way, to x 173 to 176 um, where its markers west of the macro row
+lay. Spreading those gates after the tree is the next placement item.
 
 3.3 Pins
 --------

@@ -109,6 +109,8 @@ Of the 153 markers after pass 10, 149 lie within x 132 to 141 um, y 57 to
 of about 8 x 5.4 um stand 23 of the 24 clock gates of the class buffer
 entries (ICGx1), the 23 root buffers of their gated trees (BUFx12f) and 8
 leaf buffers, at 51% cell area. The macro columns and channels hold 4.
+After placement the 24 gates stood at x 50 to 60 um, y 43 to 66 um; the
+tree stage put them at x 132 to 141 um, y 60 to 62 um (section 6).
 
 The routed ECO found, with the flow's own extraction:
 
@@ -187,12 +189,43 @@ same database gave the known-risk figures of the plan, section 7.
 The layout picture ``runs/layout.png`` is final9's ``6_final.def``, drawn by
 ``flow/layout_image.py`` with the arguments of ``make flow-picture``.
 
-6 Not Done
+6 Trial for the Next Run
+========================
+
+The tree builder's own step was run on a copy of final9's ``3_place.odb``
+(the project's pre-tree hook, ``repair_clock_inverters`` and
+``clock_tree_synthesis`` with the stage's arguments, four threads, outside
+``make signoff``). Before it the 24 clock gates of the class buffer entries
+stood at x 50.2 to 59.7 um, y 42.7 to 65.9 um; after it at x 132.1 to
+141.3 um, y 60.4 to 62.1 um, so the tree builder itself moves the gates.
+Run final8's gates went the same way in its tree stage, from x 74 to 86 um
+to x 173 to 176 um, y 58 to 67 um, where its markers west of the macro row
+lay.
+
+Placement padding on the 24 gates and the 24 root buffers of their gated
+trees, followed by detailed placement, spread them as listed below (box
+round the 48 cells and the share of it taken by cells).
+
+==============================  ==========================  =======  ==========
+Padding per side                Box                         Area     Cell share
+==============================  ==========================  =======  ==========
+none (as in final9)             x 131.9-141.4, y 59.4-62.4  36 um2   73.4%
+16 sites (0.86 um)              x 130.9-141.4, y 58.0-64.0  74 um2   53.0%
+40 sites (2.16 um)              x 129.2-141.4, y 56.2-65.9  137 um2  44.2%
+80 sites (4.32 um)              x 127.6-141.5, y 51.3-69.4  282 um2  46.4%
+==============================  ==========================  =======  ==========
+
+The largest move at 80 sites was 9.4 um, with no placement failure. The
+trial stops before the repairs and the route, so its effect on the router's
+markers and on the gated trees' skew is not measured; padding the gates
+and their root buffers after the tree is the change for the next run.
+
+7 Not Done
 ==========
 
-The clock gates of the class buffer entries are not spread: the global
-placer puts 23 of the 24 within about 8 x 5 um with their root buffers,
-and the router's and LVS's last markers lie there. The pick-to-egress hold
+The clock gates of the class buffer entries are not spread: the tree
+builder moves all 24 within about 9 x 2 um and puts their root buffers
+beside them, and the router's and LVS's last markers lie there. The pick-to-egress hold
 paths at FF, the scan input of chain 13 and the first flop of chain 2 are
 not fixed; the chain-end pick reads the clock on placement parasitics
 before the repairs, which moved that flop's clock by about 50 ps. No run

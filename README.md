@@ -25,8 +25,8 @@ by up to 20.8 ps at FF on 9 of 38,051 endpoints, most of them from the
 pick's registers to egress entry 0. No pin is over its slew or load limit,
 and the DRC deck finds nothing beyond the rules that stock blocks break.
 The router leaves 134 markers and 34 shorts (16 LVS shorts), 132 of them in
-one spot of about 8 x 5 um where the clock gates of the class buffer
-entries stand together with the root buffers of their gated trees. One
+one spot of about 8 x 5 um where the tree builder moves the clock gates of
+the class buffer entries and puts the root buffers of their gated trees. One
 port register, the first flop of scan chain 2, is clocked 64.3 ps before
 the mean at SS (limit 62.5). Static IR drop is 1.85% on VSS and 1.57% on
 VDD, and the workload power at TT is 115.8 mW (record
@@ -45,8 +45,8 @@ the router's markers over the macro columns from 605 to 4; the flow's
 repairs keep each net to 64 loads (8d843d0), which removed the slew misses;
 and the scan chains end on flops whose clock is near the port registers'
 mean (b4d9713), which took the port-register skew from 107.3 to 64.3 ps.
-Spreading the clock gates of the class buffer entries is the next
-placement item.
+Spreading those clock gates after the tree is the next placement item
+(a padding trial is in the record).
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
