@@ -55,8 +55,21 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Clock gates spread
+# ----------------------------------------------------------------------------
+source $::env(TXARB_ROOT)/flow/gate_padding.tcl
+detailed_placement
+puts "post_cts: $gate_padding_count clock gates and gated-tree root buffers padded by $gate_padding sites"
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
+# The chains are reordered before the clock split below. Trials on final9's
+# placement that reordered them after it, so that the ends would be picked
+# on the split's clock, either stopped the repair with a segmentation fault
+# in the timer's net lookup for a port (gates padded, repair in this
+# session, two orders) or, with the repair in a session of its own, needed
+# 8,912 hold buffers against 7,782 with the reorder first.
 source $::env(TXARB_ROOT)/flow/scan_restitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 # 4,000 scan inputs under hold repair (run full2). Within a chain the leaf
 # groups run in serpentine order of their centres, and each group in
 # serpentine order of its flops.
-global block dbu serpentine_band sync_first_stage end_tolerance
+global block dbu serpentine_band sync_first_stage end_tolerance end_gate_penalty
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set serpentine_band 2.7
@@ -108,10 +108,15 @@ dict for {chain flops} $chains {
 # of runs final4 (u_egress.carry[1], 101.0 ps early), final7
 # (u_egress.g_entry[3].header[12], 65.6 ps late) and final8
 # (u_egress.carry[20], 107.3 ps early) was a chain's first flop each time.
-# Each end is therefore the flop of its chain, nearest the old end, whose
+# Each end is therefore the flop of its chain, nearest its port, whose
 # clock arrives within end_tolerance of the mean arrival of the functional
 # port registers of its clock (or the nearest in arrival if none does).
-set end_tolerance 15.0
+# A flop behind a clock gate counts as further from the port: a gated tree
+# is balanced on its own and moved further by the later repairs (final9's
+# chain 2 head, a class buffer entry, was 10.9 ps early at the pick and
+# 64.3 ps early at SS sign-off; final7's worst port register was an egress
+# entry).
+set end_tolerance 10.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -208,17 +213,53 @@ dict for {clock entry} $sums {
     puts [format "scan_restitch: mean clock arrival of %d %s port registers %.1f ps" $count $clock [dict get $target $clock]]
 }
 
-proc pick_end {flops old target excluded} {
-    lassign [centre $old] old_x old_y
+# Whether a flop's clock passes a clock gate, walked back through the
+# tree's buffers and inverters
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return 0 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# A flop's distance in um from the chain's port
+proc port_distance {flop port} {
+    set box [[$::block findBTerm $port] getBBox]
+    lassign [centre $flop] x y
+    return [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($::dbu)}]
+}
+
+# Within the tolerance the flop nearest the port wins, a flop behind a clock
+# gate counting end_gate_penalty um further; outside it the nearest in
+# arrival. (A trial on final9's placement that took the free-tree flop
+# nearest the old end whatever its distance put chain 1's last flop
+# hundreds of um from scan_out[1], 170.7 ps over the port budget after the
+# repairs.)
+set end_gate_penalty 100.0
+proc pick_end {flops port target excluded} {
     set best ""
     set best_score 0
     foreach flop $flops {
         if {$flop in $excluded} continue
         if {[string match $::sync_first_stage [$flop getName]]} continue
         set off [expr {abs([clock_arrival $flop] - $target)}]
-        lassign [centre $flop] x y
-        set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($::dbu)}]
-        set score [expr {$off <= $::end_tolerance ? $distance : 1e6 + $off}]
+        if {$off > $::end_tolerance} {
+            set score [expr {1e6 + $off}]
+        } else {
+            set score [port_distance $flop $port]
+            if {[behind_gate $flop]} { set score [expr {$score + $::end_gate_penalty}] }
+        }
         if {$best eq "" || $score < $best_score} {
             set best $flop
             set best_score $score
@@ -227,21 +268,25 @@ proc pick_end {flops old target excluded} {
     return $best
 }
 
+proc describe_end {flop port mean} {
+    return [format "%s %+.1f ps%s %.0f um from %s" [$flop getName] [expr {[clock_arrival $flop] - $mean}] \
+        [expr {[behind_gate $flop] ? " gated" : ""}] [port_distance $flop $port] $port]
+}
+
 dict for {chain order} $ordered {
-    set clock [lindex [dict get $headers $chain] 0]
+    lassign [dict get $headers $chain] clock scan_in scan_out
     if {![dict exists $target $clock]} { error "scan_restitch: no port register of $clock" }
     set mean [dict get $target $clock]
     set old_head [lindex $order 0]
     set old_tail [lindex $order end]
-    set head [pick_end $order $old_head $mean {}]
-    set tail [pick_end $order $old_tail $mean [list $head]]
+    set head [pick_end $order $scan_in $mean {}]
+    set tail [pick_end $order $scan_out $mean [list $head]]
     set middle [lmap flop $order {expr {$flop eq $head || $flop eq $tail ? [continue] : $flop}}]
     set order [list $head {*}$middle $tail]
     if {[llength $order] != [llength [dict get $chains $chain]]} { error "scan_restitch: chain $chain changed its length at its ends" }
     dict set ordered $chain $order
-    puts [format "scan_restitch: chain %d ends %s %+.1f ps (was %s %+.1f), %s %+.1f ps (was %s %+.1f)" $chain \
-        [$head getName] [expr {[clock_arrival $head] - $mean}] [$old_head getName] [expr {[clock_arrival $old_head] - $mean}] \
-        [$tail getName] [expr {[clock_arrival $tail] - $mean}] [$old_tail getName] [expr {[clock_arrival $old_tail] - $mean}]]
+    puts "scan_restitch: chain $chain head [describe_end $head $scan_in $mean] (was [describe_end $old_head $scan_in $mean]),\
+        tail [describe_end $tail $scan_out $mean] (was [describe_end $old_tail $scan_out $mean])"
 }
 
 # ----------------------------------------------------------------------------
