@@ -36,9 +36,14 @@ signoff`` of commit ab37d50, resumed from the tree at 9c302c6, with the
 channels between the macro columns capped for the global placer, a fanout
 limit for the flow's repairs and the scan chain ends picked by clock
 arrival (run record *Channel Caps, Fanout Limit and Scan Chain Ends*); its
-sign-off ended in ``SIGNOFF FAIL`` and its hand-off views give the port arcs
-and clock figures below. Tables that name final4, final7, final8 or final9
-give that run's figures;
+sign-off ended in ``SIGNOFF FAIL``. Run final10 is ``make signoff`` of commit 72c98c1,
+taken up at the tree stage on final9's placement, with the clock gates
+padded after the tree and the scan chain ends picked by their distance from
+the ports (run record *Clock Gate Padding and Scan Chain Ends by Port*);
+its sign-off ended in ``SIGNOFF FAIL`` (``drc`` on one marker and
+``clocks`` on an open-item row that it had cleared) and its hand-off views
+give the figures below. Tables that name final4, final7, final8, final9 or
+final10 give that run's figures;
 the others predate the frozen RTL and stand for the block's order of
 magnitude until the views of a signed-off block replace them. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
@@ -132,9 +137,9 @@ on the workload's activity at TT, with 2.5 mW for each 256x128 macro and
 =================================  ===========  ===========  ===================
 Figure                             VDD          VSS          Run
 =================================  ===========  ===========  ===================
-Static drop, % of 0.7 V            1.57%        1.85%        final9
-Static drop                        11.0 mV      13.0 mV      final9
-Share of the block's 2.5% used     63%          74%          final9
+Static drop, % of 0.7 V            1.52%        1.85%        final10
+Static drop                        10.7 mV      13.0 mV      final10
+Share of the block's 2.5% used     61%          74%          final10
 =================================  ===========  ===========  ===================
 
 The specification's limit of 2.5% per rail is the block's share of the chip's
@@ -148,10 +153,10 @@ specification's assumed figure, so the total is an estimate.
 ==================================  ============  ===================
 Figure                              Power         Run
 ==================================  ============  ===================
-Total, workload at TT               115.8 mW      final9
-Macros (assumed)                    82.8 mW       final9
-Clock network                       10.3 mW       final8
-Leakage                             2.6 mW        final8
+Total, workload at TT               115.8 mW      final10
+Macros (assumed)                    82.8 mW       final10
+Clock network                       9.9 mW        final10
+Leakage                             2.6 mW        final10
 ==================================  ============  ===================
 
 5 Clocks and Port Timing
@@ -179,20 +184,20 @@ ports at SS and FF are listed below, with a 10 fF load on the outputs.
 ================================  ================  ================  ======
 Arc                               SS                FF                Run
 ================================  ================  ================  ======
-``dma_*`` inputs, setup           -175 to 268 ps    -138 to 77 ps     final9
-``dma_*`` inputs, hold            162 to 253 ps     134 to 174 ps     final9
-``dma_ready``, clock to output    535 to 536 ps     320 to 320 ps     final9
-``dma_class_room``, clock to out  535 to 537 ps     319 to 321 ps     final9
-``tx_*`` outputs, clock to out    451 to 790 ps     275 to 467 ps     final9
-``tx_ready``, setup               135 to 147 ps     64 to 74 ps       final9
-``tx_ready``, hold                188 to 192 ps     134 to 142 ps     final9
-``fc_*`` inputs, setup            -205 to -181 ps   -145 to -135 ps   final9
-``fc_*`` inputs, hold             223 to 238 ps     155 to 169 ps     final9
-``cfg_pkt_*`` inputs, setup       27 to 491 ps      7 to 260 ps       final9
-``cfg_pkt_ready``, clock to out   438 to 440 ps     225 to 225 ps     final9
+``dma_*`` inputs, setup           -181 to 264 ps    -140 to 76 ps     final10
+``dma_*`` inputs, hold            157 to 251 ps     134 to 176 ps     final10
+``dma_ready``, clock to output    552 to 554 ps     326 to 326 ps     final10
+``dma_class_room``, clock to out  551 to 555 ps     325 to 327 ps     final10
+``tx_*`` outputs, clock to out    443 to 811 ps     266 to 477 ps     final10
+``tx_ready``, setup               154 to 155 ps     83 to 109 ps      final10
+``tx_ready``, hold                176 to 185 ps     121 to 127 ps     final10
+``fc_*`` inputs, setup            -212 to -175 ps   -151 to -133 ps   final10
+``fc_*`` inputs, hold             215 to 249 ps     151 to 175 ps     final10
+``cfg_pkt_*`` inputs, setup       27 to 491 ps      7 to 259 ps       final10
+``cfg_pkt_ready``, clock to out   428 to 431 ps     221 to 222 ps     final10
 ================================  ================  ================  ======
 
-The output budgets are met at SS in both modes (run final9 sign-off), with
+The output budgets are met at SS in both modes (run final10 sign-off), with
 the egress output register at the west pins.
 
 The clock insertion delay inside the block is listed below for each corner.
@@ -203,22 +208,20 @@ registers of the top are clocked with the same latency as the block's.
 ===================================  ==============  ==============  ==============  ======
 Figure                               SS              TT              FF              Run
 ===================================  ==============  ==============  ==============  ======
-``core_clk``, model clock tree path  254 to 493 ps   195 to 393 ps   160 to 337 ps   final9
-``core_clk``, all registers          286 to 563 ps   211 to 428 ps   169 to 356 ps   final9
-``core_clk``, mean at registers      401 ps          299 ps          242 ps          final9
-``core_clk``, port registers         331 to 466 ps   249 to 349 ps   202 to 284 ps   final9
-``cfg_clk``, model clock tree path   75 to 89 ps     57 to 66 ps     46 to 54 ps     final9
-``cfg_clk``, all registers           91 to 113 ps    66 to 82 ps     52 to 66 ps     final9
-``cfg_clk``, mean at registers       101 ps          74 ps           59 ps           final9
+``core_clk``, model clock tree path  256 to 482 ps   195 to 383 ps   161 to 328 ps   final10
+``core_clk``, all registers          285 to 547 ps   210 to 416 ps   169 to 346 ps   final10
+``core_clk``, mean at registers      398 ps          296 ps          240 ps          final10
+``core_clk``, port registers         320 to 461 ps   240 to 345 ps   194 to 280 ps   final10
+``cfg_clk``, model clock tree path   75 to 90 ps     57 to 67 ps     46 to 54 ps     final10
+``cfg_clk``, all registers           91 to 113 ps    66 to 83 ps     52 to 66 ps     final10
+``cfg_clk``, mean at registers       101 ps          74 ps           59 ps           final10
 ===================================  ==============  ==============  ==============  ======
 
 The port registers of ``core_clk`` lie within 62.5 ps (5% of the period) of
-the mean arrival but for one: the first flop of scan chain 2,
-``u_window.g_buffer[10].g_entry[1].entry_header[30]``, is clocked 64.3 ps
-early at SS (run final9 sign-off), which is open; at TT and FF the worst
-port register is 48.0 and 38.4 ps off. The rows above are read from the
-views of run final9 by ``flow/report_model_arcs.py`` and from its own clock
-check.
+the mean arrival at every corner: the worst, ``u_egress.tx_data[142]``, is
+50.9 ps early at SS, 37.9 ps at TT and 31.2 ps at FF (run final10
+sign-off). The rows above are read from the views of run final10 by
+``flow/report_model_arcs.py`` and from its own clock check.
 
 6 Resets
 ========
@@ -281,11 +284,11 @@ are listed below.
 =======  ========  ===================================  ===============  ======
 Chains   Clock     Ports                                Flops per chain  Run
 =======  ========  ===================================  ===============  ======
-0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,212 or 1,213   full5
-16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              full5
+0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,089 or 1,090   final10
+16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              final10
 =======  ========  ===================================  ===============  ======
 
-A shift pass therefore takes 1,213 cycles, 12.1 us at 100 MHz. Each scan
+A shift pass therefore takes 1,090 cycles, 10.9 us at 100 MHz. Each scan
 flop has only an inverted output, so every chain inverts at each stage. The
 shift timing is listed below.
 
@@ -293,15 +296,16 @@ shift timing is listed below.
 Figure                                  Value           Run
 ======================================  ==============  ======
 Port budget in shift, in and out        3.0 ns          spec
-Setup slack in shift at SS              +624 ps         full5
-Hold slack in shift at SS and FF        -63 and -83 ps  full5
+Setup slack in shift at SS              +647 ps         final10
+Hold slack in shift at SS and FF        +12 and -3 ps   final10
 ``scan_en`` setup at the pin, SS        5.8 to 6.6 ns   full6
 ``test_mode`` setup at the pin, SS      398 to 425 ps   full6
-All 17 chains shifted in simulation     pass            full5_alias
+All 17 chains shifted in simulation     pass            final10
 ======================================  ==============  ======
 
-The hold misses in shift are functional paths into the egress entries that
-both modes share, not scan links. ``scan_en`` reaches the 19,956 scan
+The hold misses in shift at FF are the functional paths of the func mode
+(into egress entry 0 and between class buffer entries), which both modes
+share, not scan links. ``scan_en`` reaches the 19,956 scan
 enables through 56 levels of buffers (run full6), so it must settle 6.6 ns
 before the capture edge at SS. Sign-off holds ``scan_en`` constant in both modes and
 does not time that transition, so the figure comes from the timing model.

@@ -98,16 +98,20 @@ they count among the port registers, whose clock arrivals sign-off holds to
 whichever flop came first at an end, and the worst port register of runs
 final4, final7 and final8 was a chain end each time (``u_egress.carry[20]``,
 107.3 ps early at SS in final8). Each end is therefore the flop of its chain,
-nearest the old end, whose clock arrives within 15 ps of the mean arrival of
+nearest its port, whose clock arrives within 10 ps of the mean arrival of
 the functional port registers of its clock (the registers reached from a
-functional input, or reaching a functional output, through logic only), or
-the flop nearest that mean if none does. On final8's tree with placement
+functional input, or reaching a functional output, through logic only), a
+flop behind a clock gate counting 100 um further, or the flop nearest that
+mean if none is within 10 ps. (Up to run final9 the tolerance was 15 ps and
+the nearest flop to the old end won.) On final8's tree with placement
 parasitics 22 of the 34 ends (both ends of 10 of the 17 chains) came within
 15 ps, and the worst end went from 217.7 ps early to 45.0 ps early. In run final9 all 34 ends
 came within 15 ps on the tree's placement parasitics. At sign-off one of
 them, the first flop of chain 2, was 64.3 ps early at SS (limit 62.5 ps),
 since the repairs and the route that follow the pick move its clock; the
-other port registers lay within 62.5 ps.
+other port registers lay within 62.5 ps. That flop sat behind a class
+buffer entry's clock gate. With the pick by port and the gated flops put
+behind, run final10's worst port register was 50.9 ps early at SS.
 
 2.5 Clock tree
 --------------
@@ -224,7 +228,13 @@ y 57 to 64 um, on M2 to M4, where the tree builder moved all 24 clock gates
 of the class buffer entries (from x 50 to 60 um after placement) and put
 the root buffers of their gated trees beside them. Run final8's gates went
 the same way, to x 173 to 176 um, where its markers west of the macro row
-lay. Spreading those gates after the tree is the next placement item.
+lay. Since 72c98c1 each clock gate and the root buffer of its gated tree
+get 80 sites of placement padding on each side after the tree, for the
+tree stage's placements. In run final10 that left 103 markers after pass
+10 (98 at sign-off), 96 of them within x 128 to 136 um, y 50 to 68 um, where
+the DRR context register's flops and its OA222 multiplexers, with select
+nets of 28 to 36 loads, stand with 8 of the 24 padded gates. Capping the
+placement density over that logic is the next placement item.
 
 3.3 Pins
 --------
@@ -423,7 +433,7 @@ each one on the final database with sign-off's parasitics, at SS in
 its figures to ``build/risks/risks.txt`` and the worst paths to
 ``build/risks/risks_paths.txt``. The drop is read from the report of a
 sign-off run with the ``ir`` check on the same database. The figures below
-are from run final9, the last routed database.
+are from run final10, the last routed database.
 
 7.1 Pick loop
 -------------
@@ -436,14 +446,14 @@ with their cell stages after the start register.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-Any loop register to any            +29.8 ps   19      final9
-Into the window entries             +121.8 ps  17      final9
-Into the credit debit               +500.6 ps  14      final9
-Into the pick state                 +137.3 ps  15      final9
+Any loop register to any            +34.2 ps   20      final10
+Into the window entries             +121.8 ps  16      final10
+Into the credit debit               +503.8 ps  14      final10
+Into the pick state                 +162.8 ps  15      final10
 ==================================  =========  ======  ======
 
 The worst path runs from the registered header credits of a class through
-the pick into the pick slot register, with 7 of its 19 stages buffers or
+the pick into the pick slot register, with 7 of its 20 stages buffers or
 inverters.
 
 7.2 DRR read-modify-write
@@ -456,14 +466,14 @@ the two state macros are listed below.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-State macro read to registers       +54.9 ps   17      final9
-Registers to state macro write      +58.2 ps   25      final9
+State macro read to registers       +37.5 ps   17      final10
+Registers to state macro write      +47.8 ps   27      final10
 ==================================  =========  ======  ======
 
 Both meet (run full6 missed by 62.9 and 34.2 ps before the frozen RTL and
 the routed ECO). The read ends in the engine's held context, and the write
-starts at the engine's load slot register, with 7 of its 25 stages buffers or
-inverters (final8: +145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
+starts at the engine's load slot register, with 9 of its 27 stages buffers or
+inverters (final9: +54.9 and +58.2 ps; final8: +145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
 estimates.
 
 7.3 Payload read across the strip
@@ -476,14 +486,14 @@ westmost.
 ======  =========  ======  ======
 Lane    Slack      Stages  Run
 ======  =========  ======  ======
-0       +227.8 ps  9       final9
-1       +282.1 ps  10      final9
-2       +260.4 ps  10      final9
-3       +545.4 ps  8       final9
+0       +229.5 ps  8       final10
+1       +256.4 ps  10      final10
+2       +251.3 ps  10      final10
+3       +540.8 ps  6       final10
 ======  =========  ======  ======
 
-The paths of final9 end at the egress data registers (lane 3 at the carry
-register) and have 8 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
+The paths of final10 end at the egress data registers (lane 3 at the carry
+register) and have 6 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
 and 41.7 ps in lane 3. These figures rest on the macros' typical-only view
 and are estimates.
 
@@ -499,10 +509,10 @@ signal wire on M6 crosses the cut. The counts are listed below.
 ======  ========  ==============  ================  ======  ======
 Lane    Tracks    Taken by grid   Used by signals   Free    Run
 ======  ========  ==============  ================  ======  ======
-0       1,313     372             178               763     final9
-1       1,313     372             155               786     final9
-2       1,313     372             119               822     final9
-3       1,313     372             13                928     final9
+0       1,313     372             170               771     final10
+1       1,313     372             153               788     final10
+2       1,313     372             127               814     final10
+3       1,313     372             10                931     final10
 ======  ========  ==============  ================  ======  ======
 
 7.5 Static IR drop
@@ -515,6 +525,6 @@ figures are estimates.
 ======  ========  =======  ======
 Rail    Drop      Limit    Run
 ======  ========  =======  ======
-VDD     1.57%     2.5%     final9
-VSS     1.85%     2.5%     final9
+VDD     1.52%     2.5%     final10
+VSS     1.85%     2.5%     final10
 ======  ========  =======  ======

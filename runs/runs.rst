@@ -67,6 +67,9 @@ final9_place    ab37d50    detailed place    \-         \-          \-        \-
 final9_cts      9c302c6    clock tree        -27.8      -0.166      +5.0 ps   \-        \-        120,950   29,988
 final9_grt      9c302c6    global route      -10.5      -0.195      +1.9 ps   0         \-        \-        29,988
 final9_route    9c302c6    sign-off          +11.0      0           -20.8 ps  0         153       122,199   29,988
+final10_cts     72c98c1    clock tree        -137.4     -0.362      +5.0 ps   \-        \-        \-        29,988
+final10_grt     72c98c1    global route      -9.0       -0.140      +2.0 ps   0         \-        \-        29,988
+final10_route   72c98c1    sign-off          +9.6       0           -3.2 ps   0         103       122,002   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -123,4 +126,10 @@ tree stage stopped on a script error; the same clone was fast-forwarded to
 9c302c6 and resumed from the tree, so ``final9_cts``, ``final9_grt`` and
 ``final9_route`` name that commit. ``final9_route`` gives sign-off's setup
 at SS and hold at FF, the router's markers after pass 10 and the logic cells
-counted by the ECO.
+counted by the ECO. Run final10, ``make signoff`` in a clean clone of 72c98c1
+with the clock gates padded after the tree and the scan chain ends picked
+by their distance from the ports, taken up at the tree stage on final9's
+synthesis, floorplan and placement results, is recorded in
+``closure_6.rst``; its rows name that commit, and ``final10_route`` gives
+the same figures as ``final9_route``. Its tree row's setup is at the scan
+outputs of two chains on placement parasitics (section 4 of that record).

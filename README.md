@@ -10,43 +10,43 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout of run final9](runs/layout.png)
+![routed layout of run final10](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. The sign-off of run final9 ends in
-`SIGNOFF OPEN` (its record run at 54570c8): 24 checks pass, and `routing`,
-`lvs`, `slack` and `clocks` fail on items of the open-item list. The
-sign-off inside that run's `make signoff` said `SIGNOFF FAIL`, since the
-open-item rows for slew and DRC had nothing left under them (both are now
-removed) and the recorded wire length was still final8's. Setup meets at every corner and mode (+11.0 ps at
-SS). Hold misses by 1.6 ps at SS and 0.9 ps at TT on one scan input, and
-by up to 20.8 ps at FF on 9 of 38,051 endpoints, most of them from the
-pick's registers to egress entry 0. No pin is over its slew or load limit,
-and the DRC deck finds nothing beyond the rules that stock blocks break.
-The router leaves 134 markers and 34 shorts (16 LVS shorts), 132 of them in
-one spot of about 8 x 5 um where the tree builder moves the clock gates of
-the class buffer entries and puts the root buffers of their gated trees. One
-port register, the first flop of scan chain 2, is clocked 64.3 ps before
-the mean at SS (limit 62.5). Static IR drop is 1.85% on VSS and 1.57% on
-VDD, and the workload power at TT is 115.8 mW (record
-`runs/closure_5.rst`, open items in `signoff/pending`). The RTL is frozen
-at `WINDOW_DEPTH` 1, and the outline is fixed at 493.56 x 123.39 um (60,900
-um2, 52.0% at the floorplan).
+The block is **not signed off**. The sign-off of run final10 ends in
+`SIGNOFF FAIL`: 24 checks pass, `routing`, `lvs` and `slack` fail on items
+of the open-item list, `drc` fails on one marker that no open item named
+when the run began, and `clocks` fails only because its open-item row had
+nothing left under it (the row is now removed; RECORD_LINE). Setup meets at every
+corner and mode (+9.6 ps at SS). Hold meets at SS (+11.9 ps) and TT
+(+8.6 ps) and misses at FF by 3.2 ps on 3 of 38,051 endpoints, from the
+pick's registers to egress entry 0 and between two class buffer entries.
+Every port register of `core_clk` is within the 62.5 ps limit of the mean
+(worst 50.9 ps at SS). No pin is over its slew or load limit. The router
+leaves 98 markers and 15 shorts (11 LVS shorts, 1 DRC marker), 92 of them
+in one spot of about 10 x 12 um at the DRR context register and its
+multiplexers. Static IR drop is 1.85% on VSS and 1.52% on VDD, and the
+workload power at TT is 115.8 mW (record `runs/closure_6.rst`, open items
+in `signoff/pending`). The RTL is frozen at `WINDOW_DEPTH` 1, and the
+outline is fixed at 493.56 x 123.39 um (60,900 um2, 52.0% at the
+floorplan).
 
-Run final9 is `make signoff` in a clean clone of ab37d50. Its tree stage
-stopped on a script error; the clone was fast-forwarded to 9c302c6, which
-changes only the scan chain-end pick that the tree stage reads first, and
-the flow was taken up again at the tree. Since final8, each channel
-between the macro columns is capped at 25% placement density for the
-global placer (8d843d0, ab37d50), which took the channels from 1,800 to
-2,800 cells to 377 to 707, the global route from 28 extra passes to 2, and
-the router's markers over the macro columns from 605 to 4; the flow's
-repairs keep each net to 64 loads (8d843d0), which removed the slew misses;
-and the scan chains end on flops whose clock is near the port registers'
-mean (b4d9713), which took the port-register skew from 107.3 to 64.3 ps.
-Spreading those clock gates after the tree is the next placement item
-(a padding trial is in the record).
+Run final10 is `make signoff` in a clean clone of 72c98c1, taken up at the
+tree stage: the clone was given final9's synthesis, floorplan and
+placement results (their inputs unchanged since final9 but for comments)
+and the placed scan chain listing walked from final9's placement, so it is
+not a run of every stage from a clean checkout. Since final9, the clock
+gates and the root buffers of their gated trees are padded after the tree
+(72c98c1), which took the router's markers from 153 to 103 after the last
+pass (134 to 98 at sign-off, 34 to 15 shorts); and the scan
+chain ends are the flops nearest their ports whose clocks lie within 10 ps
+of the port registers' mean, away from clock gates where they can
+(72c98c1), which took the port-register skew from 64.3 ps to 50.9 ps at SS
+and the SS and TT hold misses at `scan_in[13]` away. The markers that
+are left lie at the DRR context register's multiplexers, beside 8 of the
+padded gates; capping the placement density there is the next placement
+item.
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -60,45 +60,45 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 9a65e4a in 891 s (run ci12), on
-9c302c6 in 913 s beside the detailed route of run final9 (run ci11), and on
-8d843d0 in 752 s (run ci10).
+`make test` (CI) passed on a clean clone of 72c98c1 in 1,333 s beside the
+detailed route of run final10 (run ci14, at low priority), on 9a65e4a in
+891 s (run ci12) and on 8d843d0 in 752 s (run ci10).
 
 The table below compares the targets with the measured results. Rows that
-name final9 give that run's sign-off (record `runs/closure_5.rst`); rows
+name final10 give that run's sign-off (record `runs/closure_6.rst`); rows
 that name an earlier run give the last figure read for that target.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | +11.0 ps; met at SS, TT and FF in func and shift | final9 sign-off |
-| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final9 sign-off |
-| Hold at SS, TT, FF | >= 0 | -1.6 ps, -0.9 ps (1 endpoint, `scan_in[13]`), -20.8 ps (9 of 38,051 endpoints at FF, pick to egress entry 0) | final9 sign-off |
-| Slew and load | Liberty limits | pass (worst slew 311.5 ps at SS against 320; final8: 78 pins on one 152-load net) | final9 sign-off |
-| Port buffers | every port | pass | final9 sign-off |
-| Port-register skew | at most 62.5 ps | 64.3 ps at SS on 1 of 1,951 registers (first flop of scan chain 2, early), 48.0 at TT, 38.4 at FF | final9 sign-off |
-| Clock-pin slew at TT | at most 60 ps | pass (37.6 ps) | final9 sign-off |
-| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final9 sign-off |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.85% VSS, 1.57% VDD | final9 sign-off |
-| Power, workload at TT | reported | 115.8 mW, 82.8 mW of it in the macros (estimate) | final9 sign-off |
-| LVS (metal traced to cell pins) | no short or open | 16 shorts at the router's markers; no wire missing from the GDS | final9 sign-off |
-| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass (final8: 1 V5 spacing marker; final7: 31,919 V1 enclosure markers) | final9 sign-off |
-| Router check | no marker | 134 at sign-off (153 after pass 10), 132 of them at the clock gates of the class buffer entries (x 132 to 141 um, y 59 to 63 um) | final9 sign-off |
-| Global route overflow | 0 | 0 after 2 extra passes (final8: 28) | final9 |
-| Crossings | pass | pass | final9 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final9 own checks |
-| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final9 own checks |
+| Setup at SS, func, 5% OCV | >= 0 | +9.6 ps; met at SS, TT and FF in func and shift | final10 sign-off |
+| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final10 sign-off |
+| Hold at SS, TT, FF | >= 0 | +11.9 ps, +8.6 ps, -3.2 ps (3 of 38,051 endpoints at FF, pick to egress entry 0 and between class buffer entries) | final10 sign-off |
+| Slew and load | Liberty limits | pass | final10 sign-off |
+| Port buffers | every port | pass | final10 sign-off |
+| Port-register skew | at most 62.5 ps | pass (50.9 ps at SS, 37.9 at TT, 31.2 at FF; final9: 64.3 ps at SS) | final10 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass (40.7 ps) | final10 sign-off |
+| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final10 sign-off |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.85% VSS, 1.52% VDD | final10 sign-off |
+| Power, workload at TT | reported | 115.8 mW, 82.8 mW of it in the macros (estimate) | final10 sign-off |
+| LVS (metal traced to cell pins) | no short or open | 11 shorts at the router's markers; no wire missing from the GDS | final10 sign-off |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | 1 M3 corner spacing (M3.S.6) at the router's markers (final9: pass) | final10 sign-off |
+| Router check | no marker | 98 at sign-off (103 after pass 10), 92 of them at the DRR context register (x 128 to 138 um, y 54 to 66 um) | final10 sign-off |
+| Global route overflow | 0 | 0 after 2 extra passes | final10 |
+| Crossings | pass | pass | final10 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final10 own checks |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final10 own checks |
 | Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 15.2 um, `tx_ready` 357.9 um (global placement without its timing mode) | `make test` on a clean clone of 9c302c6 (run ci11) |
-| SLVT share | <= 32% | 10.76% (after 2,554 swaps of the routed ECO) | final9 own checks |
-| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,309 routed without fill, decap and tap | final9 own checks |
-| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final9 |
-| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final9 |
-| tx_beats_per_kcycle | >= 990 | 1000 | final9 sign-off |
-| picks_per_kcycle | >= 990 | 1000 | final9 sign-off |
-| credit_latency_cycles | <= 8 | 7 | final9 sign-off |
-| empty_latency_cycles | <= 12 | 11 | final9 sign-off |
-| Coverage, lines and branches | >= 90% | 100%, 99.28% | final9 sign-off |
-| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final9 sign-off |
-| CI time | 20 minutes | 891 s | ci12 |
+| SLVT share | <= 32% | 10.65% (after 2,740 swaps of the routed ECO) | final10 own checks |
+| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,112 routed without fill, decap and tap | final10 own checks |
+| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final10 |
+| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final10 |
+| tx_beats_per_kcycle | >= 990 | 1000 | final10 sign-off |
+| picks_per_kcycle | >= 990 | 1000 | final10 sign-off |
+| credit_latency_cycles | <= 8 | 7 | final10 sign-off |
+| empty_latency_cycles | <= 12 | 11 | final10 sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.28% | final10 sign-off |
+| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final10 sign-off |
+| CI time | 20 minutes | 1,333 s (beside a detailed route); 891 s alone (ci12) | ci14 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
