@@ -203,7 +203,15 @@ um, y 59.8 um, and 2 are final9's M4 spacings at the link macros (x 244.4
 and 255.4 um, y 44.2 um); the five LVS shorts that the check names and the
 DRC marker lie in the first window.
 
-RECORD_PARAGRAPH
+``signoff run signoff/txarb.toml --record -j 8`` in the same clone, brought
+to d2f1410 (which changes the open items only: the clock row removed, a
+DRC row added, the others given final10's figures), renewed
+``runs/signoff.csv`` from final10 (setup +9.6 ps, hold -3.2 ps, power
+115.77 mW, wire length 1,228,178 um) and ended with ``SIGNOFF OPEN``: 24
+checks passed, and ``routing``, ``drc``, ``lvs`` and ``slack`` failed only on
+items of the open-item list, with the same figures as above. The mutant
+check caught 28 of 30 random and 19 of 20 control mutants (survivors 6, 9
+and 93).
 
 ``make risk-report`` on the same database gave the known-risk figures of
 the plan, section 7, and ``flow/report_model_arcs.py`` and the own clock

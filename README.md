@@ -18,7 +18,10 @@ The block is **not signed off**. The sign-off of run final10 ends in
 `SIGNOFF FAIL`: 24 checks pass, `routing`, `lvs` and `slack` fail on items
 of the open-item list, `drc` fails on one marker that no open item named
 when the run began, and `clocks` fails only because its open-item row had
-nothing left under it (the row is now removed; RECORD_LINE). Setup meets at every
+nothing left under it. With the open items brought up to date (d2f1410:
+the clock row removed, a DRC row added), `signoff run --record` on the same
+database ends in `SIGNOFF OPEN`: 24 checks pass and `routing`, `drc`, `lvs`
+and `slack` fail only on open items. Setup meets at every
 corner and mode (+9.6 ps at SS). Hold meets at SS (+11.9 ps) and TT
 (+8.6 ps) and misses at FF by 3.2 ps on 3 of 38,051 endpoints, from the
 pick's registers to egress entry 0 and between two class buffer entries.
