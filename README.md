@@ -63,9 +63,10 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 72c98c1 in 1,333 s beside the
-detailed route of run final10 (run ci14, at low priority), on 9a65e4a in
-891 s (run ci12) and on 8d843d0 in 752 s (run ci10).
+`make test` (CI) passed on a clean clone of fbc608b in 996 s (run ci15,
+at low priority beside the sign-off record run), on 72c98c1 in 1,333 s
+beside the detailed route of run final10 (run ci14) and on 9a65e4a in 891 s
+alone (run ci12).
 
 The table below compares the targets with the measured results. Rows that
 name final10 give that run's sign-off (record `runs/closure_6.rst`); rows
@@ -101,7 +102,7 @@ that name an earlier run give the last figure read for that target.
 | empty_latency_cycles | <= 12 | 11 | final10 sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 99.28% | final10 sign-off |
 | Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final10 sign-off |
-| CI time | 20 minutes | 1,333 s (beside a detailed route); 891 s alone (ci12) | ci14 |
+| CI time | 20 minutes | 996 s (beside a sign-off run); 891 s alone (ci12) | ci15 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
