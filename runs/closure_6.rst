@@ -68,7 +68,7 @@ session (three orders, eight and ten     its 63,000th and 70,000th driver), dete
 threads)                                 each order
 chains reordered after the split, no     ``repair_design`` passed (stopped there)
 padding (five threads)
-the same database as the first fault,    ``repair_design`` passed
+a faulting trial's database,             ``repair_design`` passed
 repaired in a new session
 chains reordered after the split,        no fault; 8,912 hold buffers on 5,402 endpoints
 repair in a new session (12 threads)     (final9's tree stage: 7,827 on 4,486); the split
