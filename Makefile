@@ -10,6 +10,9 @@ CONFIG       := signoff/txarb.toml
 # GB, so this stays below the flow's thread count.
 SIGNOFF_JOBS ?= 6
 SIGNOFF      ?= signoff
+# Extra options of the whole sign-off run in make signoff, for instance
+# --record to renew runs/signoff.csv from the run's own figures.
+SIGNOFF_FLAGS ?=
 
 -include flow/flow.mk
 -include flow/handoff.mk
@@ -54,7 +57,7 @@ signoff: flow-synth
 	$(MAKE) power-sources
 	$(MAKE) handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-xprop || status=1; \
