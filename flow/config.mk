@@ -142,8 +142,10 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # floorplan and placement fixes. Run final7's passes 4 to 6 took 4, 3 and
 # 3 minutes for 1,144, 884 and 730 markers, nearly all of them at the
 # register-file pair that the floorplan's column gap now opens, so the router
-# may go on to pass 10 (it stops earlier once no marker is left).
-export DETAILED_ROUTE_END_ITERATION = 10
+# may go on to pass 10. Run final10's passes 5 to 10 still took its markers
+# from 309 to 240, 203, 162, 108 and 103, in 4 to 8 minutes each, so the
+# router may go on to pass 14 (it stops earlier once no marker is left).
+export DETAILED_ROUTE_END_ITERATION = 14
 # The routed block's last setup, slew and hold misses are repaired before the
 # fill step by threshold-voltage swaps only (vt_eco.tcl), which change no
 # wire. On run final7's route, with the flow's own extraction, 1,240 setup
