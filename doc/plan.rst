@@ -111,7 +111,8 @@ them, the first flop of chain 2, was 64.3 ps early at SS (limit 62.5 ps),
 since the repairs and the route that follow the pick move its clock; the
 other port registers lay within 62.5 ps. That flop sat behind a class
 buffer entry's clock gate. With the pick by port and the gated flops put
-behind, run final10's worst port register was 50.9 ps early at SS.
+behind, run final10's worst port register was 50.9 ps early at SS, and run
+final11's 45.7 ps.
 
 2.5 Clock tree
 --------------
@@ -233,8 +234,17 @@ get 80 sites of placement padding on each side after the tree, for the
 tree stage's placements. In run final10 that left 103 markers after pass
 10 (98 at sign-off), 96 of them within x 128 to 136 um, y 50 to 68 um, where
 the DRR context register's flops and its OA222 multiplexers, with select
-nets of 28 to 36 loads, stand with 8 of the 24 padded gates. Capping the
-placement density over that logic is the next placement item.
+nets of 28 to 36 loads, stand with 8 of the 24 padded gates: the gates
+stood in columns there, and their padding took a third of the row length,
+which packed that logic. Since 8190890 each gate is first moved, with its
+root buffers, to the nearest point of a 5 um grid where no other gate
+stands within 5 um, and the padding is 20 sites a side. In run final11 the
+router's markers fell to 2 after pass 9, and the two left are M4 spacings
+between each cell-link macro and the lowest output pin of the metadata
+macro that stands on it with no gap; a row height
+between stacked macros clears that spacing, but in a placement trial it
+moved the ``tx_ready`` paths from -48.8 to -121.0 ps, so it is not yet
+made.
 
 3.3 Pins
 --------
@@ -433,7 +443,7 @@ each one on the final database with sign-off's parasitics, at SS in
 its figures to ``build/risks/risks.txt`` and the worst paths to
 ``build/risks/risks_paths.txt``. The drop is read from the report of a
 sign-off run with the ``ir`` check on the same database. The figures below
-are from run final10, the last routed database.
+are from run final11, the last routed database.
 
 7.1 Pick loop
 -------------
@@ -446,15 +456,16 @@ with their cell stages after the start register.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-Any loop register to any            +34.2 ps   20      final10
-Into the window entries             +121.8 ps  16      final10
-Into the credit debit               +503.8 ps  14      final10
-Into the pick state                 +162.8 ps  15      final10
+Any loop register to any            +33.3 ps   19      final11
+Into the window entries             +122.1 ps  17      final11
+Into the credit debit               +500.1 ps  14      final11
+Into the pick state                 +159.2 ps  15      final11
 ==================================  =========  ======  ======
 
-The worst path runs from the registered header credits of a class through
-the pick into the pick slot register, with 7 of its 20 stages buffers or
-inverters.
+The worst path runs from a class buffer's registered head credits through
+the pick into the pick's first-cell register, with 6 of its 19 stages
+buffers or inverters (final10: the header credits of a class into the pick
+slot register, +34.2 ps, 7 of 20).
 
 7.2 DRR read-modify-write
 -------------------------
@@ -466,14 +477,15 @@ the two state macros are listed below.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-State macro read to registers       +37.5 ps   17      final10
-Registers to state macro write      +47.8 ps   27      final10
+State macro read to registers       +25.2 ps   17      final11
+Registers to state macro write      +55.1 ps   24      final11
 ==================================  =========  ======  ======
 
 Both meet (run full6 missed by 62.9 and 34.2 ps before the frozen RTL and
 the routed ECO). The read ends in the engine's held context, and the write
-starts at the engine's load slot register, with 9 of its 27 stages buffers or
-inverters (final9: +54.9 and +58.2 ps; final8: +145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
+starts at the engine's load slot register, with 8 of its 24 stages buffers or
+inverters (final10: +37.5 and +47.8 ps; final9: +54.9 and +58.2 ps; final8:
++145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
 estimates.
 
 7.3 Payload read across the strip
@@ -486,14 +498,14 @@ westmost.
 ======  =========  ======  ======
 Lane    Slack      Stages  Run
 ======  =========  ======  ======
-0       +229.5 ps  8       final10
-1       +256.4 ps  10      final10
-2       +251.3 ps  10      final10
-3       +540.8 ps  6       final10
+0       +206.5 ps  8       final11
+1       +263.2 ps  10      final11
+2       +258.3 ps  10      final11
+3       +537.1 ps  5       final11
 ======  =========  ======  ======
 
-The paths of final10 end at the egress data registers (lane 3 at the carry
-register) and have 6 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
+The paths of final11 end at the egress data registers (lane 3 at the carry
+register) and have 5 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
 and 41.7 ps in lane 3. These figures rest on the macros' typical-only view
 and are estimates.
 
@@ -509,10 +521,10 @@ signal wire on M6 crosses the cut. The counts are listed below.
 ======  ========  ==============  ================  ======  ======
 Lane    Tracks    Taken by grid   Used by signals   Free    Run
 ======  ========  ==============  ================  ======  ======
-0       1,313     372             170               771     final10
-1       1,313     372             153               788     final10
-2       1,313     372             127               814     final10
-3       1,313     372             10                931     final10
+0       1,313     372             161               780     final11
+1       1,313     372             147               794     final11
+2       1,313     372             116               825     final11
+3       1,313     372             11                930     final11
 ======  ========  ==============  ================  ======  ======
 
 7.5 Static IR drop
@@ -525,6 +537,6 @@ figures are estimates.
 ======  ========  =======  ======
 Rail    Drop      Limit    Run
 ======  ========  =======  ======
-VDD     1.52%     2.5%     final10
-VSS     1.85%     2.5%     final10
+VDD     1.51%     2.5%     final11
+VSS     1.85%     2.5%     final11
 ======  ========  =======  ======

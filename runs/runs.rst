@@ -70,6 +70,10 @@ final9_route    9c302c6    sign-off          +11.0      0           -20.8 ps  0 
 final10_cts     72c98c1    clock tree        -137.4     -0.362      +5.0 ps   \-        \-        \-        29,988
 final10_grt     72c98c1    global route      -9.0       -0.140      +2.0 ps   0         \-        \-        29,988
 final10_route   72c98c1    sign-off          +9.6       0           -3.2 ps   0         103       122,002   29,988
+fp_gap          (trial)    detailed place    -121.0     -15.991     \-        \-        \-        110,139   29,988
+final11_cts     8190890    clock tree        -137.5     -0.364      +5.0 ps   \-        \-        \-        29,988
+final11_grt     8ab0140    global route      -11.6      -0.149      -3.6 ps   0         \-        \-        29,988
+final11_route   8ab0140    sign-off          +18.7      0           -11.6 ps  0         2         122,144   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -133,3 +137,14 @@ synthesis, floorplan and placement results, is recorded in
 ``closure_6.rst``; its rows name that commit, and ``final10_route`` gives
 the same figures as ``final9_route``. Its tree row's setup is at the scan
 outputs of two chains on placement parasitics (section 4 of that record).
+Run final11, ``make signoff`` in a clean clone of 8ab0140 with the clock
+gates moved apart over a 5 um grid before a padding of 20 sites and the
+detailed route allowed 14 passes, taken up at the tree stage on the same
+synthesis, floorplan and placement results as final10, is recorded in
+``closure_7.rst``; its tree row names 8190890, whose tree stage 8ab0140
+keeps, and ``final11_route`` gives the same figures as ``final10_route``
+(the router's markers after its last pass, 11). ``fp_gap`` is the
+placement trial of one row height between stacked macros, on final10's
+synthesis with three threads, against a control that came within 3 ps of TNS
+of final10's own placement (-117.5 ps, -2.197 ns); its setup is at SS in func at
+placement, and the change was not committed.
