@@ -64,8 +64,9 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 8ab0140 in 1,169 s (run ci17,
-at low priority beside the tree stage and global route of run final11), on
+`make test` (CI) passed on a clean clone of 0523a24 in 778 s alone (run
+ci18), on 8ab0140 in 1,169 s (run ci17, at low priority beside the tree
+stage and global route of run final11), on
 fbc608b in 996 s (run ci15, beside the sign-off record run) and on 9a65e4a
 in 891 s alone (run ci12).
 
@@ -103,7 +104,7 @@ that name an earlier run give the last figure read for that target.
 | empty_latency_cycles | <= 12 | 11 | final11 sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 99.28% | final11 sign-off |
 | Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final11 sign-off |
-| CI time | 20 minutes | 1,169 s (beside a flow run); 891 s alone (ci12) | ci17 |
+| CI time | 20 minutes | 778 s alone; 1,169 s beside a flow run (ci17) | ci18 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
