@@ -11,6 +11,11 @@
 global block macro_clock_pins
 set block [ord::get_db_block]
 
+# The metadata macros are first lifted off the cell-link macros below them
+# (macro_stack_gap.tcl), so that the tree and every later stage see them in
+# their final place.
+source $::env(TXARB_ROOT)/flow/macro_stack_gap.tcl
+
 # The platform's clock wire model is 51 ohm/um; the tree runs on M5 and
 # above, which has about 19.
 set_wire_rc -clock -layer M5

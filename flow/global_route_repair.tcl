@@ -56,7 +56,121 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
+# Registers behind a split clock leaf fed over a long wire, whose worst
+# hold path is launched well ahead of them, get 20 ps more hold uncertainty
+# for this repair only. The clock split feeds each copy of a leaf buffer
+# from the leaf's own input net, so where a leaf's sinks were spread, that
+# net runs over 140 um on M5 and M6 to the copies (the egress entries'
+# nets, 12 loads and 61 fF). Run final11's routed block read those
+# branches later than this stage's estimate: its four hold misses at FF
+# (-11.6 ps, u_pick.pick_dwords[1] to u_egress.g_entry[0].tail[1], and
+# three like it) all capture behind such copies, 120 ps after launch, and
+# final9's like path read +7.6 ps here against -20.8 ps at sign-off. The
+# larger the launch-to-capture clock skew, the more of the two clock paths
+# is not shared and the larger such an error can grow.
+#
+# There is no room for a larger margin across the block: 14,229 of
+# final11's 38,593 hold endpoints at FF were under 20 ps, and 1,169
+# instances were left under the plan's limit. 676 registers sit behind
+# leaves fed over 120 um, so the skew test keeps the margin to those whose
+# worst hold path starts at a register clocked 80 ps or more before them.
+# The pin uncertainty replaces the clock's for those pins, so it is the
+# constraints' hold uncertainty plus the extra; it is taken off again
+# before the stage writes its constraints.
+set late_leaf_span 120.0
+set late_leaf_skew 80.0
+set late_leaf_extra 20.0
+proc sdc_hold_uncertainty {} {
+    set file [open $::env(TXARB_SDC)]
+    set text [read $file]
+    close $file
+    if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[get_clocks core_clk\]} $text -> value]} {
+        error "global_route_repair: no hold uncertainty for core_clk in $::env(TXARB_SDC)"
+    }
+    return $value
+}
+proc registers_below {net depth} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master] && $depth < 8} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend names {*}[registers_below $out [expr {$depth + 1}]] }
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            # The timer's names carry no backslash before brackets.
+            lappend names [string map {\\ {}} [$inst getName]]
+        }
+    }
+    return $names
+}
+proc late_leaf_registers {span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set feeds [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_split_* [$inst getName]]} continue
+        set feed [[$inst findITerm A] getNet]
+        set box [$feed getTermBBox]
+        if {([$box dx] + [$box dy]) / double($dbu) > $span} { dict set feeds [$feed getName] $feed }
+    }
+    set names {}
+    foreach feed [dict values $feeds] {
+        foreach iterm [$feed getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set out [[$iterm getInst] findITerm Y]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            lappend names {*}[registers_below [$out getNet] 0]
+        }
+    }
+    return [list [dict size $feeds] [lsort -unique $names]]
+}
+# Launch-to-capture clock skew of a register's worst hold path, or "" where
+# that path starts at a port.
+proc hold_path_skew {register} {
+    set ends [get_pins -quiet [list $register/D $register/SI]]
+    if {[llength $ends] == 0} { return "" }
+    set path [lindex [find_timing_paths -path_delay min -to $ends] 0]
+    if {$path eq ""} { return "" }
+    set start [get_full_name [get_property $path startpoint]]
+    set launch [get_pins -quiet [file dirname $start]/CLK]
+    if {[llength $launch] == 0} { return "" }
+    set capture [get_pins $register/CLK]
+    return [expr {[get_property $capture arrival_min_rise] - [get_property $launch arrival_min_rise]}]
+}
+lassign [late_leaf_registers $late_leaf_span] late_feeds late_candidates
+if {[llength $late_candidates] == 0} {
+    error "global_route_repair: no register behind a split leaf fed over $late_leaf_span um"
+}
+set late_registers {}
+set late_skews {}
+foreach register $late_candidates {
+    set skew [hold_path_skew $register]
+    if {$skew ne "" && $skew >= $late_leaf_skew} {
+        lappend late_registers $register
+        lappend late_skews $skew
+    }
+}
+set late_uncertainty [expr {[sdc_hold_uncertainty] + $late_leaf_extra}]
+puts [format "global_route_repair: %d registers behind %d split leaf feeds over %.0f um, %d with a hold path skew of %.0f ps or more (largest %.1f ps), get %.1f ps hold uncertainty" \
+    [llength $late_candidates] $late_feeds $late_leaf_span [llength $late_registers] $late_leaf_skew \
+    [expr {[llength $late_skews] ? [tcl::mathfunc::max {*}$late_skews] : 0}] $late_uncertainty]
+if {[llength $late_registers]} {
+    set late_pins [get_pins [lmap register $late_registers {string cat $register /CLK}]]
+    set_clock_uncertainty -hold $late_uncertainty $late_pins
+}
 repair_timing_helper -hold -verbose
+set late_worst 1e9
+foreach register $late_registers {
+    foreach pin [get_pins -quiet [list $register/D $register/SI]] {
+        set late_worst [expr {min($late_worst, [get_property $pin slack_min])}]
+    }
+}
+if {[llength $late_registers]} {
+    puts [format "global_route_repair: worst hold slack at those registers with the extra %.1f ps" $late_worst]
+    unset_clock_uncertainty -hold $late_pins
+}
 detailed_placement
 global_route -end_incremental -allow_congestion \
     {*}[expr {$::env(ENABLE_RESISTANCE_AWARE) ? "-resistance_aware" : ""}] \
