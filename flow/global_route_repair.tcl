@@ -56,30 +56,29 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# Registers behind a split clock leaf fed over a long wire, whose worst
-# hold path is launched well ahead of them, get 20 ps more hold uncertainty
-# for this repair only. The clock split feeds each copy of a leaf buffer
-# from the leaf's own input net, so where a leaf's sinks were spread, that
-# net runs over 140 um on M5 and M6 to the copies (the egress entries'
-# nets, 12 loads and 61 fF). Run final11's routed block read those
+# Registers behind a split clock leaf fed over a long wire get more hold
+# uncertainty for this repair only, a quarter of the launch-to-capture clock
+# skew of their worst hold path. The clock split feeds each copy of a leaf
+# buffer from the leaf's own input net, so where a leaf's sinks were
+# spread, that net runs over 140 um on M5 and M6 to the copies (the egress
+# entries' nets, 12 loads and 61 fF). Run final11's routed block read those
 # branches later than this stage's estimate: its four hold misses at FF
 # (-11.6 ps, u_pick.pick_dwords[1] to u_egress.g_entry[0].tail[1], and
 # three like it) all capture behind such copies, 120 ps after launch, and
 # final9's like path read +7.6 ps here against -20.8 ps at sign-off. The
-# larger the launch-to-capture clock skew, the more of the two clock paths
-# is not shared and the larger such an error can grow.
+# more of the two clock paths is not shared, the larger such an error can
+# grow. A first form gave a fixed 20 ps to the registers whose skew was
+# 80 ps or more; in run final12 this stage's estimate put only one of the
+# 676 registers there (largest 96.4 ps), so the margin now follows the skew.
 #
-# There is no room for a larger margin across the block: 14,229 of
-# final11's 38,593 hold endpoints at FF were under 20 ps, and 1,169
-# instances were left under the plan's limit. 676 registers sit behind
-# leaves fed over 120 um, so the skew test keeps the margin to those whose
-# worst hold path starts at a register clocked 80 ps or more before them.
-# The pin uncertainty replaces the clock's for those pins, so it is the
-# constraints' hold uncertainty plus the extra; it is taken off again
-# before the stage writes its constraints.
+# There is no room for a margin across the block: 14,229 of final11's
+# 38,593 hold endpoints at FF were under 20 ps, and 1,169 instances were
+# left under the plan's limit. The pin uncertainty replaces the clock's for
+# those pins, so it is the constraints' hold uncertainty plus the extra; it
+# is taken off again before the stage writes its constraints.
 set late_leaf_span 120.0
-set late_leaf_skew 80.0
-set late_leaf_extra 20.0
+set late_leaf_share 0.25
+set late_leaf_least 20.0
 proc sdc_hold_uncertainty {} {
     set file [open $::env(TXARB_SDC)]
     set text [read $file]
@@ -144,22 +143,26 @@ if {[llength $late_candidates] == 0} {
     error "global_route_repair: no register behind a split leaf fed over $late_leaf_span um"
 }
 set late_registers {}
-set late_skews {}
+set late_extras {}
+set hold_uncertainty [sdc_hold_uncertainty]
 foreach register $late_candidates {
     set skew [hold_path_skew $register]
-    if {$skew ne "" && $skew >= $late_leaf_skew} {
-        lappend late_registers $register
-        lappend late_skews $skew
-    }
+    if {$skew eq "" || $skew < $late_leaf_least} continue
+    set extra [expr {$late_leaf_share * $skew}]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [get_pins $register/CLK]
+    lappend late_registers $register
+    lappend late_extras $extra
 }
-set late_uncertainty [expr {[sdc_hold_uncertainty] + $late_leaf_extra}]
-puts [format "global_route_repair: %d registers behind %d split leaf feeds over %.0f um, %d with a hold path skew of %.0f ps or more (largest %.1f ps), get %.1f ps hold uncertainty" \
-    [llength $late_candidates] $late_feeds $late_leaf_span [llength $late_registers] $late_leaf_skew \
-    [expr {[llength $late_skews] ? [tcl::mathfunc::max {*}$late_skews] : 0}] $late_uncertainty]
-if {[llength $late_registers]} {
-    set late_pins [get_pins [lmap register $late_registers {string cat $register /CLK}]]
-    set_clock_uncertainty -hold $late_uncertainty $late_pins
+if {[llength $late_extras]} {
+    set late_most [tcl::mathfunc::max {*}$late_extras]
+    set late_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$late_extras]] / [llength $late_extras]}]
+} else {
+    set late_most 0
+    set late_mean 0
 }
+puts [format "global_route_repair: %d registers behind %d split leaf feeds over %.0f um, %d with a hold path skew of %.0f ps or more get %.0f%% of it as extra hold uncertainty (mean %.1f ps, largest %.1f ps)" \
+    [llength $late_candidates] $late_feeds $late_leaf_span [llength $late_registers] $late_leaf_least \
+    [expr {100 * $late_leaf_share}] $late_mean $late_most]
 repair_timing_helper -hold -verbose
 set late_worst 1e9
 foreach register $late_registers {
@@ -169,7 +172,7 @@ foreach register $late_registers {
 }
 if {[llength $late_registers]} {
     puts [format "global_route_repair: worst hold slack at those registers with the extra %.1f ps" $late_worst]
-    unset_clock_uncertainty -hold $late_pins
+    unset_clock_uncertainty -hold [get_pins [lmap register $late_registers {string cat $register /CLK}]]
 }
 detailed_placement
 global_route -end_incremental -allow_congestion \
