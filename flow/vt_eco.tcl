@@ -62,8 +62,12 @@ set vt_eco_slvt_cap 0.28
 # swaps a cell on a path under the setup guard. On run final7 the sign-off's
 # hold at FF read 2.5 ps under this script's own extraction (-12.9 against
 # -10.4 ps), and the setup swaps, then unguarded, took hold at fast from -7.8
-# to -10.4 ps.
-set vt_eco_hold_target 6.0
+# to -10.4 ps. Run final12's sign-off missed hold at FF by 0.17 ps on one
+# scan link (u_drr.active_q[151] through an RVT hold buffer to
+# u_window.g_buffer[2].g_entry[1].entry_header[21]/SI) that this script's
+# extraction read at +7.25 ps, above the 6 ps target of then, while its
+# launching flop had 86.6 ps of setup slack and more; so the target is 10 ps.
+set vt_eco_hold_target 10.0
 set vt_eco_hold_guard 4.0
 set vt_eco_setup_guard 15.0
 set vt_eco_setup_paths 50000
