@@ -277,23 +277,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # final7's route every cell between the flops of the worst hold paths was
 # already an RVT hold buffer or inverter, and only the launching flop (LVT,
 # as every flop) could still be slowed.
-#
-# When a round keeps nothing, the rounds that follow try the cells that the
-# setup guard left alone as well, with the same take-back, until one keeps
-# nothing. Run final12's rounds ended with
-# 100 cells on paths under the target and none they could swap, and its
-# sign-off missed hold at FF by 0.17 ps on one scan link,
-# u_drr.active_q[151] (SDFHx4, LVT) through an RVT hold buffer to
-# u_window.g_buffer[2].g_entry[1].entry_header[21]/SI, whose launching flop
-# lies on setup paths within the guard.
-proc vt_eco_hold_round {guarded} {
-    global vt_eco_paths vt_eco_hold_target vt_eco_setup_guard vt_eco_setup_paths
+set vt_eco_hold_swaps 0
+for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
     set candidates [vt_eco_cells_under min {slow fast} $vt_eco_hold_target $vt_eco_paths start]
-    if {![dict size $candidates]} { return [list 0 0 0] }
-    set setup_near [dict create]
-    if {$guarded} {
-        set setup_near [vt_eco_cells_under max {slow} $vt_eco_setup_guard $vt_eco_setup_paths {start end}]
-    }
+    if {![dict size $candidates]} break
+    set setup_near [vt_eco_cells_under max {slow} $vt_eco_setup_guard $vt_eco_setup_paths {start end}]
     set swaps [dict create]
     foreach {name pair} $candidates {
         lassign $pair inst sta_inst
@@ -328,22 +316,11 @@ proc vt_eco_hold_round {guarded} {
             incr undone
         }
     }
-    return [list [dict size $candidates] [dict size $swaps] $undone]
-}
-
-set vt_eco_hold_swaps 0
-set guarded 1
-for {set round 1} {$round <= $vt_eco_rounds} {incr round} {
-    lassign [vt_eco_hold_round $guarded] candidates kept undone
-    if {!$candidates} break
+    set kept [dict size $swaps]
     incr vt_eco_hold_swaps $kept
-    set label [expr {$guarded ? "" : " (setup guard off)"}]
-    puts "vt_eco: hold round $round$label, $candidates cells on paths under\
+    puts "vt_eco: hold round $round, [dict size $candidates] cells on paths under\
         $vt_eco_hold_target ps, $kept swapped slower ($undone taken back for setup)"
-    if {!$kept} {
-        if {!$guarded} break
-        set guarded 0
-    }
+    if {!$kept} break
 }
 vt_eco_report after
 puts "vt_eco: $vt_eco_slew_swaps slew swaps, $vt_eco_hold_swaps hold swaps kept in all"
