@@ -48,11 +48,17 @@ padding and a longer detailed route (run record *Clock Gates Spread over a
 Grid*); its sign-off ended in ``SIGNOFF FAIL`` (``lvs`` and ``drc`` on
 open-item rows that it had cleared), and ``signoff run --record`` with the
 open items brought up to date ended in ``SIGNOFF OPEN`` (``routing`` on the
-two cell-link macro spacings and ``slack`` on four hold misses at FF); its
-hand-off views give the figures below. Tables that name final4, final7, final8,
-final9, final10 or final11 give that run's figures;
-the others predate the frozen RTL and stand for the block's order of
-magnitude until the views of a signed-off block replace them. Figures that rest on the macros' abstract views or their
+two cell-link macro spacings and ``slack`` on four hold misses at FF). Run
+final13 is the signed-off block: ``make signoff`` of commit 67408fb, taken
+up at the routed ECO on the detailed route of run final12 (commit 601a958,
+taken up at the tree stage on final9's placement), with the metadata macros
+lifted 96 nm off the cell-link macros before the tree, more hold margin at
+the global route for registers behind long-fed split clock leaves, and a
+10 ps hold target for the routed ECO (run record *Stacked Macros Apart, Hold
+Margin behind Split Leaves*); its sign-off ended in ``SIGNOFF PASS``, and its
+hand-off views give the figures below. Tables that name final4, final7,
+final8, final9, final10, final11 or final13 give that run's figures; the
+others predate the frozen RTL and stand for the block's order of magnitude. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
 
 2 Hand-off Views
@@ -144,9 +150,9 @@ on the workload's activity at TT, with 2.5 mW for each 256x128 macro and
 =================================  ===========  ===========  ===================
 Figure                             VDD          VSS          Run
 =================================  ===========  ===========  ===================
-Static drop, % of 0.7 V            1.51%        1.85%        final11
-Static drop                        10.5 mV      13.0 mV      final11
-Share of the block's 2.5% used     60%          74%          final11
+Static drop, % of 0.7 V            1.54%        1.85%        final13
+Static drop                        10.7 mV      13.0 mV      final13
+Share of the block's 2.5% used     61%          74%          final13
 =================================  ===========  ===========  ===================
 
 The specification's limit of 2.5% per rail is the block's share of the chip's
@@ -160,10 +166,10 @@ specification's assumed figure, so the total is an estimate.
 ==================================  ============  ===================
 Figure                              Power         Run
 ==================================  ============  ===================
-Total, workload at TT               115.8 mW      final11
-Macros (assumed)                    82.8 mW       final11
-Clock network                       9.9 mW        final11
-Leakage                             2.6 mW        final11
+Total, workload at TT               115.8 mW      final13
+Macros (assumed)                    82.8 mW       final13
+Clock network                       9.9 mW        final13
+Leakage                             2.6 mW        final13
 ==================================  ============  ===================
 
 5 Clocks and Port Timing
@@ -191,20 +197,20 @@ ports at SS and FF are listed below, with a 10 fF load on the outputs.
 ================================  ================  ================  ======
 Arc                               SS                FF                Run
 ================================  ================  ================  ======
-``dma_*`` inputs, setup           -183 to 260 ps    -140 to 74 ps     final11
-``dma_*`` inputs, hold            168 to 263 ps     137 to 177 ps     final11
-``dma_ready``, clock to output    559 to 560 ps     328 to 329 ps     final11
-``dma_class_room``, clock to out  557 to 561 ps     327 to 329 ps     final11
-``tx_*`` outputs, clock to out    448 to 815 ps     271 to 478 ps     final11
-``tx_ready``, setup               136 to 144 ps     83 to 112 ps      final11
-``tx_ready``, hold                190 to 197 ps     129 to 138 ps     final11
-``fc_*`` inputs, setup            -213 to -176 ps   -151 to -134 ps   final11
-``fc_*`` inputs, hold             216 to 250 ps     152 to 175 ps     final11
-``cfg_pkt_*`` inputs, setup       26 to 495 ps      7 to 243 ps       final11
-``cfg_pkt_ready``, clock to out   438 to 441 ps     225 to 228 ps     final11
+``dma_*`` inputs, setup           -186 to 256 ps    -143 to 72 ps     final13
+``dma_*`` inputs, hold            172 to 266 ps     141 to 180 ps     final13
+``dma_ready``, clock to output    554 to 556 ps     327 to 327 ps     final13
+``dma_class_room``, clock to out  552 to 557 ps     326 to 328 ps     final13
+``tx_*`` outputs, clock to out    456 to 817 ps     278 to 480 ps     final13
+``tx_ready``, setup               132 to 145 ps     76 to 102 ps      final13
+``tx_ready``, hold                189 to 192 ps     132 to 140 ps     final13
+``fc_*`` inputs, setup            -213 to -177 ps   -152 to -135 ps   final13
+``fc_*`` inputs, hold             218 to 251 ps     153 to 176 ps     final13
+``cfg_pkt_*`` inputs, setup       27 to 494 ps      7 to 244 ps       final13
+``cfg_pkt_ready``, clock to out   445 to 445 ps     226 to 228 ps     final13
 ================================  ================  ================  ======
 
-The output budgets are met at SS in both modes (run final11 sign-off), with
+The output budgets are met at SS in both modes (run final13 sign-off), with
 the egress output register at the west pins.
 
 The clock insertion delay inside the block is listed below for each corner.
@@ -215,19 +221,19 @@ registers of the top are clocked with the same latency as the block's.
 ===================================  ==============  ==============  ==============  ======
 Figure                               SS              TT              FF              Run
 ===================================  ==============  ==============  ==============  ======
-``core_clk``, model clock tree path  254 to 487 ps   195 to 386 ps   160 to 330 ps   final11
-``core_clk``, all registers          286 to 557 ps   211 to 422 ps   170 to 349 ps   final11
-``core_clk``, mean at registers      402 ps          299 ps          242 ps          final11
-``core_clk``, port registers         330 to 460 ps   247 to 343 ps   201 to 279 ps   final11
-``cfg_clk``, model clock tree path   75 to 89 ps     57 to 66 ps     46 to 54 ps     final11
-``cfg_clk``, all registers           91 to 113 ps    66 to 82 ps     52 to 66 ps     final11
-``cfg_clk``, mean at registers       101 ps          74 ps           59 ps           final11
+``core_clk``, model clock tree path  258 to 505 ps   198 to 404 ps   164 to 348 ps   final13
+``core_clk``, all registers          287 to 572 ps   213 to 437 ps   171 to 365 ps   final13
+``core_clk``, mean at registers      403 ps          300 ps          243 ps          final13
+``core_clk``, port registers         333 to 463 ps   251 to 346 ps   204 to 282 ps   final13
+``cfg_clk``, model clock tree path   75 to 89 ps     57 to 66 ps     46 to 54 ps     final13
+``cfg_clk``, all registers           91 to 113 ps    66 to 82 ps     52 to 66 ps     final13
+``cfg_clk``, mean at registers       101 ps          74 ps           59 ps           final13
 ===================================  ==============  ==============  ==============  ======
 
 The port registers of ``core_clk`` lie within 62.5 ps (5% of the period) of
 the mean arrival at every corner: the worst, ``u_egress.tx_data[142]``, is
-45.7 ps early at SS, 33.3 ps at TT and 27.1 ps at FF (run final11
-sign-off). The rows above are read from the views of run final11 by
+42.4 ps early at SS, 29.6 ps at TT and 23.4 ps at FF (run final13
+sign-off). The rows above are read from the views of run final13 by
 ``flow/report_model_arcs.py`` and from its own clock check.
 
 6 Resets
@@ -291,8 +297,8 @@ are listed below.
 =======  ========  ===================================  ===============  ======
 Chains   Clock     Ports                                Flops per chain  Run
 =======  ========  ===================================  ===============  ======
-0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,089 or 1,090   final11
-16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              final11
+0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,089 or 1,090   final13
+16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              final13
 =======  ========  ===================================  ===============  ======
 
 A shift pass therefore takes 1,090 cycles, 10.9 us at 100 MHz. Each scan
@@ -303,16 +309,16 @@ shift timing is listed below.
 Figure                                  Value           Run
 ======================================  ==============  ======
 Port budget in shift, in and out        3.0 ns          spec
-Setup slack in shift at SS              +643 ps         final11
-Hold slack in shift at SS and FF        +11 and -12 ps  final11
+Setup slack in shift at SS              +644 ps         final13
+Hold slack in shift at SS and FF        +12 and +0.1 ps final13
 ``scan_en`` setup at the pin, SS        5.8 to 6.6 ns   full6
 ``test_mode`` setup at the pin, SS      398 to 425 ps   full6
-All 17 chains shifted in simulation     pass            final11
+All 17 chains shifted in simulation     pass            final13
 ======================================  ==============  ======
 
-The hold misses in shift at FF are the functional paths of the func mode
-(from the pick and the DRR slot state into egress entries 0 and 3), which both modes
-share, not scan links. ``scan_en`` reaches the 19,956 scan
+The worst hold path in shift at FF is a functional path of the func mode
+(from the pick into egress entry 2's header), which both modes share, not
+a scan link. ``scan_en`` reaches the 19,956 scan
 enables through 56 levels of buffers (run full6), so it must settle 6.6 ns
 before the capture edge at SS. Sign-off holds ``scan_en`` constant in both modes and
 does not time that transition, so the figure comes from the timing model.

@@ -111,8 +111,8 @@ them, the first flop of chain 2, was 64.3 ps early at SS (limit 62.5 ps),
 since the repairs and the route that follow the pick move its clock; the
 other port registers lay within 62.5 ps. That flop sat behind a class
 buffer entry's clock gate. With the pick by port and the gated flops put
-behind, run final10's worst port register was 50.9 ps early at SS, and run
-final11's 45.7 ps.
+behind, run final10's worst port register was 50.9 ps early at SS, run
+final11's 45.7 ps and run final13's 42.4 ps.
 
 2.5 Clock tree
 --------------
@@ -239,12 +239,15 @@ stood in columns there, and their padding took a third of the row length,
 which packed that logic. Since 8190890 each gate is first moved, with its
 root buffers, to the nearest point of a 5 um grid where no other gate
 stands within 5 um, and the padding is 20 sites a side. In run final11 the
-router's markers fell to 2 after pass 9, and the two left are M4 spacings
+router's markers fell to 2 after pass 9, and the two left were M4 spacings
 between each cell-link macro and the lowest output pin of the metadata
-macro that stands on it with no gap; a row height
-between stacked macros clears that spacing, but in a placement trial it
-moved the ``tx_ready`` paths from -48.8 to -121.0 ps, so it is not yet
-made.
+macro that stood on it with no gap. A row height between stacked macros in
+the floorplan clears that spacing, but in a placement trial it moved the
+``tx_ready`` paths from -48.8 to -121.0 ps. Since b7be5e7 the tree stage
+first lifts each metadata macro by two M4 pitches (96 nm) on the placed
+block, with its M4-M5 vias and M5 straps (``flow/macro_stack_gap.tcl``),
+so the global placement is not run again; run final12's router ended
+after pass 9 with no marker.
 
 3.3 Pins
 --------
@@ -443,7 +446,7 @@ each one on the final database with sign-off's parasitics, at SS in
 its figures to ``build/risks/risks.txt`` and the worst paths to
 ``build/risks/risks_paths.txt``. The drop is read from the report of a
 sign-off run with the ``ir`` check on the same database. The figures below
-are from run final11, the last routed database.
+are from run final13, the signed-off database.
 
 7.1 Pick loop
 -------------
@@ -456,16 +459,18 @@ with their cell stages after the start register.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-Any loop register to any            +33.3 ps   19      final11
-Into the window entries             +122.1 ps  17      final11
-Into the credit debit               +500.1 ps  14      final11
-Into the pick state                 +159.2 ps  15      final11
+Any loop register to any            +28.5 ps   19      final13
+Into the window entries             +94.8 ps   16      final13
+Into the credit debit               +505.1 ps  14      final13
+Into the pick state                 +133.9 ps  15      final13
 ==================================  =========  ======  ======
 
-The worst path runs from a class buffer's registered head credits through
-the pick into the pick's first-cell register, with 6 of its 19 stages
-buffers or inverters (final10: the header credits of a class into the pick
-slot register, +34.2 ps, 7 of 20).
+The worst path runs from a class buffer's registered head credits
+(``u_window.g_buffer[1].head_credits_q[5]``) through the pick into the
+credit debit's header count (``u_credit.g_class[1].available_hdr[10]``),
+with 4 of its 19 stages buffers or inverters (final11: into the pick's
+first-cell register, +33.3 ps, 6 of 19; final10: the header credits of a
+class into the pick slot register, +34.2 ps, 7 of 20).
 
 7.2 DRR read-modify-write
 -------------------------
@@ -477,14 +482,14 @@ the two state macros are listed below.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-State macro read to registers       +25.2 ps   17      final11
-Registers to state macro write      +55.1 ps   24      final11
+State macro read to registers       +77.9 ps   17      final13
+Registers to state macro write      +51.0 ps   26      final13
 ==================================  =========  ======  ======
 
 Both meet (run full6 missed by 62.9 and 34.2 ps before the frozen RTL and
 the routed ECO). The read ends in the engine's held context, and the write
-starts at the engine's load slot register, with 8 of its 24 stages buffers or
-inverters (final10: +37.5 and +47.8 ps; final9: +54.9 and +58.2 ps; final8:
+starts at the engine's load slot register, with 9 of its 26 stages buffers or
+inverters (final11: +25.2 and +55.1 ps; final10: +37.5 and +47.8 ps; final9: +54.9 and +58.2 ps; final8:
 +145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
 estimates.
 
@@ -498,13 +503,13 @@ westmost.
 ======  =========  ======  ======
 Lane    Slack      Stages  Run
 ======  =========  ======  ======
-0       +206.5 ps  8       final11
-1       +263.2 ps  10      final11
-2       +258.3 ps  10      final11
-3       +537.1 ps  5       final11
+0       +258.5 ps  8       final13
+1       +270.0 ps  10      final13
+2       +262.8 ps  10      final13
+3       +534.9 ps  5       final13
 ======  =========  ======  ======
 
-The paths of final11 end at the egress data registers (lane 3 at the carry
+The paths of final13 end at the egress data registers (lane 3 at the carry
 register) and have 5 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
 and 41.7 ps in lane 3. These figures rest on the macros' typical-only view
 and are estimates.
@@ -521,10 +526,10 @@ signal wire on M6 crosses the cut. The counts are listed below.
 ======  ========  ==============  ================  ======  ======
 Lane    Tracks    Taken by grid   Used by signals   Free    Run
 ======  ========  ==============  ================  ======  ======
-0       1,313     372             161               780     final11
-1       1,313     372             147               794     final11
-2       1,313     372             116               825     final11
-3       1,313     372             11                930     final11
+0       1,313     372             151               790     final13
+1       1,313     372             149               792     final13
+2       1,313     372             126               815     final13
+3       1,313     372             11                930     final13
 ======  ========  ==============  ================  ======  ======
 
 7.5 Static IR drop
@@ -537,6 +542,6 @@ figures are estimates.
 ======  ========  =======  ======
 Rail    Drop      Limit    Run
 ======  ========  =======  ======
-VDD     1.51%     2.5%     final11
-VSS     1.85%     2.5%     final11
+VDD     1.54%     2.5%     final13
+VSS     1.85%     2.5%     final13
 ======  ========  =======  ======

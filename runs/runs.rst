@@ -74,6 +74,10 @@ fp_gap          (trial)    detailed place    -121.0     -15.991     \-        \-
 final11_cts     8190890    clock tree        -137.5     -0.364      +5.0 ps   \-        \-        \-        29,988
 final11_grt     8ab0140    global route      -11.6      -0.149      -3.6 ps   0         \-        \-        29,988
 final11_route   8ab0140    sign-off          +18.7      0           -11.6 ps  0         2         122,144   29,988
+final12_cts     b7be5e7    clock tree        -137.5     -0.364      +5.0 ps   \-        \-        \-        29,988
+final12_grt1    b7be5e7    global route      -8.0       -0.078      +3.0 ps   0         \-        \-        29,988
+final12_grt     601a958    global route      -8.0       -0.087      +3.0 ps   0         \-        \-        29,988
+final12_route   601a958    sign-off          +13.4      0           -0.2 ps   0         0         121,994   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -147,4 +151,13 @@ keeps, and ``final11_route`` gives the same figures as ``final10_route``
 placement trial of one row height between stacked macros, on final10's
 synthesis with three threads, against a control that came within 3 ps of TNS
 of final10's own placement (-117.5 ps, -2.197 ns); its setup is at SS in func at
-placement, and the change was not committed.
+placement, and the change was not committed. Run final12, ``make signoff`` in a clean clone of
+b7be5e7 with the metadata macros lifted 96 nm off the link macros at the
+start of the tree stage and more hold margin at the global route behind
+split clock leaves fed over long wires, taken up at the tree stage on the
+same synthesis, floorplan and placement results as final11, is recorded in
+``closure_8.rst``: ``final12_grt1`` is its first global route (a fixed
+20 ps margin), stopped in the detailed route, and ``final12_grt`` the same
+clone at 601a958 (a margin of a quarter of the skew) run again from the
+same tree; ``final12_route`` gives the router's markers after its last
+pass, 9.

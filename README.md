@@ -10,47 +10,54 @@ PCIe ordering allow it, and sends it to the controller's transaction layer as a
 flat in ASAP7 on an M1-M7 stack at 800 MHz, with 18 SRAM macros. The die
 carries two instances from one GDS.
 
-![routed layout of run final11](runs/layout.png)
+![routed layout of run final13](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. The sign-off of run final11 inside
-`make signoff` ends in `SIGNOFF FAIL`: 24 checks pass, `routing` and
-`slack` fail on items of the open-item list, and `lvs` and `drc` fail only
-because their open-item rows had nothing left under them. With the open
-items brought up to date (4320ca7: both rows removed, the others given
-final11's figures), `signoff run --record` on the same database renews
-`runs/signoff.csv` and ends in `SIGNOFF OPEN`: 26 checks pass, and
-`routing` and `slack` fail only on open items.
-Setup meets at every corner and mode (+18.7 ps at SS). Hold meets at SS
-(+11.1 ps) and TT (+7.8 ps) and misses at FF by 11.6 ps on 4 of 38,051
-endpoints, from the pick's registers and the DRR slot state into egress
-entries 0 and 3, where the capturing clock runs through a copy that the
-clock split feeds over a long wire. Every port register of `core_clk` is
-within the 62.5 ps limit of the mean (worst 45.7 ps at SS). No pin is over
-its slew or load limit. LVS and DRC pass. The router leaves 2 markers, M4
-spacings between each cell-link macro and the lowest output pin of the
-metadata macro that stands on it with no gap, which no route can clear.
-Static IR drop is 1.85% on VSS and 1.51% on VDD, and the workload power at
-TT is 115.8 mW (record `runs/closure_7.rst`, open items in
-`signoff/pending`). The RTL is frozen at `WINDOW_DEPTH` 1, and the outline
-is fixed at 493.56 x 123.39 um (60,900 um2, 52.0% at the floorplan).
+The block is **signed off**: the sign-off of run final13 inside
+`make signoff` ends in `SIGNOFF PASS`, with 28 checks passed and 6 not
+applicable (frozen, antenna, rebuilt, levels, faults, record), and renews
+`runs/signoff.csv` (record `runs/closure_8.rst`). Setup meets at every
+corner and mode (+13.1 ps at SS, `tx_ready` to `tx_data[0]`), and hold at
+SS (+12.1 ps), TT (+10.7 ps) and FF (+0.09 ps, from the pick into egress
+entry 2's header). Every port register of `core_clk` is within the 62.5 ps
+limit of the mean (worst 42.4 ps at SS), no pin is over its slew or load
+limit, the clock-pin slew at TT is 39.7 ps, the router check finds no
+marker, short or open, and LVS and DRC pass. Static IR drop is 1.85% on VSS
+and 1.54% on VDD, and the workload power at TT is 115.8 mW. The RTL is
+frozen at `WINDOW_DEPTH` 1, and the outline is fixed at 493.56 x 123.39 um
+(60,900 um2, 52.0% at the floorplan). Release 1.0 is not made: the release
+run (`signoff run --release`) allows nothing open, and the open-item list
+`signoff/pending` still holds the three bench runs that fail on the frozen
+RTL, one failing form of a bench run, and the own rows below.
 
-Run final11 is `make signoff` in a clean clone of 8ab0140, taken up at the
-tree stage: the clone was given the synthesis, floorplan and placement
-results of run final9 (their inputs unchanged since then but for comments)
-and the placed scan chain listing walked from that placement, so it is not
-a run of every stage from a clean checkout. Since final10, each clock gate
-is moved with the root buffers of its gated tree to a free point of a 5 um
-grid before it is padded, and the padding is 20 sites a side instead of 80
-(8190890): final10's padded gates stood in columns and packed the DRR
-context register's logic beside them, where 92 of its 98 markers lay. The
-detailed route may go on to pass 14 (8ab0140). The router's markers went
-from 103 after pass 10 to 2 after pass 9 (the router skipped passes 12 to
-14), its shorts from 15 to none, and LVS and DRC from 11 shorts and one
-marker to none. A row height between stacked macros clears the last two
-markers, but in a placement trial it moved the global placer's result and
-took the `tx_ready` paths from -48.8 to -121.0 ps, so it is not committed.
+Run final13 is `make signoff` in a clean clone of 67408fb, taken up at the
+routed ECO on the detailed route of run final12, which is `make signoff` in
+a clean clone of 601a958 taken up at the tree stage on the synthesis,
+floorplan and placement results of run final9 (their inputs unchanged since
+then but for comments) with the placed scan chain listing walked from that
+placement. So the signed-off block is not a run of every stage from a clean
+checkout, and `signoff/pending` says so (`layout_flow`). Since final11:
+
+- The tree stage first lifts each metadata macro two M4 pitches (96 nm) off
+  the cell-link macro it stood on, with its M4-M5 vias and M5 straps
+  (`flow/macro_stack_gap.tcl`, b7be5e7). Final11's last two router markers
+  were that abutment: the metadata macro's lowest pin lies 48 nm above its
+  south edge, where the kit asks 72 nm beside the link macro's wide M4. A
+  gap in the floorplan would have moved the global placer's result (a trial
+  took the `tx_ready` paths from -48.8 to -121.0 ps), so the placement is
+  kept. Final12's router ended after pass 9 with no marker.
+- The global route's hold repair gives the registers behind split clock
+  leaves fed over more than 120 um a quarter of their worst hold path's
+  launch-to-capture skew as extra hold uncertainty (601a958; 94 of 676
+  registers, at most 24.1 ps). All four of final11's hold misses at FF
+  captured behind such leaves; final12 met them all.
+- The routed ECO's hold target is 10 ps instead of 6 (0b9f396). Final12's
+  only miss was hold at FF, -0.17 ps on one scan link that the ECO's own
+  extraction read at +7.25 ps; final13 swapped its launching flop to RVT
+  among 1,677 hold swaps and met hold everywhere. A first change for that
+  miss (918d50e, rounds without the setup guard) named a wrong cause, swapped
+  nothing and is reverted (67408fb).
 
 Three bench runs written from the specification fail on the RTL and stand in
 `signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
@@ -64,47 +71,46 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 0523a24 in 778 s alone (run
-ci18), on 8ab0140 in 1,169 s (run ci17, at low priority beside the tree
-stage and global route of run final11), on
-fbc608b in 996 s (run ci15, beside the sign-off record run) and on 9a65e4a
-in 891 s alone (run ci12).
+`make test` (CI) passed on a clean clone of 601a958 in 955 s (run ci19,
+beside the detailed route of run final12), on 0523a24 in 778 s alone (run
+ci18), on 8ab0140 in 1,169 s (run ci17, beside the tree stage and global
+route of run final11) and on 9a65e4a in 891 s alone (run ci12).
 
 The table below compares the targets with the measured results. Rows that
-name final11 give that run's sign-off (record `runs/closure_7.rst`); rows
+name final13 give that run's sign-off (record `runs/closure_8.rst`); rows
 that name an earlier run give the last figure read for that target.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | >= 0 | +18.7 ps; met at SS, TT and FF in func and shift | final11 sign-off |
-| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final11 sign-off |
-| Hold at SS, TT, FF | >= 0 | +11.1 ps, +7.8 ps, -11.6 ps (4 of 38,051 endpoints at FF, pick and DRR slot state to egress entries 0 and 3; final10: -3.2 ps on 3) | final11 sign-off |
-| Slew and load | Liberty limits | pass | final11 sign-off |
-| Port buffers | every port | pass | final11 sign-off |
-| Port-register skew | at most 62.5 ps | pass (45.7 ps at SS, 33.3 at TT, 27.1 at FF; final9: 64.3 ps at SS) | final11 sign-off |
-| Clock-pin slew at TT | at most 60 ps | pass (37.8 ps) | final11 sign-off |
-| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final11 sign-off |
-| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.85% VSS, 1.51% VDD | final11 sign-off |
-| Power, workload at TT | reported | 115.8 mW, 82.8 mW of it in the macros (estimate) | final11 sign-off |
-| LVS (metal traced to cell pins) | no short or open | pass; no wire missing from the GDS (final10: 11 shorts) | final11 sign-off |
-| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass, on 130 of 650 windows (final10: 1 M3.S.6) | final11 sign-off |
-| Router check | no marker | 2 (M4 spacing between each cell-link macro and the metadata macro's lowest pin above it; final10: 98) | final11 sign-off |
-| Global route overflow | 0 | 0 after 2 extra passes | final11 |
-| Crossings | pass | pass | final11 sign-off |
-| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final11 own checks |
-| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final11 own checks |
+| Setup at SS, func, 5% OCV | >= 0 | +13.1 ps; met at SS, TT and FF in func and shift | final13 sign-off |
+| Output budgets at SS | >= 0 | met (full5: -825 ps at `tx_data`) | final13 sign-off |
+| Hold at SS, TT, FF | >= 0 | +12.1 ps, +10.7 ps, +0.09 ps in func and shift (final12: -0.17 ps on one scan link at FF; final11: -11.6 ps on 4 endpoints) | final13 sign-off |
+| Slew and load | Liberty limits | pass (worst slew 299.9 ps against 320 ps at FF) | final13 sign-off |
+| Port buffers | every port | pass | final13 sign-off |
+| Port-register skew | at most 62.5 ps | pass (42.4 ps at SS, 29.6 at TT, 23.4 at FF; final9: 64.3 ps at SS) | final13 sign-off |
+| Clock-pin slew at TT | at most 60 ps | pass (39.7 ps) | final13 sign-off |
+| Equivalence, RTL against netlist, gate-level simulation | pass | pass | final13 sign-off |
+| Static IR drop, workload activity, assumed bumps | <= 2.5% per rail | 1.85% VSS, 1.54% VDD | final13 sign-off |
+| Power, workload at TT | reported | 115.8 mW, 82.8 mW of it in the macros (estimate) | final13 sign-off |
+| LVS (metal traced to cell pins) | no short or open | pass; no wire missing from the GDS (final10: 11 shorts) | final13 sign-off |
+| DRC (the kit's deck, sampled windows) | no class beyond a stock block's | pass, on 130 of 650 windows (final10: 1 M3.S.6) | final13 sign-off |
+| Router check | no marker | pass: no marker, short or open (final11: 2, at the abutted link and metadata macros) | final13 sign-off |
+| Global route overflow | 0 | 0 after 2 extra passes | final12 |
+| Crossings | pass | pass | final13 sign-off |
+| Layers | M1-M7 only | nothing above M7 in GDS, LEF, DEF | final13 own checks |
+| Outline | at most 62,540 um2, 4:1, 52% | 493.56 x 123.39 um, 60,900 um2, 52.04% | final13 own checks |
 | Port registers at their pins | outputs 30 um, inputs 420 um | `tx_data` within 15.2 um, `tx_ready` 357.9 um (global placement without its timing mode) | `make test` on a clean clone of 9c302c6 (run ci11) |
-| SLVT share | <= 32% | 10.62% (after 2,271 swaps of the routed ECO) | final11 own checks |
-| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,254 routed without fill, decap and tap | final11 own checks |
-| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final11 |
-| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final11 |
-| tx_beats_per_kcycle | >= 990 | 1000 | final11 sign-off |
-| picks_per_kcycle | >= 990 | 1000 | final11 sign-off |
-| credit_latency_cycles | <= 8 | 7 | final11 sign-off |
-| empty_latency_cycles | <= 12 | 11 | final11 sign-off |
-| Coverage, lines and branches | >= 90% | 100%, 99.28% | final11 sign-off |
-| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final11 sign-off |
-| CI time | 20 minutes | 778 s alone; 1,169 s beside a flow run (ci17) | ci18 |
+| SLVT share | <= 32% | 10.46% (after 3,582 swaps of the routed ECO) | final13 own checks |
+| Instances | planned 107,325, at most 123,423 routed | 107,943 synthesized, 122,104 routed without fill, decap and tap | final13 own checks |
+| Scan shift | every chain | 17 of 17 chains, 17,979 scan flops | final13 |
+| No unknown control output after reset | none | pass (dma_ready at core cycle 261, cfg_pkt_ready at cfg_clk cycle 7) | final13 |
+| tx_beats_per_kcycle | >= 990 | 1000 | final13 sign-off |
+| picks_per_kcycle | >= 990 | 1000 | final13 sign-off |
+| credit_latency_cycles | <= 8 | 7 | final13 sign-off |
+| empty_latency_cycles | <= 12 | 11 | final13 sign-off |
+| Coverage, lines and branches | >= 90% | 100%, 99.28% | final13 sign-off |
+| Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final13 sign-off |
+| CI time | 20 minutes | 778 s alone (ci18); 955 s beside a detailed route (ci19) | ci18, ci19 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
