@@ -243,8 +243,26 @@ The hold margin at FF is thin: 7 endpoints are under 5 ps at FF. The
 threshold-voltage swaps change no wire, so the routes, LVS, DRC and the
 wire length are final12's.
 
+``signoff run signoff/txarb.toml --release -j 8`` in the same clone at
+a36b3ec, with its own output folder, ended with ``SIGNOFF PASS`` in 25
+minutes: 29 checks passed, ``record`` among them (the figures within its
+bounds of ``runs/signoff.csv`` as renewed by the run before), and frozen,
+antenna, rebuilt, levels and faults had nothing to judge.
+
 ``make risk-report`` on the same database gave the known-risk figures of
 the plan, section 7, and ``flow/report_model_arcs.py`` and the own clock
 check gave the port and clock figures of the integration notes, section 5.
 The layout picture ``runs/layout.png`` is final13's ``6_final.def``, drawn
 by ``flow/layout_image.py`` with the arguments of ``make flow-picture``.
+
+8 Not Done
+==========
+
+Run final13 is not a run of every stage from a clean checkout: it took up
+final12's detailed route, and final12 took up final9's synthesis,
+floorplan and placement (``signoff/pending``, ``layout_flow``). The
+clean-checkout ``make signoff`` of the final commit, from which release 1.0
+is to come, takes about five hours here and was not started. The hold margin at FF is 0.09 ps;
+the global route's skew-based margin and the ECO's 10 ps target were judged
+on this block only. The three bench runs that fail on the frozen RTL and
+the ``posted_turns`` form stay listed misses.

@@ -78,6 +78,7 @@ final12_cts     b7be5e7    clock tree        -137.5     -0.364      +5.0 ps   \-
 final12_grt1    b7be5e7    global route      -8.0       -0.078      +3.0 ps   0         \-        \-        29,988
 final12_grt     601a958    global route      -8.0       -0.087      +3.0 ps   0         \-        \-        29,988
 final12_route   601a958    sign-off          +13.4      0           -0.2 ps   0         0         121,994   29,988
+final13_route   67408fb    sign-off          +13.1      0           +0.1 ps   0         0         121,994   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -160,4 +161,9 @@ same synthesis, floorplan and placement results as final11, is recorded in
 20 ps margin), stopped in the detailed route, and ``final12_grt`` the same
 clone at 601a958 (a margin of a quarter of the skew) run again from the
 same tree; ``final12_route`` gives the router's markers after its last
-pass, 9.
+pass, 9. Run final13,
+``make signoff`` in a clean clone of 67408fb (the routed ECO's hold target
+10 ps) given final12's results up to the detailed route and taken up at
+the routed ECO, is the signed-off block
+(``SIGNOFF PASS``); its row repeats final12's router and cell figures,
+since the ECO only swaps threshold voltages.

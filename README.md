@@ -26,10 +26,11 @@ limit, the clock-pin slew at TT is 39.7 ps, the router check finds no
 marker, short or open, and LVS and DRC pass. Static IR drop is 1.85% on VSS
 and 1.54% on VDD, and the workload power at TT is 115.8 mW. The RTL is
 frozen at `WINDOW_DEPTH` 1, and the outline is fixed at 493.56 x 123.39 um
-(60,900 um2, 52.0% at the floorplan). Release 1.0 is not made: the release
-run (`signoff run --release`) allows nothing open, and the open-item list
-`signoff/pending` still holds the three bench runs that fail on the frozen
-RTL, one failing form of a bench run, and the own rows below.
+(60,900 um2, 52.0% at the floorplan). `signoff run --release` on the same
+database also ends in `SIGNOFF PASS` (29 checks passed, the recorded
+figures among them). Release 1.0 is not yet made: it is to come from a
+`make signoff` of every stage from a clean checkout of the release commit,
+which has not been run (see below).
 
 Run final13 is `make signoff` in a clean clone of 67408fb, taken up at the
 routed ECO on the detailed route of run final12, which is `make signoff` in
@@ -71,7 +72,8 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of 601a958 in 955 s (run ci19,
+`make test` (CI) passed on a clean clone of f1ba479 in 811 s (run ci20,
+beside the release sign-off run), on 601a958 in 955 s (run ci19,
 beside the detailed route of run final12), on 0523a24 in 778 s alone (run
 ci18), on 8ab0140 in 1,169 s (run ci17, beside the tree stage and global
 route of run final11) and on 9a65e4a in 891 s alone (run ci12).
@@ -110,7 +112,7 @@ that name an earlier run give the last figure read for that target.
 | empty_latency_cycles | <= 12 | 11 | final13 sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 99.28% | final13 sign-off |
 | Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final13 sign-off |
-| CI time | 20 minutes | 778 s alone (ci18); 955 s beside a detailed route (ci19) | ci18, ci19 |
+| CI time | 20 minutes | 778 s alone (ci18); 811 s beside a sign-off run (ci20) | ci18, ci20 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
