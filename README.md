@@ -20,7 +20,7 @@ applicable (frozen, antenna, rebuilt, levels, faults, record), and renews
 `runs/signoff.csv` (record `runs/closure_8.rst`). Setup meets at every
 corner and mode (+13.1 ps at SS, `tx_ready` to `tx_data[0]`), and hold at
 SS (+12.1 ps), TT (+10.7 ps) and FF (+0.09 ps, from the pick into egress
-entry 2's header). Every port register of `core_clk` is within the 62.5 ps
+entry 2's header; 7 endpoints are under 5 ps at FF, a thin margin). Every port register of `core_clk` is within the 62.5 ps
 limit of the mean (worst 42.4 ps at SS), no pin is over its slew or load
 limit, the clock-pin slew at TT is 39.7 ps, the router check finds no
 marker, short or open, and LVS and DRC pass. Static IR drop is 1.85% on VSS
@@ -72,7 +72,8 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`).
 
-`make test` (CI) passed on a clean clone of f1ba479 in 811 s (run ci20,
+`make test` (CI) passed on a clean clone of f064e15 in 671 s alone (run
+ci21), on f1ba479 in 811 s (run ci20,
 beside the release sign-off run), on 601a958 in 955 s (run ci19,
 beside the detailed route of run final12), on 0523a24 in 778 s alone (run
 ci18), on 8ab0140 in 1,169 s (run ci17, beside the tree stage and global
@@ -112,7 +113,7 @@ that name an earlier run give the last figure read for that target.
 | empty_latency_cycles | <= 12 | 11 | final13 sign-off |
 | Coverage, lines and branches | >= 90% | 100%, 99.28% | final13 sign-off |
 | Mutants, random and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors 6, 9 and 93) | final13 sign-off |
-| CI time | 20 minutes | 778 s alone (ci18); 811 s beside a sign-off run (ci20) | ci18, ci20 |
+| CI time | 20 minutes | 671 s alone (ci21); 811 s beside a sign-off run (ci20) | ci21, ci20 |
 
 The macros have abstract views with one typical timing model, so every figure
 that rests on them is an estimate. Run records are in `runs/`, and the runs
