@@ -49,15 +49,18 @@ Grid*); its sign-off ended in ``SIGNOFF FAIL`` (``lvs`` and ``drc`` on
 open-item rows that it had cleared), and ``signoff run --record`` with the
 open items brought up to date ended in ``SIGNOFF OPEN`` (``routing`` on the
 two cell-link macro spacings and ``slack`` on four hold misses at FF). Run
-final13 is the signed-off block: ``make signoff`` of commit 67408fb, taken
+final13 was the first signed-off block: ``make signoff`` of commit 67408fb, taken
 up at the routed ECO on the detailed route of run final12 (commit 601a958,
 taken up at the tree stage on final9's placement), with the metadata macros
 lifted 96 nm off the cell-link macros before the tree, more hold margin at
 the global route for registers behind long-fed split clock leaves, and a
 10 ps hold target for the routed ECO (run record *Stacked Macros Apart, Hold
-Margin behind Split Leaves*); its sign-off ended in ``SIGNOFF PASS``, and its
+Margin behind Split Leaves*); its sign-off ended in ``SIGNOFF PASS``. Run
+final14 is release 1.0: ``make signoff`` of every stage in a clean clone of
+commit b98060c, the flow of final13, from synthesis to the hand-off views
+(run record *Release 1.0*); its sign-off ended in ``SIGNOFF PASS``, and its
 hand-off views give the figures below. Tables that name final4, final7,
-final8, final9, final10, final11 or final13 give that run's figures; the
+final8, final9, final10, final11, final13 or final14 give that run's figures; the
 others predate the frozen RTL and stand for the block's order of magnitude. Figures that rest on the macros' abstract views or their
 typical-only timing models are estimates and are marked so.
 
@@ -150,9 +153,9 @@ on the workload's activity at TT, with 2.5 mW for each 256x128 macro and
 =================================  ===========  ===========  ===================
 Figure                             VDD          VSS          Run
 =================================  ===========  ===========  ===================
-Static drop, % of 0.7 V            1.54%        1.85%        final13
-Static drop                        10.7 mV      13.0 mV      final13
-Share of the block's 2.5% used     61%          74%          final13
+Static drop, % of 0.7 V            1.32%        1.85%        final14
+Static drop                        9.2 mV       13.0 mV      final14
+Share of the block's 2.5% used     53%          74%          final14
 =================================  ===========  ===========  ===================
 
 The specification's limit of 2.5% per rail is the block's share of the chip's
@@ -166,10 +169,10 @@ specification's assumed figure, so the total is an estimate.
 ==================================  ============  ===================
 Figure                              Power         Run
 ==================================  ============  ===================
-Total, workload at TT               115.8 mW      final13
-Macros (assumed)                    82.8 mW       final13
-Clock network                       9.9 mW        final13
-Leakage                             2.6 mW        final13
+Total, workload at TT               115.9 mW      final14
+Macros (assumed)                    82.8 mW       final14
+Clock network                       10.0 mW       final14
+Leakage                             2.6 mW        final14
 ==================================  ============  ===================
 
 5 Clocks and Port Timing
@@ -197,20 +200,20 @@ ports at SS and FF are listed below, with a 10 fF load on the outputs.
 ================================  ================  ================  ======
 Arc                               SS                FF                Run
 ================================  ================  ================  ======
-``dma_*`` inputs, setup           -186 to 256 ps    -143 to 72 ps     final13
-``dma_*`` inputs, hold            172 to 266 ps     141 to 180 ps     final13
-``dma_ready``, clock to output    554 to 556 ps     327 to 327 ps     final13
-``dma_class_room``, clock to out  552 to 557 ps     326 to 328 ps     final13
-``tx_*`` outputs, clock to out    456 to 817 ps     278 to 480 ps     final13
-``tx_ready``, setup               132 to 145 ps     76 to 102 ps      final13
-``tx_ready``, hold                189 to 192 ps     132 to 140 ps     final13
-``fc_*`` inputs, setup            -213 to -177 ps   -152 to -135 ps   final13
-``fc_*`` inputs, hold             218 to 251 ps     153 to 176 ps     final13
-``cfg_pkt_*`` inputs, setup       27 to 494 ps      7 to 244 ps       final13
-``cfg_pkt_ready``, clock to out   445 to 445 ps     226 to 228 ps     final13
+``dma_*`` inputs, setup           -177 to 255 ps    -137 to 68 ps     final14
+``dma_*`` inputs, hold            156 to 253 ps     131 to 175 ps     final14
+``dma_ready``, clock to output    535 to 536 ps     319 to 319 ps     final14
+``dma_class_room``, clock to out  537 to 540 ps     319 to 321 ps     final14
+``tx_*`` outputs, clock to out    444 to 805 ps     269 to 477 ps     final14
+``tx_ready``, setup               142 to 143 ps     72 to 99 ps       final14
+``tx_ready``, hold                185 to 191 ps     126 to 134 ps     final14
+``fc_*`` inputs, setup            -205 to -178 ps   -145 to -135 ps   final14
+``fc_*`` inputs, hold             220 to 239 ps     153 to 170 ps     final14
+``cfg_pkt_*`` inputs, setup       25 to 491 ps      6 to 244 ps       final14
+``cfg_pkt_ready``, clock to out   430 to 437 ps     220 to 226 ps     final14
 ================================  ================  ================  ======
 
-The output budgets are met at SS in both modes (run final13 sign-off), with
+The output budgets are met at SS in both modes (run final14 sign-off), with
 the egress output register at the west pins.
 
 The clock insertion delay inside the block is listed below for each corner.
@@ -221,19 +224,19 @@ registers of the top are clocked with the same latency as the block's.
 ===================================  ==============  ==============  ==============  ======
 Figure                               SS              TT              FF              Run
 ===================================  ==============  ==============  ==============  ======
-``core_clk``, model clock tree path  258 to 505 ps   198 to 404 ps   164 to 348 ps   final13
-``core_clk``, all registers          287 to 572 ps   213 to 437 ps   171 to 365 ps   final13
-``core_clk``, mean at registers      403 ps          300 ps          243 ps          final13
-``core_clk``, port registers         333 to 463 ps   251 to 346 ps   204 to 282 ps   final13
-``cfg_clk``, model clock tree path   75 to 89 ps     57 to 66 ps     46 to 54 ps     final13
-``cfg_clk``, all registers           91 to 113 ps    66 to 82 ps     52 to 66 ps     final13
-``cfg_clk``, mean at registers       101 ps          74 ps           59 ps           final13
+``core_clk``, model clock tree path  249 to 470 ps   190 to 362 ps   156 to 301 ps   final14
+``core_clk``, all registers          281 to 541 ps   207 to 400 ps   166 to 324 ps   final14
+``core_clk``, mean at registers      399 ps          297 ps          241 ps          final14
+``core_clk``, port registers         327 to 455 ps   246 to 341 ps   200 to 278 ps   final14
+``cfg_clk``, model clock tree path   76 to 90 ps     58 to 67 ps     47 to 55 ps     final14
+``cfg_clk``, all registers           92 to 114 ps    67 to 83 ps     53 to 66 ps     final14
+``cfg_clk``, mean at registers       103 ps          75 ps           59 ps           final14
 ===================================  ==============  ==============  ==============  ======
 
 The port registers of ``core_clk`` lie within 62.5 ps (5% of the period) of
-the mean arrival at every corner: the worst, ``u_egress.tx_data[142]``, is
-42.4 ps early at SS, 29.6 ps at TT and 23.4 ps at FF (run final13
-sign-off). The rows above are read from the views of run final13 by
+the mean arrival at every corner: the worst, ``u_egress.tx_data[135]``, is
+45.2 ps early at SS, 32.5 ps at TT and 25.9 ps at FF (run final14
+sign-off). The rows above are read from the views of run final14 by
 ``flow/report_model_arcs.py`` and from its own clock check.
 
 6 Resets
@@ -297,28 +300,28 @@ are listed below.
 =======  ========  ===================================  ===============  ======
 Chains   Clock     Ports                                Flops per chain  Run
 =======  ========  ===================================  ===============  ======
-0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,089 or 1,090   final13
-16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              final13
+0 to 15  core_clk  ``scan_in[i]`` to ``scan_out[i]``    1,089 or 1,090   final14
+16       cfg_clk   ``scan_in[16]`` to ``scan_out[16]``  553              final14
 =======  ========  ===================================  ===============  ======
 
 A shift pass therefore takes 1,090 cycles, 10.9 us at 100 MHz. Each scan
 flop has only an inverted output, so every chain inverts at each stage. The
 shift timing is listed below.
 
-======================================  ==============  ======
-Figure                                  Value           Run
-======================================  ==============  ======
-Port budget in shift, in and out        3.0 ns          spec
-Setup slack in shift at SS              +644 ps         final13
-Hold slack in shift at SS and FF        +12 and +0.1 ps final13
-``scan_en`` setup at the pin, SS        5.8 to 6.6 ns   full6
-``test_mode`` setup at the pin, SS      398 to 425 ps   full6
-All 17 chains shifted in simulation     pass            final13
-======================================  ==============  ======
+======================================  ================  =======
+Figure                                  Value             Run
+======================================  ================  =======
+Port budget in shift, in and out        3.0 ns            spec
+Setup slack in shift at SS              +652 ps           final14
+Hold slack in shift at SS and FF        +10 and +1.2 ps   final14
+``scan_en`` setup at the pin, SS        5.8 to 6.6 ns     full6
+``test_mode`` setup at the pin, SS      398 to 425 ps     full6
+All 17 chains shifted in simulation     pass              final14
+======================================  ================  =======
 
-The worst hold path in shift at FF is a functional path of the func mode
-(from the pick into egress entry 2's header), which both modes share, not
-a scan link. ``scan_en`` reaches the 19,956 scan
+The worst hold path at FF is the same in both modes (run final14): the scan
+link from ``u_egress.carry[58]`` to the scan input of
+``u_drr.write_header[53]``, at +1.2 ps, which the func mode times as well. ``scan_en`` reaches the 19,956 scan
 enables through 56 levels of buffers (run full6), so it must settle 6.6 ns
 before the capture edge at SS. Sign-off holds ``scan_en`` constant in both modes and
 does not time that transition, so the figure comes from the timing model.

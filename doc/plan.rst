@@ -112,7 +112,7 @@ since the repairs and the route that follow the pick move its clock; the
 other port registers lay within 62.5 ps. That flop sat behind a class
 buffer entry's clock gate. With the pick by port and the gated flops put
 behind, run final10's worst port register was 50.9 ps early at SS, run
-final11's 45.7 ps and run final13's 42.4 ps.
+final11's 45.7 ps, run final13's 42.4 ps and run final14's 45.2 ps.
 
 2.5 Clock tree
 --------------
@@ -247,7 +247,9 @@ the floorplan clears that spacing, but in a placement trial it moved the
 first lifts each metadata macro by two M4 pitches (96 nm) on the placed
 block, with its M4-M5 vias and M5 straps (``flow/macro_stack_gap.tcl``),
 so the global placement is not run again; run final12's router ended
-after pass 9 with no marker.
+after pass 9 with no marker. Run final14's router, from a clean checkout,
+ended with no marker only after pass 13, next to the flow's end at 14 (3
+markers after passes 11 and 12), so that margin is thin.
 
 3.3 Pins
 --------
@@ -446,7 +448,7 @@ each one on the final database with sign-off's parasitics, at SS in
 its figures to ``build/risks/risks.txt`` and the worst paths to
 ``build/risks/risks_paths.txt``. The drop is read from the report of a
 sign-off run with the ``ir`` check on the same database. The figures below
-are from run final13, the signed-off database.
+are from run final14, the database of release 1.0.
 
 7.1 Pick loop
 -------------
@@ -459,16 +461,18 @@ with their cell stages after the start register.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-Any loop register to any            +28.5 ps   19      final13
-Into the window entries             +94.8 ps   16      final13
-Into the credit debit               +505.1 ps  14      final13
-Into the pick state                 +133.9 ps  15      final13
+Any loop register to any            +36.3 ps   20      final14
+Into the window entries             +101.8 ps  17      final14
+Into the credit debit               +491.5 ps  13      final14
+Into the pick state                 +144.5 ps  17      final14
 ==================================  =========  ======  ======
 
-The worst path runs from a class buffer's registered head credits
-(``u_window.g_buffer[1].head_credits_q[5]``) through the pick into the
-credit debit's header count (``u_credit.g_class[1].available_hdr[10]``),
-with 4 of its 19 stages buffers or inverters (final11: into the pick's
+The worst path runs from a class's data credit count
+(``u_credit.g_class[0].available_data[1]``) through the credit check and
+the pick into the picked header register (``u_pick.pick_header[97]``),
+with 7 of its 20 stages buffers or inverters (final13: from a class
+buffer's registered head credits into the credit debit's header count,
++28.5 ps, 4 of 19; final11: into the pick's
 first-cell register, +33.3 ps, 6 of 19; final10: the header credits of a
 class into the pick slot register, +34.2 ps, 7 of 20).
 
@@ -482,14 +486,16 @@ the two state macros are listed below.
 ==================================  =========  ======  ======
 Path                                Slack      Stages  Run
 ==================================  =========  ======  ======
-State macro read to registers       +77.9 ps   17      final13
-Registers to state macro write      +51.0 ps   26      final13
+State macro read to registers       +36.3 ps   17      final14
+Registers to state macro write      +50.5 ps   19      final14
 ==================================  =========  ======  ======
 
 Both meet (run full6 missed by 62.9 and 34.2 ps before the frozen RTL and
-the routed ECO). The read ends in the engine's held context, and the write
-starts at the engine's load slot register, with 9 of its 26 stages buffers or
-inverters (final11: +25.2 and +55.1 ps; final10: +37.5 and +47.8 ps; final9: +54.9 and +58.2 ps; final8:
+the routed ECO). The read ends in the engine's held context
+(``u_drr.ctx_q[87]``), and the write starts at the ingress's enqueue
+function register (``u_ingress.enq_func[0]``) and ends at the state macro's
+write data, with 6 of its 19 stages buffers or inverters (final13: +77.9 and
++51.0 ps, the write from the engine's load slot register; final11: +25.2 and +55.1 ps; final10: +37.5 and +47.8 ps; final9: +54.9 and +58.2 ps; final8:
 +145.8 and +83.5 ps). The macros have a typical-only view, so both figures are
 estimates.
 
@@ -503,14 +509,14 @@ westmost.
 ======  =========  ======  ======
 Lane    Slack      Stages  Run
 ======  =========  ======  ======
-0       +258.5 ps  8       final13
-1       +270.0 ps  10      final13
-2       +262.8 ps  10      final13
-3       +534.9 ps  5       final13
+0       +232.8 ps  9       final14
+1       +265.0 ps  10      final14
+2       +260.7 ps  11      final14
+3       +491.0 ps  7       final14
 ======  =========  ======  ======
 
-The paths of final13 end at the egress data registers (lane 3 at the carry
-register) and have 5 to 10 stages, against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
+The paths of final14 end at the egress data registers (lane 3 at the carry
+register) and have 7 to 11 stages (final13: +258.5 to +534.9 ps, 5 to 10), against 4 in full6, whose slack was 611 to 690 ps in lanes 0 to 2
 and 41.7 ps in lane 3. These figures rest on the macros' typical-only view
 and are estimates.
 
@@ -526,10 +532,10 @@ signal wire on M6 crosses the cut. The counts are listed below.
 ======  ========  ==============  ================  ======  ======
 Lane    Tracks    Taken by grid   Used by signals   Free    Run
 ======  ========  ==============  ================  ======  ======
-0       1,313     372             151               790     final13
-1       1,313     372             149               792     final13
-2       1,313     372             126               815     final13
-3       1,313     372             11                930     final13
+0       1,313     372             158               783     final14
+1       1,313     372             149               792     final14
+2       1,313     372             116               825     final14
+3       1,313     372             9                 932     final14
 ======  ========  ==============  ================  ======  ======
 
 7.5 Static IR drop
@@ -542,6 +548,6 @@ figures are estimates.
 ======  ========  =======  ======
 Rail    Drop      Limit    Run
 ======  ========  =======  ======
-VDD     1.54%     2.5%     final13
-VSS     1.85%     2.5%     final13
+VDD     1.32%     2.5%     final14
+VSS     1.85%     2.5%     final14
 ======  ========  =======  ======

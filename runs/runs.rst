@@ -79,6 +79,9 @@ final12_grt1    b7be5e7    global route      -8.0       -0.078      +3.0 ps   0 
 final12_grt     601a958    global route      -8.0       -0.087      +3.0 ps   0         \-        \-        29,988
 final12_route   601a958    sign-off          +13.4      0           -0.2 ps   0         0         121,994   29,988
 final13_route   67408fb    sign-off          +13.1      0           +0.1 ps   0         0         121,994   29,988
+final14_cts     b98060c    clock tree        -70.5      -0.183      +5.0 ps   \-        \-        \-        29,988
+final14_grt     b98060c    global route      -26.4      -0.169      +4.0 ps   0         \-        \-        29,988
+final14_route   b98060c    sign-off          +20.6      0           +1.2 ps   0         0         122,314   29,988
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -164,6 +167,8 @@ same tree; ``final12_route`` gives the router's markers after its last
 pass, 9. Run final13,
 ``make signoff`` in a clean clone of 67408fb (the routed ECO's hold target
 10 ps) given final12's results up to the detailed route and taken up at
-the routed ECO, is the signed-off block
+the routed ECO, was the first signed-off block
 (``SIGNOFF PASS``); its row repeats final12's router and cell figures,
-since the ECO only swaps threshold voltages.
+since the ECO only swaps threshold voltages. Run final14, ``make signoff``
+of every stage in a clean clone of b98060c, is release 1.0
+(``SIGNOFF PASS``), recorded in ``release_1.rst``.
