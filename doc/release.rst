@@ -19,7 +19,9 @@ of cadd9d6 (b98060c with the run's ``runs/signoff.csv`` and open items),
 ended in ``SIGNOFF PASS`` with 29 checks passed, the recorded figures among
 them. The commits after b98060c change only the records of
 the release (README, ``doc/``, ``runs/``, ``runs/signoff.csv`` and the open
-items of ``signoff/pending``), none of the flow's or the sign-off's inputs.
+items of ``signoff/pending``) and none of the flow's inputs; the sign-off
+reads the last two, and the release sign-off ran on them as committed in
+cadd9d6.
 
 The run record is *Run Record: Release 1.0*; the hand-off views are written by
 ``make handoff`` from the routed database and are not committed (*txarb
@@ -100,9 +102,11 @@ report:
 2.5 Verification and CI
 -----------------------
 
-- Bench runs written from the specification for the mutants that survived
-  full5's campaign (turns, older_reads, a deterministic reuse, posted_beside,
-  deficit_wait, posted_turns); mutants caught 28 of 30 and 19 of 20.
+- Bench runs written from the specification (turns, older_reads, a
+  deterministic reuse, posted_beside, deficit_wait and posted_turns; f371a54,
+  f441a97, 4e0ac45), which catch earlier mutant survivors and the reuse
+  fault; mutants caught 28 of 30 and 19 of 20 (run final14). Three further
+  runs fail on the RTL and are listed (section 3).
 - The floorplan check measures each port register's distance to its pin
   against limits from the port budgets (1e2db50, 3e8deb1); the instance
   check takes the planned size of the frozen RTL (c08d6da).
