@@ -265,19 +265,21 @@ of a class is sent until the first credit update of that class has arrived.
 ``cfg_rst_n`` may be asserted alone at any time. Both resets may be asserted
 together, in any order and with any overlap.
 
-The minimum length of each reset is listed below. The figure is taken from
-the Interface document, section 3.2 Resets, and is provisional. The reset
-distribution is to gain one more register stage, and the figure will then
-follow that section.
+The minimum length of each reset is listed below, from the Interface
+document, section 3.2 Resets.
 
-================  ===============================  ========  ===========
-Reset             Held low for at least            Mode      Status
-================  ===============================  ========  ===========
-``core_rst_n``    two ``cfg_clk`` periods, 8 ns    func      provisional
-``core_rst_n``    two ``cfg_clk`` periods, 20 ns   shift     provisional
-``cfg_rst_n``     two ``cfg_clk`` periods, 8 ns    func      provisional
-``cfg_rst_n``     two ``cfg_clk`` periods, 20 ns   shift     provisional
-================  ===============================  ========  ===========
+================  ===============================================  ========  ======
+Reset             Held low for at least                            Mode      Length
+================  ===============================================  ========  ======
+``core_rst_n``    three ``core_clk`` and two ``cfg_clk`` periods   func      8 ns
+``core_rst_n``    three ``core_clk`` and two ``cfg_clk`` periods   shift     30 ns
+``cfg_rst_n``     three ``core_clk`` and two ``cfg_clk`` periods   func      8 ns
+``cfg_rst_n``     three ``core_clk`` and two ``cfg_clk`` periods   shift     30 ns
+================  ===============================================  ========  ======
+
+A credit update before the fourth ``core_clk`` edge after the release of
+``core_rst_n`` is lost. The controller sends its first update of each class
+from that edge on.
 
 7 DMA Engines
 =============
@@ -288,6 +290,9 @@ section 4.4 Class room, states. This keeps room in the pool for posted writes
 and completions behind blocked reads, as PCIe ordering requires. A TLP
 started without room is held, not lost, but it then blocks the shared
 ingress link until its class has room.
+
+A TLP in progress on ``dma_`` when ``core_rst_n`` is asserted is lost. After
+the release the DMA engines start with a new TLP (``dma_sop``).
 
 8 Test
 ======

@@ -84,6 +84,9 @@ sampled on the rising edge of its clock. In this document a cycle is one
 period of ``core_clk`` unless another clock is named, and a signal that is
 high "in cycle *t*" is sampled high at the rising edge that ends cycle *t*.
 
+``cfg_clk`` runs while either reset is asserted. At other times it may stop,
+and the settings in force are kept.
+
 3.2 Resets
 ----------
 
@@ -92,16 +95,17 @@ clock inside the block. Each is also carried into the other clock domain, so
 either reset clears both halves of the configuration path. The table below
 states what each reset clears.
 
-==================================  ========================  =====================
-State                               core_rst_n alone          cfg_rst_n alone
-==================================  ========================  =====================
-Queued TLPs, pool, free lists       emptied                   kept
-Consumed credits, credit limits     cleared, limits unknown   kept
-Quanta, PF weights, credit modes    back to defaults          kept
-Configuration words in flight       discarded                 discarded
-Packet in progress on cfg_pkt       rest discarded            source restarts
-Traffic on dma and tx               stopped                   unaffected
-==================================  ========================  =====================
+==================================  ============================  =====================
+State                               core_rst_n alone              cfg_rst_n alone
+==================================  ============================  =====================
+Queued TLPs, pool, free lists       emptied                       kept
+Consumed credits, credit limits     cleared, limits unknown       kept
+Quanta, PF weights, credit modes    back to defaults              kept
+Configuration words in flight       discarded                     discarded
+Packet in progress on cfg_pkt       rest discarded                source restarts
+TLP in progress on dma              lost, next starts at dma_sop  unaffected
+Traffic on dma and tx               stopped                       unaffected
+==================================  ============================  =====================
 
 Each raw reset clears a two-flop synchronizer in each clock domain without a
 clock edge. On ``core_clk`` the core reset then passes through one register
@@ -247,6 +251,9 @@ A credit update is transferred in every cycle in which ``fc_valid`` is high.
 It carries the cumulative header and data credit limits of one class, as the
 controller advertises them. Each TLP needs one header credit and
 ``ceil(B / 16)`` data credits.
+An update before the fourth ``core_clk`` edge after the release of
+``core_rst_n`` is lost. The controller sends its first update of each class
+from that edge on.
 
 6.2 Credit gate
 ---------------
@@ -367,8 +374,9 @@ applied in the order received, each data word once.
 After a core reset every quantum is 8 beats, every PF weight is 1 and every
 credit type is in normal (finite) mode. A new quantum applies from the
 function's next turn. A new weight applies from the next round. A credit mode
-change applies to decisions made from about 50 ``core_clk`` cycles after the
-packet's last word is accepted. Configuration words are applied only after the
+change applies to decisions made no later than 50 ``core_clk`` cycles after
+the packet's last word is accepted and the words accepted before it have been
+applied. Configuration words are applied only after the
 core's initialization pass, and wait in the block until then.
 
 9 Performance
@@ -376,7 +384,9 @@ core's initialization pass, and wait in the block until then.
 
 The block makes one scheduling decision and sends one beat per cycle while it
 has work, credits allow and ``tx_ready`` is high, at every ``WINDOW_DEPTH``
-from 1 to 3. The testbench measures the figures in the table below.
+from 1 to 3. The rate holds while the quantum of every backlogged function is
+at least the cost of its head TLP. With a smaller quantum a function needs
+several turns for one TLP, and the egress may idle between them. The testbench measures the figures in the table below.
 
 ==========================  ====================================================  =====
 Figure                      Measured as                                           Limit

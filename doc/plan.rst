@@ -122,8 +122,8 @@ one balanced tree from that pin over the whole strip, whose first level
 splits the strip into an east and a west half, with the clock gates inside it
 balanced level by level against the free branches. Register leaves hold at
 most 12 sinks within 25 um. The clock wires are modelled on M5 (about 19
-ohm/um), routed at double width and spacing where they run on M6 and M7, and
-the tree uses LVT buffers (x4, x8 and x12f). ``cfg_clk`` gets its own tree
+ohm/um) and use the default width and spacing on every layer, and the tree
+uses LVT buffers (x4, x8 and x12f). ``cfg_clk`` gets its own tree
 from the west edge.
 
 Gated branches of fewer than about 200 sinks get no sink clustering from the
