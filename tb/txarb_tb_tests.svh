@@ -2214,7 +2214,7 @@
     else if (name == "posted_turns")
       run_posted_turns();
     else
-      fail($sformatf("unknown run %s", name));
+      run_sched_fault(name);
   endtask
 
   // A run may chain several, as in +test=sched+fronts, because sign-off takes
