@@ -137,12 +137,104 @@
   endtask
 
   // ==========================================================================
+  // quantum_apply: quantum packets under one enqueue per cycle
+  // ==========================================================================
+
+  // The functions of PFs 0 and 2, which share a DRR memory, each hold one
+  // header-only TLP. A completion of function 1 waits without credits, and
+  // each quantum packet is followed by a credit-mode packet that lets it go.
+  // Packets apply in the order received, so the completion leaving shows
+  // that the quantum words were applied.
+  task automatic run_quantum_apply();
+    int          funcs[$];
+    int          classes[$];
+    int unsigned probe;
+    int unsigned accepted;
+    int          first;
+    int          count;
+    string       what;
+    for (int k = 0; k < 64; k++) begin
+      funcs.push_back(4 * k);
+      classes.push_back(k % 2);
+      funcs.push_back(4 * k + 2);
+      classes.push_back((k + 1) % 2);
+    end
+    fc_class_on = 3'b011;
+    start_up();
+    fc_send(CLASS_CPL, 0, 0);
+    probe = push_watch(1, CLASS_CPL, 0);
+
+    // One TLP in each function, then 1,000 cycles of load
+    tx_stop = 1'b1;
+    while (waiting_tlps < 1 + funcs.size()) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    tx_stop = 1'b0;
+    repeat (1000) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+
+    for (int packet = 0; packet < 3; packet++) begin
+      first = funcs[rnd_below(funcs.size())];
+      count = 1 + rnd_below(8);
+      what  = $sformatf("quantum packet %0d (%0d words from function %0d) under load", packet, count, first);
+      if (was_sent(probe))
+        fail($sformatf("%s: completion %0d left without credits", what, probe));
+
+      // Quantum words, then infinite completion credits
+      cfg_push({8'h01, first[7:0], 7'h0, 9'(count)}, 1'b0);
+      for (int i = 0; i < count; i++)
+        cfg_push(32'(2 + rnd_below(20)), i == count - 1);
+      cfg_push_modes(6'b110000);
+      accepted = cycle;
+      while ((cfg_q.size() > 0 || cfg_pkt_valid) && cycle - accepted < QUANTUM_APPLY_CYCLES) begin
+        @(posedge core_clk);
+        hold_one_each(funcs, classes);
+      end
+      if (cfg_q.size() > 0) begin
+        fail($sformatf("%s: %0d words not accepted in %0d cycles", what, cfg_q.size(), QUANTUM_APPLY_CYCLES));
+        break;
+      end
+      accepted = cycle;
+      while (!was_sent(probe) && cycle - accepted < QUANTUM_APPLY_CYCLES + MODE_SETTLE) begin
+        @(posedge core_clk);
+        hold_one_each(funcs, classes);
+      end
+      if (!was_sent(probe)) begin
+        fail($sformatf("%s: the credit modes behind it not applied within %0d cycles of their acceptance", what,
+                       QUANTUM_APPLY_CYCLES + MODE_SETTLE));
+        break;
+      end
+
+      // Finite modes again, a new completion, and a while of load
+      cfg_push_modes(6'b000000);
+      accepted = cycle;
+      while (cycle - accepted < QUANTUM_APPLY_CYCLES / 2) begin
+        @(posedge core_clk);
+        hold_one_each(funcs, classes);
+        if (cycle - accepted == MODE_SETTLE)
+          probe = push_watch(5 + 4 * packet, CLASS_CPL, 0);
+      end
+    end
+
+    src_clear();
+    wait_cfg_sent();
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_CPL] = 1'b1;
+    drain(4000, "quantum packets under load");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
   task automatic run_sched_fault(string name);
     if (name == "blocked_rejoin")
       run_blocked_rejoin();
+    else if (name == "quantum_apply")
+      run_quantum_apply();
     else
       fail($sformatf("unknown run %s", name));
   endtask
