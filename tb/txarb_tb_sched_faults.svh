@@ -227,6 +227,76 @@
   endtask
 
   // ==========================================================================
+  // read_behind_writes: reads among a stream of posted writes of a function
+  // ==========================================================================
+
+  // Functions 90 and 94 of PF 2 keep 24 to 30 writes of 1 to 3 beats queued
+  // at the default quantum, so a round of PF 2 takes at most the two quanta
+  // and the last TLP of each turn, 20 beats, one per cycle. A read of
+  // function 90 must leave within four such rounds of the last write that
+  // arrived before it, and the empty latency after that.
+  task automatic run_read_behind_writes();
+    int          funcs[$] = '{90, 94};
+    int unsigned writes[$];
+    int unsigned reads[$];
+    int unsigned next_read;
+    int unsigned last_write;
+    int          bound;
+    int          later;
+    int          bytes;
+    string       what;
+    bound = 4 * (2 * 8 + 2 * 2) + TURN_CYCLES;
+    start_up();
+    credits_ample();
+
+    // Writes kept queued, eight reads among them
+    next_read = cycle + 500;
+    while (reads.size() < 8 || cycle < next_read) begin
+      @(posedge core_clk);
+      foreach (funcs[i]) begin
+        if (src_q.size() < 4 && func_waiting[funcs[i]] + func_pending[funcs[i]] < 24 + rnd_below(7)) begin
+          bytes = 4 * (1 + rnd_below(44));
+          if (funcs[i] == 90)
+            writes.push_back(push_watch(90, CLASS_P, bytes));
+          else
+            src_push(funcs[i], CLASS_P, bytes);
+        end
+      end
+      if (cycle >= next_read && reads.size() < 8) begin
+        reads.push_back(push_watch(90, CLASS_NP, 0));
+        writes.push_back(push_watch(90, CLASS_P, 4 * (1 + rnd_below(44))));
+        next_read = cycle + 300 + rnd_below(501);
+      end
+    end
+    src_clear();
+    drain(20000, "reads among posted writes");
+
+    // Each read against the writes of its function that arrived before it
+    foreach (reads[r]) begin
+      what = $sformatf("read %0d of function 90", r);
+      if (!was_sent(reads[r]))
+        continue;
+      last_write = 0;
+      later      = 0;
+      foreach (writes[i]) begin
+        if (!was_sent(writes[i]))
+          continue;
+        if (arrival_of[writes[i]] < arrival_of[reads[r]])
+          last_write = (sop_cycle_of[writes[i]] > last_write) ? sop_cycle_of[writes[i]] : last_write;
+        else if (sop_cycle_of[writes[i]] < sop_cycle_of[reads[r]])
+          later++;
+      end
+      if (sop_cycle_of[reads[r]] > last_write + bound) begin
+        fail($sformatf("%s (TLP %0d, arrival %0d) left %0d cycles after the last earlier write, after %0d later writes",
+                       what, reads[r], arrival_of[reads[r]], sop_cycle_of[reads[r]] - last_write, later));
+        break;
+      end else
+        $display("  %s left %0d cycles after the last earlier write, bound %0d", what,
+                 sop_cycle_of[reads[r]] - last_write, bound);
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -235,6 +305,8 @@
       run_blocked_rejoin();
     else if (name == "quantum_apply")
       run_quantum_apply();
+    else if (name == "read_behind_writes")
+      run_read_behind_writes();
     else
       fail($sformatf("unknown run %s", name));
   endtask
