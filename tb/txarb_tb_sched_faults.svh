@@ -297,6 +297,74 @@
   endtask
 
   // ==========================================================================
+  // turn_backpressure: DRR turns with tx_ready low in 30% of the cycles
+  // ==========================================================================
+
+  // Three functions of PF 3 with quanta 8, 3 and 12 keep their quantum and
+  // 16 to 22 header-only TLPs of one class queued. Each TLP costs one beat,
+  // so every turn takes exactly its quantum, however the egress stalls.
+  task automatic turn_backpressure_phase(int cls);
+    int    funcs[$] = '{243, 247, 251};
+    int    classes[$];
+    int    least[$];
+    int    fill;
+    int    fewest;
+    string what;
+    what = $sformatf("class %0d turns of PF 3 with tx_ready at 70%%", cls);
+    fill = 0;
+    foreach (funcs[i]) begin
+      classes.push_back(cls);
+      least.push_back(exp_quantum[funcs[i]] + 16);
+      fill += exp_quantum[funcs[i]] + 16;
+    end
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    while (waiting_tlps < fill) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+    end
+    tx_stop = 1'b0;
+    tx_ready_pct = 70;
+    repeat (50) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+    end
+
+    // Record with every backlog above its quantum
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    repeat (1500) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+      foreach (funcs[i])
+        fewest = (func_waiting[funcs[i]] - exp_quantum[funcs[i]] < fewest) ? func_waiting[funcs[i]] -
+                 exp_quantum[funcs[i]] : fewest;
+    end
+    turn_record = 1'b0;
+    if (fewest < 0)
+      fail($sformatf("%s: a function ran down to %0d TLPs below its quantum", what, -fewest));
+    check_turns(what, 3, 20);
+    src_clear();
+    tx_ready_pct = 100;
+    drain(4000, what);
+  endtask
+
+  task automatic run_turn_backpressure();
+    start_up();
+    credits_ample();
+    cfg_push_quantum(243, 8);
+    cfg_push_quantum(247, 3);
+    cfg_push_quantum(251, 12);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int cls = 0; cls < 3; cls++)
+      turn_backpressure_phase(cls);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -307,6 +375,8 @@
       run_quantum_apply();
     else if (name == "read_behind_writes")
       run_read_behind_writes();
+    else if (name == "turn_backpressure")
+      run_turn_backpressure();
     else
       fail($sformatf("unknown run %s", name));
   endtask
