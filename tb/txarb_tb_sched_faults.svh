@@ -365,6 +365,117 @@
   endtask
 
   // ==========================================================================
+  // pick_rate: decisions per 1,000 cycles and PF shares, header-only
+  // ==========================================================================
+
+  task automatic rate_check(string what, int picks);
+    $display("  %s: %0d TLPs per 1000 cycles", what, picks);
+    if (picks < 990)
+      fail($sformatf("%s: %0d picks per 1000 cycles, below 990", what, picks));
+  endtask
+
+  // In each round a PF takes up to 16 times its weight in beats, plus the
+  // remainder of one TLP, one beat here. A PF that stays backlogged keeps
+  // within one such round of its due share of the beats.
+  task automatic run_pick_rate();
+    int funcs[$];
+    int classes[$];
+    int least[$];
+    int weights[4] = '{1, 1, 4, 1};
+    int total;
+    int due;
+    start_up();
+    credits_ample();
+
+    // One read in each function of PF 1, sent again as it leaves
+    for (int k = 0; k < 64; k++) begin
+      funcs.push_back(1 + 4 * k);
+      classes.push_back(CLASS_NP);
+    end
+    tx_stop = 1'b1;
+    while (waiting_tlps < 64) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    tx_stop = 1'b0;
+    repeat (200) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    stat_clear();
+    repeat (1000) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    rate_check("one read in each function of PF 1", per_kcycle(stat_tx_tlps));
+    src_clear();
+    drain(4000, "one read in each function of PF 1");
+
+    // Two functions of PF 2, 40 to 60 TLPs each
+    funcs   = '{6, 10};
+    classes = '{CLASS_NP, CLASS_NP};
+    least   = '{40, 40};
+    tx_stop = 1'b1;
+    while (waiting_tlps < 90) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+    end
+    tx_stop = 1'b0;
+    repeat (200) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+    end
+    stat_clear();
+    repeat (1000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+    end
+    rate_check("two functions of PF 2", per_kcycle(stat_tx_tlps));
+    src_clear();
+    drain(4000, "two functions of PF 2");
+
+    // Weights 1, 1, 4, 1 with PF 0 idle, a writer and a reader in PFs 1 to 3
+    cfg_push_weights(weights[0], weights[1], weights[2], weights[3]);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    funcs.delete();
+    classes.delete();
+    least.delete();
+    for (int pf = 1; pf < 4; pf++) begin
+      funcs.push_back(pf + 4);
+      classes.push_back(CLASS_P);
+      funcs.push_back(pf + 8);
+      classes.push_back(CLASS_NP);
+      least.push_back(24);
+      least.push_back(24);
+    end
+    tx_stop = 1'b1;
+    while (waiting_tlps < 6 * 24) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    tx_stop = 1'b0;
+    repeat (300) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    stat_clear();
+    repeat (3000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    if (stat_min_waiting < 6 * 8)
+      fail($sformatf("weighted PFs: only %0d TLPs waiting at the least", stat_min_waiting));
+    total = stat_pf_beats[1] + stat_pf_beats[2] + stat_pf_beats[3];
+    for (int pf = 1; pf < 4; pf++) begin
+      due = total * weights[pf] / (weights[1] + weights[2] + weights[3]);
+      check_near($sformatf("PF %0d of weight %0d", pf, weights[pf]), stat_pf_beats[pf], due, 16 * weights[pf] + 1);
+    end
+    src_clear();
+    drain(4000, "weighted PFs");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -377,6 +488,8 @@
       run_read_behind_writes();
     else if (name == "turn_backpressure")
       run_turn_backpressure();
+    else if (name == "pick_rate")
+      run_pick_rate();
     else
       fail($sformatf("unknown run %s", name));
   endtask
