@@ -36,12 +36,12 @@
       "+test=latency",
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
+      "+test=blocked_rejoin+quantum_apply+read_behind_writes+turn_backpressure+pick_rate",
       "+test=credits+deficit_wait",
-      "+test=config+turns+posted_beside",
-      "+test=pool+older_reads",
+      "+test=config+turns+posted_beside+turn_order+posted_beside_wide",
+      "+test=pool+older_reads+read_before_posted",
       "+test=sched+fronts+reuse",
-      "+test=reset_core",
-      "+test=reset_cfg+posted_turns",
+      "+test=reset_core+reset_cfg+posted_turns",
       "+test=random",
       "+test=random +seed=7 +cfg_period_ns=4.4"
     ]
