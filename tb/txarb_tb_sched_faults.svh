@@ -1,0 +1,495 @@
+// ============================================================================
+// txarb_tb_sched_faults.svh : bench runs on DRR turns, configuration and rates
+// ============================================================================
+
+  // ==========================================================================
+  // Bounds and helpers
+  // ==========================================================================
+
+  // A turn is given the empty latency of the interface specification,
+  // section 9, as its longest length in cycles.
+  localparam int TURN_CYCLES          = 12;
+
+  // Longest stay of an accepted configuration word before it is applied,
+  // under any traffic
+  localparam int QUANTUM_APPLY_CYCLES = 1000;
+
+  int hold_next = 0;
+
+  task automatic leave_within(int unsigned id, int bound, string what);
+    wait_in(id, 400, what);
+    if (!was_in(id))
+      return;
+    while (!was_sent(id) && cycle - in_cycle_of[id] <= bound)
+      @(posedge core_clk);
+    if (!was_sent(id))
+      fail($sformatf("%s: TLP %0d not sent within %0d cycles of its arrival", what, id, bound));
+  endtask
+
+  function automatic bit in_flight(int func);
+    return func_waiting[func] + func_pending[func] > 0 || (src_busy && src_cur.func == func);
+  endfunction
+
+  // Each function of funcs holds one header-only TLP, sent again once it has
+  // left
+  function automatic void hold_one_each(int funcs[$], int classes[$]);
+    int tried;
+    int index;
+    tried = 0;
+    while (src_q.size() < 4 && tried < funcs.size()) begin
+      index = hold_next % funcs.size();
+      hold_next++;
+      tried++;
+      if (!in_flight(funcs[index]))
+        src_push(funcs[index], classes[index], 0);
+    end
+  endfunction
+
+  // Each function of funcs keeps between least and least + spread TLPs of
+  // its class queued
+  function automatic void keep_backlog(int funcs[$], int classes[$], int least[$], int spread, int bytes = 0);
+    foreach (funcs[i]) begin
+      if (src_q.size() >= 4)
+        break;
+      if (func_waiting[funcs[i]] + func_pending[funcs[i]] < least[i] + rnd_below(spread + 1))
+        src_push(funcs[i], classes[i], bytes);
+    end
+  endfunction
+
+  // ==========================================================================
+  // blocked_rejoin: a function behind credit-blocked completions of its PF
+  // ==========================================================================
+
+  // Function 121 is one of six on PF 1's list whose completions have no
+  // credits, so every other turn of the list takes nothing. Its write is
+  // taken in its next turn and its read in that turn or the one after, so
+  // both leave within two rounds of the list. The bound allows four rounds
+  // of six turns.
+  task automatic blocked_case(bit interleaved, int delay);
+    int          blocked[6] = '{9, 57, 81, 89, 101, 121};
+    string       order[2] = '{"function", "interleaved"};
+    int unsigned write;
+    int unsigned read;
+    int          bound;
+    int          errors_before;
+    int          waited;
+    string       what;
+    what  = $sformatf("function 121 behind blocked completions in %s order, %0d cycles later",
+                      order[interleaved], delay);
+    bound = 4 * 6 * TURN_CYCLES;
+    errors_before = errors;
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b011;
+    wait_ready();
+    fc_send(CLASS_CPL, 0, 0);
+
+    // Four header-only completions in each function, back to back
+    for (int n = 0; n < 4 * 6; n++)
+      src_push(interleaved ? blocked[n % 6] : blocked[n / 4], CLASS_CPL, 0);
+    wait_waiting(24, 400);
+    wait_cycles(delay);
+    write = push_watch(121, CLASS_P, 4 * rnd_below(17));
+    read  = push_watch(121, CLASS_NP, 0);
+    wait_in(read, 200, what);
+    wait_cycles(50);
+
+    // Quanta of PFs 1 and 3, more words than the FIFO holds
+    cfg_push_quantum(13, 2);
+    cfg_push_quantum(17, 5);
+    cfg_push_quantum(3, 3);
+    cfg_push_quantum(7, 6);
+    for (int f = 21; f < 45; f += 4)
+      cfg_push_quantum(f, 8);
+    leave_within(write, bound, {what, ", write"});
+    leave_within(read, bound, {what, ", read"});
+    waited = 0;
+    while (cfg_q.size() > 0 && waited < QUANTUM_APPLY_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (cfg_q.size() > 0)
+      fail($sformatf("%s: %0d of 20 quantum words not accepted in %0d cycles", what, cfg_q.size(), waited));
+
+    // The new quanta in force beside the blocked functions
+    if (errors == errors_before) begin
+      wait_cycles(MODE_SETTLE);
+      turn_phase({what, ", functions 13 and 17"}, '{13, 17}, CLASS_P, 400, 1'b0, waiting_tlps);
+      turn_phase({what, ", functions 3 and 7"}, '{3, 7}, CLASS_NP, 400, 1'b0, waiting_tlps);
+    end
+
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_CPL] = 1'b1;
+    src_clear();
+    drain(4000, what);
+    wait_cfg_sent();
+  endtask
+
+  task automatic run_blocked_rejoin();
+    int delays[3] = '{50, 10, 80};
+    start_up();
+    credits_ample();
+    foreach (delays[i]) begin
+      blocked_case(1'b1, delays[i]);
+      blocked_case(1'b0, delays[i]);
+      if (errors > 0)
+        break;
+    end
+  endtask
+
+  // ==========================================================================
+  // quantum_apply: quantum packets under one enqueue per cycle
+  // ==========================================================================
+
+  // The functions of PFs 0 and 2, which share a DRR memory, each hold one
+  // header-only TLP. A completion of function 1 waits without credits, and
+  // each quantum packet is followed by a credit-mode packet that lets it go.
+  // Packets apply in the order received, so the completion leaving shows
+  // that the quantum words were applied.
+  task automatic run_quantum_apply();
+    int          funcs[$];
+    int          classes[$];
+    int unsigned probe;
+    int unsigned accepted;
+    int          first;
+    int          count;
+    string       what;
+    for (int k = 0; k < 64; k++) begin
+      funcs.push_back(4 * k);
+      classes.push_back(k % 2);
+      funcs.push_back(4 * k + 2);
+      classes.push_back((k + 1) % 2);
+    end
+    fc_class_on = 3'b011;
+    start_up();
+    fc_send(CLASS_CPL, 0, 0);
+    probe = push_watch(1, CLASS_CPL, 0);
+
+    // One TLP in each function, then 1,000 cycles of load
+    tx_stop = 1'b1;
+    while (waiting_tlps < 1 + funcs.size()) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    tx_stop = 1'b0;
+    repeat (1000) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+
+    for (int packet = 0; packet < 3; packet++) begin
+      first = funcs[rnd_below(funcs.size())];
+      count = 1 + rnd_below(8);
+      what  = $sformatf("quantum packet %0d (%0d words from function %0d) under load", packet, count, first);
+      if (was_sent(probe))
+        fail($sformatf("%s: completion %0d left without credits", what, probe));
+
+      // Quantum words, then infinite completion credits
+      cfg_push({8'h01, first[7:0], 7'h0, 9'(count)}, 1'b0);
+      for (int i = 0; i < count; i++)
+        cfg_push(32'(2 + rnd_below(20)), i == count - 1);
+      cfg_push_modes(6'b110000);
+      accepted = cycle;
+      while ((cfg_q.size() > 0 || cfg_pkt_valid) && cycle - accepted < QUANTUM_APPLY_CYCLES) begin
+        @(posedge core_clk);
+        hold_one_each(funcs, classes);
+      end
+      if (cfg_q.size() > 0) begin
+        fail($sformatf("%s: %0d words not accepted in %0d cycles", what, cfg_q.size(), QUANTUM_APPLY_CYCLES));
+        break;
+      end
+      accepted = cycle;
+      while (!was_sent(probe) && cycle - accepted < QUANTUM_APPLY_CYCLES + MODE_SETTLE) begin
+        @(posedge core_clk);
+        hold_one_each(funcs, classes);
+      end
+      if (!was_sent(probe)) begin
+        fail($sformatf("%s: the credit modes behind it not applied within %0d cycles of their acceptance", what,
+                       QUANTUM_APPLY_CYCLES + MODE_SETTLE));
+        break;
+      end
+
+      // Finite modes again, a new completion, and a while of load
+      cfg_push_modes(6'b000000);
+      accepted = cycle;
+      while (cycle - accepted < QUANTUM_APPLY_CYCLES / 2) begin
+        @(posedge core_clk);
+        hold_one_each(funcs, classes);
+        if (cycle - accepted == MODE_SETTLE)
+          probe = push_watch(5 + 4 * packet, CLASS_CPL, 0);
+      end
+    end
+
+    src_clear();
+    wait_cfg_sent();
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_CPL] = 1'b1;
+    drain(4000, "quantum packets under load");
+  endtask
+
+  // ==========================================================================
+  // read_behind_writes: reads among a stream of posted writes of a function
+  // ==========================================================================
+
+  // Functions 90 and 94 of PF 2 keep 24 to 30 writes of 1 to 3 beats queued
+  // at the default quantum, so a round of PF 2 takes at most the two quanta
+  // and the last TLP of each turn, 20 beats, one per cycle. A read of
+  // function 90 must leave within four such rounds of the last write that
+  // arrived before it, and the empty latency after that.
+  task automatic run_read_behind_writes();
+    int          funcs[$] = '{90, 94};
+    int unsigned writes[$];
+    int unsigned reads[$];
+    int unsigned next_read;
+    int unsigned last_write;
+    int          bound;
+    int          later;
+    int          bytes;
+    string       what;
+    bound = 4 * (2 * 8 + 2 * 2) + TURN_CYCLES;
+    start_up();
+    credits_ample();
+
+    // Writes kept queued, eight reads among them
+    next_read = cycle + 500;
+    while (reads.size() < 8 || cycle < next_read) begin
+      @(posedge core_clk);
+      foreach (funcs[i]) begin
+        if (src_q.size() < 4 && func_waiting[funcs[i]] + func_pending[funcs[i]] < 24 + rnd_below(7)) begin
+          bytes = 4 * (1 + rnd_below(44));
+          if (funcs[i] == 90)
+            writes.push_back(push_watch(90, CLASS_P, bytes));
+          else
+            src_push(funcs[i], CLASS_P, bytes);
+        end
+      end
+      if (cycle >= next_read && reads.size() < 8) begin
+        reads.push_back(push_watch(90, CLASS_NP, 0));
+        writes.push_back(push_watch(90, CLASS_P, 4 * (1 + rnd_below(44))));
+        next_read = cycle + 300 + rnd_below(501);
+      end
+    end
+    src_clear();
+    drain(20000, "reads among posted writes");
+
+    // Each read against the writes of its function that arrived before it
+    foreach (reads[r]) begin
+      what = $sformatf("read %0d of function 90", r);
+      if (!was_sent(reads[r]))
+        continue;
+      last_write = 0;
+      later      = 0;
+      foreach (writes[i]) begin
+        if (!was_sent(writes[i]))
+          continue;
+        if (arrival_of[writes[i]] < arrival_of[reads[r]])
+          last_write = (sop_cycle_of[writes[i]] > last_write) ? sop_cycle_of[writes[i]] : last_write;
+        else if (sop_cycle_of[writes[i]] < sop_cycle_of[reads[r]])
+          later++;
+      end
+      if (sop_cycle_of[reads[r]] > last_write + bound) begin
+        fail($sformatf("%s (TLP %0d, arrival %0d) left %0d cycles after the last earlier write, after %0d later writes",
+                       what, reads[r], arrival_of[reads[r]], sop_cycle_of[reads[r]] - last_write, later));
+        break;
+      end else
+        $display("  %s left %0d cycles after the last earlier write, bound %0d", what,
+                 sop_cycle_of[reads[r]] - last_write, bound);
+    end
+  endtask
+
+  // ==========================================================================
+  // turn_backpressure: DRR turns with tx_ready low in 30% of the cycles
+  // ==========================================================================
+
+  // Three functions of PF 3 with quanta 8, 3 and 12 keep their quantum and
+  // 16 to 22 header-only TLPs of one class queued. Each TLP costs one beat,
+  // so every turn takes exactly its quantum, however the egress stalls.
+  task automatic turn_backpressure_phase(int cls);
+    int    funcs[$] = '{243, 247, 251};
+    int    classes[$];
+    int    least[$];
+    int    fill;
+    int    fewest;
+    string what;
+    what = $sformatf("class %0d turns of PF 3 with tx_ready at 70%%", cls);
+    fill = 0;
+    foreach (funcs[i]) begin
+      classes.push_back(cls);
+      least.push_back(exp_quantum[funcs[i]] + 16);
+      fill += exp_quantum[funcs[i]] + 16;
+    end
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    while (waiting_tlps < fill) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+    end
+    tx_stop = 1'b0;
+    tx_ready_pct = 70;
+    repeat (50) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+    end
+
+    // Record with every backlog above its quantum
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    repeat (1500) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+      foreach (funcs[i])
+        fewest = (func_waiting[funcs[i]] - exp_quantum[funcs[i]] < fewest) ? func_waiting[funcs[i]] -
+                 exp_quantum[funcs[i]] : fewest;
+    end
+    turn_record = 1'b0;
+    if (fewest < 0)
+      fail($sformatf("%s: a function ran down to %0d TLPs below its quantum", what, -fewest));
+    check_turns(what, 3, 20);
+    src_clear();
+    tx_ready_pct = 100;
+    drain(4000, what);
+  endtask
+
+  task automatic run_turn_backpressure();
+    start_up();
+    credits_ample();
+    cfg_push_quantum(243, 8);
+    cfg_push_quantum(247, 3);
+    cfg_push_quantum(251, 12);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int cls = 0; cls < 3; cls++)
+      turn_backpressure_phase(cls);
+  endtask
+
+  // ==========================================================================
+  // pick_rate: decisions per 1,000 cycles and PF shares, header-only
+  // ==========================================================================
+
+  task automatic rate_check(string what, int picks);
+    $display("  %s: %0d TLPs per 1000 cycles", what, picks);
+    if (picks < 990)
+      fail($sformatf("%s: %0d picks per 1000 cycles, below 990", what, picks));
+  endtask
+
+  // In each round a PF takes up to 16 times its weight in beats, plus the
+  // remainder of one TLP, one beat here. A PF that stays backlogged keeps
+  // within one such round of its due share of the beats.
+  task automatic run_pick_rate();
+    int funcs[$];
+    int classes[$];
+    int least[$];
+    int weights[4] = '{1, 1, 4, 1};
+    int total;
+    int due;
+    start_up();
+    credits_ample();
+
+    // One read in each function of PF 1, sent again as it leaves
+    for (int k = 0; k < 64; k++) begin
+      funcs.push_back(1 + 4 * k);
+      classes.push_back(CLASS_NP);
+    end
+    tx_stop = 1'b1;
+    while (waiting_tlps < 64) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    tx_stop = 1'b0;
+    repeat (200) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    stat_clear();
+    repeat (1000) begin
+      @(posedge core_clk);
+      hold_one_each(funcs, classes);
+    end
+    rate_check("one read in each function of PF 1", per_kcycle(stat_tx_tlps));
+    src_clear();
+    drain(4000, "one read in each function of PF 1");
+
+    // Two functions of PF 2, 40 to 60 TLPs each
+    funcs   = '{6, 10};
+    classes = '{CLASS_NP, CLASS_NP};
+    least   = '{40, 40};
+    tx_stop = 1'b1;
+    while (waiting_tlps < 90) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+    end
+    tx_stop = 1'b0;
+    repeat (200) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+    end
+    stat_clear();
+    repeat (1000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+    end
+    rate_check("two functions of PF 2", per_kcycle(stat_tx_tlps));
+    src_clear();
+    drain(4000, "two functions of PF 2");
+
+    // Weights 1, 1, 4, 1 with PF 0 idle, a writer and a reader in PFs 1 to 3
+    cfg_push_weights(weights[0], weights[1], weights[2], weights[3]);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    funcs.delete();
+    classes.delete();
+    least.delete();
+    for (int pf = 1; pf < 4; pf++) begin
+      funcs.push_back(pf + 4);
+      classes.push_back(CLASS_P);
+      funcs.push_back(pf + 8);
+      classes.push_back(CLASS_NP);
+      least.push_back(24);
+      least.push_back(24);
+    end
+    tx_stop = 1'b1;
+    while (waiting_tlps < 6 * 24) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    tx_stop = 1'b0;
+    repeat (300) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    stat_clear();
+    repeat (3000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    if (stat_min_waiting < 6 * 8)
+      fail($sformatf("weighted PFs: only %0d TLPs waiting at the least", stat_min_waiting));
+    total = stat_pf_beats[1] + stat_pf_beats[2] + stat_pf_beats[3];
+    for (int pf = 1; pf < 4; pf++) begin
+      due = total * weights[pf] / (weights[1] + weights[2] + weights[3]);
+      check_near($sformatf("PF %0d of weight %0d", pf, weights[pf]), stat_pf_beats[pf], due, 16 * weights[pf] + 1);
+    end
+    src_clear();
+    drain(4000, "weighted PFs");
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  task automatic run_sched_fault(string name);
+    if (name == "blocked_rejoin")
+      run_blocked_rejoin();
+    else if (name == "quantum_apply")
+      run_quantum_apply();
+    else if (name == "read_behind_writes")
+      run_read_behind_writes();
+    else if (name == "turn_backpressure")
+      run_turn_backpressure();
+    else if (name == "pick_rate")
+      run_pick_rate();
+    else
+      fail($sformatf("unknown run %s", name));
+  endtask
