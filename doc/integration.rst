@@ -265,6 +265,11 @@ of a class is sent until the first credit update of that class has arrived.
 ``cfg_rst_n`` may be asserted alone at any time. Both resets may be asserted
 together, in any order and with any overlap.
 
+The configuration source need not be reset with the core. ``cfg_pkt_ready``
+falls with ``cfg_rst_n`` at once, but after ``core_rst_n`` only at a
+``cfg_clk`` edge, so the source and the block agree on every word taken
+before the reset, and the source continues its packet after it.
+
 The minimum length of each reset is listed below. The figure is taken from
 the Interface document, section 3.2 Resets, and is provisional. The reset
 distribution is to gain one more register stage, and the figure will then

@@ -106,18 +106,21 @@ Traffic on dma and tx               stopped                   unaffected
 Each raw reset clears a two-flop synchronizer in each clock domain without a
 clock edge. On ``core_clk`` the core reset then passes through one register
 for each unit, so every ``core_clk`` register that it clears is reset at the
-same edges and leaves reset at the same edge. The other three paths drive their
-registers from the synchronizer. The table below gives, for each path, the
+same edges and leaves reset at the same edge. On ``cfg_clk`` the core reset
+also passes through one register after its synchronizer. The two paths of
+the configuration reset drive their registers from the synchronizer. The
+table below gives, for each path, the
 edge at which its registers are first reset, counted from the assertion, and
 the edge of their first update, counted from the release. Edge 1 is the first
 rising edge of the named clock after the assertion or the release. A release
-within the recovery window of an edge can take one edge more.
+within the recovery window of an edge, or an assertion within the setup
+window, can take one edge more.
 
 ==========  ========  ===================================  =============  ====================
 Reset       Clock     Registers                            Reset at edge  First update at edge
 ==========  ========  ===================================  =============  ====================
 core_rst_n  core_clk  every ``core_clk`` register          2              4
-core_rst_n  cfg_clk   configuration write half             1              3
+core_rst_n  cfg_clk   configuration write half             2              4
 cfg_rst_n   cfg_clk   configuration write half             1              3
 cfg_rst_n   core_clk  configuration read half and decoder  1              3
 ==========  ========  ===================================  =============  ====================
@@ -127,9 +130,10 @@ other than their reset value.
 
 Each reset must be held low for at least three ``core_clk`` periods and at
 least two ``cfg_clk`` periods, which is 8 ns in functional mode and 30 ns with
-both clocks at 100 MHz in scan shift. A reset of that length reaches every
-register before it is released, with one period of each clock to spare. Both
-resets may be asserted together, in any order and with any overlap.
+both clocks at 100 MHz in scan shift. A reset of that length puts the
+registers of every path in reset before those of any path leave it, with two
+``core_clk`` periods to spare in functional mode. Both resets may be asserted
+together, in any order and with any overlap.
 
 While ``core_rst_n`` is low, ``dma_ready``, ``tx_valid`` and every bit of
 ``dma_class_room`` are low. They fall with ``core_rst_n``, without a clock
@@ -148,18 +152,22 @@ at that reset. A TLP that is on the egress stream when the core reset is
 asserted is cut without ``tx_eop``; the controller is in reset with the block
 and discards it.
 
-While either reset is low, and until the release of both has been seen in both
-domains, ``cfg_pkt_ready`` is low. It rises no later than 120 ``cfg_clk``
+``cfg_pkt_ready`` falls with ``cfg_rst_n``, without a clock edge. After
+``core_rst_n`` is asserted it falls at a ``cfg_clk`` edge instead, since the
+source is not reset with the core. It can still be high at ``cfg_clk`` edge
+1, and at edge 2 for an assertion within the setup window of edge 1, and it
+is low at every later edge. A word transferred at such an edge is accepted as
+before the reset. ``cfg_pkt_ready`` then stays low until the release of both
+resets has been seen in both domains, and rises no later than 120 ``cfg_clk``
 cycles after the later release.
 
-After a core reset alone, the words of a configuration packet that was in
-progress on ``cfg_pkt`` when the reset was asserted are accepted and
-discarded up to and including its word with ``cfg_pkt_last``. The source is
-not reset and continues the packet. After a configuration reset alone, the
-source is reset with the block and starts with a new packet. In both cases a
-configuration word that had been accepted before the reset is applied at most
-once, to the target it names, or not at all; no word is applied to another
-target.
+After a core reset alone, the words of the configuration packet that is in
+progress on ``cfg_pkt`` once ``cfg_pkt_ready`` has fallen are accepted and
+discarded up to and including its word with ``cfg_pkt_last``. The source
+continues the packet. After a configuration reset alone, the source is reset
+with the block and starts with a new packet. In both cases a configuration
+word that had been accepted before the reset is applied at most once, to the
+target it names, or not at all; no word is applied to another target.
 
 4 DMA Ingress
 =============

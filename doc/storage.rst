@@ -383,8 +383,8 @@ three from ``fc_valid``, the empty latency is 11 cycles and the credit latency
 Configuration words cross from ``cfg_clk`` to ``core_clk`` through a 16-word
 FIFO of 33-bit words (data and ``cfg_pkt_last``). The words are held in
 ``cfg_clk`` flops, and the 5-bit Gray pointers cross through two-flop
-synchronizers. ``cfg_pkt_ready`` is a flop, high when the FIFO has room and the
-crossing is out of reset.
+synchronizers. ``cfg_pkt_ready`` comes from a flop that is high when the FIFO
+has room and the crossing is out of reset.
 
 Each raw reset has a synchronizer in both domains. The ``cfg_clk`` half is held
 in reset by either reset, and so are the read half and the packet decoder on
@@ -394,9 +394,11 @@ stays low until the returned flag arrives, so neither half can see a pointer of
 the other from before its reset.
 
 A packet flag on ``cfg_clk`` is set by an accepted word without
-``cfg_pkt_last`` and cleared by one with it. Only ``cfg_rst_n`` resets it. When
-a core reset reaches the ``cfg_clk`` half while the flag is set, the rest of
-that packet is accepted and dropped up to and including its last word.
+``cfg_pkt_last`` and cleared by one with it. Only ``cfg_rst_n`` resets it. The
+registered core reset of the ``cfg_clk`` half both gates ``cfg_pkt_ready`` and
+marks the packet for dropping, so the flag counts the same words as the
+source. When the flag is set as that reset is seen, the rest of its packet is
+accepted and dropped up to and including its last word.
 
 7.2 Decoder
 -----------

@@ -114,10 +114,19 @@ module txarb #(
   (* keep *) always_ff @(posedge core_clk) credit_reset_n    <= core_reset_n;
   (* keep *) always_ff @(posedge core_clk) pick_reset_n      <= core_reset_n;
 
+  // Configuration path reset registers
+  // The core reset synchronizer output on cfg_clk is registered once, as it
+  // is on core_clk, so cfg_pkt_ready falls at a cfg_clk edge after a core
+  // reset.
+  logic write_half_core_reset_n;
+
+  always_ff @(posedge cfg_clk) write_half_core_reset_n <= core_reset_cfg_n;
+
   // Port handshakes
   // The synchronized resets fall without a clock edge, so these outputs drop
   // in the cycle a reset is asserted. The units are reset at the second edge,
-  // through their reset registers.
+  // through their reset registers. cfg_pkt_ready falls that way only with
+  // cfg_rst_n, which resets the source too.
   logic       ingress_ready;
   logic [2:0] class_room;
   logic       egress_valid;
@@ -126,7 +135,7 @@ module txarb #(
   assign dma_ready      = ingress_ready & core_reset_n;
   assign dma_class_room = class_room & {3{core_reset_n}};
   assign tx_valid       = egress_valid & core_reset_n;
-  assign cfg_pkt_ready  = cfg_ready & cfg_reset_n & core_reset_cfg_n;
+  assign cfg_pkt_ready  = cfg_ready & cfg_reset_n;
 
   // Chains are stitched after placement, so scan_in has no load here
   assign scan_out = '0;
@@ -318,7 +327,7 @@ module txarb #(
     .core_cfg_rst_n      (cfg_reset_core_n),
     .cfg_clk             (cfg_clk),
     .cfg_rst_n           (cfg_reset_n),
-    .cfg_core_rst_n      (core_reset_cfg_n),
+    .cfg_core_rst_n      (write_half_core_reset_n),
     .cfg_pkt_valid       (cfg_pkt_valid),
     .cfg_pkt_ready       (cfg_ready),
     .cfg_pkt_data        (cfg_pkt_data),

@@ -55,6 +55,7 @@ module txarb_cfg (
   logic [4:0]  write_binary_next;
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_cfg;
+  logic        fifo_ready;
   logic        accept;
   logic        store;
   logic        in_packet;
@@ -65,6 +66,9 @@ module txarb_cfg (
   logic [4:0]  read_gray;
   logic        core_alive;
 
+  // The port, accept and the packet flag take one registered core reset, so
+  // the source and the flag count the same words as the reset arrives.
+  assign cfg_pkt_ready     = fifo_ready & cfg_core_rst_n;
   assign accept            = cfg_pkt_valid & cfg_pkt_ready;
   assign store             = accept & !drop_packet;
   assign write_binary_next = write_binary + 5'(store);
@@ -80,12 +84,12 @@ module txarb_cfg (
       write_binary  <= '0;
       write_gray    <= '0;
       cfg_alive     <= 1'b0;
-      cfg_pkt_ready <= 1'b0;
+      fifo_ready    <= 1'b0;
     end else begin
       write_binary  <= write_binary_next;
       write_gray    <= to_gray(write_binary_next);
       cfg_alive     <= 1'b1;
-      cfg_pkt_ready <= core_alive_cfg & !full_next;
+      fifo_ready    <= core_alive_cfg & !full_next;
     end
   end
 
