@@ -270,19 +270,16 @@ falls with ``cfg_rst_n`` at once, but after ``core_rst_n`` only at a
 ``cfg_clk`` edge, so the source and the block agree on every word taken
 before the reset, and the source continues its packet after it.
 
-The minimum length of each reset is listed below. The figure is taken from
-the Interface document, section 3.2 Resets, and is provisional. The reset
-distribution is to gain one more register stage, and the figure will then
-follow that section.
+Each reset must be held low for at least three ``core_clk`` periods and two
+``cfg_clk`` periods, as the Interface document, section 3.2 Resets, states.
+The resulting minimum length of either reset in each mode is listed below.
 
-================  ===============================  ========  ===========
-Reset             Held low for at least            Mode      Status
-================  ===============================  ========  ===========
-``core_rst_n``    two ``cfg_clk`` periods, 8 ns    func      provisional
-``core_rst_n``    two ``cfg_clk`` periods, 20 ns   shift     provisional
-``cfg_rst_n``     two ``cfg_clk`` periods, 8 ns    func      provisional
-``cfg_rst_n``     two ``cfg_clk`` periods, 20 ns   shift     provisional
-================  ===============================  ========  ===========
+=====  ================  ======
+Mode   Clocks            Length
+=====  ================  ======
+func   800 and 250 MHz   8 ns
+shift  100 MHz           30 ns
+=====  ================  ======
 
 7 DMA Engines
 =============

@@ -104,25 +104,23 @@ Traffic on dma and tx               stopped                   unaffected
 ==================================  ========================  =====================
 
 Each raw reset clears a two-flop synchronizer in each clock domain without a
-clock edge. On ``core_clk`` the core reset then passes through one register
-for each unit, so every ``core_clk`` register that it clears is reset at the
-same edges and leaves reset at the same edge. On ``cfg_clk`` the core reset
-also passes through one register after its synchronizer. The two paths of
-the configuration reset drive their registers from the synchronizer. The
-table below gives, for each path, the
-edge at which its registers are first reset, counted from the assertion, and
-the edge of their first update, counted from the release. Edge 1 is the first
-rising edge of the named clock after the assertion or the release. A release
-within the recovery window of an edge, or an assertion within the setup
-window, can take one edge more.
+clock edge. Each synchronizer output then passes through one register of its
+clock (on ``core_clk`` the core reset through one register for each unit), so
+every register of a path is reset at the same edges and leaves reset at the
+same edge. The table below gives, for each path, the edge at which its
+registers are first reset, counted from the assertion, and the edge of their
+first update, counted from the release. Edge 1 is the first rising edge of the
+named clock after the assertion or the release. An assertion within the setup
+window or a release within the recovery window of an edge can take one edge
+more.
 
 ==========  ========  ===================================  =============  ====================
 Reset       Clock     Registers                            Reset at edge  First update at edge
 ==========  ========  ===================================  =============  ====================
 core_rst_n  core_clk  every ``core_clk`` register          2              4
 core_rst_n  cfg_clk   configuration write half             2              4
-cfg_rst_n   cfg_clk   configuration write half             1              3
-cfg_rst_n   core_clk  configuration read half and decoder  1              3
+cfg_rst_n   cfg_clk   configuration write half             2              4
+cfg_rst_n   core_clk  configuration read half and decoder  2              4
 ==========  ========  ===================================  =============  ====================
 
 The first update is the first edge at which the registers can load a value

@@ -386,12 +386,14 @@ FIFO of 33-bit words (data and ``cfg_pkt_last``). The words are held in
 synchronizers. ``cfg_pkt_ready`` comes from a flop that is high when the FIFO
 has room and the crossing is out of reset.
 
-Each raw reset has a synchronizer in both domains. The ``cfg_clk`` half is held
-in reset by either reset, and so are the read half and the packet decoder on
-``core_clk``. After both halves leave reset, a flag from the ``cfg_clk`` half
-crosses to ``core_clk``, and the ``core_clk`` half returns it. ``cfg_pkt_ready``
-stays low until the returned flag arrives, so neither half can see a pointer of
-the other from before its reset.
+Each raw reset has a synchronizer in both domains, and each synchronizer output
+that this path takes passes through one register of its clock before it fans
+out, so the registers of each half are reset at one edge. The ``cfg_clk`` half
+is held in reset by either reset, and so are the read half and the packet
+decoder on ``core_clk``. After both halves leave reset, a flag from the
+``cfg_clk`` half crosses to ``core_clk``, and the ``core_clk`` half returns it.
+``cfg_pkt_ready`` stays low until the returned flag arrives, so neither half
+can see a pointer of the other from before its reset.
 
 A packet flag on ``cfg_clk`` is set by an accepted word without
 ``cfg_pkt_last`` and cleared by one with it. Only ``cfg_rst_n`` resets it. The
@@ -421,4 +423,6 @@ cfg_credit_infinite      6      infinite mode by bit: P header, P data, NP heade
 
 A header with an unknown opcode, and data words beyond those its header names,
 are dropped through the last word. A credit-mode packet is applied at its
-header. The weights and credit modes are reset only by the core reset.
+header. The weights and credit modes are reset only by the core reset. The
+decoder reads no word while the read half is in reset, so a word left in the
+FIFO from before a configuration reset never reaches them.

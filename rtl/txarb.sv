@@ -115,12 +115,16 @@ module txarb #(
   (* keep *) always_ff @(posedge core_clk) pick_reset_n      <= core_reset_n;
 
   // Configuration path reset registers
-  // The core reset synchronizer output on cfg_clk is registered once, as it
-  // is on core_clk, so cfg_pkt_ready falls at a cfg_clk edge after a core
-  // reset.
+  // Each synchronizer output that the configuration path takes is registered
+  // once, as the core reset is, so every register of a half is reset at one
+  // edge and cfg_pkt_ready falls at a cfg_clk edge after a core reset.
+  logic read_half_cfg_reset_n;
+  logic write_half_cfg_reset_n;
   logic write_half_core_reset_n;
 
-  always_ff @(posedge cfg_clk) write_half_core_reset_n <= core_reset_cfg_n;
+  always_ff @(posedge core_clk) read_half_cfg_reset_n   <= cfg_reset_core_n;
+  always_ff @(posedge cfg_clk)  write_half_cfg_reset_n  <= cfg_reset_n;
+  always_ff @(posedge cfg_clk)  write_half_core_reset_n <= core_reset_cfg_n;
 
   // Port handshakes
   // The synchronized resets fall without a clock edge, so these outputs drop
@@ -324,9 +328,9 @@ module txarb #(
   txarb_cfg u_cfg (
     .core_clk            (core_clk),
     .core_rst_n          (cfg_unit_reset_n),
-    .core_cfg_rst_n      (cfg_reset_core_n),
+    .core_cfg_rst_n      (read_half_cfg_reset_n),
     .cfg_clk             (cfg_clk),
-    .cfg_rst_n           (cfg_reset_n),
+    .cfg_rst_n           (write_half_cfg_reset_n),
     .cfg_core_rst_n      (write_half_core_reset_n),
     .cfg_pkt_valid       (cfg_pkt_valid),
     .cfg_pkt_ready       (cfg_ready),

@@ -3,12 +3,12 @@
 // ============================================================================
 
 module txarb_cfg (
-  // Core clock and resets, synchronized to core_clk
+  // Core clock and resets, registered on core_clk
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_cfg_rst_n,
 
-  // Configuration clock and resets, synchronized to cfg_clk
+  // Configuration clock and resets, registered on cfg_clk
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        cfg_core_rst_n,
@@ -185,7 +185,10 @@ module txarb_cfg (
 
   assign data = word[31:0];
   assign last = word[32];
-  assign pop  = word_valid & sched_init_done & (!cfg_quantum_valid | cfg_quantum_ready);
+  // No word is read while the read half is in reset. The settings outlive a
+  // configuration reset, so a word left in the FIFO from before it must not
+  // reach them.
+  assign pop  = word_valid & sched_init_done & (!cfg_quantum_valid | cfg_quantum_ready) & core_half_rst_n;
   assign emit = pop & (state == QUANTUM_DATA) & (words_left != 9'd0);
 
   // Weights of 0 are stored as 1

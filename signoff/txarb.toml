@@ -76,10 +76,10 @@ reason = "configuration FIFO words, written before the write pointer passes its 
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "raw core reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "raw core reset, asserted asynchronously and released through a two-flop synchronizer in each domain, whose output is registered once before it fans out"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
 modes  = ["func"]
-reason = "raw configuration reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "raw configuration reset, asserted asynchronously and released through a two-flop synchronizer in each domain, whose output is registered once before it fans out"
