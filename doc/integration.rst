@@ -187,11 +187,15 @@ arrival at the block's registers, as listed below.
 Edge      Ports                 Clock     Input delay  Output delay
 ========  ====================  ========  ===========  ============
 North     ``dma_*``             core_clk  500 ps       560 ps
-North     test and scan ports   core_clk  500 ps       560 ps
+North     scan ports            core_clk  500 ps       560 ps
 West      ``tx_*``              core_clk  625 ps       680 ps
 West      ``fc_*``              core_clk  625 ps
 West      ``cfg_pkt_*``         cfg_clk   1.6 ns       1.6 ns
 ========  ====================  ========  ===========  ============
+
+``test_mode`` and ``scan_en`` are held constant in func, so no functional
+budget of theirs is timed. The shift mode times them against both clocks
+(section 8).
 
 The timing models state each port against the clock pin of the block, with
 the clock tree inside the block counted in. The ranges over each group of
@@ -323,7 +327,15 @@ All 17 chains shifted in simulation     pass              final14
 
 The worst hold path at FF is the same in both modes (run final14): the scan
 link from ``u_egress.carry[58]`` to the scan input of
-``u_drr.write_header[53]``, at +1.2 ps, which the func mode times as well. ``scan_en`` reaches the 19,956 scan
-enables through 56 levels of buffers (run full6), so it must settle 6.6 ns
-before the capture edge at SS. Sign-off holds ``scan_en`` constant in both modes and
-does not time that transition, so the figure comes from the timing model.
+``u_drr.write_header[53]``, at +1.2 ps, which the func mode times as well.
+
+The shift mode leaves ``scan_en`` and ``test_mode`` free and times both for
+setup and hold at 100 MHz against both clocks, with the 3.0 ns shift budget
+at the pins. ``scan_en`` high alone opens every clock gate and selects every
+scan input, so shift needs no value of ``test_mode``. No layout has yet been
+signed off with these constraints, so whether the two pins meet them is not
+known, and run final14's shift figures above were taken with both pins held
+at 1. The setup figures above come from the timing model of run full6, in
+which ``scan_en`` reached the 19,956 scan enables through 56 levels of
+buffers and had to settle 6.6 ns before the capture edge at SS. With the
+3.0 ns budget that would leave about 0.4 ns of the 10 ns period.

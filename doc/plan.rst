@@ -58,10 +58,15 @@ typical timing view, so they get 10%.
 ---------
 
 In ``func`` the case analysis holds ``test_mode`` and ``scan_en`` at 0. In
-``shift`` both are 1 and both clocks run at 100 MHz. The flow itself runs one
+``shift`` both clocks run at 100 MHz and the two test pins are left free, so
+their setup and hold are timed against both clocks with the 3.0 ns shift
+budget at the pins. ``scan_en`` high alone opens every clock gate and selects
+every scan input, so ``shift`` needs no case value. The flow itself runs one
 constraint set with both pins free at the functional periods, so shift paths
 are repaired for hold too. Setup from the two test pins is left out of that
 set, since ``func`` holds them constant and ``shift`` times them at 100 MHz.
+No layout has yet been signed off with the test pins timed in ``shift``, so
+whether they meet the budget is not known.
 
 2.3 Crossings and resets
 ------------------------

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Times in ps, capacitance in fF.
-# The sign-off modes func and shift hold test_mode and scan_en. The flow runs
-# without a mode and leaves them free at functional periods, so shift paths
-# get hold repair too.
+# The sign-off mode func holds test_mode and scan_en, and shift times them at
+# 100 MHz. The flow runs without a mode and leaves them free at functional
+# periods, so shift paths get hold repair too.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -48,12 +48,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode holds both test pins high, so clock gates stay open and every
-# scan flop takes its SI input.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode sets no case value. scan_en high alone opens every clock gate
+# and selects every SI input, so both test pins keep their paths and are timed
+# for setup and hold against the shift port budget. Whether they meet it is
+# not yet known, since no layout has been signed off with these paths timed.
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -113,6 +111,13 @@ set cfg_scan_outputs [get_ports {scan_out[16]}]
 # times too.
 if {$mode eq "flow"} {
     set_false_path -setup -from $test_inputs
+}
+# The test pins carry a delay on each clock, and each flop takes them against
+# its own clock. In shift the clock crossing bound below would otherwise time
+# them from the input delay of the other clock.
+if {$mode eq "shift"} {
+    set_false_path -setup -from [get_clocks cfg_clk] -through $test_inputs -to [get_clocks core_clk]
+    set_false_path -setup -from [get_clocks core_clk] -through $test_inputs -to [get_clocks cfg_clk]
 }
 
 # ----------------------------------------------------------------------------

@@ -72,14 +72,14 @@ scheme = "qualified"
 from   = ["u_cfg.fifo_word"]
 reason = "configuration FIFO words, written before the write pointer passes its synchronizer and read only behind it"
 
+# Both modes time the scan flops' D inputs, so the reset chains feed the same
+# logic in shift as in func.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-modes  = ["func"]
 reason = "raw core reset, asserted asynchronously and released through a two-flop synchronizer in each domain, whose output is registered once before it fans out"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
-modes  = ["func"]
 reason = "raw configuration reset, asserted asynchronously and released through a two-flop synchronizer in each domain, whose output is registered once before it fans out"
