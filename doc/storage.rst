@@ -383,20 +383,24 @@ three from ``fc_valid``, the empty latency is 11 cycles and the credit latency
 Configuration words cross from ``cfg_clk`` to ``core_clk`` through a 16-word
 FIFO of 33-bit words (data and ``cfg_pkt_last``). The words are held in
 ``cfg_clk`` flops, and the 5-bit Gray pointers cross through two-flop
-synchronizers. ``cfg_pkt_ready`` is a flop, high when the FIFO has room and the
-crossing is out of reset.
+synchronizers. ``cfg_pkt_ready`` comes from a flop that is high when the FIFO
+has room and the crossing is out of reset.
 
-Each raw reset has a synchronizer in both domains. The ``cfg_clk`` half is held
-in reset by either reset, and so are the read half and the packet decoder on
-``core_clk``. After both halves leave reset, a flag from the ``cfg_clk`` half
-crosses to ``core_clk``, and the ``core_clk`` half returns it. ``cfg_pkt_ready``
-stays low until the returned flag arrives, so neither half can see a pointer of
-the other from before its reset.
+Each raw reset has a synchronizer in both domains, and each synchronizer output
+that this path takes passes through one register of its clock before it fans
+out, so the registers of each half are reset at one edge. The ``cfg_clk`` half
+is held in reset by either reset, and so are the read half and the packet
+decoder on ``core_clk``. After both halves leave reset, a flag from the
+``cfg_clk`` half crosses to ``core_clk``, and the ``core_clk`` half returns it.
+``cfg_pkt_ready`` stays low until the returned flag arrives, so neither half
+can see a pointer of the other from before its reset.
 
 A packet flag on ``cfg_clk`` is set by an accepted word without
-``cfg_pkt_last`` and cleared by one with it. Only ``cfg_rst_n`` resets it. When
-a core reset reaches the ``cfg_clk`` half while the flag is set, the rest of
-that packet is accepted and dropped up to and including its last word.
+``cfg_pkt_last`` and cleared by one with it. Only ``cfg_rst_n`` resets it. The
+registered core reset of the ``cfg_clk`` half both gates ``cfg_pkt_ready`` and
+marks the packet for dropping, so the flag counts the same words as the
+source. When the flag is set as that reset is seen, the rest of its packet is
+accepted and dropped up to and including its last word.
 
 7.2 Decoder
 -----------
@@ -419,4 +423,6 @@ cfg_credit_infinite      6      infinite mode by bit: P header, P data, NP heade
 
 A header with an unknown opcode, and data words beyond those its header names,
 are dropped through the last word. A credit-mode packet is applied at its
-header. The weights and credit modes are reset only by the core reset.
+header. The weights and credit modes are reset only by the core reset. The
+decoder reads no word while the read half is in reset, so a word left in the
+FIFO from before a configuration reset never reaches them.

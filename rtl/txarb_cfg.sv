@@ -3,12 +3,12 @@
 // ============================================================================
 
 module txarb_cfg (
-  // Core clock and resets, synchronized to core_clk
+  // Core clock and resets, registered on core_clk
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_cfg_rst_n,
 
-  // Configuration clock and resets, synchronized to cfg_clk
+  // Configuration clock and resets, registered on cfg_clk
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        cfg_core_rst_n,
@@ -55,6 +55,7 @@ module txarb_cfg (
   logic [4:0]  write_binary_next;
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_cfg;
+  logic        fifo_ready;
   logic        accept;
   logic        store;
   logic        in_packet;
@@ -65,6 +66,9 @@ module txarb_cfg (
   logic [4:0]  read_gray;
   logic        core_alive;
 
+  // The port, accept and the packet flag take one registered core reset, so
+  // the source and the flag count the same words as the reset arrives.
+  assign cfg_pkt_ready     = fifo_ready & cfg_core_rst_n;
   assign accept            = cfg_pkt_valid & cfg_pkt_ready;
   assign store             = accept & !drop_packet;
   assign write_binary_next = write_binary + 5'(store);
@@ -80,12 +84,12 @@ module txarb_cfg (
       write_binary  <= '0;
       write_gray    <= '0;
       cfg_alive     <= 1'b0;
-      cfg_pkt_ready <= 1'b0;
+      fifo_ready    <= 1'b0;
     end else begin
       write_binary  <= write_binary_next;
       write_gray    <= to_gray(write_binary_next);
       cfg_alive     <= 1'b1;
-      cfg_pkt_ready <= core_alive_cfg & !full_next;
+      fifo_ready    <= core_alive_cfg & !full_next;
     end
   end
 
@@ -181,7 +185,10 @@ module txarb_cfg (
 
   assign data = word[31:0];
   assign last = word[32];
-  assign pop  = word_valid & sched_init_done & (!cfg_quantum_valid | cfg_quantum_ready);
+  // No word is read while the read half is in reset. The settings outlive a
+  // configuration reset, so a word left in the FIFO from before it must not
+  // reach them.
+  assign pop  = word_valid & sched_init_done & (!cfg_quantum_valid | cfg_quantum_ready) & core_half_rst_n;
   assign emit = pop & (state == QUANTUM_DATA) & (words_left != 9'd0);
 
   // Weights of 0 are stored as 1
