@@ -81,8 +81,8 @@ FF      0.77 V, 0 C                hold
 The kit has one set of extraction rules, so the three SPEF files hold the same
 extraction under the names of their corners. The SDC is written for both
 sign-off modes: ``func``, with ``test_mode`` and ``scan_en`` held at 0 and
-both clocks at their functional periods, and ``shift``, with both pins held
-at 1 and both clocks at 100 MHz.
+both clocks at their functional periods, and ``shift``, with neither pin
+held, so that both are timed, and both clocks at 100 MHz.
 
 4 Abstract
 ==========
@@ -161,9 +161,8 @@ as ``-reference_pin`` the clock pin of the register nearest that mean at the
 typical corner in its mode. Commands that differ only in their port are
 merged into one, and a whole bus is named by ``[*]``.
 
-In ``shift`` every clock gate is held open. OpenSTA then passes no clock edge
-through the gates, so ``check_setup`` lists 11,801 endpoints behind them as
-unconstrained in that mode, on the database as on the netlist (run full6). Sign-off times them in shift.
+In ``shift`` no pin is held, so the clock gates take ``scan_en`` as a timed
+enable and the registers behind them are timed like every other register.
 
 7 Stack Cut
 ===========
