@@ -134,7 +134,8 @@ HANDOFF_FAULT_LINES = \
 	"abstract: pin dma_ready is on M8" \
 	"model: txarb_tt.lib gives tx_valid no arc" \
 	"sdc: txarb_func.sdc gives a set_input_delay whose delay is not a number" \
-	"sdc: txarb_func.sdc names tx_ready_fault, which is no port of txarb.v"
+	"sdc: txarb_func.sdc names tx_ready_fault, which is no port of txarb.v" \
+	"sdc: txarb_shift.sdc holds a pin by case analysis"
 
 handoff-check-fault:
 	tclsh flow/handoff_fault.tcl $(HANDOFF_OUT) $(HANDOFF_WORK) $(HANDOFF_FAULT)

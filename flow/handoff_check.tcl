@@ -211,13 +211,14 @@ foreach corner $corners {
 # Each mode's SDC is plain SDC, read without the flow: known commands only,
 # no variable, no file read, every port delay a number, and a -min and a
 # -max delay on every port but the clocks and the resets. Its core_clk
-# period and its case analysis must be those of its mode.
+# period must be that of its mode, func holds both test pins at 0 and shift
+# holds neither.
 set sdc_commands {current_design create_clock set_clock_uncertainty set_propagated_clock
     set_input_delay set_output_delay set_max_delay set_false_path set_load set_driving_cell
     set_case_analysis set_timing_derate}
 set sdc_queries {get_ports get_pins get_clocks get_lib_cells list}
 set mode_period {func 1250 shift 10000}
-set mode_case {func 0 shift 1}
+set mode_case {func 0 shift none}
 set undelayed {core_clk cfg_clk core_rst_n cfg_rst_n}
 
 set bus_bits {}
@@ -282,8 +283,13 @@ foreach mode $modes {
     if {![regexp "create_clock -name core_clk -period [dict get $mode_period $mode]\\.0+ " $text]} {
         fail "sdc: $file does not give core_clk the $mode period of [dict get $mode_period $mode] ps"
     }
-    if {![regexp "\\nset_case_analysis [dict get $mode_case $mode] \\\[get_ports \\{scan_en test_mode\\}\\\]" $text]} {
-        fail "sdc: $file does not hold scan_en and test_mode at [dict get $mode_case $mode]"
+    set case [dict get $mode_case $mode]
+    if {$case eq "none"} {
+        if {[regexp {\nset_case_analysis } $text]} {
+            fail "sdc: $file holds a pin by case analysis"
+        }
+    } elseif {![regexp "\\nset_case_analysis $case \\\[get_ports \\{scan_en test_mode\\}\\\]" $text]} {
+        fail "sdc: $file does not hold scan_en and test_mode at $case"
     }
     puts [format "handoff_check: %s, %d commands, %d ports with a delay, %d delays missing" \
         $file $commands [dict size $delays] $missing]

@@ -44,7 +44,7 @@ proc group_end {text start} {
 
 file delete -force $fault
 file mkdir $fault/views $fault/work
-foreach name {txarb.v txarb_pg.v txarb_ss.lib txarb_ff.lib txarb_shift.sdc} {
+foreach name {txarb.v txarb_pg.v txarb_ss.lib txarb_ff.lib} {
     file copy $source/$name $fault/views/$name
 }
 foreach name {txarb_ss.spef txarb_tt.spef txarb_ff.spef} {
@@ -98,5 +98,12 @@ set constraints [read_file $source/txarb_func.sdc]
 set constraints [replace_once $constraints "set_input_delay 625.0000 " "set_input_delay \[expr {600 + 25}\] " "625 ps input delay"]
 set constraints [replace_once $constraints " tx_ready " " tx_ready_fault " "tx_ready port"]
 write_file $fault/views/txarb_func.sdc $constraints
+
+# ----------------------------------------------------------------------------
+# Shift SDC
+# ----------------------------------------------------------------------------
+set constraints [read_file $source/txarb_shift.sdc]
+append constraints "set_case_analysis 1 \[get_ports {scan_en test_mode}\]\n"
+write_file $fault/views/txarb_shift.sdc $constraints
 
 puts "handoff_fault: views with faults in $fault/views"
