@@ -115,5 +115,6 @@ module txarb_tb;
 
   `include "txarb_tb_env.svh"
   `include "txarb_tb_tests.svh"
+  `include "txarb_tb_port_faults.svh"
 
 endmodule

@@ -2213,6 +2213,8 @@
       run_deficit_wait();
     else if (name == "posted_turns")
       run_posted_turns();
+    else if (port_fault_run(name))
+      run_port_fault(name);
     else
       fail($sformatf("unknown run %s", name));
   endtask
