@@ -3,11 +3,14 @@
 // ============================================================================
 
   function automatic bit port_fault_run(string name);
-    return name == "weight_drop";
+    return name == "weight_drop" || name == "room_ready";
   endfunction
 
   task automatic run_port_fault(string name);
-    run_weight_drop();
+    if (name == "weight_drop")
+      run_weight_drop();
+    else
+      run_room_ready();
   endtask
 
   // ==========================================================================
@@ -147,4 +150,89 @@
     stop_traffic();
     src_clear();
     drain(4000, "weight_drop");
+  endtask
+
+  // ==========================================================================
+  // room_ready: dma_ready under a long turn with the pool nearly full
+  // ==========================================================================
+
+  // A header write that waits one cycle for its slot bank leaves the next
+  // beat in the skid register, so dma_ready is low for that one cycle
+  // (storage design, section 2.1). No cause may hold it low for longer.
+  localparam int READY_LOW_MOST = 1;
+
+  bit          room_watch      = 1'b0;
+  string       room_what       = "";
+  int          ready_low_run   = 0;
+  int          ready_low_count = 0;
+  int          ready_low_over  = 0;
+  int          ready_low_most  = 0;
+  int          ready_low_slots = 0;
+  logic [2:0]  ready_low_room  = '0;
+
+  always @(posedge core_clk) begin
+    if (room_watch && core_judge && core_rst_n && dma_valid && !dma_held_no_room && dma_ready !== 1'b1) begin
+      if (ready_low_run == 0) begin
+        ready_low_slots = db.size();
+        ready_low_room  = dma_class_room;
+      end
+      ready_low_run++;
+      ready_low_count++;
+    end else if (ready_low_run > 0) begin
+      ready_low_most = (ready_low_run > ready_low_most) ? ready_low_run : ready_low_most;
+      if (ready_low_run > READY_LOW_MOST) begin
+        ready_low_over++;
+        if (ready_low_over == 1)
+          fail($sformatf("%s: dma_ready low for %0d cycles up to cycle %0d under a TLP started with room, %0d slots held, dma_class_room %b",
+                         room_what, ready_low_run, cycle, ready_low_slots, ready_low_room));
+      end
+      ready_low_run = 0;
+    end
+  end
+
+  task automatic room_phase(string what, int hold, int ready_pct, int cycles_long);
+    int fewest;
+    int most;
+    gen_funcs = '{4, 8};
+    gen_cls   = CLASS_P;
+    gen_bytes = 0;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(hold, 4000);
+    tx_stop      = 1'b0;
+    tx_ready_pct = ready_pct;
+    room_what       = what;
+    ready_low_run   = 0;
+    ready_low_most  = 0;
+    ready_low_count = 0;
+    ready_low_over  = 0;
+    room_watch      = 1'b1;
+    fewest = 1 << 30;
+    most   = 0;
+    repeat (cycles_long) begin
+      @(posedge core_clk);
+      #(0.05);
+      src_enable = waiting_tlps < hold;
+      fewest = (db.size() < fewest) ? db.size() : fewest;
+      most   = (db.size() > most) ? db.size() : most;
+    end
+    room_watch = 1'b0;
+    src_enable = 1'b1;
+    tx_ready_pct = 100;
+    $display("  %s: %0d to %0d slots held, dma_ready low in %0d cycles under TLPs started with room, longest %0d, %0d longer than %0d",
+             what, fewest, most, ready_low_count, ready_low_most, ready_low_over, READY_LOW_MOST);
+    stop_traffic();
+    src_clear();
+    drain(8000, what);
+  endtask
+
+  task automatic run_room_ready();
+    start_up();
+    credits_ample();
+    cfg_push_quantum(4, 700);
+    cfg_push_quantum(8, 8);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    room_phase("420 slots held, tx_ready high", 420, 100, 3000);
+    room_phase("pool full, tx_ready high in 60% of cycles", POOL_SLOTS, 60, 3000);
   endtask
