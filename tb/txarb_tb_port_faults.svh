@@ -3,14 +3,16 @@
 // ============================================================================
 
   function automatic bit port_fault_run(string name);
-    return name == "weight_drop" || name == "room_ready";
+    return name == "weight_drop" || name == "room_ready" || name == "core_reset_word";
   endfunction
 
   task automatic run_port_fault(string name);
     if (name == "weight_drop")
       run_weight_drop();
-    else
+    else if (name == "room_ready")
       run_room_ready();
+    else
+      run_core_reset_word();
   endtask
 
   // ==========================================================================
@@ -235,4 +237,110 @@
     wait_cycles(MODE_SETTLE);
     room_phase("420 slots held, tx_ready high", 420, 100, 3000);
     room_phase("pool full, tx_ready high in 60% of cycles", POOL_SLOTS, 60, 3000);
+  endtask
+
+  // ==========================================================================
+  // core_reset_word: a core reset just before a configuration word is taken
+  // ==========================================================================
+
+  // cfg_pkt_ready has 1.6 ns of output budget (integration notes, section 5),
+  // so a change of the port within that time before a cfg_clk edge reaches
+  // the source's flop only after the edge. The source judges the edge by the
+  // value that the port held before such a change.
+  localparam real CFG_READY_BUDGET_NS = 1.6;
+
+  real  cfg_ready_changed_ns = -100.0;
+  logic cfg_ready_held       = 1'b0;
+  logic cfg_ready_now        = 1'b0;
+
+  always @(cfg_pkt_ready) begin
+    cfg_ready_held       = cfg_ready_now;
+    cfg_ready_now        = cfg_pkt_ready;
+    cfg_ready_changed_ns = $realtime;
+  end
+
+  function automatic logic cfg_ready_at_source(real edge_ns);
+    return (edge_ns - cfg_ready_changed_ns <= CFG_READY_BUDGET_NS) ? cfg_ready_held : cfg_ready_now;
+  endfunction
+
+  // The source takes the word at the edge as it sees the port. The packet of
+  // that word was cut by the core reset, so the bench discards it whole.
+  task automatic source_edge(real edge_ns, output bit taken);
+    #(edge_ns - $realtime + 0.01);
+    taken = cfg_rst_n && cfg_pkt_valid && cfg_ready_at_source(edge_ns) === 1'b1 && !cfg_taken;
+    if (!taken)
+      return;
+    void'(cfg_q.pop_front());
+    cfg_taken = 1'b1;
+    cfg_words_taken++;
+    cfg_src_in_packet = !cfg_pkt_last;
+    cfgd_discard = 1'b1;
+    cfg_decode(cfg_pkt_data, cfg_pkt_last);
+  endtask
+
+  // The word at the edge is the data word of a quantum packet for function 20,
+  // or its header. The data word reads as a credit-modes header with P header
+  // credits infinite.
+  task automatic reset_word_point(bit at_header, real offset_ns, real length_ns);
+    logic [31:0] header;
+    logic [31:0] data;
+    logic [31:0] target;
+    int unsigned probe;
+    bit          taken;
+    real         edge_ns;
+    string       word;
+    string       what;
+    word   = at_header ? "header" : "last word";
+    what   = $sformatf("core reset %0.2f ns before the edge of the packet's %s, %0.1f ns long", offset_ns, word,
+                       length_ns);
+    header = {8'h01, 8'd20, 7'h0, 9'd1};
+    data   = 32'h0300_0001;
+    target = at_header ? header : data;
+    wait_idle(10);
+
+    // The word at the edge, offered with cfg_pkt_ready high
+    cfg_push(header, 1'b0);
+    cfg_push(data, 1'b1);
+    do begin
+      @(negedge cfg_clk);
+      #(0.01);
+    end while (!(cfg_pkt_valid && cfg_pkt_data === target && cfg_pkt_ready === 1'b1));
+    edge_ns = $realtime - 0.01 + cfg_period_ns / 2.0;
+
+    // Core reset alone, falling offset_ns before the edge
+    fork
+      source_edge(edge_ns, taken);
+    join_none
+    #(edge_ns - offset_ns - 0.17 - $realtime);
+    fc_class_on = 3'b110;
+    pulse_resets(1'b1, 1'b0, length_ns);
+    if (!taken)
+      fail($sformatf("%s: the source did not see the word taken", what));
+
+    // Next packet: quantum 9 for function 6
+    cfg_push_quantum(6, 9);
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    wait_cfg_ready();
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // No word applied to another target, and the quantum applies
+    probe = push_watch(44, CLASS_P, 0);
+    check_probe_waits(probe, what);
+    turn_phase($sformatf("%s, quantum 9 after it", what), '{6, 10}, CLASS_NP, 200, 1'b0, 1);
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_P] = 1'b1;
+    drain(1000, what);
+  endtask
+
+  task automatic run_core_reset_word();
+    real offset_ns;
+    start_up();
+    credits_ample();
+    for (int step = 0; step < 14; step++) begin
+      offset_ns = 0.3 + 1.29 * step / 13.0;
+      reset_word_point(1'b0, offset_ns, 8.0 + 0.6 * step);
+      reset_word_point(1'b1, offset_ns, 16.0 - 0.6 * step);
+    end
   endtask
