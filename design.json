@@ -40,7 +40,7 @@
       "+test=config+turns+posted_beside",
       "+test=pool+older_reads",
       "+test=sched+fronts+reuse",
-      "+test=reset_core",
+      "+test=reset_core+weight_drop+room_ready+core_reset_word",
       "+test=reset_cfg+posted_turns",
       "+test=random",
       "+test=random +seed=7 +cfg_period_ns=4.4"
