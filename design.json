@@ -41,7 +41,7 @@
       "+test=config+turns+posted_beside+turn_order+posted_beside_wide",
       "+test=pool+older_reads+read_before_posted",
       "+test=sched+fronts+reuse",
-      "+test=reset_core+reset_cfg+posted_turns",
+      "+test=reset_core+reset_cfg+posted_turns+weight_drop+room_ready+core_reset_word",
       "+test=random",
       "+test=random +seed=7 +cfg_period_ns=4.4"
     ]

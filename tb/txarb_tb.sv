@@ -116,5 +116,6 @@ module txarb_tb;
   `include "txarb_tb_env.svh"
   `include "txarb_tb_tests.svh"
   `include "txarb_tb_sched_faults.svh"
+  `include "txarb_tb_port_faults.svh"
 
 endmodule

@@ -1,0 +1,346 @@
+// ============================================================================
+// txarb_tb_port_faults.svh : weight, room and reset runs at the ports
+// ============================================================================
+
+  function automatic bit port_fault_run(string name);
+    return name == "weight_drop" || name == "room_ready" || name == "core_reset_word";
+  endfunction
+
+  task automatic run_port_fault(string name);
+    if (name == "weight_drop")
+      run_weight_drop();
+    else if (name == "room_ready")
+      run_room_ready();
+    else
+      run_core_reset_word();
+  endtask
+
+  // ==========================================================================
+  // weight_drop: PF weights changed under four backlogged PFs
+  // ==========================================================================
+
+  // A round gives each PF 16 times its weight in beats, a new weight applies
+  // from the next round, and the order within a round is free (interface
+  // specification, sections 7.3 and 8.2). Between two beats of PF p the other
+  // PFs can therefore take the rest of the round in progress and one round
+  // more, at most R - 16 w[p] beats in each, where w are the weights of that
+  // round and R is 16 times their sum. Header-only TLPs leave no remainder.
+  // Around a change either weights may hold, so the larger share is allowed.
+  function automatic int others_share(int weights[4], int pf);
+    return 16 * (weights[0] + weights[1] + weights[2] + weights[3] - weights[pf]);
+  endfunction
+
+  int          weight_old[4];
+  int          weight_new[4];
+  int          weight_apart[4];
+  int          weight_limit[4];
+  int          weight_seen[4];
+  int          weight_most[4];
+  bit          weight_changed = 1'b0;
+  int unsigned weight_cycle   = 0;
+
+  function automatic int gap_limit(int pf);
+    if (weight_changed && others_share(weight_old, pf) > others_share(weight_new, pf))
+      return 2 * others_share(weight_old, pf);
+    return 2 * others_share(weight_new, pf);
+  endfunction
+
+  // Beats of the other PFs since each PF's last beat, once per cycle. Returns
+  // the PF of this cycle's beat, or -1.
+  function automatic int weight_watch();
+    int got;
+    int pf;
+    pf = -1;
+    for (int p = 0; p < 4; p++) begin
+      got = stat_pf_beats[p] - weight_seen[p];
+      weight_seen[p] = stat_pf_beats[p];
+      for (int q = 0; q < 4; q++)
+        if (q != p)
+          weight_apart[q] += got;
+      if (got > 0) begin
+        pf = p;
+        weight_most[p]  = (weight_apart[p] > weight_most[p]) ? weight_apart[p] : weight_most[p];
+        weight_apart[p] = 0;
+        weight_limit[p] = gap_limit(p);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (weight_apart[p] > weight_limit[p]) begin
+        fail($sformatf("weights %0d %0d %0d %0d sent at cycle %0d: PF %0d went %0d beats of other PFs without a beat, at most %0d allowed",
+                       weight_new[0], weight_new[1], weight_new[2], weight_new[3], weight_cycle, p, weight_apart[p],
+                       weight_limit[p]));
+        weight_limit[p] = 1 << 30;
+      end
+    end
+    return pf;
+  endfunction
+
+  task automatic run_weight_drop();
+    int funcs[$];
+    int weights[2][4];
+    int backlog;
+    int fewest;
+    int run;
+    int waited;
+    weights[0] = '{5, 1, 1, 1};
+    weights[1] = '{1, 5, 5, 5};
+    start_up();
+    credits_ample();
+    cfg_push_weights(5, 1, 1, 1);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // One backlogged function of header-only posted TLPs in each PF
+    funcs     = '{0, 1, 2, 3};
+    gen_funcs = funcs;
+    gen_cls   = CLASS_P;
+    gen_bytes = 0;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(24 * funcs.size(), 2000);
+    tx_stop   = 1'b0;
+    wait_cycles(50);
+
+    weight_new     = weights[0];
+    weight_changed = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      weight_apart[p] = 0;
+      weight_most[p]  = 0;
+      weight_seen[p]  = stat_pf_beats[p];
+      weight_limit[p] = gap_limit(p);
+    end
+    fewest = 1 << 30;
+    for (int change = 0; change < 13; change++) begin
+
+      // The drop of PF 0 is sent after a run of its beats
+      if (change > 0) begin
+        run    = 0;
+        waited = 0;
+        while (change % 2 == 1 && run < 16 && waited < 1000) begin
+          @(posedge core_clk);
+          #(0.05);
+          run = (weight_watch() == 0) ? run + 1 : 0;
+          waited++;
+        end
+
+        weight_old     = weight_new;
+        weight_new     = weights[change % 2];
+        weight_changed = 1'b1;
+        weight_cycle   = cycle;
+        cfg_push_weights(weight_new[0], weight_new[1], weight_new[2], weight_new[3]);
+        for (int p = 0; p < 4; p++)
+          weight_limit[p] = gap_limit(p);
+      end
+
+      repeat (500 + rnd_below(500)) begin
+        @(posedge core_clk);
+        #(0.05);
+        void'(weight_watch());
+        backlog = 0;
+        foreach (funcs[i]) begin
+          backlog += func_waiting[funcs[i]];
+          fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+        end
+        src_enable = backlog < 24 * funcs.size();
+      end
+    end
+    src_enable = 1'b1;
+    if (fewest < 4)
+      fail($sformatf("weight_drop: a PF ran down to %0d waiting TLPs", fewest));
+    $display("  longest runs of other PFs' beats between two beats of PFs 0 to 3: %0d %0d %0d %0d", weight_most[0],
+             weight_most[1], weight_most[2], weight_most[3]);
+    stop_traffic();
+    src_clear();
+    drain(4000, "weight_drop");
+  endtask
+
+  // ==========================================================================
+  // room_ready: dma_ready under a long turn with the pool nearly full
+  // ==========================================================================
+
+  // A header write that waits one cycle for its slot bank leaves the next
+  // beat in the skid register, so dma_ready is low for that one cycle
+  // (storage design, section 2.1). No cause may hold it low for longer.
+  localparam int READY_LOW_MOST = 1;
+
+  bit          room_watch      = 1'b0;
+  string       room_what       = "";
+  int          ready_low_run   = 0;
+  int          ready_low_count = 0;
+  int          ready_low_over  = 0;
+  int          ready_low_most  = 0;
+  int          ready_low_slots = 0;
+  logic [2:0]  ready_low_room  = '0;
+
+  always @(posedge core_clk) begin
+    if (room_watch && core_judge && core_rst_n && dma_valid && !dma_held_no_room && dma_ready !== 1'b1) begin
+      if (ready_low_run == 0) begin
+        ready_low_slots = db.size();
+        ready_low_room  = dma_class_room;
+      end
+      ready_low_run++;
+      ready_low_count++;
+    end else if (ready_low_run > 0) begin
+      ready_low_most = (ready_low_run > ready_low_most) ? ready_low_run : ready_low_most;
+      if (ready_low_run > READY_LOW_MOST) begin
+        ready_low_over++;
+        if (ready_low_over == 1)
+          fail($sformatf("%s: dma_ready low for %0d cycles up to cycle %0d under a TLP started with room, %0d slots held, dma_class_room %b",
+                         room_what, ready_low_run, cycle, ready_low_slots, ready_low_room));
+      end
+      ready_low_run = 0;
+    end
+  end
+
+  task automatic room_phase(string what, int hold, int ready_pct, int cycles_long);
+    int fewest;
+    int most;
+    gen_funcs = '{4, 8};
+    gen_cls   = CLASS_P;
+    gen_bytes = 0;
+    gen_mode  = GEN_FUNCS;
+    tx_stop   = 1'b1;
+    wait_waiting(hold, 4000);
+    tx_stop      = 1'b0;
+    tx_ready_pct = ready_pct;
+    room_what       = what;
+    ready_low_run   = 0;
+    ready_low_most  = 0;
+    ready_low_count = 0;
+    ready_low_over  = 0;
+    room_watch      = 1'b1;
+    fewest = 1 << 30;
+    most   = 0;
+    repeat (cycles_long) begin
+      @(posedge core_clk);
+      #(0.05);
+      src_enable = waiting_tlps < hold;
+      fewest = (db.size() < fewest) ? db.size() : fewest;
+      most   = (db.size() > most) ? db.size() : most;
+    end
+    room_watch = 1'b0;
+    src_enable = 1'b1;
+    tx_ready_pct = 100;
+    $display("  %s: %0d to %0d slots held, dma_ready low in %0d cycles under TLPs started with room, longest %0d, %0d longer than %0d",
+             what, fewest, most, ready_low_count, ready_low_most, ready_low_over, READY_LOW_MOST);
+    stop_traffic();
+    src_clear();
+    drain(8000, what);
+  endtask
+
+  task automatic run_room_ready();
+    start_up();
+    credits_ample();
+    cfg_push_quantum(4, 700);
+    cfg_push_quantum(8, 8);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    room_phase("420 slots held, tx_ready high", 420, 100, 3000);
+    room_phase("pool full, tx_ready high in 60% of cycles", POOL_SLOTS, 60, 3000);
+  endtask
+
+  // ==========================================================================
+  // core_reset_word: a core reset just before a configuration word is taken
+  // ==========================================================================
+
+  // cfg_pkt_ready has 1.6 ns of output budget (integration notes, section 5),
+  // so a change of the port within that time before a cfg_clk edge reaches
+  // the source's flop only after the edge. The source judges the edge by the
+  // value that the port held before such a change.
+  localparam real CFG_READY_BUDGET_NS = 1.6;
+
+  real  cfg_ready_changed_ns = -100.0;
+  logic cfg_ready_held       = 1'b0;
+  logic cfg_ready_now        = 1'b0;
+
+  always @(cfg_pkt_ready) begin
+    cfg_ready_held       = cfg_ready_now;
+    cfg_ready_now        = cfg_pkt_ready;
+    cfg_ready_changed_ns = $realtime;
+  end
+
+  function automatic logic cfg_ready_at_source(real edge_ns);
+    return (edge_ns - cfg_ready_changed_ns <= CFG_READY_BUDGET_NS) ? cfg_ready_held : cfg_ready_now;
+  endfunction
+
+  // The source takes the word at the edge as it sees the port. The packet of
+  // that word was cut by the core reset, so the bench discards it whole.
+  task automatic source_edge(real edge_ns, output bit taken);
+    #(edge_ns - $realtime + 0.01);
+    taken = cfg_rst_n && cfg_pkt_valid && cfg_ready_at_source(edge_ns) === 1'b1 && !cfg_taken;
+    if (!taken)
+      return;
+    void'(cfg_q.pop_front());
+    cfg_taken = 1'b1;
+    cfg_words_taken++;
+    cfg_src_in_packet = !cfg_pkt_last;
+    cfgd_discard = 1'b1;
+    cfg_decode(cfg_pkt_data, cfg_pkt_last);
+  endtask
+
+  // The word at the edge is the data word of a quantum packet for function 20,
+  // or its header. The data word reads as a credit-modes header with P header
+  // credits infinite.
+  task automatic reset_word_point(bit at_header, real offset_ns, real length_ns);
+    logic [31:0] header;
+    logic [31:0] data;
+    logic [31:0] target;
+    int unsigned probe;
+    bit          taken;
+    real         edge_ns;
+    string       word;
+    string       what;
+    word   = at_header ? "header" : "last word";
+    what   = $sformatf("core reset %0.2f ns before the edge of the packet's %s, %0.1f ns long", offset_ns, word,
+                       length_ns);
+    header = {8'h01, 8'd20, 7'h0, 9'd1};
+    data   = 32'h0300_0001;
+    target = at_header ? header : data;
+    wait_idle(10);
+
+    // The word at the edge, offered with cfg_pkt_ready high
+    cfg_push(header, 1'b0);
+    cfg_push(data, 1'b1);
+    do begin
+      @(negedge cfg_clk);
+      #(0.01);
+    end while (!(cfg_pkt_valid && cfg_pkt_data === target && cfg_pkt_ready === 1'b1));
+    edge_ns = $realtime - 0.01 + cfg_period_ns / 2.0;
+
+    // Core reset alone, falling offset_ns before the edge
+    fork
+      source_edge(edge_ns, taken);
+    join_none
+    #(edge_ns - offset_ns - 0.17 - $realtime);
+    fc_class_on = 3'b110;
+    pulse_resets(1'b1, 1'b0, length_ns);
+    if (!taken)
+      fail($sformatf("%s: the source did not see the word taken", what));
+
+    // Next packet: quantum 9 for function 6
+    cfg_push_quantum(6, 9);
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+    wait_cfg_ready();
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // No word applied to another target, and the quantum applies
+    probe = push_watch(44, CLASS_P, 0);
+    check_probe_waits(probe, what);
+    turn_phase($sformatf("%s, quantum 9 after it", what), '{6, 10}, CLASS_NP, 200, 1'b0, 1);
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_P] = 1'b1;
+    drain(1000, what);
+  endtask
+
+  task automatic run_core_reset_word();
+    real offset_ns;
+    start_up();
+    credits_ample();
+    for (int step = 0; step < 14; step++) begin
+      offset_ns = 0.3 + 1.29 * step / 13.0;
+      reset_word_point(1'b0, offset_ns, 8.0 + 0.6 * step);
+      reset_word_point(1'b1, offset_ns, 16.0 - 0.6 * step);
+    end
+  endtask
