@@ -366,10 +366,11 @@ applied in the order received, each data word once.
 
 After a core reset every quantum is 8 beats, every PF weight is 1 and every
 credit type is in normal (finite) mode. A new quantum applies from the
-function's next turn. A new weight applies from the next round. A credit mode
-change applies to decisions made from about 50 ``core_clk`` cycles after the
-packet's last word is accepted. Configuration words are applied only after the
-core's initialization pass, and wait in the block until then.
+function's next turn. A new weight applies from the next round (section 7.3),
+and the round in progress is finished on the weights with which it started. A
+credit mode change applies to decisions made from about 50 ``core_clk`` cycles
+after the packet's last word is accepted. Configuration words are applied
+only after the core's initialization pass, and wait in the block until then.
 
 9 Performance
 =============

@@ -116,6 +116,7 @@ old[s], aged[s]            2 x 512      age marks of the arrival number of the T
 successor in A2            1            has-next, link and E1 tests of the item in A2 (5.2)
 dequeue write              1            non-empty write of the previous cycle's commit (5.2)
 round count, spent         per PF       signed beats taken in the current pick round
+round weight               per PF       weight in force for the current pick round (8 bits)
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
 
@@ -520,7 +521,8 @@ them from flops.
 Every cycle with ``egress_ready`` high, one of the twelve buffer heads whose
 class passes the credit check (section 7) is picked. The PFs are chosen by
 weighted round robin over beats. Each PF has a signed round count of the beats
-picked in the current round, and a budget of 16 times its weight. Its *spent*
+picked in the current round, and a budget of 16 times its round weight, which
+is loaded from ``cfg_pf_weight`` at the first pick of each round. Its *spent*
 flag is registered from the count (count at least budget), so a PF may take
 one TLP more after reaching its budget. The current PF is kept while it has an
 eligible head and is not spent. Otherwise the first PF after it, in order, with
@@ -528,9 +530,11 @@ an eligible head and not spent is taken. When every PF with an eligible head
 is spent, the first of them from the current one is taken. The round stays
 open while a PF that is not spent had an eligible head in any of the last
 four cycles, and the spent PF taken meanwhile adds an excess to its count.
-Otherwise a new round starts with that pick: every count falls by its
-budget, a negative count is set to minus the budget, and the spent flags
-clear. A PF passed over without a candidate thus keeps the part of its round
+Otherwise a new round starts with that pick: every count falls by the budget
+of the round that ends, a negative count is set to minus that budget, the
+spent flags clear and the round weights are loaded. A weight written during a
+round therefore applies from the next round, and the round in progress ends
+on the budgets it started with. A PF passed over without a candidate thus keeps the part of its round
 that it did not take, up to one round, and an excess is carried into the
 next round. Within the chosen PF, the first eligible class after the PF's
 last picked class is taken. The picked head's header, slot, first cell and

@@ -334,6 +334,7 @@ class Arbiter:
         self.deficit = [0] * FUNCTIONS
         self.engines = [Engine(self, pf) for pf in range(PFS)]
         self.round_used = [0] * PFS
+        self.round_weight = list(self.config.weight)
         self.last_pf = PFS - 1
         self.arrivals = 0
         self.sent = []
@@ -365,7 +366,7 @@ class Arbiter:
         for _ in range(2):
             for step in range(1, PFS + 1):
                 pf = (self.last_pf + step) % PFS
-                if self.round_used[pf] >= ROUND_BEATS_PER_WEIGHT * self.config.weight[pf]:
+                if self.round_used[pf] >= ROUND_BEATS_PER_WEIGHT * self.round_weight[pf]:
                     continue
                 tlp = self.engines[pf].next_tlp()
                 if tlp is None:
@@ -377,6 +378,7 @@ class Arbiter:
                 self.sent.append(tlp)
                 return tlp
             self.round_used = [0] * PFS
+            self.round_weight = list(self.config.weight)
         return None
 
 
@@ -595,6 +597,21 @@ def self_test():
     expect(all(order), "every TLP is picked")
     first = [tlp.function for tlp in order[:32]]
     expect(first.count(4) == 3 * first.count(0), "DRR share follows the quanta")
+
+    # A new weight applies from the next round
+    arbiter = Arbiter()
+    for klass in range(3):
+        arbiter.credit_update(klass, 2000, 30000)
+    for index in range(4 * 120):
+        arbiter.enqueue(Tlp(index, index % 4, POSTED, 0))
+    for word in weights_packet([5, 1, 1, 1]):
+        arbiter.config_word(*word)
+    first_round = [arbiter.pick().function for _ in range(64 + 40)][64:]
+    for word in weights_packet([1, 5, 5, 5]):
+        arbiter.config_word(*word)
+    later = [arbiter.pick().function for _ in range(88 + 256)]
+    expect(later[:88].count(0) == 80 - first_round.count(0), "the round in progress keeps its weights")
+    expect(later[88:].count(0) == 16, "the next round takes the new weights")
 
     arbiter = Arbiter()
     arbiter.enqueue(Tlp(1, 5, POSTED, 64))

@@ -72,6 +72,7 @@ module txarb_pick (
   // Round counts for every head, computed beside the pick
   // ==========================================================================
 
+  logic [3:0][7:0]    round_weight;
   logic signed [13:0] budget [4];
   logic signed [13:0] rebased [4];
   logic signed [13:0] beats_after [12];
@@ -79,9 +80,9 @@ module txarb_pick (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      // A new round takes one budget off every PF. A PF that was passed over
-      // keeps what it did not take, up to one round.
-      budget[p]  = 14'({pf_weight[8 * p +: 8], 4'd0});
+      // A new round takes the budget of the round that ends off every PF. A
+      // PF that was passed over keeps what it did not take, up to one round.
+      budget[p]  = 14'({round_weight[p], 4'd0});
       rebased[p] = round_beats[p][13] ? -budget[p] : round_beats[p] - budget[p];
       for (int c = 0; c < 3; c++) begin
         beats_after[3 * p + c]   = round_beats[p] + 14'(head_cost[3 * p + c]);
@@ -151,10 +152,16 @@ module txarb_pick (
       last_class <= '0;
       spent      <= '0;
       candidate_history <= '0;
+      round_weight <= {4{8'd1}};
       for (int p = 0; p < 4; p++) begin
         round_beats[p] <= '0;
       end
     end else begin
+      // Weights in force for the round
+      if (take && new_round) begin
+        round_weight <= pf_weight;
+      end
+
       for (int p = 0; p < 4; p++) begin
         spent[p] <= round_beats[p] >= budget[p] && !(take && new_round);
         candidate_history[p] <= {candidate_history[p][2:0], candidate[p]};
