@@ -222,6 +222,26 @@ without ``dma_ready`` going low for want of pool space. A TLP that is started
 without room is taken into the ingress stage and held there, with
 ``dma_ready`` low, until the pool admits it. No beat is ever dropped.
 
+Each bank of the pool's memories has a single port, which the scheduler's
+loads and the egress reads take before ingress. ``dma_ready`` can therefore
+fall while a TLP started with room enters, for the causes in the table below
+and for no other. The last column gives the longest run of cycles in which
+each cause holds ``dma_ready`` low.
+
+===========  ==================================================  ==================================================
+Cause        Condition                                           Longest time low
+===========  ==================================================  ==================================================
+Slot bank    At the last beat, every free slot lies in the       The run of consecutive cycles in which the
+             bank whose headers the scheduler reads in that      scheduler reads headers of that bank
+             cycle.
+Cell bank    At a beat with payload, every free cell that is     255 cycles
+             ready for ingress lies in the bank that egress
+             reads in that cycle.
+Link buffer  The beat completes a group of three cells, or is    6 cycles
+             the last beat, and the link write buffer of the
+             group's bank holds three or more words.
+===========  ==================================================  ==================================================
+
 5 Egress Stream
 ===============
 

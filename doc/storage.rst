@@ -121,10 +121,15 @@ does not read in this cycle (its read stage is a register, section 4.2) and
 that has a cached cell. When egress reads neither bank, the bank not taken by
 the previous cell is used. The banks of a TLP therefore alternate unless egress
 forces them, and a later egress read of the TLP alternates too, which leaves
-the other bank to ingress in every other cycle. The slot bank is the bank that
-the scheduler does not load in this cycle (``load_valid`` and ``load_slot[0]``
-are scheduler flops) and that has a free slot, and otherwise the bank with
-more free slots.
+the other bank to ingress in every other cycle. The slot bank is a bank that
+has a free slot and that the scheduler does not load in this cycle
+(``load_valid`` and ``load_slot[0]`` are scheduler flops). When both qualify,
+the bank after the one taken by the previous TLP of the same function is used,
+from a flop per function that each last beat updates. After reset function
+*f* starts on the bank given by the parity of *f*. The TLPs of a function
+therefore alternate slot banks unless the scheduler forces them, and a later
+run of loads of one function alternates too, which leaves the other bank to
+ingress in every other cycle.
 
 The beat waits in the beat register while any of the following holds:
 
@@ -133,6 +138,12 @@ The beat waits in the beat register while any of the following holds:
 - a link word is due and the link write buffer of its bank held more than two
   words at the start of the cycle;
 - at the last beat, no bank that the scheduler does not load has a free slot.
+
+The first applies only to a TLP started without room. The longest time that
+each of the other three holds ``dma_ready`` low is given in the interface
+specification, section 4.4. The link write buffer drains a word in every
+cycle without a walk read of its bank, and the walk never reads in two
+cycles in a row (section 4.1).
 
 2.3 Class room
 --------------
