@@ -546,16 +546,43 @@
     cfg_push({22'h0, value[9:0]}, 1'b1);
   endfunction
 
+  // A core reset that falls less than this before cfg_clk edge 1 may be
+  // missed by that edge, so cfg_pkt_ready can still be high at edge 2.
+  localparam real CFG_SETUP_WINDOW_NS = 0.1;
+
+  int  core_reset_cfg_edge = 0;
+  real core_reset_counted  = -1.0;
+  real core_reset_lead_ns  = 0.0;
+  bit  core_reset_in_setup = 1'b0;
+
   always @(posedge cfg_clk) begin
     logic ready_edge;
+    bit   ready_may_be_high;
     ready_edge = cfg_pkt_ready;
     if (!cfg_judge && cfg_reset_edges >= 3)
       cfg_judge = 1'b1;
+
+    // cfg_clk edges since the core reset fell
+    if (!core_rst_n && $realtime > core_rst_fall_time) begin
+      if (core_reset_counted != core_rst_fall_time) begin
+        core_reset_counted  = core_rst_fall_time;
+        core_reset_cfg_edge = 0;
+        core_reset_lead_ns  = $realtime - core_rst_fall_time;
+        core_reset_in_setup = core_reset_lead_ns < CFG_SETUP_WINDOW_NS;
+      end
+      core_reset_cfg_edge++;
+    end else begin
+      core_reset_cfg_edge = 0;
+    end
+    ready_may_be_high = core_reset_cfg_edge == 1 || (core_reset_cfg_edge == 2 && core_reset_in_setup);
+
     cfg_taken = 1'b0;
     if (cfg_judge) begin
-      if ((!cfg_rst_n || !core_rst_n) && $realtime > core_rst_fall_time && $realtime > cfg_rst_fall_time &&
-          ready_edge !== 1'b0)
-        fail($sformatf("cfg_pkt_ready is not low at cfg_clk edge %0d of a reset", cfg_reset_edges + 1));
+      if (!cfg_rst_n && $realtime > cfg_rst_fall_time && ready_edge !== 1'b0)
+        fail($sformatf("cfg_pkt_ready is not low at cfg_clk edge %0d of a configuration reset", cfg_reset_edges + 1));
+      if (!core_rst_n && core_reset_cfg_edge > 0 && !ready_may_be_high && ready_edge !== 1'b0)
+        fail($sformatf("cfg_pkt_ready is not low at cfg_clk edge %0d of a core reset asserted %0.3f ns before edge 1",
+                       core_reset_cfg_edge, core_reset_lead_ns));
       if (cfg_rst_n && core_rst_n && !cfg_ready_seen) begin
         if (ready_edge === 1'b1)
           cfg_ready_seen = 1'b1;
@@ -564,13 +591,22 @@
           cfg_late_flagged = 1'b1;
         end
       end
-      cfg_taken = cfg_rst_n && core_rst_n && cfg_pkt_valid && ready_edge === 1'b1;
+      cfg_taken = cfg_rst_n && cfg_pkt_valid && ready_edge === 1'b1;
     end
     if (cfg_taken) begin
       void'(cfg_q.pop_front());
       cfg_words_taken++;
       cfg_src_in_packet = !cfg_pkt_last;
-      cfg_decode(cfg_pkt_data, cfg_pkt_last);
+
+      // A word taken after the core reset fell is accepted as before it and
+      // then cleared with the settings. The rest of its packet is discarded.
+      if (core_rst_n) begin
+        cfg_decode(cfg_pkt_data, cfg_pkt_last);
+      end else begin
+        cfgd_discard   = !cfg_pkt_last;
+        cfgd_in_packet = 1'b0;
+        cfgd_remaining = 0;
+      end
       if (trace_on)
         $display("TRACE %0d CFGW %08h %0d", cycle, cfg_pkt_data, cfg_pkt_last);
     end

@@ -263,11 +263,16 @@
     return (edge_ns - cfg_ready_changed_ns <= CFG_READY_BUDGET_NS) ? cfg_ready_held : cfg_ready_now;
   endfunction
 
-  // The source takes the word at the edge as it sees the port. The packet of
-  // that word was cut by the core reset, so the bench discards it whole.
+  // The source takes the word at the edge as it sees the port. A word taken
+  // at the port is already counted by the source model. The packet of a word
+  // that only the source saw taken was cut by the core reset, so the bench
+  // discards it whole.
   task automatic source_edge(real edge_ns, output bit taken);
     #(edge_ns - $realtime + 0.01);
-    taken = cfg_rst_n && cfg_pkt_valid && cfg_ready_at_source(edge_ns) === 1'b1 && !cfg_taken;
+    taken = cfg_taken;
+    if (taken)
+      return;
+    taken = cfg_rst_n && cfg_pkt_valid && cfg_ready_at_source(edge_ns) === 1'b1;
     if (!taken)
       return;
     void'(cfg_q.pop_front());
