@@ -17,7 +17,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique -Itb -j $(BENCH_THREADS) \
                    --top-module txarb_tb -o bench
 
-.PHONY: bench bench-build bench-trace bench-depth bench-model cases
+.PHONY: bench bench-build bench-trace bench-depth bench-skew bench-model cases
 
 # ============================================================================
 # Build
@@ -81,6 +81,26 @@ bench-depth: $(BENCH_DIR)/cells.v
 	  echo "WINDOW_DEPTH $$depth: $$(grep -h '^FIGURE\|^BENCH' $(BENCH_DIR)/depth$$depth/run.log | tr '\n' ' ')"; \
 	done
 	@! grep -L "^BENCH PASS" $(foreach depth,$(BENCH_DEPTHS),$(BENCH_DIR)/depth$(depth)/run.log) | grep .
+
+# ============================================================================
+# Configuration reset skewed across the read half
+# ============================================================================
+
+# This run forces a net inside the design, which the sign-off bench may not
+# reach, so it has a build of its own with only the skew run in it.
+SKEW_DIR ?= $(BENCH_DIR)/skew
+
+$(SKEW_DIR)/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	mkdir -p $(SKEW_DIR)
+	$(BENCH_VERILATOR) +define+TXARB_TB_SKEW --Mdir $(SKEW_DIR) $(BENCH_MODELS) $(BENCH_RTL) tb/txarb_tb.sv \
+	  > $(SKEW_DIR)/build.log 2>&1 \
+	  || (grep -m 20 "%Error" $(SKEW_DIR)/build.log; exit 1)
+
+bench-skew: $(SKEW_DIR)/bench
+	@$(SKEW_DIR)/bench +verilator+seed+1 +test=cfg_reset_skew > $(SKEW_DIR)/run.log 2>&1; \
+	 grep -m 4 "^ERROR" $(SKEW_DIR)/run.log; \
+	 grep "^BENCH" $(SKEW_DIR)/run.log; \
+	 grep -q "^BENCH PASS" $(SKEW_DIR)/run.log
 
 # ============================================================================
 # Reference model and case files

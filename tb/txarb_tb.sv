@@ -114,8 +114,12 @@ module txarb_tb;
   );
 
   `include "txarb_tb_env.svh"
+`ifdef TXARB_TB_SKEW
+  `include "txarb_tb_skew.svh"
+`else
   `include "txarb_tb_tests.svh"
   `include "txarb_tb_sched_faults.svh"
   `include "txarb_tb_port_faults.svh"
+`endif
 
 endmodule
