@@ -112,12 +112,13 @@ set cfg_scan_outputs [get_ports {scan_out[16]}]
 if {$mode eq "flow"} {
     set_false_path -setup -from $test_inputs
 }
-# The test pins carry a delay on each clock, and each flop takes them against
-# its own clock. In shift the clock crossing bound below would otherwise time
-# them from the input delay of the other clock.
+# The test pins carry a delay on each clock and are timed against the flop's
+# own clock at the shift period. From the other clock's delay they are
+# bounded by that period too, since they change only between shift bursts,
+# not by the 1,250 ps crossing bound below.
 if {$mode eq "shift"} {
-    set_false_path -setup -from [get_clocks cfg_clk] -through $test_inputs -to [get_clocks core_clk]
-    set_false_path -setup -from [get_clocks core_clk] -through $test_inputs -to [get_clocks cfg_clk]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $test_inputs -to [get_clocks core_clk]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $test_inputs -to [get_clocks cfg_clk]
 }
 
 # ----------------------------------------------------------------------------
