@@ -286,10 +286,11 @@ are taken while the cost of each, counted in egress beats, is at most the
 deficit, which the cost then reduces. Its turn ends when its queues are empty,
 which clears the deficit and takes it off the list, or when none of its queue
 heads can be taken, which puts it at the end of the list with its deficit
-kept. A head cannot be taken when its cost exceeds the deficit, when ordering
-holds it (section 7.4), or when its class window is full and the oldest TLP
-there lacks credits. A full window whose oldest TLP has credits will drain, so
-the turn waits for it.
+kept. Functions whose turns end in this way rejoin the end of the list in
+the order in which their turns ended. A head cannot be taken when its cost
+exceeds the deficit, when ordering holds it (section 7.4), or when its class
+window is full and the oldest TLP there lacks credits. A full window whose
+oldest TLP has credits will drain, so the turn waits for it.
 
 A function that is alone on its PF's list may be given the quanta of several
 turns at once, since no other function of the PF is waiting. A function also

@@ -116,6 +116,8 @@ old[s], aged[s]            2 x 512      age marks of the arrival number of the T
 successor in A2            1            has-next, link and E1 tests of the item in A2 (5.2)
 dequeue write              1            non-empty write of the previous cycle's commit (5.2)
 round count, spent         per PF       signed beats taken in the current pick round
+turn order                 4 x 25       for each context, the contexts whose turns ended before its own
+quantum age, urgent        5            cycles that the quantum write has waited (4.5)
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
 
@@ -300,15 +302,16 @@ select among the results.
 Each DRR memory has one write per cycle. E0 has priority when it writes (a
 head set of a function on the list but not in the tail word, or an
 activation append to a non-empty list), then a re-append (the two engines of
-the memory in turn), then a quantum write. A re-append or resume of a PF is
-not made in a cycle with an activation of that PF, which would take the same
-list tail or idle front. Only an enqueue that writes holds a re-append back:
-a stream of enqueues to the functions of a memory would otherwise keep every
-finalized function of its PFs off the list and use up the contexts. A quantum
-write waits while a re-append of its PFs is requested. A re-append that waits
-keeps its append flag, and ``cfg_quantum_ready`` is low while the quantum
-write waits. The writers exclude each other, so the port is an AND-OR of
-their words.
+the memory in turn), then a quantum write. A quantum write that has waited
+16 cycles is *urgent* and goes ahead of the re-appends of its memory until it
+is made. A re-append or resume of a PF is not made in a cycle with an
+activation of that PF, which would take the same list tail or idle front.
+Only an enqueue that writes holds a re-append back: a stream of enqueues to
+the functions of a memory would otherwise keep every finalized function of
+its PFs off the list and use up the contexts. A re-append that waits keeps
+its append flag, and ``cfg_quantum_ready`` is low while the quantum write
+waits. The writers exclude each other, so the port is an AND-OR of their
+words.
 
 5 Load Pipeline
 ===============
@@ -489,12 +492,19 @@ because the probe would learn the same aged number.
 A done context with no loads in L, A1 or A2 is finalized in that cycle, from
 its own flops, so that no commit of the cycle reaches the list or the active
 bits. The function is empty when no head valid bit is set and no E0 enqueue
-of the function is in the cycle. An empty function is dropped and its context freed. Any other sets the
-append flag, and the append takes place in a later cycle by section 4.2, when
-the DRR write port allows. When the engine has no front, its list is empty and
-no activation of the PF is in the cycle, the context instead becomes the front
-again (*resume*): the deficit takes ``min(deficit + quantum, 2047)`` and the
-walks start at the committed heads.
+of the function is in the cycle. An empty function is dropped and its
+context freed. Any other sets the append flag, and the append takes place in
+a later cycle by section 4.2, when the DRR write port allows. When the engine
+has no front, its list is empty and no activation of the PF is in the cycle,
+the context instead becomes the front again (*resume*): the deficit takes
+``min(deficit + quantum, 2047)`` and the walks start at the committed heads.
+
+Finalized functions rejoin the list in the order in which their turns ended.
+Each engine keeps that order in its turn order flops, which record for every
+context the contexts that were done when it left the front. Only the context
+whose turn ended first among the done contexts may be appended or resumed, so
+a context that is finalized early waits for the last loads of an earlier one,
+at most three cycles.
 
 6 Windows and Pick
 ==================
@@ -589,7 +599,7 @@ LT      I-stage load of the granted engine or of an E0          E2 link write (o
 DRR0/1  1. E0 activation read of a direct front                init pass (exclusive)
         2. list reads of the two PFs, in turn                  1. E0 head set or activation append
                                                                2. re-append of the two PFs, in turn
-                                                               3. quantum write
+                                                               3. quantum write, ahead of 2 once urgent
 ======  =====================================================  =====================================================
 
 10 Latency and Throughput

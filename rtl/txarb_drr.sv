@@ -86,6 +86,11 @@ module txarb_drr
   localparam int CONTEXTS     = 5;
   localparam int CONTEXT_BITS = 3;
 
+  // A quantum write that has waited this many cycles goes ahead of the
+  // re-appends of its memory
+  localparam int QUANTUM_AGE_LIMIT = 16;
+  localparam int QUANTUM_AGE_BITS  = $clog2(QUANTUM_AGE_LIMIT);
+
   // Walk states
   localparam logic [1:0] WALK_NONE  = 2'd0;
   localparam logic [1:0] WALK_READY = 2'd1;
@@ -188,6 +193,15 @@ module txarb_drr
   logic [1:0]   append_turn_d;
   logic [1:0]   read_turn_q;
   logic [1:0]   read_turn_d;
+
+  // Order in which the contexts of each engine ended their turns. Bit
+  // [p][k][j] is set when context j ended its turn before context k.
+  logic [3:0][CONTEXTS-1:0][CONTEXTS-1:0] ended_before_q;
+  logic [3:0][CONTEXTS-1:0][CONTEXTS-1:0] ended_before_d;
+
+  // Cycles that the quantum write has waited for the DRR write port
+  logic [QUANTUM_AGE_BITS-1:0] quantum_age_q;
+  logic                        quantum_urgent_q;
   logic         init_done_q;
   logic [6:0]   init_index_q;
   logic [11:0]  draining_q;
@@ -294,15 +308,25 @@ module txarb_drr
   logic [3:0][CONTEXT_BITS-1:0] append_index;
   logic [3:0]               append_exists;
 
+  // Finalized functions rejoin the list in the order in which their turns
+  // ended. Only the context whose turn ended first among those that are done
+  // may be appended, so a later one waits for its loads to arrive.
+  logic [3:0][CONTEXTS-1:0] context_ended;
+  logic [3:0][CONTEXTS-1:0] context_first;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       free_index[p]    = '0;
       free_exists[p]   = 1'b0;
       append_index[p]  = '0;
       append_exists[p] = 1'b0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        context_ended[p][k] = ctx_q[p][k].valid && ctx_q[p][k].done;
+      end
       for (int k = CONTEXTS - 1; k >= 0; k--) begin
         context_free[p][k]  = !ctx_q[p][k].valid;
-        append_wanted[p][k] = ctx_q[p][k].valid && ctx_q[p][k].append;
+        context_first[p][k] = (context_ended[p] & ended_before_q[p][k]) == '0;
+        append_wanted[p][k] = ctx_q[p][k].valid && ctx_q[p][k].append && context_first[p][k];
         if (context_free[p][k]) begin
           free_index[p]  = CONTEXT_BITS'(k);
           free_exists[p] = 1'b1;
@@ -371,6 +395,7 @@ module txarb_drr
   logic [3:0]       reappend_write;
   logic [3:0]       reappend_now;
   logic [1:0]       quantum_write;
+  logic [1:0]       quantum_first;
   logic [1:0]       write_init;
   logic [1:0]       write_e0;
   logic [1:0]       write_reappend;
@@ -404,15 +429,19 @@ module txarb_drr
       e0_write_address[m] = head_set_write[m] ? enq_func[7:1] : {list_q[enq_pf].tail, enq_pf[1]};
     end
 
-    // Re-appends take the port that E0 leaves, the two PFs of a memory in turn
+    // Re-appends take the port that E0 leaves, the two PFs of a memory in
+    // turn, unless a quantum write of the memory has waited too long
+    for (int m = 0; m < 2; m++) begin
+      quantum_first[m] = quantum_urgent_q && cfg_quantum_func[0] == 1'(m);
+    end
     for (int p = 0; p < 4; p++) begin
-      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !e0_write[p % 2];
+      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !e0_write[p % 2] && !quantum_first[p % 2];
       reappend_write[p] = reappend_write[p] && !(reappend_request[p ^ 2] && list_q[p ^ 2].count != '0 && append_turn_q[p % 2] != 1'(p / 2));
       reappend_now[p]   = reappend_request[p] && (list_q[p].count == '0 || reappend_write[p]);
     end
 
     for (int m = 0; m < 2; m++) begin
-      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !e0_write[m] && !reappend_request[m] && !reappend_request[m + 2];
+      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !e0_write[m] && !reappend_write[m] && !reappend_write[m + 2];
     end
     cfg_quantum_ready = quantum_write[cfg_quantum_func[0]];
 
@@ -1026,6 +1055,9 @@ module txarb_drr
         append_heads[p]      = resume_heads[p];
         append_head_valid[p] = resume_head_valid[p];
         append_quantum[p]    = ctx_q[p][append_index[p]].quantum;
+        if (cfg_quantum_ready && cfg_quantum_func == {ctx_q[p][append_index[p]].member, 2'(p)}) begin
+          append_quantum[p]  = cfg_quantum;
+        end
       end
 
       count_up[p]   = list_q[p].count + 7'd1;
@@ -1063,6 +1095,7 @@ module txarb_drr
     engine_next_d = engine_next_q;
     append_turn_d = append_turn_q;
     read_turn_d   = read_turn_q;
+    ended_before_d = ended_before_q;
     l_item_d      = '0;
     a1_item_d     = l_item_q;
     a_item_d      = a1_item_q;
@@ -1237,11 +1270,18 @@ module txarb_drr
       end
     end
 
-    // End of the old front's turn
+    // End of the old front's turn, after the turns that have ended before
     for (int p = 0; p < 4; p++) begin
       if ((do_pop[p] || do_idle[p]) && front_q[p].valid) begin
         ctx_d[p][front_q[p].context_index].done = 1'b1;
         front_d[p].valid = 1'b0;
+        for (int k = 0; k < CONTEXTS; k++) begin
+          if (front_q[p].context_index == CONTEXT_BITS'(k)) begin
+            ended_before_d[p][k] = context_ended[p];
+          end else begin
+            ended_before_d[p][k][front_q[p].context_index] = 1'b0;
+          end
+        end
       end
     end
 
@@ -1451,6 +1491,7 @@ module txarb_drr
     engine_next_q <= engine_next_d;
     append_turn_q <= append_turn_d;
     read_turn_q   <= read_turn_d;
+    ended_before_q <= ended_before_d;
     l_item_q      <= l_item_d;
     a1_item_q     <= a1_item_d;
     a_item_q      <= a_item_d;
@@ -1477,6 +1518,8 @@ module txarb_drr
     if (!rst_n) begin
       read_valid_q           <= '0;
       write_previous_valid_q <= '0;
+      quantum_age_q          <= '0;
+      quantum_urgent_q       <= 1'b0;
       draining_q             <= '0;
       enq_arrival_q          <= '0;
       block_start_q          <= 1'b0;
@@ -1485,6 +1528,13 @@ module txarb_drr
     end else begin
       read_valid_q           <= mem_read_enable;
       write_previous_valid_q <= mem_write_enable;
+      if (!cfg_quantum_valid || cfg_quantum_ready) begin
+        quantum_age_q    <= '0;
+        quantum_urgent_q <= 1'b0;
+      end else if (init_done_q && !quantum_urgent_q) begin
+        quantum_age_q    <= quantum_age_q + 1'b1;
+        quantum_urgent_q <= quantum_age_q == QUANTUM_AGE_BITS'(QUANTUM_AGE_LIMIT - 1);
+      end
       draining_q             <= eligible;
       if (enq_valid) begin
         enq_arrival_q <= enq_arrival_q + 13'd1;
