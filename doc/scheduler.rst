@@ -82,6 +82,8 @@ Bits       Field       Content
 44:36      head NP     first uncommitted slot of queue (f, NP)
 53:45      head CPL    first uncommitted slot of queue (f, CPL)
 56:54      head valid  bit c set when queue (f, c) is not empty
+58:57      order held  bit c - 1 set when a P of f held class c (NP or CPL) back in its last
+                       turn (section 5.1)
 =========  ==========  ========================================================================
 
 The word of a function is valid in memory only while the function is on its
@@ -101,7 +103,7 @@ has_next[s]                512          the LT entry of slot s holds its success
 active[f]                  256          f is on its active list or held by its engine
 list count, head, tail     per PF       members on the active list, first and last member
 class counts               per PF       members on the active list with a non-empty queue, by class
-tail word                  per PF       deficit, heads and head valid of the list tail
+tail word                  per PF       deficit, heads, head valid and order held bits of the list tail
 head word                  per PF       DRR word of the list head, with valid and reading flags
 context 0 to 4             per engine   function state held by the engine (below)
 front                      per engine   walk of the function being served (below)
@@ -124,13 +126,15 @@ candidate history          per PF       the PF had a candidate in each of the la
 A *context* holds a function that the engine has taken off the list. Its
 fields are: valid, member, quantum, deficit, heads and head valid (the
 committed heads), a generation bit per class, the count of its loads in L, A1
-and A2 (0 to 3), a done flag (the front has left it), an append flag, a
+and A2 (0 to 3), a done flag (the front has left it), an append flag, an
+order held bit for NP and for CPL (collected in this turn for the next), a
 P-loaded flag, and the P order fields ``p_last``, ``p_fail`` and ``p_head``
 (13 bits and a valid bit each). Each engine has five contexts.
 
 The *front* is the one context that an engine is serving. It adds a walk per
-class (slot and state), a stop flag per class, and a flag that the quantum of
-a new activation is still being read. The walk state of a class is one of the
+class (slot and state), a stop flag per class, an order probe flag for NP and
+for CPL (the order held bits of the function's last turn), and a flag that
+the quantum of a new activation is still being read. The walk state of a class is one of the
 following.
 
 =======  ======================================================================
@@ -194,11 +198,13 @@ A stuck front acts in this order:
    (or, with list count 1, the tail word) is in flops, the popped function
    makes its first load in the same cycle (*pop and load*): its P head when
    it has one, else its first class in turn. The class needs room, and an NP
-   or CPL class also needs no P of the function in a draining P buffer. A pop
+   or CPL class also needs no P of the function in a draining P buffer unless
+   its order held bit is set in the word. A pop
    and load is refused for list count 1 in a cycle with any enqueue of the PF,
    which keeps the enqueue lookups off the load grant.
 2. *Renew*: when the front is alone on its PF (below) and some class would be
-   loadable but for its stop flag, the stop flags clear.
+   loadable but for its stop flag, the stop flags clear and the order held
+   bits become the order probe flags (5.1).
 3. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
    its function and the engine has no front.
 4. Otherwise the front waits.
@@ -214,7 +220,10 @@ functions can take nothing commits whatever its cost, and the deficit then falls
 by the cost, or to 0 when the cost exceeds it. This is how section 7.2 of the
 interface specification gives a lone function the quanta of several turns at
 once. The shares among functions that can take TLPs together are not
-changed, since none of them waits while the lone function is served.
+changed, since none of them waits while the lone function is served. A lone
+front that is not stuck and whose deficit is 0 starts a new turn in place
+in a cycle without an arrival of its own at A2: the deficit takes the
+quantum, and the order held bits become the order probe flags.
 
 A left context is *done*. It stays with the engine until its loads have
 arrived, and is then *finalized* (section 5.4). An idle engine with an empty
@@ -350,17 +359,30 @@ A class is loadable at I when its walk is READY, or NEXT with
 the loads in flight, or the quantum of a new activation is still on its way,
 or the front is alone (4.1); and it has room. An NP or CPL class is not
 loadable while a P of the function is in L, A1 or A2, or in its P buffer
-with ``draining`` set: the order check would fail it until that P is sent. A
-P buffer whose head lacks credits does not hold the class back, so that a
-completion with RO can pass. Only the walk of the load in L can be in NEXT,
-so ``lt_next_valid`` belongs to it. Room compares the *outstanding* count (buffer entries plus items
-of (p, c) in L, A1 and A2) with C plus the picks of the buffer in the last four
-cycles: room is outstanding < C + picks. A buffer that is picked every cycle so
-lets one queue stream at one load per cycle, while a buffer that is not picked
-takes no more loads than it has entries. Loads that find the buffer full fail
-at A2 and are loaded again (5.3). P loads come first, so that the arrival
-numbers of a function's P TLPs are known before its NP and CPL TLPs are
-checked. The *P probe*: the first P load of a context needs no room.
+with ``draining`` set, since the order check would fail it if that P is
+older. A P buffer whose head lacks credits does not hold the class back, so
+that a completion with RO can pass. Only the walk of the load in L can be in
+NEXT, so ``lt_next_valid`` belongs to it. Room compares the *outstanding*
+count (buffer entries plus items of (p, c) in L, A1 and A2) with C plus the
+picks of the buffer in the last four cycles: room is outstanding < C + picks.
+A buffer that is picked every cycle so lets one queue stream at one load per
+cycle, while a buffer that is not picked takes no more loads than it has
+entries. Loads that find the buffer full fail at A2 and are loaded again
+(5.3). The *P probe*: the first P load of a context needs no room.
+
+The P TLPs that hold an NP or CPL class back this way may all be younger than
+its head, and a function that keeps sending posted TLPs would then hold it
+for ever. A class that is held back in a cycle in which it would otherwise be
+loadable, or whose load is refused by the order check at A2, sets its order
+held bit in the context. The bits go with the function through the list
+(bits 58:57 of its DRR word, or the tail word) and become the order probe
+flags of its next turn, which is also the start of a new turn in place for a
+front that is alone (4.1). A class with its order probe flag set is loadable
+whatever P of the function is in flight or draining, and the flag clears at
+its load. The loads of a turn are taken in this order: the P probe, so that
+the number of the P head is known before the order check of any NP or CPL,
+then a class with its order probe flag set, then P, then the other classes in
+turn.
 
 The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
 NEXT that is not loaded again becomes READY at ``lt_next`` when

@@ -112,6 +112,7 @@ module txarb_drr
     logic [1:0]      inflight;
     logic            done;
     logic            append;
+    logic [2:1]      order_wait;
     logic            posted_loaded;
     logic            posted_last_valid;
     logic [12:0]     posted_last;
@@ -128,6 +129,7 @@ module txarb_drr
     logic [2:0][1:0] walk_state;
     logic [2:0]      stop;
     logic            quantum_wait;
+    logic [2:1]      order_probe;
     logic [1:0]      class_next;
   } front_t;
 
@@ -139,6 +141,8 @@ module txarb_drr
     logic [10:0]     tail_deficit;
     logic [2:0][8:0] tail_heads;
     logic [2:0]      tail_head_valid;
+    logic [2:1]      tail_order;
+    logic [2:1]      head_order;
     logic            head_word_valid;
     logic            head_word_reading;
     drr_word_t       head_word;
@@ -410,9 +414,13 @@ module txarb_drr
   end
 
   // Old tail word written at an append
-  function automatic logic [63:0] tail_word(input logic [2:0] head_valid, input logic [2:0][8:0] heads, input logic [5:0] link, input logic [10:0] deficit);
-    return {7'd0, head_valid, heads, link, deficit, 10'd0};
+  function automatic logic [63:0] tail_word(input logic [2:1] order, input logic [2:0] head_valid, input logic [2:0][8:0] heads, input logic [5:0] link, input logic [10:0] deficit);
+    return {5'd0, order, head_valid, heads, link, deficit, 10'd0};
   endfunction
+
+  // Fields that an append writes: the state and the order probe flags of
+  // the NP and CPL classes, bits 58 and 57
+  localparam logic [63:0] MASK_LIST = MASK_STATE | 64'h0600_0000_0000_0000;
 
   localparam logic [63:0] INIT_WORD = 64'(QUANTUM_DEFAULT);
 
@@ -424,8 +432,8 @@ module txarb_drr
       append_write[m]   = enq_memory == 1'(m) && activate_append[enq_pf] && list_q[enq_pf].count != '0;
       e0_write[m]         = head_set_write[m] || append_write[m];
       e0_write_data[m]    = (64'(enq_word) & {64{head_set_write[m]}})
-                          | (tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit) & {64{append_write[m]}});
-      e0_write_mask[m]    = (head_mask(enq_class) & {64{head_set_write[m]}}) | (MASK_STATE & {64{append_write[m]}});
+                          | (tail_word(list_q[enq_pf].tail_order, list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit) & {64{append_write[m]}});
+      e0_write_mask[m]    = (head_mask(enq_class) & {64{head_set_write[m]}}) | (MASK_LIST & {64{append_write[m]}});
       e0_write_address[m] = head_set_write[m] ? enq_func[7:1] : {list_q[enq_pf].tail, enq_pf[1]};
     end
 
@@ -452,7 +460,7 @@ module txarb_drr
       write_e0[m]       = init_done_q && e0_write[m];
       write_reappend[m] = reappend_write[m] || reappend_write[m + 2];
       for (int h = 0; h < 2; h++) begin
-        reappend_word[m][h] = tail_word(tail_head_valid_now[m + 2 * h], tail_heads_now[m + 2 * h], ctx_q[m + 2 * h][append_index[m + 2 * h]].member, list_q[m + 2 * h].tail_deficit);
+        reappend_word[m][h] = tail_word(list_q[m + 2 * h].tail_order, tail_head_valid_now[m + 2 * h], tail_heads_now[m + 2 * h], ctx_q[m + 2 * h][append_index[m + 2 * h]].member, list_q[m + 2 * h].tail_deficit);
       end
       mem_write_enable[m]  = write_init[m] || write_e0[m] || write_reappend[m] || quantum_write[m];
       mem_write_address[m] = (init_index_q & {7{write_init[m]}})
@@ -467,7 +475,7 @@ module txarb_drr
                            | (64'(cfg_quantum) & {64{quantum_write[m]}});
       mem_write_mask[m]    = {64{write_init[m]}}
                            | (e0_write_mask[m] & {64{write_e0[m]}})
-                           | (MASK_STATE & {64{write_reappend[m]}})
+                           | (MASK_LIST & {64{write_reappend[m]}})
                            | (MASK_QUANTUM & {64{quantum_write[m]}});
     end
   end
@@ -481,6 +489,8 @@ module txarb_drr
   // set, quantum), or cannot occur (an append to a list of one blocks the pop).
   drr_word_t [1:0] read_word;
   drr_word_t [1:0] read_word_written;
+  logic [1:0][2:1] read_order;
+  logic [1:0][2:1] read_order_written;
   logic [1:0][5:0] write_hit;
   logic [5:0][63:0] written;
 
@@ -491,7 +501,8 @@ module txarb_drr
       if (write_previous_valid_q[m] && write_previous_address_q[m] == read_address_q[m]) begin
         word = merge_word(word, write_previous_data_q[m], write_previous_mask_q[m]);
       end
-      read_word[m] = drr_word_t'(word[56:0]);
+      read_word[m]  = drr_word_t'(word[56:0]);
+      read_order[m] = word[58:57];
 
       // The write of this cycle is merged for each writer, whose address is
       // known early, so that the late write enables only select the result
@@ -503,15 +514,16 @@ module txarb_drr
       write_hit[m][5] = quantum_write[m] && cfg_quantum_func[7:1] == read_address_q[m];
       written[0] = INIT_WORD;
       written[1] = merge_word(word, 64'(enq_word), head_mask(enq_class));
-      written[2] = merge_word(word, tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit), MASK_STATE);
-      written[3] = merge_word(word, reappend_word[m][0], MASK_STATE);
-      written[4] = merge_word(word, reappend_word[m][1], MASK_STATE);
+      written[2] = merge_word(word, tail_word(list_q[enq_pf].tail_order, list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit), MASK_LIST);
+      written[3] = merge_word(word, reappend_word[m][0], MASK_LIST);
+      written[4] = merge_word(word, reappend_word[m][1], MASK_LIST);
       written[5] = merge_word(word, 64'(cfg_quantum), MASK_QUANTUM);
       word = word & {64{write_hit[m] == '0}};
       for (int w = 0; w < 6; w++) begin
         word |= written[w] & {64{write_hit[m][w]}};
       end
-      read_word_written[m] = drr_word_t'(word[56:0]);
+      read_word_written[m]  = drr_word_t'(word[56:0]);
+      read_order_written[m] = word[58:57];
     end
   end
 
@@ -547,6 +559,7 @@ module txarb_drr
   logic [3:0]           stuck_unlinked;
   logic [3:0][CONTEXTS-1:0] front_select;
   logic [3:0][CONTEXTS-1:0] context_left;
+  logic [3:0][CONTEXTS-1:0] context_spent;
   logic [3:0][CONTEXTS-1:0] context_posted;
   logic [3:0]           front_posted_loaded;
   logic [3:0]           deficit_left;
@@ -560,6 +573,8 @@ module txarb_drr
   logic [3:0]           request;
   logic [3:0][1:0]      load_class_of;
   logic [3:0][2:0]      load_select;
+  logic [3:0][2:1]      order_first;
+  logic [3:0][2:1]      order_held;
   logic [3:0][2:0][1:0] class_order;
   logic [3:0]           grant;
   logic [1:0]           grant_engine;
@@ -574,6 +589,7 @@ module txarb_drr
       for (int k = 0; k < CONTEXTS; k++) begin
         front_select[p][k]   = front_q[p].context_index == CONTEXT_BITS'(k);
         context_left[p][k]   = ctx_q[p][k].deficit[10:2] != '0 || ctx_q[p][k].deficit[1:0] > ctx_q[p][k].inflight;
+        context_spent[p][k]  = ctx_q[p][k].deficit == '0;
         context_posted[p][k] = 1'b0;
         for (int e = 0; e < ENTRIES; e++) begin
           if (posted_valid[p][e] && posted_member[p][e] == ctx_q[p][k].member) begin
@@ -639,8 +655,16 @@ module txarb_drr
         slot_now[p][c] = (front_q[p].walk_state[c] == WALK_NEXT) ? lt_next_slot : front_q[p].walk_slot[c];
         probe[p][c] = c == 0 && !front_posted_loaded[p];
         loadable_ahead[p][c] = init_done_q && front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT)
-                             && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p]);
+                             && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p] || front_q[p].order_probe[c]);
         loadable[p][c] = loadable_ahead[p][c] && !walk_dropped[p][c];
+
+        // An NP or CPL class that only a P of the function holds back is
+        // loaded first in the function's next turn, whatever P it then has
+        // in flight, so that a stream of later posted TLPs cannot hold it
+        if (c != 0) begin
+          order_held[p][c] = init_done_q && front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT)
+                           && !front_q[p].stop[c] && room[p][c] && deficit_left[p] && posted_own[p] && !front_q[p].order_probe[c];
+        end
 
         // A buffer without room keeps the turn while its head can be picked or
         // loads of it are still in flight
@@ -657,13 +681,22 @@ module txarb_drr
       stuck_linked[p]     = front_q[p].valid && !request_linked[p] && waiting_ahead[p] == '0;
       stuck_unlinked[p]   = front_q[p].valid && !request_unlinked[p] && (waiting_ahead[p] & ~walk_next[p]) == '0;
 
-      // P first, so that its arrival numbers are known before any NP or CPL
-      // of the function is checked, then the other classes in turn
+      // The P probe first, so that the number of the P head is known before
+      // any NP or CPL of the function is checked, then an NP or CPL class
+      // held in the function's last turn, then P and the other classes in
+      // turn
       class_order[p][0] = front_q[p].class_next;
       class_order[p][1] = next_class(front_q[p].class_next);
       class_order[p][2] = next_class(next_class(front_q[p].class_next));
+      order_first[p][1] = loadable[p][1] && front_q[p].order_probe[1];
+      order_first[p][2] = loadable[p][2] && front_q[p].order_probe[2];
       load_select[p] = '0;
-      if (loadable[p][0]) begin
+      if (loadable[p][0] && probe[p][0]) begin
+        load_select[p][0] = 1'b1;
+      end else if (order_first[p] != '0) begin
+        load_select[p][1] = order_first[p][1] && !(order_first[p][2] && front_q[p].class_next == CLASS_CPL);
+        load_select[p][2] = !load_select[p][1];
+      end else if (loadable[p][0]) begin
         load_select[p][0] = 1'b1;
       end else if (loadable[p][class_order[p][0]]) begin
         load_select[p][class_order[p][0]] = 1'b1;
@@ -834,8 +867,10 @@ module txarb_drr
   logic [3:0]      do_pop;
   logic [3:0]      do_renew;
   logic [3:0]      do_idle;
+  logic [3:0]      lone_turn;
   logic [3:0]      append_here;
   drr_word_t [3:0] pop_source;
+  logic [3:0][2:1] pop_order;
   logic [3:0]      pop_quantum_written;
 
   always_comb begin
@@ -855,9 +890,14 @@ module txarb_drr
       do_renew[p] = stuck[p] && !do_pop[p] && alone[p] && renewable[p];
       do_idle[p]  = stuck[p] && !do_pop[p] && !do_renew[p] && exhausted[p];
 
+      lone_turn[p] = alone[p] && !stuck[p] && (front_select[p] & context_spent[p]) != '0
+                   && !(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == front_q[p].context_index);
+
       // Word of the function taken off the list
       pop_source[p] = list_q[p].head_word_valid ? list_q[p].head_word : read_word[p % 2];
+      pop_order[p]  = list_q[p].head_word_valid ? list_q[p].head_order : read_order[p % 2];
       if (list_q[p].count == 7'd1) begin
+        pop_order[p]             = list_q[p].tail_order;
         pop_source[p].deficit    = list_q[p].tail_deficit;
         pop_source[p].heads      = list_q[p].tail_heads;
         pop_source[p].head_valid = list_q[p].tail_head_valid;
@@ -904,6 +944,7 @@ module txarb_drr
   // lookups are kept out by refusing any enqueue of the PF with a list of one.
   logic [3:0][2:0][8:0] next_heads;
   logic [3:0][2:0]      next_head_valid;
+  logic [3:0][2:1]      next_order;
   logic [3:0][1:0]      next_class_of;
   logic [3:0]           next_ready;
   logic [3:0]           request_all;
@@ -915,6 +956,7 @@ module txarb_drr
     for (int p = 0; p < 4; p++) begin
       next_heads[p]      = (list_q[p].count == 7'd1) ? list_q[p].tail_heads : list_q[p].head_word.heads;
       next_head_valid[p] = (list_q[p].count == 7'd1) ? list_q[p].tail_head_valid : list_q[p].head_word.head_valid;
+      next_order[p]      = (list_q[p].count == 7'd1) ? list_q[p].tail_order : list_q[p].head_order;
       if (next_head_valid[p][CLASS_P]) begin
         next_class_of[p] = CLASS_P;
       end else if (next_head_valid[p][class_order[p][0]]) begin
@@ -926,7 +968,7 @@ module txarb_drr
       end
       next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p]
                     && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
-                    && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && !posted_next[p]))
+                    && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
                     && (!front_q[p].valid || waiting[p] == '0);
       request_all[p] = request[p] || next_ready[p];
     end
@@ -1022,6 +1064,7 @@ module txarb_drr
   logic [3:0][2:0][8:0] append_heads;
   logic [3:0][2:0]      append_head_valid;
   logic [3:0][9:0]      append_quantum;
+  logic [3:0][2:1]      append_order;
   logic [3:0][6:0]      count_up;
   logic [3:0][6:0]      count_down;
 
@@ -1049,12 +1092,14 @@ module txarb_drr
         append_heads[p]      = enq_word.heads;
         append_head_valid[p] = enq_word.head_valid;
         append_quantum[p]    = '0;
+        append_order[p]      = '0;
       end else begin
         append_member[p]     = ctx_q[p][append_index[p]].member;
         append_deficit[p]    = ctx_q[p][append_index[p]].deficit;
         append_heads[p]      = resume_heads[p];
         append_head_valid[p] = resume_head_valid[p];
         append_quantum[p]    = ctx_q[p][append_index[p]].quantum;
+        append_order[p]      = ctx_q[p][append_index[p]].order_wait;
         if (cfg_quantum_ready && cfg_quantum_func == {ctx_q[p][append_index[p]].member, 2'(p)}) begin
           append_quantum[p]  = cfg_quantum;
         end
@@ -1211,10 +1256,16 @@ module txarb_drr
             front_d[p].class_next    = next_class(2'(c));
           end
         end
+        front_d[p].order_probe &= ~load_select[p][2:1];
       end
     end
     if (grant != '0) begin
       engine_next_d = grant_engine + 2'd1;
+    end
+
+    // NP and CPL classes held back by a P of the function in this turn
+    for (int p = 0; p < 4; p++) begin
+      ctx_d[p][front_q[p].context_index].order_wait |= order_held[p];
     end
 
     // Quantum of a direct activation
@@ -1240,6 +1291,9 @@ module txarb_drr
     end
     if (fail) begin
       ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
+      if (order_needed && (window_block || queue_block)) begin
+        ctx_d[arriving_engine][arriving_context].order_wait[arriving_class] = 1'b1;
+      end
       if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b1;
         ctx_d[arriving_engine][arriving_context].posted_fail       = arrival_number;
@@ -1251,10 +1305,19 @@ module txarb_drr
       end
     end
 
-    // Renewal in place of a function alone on its PF
+    // Renewal in place of a function alone on its PF. A lone front whose
+    // deficit is used up also starts a new turn in place, with its quantum,
+    // so that a class held back by the function's P TLPs is tried again.
     for (int p = 0; p < 4; p++) begin
       if (do_renew[p]) begin
         front_d[p].stop = '0;
+      end
+      if (do_renew[p] || lone_turn[p]) begin
+        front_d[p].order_probe |= ctx_q[p][front_q[p].context_index].order_wait;
+        ctx_d[p][front_q[p].context_index].order_wait = '0;
+      end
+      if (lone_turn[p]) begin
+        ctx_d[p][front_q[p].context_index].deficit = 11'(ctx_q[p][front_q[p].context_index].quantum);
       end
     end
 
@@ -1299,6 +1362,7 @@ module txarb_drr
         front_d[p].valid         = 1'b1;
         front_d[p].context_index = free_index[p];
         front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].order_probe   = pop_order[p];
         front_d[p].walk_slot     = pop_source[p].heads;
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = pop_source[p].head_valid[c] ? WALK_READY : WALK_NONE;
@@ -1315,6 +1379,9 @@ module txarb_drr
         ctx_d[p][free_index[p]].posted_loaded = next_class_of[p] == CLASS_P;
         front_d[p].walk_state[next_class_of[p]] = WALK_NEXT;
         front_d[p].class_next = next_class(next_class_of[p]);
+        if (next_class_of[p] != CLASS_P) begin
+          front_d[p].order_probe[next_class_of[p]] = 1'b0;
+        end
       end
     end
 
@@ -1322,6 +1389,7 @@ module txarb_drr
     for (int p = 0; p < 4; p++) begin
       if (list_word_arriving[p] && !do_pop[p]) begin
         list_d[p].head_word         = read_word_written[p % 2];
+        list_d[p].head_order        = read_order_written[p % 2];
         list_d[p].head_word_valid   = 1'b1;
         list_d[p].head_word_reading = 1'b0;
       end
@@ -1364,10 +1432,12 @@ module txarb_drr
         ctx_d[p][append_index[p]].append  = 1'b0;
         ctx_d[p][append_index[p]].done    = 1'b0;
         ctx_d[p][append_index[p]].deficit = resume_deficit[p];
+        ctx_d[p][append_index[p]].order_wait = '0;
         front_d[p]               = '0;
         front_d[p].valid         = 1'b1;
         front_d[p].context_index = append_index[p];
         front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].order_probe   = ctx_q[p][append_index[p]].order_wait;
         front_d[p].walk_slot     = resume_heads[p];
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = resume_head_valid[p][c] ? WALK_READY : WALK_NONE;
@@ -1386,6 +1456,7 @@ module txarb_drr
         list_d[p].head_word.deficit    = append_deficit[p];
         list_d[p].head_word.heads      = append_heads[p];
         list_d[p].head_word.head_valid = append_head_valid[p];
+        list_d[p].head_order           = append_order[p];
         list_d[p].head_word_valid      = reappend_now[p];
         list_d[p].head_word_reading    = 1'b0;
       end
@@ -1394,12 +1465,14 @@ module txarb_drr
         list_d[p].head_word.heads      = tail_heads_now[p];
         list_d[p].head_word.head_valid = tail_head_valid_now[p];
         list_d[p].head_word.link       = append_member[p];
+        list_d[p].head_order           = list_q[p].tail_order;
       end
       if (activate_append[p] || reappend_now[p]) begin
         list_d[p].tail            = append_member[p];
         list_d[p].tail_deficit    = append_deficit[p];
         list_d[p].tail_heads      = append_heads[p];
         list_d[p].tail_head_valid = append_head_valid[p];
+        list_d[p].tail_order      = append_order[p];
       end
       if (append_here[p] && !do_pop[p]) begin
         list_d[p].count = count_up[p];
