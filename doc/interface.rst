@@ -290,7 +290,9 @@ kept. Functions whose turns end in this way rejoin the end of the list in
 the order in which their turns ended. A head cannot be taken when its cost
 exceeds the deficit, when ordering holds it (section 7.4), or when its class
 window is full and the oldest TLP there lacks credits. A full window whose
-oldest TLP has credits will drain, so the turn waits for it.
+oldest TLP has credits will drain, so the turn waits for it. A turn thus
+takes exactly what its deficit allows: while a function stays backlogged
+with TLPs of one beat each, every turn takes exactly its quantum.
 
 A function that is alone on its PF's list may be given the quanta of several
 turns at once, since no other function of the PF is waiting. A function also

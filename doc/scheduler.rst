@@ -120,13 +120,15 @@ dequeue write              1            non-empty write of the previous cycle's 
 round count, spent         per PF       signed beats taken in the current pick round
 turn order                 4 x 25       for each context, the contexts whose turns ended before its own
 quantum age, urgent        5            cycles that the quantum write has waited (4.5)
+rewind                     1            engine and context of a rewind in the next cycle (5.5)
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
 
 A *context* holds a function that the engine has taken off the list. Its
 fields are: valid, member, quantum, deficit, heads and head valid (the
 committed heads), a generation bit per class, the count of its loads in L, A1
-and A2 (0 to 3), a done flag (the front has left it), an append flag, an
+and A2 (0 to 3), a done flag (the front has left it), a suspended flag
+(section 5.5), an append flag, an
 order held bit for NP and for CPL (collected in this turn for the next), a
 P-loaded flag, and the P order fields ``p_last``, ``p_fail`` and ``p_head``
 (13 bits and a valid bit each). Each engine has five contexts.
@@ -192,7 +194,11 @@ the change of function costs no load cycle.
 
 A stuck front acts in this order:
 
-1. *Pop*: when the list has a function whose word is available, a context is
+1. *Wake*: when a context of the engine is suspended (5.5), the front leaves
+   its function and the suspended context whose turn ended first takes the
+   front again, with its walks at its committed heads and its deficit as it
+   was. No pop is made while a context is suspended.
+2. *Pop*: when the list has a function whose word is available, a context is
    free, and no append to the same PF with list count 1 is made in the cycle,
    the front leaves its function and takes the next one. When the head word
    (or, with list count 1, the tail word) is in flops, the popped function
@@ -202,12 +208,12 @@ A stuck front acts in this order:
    its order held bit is set in the word. A pop
    and load is refused for list count 1 in a cycle with any enqueue of the PF,
    which keeps the enqueue lookups off the load grant.
-2. *Renew*: when the front is alone on its PF (below) and some class would be
+3. *Renew*: when the front is alone on its PF (below) and some class would be
    loadable but for its stop flag, the stop flags clear and the order held
    bits become the order probe flags (5.1).
-3. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
+4. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
    its function and the engine has no front.
-4. Otherwise the front waits.
+5. Otherwise the front waits.
 
 A function is *alone* on its PF when every other function of the PF, on the
 list or held in another context, can take nothing: each of its non-empty
@@ -442,7 +448,8 @@ The item at A2 belongs to context k of engine p. In order:
    context is the front, walk c becomes READY at X.
    Its stop flag is set only when the cost or the order refused the TLP. A
    fail for room alone leaves the class loadable, so it is loaded again when
-   the buffer has room. A P fail sets ``p_fail`` to its arrival number unless
+   the buffer has room, and rewinds the engine when the context is no longer
+   the front (5.5). A P fail sets ``p_fail`` to its arrival number unless
    it is already valid or the number is aged.
 
 An NP, or a CPL without RO, of function f is *blocked* when one of these holds:
@@ -527,6 +534,32 @@ context the contexts that were done when it left the front. Only the context
 whose turn ended first among the done contexts may be appended or resumed, so
 a context that is finalized early waits for the last loads of an earlier one,
 at most three cycles.
+
+5.5 Rewind
+----------
+
+A front leaves once its loads in flight cover its deficit, so a load can
+still fail for room after its turn has ended. When such a load fails for room
+alone in a buffer whose ``draining`` flag is set, the turn should have waited
+for the buffer (section 4.1), and the engine is rewound in the next cycle
+from the rewind register:
+
+* every load of the engine in L, A1 and A2 is dropped, and the load counts of
+  its contexts are cleared. These loads are all younger than the failed one,
+  so none of them has committed;
+* the failed load's context takes the front again, its done flag clears, and
+  its walks start at its committed heads with the deficit that it has left;
+* the front and every unfinalized context whose turn ended after the failed
+  load's context are suspended, with their deficits and heads as they are.
+  They take the front again in the order of their turns (4.1, *wake*);
+* the engine makes no load, pop, resume or direct activation in that cycle.
+
+The contexts then commit in the order of their turns, and each turn takes
+exactly what its deficit allows. A suspended context is not finalized, and a
+context whose P probe was dropped makes it again unless the number of its P
+head is known. A load that fails for room in a buffer whose head lacks
+credits does not rewind, since its turn ends there by the interface
+specification, section 7.2.
 
 6 Windows and Pick
 ==================

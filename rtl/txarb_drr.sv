@@ -111,6 +111,7 @@ module txarb_drr
     logic [2:0]      generation;
     logic [1:0]      inflight;
     logic            done;
+    logic            suspended;
     logic            append;
     logic [2:1]      order_wait;
     logic            posted_loaded;
@@ -152,6 +153,12 @@ module txarb_drr
     logic                    valid;
     logic [1:0]              engine;
     logic [CONTEXT_BITS-1:0] context_index;
+  } rewind_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic [1:0]              engine;
+    logic [CONTEXT_BITS-1:0] context_index;
     logic [1:0]              class_code;
     logic [8:0]              slot;
     logic                    generation;
@@ -173,6 +180,8 @@ module txarb_drr
   item_t    a1_item_d;
   item_t    a_item_q;
   item_t    a_item_d;
+  rewind_t  rewind_q;
+  rewind_t  rewind_d;
   logic [8:0]   a1_next_q;
   logic [8:0]   a_next_q;
 
@@ -317,6 +326,12 @@ module txarb_drr
   // may be appended, so a later one waits for its loads to arrive.
   logic [3:0][CONTEXTS-1:0] context_ended;
   logic [3:0][CONTEXTS-1:0] context_first;
+  logic [3:0][CONTEXTS-1:0] context_done;
+  logic [3:0][CONTEXTS-1:0] context_suspended;
+  logic [3:0][CONTEXT_BITS-1:0] suspended_index;
+  logic [3:0]               suspended_exists;
+  logic [3:0]               rewind_here;
+  logic [3:0][CONTEXTS-1:0] suspend_now;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -325,7 +340,24 @@ module txarb_drr
       append_index[p]  = '0;
       append_exists[p] = 1'b0;
       for (int k = 0; k < CONTEXTS; k++) begin
-        context_ended[p][k] = ctx_q[p][k].valid && ctx_q[p][k].done;
+        context_done[p][k]      = ctx_q[p][k].valid && ctx_q[p][k].done;
+        context_suspended[p][k] = ctx_q[p][k].valid && ctx_q[p][k].suspended;
+        context_ended[p][k]     = context_done[p][k] && !ctx_q[p][k].suspended;
+      end
+
+      // A rewind makes its context the front again and suspends the front
+      // and every unfinalized context whose turn ended after it. The
+      // suspended ones take the front again in the order of their turns.
+      rewind_here[p]      = rewind_q.valid && rewind_q.engine == 2'(p);
+      suspended_index[p]  = '0;
+      suspended_exists[p] = 1'b0;
+      for (int k = CONTEXTS - 1; k >= 0; k--) begin
+        suspend_now[p][k] = rewind_here[p] && ctx_q[p][k].valid && !ctx_q[p][k].append && rewind_q.context_index != CONTEXT_BITS'(k)
+                          && ((front_q[p].valid && front_q[p].context_index == CONTEXT_BITS'(k)) || (ctx_q[p][k].done && ended_before_q[p][k][rewind_q.context_index]));
+        if (context_suspended[p][k] && (context_suspended[p] & ended_before_q[p][k]) == '0) begin
+          suspended_index[p]  = CONTEXT_BITS'(k);
+          suspended_exists[p] = 1'b1;
+        end
       end
       for (int k = CONTEXTS - 1; k >= 0; k--) begin
         context_free[p][k]  = !ctx_q[p][k].valid;
@@ -349,7 +381,7 @@ module txarb_drr
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      direct[p] = enq_activate && enq_pf == 2'(p) && !front_q[p].valid && list_q[p].count == '0 && free_exists[p];
+      direct[p] = enq_activate && enq_pf == 2'(p) && !front_q[p].valid && list_q[p].count == '0 && free_exists[p] && !suspended_exists[p] && !rewind_here[p];
       activate_append[p] = enq_activate && enq_pf == 2'(p) && !direct[p];
     end
   end
@@ -381,7 +413,7 @@ module txarb_drr
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       activate_here[p] = enq_activate && enq_pf == 2'(p);
-      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !activate_here[p];
+      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !activate_here[p] && !suspended_exists[p] && !rewind_here[p];
       reappend_request[p] = append_exists[p] && !resume[p] && !activate_here[p];
     end
   end
@@ -829,6 +861,7 @@ module txarb_drr
     end
 
     room_ok = int'(count[3 * arriving_engine + arriving_class]) < ENTRIES;
+    killed |= rewind_here[a_item_q.engine];
     commit  = a_item_q.valid && !killed && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
     fail    = a_item_q.valid && !killed && !commit;
 
@@ -836,7 +869,7 @@ module txarb_drr
     refused = fail && (!deficit_ok || (order_needed && (window_block || queue_block)));
   end
 
-  assign a_valid  = a_item_q.valid;
+  assign a_valid  = a_item_q.valid && !rewind_here[a_item_q.engine];
   assign a_commit = commit;
   assign a_slot   = a_item_q.slot;
   assign a_func   = {arriving_member, a_item_q.engine};
@@ -867,6 +900,7 @@ module txarb_drr
   logic [3:0]      do_pop;
   logic [3:0]      do_renew;
   logic [3:0]      do_idle;
+  logic [3:0]      do_wake;
   logic [3:0]      lone_turn;
   logic [3:0]      append_here;
   drr_word_t [3:0] pop_source;
@@ -884,13 +918,14 @@ module txarb_drr
       renewable[p] = |(have[p] & (room[p] | probe[p]));
 
       append_here[p] = activate_append[p] || reappend_now[p];
-      pop_ready[p]   = init_done_q && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
+      pop_ready[p]   = init_done_q && !suspended_exists[p] && !rewind_here[p] && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
 
+      do_wake[p]  = (!front_q[p].valid || stuck[p]) && suspended_exists[p] && !rewind_here[p];
       do_pop[p]   = (!front_q[p].valid || stuck[p]) && pop_ready[p];
-      do_renew[p] = stuck[p] && !do_pop[p] && alone[p] && renewable[p];
-      do_idle[p]  = stuck[p] && !do_pop[p] && !do_renew[p] && exhausted[p];
+      do_renew[p] = stuck[p] && !do_pop[p] && !do_wake[p] && !rewind_here[p] && alone[p] && renewable[p];
+      do_idle[p]  = stuck[p] && !do_pop[p] && !do_wake[p] && !rewind_here[p] && !do_renew[p] && exhausted[p];
 
-      lone_turn[p] = alone[p] && !stuck[p] && (front_select[p] & context_spent[p]) != '0
+      lone_turn[p] = alone[p] && !stuck[p] && !rewind_here[p] && (front_select[p] & context_spent[p]) != '0
                    && !(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == front_q[p].context_index);
 
       // Word of the function taken off the list
@@ -966,11 +1001,11 @@ module txarb_drr
       end else begin
         next_class_of[p] = class_order[p][2];
       end
-      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p]
+      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p]
                     && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
                     && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
                     && (!front_q[p].valid || waiting[p] == '0);
-      request_all[p] = request[p] || next_ready[p];
+      request_all[p] = (request[p] || next_ready[p]) && !rewind_here[p];
     end
 
     // Engines in turn, those whose PF has not used its pick round first. When
@@ -1056,6 +1091,10 @@ module txarb_drr
   // Words that move between holders
   // ==========================================================================
 
+  logic [3:0][2:0][8:0] rewind_heads;
+  logic [3:0][2:0]      rewind_head_valid;
+  logic [3:0][2:0][8:0] wake_heads;
+  logic [3:0][2:0]      wake_head_valid;
   logic [3:0][10:0]     resume_deficit;
   logic [3:0][2:0][8:0] resume_heads;
   logic [3:0][2:0]      resume_head_valid;
@@ -1077,6 +1116,20 @@ module txarb_drr
       if (enq_head_set && enq_pf == 2'(p) && enq_in_context[append_index[p]]) begin
         resume_heads[p][enq_class]      = enq_slot;
         resume_head_valid[p][enq_class] = 1'b1;
+      end
+
+      // Heads of a context that takes the front again
+      rewind_heads[p]      = ctx_q[p][rewind_q.context_index].heads;
+      rewind_head_valid[p] = ctx_q[p][rewind_q.context_index].head_valid;
+      if (enq_head_set && enq_pf == 2'(p) && enq_in_context[rewind_q.context_index]) begin
+        rewind_heads[p][enq_class]      = enq_slot;
+        rewind_head_valid[p][enq_class] = 1'b1;
+      end
+      wake_heads[p]      = ctx_q[p][suspended_index[p]].heads;
+      wake_head_valid[p] = ctx_q[p][suspended_index[p]].head_valid;
+      if (enq_head_set && enq_pf == 2'(p) && enq_in_context[suspended_index[p]]) begin
+        wake_heads[p][enq_class]      = enq_slot;
+        wake_head_valid[p][enq_class] = 1'b1;
       end
 
       // Every context's sum is formed and the finalized one selected
@@ -1123,7 +1176,8 @@ module txarb_drr
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && ctx_q[p][k].inflight == 2'd0;
+        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && !ctx_q[p][k].suspended && ctx_q[p][k].inflight == 2'd0
+                             && !suspend_now[p][k] && !(rewind_here[p] && rewind_q.context_index == CONTEXT_BITS'(k));
         finalize_empty[p][k] = ctx_q[p][k].head_valid == '0 && !(enq_valid && enq_func == {ctx_q[p][k].member, 2'(p)});
       end
     end
@@ -1144,6 +1198,8 @@ module txarb_drr
     l_item_d      = '0;
     a1_item_d     = l_item_q;
     a_item_d      = a1_item_q;
+    a1_item_d.valid = l_item_q.valid && !rewind_here[l_item_q.engine];
+    a_item_d.valid  = a1_item_q.valid && !rewind_here[a1_item_q.engine];
 
     // Walks in NEXT follow the successor of their load
     for (int p = 0; p < 4; p++) begin
@@ -1335,12 +1391,12 @@ module txarb_drr
 
     // End of the old front's turn, after the turns that have ended before
     for (int p = 0; p < 4; p++) begin
-      if ((do_pop[p] || do_idle[p]) && front_q[p].valid) begin
+      if ((do_pop[p] || do_idle[p] || do_wake[p]) && front_q[p].valid) begin
         ctx_d[p][front_q[p].context_index].done = 1'b1;
         front_d[p].valid = 1'b0;
         for (int k = 0; k < CONTEXTS; k++) begin
           if (front_q[p].context_index == CONTEXT_BITS'(k)) begin
-            ended_before_d[p][k] = context_ended[p];
+            ended_before_d[p][k] = context_done[p];
           end else begin
             ended_before_d[p][k][front_q[p].context_index] = 1'b0;
           end
@@ -1370,6 +1426,22 @@ module txarb_drr
         list_d[p].head_word_valid   = 1'b0;
         list_d[p].head_word_reading = list_read_granted[p];
         list_d[p].head              = pop_source[p].link;
+      end
+    end
+
+    // A suspended function takes the front again, its turn in progress
+    for (int p = 0; p < 4; p++) begin
+      if (do_wake[p]) begin
+        ctx_d[p][suspended_index[p]].suspended = 1'b0;
+        ctx_d[p][suspended_index[p]].done      = 1'b0;
+        front_d[p]               = '0;
+        front_d[p].valid         = 1'b1;
+        front_d[p].context_index = suspended_index[p];
+        front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].walk_slot     = wake_heads[p];
+        for (int c = 0; c < 3; c++) begin
+          front_d[p].walk_state[c] = wake_head_valid[p][c] ? WALK_READY : WALK_NONE;
+        end
       end
     end
 
@@ -1533,6 +1605,54 @@ module txarb_drr
       end
     end
 
+    // Rewind: the loads of the engine behind the failed one are dropped, its
+    // context takes the front again at its committed heads, and the front
+    // and the turns that ended after it are suspended with their deficits
+    for (int p = 0; p < 4; p++) begin
+      if (rewind_here[p]) begin
+        for (int k = 0; k < CONTEXTS; k++) begin
+          ctx_d[p][k].inflight = '0;
+          if (suspend_now[p][k]) begin
+            ctx_d[p][k].done          = 1'b1;
+            ctx_d[p][k].suspended     = 1'b1;
+          end
+
+          // A P probe that was dropped is made again, unless the number of
+          // the P head is already known
+          if (!(ctx_q[p][k].posted_last_valid || ctx_q[p][k].posted_fail_valid || ctx_q[p][k].posted_head_valid)) begin
+            ctx_d[p][k].posted_loaded = 1'b0;
+          end
+          if (suspend_now[p][k] && !ctx_q[p][k].done) begin
+            for (int j = 0; j < CONTEXTS; j++) begin
+              if (j == k) begin
+                ended_before_d[p][j] = context_done[p];
+              end else begin
+                ended_before_d[p][j][k] = 1'b0;
+              end
+            end
+          end
+        end
+        ctx_d[p][rewind_q.context_index].done          = 1'b0;
+        ctx_d[p][rewind_q.context_index].suspended     = 1'b0;
+        front_d[p]               = '0;
+        front_d[p].valid         = 1'b1;
+        front_d[p].context_index = rewind_q.context_index;
+        front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].walk_slot     = rewind_heads[p];
+        for (int c = 0; c < 3; c++) begin
+          front_d[p].walk_state[c] = rewind_head_valid[p][c] ? WALK_READY : WALK_NONE;
+        end
+      end
+    end
+
+    // A load that fails for room in a buffer that is draining, after its
+    // context has left the front, rewinds the engine in the next cycle, so
+    // that the turn still takes what its deficit allows
+    rewind_d.valid         = fail && !refused && draining_q[3 * arriving_engine + arriving_class] && (!front_q[arriving_engine].valid || front_q[arriving_engine].context_index != arriving_context
+                                                  || do_pop[arriving_engine] || do_idle[arriving_engine] || do_wake[arriving_engine]);
+    rewind_d.engine        = arriving_engine;
+    rewind_d.context_index = arriving_context;
+
     // Synchronous reset of the control state
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
@@ -1547,6 +1667,7 @@ module txarb_drr
         list_d[p].head_word_reading  = 1'b0;
       end
       active_d       = '0;
+      rewind_d.valid = 1'b0;
       engine_next_d  = '0;
       append_turn_d  = '0;
       read_turn_d    = '0;
@@ -1568,6 +1689,7 @@ module txarb_drr
     l_item_q      <= l_item_d;
     a1_item_q     <= a1_item_d;
     a_item_q      <= a_item_d;
+    rewind_q      <= rewind_d;
     a1_next_q     <= lt_next_slot;
     a_next_q      <= (link_valid && link_old_tail == a1_item_q.slot) ? link_slot : a1_next_q;
     a_member_q       <= a1_member;
