@@ -161,6 +161,14 @@ configuration word that had been accepted before the reset is applied at most
 once, to the target it names, or not at all; no word is applied to another
 target.
 
+Outside resets, and once the initialization pass after the core reset has
+ended, a configuration word waits in the block only for the words accepted
+before it. A quantum data word waits at most 500 ``core_clk`` cycles for the
+scheduler's state memory once it reaches the decoder, whatever the traffic,
+and no other word waits there. An accepted word is therefore applied within
+9,000 ``core_clk`` cycles of its acceptance, since at most 17 words are ahead
+of it.
+
 4 DMA Ingress
 =============
 

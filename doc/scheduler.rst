@@ -199,7 +199,8 @@ A stuck front acts in this order:
    front again, with its walks at its committed heads and its deficit as it
    was. No pop is made while a context is suspended.
 2. *Pop*: when the list has a function whose word is available, a context is
-   free, and no append to the same PF with list count 1 is made in the cycle,
+   free, no append to the same PF with list count 1 is made in the cycle, and
+   no quantum write of the PF's memory is urgent (4.5),
    the front leaves its function and takes the next one. When the head word
    (or, with list count 1, the tail word) is in flops, the popped function
    makes its first load in the same cycle (*pop and load*): its P head when
@@ -318,8 +319,14 @@ Each DRR memory has one write per cycle. E0 has priority when it writes (a
 head set of a function on the list but not in the tail word, or an
 activation append to a non-empty list), then a re-append (the two engines of
 the memory in turn), then a quantum write. A quantum write that has waited
-16 cycles is *urgent* and goes ahead of the re-appends of its memory until it
-is made. A re-append or resume of a PF is not made in a cycle with an
+16 cycles is *urgent*. It then goes ahead of the re-appends of its memory,
+and the two PFs of the memory make no pop until it is made. E0 writes cannot
+wait, since an enqueue is never held back, but without pops they soon stop:
+each function of the two PFs then joins its list at most once more (an
+activation append), each listed function takes at most two head sets, and at
+most 12 functions are dropped by the contexts and activated again. An urgent
+quantum write therefore waits at most 2 x (64 + 128) + 12 cycles, and is made
+no later than 412 cycles after it reached the port. A re-append or resume of a PF is not made in a cycle with an
 activation of that PF, which would take the same list tail or idle front.
 Only an enqueue that writes holds a re-append back: a stream of enqueues to
 the functions of a memory would otherwise keep every finalized function of

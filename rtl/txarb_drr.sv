@@ -87,7 +87,7 @@ module txarb_drr
   localparam int CONTEXT_BITS = 3;
 
   // A quantum write that has waited this many cycles goes ahead of the
-  // re-appends of its memory
+  // re-appends of its memory, and the PFs of the memory stop popping
   localparam int QUANTUM_AGE_LIMIT = 16;
   localparam int QUANTUM_AGE_BITS  = $clog2(QUANTUM_AGE_LIMIT);
 
@@ -375,6 +375,17 @@ module txarb_drr
     end
   end
 
+  // An urgent quantum write. It goes ahead of the re-appends, and no pop is
+  // made in its memory's PFs, so that the turns that would make further E0
+  // writes stop and the port comes free.
+  logic [1:0] quantum_first;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      quantum_first[m] = quantum_urgent_q && cfg_quantum_func[0] == 1'(m);
+    end
+  end
+
   // Activation straight into an idle front
   logic [3:0] direct;
   logic [3:0] activate_append;
@@ -431,7 +442,6 @@ module txarb_drr
   logic [3:0]       reappend_write;
   logic [3:0]       reappend_now;
   logic [1:0]       quantum_write;
-  logic [1:0]       quantum_first;
   logic [1:0]       write_init;
   logic [1:0]       write_e0;
   logic [1:0]       write_reappend;
@@ -471,9 +481,6 @@ module txarb_drr
 
     // Re-appends take the port that E0 leaves, the two PFs of a memory in
     // turn, unless a quantum write of the memory has waited too long
-    for (int m = 0; m < 2; m++) begin
-      quantum_first[m] = quantum_urgent_q && cfg_quantum_func[0] == 1'(m);
-    end
     for (int p = 0; p < 4; p++) begin
       reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !e0_write[p % 2] && !quantum_first[p % 2];
       reappend_write[p] = reappend_write[p] && !(reappend_request[p ^ 2] && list_q[p ^ 2].count != '0 && append_turn_q[p % 2] != 1'(p / 2));
@@ -918,7 +925,7 @@ module txarb_drr
       renewable[p] = |(have[p] & (room[p] | probe[p]));
 
       append_here[p] = activate_append[p] || reappend_now[p];
-      pop_ready[p]   = init_done_q && !suspended_exists[p] && !rewind_here[p] && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
+      pop_ready[p]   = init_done_q && !suspended_exists[p] && !rewind_here[p] && !quantum_first[p % 2] && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
 
       do_wake[p]  = (!front_q[p].valid || stuck[p]) && suspended_exists[p] && !rewind_here[p];
       do_pop[p]   = (!front_q[p].valid || stuck[p]) && pop_ready[p];
@@ -1001,7 +1008,7 @@ module txarb_drr
       end else begin
         next_class_of[p] = class_order[p][2];
       end
-      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p]
+      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p] && !quantum_first[p % 2]
                     && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
                     && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
                     && (!front_q[p].valid || waiting[p] == '0);
