@@ -181,7 +181,9 @@ front, and sets the context deficit to ``min(deficit + quantum, 2047)``. Each
 walk starts READY at the head of its queue when head valid is set, and NONE
 otherwise. The front then loads one slot per cycle when it wins the load port
 (section 5.1). Every TLP costs at least one beat, so the front loads only while
-the context deficit exceeds the count of its loads in flight.
+the context deficit exceeds the count of its live loads in flight. Loads that
+a fail has killed (section 5.3) still count in flight until they reach A2,
+but they are not live.
 
 A class of the front is *loadable* when section 5.1 allows a load, and
 *waiting* when its walk is READY (or NEXT with a successor), its stop flag is

@@ -598,6 +598,8 @@ module txarb_drr
   logic [3:0]           stuck_unlinked;
   logic [3:0][CONTEXTS-1:0] front_select;
   logic [3:0][CONTEXTS-1:0] context_left;
+  logic [3:0][CONTEXTS-1:0][1:0] dead;
+  logic [3:0][CONTEXTS-1:0][1:0] live;
   logic [3:0][CONTEXTS-1:0] context_spent;
   logic [3:0][CONTEXTS-1:0] context_posted;
   logic [3:0]           front_posted_loaded;
@@ -622,12 +624,21 @@ module txarb_drr
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       // Every TLP costs at least one beat, so loads stop when the deficit is
-      // used up by the loads in flight. The tests on the front's context are
-      // made on every context and then selected.
+      // used up by the live loads in flight. Loads that a fail has killed
+      // still count in flight until they arrive, but cover no deficit. The
+      // tests on the front's context are made on every context and then
+      // selected.
       front_posted_loaded[p] = 1'b0;
       for (int k = 0; k < CONTEXTS; k++) begin
+        dead[p][k] = 2'(l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.context_index == CONTEXT_BITS'(k)
+                        && l_item_q.generation != ctx_q[p][k].generation[l_item_q.class_code])
+                   + 2'(a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.context_index == CONTEXT_BITS'(k)
+                        && a1_item_q.generation != ctx_q[p][k].generation[a1_item_q.class_code])
+                   + 2'(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == CONTEXT_BITS'(k)
+                        && a_item_q.generation != ctx_q[p][k].generation[a_item_q.class_code]);
+        live[p][k] = ctx_q[p][k].inflight - dead[p][k];
         front_select[p][k]   = front_q[p].context_index == CONTEXT_BITS'(k);
-        context_left[p][k]   = ctx_q[p][k].deficit[10:2] != '0 || ctx_q[p][k].deficit[1:0] > ctx_q[p][k].inflight;
+        context_left[p][k]   = ctx_q[p][k].deficit[10:2] != '0 || ctx_q[p][k].deficit[1:0] > live[p][k];
         context_spent[p][k]  = ctx_q[p][k].deficit == '0;
         context_posted[p][k] = 1'b0;
         for (int e = 0; e < ENTRIES; e++) begin
