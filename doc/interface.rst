@@ -325,7 +325,11 @@ eligible classes are served in turn. A PF with no eligible candidate is passed
 over and loses nothing.
 
 The weight shares hold only among PFs that stay backlogged with eligible
-candidates. The exact choice in any one cycle is free.
+candidates. Over any interval in which a set of PFs stays backlogged, the
+beats that each of them takes differ from its share of the beats taken by
+the set, in proportion to the weights, by at most one round of its own (16
+times its weight in beats) plus one TLP. The PFs thus drift apart by at most
+one round and never more. The exact choice in any one cycle is free.
 
 7.4 PCIe ordering
 -----------------

@@ -105,6 +105,7 @@ list count, head, tail     per PF       members on the active list, first and la
 class counts               per PF       members on the active list with a non-empty queue, by class
 tail word                  per PF       deficit, heads, head valid and order held bits of the list tail
 head word                  per PF       DRR word of the list head, with valid and reading flags
+second word                per PF       DRR word of the list's second member, with valid and reading flags
 context 0 to 4             per engine   function state held by the engine (below)
 front                      per engine   walk of the function being served (below)
 load items L, A1, A2       3            the loads in flight (section 5)
@@ -201,16 +202,15 @@ A stuck front acts in this order:
    front again, with its walks at its committed heads and its deficit as it
    was. No pop is made while a context is suspended.
 2. *Pop*: when the list has a function whose word is available, a context is
-   free, no append to the same PF with list count 1 is made in the cycle, and
-   no quantum write of the PF's memory is urgent (4.5),
-   the front leaves its function and takes the next one. When the head word
-   (or, with list count 1, the tail word) is in flops, the popped function
-   makes its first load in the same cycle (*pop and load*): its P head when
-   it has one, else its first class in turn. The class needs room, and an NP
-   or CPL class also needs no P of the function in a draining P buffer unless
-   its order held bit is set in the word. A pop
-   and load is refused for list count 1 in a cycle with any enqueue of the PF,
-   which keeps the enqueue lookups off the load grant.
+   free, and no quantum write of the PF's memory is urgent (4.5), the front
+   leaves its function and takes the next one. When the head word (or, with
+   list count 1, the tail word) is in flops, the popped function makes its
+   first load in the same cycle (*pop and load*): its P head when it has one,
+   else its first class in turn. The class needs room, and an NP or CPL class
+   also needs no P of the function in a draining P buffer unless its order
+   held bit is set in the word. The class and slot come from the flops as they
+   are, without the enqueue of the cycle: a head set adds only the head of an
+   empty queue, which the pop merges into the context.
 3. *Renew*: when the front is alone on its PF (below) and some class would be
    loadable but for its stop flag, the stop flags clear and the order held
    bits become the order probe flags (5.1).
@@ -244,27 +244,35 @@ list takes its next function from an activation (4.3) or a finalized context
 
 The list of each PF is a linked list through the link fields of the DRR
 words, with the tail's word held in the tail word flops. The head word
-register holds the DRR word of the list head, read ahead of the pop.
+register holds the DRR word of the list head, and the second word register
+the DRR word of the member after it, both read ahead of the pops.
 
-* Read. A PF requests a DRR read when its list is not empty and the head word
-  is neither valid nor being read. The address is the list head.
+* Reads. A PF requests a DRR read of its list head when its list is not empty
+  and the head word is neither valid nor arriving. Once the head word is at
+  hand (valid or arriving) and the list holds two members or more, it reads
+  the second member, at the head word's link, into the second word.
 * Pop. The popped word is the head word, or the DRR read data arriving in this
   cycle. When the head is also the tail (count 1), its deficit, heads and head
   valid come from the tail word and only the quantum from the head word. With
-  count 2 or more, the new head is the popped word's link and its read is
-  presented in the same cycle, so one pop per cycle is possible (this read
-  address comes from the macro output of the same cycle).
+  count 2 or more, the new head is the popped word's link. When the second
+  word is at hand it becomes the head word, and the member after it is read
+  into the second word in the same cycle (at the second word's link), so a pop
+  in every cycle finds its head word in flops and can load. Otherwise the new
+  head is read in the same cycle into the head word, at the popped word's
+  link. Either read address may come from the macro output of the same cycle.
 * Append of function g. With an empty list, g becomes head and tail, the tail
   word takes g's state, and the head word is filled from the context when one
   exists or read otherwise. With a non-empty list, the old tail's word is
   written to memory from the tail word flops with its link set to g (one write,
   mask all fields but quantum), and the tail word takes g's state. When the old
-  tail is also the head, the head word takes the written fields.
-* A pop is not made in a cycle in which the list has count 1 and either an
-  activation of the same PF is in E0 or a finalized context of the engine
-  waits to be appended, so a pop and an append never both touch the tail
-  word. The front waits. A head set of the popped function in the same cycle
-  is merged into the popped word.
+  tail is also the head, or the second member, the head word or second word
+  takes the written fields, and so does the head word that a pop of the same
+  cycle takes from the second word.
+* A pop and an append may meet in one cycle. With count 1, the popped state
+  comes from the tail word flops as they were, the list then holds only g,
+  and the write of the popped function's old word is harmless, since that
+  word is stale but for its quantum, which the write leaves. A head set of the
+  popped function in the same cycle is merged into the popped word.
 
 4.3 Activation
 --------------
@@ -379,11 +387,16 @@ older. A P buffer whose head lacks credits does not hold the class back, so
 that a completion with RO can pass. Only the walk of the load in L can be in
 NEXT, so ``lt_next_valid`` belongs to it. Room compares the *outstanding*
 count (buffer entries plus items of (p, c) in L, A1 and A2) with C plus the
-picks of the buffer in the last four cycles: room is outstanding < C + picks.
-A buffer that is picked every cycle so lets one queue stream at one load per
-cycle, while a buffer that is not picked takes no more loads than it has
-entries. Loads that find the buffer full fail at A2 and are loaded again
-(5.3). The *P probe*: the first P load of a context needs no room.
+expected picks: room is outstanding < C + picks. The expected picks are the
+picks of the buffer in the last four cycles, raised to 3 while the PF is not
+spent (``pf_spent``) and the buffer is not full or its head passed the credit
+check in the previous cycle. A buffer that is picked every cycle so lets one
+queue stream at one load per cycle, a turn that starts on a buffer that has
+not been picked lately loads at once, and a full buffer whose head lacks
+credits, or a buffer of a spent PF that is not picked, takes no more loads
+than it has entries. Loads that find the buffer full fail at A2 and are
+loaded again (5.3), and the engine is rewound when their context has left the
+front (5.5). The *P probe*: the first P load of a context needs no room.
 
 The P TLPs that hold an NP or CPL class back this way may all be younger than
 its head, and a function that keeps sending posted TLPs would then hold it
@@ -661,7 +674,8 @@ TT      E0 enqueue (tail of the queue)                         E0 enqueue (tail 
 LT      I-stage load of the granted engine or of an E0          E2 link write (one 16-bit entry, masked)
         activation
 DRR0/1  1. E0 activation read of a direct front                init pass (exclusive)
-        2. list reads of the two PFs, in turn                  1. E0 head set or activation append
+        2. list reads of the two PFs, in turn: head word,      1. E0 head set or activation append
+        second word, or the member after it at a pop
                                                                2. re-append of the two PFs, in turn
                                                                3. quantum write, ahead of 2 once urgent
 ======  =====================================================  =====================================================
@@ -677,18 +691,25 @@ cycle *t* is registered in *t* + 1, changes the available credits at the end of
 
 One queue streams at one load per cycle at any depth: the NEXT walk loads the
 LT output of the same cycle, and a buffer picked every cycle has room for the
-three loads in flight. A change of function costs no load cycle: the front
-leaves in the cycle in which it finds nothing to load, and the next function
-loads in that cycle from its word in flops (pop and load, 4.1). Functions
-with one TLP each are thus served at one per cycle per engine, and five
-contexts cover the load pipeline (a context is freed in the cycle after its
-last arrival and reused in the next). Two PFs share a DRR memory and its read
+three loads in flight. A turn that starts on a buffer that is not full loads
+at once as well, since room then counts on three picks (5.1). A change of
+function costs no load cycle: the front leaves in the cycle in which it finds
+nothing to load, and the next function loads in that cycle from its word in
+flops (pop and load, 4.1). The second word makes the next head word ready in
+the cycle after a pop, so a pop can follow in every cycle, and a pop and load
+with a list of one is not refused for an enqueue or an append. Functions with
+one TLP each are thus served at one per cycle per engine, and five contexts
+cover the load pipeline (a context is freed in the cycle after its last
+arrival and reused in the next). Two PFs share a DRR memory and its read
 port, so two engines that both change function every cycle do so every other
 cycle each.
 
 The testbench measures 1000 picks per 1000 cycles with one busy function,
 with one read in each of the 256 functions, and with one read in each of the
-64 functions of one PF, at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
+64 functions of one PF, at depths 1, 2 and 3. The same holds with one read in
+each of the 64 functions of one PF sent again as soon as it leaves, and with
+two functions of one PF backlogged with header-only TLPs of one class or of
+two, at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
 and one-beat TLPs the beat shares match the weights exactly without
 backpressure, and with ``tx_ready`` high in 50 to 70 percent of the cycles
 they stay within 9 percent of them at every depth.

@@ -147,6 +147,10 @@ module txarb_drr
     logic            head_word_valid;
     logic            head_word_reading;
     drr_word_t       head_word;
+    logic [2:1]      second_order;
+    logic            second_word_valid;
+    logic            second_word_reading;
+    drr_word_t       second_word;
   } list_t;
 
   typedef struct packed {
@@ -241,6 +245,7 @@ module txarb_drr
   logic [1:0]        read_valid_q;
   logic [1:0]        read_direct_q;
   logic [1:0]        read_upper_q;
+  logic [1:0]        read_second_q;
   logic [1:0][CONTEXT_BITS-1:0] read_context_q;
   logic [1:0][6:0]   read_address_q;
   logic [1:0]        write_previous_valid_q;
@@ -567,11 +572,13 @@ module txarb_drr
   end
 
   logic [3:0] list_word_arriving;
+  logic [3:0] second_word_arriving;
   logic [3:0] direct_word_arriving;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      list_word_arriving[p]   = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2);
+      list_word_arriving[p]   = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2) && !read_second_q[p % 2];
+      second_word_arriving[p] = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2) && read_second_q[p % 2];
       direct_word_arriving[p] = read_valid_q[p % 2] && read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2);
     end
   end
@@ -583,6 +590,7 @@ module txarb_drr
   logic [3:0][2:0]      have;
   logic [3:0][2:0][8:0] slot_now;
   logic [3:0][2:0]      room;
+  logic [3:0][2:0][2:0] picks_expected;
   logic [3:0][2:0][1:0] loads;
   logic [3:0][2:0][2:0] in_flight;
   logic [3:0][2:0]      probe;
@@ -693,10 +701,18 @@ module txarb_drr
         in_flight[p][c][2] = a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c);
         loads[p][c] = 2'(in_flight[p][c][0]) + 2'(in_flight[p][c][1]) + 2'(in_flight[p][c][2]);
 
-        // Room for each number of loads in flight, selected by that number
+        // Room for each number of loads in flight, selected by that number.
+        // A buffer that is not full, or whose head can be sent, is taken to
+        // be picked from the next cycles on while the PF has beats left in
+        // its round, so that the first loads of a turn need not wait for
+        // picks. A full buffer whose head lacks credits takes no more.
+        picks_expected[p][c] = recent_picks[3 * p + c];
+        if (!pf_spent[p] && (int'(count[3 * p + c]) < ENTRIES || draining_q[3 * p + c]) && recent_picks[3 * p + c] < 3'd3) begin
+          picks_expected[p][c] = 3'd3;
+        end
         room[p][c] = 1'b0;
         for (int n = 0; n < 4; n++) begin
-          room[p][c] |= loads[p][c] == 2'(n) && int'(count[3 * p + c]) + n < ENTRIES + int'(recent_picks[3 * p + c]);
+          room[p][c] |= loads[p][c] == 2'(n) && int'(count[3 * p + c]) + n < ENTRIES + int'(picks_expected[p][c]);
         end
         // Only the walk of the load in L can be in NEXT, so the successor
         // found in L is its own. It arrives late and is applied last.
@@ -936,7 +952,7 @@ module txarb_drr
       renewable[p] = |(have[p] & (room[p] | probe[p]));
 
       append_here[p] = activate_append[p] || reappend_now[p];
-      pop_ready[p]   = init_done_q && !suspended_exists[p] && !rewind_here[p] && !quantum_first[p % 2] && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
+      pop_ready[p]   = init_done_q && !suspended_exists[p] && !rewind_here[p] && !quantum_first[p % 2] && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p];
 
       do_wake[p]  = (!front_q[p].valid || stuck[p]) && suspended_exists[p] && !rewind_here[p];
       do_pop[p]   = (!front_q[p].valid || stuck[p]) && pop_ready[p];
@@ -962,6 +978,25 @@ module txarb_drr
       pop_quantum_written[p] = quantum_write[p % 2] && cfg_quantum_func == {list_q[p].head, 2'(p)};
       if (pop_quantum_written[p]) begin
         pop_source[p].quantum = cfg_quantum;
+      end
+    end
+  end
+
+  // Second word with the head set and quantum write of this cycle, which a
+  // pop moves into the head word. Arriving data has them merged already.
+  drr_word_t [3:0] second_now;
+  logic [3:0][2:1] second_now_order;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      second_now[p]       = list_q[p].second_word_valid ? list_q[p].second_word : read_word_written[p % 2];
+      second_now_order[p] = list_q[p].second_word_valid ? list_q[p].second_order : read_order_written[p % 2];
+      if (list_q[p].second_word_valid && enq_head_set && !enq_in_any_context && !enq_in_tail && enq_pf == 2'(p) && enq_member == list_q[p].head_word.link) begin
+        second_now[p].heads[enq_class]      = enq_slot;
+        second_now[p].head_valid[enq_class] = 1'b1;
+      end
+      if (list_q[p].second_word_valid && cfg_quantum_ready && cfg_quantum_func == {list_q[p].head_word.link, 2'(p)}) begin
+        second_now[p].quantum = cfg_quantum;
       end
     end
   end
@@ -1020,7 +1055,6 @@ module txarb_drr
         next_class_of[p] = class_order[p][2];
       end
       next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p] && !quantum_first[p % 2]
-                    && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
                     && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
                     && (!front_q[p].valid || waiting[p] == '0);
       request_all[p] = (request[p] || next_ready[p]) && !rewind_here[p];
@@ -1070,21 +1104,48 @@ module txarb_drr
   logic [1:0]      upper_wants;
   logic [1:0][1:0] read_chosen;
   logic [1:0]      direct_read;
+  logic [3:0]      second_destination;
 
   // A PF whose head word is held or arriving can only read for a pop, at
   // the popped word's link, and any other PF reads its list head. The
   // address is therefore known before the pop is decided.
   logic [3:0]      word_at_hand;
+  logic [3:0]      second_at_hand;
+  logic [3:0]      second_read;
+  logic [3:0]      third_read;
+  logic [3:0]      link_from_head;
+  logic [3:0]      link_from_flops;
+  logic [3:0]      link_from_arriving;
   logic [3:0]      list_wants;
   logic [3:0][6:0] list_address;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      word_at_hand[p] = list_q[p].head_word_valid || list_word_arriving[p];
-      pop_read[p]     = do_pop[p] && list_q[p].count >= 7'd2;
-      idle_read[p]    = !word_at_hand[p] && list_q[p].count != '0 && !list_q[p].head_word_reading;
-      list_wants[p]   = pop_read[p] || idle_read[p];
-      list_address[p] = word_at_hand[p] ? {pop_source[p].link, 1'(p / 2)} : {list_q[p].head, 1'(p / 2)};
+      // The word of the list's second member is read ahead into the second
+      // word, so that a pop finds the next head word in flops. A pop then
+      // reads the member after it.
+      word_at_hand[p]   = list_q[p].head_word_valid || list_word_arriving[p];
+      second_at_hand[p] = list_q[p].second_word_valid || second_word_arriving[p];
+      second_read[p]    = word_at_hand[p] && !second_at_hand[p] && list_q[p].count >= 7'd2;
+      third_read[p]     = do_pop[p] && second_at_hand[p] && list_q[p].count >= 7'd3;
+      pop_read[p]       = do_pop[p] && !second_at_hand[p] && list_q[p].count >= 7'd2;
+      idle_read[p]      = !word_at_hand[p] && list_q[p].count != '0 && !list_q[p].head_word_reading;
+      list_wants[p]     = second_read[p] || third_read[p] || idle_read[p];
+
+      // The selects come from flops, so the macro output passes one AND-OR
+      // level on its way to the read address
+      link_from_head[p]     = !word_at_hand[p];
+      link_from_flops[p]    = word_at_hand[p] && (second_at_hand[p] ? list_q[p].second_word_valid : list_q[p].head_word_valid);
+      link_from_arriving[p] = word_at_hand[p] && !link_from_flops[p];
+      list_address[p] = {(list_q[p].head & {6{link_from_head[p]}})
+                       | ((second_at_hand[p] ? list_q[p].second_word.link : list_q[p].head_word.link) & {6{link_from_flops[p]}})
+                       | (read_word[p % 2].link & {6{link_from_arriving[p]}}), 1'(p / 2)};
+    end
+
+    // A read made while the head word is at hand fills the second word,
+    // unless a pop takes the head in the same cycle without a second word
+    for (int p = 0; p < 4; p++) begin
+      second_destination[p] = word_at_hand[p] && !pop_read[p];
     end
 
     for (int m = 0; m < 2; m++) begin
@@ -1268,11 +1329,18 @@ module txarb_drr
       list_d[enq_pf].head_word.heads[enq_class]      = enq_slot;
       list_d[enq_pf].head_word.head_valid[enq_class] = 1'b1;
     end
+    if (enq_head_set && !enq_in_any_context && !enq_in_tail && list_q[enq_pf].second_word_valid && list_q[enq_pf].head_word.link == enq_member) begin
+      list_d[enq_pf].second_word.heads[enq_class]      = enq_slot;
+      list_d[enq_pf].second_word.head_valid[enq_class] = 1'b1;
+    end
 
     // New quantum into held copies
     if (cfg_quantum_ready) begin
       if (list_q[cfg_quantum_func[1:0]].head_word_valid && list_q[cfg_quantum_func[1:0]].head == cfg_quantum_func[7:2]) begin
         list_d[cfg_quantum_func[1:0]].head_word.quantum = cfg_quantum;
+      end
+      if (list_q[cfg_quantum_func[1:0]].second_word_valid && list_q[cfg_quantum_func[1:0]].head_word.link == cfg_quantum_func[7:2]) begin
+        list_d[cfg_quantum_func[1:0]].second_word.quantum = cfg_quantum;
       end
       for (int k = 0; k < CONTEXTS; k++) begin
         if (ctx_q[cfg_quantum_func[1:0]][k].valid && ctx_q[cfg_quantum_func[1:0]][k].member == cfg_quantum_func[7:2]) begin
@@ -1441,9 +1509,13 @@ module txarb_drr
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = pop_source[p].head_valid[c] ? WALK_READY : WALK_NONE;
         end
-        list_d[p].head_word_valid   = 1'b0;
-        list_d[p].head_word_reading = list_read_granted[p];
-        list_d[p].head              = pop_source[p].link;
+        list_d[p].head_word           = second_now[p];
+        list_d[p].head_order          = second_now_order[p];
+        list_d[p].head_word_valid     = second_at_hand[p];
+        list_d[p].head_word_reading   = pop_read[p] && list_read_granted[p];
+        list_d[p].second_word_valid   = 1'b0;
+        list_d[p].second_word_reading = third_read[p] && list_read_granted[p];
+        list_d[p].head                = pop_source[p].link;
       end
     end
 
@@ -1485,6 +1557,15 @@ module txarb_drr
       end
       if (idle_read[p] && list_read_granted[p]) begin
         list_d[p].head_word_reading = 1'b1;
+      end
+      if (second_word_arriving[p] && !do_pop[p]) begin
+        list_d[p].second_word         = read_word_written[p % 2];
+        list_d[p].second_order        = read_order_written[p % 2];
+        list_d[p].second_word_valid   = 1'b1;
+        list_d[p].second_word_reading = 1'b0;
+      end
+      if (second_read[p] && !do_pop[p] && list_read_granted[p]) begin
+        list_d[p].second_word_reading = 1'b1;
       end
     end
 
@@ -1540,7 +1621,7 @@ module txarb_drr
       if (reappend_now[p]) begin
         ctx_d[p][append_index[p]].valid = 1'b0;
       end
-      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == '0) begin
+      if ((activate_append[p] || reappend_now[p]) && (list_q[p].count == '0 || (list_q[p].count == 7'd1 && do_pop[p]))) begin
         list_d[p].head                 = append_member[p];
         list_d[p].head_word.quantum    = append_quantum[p];
         list_d[p].head_word.deficit    = append_deficit[p];
@@ -1549,8 +1630,24 @@ module txarb_drr
         list_d[p].head_order           = append_order[p];
         list_d[p].head_word_valid      = reappend_now[p];
         list_d[p].head_word_reading    = 1'b0;
+        list_d[p].second_word_valid    = 1'b0;
+        list_d[p].second_word_reading  = 1'b0;
       end
-      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd1 && list_q[p].head_word_valid) begin
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd2 && !do_pop[p] && list_q[p].second_word_valid) begin
+        list_d[p].second_word.deficit    = list_q[p].tail_deficit;
+        list_d[p].second_word.heads      = tail_heads_now[p];
+        list_d[p].second_word.head_valid = tail_head_valid_now[p];
+        list_d[p].second_word.link       = append_member[p];
+        list_d[p].second_order           = list_q[p].tail_order;
+      end
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd2 && do_pop[p] && list_q[p].second_word_valid) begin
+        list_d[p].head_word.deficit    = list_q[p].tail_deficit;
+        list_d[p].head_word.heads      = tail_heads_now[p];
+        list_d[p].head_word.head_valid = tail_head_valid_now[p];
+        list_d[p].head_word.link       = append_member[p];
+        list_d[p].head_order           = list_q[p].tail_order;
+      end
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd1 && !do_pop[p] && list_q[p].head_word_valid) begin
         list_d[p].head_word.deficit    = list_q[p].tail_deficit;
         list_d[p].head_word.heads      = tail_heads_now[p];
         list_d[p].head_word.head_valid = tail_head_valid_now[p];
@@ -1683,6 +1780,8 @@ module txarb_drr
         list_d[p].class_count        = '0;
         list_d[p].head_word_valid    = 1'b0;
         list_d[p].head_word_reading  = 1'b0;
+        list_d[p].second_word_valid   = 1'b0;
+        list_d[p].second_word_reading = 1'b0;
       end
       active_d       = '0;
       rewind_d.valid = 1'b0;
@@ -1781,6 +1880,7 @@ module txarb_drr
       read_address_q[m] <= mem_read_address[m];
       read_direct_q[m]  <= direct_read[m];
       read_upper_q[m]   <= direct_read[m] ? enq_pf[1] : list_read_granted[m + 2];
+      read_second_q[m]  <= list_read_granted[m + 2] ? second_destination[m + 2] : second_destination[m];
       read_context_q[m] <= free_index[enq_pf];
     end
     write_previous_address_q <= mem_write_address;
