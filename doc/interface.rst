@@ -171,6 +171,14 @@ with the block and starts with a new packet. In both cases a configuration
 word that had been accepted before the reset is applied at most once, to the
 target it names, or not at all; no word is applied to another target.
 
+Outside resets, and once the initialization pass after the core reset has
+ended, a configuration word waits in the block only for the words accepted
+before it. A quantum data word waits at most 500 ``core_clk`` cycles for the
+scheduler's state memory once it reaches the decoder, whatever the traffic,
+and no other word waits there. An accepted word is therefore applied within
+9,000 ``core_clk`` cycles of its acceptance, since at most 17 words are ahead
+of it.
+
 4 DMA Ingress
 =============
 
@@ -319,10 +327,13 @@ are taken while the cost of each, counted in egress beats, is at most the
 deficit, which the cost then reduces. Its turn ends when its queues are empty,
 which clears the deficit and takes it off the list, or when none of its queue
 heads can be taken, which puts it at the end of the list with its deficit
-kept. A head cannot be taken when its cost exceeds the deficit, when ordering
-holds it (section 7.4), or when its class window is full and the oldest TLP
-there lacks credits. A full window whose oldest TLP has credits will drain, so
-the turn waits for it.
+kept. Functions whose turns end in this way rejoin the end of the list in
+the order in which their turns ended. A head cannot be taken when its cost
+exceeds the deficit, when ordering holds it (section 7.4), or when its class
+window is full and the oldest TLP there lacks credits. A full window whose
+oldest TLP has credits will drain, so the turn waits for it. A turn thus
+takes exactly what its deficit allows: while a function stays backlogged
+with TLPs of one beat each, every turn takes exactly its quantum.
 
 A function that is alone on its PF's list may be given the quanta of several
 turns at once, since no other function of the PF is waiting. A function also
@@ -347,7 +358,11 @@ eligible classes are served in turn. A PF with no eligible candidate is passed
 over and loses nothing.
 
 The weight shares hold only among PFs that stay backlogged with eligible
-candidates. The exact choice in any one cycle is free.
+candidates. Over any interval in which a set of PFs stays backlogged, the
+beats that each of them takes differ from its share of the beats taken by
+the set, in proportion to the weights, by at most one round of its own (16
+times its weight in beats) plus one TLP. The PFs thus drift apart by at most
+one round and never more. The exact choice in any one cycle is free.
 
 7.4 PCIe ordering
 -----------------
@@ -366,6 +381,15 @@ CPL, RO = 1        may pass it
 Any TLP may pass an earlier NP TLP or completion of another class, and TLPs of
 different functions are not ordered. A head that may not yet pass waits in
 its queue, and its function's turn may end (section 7.2) while it waits.
+
+Only posted TLPs of its function that arrived before it hold an NP head, or a
+CPL head without RO. Once the last of them has been sent, the head is taken
+no later than in the second turn of its function that begins after that,
+provided that its class window has room and that its cost fits the deficit
+left after the function's first posted TLP of that turn. Later posted TLPs
+of the function do not hold it, however many keep arriving. A function that
+is alone on its PF's list (section 7.2) begins a turn each time it has used
+up its deficit.
 
 8 Configuration
 ===============

@@ -82,6 +82,8 @@ Bits       Field       Content
 44:36      head NP     first uncommitted slot of queue (f, NP)
 53:45      head CPL    first uncommitted slot of queue (f, CPL)
 56:54      head valid  bit c set when queue (f, c) is not empty
+58:57      order held  bit c - 1 set when a P of f held class c (NP or CPL) back in its last
+                       turn (section 5.1)
 =========  ==========  ========================================================================
 
 The word of a function is valid in memory only while the function is on its
@@ -101,8 +103,9 @@ has_next[s]                512          the LT entry of slot s holds its success
 active[f]                  256          f is on its active list or held by its engine
 list count, head, tail     per PF       members on the active list, first and last member
 class counts               per PF       members on the active list with a non-empty queue, by class
-tail word                  per PF       deficit, heads and head valid of the list tail
+tail word                  per PF       deficit, heads, head valid and order held bits of the list tail
 head word                  per PF       DRR word of the list head, with valid and reading flags
+second word                per PF       DRR word of the list's second member, with valid and reading flags
 context 0 to 4             per engine   function state held by the engine (below)
 front                      per engine   walk of the function being served (below)
 load items L, A1, A2       3            the loads in flight (section 5)
@@ -117,19 +120,25 @@ successor in A2            1            has-next, link and E1 tests of the item 
 dequeue write              1            non-empty write of the previous cycle's commit (5.2)
 round count, spent         per PF       signed beats taken in the current pick round
 round weight               per PF       weight in force for the current pick round (8 bits)
+turn order                 4 x 25       for each context, the contexts whose turns ended before its own
+quantum age, urgent        5            cycles that the quantum write has waited (4.5)
+rewind                     1            engine and context of a rewind in the next cycle (5.5)
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
 
 A *context* holds a function that the engine has taken off the list. Its
 fields are: valid, member, quantum, deficit, heads and head valid (the
 committed heads), a generation bit per class, the count of its loads in L, A1
-and A2 (0 to 3), a done flag (the front has left it), an append flag, a
+and A2 (0 to 3), a done flag (the front has left it), a suspended flag
+(section 5.5), an append flag, an
+order held bit for NP and for CPL (collected in this turn for the next), a
 P-loaded flag, and the P order fields ``p_last``, ``p_fail`` and ``p_head``
 (13 bits and a valid bit each). Each engine has five contexts.
 
 The *front* is the one context that an engine is serving. It adds a walk per
-class (slot and state), a stop flag per class, and a flag that the quantum of
-a new activation is still being read. The walk state of a class is one of the
+class (slot and state), a stop flag per class, an order probe flag for NP and
+for CPL (the order held bits of the function's last turn), and a flag that
+the quantum of a new activation is still being read. The walk state of a class is one of the
 following.
 
 =======  ======================================================================
@@ -174,7 +183,9 @@ front, and sets the context deficit to ``min(deficit + quantum, 2047)``. Each
 walk starts READY at the head of its queue when head valid is set, and NONE
 otherwise. The front then loads one slot per cycle when it wins the load port
 (section 5.1). Every TLP costs at least one beat, so the front loads only while
-the context deficit exceeds the count of its loads in flight.
+the context deficit exceeds the count of its live loads in flight. Loads that
+a fail has killed (section 5.3) still count in flight until they reach A2,
+but they are not live.
 
 A class of the front is *loadable* when section 5.1 allows a load, and
 *waiting* when its walk is READY (or NEXT with a successor), its stop flag is
@@ -187,20 +198,26 @@ the change of function costs no load cycle.
 
 A stuck front acts in this order:
 
-1. *Pop*: when the list has a function whose word is available, a context is
-   free, and no append to the same PF with list count 1 is made in the cycle,
-   the front leaves its function and takes the next one. When the head word
-   (or, with list count 1, the tail word) is in flops, the popped function
-   makes its first load in the same cycle (*pop and load*): its P head when
-   it has one, else its first class in turn. The class needs room, and an NP
-   or CPL class also needs no P of the function in a draining P buffer. A pop
-   and load is refused for list count 1 in a cycle with any enqueue of the PF,
-   which keeps the enqueue lookups off the load grant.
-2. *Renew*: when the front is alone on its PF (below) and some class would be
-   loadable but for its stop flag, the stop flags clear.
-3. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
+1. *Wake*: when a context of the engine is suspended (5.5), the front leaves
+   its function and the suspended context whose turn ended first takes the
+   front again, with its walks at its committed heads and its deficit as it
+   was. No pop is made while a context is suspended.
+2. *Pop*: when the list has a function whose word is available, a context is
+   free, and no quantum write of the PF's memory is urgent (4.5), the front
+   leaves its function and takes the next one. When the head word (or, with
+   list count 1, the tail word) is in flops, the popped function makes its
+   first load in the same cycle (*pop and load*): its P head when it has one,
+   else its first class in turn. The class needs room, and an NP or CPL class
+   also needs no P of the function in a draining P buffer unless its order
+   held bit is set in the word. The class and slot come from the flops as they
+   are, without the enqueue of the cycle: a head set adds only the head of an
+   empty queue, which the pop merges into the context.
+3. *Renew*: when the front is alone on its PF (below) and some class would be
+   loadable but for its stop flag, the stop flags clear and the order held
+   bits become the order probe flags (5.1).
+4. *Idle*: when no walk is READY or NEXT with a successor, the front leaves
    its function and the engine has no front.
-4. Otherwise the front waits.
+5. Otherwise the front waits.
 
 A function is *alone* on its PF when every other function of the PF, on the
 list or held in another context, can take nothing: each of its non-empty
@@ -213,7 +230,10 @@ functions can take nothing commits whatever its cost, and the deficit then falls
 by the cost, or to 0 when the cost exceeds it. This is how section 7.2 of the
 interface specification gives a lone function the quanta of several turns at
 once. The shares among functions that can take TLPs together are not
-changed, since none of them waits while the lone function is served.
+changed, since none of them waits while the lone function is served. A lone
+front that is not stuck and whose deficit is 0 starts a new turn in place
+in a cycle without an arrival of its own at A2: the deficit takes the
+quantum, and the order held bits become the order probe flags.
 
 A left context is *done*. It stays with the engine until its loads have
 arrived, and is then *finalized* (section 5.4). An idle engine with an empty
@@ -225,27 +245,35 @@ list takes its next function from an activation (4.3) or a finalized context
 
 The list of each PF is a linked list through the link fields of the DRR
 words, with the tail's word held in the tail word flops. The head word
-register holds the DRR word of the list head, read ahead of the pop.
+register holds the DRR word of the list head, and the second word register
+the DRR word of the member after it, both read ahead of the pops.
 
-* Read. A PF requests a DRR read when its list is not empty and the head word
-  is neither valid nor being read. The address is the list head.
+* Reads. A PF requests a DRR read of its list head when its list is not empty
+  and the head word is neither valid nor arriving. Once the head word is at
+  hand (valid or arriving) and the list holds two members or more, it reads
+  the second member, at the head word's link, into the second word.
 * Pop. The popped word is the head word, or the DRR read data arriving in this
   cycle. When the head is also the tail (count 1), its deficit, heads and head
   valid come from the tail word and only the quantum from the head word. With
-  count 2 or more, the new head is the popped word's link and its read is
-  presented in the same cycle, so one pop per cycle is possible (this read
-  address comes from the macro output of the same cycle).
+  count 2 or more, the new head is the popped word's link. When the second
+  word is at hand it becomes the head word, and the member after it is read
+  into the second word in the same cycle (at the second word's link), so a pop
+  in every cycle finds its head word in flops and can load. Otherwise the new
+  head is read in the same cycle into the head word, at the popped word's
+  link. Either read address may come from the macro output of the same cycle.
 * Append of function g. With an empty list, g becomes head and tail, the tail
   word takes g's state, and the head word is filled from the context when one
   exists or read otherwise. With a non-empty list, the old tail's word is
   written to memory from the tail word flops with its link set to g (one write,
   mask all fields but quantum), and the tail word takes g's state. When the old
-  tail is also the head, the head word takes the written fields.
-* A pop is not made in a cycle in which the list has count 1 and either an
-  activation of the same PF is in E0 or a finalized context of the engine
-  waits to be appended, so a pop and an append never both touch the tail
-  word. The front waits. A head set of the popped function in the same cycle
-  is merged into the popped word.
+  tail is also the head, or the second member, the head word or second word
+  takes the written fields, and so does the head word that a pop of the same
+  cycle takes from the second word.
+* A pop and an append may meet in one cycle. With count 1, the popped state
+  comes from the tail word flops as they were, the list then holds only g,
+  and the write of the popped function's old word is harmless, since that
+  word is stale but for its quantum, which the write leaves. A head set of the
+  popped function in the same cycle is merged into the popped word.
 
 4.3 Activation
 --------------
@@ -301,15 +329,22 @@ select among the results.
 Each DRR memory has one write per cycle. E0 has priority when it writes (a
 head set of a function on the list but not in the tail word, or an
 activation append to a non-empty list), then a re-append (the two engines of
-the memory in turn), then a quantum write. A re-append or resume of a PF is
-not made in a cycle with an activation of that PF, which would take the same
-list tail or idle front. Only an enqueue that writes holds a re-append back:
-a stream of enqueues to the functions of a memory would otherwise keep every
-finalized function of its PFs off the list and use up the contexts. A quantum
-write waits while a re-append of its PFs is requested. A re-append that waits
-keeps its append flag, and ``cfg_quantum_ready`` is low while the quantum
-write waits. The writers exclude each other, so the port is an AND-OR of
-their words.
+the memory in turn), then a quantum write. A quantum write that has waited
+16 cycles is *urgent*. It then goes ahead of the re-appends of its memory,
+and the two PFs of the memory make no pop until it is made. E0 writes cannot
+wait, since an enqueue is never held back, but without pops they soon stop:
+each function of the two PFs then joins its list at most once more (an
+activation append), each listed function takes at most two head sets, and at
+most 12 functions are dropped by the contexts and activated again. An urgent
+quantum write therefore waits at most 2 x (64 + 128) + 12 cycles, and is made
+no later than 412 cycles after it reached the port. A re-append or resume of a PF is not made in a cycle with an
+activation of that PF, which would take the same list tail or idle front.
+Only an enqueue that writes holds a re-append back: a stream of enqueues to
+the functions of a memory would otherwise keep every finalized function of
+its PFs off the list and use up the contexts. A re-append that waits keeps
+its append flag, and ``cfg_quantum_ready`` is low while the quantum write
+waits. The writers exclude each other, so the port is an AND-OR of their
+words.
 
 5 Load Pipeline
 ===============
@@ -348,17 +383,35 @@ A class is loadable at I when its walk is READY, or NEXT with
 the loads in flight, or the quantum of a new activation is still on its way,
 or the front is alone (4.1); and it has room. An NP or CPL class is not
 loadable while a P of the function is in L, A1 or A2, or in its P buffer
-with ``draining`` set: the order check would fail it until that P is sent. A
-P buffer whose head lacks credits does not hold the class back, so that a
-completion with RO can pass. Only the walk of the load in L can be in NEXT,
-so ``lt_next_valid`` belongs to it. Room compares the *outstanding* count (buffer entries plus items
-of (p, c) in L, A1 and A2) with C plus the picks of the buffer in the last four
-cycles: room is outstanding < C + picks. A buffer that is picked every cycle so
-lets one queue stream at one load per cycle, while a buffer that is not picked
-takes no more loads than it has entries. Loads that find the buffer full fail
-at A2 and are loaded again (5.3). P loads come first, so that the arrival
-numbers of a function's P TLPs are known before its NP and CPL TLPs are
-checked. The *P probe*: the first P load of a context needs no room.
+with ``draining`` set, since the order check would fail it if that P is
+older. A P buffer whose head lacks credits does not hold the class back, so
+that a completion with RO can pass. Only the walk of the load in L can be in
+NEXT, so ``lt_next_valid`` belongs to it. Room compares the *outstanding*
+count (buffer entries plus items of (p, c) in L, A1 and A2) with C plus the
+expected picks: room is outstanding < C + picks. The expected picks are the
+picks of the buffer in the last four cycles, raised to 3 while the PF is not
+spent (``pf_spent``) and the buffer is not full or its head passed the credit
+check in the previous cycle. A buffer that is picked every cycle so lets one
+queue stream at one load per cycle, a turn that starts on a buffer that has
+not been picked lately loads at once, and a full buffer whose head lacks
+credits, or a buffer of a spent PF that is not picked, takes no more loads
+than it has entries. Loads that find the buffer full fail at A2 and are
+loaded again (5.3), and the engine is rewound when their context has left the
+front (5.5). The *P probe*: the first P load of a context needs no room.
+
+The P TLPs that hold an NP or CPL class back this way may all be younger than
+its head, and a function that keeps sending posted TLPs would then hold it
+for ever. A class that is held back in a cycle in which it would otherwise be
+loadable, or whose load is refused by the order check at A2, sets its order
+held bit in the context. The bits go with the function through the list
+(bits 58:57 of its DRR word, or the tail word) and become the order probe
+flags of its next turn, which is also the start of a new turn in place for a
+front that is alone (4.1). A class with its order probe flag set is loadable
+whatever P of the function is in flight or draining, and the flag clears at
+its load. The loads of a turn are taken in this order: the P probe, so that
+the number of the P head is known before the order check of any NP or CPL,
+then a class with its order probe flag set, then P, then the other classes in
+turn.
 
 The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
 NEXT that is not loaded again becomes READY at ``lt_next`` when
@@ -418,7 +471,8 @@ The item at A2 belongs to context k of engine p. In order:
    context is the front, walk c becomes READY at X.
    Its stop flag is set only when the cost or the order refused the TLP. A
    fail for room alone leaves the class loadable, so it is loaded again when
-   the buffer has room. A P fail sets ``p_fail`` to its arrival number unless
+   the buffer has room, and rewinds the engine when the context is no longer
+   the front (5.5). A P fail sets ``p_fail`` to its arrival number unless
    it is already valid or the number is aged.
 
 An NP, or a CPL without RO, of function f is *blocked* when one of these holds:
@@ -490,12 +544,45 @@ because the probe would learn the same aged number.
 A done context with no loads in L, A1 or A2 is finalized in that cycle, from
 its own flops, so that no commit of the cycle reaches the list or the active
 bits. The function is empty when no head valid bit is set and no E0 enqueue
-of the function is in the cycle. An empty function is dropped and its context freed. Any other sets the
-append flag, and the append takes place in a later cycle by section 4.2, when
-the DRR write port allows. When the engine has no front, its list is empty and
-no activation of the PF is in the cycle, the context instead becomes the front
-again (*resume*): the deficit takes ``min(deficit + quantum, 2047)`` and the
-walks start at the committed heads.
+of the function is in the cycle. An empty function is dropped and its
+context freed. Any other sets the append flag, and the append takes place in
+a later cycle by section 4.2, when the DRR write port allows. When the engine
+has no front, its list is empty and no activation of the PF is in the cycle,
+the context instead becomes the front again (*resume*): the deficit takes
+``min(deficit + quantum, 2047)`` and the walks start at the committed heads.
+
+Finalized functions rejoin the list in the order in which their turns ended.
+Each engine keeps that order in its turn order flops, which record for every
+context the contexts that were done when it left the front. Only the context
+whose turn ended first among the done contexts may be appended or resumed, so
+a context that is finalized early waits for the last loads of an earlier one,
+at most three cycles.
+
+5.5 Rewind
+----------
+
+A front leaves once its loads in flight cover its deficit, so a load can
+still fail for room after its turn has ended. When such a load fails for room
+alone in a buffer whose ``draining`` flag is set, the turn should have waited
+for the buffer (section 4.1), and the engine is rewound in the next cycle
+from the rewind register:
+
+* every load of the engine in L, A1 and A2 is dropped, and the load counts of
+  its contexts are cleared. These loads are all younger than the failed one,
+  so none of them has committed;
+* the failed load's context takes the front again, its done flag clears, and
+  its walks start at its committed heads with the deficit that it has left;
+* the front and every unfinalized context whose turn ended after the failed
+  load's context are suspended, with their deficits and heads as they are.
+  They take the front again in the order of their turns (4.1, *wake*);
+* the engine makes no load, pop, resume or direct activation in that cycle.
+
+The contexts then commit in the order of their turns, and each turn takes
+exactly what its deficit allows. A suspended context is not finalized, and a
+context whose P probe was dropped makes it again unless the number of its P
+head is known. A load that fails for room in a buffer whose head lacks
+credits does not rewind, since its turn ends there by the interface
+specification, section 7.2.
 
 6 Windows and Pick
 ==================
@@ -591,9 +678,10 @@ TT      E0 enqueue (tail of the queue)                         E0 enqueue (tail 
 LT      I-stage load of the granted engine or of an E0          E2 link write (one 16-bit entry, masked)
         activation
 DRR0/1  1. E0 activation read of a direct front                init pass (exclusive)
-        2. list reads of the two PFs, in turn                  1. E0 head set or activation append
+        2. list reads of the two PFs, in turn: head word,      1. E0 head set or activation append
+        second word, or the member after it at a pop
                                                                2. re-append of the two PFs, in turn
-                                                               3. quantum write
+                                                               3. quantum write, ahead of 2 once urgent
 ======  =====================================================  =====================================================
 
 10 Latency and Throughput
@@ -607,18 +695,25 @@ cycle *t* is registered in *t* + 1, changes the available credits at the end of
 
 One queue streams at one load per cycle at any depth: the NEXT walk loads the
 LT output of the same cycle, and a buffer picked every cycle has room for the
-three loads in flight. A change of function costs no load cycle: the front
-leaves in the cycle in which it finds nothing to load, and the next function
-loads in that cycle from its word in flops (pop and load, 4.1). Functions
-with one TLP each are thus served at one per cycle per engine, and five
-contexts cover the load pipeline (a context is freed in the cycle after its
-last arrival and reused in the next). Two PFs share a DRR memory and its read
+three loads in flight. A turn that starts on a buffer that is not full loads
+at once as well, since room then counts on three picks (5.1). A change of
+function costs no load cycle: the front leaves in the cycle in which it finds
+nothing to load, and the next function loads in that cycle from its word in
+flops (pop and load, 4.1). The second word makes the next head word ready in
+the cycle after a pop, so a pop can follow in every cycle, and a pop and load
+with a list of one is not refused for an enqueue or an append. Functions with
+one TLP each are thus served at one per cycle per engine, and five contexts
+cover the load pipeline (a context is freed in the cycle after its last
+arrival and reused in the next). Two PFs share a DRR memory and its read
 port, so two engines that both change function every cycle do so every other
 cycle each.
 
 The testbench measures 1000 picks per 1000 cycles with one busy function,
 with one read in each of the 256 functions, and with one read in each of the
-64 functions of one PF, at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
+64 functions of one PF, at depths 1, 2 and 3. The same holds with one read in
+each of the 64 functions of one PF sent again as soon as it leaves, and with
+two functions of one PF backlogged with header-only TLPs of one class or of
+two, at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
 and one-beat TLPs the beat shares match the weights exactly without
 backpressure, and with ``tx_ready`` high in 50 to 70 percent of the cycles
 they stay within 9 percent of them at every depth.

@@ -86,6 +86,11 @@ module txarb_drr
   localparam int CONTEXTS     = 5;
   localparam int CONTEXT_BITS = 3;
 
+  // A quantum write that has waited this many cycles goes ahead of the
+  // re-appends of its memory, and the PFs of the memory stop popping
+  localparam int QUANTUM_AGE_LIMIT = 16;
+  localparam int QUANTUM_AGE_BITS  = $clog2(QUANTUM_AGE_LIMIT);
+
   // Walk states
   localparam logic [1:0] WALK_NONE  = 2'd0;
   localparam logic [1:0] WALK_READY = 2'd1;
@@ -106,7 +111,9 @@ module txarb_drr
     logic [2:0]      generation;
     logic [1:0]      inflight;
     logic            done;
+    logic            suspended;
     logic            append;
+    logic [2:1]      order_wait;
     logic            posted_loaded;
     logic            posted_last_valid;
     logic [12:0]     posted_last;
@@ -123,6 +130,7 @@ module txarb_drr
     logic [2:0][1:0] walk_state;
     logic [2:0]      stop;
     logic            quantum_wait;
+    logic [2:1]      order_probe;
     logic [1:0]      class_next;
   } front_t;
 
@@ -134,10 +142,22 @@ module txarb_drr
     logic [10:0]     tail_deficit;
     logic [2:0][8:0] tail_heads;
     logic [2:0]      tail_head_valid;
+    logic [2:1]      tail_order;
+    logic [2:1]      head_order;
     logic            head_word_valid;
     logic            head_word_reading;
     drr_word_t       head_word;
+    logic [2:1]      second_order;
+    logic            second_word_valid;
+    logic            second_word_reading;
+    drr_word_t       second_word;
   } list_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic [1:0]              engine;
+    logic [CONTEXT_BITS-1:0] context_index;
+  } rewind_t;
 
   typedef struct packed {
     logic                    valid;
@@ -164,6 +184,8 @@ module txarb_drr
   item_t    a1_item_d;
   item_t    a_item_q;
   item_t    a_item_d;
+  rewind_t  rewind_q;
+  rewind_t  rewind_d;
   logic [8:0]   a1_next_q;
   logic [8:0]   a_next_q;
 
@@ -188,6 +210,15 @@ module txarb_drr
   logic [1:0]   append_turn_d;
   logic [1:0]   read_turn_q;
   logic [1:0]   read_turn_d;
+
+  // Order in which the contexts of each engine ended their turns. Bit
+  // [p][k][j] is set when context j ended its turn before context k.
+  logic [3:0][CONTEXTS-1:0][CONTEXTS-1:0] ended_before_q;
+  logic [3:0][CONTEXTS-1:0][CONTEXTS-1:0] ended_before_d;
+
+  // Cycles that the quantum write has waited for the DRR write port
+  logic [QUANTUM_AGE_BITS-1:0] quantum_age_q;
+  logic                        quantum_urgent_q;
   logic         init_done_q;
   logic [6:0]   init_index_q;
   logic [11:0]  draining_q;
@@ -214,6 +245,7 @@ module txarb_drr
   logic [1:0]        read_valid_q;
   logic [1:0]        read_direct_q;
   logic [1:0]        read_upper_q;
+  logic [1:0]        read_second_q;
   logic [1:0][CONTEXT_BITS-1:0] read_context_q;
   logic [1:0][6:0]   read_address_q;
   logic [1:0]        write_previous_valid_q;
@@ -294,15 +326,48 @@ module txarb_drr
   logic [3:0][CONTEXT_BITS-1:0] append_index;
   logic [3:0]               append_exists;
 
+  // Finalized functions rejoin the list in the order in which their turns
+  // ended. Only the context whose turn ended first among those that are done
+  // may be appended, so a later one waits for its loads to arrive.
+  logic [3:0][CONTEXTS-1:0] context_ended;
+  logic [3:0][CONTEXTS-1:0] context_first;
+  logic [3:0][CONTEXTS-1:0] context_done;
+  logic [3:0][CONTEXTS-1:0] context_suspended;
+  logic [3:0][CONTEXT_BITS-1:0] suspended_index;
+  logic [3:0]               suspended_exists;
+  logic [3:0]               rewind_here;
+  logic [3:0][CONTEXTS-1:0] suspend_now;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       free_index[p]    = '0;
       free_exists[p]   = 1'b0;
       append_index[p]  = '0;
       append_exists[p] = 1'b0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        context_done[p][k]      = ctx_q[p][k].valid && ctx_q[p][k].done;
+        context_suspended[p][k] = ctx_q[p][k].valid && ctx_q[p][k].suspended;
+        context_ended[p][k]     = context_done[p][k] && !ctx_q[p][k].suspended;
+      end
+
+      // A rewind makes its context the front again and suspends the front
+      // and every unfinalized context whose turn ended after it. The
+      // suspended ones take the front again in the order of their turns.
+      rewind_here[p]      = rewind_q.valid && rewind_q.engine == 2'(p);
+      suspended_index[p]  = '0;
+      suspended_exists[p] = 1'b0;
+      for (int k = CONTEXTS - 1; k >= 0; k--) begin
+        suspend_now[p][k] = rewind_here[p] && ctx_q[p][k].valid && !ctx_q[p][k].append && rewind_q.context_index != CONTEXT_BITS'(k)
+                          && ((front_q[p].valid && front_q[p].context_index == CONTEXT_BITS'(k)) || (ctx_q[p][k].done && ended_before_q[p][k][rewind_q.context_index]));
+        if (context_suspended[p][k] && (context_suspended[p] & ended_before_q[p][k]) == '0) begin
+          suspended_index[p]  = CONTEXT_BITS'(k);
+          suspended_exists[p] = 1'b1;
+        end
+      end
       for (int k = CONTEXTS - 1; k >= 0; k--) begin
         context_free[p][k]  = !ctx_q[p][k].valid;
-        append_wanted[p][k] = ctx_q[p][k].valid && ctx_q[p][k].append;
+        context_first[p][k] = (context_ended[p] & ended_before_q[p][k]) == '0;
+        append_wanted[p][k] = ctx_q[p][k].valid && ctx_q[p][k].append && context_first[p][k];
         if (context_free[p][k]) begin
           free_index[p]  = CONTEXT_BITS'(k);
           free_exists[p] = 1'b1;
@@ -315,13 +380,24 @@ module txarb_drr
     end
   end
 
+  // An urgent quantum write. It goes ahead of the re-appends, and no pop is
+  // made in its memory's PFs, so that the turns that would make further E0
+  // writes stop and the port comes free.
+  logic [1:0] quantum_first;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      quantum_first[m] = quantum_urgent_q && cfg_quantum_func[0] == 1'(m);
+    end
+  end
+
   // Activation straight into an idle front
   logic [3:0] direct;
   logic [3:0] activate_append;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      direct[p] = enq_activate && enq_pf == 2'(p) && !front_q[p].valid && list_q[p].count == '0 && free_exists[p];
+      direct[p] = enq_activate && enq_pf == 2'(p) && !front_q[p].valid && list_q[p].count == '0 && free_exists[p] && !suspended_exists[p] && !rewind_here[p];
       activate_append[p] = enq_activate && enq_pf == 2'(p) && !direct[p];
     end
   end
@@ -353,7 +429,7 @@ module txarb_drr
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       activate_here[p] = enq_activate && enq_pf == 2'(p);
-      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !activate_here[p];
+      resume[p] = append_exists[p] && !front_q[p].valid && list_q[p].count == '0 && !activate_here[p] && !suspended_exists[p] && !rewind_here[p];
       reappend_request[p] = append_exists[p] && !resume[p] && !activate_here[p];
     end
   end
@@ -385,9 +461,13 @@ module txarb_drr
   end
 
   // Old tail word written at an append
-  function automatic logic [63:0] tail_word(input logic [2:0] head_valid, input logic [2:0][8:0] heads, input logic [5:0] link, input logic [10:0] deficit);
-    return {7'd0, head_valid, heads, link, deficit, 10'd0};
+  function automatic logic [63:0] tail_word(input logic [2:1] order, input logic [2:0] head_valid, input logic [2:0][8:0] heads, input logic [5:0] link, input logic [10:0] deficit);
+    return {5'd0, order, head_valid, heads, link, deficit, 10'd0};
   endfunction
+
+  // Fields that an append writes: the state and the order probe flags of
+  // the NP and CPL classes, bits 58 and 57
+  localparam logic [63:0] MASK_LIST = MASK_STATE | 64'h0600_0000_0000_0000;
 
   localparam logic [63:0] INIT_WORD = 64'(QUANTUM_DEFAULT);
 
@@ -399,20 +479,21 @@ module txarb_drr
       append_write[m]   = enq_memory == 1'(m) && activate_append[enq_pf] && list_q[enq_pf].count != '0;
       e0_write[m]         = head_set_write[m] || append_write[m];
       e0_write_data[m]    = (64'(enq_word) & {64{head_set_write[m]}})
-                          | (tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit) & {64{append_write[m]}});
-      e0_write_mask[m]    = (head_mask(enq_class) & {64{head_set_write[m]}}) | (MASK_STATE & {64{append_write[m]}});
+                          | (tail_word(list_q[enq_pf].tail_order, list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit) & {64{append_write[m]}});
+      e0_write_mask[m]    = (head_mask(enq_class) & {64{head_set_write[m]}}) | (MASK_LIST & {64{append_write[m]}});
       e0_write_address[m] = head_set_write[m] ? enq_func[7:1] : {list_q[enq_pf].tail, enq_pf[1]};
     end
 
-    // Re-appends take the port that E0 leaves, the two PFs of a memory in turn
+    // Re-appends take the port that E0 leaves, the two PFs of a memory in
+    // turn, unless a quantum write of the memory has waited too long
     for (int p = 0; p < 4; p++) begin
-      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !e0_write[p % 2];
+      reappend_write[p] = reappend_request[p] && list_q[p].count != '0 && !e0_write[p % 2] && !quantum_first[p % 2];
       reappend_write[p] = reappend_write[p] && !(reappend_request[p ^ 2] && list_q[p ^ 2].count != '0 && append_turn_q[p % 2] != 1'(p / 2));
       reappend_now[p]   = reappend_request[p] && (list_q[p].count == '0 || reappend_write[p]);
     end
 
     for (int m = 0; m < 2; m++) begin
-      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !e0_write[m] && !reappend_request[m] && !reappend_request[m + 2];
+      quantum_write[m] = cfg_quantum_valid && init_done_q && cfg_quantum_func[0] == 1'(m) && !e0_write[m] && !reappend_write[m] && !reappend_write[m + 2];
     end
     cfg_quantum_ready = quantum_write[cfg_quantum_func[0]];
 
@@ -423,7 +504,7 @@ module txarb_drr
       write_e0[m]       = init_done_q && e0_write[m];
       write_reappend[m] = reappend_write[m] || reappend_write[m + 2];
       for (int h = 0; h < 2; h++) begin
-        reappend_word[m][h] = tail_word(tail_head_valid_now[m + 2 * h], tail_heads_now[m + 2 * h], ctx_q[m + 2 * h][append_index[m + 2 * h]].member, list_q[m + 2 * h].tail_deficit);
+        reappend_word[m][h] = tail_word(list_q[m + 2 * h].tail_order, tail_head_valid_now[m + 2 * h], tail_heads_now[m + 2 * h], ctx_q[m + 2 * h][append_index[m + 2 * h]].member, list_q[m + 2 * h].tail_deficit);
       end
       mem_write_enable[m]  = write_init[m] || write_e0[m] || write_reappend[m] || quantum_write[m];
       mem_write_address[m] = (init_index_q & {7{write_init[m]}})
@@ -438,7 +519,7 @@ module txarb_drr
                            | (64'(cfg_quantum) & {64{quantum_write[m]}});
       mem_write_mask[m]    = {64{write_init[m]}}
                            | (e0_write_mask[m] & {64{write_e0[m]}})
-                           | (MASK_STATE & {64{write_reappend[m]}})
+                           | (MASK_LIST & {64{write_reappend[m]}})
                            | (MASK_QUANTUM & {64{quantum_write[m]}});
     end
   end
@@ -452,6 +533,8 @@ module txarb_drr
   // set, quantum), or cannot occur (an append to a list of one blocks the pop).
   drr_word_t [1:0] read_word;
   drr_word_t [1:0] read_word_written;
+  logic [1:0][2:1] read_order;
+  logic [1:0][2:1] read_order_written;
   logic [1:0][5:0] write_hit;
   logic [5:0][63:0] written;
 
@@ -462,7 +545,8 @@ module txarb_drr
       if (write_previous_valid_q[m] && write_previous_address_q[m] == read_address_q[m]) begin
         word = merge_word(word, write_previous_data_q[m], write_previous_mask_q[m]);
       end
-      read_word[m] = drr_word_t'(word[56:0]);
+      read_word[m]  = drr_word_t'(word[56:0]);
+      read_order[m] = word[58:57];
 
       // The write of this cycle is merged for each writer, whose address is
       // known early, so that the late write enables only select the result
@@ -474,24 +558,27 @@ module txarb_drr
       write_hit[m][5] = quantum_write[m] && cfg_quantum_func[7:1] == read_address_q[m];
       written[0] = INIT_WORD;
       written[1] = merge_word(word, 64'(enq_word), head_mask(enq_class));
-      written[2] = merge_word(word, tail_word(list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit), MASK_STATE);
-      written[3] = merge_word(word, reappend_word[m][0], MASK_STATE);
-      written[4] = merge_word(word, reappend_word[m][1], MASK_STATE);
+      written[2] = merge_word(word, tail_word(list_q[enq_pf].tail_order, list_q[enq_pf].tail_head_valid, list_q[enq_pf].tail_heads, enq_member, list_q[enq_pf].tail_deficit), MASK_LIST);
+      written[3] = merge_word(word, reappend_word[m][0], MASK_LIST);
+      written[4] = merge_word(word, reappend_word[m][1], MASK_LIST);
       written[5] = merge_word(word, 64'(cfg_quantum), MASK_QUANTUM);
       word = word & {64{write_hit[m] == '0}};
       for (int w = 0; w < 6; w++) begin
         word |= written[w] & {64{write_hit[m][w]}};
       end
-      read_word_written[m] = drr_word_t'(word[56:0]);
+      read_word_written[m]  = drr_word_t'(word[56:0]);
+      read_order_written[m] = word[58:57];
     end
   end
 
   logic [3:0] list_word_arriving;
+  logic [3:0] second_word_arriving;
   logic [3:0] direct_word_arriving;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      list_word_arriving[p]   = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2);
+      list_word_arriving[p]   = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2) && !read_second_q[p % 2];
+      second_word_arriving[p] = read_valid_q[p % 2] && !read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2) && read_second_q[p % 2];
       direct_word_arriving[p] = read_valid_q[p % 2] && read_direct_q[p % 2] && read_upper_q[p % 2] == 1'(p / 2);
     end
   end
@@ -503,6 +590,7 @@ module txarb_drr
   logic [3:0][2:0]      have;
   logic [3:0][2:0][8:0] slot_now;
   logic [3:0][2:0]      room;
+  logic [3:0][2:0][2:0] picks_expected;
   logic [3:0][2:0][1:0] loads;
   logic [3:0][2:0][2:0] in_flight;
   logic [3:0][2:0]      probe;
@@ -518,6 +606,9 @@ module txarb_drr
   logic [3:0]           stuck_unlinked;
   logic [3:0][CONTEXTS-1:0] front_select;
   logic [3:0][CONTEXTS-1:0] context_left;
+  logic [3:0][CONTEXTS-1:0][1:0] dead;
+  logic [3:0][CONTEXTS-1:0][1:0] live;
+  logic [3:0][CONTEXTS-1:0] context_spent;
   logic [3:0][CONTEXTS-1:0] context_posted;
   logic [3:0]           front_posted_loaded;
   logic [3:0]           deficit_left;
@@ -531,6 +622,8 @@ module txarb_drr
   logic [3:0]           request;
   logic [3:0][1:0]      load_class_of;
   logic [3:0][2:0]      load_select;
+  logic [3:0][2:1]      order_first;
+  logic [3:0][2:1]      order_held;
   logic [3:0][2:0][1:0] class_order;
   logic [3:0]           grant;
   logic [1:0]           grant_engine;
@@ -539,12 +632,22 @@ module txarb_drr
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       // Every TLP costs at least one beat, so loads stop when the deficit is
-      // used up by the loads in flight. The tests on the front's context are
-      // made on every context and then selected.
+      // used up by the live loads in flight. Loads that a fail has killed
+      // still count in flight until they arrive, but cover no deficit. The
+      // tests on the front's context are made on every context and then
+      // selected.
       front_posted_loaded[p] = 1'b0;
       for (int k = 0; k < CONTEXTS; k++) begin
+        dead[p][k] = 2'(l_item_q.valid && l_item_q.engine == 2'(p) && l_item_q.context_index == CONTEXT_BITS'(k)
+                        && l_item_q.generation != ctx_q[p][k].generation[l_item_q.class_code])
+                   + 2'(a1_item_q.valid && a1_item_q.engine == 2'(p) && a1_item_q.context_index == CONTEXT_BITS'(k)
+                        && a1_item_q.generation != ctx_q[p][k].generation[a1_item_q.class_code])
+                   + 2'(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == CONTEXT_BITS'(k)
+                        && a_item_q.generation != ctx_q[p][k].generation[a_item_q.class_code]);
+        live[p][k] = ctx_q[p][k].inflight - dead[p][k];
         front_select[p][k]   = front_q[p].context_index == CONTEXT_BITS'(k);
-        context_left[p][k]   = ctx_q[p][k].deficit[10:2] != '0 || ctx_q[p][k].deficit[1:0] > ctx_q[p][k].inflight;
+        context_left[p][k]   = ctx_q[p][k].deficit[10:2] != '0 || ctx_q[p][k].deficit[1:0] > live[p][k];
+        context_spent[p][k]  = ctx_q[p][k].deficit == '0;
         context_posted[p][k] = 1'b0;
         for (int e = 0; e < ENTRIES; e++) begin
           if (posted_valid[p][e] && posted_member[p][e] == ctx_q[p][k].member) begin
@@ -598,10 +701,18 @@ module txarb_drr
         in_flight[p][c][2] = a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.class_code == 2'(c);
         loads[p][c] = 2'(in_flight[p][c][0]) + 2'(in_flight[p][c][1]) + 2'(in_flight[p][c][2]);
 
-        // Room for each number of loads in flight, selected by that number
+        // Room for each number of loads in flight, selected by that number.
+        // A buffer that is not full, or whose head can be sent, is taken to
+        // be picked from the next cycles on while the PF has beats left in
+        // its round, so that the first loads of a turn need not wait for
+        // picks. A full buffer whose head lacks credits takes no more.
+        picks_expected[p][c] = recent_picks[3 * p + c];
+        if (!pf_spent[p] && (int'(count[3 * p + c]) < ENTRIES || draining_q[3 * p + c]) && recent_picks[3 * p + c] < 3'd3) begin
+          picks_expected[p][c] = 3'd3;
+        end
         room[p][c] = 1'b0;
         for (int n = 0; n < 4; n++) begin
-          room[p][c] |= loads[p][c] == 2'(n) && int'(count[3 * p + c]) + n < ENTRIES + int'(recent_picks[3 * p + c]);
+          room[p][c] |= loads[p][c] == 2'(n) && int'(count[3 * p + c]) + n < ENTRIES + int'(picks_expected[p][c]);
         end
         // Only the walk of the load in L can be in NEXT, so the successor
         // found in L is its own. It arrives late and is applied last.
@@ -610,8 +721,16 @@ module txarb_drr
         slot_now[p][c] = (front_q[p].walk_state[c] == WALK_NEXT) ? lt_next_slot : front_q[p].walk_slot[c];
         probe[p][c] = c == 0 && !front_posted_loaded[p];
         loadable_ahead[p][c] = init_done_q && front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT)
-                             && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p]);
+                             && !front_q[p].stop[c] && (room[p][c] || probe[p][c]) && deficit_left[p] && (c == 0 || !posted_own[p] || front_q[p].order_probe[c]);
         loadable[p][c] = loadable_ahead[p][c] && !walk_dropped[p][c];
+
+        // An NP or CPL class that only a P of the function holds back is
+        // loaded first in the function's next turn, whatever P it then has
+        // in flight, so that a stream of later posted TLPs cannot hold it
+        if (c != 0) begin
+          order_held[p][c] = init_done_q && front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || front_q[p].walk_state[c] == WALK_NEXT)
+                           && !front_q[p].stop[c] && room[p][c] && deficit_left[p] && posted_own[p] && !front_q[p].order_probe[c];
+        end
 
         // A buffer without room keeps the turn while its head can be picked or
         // loads of it are still in flight
@@ -628,13 +747,22 @@ module txarb_drr
       stuck_linked[p]     = front_q[p].valid && !request_linked[p] && waiting_ahead[p] == '0;
       stuck_unlinked[p]   = front_q[p].valid && !request_unlinked[p] && (waiting_ahead[p] & ~walk_next[p]) == '0;
 
-      // P first, so that its arrival numbers are known before any NP or CPL
-      // of the function is checked, then the other classes in turn
+      // The P probe first, so that the number of the P head is known before
+      // any NP or CPL of the function is checked, then an NP or CPL class
+      // held in the function's last turn, then P and the other classes in
+      // turn
       class_order[p][0] = front_q[p].class_next;
       class_order[p][1] = next_class(front_q[p].class_next);
       class_order[p][2] = next_class(next_class(front_q[p].class_next));
+      order_first[p][1] = loadable[p][1] && front_q[p].order_probe[1];
+      order_first[p][2] = loadable[p][2] && front_q[p].order_probe[2];
       load_select[p] = '0;
-      if (loadable[p][0]) begin
+      if (loadable[p][0] && probe[p][0]) begin
+        load_select[p][0] = 1'b1;
+      end else if (order_first[p] != '0) begin
+        load_select[p][1] = order_first[p][1] && !(order_first[p][2] && front_q[p].class_next == CLASS_CPL);
+        load_select[p][2] = !load_select[p][1];
+      end else if (loadable[p][0]) begin
         load_select[p][0] = 1'b1;
       end else if (loadable[p][class_order[p][0]]) begin
         load_select[p][class_order[p][0]] = 1'b1;
@@ -767,6 +895,7 @@ module txarb_drr
     end
 
     room_ok = int'(count[3 * arriving_engine + arriving_class]) < ENTRIES;
+    killed |= rewind_here[a_item_q.engine];
     commit  = a_item_q.valid && !killed && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
     fail    = a_item_q.valid && !killed && !commit;
 
@@ -774,7 +903,7 @@ module txarb_drr
     refused = fail && (!deficit_ok || (order_needed && (window_block || queue_block)));
   end
 
-  assign a_valid  = a_item_q.valid;
+  assign a_valid  = a_item_q.valid && !rewind_here[a_item_q.engine];
   assign a_commit = commit;
   assign a_slot   = a_item_q.slot;
   assign a_func   = {arriving_member, a_item_q.engine};
@@ -805,8 +934,11 @@ module txarb_drr
   logic [3:0]      do_pop;
   logic [3:0]      do_renew;
   logic [3:0]      do_idle;
+  logic [3:0]      do_wake;
+  logic [3:0]      lone_turn;
   logic [3:0]      append_here;
   drr_word_t [3:0] pop_source;
+  logic [3:0][2:1] pop_order;
   logic [3:0]      pop_quantum_written;
 
   always_comb begin
@@ -820,15 +952,21 @@ module txarb_drr
       renewable[p] = |(have[p] & (room[p] | probe[p]));
 
       append_here[p] = activate_append[p] || reappend_now[p];
-      pop_ready[p]   = init_done_q && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p] && !(list_q[p].count == 7'd1 && (activate_here[p] || append_exists[p]));
+      pop_ready[p]   = init_done_q && !suspended_exists[p] && !rewind_here[p] && !quantum_first[p % 2] && list_q[p].count != '0 && (list_q[p].head_word_valid || list_word_arriving[p]) && free_exists[p];
 
+      do_wake[p]  = (!front_q[p].valid || stuck[p]) && suspended_exists[p] && !rewind_here[p];
       do_pop[p]   = (!front_q[p].valid || stuck[p]) && pop_ready[p];
-      do_renew[p] = stuck[p] && !do_pop[p] && alone[p] && renewable[p];
-      do_idle[p]  = stuck[p] && !do_pop[p] && !do_renew[p] && exhausted[p];
+      do_renew[p] = stuck[p] && !do_pop[p] && !do_wake[p] && !rewind_here[p] && alone[p] && renewable[p];
+      do_idle[p]  = stuck[p] && !do_pop[p] && !do_wake[p] && !rewind_here[p] && !do_renew[p] && exhausted[p];
+
+      lone_turn[p] = alone[p] && !stuck[p] && !rewind_here[p] && (front_select[p] & context_spent[p]) != '0
+                   && !(a_item_q.valid && a_item_q.engine == 2'(p) && a_item_q.context_index == front_q[p].context_index);
 
       // Word of the function taken off the list
       pop_source[p] = list_q[p].head_word_valid ? list_q[p].head_word : read_word[p % 2];
+      pop_order[p]  = list_q[p].head_word_valid ? list_q[p].head_order : read_order[p % 2];
       if (list_q[p].count == 7'd1) begin
+        pop_order[p]             = list_q[p].tail_order;
         pop_source[p].deficit    = list_q[p].tail_deficit;
         pop_source[p].heads      = list_q[p].tail_heads;
         pop_source[p].head_valid = list_q[p].tail_head_valid;
@@ -840,6 +978,25 @@ module txarb_drr
       pop_quantum_written[p] = quantum_write[p % 2] && cfg_quantum_func == {list_q[p].head, 2'(p)};
       if (pop_quantum_written[p]) begin
         pop_source[p].quantum = cfg_quantum;
+      end
+    end
+  end
+
+  // Second word with the head set and quantum write of this cycle, which a
+  // pop moves into the head word. Arriving data has them merged already.
+  drr_word_t [3:0] second_now;
+  logic [3:0][2:1] second_now_order;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      second_now[p]       = list_q[p].second_word_valid ? list_q[p].second_word : read_word_written[p % 2];
+      second_now_order[p] = list_q[p].second_word_valid ? list_q[p].second_order : read_order_written[p % 2];
+      if (list_q[p].second_word_valid && enq_head_set && !enq_in_any_context && !enq_in_tail && enq_pf == 2'(p) && enq_member == list_q[p].head_word.link) begin
+        second_now[p].heads[enq_class]      = enq_slot;
+        second_now[p].head_valid[enq_class] = 1'b1;
+      end
+      if (list_q[p].second_word_valid && cfg_quantum_ready && cfg_quantum_func == {list_q[p].head_word.link, 2'(p)}) begin
+        second_now[p].quantum = cfg_quantum;
       end
     end
   end
@@ -875,6 +1032,7 @@ module txarb_drr
   // lookups are kept out by refusing any enqueue of the PF with a list of one.
   logic [3:0][2:0][8:0] next_heads;
   logic [3:0][2:0]      next_head_valid;
+  logic [3:0][2:1]      next_order;
   logic [3:0][1:0]      next_class_of;
   logic [3:0]           next_ready;
   logic [3:0]           request_all;
@@ -886,6 +1044,7 @@ module txarb_drr
     for (int p = 0; p < 4; p++) begin
       next_heads[p]      = (list_q[p].count == 7'd1) ? list_q[p].tail_heads : list_q[p].head_word.heads;
       next_head_valid[p] = (list_q[p].count == 7'd1) ? list_q[p].tail_head_valid : list_q[p].head_word.head_valid;
+      next_order[p]      = (list_q[p].count == 7'd1) ? list_q[p].tail_order : list_q[p].head_order;
       if (next_head_valid[p][CLASS_P]) begin
         next_class_of[p] = CLASS_P;
       end else if (next_head_valid[p][class_order[p][0]]) begin
@@ -895,11 +1054,10 @@ module txarb_drr
       end else begin
         next_class_of[p] = class_order[p][2];
       end
-      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p]
-                    && !(list_q[p].count == 7'd1 && ((enq_valid && enq_pf == 2'(p)) || append_exists[p]))
-                    && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && !posted_next[p]))
+      next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p] && !quantum_first[p % 2]
+                    && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
                     && (!front_q[p].valid || waiting[p] == '0);
-      request_all[p] = request[p] || next_ready[p];
+      request_all[p] = (request[p] || next_ready[p]) && !rewind_here[p];
     end
 
     // Engines in turn, those whose PF has not used its pick round first. When
@@ -946,21 +1104,48 @@ module txarb_drr
   logic [1:0]      upper_wants;
   logic [1:0][1:0] read_chosen;
   logic [1:0]      direct_read;
+  logic [3:0]      second_destination;
 
   // A PF whose head word is held or arriving can only read for a pop, at
   // the popped word's link, and any other PF reads its list head. The
   // address is therefore known before the pop is decided.
   logic [3:0]      word_at_hand;
+  logic [3:0]      second_at_hand;
+  logic [3:0]      second_read;
+  logic [3:0]      third_read;
+  logic [3:0]      link_from_head;
+  logic [3:0]      link_from_flops;
+  logic [3:0]      link_from_arriving;
   logic [3:0]      list_wants;
   logic [3:0][6:0] list_address;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      word_at_hand[p] = list_q[p].head_word_valid || list_word_arriving[p];
-      pop_read[p]     = do_pop[p] && list_q[p].count >= 7'd2;
-      idle_read[p]    = !word_at_hand[p] && list_q[p].count != '0 && !list_q[p].head_word_reading;
-      list_wants[p]   = pop_read[p] || idle_read[p];
-      list_address[p] = word_at_hand[p] ? {pop_source[p].link, 1'(p / 2)} : {list_q[p].head, 1'(p / 2)};
+      // The word of the list's second member is read ahead into the second
+      // word, so that a pop finds the next head word in flops. A pop then
+      // reads the member after it.
+      word_at_hand[p]   = list_q[p].head_word_valid || list_word_arriving[p];
+      second_at_hand[p] = list_q[p].second_word_valid || second_word_arriving[p];
+      second_read[p]    = word_at_hand[p] && !second_at_hand[p] && list_q[p].count >= 7'd2;
+      third_read[p]     = do_pop[p] && second_at_hand[p] && list_q[p].count >= 7'd3;
+      pop_read[p]       = do_pop[p] && !second_at_hand[p] && list_q[p].count >= 7'd2;
+      idle_read[p]      = !word_at_hand[p] && list_q[p].count != '0 && !list_q[p].head_word_reading;
+      list_wants[p]     = second_read[p] || third_read[p] || idle_read[p];
+
+      // The selects come from flops, so the macro output passes one AND-OR
+      // level on its way to the read address
+      link_from_head[p]     = !word_at_hand[p];
+      link_from_flops[p]    = word_at_hand[p] && (second_at_hand[p] ? list_q[p].second_word_valid : list_q[p].head_word_valid);
+      link_from_arriving[p] = word_at_hand[p] && !link_from_flops[p];
+      list_address[p] = {(list_q[p].head & {6{link_from_head[p]}})
+                       | ((second_at_hand[p] ? list_q[p].second_word.link : list_q[p].head_word.link) & {6{link_from_flops[p]}})
+                       | (read_word[p % 2].link & {6{link_from_arriving[p]}}), 1'(p / 2)};
+    end
+
+    // A read made while the head word is at hand fills the second word,
+    // unless a pop takes the head in the same cycle without a second word
+    for (int p = 0; p < 4; p++) begin
+      second_destination[p] = word_at_hand[p] && !pop_read[p];
     end
 
     for (int m = 0; m < 2; m++) begin
@@ -985,6 +1170,10 @@ module txarb_drr
   // Words that move between holders
   // ==========================================================================
 
+  logic [3:0][2:0][8:0] rewind_heads;
+  logic [3:0][2:0]      rewind_head_valid;
+  logic [3:0][2:0][8:0] wake_heads;
+  logic [3:0][2:0]      wake_head_valid;
   logic [3:0][10:0]     resume_deficit;
   logic [3:0][2:0][8:0] resume_heads;
   logic [3:0][2:0]      resume_head_valid;
@@ -993,6 +1182,7 @@ module txarb_drr
   logic [3:0][2:0][8:0] append_heads;
   logic [3:0][2:0]      append_head_valid;
   logic [3:0][9:0]      append_quantum;
+  logic [3:0][2:1]      append_order;
   logic [3:0][6:0]      count_up;
   logic [3:0][6:0]      count_down;
 
@@ -1005,6 +1195,20 @@ module txarb_drr
       if (enq_head_set && enq_pf == 2'(p) && enq_in_context[append_index[p]]) begin
         resume_heads[p][enq_class]      = enq_slot;
         resume_head_valid[p][enq_class] = 1'b1;
+      end
+
+      // Heads of a context that takes the front again
+      rewind_heads[p]      = ctx_q[p][rewind_q.context_index].heads;
+      rewind_head_valid[p] = ctx_q[p][rewind_q.context_index].head_valid;
+      if (enq_head_set && enq_pf == 2'(p) && enq_in_context[rewind_q.context_index]) begin
+        rewind_heads[p][enq_class]      = enq_slot;
+        rewind_head_valid[p][enq_class] = 1'b1;
+      end
+      wake_heads[p]      = ctx_q[p][suspended_index[p]].heads;
+      wake_head_valid[p] = ctx_q[p][suspended_index[p]].head_valid;
+      if (enq_head_set && enq_pf == 2'(p) && enq_in_context[suspended_index[p]]) begin
+        wake_heads[p][enq_class]      = enq_slot;
+        wake_head_valid[p][enq_class] = 1'b1;
       end
 
       // Every context's sum is formed and the finalized one selected
@@ -1020,12 +1224,17 @@ module txarb_drr
         append_heads[p]      = enq_word.heads;
         append_head_valid[p] = enq_word.head_valid;
         append_quantum[p]    = '0;
+        append_order[p]      = '0;
       end else begin
         append_member[p]     = ctx_q[p][append_index[p]].member;
         append_deficit[p]    = ctx_q[p][append_index[p]].deficit;
         append_heads[p]      = resume_heads[p];
         append_head_valid[p] = resume_head_valid[p];
         append_quantum[p]    = ctx_q[p][append_index[p]].quantum;
+        append_order[p]      = ctx_q[p][append_index[p]].order_wait;
+        if (cfg_quantum_ready && cfg_quantum_func == {ctx_q[p][append_index[p]].member, 2'(p)}) begin
+          append_quantum[p]  = cfg_quantum;
+        end
       end
 
       count_up[p]   = list_q[p].count + 7'd1;
@@ -1046,7 +1255,8 @@ module txarb_drr
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && ctx_q[p][k].inflight == 2'd0;
+        finalize[p][k]       = ctx_q[p][k].valid && ctx_q[p][k].done && !ctx_q[p][k].append && !ctx_q[p][k].suspended && ctx_q[p][k].inflight == 2'd0
+                             && !suspend_now[p][k] && !(rewind_here[p] && rewind_q.context_index == CONTEXT_BITS'(k));
         finalize_empty[p][k] = ctx_q[p][k].head_valid == '0 && !(enq_valid && enq_func == {ctx_q[p][k].member, 2'(p)});
       end
     end
@@ -1063,9 +1273,12 @@ module txarb_drr
     engine_next_d = engine_next_q;
     append_turn_d = append_turn_q;
     read_turn_d   = read_turn_q;
+    ended_before_d = ended_before_q;
     l_item_d      = '0;
     a1_item_d     = l_item_q;
     a_item_d      = a1_item_q;
+    a1_item_d.valid = l_item_q.valid && !rewind_here[l_item_q.engine];
+    a_item_d.valid  = a1_item_q.valid && !rewind_here[a1_item_q.engine];
 
     // Walks in NEXT follow the successor of their load
     for (int p = 0; p < 4; p++) begin
@@ -1116,11 +1329,18 @@ module txarb_drr
       list_d[enq_pf].head_word.heads[enq_class]      = enq_slot;
       list_d[enq_pf].head_word.head_valid[enq_class] = 1'b1;
     end
+    if (enq_head_set && !enq_in_any_context && !enq_in_tail && list_q[enq_pf].second_word_valid && list_q[enq_pf].head_word.link == enq_member) begin
+      list_d[enq_pf].second_word.heads[enq_class]      = enq_slot;
+      list_d[enq_pf].second_word.head_valid[enq_class] = 1'b1;
+    end
 
     // New quantum into held copies
     if (cfg_quantum_ready) begin
       if (list_q[cfg_quantum_func[1:0]].head_word_valid && list_q[cfg_quantum_func[1:0]].head == cfg_quantum_func[7:2]) begin
         list_d[cfg_quantum_func[1:0]].head_word.quantum = cfg_quantum;
+      end
+      if (list_q[cfg_quantum_func[1:0]].second_word_valid && list_q[cfg_quantum_func[1:0]].head_word.link == cfg_quantum_func[7:2]) begin
+        list_d[cfg_quantum_func[1:0]].second_word.quantum = cfg_quantum;
       end
       for (int k = 0; k < CONTEXTS; k++) begin
         if (ctx_q[cfg_quantum_func[1:0]][k].valid && ctx_q[cfg_quantum_func[1:0]][k].member == cfg_quantum_func[7:2]) begin
@@ -1178,10 +1398,16 @@ module txarb_drr
             front_d[p].class_next    = next_class(2'(c));
           end
         end
+        front_d[p].order_probe &= ~load_select[p][2:1];
       end
     end
     if (grant != '0) begin
       engine_next_d = grant_engine + 2'd1;
+    end
+
+    // NP and CPL classes held back by a P of the function in this turn
+    for (int p = 0; p < 4; p++) begin
+      ctx_d[p][front_q[p].context_index].order_wait |= order_held[p];
     end
 
     // Quantum of a direct activation
@@ -1207,6 +1433,9 @@ module txarb_drr
     end
     if (fail) begin
       ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
+      if (order_needed && (window_block || queue_block)) begin
+        ctx_d[arriving_engine][arriving_context].order_wait[arriving_class] = 1'b1;
+      end
       if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b1;
         ctx_d[arriving_engine][arriving_context].posted_fail       = arrival_number;
@@ -1218,10 +1447,19 @@ module txarb_drr
       end
     end
 
-    // Renewal in place of a function alone on its PF
+    // Renewal in place of a function alone on its PF. A lone front whose
+    // deficit is used up also starts a new turn in place, with its quantum,
+    // so that a class held back by the function's P TLPs is tried again.
     for (int p = 0; p < 4; p++) begin
       if (do_renew[p]) begin
         front_d[p].stop = '0;
+      end
+      if (do_renew[p] || lone_turn[p]) begin
+        front_d[p].order_probe |= ctx_q[p][front_q[p].context_index].order_wait;
+        ctx_d[p][front_q[p].context_index].order_wait = '0;
+      end
+      if (lone_turn[p]) begin
+        ctx_d[p][front_q[p].context_index].deficit = 11'(ctx_q[p][front_q[p].context_index].quantum);
       end
     end
 
@@ -1237,11 +1475,18 @@ module txarb_drr
       end
     end
 
-    // End of the old front's turn
+    // End of the old front's turn, after the turns that have ended before
     for (int p = 0; p < 4; p++) begin
-      if ((do_pop[p] || do_idle[p]) && front_q[p].valid) begin
+      if ((do_pop[p] || do_idle[p] || do_wake[p]) && front_q[p].valid) begin
         ctx_d[p][front_q[p].context_index].done = 1'b1;
         front_d[p].valid = 1'b0;
+        for (int k = 0; k < CONTEXTS; k++) begin
+          if (front_q[p].context_index == CONTEXT_BITS'(k)) begin
+            ended_before_d[p][k] = context_done[p];
+          end else begin
+            ended_before_d[p][k][front_q[p].context_index] = 1'b0;
+          end
+        end
       end
     end
 
@@ -1259,13 +1504,34 @@ module txarb_drr
         front_d[p].valid         = 1'b1;
         front_d[p].context_index = free_index[p];
         front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].order_probe   = pop_order[p];
         front_d[p].walk_slot     = pop_source[p].heads;
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = pop_source[p].head_valid[c] ? WALK_READY : WALK_NONE;
         end
-        list_d[p].head_word_valid   = 1'b0;
-        list_d[p].head_word_reading = list_read_granted[p];
-        list_d[p].head              = pop_source[p].link;
+        list_d[p].head_word           = second_now[p];
+        list_d[p].head_order          = second_now_order[p];
+        list_d[p].head_word_valid     = second_at_hand[p];
+        list_d[p].head_word_reading   = pop_read[p] && list_read_granted[p];
+        list_d[p].second_word_valid   = 1'b0;
+        list_d[p].second_word_reading = third_read[p] && list_read_granted[p];
+        list_d[p].head                = pop_source[p].link;
+      end
+    end
+
+    // A suspended function takes the front again, its turn in progress
+    for (int p = 0; p < 4; p++) begin
+      if (do_wake[p]) begin
+        ctx_d[p][suspended_index[p]].suspended = 1'b0;
+        ctx_d[p][suspended_index[p]].done      = 1'b0;
+        front_d[p]               = '0;
+        front_d[p].valid         = 1'b1;
+        front_d[p].context_index = suspended_index[p];
+        front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].walk_slot     = wake_heads[p];
+        for (int c = 0; c < 3; c++) begin
+          front_d[p].walk_state[c] = wake_head_valid[p][c] ? WALK_READY : WALK_NONE;
+        end
       end
     end
 
@@ -1275,6 +1541,9 @@ module txarb_drr
         ctx_d[p][free_index[p]].posted_loaded = next_class_of[p] == CLASS_P;
         front_d[p].walk_state[next_class_of[p]] = WALK_NEXT;
         front_d[p].class_next = next_class(next_class_of[p]);
+        if (next_class_of[p] != CLASS_P) begin
+          front_d[p].order_probe[next_class_of[p]] = 1'b0;
+        end
       end
     end
 
@@ -1282,11 +1551,21 @@ module txarb_drr
     for (int p = 0; p < 4; p++) begin
       if (list_word_arriving[p] && !do_pop[p]) begin
         list_d[p].head_word         = read_word_written[p % 2];
+        list_d[p].head_order        = read_order_written[p % 2];
         list_d[p].head_word_valid   = 1'b1;
         list_d[p].head_word_reading = 1'b0;
       end
       if (idle_read[p] && list_read_granted[p]) begin
         list_d[p].head_word_reading = 1'b1;
+      end
+      if (second_word_arriving[p] && !do_pop[p]) begin
+        list_d[p].second_word         = read_word_written[p % 2];
+        list_d[p].second_order        = read_order_written[p % 2];
+        list_d[p].second_word_valid   = 1'b1;
+        list_d[p].second_word_reading = 1'b0;
+      end
+      if (second_read[p] && !do_pop[p] && list_read_granted[p]) begin
+        list_d[p].second_word_reading = 1'b1;
       end
     end
 
@@ -1324,10 +1603,12 @@ module txarb_drr
         ctx_d[p][append_index[p]].append  = 1'b0;
         ctx_d[p][append_index[p]].done    = 1'b0;
         ctx_d[p][append_index[p]].deficit = resume_deficit[p];
+        ctx_d[p][append_index[p]].order_wait = '0;
         front_d[p]               = '0;
         front_d[p].valid         = 1'b1;
         front_d[p].context_index = append_index[p];
         front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].order_probe   = ctx_q[p][append_index[p]].order_wait;
         front_d[p].walk_slot     = resume_heads[p];
         for (int c = 0; c < 3; c++) begin
           front_d[p].walk_state[c] = resume_head_valid[p][c] ? WALK_READY : WALK_NONE;
@@ -1340,26 +1621,45 @@ module txarb_drr
       if (reappend_now[p]) begin
         ctx_d[p][append_index[p]].valid = 1'b0;
       end
-      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == '0) begin
+      if ((activate_append[p] || reappend_now[p]) && (list_q[p].count == '0 || (list_q[p].count == 7'd1 && do_pop[p]))) begin
         list_d[p].head                 = append_member[p];
         list_d[p].head_word.quantum    = append_quantum[p];
         list_d[p].head_word.deficit    = append_deficit[p];
         list_d[p].head_word.heads      = append_heads[p];
         list_d[p].head_word.head_valid = append_head_valid[p];
+        list_d[p].head_order           = append_order[p];
         list_d[p].head_word_valid      = reappend_now[p];
         list_d[p].head_word_reading    = 1'b0;
+        list_d[p].second_word_valid    = 1'b0;
+        list_d[p].second_word_reading  = 1'b0;
       end
-      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd1 && list_q[p].head_word_valid) begin
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd2 && !do_pop[p] && list_q[p].second_word_valid) begin
+        list_d[p].second_word.deficit    = list_q[p].tail_deficit;
+        list_d[p].second_word.heads      = tail_heads_now[p];
+        list_d[p].second_word.head_valid = tail_head_valid_now[p];
+        list_d[p].second_word.link       = append_member[p];
+        list_d[p].second_order           = list_q[p].tail_order;
+      end
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd2 && do_pop[p] && list_q[p].second_word_valid) begin
         list_d[p].head_word.deficit    = list_q[p].tail_deficit;
         list_d[p].head_word.heads      = tail_heads_now[p];
         list_d[p].head_word.head_valid = tail_head_valid_now[p];
         list_d[p].head_word.link       = append_member[p];
+        list_d[p].head_order           = list_q[p].tail_order;
+      end
+      if ((activate_append[p] || reappend_now[p]) && list_q[p].count == 7'd1 && !do_pop[p] && list_q[p].head_word_valid) begin
+        list_d[p].head_word.deficit    = list_q[p].tail_deficit;
+        list_d[p].head_word.heads      = tail_heads_now[p];
+        list_d[p].head_word.head_valid = tail_head_valid_now[p];
+        list_d[p].head_word.link       = append_member[p];
+        list_d[p].head_order           = list_q[p].tail_order;
       end
       if (activate_append[p] || reappend_now[p]) begin
         list_d[p].tail            = append_member[p];
         list_d[p].tail_deficit    = append_deficit[p];
         list_d[p].tail_heads      = append_heads[p];
         list_d[p].tail_head_valid = append_head_valid[p];
+        list_d[p].tail_order      = append_order[p];
       end
       if (append_here[p] && !do_pop[p]) begin
         list_d[p].count = count_up[p];
@@ -1420,6 +1720,54 @@ module txarb_drr
       end
     end
 
+    // Rewind: the loads of the engine behind the failed one are dropped, its
+    // context takes the front again at its committed heads, and the front
+    // and the turns that ended after it are suspended with their deficits
+    for (int p = 0; p < 4; p++) begin
+      if (rewind_here[p]) begin
+        for (int k = 0; k < CONTEXTS; k++) begin
+          ctx_d[p][k].inflight = '0;
+          if (suspend_now[p][k]) begin
+            ctx_d[p][k].done          = 1'b1;
+            ctx_d[p][k].suspended     = 1'b1;
+          end
+
+          // A P probe that was dropped is made again, unless the number of
+          // the P head is already known
+          if (!(ctx_q[p][k].posted_last_valid || ctx_q[p][k].posted_fail_valid || ctx_q[p][k].posted_head_valid)) begin
+            ctx_d[p][k].posted_loaded = 1'b0;
+          end
+          if (suspend_now[p][k] && !ctx_q[p][k].done) begin
+            for (int j = 0; j < CONTEXTS; j++) begin
+              if (j == k) begin
+                ended_before_d[p][j] = context_done[p];
+              end else begin
+                ended_before_d[p][j][k] = 1'b0;
+              end
+            end
+          end
+        end
+        ctx_d[p][rewind_q.context_index].done          = 1'b0;
+        ctx_d[p][rewind_q.context_index].suspended     = 1'b0;
+        front_d[p]               = '0;
+        front_d[p].valid         = 1'b1;
+        front_d[p].context_index = rewind_q.context_index;
+        front_d[p].class_next    = front_q[p].class_next;
+        front_d[p].walk_slot     = rewind_heads[p];
+        for (int c = 0; c < 3; c++) begin
+          front_d[p].walk_state[c] = rewind_head_valid[p][c] ? WALK_READY : WALK_NONE;
+        end
+      end
+    end
+
+    // A load that fails for room in a buffer that is draining, after its
+    // context has left the front, rewinds the engine in the next cycle, so
+    // that the turn still takes what its deficit allows
+    rewind_d.valid         = fail && !refused && draining_q[3 * arriving_engine + arriving_class] && (!front_q[arriving_engine].valid || front_q[arriving_engine].context_index != arriving_context
+                                                  || do_pop[arriving_engine] || do_idle[arriving_engine] || do_wake[arriving_engine]);
+    rewind_d.engine        = arriving_engine;
+    rewind_d.context_index = arriving_context;
+
     // Synchronous reset of the control state
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
@@ -1432,8 +1780,11 @@ module txarb_drr
         list_d[p].class_count        = '0;
         list_d[p].head_word_valid    = 1'b0;
         list_d[p].head_word_reading  = 1'b0;
+        list_d[p].second_word_valid   = 1'b0;
+        list_d[p].second_word_reading = 1'b0;
       end
       active_d       = '0;
+      rewind_d.valid = 1'b0;
       engine_next_d  = '0;
       append_turn_d  = '0;
       read_turn_d    = '0;
@@ -1451,9 +1802,11 @@ module txarb_drr
     engine_next_q <= engine_next_d;
     append_turn_q <= append_turn_d;
     read_turn_q   <= read_turn_d;
+    ended_before_q <= ended_before_d;
     l_item_q      <= l_item_d;
     a1_item_q     <= a1_item_d;
     a_item_q      <= a_item_d;
+    rewind_q      <= rewind_d;
     a1_next_q     <= lt_next_slot;
     a_next_q      <= (link_valid && link_old_tail == a1_item_q.slot) ? link_slot : a1_next_q;
     a_member_q       <= a1_member;
@@ -1477,6 +1830,8 @@ module txarb_drr
     if (!rst_n) begin
       read_valid_q           <= '0;
       write_previous_valid_q <= '0;
+      quantum_age_q          <= '0;
+      quantum_urgent_q       <= 1'b0;
       draining_q             <= '0;
       enq_arrival_q          <= '0;
       block_start_q          <= 1'b0;
@@ -1485,6 +1840,13 @@ module txarb_drr
     end else begin
       read_valid_q           <= mem_read_enable;
       write_previous_valid_q <= mem_write_enable;
+      if (!cfg_quantum_valid || cfg_quantum_ready) begin
+        quantum_age_q    <= '0;
+        quantum_urgent_q <= 1'b0;
+      end else if (init_done_q && !quantum_urgent_q) begin
+        quantum_age_q    <= quantum_age_q + 1'b1;
+        quantum_urgent_q <= quantum_age_q == QUANTUM_AGE_BITS'(QUANTUM_AGE_LIMIT - 1);
+      end
       draining_q             <= eligible;
       if (enq_valid) begin
         enq_arrival_q <= enq_arrival_q + 13'd1;
@@ -1518,6 +1880,7 @@ module txarb_drr
       read_address_q[m] <= mem_read_address[m];
       read_direct_q[m]  <= direct_read[m];
       read_upper_q[m]   <= direct_read[m] ? enq_pf[1] : list_read_granted[m + 2];
+      read_second_q[m]  <= list_read_granted[m + 2] ? second_destination[m + 2] : second_destination[m];
       read_context_q[m] <= free_index[enq_pf];
     end
     write_previous_address_q <= mem_write_address;
