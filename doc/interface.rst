@@ -249,8 +249,8 @@ each cause holds ``dma_ready`` low.
 ===========  ==================================================  ==================================================
 Cause        Condition                                           Longest time low
 ===========  ==================================================  ==================================================
-Slot bank    At the last beat, every free slot lies in the       The run of consecutive cycles in which the
-             bank whose headers the scheduler reads in that      scheduler reads headers of that bank
+Slot bank    At the last beat, every free slot lies in the       1 cycle
+             bank whose headers the scheduler reads in that
              cycle.
 Cell bank    At a beat with payload, every free cell that is     255 cycles
              ready for ingress lies in the bank that egress

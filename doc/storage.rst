@@ -131,6 +131,13 @@ therefore alternate slot banks unless the scheduler forces them, and a later
 run of loads of one function alternates too, which leaves the other bank to
 ingress in every other cycle.
 
+A last beat that is held only because the one bank with a free slot is being
+loaded claims that bank for the next cycle (``slot_claim``, a flop per bank).
+A scheduler load of the bank in L in that cycle then yields its read
+(``load_yield``), the header and metadata are written instead, and the
+scheduler loads the TLP again (scheduler design, section 5.3). A last beat
+therefore waits at most one cycle for its slot bank.
+
 The beat waits in the beat register while any of the following holds:
 
 - its TLP has not been admitted (section 2.3);
@@ -349,18 +356,20 @@ when the cell queue is empty or the hold rule of the cell's bank applies
 Each macro has one port. The table below states which request uses the port of
 each bank in a cycle and what the other requests do then.
 
-==============  ======================================  ==========================================
-Macro group     Port use, in priority order             Other requests in that cycle
-==============  ======================================  ==========================================
-Payload, bank   1. egress read (E1 flops)               ingress writes the other bank, or waits
+==============  ==========================================  ==========================================
+Macro group     Port use, in priority order                 Other requests in that cycle
+==============  ==========================================  ==========================================
+Payload, bank   1. egress read (E1 flops)                   ingress writes the other bank, or waits
 *b*             2. ingress cell write
-Header and      1. scheduler load (``load_valid``)      ingress writes the other bank, or waits
-metadata, *b*   2. ingress write at the last beat
-Cell link, *b*  1. write of the initialization pass     the buffer keeps its words, and a refill
-                2. link walk read                       waits
+Header and      1. ingress write that claimed the bank      ingress writes the other bank, or waits
+metadata, *b*      in the previous cycle (``slot_claim``)   and claims the bank, and a scheduler load
+                2. scheduler load (``load_valid``)          that yields is made again
+                3. ingress write at the last beat
+Cell link, *b*  1. write of the initialization pass         the buffer keeps its words, and a refill
+                2. link walk read                           waits
                 3. buffer drain write
                 4. refill read
-==============  ======================================  ==========================================
+==============  ==========================================  ==========================================
 
 The walk reads one link word for every three cells and ingress writes one, so
 each cell-link port is busy in well under half of the cycles at full rate, and

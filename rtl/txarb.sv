@@ -187,6 +187,7 @@ module txarb #(
   logic [8:0]        enq_slot;
   logic              load_valid;
   logic [8:0]        load_slot;
+  logic              load_yield;
   logic [127:0]      load_header;
   logic [33:0]       load_meta;
   logic              pick_valid;
@@ -216,6 +217,7 @@ module txarb #(
     .enq_slot          (enq_slot),
     .load_valid        (load_valid),
     .load_slot         (load_slot),
+    .load_yield        (load_yield),
     .load_header       (load_header),
     .load_meta         (load_meta),
     .ready             (ready),
@@ -467,6 +469,7 @@ module txarb #(
     .a1_slot           (a1_slot),
     .load_valid        (load_valid),
     .load_slot         (load_slot),
+    .load_yield        (load_yield),
     .load_header       (load_header),
     .load_meta         (load_meta),
     .write_valid       (write_valid),

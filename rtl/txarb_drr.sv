@@ -49,6 +49,7 @@ module txarb_drr
   // Loads from the header and metadata memories
   output logic                              load_valid,
   output logic [8:0]                        load_slot,
+  input  logic                              load_yield,
   input  logic [127:0]                      load_header,
   input  logic [33:0]                       load_meta,
 
@@ -202,6 +203,10 @@ module txarb_drr
   logic         a_ro_q;
   logic [6:0]   a_cost_q;
   logic [8:0]   a_credits_q;
+
+  // Loads in A1 and A2 whose read in L gave the port to an ingress write
+  logic         a1_yield_q;
+  logic         a_yield_q;
   logic [255:0] active_q;
   logic [255:0] active_d;
   logic [1:0]   engine_next_q;
@@ -896,11 +901,12 @@ module txarb_drr
 
     room_ok = int'(count[3 * arriving_engine + arriving_class]) < ENTRIES;
     killed |= rewind_here[a_item_q.engine];
-    commit  = a_item_q.valid && !killed && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
+    commit  = a_item_q.valid && !killed && !a_yield_q && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
     fail    = a_item_q.valid && !killed && !commit;
 
-    // Deficit or order ends the turn of the class. A full buffer only rewinds.
-    refused = fail && (!deficit_ok || (order_needed && (window_block || queue_block)));
+    // Deficit or order ends the turn of the class. A full buffer or a
+    // yielded read only rewinds.
+    refused = fail && !a_yield_q && (!deficit_ok || (order_needed && (window_block || queue_block)));
   end
 
   assign a_valid  = a_item_q.valid && !rewind_here[a_item_q.engine];
@@ -1433,12 +1439,19 @@ module txarb_drr
     end
     if (fail) begin
       ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
-      if (order_needed && (window_block || queue_block)) begin
+      if (!a_yield_q && order_needed && (window_block || queue_block)) begin
         ctx_d[arriving_engine][arriving_context].order_wait[arriving_class] = 1'b1;
       end
-      if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
+      if (!a_yield_q && arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b1;
         ctx_d[arriving_engine][arriving_context].posted_fail       = arrival_number;
+      end
+
+      // A yielded read carries no data, so a P probe that yielded is made
+      // again unless the number of the P head is already known
+      if (a_yield_q && arriving_class == CLASS_P && !(ctx_q[arriving_engine][arriving_context].posted_last_valid || ctx_q[arriving_engine][arriving_context].posted_fail_valid
+                                                      || ctx_q[arriving_engine][arriving_context].posted_head_valid)) begin
+        ctx_d[arriving_engine][arriving_context].posted_loaded = 1'b0;
       end
       if (front_q[arriving_engine].valid && front_q[arriving_engine].context_index == arriving_context) begin
         front_d[arriving_engine].walk_state[arriving_class] = WALK_READY;
@@ -1760,10 +1773,10 @@ module txarb_drr
       end
     end
 
-    // A load that fails for room in a buffer that is draining, after its
-    // context has left the front, rewinds the engine in the next cycle, so
-    // that the turn still takes what its deficit allows
-    rewind_d.valid         = fail && !refused && draining_q[3 * arriving_engine + arriving_class] && (!front_q[arriving_engine].valid || front_q[arriving_engine].context_index != arriving_context
+    // A load that fails for room in a buffer that is draining, or whose read
+    // yielded, after its context has left the front, rewinds the engine in
+    // the next cycle, so that the turn still takes what its deficit allows
+    rewind_d.valid         = fail && !refused && (draining_q[3 * arriving_engine + arriving_class] || a_yield_q) && (!front_q[arriving_engine].valid || front_q[arriving_engine].context_index != arriving_context
                                                   || do_pop[arriving_engine] || do_idle[arriving_engine] || do_wake[arriving_engine]);
     rewind_d.engine        = arriving_engine;
     rewind_d.context_index = arriving_context;
@@ -1820,6 +1833,8 @@ module txarb_drr
     a_ro_q         <= load_meta[META_RO];
     a_cost_q       <= cost_beats(load_meta[META_DWORDS +: 11]);
     a_credits_q    <= data_credits(load_meta[META_DWORDS +: 11]);
+    a1_yield_q     <= load_yield;
+    a_yield_q      <= a1_yield_q;
   end
 
   // ==========================================================================

@@ -25,6 +25,7 @@ module txarb_ingress (
   output logic [8:0]       enq_slot,
   input  logic             load_valid,
   input  logic [8:0]       load_slot,
+  output logic             load_yield,
   output logic [127:0]     load_header,
   output logic [33:0]      load_meta,
 
@@ -247,10 +248,13 @@ module txarb_ingress (
   logic         cell_bank;
   logic         cell_ok;
   logic         link_ok;
+  logic [1:0]   slot_claim;
+  logic [1:0]   slot_loaded;
   logic [1:0]   slot_bank_free;
   logic [255:0] slot_next_bank;
   logic         slot_bank;
   logic         slot_ok;
+  logic         slot_wait;
   logic [8:0]   new_cell;
   logic         link_due;
   logic [6:0]   cells_before;
@@ -275,13 +279,30 @@ module txarb_ingress (
   // banks, so a later run of its loads leaves the other bank to ingress in
   // every other cycle instead of holding one port while ingress drains the
   // other bank.
-  assign slot_bank_free[0] = slot_valid[0] & !(load_valid & !load_slot[0]);
-  assign slot_bank_free[1] = slot_valid[1] & !(load_valid &  load_slot[0]);
+  assign slot_loaded[0]    = load_valid & !load_slot[0] & !slot_claim[0];
+  assign slot_loaded[1]    = load_valid &  load_slot[0] & !slot_claim[1];
+  assign slot_bank_free[0] = slot_valid[0] & !slot_loaded[0];
+  assign slot_bank_free[1] = slot_valid[1] & !slot_loaded[1];
   assign slot_bank         = (&slot_bank_free) ? slot_next_bank[beat_func] : slot_bank_free[1];
   assign slot_ok           = !beat_eop | (|slot_bank_free);
   assign tlp_slot          = {slot_word[slot_bank], slot_bank};
 
-  assign go = beat_valid & (!beat_pending | admit) & cell_ok & link_ok & slot_ok;
+  assign go        = beat_valid & (!beat_pending | admit) & cell_ok & link_ok & slot_ok;
+  assign slot_wait = beat_valid & (!beat_pending | admit) & cell_ok & link_ok & !slot_ok;
+
+  // A last beat held only by the scheduler's load of the one bank with a
+  // free slot claims that bank's port for the next cycle. A load of the
+  // bank in L then yields its read, and the scheduler loads it again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_claim <= '0;
+    end else begin
+      slot_claim[0] <= slot_wait & load_valid & !load_slot[0] & slot_valid[0];
+      slot_claim[1] <= slot_wait & load_valid &  load_slot[0] & slot_valid[1];
+    end
+  end
+
+  assign load_yield = load_valid & slot_claim[load_slot[0]];
 
   assign cell_take[0] = go & has_cell & !cell_bank;
   assign cell_take[1] = go & has_cell &  cell_bank;
@@ -352,7 +373,7 @@ module txarb_ingress (
     logic       ce;
     logic [7:0] address;
 
-    assign load_here  = load_valid & (load_slot[0] == 1'(b));
+    assign load_here  = slot_loaded[b];
     assign write_here = slot_take[b];
     assign ce         = load_here | write_here;
     assign address    = load_here ? load_slot[8:1] : slot_word[b];
