@@ -124,12 +124,8 @@ forces them, and a later egress read of the TLP alternates too, which leaves
 the other bank to ingress in every other cycle. The slot bank is a bank that
 has a free slot and that the scheduler does not load in this cycle
 (``load_valid`` and ``load_slot[0]`` are scheduler flops). When both qualify,
-the bank after the one taken by the previous TLP of the same function is used,
-from a flop per function that each last beat updates. After reset function
-*f* starts on the bank given by the parity of *f*. The TLPs of a function
-therefore alternate slot banks unless the scheduler forces them, and a later
-run of loads of one function alternates too, which leaves the other bank to
-ingress in every other cycle.
+the bank with more free slots is used (``slot_prefer``, from counts of each
+bank's free slots that lag the takes and returns by up to three cycles).
 
 A last beat that is held only because the one bank with a free slot is being
 loaded claims that bank for the next cycle (``slot_claim``, a flop per bank).
@@ -361,10 +357,10 @@ Macro group     Port use, in priority order                 Other requests in th
 ==============  ==========================================  ==========================================
 Payload, bank   1. egress read (E1 flops)                   ingress writes the other bank, or waits
 *b*             2. ingress cell write
-Header and      1. ingress write that claimed the bank      ingress writes the other bank, or waits
-metadata, *b*      in the previous cycle (``slot_claim``)   and claims the bank, and a scheduler load
-                2. scheduler load (``load_valid``)          that yields is made again
-                3. ingress write at the last beat
+Header and      1. claimed ingress write (``slot_claim``)   ingress writes the other bank, or waits
+metadata, *b*   2. scheduler load (``load_valid``)          and claims the bank for the next cycle,
+                3. ingress write at the last beat           and a scheduler load that yields is made
+                                                            again
 Cell link, *b*  1. write of the initialization pass         the buffer keeps its words, and a refill
                 2. link walk read                           waits
                 3. buffer drain write

@@ -151,6 +151,7 @@ module txarb #(
   logic              ready;
   logic [1:0][7:0]   slot_word;
   logic [1:0]        slot_valid;
+  logic              slot_prefer;
   logic [1:0]        slot_take;
   logic              slot_free_valid;
   logic [8:0]        slot_free;
@@ -229,6 +230,7 @@ module txarb #(
     .release_cells     (release_cells),
     .slot_word         (slot_word),
     .slot_valid        (slot_valid),
+    .slot_prefer       (slot_prefer),
     .slot_take         (slot_take),
     .cell_head         (cell_head),
     .cell_head_valid   (cell_head_valid),
@@ -252,6 +254,7 @@ module txarb #(
     .ready            (ready),
     .slot_word        (slot_word),
     .slot_valid       (slot_valid),
+    .slot_prefer      (slot_prefer),
     .slot_take        (slot_take),
     .slot_free_valid  (slot_free_valid),
     .slot_free        (slot_free),

@@ -11,6 +11,7 @@ module txarb_free_list (
   // Slot allocation
   output logic [1:0][7:0]  slot_word,
   output logic [1:0]       slot_valid,
+  output logic             slot_prefer,
   input  logic [1:0]       slot_take,
   input  logic             slot_free_valid,
   input  logic [8:0]       slot_free,
@@ -106,12 +107,16 @@ module txarb_free_list (
 
   logic       slot_free_q_valid;
   logic [8:0] slot_free_q;
+  logic [1:0] slot_take_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       slot_free_q_valid <= 1'b0;
-    else
+      slot_take_q       <= '0;
+    end else begin
       slot_free_q_valid <= slot_free_valid;
+      slot_take_q       <= slot_take;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -123,6 +128,7 @@ module txarb_free_list (
   // moved into the next-slot register leaves the map one cycle later and is
   // masked until then. A returned slot always enters the map.
   logic [1:0][255:0] slot_map;
+  logic [1:0][8:0]   slot_count;
 
   for (genvar b = 0; b < 2; b++) begin : g_slot_bank
     logic [255:0]      free_map;
@@ -161,8 +167,10 @@ module txarb_free_list (
         slot_map[b]   <= {{255{1'b1}}, 1'b0};
         slot_word[b]  <= '0;
         slot_valid[b] <= 1'b1;
+        slot_count[b] <= 9'd256;
         moved         <= 1'b0;
       end else begin
+        slot_count[b] <= slot_count[b] + 9'(returned) - 9'(slot_take_q[b]);
         slot_map[b]   <= free_map | (returned ? (256'd1 << slot_free_q[8:1]) : 256'd0);
         moved         <= load & second_valid;
         if (load) begin
@@ -171,6 +179,13 @@ module txarb_free_list (
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_prefer <= 1'b0;
+    else
+      slot_prefer <= slot_count[1] > slot_count[0];
   end
 
   // ==========================================================================

@@ -39,6 +39,7 @@ module txarb_ingress (
   output logic [6:0]       release_cells,
   input  logic [1:0][7:0]  slot_word,
   input  logic [1:0]       slot_valid,
+  input  logic             slot_prefer,
   output logic [1:0]       slot_take,
   input  logic [1:0][7:0]  cell_head,
   input  logic [1:0]       cell_head_valid,
@@ -251,7 +252,6 @@ module txarb_ingress (
   logic [1:0]   slot_claim;
   logic [1:0]   slot_loaded;
   logic [1:0]   slot_bank_free;
-  logic [255:0] slot_next_bank;
   logic         slot_bank;
   logic         slot_ok;
   logic         slot_wait;
@@ -274,16 +274,12 @@ module txarb_ingress (
   assign link_ok           = !link_due | link_room[group_cell[8]];
   assign new_cell          = {cell_bank, cell_head[cell_bank]};
 
-  // Slot bank: not loaded by the scheduler in this cycle, else the bank after
-  // that of the function's previous TLP. A function's TLPs then alternate
-  // banks, so a later run of its loads leaves the other bank to ingress in
-  // every other cycle instead of holding one port while ingress drains the
-  // other bank.
+  // Slot bank: not loaded in this cycle, the one with more free slots first
   assign slot_loaded[0]    = load_valid & !load_slot[0] & !slot_claim[0];
   assign slot_loaded[1]    = load_valid &  load_slot[0] & !slot_claim[1];
   assign slot_bank_free[0] = slot_valid[0] & !slot_loaded[0];
   assign slot_bank_free[1] = slot_valid[1] & !slot_loaded[1];
-  assign slot_bank         = (&slot_bank_free) ? slot_next_bank[beat_func] : slot_bank_free[1];
+  assign slot_bank         = (&slot_bank_free) ? slot_prefer : slot_bank_free[1];
   assign slot_ok           = !beat_eop | (|slot_bank_free);
   assign tlp_slot          = {slot_word[slot_bank], slot_bank};
 
@@ -329,17 +325,6 @@ module txarb_ingress (
   assign dwords       = {cells_before, 4'd0} + (has_cell ? 11'(beat_last_bytes[6:2]) : 11'd0);
 
   assign last_go = go & beat_eop;
-
-  // Functions start on banks by the parity of their number, so that the
-  // first TLPs of many functions do not all share one bank
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int f = 0; f < 256; f++)
-        slot_next_bank[f] <= ^8'(f);
-    end else if (last_go) begin
-      slot_next_bank[beat_func] <= !slot_bank;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (go) begin
