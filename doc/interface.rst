@@ -241,7 +241,9 @@ without room is taken into the ingress stage and held there, with
 ``dma_ready`` low, until the pool admits it. No beat is ever dropped.
 
 Each bank of the pool's memories has a single port, which the scheduler's
-loads and the egress reads take before ingress. ``dma_ready`` can therefore
+loads and the egress reads take before ingress, except that a header write
+held for one cycle takes its bank ahead of the scheduler in the next cycle.
+``dma_ready`` can therefore
 fall while a TLP started with room enters, for the causes in the table below
 and for no other. The last column gives the longest run of cycles in which
 each cause holds ``dma_ready`` low.
