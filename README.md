@@ -25,6 +25,36 @@ cadd9d6 (b98060c with the run's `runs/signoff.csv` and open items), ends in
 in 25 minutes. The block is **signed off**. The release note is
 `doc/release.rst`, and the run record `runs/release_1.rst`.
 
+## RTL after release 1.0
+
+The RTL at the head of `main` mends nine faults of release 1.0 that bench
+runs written from the interface specification showed at the ports, and the
+constraints time the test pins in scan shift. Each mend is listed below with
+the section that now states its rule and the bench run that fails on release
+1.0 and passes on the mended RTL.
+
+| Fault of release 1.0 | Rule (document, section) | Bench run |
+|---|---|---|
+| A function behind a credit-blocked class was never re-appended, and its DRR memory took no quantum write | Interface, 7.2; Scheduler, 4.2 | `blocked_rejoin`, `turn_order` |
+| A quantum packet waited without bound while enqueues wrote its DRR memory | Interface, 3.2 | `quantum_apply` |
+| A read waited behind later posted writes of its function | Interface, 7.4 | `read_behind_writes`, `read_before_posted` |
+| A turn ended with loads in flight that then failed, so turns took more or less than the quantum | Interface, 7.2 | `turn_backpressure`, `posted_beside_wide` |
+| One busy PF made 571 to 800 decisions per 1,000 cycles, and the weight shares followed the gaps | Interface, 7.3 and 9 | `pick_rate` |
+| A backlogged PF got no beat for up to four rounds after its weight dropped | Interface, 8.2 | `weight_drop` |
+| `dma_ready` fell for up to 150 cycles under TLPs started with room | Interface, 4.4 | `room_ready` |
+| A core reset just before a `cfg_clk` edge lost the next configuration packet | Interface, 3.2 | `core_reset_word` |
+| A configuration reset split by an edge let a stale FIFO word reach the settings | Interface, 3.2 | `cfg_reset_skew` (`make bench-skew`) |
+| `scan_en` and `test_mode` were timed in no sign-off mode | Integration, 8 | none (constraints) |
+
+`cfg_reset_skew` forces internal nets of the configuration path to model the
+skew between two registers, which the sign-off bench does not allow, so it
+runs in its own build under `make bench-skew`, which `make test` runs.
+
+The mended RTL is **not laid out**: no `make signoff` has run on it, so
+release 1.0 at b98060c stays the signed-off block, and the targets below are
+its figures unless a row names a later run. The layout and sign-off of the
+mended RTL are the next run.
+
 ## Targets
 
 Every target of the specification is listed below against its measured
