@@ -328,8 +328,8 @@ The weight shares hold only among PFs that stay backlogged with eligible
 candidates. Over any interval in which a set of PFs stays backlogged, the
 beats that each of them takes differ from its share of the beats taken by
 the set, in proportion to the weights, by at most one round of its own (16
-times its weight in beats) plus one TLP. The PFs thus drift apart by at most
-one round and never more. The exact choice in any one cycle is free.
+times its weight in beats) plus one TLP, so the beats of backlogged PFs drift
+apart by at most one round. The exact choice in any one cycle is free.
 
 7.4 PCIe ordering
 -----------------
@@ -349,14 +349,14 @@ Any TLP may pass an earlier NP TLP or completion of another class, and TLPs of
 different functions are not ordered. A head that may not yet pass waits in
 its queue, and its function's turn may end (section 7.2) while it waits.
 
-Only posted TLPs of its function that arrived before it hold an NP head, or a
-CPL head without RO. Once the last of them has been sent, the head is taken
-no later than in the second turn of its function that begins after that,
-provided that its class window has room and that its cost fits the deficit
-left after the function's first posted TLP of that turn. Later posted TLPs
-of the function do not hold it, however many keep arriving. A function that
-is alone on its PF's list (section 7.2) begins a turn each time it has used
-up its deficit.
+An NP head, or a CPL head without RO, is held back only by posted TLPs of its
+function that arrived before it. Once the last of them has been sent, it is
+taken no later than in the second turn of its function that begins after
+that, provided that its class window has room and that its cost fits the
+deficit left after the function's first posted TLP of that turn. Later
+posted TLPs of the function do not hold it, however many keep arriving. A
+function that is alone on its PF's list (section 7.2) begins a turn each
+time it has used up its deficit.
 
 8 Configuration
 ===============

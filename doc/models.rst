@@ -127,9 +127,10 @@ model contains:
 * the tail table TT and the TLP-link table LT (one-cycle read, old data on a
   same-cycle write), ``nonempty`` and ``has_next``, and the enqueue stages E0
   to E2 with the previous link write;
-* the DRR words in memory with the previous-cycle write merge, the active
-  list (count, head, tail), the tail word, the head word and its read, and
-  the DRR write port with E0 ahead of a re-append;
+* the DRR words in memory, with their order held bit, the previous-cycle
+  write merge, the active list (count, head, tail), the tail word, the head
+  word and the second word with their reads, a pop and an append in one
+  cycle, and the DRR write port with E0 ahead of a re-append;
 * contexts with their P-loaded flag and the P order fields ``p_last``,
   ``p_fail`` and ``p_head``;
 * the age of the P numbers: ``aged(counter, number)`` from the top two bits
@@ -137,16 +138,18 @@ model contains:
   marks of every slot, the aged mark of every P buffer entry, the drop of an
   aged ``p_last`` (with the P-loaded flag), ``p_fail`` or ``p_head``, and the
   commit of an aged P, which leaves ``p_last`` invalid;
-* the front with walks, stop flags and the activation quantum, the pop with
-  its first load in the same cycle, renewal of a function alone on its PF,
-  idle, finalization, resume and re-append;
-* the load stages I, L, A1 and A2 with P-first loads, the P probe, the hold
-  on NP loads behind a P of the function, generations, kills, commits and
-  fails, the successor order of section 5.2 and the order check of section
-  5.3;
-* the class buffers with the room rule over the picks of the last four
-  cycles, ``draining``, the class round robin of the pick, and the credit gate
-  with its available, consumed and pending counts;
+* the front with walks, stop flags, the order probe flag and the activation
+  quantum, the pop with its first load in the same cycle, renewal of a
+  function alone on its PF and its new turn in place, idle, finalization,
+  resume, and re-append in the order in which the turns ended;
+* the load stages I, L, A1 and A2 with the P probe first, the hold on NP
+  loads behind a P of the function and the order held and probe flags that
+  end it, the deficit test over live loads, generations, kills, commits and
+  fails, the successor order of section 5.2, the order check of section 5.3,
+  and the rewind of section 5.5 with suspended contexts and their wake;
+* the class buffers with the room rule over the expected picks,
+  ``draining``, the class round robin of the pick, and the credit gate with
+  its available, consumed and pending counts;
 * slots returned to the free list three cycles after their pick, and taken
   lowest first.
 
@@ -182,7 +185,15 @@ Credits                2 bits   one finite class, 1 controller buffer
 TLPs after reset       5        4 for the liveness runs, three functions and
                                 fault 6
 Classes of function 1  P, NP    P only in ``pipeline_queue_wait`` and fault 8
+Egress                 ready    may stall in any cycle in ``pipeline_stall``,
+                                the only run in which loads fail for room after
+                                their turn has ended
 =====================  =======  ===============================================
+
+The quantum writes of the configuration path are not modelled, since the
+quanta are constant, and the PF is never spent. With two or three functions
+the list never holds three members while the front is busy, so the second
+word is only read for the list tail, whose state it does not carry.
 
 3.3 Properties
 --------------
@@ -198,8 +209,9 @@ Commit               a commit takes the oldest TLP of its queue, of the load's o
 Ownership            every slot is free, returning, in one queue or in one buffer entry
 Held state           every active function is in exactly one place (a context, the tail
                      word, or its DRR word while it is on the list and not its tail), and
-                     that place's heads equal its queues' oldest TLPs; the head word equals
-                     the DRR word it copies, and the list links lead to the tail
+                     that place's heads equal its queues' oldest TLPs; the head word and
+                     the second word equal the DRR words they copy, and the list links
+                     lead to the tail
 Posted head          a valid ``p_fail`` or ``p_head`` holds the arrival number of the
                      oldest queued P of its function
 Buffers              no class buffer holds more than C entries
@@ -226,7 +238,9 @@ Values that the design never reads are undefined or set to fixed values, so
 that they do not multiply the states. These are the tails of empty queues,
 the has-next bits and links of slots that no queue holds, the DRR words of
 functions that are not a listed non-tail member, the head word and head read
-data while the list holds fewer than two functions, the generation of a class
+data while the list holds fewer than two functions, the second word and its
+read data while it holds fewer than three, the turn order between contexts
+that have not both ended their turns, the generation of a class
 with no load in flight, the order fields without their valid bit, and every
 field of a free context, an idle front, an empty item and a walk in NONE. The
 checker still compares every word that the design reads with the queues.
@@ -289,38 +303,40 @@ the scheduler design should state them where they do not yet.
 * A credit update that repeats the limit the gate holds changes nothing, and
   a newer update replaces one that the gate has not yet taken.
 * A slot is not enqueued again until three cycles after its pick.
-* The order check at A2 must hold for any load order. P-first loads and the
-  hold on NP loads behind a P of the function only save loads that the check
-  would fail, so the any-order runs let the front load an NP ahead of them.
+* The order check at A2 must hold for any load order. The P probe first and
+  the hold on NP loads behind a P of the function only save loads that the
+  check would fail, so the any-order runs let the front load an NP ahead of
+  them.
 
 5 Runs
 ======
 
 The configurations that ``run.sh`` checks are listed below with their last
-results (2 threads). The whole script, with the generation and compilation of
-every run, took 35 minutes. The largest run (``pipeline_queue_wait``) needed
+results (4 threads, on a shared machine). The whole script, with the
+generation and compilation of every run, took 51 minutes. The largest run (``pipeline_queue_wait``) needed
 about 330 MB. Rumur has no memory limit of its own, so none is set.
 
 =====================  ==============================================  ==========  ======
 Run                    Settings                                        States      Time
 =====================  ==============================================  ==========  ======
-messages_p             finite P, credits always returned               1,175,018   64 s
-messages_p_held        finite P, may be frozen                         2,350,036   127 s
-messages_np_held       finite NP, may be frozen                        2,634,164   155 s
-messages_cpl_held      finite CPL, may be frozen                       2,363,452   112 s
-pipeline               5 TLPs, safety only                             1,266,123   59 s
-pipeline_three         3 functions, 4 TLPs, safety only                923,873     57 s
-pipeline_any_order     loads in any order, 2-bit numbers, 5 TLPs       1,369,725   123 s
-pipeline_aged          2-bit numbers, 5 TLPs                           1,401,383   78 s
-pipeline_queue_wait    2-bit numbers, 4 slots, function 1 sends P      2,481,968   141 s
+messages_p             finite P, credits always returned               1,175,018   54 s
+messages_p_held        finite P, may be frozen                         2,350,036   97 s
+messages_np_held       finite NP, may be frozen                        2,634,164   150 s
+messages_cpl_held      finite CPL, may be frozen                       2,363,452   106 s
+pipeline               5 TLPs, safety only                             1,231,433   62 s
+pipeline_three         3 functions, 4 TLPs, safety only                920,333     96 s
+pipeline_any_order     loads in any order, 2-bit numbers, 5 TLPs       1,388,071   135 s
+pipeline_aged          2-bit numbers, 5 TLPs                           1,340,445   77 s
+pipeline_queue_wait    2-bit numbers, 4 slots, function 1 sends P      2,499,931   131 s
                        only, 5 TLPs
-pipeline_live          4 TLPs, liveness                                324,853     67 s
-pipeline_held_p        4 TLPs, P may be frozen                         649,706     54 s
-pipeline_held_np       4 TLPs, NP may be frozen                        497,498     47 s
+pipeline_live          4 TLPs, liveness                                323,211     106 s
+pipeline_held_p        4 TLPs, P may be frozen                         646,422     82 s
+pipeline_held_np       4 TLPs, NP may be frozen                        505,458     69 s
+pipeline_stall         egress may stall, 4 TLPs, safety only           736,435     62 s
 =====================  ==============================================  ==========  ======
 
 Every fault run of section 6 failed with its expected message. Faults 7 and
-8 were found after 149,038 and 943,004 states (6 s and 50 s).
+8 were found after 193,063 and 553,134 states (9 s and 24 s).
 
 6 Injected Faults
 =================
@@ -339,8 +355,8 @@ msg    5         a pick in the cycle of an update is not debited             con
 pipe   1         as msg 5, in the gate's available count                     controller overrun
 pipe   2         no successor from an E0 enqueue meeting the last dequeue    held-state property
 pipe   4         the L stage follows LT without ``has_next`` (stale link)    commit property
-pipe   5         the head word misses the old tail write of an append        held-state property
-                 (three functions)
+pipe   5         a pop and an append of one cycle with a list of one append  held-state property
+                 behind the popped function (three functions)
 pipe   6         ``p_last`` never ages (loads in any order, 2-bit numbers)   order check at the pick
 pipe   7         no aged marks: ``p_fail``, ``p_head`` and P buffer          order check at the pick
                  entries never age, and an aged P commit sets ``p_last``
@@ -348,9 +364,12 @@ pipe   7         no aged marks: ``p_fail``, ``p_head`` and P buffer          ord
 pipe   8         no slot marks (2-bit numbers, 4 slots)                      order check at the pick
 =====  ========  ==========================================================  ==================================
 
-A list of one function whose head word is at hand meets an append only when a
-third function exists, because with two the pop takes the head in that cycle,
-so fault 5 runs with three functions.
+A pop and an append of one cycle with a list of one need a third function,
+since with two the function that the front holds cannot be activated or
+appended, so fault 5 runs with three functions. An append to a list of one
+whose head word is at hand without a pop in that cycle needs a front that
+stays busy for several cycles, which the model does not reach at these
+sizes.
 
 Faults 7 and 8 are the design before the aged marks and the design with
 every mark but the slot marks (section 7.4). Fault 8 is not caught with

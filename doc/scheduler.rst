@@ -316,8 +316,10 @@ cycle.
 A DRR read returns, in the cycle its data arrives, the word merged with the
 write of the previous cycle to that word (which the read could not see). A
 pop uses this word directly, since a write of the same cycle to the word it
-pops is either merged explicitly (head set, quantum) or cannot occur (an
-append to a list of one blocks the pop). A word registered into the head word
+pops is either merged explicitly (head set, quantum) or does not matter (an
+append to a list of one writes the popped function's word, whose state the
+pop takes from the tail word, and leaves its quantum). A word registered into
+the head word or the second word
 is merged with the write of the same cycle as well. That merge is formed for
 each writer of the port from its own address, and the late write enables
 select among the results.
@@ -336,8 +338,9 @@ each function of the two PFs then joins its list at most once more (an
 activation append), each listed function takes at most two head sets, and at
 most 12 functions are dropped by the contexts and activated again. An urgent
 quantum write therefore waits at most 2 x (64 + 128) + 12 cycles, and is made
-no later than 412 cycles after it reached the port. A re-append or resume of a PF is not made in a cycle with an
-activation of that PF, which would take the same list tail or idle front.
+no later than 412 cycles after it reached the port. A re-append or resume of
+a PF is not made in a cycle with an activation of that PF, which would take
+the same list tail or idle front.
 Only an enqueue that writes holds a re-append back: a stream of enqueues to
 the functions of a memory would otherwise keep every finalized function of
 its PFs off the list and use up the contexts. A re-append that waits keeps

@@ -97,6 +97,10 @@ check pipeline_live       txarb_pipeline.m "FREEZE=false ENQUEUES=4 LIVE_CHECKS=
 check pipeline_held_p     txarb_pipeline.m "ENQUEUES=4 LIVE_CHECKS=true"                           ""
 check pipeline_held_np    txarb_pipeline.m "FINITE=NP ENQUEUES=4 LIVE_CHECKS=true"                 ""
 
+# Egress that may stall, so that loads fail for room after their turn has
+# ended and the engine is rewound
+check pipeline_stall      txarb_pipeline.m "FREEZE=false STALL=true ENQUEUES=4"                    ""
+
 # Pipeline model with known faults. A list of one function with its head
 # word at hand meets an append only with a third function, so fault 5 runs
 # with three. Fault 6 is the p_last rule before aging, which the P-first

@@ -37,6 +37,10 @@ const
   FINITE:      P;
   FREEZE:      true;
 
+  -- With STALL the egress may take no TLP in a cycle, so that loads can
+  -- fail for room after their turn has ended and the engine is rewound
+  STALL:       false;
+
   -- With ANY_ORDER the front may load an NP ahead of a loadable P and
   -- ahead of the function's P TLPs in flight, so that the order check at A2
   -- is checked without the help of the load order.
@@ -69,6 +73,7 @@ type
     deficit: deficit_t;
     link:    func_t;
     heads:   heads_t;
+    order:   boolean;
   end;
 
   walker_t: record
@@ -84,7 +89,9 @@ type
     generation:   array [class_t] of boolean;
     loads:        0..3;
     done:         boolean;
+    suspended:    boolean;
     append:       boolean;
+    order_wait:   boolean;
     p_loaded:     boolean;
     p_last_valid: boolean;
     p_last:       arrival_t;
@@ -100,6 +107,7 @@ type
     walk:     array [class_t] of walker_t;
     stop:     array [class_t] of boolean;
     activate: boolean;
+    order_probe: boolean;
   end;
 
   item_t: record
@@ -192,8 +200,21 @@ type
     head_read:   boolean;
     head_data:   word_t;
     head_word:   word_t;
+    second_valid:  boolean;
+    second_read:   boolean;
+    second_member: func_t;
+    second_data:   word_t;
+    second_word:   word_t;
     ctx:         array [ctx_t] of context_t;
     front:       front_t;
+
+    -- Turn order of the contexts: ended[k][j] is set when context j ended
+    -- its turn before context k
+    ended:       array [ctx_t] of array [ctx_t] of boolean;
+
+    -- Rewind of the next cycle
+    rewind:      boolean;
+    rewind_ctx:  ctx_t;
 
     -- Load pipeline
     l:           item_t;
@@ -305,9 +326,39 @@ begin
   return n;
 end;
 
+-- A buffer that is not full, or whose head passed the credit check, is
+-- expected to be picked in each of the next three cycles
 function Room(v: design_t; c: class_t): boolean;
+var picks: 0..4;
 begin
-  return Outstanding(v, c) < C + RecentPicks(v, c);
+  picks := RecentPicks(v, c);
+  if (v.buffer[c].count < C | v.draining[c]) & picks < 3 then
+    picks := 3;
+  end;
+  return Outstanding(v, c) < C + picks;
+end;
+
+-- Loads of context k in flight that a fail has killed
+function Dead(v: design_t; k: ctx_t): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if v.l.valid & v.l.ctx = k & v.l.generation != v.ctx[k].generation[v.l.cls] then
+    n := n + 1;
+  end;
+  if v.a1.valid & v.a1.ctx = k & v.a1.generation != v.ctx[k].generation[v.a1.cls] then
+    n := n + 1;
+  end;
+  if v.a2.valid & v.a2.ctx = k & v.a2.generation != v.ctx[k].generation[v.a2.cls] then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+-- Context j has ended its turn and is not suspended
+function Ended(v: design_t; j: ctx_t): boolean;
+begin
+  return v.ctx[j].valid & v.ctx[j].done & !v.ctx[j].suspended;
 end;
 
 -- A buffer that is full behind a head that did not pass the credit check in
@@ -380,6 +431,7 @@ var w: word_t;
 begin
   w.deficit := 0;
   w.link := 0;
+  w.order := false;
   for c: class_t do
     w.heads.slot[c] := 0;
     w.heads.valid[c] := false;
@@ -396,6 +448,7 @@ begin
     r.deficit := x.word.deficit;
     r.link := x.word.link;
     r.heads := x.word.heads;
+    r.order := x.word.order;
   else
     r.heads.slot[x.cls] := x.word.heads.slot[x.cls];
     r.heads.valid[x.cls] := x.word.heads.valid[x.cls];
@@ -450,6 +503,7 @@ end;
 -- Walks of a front that takes a function at its committed heads
 procedure StartWalks(var fr: front_t; h: heads_t);
 begin
+  fr.order_probe := false;
   for c: class_t do
     fr.stop[c] := false;
     undefine fr.walk[c];
@@ -473,18 +527,21 @@ begin
   x.generation[NP] := false;
   x.loads := 0;
   x.done := false;
+  x.suspended := false;
   x.append := false;
+  x.order_wait := false;
   x.p_loaded := false;
   x.p_last_valid := false;
   x.p_fail_valid := false;
   x.p_head_valid := false;
 end;
 
--- Inputs: an enqueue (es < SLOTS), a credit update and, with ANY_ORDER, the
--- class order of the front. The next state n is
--- computed from the state v at the start of the cycle, in the order in which
--- the scheduler applies its updates. egress_ready is always high.
-procedure Cycle(es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean);
+-- Inputs: an enqueue (es < SLOTS), a credit update, with ANY_ORDER the
+-- class order of the front, and with STALL a cycle without egress_ready
+-- (always high otherwise). The next state n is computed from the state v at
+-- the start of the cycle, in the order in which the scheduler applies its
+-- updates.
+procedure Cycle(es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean; stall: boolean);
 var
   v:               design_t;
   n:               design_t;
@@ -548,10 +605,25 @@ var
   popped:          word_t;
   w:               word_t;
   body:            array [func_t] of boolean;
+  room_fail:       boolean;
+  rf_ctx:          ctx_t;
+  rf_cls:          class_t;
+  np_held:         boolean;
+  lone:            boolean;
+  wake:            boolean;
+  sk:              ctx_t;
+  suspended_exists: boolean;
+  suspend_now:     array [ctx_t] of boolean;
+  second_at_hand:  boolean;
+  next_order:      boolean;
+  fc_old:          ctx_t;
+  written_now:     boolean;
 begin
   v := d;
   n := d;
   enq := es < SLOTS;
+  written_now := false;
+  second_at_hand := d.second_valid | d.second_read;
   undefine n.drr_prev;
   n.drr_prev.valid := false;
 
@@ -581,7 +653,7 @@ begin
     n.draining[c] := eligible[c];
   end;
   for i := 1 to 2 do
-    if !picked & eligible[(v.last_pick + i) % 2] then
+    if !picked & !stall & eligible[(v.last_pick + i) % 2] then
       picked := true;
       pc := (v.last_pick + i) % 2;
     end;
@@ -703,8 +775,9 @@ begin
   -- ==========================================================================
 
   fail := false;
+  room_fail := false;
   ClearItem(n.a2);
-  if v.a2.valid then
+  if v.a2.valid & !v.rewind then
     item := v.a2;
     k := item.ctx;
     x := item.slot;
@@ -790,6 +863,14 @@ begin
         end;
       else
         n.ctx[k].generation[item.cls] := !v.ctx[k].generation[item.cls];
+        if blocked then
+          n.ctx[k].order_wait := true;
+        end;
+        if !refused then
+          room_fail := true;
+          rf_ctx := k;
+          rf_cls := item.cls;
+        end;
         if item.cls = P & !v.ctx[k].p_fail_valid & !own_aged then
           n.ctx[k].p_fail_valid := true;
           n.ctx[k].p_fail := own;
@@ -869,17 +950,26 @@ begin
   -- Engine decisions, all from the state at the start of the cycle
   -- ==========================================================================
 
-  -- Lowest free context, and lowest context waiting to be appended
+  -- Lowest free context. The finalized context whose turn ended first
+  -- among the ended ones is the one appended, and the suspended context
+  -- whose turn ended first takes the front again first.
   free_exists := false;
   append_exists := false;
+  suspended_exists := false;
   for j: ctx_t do
     if !v.ctx[j].valid & !free_exists then
       free_exists := true;
       fk := j;
     end;
-    if v.ctx[j].valid & v.ctx[j].append & !append_exists then
+    if v.ctx[j].valid & v.ctx[j].append & !append_exists
+       & !exists i: ctx_t do i != j & Ended(v, i) & v.ended[j][i] end then
       append_exists := true;
       ak := j;
+    end;
+    if v.ctx[j].valid & v.ctx[j].suspended & !suspended_exists
+       & !exists i: ctx_t do i != j & v.ctx[i].valid & v.ctx[i].suspended & v.ended[j][i] end then
+      suspended_exists := true;
+      sk := j;
     end;
   end;
 
@@ -894,10 +984,11 @@ begin
     loadable[c] := false;
     waiting[c] := false;
   end;
+  np_held := false;
   if v.front.valid then
     k := v.front.ctx;
     alone := Solo(v, k);
-    deficit_left := v.ctx[k].deficit > v.ctx[k].loads | v.front.activate | alone;
+    deficit_left := v.ctx[k].deficit > v.ctx[k].loads - Dead(v, k) | v.front.activate | alone;
     posted_own := PostedOwn(v, k) & !ANY_ORDER;
     for c: class_t do
       alias wk: v.front.walk[c] do
@@ -907,48 +998,61 @@ begin
         have[c] := wk.state = READY | (wk.state = NEXT & lt_next_valid);
         probe[c] := c = P & !v.ctx[k].p_loaded;
         loadable[c] := have[c] & !v.front.stop[c] & (room[c] | probe[c]) & deficit_left
-                       & (c = P | !posted_own);
+                       & (c = P | !posted_own | v.front.order_probe) & !v.rewind;
         waiting[c] := have[c] & !v.front.stop[c] & !room[c] & deficit_left
                       & (v.draining[c] | InFlightClass(v, c));
       end;
     end;
+    np_held := have[NP] & !v.front.stop[NP] & room[NP] & deficit_left & posted_own & !v.front.order_probe;
     request := loadable[P] | loadable[NP];
     stuck := !request & !waiting[P] & !waiting[NP];
-    lc := (loadable[P] & !(np_first & loadable[NP])) ? P : NP;
+    if np_first & loadable[NP] then
+      lc := NP;
+    elsif loadable[P] & probe[P] then
+      lc := P;
+    elsif loadable[NP] & v.front.order_probe then
+      lc := NP;
+    else
+      lc := loadable[P] ? P : NP;
+    end;
   end;
 
   -- Pop and load: the list head's first load from the word in flops
   next_ready := false;
-  if v.list_count > 0 & v.head_valid & free_exists & !request
-     & !(v.list_count = 1 & (enq | append_exists))
+  if v.list_count > 0 & v.head_valid & free_exists & !request & !suspended_exists & !v.rewind
      & !(v.front.valid & (waiting[P] | waiting[NP])) then
     if v.list_count = 1 then
       next_heads := v.tail_word.heads;
+      next_order := v.tail_word.order;
     else
       next_heads := v.head_word.heads;
+      next_order := v.head_word.order;
     end;
     nc := next_heads.valid[P] ? P : NP;
     if !next_heads.valid[nc] then
       error "a listed function has no queued TLP";
     end;
-    next_ready := nc = P | (room[NP] & !PostedNext(v));
+    next_ready := nc = P | (room[NP] & (!PostedNext(v) | next_order));
   end;
 
   -- Turn of the front
   pop_ready := v.list_count > 0 & (v.head_valid | v.head_read) & free_exists
-               & !(v.list_count = 1 & (activate | append_exists));
+               & !suspended_exists & !v.rewind;
+  wake := (!v.front.valid | stuck) & suspended_exists & !v.rewind;
   pop := (!v.front.valid | stuck) & pop_ready;
-  renew := v.front.valid & stuck & !pop & alone
+  renew := v.front.valid & stuck & !pop & !wake & !v.rewind & alone
            & exists c: class_t do have[c] & (room[c] | probe[c]) end;
-  idle := v.front.valid & stuck & !pop & !renew & !have[P] & !have[NP];
+  idle := v.front.valid & stuck & !pop & !wake & !v.rewind & !renew & !have[P] & !have[NP];
+  lone := v.front.valid & alone & !stuck & !v.rewind & v.ctx[v.front.ctx].deficit = 0
+          & !(v.a2.valid & v.a2.ctx = v.front.ctx);
   if next_ready & !pop then
     error "pop and load without a pop";
   end;
 
   -- Activation, resume and appends
-  direct := activate & !v.front.valid & v.list_count = 0 & free_exists;
+  direct := activate & !v.front.valid & v.list_count = 0 & free_exists & !suspended_exists & !v.rewind;
   load_direct := direct & !request & !next_ready;
-  resume := append_exists & !v.front.valid & v.list_count = 0 & !activate;
+  resume := append_exists & !v.front.valid & v.list_count = 0 & !activate & !suspended_exists & !v.rewind;
   in_ctx := exists j: ctx_t do v.ctx[j].valid & v.ctx[j].member = ef end;
   in_tail := !in_ctx & v.list_count > 0 & v.list_tail = ef;
   headset_write := headset & !in_ctx & !in_tail;
@@ -958,7 +1062,12 @@ begin
 
   -- Finalization of done contexts whose loads have all arrived
   for j: ctx_t do
-    finalize[j] := v.ctx[j].valid & v.ctx[j].done & !v.ctx[j].append & v.ctx[j].loads = 0;
+    suspend_now[j] := v.rewind & v.ctx[j].valid & !v.ctx[j].append & j != v.rewind_ctx
+                      & ((v.front.valid & v.front.ctx = j) | (v.ctx[j].done & v.ended[j][v.rewind_ctx]));
+  end;
+  for j: ctx_t do
+    finalize[j] := v.ctx[j].valid & v.ctx[j].done & !v.ctx[j].append & v.ctx[j].loads = 0
+                   & !v.ctx[j].suspended & !suspend_now[j] & !(v.rewind & j = v.rewind_ctx);
     finalize_empty[j] := finalize[j] & !v.ctx[j].heads.valid[P] & !v.ctx[j].heads.valid[NP]
                          & !(enq & ef = v.ctx[j].member);
   end;
@@ -1003,6 +1112,16 @@ begin
     end;
   end;
 
+  -- Second word: data of the read of the list's second member
+  if !pop & v.second_read then
+    n.second_read := false;
+    n.second_valid := true;
+    n.second_word := v.second_data;
+    if v.drr_prev.valid & v.drr_prev.addr = v.second_member then
+      n.second_word := Merge(n.second_word, v.drr_prev);
+    end;
+  end;
+
   -- Head set of an active function into the place that holds its state
   if headset then
     for j: ctx_t do
@@ -1036,6 +1155,10 @@ begin
         n.head_word.heads.valid[ec] := true;
         n.head_word.heads.slot[ec] := es;
       end;
+      if n.second_valid & v.second_member = ef then
+        n.second_word.heads.valid[ec] := true;
+        n.second_word.heads.slot[ec] := es;
+      end;
     end;
   end;
 
@@ -1058,6 +1181,8 @@ begin
     n.ctx[k].loads := n.ctx[k].loads + 1;
     if lc = P then
       n.ctx[k].p_loaded := true;
+    else
+      n.front.order_probe := false;
     end;
     n.front.walk[lc].state := NEXT;
     n.front.walk[lc].slot := x;
@@ -1091,10 +1216,24 @@ begin
     n.front.stop[fail_cls] := fail_stop;
   end;
 
-  -- Renewal in place of a function alone on its PF
+  -- An NP class that only a P of the function holds back is loaded first in
+  -- the function's next turn
+  if np_held then
+    n.ctx[v.front.ctx].order_wait := true;
+  end;
+
+  -- Renewal in place of a function alone on its PF, and a new turn in place
+  -- of a lone front whose deficit is used up
   if renew then
     n.front.stop[P] := false;
     n.front.stop[NP] := false;
+  end;
+  if renew | lone then
+    n.front.order_probe := n.front.order_probe | n.ctx[v.front.ctx].order_wait;
+    n.ctx[v.front.ctx].order_wait := false;
+  end;
+  if lone then
+    n.ctx[v.front.ctx].deficit := QUANTUM;
   end;
 
   -- ==========================================================================
@@ -1172,10 +1311,17 @@ begin
     end;
   end;
 
-  -- End of the old front's turn
-  if (pop | idle) & v.front.valid then
-    n.ctx[v.front.ctx].done := true;
+  -- End of the old front's turn, after the turns that ended before
+  if (pop | idle | wake) & v.front.valid then
+    fc_old := v.front.ctx;
+    n.ctx[fc_old].done := true;
     n.front.valid := false;
+    for j: ctx_t do
+      if j != fc_old then
+        n.ended[fc_old][j] := v.ctx[j].valid & v.ctx[j].done;
+        n.ended[j][fc_old] := false;
+      end;
+    end;
   end;
 
   -- Pop of the list head into a free context, with the head set of the cycle
@@ -1191,6 +1337,7 @@ begin
     if v.list_count = 1 then
       popped.deficit := v.tail_word.deficit;
       popped.heads := v.tail_word.heads;
+      popped.order := v.tail_word.order;
     end;
     if headset & ef = v.list_head then
       popped.heads.valid[ec] := true;
@@ -1202,14 +1349,39 @@ begin
     n.front.ctx := fk;
     n.front.activate := false;
     StartWalks(n.front, popped.heads);
+    n.front.order_probe := popped.order;
 
+    -- The second word becomes the head word and the member after it is
+    -- read, or else the new head is read
     n.list_count := n.list_count - 1;
     n.head_valid := false;
     n.head_read := false;
+    n.second_valid := false;
+    n.second_read := false;
     if v.list_count >= 2 then
       n.list_head := popped.link;
-      n.head_read := true;
-      n.head_data := v.drr[popped.link];
+      if second_at_hand then
+        if v.second_valid then
+          n.head_word := n.second_word;
+        else
+          n.head_word := v.second_data;
+          if v.drr_prev.valid & v.drr_prev.addr = v.second_member then
+            n.head_word := Merge(n.head_word, v.drr_prev);
+          end;
+          if n.drr_prev.valid & n.drr_prev.addr = v.second_member then
+            n.head_word := Merge(n.head_word, n.drr_prev);
+          end;
+        end;
+        n.head_valid := true;
+        if v.list_count >= 3 then
+          n.second_read := true;
+          n.second_member := n.head_word.link;
+          n.second_data := v.drr[n.head_word.link];
+        end;
+      else
+        n.head_read := true;
+        n.head_data := v.drr[popped.link];
+      end;
     end;
 
     -- Its first load in the cycle of the pop
@@ -1217,7 +1389,21 @@ begin
       n.ctx[fk].loads := 1;
       n.ctx[fk].p_loaded := nc = P;
       n.front.walk[nc].state := NEXT;
+      if nc = NP then
+        n.front.order_probe := false;
+      end;
     end;
+  end;
+
+  -- A suspended function takes the front again, its turn in progress
+  if wake then
+    n.ctx[sk].suspended := false;
+    n.ctx[sk].done := false;
+    undefine n.front;
+    n.front.valid := true;
+    n.front.ctx := sk;
+    n.front.activate := false;
+    StartWalks(n.front, n.ctx[sk].heads);
   end;
 
   -- Activation of an inactive function
@@ -1229,6 +1415,7 @@ begin
     end;
     w.deficit := 0;
     w.link := 0;
+    w.order := false;
   end;
 
   -- Straight into the idle front, whose quantum is read in E0 and arrives
@@ -1261,16 +1448,24 @@ begin
     n.front.ctx := ak;
     n.front.activate := false;
     StartWalks(n.front, n.ctx[ak].heads);
+    n.front.order_probe := v.ctx[ak].order_wait;
+    n.ctx[ak].order_wait := false;
   end;
 
   -- Append of a new function with deficit 0 and its single head
+  -- With a list of one and a pop in the same cycle, the list then holds the
+  -- appended function only. The design still writes the popped function's
+  -- word, which no one reads. FAULT 5 appends behind the popped function
+  -- instead.
   if activate & !direct then
-    if v.list_count = 0 then
+    if v.list_count = 0 | (v.list_count = 1 & pop & FAULT != 5) then
       n.list_head := ef;
       n.list_tail := ef;
       n.tail_word := w;
       n.head_valid := false;
       n.head_read := false;
+      n.second_valid := false;
+      n.second_read := false;
     else
       n.drr_prev.valid := true;
       n.drr_prev.addr := v.list_tail;
@@ -1278,9 +1473,7 @@ begin
       n.drr_prev.cls := 0;
       n.drr_prev.word := v.tail_word;
       n.drr_prev.word.link := ef;
-      if v.list_count = 1 & n.head_valid & FAULT != 5 then
-        n.head_word := n.drr_prev.word;
-      end;
+      written_now := true;
       n.tail_word := w;
       n.list_tail := ef;
     end;
@@ -1292,13 +1485,16 @@ begin
     w.deficit := n.ctx[ak].deficit;
     w.link := 0;
     w.heads := n.ctx[ak].heads;
-    if v.list_count = 0 then
+    w.order := n.ctx[ak].order_wait;
+    if v.list_count = 0 | (v.list_count = 1 & pop & FAULT != 5) then
       n.list_head := n.ctx[ak].member;
       n.list_tail := n.ctx[ak].member;
       n.tail_word := w;
       n.head_valid := true;
       n.head_read := false;
       n.head_word := w;
+      n.second_valid := false;
+      n.second_read := false;
     else
       n.drr_prev.valid := true;
       n.drr_prev.addr := v.list_tail;
@@ -1306,9 +1502,7 @@ begin
       n.drr_prev.cls := 0;
       n.drr_prev.word := n.tail_word;
       n.drr_prev.word.link := n.ctx[ak].member;
-      if v.list_count = 1 & n.head_valid & FAULT != 5 then
-        n.head_word := n.drr_prev.word;
-      end;
+      written_now := true;
       n.tail_word := w;
       n.list_tail := n.ctx[ak].member;
     end;
@@ -1316,15 +1510,97 @@ begin
     n.ctx[ak].valid := false;
   end;
 
+  -- The old tail's word written at an append goes into the head word when
+  -- the old tail is the head or becomes the head by a pop of this cycle, and
+  -- into the second word when it is the second member
+  if written_now then
+    if v.list_count = 1 & !pop & n.head_valid then
+      n.head_word := n.drr_prev.word;
+    end;
+    if v.list_count = 2 & pop & n.head_valid then
+      n.head_word := n.drr_prev.word;
+    end;
+    if v.list_count = 2 & !pop & n.second_valid then
+      n.second_word := n.drr_prev.word;
+    end;
+  end;
+
   -- DRR memory write of this cycle
   if n.drr_prev.valid then
     n.drr[n.drr_prev.addr] := Merge(v.drr[n.drr_prev.addr], n.drr_prev);
   end;
 
-  -- Head read of a list whose head word is neither held nor arriving
+  -- Head read of a list whose head word is neither held nor arriving, and
+  -- the read of the second member once the head word is at hand
   if v.list_count > 0 & !v.head_valid & !v.head_read then
     n.head_read := true;
     n.head_data := v.drr[v.list_head];
+  end;
+  if !pop & v.list_count >= 2 & (v.head_valid | v.head_read) & !second_at_hand then
+    if v.head_valid then
+      n.second_member := v.head_word.link;
+    else
+      w := v.head_data;
+      if v.drr_prev.valid & v.drr_prev.addr = v.list_head then
+        w := Merge(w, v.drr_prev);
+      end;
+      n.second_member := w.link;
+    end;
+    n.second_read := true;
+    n.second_data := v.drr[n.second_member];
+  end;
+
+  -- ==========================================================================
+  -- Rewind
+  -- ==========================================================================
+
+  -- A load of a context that left the front fails for room in a buffer that
+  -- is draining: in the next cycle the loads in flight are dropped, the
+  -- context takes the front again at its committed heads, and the front and
+  -- the turns that ended after it are suspended
+  if v.rewind then
+    k := v.rewind_ctx;
+    ClearItem(n.a1);
+    ClearItem(n.a2);
+    for j: ctx_t do
+      if n.ctx[j].valid then
+        n.ctx[j].loads := 0;
+        if !(n.ctx[j].p_last_valid | n.ctx[j].p_fail_valid | n.ctx[j].p_head_valid) then
+          n.ctx[j].p_loaded := false;
+        end;
+      end;
+      if suspend_now[j] then
+        n.ctx[j].done := true;
+        n.ctx[j].suspended := true;
+        if !v.ctx[j].done then
+          for i: ctx_t do
+            if i != j then
+              n.ended[j][i] := v.ctx[i].valid & v.ctx[i].done;
+              n.ended[i][j] := false;
+            end;
+          end;
+        end;
+      end;
+    end;
+    n.ctx[k].done := false;
+    n.ctx[k].suspended := false;
+    undefine n.front;
+    n.front.valid := true;
+    n.front.ctx := k;
+    n.front.activate := false;
+    StartWalks(n.front, n.ctx[k].heads);
+  end;
+  n.rewind := false;
+  undefine n.rewind_ctx;
+  if room_fail then
+    if v.draining[rf_cls] & (!v.front.valid | pop | idle | wake) then
+      n.rewind := true;
+    elsif v.draining[rf_cls] & v.front.ctx != rf_ctx then
+      n.rewind := true;
+    end;
+    if n.rewind then
+      n.rewind_ctx := rf_ctx;
+    end;
   end;
 
   -- ==========================================================================
@@ -1377,6 +1653,24 @@ begin
   end;
   if !n.head_read then
     undefine n.head_data;
+  end;
+  if !n.second_valid then
+    undefine n.second_word;
+  end;
+  if !n.second_read then
+    undefine n.second_data;
+  end;
+  if !n.second_valid & !n.second_read then
+    undefine n.second_member;
+  end;
+
+  -- The turn order matters only between contexts that have ended their turns
+  for i: ctx_t do
+    for j: ctx_t do
+      if i = j | !n.ctx[i].valid | !n.ctx[i].done | !n.ctx[j].valid | !n.ctx[j].done then
+        n.ended[i][j] := false;
+      end;
+    end;
   end;
   if !n.prev_link.valid then
     undefine n.prev_link;
@@ -1438,6 +1732,14 @@ begin
     end;
     if n.head_read then
       n.head_data := Zero();
+    end;
+  end;
+  if n.list_count < 3 then
+    if n.second_valid then
+      n.second_word := Zero();
+    end;
+    if n.second_read then
+      n.second_data := Zero();
     end;
   end;
 
@@ -1525,6 +1827,14 @@ begin
       return false;
     end;
     if d.head_valid & d.head_word != d.drr[d.list_head] then
+      return false;
+    end;
+  end;
+  if d.list_count >= 3 & d.second_valid then
+    if !d.head_valid then
+      return false;
+    end;
+    if d.head_word.link != d.second_member | d.second_word != d.drr[d.second_member] then
       return false;
     end;
   end;
@@ -1661,6 +1971,14 @@ begin
   d.list_count := 0;
   d.head_valid := false;
   d.head_read := false;
+  d.second_valid := false;
+  d.second_read := false;
+  d.rewind := false;
+  for i: ctx_t do
+    for j: ctx_t do
+      d.ended[i][j] := false;
+    end;
+  end;
   for k: ctx_t do
     d.ctx[k].valid := false;
   end;
@@ -1706,16 +2024,17 @@ begin
   return SLOTS;
 end;
 
-ruleset es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean do
+ruleset es: 0..SLOTS; ef: func_t; ec: class_t; fc_in: boolean; np_first: boolean; stall: boolean do
   rule "cycle"
     (es = SLOTS -> (ef = 0 & ec = 0))
     & (np_first -> ANY_ORDER)
+    & (stall -> STALL)
     & ((OTHERS_POSTED & es < SLOTS & ef != 0) -> ec = P)
     & (es < SLOTS -> (es = LowestFree() & entered < ENQUEUES))
     & (fc_in -> (!advertised | allocated != (d.fc.valid ? d.fc.limit : (d.available + d.consumed + (d.pending ? 1 : 0)) % CREDIT_MOD)))
   ==>
   begin
-    Cycle(es, ef, ec, fc_in, np_first);
+    Cycle(es, ef, ec, fc_in, np_first, stall);
   end;
 end;
 
