@@ -442,6 +442,14 @@ more at one buffer each. The margin is 15%, which leaves about 2.5% for the
 repair of the output timing. The routed block may therefore hold at most
 123,423 instances, and ``make check-instances`` fails above that.
 
+The RTL after release 1.0 mends nine faults of the scheduler, ingress and
+configuration path, and is larger. The synthesis of CI's flow gives 116,452
+cells for it at commit d813a7a, against 107,526 for the RTL before the
+scheduler, pick and ingress mends at commit c0e5eee (runs ci31 and ci30),
+most of the difference in the DRR engines. With as many instances added
+after synthesis as in run final14 (14,389), the routed block would hold about
+131,000 instances, above the limit. No layout of this RTL has run yet.
+
 7 Known Risks
 =============
 

@@ -696,7 +696,7 @@ LT      I-stage load of the granted engine or of an E0          E2 link write (o
         activation
 DRR0/1  1. E0 activation read of a direct front                init pass (exclusive)
         2. list reads of the two PFs, in turn: head word,      1. E0 head set or activation append
-        second word, or the member after it at a pop
+           second word, or the member after it at a pop
                                                                2. re-append of the two PFs, in turn
                                                                3. quantum write, ahead of 2 once urgent
 ======  =====================================================  =====================================================
