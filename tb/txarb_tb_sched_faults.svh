@@ -232,10 +232,12 @@
 
   // Functions 90 and 94 of PF 2 keep 24 to 30 writes of 1 to 3 beats queued
   // at the default quantum, so a round of PF 2 takes at most the two quanta
-  // and the last TLP of each turn, 20 beats, one per cycle. A read of
-  // function 90 must leave within four such rounds of the last write that
-  // arrived before it, and the empty latency after that.
-  task automatic run_read_behind_writes();
+  // and the last TLP of each turn, 20 beats, one per cycle. A read, or a
+  // completion without RO, of function 90 must leave within four such
+  // rounds of the last write that arrived before it, and the empty latency
+  // after that. Reads may also be sent among the writes in place of some.
+  task automatic behind_writes(int cls, int read_pct = 0);
+    string       kinds[3] = '{"write", "read", "completion"};
     int          funcs[$] = '{90, 94};
     int unsigned writes[$];
     int unsigned reads[$];
@@ -246,8 +248,6 @@
     int          bytes;
     string       what;
     bound = 4 * (2 * 8 + 2 * 2) + TURN_CYCLES;
-    start_up();
-    credits_ample();
 
     // Writes kept queued, eight reads among them
     next_read = cycle + 500;
@@ -256,24 +256,26 @@
       foreach (funcs[i]) begin
         if (src_q.size() < 4 && func_waiting[funcs[i]] + func_pending[funcs[i]] < 24 + rnd_below(7)) begin
           bytes = 4 * (1 + rnd_below(44));
-          if (funcs[i] == 90)
+          if (funcs[i] == 90 && read_pct > 0 && rnd_below(100) < read_pct)
+            src_push(90, CLASS_NP, 0);
+          else if (funcs[i] == 90)
             writes.push_back(push_watch(90, CLASS_P, bytes));
           else
             src_push(funcs[i], CLASS_P, bytes);
         end
       end
       if (cycle >= next_read && reads.size() < 8) begin
-        reads.push_back(push_watch(90, CLASS_NP, 0));
+        reads.push_back(push_watch(90, cls, 0));
         writes.push_back(push_watch(90, CLASS_P, 4 * (1 + rnd_below(44))));
         next_read = cycle + 300 + rnd_below(501);
       end
     end
     src_clear();
-    drain(20000, "reads among posted writes");
+    drain(20000, $sformatf("%ss among posted writes", kinds[cls]));
 
     // Each read against the writes of its function that arrived before it
     foreach (reads[r]) begin
-      what = $sformatf("read %0d of function 90", r);
+      what = $sformatf("%s %0d of function 90", kinds[cls], r);
       if (!was_sent(reads[r]))
         continue;
       last_write = 0;
@@ -294,6 +296,19 @@
         $display("  %s left %0d cycles after the last earlier write, bound %0d", what,
                  sop_cycle_of[reads[r]] - last_write, bound);
     end
+  endtask
+
+  task automatic run_read_behind_writes();
+    start_up();
+    credits_ample();
+    behind_writes(CLASS_NP);
+  endtask
+
+  task automatic run_completion_behind_writes();
+    start_up();
+    credits_ample();
+    behind_writes(CLASS_CPL);
+    behind_writes(CLASS_CPL, 30);
   endtask
 
   // ==========================================================================
@@ -362,6 +377,26 @@
     wait_cycles(MODE_SETTLE);
     for (int cls = 0; cls < 3; cls++)
       turn_backpressure_phase(cls);
+  endtask
+
+  // ==========================================================================
+  // short_turns: turns of one and two TLPs
+  // ==========================================================================
+
+  // Two functions of each PF, with quanta 1 and 2, end their turns every one
+  // or two cycles. While one of them waits to rejoin the list after its
+  // turn, it is still backlogged, so the other is not alone on its PF and
+  // each turn takes exactly its quantum.
+  task automatic run_short_turns();
+    start_up();
+    credits_ample();
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd1 : 32'd2, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++)
+      turn_phase($sformatf("quanta 1 and 2, functions %0d and %0d", pf, pf + 4), '{pf, pf + 4}, pf % 3, 400, 1'b0);
   endtask
 
   // ==========================================================================
@@ -486,6 +521,10 @@
       run_quantum_apply();
     else if (name == "read_behind_writes")
       run_read_behind_writes();
+    else if (name == "completion_behind_writes")
+      run_completion_behind_writes();
+    else if (name == "short_turns")
+      run_short_turns();
     else if (name == "turn_backpressure")
       run_turn_backpressure();
     else if (name == "pick_rate")
