@@ -45,6 +45,23 @@
     end
   endfunction
 
+  // Each function of funcs holds a header-only write and a read behind it,
+  // sent again once both have left
+  function automatic void hold_pair_each(int funcs[$]);
+    int tried;
+    int index;
+    tried = 0;
+    while (src_q.size() < 4 && tried < funcs.size()) begin
+      index = hold_next % funcs.size();
+      hold_next++;
+      tried++;
+      if (!in_flight(funcs[index])) begin
+        src_push(funcs[index], CLASS_P, 0);
+        src_push(funcs[index], CLASS_NP, 0);
+      end
+    end
+  endfunction
+
   // Each function of funcs keeps between least and least + spread TLPs of
   // its class queued
   function automatic void keep_backlog(int funcs[$], int classes[$], int least[$], int spread, int bytes = 0);
@@ -511,6 +528,46 @@
   endtask
 
   // ==========================================================================
+  // posted_read_rate: a write and a read behind it in each function
+  // ==========================================================================
+
+  // Every function of the PF holds two header-only TLPs, and each read waits
+  // only for the write ahead of it in its function. The PF is backlogged
+  // throughout, so the block makes one decision in nearly every cycle.
+  task automatic posted_read_rate_phase(int pf);
+    int    funcs[$];
+    string what;
+    what = $sformatf("a write and a read in each function of PF %0d", pf);
+    for (int k = 0; k < 64; k++)
+      funcs.push_back(pf + 4 * k);
+    tx_stop = 1'b1;
+    while (waiting_tlps < 2 * 64) begin
+      @(posedge core_clk);
+      hold_pair_each(funcs);
+    end
+    tx_stop = 1'b0;
+    repeat (200) begin
+      @(posedge core_clk);
+      hold_pair_each(funcs);
+    end
+    stat_clear();
+    repeat (1000) begin
+      @(posedge core_clk);
+      hold_pair_each(funcs);
+    end
+    rate_check(what, per_kcycle(stat_tx_tlps));
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  task automatic run_posted_read_rate();
+    start_up();
+    credits_ample();
+    for (int pf = 0; pf < 4; pf++)
+      posted_read_rate_phase(pf);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -523,6 +580,8 @@
       run_read_behind_writes();
     else if (name == "completion_behind_writes")
       run_completion_behind_writes();
+    else if (name == "posted_read_rate")
+      run_posted_read_rate();
     else if (name == "short_turns")
       run_short_turns();
     else if (name == "turn_backpressure")
