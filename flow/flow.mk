@@ -92,7 +92,7 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 # from it.
 FLOW_CI_WORK    = $(CURDIR)/build/flow-ci
 FLOW_CI_RESULTS = $(FLOW_CI_WORK)/results/asap7/txarb/base
-FLOW_CI_CHECKS  = flow-ci-check-flow flow-ci-check-func flow-ci-floorplan
+FLOW_CI_CHECKS  = flow-ci-check-flow flow-ci-check-func flow-ci-floorplan flow-ci-floorplan-fault
 
 .PHONY: flow-ci-place $(FLOW_CI_CHECKS)
 
@@ -106,6 +106,22 @@ flow-ci-check-flow flow-ci-check-func: flow-ci-check-%: flow-ci-place
 
 flow-ci-floorplan: flow-ci-place
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check must fail on two bad inputs: a utilization target that
+# the placement misses with no open item listing it, and a listed
+# utilization miss whose target is met (open-item lists in tests/cases).
+flow-ci-floorplan-fault: flow-ci-place
+	mkdir -p $(FLOW_CI_WORK)/checks
+	@RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) TARGET_UTILIZATION=30 \
+	  PENDING_FILE=tests/cases/pending_none $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_CI_WORK)/checks/floorplan_unlisted.log 2>&1; status=$$?; \
+	  grep "^CHECK FAIL utilization" $(FLOW_CI_WORK)/checks/floorplan_unlisted.log; \
+	  test $$status -eq 1 && grep -q "^CHECK FAIL utilization" $(FLOW_CI_WORK)/checks/floorplan_unlisted.log
+	@RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) UTILIZATION_TOLERANCE=60 \
+	  PENDING_FILE=tests/cases/pending_utilization $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_CI_WORK)/checks/floorplan_stale.log 2>&1; status=$$?; \
+	  grep "^CHECK FAIL utilization" $(FLOW_CI_WORK)/checks/floorplan_stale.log; \
+	  test $$status -eq 1 && grep -q "^CHECK FAIL utilization is listed" $(FLOW_CI_WORK)/checks/floorplan_stale.log
 
 flow-ci: $(FLOW_CI_CHECKS)
 

@@ -4,8 +4,11 @@
 
 # Usage: openroad -exit scripts/check_floorplan.tcl, from the project root,
 # with RESULTS_DIR and REPORTS_DIR set to the flow's. CHECK_ODB names the
-# database (3_3_place_gp.odb by default). Every miss is printed, and any miss
-# exits 1.
+# database (3_3_place_gp.odb by default). Every miss is printed. A miss whose
+# key has a row in signoff/pending (PENDING_FILE names another file) is a
+# listed open item and is printed as CHECK OPEN; any other miss, and a listed
+# key whose target is now met, exits 1. TARGET_UTILIZATION and
+# UTILIZATION_TOLERANCE replace the targets to test the check.
 set results $::env(RESULTS_DIR)
 set odb 3_3_place_gp.odb
 if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} { set odb $::env(CHECK_ODB) }
@@ -16,12 +19,18 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures {}
-proc fail {text} { lappend ::failures $text }
+proc fail {text {key ""}} { lappend ::failures [list $text $key] }
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # Targets
 set target_utilization 52.0
 set utilization_tolerance 1.0
+if {[info exists ::env(TARGET_UTILIZATION)] && $::env(TARGET_UTILIZATION) ne ""} {
+    set target_utilization $::env(TARGET_UTILIZATION)
+}
+if {[info exists ::env(UTILIZATION_TOLERANCE)] && $::env(UTILIZATION_TOLERANCE) ne ""} {
+    set utilization_tolerance $::env(UTILIZATION_TOLERANCE)
+}
 set target_aspect 4.0
 set aspect_tolerance 0.05
 set keep_out 1.0
@@ -59,7 +68,7 @@ if {$cell_area == 0} {
     puts [format "check_floorplan: utilization at the floorplan %.2f%% (target %.0f +/- %.0f)" \
         $utilization $target_utilization $utilization_tolerance]
     if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-        fail [format "utilization %.2f%% is not %.0f +/- %.0f%%" $utilization $target_utilization $utilization_tolerance]
+        fail [format "utilization %.2f%% is not %.0f +/- %.0f%%" $utilization $target_utilization $utilization_tolerance] utilization
     }
 }
 set die_width [um [$die dx]]
@@ -446,9 +455,46 @@ dict for {group entry} $worst {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-foreach failure $failures { puts "CHECK FAIL $failure" }
-if {[llength $failures]} {
-    puts "check_floorplan: $odb has [llength $failures] failures"
+# Keys that a row of the open items may list, each a target of this script.
+set listable {utilization}
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)] && $::env(PENDING_FILE) ne ""} { set pending_file $::env(PENDING_FILE) }
+if {![file readable $pending_file]} {
+    puts "CHECK FAIL the open items $pending_file cannot be read"
     exit 1
 }
-puts "check_floorplan: $odb meets the floorplan and scan targets"
+set listed {}
+set stream [open $pending_file]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set key [lindex [split [string trim $line]] 0]
+    if {$key in $listable} { lappend listed $key }
+}
+close $stream
+set missed_keys {}
+set unlisted 0
+foreach failure $failures {
+    lassign $failure text key
+    if {$key ne "" && $key in $listed} {
+        puts "CHECK OPEN $text (listed in $pending_file)"
+        lappend missed_keys $key
+    } else {
+        puts "CHECK FAIL $text"
+        incr unlisted
+    }
+}
+foreach key $listed {
+    if {$key ni $missed_keys} {
+        puts "CHECK FAIL $key is listed in $pending_file but its target is met"
+        incr unlisted
+    }
+}
+if {$unlisted} {
+    puts "check_floorplan: $odb has $unlisted failures"
+    exit 1
+}
+if {[llength $missed_keys]} {
+    puts "check_floorplan: $odb meets the floorplan and scan targets but for the listed open items: [join $missed_keys {, }]"
+} else {
+    puts "check_floorplan: $odb meets the floorplan and scan targets"
+}

@@ -4,7 +4,9 @@
 
 # Usage: openroad -exit scripts/check_instances.tcl, from the project root.
 # RESULTS_DIR is the flow's results folder, CHECK_ODB the routed database in
-# it. A missed target exits 1.
+# it. A missed target exits 1, unless signoff/pending (PENDING_FILE names
+# another file) lists it under the key instances, when it prints OPEN; a
+# listed key whose target is met exits 1 too.
 set results build/flow/results/asap7/txarb/base
 if {[info exists ::env(RESULTS_DIR)] && $::env(RESULTS_DIR) ne ""} { set results $::env(RESULTS_DIR) }
 set odb 6_final.odb
@@ -52,6 +54,24 @@ if {[info exists ::env(PLANNED_INSTANCES)] && $::env(PLANNED_INSTANCES) ne ""} {
 set margin_pct 15
 set limit [expr {int($planned * (100 + $margin_pct) / 100.0)}]
 set met [expr {$counted <= $limit}]
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)] && $::env(PENDING_FILE) ne ""} { set pending_file $::env(PENDING_FILE) }
+if {![file readable $pending_file]} {
+    puts "check_instances: the open items $pending_file cannot be read: FAIL"
+    exit 1
+}
+set stream [open $pending_file]
+set listed [expr {[lsearch -regexp [split [read $stream] "\n"] {^instances\s}] >= 0}]
+close $stream
+if {$met && $listed} {
+    set verdict "FAIL (listed in $pending_file but met)"
+} elseif {$met} {
+    set verdict PASS
+} elseif {$listed} {
+    set verdict "OPEN (listed in $pending_file)"
+} else {
+    set verdict FAIL
+}
 puts [format "check_instances: %d instances without fill, decap and tap, limit %d (planned %d and %d%%): %s" \
-    $counted $limit $planned $margin_pct [expr {$met ? "PASS" : "FAIL"}]]
-if {!$met} { exit 1 }
+    $counted $limit $planned $margin_pct $verdict]
+if {[string match FAIL* $verdict]} { exit 1 }

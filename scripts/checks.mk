@@ -40,10 +40,11 @@ check-outline:
 check-instances:
 	$(CHECK_OPENROAD) scripts/check_instances.tcl
 
-# The first estimate of 50,000 as the planned size. The check must fail on it.
+# The first estimate of 50,000 as the planned size, with no open item listed.
+# The check must fail on it.
 check-instances-fault:
 	mkdir -p $(CHECK_WORK)
-	PLANNED_INSTANCES=50000 $(CHECK_OPENROAD) scripts/check_instances.tcl > $(CHECK_WORK)/instances_fault.log 2>&1; \
+	PLANNED_INSTANCES=50000 PENDING_FILE=tests/cases/pending_none $(CHECK_OPENROAD) scripts/check_instances.tcl > $(CHECK_WORK)/instances_fault.log 2>&1; \
 	  status=$$?; grep "^check_instances" $(CHECK_WORK)/instances_fault.log; \
 	  test $$status -eq 1 && grep -q "planned 50000 and 15%): FAIL$$" $(CHECK_WORK)/instances_fault.log
 
