@@ -177,6 +177,12 @@ Core        (2.052, 2.16) to (491.508, 121.23) um     58,279 um2
 Utilization at the floorplan is 52.1%, and the die stays within the
 specification's outline of 62,540 um2.
 
+The RTL after release 1.0 (section 6) fills 53.59% of this core in CI's
+placement at commit d813a7a (run ci31), beyond the floorplan check's 52 +/- 1%.
+An outline sized from 52% of that synthesis would need about 62,590 um2, more
+than the specification allows, so the outline stays fixed and the miss is an
+open item that the floorplan check reports as such.
+
 3.2 Macro row
 -------------
 
