@@ -725,6 +725,15 @@ arrival and reused in the next). Two PFs share a DRR memory and its read
 port, so two engines that both change function every cycle do so every other
 cycle each.
 
+Five contexts cover the pipeline only for functions that are dropped. A
+function that is re-appended after its turn holds its context for six cycles
+against four, and one more when an activation of its PF takes the DRR write
+port. When every function of a PF has a header-only write with a read behind
+it, each function takes a turn that ends on the order hold and then one that
+drops it, no context is free in one cycle of five, and the engine loads and
+picks 800 times per 1000 cycles. This is below the 990 of the interface
+specification, section 9, and is an open item.
+
 The testbench measures 1000 picks per 1000 cycles with one busy function,
 with one read in each of the 256 functions, and with one read in each of the
 64 functions of one PF, at depths 1, 2 and 3. The same holds with one read in
