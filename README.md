@@ -99,8 +99,9 @@ table in `runs/runs.rst` names the commit of each run.
 
 ## Status
 
-Release 1.0 meets every target in the table above, but not every bench
-run: three runs of the bench fail on the RTL (below). The margins that are thin on run
+Release 1.0 meets every target in the table above, but its RTL fails the
+bench runs of the table in *RTL after release 1.0*, which the RTL at the head
+of `main` passes. The margins that are thin on run
 final14 are hold at FF (+1.2 ps, on the scan link from `u_egress.carry[58]`
 to `u_drr.write_header[53]`), the clock-pin slew at TT (52.2 ps of 60, at a
 window entry's header register) and the detailed route, which ended with no
@@ -110,23 +111,41 @@ split 195 clock nets (final12: 186), the global route ended at -26.4 ps of
 setup (final12: -8.0 ps) and the routed ECO took setup from -66.0 to
 +1.0 ps with 4,050 swaps.
 
-Three bench runs written from the specification fail on the RTL and stand in
-`signoff/pending`, outside the sign-off run list: `read_before_posted` (reads
-held behind a probe of the posted head), `turn_order` (a function takes two
-turns in a row when re-appends are held back) and `posted_beside_wide` (a
-read turn takes more or fewer TLPs than its quantum beside long writes).
-Each needs an RTL fix or a change of the interface document, and none is
-made. A further form of `posted_turns` failed once while that run was
-written and is listed too. The ECO with repair buffers and an incremental
+The mended RTL is not laid out. CI's synthesis of it holds 116,452 cells
+(run ci31), 8,926 more than the RTL before the scheduler, pick and ingress
+mends (run ci30), most of them in the DRR engines. With as many instances
+added after synthesis as in run final14, the routed block would hold about
+131,000 instances, above the plan's limit of 123,423, so the next layout has
+to find that room (record `runs/faults_1.rst`). The shift timing of
+`scan_en` and `test_mode`, which the constraints now time, is unmeasured.
+At the fixed outline the mended RTL fills 53.59% of the core in CI's
+placement (run ci31), beyond the 52 +/- 1% that the floorplan check holds,
+and an outline from 52% would exceed the die-area limit, so the outline is
+kept and the miss is listed (`signoff/pending`, `utilization`); the floorplan
+check reports a listed miss as open and fails on any other.
+
+Bench run `posted_read_rate` fails on the mended RTL: with every function of
+a PF backlogged with a header-only write and a read behind it, the block
+sends 800 TLPs per 1,000 cycles against the 990 of the interface
+specification, section 9, since a function re-appended after its turn holds
+one of the engine's five contexts longer than a dropped one (scheduler
+design, section 10). It stays out of the sign-off run list and is listed in
+`signoff/pending`; the RTL is not changed for it. A form of
+`posted_turns` failed once on the release 1.0 RTL and was not kept, and
+stays listed too. The ECO with repair buffers and an incremental
 route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup, slew and hold on the
 route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
 
-`make test` (CI) passed on a clean clone of cadd9d6 in 838 s beside the
-release sign-off run (run ci22), on f064e15 in 671 s alone (run ci21), on
-f1ba479 in 811 s beside a sign-off run (run ci20) and on 601a958 in 955 s
-beside a detailed route (run ci19).
+The mutant check catches 26 of 30 random mutants, the least that its limit
+allows, and 18 of 20 in control logic (survivors 1, 6, 22 and 25, and 93 and
+98; run ci32).
+
+`make test` (CI) passed on a clean clone of 3495cc8 in 1,915 s beside a
+layout run (run ci32), against the 20 minutes aimed at; the commits after it
+change documents and the open-item list only. Release 1.0's CI took 671 s
+alone (run ci21).
 
 ## Layout of the repository
 
