@@ -417,6 +417,75 @@
   endtask
 
   // ==========================================================================
+  // short_turns_beside: short turns beside single TLPs of other functions
+  // ==========================================================================
+
+  // As in short_turns, functions pf and pf + 4 take turns of one and two
+  // TLPs of one class, while six more functions of the PF now and then hold
+  // one header-only TLP of that class. Their turns fill the engine's
+  // contexts, and when their TLPs have left, the function that waits to
+  // rejoin the list after its turn may be the only other one that still
+  // has a TLP. It is backlogged, so the front is not alone and still takes
+  // exactly its quantum. Whether a function can take anything is decided by
+  // class, so every class is run in every PF.
+  task automatic short_turns_beside_phase(int pf, int cls);
+    int    funcs[$];
+    int    classes[$];
+    int    least[$];
+    int    singles[$];
+    int    single_classes[$];
+    string what;
+    what    = $sformatf("quanta 1 and 2 beside single TLPs, functions %0d and %0d, class %0d", pf, pf + 4, cls);
+    funcs   = '{pf, pf + 4};
+    classes = '{cls, cls};
+    least   = '{8, 8};
+    for (int k = 2; k < 8; k++) begin
+      singles.push_back(pf + 4 * k);
+      single_classes.push_back(cls);
+    end
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    while (waiting_tlps < 16) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 4);
+    end
+    tx_stop = 1'b0;
+    repeat (50) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 4);
+    end
+
+    // Record, with a single TLP offered in one cycle of five
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    repeat (1000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 4);
+      if (rnd_below(5) == 0)
+        hold_one_each(singles, single_classes);
+    end
+    turn_record = 1'b0;
+    check_turns(what, pf, 100, funcs);
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  task automatic run_short_turns_beside();
+    start_up();
+    credits_ample();
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd1 : 32'd2, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++)
+      for (int cls = 0; cls < 3; cls++)
+        short_turns_beside_phase(pf, cls);
+  endtask
+
+  // ==========================================================================
   // pick_rate: decisions per 1,000 cycles and PF shares, header-only
   // ==========================================================================
 
@@ -584,6 +653,8 @@
       run_posted_read_rate();
     else if (name == "short_turns")
       run_short_turns();
+    else if (name == "short_turns_beside")
+      run_short_turns_beside();
     else if (name == "turn_backpressure")
       run_turn_backpressure();
     else if (name == "pick_rate")

@@ -1445,12 +1445,15 @@
   // A backlogged function of one-beat TLPs takes exactly its quantum in each
   // turn, and the TLPs of one class of a PF leave in commit order, so they
   // leave in runs of one function as long as its quantum. The first and the
-  // last run of the record may be cut.
-  function automatic void check_turns(string what, int pf, int least);
+  // last run of the record may be cut. With measured functions given, the
+  // TLPs of the others are left out, since their turns fall between.
+  function automatic void check_turns(string what, int pf, int least, int measured[$] = '{});
     int funcs[$];
     int lengths[$];
     int checked;
     foreach (turn_order[pf][i]) begin
+      if (measured.size() > 0 && !(turn_order[pf][i] inside {measured}))
+        continue;
       if (funcs.size() > 0 && funcs[funcs.size() - 1] == turn_order[pf][i])
         lengths[lengths.size() - 1]++;
       else begin
