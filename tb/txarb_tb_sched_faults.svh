@@ -247,15 +247,17 @@
   // read_behind_writes: reads among a stream of posted writes of a function
   // ==========================================================================
 
-  // Functions 90 and 94 of PF 2 keep 24 to 30 writes of 1 to 3 beats queued
-  // at the default quantum, so a round of PF 2 takes at most the two quanta
-  // and the last TLP of each turn, 20 beats, one per cycle. A read, or a
-  // completion without RO, of function 90 must leave within four such
+  // Functions 88 + pf and 92 + pf keep 24 to 30 writes of 1 to 3 beats
+  // queued at the default quantum, so a round of the PF takes at most the two
+  // quanta and the last TLP of each turn, 20 beats, one per cycle. A read, or
+  // a completion without RO, of function 88 + pf must leave within four such
   // rounds of the last write that arrived before it, and the empty latency
-  // after that. Reads may also be sent among the writes in place of some.
-  task automatic behind_writes(int cls, int read_pct = 0);
+  // after that. Reads may also be sent among the writes in place of some,
+  // or just ahead of each one that is measured.
+  task automatic behind_writes(int cls, int read_pct = 0, int pf = 2, int reads_ahead = 0);
     string       kinds[3] = '{"write", "read", "completion"};
-    int          funcs[$] = '{90, 94};
+    int          reader = 88 + pf;
+    int          funcs[$] = '{reader, reader + 4};
     int unsigned writes[$];
     int unsigned reads[$];
     int unsigned next_read;
@@ -273,17 +275,19 @@
       foreach (funcs[i]) begin
         if (src_q.size() < 4 && func_waiting[funcs[i]] + func_pending[funcs[i]] < 24 + rnd_below(7)) begin
           bytes = 4 * (1 + rnd_below(44));
-          if (funcs[i] == 90 && read_pct > 0 && rnd_below(100) < read_pct)
-            src_push(90, CLASS_NP, 0);
-          else if (funcs[i] == 90)
-            writes.push_back(push_watch(90, CLASS_P, bytes));
+          if (funcs[i] == reader && read_pct > 0 && rnd_below(100) < read_pct)
+            src_push(reader, CLASS_NP, 0);
+          else if (funcs[i] == reader)
+            writes.push_back(push_watch(reader, CLASS_P, bytes));
           else
             src_push(funcs[i], CLASS_P, bytes);
         end
       end
       if (cycle >= next_read && reads.size() < 8) begin
-        reads.push_back(push_watch(90, cls, 0));
-        writes.push_back(push_watch(90, CLASS_P, 4 * (1 + rnd_below(44))));
+        repeat (reads_ahead)
+          src_push(reader, CLASS_NP, 0);
+        reads.push_back(push_watch(reader, cls, 0));
+        writes.push_back(push_watch(reader, CLASS_P, 4 * (1 + rnd_below(44))));
         next_read = cycle + 300 + rnd_below(501);
       end
     end
@@ -292,7 +296,7 @@
 
     // Each read against the writes of its function that arrived before it
     foreach (reads[r]) begin
-      what = $sformatf("%s %0d of function 90", kinds[cls], r);
+      what = $sformatf("%s %0d of function %0d", kinds[cls], r, reader);
       if (!was_sent(reads[r]))
         continue;
       last_write = 0;
@@ -326,6 +330,23 @@
     credits_ample();
     behind_writes(CLASS_CPL);
     behind_writes(CLASS_CPL, 30);
+  endtask
+
+  // ==========================================================================
+  // completion_behind_reads: completions behind writes and reads, every PF
+  // ==========================================================================
+
+  // Each completion arrives right behind six reads of its function, all of
+  // them behind its writes. A read and a completion that the writes hold
+  // back are both loaded in the function's next turn, the read first, and
+  // the reads then leave one per turn. The completion may pass them, so it
+  // must still leave within the bound of behind_writes and not wait for the
+  // six. Each PF's engine makes its own order checks, so every PF is run.
+  task automatic run_completion_behind_reads();
+    start_up();
+    credits_ample();
+    for (int pf = 0; pf < 4; pf++)
+      behind_writes(CLASS_CPL, 0, pf, 6);
   endtask
 
   // ==========================================================================
@@ -655,6 +676,8 @@
       run_short_turns();
     else if (name == "short_turns_beside")
       run_short_turns_beside();
+    else if (name == "completion_behind_reads")
+      run_completion_behind_reads();
     else if (name == "turn_backpressure")
       run_turn_backpressure();
     else if (name == "pick_rate")
