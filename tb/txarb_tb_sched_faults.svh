@@ -247,15 +247,17 @@
   // read_behind_writes: reads among a stream of posted writes of a function
   // ==========================================================================
 
-  // Functions 90 and 94 of PF 2 keep 24 to 30 writes of 1 to 3 beats queued
-  // at the default quantum, so a round of PF 2 takes at most the two quanta
-  // and the last TLP of each turn, 20 beats, one per cycle. A read, or a
-  // completion without RO, of function 90 must leave within four such
+  // Functions 88 + pf and 92 + pf keep 24 to 30 writes of 1 to 3 beats
+  // queued at the default quantum, so a round of the PF takes at most the two
+  // quanta and the last TLP of each turn, 20 beats, one per cycle. A read, or
+  // a completion without RO, of function 88 + pf must leave within four such
   // rounds of the last write that arrived before it, and the empty latency
-  // after that. Reads may also be sent among the writes in place of some.
-  task automatic behind_writes(int cls, int read_pct = 0);
+  // after that. Reads may also be sent among the writes in place of some,
+  // or just ahead of each one that is measured.
+  task automatic behind_writes(int cls, int read_pct = 0, int pf = 2, int reads_ahead = 0);
     string       kinds[3] = '{"write", "read", "completion"};
-    int          funcs[$] = '{90, 94};
+    int          reader = 88 + pf;
+    int          funcs[$] = '{reader, reader + 4};
     int unsigned writes[$];
     int unsigned reads[$];
     int unsigned next_read;
@@ -273,17 +275,19 @@
       foreach (funcs[i]) begin
         if (src_q.size() < 4 && func_waiting[funcs[i]] + func_pending[funcs[i]] < 24 + rnd_below(7)) begin
           bytes = 4 * (1 + rnd_below(44));
-          if (funcs[i] == 90 && read_pct > 0 && rnd_below(100) < read_pct)
-            src_push(90, CLASS_NP, 0);
-          else if (funcs[i] == 90)
-            writes.push_back(push_watch(90, CLASS_P, bytes));
+          if (funcs[i] == reader && read_pct > 0 && rnd_below(100) < read_pct)
+            src_push(reader, CLASS_NP, 0);
+          else if (funcs[i] == reader)
+            writes.push_back(push_watch(reader, CLASS_P, bytes));
           else
             src_push(funcs[i], CLASS_P, bytes);
         end
       end
       if (cycle >= next_read && reads.size() < 8) begin
-        reads.push_back(push_watch(90, cls, 0));
-        writes.push_back(push_watch(90, CLASS_P, 4 * (1 + rnd_below(44))));
+        repeat (reads_ahead)
+          src_push(reader, CLASS_NP, 0);
+        reads.push_back(push_watch(reader, cls, 0));
+        writes.push_back(push_watch(reader, CLASS_P, 4 * (1 + rnd_below(44))));
         next_read = cycle + 300 + rnd_below(501);
       end
     end
@@ -292,7 +296,7 @@
 
     // Each read against the writes of its function that arrived before it
     foreach (reads[r]) begin
-      what = $sformatf("%s %0d of function 90", kinds[cls], r);
+      what = $sformatf("%s %0d of function %0d", kinds[cls], r, reader);
       if (!was_sent(reads[r]))
         continue;
       last_write = 0;
@@ -326,6 +330,23 @@
     credits_ample();
     behind_writes(CLASS_CPL);
     behind_writes(CLASS_CPL, 30);
+  endtask
+
+  // ==========================================================================
+  // completion_behind_reads: completions behind writes and reads, every PF
+  // ==========================================================================
+
+  // Each completion arrives right behind six reads of its function, all of
+  // them behind its writes. A read and a completion that the writes hold
+  // back are both loaded in the function's next turn, the read first, and
+  // the reads then leave one per turn. The completion may pass them, so it
+  // must still leave within the bound of behind_writes and not wait for the
+  // six. Each PF's engine makes its own order checks, so every PF is run.
+  task automatic run_completion_behind_reads();
+    start_up();
+    credits_ample();
+    for (int pf = 0; pf < 4; pf++)
+      behind_writes(CLASS_CPL, 0, pf, 6);
   endtask
 
   // ==========================================================================
@@ -414,6 +435,75 @@
     wait_cycles(MODE_SETTLE);
     for (int pf = 0; pf < 4; pf++)
       turn_phase($sformatf("quanta 1 and 2, functions %0d and %0d", pf, pf + 4), '{pf, pf + 4}, pf % 3, 400, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // short_turns_beside: short turns beside single TLPs of other functions
+  // ==========================================================================
+
+  // As in short_turns, functions pf and pf + 4 take turns of one and two
+  // TLPs of one class, while six more functions of the PF now and then hold
+  // one header-only TLP of that class. Their turns fill the engine's
+  // contexts, and when their TLPs have left, the function that waits to
+  // rejoin the list after its turn may be the only other one that still
+  // has a TLP. It is backlogged, so the front is not alone and still takes
+  // exactly its quantum. Whether a function can take anything is decided by
+  // class, so every class is run in every PF.
+  task automatic short_turns_beside_phase(int pf, int cls);
+    int    funcs[$];
+    int    classes[$];
+    int    least[$];
+    int    singles[$];
+    int    single_classes[$];
+    string what;
+    what    = $sformatf("quanta 1 and 2 beside single TLPs, functions %0d and %0d, class %0d", pf, pf + 4, cls);
+    funcs   = '{pf, pf + 4};
+    classes = '{cls, cls};
+    least   = '{8, 8};
+    for (int k = 2; k < 8; k++) begin
+      singles.push_back(pf + 4 * k);
+      single_classes.push_back(cls);
+    end
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    while (waiting_tlps < 16) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 4);
+    end
+    tx_stop = 1'b0;
+    repeat (50) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 4);
+    end
+
+    // Record, with a single TLP offered in one cycle of five
+    for (int p = 0; p < 4; p++)
+      turn_order[p].delete();
+    turn_record = 1'b1;
+    repeat (1000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 4);
+      if (rnd_below(5) == 0)
+        hold_one_each(singles, single_classes);
+    end
+    turn_record = 1'b0;
+    check_turns(what, pf, 100, funcs);
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  task automatic run_short_turns_beside();
+    start_up();
+    credits_ample();
+    cfg_push({8'h01, 8'd0, 7'h0, 9'd8}, 1'b0);
+    for (int f = 0; f < 8; f++)
+      cfg_push((f < 4) ? 32'd1 : 32'd2, f == 7);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    for (int pf = 0; pf < 4; pf++)
+      for (int cls = 0; cls < 3; cls++)
+        short_turns_beside_phase(pf, cls);
   endtask
 
   // ==========================================================================
@@ -584,6 +674,10 @@
       run_posted_read_rate();
     else if (name == "short_turns")
       run_short_turns();
+    else if (name == "short_turns_beside")
+      run_short_turns_beside();
+    else if (name == "completion_behind_reads")
+      run_completion_behind_reads();
     else if (name == "turn_backpressure")
       run_turn_backpressure();
     else if (name == "pick_rate")
