@@ -454,7 +454,9 @@ cells for it at commit d813a7a, against 107,526 for the RTL before the
 scheduler, pick and ingress mends at commit c0e5eee (runs ci31 and ci30),
 most of the difference in the DRR engines. With as many instances added
 after synthesis as in run final14 (14,389), the routed block would hold about
-131,000 instances, above the limit. No layout of this RTL has run yet.
+131,000 instances, above the limit. The global route of run mend1 counts
+131,217, so the limit is missed and the miss is an open item. No routed
+database of this RTL exists yet.
 
 7 Known Risks
 =============

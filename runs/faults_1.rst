@@ -64,12 +64,13 @@ word and the urgent quantum write. The 256-flop table of the first ingress
 mend was replaced by the slot bank claim after these syntheses. With the
 14,389 instances that final14's flow added after synthesis, the mended RTL
 would route to about 132,000 instances, above the limit. This was measured
-on synthesis only, and no layout of the mended RTL has run.
+on synthesis only; the global route of run mend1 later counted 131,217
+(record ``mend_1.rst``).
 
 4 Not run
 =========
 
-No ``make signoff`` ran on the mended RTL: no placement with timing, clock
+None of these runs is a ``make signoff`` of the mended RTL: no placement with timing, clock
 tree, route, sign-off timing, gate-level simulation, equivalence or the own
 checks. The scan shift and four-state simulations need the routed database
 and were not run. The shift timing of ``scan_en`` and ``test_mode`` is

@@ -50,10 +50,11 @@ the section that now states its rule and the bench run that fails on release
 skew between two registers, which the sign-off bench does not allow, so it
 runs in its own build under `make bench-skew`, which `make test` runs.
 
-The mended RTL is **not laid out**: no `make signoff` has run on it, so
-release 1.0 at b98060c stays the signed-off block, and the targets below are
-its figures unless a row names a later run. The layout and sign-off of the
-mended RTL are the next run.
+The mended RTL is **not signed off**: its first `make signoff` (run mend1,
+record `runs/mend_1.rst`) went through placement, clock tree and global route
+and was stopped in its detailed route, so release 1.0 at b98060c stays the
+signed-off block, and the targets below are its figures unless a row names a
+later run. The layout and sign-off of the mended RTL are the next run.
 
 ## Targets
 
@@ -111,13 +112,16 @@ split 195 clock nets (final12: 186), the global route ended at -26.4 ps of
 setup (final12: -8.0 ps) and the routed ECO took setup from -66.0 to
 +1.0 ps with 4,050 swaps.
 
-The mended RTL is not laid out. CI's synthesis of it holds 116,452 cells
+The mended RTL has no routed database. Its synthesis holds 116,452 cells
 (run ci31), 8,926 more than the RTL before the scheduler, pick and ingress
-mends (run ci30), most of them in the DRR engines. With as many instances
-added after synthesis as in run final14, the routed block would hold about
-131,000 instances, above the plan's limit of 123,423, so the next layout has
-to find that room (record `runs/faults_1.rst`). The shift timing of
-`scan_en` and `test_mode`, which the constraints now time, is unmeasured.
+mends (run ci30), most of them in the DRR engines. Run mend1 took it through
+the global route with no overflow and with setup at -14.3 ps and hold at
+-1.9 ps (release 1.0's run final14: -26.4 ps and +4.0 ps at the same stage),
+and its detailed route had 2,158 markers after pass 4 when it was stopped.
+The global-routed block holds 131,217 instances, above the plan's limit of
+123,423, which is listed in `signoff/pending` (`instances`). The shift
+timing of `scan_en` and `test_mode`, which the constraints now time, is
+unmeasured.
 At the fixed outline the mended RTL fills 53.59% of the core in CI's
 placement (run ci31), beyond the 52 +/- 1% that the floorplan check holds,
 and an outline from 52% would exceed the die-area limit, so the outline is
@@ -138,14 +142,13 @@ not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup, slew and hold on the
 route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
 
-The mutant check catches 26 of 30 random mutants, the least that its limit
-allows, and 18 of 20 in control logic (survivors 1, 6, 22 and 25, and 93 and
-98; run ci32).
+The mutant check catches 28 of 30 random mutants and 18 of 20 in control
+logic (survivors 6 and 22, and 93 and 98; run ci33).
 
-`make test` (CI) passed on a clean clone of 3495cc8 in 1,915 s beside a
-layout run (run ci32), against the 20 minutes aimed at; the commits after it
-change documents and the open-item list only. Release 1.0's CI took 671 s
-alone (run ci21).
+`make test` (CI) passed on a clean clone of 01e102f in 2,410 s at low
+priority beside a layout run (run ci33), against the 20 minutes aimed at;
+the commits after it change documents, run records and the open-item list
+only. Release 1.0's CI took 671 s alone (run ci21).
 
 ## Layout of the repository
 
