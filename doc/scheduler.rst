@@ -732,7 +732,8 @@ port. When every function of a PF has a header-only write with a read behind
 it, each function takes a turn that ends on the order hold and then one that
 drops it, no context is free in one cycle of five, and the engine loads and
 picks 800 times per 1000 cycles. This is below the 990 of the interface
-specification, section 9, and is an open item.
+specification, section 9, and is an open item. Six contexts per engine give
+993 in a trial build (run ctx6_trial) and 6,055 more cells in synthesis.
 
 The testbench measures 1000 picks per 1000 cycles with one busy function,
 with one read in each of the 256 functions, and with one read in each of the
