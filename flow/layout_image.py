@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Usage: klayout -zz -r flow/layout_image.py -rd layout=DEF -rd lefs="A B ..."
-#        -rd png=FILE [-rd width=PIXELS] [-rd wires=1]
+#        -rd png=FILE [-rd width=PIXELS] [-rd wires=1] [-rd markers=RPT]
+import re
+
 import pya
 
 width = int(globals().get("width", "1600"))
@@ -41,6 +43,26 @@ if globals().get("wires", "0") == "1":
         "M6": (0xf0c8d0, 0xf0c8d0, 0),
     }
     styles = {**wire_styles, **styles}
+
+# Router markers, read from the detailed router's report, are drawn as black
+# frames grown by 0.5 um, so that single markers stay visible.
+markers = globals().get("markers", "")
+if markers:
+    marker_layer = design.layer(pya.LayerInfo(9999, 0, "MARKERS"))
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    marker_count = 0
+    with open(markers) as report:
+        for line in report:
+            match = pattern.search(line)
+            if match:
+                x1, y1, x2, y2 = (float(value) for value in match.groups())
+                box = pya.DBox(x1, y1, x2, y2).enlarged(0.5, 0.5)
+                cellview.cell.shapes(marker_layer).insert(box)
+                marker_count += 1
+    if marker_count == 0:
+        raise RuntimeError(f"layout_image: no marker read from {markers}")
+    styles["MARKERS"] = (0x000000, 0x000000, 1)
+    print(f"layout_image: {marker_count} markers from {markers}")
 
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")

@@ -84,7 +84,7 @@ final14_grt     b98060c    global route      -26.4      -0.169      +4.0 ps   0 
 final14_route   b98060c    sign-off          +20.6      0           +1.2 ps   0         0         122,314   29,988
 mend1_cts       7f4f00c    clock tree        -84.7      -0.217      +5.0 ps   \-        \-        \-        30,893
 mend1_grt       7f4f00c    global route      -14.3      -0.479      -1.9 ps   0         \-        131,217   30,893
-mend1_route     7f4f00c    detailed route    \-         \-          \-        0         2,158     \-        30,893
+mend1_route     7f4f00c    detailed route    \-         \-          \-        0         1,307     \-        30,893
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -178,4 +178,5 @@ of every stage in a clean clone of b98060c, is release 1.0
 clean clone of 7f4f00c, is the first layout of the RTL after release 1.0,
 recorded in ``mend_1.rst``; ``mend1_grt`` gives the instance check's count on
 the global-routed database, and ``mend1_route`` the router's markers after
-pass 4, in whose next pass the run was stopped.
+pass 9 of the run's second part, which resumed the detailed route and was
+stopped in its next pass, since the markers had stopped falling.

@@ -51,10 +51,12 @@ skew between two registers, which the sign-off bench does not allow, so it
 runs in its own build under `make bench-skew`, which `make test` runs.
 
 The mended RTL is **not signed off**: its first `make signoff` (run mend1,
-record `runs/mend_1.rst`) went through placement, clock tree and global route
-and was stopped in its detailed route, so release 1.0 at b98060c stays the
-signed-off block, and the targets below are its figures unless a row names a
-later run. The layout and sign-off of the mended RTL are the next run.
+record `runs/mend_1.rst`) went through placement, clock tree and global route,
+and its detailed route stopped falling at about 1,300 markers in two windows,
+so release 1.0 at b98060c stays the signed-off block, and the targets below
+are its figures unless a row names a later run. The layout and sign-off of
+the mended RTL are the next run, after the floorplan and placement fixes
+that the two windows call for (`runs/mend_1.rst`, section 5).
 
 ## Targets
 
@@ -116,8 +118,16 @@ The mended RTL has no routed database. Its synthesis holds 116,452 cells
 (run ci31), 8,926 more than the RTL before the scheduler, pick and ingress
 mends (run ci30), most of them in the DRR engines. Run mend1 took it through
 the global route with no overflow and with setup at -14.3 ps and hold at
--1.9 ps (release 1.0's run final14: -26.4 ps and +4.0 ps at the same stage),
-and its detailed route had 2,158 markers after pass 4 when it was stopped.
+-1.9 ps (release 1.0's run final14: -26.4 ps and +4.0 ps at the same stage).
+Its detailed route, resumed from that global route, had 2,158 markers after
+pass 4 and 1,307 after pass 9, passes 7 to 9 removing 2 to 7% of them, and
+was stopped. The markers lie in two windows, shown below on the
+global-routed placement: 557 over the queue's tail-table macro on M5 and M6,
+where the global route saw no overflow, and 1,059 at pin access in the DRR
+logic around the window buffers' entry clock roots (pass 5, 1,708 markers).
+
+![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
+
 The global-routed block holds 131,217 instances, above the plan's limit of
 123,423, which is listed in `signoff/pending` (`instances`). The shift
 timing of `scan_en` and `test_mode`, which the constraints now time, is
@@ -134,7 +144,9 @@ sends 800 TLPs per 1,000 cycles against the 990 of the interface
 specification, section 9, since a function re-appended after its turn holds
 one of the engine's five contexts longer than a dropped one (scheduler
 design, section 10). It stays out of the sign-off run list and is listed in
-`signoff/pending`; the RTL is not changed for it. A form of
+`signoff/pending`. A trial build with six contexts per engine sends 993
+but synthesizes to 6,055 more cells (run ctx6_trial, `runs/mend_1.rst`,
+section 6), so the RTL is not changed for it. A form of
 `posted_turns` failed once on the release 1.0 RTL and was not kept, and
 stays listed too. The ECO with repair buffers and an incremental
 route (`make flow-eco`) sweeps the whole die in its detailed route and has
