@@ -133,7 +133,29 @@ table. The fixes for the next layout run follow from the two windows: a
 global-route capacity reduction on M5 and M6 over the tail-table macro, so
 that the global route spreads its crossings, and more room around the
 window buffers' entry clock gates and the DRR logic around them in
-placement. Neither has been run.
+placement. Neither has been taken into the flow.
+
+Run grt_region is a trial of the first fix at the global route only: two
+global routes of mend1's clock-tree database (``4_cts.odb``) in one script,
+with the flow's layer reductions and routing layers and without its timing
+repair, one as the flow has it and one with a further 30% reduction on M5
+and M6 over both queue macros (x 205.7 to 214.1 um). Both end with no
+overflow, in 3.4 and 4.0 minutes. The table below gives the guide area
+summed over nets on each layer over the tail-table macro, read from the
+guides of each route.
+
+=====  ===================  ===================
+Layer  As the flow has it   With the reduction
+=====  ===================  ===================
+M4     79 um2, 246 nets     89 um2, 244 nets
+M5     79 um2, 127 nets     68 um2, 107 nets
+M6     956 um2, 207 nets    540 um2, 120 nets
+=====  ===================  ===================
+
+The reduction moves 87 of the 207 nets off M6 over the tail table, and
+lengthens the wire by 1.0% (1,638,271 to 1,654,410 um). The detailed
+route was not run on it, so whether the markers over the macro clear is not
+known.
 
 6 Trial of a Sixth DRR Context
 ==============================

@@ -125,6 +125,10 @@ was stopped. The markers lie in two windows, shown below on the
 global-routed placement: 557 over the queue's tail-table macro on M5 and M6,
 where the global route saw no overflow, and 1,059 at pin access in the DRR
 logic around the window buffers' entry clock roots (pass 5, 1,708 markers).
+A global route with 30% less M5 and M6 capacity over the two queue macros
+moves 87 of the 207 nets off M6 over the tail table at 1.0% more wire, with
+no overflow (run grt_region, `runs/mend_1.rst`, section 5); no detailed
+route has been run on it.
 
 ![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
 
