@@ -85,6 +85,7 @@ final14_route   b98060c    sign-off          +20.6      0           +1.2 ps   0 
 mend1_cts       7f4f00c    clock tree        -84.7      -0.217      +5.0 ps   \-        \-        \-        30,893
 mend1_grt       7f4f00c    global route      -14.3      -0.479      -1.9 ps   0         \-        131,217   30,893
 mend1_route     7f4f00c    detailed route    \-         \-          \-        0         1,307     \-        30,893
+grt_region      7f4f00c    global route      \-         \-          \-        0         \-        \-        30,893
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -180,3 +181,5 @@ recorded in ``mend_1.rst``; ``mend1_grt`` gives the instance check's count on
 the global-routed database, and ``mend1_route`` the router's markers after
 pass 9 of the run's second part, which resumed the detailed route and was
 stopped in its next pass, since the markers had stopped falling.
+``grt_region`` is a global route alone, without timing repair, of mend1's
+clock-tree database with less M5 and M6 capacity over the queue macros.

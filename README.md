@@ -161,10 +161,10 @@ route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
 The mutant check catches 28 of 30 random mutants and 18 of 20 in control
 logic (survivors 6 and 22, and 93 and 98; run ci33).
 
-`make test` (CI) passed on a clean clone of 01e102f in 2,410 s at low
-priority beside a layout run (run ci33), against the 20 minutes aimed at;
-the commits after it change documents, run records and the open-item list
-only. Release 1.0's CI took 671 s alone (run ci21).
+`make test` (CI) passed on a clean clone of cfef68a in 2,213 s, beside a
+global-route trial and, for its last minutes, another CI run (run ci35),
+against the 20 minutes aimed at; the commits after it change documents, run
+records and the layout picture script only. Release 1.0's CI took 671 s alone (run ci21).
 
 ## Layout of the repository
 
