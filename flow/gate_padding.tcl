@@ -28,6 +28,13 @@
 # the gates' own places change: the root net spans the gate's sinks over
 # some hundred um, so a move of a few grid steps changes little of the
 # tree's delay, and the repair after the tree sees the new places.
+#
+# The first-level buffers of the gated trees are spread on the same grid.
+# The window buffers' 24 entry trees span the same sinks, so the tree
+# builder put the first-level buffer of each (a BUFx12f) at the same centre:
+# in run mend1 24 of them stood in 8 x 6 um at x 119-127, y 56-62 um, and
+# 833 of the 1,708 router markers after pass 5 lay in the 15 x 10 um
+# around them, on M2 to M4.
 global block gate_padding gate_padding_count gate_moves gate_spacing core macro_boxes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,6 +71,22 @@ foreach inst [$block getInsts] {
 }
 set gates [lsort -index 0 $gates]
 
+# First-level buffers of the gated trees, by name
+set branches {}
+foreach entry $gates {
+    foreach root [lindex $entry 2] {
+        set net [[$root findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkbuf_1_* [$load getName]]} {
+                lappend branches [list [$load getName] $load {}]
+            }
+        }
+    }
+}
+set branches [lsort -index 0 -unique $branches]
+
 proc gate_spot_free {x y taken} {
     global gate_spacing core macro_boxes
     if {$x < [$core xMin] || $x > [$core xMax] - $gate_spacing} { return 0 }
@@ -81,7 +104,7 @@ proc gate_spot_free {x y taken} {
 set taken {}
 set gate_moves 0
 set largest 0
-foreach entry $gates {
+foreach entry [concat $gates $branches] {
     lassign $entry name inst roots
     lassign [$inst getLocation] x y
     set best ""
@@ -121,11 +144,11 @@ foreach entry $gates {
     incr gate_moves
     set largest [expr {max($largest, abs($dx) + abs($dy))}]
 }
-puts [format "gate_padding: %d of %d clock gates moved with their root buffers, largest move %.1f um" \
-    $gate_moves [llength $gates] [expr {$largest / double($dbu)}]]
+puts [format "gate_padding: %d of %d clock gates and first-level buffers moved, largest move %.1f um" \
+    $gate_moves [expr {[llength $gates] + [llength $branches]}] [expr {$largest / double($dbu)}]]
 
 set padded {}
-foreach entry $gates {
+foreach entry [concat $gates $branches] {
     lassign $entry name inst roots
     foreach cell [list $inst {*}$roots] {
         lappend padded [sta::find_instance [string map {"\\" ""} [$cell getName]]]

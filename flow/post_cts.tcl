@@ -59,7 +59,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 source $::env(TXARB_ROOT)/flow/gate_padding.tcl
 detailed_placement
-puts "post_cts: $gate_padding_count clock gates and gated-tree root buffers padded by $gate_padding sites"
+puts "post_cts: $gate_padding_count clock gates and gated-tree root and first-level buffers padded by $gate_padding sites"
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
