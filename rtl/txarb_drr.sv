@@ -112,6 +112,7 @@ module txarb_drr
     logic [2:0]      generation;
     logic [1:0]      inflight;
     logic            done;
+    logic            emptied;
     logic            suspended;
     logic            append;
     logic [2:1]      order_wait;
@@ -227,6 +228,11 @@ module txarb_drr
   logic         init_done_q;
   logic [6:0]   init_index_q;
   logic [11:0]  draining_q;
+
+  // Enqueue in E1
+  logic         enq1_valid_q;
+  logic [7:0]   enq1_func_q;
+  logic [1:0]   enq1_class_q;
 
   // Arrival number of the TLP in E0. The ingress numbers TLPs in the order of
   // their enqueues, so counting the enqueues gives the same numbers.
@@ -605,6 +611,10 @@ module txarb_drr
   logic [3:0][2:0]      waiting;
   logic [3:0][2:0]      waiting_ahead;
   logic [3:0][2:0]      walk_next;
+  logic [3:0][7:0]      front_func;
+  logic [3:0][2:0]      head_coming;
+  logic [3:0][2:0]      linking_ahead;
+  logic [3:0][2:0]      linking;
   logic [3:0]           request_linked;
   logic [3:0]           request_unlinked;
   logic [3:0]           stuck_linked;
@@ -661,6 +671,7 @@ module txarb_drr
         end
         front_posted_loaded[p] |= front_select[p][k] && ctx_q[p][k].posted_loaded;
       end
+      front_func[p] = {ctx_q[p][front_q[p].context_index].member, 2'(p)};
 
       // A function is alone on its PF when every other function of the PF,
       // on the list or held by the engine, can take nothing: each of its
@@ -742,6 +753,15 @@ module txarb_drr
         walk_next[p][c]      = front_q[p].walk_state[c] == WALK_NEXT;
         waiting_ahead[p][c]  = front_q[p].valid && (front_q[p].walk_state[c] == WALK_READY || walk_next[p][c]) && !front_q[p].stop[c] && !room[p][c] && deficit_left[p] && (draining_q[3 * p + c] || in_flight[p][c] != '0);
         waiting[p][c]        = waiting_ahead[p][c] && !walk_dropped[p][c];
+
+        // A queue whose next TLP is between E0 and its link write keeps the
+        // turn until the walk has it, since the turn may end with its
+        // deficit only on a head that cannot be taken
+        head_coming[p][c]   = (enq_valid && enq_pf == 2'(p) && |(enq_in_context & front_select[p]) && enq_class == 2'(c))
+                            || (enq1_valid_q && enq1_func_q == front_func[p] && enq1_class_q == 2'(c))
+                            || (link_valid && link_func == front_func[p] && link_class == 2'(c));
+        linking_ahead[p][c] = front_q[p].valid && front_q[p].walk_state[c] != WALK_READY && head_coming[p][c] && deficit_left[p];
+        linking[p][c]       = linking_ahead[p][c] && !(walk_next[p][c] && lt_next_valid);
       end
 
       // The successor valid of L arrives late, so the request and the stuck
@@ -749,8 +769,8 @@ module txarb_drr
       request_linked[p]   = |loadable_ahead[p];
       request_unlinked[p] = |(loadable_ahead[p] & ~walk_next[p]);
       request[p]          = lt_next_valid ? request_linked[p] : request_unlinked[p];
-      stuck_linked[p]     = front_q[p].valid && !request_linked[p] && waiting_ahead[p] == '0;
-      stuck_unlinked[p]   = front_q[p].valid && !request_unlinked[p] && (waiting_ahead[p] & ~walk_next[p]) == '0;
+      stuck_linked[p]     = front_q[p].valid && !request_linked[p] && waiting_ahead[p] == '0 && (linking_ahead[p] & ~walk_next[p]) == '0;
+      stuck_unlinked[p]   = front_q[p].valid && !request_unlinked[p] && (waiting_ahead[p] & ~walk_next[p]) == '0 && linking_ahead[p] == '0;
 
       // The P probe first, so that the number of the P head is known before
       // any NP or CPL of the function is checked, then an NP or CPL class
@@ -1062,7 +1082,7 @@ module txarb_drr
       end
       next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p] && !quantum_first[p % 2]
                     && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
-                    && (!front_q[p].valid || waiting[p] == '0);
+                    && (!front_q[p].valid || (waiting[p] == '0 && linking[p] == '0));
       request_all[p] = (request[p] || next_ready[p]) && !rewind_here[p];
     end
 
@@ -1439,6 +1459,7 @@ module txarb_drr
     end
     if (fail) begin
       ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
+      ctx_d[arriving_engine][arriving_context].emptied = 1'b0;
       if (!a_yield_q && order_needed && (window_block || queue_block)) begin
         ctx_d[arriving_engine][arriving_context].order_wait[arriving_class] = 1'b1;
       end
@@ -1462,12 +1483,11 @@ module txarb_drr
 
     // Renewal in place of a function alone on its PF. A lone front whose
     // deficit is used up also starts a new turn in place, with its quantum,
-    // so that a class held back by the function's P TLPs is tried again.
+    // so that a class refused or held back by the function's P TLPs is
+    // tried again.
     for (int p = 0; p < 4; p++) begin
-      if (do_renew[p]) begin
-        front_d[p].stop = '0;
-      end
       if (do_renew[p] || lone_turn[p]) begin
+        front_d[p].stop = '0;
         front_d[p].order_probe |= ctx_q[p][front_q[p].context_index].order_wait;
         ctx_d[p][front_q[p].context_index].order_wait = '0;
       end
@@ -1476,7 +1496,9 @@ module txarb_drr
       end
     end
 
-    // Finalization: drop an empty function, keep any other for an append
+    // Finalization: drop an empty function, keep any other for an append.
+    // A turn that loaded every TLP of its queues ended on empty queues, so
+    // its deficit is cleared even when a TLP has entered since.
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < CONTEXTS; k++) begin
         if (finalize[p][k] && finalize_empty[p][k]) begin
@@ -1485,19 +1507,24 @@ module txarb_drr
         if (finalize[p][k] && !finalize_empty[p][k]) begin
           ctx_d[p][k].append = 1'b1;
         end
+        if (finalize[p][k] && ctx_q[p][k].emptied) begin
+          ctx_d[p][k].deficit = '0;
+        end
       end
     end
 
     // End of the old front's turn, after the turns that have ended before
+    // and ahead of the suspended ones, which come after it in the list
     for (int p = 0; p < 4; p++) begin
       if ((do_pop[p] || do_idle[p] || do_wake[p]) && front_q[p].valid) begin
-        ctx_d[p][front_q[p].context_index].done = 1'b1;
+        ctx_d[p][front_q[p].context_index].done    = 1'b1;
+        ctx_d[p][front_q[p].context_index].emptied = exhausted[p];
         front_d[p].valid = 1'b0;
         for (int k = 0; k < CONTEXTS; k++) begin
           if (front_q[p].context_index == CONTEXT_BITS'(k)) begin
-            ended_before_d[p][k] = context_done[p];
+            ended_before_d[p][k] = context_done[p] & ~context_suspended[p];
           end else begin
-            ended_before_d[p][k][front_q[p].context_index] = 1'b0;
+            ended_before_d[p][k][front_q[p].context_index] = context_suspended[p][k];
           end
         end
       end
@@ -1735,7 +1762,9 @@ module txarb_drr
 
     // Rewind: the loads of the engine behind the failed one are dropped, its
     // context takes the front again at its committed heads, and the front
-    // and the turns that ended after it are suspended with their deficits
+    // and the turns that ended after it are suspended with their deficits.
+    // The front keeps its place in the list, after the turns that had ended
+    // and ahead of the ones already suspended.
     for (int p = 0; p < 4; p++) begin
       if (rewind_here[p]) begin
         for (int k = 0; k < CONTEXTS; k++) begin
@@ -1753,9 +1782,9 @@ module txarb_drr
           if (suspend_now[p][k] && !ctx_q[p][k].done) begin
             for (int j = 0; j < CONTEXTS; j++) begin
               if (j == k) begin
-                ended_before_d[p][j] = context_done[p];
+                ended_before_d[p][j] = context_done[p] & ~context_suspended[p];
               end else begin
-                ended_before_d[p][j][k] = 1'b0;
+                ended_before_d[p][j][k] = context_suspended[p][j];
               end
             end
           end
@@ -1849,6 +1878,7 @@ module txarb_drr
       quantum_urgent_q       <= 1'b0;
       draining_q             <= '0;
       enq_arrival_q          <= '0;
+      enq1_valid_q           <= 1'b0;
       block_start_q          <= 1'b0;
       init_done_q            <= 1'b0;
       init_index_q           <= '0;
@@ -1863,6 +1893,7 @@ module txarb_drr
         quantum_urgent_q <= quantum_age_q == QUANTUM_AGE_BITS'(QUANTUM_AGE_LIMIT - 1);
       end
       draining_q             <= eligible;
+      enq1_valid_q           <= enq_valid;
       if (enq_valid) begin
         enq_arrival_q <= enq_arrival_q + 13'd1;
       end
@@ -1898,6 +1929,8 @@ module txarb_drr
       read_second_q[m]  <= list_read_granted[m + 2] ? second_destination[m + 2] : second_destination[m];
       read_context_q[m] <= free_index[enq_pf];
     end
+    enq1_func_q              <= enq_func;
+    enq1_class_q             <= enq_class;
     write_previous_address_q <= mem_write_address;
     write_previous_data_q    <= mem_write_data;
     write_previous_mask_q    <= mem_write_mask;
