@@ -36,10 +36,10 @@
       "+test=latency",
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
-      "+test=blocked_rejoin+quantum_apply+read_behind_writes+completion_behind_writes+completion_behind_reads+turn_backpressure+pick_rate",
-      "+test=credits+deficit_wait",
-      "+test=config+turns+short_turns+short_turns_beside+posted_beside+turn_order+posted_beside_wide",
-      "+test=pool+older_reads+read_before_posted",
+      "+test=blocked_rejoin+quantum_apply+read_behind_writes+completion_behind_writes+completion_behind_reads+turn_backpressure+pick_rate+read_alone_writes+class_pair_rate",
+      "+test=credits+deficit_wait+deficit_fill",
+      "+test=config+turns+short_turns+short_turns_beside+posted_beside+turn_order+posted_beside_wide+refill_order",
+      "+test=pool+older_reads+read_before_posted+posted_withheld",
       "+test=sched+fronts+reuse",
       "+test=reset_core+reset_cfg+posted_turns+weight_drop+room_ready+core_reset_word",
       "+test=random",

@@ -62,11 +62,13 @@ bench-trace: bench-build
 	python3 model/txarb_ref.py --check $(BENCH_DIR)/trace.random.log
 
 # ============================================================================
-# Throughput at each window depth
+# Throughput and scheduling at each window depth
 # ============================================================================
 
 # A bench may not override the design's parameters, so each depth is built
 # from a copy of the top with its default changed.
+BENCH_DEPTH_RUNS ?= test=workload test=read_alone_writes+deficit_fill+class_pair_rate+posted_withheld+refill_order
+
 bench-depth: $(BENCH_DIR)/cells.v
 	@for depth in $(BENCH_DEPTHS); do \
 	  mkdir -p $(BENCH_DIR)/depth$$depth; \
@@ -77,10 +79,13 @@ bench-depth: $(BENCH_DIR)/cells.v
 	    > $(BENCH_DIR)/depth$$depth/build.log 2>&1 || exit 1; \
 	done
 	@for depth in $(BENCH_DEPTHS); do \
-	  $(BENCH_DIR)/depth$$depth/obj/bench +verilator+seed+1 +test=workload > $(BENCH_DIR)/depth$$depth/run.log 2>&1; \
-	  echo "WINDOW_DEPTH $$depth: $$(grep -h '^FIGURE\|^BENCH' $(BENCH_DIR)/depth$$depth/run.log | tr '\n' ' ')"; \
+	  for run in $(BENCH_DEPTH_RUNS); do \
+	    $(BENCH_DIR)/depth$$depth/obj/bench +verilator+seed+1 $$(echo $$run | sed "s/^/+/; s/,/ +/g") \
+	      > $(BENCH_DIR)/depth$$depth/run.$$run.log 2>&1; \
+	    echo "WINDOW_DEPTH $$depth, $$run: $$(grep -h '^FIGURE\|^BENCH' $(BENCH_DIR)/depth$$depth/run.$$run.log | tr '\n' ' ')"; \
+	  done; \
 	done
-	@! grep -L "^BENCH PASS" $(foreach depth,$(BENCH_DEPTHS),$(BENCH_DIR)/depth$(depth)/run.log) | grep .
+	@! grep -L "^BENCH PASS" $(foreach depth,$(BENCH_DEPTHS),$(foreach run,$(BENCH_DEPTH_RUNS),$(BENCH_DIR)/depth$(depth)/run.$(run).log)) | grep .
 
 # ============================================================================
 # Configuration reset skewed across the read half

@@ -285,6 +285,7 @@
   int unsigned p_data_total      = 0;
   bit          turn_record       = 1'b0;
   int          turn_order[4][$];
+  int unsigned turn_cycle[4][$];
 
   function automatic void stat_clear();
     stat_tx_beats    = 0;
@@ -884,8 +885,10 @@
       sop_cycle_of[id] = cycle;
     if (mon_tlp.cls == CLASS_P)
       p_data_total += mon_tlp.exp_credits;
-    if (turn_record)
+    if (turn_record) begin
       turn_order[mon_tlp.func % 4].push_back(mon_tlp.func);
+      turn_cycle[mon_tlp.func % 4].push_back(cycle);
+    end
     if (trace_on)
       $display("TRACE %0d SOP %0d", cycle, id);
   endfunction

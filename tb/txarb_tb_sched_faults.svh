@@ -253,8 +253,11 @@
   // a completion without RO, of function 88 + pf must leave within four such
   // rounds of the last write that arrived before it, and the empty latency
   // after that. Reads may also be sent among the writes in place of some,
-  // or just ahead of each one that is measured.
-  task automatic behind_writes(int cls, int read_pct = 0, int pf = 2, int reads_ahead = 0);
+  // or just ahead of each one that is measured. With function 88 + pf alone
+  // on its PF, a turn may hold the quanta of several, up to the deficit's
+  // 2,047 beats, so a read is given two such turns and the first write of
+  // the next. The writes then go on until the first read has had that long.
+  task automatic behind_writes(int cls, int read_pct = 0, int pf = 2, int reads_ahead = 0, bit alone = 1'b0);
     string       kinds[3] = '{"write", "read", "completion"};
     int          reader = 88 + pf;
     int          funcs[$] = '{reader, reader + 4};
@@ -262,15 +265,21 @@
     int unsigned reads[$];
     int unsigned next_read;
     int unsigned last_write;
+    int unsigned writes_end;
     int          bound;
     int          later;
     int          bytes;
     string       what;
     bound = 4 * (2 * 8 + 2 * 2) + TURN_CYCLES;
+    if (alone) begin
+      funcs = '{reader};
+      bound = 2 * 2047 + 3 + TURN_CYCLES;
+    end
 
     // Writes kept queued, eight reads among them
     next_read = cycle + 500;
-    while (reads.size() < 8 || cycle < next_read) begin
+    writes_end = next_read + bound + 500;
+    while (reads.size() < 8 || cycle < next_read || (alone && cycle < writes_end)) begin
       @(posedge core_clk);
       foreach (funcs[i]) begin
         if (src_q.size() < 4 && func_waiting[funcs[i]] + func_pending[funcs[i]] < 24 + rnd_below(7)) begin
@@ -658,6 +667,396 @@
   endtask
 
   // ==========================================================================
+  // read_alone_writes: reads of a function alone on its PF among its writes
+  // ==========================================================================
+
+  task automatic run_read_alone_writes();
+    start_up();
+    credits_ample();
+    behind_writes(CLASS_NP, 0, 2, 0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // deficit_fill: a long quantum after a fill with tx_ready low
+  // ==========================================================================
+
+  // The first run of function 61 may also hold TLPs of earlier turns that
+  // emptied its queue during the fill. Those were all taken before tx_ready
+  // rose, so they fit in the window and the egress port.
+  localparam int FILL_SLACK = 8;
+
+  // Functions 61 (quantum 1023) and 165 (quantum 1) of PF 1 fill their
+  // completion queues in turn with header-only TLPs while tx_ready is low,
+  // then stay backlogged. Every turn takes exactly its quantum, since no
+  // turn ends with deficit left while its queue holds one-beat TLPs.
+  task automatic run_deficit_fill();
+    int    funcs[$] = '{61, 165};
+    int    classes[$] = '{CLASS_CPL, CLASS_CPL};
+    int    least[$];
+    int    runs[$];
+    int    lengths[$];
+    int    limit;
+    int    whole;
+    int    fewest;
+    int    waited;
+    int    errors_before;
+    bit    seen[int];
+    string what;
+    what = "completions of functions 61 and 165 after a fill";
+    errors_before = errors;
+    start_up();
+    credits_ample();
+    cfg_push_quantum(61, 1023);
+    cfg_push_quantum(165, 1);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // Fill in turn, egress stopped
+    for (int p = 0; p < 4; p++) begin
+      turn_order[p].delete();
+      turn_cycle[p].delete();
+    end
+    turn_record = 1'b1;
+    tx_stop     = 1'b1;
+    least       = '{210, 210};
+    waited      = 0;
+    while (waiting_tlps < 420 && waited < 4000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 0);
+      waited++;
+    end
+
+    // Both kept backlogged
+    tx_stop = 1'b0;
+    least   = '{200, 200};
+    fewest  = 1 << 30;
+    repeat (4500) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 20);
+      foreach (funcs[i])
+        fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+    end
+    turn_record = 1'b0;
+    if (fewest < 100)
+      fail($sformatf("%s: a function ran down to %0d waiting TLPs", what, fewest));
+
+    // Runs of PF 1, the last one cut
+    foreach (turn_order[1][i]) begin
+      if (runs.size() > 0 && runs[runs.size() - 1] == turn_order[1][i])
+        lengths[lengths.size() - 1]++;
+      else begin
+        runs.push_back(turn_order[1][i]);
+        lengths.push_back(1);
+      end
+    end
+    whole = 0;
+    for (int i = 0; i + 1 < runs.size(); i++) begin
+      limit = exp_quantum[runs[i]];
+      if (!seen.exists(runs[i]))
+        limit += FILL_SLACK;
+      else if (runs[i] == 61)
+        whole++;
+      if (lengths[i] > limit || (seen.exists(runs[i]) && lengths[i] != limit)) begin
+        fail($sformatf("%s: turn %0d of PF 1 took %0d TLPs of function %0d, whose quantum is %0d beats%s", what, i,
+                       lengths[i], runs[i], exp_quantum[runs[i]], seen.exists(runs[i]) ? "" : " (first turn)"));
+        break;
+      end
+      seen[runs[i]] = 1'b1;
+    end
+    if (errors == errors_before && whole < 2)
+      fail($sformatf("%s: only %0d whole turns of function 61 seen", what, whole));
+    else if (errors == errors_before)
+      $display("  %s: %0d turns of function 61, each its quantum", what, whole);
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  // ==========================================================================
+  // class_pair_rate: two functions of a PF, each in a class of its own
+  // ==========================================================================
+
+  task automatic run_class_pair_rate();
+    int    pairs[3][2] = '{'{CLASS_P, CLASS_CPL}, '{CLASS_NP, CLASS_CPL}, '{CLASS_P, CLASS_NP}};
+    int    funcs[$];
+    int    classes[$];
+    int    least[$] = '{40, 40};
+    string what;
+    start_up();
+    credits_ample();
+    for (int pf = 0; pf < 4; pf++) begin
+      for (int k = 0; k < 3; k++) begin
+        funcs   = '{pf + 8, pf + 12};
+        classes = '{pairs[k][0], pairs[k][1]};
+        what    = $sformatf("function %0d in class %0d and %0d in class %0d", funcs[0], classes[0], funcs[1],
+                            classes[1]);
+        tx_stop = 1'b1;
+        while (waiting_tlps < 90) begin
+          @(posedge core_clk);
+          keep_backlog(funcs, classes, least, 20);
+        end
+        tx_stop = 1'b0;
+        repeat (200) begin
+          @(posedge core_clk);
+          keep_backlog(funcs, classes, least, 20);
+        end
+        stat_clear();
+        repeat (1000) begin
+          @(posedge core_clk);
+          keep_backlog(funcs, classes, least, 20);
+        end
+        rate_check(what, per_kcycle(stat_tx_tlps));
+        src_clear();
+        drain(4000, what);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // posted_withheld: reads and completions while posted credits are withheld
+  // ==========================================================================
+
+  // A TLP that no write holds is given two rounds of a full list of its PF,
+  // 64 turns of at most 9 beats, at a quarter of the egress beats and with
+  // tx_ready high in 40% of the cycles.
+  localparam int WITHHELD_BOUND = 2 * 64 * 9 * 4 * 100 / 40;
+
+  // Sent TLPs leave the list, and one that waits too long is reported once.
+  function automatic void withheld_check(ref int unsigned free_ids[$], ref int longest, ref bit late,
+                                         input int unsigned last_out);
+    int unsigned id;
+    int          waited;
+    for (int i = free_ids.size() - 1; i >= 0; i--) begin
+      id = free_ids[i];
+      if (was_sent(id)) begin
+        waited  = sop_cycle_of[id] - in_cycle_of[id];
+        longest = (waited > longest) ? waited : longest;
+        free_ids.delete(i);
+      end else if (!late && was_in(id) && cycle - in_cycle_of[id] > WITHHELD_BOUND) begin
+        fail($sformatf("posted credits withheld: TLP %0d (function %0d of PF %0d, class %0d), which no write holds, still queued %0d cycles after its arrival in cycle %0d, with %0d TLPs queued and the last TLP sent in cycle %0d",
+                       id, db[id].func, db[id].func % 4, db[id].cls, cycle - in_cycle_of[id], in_cycle_of[id],
+                       waiting_tlps, last_out));
+        late = 1'b1;
+      end
+    end
+  endfunction
+
+  // After one credit update per class, the posted limits stay at 0 and the
+  // others are topped up every 16 cycles. 194 single-beat writes wait in a
+  // random 30% of the functions, then single-beat reads and completions of
+  // any function follow, two at a time, with tx_ready high in 40 to 95% of
+  // the cycles. TLPs of functions without a write must keep leaving.
+  task automatic run_posted_withheld();
+    bit          writer[256];
+    int          writers[$];
+    int unsigned free_ids[$];
+    int          func;
+    int          cls;
+    int          bytes;
+    bit          ro;
+    int unsigned start;
+    int          longest;
+    bit          late;
+    int unsigned sent_seen;
+    int unsigned last_out;
+    string       what;
+    what = "posted credits withheld";
+    start_up();
+    credits_ample();
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    fc_class_on = 3'b110;
+    fc_refresh  = 16;
+    wait_ready();
+    fc_send(CLASS_P, 0, 0);
+
+    // Writes without credits
+    for (int f = 0; f < 256; f++) begin
+      writer[f] = rnd_below(100) < 30;
+      if (writer[f])
+        writers.push_back(f);
+    end
+    for (int i = 0; i < 194; i++)
+      src_push(writers[rnd_below(writers.size())], CLASS_P, 4 * rnd_below(17));
+    wait_waiting(194, 2000);
+
+    // Reads and completions
+    src_lookahead = 2;
+    start     = cycle;
+    longest   = 0;
+    late      = 1'b0;
+    sent_seen = total_sent;
+    last_out  = cycle;
+    while (cycle - start < 39000 && !late) begin
+      @(posedge core_clk);
+      if (total_sent != sent_seen) begin
+        sent_seen = total_sent;
+        last_out  = cycle;
+      end
+      if ((cycle - start) % 1000 == 0)
+        tx_ready_pct = 40 + rnd_below(56);
+      while (src_q.size() < 2) begin
+        func  = rnd_below(256);
+        cls   = (rnd_below(2) == 0) ? CLASS_NP : CLASS_CPL;
+        ro    = (cls == CLASS_CPL) ? 1'(rnd()) : 1'b0;
+        bytes = 4 * rnd_below(17);
+        if (writer[func])
+          src_push(func, cls, bytes, ro);
+        else
+          free_ids.push_back(push_watch(func, cls, bytes, ro));
+      end
+      if (cycle % 16 == 0)
+        withheld_check(free_ids, longest, late, last_out);
+    end
+
+    // The last free TLPs, writes still without credits
+    src_clear();
+    while (free_ids.size() > 0 && !late) begin
+      @(posedge core_clk);
+      if (total_sent != sent_seen) begin
+        sent_seen = total_sent;
+        last_out  = cycle;
+      end
+      if (cycle % 16 == 0)
+        withheld_check(free_ids, longest, late, last_out);
+    end
+    if (!late)
+      $display("  %s: TLPs of functions without writes left at most %0d cycles after arrival, bound %0d", what,
+               longest, WITHHELD_BOUND);
+
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_P] = 1'b1;
+    tx_ready_pct = 100;
+    drain(20000, what);
+  endtask
+
+  // ==========================================================================
+  // refill_order: a function that refills beside two backlogged ones
+  // ==========================================================================
+
+  // The first TLPs of the PF's completion window to leave after an arrival
+  // may have been taken before it, or before the function joined the list,
+  // so a turn counts as begun after the arrival only if its first TLP leaves
+  // later than those.
+  localparam int REFILL_SLACK = 8;
+
+  // Functions 98 (quantum 9) and 214 (quantum 8) of PF 2 stay backlogged
+  // with header-only completions, and 178 (quantum 4) sends bursts of one to
+  // eight, each 0 to 24 cycles after its last TLP left, while tx_ready is low
+  // in random cycles and runs. A function that refills joins the end of the
+  // list, so after the turn in progress only the other function's turn may
+  // come before its own.
+  task automatic run_refill_order();
+    int          funcs[$] = '{98, 214};
+    int          classes[$] = '{CLASS_CPL, CLASS_CPL};
+    int          least[$] = '{21, 21};
+    int unsigned firsts[$];
+    int unsigned start;
+    int          gap;
+    int          low;
+    int          fewest;
+    int          first;
+    int          found;
+    int          begun;
+    int          checked;
+    int          errors_before;
+    string       turns;
+    string       what;
+    what = "function 178 refilling beside 98 and 214";
+    errors_before = errors;
+    start_up();
+    credits_ample();
+    cfg_push_quantum(98, 9);
+    cfg_push_quantum(214, 8);
+    cfg_push_quantum(178, 4);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    while (waiting_tlps < 42) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+    end
+    tx_stop = 1'b0;
+    repeat (50) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+    end
+
+    // Record with bursts and tx_ready low at random
+    for (int p = 0; p < 4; p++) begin
+      turn_order[p].delete();
+      turn_cycle[p].delete();
+    end
+    turn_record = 1'b1;
+    fewest      = 1 << 30;
+    gap         = -1;
+    low         = 0;
+    start       = cycle;
+    while (cycle - start < 8000) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 6);
+      foreach (funcs[i])
+        fewest = (func_waiting[funcs[i]] < fewest) ? func_waiting[funcs[i]] : fewest;
+      if ((cycle - start) % 500 == 0)
+        tx_ready_pct = 40 + rnd_below(56);
+      if (low > 0)
+        low--;
+      else if (rnd_below(64) == 0)
+        low = 1 + rnd_below(12);
+      tx_stop = low > 0;
+      if (!in_flight(178)) begin
+        if (gap < 0)
+          gap = rnd_below(25);
+        if (gap > 0)
+          gap--;
+        else begin
+          firsts.push_back(push_watch(178, CLASS_CPL, 0));
+          repeat (rnd_below(8))
+            src_push(178, CLASS_CPL, 0);
+          gap = -1;
+        end
+      end
+    end
+    turn_record = 1'b0;
+    tx_stop     = 1'b0;
+    if (fewest < 9)
+      fail($sformatf("%s: a backlogged function ran down to %0d waiting TLPs", what, fewest));
+
+    // Turns begun between each refill and the TLP of 178 that follows
+    checked = 0;
+    foreach (firsts[b]) begin
+      if (!was_in(firsts[b]) || !was_sent(firsts[b]) || sop_cycle_of[firsts[b]] > turn_cycle[2][$])
+        continue;
+      first = 0;
+      while (first < turn_cycle[2].size() && turn_cycle[2][first] <= in_cycle_of[firsts[b]])
+        first++;
+      found = first;
+      while (turn_order[2][found] != 178)
+        found++;
+      begun = 0;
+      turns = "";
+      for (int i = first; i < found; i++) begin
+        if (i == first || turn_order[2][i] != turn_order[2][i - 1]) begin
+          turns = {turns, $sformatf(" %0d", turn_order[2][i])};
+          if (i >= first + REFILL_SLACK)
+            begun++;
+        end
+      end
+      checked++;
+      if (begun > 1) begin
+        fail($sformatf("%s: it refilled in cycle %0d and left in cycle %0d after %0d TLPs of turns of functions%s",
+                       what, in_cycle_of[firsts[b]], sop_cycle_of[firsts[b]], found - first, turns));
+        break;
+      end
+    end
+    if (errors == errors_before)
+      $display("  %s: %0d refills, each in list order", what, checked);
+    src_clear();
+    tx_ready_pct = 100;
+    drain(4000, what);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -682,6 +1081,16 @@
       run_turn_backpressure();
     else if (name == "pick_rate")
       run_pick_rate();
+    else if (name == "read_alone_writes")
+      run_read_alone_writes();
+    else if (name == "deficit_fill")
+      run_deficit_fill();
+    else if (name == "class_pair_rate")
+      run_class_pair_rate();
+    else if (name == "posted_withheld")
+      run_posted_withheld();
+    else if (name == "refill_order")
+      run_refill_order();
     else
       fail($sformatf("unknown run %s", name));
   endtask
