@@ -649,7 +649,10 @@ when several PFs stream short TLPs, each window is refilled only every few
 cycles and is often empty at the moment of a pick. The spent flags also go
 to the engines (``pf_spent``), whose load grant serves the PFs that are not
 spent first, so that the loads follow the weights where they, and not the
-egress, limit the picks.
+egress, limit the picks. A spent PF is shown as spent to its engine only
+while a PF that is not spent had an eligible head in the last four cycles.
+Otherwise its next pick starts a new round, and its loads and room are
+those of a PF that is not spent.
 
 7 Credit Gate
 =============

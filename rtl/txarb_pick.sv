@@ -185,7 +185,10 @@ module txarb_pick (
     end
   end
 
-  assign pf_spent = spent;
+  // A spent PF waits for the next round only while a PF that is not spent
+  // holds the round open. Otherwise its next pick starts the round, so the
+  // engines do not treat it as spent. The flag comes from flops.
+  assign pf_spent = spent & {4{fresh_recent != '0}};
 
   // ==========================================================================
   // Pick register
