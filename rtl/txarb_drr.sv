@@ -1514,11 +1514,13 @@ module txarb_drr
     end
 
     // End of the old front's turn, after the turns that have ended before
-    // and ahead of the suspended ones, which come after it in the list
+    // and ahead of the suspended ones, which come after it in the list. A
+    // load of the front refused at A2 in the same cycle keeps its deficit.
     for (int p = 0; p < 4; p++) begin
       if ((do_pop[p] || do_idle[p] || do_wake[p]) && front_q[p].valid) begin
         ctx_d[p][front_q[p].context_index].done    = 1'b1;
-        ctx_d[p][front_q[p].context_index].emptied = exhausted[p];
+        ctx_d[p][front_q[p].context_index].emptied = exhausted[p]
+            && !(fail && arriving_engine == 2'(p) && arriving_context == front_q[p].context_index);
         front_d[p].valid = 1'b0;
         for (int k = 0; k < CONTEXTS; k++) begin
           if (front_q[p].context_index == CONTEXT_BITS'(k)) begin
