@@ -326,16 +326,20 @@ Each PF schedules its own group of 64 functions by deficit round robin. A
 function with at least one queued TLP is on its PF's active list. When its turn
 comes, its deficit grows by its quantum (saturating at 2047 beats) and its TLPs
 are taken while the cost of each, counted in egress beats, is at most the
-deficit, which the cost then reduces. Its turn ends when its queues are empty,
-which clears the deficit and takes it off the list, or when none of its queue
-heads can be taken, which puts it at the end of the list with its deficit
-kept. Functions whose turns end in this way rejoin the end of the list in
-the order in which their turns ended. A head cannot be taken when its cost
+deficit, which the cost then reduces. Its turn ends only when its queues are
+empty, which clears the deficit and takes it off the list, or when none of its
+queue heads can be taken, which puts it at the end of the list with its
+deficit kept. Functions whose turns end in this way rejoin the end of the list
+in the order in which their turns ended. A head cannot be taken when its cost
 exceeds the deficit, when ordering holds it (section 7.4), or when its class
 window is full and the oldest TLP there lacks credits. A full window whose
-oldest TLP has credits will drain, so the turn waits for it. A turn thus
-takes exactly what its deficit allows: while a function stays backlogged
-with TLPs of one beat each, every turn takes exactly its quantum.
+oldest TLP has credits will drain, so the turn waits for it. A TLP is queued
+from the second cycle after its last beat is accepted, or later by the cycles
+in which the ingress stage holds that beat for a cause of section 4.4. A TLP
+that is queued during a turn of its function, even after every earlier TLP of
+the function has been taken, does not let that turn end on empty queues. A
+turn thus takes exactly what its deficit allows: while a function stays
+backlogged with TLPs of one beat each, every turn takes exactly its quantum.
 
 A function that is alone on its PF's list may be given the quanta of several
 turns at once, since no other function of the PF is waiting. A function also

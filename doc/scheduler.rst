@@ -115,6 +115,7 @@ class buffer (p, c)        12           C entries, count, head index, head cost 
 draining[p][c]             12           the buffer head passed the credit check in the previous cycle
 credit counts              per class    available and consumed, header (12 bits) and data (16 bits)
 enqueue count              1            arrival number of the TLP in E0 (13 bits)
+enqueue in E1              11           valid, function and class of the enqueue in E1 (4.1)
 old[s], aged[s]            2 x 512      age marks of the arrival number of the TLP in slot s (5.3)
 successor in A2            1            has-next, link and E1 tests of the item in A2 (5.2)
 dequeue write              1            non-empty write of the previous cycle's commit (5.2)
@@ -129,8 +130,8 @@ candidate history          per PF       the PF had a candidate in each of the la
 A *context* holds a function that the engine has taken off the list. Its
 fields are: valid, member, quantum, deficit, heads and head valid (the
 committed heads), a generation bit per class, the count of its loads in L, A1
-and A2 (0 to 3), a done flag (the front has left it), a suspended flag
-(section 5.5), an append flag, an
+and A2 (0 to 3), a done flag (the front has left it), an emptied flag
+(section 5.4), a suspended flag (section 5.5), an append flag, an
 order held bit for NP and for CPL (collected in this turn for the next), a
 P-loaded flag, and the P order fields ``p_last``, ``p_fail`` and ``p_head``
 (13 bits and a valid bit each). Each engine has five contexts.
@@ -191,8 +192,13 @@ A class of the front is *loadable* when section 5.1 allows a load, and
 *waiting* when its walk is READY (or NEXT with a successor), its stop flag is
 clear, it has no room, and either ``draining`` is set for its buffer or loads
 of it are in flight. A waiting class keeps the turn, because the pick is
-emptying its buffer. The front is *stuck* in a cycle in which no class is
-loadable and none is waiting. A front that made its last load is therefore
+emptying its buffer. A class is *linking* when its walk is not READY, the
+deficit still allows a load (5.1), and an enqueue of the front's function
+and class is in E0, in E1 or in the link write of E2 (section 3). The engine
+registers the function and class of every enqueue for its E1 test. A linking
+class keeps the turn too, because the next TLP of its queue can be taken once
+the walk has it. The front is *stuck* in a cycle in which no class is
+loadable, waiting or linking. A front that made its last load is therefore
 stuck one cycle later, and the next function loads in that cycle (below), so
 the change of function costs no load cycle.
 
@@ -232,8 +238,9 @@ interface specification gives a lone function the quanta of several turns at
 once. The shares among functions that can take TLPs together are not
 changed, since none of them waits while the lone function is served. A lone
 front that is not stuck and whose deficit is 0 starts a new turn in place
-in a cycle without an arrival of its own at A2: the deficit takes the
-quantum, and the order held bits become the order probe flags.
+in a cycle without an arrival of its own at A2. The deficit takes the
+quantum, the stop flags clear and the order held bits become the order probe
+flags, as at a renewal.
 
 A left context is *done*. It stays with the engine until its loads have
 arrived, and is then *finalized* (section 5.4). An idle engine with an empty
@@ -567,12 +574,21 @@ has no front, its list is empty and no activation of the PF is in the cycle,
 the context instead becomes the front again (*resume*): the deficit takes
 ``min(deficit + quantum, 2047)`` and the walks start at the committed heads.
 
+A front that leaves with no walk READY or NEXT with a successor has loaded
+every TLP of its queues, so its turn ended on empty queues and its deficit is
+cleared at finalization (interface specification, section 7.2). The emptied
+flag of the context records this when the front leaves. A load of the context
+that fails after that clears the flag, since its TLP is again at the head of
+its queue and the deficit is kept. The deficit is cleared even when a TLP has
+entered since the turn ended, and the function is then appended with
+deficit 0.
+
 Finalized functions rejoin the list in the order in which their turns ended.
 Each engine keeps that order in its turn order flops, which record for every
-context the contexts that were done when it left the front. Only the context
-whose turn ended first among the done contexts may be appended or resumed, so
-a context that is finalized early waits for the last loads of an earlier one,
-at most three cycles.
+context the contexts whose turns ended before its own (section 5.5 gives the
+place of a suspended context). Only the context whose turn ended first among
+the done contexts may be appended or resumed, so a context that is finalized
+early waits for the last loads of an earlier one, at most three cycles.
 
 5.5 Rewind
 ----------
@@ -600,6 +616,13 @@ context whose P probe was dropped makes it again unless the number of its P
 head is known. A load that fails for room in a buffer whose head lacks
 credits does not rewind, since its turn ends there by the interface
 specification, section 7.2.
+
+A rewind keeps the list order of the interface specification, section 7.2.
+A front that leaves, or that a rewind suspends, is placed in the turn order
+after the done contexts that are not suspended and ahead of the contexts
+that are suspended already, which followed it in the list. The suspended
+contexts therefore take the front again, and rejoin the list, in the order
+in which they left it.
 
 6 Windows and Pick
 ==================
@@ -742,8 +765,9 @@ The testbench measures 1000 picks per 1000 cycles with one busy function,
 with one read in each of the 256 functions, and with one read in each of the
 64 functions of one PF, at depths 1, 2 and 3. The same holds with one read in
 each of the 64 functions of one PF sent again as soon as it leaves, and with
-two functions of one PF backlogged with header-only TLPs of one class or of
-two, at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
+two functions of one PF backlogged with header-only TLPs, both of one class
+or each in a class of its own (every pair of classes, run class_pair_rate),
+at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
 and one-beat TLPs the beat shares match the weights exactly without
 backpressure, and with ``tx_ready`` high in 50 to 70 percent of the cycles
 they stay within 9 percent of them at every depth.
