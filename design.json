@@ -37,7 +37,7 @@
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
       "+test=blocked_rejoin+quantum_apply+read_behind_writes+completion_behind_writes+completion_behind_reads+turn_backpressure+pick_rate",
-      "+test=credits+deficit_wait",
+      "+test=credits+deficit_wait+spent_grant",
       "+test=config+turns+short_turns+short_turns_beside+posted_beside+turn_order+posted_beside_wide",
       "+test=pool+older_reads+read_before_posted",
       "+test=sched+fronts+reuse",

@@ -122,6 +122,7 @@ round count, spent         per PF       signed beats taken in the current pick r
 round weight               per PF       weight in force for the current pick round (8 bits)
 turn order                 4 x 25       for each context, the contexts whose turns ended before its own
 quantum age, urgent        5            cycles that the quantum write has waited (4.5)
+lost requests, urgent      4 x 5        load requests an engine has lost since its last grant (5.1)
 rewind                     1            engine and context of a rewind in the next cycle (5.5)
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
@@ -363,7 +364,9 @@ Stage  Cycle  Action
 =====  =====  ===================================================================================
 I      s      Each engine with a loadable class, or with a pop and load (4.1), requests. A round
               robin over engines grants one, engines whose PF is not spent in the pick round
-              (``pf_spent``, section 6.2) first. The engine's class is P when loadable, else
+              (``pf_spent``, section 6.2) first. An engine that has lost 16 requests since its
+              last grant goes ahead of the others until it is granted, so no engine loses more
+              than 19 requests in a row. The engine's class is P when loadable, else
               the next loadable class in turn. An activation in E0 loads when no engine
               requests (4.3). LT is read at X, and the item (engine, context, class, X,
               generation) is registered into L and drives ``load_valid`` and ``load_slot``.
@@ -649,7 +652,10 @@ when several PFs stream short TLPs, each window is refilled only every few
 cycles and is often empty at the moment of a pick. The spent flags also go
 to the engines (``pf_spent``), whose load grant serves the PFs that are not
 spent first, so that the loads follow the weights where they, and not the
-egress, limit the picks. A spent PF is shown as spent to its engine only
+egress, limit the picks. Engines of other PFs can request in every cycle
+without filling a window (P probes behind full windows that lack credits,
+loads refused by the order check), and then no pick ends the round, so an
+engine that has lost 16 requests goes ahead of them (5.1). A spent PF is shown as spent to its engine only
 while a PF that is not spent had an eligible head in the last four cycles.
 Otherwise its next pick starts a new round, and its loads and room are
 those of a PF that is not spent.

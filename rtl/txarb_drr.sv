@@ -92,6 +92,11 @@ module txarb_drr
   localparam int QUANTUM_AGE_LIMIT = 16;
   localparam int QUANTUM_AGE_BITS  = $clog2(QUANTUM_AGE_LIMIT);
 
+  // An engine that has lost this many load requests goes ahead of the
+  // others until its next grant
+  localparam int LOST_LIMIT = 16;
+  localparam int LOST_BITS  = $clog2(LOST_LIMIT);
+
   // Walk states
   localparam logic [1:0] WALK_NONE  = 2'd0;
   localparam logic [1:0] WALK_READY = 2'd1;
@@ -211,6 +216,8 @@ module txarb_drr
   logic [255:0] active_d;
   logic [1:0]   engine_next_q;
   logic [1:0]   engine_next_d;
+  logic [3:0][LOST_BITS-1:0] lost_count_q;
+  logic [3:0]                lost_urgent_q;
   logic [1:0]   append_turn_q;
   logic [1:0]   append_turn_d;
   logic [1:0]   read_turn_q;
@@ -1042,7 +1049,8 @@ module txarb_drr
   logic [3:0][1:0]      next_class_of;
   logic [3:0]           next_ready;
   logic [3:0]           request_all;
-  logic [3:0]           request_fresh;
+  logic [3:0]           request_preferred;
+  logic [3:0]           preferred;
   logic [3:0][3:0]      ahead;
   logic [3:0][8:0]      engine_slot;
 
@@ -1069,14 +1077,18 @@ module txarb_drr
     // Engines in turn, those whose PF has not used its pick round first. When
     // one load per cycle cannot keep every PF's windows filled, the loads
     // decide the shares, so they follow the PF weights as well.
-    // Engine p wins when no engine ahead of it in the turn order requests,
-    // the fresh ones first. The masks come from flops.
-    request_fresh = request_all & ~pf_spent;
+    // Engines of other PFs can request in vain in every cycle (probes behind
+    // credit-blocked windows, loads refused for order), so an engine that has
+    // lost LOST_LIMIT requests is preferred over every other until its grant.
+    // Engine p wins when no preferred engine ahead of it in the turn order
+    // requests. The masks come from flops.
+    preferred         = (lost_urgent_q != '0) ? lost_urgent_q : ~pf_spent;
+    request_preferred = request_all & preferred;
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
         ahead[p][q] = 2'(2'(q) - engine_next_q) < 2'(2'(p) - engine_next_q);
       end
-      grant[p] = request_fresh[p] ? (request_fresh & ahead[p]) == '0 : (request_all[p] && request_fresh == '0 && (request_all & ahead[p]) == '0);
+      grant[p] = request_preferred[p] ? (request_preferred & ahead[p]) == '0 : (request_all[p] && request_preferred == '0 && (request_all & ahead[p]) == '0);
     end
     grant_engine = grant[3] ? 2'd3 : (grant[2] ? 2'd2 : (grant[1] ? 2'd1 : 2'd0));
 
@@ -1847,6 +1859,8 @@ module txarb_drr
       write_previous_valid_q <= '0;
       quantum_age_q          <= '0;
       quantum_urgent_q       <= 1'b0;
+      lost_count_q           <= '0;
+      lost_urgent_q          <= '0;
       draining_q             <= '0;
       enq_arrival_q          <= '0;
       block_start_q          <= 1'b0;
@@ -1862,6 +1876,18 @@ module txarb_drr
         quantum_age_q    <= quantum_age_q + 1'b1;
         quantum_urgent_q <= quantum_age_q == QUANTUM_AGE_BITS'(QUANTUM_AGE_LIMIT - 1);
       end
+
+      // Load requests lost
+      for (int p = 0; p < 4; p++) begin
+        if (grant[p]) begin
+          lost_count_q[p]  <= '0;
+          lost_urgent_q[p] <= 1'b0;
+        end else if (request_all[p] && !lost_urgent_q[p]) begin
+          lost_count_q[p]  <= lost_count_q[p] + 1'b1;
+          lost_urgent_q[p] <= lost_count_q[p] == LOST_BITS'(LOST_LIMIT - 1);
+        end
+      end
+
       draining_q             <= eligible;
       if (enq_valid) begin
         enq_arrival_q <= enq_arrival_q + 13'd1;

@@ -14,6 +14,10 @@
   // under any traffic
   localparam int QUANTUM_APPLY_CYCLES = 1000;
 
+  // Longest wait of a TLP whose function has no posted TLP while posted
+  // credits are withheld, far above what random traffic on a served PF gives
+  localparam int SPENT_WAIT_LIMIT     = 3000;
+
   int hold_next = 0;
 
   task automatic leave_within(int unsigned id, int bound, string what);
@@ -658,6 +662,72 @@
   endtask
 
   // ==========================================================================
+  // spent_grant: loads of a spent PF beside engines that load in vain
+  // ==========================================================================
+
+  // Posted credits are withheld after the P queues of a third of the functions
+  // fill the P room. The other engines then keep requesting loads that fill no
+  // window (P probes, NP and CPL loads refused for order), so no pick ends the
+  // round of a spent PF. TLPs of functions without posted TLPs must still leave.
+  task automatic run_spent_grant();
+    bit          posted_func[256];
+    int          pushed;
+    int          worst;
+    int unsigned worst_id;
+    int          func;
+    int          cls;
+    start_up();
+    fc_refresh  = 16;
+    fc_class_on = 3'b110;
+    fc_send(CLASS_P, 0, 0);
+    wait_cycles(4);
+
+    // Posted TLPs until the P room falls
+    for (int f = 0; f < 256; f++)
+      posted_func[f] = rnd_below(100) < 30;
+    pushed = 0;
+    while (dma_class_room[CLASS_P] === 1'b1 && pushed < 194) begin
+      @(posedge core_clk);
+      while (src_q.size() < 2) begin
+        do func = rnd_below(256); while (!posted_func[func]);
+        src_push(func, CLASS_P, 4 * rnd_below(17));
+        pushed++;
+      end
+    end
+    src_clear();
+
+    // Reads and completions of every function
+    tx_ready_pct = 40 + rnd_below(56);
+    worst = 0;
+    for (int n = 0; n < 39000; n++) begin
+      @(posedge core_clk);
+      while (src_q.size() < 2) begin
+        func = rnd_below(256);
+        cls  = rnd_below(2) ? CLASS_NP : CLASS_CPL;
+        src_push(func, cls, (cls == CLASS_CPL) ? 4 * rnd_below(17) : 0, (cls == CLASS_CPL) ? 1'(rnd_below(2)) : 1'b0);
+      end
+      if (n % 64 == 0) begin
+        foreach (db[id]) begin
+          if (!posted_func[db[id].func] && int'(cycle - db[id].in_cycle) > worst) begin
+            worst    = cycle - db[id].in_cycle;
+            worst_id = id;
+          end
+        end
+      end
+    end
+    $display("  %0d posted TLPs, tx_ready %0d%%, longest wait without posted TLPs %0d cycles", pushed, tx_ready_pct, worst);
+    if (worst > SPENT_WAIT_LIMIT)
+      fail($sformatf("spent grant: TLP %0d of a function without posted TLPs waited %0d cycles", worst_id, worst));
+
+    // Posted credits again
+    src_clear();
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_P] = 1'b1;
+    tx_ready_pct = 100;
+    drain(20000, "spent grant");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -682,6 +752,8 @@
       run_turn_backpressure();
     else if (name == "pick_rate")
       run_pick_rate();
+    else if (name == "spent_grant")
+      run_spent_grant();
     else
       fail($sformatf("unknown run %s", name));
   endtask
