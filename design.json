@@ -42,6 +42,7 @@
       "+test=pool+older_reads+read_before_posted",
       "+test=sched+fronts+reuse",
       "+test=reset_core+reset_cfg+posted_turns+weight_drop+room_ready+core_reset_word",
+      "+test=posted_read_rate",
       "+test=random",
       "+test=random +seed=7 +cfg_period_ns=4.4"
     ]

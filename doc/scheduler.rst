@@ -106,7 +106,7 @@ class counts               per PF       members on the active list with a non-em
 tail word                  per PF       deficit, heads, head valid and order held bits of the list tail
 head word                  per PF       DRR word of the list head, with valid and reading flags
 second word                per PF       DRR word of the list's second member, with valid and reading flags
-context 0 to 4             per engine   function state held by the engine (below)
+context 0 to 5             per engine   function state held by the engine (below)
 front                      per engine   walk of the function being served (below)
 load items L, A1, A2       3            the loads in flight (section 5)
 load data                  1            header and metadata of the load in A2
@@ -120,7 +120,7 @@ successor in A2            1            has-next, link and E1 tests of the item 
 dequeue write              1            non-empty write of the previous cycle's commit (5.2)
 round count, spent         per PF       signed beats taken in the current pick round
 round weight               per PF       weight in force for the current pick round (8 bits)
-turn order                 4 x 25       for each context, the contexts whose turns ended before its own
+turn order                 4 x 36       for each context, the contexts whose turns ended before its own
 quantum age, urgent        5            cycles that the quantum write has waited (4.5)
 lost requests, urgent      4 x 5        load requests an engine has lost since its last grant (5.1)
 rewind                     1            engine and context of a rewind in the next cycle (5.5)
@@ -134,7 +134,7 @@ and A2 (0 to 3), a done flag (the front has left it), a suspended flag
 (section 5.5), an append flag, an
 order held bit for NP and for CPL (collected in this turn for the next), a
 P-loaded flag, and the P order fields ``p_last``, ``p_fail`` and ``p_head``
-(13 bits and a valid bit each). Each engine has five contexts.
+(13 bits and a valid bit each). Each engine has six contexts.
 
 The *front* is the one context that an engine is serving. It adds a walk per
 class (slot and state), a stop flag per class, an order probe flag for NP and
@@ -397,8 +397,10 @@ NEXT, so ``lt_next_valid`` belongs to it. Room compares the *outstanding*
 count (buffer entries plus items of (p, c) in L, A1 and A2) with C plus the
 expected picks: room is outstanding < C + picks. The expected picks are the
 picks of the buffer in the last four cycles, raised to 3 while the PF is not
-spent (``pf_spent``) and the buffer is not full or its head passed the credit
-check in the previous cycle. A buffer that is picked every cycle so lets one
+spent and the buffer is not full or its head passed the credit check in the
+previous cycle. The PF counts as spent here only while ``pf_spent`` is high,
+that is while a PF that is not spent had an eligible head in the last four
+cycles (section 6.2). A buffer that is picked every cycle so lets one
 queue stream at one load per cycle, a turn that starts on a buffer that has
 not been picked lately loads at once, and a full buffer whose head lacks
 credits, or a buffer of a spent PF that is not picked, takes no more loads
@@ -728,21 +730,21 @@ nothing to load, and the next function loads in that cycle from its word in
 flops (pop and load, 4.1). The second word makes the next head word ready in
 the cycle after a pop, so a pop can follow in every cycle, and a pop and load
 with a list of one is not refused for an enqueue or an append. Functions with
-one TLP each are thus served at one per cycle per engine, and five contexts
+one TLP each are thus served at one per cycle per engine, and the contexts
 cover the load pipeline (a context is freed in the cycle after its last
 arrival and reused in the next). Two PFs share a DRR memory and its read
 port, so two engines that both change function every cycle do so every other
 cycle each.
 
-Five contexts cover the pipeline only for functions that are dropped. A
-function that is re-appended after its turn holds its context for six cycles
-against four, and one more when an activation of its PF takes the DRR write
-port. When every function of a PF has a header-only write with a read behind
-it, each function takes a turn that ends on the order hold and then one that
-drops it, no context is free in one cycle of five, and the engine loads and
-picks 800 times per 1000 cycles. This is below the 990 of the interface
-specification, section 9, and is an open item. Six contexts per engine give
-993 in a trial build (run ctx6_trial) and 6,055 more cells in synthesis.
+A dropped function holds its context for four cycles, and a function that
+is re-appended after its turn holds it for six, or seven when an activation
+of its PF takes the DRR write port. Each engine has six contexts so that it
+finds a free one in nearly every cycle when its functions are re-appended.
+When every function of a PF has a header-only write with a read behind it,
+each function takes a turn that ends on the order hold and then one that
+drops it. The engine then loads and picks in nearly every cycle, and the
+testbench measures 993 picks per 1000 cycles at depth 1 and 995 at
+depth 3.
 
 The testbench measures 1000 picks per 1000 cycles with one busy function,
 with one read in each of the 256 functions, and with one read in each of the

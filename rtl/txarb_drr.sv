@@ -84,7 +84,7 @@ module txarb_drr
   output logic                              sched_init_done
 );
 
-  localparam int CONTEXTS     = 5;
+  localparam int CONTEXTS     = 6;
   localparam int CONTEXT_BITS = 3;
 
   // A quantum write that has waited this many cycles goes ahead of the

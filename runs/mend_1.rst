@@ -161,7 +161,7 @@ known.
 ==============================
 
 Run ctx6_trial is a build with six contexts per DRR engine (``CONTEXTS``
-6 in the DRR engine, nothing else changed), not merged into the RTL. Bench
+6 in the DRR engine, nothing else changed) of the RTL of mend1. Bench
 run ``posted_read_rate`` sends 993 TLPs per 1,000 cycles in each PF with it
 (800 with five), and every sign-off bench run passes with the figures
 unchanged (1000, 1000, 7, 11); the trace check of the reference model passes.

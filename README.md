@@ -130,6 +130,13 @@ moves 87 of the 207 nets off M6 over the tail table at 1.0% more wire, with
 no overflow (run grt_region, `runs/mend_1.rst`, section 5); no detailed
 route has been run on it.
 
+Runs ci31 and mend1 are of five contexts per DRR engine. The RTL now has six,
+so that a PF whose functions are re-appended after their turns keeps one
+decision per cycle (bench run `posted_read_rate`, scheduler design,
+section 10). A trial synthesis with six contexts (run ctx6_trial,
+`runs/mend_1.rst`, section 6) held 122,507 cells, 488 flops and 6,055 cells
+more than mend1's RTL, and no layout run has been made of it.
+
 ![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
 
 The global-routed block holds 131,217 instances, above the plan's limit of
@@ -142,17 +149,8 @@ and an outline from 52% would exceed the die-area limit, so the outline is
 kept and the miss is listed (`signoff/pending`, `utilization`); the floorplan
 check reports a listed miss as open and fails on any other.
 
-Bench run `posted_read_rate` fails on the mended RTL: with every function of
-a PF backlogged with a header-only write and a read behind it, the block
-sends 800 TLPs per 1,000 cycles against the 990 of the interface
-specification, section 9, since a function re-appended after its turn holds
-one of the engine's five contexts longer than a dropped one (scheduler
-design, section 10). It stays out of the sign-off run list and is listed in
-`signoff/pending`. A trial build with six contexts per engine sends 993
-but synthesizes to 6,055 more cells (run ctx6_trial, `runs/mend_1.rst`,
-section 6), so the RTL is not changed for it. A form of
-`posted_turns` failed once on the release 1.0 RTL and was not kept, and
-stays listed too. The ECO with repair buffers and an incremental
+A form of `posted_turns` failed once on the release 1.0 RTL and was not
+kept, and is listed in `signoff/pending`. The ECO with repair buffers and an incremental
 route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup, slew and hold on the
