@@ -656,11 +656,12 @@ to the engines (``pf_spent``), whose load grant serves the PFs that are not
 spent first, so that the loads follow the weights where they, and not the
 egress, limit the picks. Engines of other PFs can request in every cycle
 without filling a window (P probes behind full windows that lack credits,
-loads refused by the order check), and then no pick ends the round, so an
-engine that has lost 16 requests goes ahead of them (5.1). A spent PF is shown as spent to its engine only
-while a PF that is not spent had an eligible head in the last four cycles.
-Otherwise its next pick starts a new round, and its loads and room are
-those of a PF that is not spent.
+loads refused by the order check), and then no pick ends the round. The
+grant therefore serves an engine that has lost a set number of requests
+since its last grant ahead of the others (5.1). A spent PF is shown as spent
+to its engine only while a PF that is not spent had an eligible head in the
+last four cycles. Otherwise its next pick starts a new round, and its loads
+and room are those of a PF that is not spent.
 
 7 Credit Gate
 =============
