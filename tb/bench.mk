@@ -15,6 +15,7 @@ BENCH_LOGS     = $(addprefix $(BENCH_DIR)/run.,$(addsuffix .log,$(BENCH_RUNS)))
 
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique -Itb -j $(BENCH_THREADS) \
+                   +define+TXARB_TB_DECISIONS \
                    --top-module txarb_tb -o bench
 
 .PHONY: bench bench-build bench-trace bench-depth bench-skew bench-model cases

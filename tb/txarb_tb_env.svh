@@ -287,6 +287,21 @@
   int          turn_order[4][$];
   int unsigned turn_cycle[4][$];
 
+`ifdef TXARB_TB_DECISIONS
+  // Scheduling decisions, one per TLP taken into a class window. This block
+  // reads the DRR commit inside the design, which the sign-off bench may not
+  // do, so only the local builds define TXARB_TB_DECISIONS.
+  int          decision_func[4][$];
+  int unsigned decision_cycle[4][$];
+
+  always @(posedge core_clk) begin
+    if (turn_record && dut.write_valid) begin
+      decision_func[dut.write_pf].push_back({dut.write_member, dut.write_pf});
+      decision_cycle[dut.write_pf].push_back(cycle);
+    end
+  end
+`endif
+
   function automatic void stat_clear();
     stat_tx_beats    = 0;
     stat_tx_tlps     = 0;
