@@ -48,7 +48,7 @@ EARLY_JOBS ?= 6
 check-early: flow-ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_CI_RESULTS)/3_3_place_gp.odb -j $(EARLY_JOBS) --out build/signoff-early
 
-test: check-lock check-function bench-skew flow-ci check-early
+test: check-lock check-function bench-skew bench-order flow-ci check-early
 
 # Every check runs, so that one miss does not hide the others, and the target
 # fails if any of them fails.

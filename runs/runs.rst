@@ -86,6 +86,11 @@ mend1_cts       7f4f00c    clock tree        -84.7      -0.217      +5.0 ps   \-
 mend1_grt       7f4f00c    global route      -14.3      -0.479      -1.9 ps   0         \-        131,217   30,893
 mend1_route     7f4f00c    detailed route    \-         \-          \-        0         1,307     \-        30,893
 grt_region      7f4f00c    global route      \-         \-          \-        0         \-        \-        30,893
+fix2_cts        7f4f00c    clock tree        -277.4     -0.599      +5.0 ps   \-        \-        \-        30,893
+fix2_grt        7f4f00c    global route      \-         \-          \-        0         \-        \-        30,893
+fix2b_grt       7f4f00c    global route      -22.4      -0.337      +3.6 ps   0         \-        \-        30,893
+fix2c_grt       7f4f00c    global route      \-         \-          \-        0         \-        \-        30,893
+full2_synth     8d1f638    synthesis         \-         \-          \-        \-        \-        123,053   31,680
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -183,3 +188,9 @@ pass 9 of the run's second part, which resumed the detailed route and was
 stopped in its next pass, since the markers had stopped falling.
 ``grt_region`` is a global route alone, without timing repair, of mend1's
 clock-tree database with less M5 and M6 capacity over the queue macros.
+The fix2 runs take mend1's placement through a new tree, with the gated
+trees' first-level buffers spread, and a global route: fix2 with less M5
+and M6 capacity over the queue macros and fix2c with less on the whole die,
+both stopped by the global router in the repair (no figure after it), and
+fix2b with the flow's capacities (``mend_2.rst``). Run full2 is the next
+``make signoff`` of the head of ``main``.

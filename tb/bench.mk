@@ -15,10 +15,9 @@ BENCH_LOGS     = $(addprefix $(BENCH_DIR)/run.,$(addsuffix .log,$(BENCH_RUNS)))
 
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique -Itb -j $(BENCH_THREADS) \
-                   +define+TXARB_TB_DECISIONS \
                    --top-module txarb_tb -o bench
 
-.PHONY: bench bench-build bench-trace bench-depth bench-skew bench-model cases
+.PHONY: bench bench-build bench-trace bench-depth bench-skew bench-order bench-model cases
 
 # ============================================================================
 # Build
@@ -75,7 +74,7 @@ bench-depth: $(BENCH_DIR)/cells.v
 	  mkdir -p $(BENCH_DIR)/depth$$depth; \
 	  sed 's/parameter int WINDOW_DEPTH = [0-9]/parameter int WINDOW_DEPTH = '$$depth'/' $(BENCH_TOP) \
 	    > $(BENCH_DIR)/depth$$depth/txarb.sv; \
-	  $(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/depth$$depth/obj $(BENCH_MODELS) \
+	  $(BENCH_VERILATOR) +define+TXARB_TB_DECISIONS --Mdir $(BENCH_DIR)/depth$$depth/obj $(BENCH_MODELS) \
 	    $(filter-out $(BENCH_TOP),$(BENCH_RTL)) $(BENCH_DIR)/depth$$depth/txarb.sv tb/txarb_tb.sv \
 	    > $(BENCH_DIR)/depth$$depth/build.log 2>&1 || exit 1; \
 	done
@@ -107,6 +106,28 @@ bench-skew: $(SKEW_DIR)/bench
 	 grep -m 4 "^ERROR" $(SKEW_DIR)/run.log; \
 	 grep "^BENCH" $(SKEW_DIR)/run.log; \
 	 grep -q "^BENCH PASS" $(SKEW_DIR)/run.log
+
+# ============================================================================
+# List order after a refill, judged by the DRR's decisions
+# ============================================================================
+
+# refill_order reads the cycle of each DRR decision inside the design, which
+# the sign-off bench may not reach, so the order is judged in a build of its
+# own; the sign-off bench checks only the run's backlog. 50,000 cycles are
+# needed for seed 1 to reach the list-order fault at each depth.
+ORDER_DIR ?= $(BENCH_DIR)/order
+
+$(ORDER_DIR)/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	mkdir -p $(ORDER_DIR)
+	$(BENCH_VERILATOR) +define+TXARB_TB_DECISIONS --Mdir $(ORDER_DIR) $(BENCH_MODELS) $(BENCH_RTL) tb/txarb_tb.sv \
+	  > $(ORDER_DIR)/build.log 2>&1 \
+	  || (grep -m 20 "%Error" $(ORDER_DIR)/build.log; exit 1)
+
+bench-order: $(ORDER_DIR)/bench
+	@$(ORDER_DIR)/bench +verilator+seed+1 +test=refill_order > $(ORDER_DIR)/run.log 2>&1; \
+	 grep -m 4 "^ERROR" $(ORDER_DIR)/run.log; \
+	 grep "^BENCH" $(ORDER_DIR)/run.log; \
+	 grep -q "^BENCH PASS" $(ORDER_DIR)/run.log
 
 # ============================================================================
 # Reference model and case files

@@ -290,7 +290,8 @@
 `ifdef TXARB_TB_DECISIONS
   // Scheduling decisions, one per TLP taken into a class window. This block
   // reads the DRR commit inside the design, which the sign-off bench may not
-  // do, so only the local builds define TXARB_TB_DECISIONS.
+  // do, so only the builds of make bench-order and bench-depth define
+  // TXARB_TB_DECISIONS.
   int          decision_func[4][$];
   int unsigned decision_cycle[4][$];
 
