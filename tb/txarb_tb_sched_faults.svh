@@ -824,6 +824,12 @@
   // tx_ready high in 40% of the cycles.
   localparam int WITHHELD_BOUND = 2 * 64 * 9 * 4 * 100 / 40;
 
+  // Reads and completions of functions with writes stay in the pool with the
+  // writes. At most this many are kept there, so that with the 194 writes
+  // they hold at most 322 cells and the NP room of the class room rules
+  // comes back once the other TLPs have left.
+  localparam int WITHHELD_HELD  = 128;
+
   // Sent TLPs leave the list, and one that waits too long is reported once.
   function automatic void withheld_check(ref int unsigned free_ids[$], ref int longest, ref bit late,
                                          input int unsigned last_out);
@@ -848,7 +854,8 @@
   // others are topped up every 16 cycles. 194 single-beat writes wait in a
   // random 30% of the functions, then single-beat reads and completions of
   // any function follow, two at a time, with tx_ready high in 40 to 95% of
-  // the cycles. TLPs of functions without a write must keep leaving.
+  // the cycles, and those of functions with writes up to WITHHELD_HELD in
+  // the block. TLPs of functions without a write must keep leaving.
   task automatic run_posted_withheld();
     bit          writer[256];
     int          writers[$];
@@ -862,6 +869,7 @@
     bit          late;
     int unsigned sent_seen;
     int unsigned last_out;
+    int          held;
     string       what;
     what = "posted credits withheld";
     start_up();
@@ -897,8 +905,14 @@
       end
       if ((cycle - start) % 1000 == 0)
         tx_ready_pct = 40 + rnd_below(56);
+      held = -194;
+      foreach (writers[i])
+        held += func_waiting[writers[i]] + func_pending[writers[i]];
       while (src_q.size() < 2) begin
-        func  = rnd_below(256);
+        do
+          func = rnd_below(256);
+        while (writer[func] && held >= WITHHELD_HELD);
+        held  += writer[func];
         cls   = (rnd_below(2) == 0) ? CLASS_NP : CLASS_CPL;
         ro    = (cls == CLASS_CPL) ? 1'(rnd()) : 1'b0;
         bytes = 4 * rnd_below(17);
@@ -913,6 +927,11 @@
 
     // The last free TLPs, writes still without credits
     src_clear();
+    while (src_busy)
+      @(posedge core_clk);
+    for (int i = free_ids.size() - 1; i >= 0; i--)
+      if (!was_in(free_ids[i]))
+        free_ids.delete(i);
     while (free_ids.size() > 0 && !late) begin
       @(posedge core_clk);
       if (total_sent != sent_seen) begin
