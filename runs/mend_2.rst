@@ -94,8 +94,8 @@ M5 for 123 nets.
 =========================
 
 fix2b's detailed route ran on 6 threads beside run full2, to see the window
-at the first-level buffers. Its first pass ended with 125,935 markers
-(mend1: 124,308).
+at the first-level buffers. Its first two passes ended with 125,935 and
+25,025 markers (mend1: 124,308 and 26,454).
 
 5 Run full2
 ===========

@@ -46,17 +46,39 @@ the section that now states its rule and the bench run that fails on release
 | A configuration reset split by an edge let a stale FIFO word reach the settings | Interface, 3.2 | `cfg_reset_skew` (`make bench-skew`) |
 | `scan_en` and `test_mode` were timed in no sign-off mode | Integration, 8 | none (constraints) |
 
-`cfg_reset_skew` forces internal nets of the configuration path to model the
-skew between two registers, which the sign-off bench does not allow, so it
-runs in its own build under `make bench-skew`, which `make test` runs.
+The mends left five faults, and brought two, that bench runs at the ports
+showed on the mended RTL; a sixth was found by reading the RTL. They are
+mended in the same RTL, listed below in the same way, with the bench run
+that fails on the RTL before these mends (8f38c45) and passes now.
 
-The mended RTL is **not signed off**: its first `make signoff` (run mend1,
+| Fault of the mended RTL | Rule (document, section) | Bench run |
+|---|---|---|
+| A read of a function alone on its PF still waited behind its later posted writes | Interface, 7.4; Scheduler, 4.1 | `read_alone_writes` |
+| A turn ended with its deficit kept while its next head was being linked, so a later turn took two quanta | Interface, 7.2; Scheduler, 4.1 and 5.4 | `deficit_fill` |
+| At window depth 1, two functions of one PF in different classes made 941 decisions per 1,000 cycles | Interface, 9; Scheduler, 6.2 | `class_pair_rate` |
+| With posted credits withheld, a PF that had used its pick round got no load from its DRR engine | Interface, 7.2 and 7.3; Scheduler, 5.1 | `spent_grant`, `posted_withheld` |
+| A rewind gave a function a further turn ahead of one that had refilled | Interface, 7.2; Scheduler, 5.5 | `refill_order` (`make bench-order`) |
+| A PF whose functions are re-appended after each turn made 800 decisions per 1,000 cycles | Interface, 9; Scheduler, 10 | `posted_read_rate` |
+| A load refused in the cycle its front left would have cleared the turn's deficit | Interface, 7.2; Scheduler, 5.4 | none (found by reading the RTL) |
+
+`cfg_reset_skew` forces internal nets of the configuration path to model the
+skew between two registers, and `refill_order` judges the list order by the
+cycle of each DRR decision, read inside the design. The sign-off bench
+allows neither, so `cfg_reset_skew` runs in its own build under
+`make bench-skew`, and `refill_order` in the sign-off bench checks only its
+backlog and is judged in full in its own build under `make bench-order`.
+`make test` runs both. `posted_withheld` keeps the held reads and completions
+of writing functions to 128 in the block, since held TLPs may fill the pool
+under the interface; in that form it fails on 8f38c45 at window depth 1 but
+passes there at depth 3 (`spent_grant` fails on 8f38c45 at both depths).
+
+The mended RTL is **not signed off**. Its first `make signoff` (run mend1,
 record `runs/mend_1.rst`) went through placement, clock tree and global route,
-and its detailed route stopped falling at about 1,300 markers in two windows,
-so release 1.0 at b98060c stays the signed-off block, and the targets below
-are its figures unless a row names a later run. The layout and sign-off of
-the mended RTL are the next run, after the floorplan and placement fixes
-that the two windows call for (`runs/mend_1.rst`, section 5).
+and its detailed route stopped falling at about 1,300 markers in two windows.
+The second, run full2 of 8d1f638 (record `runs/mend_2.rst`), with six DRR
+contexts and the gated trees' first-level buffers spread, had not reached its
+detailed route at this commit. Release 1.0 at b98060c stays the signed-off
+block, and the targets below are its figures unless a row names a later run.
 
 ## Targets
 
@@ -114,37 +136,34 @@ split 195 clock nets (final12: 186), the global route ended at -26.4 ps of
 setup (final12: -8.0 ps) and the routed ECO took setup from -66.0 to
 +1.0 ps with 4,050 swaps.
 
-The mended RTL has no routed database. Its synthesis holds 116,452 cells
-(run ci31), 8,926 more than the RTL before the scheduler, pick and ingress
-mends (run ci30), most of them in the DRR engines. Run mend1 took it through
-the global route with no overflow and with setup at -14.3 ps and hold at
--1.9 ps (release 1.0's run final14: -26.4 ps and +4.0 ps at the same stage).
-Its detailed route, resumed from that global route, had 2,158 markers after
-pass 4 and 1,307 after pass 9, passes 7 to 9 removing 2 to 7% of them, and
-was stopped. The markers lie in two windows, shown below on the
-global-routed placement: 557 over the queue's tail-table macro on M5 and M6,
-where the global route saw no overflow, and 1,059 at pin access in the DRR
-logic around the window buffers' entry clock roots (pass 5, 1,708 markers).
-A global route with 30% less M5 and M6 capacity over the two queue macros
-moves 87 of the 207 nets off M6 over the tail table at 1.0% more wire, with
-no overflow (run grt_region, `runs/mend_1.rst`, section 5); no detailed
-route has been run on it.
-
-Runs ci31 and mend1 are of five contexts per DRR engine. The RTL now has six,
-so that a PF whose functions are re-appended after their turns keeps one
-decision per cycle (bench run `posted_read_rate`, scheduler design,
-section 10). A trial synthesis with six contexts (run ctx6_trial,
-`runs/mend_1.rst`, section 6) held 122,507 cells, 488 flops and 6,055 cells
-more than mend1's RTL, and no layout run has been made of it.
+The mended RTL has no routed database. With six contexts per DRR engine its
+synthesis holds 123,053 cells and 31,680 um2 with the macros (run full2),
+6,601 cells more than the five-context RTL of run mend1 (116,452 cells), and
+15,527 more than the RTL at the freeze, most of them in the DRR engines.
+Run mend1 took the five-context RTL through the global route with no
+overflow and with setup at -14.3 ps and hold at -1.9 ps (release 1.0's run
+final14: -26.4 ps and +4.0 ps at the same stage). Its detailed route had
+1,307 markers after pass 9 and was stopped. The markers lay in two windows,
+shown below on the global-routed placement: 557 over the queue's tail-table
+macro on M5 and M6, where the global route saw no overflow, and 1,059 at pin
+access in the DRR logic around the first-level buffers of the window
+buffers' entry clock trees (pass 5, 1,708 markers). Those 24 buffers now
+stand on a 5 um grid: on mend1's placement the new tree and global route
+(run fix2b, `runs/mend_2.rst`) end with no overflow, setup at -22.4 ps and
+hold at +3.6 ps. A global route with less M5 and M6 capacity, over the queue
+macros or on the whole die, moves wires off the tail table, but the global
+router then stops the repair with GRT-0183 in its incremental route (runs
+fix2 and fix2c), so the crossings over the tail table stay as they are and
+that window is the open risk of the next detailed route.
 
 ![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
 
-The global-routed block holds 131,217 instances, above the plan's limit of
-123,423, which is listed in `signoff/pending` (`instances`). The shift
-timing of `scan_en` and `test_mode`, which the constraints now time, is
-unmeasured.
-At the fixed outline the mended RTL fills 53.59% of the core in CI's
-placement (run ci31), beyond the 52 +/- 1% that the floorplan check holds,
+The global-routed block of mend1 held 131,217 instances, above the plan's
+limit of 123,423, and the six-context RTL is larger still; the miss is listed
+in `signoff/pending` (`instances`). The shift timing of `scan_en` and
+`test_mode`, which the constraints now time, is unmeasured.
+At the fixed outline the six-context RTL fills 54.9% of the core at the
+floorplan (run full2), beyond the 52 +/- 1% that the floorplan check holds,
 and an outline from 52% would exceed the die-area limit, so the outline is
 kept and the miss is listed (`signoff/pending`, `utilization`); the floorplan
 check reports a listed miss as open and fails on any other.
