@@ -105,3 +105,21 @@ SIGNOFF_FLAGS=--record`` in a clean clone of 8d1f638, whose RTL, constraints
 and flow are those of the head of ``main`` at this record. Its synthesis
 holds 123,053 cells and 31,680 um2 with the macros (mend1: 116,452 cells,
 30,893 um2), and its floorplan reports an effective utilization of 54.9%.
+
+The table below gives full2's stages that ended while this record was
+written, against mend1's, in the same terms as section 2 and 3.
+
+==============  ==========================================  ==========================================
+Stage           full2                                       mend1
+==============  ==========================================  ==========================================
+Clock tree      99 of 108 gates and first-level buffers     setup -84.7 ps, TNS -0.217 ns; hold
+                moved (at most 55 um); setup -179.3 ps,     +5.0 ps with 7,344 hold buffers
+                TNS -0.637 ns; hold +5.0 ps with 8,659
+                hold buffers
+Global route    0 overflow, 1,696,142 um; setup -27.9 ps,   0 overflow, 1,622,554 um; setup -14.3 ps
+                TNS -0.107 ns before the repair             after the repair
+==============  ==========================================  ==========================================
+
+The run's repair after the global route, detailed route and sign-off had
+not ended at this record.
+

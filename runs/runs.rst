@@ -91,6 +91,7 @@ fix2_grt        7f4f00c    global route      \-         \-          \-        0 
 fix2b_grt       7f4f00c    global route      -22.4      -0.337      +3.6 ps   0         \-        \-        30,893
 fix2c_grt       7f4f00c    global route      \-         \-          \-        0         \-        \-        30,893
 full2_synth     8d1f638    synthesis         \-         \-          \-        \-        \-        123,053   31,680
+full2_cts       8d1f638    clock tree        -179.3     -0.637      +5.0 ps   \-        \-        \-        31,680
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs

@@ -77,7 +77,9 @@ record `runs/mend_1.rst`) went through placement, clock tree and global route,
 and its detailed route stopped falling at about 1,300 markers in two windows.
 The second, run full2 of 8d1f638 (record `runs/mend_2.rst`), with six DRR
 contexts and the gated trees' first-level buffers spread, had not reached its
-detailed route at this commit. Release 1.0 at b98060c stays the signed-off
+detailed route when this README was last written: its clock tree ended at
+-179.3 ps of setup and hold at +5.0 ps, and its global route with no overflow
+at 1,696,142 um. Release 1.0 at b98060c stays the signed-off
 block, and the targets below are its figures unless a row names a later run.
 
 ## Targets
@@ -175,13 +177,16 @@ not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup, slew and hold on the
 route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
 
-The mutant check catches 28 of 30 random mutants and 18 of 20 in control
-logic (survivors 6 and 22, and 93 and 98; run ci33).
+The mutant check catches 29 of 30 random mutants and 19 of 20 in control
+logic (survivors 6, in the pick's beat count, and 93, in the DRR's window
+check at A1; run ci37), and the bench reaches 99.88% of the RTL's lines and
+99.21% of its branches (run ci37). Neither survivor has a test that catches
+it.
 
-`make test` (CI) passed on a clean clone of cfef68a in 2,213 s, beside a
-global-route trial and, for its last minutes, another CI run (run ci35),
-against the 20 minutes aimed at; the commits after it change documents, run
-records and the layout picture script only. Release 1.0's CI took 671 s alone (run ci21).
+`make test` (CI) passed on a clean clone of 0740fd3 in 1,952 s, beside run
+full2's clock tree and global route (run ci37), against the 20 minutes aimed
+at; the commit after it changes the README and run records only. Release
+1.0's CI took 671 s alone (run ci21).
 
 ## Layout of the repository
 
