@@ -123,7 +123,9 @@ round count, spent         per PF       signed beats taken in the current pick r
 round weight               per PF       weight in force for the current pick round (8 bits)
 turn order                 4 x 36       for each context, the contexts whose turns ended before its own
 quantum age, urgent        5            cycles that the quantum write has waited (4.5)
-lost requests, urgent      4 x 5        load requests an engine has lost since its last grant (5.1)
+lost requests, urgent      4 x 5        load requests an engine has lost since its last grant, after cycles
+                                        without a pick (5.1)
+picked                     1            a head was picked in the previous cycle
 rewind                     1            engine and context of a rewind in the next cycle (5.5)
 candidate history          per PF       the PF had a candidate in each of the last four cycles
 =========================  ===========  ==================================================================
@@ -372,8 +374,8 @@ Stage  Cycle  Action
 I      s      Each engine with a loadable class, or with a pop and load (4.1), requests. A round
               robin over engines grants one, engines whose PF is not spent in the pick round
               (``pf_spent``, section 6.2) first. An engine that has lost 16 requests since its
-              last grant goes ahead of the others until it is granted, so no engine loses more
-              than 19 requests in a row. The engine's class is P when loadable, else
+              last grant, counting only cycles that follow one without a pick, goes ahead of
+              the others until it is granted. The engine's class is P when loadable, else
               the next loadable class in turn. An activation in E0 loads when no engine
               requests (4.3). LT is read at X, and the item (engine, context, class, X,
               generation) is registered into L and drives ``load_valid`` and ``load_slot``.
@@ -680,8 +682,13 @@ spent first, so that the loads follow the weights where they, and not the
 egress, limit the picks. Engines of other PFs can request in every cycle
 without filling a window (P probes behind full windows that lack credits,
 loads refused by the order check), and then no pick ends the round. The
-grant therefore serves an engine that has lost a set number of requests
-since its last grant ahead of the others (5.1). A spent PF is shown as spent
+grant therefore serves an engine that has lost 16 requests in cycles after
+one without a pick ahead of the others (5.1). Requests lost while TLPs are
+picked do not count, because the picks then end the round within the
+budgets of the PFs that are not spent, and a load granted to a spent PF
+would let it take an excess whenever the window of a PF that is not spent
+runs empty. An engine is therefore granted within 19 requests made in
+cycles after one without a pick, or at the start of the next round. A spent PF is shown as spent
 to its engine only while a PF that is not spent had an eligible head in the
 last four cycles. Otherwise its next pick starts a new round, and its loads
 and room are those of a PF that is not spent.

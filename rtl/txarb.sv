@@ -407,6 +407,7 @@ module txarb #(
   logic [11:0][10:0]             head_dwords;
   logic [11:0]                   eligible;
   logic [3:0]                    pf_spent;
+  logic                          picked;
 
   txarb_queue u_queue (
     .clk              (core_clk),
@@ -491,6 +492,7 @@ module txarb #(
     .recent_picks      (recent_picks),
     .eligible          (eligible),
     .pf_spent          (pf_spent),
+    .picked            (picked),
     .posted_valid      (posted_valid),
     .posted_member     (posted_member),
     .posted_arrival    (posted_arrival),
@@ -565,6 +567,7 @@ module txarb #(
     .head_dwords     (head_dwords),
     .pop             (pop),
     .pf_spent        (pf_spent),
+    .picked          (picked),
     .pick_valid      (pick_valid),
     .pick_header     (pick_header),
     .pick_slot       (pick_slot),

@@ -70,6 +70,7 @@ module txarb_drr
   input  logic [11:0][2:0]                  recent_picks,
   input  logic [11:0]                       eligible,
   input  logic [3:0]                        pf_spent,
+  input  logic                              picked,
   input  logic [3:0][ENTRIES-1:0]           posted_valid,
   input  logic [3:0][ENTRIES-1:0][5:0]      posted_member,
   input  logic [3:0][ENTRIES-1:0][12:0]     posted_arrival,
@@ -92,8 +93,8 @@ module txarb_drr
   localparam int QUANTUM_AGE_LIMIT = 16;
   localparam int QUANTUM_AGE_BITS  = $clog2(QUANTUM_AGE_LIMIT);
 
-  // An engine that has lost this many load requests goes ahead of the
-  // others until its next grant
+  // An engine that has lost this many load requests in cycles after one
+  // without a pick goes ahead of the others until its next grant
   localparam int LOST_LIMIT = 16;
   localparam int LOST_BITS  = $clog2(LOST_LIMIT);
 
@@ -1098,8 +1099,11 @@ module txarb_drr
     // one load per cycle cannot keep every PF's windows filled, the loads
     // decide the shares, so they follow the PF weights as well.
     // Engines of other PFs can request in vain in every cycle (probes behind
-    // credit-blocked windows, loads refused for order), so an engine that has
-    // lost LOST_LIMIT requests is preferred over every other until its grant.
+    // credit-blocked windows, loads refused for order), and then nothing is
+    // picked and the pick round cannot end. An engine that has lost
+    // LOST_LIMIT requests in cycles after one without a pick is therefore
+    // preferred over every other until its grant. Losses while TLPs are
+    // picked do not count, since the round then ends and the weights hold.
     // Engine p wins when no preferred engine ahead of it in the turn order
     // requests. The masks come from flops.
     preferred         = (lost_urgent_q != '0) ? lost_urgent_q : ~pf_spent;
@@ -1914,7 +1918,7 @@ module txarb_drr
         if (grant[p]) begin
           lost_count_q[p]  <= '0;
           lost_urgent_q[p] <= 1'b0;
-        end else if (request_all[p] && !lost_urgent_q[p]) begin
+        end else if (request_all[p] && !lost_urgent_q[p] && !picked) begin
           lost_count_q[p]  <= lost_count_q[p] + 1'b1;
           lost_urgent_q[p] <= lost_count_q[p] == LOST_BITS'(LOST_LIMIT - 1);
         end

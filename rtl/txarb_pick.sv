@@ -18,9 +18,11 @@ module txarb_pick (
   input  logic [11:0][8:0]  head_first_cell,
   input  logic [11:0][10:0] head_dwords,
 
-  // Head taken in this cycle, and the PFs that have used their round
+  // Head taken in this cycle, the PFs that have used their round, and a
+  // head taken in the previous cycle
   output logic [11:0]       pop,
   output logic [3:0]        pf_spent,
+  output logic              picked,
 
   // Pick to egress
   output logic              pick_valid,
@@ -151,12 +153,15 @@ module txarb_pick (
       current_pf <= '0;
       last_class <= '0;
       spent      <= '0;
+      picked     <= 1'b0;
       candidate_history <= '0;
       round_weight <= {4{8'd1}};
       for (int p = 0; p < 4; p++) begin
         round_beats[p] <= '0;
       end
     end else begin
+      picked <= take;
+
       // Weights in force for the round
       if (take && new_round) begin
         round_weight <= pf_weight;
