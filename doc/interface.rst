@@ -442,7 +442,8 @@ initialization pass, and wait in the block until then.
 The block makes one scheduling decision and sends one beat per cycle while it
 has work, credits allow and ``tx_ready`` is high, at every ``WINDOW_DEPTH``
 from 1 to 3. The rate holds while the quantum of every backlogged function is
-at least the cost of its head TLP. With a smaller quantum a function needs
+at least the cost of its head TLP, also while the DMA engines keep the pool
+nearly full with TLPs that enter as fast as they leave. With a smaller quantum a function needs
 several turns for one TLP, and the egress may idle between them. The
 testbench measures the figures in the table below.
 

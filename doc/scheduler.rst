@@ -406,14 +406,19 @@ NEXT, so ``lt_next_valid`` belongs to it. Room compares the *outstanding*
 count (buffer entries plus items of (p, c) in L, A1 and A2) with C plus the
 expected picks: room is outstanding < C + picks. The expected picks are the
 picks of the buffer in the last four cycles, raised to 3 while the PF is not
-spent and the buffer is not full or its head passed the credit check in the
-previous cycle. The PF counts as spent here only while ``pf_spent`` is high,
+spent and the buffer is not full, or while the PF is not spent, its head
+passed the credit check in the previous cycle and egress takes picks
+(``egress_ready``). The PF counts as spent here only while ``pf_spent`` is high,
 that is while a PF that is not spent had an eligible head in the last four
 cycles (section 6.2). A buffer that is picked every cycle so lets one
 queue stream at one load per cycle, a turn that starts on a buffer that has
 not been picked lately loads at once, and a full buffer whose head lacks
-credits, or a buffer of a spent PF that is not picked, takes no more loads
-than it has entries. Loads that find the buffer full fail at A2 and are
+credits, a full buffer while egress takes no picks, or a buffer of a spent
+PF that is not picked, takes no more loads than it has entries. A full
+buffer under egress backpressure would otherwise be loaded in vain in every
+cycle, always from the bank of the same slot, and every TLP entering
+meanwhile would take a slot of the other bank, until all free slots lay in
+the bank that the scheduler streams next. Loads that find the buffer full fail at A2 and are
 loaded again (5.3), and the engine is rewound when their context has left the
 front (5.5). The *P probe*: the first P load of a context needs no room.
 
@@ -437,7 +442,10 @@ is a flop, so the read only reports ``load_yield`` to the item, which carries
 it through A1 and fails at A2 like a load that found its buffer full (5.3).
 The loads of its class behind it are killed there, and the class is loaded
 again from X. Yields occur only while every free slot of the pool lies in one
-bank, at most once per TLP that enters.
+bank, at most once per TLP that enters. Each costs three load cycles, so a
+stream of one bank beside TLPs that enter into that bank at one per two
+cycles loads at about half the rate, which the room rule above keeps from
+arising under backpressure.
 
 The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
 NEXT that is not loaded again becomes READY at ``lt_next`` when
