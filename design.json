@@ -33,7 +33,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+light_shares",
       "+test=streams",
       "+test=ordering+stale_p_last+aged_posted",
       "+test=blocked_rejoin+quantum_apply+read_behind_writes+completion_behind_writes+completion_behind_reads+turn_backpressure+pick_rate+read_alone_writes+class_pair_rate",
@@ -42,7 +42,7 @@
       "+test=pool+older_reads+read_before_posted+posted_withheld",
       "+test=sched+fronts+reuse+posted_read_rate",
       "+test=reset_core+reset_cfg+posted_turns+weight_drop+room_ready+core_reset_word",
-      "+test=random",
+      "+test=random+deep_queue_rate",
       "+test=random +seed=7 +cfg_period_ns=4.4"
     ]
   },

@@ -1,9 +1,10 @@
 // ============================================================================
-// txarb_tb_port_faults.svh : weight, room and reset runs at the ports
+// txarb_tb_port_faults.svh : weight, room, rate and reset runs at the ports
 // ============================================================================
 
   function automatic bit port_fault_run(string name);
-    return name == "weight_drop" || name == "room_ready" || name == "core_reset_word";
+    return name == "weight_drop" || name == "room_ready" || name == "core_reset_word" ||
+           name == "deep_queue_rate";
   endfunction
 
   task automatic run_port_fault(string name);
@@ -11,6 +12,8 @@
       run_weight_drop();
     else if (name == "room_ready")
       run_room_ready();
+    else if (name == "deep_queue_rate")
+      run_deep_queue_rate();
     else
       run_core_reset_word();
   endtask
@@ -237,6 +240,117 @@
     wait_cycles(MODE_SETTLE);
     room_phase("420 slots held, tx_ready high", 420, 100, 3000);
     room_phase("pool full, tx_ready high in 60% of cycles", POOL_SLOTS, 60, 3000);
+  endtask
+
+  // ==========================================================================
+  // deep_queue_rate: egress rate with most of the pool in one or two queues
+  // ==========================================================================
+
+  // With TLPs queued, credits present and tx_ready high, the egress may idle
+  // no longer than a TLP entering empty queues waits for its first beat, the
+  // empty latency of the interface specification, section 9.
+  localparam int IDLE_MOST = 12;
+
+  bit    idle_watch = 1'b0;
+  string idle_what  = "";
+  int    idle_run   = 0;
+  int    idle_most  = 0;
+  int    idle_over  = 0;
+
+  always @(posedge core_clk) begin
+    if (idle_watch && core_judge && core_rst_n && tx_ready && tx_valid !== 1'b1 && waiting_tlps > 0) begin
+      idle_run++;
+    end else if (idle_run > 0) begin
+      idle_most = (idle_run > idle_most) ? idle_run : idle_most;
+      if (idle_run > IDLE_MOST) begin
+        idle_over++;
+        if (idle_over == 1)
+          fail($sformatf("%s: tx_valid low for %0d cycles up to cycle %0d with %0d TLPs queued, at most %0d allowed",
+                         idle_what, idle_run, cycle, waiting_tlps, IDLE_MOST));
+      end
+      idle_run = 0;
+    end
+  end
+
+  // Header-only completions, each started as soon as the CPL room allows,
+  // fill the queues of funcs with tx_ready low, and the functions then keep
+  // least to least + 8 each queued. Every window of 1,000 cycles must send
+  // 990 TLPs, and dma_ready may fall for one cycle at a time only, as in
+  // room_ready.
+  task automatic deep_queue_phase(string what, int funcs[$], int least_each, int windows);
+    int classes[$];
+    int least[$];
+    int fewest;
+    int picks;
+    int slowest;
+    foreach (funcs[i]) begin
+      classes.push_back(CLASS_CPL);
+      least.push_back(least_each);
+    end
+    room_what       = what;
+    ready_low_run   = 0;
+    ready_low_most  = 0;
+    ready_low_count = 0;
+    ready_low_over  = 0;
+    room_watch      = 1'b1;
+
+    // Fill with tx_ready low
+    tx_stop = 1'b1;
+    while (waiting_tlps < least_each * funcs.size()) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 0);
+    end
+
+    // Egress open, queues kept deep
+    tx_stop    = 1'b0;
+    idle_what  = what;
+    idle_run   = 0;
+    idle_most  = 0;
+    idle_over  = 0;
+    idle_watch = 1'b1;
+    repeat (200) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    fewest  = 1 << 30;
+    slowest = 1 << 30;
+    for (int window = 0; window < windows; window++) begin
+      stat_clear();
+      repeat (1000) begin
+        @(posedge core_clk);
+        keep_backlog(funcs, classes, least, 8);
+        fewest = (waiting_tlps < fewest) ? waiting_tlps : fewest;
+      end
+      picks   = per_kcycle(stat_tx_tlps);
+      slowest = (picks < slowest) ? picks : slowest;
+      rate_check($sformatf("%s, window %0d", what, window), picks);
+    end
+    idle_watch = 1'b0;
+    room_watch = 1'b0;
+
+    // A rate measured on a queue that ran dry says nothing
+    if (fewest < 16)
+      fail($sformatf("%s: the queues ran down to %0d TLPs", what, fewest));
+    $display("  %s: at least %0d TLPs per 1000 cycles, %0d or more queued, tx_valid low for %0d cycles at most",
+             what, slowest, fewest, idle_most);
+    $display("  %s: dma_ready low in %0d cycles under TLPs started with room, longest %0d", what, ready_low_count,
+             ready_low_most);
+    src_clear();
+    drain(8000, what);
+  endtask
+
+  task automatic run_deep_queue_rate();
+    start_up();
+    credits_ample();
+    deep_queue_phase("420 completions of function 6", '{6}, 420, 3);
+    deep_queue_phase("210 completions each of functions 5 and 9", '{5, 9}, 210, 3);
+
+    // A quantum of one beat covers a header-only head
+    cfg_push_quantum(61, 1023);
+    cfg_push_quantum(165, 1);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    deep_queue_phase("210 completions each of functions 61 and 165, quanta 1023 and 1", '{61, 165}, 210, 3);
   endtask
 
   // ==========================================================================

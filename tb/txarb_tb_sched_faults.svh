@@ -1182,6 +1182,95 @@
   endtask
 
   // ==========================================================================
+  // light_shares: PFs of small weight beside one of large weight
+  // ==========================================================================
+
+  // One function of each PF keeps between min(100, 16 w + 16) and 8 more
+  // header-only TLPs of one class queued, so all four PFs stay backlogged and
+  // each must take its share of the beats by weight within one round of its
+  // own, 16 w beats, and one TLP, here one beat. Each set starts from a core
+  // reset, so the round in progress when its weights apply is one of the
+  // default weights, and the count begins two rounds of its own weights
+  // after that one.
+  task automatic light_shares_set(int weights[4], int cls, int cycles_long);
+    int    funcs[$] = '{0, 1, 2, 3};
+    int    classes[$];
+    int    least[$];
+    int    fill;
+    int    sum;
+    int    total;
+    int    fewest;
+    string what;
+    what = $sformatf("weights %0d %0d %0d %0d, class %0d", weights[0], weights[1], weights[2], weights[3], cls);
+    pulse_resets(1'b1, 1'b0, min_reset_ns());
+    wait_ready();
+    cfg_push_weights(weights[0], weights[1], weights[2], weights[3]);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    fill = 0;
+    sum  = 0;
+    foreach (funcs[p]) begin
+      classes.push_back(cls);
+      least.push_back((16 * weights[p] + 16 < 100) ? 16 * weights[p] + 16 : 100);
+      fill += least[p];
+      sum  += weights[p];
+    end
+
+    // Backlogs before the egress opens
+    tx_stop = 1'b1;
+    while (waiting_tlps < fill) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    tx_stop = 1'b0;
+    repeat (16 * (4 + 2 * sum)) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+    end
+
+    // Beats of each PF against its share
+    stat_clear();
+    fewest = 1 << 30;
+    repeat (cycles_long) begin
+      @(posedge core_clk);
+      keep_backlog(funcs, classes, least, 8);
+      foreach (funcs[p])
+        fewest = (func_waiting[funcs[p]] < fewest) ? func_waiting[funcs[p]] : fewest;
+    end
+    if (fewest < 8)
+      fail($sformatf("%s: a PF ran down to %0d waiting TLPs", what, fewest));
+    total = 0;
+    foreach (funcs[p])
+      total += stat_pf_beats[p];
+    $display("  %s: %0d beats from cycle %0d, %0d %0d %0d %0d by PF", what, total, stat_start_cycle,
+             stat_pf_beats[0], stat_pf_beats[1], stat_pf_beats[2], stat_pf_beats[3]);
+    foreach (funcs[p])
+      check_near($sformatf("%s, PF %0d", what, p), stat_pf_beats[p], total * weights[p] / sum, 16 * weights[p] + 1);
+    src_clear();
+    drain(4000, what);
+  endtask
+
+  // Weights 5, 1, 3 and 162, then sets of one PF of weight 20 to 255 and
+  // three of 1 to 6. The sets are drawn before any traffic, so that every
+  // window depth is given the same ones.
+  task automatic run_light_shares();
+    int weights[3][4];
+    int classes[3];
+    int heavy;
+    foreach (weights[set]) begin
+      heavy = rnd_below(4);
+      foreach (weights[set][p])
+        weights[set][p] = (p == heavy) ? 20 + rnd_below(236) : 1 + rnd_below(6);
+      classes[set] = rnd_below(3);
+    end
+    start_up();
+    credits_ample();
+    light_shares_set('{5, 1, 3, 162}, CLASS_P, 12000);
+    foreach (weights[set])
+      light_shares_set(weights[set], classes[set], 4000);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1218,6 +1307,8 @@
       run_refill_order();
     else if (name == "spent_grant")
       run_spent_grant();
+    else if (name == "light_shares")
+      run_light_shares();
     else
       fail($sformatf("unknown run %s", name));
   endtask
