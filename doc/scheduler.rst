@@ -794,7 +794,16 @@ or each in a class of its own (every pair of classes, run class_pair_rate),
 at depths 1, 2 and 3. With PF weights 1, 2, 3 and 4
 and one-beat TLPs the beat shares match the weights exactly without
 backpressure, and with ``tx_ready`` high in 50 to 70 percent of the cycles
-they stay within 9 percent of them at every depth.
+they stay within 9 percent of them at every depth. With weights 5, 1, 3
+and 162 and one function of each PF backlogged with header-only TLPs, the
+PFs take 401, 80, 241 and 11,278 of 12,000 beats against shares of 350, 70,
+210 and 11,368, within one round of each plus one TLP, at depths 1 and 3
+(run light_shares, which also checks three random sets of one heavy and
+three light weights). With 420 header-only completions of one function
+kept queued, or 210 each of two functions of one PF, the block sends 1000
+TLPs in every 1000 cycles at depths 1, 2 and 3, and at least 996 with the
+two functions at quanta 1023 and 1, while ``dma_ready`` stays high (run
+deep_queue_rate).
 
 11 Decisions
 ============
