@@ -1,0 +1,102 @@
+.. ============================================================================
+.. faults_2.rst : faults mended after release 1.0 and their bench runs
+.. ============================================================================
+
+==================================================
+Run Record: Faults Mended after Release 1.0
+==================================================
+
+1 Scope
+=======
+
+Bench runs written from the interface specification showed the faults below
+at the ports of the RTL. Each was mended at its cause in the RTL at the head
+of ``main``, and each table gives the section that now states the rule and
+the bench run that fails on the RTL named above the table and passes on the
+mended RTL. The figures of each run before and after its mend are in the
+commit message of the mend.
+
+2 Faults of Release 1.0
+=======================
+
+The runs below fail on release 1.0 (b98060c).
+
+==========================================================================  =================================  ============================================
+Fault                                                                       Rule (document, section)           Bench run
+==========================================================================  =================================  ============================================
+A function behind a credit-blocked class was never re-appended, and its     Interface, 7.2; Scheduler, 4.2     ``blocked_rejoin``, ``turn_order``
+DRR memory took no quantum write
+A quantum packet waited without bound while enqueues wrote its DRR memory   Interface, 3.2                     ``quantum_apply``
+A read waited behind later posted writes of its function                    Interface, 7.4                     ``read_behind_writes``, ``read_before_posted``
+A turn ended with loads in flight that then failed, so turns took more or   Interface, 7.2                     ``turn_backpressure``, ``posted_beside_wide``
+less than the quantum
+One busy PF made 571 to 800 decisions per 1,000 cycles, and the weight      Interface, 7.3 and 9               ``pick_rate``
+shares followed the gaps
+A backlogged PF got no beat for up to four rounds after its weight dropped  Interface, 8.2                     ``weight_drop``
+``dma_ready`` fell for up to 150 cycles under TLPs started with room        Interface, 4.4                     ``room_ready``
+A core reset just before a ``cfg_clk`` edge lost the next configuration     Interface, 3.2                     ``core_reset_word``
+packet
+A configuration reset split by an edge let a stale FIFO word reach the      Interface, 3.2                     ``cfg_reset_skew`` (``make bench-skew``)
+settings
+``scan_en`` and ``test_mode`` were timed in no sign-off mode                Integration, 8                     none (constraints)
+==========================================================================  =================================  ============================================
+
+3 Faults Left or Brought by the First Mends
+===========================================
+
+The runs below fail on 8f38c45, the RTL with the mends of section 2. The
+last fault was found by reading the RTL and has no run.
+
+==========================================================================  =================================  ============================================
+Fault                                                                       Rule (document, section)           Bench run
+==========================================================================  =================================  ============================================
+A read of a function alone on its PF still waited behind its later posted   Interface, 7.4; Scheduler, 4.1     ``read_alone_writes``
+writes
+A turn ended with its deficit kept while its next head was being linked,    Interface, 7.2; Scheduler, 4.1     ``deficit_fill``
+so a later turn took two quanta                                             and 5.4
+At window depth 1, two functions of one PF in different classes made 941    Interface, 9; Scheduler, 6.2       ``class_pair_rate``
+decisions per 1,000 cycles
+With posted credits withheld, a PF that had used its pick round got no      Interface, 7.2 and 7.3;            ``spent_grant``, ``posted_withheld``
+load from its DRR engine                                                    Scheduler, 5.1
+A rewind gave a function a further turn ahead of one that had refilled      Interface, 7.2; Scheduler, 5.5     ``refill_order`` (``make bench-order``)
+A PF whose functions are re-appended after each turn made 800 decisions     Interface, 9; Scheduler, 10        ``posted_read_rate``
+per 1,000 cycles
+A load refused in the cycle its front left would have cleared the turn's    Interface, 7.2; Scheduler, 5.4     none (found by reading the RTL)
+deficit
+==========================================================================  =================================  ============================================
+
+``posted_withheld`` keeps the held reads and completions of writing
+functions to 128 in the block, since held TLPs may fill the pool under the
+interface. In that form it fails on 8f38c45 at window depth 1 but passes
+there at depth 3, while ``spent_grant`` fails on 8f38c45 at both depths.
+
+4 Faults Brought by the Second Mends
+====================================
+
+The runs below fail on 963dc83, the RTL with the mends of sections 2 and 3.
+
+==========================================================================  =================================  ============================================
+Fault                                                                       Rule (document, section)           Bench run
+==========================================================================  =================================  ============================================
+Beside one PF of large weight, each PF of small weight took about one TLP   Interface, 7.3; Scheduler, 5.1     ``light_shares``
+in 17 whatever its weight (weights 5, 1, 3 and 162: 708, 696, 452 and       and 6.2
+10,144 beats against shares of 350, 70, 210 and 11,368)
+With most of the pool in one function's queue, egress sent 588 to 592 TLPs  Interface, 4.4 and 9; Scheduler,   ``deep_queue_rate``
+per 1,000 cycles at depth 3, and ``tx_valid`` fell for up to 48 cycles      5.1; Storage, 2.2
+==========================================================================  =================================  ============================================
+
+``light_shares`` fails on 963dc83 at window depths 1 and 3, and
+``deep_queue_rate`` at depth 3 only: at depth 1 that RTL keeps the full
+rate on the run's input. Both pass on the mended RTL at depths 1, 2 and 3
+(``make bench`` at depth 1, ``make bench-depth`` at depths 2 and 3).
+
+5 Runs Outside the Sign-Off Bench
+=================================
+
+``cfg_reset_skew`` forces internal nets of the configuration path to model
+the skew between two registers, and ``refill_order`` judges the list order
+by the cycle of each DRR decision, read inside the design. The sign-off
+bench allows neither, so ``cfg_reset_skew`` runs in its own build under
+``make bench-skew``, and ``refill_order`` in the sign-off bench checks only
+its backlog and is judged in full in its own build under
+``make bench-order``. ``make test`` runs both.

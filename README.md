@@ -27,50 +27,15 @@ in 25 minutes. The block is **signed off**. The release note is
 
 ## RTL after release 1.0
 
-The RTL at the head of `main` mends nine faults of release 1.0 that bench
-runs written from the interface specification showed at the ports, and the
-constraints time the test pins in scan shift. Each mend is listed below with
-the section that now states its rule and the bench run that fails on release
-1.0 and passes on the mended RTL.
-
-| Fault of release 1.0 | Rule (document, section) | Bench run |
-|---|---|---|
-| A function behind a credit-blocked class was never re-appended, and its DRR memory took no quantum write | Interface, 7.2; Scheduler, 4.2 | `blocked_rejoin`, `turn_order` |
-| A quantum packet waited without bound while enqueues wrote its DRR memory | Interface, 3.2 | `quantum_apply` |
-| A read waited behind later posted writes of its function | Interface, 7.4 | `read_behind_writes`, `read_before_posted` |
-| A turn ended with loads in flight that then failed, so turns took more or less than the quantum | Interface, 7.2 | `turn_backpressure`, `posted_beside_wide` |
-| One busy PF made 571 to 800 decisions per 1,000 cycles, and the weight shares followed the gaps | Interface, 7.3 and 9 | `pick_rate` |
-| A backlogged PF got no beat for up to four rounds after its weight dropped | Interface, 8.2 | `weight_drop` |
-| `dma_ready` fell for up to 150 cycles under TLPs started with room | Interface, 4.4 | `room_ready` |
-| A core reset just before a `cfg_clk` edge lost the next configuration packet | Interface, 3.2 | `core_reset_word` |
-| A configuration reset split by an edge let a stale FIFO word reach the settings | Interface, 3.2 | `cfg_reset_skew` (`make bench-skew`) |
-| `scan_en` and `test_mode` were timed in no sign-off mode | Integration, 8 | none (constraints) |
-
-The mends left five faults, and brought two, that bench runs at the ports
-showed on the mended RTL; a sixth was found by reading the RTL. They are
-mended in the same RTL, listed below in the same way, with the bench run
-that fails on the RTL before these mends (8f38c45) and passes now.
-
-| Fault of the mended RTL | Rule (document, section) | Bench run |
-|---|---|---|
-| A read of a function alone on its PF still waited behind its later posted writes | Interface, 7.4; Scheduler, 4.1 | `read_alone_writes` |
-| A turn ended with its deficit kept while its next head was being linked, so a later turn took two quanta | Interface, 7.2; Scheduler, 4.1 and 5.4 | `deficit_fill` |
-| At window depth 1, two functions of one PF in different classes made 941 decisions per 1,000 cycles | Interface, 9; Scheduler, 6.2 | `class_pair_rate` |
-| With posted credits withheld, a PF that had used its pick round got no load from its DRR engine | Interface, 7.2 and 7.3; Scheduler, 5.1 | `spent_grant`, `posted_withheld` |
-| A rewind gave a function a further turn ahead of one that had refilled | Interface, 7.2; Scheduler, 5.5 | `refill_order` (`make bench-order`) |
-| A PF whose functions are re-appended after each turn made 800 decisions per 1,000 cycles | Interface, 9; Scheduler, 10 | `posted_read_rate` |
-| A load refused in the cycle its front left would have cleared the turn's deficit | Interface, 7.2; Scheduler, 5.4 | none (found by reading the RTL) |
-
-`cfg_reset_skew` forces internal nets of the configuration path to model the
-skew between two registers, and `refill_order` judges the list order by the
-cycle of each DRR decision, read inside the design. The sign-off bench
-allows neither, so `cfg_reset_skew` runs in its own build under
-`make bench-skew`, and `refill_order` in the sign-off bench checks only its
-backlog and is judged in full in its own build under `make bench-order`.
-`make test` runs both. `posted_withheld` keeps the held reads and completions
-of writing functions to 128 in the block, since held TLPs may fill the pool
-under the interface; in that form it fails on 8f38c45 at window depth 1 but
-passes there at depth 3 (`spent_grant` fails on 8f38c45 at both depths).
+The RTL at the head of `main` mends the faults that bench runs written from
+the interface specification showed at the ports of release 1.0 and of the
+RTL after its first mends, and the constraints time the test pins in scan
+shift. The faults, the sections that state their rules, and the bench runs
+that fail before each mend and pass after it are listed in
+`runs/faults_2.rst`. `make bench` runs the sign-off bench at window depth 1,
+`make bench-depth` the runs that depend on the depth at depths 1 to 3, and
+`make bench-skew` and `make bench-order` the two runs that read or force
+nets inside the design.
 
 The mended RTL is **not signed off**. Its first `make signoff` (run mend1,
 record `runs/mend_1.rst`) went through placement, clock tree and global route,
