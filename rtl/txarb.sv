@@ -493,7 +493,6 @@ module txarb #(
     .eligible          (eligible),
     .pf_spent          (pf_spent),
     .picked            (picked),
-    .egress_ready      (egress_ready),
     .posted_valid      (posted_valid),
     .posted_member     (posted_member),
     .posted_arrival    (posted_arrival),

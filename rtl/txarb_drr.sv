@@ -71,7 +71,6 @@ module txarb_drr
   input  logic [11:0]                       eligible,
   input  logic [3:0]                        pf_spent,
   input  logic                              picked,
-  input  logic                              egress_ready,
   input  logic [3:0][ENTRIES-1:0]           posted_valid,
   input  logic [3:0][ENTRIES-1:0][5:0]      posted_member,
   input  logic [3:0][ENTRIES-1:0][12:0]     posted_arrival,
@@ -727,15 +726,15 @@ module txarb_drr
         loads[p][c] = 2'(in_flight[p][c][0]) + 2'(in_flight[p][c][1]) + 2'(in_flight[p][c][2]);
 
         // Room for each number of loads in flight, selected by that number.
-        // A buffer that is not full, or whose head can be sent while egress
-        // takes picks, is taken to be picked from the next cycles on while
-        // the PF has beats left in its round, so that the first loads of a
-        // turn need not wait for picks. A full buffer whose head lacks
-        // credits takes no more. Nor does a full buffer while egress is
-        // stopped, whose loads would fail and be made again in every cycle,
-        // taking the slot bank that ingress needs.
+        // A buffer that is not full, or whose head can be sent while heads
+        // are being picked, is taken to be picked from the next cycles on
+        // while the PF has beats left in its round, so that the first loads
+        // of a turn need not wait for picks. A full buffer whose head lacks
+        // credits takes no more. Nor does a full buffer while egress stops
+        // the picks, whose loads would fail and be made again in every
+        // cycle, taking the slot bank that ingress needs.
         picks_expected[p][c] = recent_picks[3 * p + c];
-        if (!pf_spent[p] && (int'(count[3 * p + c]) < ENTRIES || (draining_q[3 * p + c] && egress_ready)) && recent_picks[3 * p + c] < 3'd3) begin
+        if (!pf_spent[p] && (int'(count[3 * p + c]) < ENTRIES || (draining_q[3 * p + c] && picked)) && recent_picks[3 * p + c] < 3'd3) begin
           picks_expected[p][c] = 3'd3;
         end
         room[p][c] = 1'b0;
