@@ -407,13 +407,13 @@ count (buffer entries plus items of (p, c) in L, A1 and A2) with C plus the
 expected picks: room is outstanding < C + picks. The expected picks are the
 picks of the buffer in the last four cycles, raised to 3 while the PF is not
 spent and the buffer is not full, or while the PF is not spent, its head
-passed the credit check in the previous cycle and egress takes picks
-(``egress_ready``). The PF counts as spent here only while ``pf_spent`` is high,
+passed the credit check in the previous cycle and a head was picked in
+the previous cycle (``picked``). The PF counts as spent here only while ``pf_spent`` is high,
 that is while a PF that is not spent had an eligible head in the last four
 cycles (section 6.2). A buffer that is picked every cycle so lets one
 queue stream at one load per cycle, a turn that starts on a buffer that has
 not been picked lately loads at once, and a full buffer whose head lacks
-credits, a full buffer while egress takes no picks, or a buffer of a spent
+credits, a full buffer while egress stops the picks, or a buffer of a spent
 PF that is not picked, takes no more loads than it has entries. A full
 buffer under egress backpressure would otherwise be loaded in vain in every
 cycle, always from the bank of the same slot, and every TLP entering
@@ -796,8 +796,9 @@ and one-beat TLPs the beat shares match the weights exactly without
 backpressure, and with ``tx_ready`` high in 50 to 70 percent of the cycles
 they stay within 9 percent of them at every depth. With weights 5, 1, 3
 and 162 and one function of each PF backlogged with header-only TLPs, the
-PFs take 401, 80, 241 and 11,278 of 12,000 beats against shares of 350, 70,
-210 and 11,368, within one round of each plus one TLP, at depths 1 and 3
+PFs take 400, 80, 241 and 11,279 of 12,000 beats at depth 1, and 399, 79,
+240 and 11,282 at depth 3, against shares of 350, 70, 210 and 11,368, within
+one round of each plus one TLP
 (run light_shares, which also checks three random sets of one heavy and
 three light weights). With 420 header-only completions of one function
 kept queued, or 210 each of two functions of one PF, the block sends 1000

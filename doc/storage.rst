@@ -133,7 +133,7 @@ A scheduler load of the bank in L in that cycle then yields its read
 (``load_yield``), the header and metadata are written instead, and the
 scheduler loads the TLP again (scheduler design, section 5.3). A last beat
 therefore waits at most one cycle for its slot bank. The scheduler does not
-load a full class buffer while egress takes no picks (scheduler design,
+load a full class buffer while egress stops the picks (scheduler design,
 section 5.1), so TLPs that enter under backpressure spread over both banks,
 and a queue streamed afterwards leaves ingress the other bank.
 
