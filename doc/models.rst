@@ -266,8 +266,9 @@ cleared.
 * The per-class counts of the list, which the model takes from the listed DRR
   words instead of counting them.
 * Slot banks. A read in L that yields its port to an ingress header write
-  (scheduler design, section 5.1) and the fail and replay that follow are not
-  modelled, nor is the bank claim of ingress (storage design, section 2.2).
+  and is made again in the next cycle (scheduler design, section 5.1) is not
+  modelled, nor are the bank claim and the bank choice of ingress (storage
+  design, section 2.2).
 * Quantum writes from the configuration, egress backpressure
   (``egress_ready`` is always high), resets after the start, and the header
   and data contents beyond function, class and arrival number.

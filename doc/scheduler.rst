@@ -377,7 +377,8 @@ I      s      Each engine with a loadable class, or with a pop and load (4.1), r
               last grant, counting only cycles that follow one without a pick, goes ahead of
               the others until it is granted. The engine's class is P when loadable, else
               the next loadable class in turn. An activation in E0 loads when no engine
-              requests (4.3). LT is read at X, and the item (engine, context, class, X,
+              requests (4.3). In a cycle in which the read in L yields, no engine is
+              granted and the item in L is loaded again instead. LT is read at X, and the item (engine, context, class, X,
               generation) is registered into L and drives ``load_valid`` and ``load_slot``.
 L      s+1    Storage reads header and metadata, unless the read yields (below). The LT
               output is the successor of X:
@@ -438,14 +439,16 @@ turn.
 
 The read in L yields its port to an ingress header write when ingress claimed
 the bank of X in the previous cycle (storage design, section 2.2). The claim
-is a flop, so the read only reports ``load_yield`` to the item, which carries
-it through A1 and fails at A2 like a load that found its buffer full (5.3).
-The loads of its class behind it are killed there, and the class is loaded
-again from X. Yields occur only while every free slot of the pool lies in one
-bank, at most once per TLP that enters. Each costs three load cycles, so a
-stream of one bank beside TLPs that enter into that bank at one per two
-cycles loads at about half the rate, which the room rule above keeps from
-arising under backpressure.
+and the item in L are flops, so ``load_yield`` is known early in the cycle.
+The item then does not go on to A1. It is registered into L again and LT is
+read at X again, while no engine is granted, so the loads keep their order,
+no walk moves and no load behind it is lost. A yield costs one load cycle,
+and the load made again never yields, since the claiming write has taken its
+bank. Yields occur only while every free slot of the pool lies in the bank
+that the scheduler loads, at most once per TLP that enters. Ingress
+alternates the slots of each queue between the banks (storage design,
+section 2.2), so a queue that is streamed leaves the other bank to the TLPs
+that enter meanwhile.
 
 The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
 NEXT that is not loaded again becomes READY at ``lt_next`` when
@@ -493,8 +496,7 @@ The item at A2 belongs to context k of engine p. In order:
    * cost is at most the context deficit, or no other function of the
      engine can take a TLP (4.1, *alone*);
    * order: it is P, a CPL with RO, or it is not blocked (below);
-   * room: the buffer (p, c) held fewer than C entries at the start of the cycle;
-   * its read in L did not yield.
+   * room: the buffer (p, c) held fewer than C entries at the start of the cycle.
 
 3. Commit: the deficit falls by the cost (to 0 when the cost exceeds it),
    the committed head of class c takes the successor (5.2) or head valid
@@ -509,9 +511,6 @@ The item at A2 belongs to context k of engine p. In order:
    the buffer has room, and rewinds the engine when the context is no longer
    the front (5.5). A P fail sets ``p_fail`` to its arrival number unless
    it is already valid or the number is aged.
-   A yielded read brings no data, so its fail is taken as one for room alone,
-   sets neither ``p_fail`` nor an order held bit. A P probe that yielded is
-   made again unless the number of its P head is known.
 
 An NP, or a CPL without RO, of function f is *blocked* when one of these holds:
 
@@ -611,9 +610,8 @@ early waits for the last loads of an earlier one, at most three cycles.
 A front leaves once its loads in flight cover its deficit, so a load can
 still fail for room after its turn has ended. When such a load fails for room
 alone in a buffer whose ``draining`` flag is set, the turn should have waited
-for the buffer (section 4.1). A load whose read yielded fails after its turn
-has ended in the same way. In both cases the engine is rewound in the next
-cycle from the rewind register:
+for the buffer (section 4.1). The engine is then rewound in the next cycle
+from the rewind register:
 
 * every load of the engine in L, A1 and A2 is dropped, and the load counts of
   its contexts are cleared. These loads are all younger than the failed one,

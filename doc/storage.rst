@@ -124,18 +124,26 @@ forces them, and a later egress read of the TLP alternates too, which leaves
 the other bank to ingress in every other cycle. The slot bank is a bank that
 has a free slot and that the scheduler does not load in this cycle
 (``load_valid`` and ``load_slot[0]`` are scheduler flops). When both qualify,
-the bank with more free slots is used (``slot_prefer``, from counts of each
-bank's free slots that lag the takes and returns by up to three cycles).
+the bank that the TLP's queue did not take for its previous TLP is used. A
+flop per queue (``queue_bank``, 768 in all) holds the bank of its last slot,
+and after a reset the first TLP of queue (f, c) takes bank 0 when f and c
+together hold an odd number of ones, and bank 1 otherwise. The slots of a queue therefore alternate between the banks
+unless the scheduler's loads force them, and a queue that is streamed later
+loads both banks in turn and leaves ingress the other one in every cycle.
+While the counts of the two banks' free slots differ by more than 32
+(``slot_skewed``), the bank with more free slots is used instead
+(``slot_prefer``). Both flops are formed from counts of each bank's free
+slots that lag the takes and returns by up to three cycles.
 
 A last beat that is held only because the one bank with a free slot is being
 loaded claims that bank for the next cycle (``slot_claim``, a flop per bank).
 A scheduler load of the bank in L in that cycle then yields its read
 (``load_yield``), the header and metadata are written instead, and the
-scheduler loads the TLP again (scheduler design, section 5.3). A last beat
-therefore waits at most one cycle for its slot bank. The scheduler does not
-load a full class buffer while egress stops the picks (scheduler design,
-section 5.1), so TLPs that enter under backpressure spread over both banks,
-and a queue streamed afterwards leaves ingress the other bank.
+scheduler makes the load again in the next cycle (scheduler design, section
+5.1). A last beat therefore waits at most one cycle for its slot bank. The
+scheduler does not load a full class buffer while egress stops the picks
+(scheduler design, section 5.1), so TLPs that enter under backpressure
+choose their banks freely.
 
 The beat waits in the beat register while any of the following holds:
 

@@ -152,6 +152,7 @@ module txarb #(
   logic [1:0][7:0]   slot_word;
   logic [1:0]        slot_valid;
   logic              slot_prefer;
+  logic              slot_skewed;
   logic [1:0]        slot_take;
   logic              slot_free_valid;
   logic [8:0]        slot_free;
@@ -231,6 +232,7 @@ module txarb #(
     .slot_word         (slot_word),
     .slot_valid        (slot_valid),
     .slot_prefer       (slot_prefer),
+    .slot_skewed       (slot_skewed),
     .slot_take         (slot_take),
     .cell_head         (cell_head),
     .cell_head_valid   (cell_head_valid),
@@ -255,6 +257,7 @@ module txarb #(
     .slot_word        (slot_word),
     .slot_valid       (slot_valid),
     .slot_prefer      (slot_prefer),
+    .slot_skewed      (slot_skewed),
     .slot_take        (slot_take),
     .slot_free_valid  (slot_free_valid),
     .slot_free        (slot_free),

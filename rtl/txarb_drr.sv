@@ -211,9 +211,6 @@ module txarb_drr
   logic [6:0]   a_cost_q;
   logic [8:0]   a_credits_q;
 
-  // Loads in A1 and A2 whose read in L gave the port to an ingress write
-  logic         a1_yield_q;
-  logic         a_yield_q;
   logic [255:0] active_q;
   logic [255:0] active_d;
   logic [1:0]   engine_next_q;
@@ -932,12 +929,12 @@ module txarb_drr
 
     room_ok = int'(count[3 * arriving_engine + arriving_class]) < ENTRIES;
     killed |= rewind_here[a_item_q.engine];
-    commit  = a_item_q.valid && !killed && !a_yield_q && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
+    commit  = a_item_q.valid && !killed && deficit_ok && !(order_needed && (window_block || queue_block)) && room_ok;
     fail    = a_item_q.valid && !killed && !commit;
 
-    // Deficit or order ends the turn of the class. A full buffer or a
-    // yielded read only rewinds.
-    refused = fail && !a_yield_q && (!deficit_ok || (order_needed && (window_block || queue_block)));
+    // Deficit or order ends the turn of the class. A full buffer only
+    // rewinds.
+    refused = fail && (!deficit_ok || (order_needed && (window_block || queue_block)));
   end
 
   assign a_valid  = a_item_q.valid && !rewind_here[a_item_q.engine];
@@ -1095,7 +1092,7 @@ module txarb_drr
       next_ready[p] = init_done_q && list_q[p].count != '0 && list_q[p].head_word_valid && free_exists[p] && !suspended_exists[p] && !quantum_first[p % 2]
                     && (next_class_of[p] == CLASS_P || (room[p][next_class_of[p]] && (!posted_next[p] || next_order[p][next_class_of[p]])))
                     && (!front_q[p].valid || (waiting[p] == '0 && linking[p] == '0));
-      request_all[p] = (request[p] || next_ready[p]) && !rewind_here[p];
+      request_all[p] = (request[p] || next_ready[p]) && !rewind_here[p] && !load_yield;
     end
 
     // Engines in turn, those whose PF has not used its pick round first. When
@@ -1121,7 +1118,7 @@ module txarb_drr
 
     // An activation into an idle front loads its slot in E0 when no engine
     // loads, which keeps the enqueue lookups off the grant
-    load_direct = enq_activate && direct[enq_pf] && request_all == '0;
+    load_direct = enq_activate && direct[enq_pf] && request_all == '0 && !load_yield;
 
     // Slot of each engine's load, selected by the one-hot grant
     link_read_slot = load_direct ? enq_slot : '0;
@@ -1135,7 +1132,11 @@ module txarb_drr
       end
       link_read_slot |= grant[p] ? engine_slot[p] : '0;
     end
-    link_read_valid = load_direct || grant != '0;
+    // A load in L whose read yields to an ingress write is made again in
+    // the next cycle in place of a new one. No grant is given in that cycle,
+    // so the loads keep their order and no walk moves.
+    link_read_slot  |= load_yield ? l_item_q.slot : '0;
+    link_read_valid  = load_direct || grant != '0 || load_yield;
   end
 
   // ==========================================================================
@@ -1322,7 +1323,7 @@ module txarb_drr
     l_item_d      = '0;
     a1_item_d     = l_item_q;
     a_item_d      = a1_item_q;
-    a1_item_d.valid = l_item_q.valid && !rewind_here[l_item_q.engine];
+    a1_item_d.valid = l_item_q.valid && !rewind_here[l_item_q.engine] && !load_yield;
     a_item_d.valid  = a1_item_q.valid && !rewind_here[a1_item_q.engine];
 
     // Walks in NEXT follow the successor of their load
@@ -1446,6 +1447,10 @@ module txarb_drr
         front_d[p].order_probe &= ~load_select[p][2:1];
       end
     end
+    if (load_yield) begin
+      l_item_d       = l_item_q;
+      l_item_d.valid = !rewind_here[l_item_q.engine];
+    end
     if (grant != '0) begin
       engine_next_d = grant_engine + 2'd1;
     end
@@ -1479,20 +1484,14 @@ module txarb_drr
     if (fail) begin
       ctx_d[arriving_engine][arriving_context].generation[arriving_class] = !ctx_q[arriving_engine][arriving_context].generation[arriving_class];
       ctx_d[arriving_engine][arriving_context].emptied = 1'b0;
-      if (!a_yield_q && order_needed && (window_block || queue_block)) begin
+      if (order_needed && (window_block || queue_block)) begin
         ctx_d[arriving_engine][arriving_context].order_wait[arriving_class] = 1'b1;
       end
-      if (!a_yield_q && arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
+      if (arriving_class == CLASS_P && !ctx_q[arriving_engine][arriving_context].posted_fail_valid && !arrival_aged) begin
         ctx_d[arriving_engine][arriving_context].posted_fail_valid = 1'b1;
         ctx_d[arriving_engine][arriving_context].posted_fail       = arrival_number;
       end
 
-      // A yielded read carries no data, so a P probe that yielded is made
-      // again unless the number of the P head is already known
-      if (a_yield_q && arriving_class == CLASS_P && !(ctx_q[arriving_engine][arriving_context].posted_last_valid || ctx_q[arriving_engine][arriving_context].posted_fail_valid
-                                                      || ctx_q[arriving_engine][arriving_context].posted_head_valid)) begin
-        ctx_d[arriving_engine][arriving_context].posted_loaded = 1'b0;
-      end
       if (front_q[arriving_engine].valid && front_q[arriving_engine].context_index == arriving_context) begin
         front_d[arriving_engine].walk_state[arriving_class] = WALK_READY;
         front_d[arriving_engine].walk_slot[arriving_class]  = a_item_q.slot;
@@ -1823,10 +1822,10 @@ module txarb_drr
       end
     end
 
-    // A load that fails for room in a buffer that is draining, or whose read
-    // yielded, after its context has left the front, rewinds the engine in
-    // the next cycle, so that the turn still takes what its deficit allows
-    rewind_d.valid         = fail && !refused && (draining_q[3 * arriving_engine + arriving_class] || a_yield_q) && (!front_q[arriving_engine].valid || front_q[arriving_engine].context_index != arriving_context
+    // A load that fails for room in a buffer that is draining, after its
+    // context has left the front, rewinds the engine in the next cycle, so
+    // that the turn still takes what its deficit allows
+    rewind_d.valid         = fail && !refused && draining_q[3 * arriving_engine + arriving_class] && (!front_q[arriving_engine].valid || front_q[arriving_engine].context_index != arriving_context
                                                   || do_pop[arriving_engine] || do_idle[arriving_engine] || do_wake[arriving_engine]);
     rewind_d.engine        = arriving_engine;
     rewind_d.context_index = arriving_context;
@@ -1883,8 +1882,6 @@ module txarb_drr
     a_ro_q         <= load_meta[META_RO];
     a_cost_q       <= cost_beats(load_meta[META_DWORDS +: 11]);
     a_credits_q    <= data_credits(load_meta[META_DWORDS +: 11]);
-    a1_yield_q     <= load_yield;
-    a_yield_q      <= a1_yield_q;
   end
 
   // ==========================================================================

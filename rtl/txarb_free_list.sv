@@ -12,6 +12,7 @@ module txarb_free_list (
   output logic [1:0][7:0]  slot_word,
   output logic [1:0]       slot_valid,
   output logic             slot_prefer,
+  output logic             slot_skewed,
   input  logic [1:0]       slot_take,
   input  logic             slot_free_valid,
   input  logic [8:0]       slot_free,
@@ -128,6 +129,10 @@ module txarb_free_list (
   // moved into the next-slot register leaves the map one cycle later and is
   // masked until then. A returned slot always enters the map.
   logic [1:0][255:0] slot_map;
+  // Free-slot difference beyond which the slot bank is chosen for balance
+  // rather than for the queue's alternation
+  localparam int SLOT_SKEW = 32;
+
   logic [1:0][8:0]   slot_count;
 
   for (genvar b = 0; b < 2; b++) begin : g_slot_bank
@@ -181,11 +186,16 @@ module txarb_free_list (
     end
   end
 
+  // The bank with more free slots, and whether the counts are more than
+  // SLOT_SKEW apart
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       slot_prefer <= 1'b0;
-    else
+      slot_skewed <= 1'b0;
+    end else begin
       slot_prefer <= slot_count[1] > slot_count[0];
+      slot_skewed <= (slot_count[1] > slot_count[0] + 9'(SLOT_SKEW)) || (slot_count[0] > slot_count[1] + 9'(SLOT_SKEW));
+    end
   end
 
   // ==========================================================================

@@ -40,6 +40,7 @@ module txarb_ingress (
   input  logic [1:0][7:0]  slot_word,
   input  logic [1:0]       slot_valid,
   input  logic             slot_prefer,
+  input  logic             slot_skewed,
   output logic [1:0]       slot_take,
   input  logic [1:0][7:0]  cell_head,
   input  logic [1:0]       cell_head_valid,
@@ -255,6 +256,8 @@ module txarb_ingress (
   logic         slot_bank;
   logic         slot_ok;
   logic         slot_wait;
+  logic [255:0][2:0] queue_bank;
+  logic         queue_prefer;
   logic [8:0]   new_cell;
   logic         link_due;
   logic [6:0]   cells_before;
@@ -274,12 +277,17 @@ module txarb_ingress (
   assign link_ok           = !link_due | link_room[group_cell[8]];
   assign new_cell          = {cell_bank, cell_head[cell_bank]};
 
-  // Slot bank: not loaded in this cycle, the one with more free slots first
+  // Slot bank: not loaded in this cycle. When both banks qualify, the bank
+  // that the TLP's queue did not take last, so that the slots of every queue
+  // alternate between the banks and a queue streamed later leaves ingress
+  // the other bank; the bank with more free slots instead while the free
+  // counts of the banks are far apart.
   assign slot_loaded[0]    = load_valid & !load_slot[0] & !slot_claim[0];
   assign slot_loaded[1]    = load_valid &  load_slot[0] & !slot_claim[1];
   assign slot_bank_free[0] = slot_valid[0] & !slot_loaded[0];
   assign slot_bank_free[1] = slot_valid[1] & !slot_loaded[1];
-  assign slot_bank         = (&slot_bank_free) ? slot_prefer : slot_bank_free[1];
+  assign queue_prefer      = !queue_bank[beat_func][beat_class];
+  assign slot_bank         = (&slot_bank_free) ? (slot_skewed ? slot_prefer : queue_prefer) : slot_bank_free[1];
   assign slot_ok           = !beat_eop | (|slot_bank_free);
   assign tlp_slot          = {slot_word[slot_bank], slot_bank};
 
@@ -288,7 +296,8 @@ module txarb_ingress (
 
   // A last beat held only by the scheduler's load of the one bank with a
   // free slot claims that bank's port for the next cycle. A load of the
-  // bank in L then yields its read, and the scheduler loads it again.
+  // bank in L then yields its read, and the scheduler makes it again in the
+  // next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_claim <= '0;
@@ -299,6 +308,20 @@ module txarb_ingress (
   end
 
   assign load_yield = load_valid & slot_claim[load_slot[0]];
+
+  // Bank of the last slot taken by each queue. The first TLPs of the queues
+  // prefer the banks by the parity of function and class.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int f = 0; f < 256; f++) begin
+        for (int c = 0; c < 3; c++) begin
+          queue_bank[f][c] <= ^{8'(f), 2'(c)};
+        end
+      end
+    end else if (last_go) begin
+      queue_bank[beat_func][beat_class] <= slot_bank;
+    end
+  end
 
   assign cell_take[0] = go & has_cell & !cell_bank;
   assign cell_take[1] = go & has_cell &  cell_bank;
