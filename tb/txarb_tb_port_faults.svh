@@ -4,7 +4,7 @@
 
   function automatic bit port_fault_run(string name);
     return name == "weight_drop" || name == "room_ready" || name == "core_reset_word" ||
-           name == "deep_queue_rate";
+           name == "deep_queue_rate" || name == "stream_bank_rate";
   endfunction
 
   task automatic run_port_fault(string name);
@@ -14,6 +14,8 @@
       run_room_ready();
     else if (name == "deep_queue_rate")
       run_deep_queue_rate();
+    else if (name == "stream_bank_rate")
+      run_stream_bank_rate();
     else
       run_core_reset_word();
   endtask
@@ -272,19 +274,20 @@
     end
   end
 
-  // Header-only completions, each started as soon as the CPL room allows,
-  // fill the queues of funcs with tx_ready low, and the functions then keep
-  // least to least + 8 each queued. Every window of 1,000 cycles must send
-  // 990 TLPs, and dma_ready may fall for one cycle at a time only, as in
-  // room_ready.
-  task automatic deep_queue_phase(string what, int funcs[$], int least_each, int windows);
+  // Header-only TLPs of class cls, each started as soon as the room of the
+  // class allows, fill the queues of funcs with tx_ready low, one function
+  // after the other when in_turn is set. The functions then keep least to
+  // least + 8 each queued. Every window of 1,000 cycles must send 990 TLPs,
+  // and dma_ready may fall for one cycle at a time only, as in room_ready.
+  task automatic deep_queue_phase(string what, int funcs[$], int least_each, int windows, int cls = CLASS_CPL,
+                                 bit in_turn = 1'b0);
     int classes[$];
     int least[$];
     int fewest;
     int picks;
     int slowest;
     foreach (funcs[i]) begin
-      classes.push_back(CLASS_CPL);
+      classes.push_back(cls);
       least.push_back(least_each);
     end
     room_what       = what;
@@ -298,7 +301,8 @@
     tx_stop = 1'b1;
     while (waiting_tlps < least_each * funcs.size()) begin
       @(posedge core_clk);
-      keep_backlog(funcs, classes, least, 0);
+      if (!in_turn || src_q.size() + funcs.size() <= 4)
+        keep_backlog(funcs, classes, least, 0);
     end
 
     // Egress open, queues kept deep
@@ -351,6 +355,47 @@
     wait_cfg_sent();
     wait_cycles(MODE_SETTLE);
     deep_queue_phase("210 completions each of functions 61 and 165, quanta 1023 and 1", '{61, 165}, 210, 3);
+  endtask
+
+  // ==========================================================================
+  // stream_bank_rate: egress rate while TLPs enter the slots just freed
+  // ==========================================================================
+
+  // Functions 236 and 160 of PF 0 have quanta 1023 and a few beats, so the
+  // scheduler streams 236 while new TLPs take the slots that it frees. Each
+  // phase starts from a core reset and fills the two functions in turn, one
+  // TLP each, so that their slots come from the pool of the initialization
+  // pass in strict alternation. With 220 each queued, 440 to 456 of the 512
+  // slots are held. Rate, egress idle time and dma_ready are judged as in
+  // deep_queue_rate.
+  task automatic stream_bank_phase(int cls, int quantum);
+    string kind;
+    string what;
+    if (cls == CLASS_CPL)
+      kind = "completions";
+    else
+      kind = "posted writes";
+    what = $sformatf("220 %s each of functions 236 and 160, quanta 1023 and %0d", kind, quantum);
+
+    // Both resets fall between the clock edges
+    @(negedge core_clk);
+    #(0.17);
+    start_up();
+    credits_ample();
+    tx_stop = 1'b1;
+    cfg_push_quantum(236, 1023);
+    cfg_push_quantum(160, quantum);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+    deep_queue_phase(what, '{236, 160}, 220, 3, cls, 1'b1);
+  endtask
+
+  task automatic run_stream_bank_rate();
+    int quanta[3] = '{1, 2, 4};
+    foreach (quanta[i]) begin
+      stream_bank_phase(CLASS_CPL, quanta[i]);
+      stream_bank_phase(CLASS_P, quanta[i]);
+    end
   endtask
 
   // ==========================================================================
