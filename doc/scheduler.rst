@@ -802,7 +802,11 @@ three light weights). With 420 header-only completions of one function
 kept queued, or 210 each of two functions of one PF, the block sends 1000
 TLPs in every 1000 cycles at depths 1, 2 and 3, and at least 996 with the
 two functions at quanta 1023 and 1, while ``dma_ready`` stays high (run
-deep_queue_rate).
+deep_queue_rate). With two functions of one PF at quanta 1023 and 1, 2 or
+4, filled in strict turn to 220 header-only completions or posted writes
+each and then kept 220 to 228 deep, the block sends 996 to 999 TLPs in
+every 1000 cycles at depths 1, 2 and 3, and ``dma_ready`` stays high (run
+stream_bank_rate).
 
 11 Decisions
 ============

@@ -90,7 +90,37 @@ per 1,000 cycles at depth 3, and ``tx_valid`` fell for up to 48 cycles      5.1;
 rate on the run's input. Both pass on the mended RTL at depths 1, 2 and 3
 (``make bench`` at depth 1, ``make bench-depth`` at depths 2 and 3).
 
-5 Runs Outside the Sign-Off Bench
+5 Fault Left by the Third Mends
+===============================
+
+The run below fails on 5e14e47, the RTL with the mends of sections 2 to 4.
+
+==========================================================================  =================================  ============================================
+Fault                                                                       Rule (document, section)           Bench run
+==========================================================================  =================================  ============================================
+With two functions of one PF at quanta 1023 and 1 to 4 filled in turn and   Interface, 4.4 and 9; Scheduler,   ``stream_bank_rate``
+kept deep, egress sent 796 to 932 TLPs per 1,000 cycles at depths 1 and 2   5.1 and 5.3; Storage, 2.2
+and 358 to 876 at depth 3, with ``tx_valid`` low for up to 52 cycles
+==========================================================================  =================================  ============================================
+
+Two functions of PF 0 take header-only TLPs in strict turn under egress
+backpressure until each holds 220, and are then kept 220 to 228 deep with
+``tx_ready`` high. The bank choice by free counts gave each function one
+slot bank, and the function of quantum 1023, streamed afterwards, loaded
+that bank in every cycle while the TLPs that entered filled the other. Once
+every free slot lay in the streamed bank, each entering TLP claimed it, the
+claimed load yielded and failed at A2, the loads behind it were dropped and
+the walk restarted at the yielded slot, whose next load met the next claim.
+The mend in 55d93d6 alternates the slots of each queue between the banks and
+makes a yielded load again in the next cycle without a fail.
+
+The run fails on 5e14e47 at depths 1, 2 and 3 in every phase that it
+reached (completions and posted writes, quanta 1023 and 1, 2 or 4) and
+passes on the mended RTL at all three depths, with 996 to 999 TLPs in every
+window of 1,000 cycles, ``tx_valid`` low for at most 4 cycles while TLPs
+were queued and ``dma_ready`` never low under TLPs started with room.
+
+6 Runs Outside the Sign-Off Bench
 =================================
 
 ``cfg_reset_skew`` forces internal nets of the configuration path to model

@@ -118,8 +118,16 @@ Clock tree      99 of 108 gates and first-level buffers     setup -84.7 ps, TNS 
                 hold buffers
 Global route    0 overflow, 1,696,142 um; setup -27.9 ps,   0 overflow, 1,622,554 um; setup -14.3 ps
                 TNS -0.107 ns before the repair             after the repair
+Repair after    setup -29.9 ps, TNS -0.139 ns, hold         setup -14.3 ps, TNS -0.479 ns, hold
+global route    +1.6 ps; 1,701,032 um                       -1.9 ps
+Detailed route  120,333, 27,301 and 23,779 markers after    124,308, 26,454, 23,554 and 4,149
+                passes 0 to 2; 8,064 at 80% of pass 3       markers after passes 0 to 3
 ==============  ==========================================  ==========================================
 
-The run's repair after the global route, detailed route and sign-off had
-not ended at this record.
+The run was resumed from its global-routed database with 14 threads and
+ended in pass 3 of its detailed route, when the machine that held its build
+folder was replaced. Its router had 8,064 markers at 80% of that pass
+against mend1's 4,149 at the end of it, so the spread first-level buffers
+did not make the route easier. No later stage of full2 exists, and its RTL
+is no longer the head of ``main``.
 

@@ -92,6 +92,9 @@ fix2b_grt       7f4f00c    global route      -22.4      -0.337      +3.6 ps   0 
 fix2c_grt       7f4f00c    global route      \-         \-          \-        0         \-        \-        30,893
 full2_synth     8d1f638    synthesis         \-         \-          \-        \-        \-        123,053   31,680
 full2_cts       8d1f638    clock tree        -179.3     -0.637      +5.0 ps   \-        \-        \-        31,680
+full2_grt2      8d1f638    global route      -29.9      -0.139      +1.6 ps   0         \-        \-        31,680
+full2_route2    8d1f638    detailed route    \-         \-          \-        0         23,779    \-        31,680
+full3_synth     6190dc5    synthesis         \-         \-          \-        \-        \-        123,467   31,657
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -193,5 +196,11 @@ The fix2 runs take mend1's placement through a new tree, with the gated
 trees' first-level buffers spread, and a global route: fix2 with less M5
 and M6 capacity over the queue macros and fix2c with less on the whole die,
 both stopped by the global router in the repair (no figure after it), and
-fix2b with the flow's capacities (``mend_2.rst``). Run full2 is the next
-``make signoff`` of the head of ``main``.
+fix2b with the flow's capacities (``mend_2.rst``). Run full2 of 8d1f638, a
+``make signoff`` of the mended RTL with six DRR contexts, shares its name
+with the earlier run of 67ab33f: its rows are ``full2_synth`` and
+``full2_cts`` of 8d1f638, ``full2_grt2`` after the repair that follows the
+global route, and ``full2_route2`` with the markers after pass 2 of its
+detailed route, which ended in pass 3 when the machine that held its build
+folder was replaced. ``full3_synth`` is the synthesis of 6190dc5, whose run
+ended in global placement for the same reason.

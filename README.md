@@ -29,23 +29,24 @@ in 25 minutes. The block is **signed off**. The release note is
 
 The RTL at the head of `main` mends the faults that bench runs written from
 the interface specification showed at the ports of release 1.0 and of the
-RTL after its first mends, and the constraints time the test pins in scan
-shift. The faults, the sections that state their rules, and the bench runs
-that fail before each mend and pass after it are listed in
-`runs/faults_2.rst`. `make bench` runs the sign-off bench at window depth 1,
+later RTL, and the constraints time the test pins in scan shift. The faults,
+the sections that state their rules, and the bench runs that fail before
+each mend and pass after it are listed in `runs/faults_2.rst`. The last of
+them, `stream_bank_rate`, fails on 5e14e47 at window depths 1, 2 and 3 and
+passes on the head. `make bench` runs the sign-off bench at window depth 1,
 `make bench-depth` the runs that depend on the depth at depths 1 to 3, and
 `make bench-skew` and `make bench-order` the two runs that read or force
 nets inside the design.
 
-The mended RTL is **not signed off**. Its first `make signoff` (run mend1,
-record `runs/mend_1.rst`) went through placement, clock tree and global route,
-and its detailed route stopped falling at about 1,300 markers in two windows.
-The second, run full2 of 8d1f638 (record `runs/mend_2.rst`), with six DRR
-contexts and the gated trees' first-level buffers spread, had not reached its
-detailed route when this README was last written: its clock tree ended at
--179.3 ps of setup and hold at +5.0 ps, and its global route with no overflow
-at 1,696,142 um. Release 1.0 at b98060c stays the signed-off
-block, and the targets below are its figures unless a row names a later run.
+The mended RTL is **not signed off**, and none of its layouts has reached
+the end of detailed routing. Release 1.0 at b98060c (run final14) is the
+last finished, signed-off layout, and the targets below are its figures
+unless a row names a later run. The layouts of the mended RTL so far are
+run mend1 of 7f4f00c (record `runs/mend_1.rst`), stopped at 1,307 router
+markers after pass 9, run full2 of 8d1f638 (record `runs/mend_2.rst`),
+which ended in pass 3 of its detailed route when the machine that held its
+build folder was replaced, and run mend3 of the head's RTL (record
+`runs/mend_3.rst`), described under *Status*.
 
 ## Targets
 
