@@ -455,8 +455,11 @@ scheduler, pick and ingress mends at commit c0e5eee (runs ci31 and ci30),
 most of the difference in the DRR engines. With as many instances added
 after synthesis as in run final14 (14,389), the routed block would hold about
 131,000 instances, above the limit. The global route of run mend1 counts
-131,217, so the limit is missed and the miss is an open item. No routed
-database of this RTL exists yet.
+131,217, so the limit is missed and the miss is an open item. Six contexts
+per DRR engine and a slot-bank flop per queue in ingress take the synthesis
+of commit 55d93d6 to 128,815 cells (run mend3), so with the same growth the
+routed block would hold about 143,000. No routed database of this RTL exists
+yet.
 
 7 Known Risks
 =============

@@ -34,3 +34,66 @@ Effective utilization    56.1%               54.9%
 The mend costs 5,348 cells and 675 um2. At the fixed outline the
 utilization is 4.1 points above the 52% of the plan, which stays listed
 (``signoff/pending``, ``utilization``).
+
+3 Placement
+===========
+
+The placement ends with 132,459 cells (LVT 28.5%, RVT 58.7%, SLVT 12.7%).
+The flow's placement report (``flow/report_place.tcl``, func at SS with
+placement parasitics and ideal clocks) gives setup at -162.6 ps and TNS at
+-65.6 ns. The worst paths run from ingress's enqueue function register
+``u_ingress.enq_func[0]`` to the DRR list flops ``u_drr.list_q[76]`` and
+neighbours, through 30 levels, which the tree stage's repair takes up. No
+path through the new slot-bank read is among the worst five. The trial
+global route of the report ends with no overflow at 1,579,811 um, with the
+layer use below.
+
+=====  ==========  ============
+Layer  Direction   Usage
+=====  ==========  ============
+M2     horizontal  48.7%
+M3     vertical    48.4%
+M4     horizontal  46.2%
+M5     vertical    13.7%
+M6     horizontal  34.3%
+M7     vertical    0.3%
+=====  ==========  ============
+
+The picture below shows the placed block, macros in blue.
+
+.. image:: mend3_place.png
+
+4 Clock Tree and Global Route
+=============================
+
+The table below gives the tree and the global route of mend3 after each
+stage's repair, against run full2 (8d1f638) and run mend1 (7f4f00c). Setup is
+at SS and hold at FF in the flow's own mode, with placement parasitics after
+the tree and global-route parasitics after the global route.
+
+==============  ===============================  ==============================  ==============================
+Stage           mend3                            full2                           mend1
+==============  ===============================  ==============================  ==============================
+Clock tree      setup -74.9 ps, TNS -0.100 ns;   setup -179.3 ps, TNS -0.637     setup -84.7 ps, TNS -0.217
+                hold +5.0 ps with 7,988 hold     ns; hold +5.0 ps with 8,659     ns; hold +5.0 ps with 7,344
+                buffers                          hold buffers                    hold buffers
+Global route    0 overflow, 1,710,164 um;        0 overflow, 1,701,032 um;       0 overflow, 1,622,554 um;
+                setup -8.8 ps, TNS -0.022 ns;    setup -29.9 ps, TNS -0.139      setup -14.3 ps, TNS -0.479
+                hold +4.4 ps                     ns; hold +1.6 ps                ns; hold -1.9 ps
+==============  ===============================  ==============================  ==============================
+
+The tree moved 97 of the 111 clock gates and first-level buffers (at most
+30 um) and split 128 clock nets into 217 copies. The repair after the global
+route fixed two slew misses with 773 buffers and 162 hold endpoints, with
+the extra hold uncertainty on 45 registers behind long split leaf feeds
+(``flow/global_route_repair.tcl``). The global-routed database holds
+144,951 instances without tap, fill and decap (144,933 cells and the 18
+macros), against the plan's limit of 123,423 (``signoff/pending``,
+``instances``).
+
+5 Detailed Route
+================
+
+The detailed route started from the global-routed database on 10 threads
+and was restarted on 14 once CI had ended, at the start of its pass 0.
+Its progress when this record was last written is given in the README.

@@ -95,6 +95,10 @@ full2_cts       8d1f638    clock tree        -179.3     -0.637      +5.0 ps   \-
 full2_grt2      8d1f638    global route      -29.9      -0.139      +1.6 ps   0         \-        \-        31,680
 full2_route2    8d1f638    detailed route    \-         \-          \-        0         23,779    \-        31,680
 full3_synth     6190dc5    synthesis         \-         \-          \-        \-        \-        123,467   31,657
+mend3_synth     55d93d6    synthesis         \-         \-          \-        \-        \-        128,815   32,333
+mend3_place     55d93d6    detailed place    -162.6     -65.6       \-        0         \-        132,459   32,333
+mend3_cts       55d93d6    clock tree        -74.9      -0.100      +5.0 ps   \-        \-        \-        32,333
+mend3_grt       55d93d6    global route      -8.8       -0.022      +4.4 ps   0         \-        144,951   32,333
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
@@ -203,4 +207,7 @@ with the earlier run of 67ab33f: its rows are ``full2_synth`` and
 global route, and ``full2_route2`` with the markers after pass 2 of its
 detailed route, which ended in pass 3 when the machine that held its build
 folder was replaced. ``full3_synth`` is the synthesis of 6190dc5, whose run
-ended in global placement for the same reason.
+ended in global placement for the same reason. Run mend3 is ``make signoff`` in a clean
+clone of 55d93d6, the slot-bank mend (``mend_3.rst``); its placement row
+gives the placement report's trial global route, and its global-route row
+the instance count of the global-routed database.

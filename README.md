@@ -104,37 +104,55 @@ split 195 clock nets (final12: 186), the global route ended at -26.4 ps of
 setup (final12: -8.0 ps) and the routed ECO took setup from -66.0 to
 +1.0 ps with 4,050 swaps.
 
-The mended RTL has no routed database. With six contexts per DRR engine its
-synthesis holds 123,053 cells and 31,680 um2 with the macros (run full2),
-6,601 cells more than the five-context RTL of run mend1 (116,452 cells), and
-15,527 more than the RTL at the freeze, most of them in the DRR engines.
-Run mend1 took the five-context RTL through the global route with no
-overflow and with setup at -14.3 ps and hold at -1.9 ps (release 1.0's run
-final14: -26.4 ps and +4.0 ps at the same stage). Its detailed route had
-1,307 markers after pass 9 and was stopped. The markers lay in two windows,
-shown below on the global-routed placement: 557 over the queue's tail-table
-macro on M5 and M6, where the global route saw no overflow, and 1,059 at pin
-access in the DRR logic around the first-level buffers of the window
-buffers' entry clock trees (pass 5, 1,708 markers). Those 24 buffers now
-stand on a 5 um grid: on mend1's placement the new tree and global route
-(run fix2b, `runs/mend_2.rst`) end with no overflow, setup at -22.4 ps and
-hold at +3.6 ps. A global route with less M5 and M6 capacity, over the queue
-macros or on the whole die, moves wires off the tail table, but the global
-router then stops the repair with GRT-0183 in its incremental route (runs
-fix2 and fix2c), so the crossings over the tail table stay as they are and
-that window is the open risk of the next detailed route.
+The mended RTL has no routed database. It synthesizes to 128,815 cells and
+32,333 um2 with the macros (run mend3, 55d93d6), 21,289 cells more than the
+RTL at the freeze, most of them in the six contexts of each DRR engine and
+in the 768 slot-bank flops of ingress with their decode (5,348 cells and
+675 um2 against 6190dc5, run full3). At the fixed outline it fills 56.1% of
+the core at the floorplan, beyond the 52 +/- 1% that the floorplan check
+holds, and an outline from 52% would exceed the die-area limit, so the
+outline is kept and the miss is listed (`signoff/pending`, `utilization`);
+the floorplan check reports a listed miss as open and fails on any other.
+The routed block will exceed the plan's limit of 123,423 instances, which
+the global route of run mend1 already did with 131,217 (`instances`).
+
+Run mend3 is `make signoff` of the head's RTL in a clean clone of 55d93d6.
+Its synthesis, placement, clock tree and global route have ended, and its
+detailed route was running when this README was last written (record
+`runs/mend_3.rst`). After the tree its setup is at -74.9 ps and hold at
++5.0 ps, and after the repair that follows the global route, with no
+overflow at 1,710,164 um, setup is at -8.8 ps (TNS -0.022 ns) and hold at
++4.4 ps, closer than any earlier layout of the mended RTL at that stage
+(mend1: -14.3 ps and -1.9 ps). The global-routed block holds 144,951
+instances. Its detailed route had begun its first pass. Its sign-off, and the own checks on a routed
+block, have not run.
+
+![placed block of run mend3](runs/mend3_place.png)
+
+The earlier layouts did not finish either. Run mend1 (five contexts) took
+its RTL through the global route with no overflow, setup at -14.3 ps and
+hold at -1.9 ps, and its detailed route had 1,307 markers after pass 9 and
+was stopped. The markers lay in two windows, shown below on the
+global-routed placement: 557 over the queue's tail-table macro on M5 and M6,
+where the global route saw no overflow, and 1,059 at pin access in the DRR
+logic around the first-level buffers of the window buffers' entry clock
+trees (pass 5, 1,708 markers). Run full2 (8d1f638, six contexts, those
+buffers on a 5 um grid) reached its detailed route with setup at -29.9 ps
+and hold at +1.6 ps after the repair that follows the global route, and had
+23,779 markers after pass 2 and 8,064 at 80% of pass 3 (mend1: 4,149 after
+pass 3) when the machine that held its build folder was replaced. A global
+route with less M5 and M6 capacity over the queue macros moves wires off
+the tail table, but the global router then stops the repair with GRT-0183
+(runs fix2 and fix2c), so that window and the denser logic remain the open
+risks of the detailed route.
 
 ![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
 
-The global-routed block of mend1 held 131,217 instances, above the plan's
-limit of 123,423, and the six-context RTL is larger still; the miss is listed
-in `signoff/pending` (`instances`). The shift timing of `scan_en` and
-`test_mode`, which the constraints now time, is unmeasured.
-At the fixed outline the six-context RTL fills 54.9% of the core at the
-floorplan (run full2), beyond the 52 +/- 1% that the floorplan check holds,
-and an outline from 52% would exceed the die-area limit, so the outline is
-kept and the miss is listed (`signoff/pending`, `utilization`); the floorplan
-check reports a listed miss as open and fails on any other.
+The constraints time `scan_en` and `test_mode` in shift mode with the
+3.0 ns port budget, but no layout has been signed off with them, so their
+shift setup and hold are unmeasured and listed (`shift_test_pins`). The
+hand-off checks' planted faults (`make handoff-check-fault`) have not been
+run on a layout of the mended RTL.
 
 A form of `posted_turns` failed once on the release 1.0 RTL and was not
 kept, and is listed in `signoff/pending`. The ECO with repair buffers and an incremental
@@ -143,16 +161,30 @@ not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup, slew and hold on the
 route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
 
+A load whose slot-bank read yields to an ingress header write costs one
+load cycle. Yields occur only while every free slot lies in the bank that
+the scheduler loads, so a queue whose slots all lie in one bank, streamed
+while TLPs enter at one per cycle, would be loaded at about half the rate
+once the other bank is full. Each queue alternates its slots between the
+banks when both banks qualify, but a TLP that enters while the scheduler
+loads takes the other bank whatever its queue's last one was. TLPs of two
+functions that enter in turn beside a stream that alternates its banks
+therefore each land in one bank, and such a queue, streamed later while
+the other bank fills, would meet the yields. This weakness was found by
+reasoning; no bench input builds such a queue, and none measures the rate
+on one.
+
 The mutant check catches 29 of 30 random mutants and 19 of 20 in control
 logic (survivors 6, in the pick's beat count, and 93, in the DRR's window
-check at A1; run ci37), and the bench reaches 99.88% of the RTL's lines and
-99.21% of its branches (run ci37). Neither survivor has a test that catches
-it.
+check at A1), and the bench reaches 100% of the RTL's lines and 99.37% of
+its branches (run ci40, a19b61f). Neither survivor has a test that catches
+it; the record Mutant Runs, section 4, gives the reasons to hold them
+equivalent.
 
-`make test` (CI) passed on a clean clone of 0740fd3 in 1,952 s, beside run
-full2's clock tree and global route (run ci37), against the 20 minutes aimed
-at; the commit after it changes the README and run records only. Release
-1.0's CI took 671 s alone (run ci21).
+`make test` (CI) passed on a clean clone of a19b61f in 1,640 s, beside run
+mend3's clock tree (run ci40), against the 20 minutes aimed at; the commits
+after it change the README, documents and run records only. Release 1.0's
+CI took 671 s alone (run ci21).
 
 ## Layout of the repository
 
