@@ -339,10 +339,11 @@ link from ``u_egress.carry[58]`` to the scan input of
 The shift mode leaves ``scan_en`` and ``test_mode`` free and times both for
 setup and hold at 100 MHz against both clocks, with the 3.0 ns shift budget
 at the pins. ``scan_en`` high alone opens every clock gate and selects every
-scan input, so shift needs no value of ``test_mode``. No layout has yet been
-signed off with these constraints, so whether the two pins meet them is not
-known, and run final14's shift figures above were taken with both pins held
-at 1. The setup figures above come from the timing model of run full6, in
+scan input, so shift needs no value of ``test_mode``. Run final14's shift
+figures above were taken with both pins held at 1. In the sign-off of run
+mend3 (55d93d6), the first layout timed with these constraints, setup from
+``scan_en`` misses by 210 ps at SS on 132 scan enables and is met at TT and
+FF, and the hold of both pins is met at every corner. The setup figures above come from the timing model of run full6, in
 which ``scan_en`` reached the 19,956 scan enables through 56 levels of
 buffers and had to settle 6.6 ns before the capture edge at SS. With the
 3.0 ns budget that would leave about 0.4 ns of the 10 ns period.

@@ -65,8 +65,10 @@ every scan input, so ``shift`` needs no case value. The flow itself runs one
 constraint set with both pins free at the functional periods, so shift paths
 are repaired for hold too. Setup from the two test pins is left out of that
 set, since ``func`` holds them constant and ``shift`` times them at 100 MHz.
-No layout has yet been signed off with the test pins timed in ``shift``, so
-whether they meet the budget is not known.
+In run mend3 (55d93d6), the first layout whose sign-off times the test
+pins in ``shift``, setup from ``scan_en`` misses the budget by 210 ps at SS
+on 132 scan enables (worst at ``u_drr.slot_old_q[330]``) and is met at TT
+and FF, and the hold of both pins is met at SS, TT and FF.
 
 2.3 Crossings and resets
 ------------------------

@@ -5,7 +5,9 @@
 # Times in ps, capacitance in fF.
 # The sign-off mode func holds test_mode and scan_en, and shift times them at
 # 100 MHz. The flow runs without a mode and leaves them free at functional
-# periods, so shift paths get hold repair too.
+# periods, so shift paths get hold repair too. In run mend3 scan_en missed
+# the shift budget's setup by 210 ps at SS on 132 scan enables; hold of both
+# pins was met at every corner.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE

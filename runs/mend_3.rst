@@ -95,5 +95,60 @@ macros), against the plan's limit of 123,423 (``signoff/pending``,
 ================
 
 The detailed route started from the global-routed database on 10 threads
-and was restarted on 14 once CI had ended, at the start of its pass 0.
-Its progress when this record was last written is given in the README.
+and was restarted on 14 once CI had ended, at the start of its pass 0. It
+converged further than those of mend1 and full2 after their third pass,
+but ended after the flow's last pass (13) with 29 markers, where release
+1.0's run final14 had none. The markers after each pass are listed below.
+
+=====  =======  =====  =======  =====  =======
+Pass   Markers  Pass   Markers  Pass   Markers
+=====  =======  =====  =======  =====  =======
+0      143,048  5      825      10     101
+1      35,458   6      548      11     87
+2      31,663   7      395      12     72
+3      4,729    8      305      13     29
+4      1,628    9      174
+=====  =======  =====  =======  =====  =======
+
+The router's last report (``5_route_drc.rpt``) places all 29 markers in
+one window of 7 x 12 um at x 136.8 to 143.8 um, y 62.3 to 74.1 um, on M2
+(11), M3 (13), M4 (3) and V2 (2): 9 shorts, 7 corner spacings, 6
+end-of-line keep-outs, 4 metal spacings, 2 cut shorts and one end-of-line
+spacing. This is the pin-access window of the DRR logic beside the window
+buffers' entry clock trees that held 1,059 of mend1's markers. The wire
+length is 1,463,887 um.
+
+6 Routed Repair
+===============
+
+The routed ECO of ``flow/vt_eco.tcl`` ran before the fill step, on its own
+extraction, and applied 6,526 threshold-voltage swaps. It left setup at
+-18.6 ps (TNS -97.5 ps on 9 endpoints) at SS, hold at +0.9 ps at FF, 7 pins
+over their slew limit at SS and 6 at FF, and 14.09% of the 144,845 logic
+cells SLVT.
+
+7 Sign-Off
+==========
+
+The sign-off of the routed block was still running when this record was
+last written. The checks that had ended are listed below.
+
+==============================================  ==============================================
+Check                                           Result
+==============================================  ==============================================
+size, placement, structure, design, grid,       pass
+power, electrical, parasitics, corners, macros,
+gate-level simulation, IR drop, DRC, equiv,
+crossings, bench, coverage, mutants, rtl, sdc
+lvs                                             fail: 4 shorts, among the nets of the router's
+                                                last markers
+slack                                           fail: hold func and shift at FF -0.7 fs on one
+                                                scan link; setup shift at SS -210.4 ps on 132
+                                                scan enables from ``scan_en``
+==============================================  ==============================================
+
+Setup in func is met at SS, TT and FF. In shift, setup is met at TT
+(+843.6 ps worst) and FF (+957.9 ps), and hold at SS (+33.7 ps), TT
+(+18.3 ps) and FF (the one scan link above, no test pin among the misses).
+The routing, clock and remaining checks, the own checks and the scan and
+four-state simulations had not ended.

@@ -116,16 +116,28 @@ the floorplan check reports a listed miss as open and fails on any other.
 The routed block will exceed the plan's limit of 123,423 instances, which
 the global route of run mend1 already did with 131,217 (`instances`).
 
-Run mend3 is `make signoff` of the head's RTL in a clean clone of 55d93d6.
-Its synthesis, placement, clock tree and global route have ended, and its
-detailed route was running when this README was last written (record
-`runs/mend_3.rst`). After the tree its setup is at -74.9 ps and hold at
-+5.0 ps, and after the repair that follows the global route, with no
-overflow at 1,710,164 um, setup is at -8.8 ps (TNS -0.022 ns) and hold at
-+4.4 ps, closer than any earlier layout of the mended RTL at that stage
+Run mend3 is `make signoff` of the head's RTL in a clean clone of 55d93d6
+(record `runs/mend_3.rst`). After the tree its setup is at -74.9 ps and
+hold at +5.0 ps, and after the repair that follows the global route, with
+no overflow at 1,710,164 um, setup is at -8.8 ps (TNS -0.022 ns) and hold
+at +4.4 ps, closer than any earlier layout of the mended RTL at that stage
 (mend1: -14.3 ps and -1.9 ps). The global-routed block holds 144,951
-instances. Its detailed route had begun its first pass. Its sign-off, and the own checks on a routed
-block, have not run.
+instances. Its detailed route converged from 143,048 markers after pass 0
+to 4,729 after pass 3 and 29 after the flow's last pass, 13, all of them in
+one window of 7 x 12 um on M2 to M4 at x 137 to 144 um, y 62 to 74 um, the
+pin-access window of the DRR logic that held most of mend1's markers. The
+routed ECO's threshold-voltage swaps left setup at -18.6 ps on 9 endpoints,
+hold at +0.9 ps and 7 pins over their slew limit at SS, on its own
+extraction. Its sign-off (`signoff run` of the whole configuration) was
+still running when this README was last written; of the checks that had
+ended, `lvs` fails on 4 shorts, the router's markers in that window, and
+`slack` fails on hold at FF by 0.7 fs on one scan link
+(`u_window.g_buffer[6]` to `u_window.g_buffer[0]`) and on shift setup at
+SS (below), while setup in func at SS, TT and FF, DRC, IR drop, power,
+equivalence, gate-level simulation, crossings, the bench, coverage and
+mutants pass. The layout is therefore **not signed off**, and its remaining
+checks, the own checks, the scan and four-state simulations and the
+hand-off fault checks have no result yet.
 
 ![placed block of run mend3](runs/mend3_place.png)
 
@@ -149,10 +161,11 @@ risks of the detailed route.
 ![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
 
 The constraints time `scan_en` and `test_mode` in shift mode with the
-3.0 ns port budget, but no layout has been signed off with them, so their
-shift setup and hold are unmeasured and listed (`shift_test_pins`). The
-hand-off checks' planted faults (`make handoff-check-fault`) have not been
-run on a layout of the mended RTL.
+3.0 ns port budget. In run mend3's sign-off, setup from `scan_en` misses by
+210 ps at SS on 132 scan enables and is met at TT and FF, and the hold of
+both pins is met at every corner (`shift_test_pins`). The hand-off checks'
+planted faults (`make handoff-check-fault`) have not been run on a layout
+of the mended RTL.
 
 A form of `posted_turns` failed once on the release 1.0 RTL and was not
 kept, and is listed in `signoff/pending`. The ECO with repair buffers and an incremental
