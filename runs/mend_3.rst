@@ -130,25 +130,43 @@ cells SLVT.
 7 Sign-Off
 ==========
 
-The sign-off of the routed block was still running when this record was
-last written. The checks that had ended are listed below.
+``signoff run`` of the whole configuration on the routed block ends in
+``SIGNOFF FAIL`` with 24 checks passed, 3 failed (routing, lvs, slack) and
+7 not applicable (lock, since the clone had no lock folder beside it,
+frozen, antenna, rebuilt, levels, faults, record). The failures are listed
+below.
 
-==============================================  ==============================================
-Check                                           Result
-==============================================  ==============================================
-size, placement, structure, design, grid,       pass
-power, electrical, parasitics, corners, macros,
-gate-level simulation, IR drop, DRC, equiv,
-crossings, bench, coverage, mutants, rtl, sdc
-lvs                                             fail: 4 shorts, among the nets of the router's
-                                                last markers
-slack                                           fail: hold func and shift at FF -0.7 fs on one
-                                                scan link; setup shift at SS -210.4 ps on 132
-                                                scan enables from ``scan_en``
-==============================================  ==============================================
+========  ==========================================================================
+Check     Items that fail
+========  ==========================================================================
+routing   26 rule markers on M2 to M4 and V2 and 7 shorts, all at x 136.8 to
+          143.8 um, y 62.3 to 74.1 um: the router's 29 markers
+lvs       4 shorts among the nets of that window
+slack     hold at FF by 0.7 fs (func and shift) on one scan link from
+          ``u_window.g_buffer[6]`` to ``u_window.g_buffer[0]``; setup in shift
+          at SS by 210.4 ps on 132 scan enables from ``scan_en``, 12.81 ns in all
+========  ==========================================================================
 
-Setup in func is met at SS, TT and FF. In shift, setup is met at TT
-(+843.6 ps worst) and FF (+957.9 ps), and hold at SS (+33.7 ps), TT
-(+18.3 ps) and FF (the one scan link above, no test pin among the misses).
-The routing, clock and remaining checks, the own checks and the scan and
-four-state simulations had not ended.
+Setup in func is met at SS, TT and FF, by +3.8 ps at SS (``u_drr.write_pf[1]``
+to a window entry's clock-gate enable). In shift, setup is met at TT
+(+843.6 ps) and FF (+957.9 ps) and hold at SS and TT; at FF the only hold
+miss is the scan link above, so the hold of both test pins is met at every
+corner. The routed picture is below.
+
+.. image:: mend3_route.png DRC (130 of 650 windows), IR drop,
+power, equivalence, gate-level simulation, crossings, clocks, the bench,
+coverage and mutants pass.
+
+The own checks after it give an SLVT share of 14.08% (pass), nothing
+above M7 in the GDS, LEF and DEF (pass), a die aspect of 4.000 (pass),
+a utilization at the floorplan of 56.06% (fail, listed), and 144,951
+instances without fill, decap and tap (open, listed). The scan shift
+simulation passes on all 17 chains with 19,770 scan flops, and the
+four-state simulation passes (``dma_ready`` known from core cycle 261,
+``cfg_pkt_ready`` from ``cfg_clk`` cycle 8). The hand-off views were
+written, and ``make handoff-check-fault`` was not run.
+
+The 29 markers stand where the pin-access window of mend1 stood. The next
+step is a scripted ECO on the routed database that clears the wires of the
+window's nets and routes them again, with the 4 shorts as its measure,
+followed by a sign-off of its result.

@@ -99,6 +99,7 @@ mend3_synth     55d93d6    synthesis         \-         \-          \-        \-
 mend3_place     55d93d6    detailed place    -162.6     -65.6       \-        0         \-        132,459   32,333
 mend3_cts       55d93d6    clock tree        -74.9      -0.100      +5.0 ps   \-        \-        \-        32,333
 mend3_grt       55d93d6    global route      -8.8       -0.022      +4.4 ps   0         \-        144,951   32,333
+mend3_route     55d93d6    sign-off          +3.8       0           -0.7 fs   0         29        144,951   32,333
 ==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs

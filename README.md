@@ -38,15 +38,18 @@ passes on the head. `make bench` runs the sign-off bench at window depth 1,
 `make bench-skew` and `make bench-order` the two runs that read or force
 nets inside the design.
 
-The mended RTL is **not signed off**, and none of its layouts has reached
-the end of detailed routing. Release 1.0 at b98060c (run final14) is the
-last finished, signed-off layout, and the targets below are its figures
+The mended RTL is **not signed off**: its layout, run mend3 of 55d93d6,
+was routed and signed off with `SIGNOFF FAIL` on 29 router markers in one
+window, 4 shorts and two timing misses. Release 1.0 at b98060c (run
+final14) is the last finished, signed-off layout, and the targets below are its figures
 unless a row names a later run. The layouts of the mended RTL so far are
 run mend1 of 7f4f00c (record `runs/mend_1.rst`), stopped at 1,307 router
 markers after pass 9, run full2 of 8d1f638 (record `runs/mend_2.rst`),
 which ended in pass 3 of its detailed route when the machine that held its
 build folder was replaced, and run mend3 of the head's RTL (record
-`runs/mend_3.rst`), described under *Status*.
+`runs/mend_3.rst`), described under *Status*. The ECO scripts that are not
+part of `make signoff` stay in `flow/` (`make flow-eco`, run last on the
+route of run final4).
 
 ## Targets
 
@@ -128,18 +131,20 @@ one window of 7 x 12 um on M2 to M4 at x 137 to 144 um, y 62 to 74 um, the
 pin-access window of the DRR logic that held most of mend1's markers. The
 routed ECO's threshold-voltage swaps left setup at -18.6 ps on 9 endpoints,
 hold at +0.9 ps and 7 pins over their slew limit at SS, on its own
-extraction. Its sign-off (`signoff run` of the whole configuration) was
-still running when this README was last written; of the checks that had
-ended, `lvs` fails on 4 shorts, the router's markers in that window, and
-`slack` fails on hold at FF by 0.7 fs on one scan link
+extraction. Its sign-off ends in `SIGNOFF FAIL`, with 24 checks passed
+and 3 failed: `routing` and `lvs` on the 29 markers and 7 shorts of that
+window, and `slack` on hold at FF by 0.7 fs on one scan link
 (`u_window.g_buffer[6]` to `u_window.g_buffer[0]`) and on shift setup at
-SS (below), while setup in func at SS, TT and FF, DRC, IR drop, power,
-equivalence, gate-level simulation, crossings, the bench, coverage and
-mutants pass. The layout is therefore **not signed off**, and its remaining
-checks, the own checks, the scan and four-state simulations and the
-hand-off fault checks have no result yet.
+SS (below). Setup in func is met at SS, TT and FF (+3.8 ps at SS), and DRC, IR drop,
+power, equivalence, gate-level simulation, crossings, clocks, the bench,
+coverage and mutants pass. The own checks fail on the listed utilization
+(56.06%) and leave the instances open (144,951); the SLVT share (14.08%),
+layers and aspect pass, and so do the scan shift through all 17 chains and
+the four-state simulation. The layout is therefore **not signed off**.
+Clearing the 29 markers by a scripted ECO on the routed database, and the
+hand-off fault checks, are the next work.
 
-![placed block of run mend3](runs/mend3_place.png)
+![routed block of run mend3](runs/mend3_route.png)
 
 The earlier layouts did not finish either. Run mend1 (five contexts) took
 its RTL through the global route with no overflow, setup at -14.3 ps and
@@ -194,9 +199,10 @@ its branches (run ci40, a19b61f). Neither survivor has a test that catches
 it; the record Mutant Runs, section 4, gives the reasons to hold them
 equivalent.
 
-`make test` (CI) passed on a clean clone of a19b61f in 1,640 s, beside run
-mend3's clock tree (run ci40), against the 20 minutes aimed at; the commits
-after it change the README, documents and run records only. Release 1.0's
+`make test` (CI) passed on a clean clone of 95d3473 in 1,161 s (run ci41),
+after run mend3 had ended its layout, and on a19b61f in 1,640 s beside its
+clock tree (run ci40), against the 20 minutes aimed at; the commit after
+95d3473 changes the README and run records only. Release 1.0's
 CI took 671 s alone (run ci21).
 
 ## Layout of the repository
