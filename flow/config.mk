@@ -145,7 +145,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # may go on to pass 10. Run final10's passes 5 to 10 still took its markers
 # from 309 to 240, 203, 162, 108 and 103, in 4 to 8 minutes each, so the
 # router may go on to pass 14 (it stops earlier once no marker is left).
-export DETAILED_ROUTE_END_ITERATION = 14
+# Run mend3 still took its markers from 101 to 87, 72 and 29 in passes 10 to
+# 13, all of them in one pin-access window, so the router may go on to pass 20.
+export DETAILED_ROUTE_END_ITERATION = 20
 # The routed block's last setup, slew and hold misses are repaired before the
 # fill step by threshold-voltage swaps only (vt_eco.tcl), which change no
 # wire. On run final7's route, with the flow's own extraction, 1,240 setup

@@ -253,6 +253,10 @@ module txarb_ingress (
   logic [1:0]   slot_claim;
   logic [1:0]   slot_loaded;
   logic [1:0]   slot_bank_free;
+  logic [1:0]   load_bank;
+  logic [1:0]   pend_valid;
+  logic [1:0]   pend_hit;
+  logic [1:0][7:0] pend_address;
   logic         slot_bank;
   logic         slot_ok;
   logic         slot_wait;
@@ -277,15 +281,21 @@ module txarb_ingress (
   assign link_ok           = !link_due | link_room[group_cell[8]];
   assign new_cell          = {cell_bank, cell_head[cell_bank]};
 
-  // Slot bank: not loaded in this cycle. When both banks qualify, the bank
-  // that the TLP's queue did not take last, so that the slots of every queue
-  // alternate between the banks and a queue streamed later leaves ingress
-  // the other bank; the bank with more free slots instead while the free
-  // counts of the banks are far apart.
-  assign slot_loaded[0]    = load_valid & !load_slot[0] & !slot_claim[0];
-  assign slot_loaded[1]    = load_valid &  load_slot[0] & !slot_claim[1];
-  assign slot_bank_free[0] = slot_valid[0] & !slot_loaded[0];
-  assign slot_bank_free[1] = slot_valid[1] & !slot_loaded[1];
+  // Slot bank: the bank that the TLP's queue did not take last, so that
+  // the slots of every queue alternate between the banks and the loads of a
+  // streamed queue leave each bank's port free in every other cycle. The
+  // bank with more free slots is taken instead while the free counts are far
+  // apart. A header whose bank is loaded in this cycle waits in the bank's
+  // pending word, so a bank qualifies unless it is loaded with its pending
+  // word still full.
+  assign load_bank[0]      = load_valid & !load_slot[0] & !slot_claim[0];
+  assign load_bank[1]      = load_valid &  load_slot[0] & !slot_claim[1];
+  assign pend_hit[0]       = pend_valid[0] & (pend_address[0] == load_slot[8:1]);
+  assign pend_hit[1]       = pend_valid[1] & (pend_address[1] == load_slot[8:1]);
+  assign slot_loaded[0]    = load_bank[0] & !pend_hit[0];
+  assign slot_loaded[1]    = load_bank[1] & !pend_hit[1];
+  assign slot_bank_free[0] = slot_valid[0] & !(load_bank[0] & pend_valid[0]);
+  assign slot_bank_free[1] = slot_valid[1] & !(load_bank[1] & pend_valid[1]);
   assign queue_prefer      = !queue_bank[beat_func][beat_class];
   assign slot_bank         = (&slot_bank_free) ? (slot_skewed ? slot_prefer : queue_prefer) : slot_bank_free[1];
   assign slot_ok           = !beat_eop | (|slot_bank_free);
@@ -294,20 +304,21 @@ module txarb_ingress (
   assign go        = beat_valid & (!beat_pending | admit) & cell_ok & link_ok & slot_ok;
   assign slot_wait = beat_valid & (!beat_pending | admit) & cell_ok & link_ok & !slot_ok;
 
-  // A last beat held only by the scheduler's load of the one bank with a
-  // free slot claims that bank's port for the next cycle. A load of the
-  // bank in L then yields its read, and the scheduler makes it again in the
-  // next cycle.
+  // A last beat held by a load of the one bank with a free slot, while the
+  // bank's pending word is full, claims that bank's port for the next cycle.
+  // A load of the bank in L then yields its read, and the scheduler makes it
+  // again in the next cycle. A load of a slot whose header is still pending
+  // yields alike, while the pending word is written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_claim <= '0;
     end else begin
-      slot_claim[0] <= slot_wait & load_valid & !load_slot[0] & slot_valid[0];
-      slot_claim[1] <= slot_wait & load_valid &  load_slot[0] & slot_valid[1];
+      slot_claim[0] <= slot_wait & slot_loaded[0] & slot_valid[0];
+      slot_claim[1] <= slot_wait & slot_loaded[1] & slot_valid[1];
     end
   end
 
-  assign load_yield = load_valid & slot_claim[load_slot[0]];
+  assign load_yield = load_valid & (slot_claim[load_slot[0]] | pend_hit[load_slot[0]]);
 
   // Bank of the last slot taken by each queue. The first TLPs of the queues
   // prefer the banks by the parity of function and class.
@@ -376,31 +387,64 @@ module txarb_ingress (
   assign meta_word = {beat_hdr[13], arrival, dwords, tlp_first};
 
   for (genvar b = 0; b < 2; b++) begin : g_slot_bank
-    logic       load_here;
-    logic       write_here;
-    logic       ce;
-    logic [7:0] address;
+    logic         load_here;
+    logic         drain;
+    logic         write_direct;
+    logic         park;
+    logic         ce;
+    logic         pend_clk;
+    logic         pend_full;
+    logic [7:0]   pend_slot;
+    logic [7:0]   address;
+    logic [127:0] pend_header;
+    logic [33:0]  pend_meta;
 
-    assign load_here  = slot_loaded[b];
-    assign write_here = slot_take[b];
-    assign ce         = load_here | write_here;
-    assign address    = load_here ? load_slot[8:1] : slot_word[b];
+    // Port order: the load, then the pending word, then a new header
+    assign load_here    = slot_loaded[b];
+    assign drain        = pend_full & !load_here;
+    assign write_direct = slot_take[b] & !load_here & !pend_full;
+    assign park         = slot_take[b] & (load_here | pend_full);
+    assign ce           = load_here | drain | write_direct;
+    assign address      = load_here ? load_slot[8:1] : drain ? pend_slot : slot_word[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        pend_full <= 1'b0;
+      else
+        pend_full <= park | (pend_full & load_here);
+    end
+
+    assign pend_valid[b]   = pend_full;
+    assign pend_address[b] = pend_slot;
+
+    txarb_clock_gate u_pend_gate (
+      .clk         (clk),
+      .enable      (park),
+      .test_enable (test_enable),
+      .gated_clk   (pend_clk)
+    );
+
+    always_ff @(posedge pend_clk) begin
+      pend_slot   <= slot_word[b];
+      pend_header <= beat_hdr;
+      pend_meta   <= meta_word;
+    end
 
     txarb_sram_sp #(.WIDTH(128)) u_header (
       .clk          (clk),
       .enable       (ce),
-      .write_enable (write_here),
+      .write_enable (drain | write_direct),
       .address      (address),
-      .write_data   (beat_hdr),
+      .write_data   (drain ? pend_header : beat_hdr),
       .read_data    (header_data[b])
     );
 
     txarb_sram_sp #(.WIDTH(34)) u_meta (
       .clk          (clk),
       .enable       (ce),
-      .write_enable (write_here),
+      .write_enable (drain | write_direct),
       .address      (address),
-      .write_data   (meta_word),
+      .write_data   (drain ? pend_meta : meta_word),
       .read_data    (meta_data[b])
     );
   end
