@@ -267,8 +267,8 @@ cleared.
   words instead of counting them.
 * Slot banks. A read in L that yields its port to an ingress header write
   and is made again in the next cycle (scheduler design, section 5.1) is not
-  modelled, nor are the bank claim and the bank choice of ingress (storage
-  design, section 2.2).
+  modelled, nor are the pending words, the bank claim and the bank choice of
+  ingress (storage design, section 2.2).
 * Quantum writes from the configuration, egress backpressure
   (``egress_ready`` is always high), resets after the start, and the header
   and data contents beyond function, class and arrival number.

@@ -459,9 +459,10 @@ after synthesis as in run final14 (14,389), the routed block would hold about
 131,000 instances, above the limit. The global route of run mend1 counts
 131,217, so the limit is missed and the miss is an open item. Six contexts
 per DRR engine and a slot-bank flop per queue in ingress take the synthesis
-of commit 55d93d6 to 128,815 cells (run mend3), so with the same growth the
-routed block would hold about 143,000. No routed database of this RTL exists
-yet.
+of commit 55d93d6 to 128,815 cells, and its routed block in run mend3 holds
+144,951 instances without tap, fill and decap (144,933 cells and the 18
+macros), 21,528 above the limit. The pending header words of the slot banks
+add 342 flops to ingress after that run.
 
 7 Known Risks
 =============

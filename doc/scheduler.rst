@@ -438,17 +438,19 @@ then a class with its order probe flag set, then P, then the other classes in
 turn.
 
 The read in L yields its port to an ingress header write when ingress claimed
-the bank of X in the previous cycle (storage design, section 2.2). The claim
-and the item in L are flops, so ``load_yield`` is known early in the cycle.
-The item then does not go on to A1. It is registered into L again and LT is
-read at X again, while no engine is granted, so the loads keep their order,
-no walk moves and no load behind it is lost. A yield costs one load cycle,
-and the load made again never yields, since the claiming write has taken its
-bank. Yields occur only while every free slot of the pool lies in the bank
-that the scheduler loads, at most once per TLP that enters. Ingress
-alternates the slots of each queue between the banks (storage design,
-section 2.2), so a queue that is streamed leaves the other bank to the TLPs
-that enter meanwhile.
+the bank of X in the previous cycle, or when X's header is still in the
+bank's pending word (storage design, section 2.2). The claim, the pending
+word and the item in L are flops, so ``load_yield`` is known early in the
+cycle. The item then does not go on to A1. It is registered into L again and
+LT is read at X again, while no engine is granted, so the loads keep their
+order, no walk moves and no load behind it is lost. A yield costs one load
+cycle, and the load made again never yields, since the bank's pending word
+is written in the yielding cycle and takes no new header. Claims occur only
+while every free slot of the pool lies in the bank that the scheduler loads
+and that bank's pending word is full, at most once per TLP that enters. The
+slots of each queue alternate between the banks whatever the scheduler
+loads, so a streamed queue loads each bank in every other cycle and the
+pending words drain between its loads.
 
 The walk of the loaded class becomes NEXT, with walk slot X. In L, a walk in
 NEXT that is not loaded again becomes READY at ``lt_next`` when

@@ -102,7 +102,8 @@ t+1        Write stage. The cell bank is chosen, a cell is taken from that bank'
            cache, and the four payload lanes are written. When the beat completes a
            group of three cells after cell *3j*, or is the last beat, the link word of
            cell *3j* is pushed into the link write buffer. At the last beat a slot is
-           taken, and the header and metadata are written to its bank.
+           taken, and the header and metadata are written to its bank or to the
+           bank's pending word (section 2.2).
 t+2        ``enq_valid`` with ``enq_func``, ``enq_class`` and ``enq_slot``, after a last
            beat written in t+1.
 =========  ==============================================================================
@@ -121,29 +122,40 @@ does not read in this cycle (its read stage is a register, section 4.2) and
 that has a cached cell. When egress reads neither bank, the bank not taken by
 the previous cell is used. The banks of a TLP therefore alternate unless egress
 forces them, and a later egress read of the TLP alternates too, which leaves
-the other bank to ingress in every other cycle. The slot bank is a bank that
-has a free slot and that the scheduler does not load in this cycle
-(``load_valid`` and ``load_slot[0]`` are scheduler flops). When both qualify,
-the bank that the TLP's queue did not take for its previous TLP is used. A
-flop per queue (``queue_bank``, 768 in all) holds the bank of its last slot,
-and after a reset the first TLP of queue (f, c) takes bank 0 when f and c
-together hold an odd number of ones, and bank 1 otherwise. The slots of a queue therefore alternate between the banks
-unless the scheduler's loads force them, and a queue that is streamed later
-loads both banks in turn and leaves ingress the other one in every cycle.
-While the counts of the two banks' free slots differ by more than 32
-(``slot_skewed``), the bank with more free slots is used instead
-(``slot_prefer``). Both flops are formed from counts of each bank's free
-slots that lag the takes and returns by up to three cycles.
+the other bank to ingress in every other cycle. Each slot bank has a pending
+word (header, metadata and slot, 171 flops) that holds one header write while
+the scheduler loads the bank. The bank's port serves, in this order, the
+scheduler's load, the pending word and a new header. A bank qualifies for a
+last beat when it has a free slot, unless the scheduler loads it in this
+cycle (``load_valid`` and ``load_slot[0]`` are scheduler flops) while its
+pending word is full. When both qualify, the bank that the TLP's queue did
+not take for its previous TLP is used. A flop per queue (``queue_bank``, 768
+in all) holds the bank of its last slot, and after a reset the first TLP of
+queue (f, c) takes bank 0 when f and c together hold an odd number of ones,
+and bank 1 otherwise. The choice does not depend on the bank loaded in the
+cycle, so the slots of every queue alternate between the banks, and a queue
+that is streamed later loads each bank in every other cycle and leaves its
+port free for the pending word in the next. While the counts of the two
+banks' free slots differ by more than 32 (``slot_skewed``), the bank with
+more free slots is used instead (``slot_prefer``). Both flops are formed from
+counts of each bank's free slots that lag the takes and returns by up to
+three cycles.
 
-A last beat that is held only because the one bank with a free slot is being
-loaded claims that bank for the next cycle (``slot_claim``, a flop per bank).
-A scheduler load of the bank in L in that cycle then yields its read
-(``load_yield``), the header and metadata are written instead, and the
-scheduler makes the load again in the next cycle (scheduler design, section
-5.1). A last beat therefore waits at most one cycle for its slot bank. The
-scheduler does not load a full class buffer while egress stops the picks
-(scheduler design, section 5.1), so TLPs that enter under backpressure
-choose their banks freely.
+A header written into the pending word is written to its bank in the next
+cycle in which the scheduler does not load that bank. A scheduler load of the
+slot that the pending word holds yields its read (``load_yield``), the word
+is written instead, and the scheduler makes the load again in the next cycle
+(scheduler design, section 5.1). The pending word takes no new header in that
+cycle, so the load made again does not yield.
+
+A last beat that is held because the one bank with a free slot is loaded
+while its pending word is full claims that bank for the next cycle
+(``slot_claim``, a flop per bank). A scheduler load of the bank in L in that
+cycle then yields its read, the pending word is written, and the new header
+takes the pending word. A last beat therefore waits at most one cycle for its
+slot bank. The scheduler does not load a full class buffer while egress
+stops the picks (scheduler design, section 5.1), so TLPs that enter under
+backpressure find both banks free.
 
 The beat waits in the beat register while any of the following holds:
 
@@ -151,7 +163,7 @@ The beat waits in the beat register while any of the following holds:
 - no bank that egress leaves free has a cached cell;
 - a link word is due and the link write buffer of its bank held more than two
   words at the start of the cycle;
-- at the last beat, no bank that the scheduler does not load has a free slot.
+- at the last beat, no bank qualifies for the slot.
 
 The first applies only to a TLP started without room. The longest time that
 each of the other three holds ``dma_ready`` low is given in the interface
@@ -368,10 +380,11 @@ Macro group     Port use, in priority order                 Other requests in th
 ==============  ==========================================  ==========================================
 Payload, bank   1. egress read (E1 flops)                   ingress writes the other bank, or waits
 *b*             2. ingress cell write
-Header and      1. claimed ingress write (``slot_claim``)   ingress writes the other bank, or waits
-metadata, *b*   2. scheduler load (``load_valid``)          and claims the bank for the next cycle,
-                3. ingress write at the last beat           and a scheduler load that yields is made
-                                                            again
+Header and      1. scheduler load (``load_valid``), unless  a new header takes the pending word if
+metadata, *b*   the bank is claimed (``slot_claim``) or     it is empty, or the other bank, or waits
+                the pending word holds the loaded slot      and claims the bank for the next cycle;
+                2. pending word write                       a scheduler load that yields is made
+                3. ingress write at the last beat           again
 Cell link, *b*  1. write of the initialization pass         the buffer keeps its words, and a refill
                 2. link walk read                           waits
                 3. buffer drain write

@@ -107,8 +107,8 @@ split 195 clock nets (final12: 186), the global route ended at -26.4 ps of
 setup (final12: -8.0 ps) and the routed ECO took setup from -66.0 to
 +1.0 ps with 4,050 swaps.
 
-The mended RTL has no routed database. It synthesizes to 128,815 cells and
-32,333 um2 with the macros (run mend3, 55d93d6), 21,289 cells more than the
+The mended RTL of 55d93d6 synthesizes to 128,815 cells and
+32,333 um2 with the macros (run mend3), 21,289 cells more than the
 RTL at the freeze, most of them in the six contexts of each DRR engine and
 in the 768 slot-bank flops of ingress with their decode (5,348 cells and
 675 um2 against 6190dc5, run full3). At the fixed outline it fills 56.1% of
@@ -116,8 +116,8 @@ the core at the floorplan, beyond the 52 +/- 1% that the floorplan check
 holds, and an outline from 52% would exceed the die-area limit, so the
 outline is kept and the miss is listed (`signoff/pending`, `utilization`);
 the floorplan check reports a listed miss as open and fails on any other.
-The routed block will exceed the plan's limit of 123,423 instances, which
-the global route of run mend1 already did with 131,217 (`instances`).
+Its routed block in run mend3 holds 144,951 instances, above the plan's
+limit of 123,423 (`instances`).
 
 Run mend3 is `make signoff` of the head's RTL in a clean clone of 55d93d6
 (record `runs/mend_3.rst`). After the tree its setup is at -74.9 ps and
@@ -178,19 +178,6 @@ route (`make flow-eco`) sweeps the whole die in its detailed route and has
 not finished, so it is not part of `make signoff` (records `runs/eco_2.rst`,
 `runs/closure_3.rst`); `make signoff` repairs setup, slew and hold on the
 route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
-
-A load whose slot-bank read yields to an ingress header write costs one
-load cycle. Yields occur only while every free slot lies in the bank that
-the scheduler loads, so a queue whose slots all lie in one bank, streamed
-while TLPs enter at one per cycle, would be loaded at about half the rate
-once the other bank is full. Each queue alternates its slots between the
-banks when both banks qualify, but a TLP that enters while the scheduler
-loads takes the other bank whatever its queue's last one was. TLPs of two
-functions that enter in turn beside a stream that alternates its banks
-therefore each land in one bank, and such a queue, streamed later while
-the other bank fills, would meet the yields. This weakness was found by
-reasoning; no bench input builds such a queue, and none measures the rate
-on one.
 
 The mutant check catches 29 of 30 random mutants and 19 of 20 in control
 logic (survivors 6, in the pick's beat count, and 93, in the DRR's window
