@@ -148,6 +148,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(TXARB_ROOT)/flow/global_route_repair.tcl
 # Run mend3 still took its markers from 101 to 87, 72 and 29 in passes 10 to
 # 13, all of them in one pin-access window, so the router may go on to pass 20.
 export DETAILED_ROUTE_END_ITERATION = 20
+# Markers left after the last pass are rerouted once or twice with their
+# neighbourhood (route_repair.tcl).
+export POST_DETAIL_ROUTE_TCL  = $(TXARB_ROOT)/flow/route_repair.tcl
 # The routed block's last setup, slew and hold misses are repaired before the
 # fill step by threshold-voltage swaps only (vt_eco.tcl), which change no
 # wire. On run final7's route, with the flow's own extraction, 1,240 setup
