@@ -42,7 +42,7 @@
       "+test=pool+older_reads+read_before_posted+posted_withheld",
       "+test=sched+fronts+reuse+posted_read_rate",
       "+test=reset_core+reset_cfg+posted_turns+weight_drop+room_ready+core_reset_word",
-      "+test=random+deep_queue_rate+stream_bank_rate",
+      "+test=random+deep_queue_rate+stream_bank_rate+bank_run_rate",
       "+test=random +seed=7 +cfg_period_ns=4.4"
     ]
   },

@@ -68,7 +68,7 @@ bench-trace: bench-build
 # A bench may not override the design's parameters, so each depth is built
 # from a copy of the top with its default changed.
 BENCH_DEPTH_RUNS ?= test=workload test=read_alone_writes+deficit_fill+class_pair_rate+posted_withheld+refill_order \
-                    test=light_shares test=deep_queue_rate test=stream_bank_rate
+                    test=light_shares test=deep_queue_rate test=stream_bank_rate test=bank_run_rate
 
 bench-depth: $(BENCH_DIR)/cells.v
 	@for depth in $(BENCH_DEPTHS); do \

@@ -4,7 +4,7 @@
 
   function automatic bit port_fault_run(string name);
     return name == "weight_drop" || name == "room_ready" || name == "core_reset_word" ||
-           name == "deep_queue_rate" || name == "stream_bank_rate";
+           name == "deep_queue_rate" || name == "stream_bank_rate" || name == "bank_run_rate";
   endfunction
 
   task automatic run_port_fault(string name);
@@ -16,6 +16,8 @@
       run_deep_queue_rate();
     else if (name == "stream_bank_rate")
       run_stream_bank_rate();
+    else if (name == "bank_run_rate")
+      run_bank_run_rate();
     else
       run_core_reset_word();
   endtask
@@ -396,6 +398,139 @@
       stream_bank_phase(CLASS_CPL, quanta[i]);
       stream_bank_phase(CLASS_P, quanta[i]);
     end
+  endtask
+
+  // ==========================================================================
+  // bank_run_rate: egress rate while completions refill one slot bank
+  // ==========================================================================
+
+  // Reads of one function fill the pool with tx_ready low. While they leave
+  // at one per cycle, completions of two functions of another PF (quanta 1023
+  // and a few beats) enter in strict turn, so the scheduler's loads of the
+  // reads decide the slot bank of each of them. The completions have no
+  // credits until the last read has left. They are then opened, and each
+  // function is kept as deep as it was, which leaves the pool nearly full.
+  // Every window of 1,000 cycles must send 990 TLPs, and dma_ready may fall
+  // for one cycle at a time under TLPs started with room, as in room_ready.
+  int bank_run_slowest = 1 << 30;
+
+  task automatic bank_run_phase(int read_func, int first, int second, int quantum, int reads);
+    int    funcs[$];
+    int    classes[$];
+    int    least[$];
+    int    turn;
+    int    waited;
+    int    fewest;
+    int    most;
+    int    picks;
+    int    slowest;
+    string what;
+    what = $sformatf("%0d reads of function %0d, completions of functions %0d and %0d with quanta 1023 and %0d",
+                     reads, read_func, first, second, quantum);
+
+    // Both resets fall between the clock edges
+    @(negedge core_clk);
+    #(0.17);
+    credits_ample();
+    fc_class_on = 3'b000;
+    tx_stop     = 1'b1;
+    start_up();
+
+    // Posted and non-posted credits ample, one completion update of none
+    fc_class_on = 3'b011;
+    for (int c = 0; c < 3; c++)
+      fc_dirty[c] = 1'b1;
+    fc_send(CLASS_CPL, 0, 0);
+
+    cfg_push_quantum(read_func, 1023);
+    cfg_push_quantum(first, 1023);
+    cfg_push_quantum(second, quantum);
+    wait_cfg_sent();
+    wait_cycles(MODE_SETTLE);
+
+    room_what       = what;
+    ready_low_run   = 0;
+    ready_low_most  = 0;
+    ready_low_count = 0;
+    ready_low_over  = 0;
+    room_watch      = 1'b1;
+
+    // Reads with tx_ready low
+    for (int n = 0; n < reads; n++)
+      src_push(read_func, CLASS_NP, 0);
+    wait_waiting(reads, 4 * reads);
+    if (func_waiting[read_func] != reads)
+      fail($sformatf("%s: %0d of the reads entered", what, func_waiting[read_func]));
+
+    // Reads leave while completions enter in strict turn
+    tx_stop = 1'b0;
+    turn    = 0;
+    waited  = 0;
+    while (func_waiting[read_func] > 0 && waited < 4 * reads) begin
+      while (src_q.size() < 4) begin
+        src_push((turn % 2 == 0) ? first : second, CLASS_CPL, 0);
+        turn++;
+      end
+      @(posedge core_clk);
+      #(0.05);
+      waited++;
+    end
+    src_clear();
+    if (func_waiting[read_func] > 0)
+      fail($sformatf("%s: %0d reads still queued after %0d cycles", what, func_waiting[read_func], waited));
+    $display("  %s: reads gone after %0d cycles, %0d and %0d completions queued", what, waited,
+             func_waiting[first], func_waiting[second]);
+
+    // Completion credits, both functions kept as deep as they are
+    funcs   = '{first, second};
+    classes = '{CLASS_CPL, CLASS_CPL};
+    least   = '{func_waiting[first], func_waiting[second]};
+    fc_class_on = 3'b111;
+    fc_dirty[CLASS_CPL] = 1'b1;
+    repeat (20) begin
+      @(posedge core_clk);
+      #(0.05);
+      keep_backlog(funcs, classes, least, 8);
+    end
+    fewest  = 1 << 30;
+    most    = 0;
+    slowest = 1 << 30;
+    for (int window = 0; window < 3; window++) begin
+      stat_clear();
+      repeat (1000) begin
+        @(posedge core_clk);
+        #(0.05);
+        keep_backlog(funcs, classes, least, 8);
+        fewest = (func_waiting[first] < fewest) ? func_waiting[first] : fewest;
+        fewest = (func_waiting[second] < fewest) ? func_waiting[second] : fewest;
+        most   = (db.size() > most) ? db.size() : most;
+      end
+      picks   = per_kcycle(stat_tx_tlps);
+      slowest = (picks < slowest) ? picks : slowest;
+      rate_check($sformatf("%s, window %0d", what, window), picks);
+    end
+    room_watch = 1'b0;
+    bank_run_slowest = (slowest < bank_run_slowest) ? slowest : bank_run_slowest;
+
+    // A rate measured on a queue that ran dry says nothing
+    if (fewest < 16)
+      fail($sformatf("%s: a queue ran down to %0d TLPs", what, fewest));
+    $display("  %s: at least %0d TLPs per 1000 cycles, %0d or more queued in each function, at most %0d slots held",
+             what, slowest, fewest, most);
+    $display("  %s: dma_ready low in %0d cycles under TLPs started with room, longest %0d", what, ready_low_count,
+             ready_low_most);
+    src_clear();
+    drain(8000, what);
+  endtask
+
+  task automatic run_bank_run_rate();
+    bank_run_slowest = 1 << 30;
+    bank_run_phase(45, 14, 146, 2, 438);
+    bank_run_phase(7, 200, 36, 4, 420);
+    bank_run_phase(90, 121, 33, 1, 404);
+    bank_run_phase(230, 59, 187, 3, 440);
+    bank_run_phase(129, 52, 248, 2, 400);
+    $display("FIGURE picks_per_kcycle %0d", bank_run_slowest);
   endtask
 
   // ==========================================================================
