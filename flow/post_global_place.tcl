@@ -1,5 +1,5 @@
 # ============================================================================
-# post_global_place.tcl : port registers moved, scan chains stitched
+# post_global_place.tcl : port registers, scan chains and scan-enable tree
 # ============================================================================
 
 # The channels' partial blockages (channel_blockages.tcl) bound the global
@@ -16,3 +16,4 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 puts "post_global_place: $partial_blockages partial blockages removed"
 source $::env(TXARB_ROOT)/flow/port_registers.tcl
 source $::env(TXARB_ROOT)/flow/scan_stitch.tcl
+source $::env(TXARB_ROOT)/flow/test_pin_tree.tcl

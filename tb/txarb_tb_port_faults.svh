@@ -530,7 +530,7 @@
     bank_run_phase(90, 121, 33, 1, 404);
     bank_run_phase(230, 59, 187, 3, 440);
     bank_run_phase(129, 52, 248, 2, 400);
-    $display("FIGURE picks_per_kcycle %0d", bank_run_slowest);
+    $display("  bank_run_rate: lowest window %0d TLPs per 1000 cycles", bank_run_slowest);
   endtask
 
   // ==========================================================================
