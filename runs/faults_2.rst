@@ -120,7 +120,42 @@ passes on the mended RTL at all three depths, with 996 to 999 TLPs in every
 window of 1,000 cycles, ``tx_valid`` low for at most 4 cycles while TLPs
 were queued and ``dma_ready`` never low under TLPs started with room.
 
-6 Runs Outside the Sign-Off Bench
+6 Fault Left by the Fourth Mend
+===============================
+
+The run below fails on 9e522c2 (equal in its RTL to 55d93d6), the RTL with
+the mends of sections 2 to 5.
+
+==========================================================================  =================================  ============================================
+Fault                                                                       Rule (document, section)           Bench run
+==========================================================================  =================================  ============================================
+With the reads of one function streamed while completions of two           Interface, 4.4 and 9; Scheduler,   ``bank_run_rate``
+functions of another PF entered in turn, and those two then kept deep,      5.1; Storage, 2.2 and 5
+egress sent 569 to 785 TLPs per 1,000 cycles at depths 1 and 3
+==========================================================================  =================================  ============================================
+
+Under egress backpressure the DMA engines queue 400 to 440 reads of
+function X. Once ``tx_ready`` rises, X's reads leave at one per cycle while
+completions of functions A and B of another PF (quanta 1023 and 1 to 4)
+enter in strict turn, and completion credits then open with A and B kept
+222 to 230 deep. While X was loaded in every cycle, an entering TLP took the
+slot bank that was not loaded, whatever its queue had taken last, so A's
+slots landed in one bank and B's in the other. A, streamed later, loaded one
+bank in long runs, and while the other bank was full each entering TLP
+claimed the loaded bank and made a load yield. The TLPs that entered took
+the slots that the run freed, in the same bank, so the one-bank runs renewed
+themselves. The mend in f5d0caa gives each slot bank a pending header word,
+so the bank choice follows the queue's alternation and no longer the load
+of the cycle, and a header waits in the word until its bank's port is free.
+
+The run fails on 9e522c2 in each of its five variations at depths 1 and 3,
+with lowest windows of 596 at depth 1 and 569 at depth 3. On the mended RTL
+it passes at both depths, with 996 to 1,000 TLPs in every window and
+``dma_ready`` never low under TLPs started with room. The mended RTL passes
+``stream_bank_rate`` at depths 1, 2 and 3, and the sign-off bench and the
+depth runs at depths 2 and 3 pass with it.
+
+7 Runs Outside the Sign-Off Bench
 =================================
 
 ``cfg_reset_skew`` forces internal nets of the configuration path to model

@@ -32,7 +32,7 @@ the interface specification showed at the ports of release 1.0 and of the
 later RTL, and the constraints time the test pins in scan shift. The faults,
 the sections that state their rules, and the bench runs that fail before
 each mend and pass after it are listed in `runs/faults_2.rst`. The last of
-them, `stream_bank_rate`, fails on 5e14e47 at window depths 1, 2 and 3 and
+them, `bank_run_rate`, fails on 9e522c2 at window depths 1 and 3 and
 passes on the head. `make bench` runs the sign-off bench at window depth 1,
 `make bench-depth` the runs that depend on the depth at depths 1 to 3, and
 `make bench-skew` and `make bench-order` the two runs that read or force
