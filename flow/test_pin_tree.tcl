@@ -120,3 +120,6 @@ proc tree_build {port_name fanout masters} {
 }
 
 tree_build scan_en $tree_fanout $tree_masters
+
+# The new buffers take the supply rules of the power grid
+global_connect
