@@ -343,7 +343,12 @@ scan input, so shift needs no value of ``test_mode``. Run final14's shift
 figures above were taken with both pins held at 1. In the sign-off of run
 mend3 (55d93d6), the first layout timed with these constraints, setup from
 ``scan_en`` misses by 210 ps at SS on 132 scan enables and is met at TT and
-FF, and the hold of both pins is met at every corner. The setup figures above come from the timing model of run full6, in
-which ``scan_en`` reached the 19,956 scan enables through 56 levels of
-buffers and had to settle 6.6 ns before the capture edge at SS. With the
-3.0 ns budget that would leave about 0.4 ns of the 10 ns period.
+FF, and the hold of both pins is met at every corner. The setup figures
+above come from the timing model of run full6, in which ``scan_en`` reached
+the 19,956 scan enables through 56 levels of buffers and had to settle
+6.6 ns before the capture edge at SS. That chain was built by the
+placement's repair under its fanout limit. The flow now replaces it after
+global placement by a buffer tree of three levels with at most 24 loads per
+buffer, which on the global placement of run mend4 reaches the last scan
+enable 1.1 ns after the pin at SS, with ideal clocks and placement
+parasitics. No sign-off has yet timed the tree.

@@ -68,7 +68,10 @@ set, since ``func`` holds them constant and ``shift`` times them at 100 MHz.
 In run mend3 (55d93d6), the first layout whose sign-off times the test
 pins in ``shift``, setup from ``scan_en`` misses the budget by 210 ps at SS
 on 132 scan enables (worst at ``u_drr.slot_old_q[330]``) and is met at TT
-and FF, and the hold of both pins is met at SS, TT and FF.
+and FF, and the hold of both pins is met at SS, TT and FF. The miss came
+from a chain of buffers that the placement's repair built on ``scan_en``
+under the fanout limit. The flow replaces it after global placement by a
+buffer tree of three levels with at most 24 loads per buffer.
 
 2.3 Crossings and resets
 ------------------------

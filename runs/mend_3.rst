@@ -153,9 +153,10 @@ to a window entry's clock-gate enable). In shift, setup is met at TT
 miss is the scan link above, so the hold of both test pins is met at every
 corner. The routed picture is below.
 
-.. image:: mend3_route.png DRC (130 of 650 windows), IR drop,
-power, equivalence, gate-level simulation, crossings, clocks, the bench,
-coverage and mutants pass.
+DRC (130 of 650 windows), IR drop, power, equivalence, gate-level
+simulation, crossings, clocks, the bench, coverage and mutants pass.
+
+.. image:: mend3_route.png
 
 The own checks after it give an SLVT share of 14.08% (pass), nothing
 above M7 in the GDS, LEF and DEF (pass), a die aspect of 4.000 (pass),

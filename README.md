@@ -38,18 +38,15 @@ passes on the head. `make bench` runs the sign-off bench at window depth 1,
 `make bench-skew` and `make bench-order` the two runs that read or force
 nets inside the design.
 
-The mended RTL is **not signed off**: its layout, run mend3 of 55d93d6,
-was routed and signed off with `SIGNOFF FAIL` on 29 router markers in one
-window, 4 shorts and two timing misses. Release 1.0 at b98060c (run
-final14) is the last finished, signed-off layout, and the targets below are its figures
-unless a row names a later run. The layouts of the mended RTL so far are
-run mend1 of 7f4f00c (record `runs/mend_1.rst`), stopped at 1,307 router
-markers after pass 9, run full2 of 8d1f638 (record `runs/mend_2.rst`),
-which ended in pass 3 of its detailed route when the machine that held its
-build folder was replaced, and run mend3 of the head's RTL (record
-`runs/mend_3.rst`), described under *Status*. The ECO scripts that are not
-part of `make signoff` stay in `flow/` (`make flow-eco`, run last on the
-route of run final4).
+The mended RTL is **not signed off**. No layout of it has finished: the
+layouts of the head's RTL, runs mend4 and mend5 (record `runs/mend_4.rst`),
+had not reached the end of their detailed route when this state of `main`
+was recorded, and the last finished layout of a mended RTL, run mend3 of
+55d93d6, ended in `SIGNOFF FAIL`. Release 1.0 at b98060c (run final14) is
+the last finished, signed-off layout, and the targets below are its figures
+unless a row names a later run. The ECO scripts that are not part of `make
+signoff` stay in `flow/` (`make flow-eco`, run last on the route of run
+final4 at 7976741).
 
 ## Targets
 
@@ -107,70 +104,45 @@ split 195 clock nets (final12: 186), the global route ended at -26.4 ps of
 setup (final12: -8.0 ps) and the routed ECO took setup from -66.0 to
 +1.0 ps with 4,050 swaps.
 
-The mended RTL of 55d93d6 synthesizes to 128,815 cells and
-32,333 um2 with the macros (run mend3), 21,289 cells more than the
-RTL at the freeze, most of them in the six contexts of each DRR engine and
-in the 768 slot-bank flops of ingress with their decode (5,348 cells and
-675 um2 against 6190dc5, run full3). At the fixed outline it fills 56.1% of
-the core at the floorplan, beyond the 52 +/- 1% that the floorplan check
-holds, and an outline from 52% would exceed the die-area limit, so the
-outline is kept and the miss is listed (`signoff/pending`, `utilization`);
-the floorplan check reports a listed miss as open and fails on any other.
-Its routed block in run mend3 holds 144,951 instances, above the plan's
-limit of 123,423 (`instances`).
+The RTL at the head synthesizes to 130,318 cells and 32,546 um2 with the
+macros (run mend4, f5d0caa), 22,792 cells more than the RTL at the
+freeze, most of them in the six contexts of each DRR engine, the 768
+slot-bank flops of ingress and the slot banks' two pending header words. At
+the fixed outline it fills 56.4% of the core at the floorplan, beyond the
+52 +/- 1% that the floorplan check holds, and an outline from 52% would
+exceed the die-area limit, so the outline is kept and the miss is listed
+(`signoff/pending`, `utilization`); the floorplan check reports a listed
+miss as open and fails on any other. The routed block of run mend3 held
+144,951 instances, above the plan's limit of 123,423 (`instances`).
 
-Run mend3 is `make signoff` of the head's RTL in a clean clone of 55d93d6
-(record `runs/mend_3.rst`). After the tree its setup is at -74.9 ps and
-hold at +5.0 ps, and after the repair that follows the global route, with
-no overflow at 1,710,164 um, setup is at -8.8 ps (TNS -0.022 ns) and hold
-at +4.4 ps, closer than any earlier layout of the mended RTL at that stage
-(mend1: -14.3 ps and -1.9 ps). The global-routed block holds 144,951
-instances. Its detailed route converged from 143,048 markers after pass 0
-to 4,729 after pass 3 and 29 after the flow's last pass, 13, all of them in
-one window of 7 x 12 um on M2 to M4 at x 137 to 144 um, y 62 to 74 um, the
-pin-access window of the DRR logic that held most of mend1's markers. The
-routed ECO's threshold-voltage swaps left setup at -18.6 ps on 9 endpoints,
-hold at +0.9 ps and 7 pins over their slew limit at SS, on its own
-extraction. Its sign-off ends in `SIGNOFF FAIL`, with 24 checks passed
-and 3 failed: `routing` and `lvs` on the 29 markers and 7 shorts of that
-window, and `slack` on hold at FF by 0.7 fs on one scan link
-(`u_window.g_buffer[6]` to `u_window.g_buffer[0]`) and on shift setup at
-SS (below). Setup in func is met at SS, TT and FF (+3.8 ps at SS), and DRC, IR drop,
-power, equivalence, gate-level simulation, crossings, clocks, the bench,
-coverage and mutants pass. The own checks fail on the listed utilization
-(56.06%) and leave the instances open (144,951); the SLVT share (14.08%),
-layers and aspect pass, and so do the scan shift through all 17 chains and
-the four-state simulation. The layout is therefore **not signed off**.
-Clearing the 29 markers by a scripted ECO on the routed database, and the
-hand-off fault checks, are the next work.
+Run mend3 (record `runs/mend_3.rst`) is the furthest layout of a mended
+RTL. Its sign-off ended in `SIGNOFF FAIL` on three checks: `routing` and
+`lvs` on 29 router markers with 7 shorts, all in one pin-access window of
+the DRR logic, left after the flow's last router pass, and `slack` on hold
+at FF by 0.7 fs on one scan link (`u_window.g_buffer[6]` to
+`u_window.g_buffer[0]`) and on shift setup from `scan_en` (-210.4 ps at SS
+on 132 scan enables). Its setup in func was met at SS, TT and FF (+3.8 ps
+at SS), and the other checks passed. Two flow changes answer the first and
+the last of these misses, and both are in runs mend4 and mend5:
 
-![routed block of run mend3](runs/mend3_route.png)
+- The router may go on to pass 20, and `flow/route_repair.tcl`, after the
+  detailed route, unroutes the nets around any markers left (up to 500) and
+  routes them again, at most twice while the count falls. On the stock gcd
+  block with its route stopped after pass 1 it took 12 markers to 1 in its
+  first round and to 2 in its second; it has not yet run on this block.
+- The shift miss came from the placement's repair, which made the
+  `scan_en` net a chain of some 60 buffers in series, 6.4 ns long at SS.
+  `flow/test_pin_tree.tcl` replaces the chain after global placement by a
+  tree of three levels with at most 24 loads per buffer; on run mend4's
+  global placement the last scan enable is then reached at 4,135 ps instead
+  of 9,371 ps (shift at SS, ideal clocks and placement parasitics).
 
-The earlier layouts did not finish either. Run mend1 (five contexts) took
-its RTL through the global route with no overflow, setup at -14.3 ps and
-hold at -1.9 ps, and its detailed route had 1,307 markers after pass 9 and
-was stopped. The markers lay in two windows, shown below on the
-global-routed placement: 557 over the queue's tail-table macro on M5 and M6,
-where the global route saw no overflow, and 1,059 at pin access in the DRR
-logic around the first-level buffers of the window buffers' entry clock
-trees (pass 5, 1,708 markers). Run full2 (8d1f638, six contexts, those
-buffers on a 5 um grid) reached its detailed route with setup at -29.9 ps
-and hold at +1.6 ps after the repair that follows the global route, and had
-23,779 markers after pass 2 and 8,064 at 80% of pass 3 (mend1: 4,149 after
-pass 3) when the machine that held its build folder was replaced. A global
-route with less M5 and M6 capacity over the queue macros moves wires off
-the tail table, but the global router then stops the repair with GRT-0183
-(runs fix2 and fix2c), so that window and the denser logic remain the open
-risks of the detailed route.
+[[LAYOUT-STATUS]]
 
-![router markers of run mend1 after pass 5, on its global-routed placement](runs/mend1_markers.png)
-
-The constraints time `scan_en` and `test_mode` in shift mode with the
-3.0 ns port budget. In run mend3's sign-off, setup from `scan_en` misses by
-210 ps at SS on 132 scan enables and is met at TT and FF, and the hold of
-both pins is met at every corner (`shift_test_pins`). The hand-off checks'
-planted faults (`make handoff-check-fault`) have not been run on a layout
-of the mended RTL.
+The hold miss of 0.7 fs on one scan link has no flow change of its own;
+whether it recurs is known only from a signed-off layout. The hand-off
+checks' planted faults (`make handoff-check-fault`) have not been run on a
+layout of the mended RTL.
 
 A form of `posted_turns` failed once on the release 1.0 RTL and was not
 kept, and is listed in `signoff/pending`. The ECO with repair buffers and an incremental
@@ -182,15 +154,16 @@ route by threshold-voltage swaps instead (`signoff/pending`, `eco_stage`).
 The mutant check catches 29 of 30 random mutants and 19 of 20 in control
 logic (survivors 6, in the pick's beat count, and 93, in the DRR's window
 check at A1), and the bench reaches 100% of the RTL's lines and 99.37% of
-its branches (run ci40, a19b61f). Neither survivor has a test that catches
+its branches (run ci43, b273b2d). Neither survivor has a test that catches
 it; the record Mutant Runs, section 4, gives the reasons to hold them
 equivalent.
 
-`make test` (CI) passed on a clean clone of 95d3473 in 1,161 s (run ci41),
-after run mend3 had ended its layout, and on a19b61f in 1,640 s beside its
-clock tree (run ci40), against the 20 minutes aimed at; the commit after
-95d3473 changes the README and run records only. Release 1.0's
-CI took 671 s alone (run ci21).
+`make test` (CI) passed on a clean clone of b273b2d in 2,531 s (run
+ci43), beside the layout runs mend4 and mend5, against the 20 minutes aimed
+at; the commits after b273b2d change documents and run records only. On
+1e0fbc6 it failed in 2,482 s (run ci42), in the global-placement check, on
+the unconnected supply pins of the scan-enable tree's buffers, which
+b273b2d joins. Release 1.0's CI took 671 s alone (run ci21).
 
 ## Layout of the repository
 
