@@ -464,8 +464,9 @@ after synthesis as in run final14 (14,389), the routed block would hold about
 per DRR engine and a slot-bank flop per queue in ingress take the synthesis
 of commit 55d93d6 to 128,815 cells, and its routed block in run mend3 holds
 144,951 instances without tap, fill and decap (144,933 cells and the 18
-macros), 21,528 above the limit. The pending header words of the slot banks
-add 342 flops to ingress after that run.
+macros), 21,528 above the limit. With the slot banks' pending header words
+the synthesis gives 130,318 cells and the global-routed block of run mend4
+holds 147,918 instances, 24,495 above the limit.
 
 7 Known Risks
 =============

@@ -64,18 +64,41 @@ Worst slack from        +571.2 ps             +5,714.3 ps
 scan_en
 ======================  ====================  =====================
 
+Run mend5's placement, with the tree, ends with 133,630 cells (LVT 28.7%,
+RVT 58.4%, SLVT 12.9%), setup at -117.6 ps and TNS at -23.0 ns in func at
+SS, and a trial global route with no overflow at 1,578,608 um. In shift at
+SS its worst slack from ``scan_en`` is +6,047.1 ps, with the last scan
+enable reached at 3,897 ps. The picture below shows mend5's placed block,
+macros in blue.
+
+.. image:: mend5_place.png
+
 4 Clock Tree and Global Route
 =============================
 
-The table below gives the tree and the global route of run mend4 after
-each stage's repair, against run mend3, in the flow's own mode.
+The table below gives the tree and the global route of both runs after each
+stage's repair, against run mend3, in the flow's own mode: setup at SS and
+hold at FF, with placement parasitics after the tree and global-route
+parasitics after the global route.
 
-==============  ===============================  ==============================
-Stage           mend4                            mend3
-==============  ===============================  ==============================
-Clock tree      setup -78.0 ps (at               setup -74.9 ps, TNS -0.100
-                ``scan_out[1]``); hold +5.0 ps   ns; hold +5.0 ps
-Global route    0 overflow, 1,720,209 um         0 overflow, 1,710,164 um;
-                                                 setup -8.8 ps, TNS -0.022
-                                                 ns; hold +4.4 ps
-==============  ===============================  ==============================
+==============  ============================  ============================  ============================
+Stage           mend4                         mend5                         mend3
+==============  ============================  ============================  ============================
+Placement       setup -121.0 ps, TNS -23.0    setup -117.6 ps, TNS -23.0    setup -162.6 ps, TNS -65.6
+                ns; 133,065 cells             ns; 133,630 cells             ns; 132,459 cells
+Clock tree      setup -78.0 ps, TNS -0.137    setup -27.4 ps, TNS -0.036    setup -74.9 ps, TNS -0.100
+                ns; hold +5.0 ps with 5,976   ns; hold +5.0 ps with 9,575   ns; hold +5.0 ps with 7,988
+                hold buffers                  hold buffers                  hold buffers
+Global route    0 overflow, 1,720,209 um;     [[MEND5-GRT]]                 0 overflow, 1,710,164 um;
+                setup -28.8 ps, TNS -1.140                                  setup -8.8 ps, TNS -0.022
+                ns; hold -0.6 ps; 147,918                                   ns; hold +4.4 ps; 144,951
+                instances                                                   instances
+==============  ============================  ============================  ============================
+
+Mend4's worst path after the tree ends at the scan output ``scan_out[1]``.
+Mend5's tree needed 3,599 more hold buffers than mend4's: the scan-enable
+tree reaches the scan enables sooner than the chain did, so more of them
+fall under the hold margin against the clock tree, which the flow's mode
+times with both test pins free. The instance counts are those of the
+global-routed database without tap, fill and decap, macros included, against
+the plan's limit of 123,423 (``signoff/pending``, ``instances``).

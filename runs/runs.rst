@@ -100,7 +100,13 @@ mend3_place     55d93d6    detailed place    -162.6     -65.6       \-        0 
 mend3_cts       55d93d6    clock tree        -74.9      -0.100      +5.0 ps   \-        \-        \-        32,333
 mend3_grt       55d93d6    global route      -8.8       -0.022      +4.4 ps   0         \-        144,951   32,333
 mend3_route     55d93d6    sign-off          +3.8       0           -0.7 fs   0         29        144,951   32,333
-==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
+mend4_synth     f5d0caa    synthesis         \-         \-          \-        \-        \-        130,318   32,546
+mend4_place     f5d0caa    detailed place    -121.0     -23.0       \-        0         \-        133,065   32,546
+mend4_cts       f5d0caa    clock tree        -78.0      -0.137      +5.0 ps   \-        \-        \-        32,546
+mend4_grt       f5d0caa    global route      -28.8      -1.140      -0.6 ps   0         \-        147,918   32,546
+[[MEND4-ROUTE]]mend5_place     f5d0caa    detailed place    -117.6     -23.0       \-        0         \-        133,630   32,546
+mend5_cts       f5d0caa    clock tree        -27.4      -0.036      +5.0 ps   \-        \-        \-        32,546
+[[MEND5-GRT]]==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
 made before the top elaborated from a commit. The records of the runs that
@@ -211,4 +217,6 @@ folder was replaced. ``full3_synth`` is the synthesis of 6190dc5, whose run
 ended in global placement for the same reason. Run mend3 is ``make signoff`` in a clean
 clone of 55d93d6, the slot-bank mend (``mend_3.rst``); its placement row
 gives the placement report's trial global route, and its global-route row
-the instance count of the global-routed database.
+the instance count of the global-routed database. Runs mend4 and mend5 lay
+out the RTL of f5d0caa with the flows of 4af8782 and 1e0fbc6, the second
+with the scan-enable tree (``mend_4.rst``).
