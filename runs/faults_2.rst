@@ -129,7 +129,7 @@ the mends of sections 2 to 5.
 ==========================================================================  =================================  ============================================
 Fault                                                                       Rule (document, section)           Bench run
 ==========================================================================  =================================  ============================================
-With the reads of one function streamed while completions of two           Interface, 4.4 and 9; Scheduler,   ``bank_run_rate``
+With the reads of one function streamed while completions of two            Interface, 4.4 and 9; Scheduler,   ``bank_run_rate``
 functions of another PF entered in turn, and those two then kept deep,      5.1; Storage, 2.2 and 5
 egress sent 569 to 785 TLPs per 1,000 cycles at depths 1 and 3
 ==========================================================================  =================================  ============================================

@@ -89,8 +89,8 @@ Placement       setup -121.0 ps, TNS -23.0    setup -117.6 ps, TNS -23.0    setu
 Clock tree      setup -78.0 ps, TNS -0.137    setup -27.4 ps, TNS -0.036    setup -74.9 ps, TNS -0.100
                 ns; hold +5.0 ps with 5,976   ns; hold +5.0 ps with 9,575   ns; hold +5.0 ps with 7,988
                 hold buffers                  hold buffers                  hold buffers
-Global route    0 overflow, 1,720,209 um;     [[MEND5-GRT]]                 0 overflow, 1,710,164 um;
-                setup -28.8 ps, TNS -1.140                                  setup -8.8 ps, TNS -0.022
+Global route    0 overflow, 1,720,209 um;     0 overflow, 1,711,829 um;     0 overflow, 1,710,164 um;
+                setup -28.8 ps, TNS -1.140    repair not ended              setup -8.8 ps, TNS -0.022
                 ns; hold -0.6 ps; 147,918                                   ns; hold +4.4 ps; 144,951
                 instances                                                   instances
 ==============  ============================  ============================  ============================
@@ -102,3 +102,21 @@ fall under the hold margin against the clock tree, which the flow's mode
 times with both test pins free. The instance counts are those of the
 global-routed database without tap, fill and decap, macros included, against
 the plan's limit of 123,423 (``signoff/pending``, ``instances``).
+
+5 Detailed Route
+================
+
+Run mend4's detailed route started from its global-routed database on 12
+threads. Pass 0 ended with 144,117 markers, against 143,048 in run mend3, and the
+run was stopped in pass 1. The route repair of ``route_repair.tcl`` runs
+only after the router's last pass, so it has not run on this block.
+
+6 Not Run
+=========
+
+Neither run reached its routed ECO, fill, sign-off, hand-off views, own
+checks, scan shift simulation or four-state simulation, and ``make
+handoff-check-fault`` was not run. Both runs were stopped at the stages
+named above, with run mend5 in its repair after the global route, whose
+figures are therefore not known. ORFS resumes each run from its last
+finished stage in the same build folder.

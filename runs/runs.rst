@@ -104,9 +104,11 @@ mend4_synth     f5d0caa    synthesis         \-         \-          \-        \-
 mend4_place     f5d0caa    detailed place    -121.0     -23.0       \-        0         \-        133,065   32,546
 mend4_cts       f5d0caa    clock tree        -78.0      -0.137      +5.0 ps   \-        \-        \-        32,546
 mend4_grt       f5d0caa    global route      -28.8      -1.140      -0.6 ps   0         \-        147,918   32,546
-[[MEND4-ROUTE]]mend5_place     f5d0caa    detailed place    -117.6     -23.0       \-        0         \-        133,630   32,546
+mend4_route     f5d0caa    detailed route    \-         \-          \-        \-        144,117   147,918   32,546
+mend5_place     f5d0caa    detailed place    -117.6     -23.0       \-        0         \-        133,630   32,546
 mend5_cts       f5d0caa    clock tree        -27.4      -0.036      +5.0 ps   \-        \-        \-        32,546
-[[MEND5-GRT]]==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
+mend5_grt       f5d0caa    global route      \-         \-          \-        0         \-        \-        32,546
+==============  =========  ================  =========  ==========  ========  ========  ========  ========  =========
 
 The ``RTL`` column names the commit, or the time of the working copy for runs
 made before the top elaborated from a commit. The records of the runs that
@@ -219,4 +221,6 @@ clone of 55d93d6, the slot-bank mend (``mend_3.rst``); its placement row
 gives the placement report's trial global route, and its global-route row
 the instance count of the global-routed database. Runs mend4 and mend5 lay
 out the RTL of f5d0caa with the flows of 4af8782 and 1e0fbc6, the second
-with the scan-enable tree (``mend_4.rst``).
+with the scan-enable tree (``mend_4.rst``). ``mend4_route`` gives the
+router's markers after pass 0, and ``mend5_grt`` the global route before
+its repair, which had not ended when the run was stopped.

@@ -137,7 +137,17 @@ the last of these misses, and both are in runs mend4 and mend5:
   global placement the last scan enable is then reached at 4,135 ps instead
   of 9,371 ps (shift at SS, ideal clocks and placement parasitics).
 
-[[LAYOUT-STATUS]]
+Runs mend4 and mend5 lay out the head's RTL (record `runs/mend_4.rst`).
+Mend4, with the router and route-repair change only, reached the end of
+its global route with no overflow at 1,720,209 um, setup at -28.8 ps (TNS
+-1.14 ns) and hold at -0.6 ps after the stage's repair, and 147,918
+instances; its detailed route had 144,117 markers after pass 0 (mend3: 143,048) and was in pass 1 when the run was stopped. Mend5 adds the scan-enable tree. After its clock
+tree, setup is at -27.4 ps (TNS -0.036 ns) and hold at +5.0 ps, and its
+global route ends with no overflow at 1,711,829 um; its repair after the
+global route was still running. Neither run reached its sign-off, so the
+figures of the head's layout at sign-off, the routed instance count, the
+router's markers after the last pass and the shift timing with the tree
+are not measured.
 
 The hold miss of 0.7 fs on one scan link has no flow change of its own;
 whether it recurs is known only from a signed-off layout. The hand-off
