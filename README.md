@@ -133,9 +133,10 @@ the last of these misses, and both are in runs mend4 and mend5:
 - The shift miss came from the placement's repair, which made the
   `scan_en` net a chain of some 60 buffers in series, 6.4 ns long at SS.
   `flow/test_pin_tree.tcl` replaces the chain after global placement by a
-  tree of three levels with at most 24 loads per buffer; on run mend4's
-  global placement the last scan enable is then reached at 4,135 ps instead
-  of 9,371 ps (shift at SS, ideal clocks and placement parasitics).
+  tree of three levels with at most 24 loads per buffer. The last scan
+  enable is reached at 3,897 ps on the detailed placement of run mend5,
+  with the tree, and at 9,371 ps on that of run mend4, with the chain
+  (shift at SS, ideal clocks and placement parasitics).
 
 Runs mend4 and mend5 lay out the head's RTL (record `runs/mend_4.rst`).
 Mend4, with the router and route-repair change only, reached the end of
