@@ -96,6 +96,10 @@ Global route    0 overflow, 1,720,209 um;     0 overflow, 1,711,829 um;     0 ov
 ==============  ============================  ============================  ============================
 
 Mend4's worst path after the tree ends at the scan output ``scan_out[1]``.
+Mend5's global route gives setup at -11.1 ps (TNS -0.117 ns) with its
+parasitics before the repair. The repair's slew step added 631 buffers,
+and hold stood at -11.1 ps before its hold step, in which the run was
+stopped.
 Mend5's tree needed 3,599 more hold buffers than mend4's: the scan-enable
 tree reaches the scan enables sooner than the chain did, so more of them
 fall under the hold margin against the clock tree, which the flow's mode

@@ -144,8 +144,8 @@ its global route with no overflow at 1,720,209 um, setup at -28.8 ps (TNS
 -1.14 ns) and hold at -0.6 ps after the stage's repair, and 147,918
 instances; its detailed route had 144,117 markers after pass 0 (mend3: 143,048) and was in pass 1 when the run was stopped. Mend5 adds the scan-enable tree. After its clock
 tree, setup is at -27.4 ps (TNS -0.036 ns) and hold at +5.0 ps, and its
-global route ends with no overflow at 1,711,829 um; its repair after the
-global route was still running. Neither run reached its sign-off, so the
+global route ends with no overflow at 1,711,829 um, with setup at -11.1 ps
+before the stage's repair, which was still running. Neither run reached its sign-off, so the
 figures of the head's layout at sign-off, the routed instance count, the
 router's markers after the last pass and the shift timing with the tree
 are not measured.
